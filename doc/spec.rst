@@ -1,0 +1,896 @@
+===========================
+Periclase-TRQ specification
+===========================
+
+Periclase-TRQ requantizes the intra pictures of an HEVC stream to a coarser
+quantizer without letting the change drift through intra prediction. It sits in a
+cloud transcoder between an entropy decoder and an entropy encoder, one block per
+4K60 4:2:0 stream, eight blocks per chip. Transform-unit (TU) records enter on a
+128-bit stream at 800 MHz, are requantized, and leave on a 128-bit stream at the
+1.0 GHz core clock. The block is implemented flat on ASAP7 as one level named
+``trq`` (top module ``trq``), with about 53,000 placed cells and eight SRAM macros.
+What is seen at the ports is specified in the Periclase-TRQ interface.
+
+Drift model
+===========
+
+Linearity
+---------
+
+The decoder rebuilds a TU from its prediction and its dequantized levels L at
+qp_in. The encoder's decoder, fed the new levels L' at qp_out, rebuilds it from its
+own prediction, which is formed from its own, already different, neighbours. Let E
+be the rebuilt error, the original reconstruction minus the requantized one. Intra
+prediction is linear apart from rounding and clipping, so the difference of the two
+predictions is the prediction P of the neighbours' E with the TU's own mode. The
+TU's error is then::
+
+  E = P + T'(dequant(L, qp_in)) - T'(dequant(L', qp_out))
+    = T'(dequant(L, qp_in) + T(P) - dequant(L', qp_out))
+
+where T is the forward transform of the TU's size and kind and T' its inverse. The
+block therefore quantizes C = dequant(L, qp_in) + T(P) to give L', so that the
+encoder's decoder comes as close as its quantizer allows to the original
+reconstruction. It keeps E = T'(C - dequant(L', qp_out)), clipped to 10 bits, as the
+reference for later TUs. Only E's bottom row and right column are kept, because
+later TUs predict only from those.
+
+The block's arithmetic is fixed bit for bit by steps 1 to 6 below, and the reference
+model follows them exactly. Bit depth B is 8. Every shift of a signed value is
+arithmetic (a floor), sat16 clips to [-32768, 32767], and clip(a, b, v) clips v to
+[a, b].
+
+Step 1, reference samples
+-------------------------
+
+For a TU of size N at (x0, y0) in its plane, the references are p[-1][-1],
+p[-1][y] for y = 0 to 2N-1 and p[x][-1] for x = 0 to 2N-1, read from the neighbours'
+E at picture coordinates (x0 + x, y0 + y). A reference is available when the record's
+availability bit for its 4-sample segment (or ``avail_corner``) is set and every
+sample of that segment lies inside the picture. Unavailable references are
+substituted in the order of H.265 (8.4.4.2.2):
+
+1. If no reference is available, all are 0.
+2. Otherwise, if p[-1][2N-1] is unavailable, the search runs from p[-1][2N-1] up to
+   p[-1][-1], then from p[0][-1] to p[2N-1][-1], and the first available value is
+   copied into p[-1][2N-1].
+3. For y = 2N-2 down to -1, an unavailable p[-1][y] takes p[-1][y+1].
+4. For x = 0 to 2N-1, an unavailable p[x][-1] takes p[x-1][-1].
+
+Step 2, filtering
+-----------------
+
+Only luma (plane 0) is filtered, as in H.265 (8.4.4.2.3). filterFlag is 0 for DC or
+N = 4. Otherwise minDistVerHor = min(abs(mode - 26), abs(mode - 10)), and filterFlag
+is set when it exceeds 7 for N = 8, 1 for N = 16 and 0 for N = 32.
+
+When filterFlag is set, ``strong`` is 1 and N = 32, the bilinear filter is used::
+
+  pF[-1][-1] = p[-1][-1]
+  pF[-1][y]  = ((63 - y) * p[-1][-1] + (y + 1) * p[-1][63] + 32) >> 6,  y = 0..62
+  pF[-1][63] = p[-1][63]
+  pF[x][-1]  = ((63 - x) * p[-1][-1] + (x + 1) * p[63][-1] + 32) >> 6,  x = 0..62
+  pF[63][-1] = p[63][-1]
+
+Otherwise, when filterFlag is set, the [1 2 1] filter is used::
+
+  pF[-1][-1]   = (p[-1][0] + 2 * p[-1][-1] + p[0][-1] + 2) >> 2
+  pF[-1][y]    = (p[-1][y+1] + 2 * p[-1][y] + p[-1][y-1] + 2) >> 2,  y = 0..2N-2
+  pF[-1][2N-1] = p[-1][2N-1]
+  pF[x][-1]    = (p[x+1][-1] + 2 * p[x][-1] + p[x-1][-1] + 2) >> 2,  x = 0..2N-2
+  pF[2N-1][-1] = p[2N-1][-1]
+
+Step 3, prediction
+------------------
+
+P (N x N) is formed from the filtered references by the planar, DC and angular
+processes of H.265 (8.4.4.2.5 and 8.4.4.2.6) with cIdx = plane and
+disableIntraBoundaryFilter = 0, with these changes:
+
+* DC: dcVal = (sum + N) >> (log2N + 1) on the signed sum. The DC edge filter for
+  luma with N < 32 is applied as written, since it has no clip.
+* Modes 10 and 26, luma, N < 32: the edge filter is applied without Clip1Y (for
+  mode 26, P[0][y] = p[0][-1] + ((p[-1][y] - p[-1][-1]) >> 1)).
+* Every sample of P is then clipped to [-512, 511].
+
+Step 4, forward transform
+-------------------------
+
+The matrix M is the H.265 32x32 transMatrix, with rows subsampled for 4, 8 and 16
+points as H.265 (8.6.4.2) defines (M_N[u][k] = M_32[u * 32 / N][k]). Luma 4x4 uses
+the DST-VII matrix in both directions::
+
+  { 29,  55,  74,  84 }
+  { 74,  74,   0, -74 }
+  { 84, -29, -74,  55 }
+  { 55, -84,  74, -29 }
+
+Rows are transformed first, then columns::
+
+  shift1 = log2N + B - 9 = log2N - 1
+  T1[row][u] = sat16((sum_k M[u][k] * P[row][k] + (1 << (shift1 - 1))) >> shift1)
+  shift2 = log2N + 6
+  F[v][u] = sat16((sum_k M[v][k] * T1[k][u] + (1 << (shift2 - 1))) >> shift2)
+
+Step 5, requantization
+----------------------
+
+Each coefficient (v, u) is requantized with its input level L (0 when the TU is
+bad). qp_out = clip(0, 51, qp_in + qp_delta[plane]), with the configuration in force
+when the TU's header was accepted::
+
+  levelScale = {40, 45, 51, 57, 64, 72}
+  quantScale = {26214, 23302, 20560, 18396, 16384, 14564}
+  bdShift = log2N + 3
+  dequant(L, qp) = sat16(((L * 16 * levelScale[qp % 6] << (qp / 6))
+                          + (1 << (bdShift - 1))) >> bdShift)
+  C = sat16(dequant(L, qp_in) + F)
+
+The dequantization needs an intermediate of at least 48 bits. When ``pass`` is 0::
+
+  qbits = 21 + qp_out / 6 - log2N
+  lev = (abs(C) * quantScale[qp_out % 6] + (171 << (qbits - 9))) >> qbits
+  L' = sat16(C < 0 ? -lev : lev)
+  D = sat16(C - dequant(L', qp_out))
+
+and the output QP is qp_out. When ``pass`` is 1, L' = L, D = F and the output QP is
+qp_in.
+
+Step 6, inverse transform
+-------------------------
+
+Columns are transformed first, then rows, as in H.265 (8.6.4.2)::
+
+  G[k][u] = sat16((sum_v M[v][k] * D[v][u] + 64) >> 7)
+  R[row][k] = (sum_u M[u][k] * G[row][u] + (1 << 11)) >> 12
+  E = clip(-512, 511, R)
+
+Deviations from H.265
+---------------------
+
+Steps that depend on sample values rather than on errors cannot be reproduced from
+errors. The block departs from H.265 in these points only:
+
+* When no reference is available, the substitute is 0 and not 1 << (B - 1). Both
+  decoders fill with the same constant, so the error of such references is 0.
+* Strong intra smoothing of luma 32x32 is decided by the record's ``strong`` bit,
+  which the decoder sets from the original samples, in place of the sample-value
+  threshold test.
+* The edge filters of modes 10 and 26 are applied without Clip1Y, and the DC value
+  and DC edge filter work on signed values.
+* Every sample of P is clipped to [-512, 511], which stands in for Clip1 and for
+  the final clip of the reconstruction to the sample range.
+* Every intermediate coefficient (T1, F, dequant, C, L', D, G) saturates to 16 bits.
+* Bit depth is 8 only.
+
+Transform skip and bypass
+-------------------------
+
+A TU with ``pass`` set (transform skip or lossless bypass) keeps its levels and its
+QP. Its rebuilt error is the transformed and inverse-transformed prediction of the
+error, E = T'(T(P)), which is P apart from the transforms' rounding. The record
+passes through the same pipeline as any other TU, so such TUs keep the chain of
+references intact.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 16 39 16 14
+
+   * - Unit
+     - Module
+     - Function
+     - Memories
+     - Cells (est.)
+   * - Input crossing
+     - ``trq_in_fifo``
+     - 8-entry asynchronous FIFO of 130-bit entries (data, ``in_first``,
+       ``in_last``), Gray pointers, reset sequencing
+     - none
+     - 2,500
+   * - Unpack
+     - ``trq_unpack``
+     - record parsing and checks, configuration, level ring writes, TU dispatch,
+       output order queue
+     - levels
+     - 2,000
+   * - Control
+     - ``trq_ctrl``
+     - CTU position, dependency scoreboard, TU issue
+     - none
+     - 1,500
+   * - Neighbour store
+     - ``trq_nbr``
+     - above-row copy from and write-back to the line SRAMs, reference reads, edge
+       writes
+     - line x4, neighbour
+     - 2,500
+   * - Predictor
+     - ``trq_pred``
+     - substitution, filtering, planar, DC and 33 angular modes on errors
+     - none
+     - 5,000
+   * - Forward transform
+     - ``trq_fwd_xform``
+     - 4- to 32-point DCT and 4-point DST, rows then columns
+     - forward transpose
+     - 15,000
+   * - Requantizer
+     - ``trq_requant``
+     - two lanes of dequantize, add, quantize, dequantize
+     - none
+     - 4,500
+   * - Inverse transform
+     - ``trq_inv_xform``
+     - inverse transform of D, columns then rows
+     - inverse transpose
+     - 15,000
+   * - Reconstruction
+     - ``trq_recon``
+     - 10-bit clip, edge capture, bypass and write-back
+     - none
+     - 1,000
+   * - Output packing
+     - ``trq_pack``
+     - output records, output register and skid buffer
+     - none
+     - 1,500
+   * - SRAM hold buffers
+     - all
+     - hold fixing on about 630 SRAM inputs
+     - none
+     - 3,000
+
+The units are instantiated in ``trq`` as ``u_in_fifo``, ``u_unpack``, ``u_ctrl``,
+``u_nbr``, ``u_pred``, ``u_fwd``, ``u_requant``, ``u_inv``, ``u_recon`` and ``u_pack``.
+Every cell that is not inferred is behind a wrapper: ``trq_sram_256x128`` and
+``trq_sram_256x64`` around the kit's ``fakeram_256x128`` and ``fakeram_256x64``,
+``trq_clock_gate`` around ``ICGx1_ASAP7_75t_L`` (its test enable on ``scan_en``),
+``trq_sync`` for data crossings and ``trq_reset_sync`` for resets.
+
+The parameter ``TRANSFORM_WIDTH`` (W, samples per cycle of each 1-D transform
+engine) is set on ``trq``, ``trq_fwd_xform``, ``trq_inv_xform`` and ``trq_pred``. It
+is 4 by default and may be 4 to 6, and the rates below hold across that range. The
+transpose word holds 4 samples and the requantizer has 2 lanes, so a W above 4 speeds
+only the register-held 4x4 passes. The first synthesis counts cells at W = 4, and W
+is raised only where a wider engine shortens a measured figure.
+
+Pipeline
+========
+
+Stages and streams
+------------------
+
+The TU pipeline has five stages: prediction, forward transform, requantization,
+inverse transform and reconstruction. Each stage works on one TU at a time and
+starts on the first beat of a TU, without waiting for its last (cut-through). The
+two transforms are the exception, because each shares its engine between the second
+pass of one TU and the first pass of the next.
+
+Every stream between units is a valid/ready handshake with a transfer on valid and
+ready. ``X_first`` and ``X_last`` mark a TU's first and last beat, and the
+descriptor ``X_desc`` (``trq_pkg::tu_desc_t``) is valid with every beat and constant
+over a TU.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Stream
+     - From, to
+     - Beat and order
+   * - ``disp_*``
+     - unpack, control
+     - one beat per TU, descriptor only
+   * - ``ord_*``
+     - unpack, pack
+     - one entry per output record in arrival order: is_picture and the
+       picture-start beat
+   * - ``pred_*``
+     - predictor, forward
+     - 4 samples of 10 bits ([9:0] leftmost), P in raster order, N/4 beats per row
+   * - ``coef_*``
+     - forward, requantizer
+     - 2 coefficients of 16 bits ([15:0] first), F in column-major order
+   * - ``lvl_rd_*``
+     - requantizer, unpack
+     - level-ring read: request and address, data ([63:0]) the cycle after the grant
+   * - ``tuok_*``
+     - unpack, requantizer
+     - one entry per dispatched TU in order, data is the bad bit
+   * - ``lvl_*``
+     - requantizer, pack
+     - 2 levels L' of 16 bits in column-major order, with ``tu_bad`` on every beat
+   * - ``dres_*``
+     - requantizer, inverse
+     - 2 values of D of 16 bits in column-major order
+   * - ``res_*``
+     - inverse, reconstruction
+     - 4 values of R of 16 bits (before the clip) in raster order
+
+The issue of a TU from control to the neighbour store and the predictor, and the
+edge capture and write-back from reconstruction to the neighbour store and control,
+are defined with the neighbour store's RTL.
+
+The descriptor holds plane, log2_size, x, y, mode, qp_in, qp_out, pass,
+strong_smooth, the availability bits already masked by the picture bounds, the luma
+picture width and height, new_picture (set on the first TU after a picture start)
+and a 4-bit tag (the TU's sequence number modulo 16).
+
+Unpack accepts a TU header when the level ring has N*N/4 free words, reserves them,
+and dispatches the TU to control at once. Prediction and the forward transform can
+therefore run while the levels are still arriving. The levels are written into the
+ring as their beats arrive, and the completion entry on ``tuok_*`` is pushed when the
+record is complete or known to be bad. The requantizer waits for that entry before
+it reads the TU's levels, and takes every level as 0 when the bad bit is set. Pack
+drops the beats of a bad TU.
+
+Output
+------
+
+Pack's output register loads when ``out_ready`` is high or ``out_valid`` is low, and
+``out_ready`` drives that load enable directly. Behind the register, a copy of
+``out_ready`` registered at the previous edge stalls the logic, and a two-entry skid
+buffer holds the beat that this late stall lets through. Registering ``out_ready``
+before the output register would break the handshake, because a beat would be
+repeated or lost when ``out_ready`` toggles. The direct path has 1.000 - 0.400 -
+0.030 = 0.570 ns for a gate and a buffered select over 131 flops.
+
+Dependency scoreboard
+---------------------
+
+Control issues TUs to the predictor in order. A TU is issued only when every
+reference it reads (its corner and its 2N left and 2N above samples, as far as they
+are marked available) has been written to the neighbour SRAM or is held in the
+reconstruction-to-predictor bypass. Control keeps a pending bit for each 4-sample
+segment of the above and left frontiers of each plane, and one for each saved
+corner. At issue, a TU's check and the setting of the bits of its own bottom row,
+right column and bottom-right corner happen in the same cycle. The bits are cleared
+when reconstruction captures the edge into the bypass.
+
+The bits are set at issue and not at dispatch from unpack, to avoid a deadlock. A
+later TU in z-scan order writes its bottom row into the same frontier columns that an
+earlier TU reads as its above-right references, so a bit set at dispatch would make
+the earlier TU wait for a TU that is queued behind it. Setting at issue means a TU
+sees only the bits of TUs issued before it.
+
+Dependency follows segments, not shared edges, because a TU also reads its
+above-right and below-left references from TUs that it does not touch. For example,
+an 8x8 TU at (0, 8) reads samples (12..15, 7) from a 4x4 TU at (12, 4). TUs that read
+nothing pending overlap in the pipeline, which lets chroma TUs fill the gaps of a
+chain of dependent luma TUs. The first TU of a CTU is not issued before the copy of
+that CTU's above row into its frontier is complete.
+
+Memories
+========
+
+Every memory is a single-port macro behind its wrapper, with one access per cycle.
+Read data appears in the cycle after the access, 218 ps after the clock at TT
+(derated by 10% for the typical-only model), which leaves 0.78 ns and about six
+gate levels before the next flop. No read data is used except in the cycle after a
+read with ``ce`` set. Every signal pin is on M4 along the macro's long west side
+(84 µm for the 256x128 and 42 µm for the 256x64).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 44 22
+
+   * - Instance
+     - Macro
+     - Contents
+     - Word
+   * - ``u_nbr/u_line_y0``, ``u_nbr/u_line_y1``
+     - 256x128
+     - luma error row beneath the CTU row above, even and odd 8-sample groups
+     - 8 samples of 10 bits
+   * - ``u_nbr/u_line_cb``, ``u_nbr/u_line_cr``
+     - 256x128
+     - the same row for Cb and Cr
+     - 8 samples of 10 bits
+   * - ``u_nbr/u_nbr_ram``
+     - 256x64
+     - two above frontiers, the left frontier and the saved corners, all planes
+     - 4 samples of 10 bits
+   * - ``u_unpack/u_level_ram``
+     - 256x64
+     - levels in flight, a ring of 1,024
+     - 4 levels of 16 bits
+   * - ``u_fwd/u_tpose_ram``
+     - 256x64
+     - forward intermediate T1, one 32x32 block
+     - 4 samples of 16 bits
+   * - ``u_inv/u_tpose_ram``
+     - 256x64
+     - inverse intermediate G, one 32x32 block
+     - 4 samples of 16 bits
+
+Word maps
+---------
+
+In every word, sample or level k of the word is at bits [10k+9:10k] (errors) or
+[16k+15:16k] (levels and coefficients), and k = 0 is the lowest coordinate or index.
+Bits above those used are written 0, and their wrapper inputs are tied off, so only
+about 630 SRAM inputs need hold buffers: 4 x (80 + 10) for the line SRAMs,
+40 + 10 for the neighbour SRAM and 3 x (64 + 10) for the others.
+
+Line SRAMs. The 8-sample group g = x >> 3 of luma column x is in ``u_line_y0`` when g
+is even and in ``u_line_y1`` when it is odd, at address g >> 1. Chroma column x is in
+``u_line_cb`` or ``u_line_cr`` at address x >> 3. A 3,840-sample line takes 480 luma
+words (240 in each) and 240 words of each chroma plane. For the CTU row at y0, each
+column holds E at row y0 - 1 until the CTU above it in the current row has been
+written back, and E at row y0 + 63 (chroma y0/2 + 31) after.
+
+Neighbour SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Addresses
+     - Region
+     - Contents
+   * - 0 to 66
+     - above frontier 0
+     - luma corner word (sample in [9:0]), 32 luma words (128 samples from the
+       CTU's left column), Cb corner word, 16 Cb words, Cr corner word, 16 Cr words
+   * - 67 to 133
+     - above frontier 1
+     - the same layout
+   * - 134 to 165
+     - left frontier
+     - 16 luma words (64 rows), 8 Cb words, 8 Cr words, top to bottom
+   * - 166 to 255
+     - saved corners
+     - laid out by the neighbour store
+
+An above frontier holds, for each column of its CTU and of the CTU to its right, the
+lowest row of E rebuilt so far in that column, starting from the copied row above the
+CTU. The left frontier holds, for each row of the CTU row, the rightmost sample rebuilt
+so far. A TU's bottom row and right column overwrite the frontier samples that later
+TUs need as corners, so the corner sample is saved before it is overwritten.
+
+Level ring. Word j of a TU (j = 0 to N*N/4 - 1) is at address (base + j) mod 256 and
+holds levels 4j to 4j+3 in column-major order. Each level beat fills two words. A
+32x32 TU takes the whole ring, so its header waits until the ring is empty.
+
+Transpose memories. A 32x32 intermediate takes all 256 words. Transposition is
+described below.
+
+Arbiters and priorities
+-----------------------
+
+Each memory has one arbiter. The priorities of the level ring and the transpose
+memories are fixed here. The neighbour store's and line SRAMs' priorities are
+stated at RTL freeze, and must keep the order rules in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 22 28
+
+   * - Memory
+     - Requests
+     - Priority
+     - Order rules
+   * - level ring
+     - requantizer read, unpack write
+     - read first
+     - at the peak rate of 2 levels per cycle the port is busy every cycle, a write
+       for every 4 levels in and a read for every 4 levels out
+   * - transpose (each)
+     - second-pass read of TU k, first-pass write of TU k+1
+     - read first
+     - a word is written by TU k+1 only after TU k has read it
+   * - neighbour SRAM
+     - predictor reference read, edge write, above-row copy write, write-back read
+     - stated at RTL freeze
+     - see Above frontiers
+   * - line SRAMs
+     - above-row copy read, write-back write
+     - stated at RTL freeze
+     - see Above frontiers
+
+Above frontiers
+---------------
+
+CTU n uses above frontier n mod 2. Both frontiers are needed, because with one the
+copy for CTU n+1 would land on the samples that hold CTU n's bottom row, and CTU n's
+edge writes still in flight would land on CTU n+1's copy. The order is:
+
+1. Before CTU n+1 is issued, its above row is copied from the line SRAMs into
+   frontier (n+1) mod 2: the corner, 64 above and 64 above-right luma samples, and
+   the corner, 32 above and 32 above-right samples of each chroma plane. The copy
+   into a frontier starts only after CTU n-1's write-back has read that frontier.
+2. CTU n's bottom row (64 luma samples, 32 of each chroma plane) is written back from
+   frontier n mod 2 to the line SRAMs after its last TU's edge has been captured,
+   and never before the copy for CTU n+1 has read the old corner sample at column
+   x0 + 63 of CTU n.
+
+A CTU is ended by the first TU record of another CTU or by a picture start. For the
+first CTU row of a picture the above row lies outside the picture and is never read,
+so the copy may be skipped.
+
+In-place transposition
+----------------------
+
+Each 1-D engine runs W = 4 samples per cycle. With two passes in flight it gives 2
+samples per cycle to the second pass of TU k and 2 to the first pass of TU k+1. A
+lone pass runs at the full 4 samples per cycle. The requantizer takes 2 coefficients
+per cycle, so a 2-D transform keeps up with it only if the passes of consecutive TUs
+overlap.
+
+The transpose memory is used in place. A word read by TU k's second pass is written
+by TU k+1's first pass in a later cycle, which costs one read and one write every two
+cycles on the single port. For this the addressing alternates from TU to TU: a TU
+written in row-major order and read in column-major order is followed by one written
+in column-major order and read in row-major order. Sizes up to 16x16 use two halves of
+the memory. 4x4 transposes are held in registers, since the chain budget has no room
+for a memory round trip.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 14 48
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Logic
+   * - ``clk``
+     - ``clk``
+     - 1.000 ns
+     - 10 ns
+     - everything but the FIFO write side
+   * - ``in_clk``
+     - ``in_clk``
+     - 1.250 ns
+     - 10 ns
+     - FIFO storage, write pointer, ``in_ready``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift at 100 MHz on both clocks
+
+The clocks are asynchronous in both modes. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps on every clock. The Gray pointers and the reset crossings are held
+to a maximum delay of 1.0 ns, one period of the faster clock, so that a synchronizer
+never samples two steps of a pointer at once.
+
+Resets
+------
+
+No flop has an asynchronous reset, because the kit's scan flops have none. Each
+domain resets synchronously from its own synchronized copies of both resets.
+``trq_reset_sync`` is a 2-flop synchronizer of plain flops that samples the
+low-active input as data, so its output changes at clock edges on both assertion and
+release. When ``test_mode`` is 1 its output follows the port. There are four of
+them, for ``rst_n`` and ``in_rst_n`` in each domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Signal
+     - Domain
+     - Definition and use
+   * - ``core_rst``
+     - ``clk``
+     - not sync_clk(``rst_n``): resets every ``clk`` flop (configuration, picture
+       state, pipeline, output)
+   * - ``in_side_rst``
+     - ``clk``
+     - not sync_clk(``in_rst_n``): tells unpack that the input side was reset
+   * - ``rd_rst``
+     - ``clk``
+     - a flop loaded with ``core_rst`` or ``in_side_rst``: resets the FIFO read side
+       and stops its reads
+   * - ``wr_rst``
+     - ``in_clk``
+     - a flop loaded with not sync_in(``rst_n``) or not sync_in(``in_rst_n``) or
+       sync_in(``rd_rst``), the last through ``trq_sync``: resets the FIFO write side
+   * - ``in_ready``
+     - ``in_clk``
+     - a flop loaded at the same edge as ``wr_rst`` with (not the next ``wr_rst``)
+       and (FIFO not full after this edge)
+
+On assertion of either reset, ``in_ready`` falls at the first ``in_clk`` edge at which
+the write side enters reset, the third or fourth edge after the assertion. The read
+side enters reset at the third or fourth ``clk`` edge. A pointer that a reset sets to
+zero reaches the other side through two synchronizer flops, which is later than that
+side's own reset, so neither running side sees a pointer step that is not a Gray
+step. The read side must not read in any cycle in which ``rd_rst`` is high, because
+its margin over the arrival of the reset write pointer is about one ``clk`` cycle.
+
+On release, the read side leaves reset first. The write side stays in reset until
+``rd_rst`` has fallen and crossed through ``trq_sync``, so it is in reset for the
+whole time the read side is, plus two ``in_clk`` cycles. Both pointers are zero before
+either side leaves reset, and a reset of either domain alone flushes the FIFO from
+both sides. ``in_ready`` rises within 10 ns of the release.
+
+Each reset must be held low for at least 10 ns (8 ``in_clk`` cycles). That lets each
+synchronizer sample the low level at several edges even when its first flop goes
+metastable, and lets both pointers reach zero. Both clocks run during reset.
+
+``in_first`` is carried through the FIFO with each beat, so unpack can find the next
+record after any reset without counting beats. After ``in_rst_n`` alone, unpack marks
+a TU in progress as bad, discards beats until one with ``in_first`` set, and the
+pipeline carries on with the configuration and picture state kept. After ``rst_n``
+(alone or with ``in_rst_n``), the configuration is lost. Unpack discards beats until
+one with ``in_first`` set, decodes configuration records while discarding TU and
+picture-start records, accepts a picture start only after a complete configuration,
+and discards TU records until that picture start. An output record in progress is
+cut, and ``out_first`` on the first beat of every output record lets the encoder
+discard it. Reset values are ``out_valid`` = 0 and ``in_ready`` = 0.
+
+Scan
+----
+
+Every flop is a scan flop except the eight flops of the four reset synchronizers,
+which ``test_mode`` bypasses. The flops of ``trq_sync`` are scan flops. There are 16
+chains, stitched by placement after the first global placement. No chain crosses a
+clock domain. The chains are split between the domains in proportion to their flop
+counts, at least one for ``in_clk``, and the chain lengths within a domain differ by
+at most one flop. The flop counts and the split are stated at RTL freeze. The kit's
+scan flop has only an inverted output, so each chain inverts once per flop. Clock
+gates are ``trq_clock_gate`` with SE on ``scan_en``, used on wide register banks with a
+common enable, so every gated clock runs during shift.
+
+Rates and latency
+=================
+
+A 4K60 4:2:0 stream carries 3840 x 2160 x 1.5 x 60 = 746 million samples per second,
+0.75 samples per cycle of the 1.0 GHz clock. The peak rate through the pipeline is 2
+samples per cycle. The testbench measures three figures at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 48 20
+
+   * - Figure
+     - Content
+     - Limit
+   * - ``FIGURE mixed_rate``
+     - samples per core cycle, 4x4 TUs at most a tenth of the luma area
+     - at least 0.8
+   * - ``FIGURE small_rate``
+     - samples per core cycle, 4x4 TUs only
+     - at least 0.3
+   * - ``FIGURE chain_latency_cycles``
+     - 4x4 luma chain, see below
+     - at most 48
+
+Dependent luma TUs form a chain in which each reads the previous one's edge, so the
+latency of one TU sets the rate on real content. The chain latency counts ``clk``
+cycles from the first ``clk`` edge after the ``in_clk`` edge that transfers the TU
+record's last beat, until the TU's rebuilt edge is readable by the next TU's
+predictor. The edge counts as readable in the cycle in which a TU waiting for it can
+issue its first reference read.
+
+.. list-table:: 4x4 luma chain budget (W = 4, no contention)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - FIFO crossing and dispatch
+     - 6
+   * - Neighbour read or bypass
+     - 3
+   * - Prediction, first row to last
+     - 4
+   * - Forward transform, rows, register transpose, columns
+     - 10
+   * - Requantizer, 16 coefficients on two lanes
+     - 11
+   * - Inverse transform, cut through from the first column
+     - 8
+   * - Clip and edge capture into the bypass
+     - 2
+   * - Total (limit 48, margin 4)
+     - 44
+
+The testbench sees only the ports, so it derives the chain figure from two constants
+of the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 65 20
+
+   * - Constant
+     - Definition
+     - Value
+   * - K_EDGE
+     - cycles from a 4x4 luma TU's first output beat (``out_ready`` held high) to its
+       edge being readable
+     - stated at RTL freeze
+   * - K_PRED
+     - cycles from the first reference read of a TU whose references were pending to
+       its first output beat
+     - stated at RTL freeze
+
+The chain figure is the cycles from the last input beat to the first output beat,
+plus K_EDGE. A second run checks the constants: in a chain of 4x4 luma TUs, each
+reading the previous one's edge, with the input ahead and ``out_ready`` held high,
+consecutive first output beats are K_EDGE + K_PRED cycles apart.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle sized for 52% utilization, where utilization is the area
+of cells, taps and macros over the core less the keep-out. From the plan's estimate::
+
+  macros  = 4 x 16.72 x 84 + 4 x 16.72 x 42 = 5,618 + 2,809 = 8,427 µm²
+  cells   = about 7,500 µm²  (about 53,000 cells at W = 4)
+  core less keep-out = (8,427 + 7,500) / 0.52 = 30,630 µm²
+
+The keep-out is a square of a fifth of the height H, so with an aspect ratio of 1.2
+(the allowed range is 1.0 to 1.4, wider than tall)::
+
+  1.2 H² - (H / 5)² = 1.16 H² = 30,630 µm²,  H = 162.5 µm,  W = 195 µm
+
+The die is therefore about 195 µm x 162 µm with a keep-out of about 32 µm. The core
+margin inside the die is small against these figures and is not counted here. The
+one-site padding rule adds to the placement density but not to the utilization
+figure. The outline is fixed at RTL freeze from the frozen netlist's cell area by
+the same arithmetic, and the locked limits then hold it.
+
+Keep-out and pins
+-----------------
+
+The keep-out sits at the south-west corner. It has no rows, no cells and no block
+signal wires on M1 to M7. Only the M8 and M9 grid crosses it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Ports
+     - Placed
+   * - west
+     - ``in_clk``, ``in_rst_n``, ``in_valid``, ``in_first``, ``in_last``,
+       ``in_data``, ``in_ready`` (134 pins)
+     - above the keep-out, centred on the FIFO and unpack
+   * - east
+     - ``out_valid``, ``out_first``, ``out_last``, ``out_data``, ``out_ready``
+       (132 pins)
+     - centred on output packing
+   * - south
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+       (36 pins)
+     - east of the keep-out
+
+Macro placement
+---------------
+
+Data flows from west to east and loops back through the neighbour store. The input
+FIFO and unpack sit on the west edge above the keep-out. The four line SRAMs stand
+along the north edge between about x = 40 µm and x = 125 µm as two face-to-face
+pairs: ``u_line_y0`` (MY), a channel, ``u_line_y1`` (R0), then ``u_line_cb`` (MY), a
+channel, ``u_line_cr`` (R0). The pairs stand back to back. The four macros take
+4 x 16.72 = 67 µm, which leaves about 9 µm for each channel. The copy logic and the
+SRAM hold buffers sit in the channels. The neighbour SRAM sits south of the line
+SRAMs near the centre, with the predictor and reconstruction around it. The forward
+transform and its transpose SRAM lie north-east of the centre, the requantizer and
+the level SRAM east of it, and the inverse transform and its transpose SRAM south of
+it. Output packing sits on the east edge.
+
+Each macro's pins are M4 shapes on its west edge, so a macro is placed R0 when its
+logic lies to the west and MY when its logic lies to the east. It is never rotated,
+because rotation would put the M4 pins on a horizontal edge. The floorplan script
+finds every macro and port by query and places them by these rules.
+
+Power grid
+==========
+
+Signals use M1 to M7 and power uses M8 and M9 only. The cell rails on M1 and M2
+reach horizontal M8 and vertical M9 straps through via stacks. There are no straps on
+M3 to M7, which are kept for signals, because every fourth M7 track is reserved for
+chip routing and long buses already drop to the lower layers. Via stacks are placed
+off the reserved M7 tracks. The block's power pins are on M9.
+
+The SRAMs' supplies are horizontal M4 stripes, parallel to M8, which an M8 strap meets
+only where it happens to lie over one. Each SRAM therefore gets a VDD and VSS pair of
+M9 straps over it, placed by query, with a via stack on every M4 stripe. Without them
+an IR-derived M9 pitch could leave a 16.72 µm wide SRAM between two straps.
+
+Strap pitch
+-----------
+
+The static drop on each rail must stay within 3% of 0.7 V, which is 21 mV for VDD
+and 21 mV for VSS. The block is fed at its M9 pins. The pitch is derived as follows.
+
+1. Currents: 3 mW / 0.7 V = 4.3 mA for each 256x128 and 2 mW / 0.7 V = 2.9 mA for
+   each 256x64, 29 mA for the eight macros. The logic power is taken from the
+   synthesized netlist with the activity of the testbench's workload at TT, and
+   spread evenly over the core less the macros and the keep-out.
+2. Resistances: the sheet resistances of M1, M2, M8 and M9 and the via resistances
+   are the kit's, as the sign-off IR check uses them.
+3. The drop is the sum of three parts in series: M8 between M9 straps, the via
+   stacks, and the cell rails between stacks. A strap segment of length s and width w
+   fed at both ends that draws a current I evenly along it drops I x R / 8, with
+   R = R_sheet x s / w.
+4. The M9 and M8 pitches are chosen so that the sum stays within 21 mV with a margin
+   of a quarter (about 16 mV), and each SRAM's own M9 pair carries its macro current.
+
+.. list-table:: Power-grid figures (completed from the first power-grid run)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - logic power at TT, workload activity
+     - from the first synthesis
+   * - sheet resistance M1, M2, M8, M9
+     - from the kit
+   * - M8 strap width and pitch
+     - from the first power-grid run
+   * - M9 strap width and pitch
+     - from the first power-grid run
+   * - computed drop, VDD and VSS
+     - from the first power-grid run
+   * - drop measured at sign-off, VDD and VSS
+     - from the first routed run
+
+Clock tree
+==========
+
+The ``clk`` tree is built from its pin at the south edge. Its trunk, from the root to
+the last buffer level before the flops, is routed on M5 and M6, with shapes below M5
+only in the via stacks and in the pin access of its own cells. ``in_clk`` has a
+small tree of its own at the west edge, over the FIFO's write side.
+
+Product rules
+=============
+
+The product's yield-review rules tighten the kit. They are applied at build time by
+a script on a run-time copy of the kit's settings, never on the installed kit.
+
+1. Every fourth M7 track is reserved for chip routing.
+2. Clock trunks, from the root to the last buffer level before the flops, use M5 and
+   M6 only.
+3. Flops, clock gates and cells with five or more signal pins get one site of padding
+   on each side.
+
+A script on the routed database counts the violations of each rule, and every count
+must be zero. The chip top receives that script with the GDS, LEF, Liberty,
+netlist, SPEF and SDC.
+
+Vt use
+======
+
+Cells are LVT by default. SLVT is used only where timing needs it, in at most 32% of
+the cells, and the project's script reports the mix with the hand-off.
+
+Sign-off
+========
+
+The block is signed off as one level, ``trq``, with the configuration
+``signoff/trq.toml``, which includes the specification's limits in
+``signoff/trq.limits.toml``. Its modes are ``func`` and ``shift``. Setup is timed at SS
+(0.63 V, 100 C, 5% OCV), hold at SS and FF, and power and IR drop at TT. The SRAMs
+have a typical view only, derated by 10%, so figures that rest on them are estimates.
+The goals are the three figures of Rates and latency. The project's own scripts cover
+the scan shift through every chain, a short four-state simulation in which no
+control output is unknown after reset, the three product rules, the Vt mix and the
+floorplan and scan targets.
