@@ -1,0 +1,156 @@
+===========================
+Periclase-TRQ design review
+===========================
+
+The plan was reviewed before any design work, against the requirements and the plan
+alone, by reading and arithmetic. Each finding was worked through a concrete case
+step by step, and the plan's budgets were recomputed, so that only faults shown by a
+failing case are listed. Findings R1 to R10 come from the first pass over the plan.
+Findings S1 to S5 come from a second pass over the amended plan, aimed at the resets,
+the stream framing and the reference substitution. Every fix below is part of the
+Periclase-TRQ specification. A covering run or check is marked planned until it
+passes. The directed runs are testbench runs selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A TU waited only for TUs sharing an edge or corner with it, so it missed its
+       above-right and below-left references. An 8x8 TU at (0, 8) reads samples
+       (12..15, 7) from a 4x4 TU at (12, 4) that it does not touch, is issued too
+       early, and predicts from the older row at y = 3.
+     - high
+     - Pending bits for every 4-sample frontier segment and every saved corner, set
+       at issue and cleared at capture into the bypass, checked over every reference
+       marked available.
+     - ``test=r1_layout``, random z-scan layouts in ``test=workload`` and
+       ``test=small`` (planned)
+   * - R2
+     - With one above frontier, the copy for CTU n+1 overwrites the samples that hold
+       CTU n's bottom row, so CTU n writes back the old row, and CTU n's late edge
+       writes land on CTU n+1's copy. Drift enters at every CTU boundary.
+     - high
+     - Two above frontiers used by alternate CTUs (134 of 256 words). The copy goes
+       into the frontier already written back, and CTU n is written back only after
+       the copy for CTU n+1 has read its old corner.
+     - ``test=ctu_rows``, ``test=width3840`` (planned)
+   * - R3
+     - Filling all-unavailable references with 1 << (B - 1) gives the first 8x8 DC TU
+       of a picture P = 128 where the error is 0 (512 at 10 bits, beyond a 10-bit
+       error). L' then carries an offset the block never tracks, and every later TU
+       drifts.
+     - high
+     - The all-unavailable substitute is 0, listed among the deviations from H.265.
+     - ``test=edges`` (planned)
+   * - R4
+     - The transforms reach 1.33 samples per cycle, not 2. A 16x16 TU takes 64 cycles
+       of row pass and 128 of column pass paced by the requantizer, 192 cycles for
+       256 samples, and the single-port transpose memory holds one TU, so the next
+       TU waits.
+     - high
+     - In-place transposition with row-major and column-major addressing alternating
+       by TU. The engine is shared 2 + 2 samples per cycle between two TUs' passes.
+     - ``test=xform_rate``, at least 1.9 samples per cycle through each transform
+       (planned)
+   * - R5
+     - A transform width above 4 adds cells but no rate, because the transpose word
+       holds 4 samples and the requantizer has 2 lanes. Choosing W to reach the cell
+       estimate would add logic for size.
+     - medium
+     - W is 4 at the first synthesis and is raised only where a wider engine shortens
+       a measured figure. Otherwise the cell estimate is corrected.
+     - cell count at W = 4 in the runs table (planned)
+   * - R6
+     - With ``out_ready`` registered before use, the next output is chosen from the
+       previous cycle's ready. A beat is sent twice, or, when the copy advances the
+       output, a beat is lost as ready goes 1 then 0.
+     - high
+     - ``out_ready`` drives the output register's load enable directly, and its
+       registered copy stalls the logic behind a two-entry skid buffer.
+     - ``test=out_stall`` (planned)
+   * - R7
+     - After ``rst_n`` alone in mid-record, ``in_ready`` is still high at the first
+       ``in_clk`` edge, so a beat is accepted and flushed, and the next level beat is
+       taken as a record start. The output record in progress is cut with no marker.
+     - high
+     - Record framing with ``in_first``, ``in_last``, ``out_first`` and ``out_last``.
+       The first form of this fix (``in_ready`` gated by the asynchronous reset
+       outputs, discarding to ``in_last`` or to a picture start) failed the second
+       pass and is replaced by the fixes of S1, S3, S4 and S5.
+     - ``test=resets`` (planned)
+   * - R8
+     - The SRAM pins lie on the long west side (84 µm and 42 µm), not a short side.
+       Back-to-back pairs leave two of the four line SRAMs facing away from their
+       channel, and about 530 nets must route around an 84 µm macro.
+     - medium
+     - Two face-to-face pairs (MY, channel, R0), the pairs back to back, between
+       x = 40 µm and 125 µm on the north edge, with the copy logic and hold buffers
+       in the channels.
+     - floorplan check in CI (orientation, pin side), placement picture in the run
+       record (planned)
+   * - R9
+     - M8 runs parallel to the SRAMs' horizontal M4 supply stripes and meets few of
+       them, and an M9 pitch chosen for IR drop alone can leave a 16.72 µm wide SRAM
+       between straps. Its supply pins then do not reach the grid.
+     - medium
+     - A VDD and VSS pair of M9 straps over each SRAM, placed by query, with a via
+       stack on every M4 stripe, off the reserved M7 tracks.
+     - sign-off grid and macro checks, IR drop at the SRAMs (planned)
+   * - R10
+     - The budgets had no SRAM hold buffers. About 630 SRAM inputs need 58 ps of hold
+       at FF against a 30 ps clock-to-output of the scan flop, about 3,000 buffers.
+     - low
+     - A line of 3,000 cells in the unit table, and room for the buffers in the SRAM
+       channels.
+     - hold slack at FF in the first routed run, buffer count in the run record
+       (planned)
+   * - S1
+     - Each reset's assertion reached the other, running domain unsynchronized. When
+       ``rst_n`` falls 10 ps before an ``in_clk`` edge, ``in_ready`` drops within gate
+       delays, inside the decoder's setup window. When ``in_rst_n`` falls near a
+       ``clk`` edge, the synchronizer output falls asynchronously into the running
+       read pointer and unpack.
+     - high
+     - Both edges of both resets are synchronized in each domain. ``in_ready`` comes
+       from an ``in_clk`` flop and falls as the write side enters reset. The write
+       side is held in reset over the read side, and FIFO reads stop before pointers
+       and core are reset.
+     - ``test=resets``, sign-off clock-domain crossing check (planned)
+   * - S2
+     - Substitution by the nearest available sample differs from H.265 and drifts in
+       pictures with several slices. A 32x32 TU at (32, 0) of CTU 9 of CTU row 4 has
+       its left references available, its corner and above not, and its above-right
+       available. H.265 fills the above samples from the top value of the left
+       column, while nearest-sample substitution copies the above-right ones.
+     - high
+     - H.265's sequential substitution order, with 0 when nothing is available.
+     - ``test=slices``, ``test=edges`` (planned)
+   * - S3
+     - After ``rst_n``, unpack discarded input until a picture start, so the
+       configuration record sent ahead of that picture start was lost and the
+       picture could not be requantized.
+     - high
+     - After ``rst_n``, configuration records are decoded while TU records are
+       discarded, and a picture start is accepted only after a complete
+       configuration.
+     - ``test=config``, ``test=resets`` (planned)
+   * - S4
+     - Unpack could not find a record start after a reset. ``in_rst_n`` pulsed while
+       idle made it drop the next intact record up to its ``in_last``, and ``rst_n``
+       in mid-record let level bits be taken as the type of a picture start.
+     - high
+     - ``in_first`` is carried through the FIFO. After either reset a partly received
+       record is dropped, and beats are discarded only until one with ``in_first``.
+     - ``test=resets``, ``test=malformed`` (planned)
+   * - S5
+     - The encoder could not tell that ``rst_n`` had cut an output record.
+     - medium
+     - ``out_first`` on the first beat of every output record. The encoder discards
+       an unfinished record when it sees ``out_first``.
+     - ``test=resets`` (planned)
