@@ -8,7 +8,8 @@ cloud transcoder between an entropy decoder and an entropy encoder, one block pe
 4K60 4:2:0 stream, eight blocks per chip. Transform-unit (TU) records enter on a
 128-bit stream at 800 MHz, are requantized, and leave on a 128-bit stream at the
 1.0 GHz core clock. The block is implemented flat on ASAP7 as one level named
-``trq`` (top module ``trq``), with about 53,000 placed cells and eight SRAM macros.
+``trq`` (top module ``trq``), with about 50,000 placed cells (53,000 by the unit
+estimates below) and eight SRAM macros.
 What is seen at the ports is specified in the Periclase-TRQ interface.
 
 Drift model
@@ -18,8 +19,9 @@ Linearity
 ---------
 
 The decoder rebuilds a TU from its prediction and its dequantized levels L at
-qp_in. The encoder's decoder, fed the new levels L' at qp_out, rebuilds it from its
-own prediction, which is formed from its own, already different, neighbours. Let E
+qp_in. A decoder of the requantized stream rebuilds the same TU from the new levels
+L' at qp_out and from its own prediction, which is formed from neighbours that
+already differ. Let E
 be the rebuilt error, the original reconstruction minus the requantized one. Intra
 prediction is linear apart from rounding and clipping, so the difference of the two
 predictions is the prediction P of the neighbours' E with the TU's own mode. The
@@ -30,8 +32,8 @@ TU's error is then::
 
 where T is the forward transform of the TU's size and kind and T' its inverse. The
 block therefore quantizes C = dequant(L, qp_in) + T(P) to give L', so that the
-encoder's decoder comes as close as its quantizer allows to the original
-reconstruction. It keeps E = T'(C - dequant(L', qp_out)), clipped to 10 bits, as the
+requantized stream's reconstruction comes as close to the original one as its
+quantizer allows. It keeps E = T'(C - dequant(L', qp_out)), clipped to 10 bits, as the
 reference for later TUs. Only E's bottom row and right column are kept, because
 later TUs predict only from those.
 
@@ -89,8 +91,9 @@ disableIntraBoundaryFilter = 0, with these changes:
 
 * DC: dcVal = (sum + N) >> (log2N + 1) on the signed sum. The DC edge filter for
   luma with N < 32 is applied as written, since it has no clip.
-* Modes 10 and 26, luma, N < 32: the edge filter is applied without Clip1Y (for
-  mode 26, P[0][y] = p[0][-1] + ((p[-1][y] - p[-1][-1]) >> 1)).
+* Modes 10 and 26, luma, N < 32: the edge filter is applied without Clip1Y. For
+  mode 26 the sample in column 0 and row y is p[0][-1] + ((p[-1][y] - p[-1][-1]) >> 1),
+  and mode 10 is filtered likewise along row 0.
 * Every sample of P is then clipped to [-512, 511].
 
 Step 4, forward transform
@@ -105,7 +108,8 @@ the DST-VII matrix in both directions::
   { 84, -29, -74,  55 }
   { 55, -84,  74, -29 }
 
-Rows are transformed first, then columns::
+Rows are transformed first, then columns. P[row][k] is the sample in row ``row`` and
+column k::
 
   shift1 = log2N + B - 9 = log2N - 1
   T1[row][u] = sat16((sum_k M[u][k] * P[row][k] + (1 << (shift1 - 1))) >> shift1)
@@ -319,10 +323,10 @@ strong_smooth, the availability bits already masked by the picture bounds, the l
 picture width and height, new_picture (set on the first TU after a picture start)
 and a 4-bit tag (the TU's sequence number modulo 16).
 
-Unpack accepts a TU header when the level ring has N*N/4 free words, reserves them,
-and dispatches the TU to control at once. Prediction and the forward transform can
-therefore run while the levels are still arriving. The levels are written into the
-ring as their beats arrive, and the completion entry on ``tuok_*`` is pushed when the
+Unpack dispatches a TU to control as soon as its header has passed the record
+checks, and assigns the TU its span of N*N/4 words in the level ring. Prediction and
+the forward transform can therefore run while the levels are still arriving. The
+levels are written into the ring as their beats arrive, and the completion entry on ``tuok_*`` is pushed when the
 record is complete or known to be bad. The requantizer waits for that entry before
 it reads the TU's levels, and takes every level as 0 when the bad bit is set. Pack
 drops the beats of a bad TU.
@@ -419,8 +423,8 @@ Line SRAMs. The 8-sample group g = x >> 3 of luma column x is in ``u_line_y0`` w
 is even and in ``u_line_y1`` when it is odd, at address g >> 1. Chroma column x is in
 ``u_line_cb`` or ``u_line_cr`` at address x >> 3. A 3,840-sample line takes 480 luma
 words (240 in each) and 240 words of each chroma plane. For the CTU row at y0, each
-column holds E at row y0 - 1 until the CTU above it in the current row has been
-written back, and E at row y0 + 63 (chroma y0/2 + 31) after.
+column holds E at row y0 - 1 until the CTU of that row that covers the column has
+been written back, and E at row y0 + 63 (chroma y0/2 + 31) after.
 
 Neighbour SRAM.
 
@@ -451,9 +455,15 @@ CTU. The left frontier holds, for each row of the CTU row, the rightmost sample 
 so far. A TU's bottom row and right column overwrite the frontier samples that later
 TUs need as corners, so the corner sample is saved before it is overwritten.
 
-Level ring. Word j of a TU (j = 0 to N*N/4 - 1) is at address (base + j) mod 256 and
-holds levels 4j to 4j+3 in column-major order. Each level beat fills two words. A
-32x32 TU takes the whole ring, so its header waits until the ring is empty.
+Level ring. The ring is written and read in order. A TU's span starts at the write
+position when it is dispatched (its base), and its word j (j = 0 to N*N/4 - 1) is at
+address (base + j) mod 256 and holds levels 4j to 4j+3 in column-major order. Each
+level beat fills two words. Unpack writes a word only after the requantizer has read
+its previous contents, and the input stalls meanwhile. A TU is dispatched without
+waiting for its whole span to be free, because a 32x32 TU fills the ring, and a
+dispatch that waited for an empty ring would hold back-to-back 32x32 TUs to about
+1.33 samples per cycle. The words that a bad TU leaves unwritten are freed as the
+requantizer passes over them.
 
 Transpose memories. A 32x32 intermediate takes all 256 words. Transposition is
 described below.
@@ -503,8 +513,8 @@ edge writes still in flight would land on CTU n+1's copy. The order is:
    the corner, 32 above and 32 above-right samples of each chroma plane. The copy
    into a frontier starts only after CTU n-1's write-back has read that frontier.
 2. CTU n's bottom row (64 luma samples, 32 of each chroma plane) is written back from
-   frontier n mod 2 to the line SRAMs after its last TU's edge has been captured,
-   and never before the copy for CTU n+1 has read the old corner sample at column
+   frontier n mod 2 to the line SRAMs after the last edge write of its TUs, and
+   never before the copy for CTU n+1 has read the old corner sample at column
    x0 + 63 of CTU n.
 
 A CTU is ended by the first TU record of another CTU or by a picture start. For the
@@ -520,13 +530,17 @@ lone pass runs at the full 4 samples per cycle. The requantizer takes 2 coeffici
 per cycle, so a 2-D transform keeps up with it only if the passes of consecutive TUs
 overlap.
 
-The transpose memory is used in place. A word read by TU k's second pass is written
-by TU k+1's first pass in a later cycle, which costs one read and one write every two
-cycles on the single port. For this the addressing alternates from TU to TU: a TU
-written in row-major order and read in column-major order is followed by one written
-in column-major order and read in row-major order. Sizes up to 16x16 use two halves of
-the memory. 4x4 transposes are held in registers, since the chain budget has no room
-for a memory round trip.
+The transpose memory is used in place. TU k+1's first pass writes its n-th word to
+the address that TU k's second pass read at its n-th read, in a later cycle, so a
+word is never overwritten before it has been read. This costs one read and one write
+every two cycles on the single port. The address order therefore changes from TU to
+TU, between row-major and column-major. Note that with 4-sample words the order is
+not a plain alternation of two. When a block of 2^m words with 2^a words per row is
+written row by row and read one column group at a time, the k-th TU of a run of equal
+size places word n at address n rotated left by k x a bits within m bits, which
+repeats after 8 TUs at 32x32. Sizes up to 16x16 take at most 64 words, so two of
+them fit at once in the two 128-word halves of the memory. 4x4 transposes are held
+in registers, since the chain budget has no room for a memory round trip.
 
 Clocks, resets and modes
 ========================
@@ -613,8 +627,8 @@ them, for ``rst_n`` and ``in_rst_n`` in each domain.
 On assertion of either reset, ``in_ready`` falls at the first ``in_clk`` edge at which
 the write side enters reset, the third or fourth edge after the assertion. The read
 side enters reset at the third or fourth ``clk`` edge. A pointer that a reset sets to
-zero reaches the other side through two synchronizer flops, which is later than that
-side's own reset, so neither running side sees a pointer step that is not a Gray
+zero reaches the other side through two synchronizer flops, which is no earlier than
+that side's own reset, so neither running side sees a pointer step that is not a Gray
 step. The read side must not read in any cycle in which ``rd_rst`` is high, because
 its margin over the arrival of the reset write pointer is about one ``clk`` cycle.
 
@@ -647,7 +661,9 @@ which ``test_mode`` bypasses. The flops of ``trq_sync`` are scan flops. There ar
 chains, stitched by placement after the first global placement. No chain crosses a
 clock domain. The chains are split between the domains in proportion to their flop
 counts, at least one for ``in_clk``, and the chain lengths within a domain differ by
-at most one flop. The flop counts and the split are stated at RTL freeze. The kit's
+at most one flop. The ``in_clk`` domain holds about 1,060 flops (the FIFO's 8 x 130
+storage flops and its pointers). The flop counts and the
+split are stated at RTL freeze. The kit's
 scan flop has only an inverted output, so each chain inverts once per flop. Clock
 gates are ``trq_clock_gate`` with SE on ``scan_en``, used on wide register banks with a
 common enable, so every gated clock runs during shift.
