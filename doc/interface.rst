@@ -216,7 +216,8 @@ Picture-start record
      - picture width in luma samples, a multiple of 8 from 8 to 3840
    * - [27:16]
      - ``height``
-     - picture height in luma samples, a multiple of 8 from 8 to 4088
+     - picture height in luma samples, a multiple of 8 from 8 to 4088 (the field
+       has 12 bits)
    * - [43:28]
      - ``picture_id``
      - carried to the output
@@ -336,9 +337,9 @@ The output TU record has the same layout. Its header beat repeats the input head
 with these changes: ``qp`` [44:39] holds the QP of the output levels (qp_out, or
 the input QP when ``pass`` is 1), and bits [127:80] are 0. Bits [79:45] are copied
 as received, without the masking by picture bounds. The level beats hold the output
-levels L' in the same order. The output QP is
+levels L' in the same order. The output QP is::
 
-  qp_out = min(51, max(0, qp + qp_delta)),
+  qp_out = min(51, max(0, qp + qp_delta))
 
 with the ``qp_delta`` of the TU's plane from the configuration in force when the
 header was accepted.
@@ -488,7 +489,7 @@ says the order is free, the testbench must accept either outcome.
      - The order is free. Each such record is either processed as normal or lost
        with the FIFO flush. A lost TU whose header was accepted is bad.
    * - ``rst_n`` alone in the middle of an input record
-     - Every beat transferred before ``in_ready`` fell is lost, with the
+     - Every record still in the FIFO or the pipeline is lost, and so is the
        configuration. Beats after the release are discarded until ``in_first``.
    * - ``rst_n`` alone in the middle of an output record
      - The record is cut. The next output record starts with ``out_first``.
@@ -521,11 +522,14 @@ The block checks only what is listed under Record checks. The decoder must also
 guarantee the following, and the result is undefined otherwise.
 
 * TU records arrive in decoding order. CTUs (64x64 luma, 32x32 chroma) are in raster
-  order within the picture, and within a CTU each plane's TUs are in z-scan order. A
-  CTU may be left without TU records, but no later TU may then mark a sample of it
-  available.
-* An availability bit is set only for samples inside the picture that belong to a TU
-  of the same picture already sent and accepted (bad TUs count as accepted).
+  order within the picture, and within a CTU each plane's TUs are in z-scan order.
+  The CTU of a TU at (x, y) is (x >> 6, y >> 6) for luma and (x >> 5, y >> 5) for
+  chroma. A CTU may be left without TU records, but no later TU may then mark a
+  sample of it available.
+* An availability bit for a segment inside the picture is set only when every sample
+  of the segment belongs to a TU of the same picture that was sent before and
+  accepted (bad TUs count as accepted). Bits for segments outside the picture are
+  masked by the block.
 * Picture width and height are multiples of 8 within the ranges above. The block
   does not check them.
 * The TU's ``qp`` is 0 to 51.
