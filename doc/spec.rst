@@ -437,8 +437,8 @@ Neighbour SRAM.
      - Contents
    * - 0 to 66
      - above frontier 0
-     - luma corner word (sample in [9:0]), 32 luma words (128 samples from the
-       CTU's left column), Cb corner word, 16 Cb words, Cr corner word, 16 Cr words
+     - luma corner word (sample in [9:0]), 32 luma words (128 samples from column
+       x0 on), Cb corner word, 16 Cb words, Cr corner word, 16 Cr words
    * - 67 to 133
      - above frontier 1
      - the same layout
@@ -606,19 +606,20 @@ them, for ``rst_n`` and ``in_rst_n`` in each domain.
      - Definition and use
    * - ``core_rst``
      - ``clk``
-     - not sync_clk(``rst_n``): resets every ``clk`` flop (configuration, picture
-       state, pipeline, output)
+     - not sync_clk(``rst_n``), which resets every ``clk`` flop (configuration,
+       picture state, pipeline, output)
    * - ``in_side_rst``
      - ``clk``
-     - not sync_clk(``in_rst_n``): tells unpack that the input side was reset
+     - not sync_clk(``in_rst_n``), which tells unpack that the input side was reset
    * - ``rd_rst``
      - ``clk``
-     - a flop loaded with ``core_rst`` or ``in_side_rst``: resets the FIFO read side
-       and stops its reads
+     - a flop loaded with ``core_rst`` or ``in_side_rst``, which resets the FIFO
+       read side and stops its reads
    * - ``wr_rst``
      - ``in_clk``
      - a flop loaded with not sync_in(``rst_n``) or not sync_in(``in_rst_n``) or
-       sync_in(``rd_rst``), the last through ``trq_sync``: resets the FIFO write side
+       sync_in(``rd_rst``) (the last through ``trq_sync``), which resets the FIFO
+       write side
    * - ``in_ready``
      - ``in_clk``
      - a flop loaded at the same edge as ``wr_rst`` with (not the next ``wr_rst``)
@@ -662,11 +663,10 @@ chains, stitched by placement after the first global placement. No chain crosses
 clock domain. The chains are split between the domains in proportion to their flop
 counts, at least one for ``in_clk``, and the chain lengths within a domain differ by
 at most one flop. The ``in_clk`` domain holds about 1,060 flops (the FIFO's 8 x 130
-storage flops and its pointers). The flop counts and the
-split are stated at RTL freeze. The kit's
-scan flop has only an inverted output, so each chain inverts once per flop. Clock
-gates are ``trq_clock_gate`` with SE on ``scan_en``, used on wide register banks with a
-common enable, so every gated clock runs during shift.
+storage flops and its pointers). The flop counts and the split are stated at RTL
+freeze. The kit's scan flop has only an inverted output, so each chain inverts once
+per flop. Clock gates are ``trq_clock_gate`` with SE on ``scan_en``, used on wide
+register banks with a common enable, so every gated clock runs during shift.
 
 Rates and latency
 =================
@@ -742,7 +742,7 @@ of the RTL:
      - stated at RTL freeze
 
 The chain figure is the cycles from the last input beat to the first output beat,
-plus K_EDGE. A second run checks the constants: in a chain of 4x4 luma TUs, each
+plus K_EDGE. A second run checks the constants. In a chain of 4x4 luma TUs, each
 reading the previous one's edge, with the input ahead and ``out_ready`` held high,
 consecutive first output beats are K_EDGE + K_PRED cycles apart.
 
@@ -836,12 +836,12 @@ Strap pitch
 The static drop on each rail must stay within 3% of 0.7 V, which is 21 mV for VDD
 and 21 mV for VSS. The block is fed at its M9 pins. The pitch is derived as follows.
 
-1. Currents: 3 mW / 0.7 V = 4.3 mA for each 256x128 and 2 mW / 0.7 V = 2.9 mA for
-   each 256x64, 29 mA for the eight macros. The logic power is taken from the
+1. Each 256x128 draws 3 mW / 0.7 V = 4.3 mA and each 256x64 draws 2 mW / 0.7 V =
+   2.9 mA, 29 mA for the eight macros. The logic power is taken from the
    synthesized netlist with the activity of the testbench's workload at TT, and
    spread evenly over the core less the macros and the keep-out.
-2. Resistances: the sheet resistances of M1, M2, M8 and M9 and the via resistances
-   are the kit's, as the sign-off IR check uses them.
+2. The sheet resistances of M1, M2, M8 and M9 and the via resistances are the
+   kit's, as the sign-off IR check uses them.
 3. The drop is the sum of three parts in series: M8 between M9 straps, the via
    stacks, and the cell rails between stacks. A strap segment of length s and width w
    fed at both ends that draws a current I evenly along it drops I x R / 8, with
