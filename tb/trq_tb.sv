@@ -1,0 +1,887 @@
+`timescale 1ns / 1ps
+
+module trq_tb;
+
+  import trq_model_pkg::*;
+  import trq_stim_pkg::*;
+
+  // chain constants, provisional until the specification states them
+  localparam int K_EDGE = 20;
+  localparam int K_PRED = 20;
+
+  localparam real IN_CLK_PERIOD = 1.25;
+  localparam real IN_CLK_PHASE = 0.437;
+  localparam int STALL_LIMIT = 20000;
+  localparam int ERROR_LIMIT = 10;
+
+  real clk_period = 1.0;
+  string test_name = "workload";
+  int seed = 1;
+  longint max_cycles = 3000000;
+
+  logic clk = 1'b0;
+  logic in_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic in_rst_n = 1'b0;
+  logic in_valid = 1'b0;
+  logic in_first = 1'b0;
+  logic in_last = 1'b0;
+  logic [127:0] in_data = '0;
+  logic in_ready;
+  logic out_valid;
+  logic out_first;
+  logic out_last;
+  logic [127:0] out_data;
+  logic out_ready = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  trq dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_clk(in_clk),
+    .in_rst_n(in_rst_n),
+    .in_valid(in_valid),
+    .in_first(in_first),
+    .in_last(in_last),
+    .in_data(in_data),
+    .in_ready(in_ready),
+    .out_valid(out_valid),
+    .out_first(out_first),
+    .out_last(out_last),
+    .out_data(out_data),
+    .out_ready(out_ready),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  trq_model model;
+  trq_stimulus stim;
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(IN_CLK_PHASE);
+    forever begin
+      #(IN_CLK_PERIOD / 2.0);
+      in_clk = ~in_clk;
+    end
+  end
+
+  // run state
+  longint clk_cycles = 0;
+  longint in_cycles = 0;
+  int error_count = 0;
+  longint progress_cycle = 0;
+
+  stim_beat_t current;
+  bit presenting = 1'b0;
+  bit accepted = 1'b0;
+  bit input_hold = 1'b1;
+  int input_gap_pct = 0;
+  bit in_checks_on = 1'b0;
+  bit in_reset_window = 1'b0;
+  longint beats_in = 0;
+  longint last_accept_cycle = 0;
+  longint first_accept_cycle = -1;
+  longint release_in_cycle = -1;
+  longint first_after_release = -1;
+
+  typedef enum int {
+    READY_HIGH,
+    READY_RANDOM,
+    READY_SPELLS
+  } ready_mode_t;
+
+  ready_mode_t ready_mode = READY_HIGH;
+  int ready_pct = 50;
+  bit out_hold = 1'b0;
+  bit out_checks_on = 1'b0;
+  bit flag_checks_on = 1'b0;
+  bit out_reset_window = 1'b0;
+  bit core_reset_active = 1'b1;
+  real reset_asserted_at = 0.0;
+  longint beats_out = 0;
+  longint records_out = 0;
+  int beat_in_record = 0;
+  logic [127:0] expected_header = '0;
+  longint last_out_cycle = 0;
+  longint record_start_cycles[$];
+  bit stalled = 1'b0;
+  logic [129:0] stalled_beat = '0;
+
+  function automatic void finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+      $error("testbench found %0d errors", error_count);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("BENCH ERROR at %0.3f ns, clk cycle %0d: %s", $realtime, clk_cycles, message);
+    if (error_count >= ERROR_LIMIT) finish_run();
+  endfunction
+
+  function automatic string describe(logic [127:0] header);
+    case (header[3:0])
+      4'd2: return $sformatf("picture start %0dx%0d id %0d", header[15:4], header[27:16], header[43:28]);
+      4'd3: return $sformatf("TU plane %0d size %0d at (%0d,%0d) mode %0d qp %0d", header[5:4],
+                             1 << header[8:6], header[20:9], header[32:21], header[38:33], header[44:39]);
+      default: return $sformatf("record of type %0d", header[3:0]);
+    endcase
+  endfunction
+
+  function automatic int records_pending();
+    int count;
+    count = 0;
+    foreach (model.expected[i]) begin
+      if (model.expected[i].first) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic bit work_pending();
+    return stim.beats.size() > 0 || presenting || model.expected.size() > 0;
+  endfunction
+
+  // input monitor
+  always @(posedge in_clk) begin
+    in_cycles++;
+    if (in_checks_on && $isunknown(in_ready)) fail("in_ready is unknown");
+    if (in_reset_window && in_ready !== 1'b0) fail("in_ready is high while the input side is held in reset");
+    if (in_valid === 1'b1 && in_ready === 1'b1) begin
+      model.push_beat(in_data, in_first, in_last);
+      accepted = 1'b1;
+      beats_in++;
+      progress_cycle = clk_cycles;
+      last_accept_cycle = clk_cycles;
+      if (first_accept_cycle < 0) first_accept_cycle = clk_cycles;
+      if (release_in_cycle >= 0 && first_after_release < 0) begin
+        first_after_release = in_cycles - release_in_cycle;
+      end
+    end
+  end
+
+  // input driver
+  always @(negedge in_clk) begin
+    if (accepted) begin
+      accepted = 1'b0;
+      presenting = 1'b0;
+    end
+    if (!presenting && !input_hold && stim != null && stim.beats.size() > 0) begin
+      if (stim.beats[0].idle > 0) begin
+        stim.beats[0].idle--;
+      end else if (!chance(input_gap_pct)) begin
+        current = stim.beats.pop_front();
+        presenting = 1'b1;
+      end
+    end
+    if (presenting) begin
+      in_valid <= 1'b1;
+      in_first <= current.first;
+      in_last <= current.last;
+      in_data <= current.data;
+    end else begin
+      in_valid <= 1'b0;
+      in_first <= 1'($urandom());
+      in_last <= 1'($urandom());
+      in_data <= {$urandom(), $urandom(), $urandom(), $urandom()};
+    end
+  end
+
+  // output checker
+  function automatic void check_output();
+    trq_beat_t expected;
+    beats_out++;
+    progress_cycle = clk_cycles;
+    last_out_cycle = clk_cycles;
+    if (out_first === 1'b1) begin
+      records_out++;
+      record_start_cycles.push_back(clk_cycles);
+    end
+    if (model.expected.size() == 0) begin
+      fail($sformatf("unexpected output beat: first %b last %b data %h", out_first, out_last, out_data));
+      return;
+    end
+    expected = model.expected.pop_front();
+    if (expected.first) begin
+      expected_header = expected.data;
+      beat_in_record = 0;
+    end
+    if (out_first !== expected.first || out_last !== expected.last || out_data !== expected.data) begin
+      fail($sformatf({"output beat %0d of record %0d (%s) differs\n",
+                      "  expected first %b last %b data %h\n",
+                      "  received first %b last %b data %h"},
+                     beat_in_record, records_out, describe(expected_header),
+                     expected.first, expected.last, expected.data, out_first, out_last, out_data));
+    end
+    beat_in_record++;
+  endfunction
+
+  always @(posedge clk) begin
+    clk_cycles++;
+    if (out_checks_on) begin
+      if ($isunknown(out_valid)) fail("out_valid is unknown");
+      if (flag_checks_on && ($isunknown(out_first) || $isunknown(out_last))) begin
+        fail("out_first or out_last is unknown");
+      end
+      if (out_reset_window && out_valid !== 1'b0) fail("out_valid is high while the core is held in reset");
+      if (stalled && !core_reset_active && (out_valid !== 1'b1 || {out_first, out_last, out_data} !== stalled_beat)) begin
+        fail("output beat withdrawn or changed before its transfer");
+      end
+      if (out_valid === 1'b1 && out_ready === 1'b1) check_output();
+      stalled = out_valid === 1'b1 && out_ready !== 1'b1;
+      stalled_beat = {out_first, out_last, out_data};
+    end
+    if (!work_pending() || out_hold || core_reset_active) progress_cycle = clk_cycles;
+    if (clk_cycles - progress_cycle > STALL_LIMIT) begin
+      fail($sformatf("no transfer for %0d cycles with %0d input beats and %0d output beats pending",
+                     STALL_LIMIT, stim.beats.size(), model.expected.size()));
+      finish_run();
+    end
+    if (clk_cycles > max_cycles) begin
+      fail("run exceeded its cycle limit");
+      finish_run();
+    end
+  end
+
+  // output ready
+  int spell_left = 0;
+  bit spell_level = 1'b0;
+
+  always @(negedge clk) begin
+    bit ready;
+    case (ready_mode)
+      READY_HIGH: ready = 1'b1;
+      READY_RANDOM: ready = chance(ready_pct);
+      default: begin
+        if (spell_left > 0) begin
+          spell_left--;
+          ready = spell_level;
+        end else if (pick(300) == 0) begin
+          spell_left = pick_range(50, 1500);
+          spell_level = chance(30);
+          ready = spell_level;
+        end else begin
+          ready = chance(ready_pct);
+        end
+      end
+    endcase
+    out_ready <= ready && !out_hold;
+  end
+
+  // sequencing
+
+  task automatic wait_input_sent();
+    while (stim.beats.size() > 0 || presenting) @(posedge in_clk);
+  endtask
+
+  // waits for every expected beat, then watches a quiet spell for stray output
+  task automatic drain(int settle = 300);
+    wait_input_sent();
+    while (model.expected.size() > 0) @(posedge clk);
+    repeat (settle) @(posedge clk);
+  endtask
+
+  // in_rst_n alone is asserted only with the input quiet and the FIFO drained by the
+  // caller, because the model can't tell which accepted beats were still in the FIFO.
+  // A core reset loses all of them, so it needs neither.
+  task automatic reset_assert(bit core, bit input_side, real stagger = 0.0);
+    input_hold = 1'b1;
+    if (!core) begin
+      do begin
+        @(negedge in_clk);
+        #0.05;
+      end while (presenting);
+    end
+    #(0.1 + real'(pick(400)) / 1000.0);
+    core_reset_active = core;
+    if (input_side) in_rst_n = 1'b0;
+    if (core && stagger > 0.0) #(stagger);
+    if (core) rst_n = 1'b0;
+    reset_asserted_at = $realtime;
+    fork
+      begin
+        repeat (4) @(posedge in_clk);
+        #0.05;
+        if (in_ready !== 1'b0) fail("in_ready is still high four in_clk edges after reset assertion");
+        in_reset_window = 1'b1;
+      end
+      begin
+        if (core) begin
+          repeat (4) @(posedge clk);
+          #0.05;
+          if (out_valid !== 1'b0) fail("out_valid is still high four clk edges after rst_n assertion");
+          out_reset_window = 1'b1;
+        end
+      end
+    join
+    if (core) begin
+      model.reset_core();
+      model.expected.delete();
+    end else begin
+      model.reset_input();
+    end
+    input_hold = 1'b0;
+  endtask
+
+  task automatic reset_release(real low_ns = 14.0, real stagger = 0.0);
+    real released_at;
+    if ($realtime - reset_asserted_at < low_ns) #(low_ns - ($realtime - reset_asserted_at));
+    #(real'(pick(500)) / 1000.0);
+    rst_n = 1'b1;
+    if (stagger > 0.0) #(stagger);
+    in_rst_n = 1'b1;
+    released_at = $realtime;
+    in_reset_window = 1'b0;
+    out_reset_window = 1'b0;
+    core_reset_active = 1'b0;
+    release_in_cycle = in_cycles;
+    first_after_release = -1;
+    forever begin
+      @(posedge in_clk);
+      #0.05;
+      if (in_ready === 1'b1) break;
+      if ($realtime - released_at > 10.0 + IN_CLK_PERIOD) begin
+        fail("in_ready did not rise within 10 ns of reset release");
+        break;
+      end
+    end
+  endtask
+
+  task automatic report_first_transfer(string what);
+    while (first_after_release < 0) @(posedge in_clk);
+    $display("%s: first transfer %0d in_clk edges after reset release", what, first_after_release);
+  endtask
+
+  // both resets from time zero, as after power-up
+  task automatic power_up_reset();
+    fork
+      begin
+        repeat (6) @(posedge in_clk);
+        #0.05;
+        in_checks_on = 1'b1;
+        if (in_ready !== 1'b0) fail("in_ready is not low in reset");
+        in_reset_window = 1'b1;
+      end
+      begin
+        repeat (6) @(posedge clk);
+        #0.05;
+        out_checks_on = 1'b1;
+        if (out_valid !== 1'b0) fail("out_valid is not low in reset");
+        out_reset_window = 1'b1;
+      end
+    join
+    input_hold = 1'b0;
+    reset_release(25.0, 0.7);
+    flag_checks_on = 1'b1;
+  endtask
+
+  function automatic real rate(longint samples);
+    return real'(samples) / real'(last_out_cycle - first_accept_cycle);
+  endfunction
+
+  // tests
+
+  task automatic run_workload();
+    longint samples;
+    stim.config_record(6, 4, 4);
+    stim.picture_start(512, 192, 1);
+    stim.plan_picture();
+    samples = stim.planned_samples();
+    stim.emit();
+    first_accept_cycle = -1;
+    drain();
+    $display("workload: %0d TUs, %0d samples, 4x4 luma share %0.1f%%, %0d cycles", stim.tu_records, samples,
+             100.0 * real'(stim.luma_area_4x4) / real'(stim.luma_area), last_out_cycle - first_accept_cycle);
+    if (stim.luma_area_4x4 * 10 > stim.luma_area) fail("4x4 TUs cover more than a tenth of the luma area");
+    $display("FIGURE mixed_rate %0.3f", rate(samples));
+    $display("FIGURE cycles %0d", last_out_cycle - first_accept_cycle);
+  endtask
+
+  // each TU of the row reads the right column or the bottom row of the one before
+  task automatic plan_chain(int count, int x_start);
+    int qp;
+    qp = stim.qp_base;
+    for (int i = 0; i < count; i++) begin
+      int x;
+      int y;
+      x = x_start + (i / 4) * 8 + (i % 2) * 4;
+      y = ((i % 4) / 2) * 4;
+      stim.plan(stim.plan_tu(0, 2, x, y, stim.luma_mode(), qp));
+    end
+  endtask
+
+  task automatic run_small();
+    longint samples;
+    int latency;
+    int worst;
+    int first_record;
+    int spacing;
+    int low;
+    int high;
+    stim.config_record(6, 4, 4);
+    stim.leaf32_pct = 0;
+    stim.leaf16_pct = 0;
+    stim.split8_pct = 100;
+    stim.limit_4x4_permille = 1000;
+    first_accept_cycle = -1;
+    stim.picture_start(128, 64, 2);
+    stim.plan_picture();
+    samples = stim.planned_samples();
+    stim.emit();
+    drain();
+    $display("small: %0d TUs, %0d samples, %0d cycles", stim.tu_records, samples, last_out_cycle - first_accept_cycle);
+    $display("FIGURE small_rate %0.3f", rate(samples));
+
+    // isolated 4x4 luma TUs, nothing else in flight
+    stim.chroma = 1'b0;
+    stim.picture_start(64, 8, 3);
+    drain();
+    plan_chain(32, 0);
+    worst = 0;
+    for (int i = 0; i < 4; i++) begin
+      stim.emit(1);
+      drain(100);
+      // counted from the first clk edge after the last beat's transfer
+      latency = int'(record_start_cycles[$] - last_accept_cycle) - 1;
+      $display("isolated 4x4 luma TU %0d: %0d cycles from its last input beat to its first output beat", i, latency);
+      if (latency > worst) worst = latency;
+    end
+    $display("FIGURE chain_latency_cycles %0d", worst + K_EDGE);
+
+    // dependent chain, spacing of first output beats in steady state
+    first_record = record_start_cycles.size();
+    stim.emit();
+    drain();
+    low = 1 << 30;
+    high = 0;
+    for (int i = first_record + 4; i < record_start_cycles.size(); i++) begin
+      spacing = int'(record_start_cycles[i] - record_start_cycles[i - 1]);
+      if (spacing < low) low = spacing;
+      if (spacing > high) high = spacing;
+    end
+    $display("dependent 4x4 chain: first output beats %0d to %0d cycles apart, expected %0d", low, high,
+             K_EDGE + K_PRED);
+    assert (low == K_EDGE + K_PRED && high == K_EDGE + K_PRED)
+    else fail($sformatf("chain spacing %0d to %0d differs from K_EDGE + K_PRED = %0d", low, high,
+                        K_EDGE + K_PRED));
+  endtask
+
+  task automatic run_throughput();
+    longint samples;
+    real measured;
+    stim.config_record(4, 2, 2);
+    stim.leaf32_pct = 100;
+    first_accept_cycle = -1;
+    stim.picture_start(384, 128, 4);
+    stim.plan_picture();
+    samples = stim.planned_samples();
+    stim.emit();
+    drain();
+    measured = rate(samples);
+    $display("32x32 luma and 16x16 chroma: %0d samples in %0d cycles", samples, last_out_cycle - first_accept_cycle);
+    $display("FIGURE large_rate %0.3f", measured);
+    if (measured < 1.9) fail($sformatf("rate %0.3f on 32x32 and 16x16 TUs is below 1.9 samples per cycle", measured));
+  endtask
+
+  task automatic run_layout();
+    tu_fields_t tu;
+    int qp;
+
+    // first TU of a picture with nothing available, partial CTUs at both edges
+    stim.config_record(6, 3, 5);
+    stim.picture_start(200, 136, 10);
+    stim.outside_pct = 40;
+    stim.split8_pct = 0;
+    stim.force_mode = 1;
+    stim.leaf(0, 0, 3);
+    stim.force_mode = -1;
+    stim.split8_pct = 40;
+    stim.leaf(8, 0, 3);
+    stim.leaf(0, 8, 3);
+    stim.leaf(8, 8, 3);
+    stim.coding_block(16, 0, 4);
+    stim.coding_block(0, 16, 4);
+    stim.coding_block(16, 16, 4);
+    stim.coding_block(32, 0, 5);
+    stim.coding_block(0, 32, 5);
+    stim.coding_block(32, 32, 5);
+    for (int row = 0; row < 3; row++) begin
+      for (int column = 0; column < 4; column++) begin
+        if (row > 0 || column > 0) stim.plan_ctu(column, row);
+      end
+    end
+    stim.emit();
+    stim.outside_pct = 0;
+    drain();
+
+    // 8x8 TU at (0,8) reading the above-right samples of the 4x4 TU at (12,4), sent
+    // right after it with luma first, then again in a second CTU with chroma between
+    stim.picture_start(128, 64, 11);
+    qp = 32;
+    for (int ctu = 0; ctu < 2; ctu++) begin
+      int x0;
+      x0 = 64 * ctu;
+      stim.plan(stim.plan_tu(0, 3, x0, 0, 0, qp));
+      if (ctu == 1) begin
+        stim.plan(stim.plan_tu(1, 2, x0 / 2, 0, 0, qp));
+        stim.plan(stim.plan_tu(2, 2, x0 / 2, 0, 0, qp));
+      end
+      for (int q = 0; q < 4; q++) begin
+        tu = stim.plan_tu(0, 2, x0 + 8 + (q % 2) * 4, (q / 2) * 4, q == 3 ? 10 : 26, qp);
+        if (q == 3) tu.level_kind = LEVELS_DENSE;
+        stim.plan(tu);
+      end
+      if (ctu == 1) begin
+        stim.plan(stim.plan_tu(1, 2, x0 / 2 + 4, 0, 1, qp));
+        stim.plan(stim.plan_tu(2, 2, x0 / 2 + 4, 0, 1, qp));
+      end
+      tu = stim.plan_tu(0, 3, x0, 8, 34, qp);
+      if (tu.avail_above[3:2] !== 2'b11) fail("layout: the 8x8 TU at (0,8) does not read its above-right samples");
+      stim.plan(tu);
+      stim.plan(stim.plan_tu(0, 3, x0 + 8, 8, 2, qp));
+      if (ctu == 0) begin
+        for (int q = 0; q < 4; q++) begin
+          stim.plan(stim.plan_tu(1, 2, (q % 2) * 4, (q / 2) * 4, 34, qp));
+        end
+        for (int q = 0; q < 4; q++) begin
+          stim.plan(stim.plan_tu(2, 2, (q % 2) * 4, (q / 2) * 4, 18, qp));
+        end
+      end else begin
+        stim.plan(stim.plan_tu(1, 2, x0 / 2, 4, 34, qp));
+        stim.plan(stim.plan_tu(2, 2, x0 / 2, 4, 34, qp));
+        stim.plan(stim.plan_tu(1, 2, x0 / 2 + 4, 4, 34, qp));
+        stim.plan(stim.plan_tu(2, 2, x0 / 2 + 4, 4, 34, qp));
+      end
+      stim.coding_block(x0 + 16, 0, 4);
+      stim.coding_block(x0, 16, 4);
+      stim.coding_block(x0 + 16, 16, 4);
+      stim.coding_block(x0 + 32, 0, 5);
+      stim.coding_block(x0, 32, 5);
+      stim.coding_block(x0 + 32, 32, 5);
+    end
+    stim.emit();
+    drain();
+
+    // second slice from CTU 2: the top-right 32x32 TU of CTU (1,1) has its corner and
+    // above in the first slice and its above-right in its own
+    stim.picture_start(256, 128, 12);
+    stim.slice_starts.push_back(2);
+    for (int column = 0; column < 4; column++) stim.plan_ctu(column, 0);
+    stim.plan_ctu(0, 1);
+    stim.leaf32_pct = 100;
+    stim.plan_ctu(1, 1);
+    stim.leaf32_pct = 25;
+    stim.plan_ctu(2, 1);
+    stim.plan_ctu(3, 1);
+    foreach (stim.planned[i]) begin
+      tu = stim.planned[i];
+      if (tu.plane == 0 && tu.x == 96 && tu.y == 64
+          && (tu.avail_corner !== 1'b0 || tu.avail_above[7:0] !== 8'h00 || tu.avail_above[15:8] !== 8'hff)) begin
+        fail("layout: slice case does not have the intended availability");
+      end
+    end
+    stim.emit();
+    drain();
+
+    // a 32x32 chroma TU at the left edge of a new slice: the substitution search
+    // passes the whole left column, the corner and the above row before it finds
+    // the above-right samples
+    stim.picture_start(128, 128, 13);
+    stim.slice_starts.push_back(1);
+    stim.plan_ctu(0, 0);
+    stim.plan_ctu(1, 0);
+    qp = 30;
+    for (int plane = 1; plane < 3; plane++) begin
+      tu = stim.plan_tu(plane, 5, 0, 32, 34, qp);
+      tu.level_kind = LEVELS_DENSE;
+      stim.plan(tu);
+    end
+    stim.chroma = 1'b0;
+    stim.plan_ctu(0, 1);
+    stim.chroma = 1'b1;
+    stim.plan_ctu(1, 1);
+    stim.emit();
+    drain();
+
+    // full line width: CTUs at the right edge of a 3840-wide picture and the row
+    // below, with the CTUs between left out
+    stim.picture_start(3840, 128, 14);
+    stim.plan_ctu(0, 0);
+    stim.plan_ctu(58, 0);
+    stim.plan_ctu(59, 0);
+    stim.plan_ctu(0, 1);
+    stim.plan_ctu(57, 1);
+    stim.plan_ctu(58, 1);
+    stim.plan_ctu(59, 1);
+    stim.emit();
+    drain();
+
+    // smallest picture
+    stim.picture_start(8, 8, 15);
+    stim.plan_picture();
+    stim.emit();
+    drain();
+  endtask
+
+  task automatic run_errors();
+    stim.config_record(5, 3, 3);
+    stim.picture_start(192, 128, 20);
+    stim.config_pct = 4;
+    stim.discard_pct = 10;
+    stim.bad_pct = 5;
+    stim.stray_pct = 3;
+    stim.pass_pct = 10;
+    stim.plan_picture();
+    stim.emit();
+    drain();
+
+    // QP clipping at both ends and saturating levels
+    stim.config_pct = 0;
+    stim.discard_pct = 0;
+    stim.bad_pct = 0;
+    stim.stray_pct = 0;
+    stim.config_record(63, -64, 40);
+    stim.picture_start(64, 64, 21);
+    stim.qp_base = 48;
+    stim.plan_picture();
+    foreach (stim.planned[i]) stim.planned[i].level_kind = LEVELS_EXTREME;
+    stim.emit();
+    stim.config_record(-64, 63, -30);
+    stim.picture_start(64, 64, 22);
+    stim.qp_base = 3;
+    stim.plan_picture();
+    foreach (stim.planned[i]) begin
+      stim.planned[i].level_kind = LEVELS_EXTREME;
+      stim.planned[i].strong_smoothing = 1'b1;
+    end
+    stim.emit();
+    drain();
+
+    // pictures that follow each other with TUs still in flight
+    stim.qp_base = 30;
+    stim.config_pct = 10;
+    for (int i = 0; i < 3; i++) begin
+      stim.picture_start(72 + 8 * i, 40 + 16 * i, 23 + i);
+      stim.plan_picture();
+      stim.emit();
+    end
+    drain();
+  endtask
+
+  task automatic run_stall();
+    ready_mode = READY_SPELLS;
+    ready_pct = 50;
+    input_gap_pct = 20;
+    stim.config_record(5, 3, 4);
+    stim.config_pct = 2;
+    stim.picture_start(256, 128, 30);
+    stim.plan_picture();
+    stim.emit();
+    stim.picture_start(136, 72, 31);
+    stim.plan_picture();
+    stim.emit();
+    drain();
+    $display("stall: %0d output beats in %0d records", beats_out, records_out);
+  endtask
+
+  task automatic run_reset_input();
+    beat_queue_t rest;
+    ready_mode = READY_RANDOM;
+    ready_pct = 70;
+    stim.leaf32_pct = 10;
+    stim.config_record(5, 3, 3);
+    stim.picture_start(256, 128, 40);
+    stim.plan_picture();
+    stim.emit(30);
+    drain();
+
+    // in the middle of a TU record, input quiet while its header reaches unpack
+    rest = stim.emit_part();
+    drain(60);
+    reset_assert(1'b0, 1'b1);
+    stim.push_queue(rest);
+    reset_release();
+    report_first_transfer("in_rst_n in a record");
+    stim.emit(30);
+    drain();
+
+    // while idle: the next record's first beat is offered during the reset
+    reset_assert(1'b0, 1'b1);
+    stim.emit(30);
+    reset_release();
+    report_first_transfer("in_rst_n while idle");
+    drain();
+
+    // while the pipeline is busy and the input quiet: at most two TUs are left,
+    // so their levels are already past the FIFO; a stray beat is offered
+    stim.emit(40);
+    wait_input_sent();
+    while (records_pending() > 2) @(posedge clk);
+    repeat (40) @(posedge in_clk);
+    reset_assert(1'b0, 1'b1);
+    stim.push(stim.filler(), 1'b0, 1'b1);
+    stim.emit(30);
+    reset_release();
+    report_first_transfer("in_rst_n with the pipeline busy");
+    drain();
+
+    // twice in a row, the second cutting a record again
+    rest = stim.emit_part();
+    drain(60);
+    reset_assert(1'b0, 1'b1);
+    reset_release();
+    repeat (20) @(posedge in_clk);
+    reset_assert(1'b0, 1'b1);
+    stim.push_queue(rest);
+    reset_release(20.0);
+    stim.emit();
+    drain();
+  endtask
+
+  // records that the block must discard after a core reset, before a picture starts
+  task automatic send_before_picture(tu_fields_t tu);
+    stim.push_queue(stim.tu_beats(tu, LEVELS_TYPICAL));
+    stim.push(stim.picture_beat(64, 64, 99), 1'b1, 1'b1);
+  endtask
+
+  task automatic run_reset_core();
+    beat_queue_t rest;
+    tu_fields_t old_tu;
+    longint base;
+    ready_mode = READY_RANDOM;
+    ready_pct = 80;
+    stim.config_record(5, 3, 3);
+    stim.picture_start(192, 128, 50);
+    stim.leaf32_pct = 100;
+    stim.plan_ctu(0, 0);
+    stim.plan_ctu(1, 0);
+    stim.leaf32_pct = 25;
+    stim.emit(3);
+    drain();
+
+    // cut an output record and an input record: hold the output in the middle of a
+    // 32x32 record, let the input run into the stall, then reset
+    base = beats_out;
+    stim.emit(3);
+    rest = stim.emit_part(40);
+    while (beats_out < base + 50) @(posedge clk);
+    out_hold = 1'b1;
+    repeat (200) @(posedge clk);
+    old_tu = stim.planned[0];
+    reset_assert(1'b1, 1'b0);
+    stim.beats.delete();
+    stim.planned.delete();
+    stim.push_queue(rest);
+    send_before_picture(old_tu);
+    stim.config_record(7, 2, 5);
+    send_before_picture(old_tu);
+    stim.picture_start(128, 64, 51);
+    stim.plan_ctu(0, 0);
+    stim.plan_ctu(1, 0);
+    stim.emit();
+    out_hold = 1'b0;
+    reset_release();
+    report_first_transfer("rst_n in an output record");
+    drain();
+
+    // idle, a configuration record is offered during the reset
+    reset_assert(1'b1, 1'b0);
+    stim.config_record(4, 6, 2);
+    stim.picture_start(64, 128, 52);
+    stim.plan_picture();
+    stim.emit();
+    reset_release(12.0);
+    report_first_transfer("rst_n while idle");
+    drain();
+
+    // both at once in the middle of a TU record with the output running
+    stim.picture_start(192, 64, 53);
+    stim.plan_picture();
+    stim.emit(10);
+    rest = stim.emit_part();
+    wait_input_sent();
+    reset_assert(1'b1, 1'b1);
+    stim.planned.delete();
+    stim.push_queue(rest);
+    stim.config_record(3, 3, 3);
+    stim.picture_start(192, 64, 54);
+    stim.plan_picture();
+    stim.emit();
+    reset_release();
+    report_first_transfer("both resets in a record");
+    drain();
+
+    // overlapping: in_rst_n first, rst_n released first; a picture start offered
+    // before any configuration is discarded
+    reset_assert(1'b1, 1'b1, 3.3);
+    stim.push(stim.picture_beat(64, 64, 98), 1'b1, 1'b1);
+    stim.config_record(6, 5, 4);
+    stim.picture_start(64, 64, 55);
+    stim.plan_picture();
+    stim.emit();
+    reset_release(16.0, 5.1);
+    report_first_transfer("overlapping resets");
+    drain();
+
+    // rst_n with the output streaming: beats up to the fourth edge count
+    stim.leaf32_pct = 100;
+    stim.picture_start(128, 64, 56);
+    stim.plan_picture();
+    stim.emit();
+    base = beats_out;
+    while (beats_out < base + 100) @(posedge clk);
+    reset_assert(1'b1, 1'b0);
+    stim.beats.delete();
+    stim.config_record(5, 3, 3);
+    stim.leaf32_pct = 25;
+    stim.picture_start(128, 64, 57);
+    stim.plan_picture();
+    stim.emit();
+    reset_release();
+    drain();
+  endtask
+
+  initial begin
+    model = new();
+    stim = new();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($urandom(seed));
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+    power_up_reset();
+    case (test_name)
+      "workload": run_workload();
+      "small": run_small();
+      "throughput": run_throughput();
+      "layout": run_layout();
+      "errors": run_errors();
+      "stall": run_stall();
+      "reset_input": run_reset_input();
+      "reset_core": run_reset_core();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain(2000);
+    $display("%0d input beats, %0d output beats in %0d records, %0d clk cycles", beats_in, beats_out,
+             records_out, clk_cycles);
+    finish_run();
+  end
+
+endmodule
