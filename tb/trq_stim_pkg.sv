@@ -63,7 +63,7 @@ package trq_stim_pkg;
 
     stim_beat_t beats[$];
     tu_fields_t planned[$];
-    int pending_idle;
+    int pending_idle = 0;
 
     // content mix
     int leaf32_pct = 25;
@@ -86,18 +86,18 @@ package trq_stim_pkg;
     int stray_pct = 0;
 
     // picture in progress
-    int width;
-    int height;
+    int width = 8;
+    int height = 8;
     bit decoded[];
     int slice_starts[$];
 
     // tallies
-    longint tu_samples;
-    longint tu_records;
-    longint luma_area;
-    longint luma_area_4x4;
-    longint discarded_records;
-    longint bad_records;
+    longint tu_samples = 0;
+    longint tu_records = 0;
+    longint luma_area = 0;
+    longint luma_area_4x4 = 0;
+    longint discarded_records = 0;
+    longint bad_records = 0;
 
     function void push(logic [127:0] data, logic first, logic last);
       stim_beat_t beat;
