@@ -1,0 +1,110 @@
+WIDTH ?= 4
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+STAMPS := $(BUILD)/stamps
+RTL := rtl/trq_pkg.sv $(filter-out rtl/trq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/trq_func.sdc
+SHIFT_SDC := constraints/trq_shift.sdc
+CASES := $(wildcard tests/cases/*.tcl)
+
+include tools/tools.mk
+
+export PLATFORM_DIR
+export FLOW_BUILD := $(abspath $(FLOW_DIR))
+export FUNC_SDC := $(abspath $(FUNC_SDC))
+export NETLIST := $(abspath $(SYNTH_DIR)/trq.v)
+
+.PHONY: all ci synth floorplan pdn scan place stitch detail equiv early check check-cases picture clean FORCE
+
+all: detail
+
+# content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage runs again for new content, never for a new date.
+define stamp
+@mkdir -p $(@D)
+@(sha256sum $(filter-out FORCE,$^); echo '$(1)') | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_COMMON := flow/settings.tcl flow/load.tcl
+
+$(STAMPS)/synth: $(RTL) $(FUNC_SDC) tools/synth.tcl FORCE
+	$(call stamp,width $(WIDTH))
+$(STAMPS)/kit: flow/kit_rules.tcl flow/settings.tcl FORCE
+	$(call stamp)
+$(STAMPS)/floorplan: $(STAMPS)/synth $(STAMPS)/kit $(FLOW_COMMON) flow/floorplan.tcl flow/keepout.tcl flow/macros.tcl flow/pins.tcl FORCE
+	$(call stamp)
+$(STAMPS)/pdn: $(STAMPS)/floorplan $(FLOW_COMMON) flow/pdn.tcl FORCE
+	$(call stamp)
+$(STAMPS)/scan: $(STAMPS)/pdn $(FLOW_COMMON) flow/scan_swap.tcl FORCE
+	$(call stamp)
+$(STAMPS)/place: $(STAMPS)/scan $(FLOW_COMMON) flow/global_place.tcl flow/product_rules.tcl FORCE
+	$(call stamp)
+$(STAMPS)/stitch: $(STAMPS)/place $(FLOW_COMMON) flow/scan_stitch.tcl FORCE
+	$(call stamp)
+$(STAMPS)/detail: $(STAMPS)/stitch $(FLOW_COMMON) flow/detail_place.tcl flow/product_rules.tcl FORCE
+	$(call stamp)
+
+# synthesis
+$(SYNTH_DIR)/trq.v: $(STAMPS)/synth
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) $(SYNTH_DIR) $(WIDTH) $(FUNC_SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+
+# layout stages
+$(FLOW_DIR)/kit/make_tracks.tcl: $(STAMPS)/kit
+	tclsh flow/kit_rules.tcl $(PLATFORM_DIR) $(FLOW_DIR)/kit 4
+
+define layout_stage
+$(FLOW_DIR)/$(1).odb: $(STAMPS)/$(2) $(3)
+	@mkdir -p $(FLOW_DIR)
+	$(LAYOUT) flow/$(4).tcl > $(FLOW_DIR)/$(1).log 2>&1 || (tail -20 $(FLOW_DIR)/$(1).log; exit 1)
+	$(CHECK_LOG) $(FLOW_DIR)/$(1).log
+endef
+
+$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH_DIR)/trq.v $(FLOW_DIR)/kit/make_tracks.tcl,floorplan))
+$(eval $(call layout_stage,2_pdn,pdn,$(FLOW_DIR)/1_floorplan.odb,pdn))
+$(eval $(call layout_stage,3_scan_swap,scan,$(FLOW_DIR)/2_pdn.odb,scan_swap))
+$(eval $(call layout_stage,4_global_place,place,$(FLOW_DIR)/3_scan_swap.odb,global_place))
+$(eval $(call layout_stage,5_scan_stitch,stitch,$(FLOW_DIR)/4_global_place.odb,scan_stitch))
+$(eval $(call layout_stage,6_detail_place,detail,$(FLOW_DIR)/5_scan_stitch.odb,detail_place))
+
+synth: $(SYNTH_DIR)/trq.v
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pdn: $(FLOW_DIR)/2_pdn.odb
+scan: $(FLOW_DIR)/3_scan_swap.odb
+place: $(FLOW_DIR)/4_global_place.odb
+stitch: $(FLOW_DIR)/5_scan_stitch.odb
+detail: $(FLOW_DIR)/6_detail_place.odb
+
+# equivalence of the placed netlist with the RTL
+equiv: $(FLOW_DIR)/6_detail_place.odb
+	$(EQUIVALENCE) $(BUILD)/equiv $(FLOW_DIR)/6_equiv.v $(SYNTH_DIR)/stages $(WIDTH) $(RTL)
+
+# constraints and taps on the placed DEF
+early: $(FLOW_DIR)/6_detail_place.odb
+	$(SIGNOFF) run signoff/trq.toml --early $(FLOW_DIR)/6_detail_place.def
+
+# floorplan and scan targets
+check: $(FLOW_DIR)/6_detail_place.odb
+	CHECK_DB=$(abspath $(FLOW_DIR)/6_detail_place.odb) $(LAYOUT) scripts/check_layout.tcl
+
+# Each case spoils the placed design in one way, and the check must fail on it.
+check-cases: $(FLOW_DIR)/6_detail_place.odb
+	@for case in $(CASES); do \
+	  if CHECK_DB=$(abspath $(FLOW_DIR)/6_detail_place.odb) CHECK_CASE=$(abspath $$case) $(LAYOUT) scripts/check_layout.tcl > $(FLOW_DIR)/check_case.log 2>&1; then \
+	    echo "$$case: the check passed a spoiled design"; exit 1; \
+	  else \
+	    grep '^FAIL' $(FLOW_DIR)/check_case.log; echo "$$case: failed as it must"; \
+	  fi; \
+	done
+
+picture: runs/placement.png
+runs/placement.png: $(FLOW_DIR)/6_detail_place.odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
+
+ci: synth detail equiv early check check-cases
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equiv

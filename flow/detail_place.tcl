@@ -1,0 +1,31 @@
+source [file join [file dirname [info script]] load.tcl]
+read_stage $build_dir/5_scan_stitch.odb
+source [file join [file dirname [info script]] product_rules.tcl]
+check_constraints $build_dir/6_constraints.rpt
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# timing at placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $build_dir/6_worst_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $build_dir/6_worst_paths.rpt
+report_design_area
+
+write_stage 6_detail_place
+write_verilog $build_dir/6_detail_place.v
+
+# netlist for the equivalence check
+# The chains drive the scan outputs, which the RTL ties low, so they are taken off this copy.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+write_verilog -remove_cells {TAPCELL*} $build_dir/6_equiv.v

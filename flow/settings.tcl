@@ -1,0 +1,65 @@
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir $::env(FLOW_BUILD)
+set kit_dir $build_dir/kit
+set func_sdc $::env(FUNC_SDC)
+
+# libraries
+set liberty_files {}
+foreach flavor {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend liberty_files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_*.lib.gz]
+  }
+  lappend liberty_files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_*.lib]
+}
+lappend liberty_files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz]
+lappend liberty_files $platform_dir/lib/NLDM/fakeram_256x128.lib $platform_dir/lib/NLDM/fakeram_256x64.lib
+set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/fakeram_256x128.lef \
+  $platform_dir/lef/fakeram_256x64.lef]
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFL* DFFASR* DHL* DLL* ICG*}
+
+# floorplan
+set site_name asap7sc7p5t
+set target_utilization 0.52
+set aspect_ratio 1.2
+set core_margin 1.08
+set keepout_share 0.2
+set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# macros
+set line_sram_span {40.0 125.0}
+set macro_halo 1.08
+set hold_buffers_per_input 5
+set channel_fill 0.5
+set tap_distance 25
+
+# pins
+set input_stream_span 64.0
+set clock_pin_span 10.0
+
+# power grid
+set rail_width 0.018
+set m8_width 1.6
+set m8_pitch 10.8
+set m9_width 1.6
+set m9_pitch 20.48
+set m8_m9_cut_pitch 0.114
+set wide_strap_spacing 1.0
+set sram_strap_width 1.6
+set sram_strap_gap 4.096
+
+# product rules
+set reserved_m7_every 4
+set clock_trunk_layers M5-M6
+set signal_layers M2-M7
+set padding_sites 1
+set padding_min_signal_pins 5
+
+# scan
+set scan_chain_count 16
+set scan_bin_height 10.8
+
+# placement
+set placement_density 0.62

@@ -1,0 +1,50 @@
+include = "signoff/trq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/trq.v"
+def = "build/flow/6_detail_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trq_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_in_fifo.wr_gray", "u_in_fifo.rd_gray", "u_in_fifo.rd_rst"]
+reason = "FIFO pointers cross in Gray code, and the read-side reset reaches the write side through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_in_fifo.entry"]
+reason = "FIFO entries are read only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "in_rst_n"]
+modes = ["func"]
+reason = "outside resets, asserted and released at any time, sampled by the reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "in_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers while the chains shift"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after synthesis, and the RTL ties scan_out low"
