@@ -18,9 +18,11 @@ done
 gatesyn ref --top trq -G TRANSFORM_WIDTH=$width $lib_args --remove-port scan_out -o "$work/in/ref.v" "$@"
 cp "$netlist" "$work/in/net.v"
 cp -r "$(realpath "$stages")" "$work/in/stages"
-list=$(for lib in $libs; do printf "'%s', " "$lib"; done)
+list=$(for lib in $libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib; do printf "'%s', " "$lib"; done)
 cat > "$work/job.yaml" <<JOB
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'trq'
 verilog_design2_top: 'trq'
 liberty_files: [${list%, }]
@@ -33,6 +35,8 @@ control_rule: off
 hints: ['in/stages']
 budget_wall_s: 900
 threads: 8
+log_file: equiv.log
+report_json: report.json
 JOB
 cd "$work"
-eqcheck --config job.yaml --log equiv.log
+eqcheck --config job.yaml
