@@ -1,0 +1,1113 @@
+module trq_pred
+  import trq_pkg::*;
+#(
+  // the pred stream carries 4 samples a beat at every engine width
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int TRANSFORM_WIDTH = 4
+  /* verilator lint_on UNUSEDPARAM */
+) (
+  input logic clk,
+  input logic rst,
+  input logic scan_en,
+
+  input logic iss_valid,
+  output logic iss_ready,
+  input tu_desc_t iss_desc,
+
+  input logic [15:0] blk_left,
+  input logic [15:0] blk_above,
+  input logic blk_corner,
+  output logic refs_done,
+  output logic [9:0] refs_save,
+
+  output logic ref_rd_valid,
+  input logic ref_rd_ready,
+  output logic [7:0] ref_rd_addr,
+
+  input logic act_valid,
+  input logic act_write,
+  input logic act_pred,
+  input logic [7:0] act_addr,
+  input logic [39:0] act_data,
+
+  output logic pred_valid,
+  input logic pred_ready,
+  output logic pred_first,
+  output logic pred_last,
+  output tu_desc_t pred_desc,
+  output logic [39:0] pred_data
+);
+
+  localparam int LANES = 4;
+  localparam int POSITIONS = 129;
+  localparam int CENTER = 64;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    LOAD,
+    SUBST,
+    FILTER,
+    STRONG,
+    PROJECT,
+    DCSUM,
+    SETTLE,
+    PREDICT,
+    DRAIN
+  } state_t;
+
+  typedef enum logic [1:0] {
+    OP_PROJECT,
+    OP_DCSUM,
+    OP_PREDICT
+  } op_t;
+
+  // angle tables
+  function automatic logic signed [6:0] mode_angle(input logic [5:0] mode);
+    case (mode)
+      6'd2, 6'd34: return 7'sd32;
+      6'd3, 6'd33: return 7'sd26;
+      6'd4, 6'd32: return 7'sd21;
+      6'd5, 6'd31: return 7'sd17;
+      6'd6, 6'd30: return 7'sd13;
+      6'd7, 6'd29: return 7'sd9;
+      6'd8, 6'd28: return 7'sd5;
+      6'd9, 6'd27: return 7'sd2;
+      6'd11, 6'd25: return -7'sd2;
+      6'd12, 6'd24: return -7'sd5;
+      6'd13, 6'd23: return -7'sd9;
+      6'd14, 6'd22: return -7'sd13;
+      6'd15, 6'd21: return -7'sd17;
+      6'd16, 6'd20: return -7'sd21;
+      6'd17, 6'd19: return -7'sd26;
+      6'd18: return -7'sd32;
+      default: return 7'sd0;
+    endcase
+  endfunction
+
+  // magnitude of invAngle
+  function automatic logic [12:0] mode_inverse(input logic [5:0] mode);
+    case (mode)
+      6'd11, 6'd25: return 13'd4096;
+      6'd12, 6'd24: return 13'd1638;
+      6'd13, 6'd23: return 13'd910;
+      6'd14, 6'd22: return 13'd630;
+      6'd15, 6'd21: return 13'd482;
+      6'd16, 6'd20: return 13'd390;
+      6'd17, 6'd19: return 13'd315;
+      default: return 13'd256;
+    endcase
+  endfunction
+
+  // neighbour sram map
+  function automatic logic [7:0] above_addr(input logic [1:0] plane, input logic frontier, input logic [4:0] segment);
+    case (plane)
+      2'd1: return segment[3] ? {4'b1100, frontier, segment[2:0]} : {4'b0010, frontier, segment[2:0]};
+      2'd2: return segment[3] ? {4'b1101, frontier, segment[2:0]} : {4'b0011, frontier, segment[2:0]};
+      default: return segment[4] ? {3'b101, frontier, segment[3:0]} : {3'b000, frontier, segment[3:0]};
+    endcase
+  endfunction
+
+  function automatic logic [7:0] left_addr(input logic [1:0] plane, input logic [3:0] segment);
+    case (plane)
+      2'd1: return {5'b01010, segment[2:0]};
+      2'd2: return {5'b01011, segment[2:0]};
+      default: return {4'b0100, segment};
+    endcase
+  endfunction
+
+  function automatic logic [7:0] diag_addr(input logic [1:0] plane, input logic [4:0] slot);
+    case (plane)
+      2'd1: return {4'b1000, slot[3:0]};
+      2'd2: return {4'b1001, slot[3:0]};
+      default: return {3'b011, slot};
+    endcase
+  endfunction
+
+  state_t state;
+
+  // tu registers
+  tu_desc_t desc_q;
+  logic [2:0] log2_q;
+  logic [5:0] size_q;
+  logic [1:0] plane_q;
+  logic frontier_q;
+  logic [4:0] above_base_q;
+  logic [3:0] left_base_q;
+  logic [7:0] corner_addr_q;
+  logic is_planar_q;
+  logic is_dc_q;
+  logic is_vertical_q;
+  logic is_mode10_q;
+  logic is_mode26_q;
+  logic edge_filter_q;
+  logic signed [6:0] angle_q;
+  logic [12:0] inverse_q;
+  logic filter_q;
+  logic strong_q;
+  logic [4:0] project_count_q;
+  logic [15:0] need_left_q;
+  logic [15:0] need_above_q;
+  logic need_corner_q;
+  logic [5:0] first_q;
+  logic [9:0] first_value_q;
+  logic any_missing_q;
+
+  // reference line, position = 64 + t
+  logic [9:0] ref_q [POSITIONS];
+  logic [9:0] ref_d [POSITIONS];
+  logic [POSITIONS-1:0] ref_en;
+
+  // issue decode
+  logic [2:0] iss_log2;
+  logic [4:0] iss_segments;
+  logic iss_luma;
+  logic [5:2] iss_x_ctu;
+  logic [5:2] iss_y_ctu;
+  logic [4:0] iss_xs;
+  logic [3:0] iss_ys;
+  logic [4:0] iss_ctu4;
+  logic iss_frontier;
+  logic [15:0] iss_need_left;
+  logic [15:0] iss_need_above;
+  logic [32:0] iss_list;
+  logic [5:0] iss_first;
+  logic iss_missing;
+  logic [5:0] iss_mode;
+  logic [4:0] iss_mindist;
+  logic iss_filter;
+  logic signed [6:0] iss_angle;
+  logic signed [11:0] iss_extent;
+  logic [4:0] iss_project;
+  logic [4:0] iss_slot;
+
+  assign iss_ready = (state == IDLE);
+
+  always_comb begin
+    iss_log2 = iss_desc.log2_size;
+    iss_segments = 5'd1 << (iss_log2 - 3'd1);
+    iss_luma = (iss_desc.plane == PLANE_Y);
+    iss_x_ctu = iss_luma ? iss_desc.x[5:2] : {1'b0, iss_desc.x[4:2]};
+    iss_y_ctu = iss_luma ? iss_desc.y[5:2] : {1'b0, iss_desc.y[4:2]};
+    iss_xs = {1'b0, iss_x_ctu};
+    iss_ys = iss_y_ctu;
+    iss_ctu4 = iss_luma ? 5'd16 : 5'd8;
+    iss_frontier = iss_luma ? iss_desc.x[6] : iss_desc.x[5];
+
+    // segments inside the frontiers
+    for (int i = 0; i < 16; i++) begin
+      iss_need_left[i] = iss_desc.avail_left[i] && (i < 32'(iss_segments))
+                         && (5'(iss_ys) + 5'(i) < iss_ctu4);
+      iss_need_above[i] = iss_desc.avail_above[i] && (i < 32'(iss_segments))
+                          && ((iss_ys == 4'd0) ? (6'(iss_xs) + 6'(i) < 6'(iss_ctu4) * 6'd2)
+                                               : (5'(iss_xs) + 5'(i) < iss_ctu4));
+    end
+
+    // list order of the substitution: left from the bottom, corner, above
+    for (int q = 0; q < 16; q++) begin
+      iss_list[q] = iss_need_left[15 - q];
+      iss_list[17 + q] = iss_need_above[q];
+    end
+    iss_list[16] = iss_desc.avail_corner;
+    iss_first = 6'd0;
+    for (int q = 32; q >= 0; q--) begin
+      if (iss_list[q]) begin
+        iss_first = 6'(q);
+      end
+    end
+    iss_missing = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      if (i < 32'(iss_segments) && (!iss_need_left[i] || !iss_need_above[i])) begin
+        iss_missing = 1'b1;
+      end
+    end
+    if (!iss_desc.avail_corner) begin
+      iss_missing = 1'b1;
+    end
+
+    // filter decision
+    iss_mode = iss_desc.mode;
+    if (iss_mode >= 6'd18) begin
+      iss_mindist = (iss_mode >= 6'd26) ? 5'(iss_mode - 6'd26) : 5'(6'd26 - iss_mode);
+    end else begin
+      iss_mindist = (iss_mode >= 6'd10) ? 5'(iss_mode - 6'd10) : 5'(6'd10 - iss_mode);
+    end
+    case (iss_log2)
+      3'd3: iss_filter = (iss_mindist > 5'd7);
+      3'd4: iss_filter = (iss_mindist > 5'd1);
+      3'd5: iss_filter = (iss_mindist > 5'd0);
+      default: iss_filter = 1'b0;
+    endcase
+    if (!iss_luma || iss_mode == 6'd1) begin
+      iss_filter = 1'b0;
+    end
+
+    // projected references of negative angles
+    iss_angle = mode_angle(iss_mode);
+    iss_extent = (12'(iss_angle) <<< iss_log2) >>> 5;
+    if (iss_angle < 0 && iss_angle != -7'sd32 && iss_extent < -12'sd1) begin
+      iss_project = 5'(-iss_extent - 12'sd1);
+    end else begin
+      iss_project = 5'd0;
+    end
+
+    iss_slot = 5'(iss_desc.x[11:2]) - 5'(iss_ys);
+  end
+
+  // load phase
+  logic [15:0] done_left_q;
+  logic [15:0] done_above_q;
+  logic done_corner_q;
+  logic [15:0] asked_left_q;
+  logic [15:0] asked_above_q;
+  logic asked_corner_q;
+  logic ask_valid_q;
+  logic [7:0] ask_addr_q;
+
+  logic act_take;
+  logic [1:0] act_plane;
+  logic act_is_above;
+  logic act_is_left;
+  logic act_frontier;
+  logic [4:0] act_segment;
+  logic [4:0] act_above_index;
+  logic [4:0] act_left_index;
+  logic [15:0] load_left;
+  logic [15:0] load_above;
+  logic load_corner;
+  logic [9:0] act_sample [LANES];
+  logic load_complete;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      act_sample[k] = act_data[10*k +: 10];
+    end
+    act_take = act_valid && (act_write || act_pred) && (state == LOAD);
+
+    // address decode
+    act_is_above = 1'b0;
+    act_is_left = 1'b0;
+    act_plane = 2'd0;
+    act_frontier = 1'b0;
+    act_segment = 5'd0;
+    casez (act_addr)
+      8'b000?????: begin
+        act_is_above = 1'b1;
+        act_frontier = act_addr[4];
+        act_segment = {1'b0, act_addr[3:0]};
+      end
+      8'b101?????: begin
+        act_is_above = 1'b1;
+        act_frontier = act_addr[4];
+        act_segment = {1'b1, act_addr[3:0]};
+      end
+      8'b001?????: begin
+        act_is_above = 1'b1;
+        act_plane = {act_addr[4], ~act_addr[4]};
+        act_frontier = act_addr[3];
+        act_segment = {2'b00, act_addr[2:0]};
+      end
+      8'b110?????: begin
+        act_is_above = 1'b1;
+        act_plane = {act_addr[4], ~act_addr[4]};
+        act_frontier = act_addr[3];
+        act_segment = {2'b01, act_addr[2:0]};
+      end
+      8'b0100????: begin
+        act_is_left = 1'b1;
+        act_segment = {1'b0, act_addr[3:0]};
+      end
+      8'b01010???: begin
+        act_is_left = 1'b1;
+        act_plane = 2'd1;
+        act_segment = {2'b00, act_addr[2:0]};
+      end
+      8'b01011???: begin
+        act_is_left = 1'b1;
+        act_plane = 2'd2;
+        act_segment = {2'b00, act_addr[2:0]};
+      end
+      default: begin
+      end
+    endcase
+    act_above_index = act_segment - above_base_q;
+    act_left_index = act_segment - {1'b0, left_base_q};
+
+    for (int i = 0; i < 16; i++) begin
+      load_above[i] = act_take && act_is_above && act_plane == plane_q && act_frontier == frontier_q
+                      && act_above_index == 5'(i) && need_above_q[i];
+      load_left[i] = act_take && act_is_left && act_plane == plane_q
+                     && act_left_index == 5'(i) && need_left_q[i];
+    end
+    load_corner = act_take && act_addr == corner_addr_q && need_corner_q;
+
+    load_complete = ((need_left_q & ~(done_left_q | load_left)) == 16'd0)
+                    && ((need_above_q & ~(done_above_q | load_above)) == 16'd0)
+                    && !(need_corner_q && !done_corner_q && !load_corner);
+  end
+
+  // next read
+  logic [15:0] cand_left;
+  logic [15:0] cand_above;
+  logic cand_corner;
+  logic pick_valid;
+  logic [7:0] pick_addr;
+  logic [15:0] pick_left;
+  logic [15:0] pick_above;
+  logic pick_corner;
+  logic ask_load;
+
+  always_comb begin
+    cand_left = need_left_q & ~done_left_q & ~asked_left_q & ~blk_left & ~load_left;
+    cand_above = need_above_q & ~done_above_q & ~asked_above_q & ~blk_above & ~load_above;
+    cand_corner = need_corner_q && !done_corner_q && !asked_corner_q && !blk_corner && !load_corner;
+    pick_valid = 1'b0;
+    pick_addr = corner_addr_q;
+    pick_left = 16'd0;
+    pick_above = 16'd0;
+    pick_corner = 1'b0;
+    for (int i = 15; i >= 0; i--) begin
+      if (cand_above[i]) begin
+        pick_valid = 1'b1;
+        pick_addr = above_addr(plane_q, frontier_q, above_base_q + 5'(i));
+        pick_above = 16'd1 << i;
+      end
+    end
+    for (int i = 15; i >= 0; i--) begin
+      if (cand_left[i]) begin
+        pick_valid = 1'b1;
+        pick_addr = left_addr(plane_q, left_base_q + 4'(i));
+        pick_above = 16'd0;
+        pick_left = 16'd1 << i;
+      end
+    end
+    if (cand_corner) begin
+      pick_valid = 1'b1;
+      pick_addr = corner_addr_q;
+      pick_above = 16'd0;
+      pick_left = 16'd0;
+      pick_corner = 1'b1;
+    end
+    ask_load = (state == LOAD) && !load_complete && (!ask_valid_q || ref_rd_ready);
+  end
+
+  assign ref_rd_valid = ask_valid_q;
+  assign ref_rd_addr = ask_addr_q;
+
+  // substitution in three groups of segments
+  logic [1:0] group_q;
+  logic [1:0] group_last_q;
+  logic [9:0] carry_q;
+  logic [9:0] boundary [33];
+  logic in_range [33];
+  logic available [33];
+  logic [9:0] fill [33];
+  logic [9:0] group_out [3];
+  logic [32:0] fill_en;
+
+  always_comb begin
+    for (int q = 0; q < 16; q++) begin
+      boundary[q] = ref_q[CENTER - 1 - 4 * (15 - q)];
+      in_range[q] = (15 - q) < 32'(size_q >> 1);
+      available[q] = need_left_q[15 - q];
+      boundary[17 + q] = ref_q[CENTER + 4 + 4 * q];
+      in_range[17 + q] = q < 32'(size_q >> 1);
+      available[17 + q] = need_above_q[q];
+    end
+    boundary[16] = ref_q[CENTER];
+    in_range[16] = 1'b1;
+    available[16] = need_corner_q;
+
+    for (int g = 0; g < 3; g++) begin
+      logic [9:0] carry;
+      carry = (g == 0 || (g == 1 && size_q <= 6'd8)) ? first_value_q : carry_q;
+      for (int q = 11 * g; q < 11 * g + 11; q++) begin
+        fill[q] = carry;
+        fill_en[q] = (state == SUBST) && (group_q == 2'(g)) && in_range[q] && !available[q];
+        if (in_range[q] && available[q]) begin
+          carry = boundary[q];
+        end
+      end
+      group_out[g] = carry;
+    end
+  end
+
+  // [1 2 1] filter, 16 positions a cycle
+  logic [2:0] window_q;
+  logic [2:0] window_last_q;
+  logic [2:0] window_first_q;
+  logic [9:0] previous_q;
+  logic [9:0] window_in [18];
+  logic [9:0] filtered [16];
+  logic [7:0] filter_low;
+  logic [7:0] filter_high;
+
+  always_comb begin
+    for (int m = 0; m < 18; m++) begin
+      logic [8:0] position;
+      position = {2'b00, window_q, 4'd0} + 9'(m) - 9'd1;
+      window_in[m] = (position > 9'd128) ? 10'd0 : ref_q[position[7:0]];
+    end
+    for (int j = 0; j < 16; j++) begin
+      logic signed [11:0] sum;
+      logic [9:0] left_value;
+      left_value = (j == 0 && window_q != window_first_q) ? previous_q : window_in[j];
+      sum = 12'(signed'(left_value)) + 12'(signed'(window_in[j + 1])) * 12'sd2
+            + 12'(signed'(window_in[j + 2])) + 12'sd2;
+      filtered[j] = 10'(sum >>> 2);
+    end
+    filter_low = 8'd65 - {1'b0, size_q, 1'b0};
+    filter_high = 8'd63 + {1'b0, size_q, 1'b0};
+  end
+
+  // strong smoothing, one sample each side a cycle
+  logic [5:0] strong_step_q;
+  logic [5:0] strong_k;
+  logic signed [15:0] strong_corner;
+  logic signed [15:0] strong_left_sum;
+  logic signed [15:0] strong_above_sum;
+  logic [9:0] strong_left;
+  logic [9:0] strong_above;
+  logic [11:0] strong_unused;
+
+  always_comb begin
+    strong_k = strong_step_q + 6'd1;
+    strong_corner = 16'(signed'(ref_q[CENTER]));
+
+    // the weighted sum lies in 16 bits, so the products may wrap
+    strong_left_sum = 16'sd64 * strong_corner + 16'(strong_k) * (16'(signed'(ref_q[0])) - strong_corner)
+                      + 16'sd32;
+    strong_above_sum = 16'sd64 * strong_corner + 16'(strong_k) * (16'(signed'(ref_q[128])) - strong_corner)
+                       + 16'sd32;
+    {strong_left, strong_unused[5:0]} = strong_left_sum;
+    {strong_above, strong_unused[11:6]} = strong_above_sum;
+  end
+
+  // shared index, window and arithmetic pipeline
+  logic advance;
+  logic [4:0] step_q;
+  logic [4:0] step_last_q;
+  logic [8:0] beat_q;
+  logic [8:0] beat_last_q;
+
+  logic s1_valid;
+  op_t s1_op;
+  logic [7:0] s1_base;
+  logic s1_descending;
+  logic [7:0] s1_left_pos;
+  logic [7:0] s1_dest;
+  logic [2:0] s1_select [LANES];
+  logic [4:0] s1_fraction [LANES];
+  logic [4:0] s1_x0;
+  logic [4:0] s1_y;
+  logic s1_first;
+  logic s1_last;
+
+  logic s2_valid;
+  op_t s2_op;
+  logic [7:0] s2_dest;
+  logic [9:0] s2_a [LANES];
+  logic [9:0] s2_b [LANES];
+  logic [9:0] s2_window [LANES];
+  logic [4:0] s2_fraction [LANES];
+  logic [9:0] s2_left;
+  logic [9:0] s2_corner;
+  logic [9:0] s2_top_right;
+  logic [9:0] s2_bottom_left;
+  logic [9:0] s2_dc;
+  logic [4:0] s2_x0;
+  logic [4:0] s2_y;
+  logic s2_first;
+  logic s2_last;
+  logic s2_planar;
+  logic s2_dc_mode;
+  logic s2_mode10;
+  logic s2_mode26;
+  logic s2_edge;
+  logic [5:0] s2_size;
+  logic [2:0] s2_log2;
+
+  logic s3_valid;
+  logic signed [17:0] s3_sum [LANES];
+  logic [2:0] s3_shift [LANES];
+  logic s3_first;
+  logic s3_last;
+
+  logic signed [15:0] dc_sum_q;
+  logic [9:0] dc_q;
+  logic [9:0] top_right_q;
+  logic [9:0] bottom_left_q;
+
+  assign advance = !pred_valid || pred_ready;
+
+  // stage 1: indices
+  logic [4:0] next_x0;
+  logic [4:0] next_y;
+  logic signed [12:0] row_position;
+  logic signed [12:0] lane_position [LANES];
+  logic signed [8:0] lane_index [LANES];
+  logic signed [8:0] min_index;
+  logic [4:0] project_distance;
+  logic [17:0] project_product;
+  logic [7:0] project_source;
+  logic issue_project;
+  logic issue_dcsum;
+  logic issue_predict;
+
+  always_comb begin
+    next_x0 = 5'(beat_q << 2) & (5'(size_q - 6'd1));
+    next_y = 5'(beat_q >> (log2_q - 3'd2));
+    row_position = (13'(next_y) + 13'sd1) * 13'(angle_q);
+    min_index = 9'sd0;
+    for (int j = 0; j < LANES; j++) begin
+      lane_position[j] = (13'(next_x0) + 13'(j + 1)) * 13'(angle_q);
+      lane_index[j] = 9'(signed'({1'b0, next_y})) + 9'sd1 + 9'(lane_position[j] >>> 5);
+    end
+    min_index = (angle_q < 0) ? lane_index[LANES - 1] : lane_index[0];
+
+    project_distance = step_q + 5'd1;
+    project_product = 18'(project_distance) * 18'(inverse_q) + 18'd128;
+    project_source = is_vertical_q ? 8'(CENTER) - 8'(project_product >> 8)
+                                   : 8'(CENTER) + 8'(project_product >> 8);
+
+    issue_project = (state == PROJECT) && advance;
+    issue_dcsum = (state == DCSUM) && advance;
+    issue_predict = (state == PREDICT) && advance;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+    end else if (advance) begin
+      s1_valid <= issue_project || issue_dcsum || issue_predict;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s1_first <= (beat_q == 9'd0);
+      s1_last <= (beat_q == beat_last_q);
+      s1_x0 <= next_x0;
+      s1_y <= next_y;
+      s1_left_pos <= 8'(CENTER - 1) - {3'b000, next_y};
+      s1_dest <= is_vertical_q ? 8'(CENTER) - 8'(project_distance) : 8'(CENTER) + 8'(project_distance);
+      for (int j = 0; j < LANES; j++) begin
+        s1_select[j] <= 3'(j);
+        s1_fraction[j] <= 5'(row_position);
+      end
+      if (state == PROJECT) begin
+        s1_op <= OP_PROJECT;
+        s1_base <= project_source;
+        s1_descending <= 1'b0;
+      end else if (state == DCSUM) begin
+        s1_op <= OP_DCSUM;
+        if ({1'b0, step_q} < (size_q >> 2)) begin
+          s1_base <= 8'(CENTER + 1) + {1'b0, step_q, 2'b00};
+        end else begin
+          s1_base <= 8'(CENTER - 1) - {1'b0, step_q - 5'(size_q >> 2), 2'b00};
+        end
+        s1_descending <= !({1'b0, step_q} < (size_q >> 2));
+      end else begin
+        s1_op <= OP_PREDICT;
+        if (is_planar_q || is_dc_q || is_mode10_q) begin
+          s1_base <= 8'(CENTER + 1) + {3'b000, next_x0};
+          s1_descending <= 1'b0;
+        end else if (is_vertical_q) begin
+          s1_base <= 8'(9'(CENTER + 1) + 9'(next_x0) + 9'(row_position >>> 5));
+          s1_descending <= 1'b0;
+        end else begin
+          s1_base <= 8'(9'(CENTER) - min_index);
+          s1_descending <= 1'b1;
+          for (int j = 0; j < LANES; j++) begin
+            s1_select[j] <= 3'(lane_index[j] - min_index);
+            s1_fraction[j] <= 5'(lane_position[j]);
+          end
+        end
+      end
+    end
+  end
+
+  // stage 2: window read
+  logic [9:0] window [LANES + 1];
+
+  always_comb begin
+    for (int i = 0; i <= LANES; i++) begin
+      logic [7:0] position;
+      position = s1_descending ? s1_base - 8'(i) : s1_base + 8'(i);
+      window[i] = (position > 8'd128) ? 10'd0 : ref_q[position];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+    end else if (advance) begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s2_op <= s1_op;
+      s2_dest <= s1_dest;
+      for (int j = 0; j < LANES; j++) begin
+        s2_a[j] <= window[s1_select[j]];
+        s2_b[j] <= window[s1_select[j] + 3'd1];
+        s2_window[j] <= window[j];
+        s2_fraction[j] <= s1_fraction[j];
+      end
+      s2_left <= ref_q[s1_left_pos];
+      s2_corner <= ref_q[CENTER];
+      s2_top_right <= top_right_q;
+      s2_bottom_left <= bottom_left_q;
+      s2_dc <= dc_q;
+      s2_x0 <= s1_x0;
+      s2_y <= s1_y;
+      s2_first <= s1_first;
+      s2_last <= s1_last;
+      s2_planar <= is_planar_q;
+      s2_dc_mode <= is_dc_q;
+      s2_mode10 <= is_mode10_q;
+      s2_mode26 <= is_mode26_q;
+      s2_edge <= edge_filter_q;
+      s2_size <= size_q;
+      s2_log2 <= log2_q;
+    end
+  end
+
+  // stage 3: sums
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s3_valid <= 1'b0;
+    end else if (advance) begin
+      s3_valid <= s2_valid && s2_op == OP_PREDICT;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s3_first <= s2_first;
+      s3_last <= s2_last;
+      for (int j = 0; j < LANES; j++) begin
+        logic signed [17:0] a;
+        logic signed [17:0] b;
+        logic signed [17:0] w;
+        logic signed [17:0] l;
+        logic signed [17:0] c;
+        logic signed [17:0] dc;
+        logic signed [17:0] n;
+        logic signed [17:0] x1;
+        logic signed [17:0] y1;
+        logic column0;
+        a = 18'(signed'(s2_a[j]));
+        b = 18'(signed'(s2_b[j]));
+        w = 18'(signed'(s2_window[j]));
+        l = 18'(signed'(s2_left));
+        c = 18'(signed'(s2_corner));
+        dc = 18'(signed'(s2_dc));
+        n = 18'(s2_size);
+        x1 = 18'(s2_x0) + 18'(j) + 18'sd1;
+        y1 = 18'(s2_y) + 18'sd1;
+        column0 = (s2_x0 == 5'd0) && (j == 0);
+        if (s2_planar) begin
+          s3_sum[j] <= n * (l + w) + x1 * (18'(signed'(s2_top_right)) - l)
+                       + y1 * (18'(signed'(s2_bottom_left)) - w) + n;
+          s3_shift[j] <= s2_log2 + 3'd1;
+        end else if (s2_dc_mode) begin
+          if (s2_edge && column0 && s2_y == 5'd0) begin
+            s3_sum[j] <= l + 18'sd2 * dc + w + 18'sd2;
+            s3_shift[j] <= 3'd2;
+          end else if (s2_edge && s2_y == 5'd0) begin
+            s3_sum[j] <= w + 18'sd3 * dc + 18'sd2;
+            s3_shift[j] <= 3'd2;
+          end else if (s2_edge && column0) begin
+            s3_sum[j] <= l + 18'sd3 * dc + 18'sd2;
+            s3_shift[j] <= 3'd2;
+          end else begin
+            s3_sum[j] <= dc;
+            s3_shift[j] <= 3'd0;
+          end
+        end else if (s2_mode10) begin
+          s3_sum[j] <= (s2_edge && s2_y == 5'd0) ? l + ((w - c) >>> 1) : l;
+          s3_shift[j] <= 3'd0;
+        end else if (s2_mode26 && s2_edge && column0) begin
+          s3_sum[j] <= a + ((l - c) >>> 1);
+          s3_shift[j] <= 3'd0;
+        end else begin
+          s3_sum[j] <= 18'sd32 * a + 18'(s2_fraction[j]) * (b - a) + 18'sd16;
+          s3_shift[j] <= 3'd5;
+        end
+      end
+    end
+  end
+
+  // stage 4: shift and clip
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pred_valid <= 1'b0;
+    end else if (advance) begin
+      pred_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && s3_valid) begin
+      pred_first <= s3_first;
+      pred_last <= s3_last;
+      if (s3_first) begin
+        pred_desc <= desc_q;
+      end
+      for (int j = 0; j < LANES; j++) begin
+        logic signed [17:0] value;
+        value = s3_sum[j] >>> s3_shift[j];
+        if (value > 18'sd511) begin
+          pred_data[10*j +: 10] <= 10'sd511;
+        end else if (value < -18'sd512) begin
+          pred_data[10*j +: 10] <= -10'sd512;
+        end else begin
+          pred_data[10*j +: 10] <= 10'(value);
+        end
+      end
+    end
+  end
+
+  // reference line writes
+  always_comb begin
+    for (int p = 0; p < POSITIONS; p++) begin
+      ref_d[p] = ref_q[p];
+      ref_en[p] = 1'b0;
+    end
+
+    // loads
+    for (int i = 0; i < 16; i++) begin
+      for (int k = 0; k < LANES; k++) begin
+        if (load_above[i]) begin
+          ref_d[CENTER + 1 + 4 * i + k] = act_sample[k];
+          ref_en[CENTER + 1 + 4 * i + k] = 1'b1;
+        end
+        if (load_left[i]) begin
+          ref_d[CENTER - 1 - 4 * i - k] = act_sample[k];
+          ref_en[CENTER - 1 - 4 * i - k] = 1'b1;
+        end
+      end
+    end
+    if (load_corner) begin
+      ref_d[CENTER] = act_sample[0];
+      ref_en[CENTER] = 1'b1;
+    end
+
+    // substitution
+    for (int q = 0; q < 16; q++) begin
+      for (int k = 0; k < LANES; k++) begin
+        if (fill_en[q]) begin
+          ref_d[CENTER - 1 - 4 * (15 - q) - k] = fill[q];
+          ref_en[CENTER - 1 - 4 * (15 - q) - k] = 1'b1;
+        end
+        if (fill_en[17 + q]) begin
+          ref_d[CENTER + 1 + 4 * q + k] = fill[17 + q];
+          ref_en[CENTER + 1 + 4 * q + k] = 1'b1;
+        end
+      end
+    end
+    if (fill_en[16]) begin
+      ref_d[CENTER] = fill[16];
+      ref_en[CENTER] = 1'b1;
+    end
+
+    // filter
+    if (state == FILTER) begin
+      for (int j = 0; j < 16; j++) begin
+        for (int w = 0; w < 8; w++) begin
+          if (window_q == 3'(w) && 8'(16 * w + j) >= filter_low && 8'(16 * w + j) <= filter_high) begin
+            ref_d[16 * w + j] = filtered[j];
+            ref_en[16 * w + j] = 1'b1;
+          end
+        end
+      end
+    end
+
+    // strong smoothing
+    if (state == STRONG) begin
+      for (int k = 1; k < 64; k++) begin
+        if (strong_k == 6'(k)) begin
+          ref_d[CENTER - k] = strong_left;
+          ref_en[CENTER - k] = 1'b1;
+          ref_d[CENTER + k] = strong_above;
+          ref_en[CENTER + k] = 1'b1;
+        end
+      end
+    end
+
+    // projection
+    if (s2_valid && s2_op == OP_PROJECT && advance) begin
+      for (int p = 0; p < POSITIONS; p++) begin
+        if (s2_dest == 8'(p)) begin
+          ref_d[p] = s2_window[0];
+          ref_en[p] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // the line is written only in the load to projection phases, so its clock is gated
+  logic ref_write;
+  logic ref_clk;
+
+  assign ref_write = |ref_en;
+
+  trq_clock_gate u_ref_gate (
+    .clk(clk),
+    .enable(ref_write),
+    .test_enable(scan_en),
+    .gated_clk(ref_clk)
+  );
+
+  always_ff @(posedge ref_clk) begin
+    for (int p = 0; p < POSITIONS; p++) begin
+      if (ref_en[p]) begin
+        ref_q[p] <= ref_d[p];
+      end
+    end
+  end
+
+  // phase control
+  logic [9:0] save_value;
+
+  always_comb begin
+    case (log2_q)
+      3'd2: save_value = ref_q[CENTER + 4];
+      3'd3: save_value = ref_q[CENTER + 8];
+      3'd4: save_value = ref_q[CENTER + 16];
+      default: save_value = ref_q[CENTER + 32];
+    endcase
+  end
+
+  assign refs_save = save_value;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      refs_done <= 1'b0;
+      ask_valid_q <= 1'b0;
+    end else begin
+      refs_done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (iss_valid) begin
+            state <= LOAD;
+          end
+        end
+        LOAD: begin
+          if (load_complete) begin
+            refs_done <= 1'b1;
+            ask_valid_q <= 1'b0;
+            if (any_missing_q) begin
+              state <= SUBST;
+            end else if (strong_q) begin
+              state <= STRONG;
+            end else if (filter_q) begin
+              state <= FILTER;
+            end else if (project_count_q != 5'd0) begin
+              state <= PROJECT;
+            end else if (is_dc_q) begin
+              state <= DCSUM;
+            end else begin
+              state <= PREDICT;
+            end
+          end else if (ask_load) begin
+            ask_valid_q <= pick_valid;
+            ask_addr_q <= pick_addr;
+          end
+        end
+        SUBST: begin
+          if (group_q == group_last_q) begin
+            if (strong_q) begin
+              state <= STRONG;
+            end else if (filter_q) begin
+              state <= FILTER;
+            end else if (project_count_q != 5'd0) begin
+              state <= PROJECT;
+            end else if (is_dc_q) begin
+              state <= DCSUM;
+            end else begin
+              state <= PREDICT;
+            end
+          end
+        end
+        FILTER: begin
+          if (window_q == window_last_q) begin
+            if (project_count_q != 5'd0) begin
+              state <= PROJECT;
+            end else begin
+              state <= PREDICT;
+            end
+          end
+        end
+        STRONG: begin
+          if (strong_step_q == 6'd62) begin
+            if (project_count_q != 5'd0) begin
+              state <= PROJECT;
+            end else begin
+              state <= PREDICT;
+            end
+          end
+        end
+        PROJECT: begin
+          if (advance && step_q == step_last_q) begin
+            state <= SETTLE;
+          end
+        end
+        DCSUM: begin
+          if (advance && step_q == step_last_q) begin
+            state <= SETTLE;
+          end
+        end
+        SETTLE: begin
+          if (!s1_valid && (!s2_valid || advance)) begin
+            state <= PREDICT;
+          end
+        end
+        PREDICT: begin
+          if (advance && beat_q == beat_last_q) begin
+            state <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (!s1_valid || advance) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // issue capture and per-phase counters
+  always_ff @(posedge clk) begin
+    if (state == IDLE && iss_valid) begin
+      desc_q <= iss_desc;
+      log2_q <= iss_log2;
+      size_q <= 6'd1 << iss_log2;
+      plane_q <= iss_desc.plane;
+      frontier_q <= iss_frontier;
+      above_base_q <= iss_xs;
+      left_base_q <= iss_ys;
+      if (iss_xs == 5'd0 && iss_ys == 4'd0) begin
+        corner_addr_q <= {5'b11100, iss_frontier, iss_desc.plane};
+      end else begin
+        corner_addr_q <= diag_addr(iss_desc.plane, iss_luma ? iss_slot : {1'b0, iss_slot[3:0]});
+      end
+      is_planar_q <= (iss_mode == 6'd0);
+      is_dc_q <= (iss_mode == 6'd1);
+      is_vertical_q <= (iss_mode >= 6'd18);
+      is_mode10_q <= (iss_mode == 6'd10);
+      is_mode26_q <= (iss_mode == 6'd26);
+      edge_filter_q <= iss_luma && iss_log2 != 3'd5;
+      angle_q <= iss_angle;
+      inverse_q <= mode_inverse(iss_mode);
+      strong_q <= iss_filter && iss_desc.strong_smooth && iss_log2 == 3'd5;
+      filter_q <= iss_filter && !(iss_desc.strong_smooth && iss_log2 == 3'd5);
+      project_count_q <= iss_project;
+      need_left_q <= iss_need_left;
+      need_above_q <= iss_need_above;
+      need_corner_q <= iss_desc.avail_corner;
+      first_q <= iss_first;
+      any_missing_q <= iss_missing;
+      done_left_q <= 16'd0;
+      done_above_q <= 16'd0;
+      done_corner_q <= 1'b0;
+      asked_left_q <= 16'd0;
+      asked_above_q <= 16'd0;
+      asked_corner_q <= 1'b0;
+      first_value_q <= 10'd0;
+    end
+
+    if (state == LOAD) begin
+      done_left_q <= done_left_q | load_left;
+      done_above_q <= done_above_q | load_above;
+      done_corner_q <= done_corner_q | load_corner;
+      if (ask_load && pick_valid) begin
+        asked_left_q <= asked_left_q | pick_left;
+        asked_above_q <= asked_above_q | pick_above;
+        asked_corner_q <= asked_corner_q | pick_corner;
+      end
+      for (int i = 0; i < 16; i++) begin
+        if (load_left[i] && first_q == 6'(15 - i)) begin
+          first_value_q <= act_sample[3];
+        end
+        if (load_above[i] && first_q == 6'(17 + i)) begin
+          first_value_q <= act_sample[0];
+        end
+      end
+      if (load_corner && first_q == 6'd16) begin
+        first_value_q <= act_sample[0];
+      end
+      group_q <= (size_q <= 6'd8) ? 2'd1 : 2'd0;
+      group_last_q <= (size_q <= 6'd8) ? 2'd1 : 2'd2;
+    end
+
+    if (state == SUBST) begin
+      group_q <= group_q + 2'd1;
+      carry_q <= group_out[group_q];
+    end
+
+    window_first_q <= 3'((filter_low) >> 4);
+    if (state != FILTER) begin
+      window_q <= 3'(filter_low >> 4);
+      window_last_q <= 3'(filter_high >> 4);
+    end else begin
+      window_q <= window_q + 3'd1;
+      previous_q <= window_in[16];
+    end
+
+    if (state != STRONG) begin
+      strong_step_q <= 6'd0;
+    end else begin
+      strong_step_q <= strong_step_q + 6'd1;
+    end
+
+    if (state == PROJECT || state == DCSUM) begin
+      if (advance) begin
+        step_q <= step_q + 5'd1;
+      end
+    end else begin
+      step_q <= 5'd0;
+      step_last_q <= is_dc_q ? 5'((size_q >> 1) - 6'd1) : project_count_q - 5'd1;
+    end
+    if (state != PREDICT) begin
+      beat_q <= 9'd0;
+      beat_last_q <= 9'((11'd1 << (2 * log2_q - 3'd2)) - 11'd1);
+    end else if (issue_predict) begin
+      beat_q <= beat_q + 9'd1;
+    end
+
+    // dc sum over the 2N references next to the block
+    if (state == IDLE) begin
+      dc_sum_q <= 16'sd0;
+    end else if (s2_valid && s2_op == OP_DCSUM && advance) begin
+      dc_sum_q <= dc_sum_q + 16'(signed'(s2_window[0])) + 16'(signed'(s2_window[1]))
+                  + 16'(signed'(s2_window[2])) + 16'(signed'(s2_window[3]));
+    end
+    dc_q <= 10'((dc_sum_q + 16'(size_q)) >>> (log2_q + 3'd1));
+    case (log2_q)
+      3'd2: begin
+        top_right_q <= ref_q[CENTER + 5];
+        bottom_left_q <= ref_q[CENTER - 5];
+      end
+      3'd3: begin
+        top_right_q <= ref_q[CENTER + 9];
+        bottom_left_q <= ref_q[CENTER - 9];
+      end
+      3'd4: begin
+        top_right_q <= ref_q[CENTER + 17];
+        bottom_left_q <= ref_q[CENTER - 17];
+      end
+      default: begin
+        top_right_q <= ref_q[CENTER + 33];
+        bottom_left_q <= ref_q[CENTER - 33];
+      end
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,667 @@
+module tb_pred;
+  import trq_pkg::*;
+
+  localparam int ANGLE [0:34] = '{0, 0, 32, 26, 21, 17, 13, 9, 5, 2, 0, -2, -5, -9, -13, -17, -21, -26,
+                                  -32, -26, -21, -17, -13, -9, -5, -2, 0, 2, 5, 9, 13, 17, 21, 26, 32};
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  logic iss_valid;
+  logic iss_ready;
+  tu_desc_t iss_desc;
+  logic [15:0] blk_left;
+  logic [15:0] blk_above;
+  logic blk_corner;
+  logic refs_done;
+  logic [9:0] refs_save;
+  logic ref_rd_valid;
+  logic ref_rd_ready;
+  logic [7:0] ref_rd_addr;
+  logic act_valid;
+  logic act_write;
+  logic act_pred;
+  logic [7:0] act_addr;
+  logic [39:0] act_data;
+  logic pred_valid;
+  logic pred_ready;
+  logic pred_first;
+  logic pred_last;
+  tu_desc_t pred_desc;
+  logic [39:0] pred_data;
+
+  trq_pred #(.TRANSFORM_WIDTH(4)) dut (
+    .clk,
+    .rst,
+    .scan_en(1'b0),
+    .iss_valid,
+    .iss_ready,
+    .iss_desc,
+    .blk_left,
+    .blk_above,
+    .blk_corner,
+    .refs_done,
+    .refs_save,
+    .ref_rd_valid,
+    .ref_rd_ready,
+    .ref_rd_addr,
+    .act_valid,
+    .act_write,
+    .act_pred,
+    .act_addr,
+    .act_data,
+    .pred_valid,
+    .pred_ready,
+    .pred_first,
+    .pred_last,
+    .pred_desc,
+    .pred_data
+  );
+
+  always #5 clk = !clk;
+
+  // reference of steps 1 to 3, written from the H.265 text
+  int left_ref [-1:63];
+  int above_ref [-1:63];
+  bit left_ok [-1:63];
+  bit above_ok [-1:63];
+  int expected [0:1023];
+
+  function automatic int clip_value(int value);
+    return (value < -512) ? -512 : (value > 511) ? 511 : value;
+  endfunction
+
+  task automatic reference_predict(int plane, int log2n, int mode, bit strong_bit);
+    int n = 1 << log2n;
+    int left_f [-1:63];
+    int above_f [-1:63];
+    int refline [-64:64];
+    bit any = 0;
+    int seed_value = 0;
+    int angle;
+    int inverse;
+    int threshold;
+    int distance;
+    bit filter;
+    int sum;
+    int dc;
+    for (int i = -1; i < 2 * n; i++) begin
+      any |= left_ok[i] | above_ok[i];
+    end
+
+    // substitution
+    if (!any) begin
+      for (int i = -1; i < 2 * n; i++) begin
+        left_ref[i] = 0;
+        above_ref[i] = 0;
+      end
+    end else begin
+      if (!left_ok[2 * n - 1]) begin
+        bit found = 0;
+        for (int y = 2 * n - 1; y >= -1 && !found; y--) begin
+          if (left_ok[y]) begin
+            seed_value = left_ref[y];
+            found = 1;
+          end
+        end
+        for (int x = 0; x < 2 * n && !found; x++) begin
+          if (above_ok[x]) begin
+            seed_value = above_ref[x];
+            found = 1;
+          end
+        end
+        left_ref[2 * n - 1] = seed_value;
+      end
+      for (int y = 2 * n - 2; y >= -1; y--) begin
+        if (!left_ok[y]) begin
+          left_ref[y] = left_ref[y + 1];
+        end
+      end
+      above_ref[-1] = left_ref[-1];
+      for (int x = 0; x < 2 * n; x++) begin
+        if (!above_ok[x]) begin
+          above_ref[x] = above_ref[x - 1];
+        end
+      end
+    end
+
+    // filtering
+    for (int i = -1; i < 2 * n; i++) begin
+      left_f[i] = left_ref[i];
+      above_f[i] = above_ref[i];
+    end
+    filter = 0;
+    if (plane == 0 && mode != 1 && n != 4) begin
+      threshold = (n == 8) ? 7 : (n == 16) ? 1 : 0;
+      distance = (mode - 26 < 0) ? 26 - mode : mode - 26;
+      if (((mode - 10 < 0) ? 10 - mode : mode - 10) < distance) begin
+        distance = (mode - 10 < 0) ? 10 - mode : mode - 10;
+      end
+      filter = distance > threshold;
+    end
+    if (filter && strong_bit && n == 32) begin
+      for (int i = 0; i < 63; i++) begin
+        left_f[i] = ((63 - i) * left_ref[-1] + (i + 1) * left_ref[63] + 32) >>> 6;
+        above_f[i] = ((63 - i) * left_ref[-1] + (i + 1) * above_ref[63] + 32) >>> 6;
+      end
+    end else if (filter) begin
+      left_f[-1] = (left_ref[0] + 2 * left_ref[-1] + above_ref[0] + 2) >>> 2;
+      above_f[-1] = left_f[-1];
+      for (int i = 0; i < 2 * n - 1; i++) begin
+        left_f[i] = (left_ref[i + 1] + 2 * left_ref[i] + (i == 0 ? left_ref[-1] : left_ref[i - 1]) + 2) >>> 2;
+        above_f[i] = (above_ref[i + 1] + 2 * above_ref[i] + (i == 0 ? left_ref[-1] : above_ref[i - 1]) + 2) >>> 2;
+      end
+    end
+
+    // prediction
+    if (mode == 0) begin
+      for (int y = 0; y < n; y++) begin
+        for (int x = 0; x < n; x++) begin
+          expected[y * n + x] = ((n - 1 - x) * left_f[y] + (x + 1) * above_f[n] + (n - 1 - y) * above_f[x]
+                                 + (y + 1) * left_f[n] + n) >>> (log2n + 1);
+        end
+      end
+    end else if (mode == 1) begin
+      sum = 0;
+      for (int i = 0; i < n; i++) begin
+        sum += above_f[i] + left_f[i];
+      end
+      dc = (sum + n) >>> (log2n + 1);
+      for (int i = 0; i < n * n; i++) begin
+        expected[i] = dc;
+      end
+      if (plane == 0 && n < 32) begin
+        expected[0] = (left_f[0] + 2 * dc + above_f[0] + 2) >>> 2;
+        for (int i = 1; i < n; i++) begin
+          expected[i] = (above_f[i] + 3 * dc + 2) >>> 2;
+          expected[i * n] = (left_f[i] + 3 * dc + 2) >>> 2;
+        end
+      end
+    end else begin
+      angle = ANGLE[mode];
+      case (angle)
+        -2: inverse = -4096;
+        -5: inverse = -1638;
+        -9: inverse = -910;
+        -13: inverse = -630;
+        -17: inverse = -482;
+        -21: inverse = -390;
+        -26: inverse = -315;
+        -32: inverse = -256;
+        default: inverse = 0;
+      endcase
+      for (int i = 0; i <= 2 * n; i++) begin
+        refline[i] = (mode >= 18) ? above_f[i - 1] : left_f[i - 1];
+      end
+      if (angle < 0 && ((n * angle) >>> 5) < -1) begin
+        for (int i = (n * angle) >>> 5; i <= -1; i++) begin
+          refline[i] = (mode >= 18) ? left_f[-1 + ((i * inverse + 128) >>> 8)]
+                                    : above_f[-1 + ((i * inverse + 128) >>> 8)];
+        end
+      end
+      for (int y = 0; y < n; y++) begin
+        for (int x = 0; x < n; x++) begin
+          int along = (mode >= 18) ? x : y;
+          int across = (mode >= 18) ? y : x;
+          int idx = ((across + 1) * angle) >>> 5;
+          int fact = ((across + 1) * angle) & 31;
+          if (fact != 0) begin
+            expected[y * n + x] = ((32 - fact) * refline[along + idx + 1] + fact * refline[along + idx + 2] + 16)
+                                  >>> 5;
+          end else begin
+            expected[y * n + x] = refline[along + idx + 1];
+          end
+        end
+      end
+      if (plane == 0 && n < 32 && mode == 26) begin
+        for (int y = 0; y < n; y++) begin
+          expected[y * n] = above_f[0] + ((left_f[y] - left_f[-1]) >>> 1);
+        end
+      end
+      if (plane == 0 && n < 32 && mode == 10) begin
+        for (int x = 0; x < n; x++) begin
+          expected[x] = left_f[0] + ((above_f[x] - left_f[-1]) >>> 1);
+        end
+      end
+    end
+    for (int i = 0; i < n * n; i++) begin
+      expected[i] = clip_value(expected[i]);
+    end
+  endtask
+
+  // the reference model's own functions, as a second opinion
+  trq_model_pkg::block_t model_block;
+
+  task automatic model_predict(int plane, int log2n, int mode, bit strong_bit);
+    int n = 1 << log2n;
+    trq_model_pkg::refs_t samples;
+    trq_model_pkg::refs_t refs;
+    bit [128:0] available;
+    available = '0;
+    foreach (samples[i]) begin
+      samples[i] = 0;
+    end
+    for (int y = -1; y < 2 * n; y++) begin
+      samples[2 * n - 1 - y] = left_ref[y];
+      available[2 * n - 1 - y] = left_ok[y];
+    end
+    for (int x = 0; x < 2 * n; x++) begin
+      samples[2 * n + 1 + x] = above_ref[x];
+      available[2 * n + 1 + x] = above_ok[x];
+    end
+    refs = trq_model_pkg::substitute_refs(samples, available, n);
+    refs = trq_model_pkg::filter_refs(refs, plane, log2n, mode, strong_bit);
+    model_block = trq_model_pkg::predict(refs, plane, log2n, mode);
+  endtask
+
+  // neighbour sram image
+  logic [39:0] memory [256];
+  int pending_at [256];
+  logic [39:0] final_word [256];
+
+  function automatic logic [7:0] above_addr(int plane, int frontier, int segment);
+    case (plane)
+      1: return (segment >= 8) ? 8'(8'hC0 + frontier * 8 + segment - 8) : 8'(8'h20 + frontier * 8 + segment);
+      2: return (segment >= 8) ? 8'(8'hD0 + frontier * 8 + segment - 8) : 8'(8'h30 + frontier * 8 + segment);
+      default: return (segment >= 16) ? 8'(8'hA0 + frontier * 16 + segment - 16) : 8'(frontier * 16 + segment);
+    endcase
+  endfunction
+
+  function automatic logic [7:0] left_addr(int plane, int segment);
+    case (plane)
+      1: return 8'(8'h50 + segment);
+      2: return 8'(8'h58 + segment);
+      default: return 8'(8'h40 + segment);
+    endcase
+  endfunction
+
+  function automatic logic [7:0] diag_addr(int plane, int slot);
+    case (plane)
+      1: return 8'(8'h80 + (slot & 15));
+      2: return 8'(8'h90 + (slot & 15));
+      default: return 8'(8'h60 + (slot & 31));
+    endcase
+  endfunction
+
+  int cycle = 0;
+  int errors = 0;
+  int checked_tus = 0;
+  int mode_seen [0:34];
+  int size_seen [2:5];
+
+  // read port and port activity
+  logic grant_now;
+  logic [7:0] grant_addr;
+  int write_hold;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // queue of issued tus for the checker
+  typedef struct {
+    int plane;
+    int log2n;
+    int mode;
+  } job_t;
+  job_t jobs [$];
+  int expect_q [$];
+
+  int beat_index;
+  int block_errors;
+
+  always @(posedge clk) begin
+    if (!rst && pred_valid && pred_ready) begin
+      job_t job;
+      int n;
+      job = jobs[0];
+      n = 1 << job.log2n;
+      if (pred_first != (beat_index == 0)) begin
+        $display("ERROR first flag at beat %0d", beat_index);
+        errors++;
+      end
+      for (int k = 0; k < 4; k++) begin
+        int got;
+        int want;
+        got = int'(signed'(pred_data[10*k +: 10]));
+        want = expect_q[beat_index * 4 + k];
+        if (got !== want) begin
+          if (block_errors < 4) begin
+            $display("ERROR plane %0d size %0d mode %0d sample %0d: got %0d want %0d", job.plane, n, job.mode,
+                     beat_index * 4 + k, got, want);
+          end
+          block_errors++;
+          errors++;
+        end
+      end
+      if (beat_index == n * n / 4 - 1) begin
+        if (!pred_last) begin
+          $display("ERROR last flag missing");
+          errors++;
+        end
+        void'(jobs.pop_front());
+        for (int i = 0; i < n * n; i++) begin
+          void'(expect_q.pop_front());
+        end
+        beat_index <= 0;
+        block_errors = 0;
+        checked_tus <= checked_tus + 1;
+      end else begin
+        beat_index <= beat_index + 1;
+      end
+    end
+  end
+
+  // stimulus
+  int seed;
+  int tu_count;
+  int ready_percent;
+
+  task automatic run_tu(int plane, int log2n, int mode, bit strong_bit, int pattern);
+    int n = 1 << log2n;
+    int segs = n / 2;
+    int ctu = (plane == 0) ? 64 : 32;
+    int xc;
+    int yc;
+    int frontier;
+    int xs;
+    int ys;
+    int x_abs;
+    tu_desc_t desc;
+    job_t job;
+    bit left_seg [0:15];
+    bit above_seg [0:15];
+    bit corner_ok;
+    bit pend_left [0:15];
+    bit pend_above [0:15];
+    bit pend_corner;
+    logic [7:0] corner_address;
+    int wait_cycles;
+
+    xc = ($urandom % (ctu / n)) * n;
+    yc = ($urandom % (ctu / n)) * n;
+    if (pattern == 5) begin
+      yc = 0;
+    end
+    frontier = $urandom % 2;
+    x_abs = (($urandom % 16) * 2 + frontier) * ctu + xc;
+    xs = xc / 4;
+    ys = yc / 4;
+
+    // availability
+    for (int i = 0; i < 16; i++) begin
+      bit legal_left = (i < segs) && (ys + i < ctu / 4);
+      bit legal_above = (i < segs) && ((ys == 0) || (xs + i < ctu / 4));
+      case (pattern)
+        0: begin
+          left_seg[i] = legal_left;
+          above_seg[i] = legal_above;
+        end
+        1: begin
+          left_seg[i] = 0;
+          above_seg[i] = 0;
+        end
+        2: begin
+          left_seg[i] = legal_left && (i < segs / 2);
+          above_seg[i] = legal_above && (i < segs / 2);
+        end
+        default: begin
+          left_seg[i] = legal_left && ($urandom % 3 != 0);
+          above_seg[i] = legal_above && ($urandom % 3 != 0);
+        end
+      endcase
+    end
+    corner_ok = (pattern == 1) ? 0 : (pattern == 0 || pattern == 2) ? 1 : ($urandom % 2);
+
+    // random references, unavailable ones left as noise
+    for (int i = -1; i < 64; i++) begin
+      left_ref[i] = int'($urandom % 1024) - 512;
+      above_ref[i] = int'($urandom % 1024) - 512;
+      if ($urandom % 4 == 0) begin
+        left_ref[i] = ($urandom % 2) ? 511 : -512;
+      end
+      left_ok[i] = 0;
+      above_ok[i] = 0;
+    end
+    if (pattern == 4) begin
+      for (int i = -1; i < 64; i++) begin
+        left_ref[i] = (i < 8) ? 511 : -512;
+        above_ref[i] = -512;
+      end
+    end
+    above_ref[-1] = left_ref[-1];
+    for (int i = 0; i < 2 * n; i++) begin
+      left_ok[i] = left_seg[i / 4];
+      above_ok[i] = above_seg[i / 4];
+    end
+    left_ok[-1] = corner_ok;
+    above_ok[-1] = corner_ok;
+
+    // sram image and pending words
+    for (int a = 0; a < 256; a++) begin
+      memory[a] = {$urandom, $urandom};
+      pending_at[a] = 0;
+    end
+    for (int i = 0; i < segs; i++) begin
+      logic [39:0] word;
+      word = {10'(left_ref[4 * i + 3]), 10'(left_ref[4 * i + 2]), 10'(left_ref[4 * i + 1]), 10'(left_ref[4 * i])};
+      if (left_seg[i]) begin
+        final_word[left_addr(plane, ys + i)] = word;
+        pend_left[i] = ($urandom % 4 == 0);
+        if (!pend_left[i]) begin
+          memory[left_addr(plane, ys + i)] = word;
+        end
+      end else begin
+        pend_left[i] = ($urandom % 4 == 0);
+      end
+      word = {10'(above_ref[4 * i + 3]), 10'(above_ref[4 * i + 2]), 10'(above_ref[4 * i + 1]),
+              10'(above_ref[4 * i])};
+      if (above_seg[i]) begin
+        final_word[above_addr(plane, frontier, xs + i)] = word;
+        pend_above[i] = ($urandom % 4 == 0) && (xs + i < ctu / 4);
+        if (!pend_above[i]) begin
+          memory[above_addr(plane, frontier, xs + i)] = word;
+        end
+      end else begin
+        pend_above[i] = 0;
+      end
+    end
+    for (int i = segs; i < 16; i++) begin
+      pend_left[i] = ($urandom % 4 == 0);
+      pend_above[i] = 0;
+    end
+    if (xs == 0 && ys == 0) begin
+      corner_address = 8'(8'hE0 + frontier * 4 + plane);
+    end else begin
+      corner_address = diag_addr(plane, x_abs / 4 - ys);
+    end
+    pend_corner = corner_ok && ($urandom % 4 == 0) && !(xs == 0 && ys == 0);
+    final_word[corner_address] = 40'(10'(left_ref[-1]));
+    if (corner_ok && !pend_corner) begin
+      memory[corner_address] = 40'(10'(left_ref[-1]));
+    end
+
+    // expected block
+    job.plane = plane;
+    job.log2n = log2n;
+    job.mode = mode;
+    model_predict(plane, log2n, mode, strong_bit);
+    reference_predict(plane, log2n, mode, strong_bit);
+    for (int i = 0; i < n * n; i++) begin
+      if (model_block[i] != expected[i]) begin
+        $display("ERROR reference and model differ: plane %0d size %0d mode %0d sample %0d", plane, n, mode, i);
+        errors++;
+        break;
+      end
+    end
+
+    desc = '0;
+    desc.plane = 2'(plane);
+    desc.log2_size = 3'(log2n);
+    desc.x = 12'(x_abs);
+    desc.y = 12'((($urandom % 8)) * ctu + yc);
+    desc.mode = 6'(mode);
+    desc.strong_smooth = strong_bit;
+    for (int i = 0; i < 16; i++) begin
+      desc.avail_left[i] = left_seg[i] || (i >= segs && $urandom % 2 == 1);
+      desc.avail_above[i] = above_seg[i] || (i >= segs && $urandom % 2 == 1);
+    end
+    desc.avail_corner = corner_ok;
+    desc.tag = 4'(tu_count);
+
+    // issue, then serve reads and late writes
+    @(negedge clk);
+    while (!iss_ready) begin
+      @(negedge clk);
+    end
+    jobs.push_back(job);
+    for (int i = 0; i < (1 << (2 * log2n)); i++) begin
+      expect_q.push_back(expected[i]);
+    end
+    iss_valid = 1'b1;
+    iss_desc = desc;
+    @(negedge clk);
+    iss_valid = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      blk_left[i] = pend_left[i];
+      blk_above[i] = pend_above[i];
+    end
+    blk_corner = pend_corner;
+    wait_cycles = 0;
+    while (!refs_done) begin
+      logic do_write;
+      logic [7:0] write_addr;
+      bit next_left [0:15];
+      bit next_above [0:15];
+      bit next_corner;
+      do_write = 0;
+      write_addr = 0;
+      wait_cycles++;
+      next_left = pend_left;
+      next_above = pend_above;
+      next_corner = pend_corner;
+
+      // a pending word is written now and then
+      if ($urandom % 6 == 0) begin
+        for (int i = 0; i < 16 && !do_write; i++) begin
+          if (pend_left[i]) begin
+            do_write = 1;
+            write_addr = left_addr(plane, ys + i);
+            next_left[i] = 0;
+          end else if (pend_above[i]) begin
+            do_write = 1;
+            write_addr = above_addr(plane, frontier, xs + i);
+            next_above[i] = 0;
+          end
+        end
+        if (!do_write && pend_corner) begin
+          do_write = 1;
+          write_addr = corner_address;
+          next_corner = 0;
+        end
+      end
+
+      ref_rd_ready = !do_write && ($urandom % 100 < ready_percent);
+      grant_now = ref_rd_valid && ref_rd_ready;
+      grant_addr = ref_rd_addr;
+      @(posedge clk);
+      #1;
+
+      // activity of the access just made; pending bits fall a cycle later
+      for (int i = 0; i < 16; i++) begin
+        blk_left[i] = pend_left[i];
+        blk_above[i] = pend_above[i];
+      end
+      blk_corner = pend_corner;
+      pend_left = next_left;
+      pend_above = next_above;
+      pend_corner = next_corner;
+      act_valid = grant_now || do_write;
+      act_write = do_write;
+      act_pred = grant_now;
+      act_addr = do_write ? write_addr : grant_addr;
+      if (do_write) begin
+        memory[write_addr] = final_word[write_addr];
+      end
+      act_data = memory[act_addr];
+      @(negedge clk);
+      if (wait_cycles > 2000) begin
+        $display("ERROR references never complete");
+        $finish;
+      end
+    end
+    ref_rd_ready = 1'b0;
+    @(posedge clk);
+    #1;
+    act_valid = 1'b0;
+    mode_seen[mode]++;
+    size_seen[log2n]++;
+  endtask
+
+  // backpressure
+  always @(negedge clk) begin
+    pred_ready <= ($urandom % 100) < 70 || ready_percent == 100;
+  end
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    iss_valid = 0;
+    iss_desc = '0;
+    blk_left = 0;
+    blk_above = 0;
+    blk_corner = 0;
+    ref_rd_ready = 0;
+    act_valid = 0;
+    act_write = 0;
+    act_pred = 0;
+    act_addr = 0;
+    act_data = 0;
+    beat_index = 0;
+    block_errors = 0;
+    ready_percent = 70;
+    repeat (4) @(posedge clk);
+    rst = 0;
+
+    // every mode, size and plane with every pattern
+    tu_count = 0;
+    for (int pattern = 0; pattern < 6; pattern++) begin
+      for (int plane = 0; plane < 3; plane++) begin
+        for (int log2n = 2; log2n <= 5; log2n++) begin
+          for (int mode = 0; mode < 35; mode++) begin
+            run_tu(plane, log2n, mode, (plane == 0 && log2n == 5) ? bit'($urandom % 2) : bit'(0), pattern);
+            tu_count++;
+          end
+        end
+      end
+    end
+
+    // strong smoothing on every filtered luma 32x32 mode
+    for (int mode = 0; mode < 35; mode++) begin
+      run_tu(0, 5, mode, 1, 3);
+      tu_count++;
+    end
+
+    // random mix at full speed
+    ready_percent = 100;
+    for (int i = 0; i < 400; i++) begin
+      run_tu($urandom % 3, 2 + $urandom % 4, $urandom % 35, bit'($urandom % 2), $urandom % 6);
+      tu_count++;
+    end
+
+    while (jobs.size() != 0) begin
+      @(posedge clk);
+    end
+    repeat (10) @(posedge clk);
+    $display("pred: %0d TUs checked, %0d errors", checked_tus, errors);
+    if (errors == 0 && checked_tus == tu_count) begin
+      $display("PASS");
+    end else begin
+      $display("FAIL");
+    end
+    $finish;
+  end
+
+endmodule
