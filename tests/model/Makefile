@@ -1,0 +1,10 @@
+BUILD ?= ../../build/model
+SOURCES = ../../model/trq_model_pkg.sv trq_model_test.sv
+
+.PHONY: test
+test: $(BUILD)/Vtrq_model_test
+	time $(BUILD)/Vtrq_model_test
+
+$(BUILD)/Vtrq_model_test: $(SOURCES)
+	verilator --binary --timing -O3 -j 4 --top-module trq_model_test -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+		--Mdir $(BUILD)/verilator -o ../Vtrq_model_test $(SOURCES)
