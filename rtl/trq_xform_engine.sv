@@ -1,0 +1,96 @@
+module trq_xform_engine (
+  input logic clk,
+  input logic rst,
+  input logic scan_en,
+  input logic [1:0] issue,
+  input logic signed [16:0] operand [4][16],
+  input logic signed [7:0] coef [4][16],
+  input logic signed [26:0] round_partial [2],
+  input logic signed [28:0] round_sum [4],
+  output logic [1:0] partial_valid,
+  output logic signed [26:0] partial [4][4],
+  output logic [1:0] sum_valid,
+  output logic signed [28:0] sum [4]
+);
+
+  logic [1:0] product_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_valid <= '0;
+      partial_valid <= '0;
+      sum_valid <= '0;
+    end else begin
+      product_valid <= issue;
+      partial_valid <= product_valid;
+      sum_valid <= partial_valid;
+    end
+  end
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    logic product_clk;
+    logic partial_clk;
+    logic sum_clk;
+
+    trq_clock_gate u_product_gate (
+      .clk(clk),
+      .enable(issue[pair]),
+      .test_enable(scan_en),
+      .gated_clk(product_clk)
+    );
+
+    trq_clock_gate u_partial_gate (
+      .clk(clk),
+      .enable(product_valid[pair]),
+      .test_enable(scan_en),
+      .gated_clk(partial_clk)
+    );
+
+    trq_clock_gate u_sum_gate (
+      .clk(clk),
+      .enable(partial_valid[pair]),
+      .test_enable(scan_en),
+      .gated_clk(sum_clk)
+    );
+
+    for (genvar parity = 0; parity < 2; parity++) begin : g_lane
+      localparam int LANE = 2 * pair + parity;
+
+      logic signed [24:0] product [16];
+      logic signed [26:0] group_sum [4];
+      logic signed [28:0] lane_sum;
+
+      // products
+      for (genvar tap = 0; tap < 16; tap++) begin : g_tap
+        always_ff @(posedge product_clk) begin
+          product[tap] <= operand[LANE][tap] * coef[LANE][tap];
+        end
+      end
+
+      // four partial sums, each a whole 4-point output in block mode
+      for (genvar group = 0; group < 4; group++) begin : g_group
+        always_ff @(posedge partial_clk) begin
+          group_sum[group] <= 27'(product[4 * group])
+                            + 27'(product[4 * group + 1])
+                            + 27'(product[4 * group + 2])
+                            + 27'(product[4 * group + 3])
+                            + round_partial[pair];
+        end
+
+        assign partial[LANE][group] = group_sum[group];
+      end
+
+      // lane sum
+      always_ff @(posedge sum_clk) begin
+        lane_sum <= 29'(group_sum[0])
+                  + 29'(group_sum[1])
+                  + 29'(group_sum[2])
+                  + 29'(group_sum[3])
+                  + round_sum[LANE];
+      end
+
+      assign sum[LANE] = lane_sum;
+    end
+  end
+
+endmodule

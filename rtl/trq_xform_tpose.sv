@@ -1,0 +1,320 @@
+module trq_xform_tpose #(
+  parameter bit INVERSE = 1'b0
+) (
+  input logic clk,
+  input logic rst,
+  input logic scan_en,
+
+  input logic push_valid,
+  input logic [63:0] push_word,
+  input logic [7:0] push_index,
+  input logic [2:0] push_log2_size,
+  input logic push_last,
+  output logic [3:0] queue_count,
+
+  output logic vector_valid,
+  output logic [15:0] vector_sample [32],
+  output logic [4:0] vector_index,
+  output logic vector_last,
+  output logic [2:0] vector_log2_size,
+  input logic vector_take,
+
+  output logic ram_ce,
+  output logic ram_we,
+  output logic [7:0] ram_addr,
+  output logic [63:0] ram_wdata,
+  input logic [63:0] ram_rdata
+);
+
+  localparam int QUEUE_DEPTH = 8;
+
+  typedef logic [2:0] bit_map_t [8];
+
+  // A block's word index is put through a bit permutation to get its address.
+  // The next block writes index n where this one reads at step n, so its map
+  // is this map composed with the transposition (a rotation of the index bits).
+  function automatic bit_map_t compose(bit_map_t map, logic [2:0] log2_size);
+    bit_map_t result;
+    logic [3:0] width;
+    logic [3:0] shift;
+    logic [3:0] source;
+    width = {log2_size, 1'b0} - 4'd2;
+    shift = {1'b0, log2_size} - 4'd2;
+    for (int position = 0; position < 8; position++) begin
+      source = {1'b0, map[position]};
+      if (source < width) begin
+        result[position] = 3'((source >= shift) ? source - shift : source + width - shift);
+      end else begin
+        result[position] = map[position];
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [7:0] permute(bit_map_t map, logic [7:0] index);
+    logic [7:0] result;
+    for (int position = 0; position < 8; position++) begin
+      result[position] = index[map[position]];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [4:0] position_of(logic [4:0] element, logic [2:0] log2_size);
+    logic [4:0] last;
+    last = 5'((6'd1 << log2_size) - 6'd1);
+    if (INVERSE) begin
+      return {element[0], element[4:1]};
+    end
+    if (element[4:0] < 5'((6'd1 << log2_size) >> 1)) begin
+      return element;
+    end
+    return 5'd16 + (last - element);
+  endfunction
+
+  // write queue
+  logic [63:0] queue_word [QUEUE_DEPTH];
+  logic [7:0] queue_index [QUEUE_DEPTH];
+  logic [2:0] queue_log2_size [QUEUE_DEPTH];
+  logic queue_last [QUEUE_DEPTH];
+  logic [2:0] queue_head;
+  logic [2:0] queue_tail;
+  logic queue_pop;
+
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      queue_word[queue_tail] <= push_word;
+      queue_index[queue_tail] <= push_index;
+      queue_log2_size[queue_tail] <= push_log2_size;
+      queue_last[queue_tail] <= push_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+    end else begin
+      if (push_valid) begin
+        queue_tail <= queue_tail + 3'd1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 3'd1;
+      end
+      queue_count <= queue_count + 4'(push_valid) - 4'(queue_pop);
+    end
+  end
+
+  // blocks written and not yet read out
+  bit_map_t write_map;
+  bit_map_t block_map [2];
+  logic [2:0] block_log2_size [2];
+  logic [1:0] block_count;
+  logic [7:0] read_step;
+  logic block_done;
+  logic [8:0] head_words;
+
+  assign head_words = 9'd1 << ({block_log2_size[0], 1'b0} - 4'd2);
+
+  // write permission
+  logic write_request;
+  logic [7:0] write_index;
+
+  assign write_index = queue_index[queue_head];
+
+  always_comb begin
+    write_request = 1'b0;
+    if (queue_count != 0) begin
+      if (block_count == 0) begin
+        write_request = 1'b1;
+      end else if (block_count == 1) begin
+        write_request = ({1'b0, write_index} >= head_words) || (read_step > write_index);
+      end
+    end
+  end
+
+  // read permission
+  logic [1:0] bank_full;
+  logic fill_bank;
+  logic read_request;
+  logic [2:0] head_log2_size;
+  logic [4:0] read_element;
+  logic [2:0] read_group;
+  logic read_group_end;
+  logic read_block_end;
+
+  assign head_log2_size = block_log2_size[0];
+  assign read_element = read_step[4:0] & 5'((6'd1 << head_log2_size) - 6'd1);
+  assign read_group = 3'(read_step >> head_log2_size);
+  assign read_group_end = read_element == 5'((6'd1 << head_log2_size) - 6'd1);
+  assign read_block_end = {1'b0, read_step} == head_words - 9'd1;
+  assign read_request = (block_count != 0) && !bank_full[fill_bank];
+
+  // port arbitration, alternating when both ask
+  // Reads fill a whole bank at a time, so a fixed read priority would hold
+  // first-pass writes off for N cycles and starve the engine.
+  logic last_was_read;
+  logic grant_write;
+  logic grant_read;
+
+  always_comb begin
+    grant_write = write_request && (!read_request || last_was_read);
+    grant_read = read_request && !grant_write;
+  end
+
+  assign queue_pop = grant_write;
+  assign block_done = grant_read && read_block_end;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_was_read <= 1'b0;
+    end else if (grant_write || grant_read) begin
+      last_was_read <= grant_read;
+    end
+  end
+
+  assign ram_ce = grant_write || grant_read;
+  assign ram_we = grant_write;
+  assign ram_addr = grant_write ? permute(write_map, write_index) : permute(block_map[0], read_step);
+  assign ram_wdata = queue_word[queue_head];
+
+  // address maps
+  bit_map_t next_map;
+
+  assign next_map = compose(write_map, queue_log2_size[queue_head]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int position = 0; position < 8; position++) begin
+        write_map[position] <= 3'(position);
+      end
+      block_count <= '0;
+      read_step <= '0;
+    end else begin
+      if (grant_write && queue_last[queue_head]) begin
+        write_map <= next_map;
+      end
+
+      if (block_done) begin
+        block_map[0] <= block_map[1];
+        block_log2_size[0] <= block_log2_size[1];
+      end
+      if (grant_write && queue_last[queue_head]) begin
+        if (block_count == 0 || (block_count == 1 && block_done)) begin
+          block_map[0] <= next_map;
+          block_log2_size[0] <= queue_log2_size[queue_head];
+        end else begin
+          block_map[1] <= next_map;
+          block_log2_size[1] <= queue_log2_size[queue_head];
+        end
+      end
+      block_count <= block_count + 2'(grant_write && queue_last[queue_head]) - 2'(block_done);
+
+      if (grant_read) begin
+        read_step <= read_block_end ? 8'd0 : read_step + 8'd1;
+      end
+    end
+  end
+
+  // fill pipeline, read data lands a cycle after the access
+  logic fill_valid;
+  logic fill_target;
+  logic [4:0] fill_position;
+  logic fill_end;
+  logic [2:0] fill_group;
+  logic fill_last_group;
+  logic [2:0] fill_log2_size;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_valid <= 1'b0;
+      fill_bank <= 1'b0;
+    end else begin
+      fill_valid <= grant_read;
+      if (grant_read && read_group_end) begin
+        fill_bank <= !fill_bank;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_read) begin
+      fill_target <= fill_bank;
+      fill_position <= position_of(read_element, head_log2_size);
+      fill_end <= read_group_end;
+      fill_group <= read_group;
+      fill_last_group <= read_block_end;
+      fill_log2_size <= head_log2_size;
+    end
+  end
+
+  // banks
+  logic [63:0] bank [2][32];
+  logic [2:0] bank_group [2];
+  logic bank_last_group [2];
+  logic [2:0] bank_log2_size [2];
+  logic take_bank;
+  logic [1:0] take_vector;
+
+  for (genvar index = 0; index < 2; index++) begin : g_bank
+    for (genvar position = 0; position < 32; position++) begin : g_position
+      logic write_clk;
+
+      trq_clock_gate u_gate (
+        .clk(clk),
+        .enable(fill_valid && fill_target == 1'(index) && fill_position == 5'(position)),
+        .test_enable(scan_en),
+        .gated_clk(write_clk)
+      );
+
+      logic [63:0] word;
+
+      always_ff @(posedge write_clk) begin
+        word <= ram_rdata;
+      end
+
+      assign bank[index][position] = word;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        bank_full[index] <= 1'b0;
+      end else if (fill_valid && fill_end && fill_target == 1'(index)) begin
+        bank_full[index] <= 1'b1;
+      end else if (vector_take && take_bank == 1'(index) && take_vector == 2'd3) begin
+        bank_full[index] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (fill_valid && fill_end && fill_target == 1'(index)) begin
+        bank_group[index] <= fill_group;
+        bank_last_group[index] <= fill_last_group;
+        bank_log2_size[index] <= fill_log2_size;
+      end
+    end
+  end
+
+  // vectors out, four per bank
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_bank <= 1'b0;
+      take_vector <= '0;
+    end else if (vector_take) begin
+      take_vector <= take_vector + 2'd1;
+      if (take_vector == 2'd3) begin
+        take_bank <= !take_bank;
+      end
+    end
+  end
+
+  assign vector_valid = bank_full[take_bank];
+  assign vector_index = {bank_group[take_bank], take_vector};
+  assign vector_last = bank_last_group[take_bank] && take_vector == 2'd3;
+  assign vector_log2_size = bank_log2_size[take_bank];
+
+  for (genvar position = 0; position < 32; position++) begin : g_sample
+    assign vector_sample[position] = bank[take_bank][position][16 * take_vector +: 16];
+  end
+
+endmodule
