@@ -1,0 +1,314 @@
+`timescale 1ns / 1ps
+
+module trq_inv_xform_tb;
+
+  import trq_pkg::*;
+  import xform_ref_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #0.5 clk = !clk;
+
+  logic dres_valid = 1'b0;
+  logic dres_ready;
+  logic dres_first = 1'b0;
+  logic dres_last = 1'b0;
+  tu_desc_t dres_desc = '0;
+  logic [31:0] dres_data = '0;
+  logic res_valid;
+  logic res_ready = 1'b0;
+  logic res_first;
+  logic res_last;
+  tu_desc_t res_desc;
+  logic [63:0] res_data;
+
+  trq_inv_xform #(
+    .TRANSFORM_WIDTH(4)
+  ) dut (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(1'b0),
+    .dres_valid(dres_valid),
+    .dres_ready(dres_ready),
+    .dres_first(dres_first),
+    .dres_last(dres_last),
+    .dres_desc(dres_desc),
+    .dres_data(dres_data),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_first(res_first),
+    .res_last(res_last),
+    .res_desc(res_desc),
+    .res_data(res_data)
+  );
+
+  // stimulus and expected beats
+  logic [31:0] beat_data [$];
+  logic beat_first [$];
+  logic beat_last [$];
+  tu_desc_t beat_desc [$];
+  logic [63:0] expect_data [$];
+  logic expect_first [$];
+  logic expect_last [$];
+  tu_desc_t expect_desc [$];
+
+  int errors = 0;
+  int units = 0;
+  int valid_percent = 100;
+  int ready_percent = 100;
+  longint cycle = 0;
+  longint first_in_cycle = -1;
+  longint last_in_cycle = -1;
+  longint first_out_cycle = -1;
+  longint last_out_cycle = -1;
+  longint out_samples = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // coefficient patterns: 0 random 16-bit, 1 all high, 2 all low, 3 checkerboard,
+  // 4 small, 5 sparse like a real residual
+  function automatic int sample_of(int pattern, int row, int column);
+    case (pattern)
+      1: return 32767;
+      2: return -32768;
+      3: return ((row + column) % 2 == 0) ? 32767 : -32768;
+      4: return $urandom_range(128) - 64;
+      5: return ($urandom_range(7) == 0) ? $urandom_range(4000) - 2000 : 0;
+      default: return $urandom_range(65535) - 32768;
+    endcase
+  endfunction
+
+  task automatic add_unit(int plane, int log2_size, int pattern);
+    block_t samples;
+    block_t coefs;
+    tu_desc_t desc;
+    int size = 1 << log2_size;
+    desc = '0;
+    desc.plane = 2'(plane);
+    desc.log2_size = 3'(log2_size);
+    desc.x = 12'($urandom);
+    desc.y = 12'($urandom);
+    desc.mode = 6'($urandom_range(34));
+    desc.qp_in = 6'($urandom_range(51));
+    desc.tag = 4'(units);
+    units++;
+    foreach (samples[index]) begin
+      samples[index] = 0;
+    end
+    for (int row = 0; row < size; row++) begin
+      for (int column = 0; column < size; column++) begin
+        samples[row * size + column] = sample_of(pattern, row, column);
+      end
+    end
+    coefs = inverse(samples, plane, log2_size);
+    for (int u = 0; u < size; u++) begin
+      for (int v = 0; v < size; v += 2) begin
+        beat_data.push_back({16'(samples[(v + 1) * size + u]), 16'(samples[v * size + u])});
+        beat_first.push_back(u == 0 && v == 0);
+        beat_last.push_back(u == size - 1 && v == size - 2);
+        beat_desc.push_back(desc);
+      end
+    end
+    for (int row = 0; row < size; row++) begin
+      for (int group = 0; group < size / 4; group++) begin
+        logic [63:0] data;
+        for (int lane = 0; lane < 4; lane++) begin
+          data[16 * lane +: 16] = 16'(coefs[row * size + 4 * group + lane]);
+        end
+        expect_data.push_back(data);
+        expect_first.push_back(row == 0 && group == 0);
+        expect_last.push_back(row == size - 1 && group == size / 4 - 1);
+        expect_desc.push_back(desc);
+      end
+    end
+  endtask
+
+  // input driver
+  always @(posedge clk) begin
+    if (rst) begin
+      dres_valid <= 1'b0;
+    end else begin
+      if (dres_valid && dres_ready) begin
+        void'(beat_data.pop_front());
+        void'(beat_first.pop_front());
+        void'(beat_last.pop_front());
+        void'(beat_desc.pop_front());
+        if (first_in_cycle < 0) begin
+          first_in_cycle = cycle;
+        end
+        last_in_cycle = cycle;
+      end
+      if (!dres_valid || dres_ready) begin
+        if (beat_data.size() != 0 && $urandom_range(99) < valid_percent) begin
+          dres_valid <= 1'b1;
+          dres_data <= beat_data[0];
+          dres_first <= beat_first[0];
+          dres_last <= beat_last[0];
+          dres_desc <= beat_desc[0];
+        end else begin
+          dres_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // output checker
+  always @(posedge clk) begin
+    if (!rst && res_valid && res_ready) begin
+      if (expect_data.size() == 0) begin
+        $display("ERROR: unexpected beat %h", res_data);
+        errors++;
+      end else begin
+        if (res_data !== expect_data[0] || res_first !== expect_first[0] || res_last !== expect_last[0]
+            || res_desc !== expect_desc[0]) begin
+          if (errors < 20) begin
+            $display("ERROR: beat %h first %b last %b tag %0d, expected %h %b %b tag %0d", res_data, res_first,
+                     res_last, res_desc.tag, expect_data[0], expect_first[0], expect_last[0], expect_desc[0].tag);
+          end
+          errors++;
+        end
+        void'(expect_data.pop_front());
+        void'(expect_first.pop_front());
+        void'(expect_last.pop_front());
+        void'(expect_desc.pop_front());
+      end
+      if (first_out_cycle < 0) begin
+        first_out_cycle = cycle;
+      end
+      last_out_cycle = cycle;
+      out_samples += 4;
+    end
+    res_ready <= $urandom_range(99) < ready_percent;
+  end
+
+  task automatic start_phase(int valid_chance, int ready_chance);
+    valid_percent = valid_chance;
+    ready_percent = ready_chance;
+    first_in_cycle = -1;
+    last_in_cycle = -1;
+    first_out_cycle = -1;
+    last_out_cycle = -1;
+    out_samples = 0;
+  endtask
+
+  task automatic finish_phase(string name);
+    longint start = cycle;
+    while (expect_data.size() != 0 && cycle - start < 200000) begin
+      @(posedge clk);
+    end
+    if (expect_data.size() != 0) begin
+      $display("ERROR: %s stalled with %0d beats outstanding", name, expect_data.size());
+      errors++;
+      expect_data.delete();
+    end
+    repeat (20) @(posedge clk);
+  endtask
+
+  function automatic real rate();
+    return real'(out_samples) / real'(last_out_cycle - first_out_cycle + 1);
+  endfunction
+
+  initial begin
+    if (check_matrix() != 0) begin
+      $display("ERROR: reference matrix differs from H.265");
+      errors++;
+    end
+
+    repeat (5) @(posedge clk);
+    rst <= 1'b0;
+    repeat (5) @(posedge clk);
+
+    // every size and kind, then saturating patterns, with stalls on both sides
+    start_phase(80, 70);
+    for (int log2_size = 2; log2_size <= 5; log2_size++) begin
+      for (int plane = 0; plane < 2; plane++) begin
+        add_unit(plane, log2_size, 0);
+      end
+    end
+    for (int pattern = 1; pattern <= 5; pattern++) begin
+      for (int log2_size = 2; log2_size <= 5; log2_size++) begin
+        add_unit(0, log2_size, pattern);
+        add_unit(2, log2_size, pattern);
+      end
+    end
+    finish_phase("directed");
+    $display("directed units done, errors %0d", errors);
+
+    // random sizes back to back with random stalls
+    start_phase(90, 60);
+    for (int index = 0; index < 150; index++) begin
+      add_unit($urandom_range(2), $urandom_range(5, 2), $urandom_range(5));
+    end
+    finish_phase("random");
+    $display("random units done, errors %0d", errors);
+
+    // long stalls on the output
+    start_phase(100, 10);
+    for (int index = 0; index < 20; index++) begin
+      add_unit($urandom_range(2), $urandom_range(5, 2), 0);
+    end
+    finish_phase("slow output");
+
+    // rates
+    start_phase(100, 100);
+    for (int index = 0; index < 12; index++) begin
+      add_unit(1 + index % 2, 5, 0);
+    end
+    finish_phase("32x32 rate");
+    $display("RATE inv 32x32: %0.3f samples per cycle", rate());
+    if (rate() < 1.9) begin
+      $display("ERROR: 32x32 rate below 1.9");
+      errors++;
+    end
+
+    start_phase(100, 100);
+    for (int index = 0; index < 40; index++) begin
+      add_unit(1 + index % 2, 4, 0);
+    end
+    finish_phase("16x16 rate");
+    $display("RATE inv 16x16: %0.3f samples per cycle", rate());
+    if (rate() < 1.9) begin
+      $display("ERROR: 16x16 rate below 1.9");
+      errors++;
+    end
+
+    start_phase(100, 100);
+    for (int index = 0; index < 24; index++) begin
+      add_unit(index % 3, 5 - index % 2, 0);
+    end
+    finish_phase("mixed rate");
+    $display("RATE inv 32x32 and 16x16 alternating: %0.3f samples per cycle", rate());
+
+    start_phase(100, 100);
+    for (int index = 0; index < 80; index++) begin
+      add_unit(index % 3, 3, 0);
+    end
+    finish_phase("8x8 rate");
+    $display("RATE inv 8x8: %0.3f samples per cycle", rate());
+
+    start_phase(100, 100);
+    for (int index = 0; index < 100; index++) begin
+      add_unit(index % 3, 2, 0);
+    end
+    finish_phase("4x4 rate");
+    $display("RATE inv 4x4: %0.3f samples per cycle", rate());
+
+    // latency of a lone 4x4 luma unit
+    start_phase(100, 100);
+    add_unit(0, 2, 0);
+    finish_phase("4x4 latency");
+    $display("LATENCY inv 4x4 luma: last D to first R %0d, last D to last R %0d cycles",
+             first_out_cycle - last_in_cycle, last_out_cycle - last_in_cycle);
+
+    if (errors == 0) begin
+      $display("TEST PASS");
+    end else begin
+      $display("TEST FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
