@@ -41,14 +41,14 @@ set clock_pin_span 10.0
 
 # power grid
 set rail_width 0.018
-set m8_width 1.6
+set sram_m8_width 0.08
 set m8_pitch 10.8
 set m9_width 1.6
 set m9_pitch 20.48
 set m8_m9_cut_pitch 0.114
 set wide_strap_spacing 1.0
 set sram_strap_width 1.6
-set sram_strap_gap 4.096
+set sram_strap_inset 0.5
 
 # product rules
 set reserved_m7_every 4

@@ -181,6 +181,50 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SRAM supply
+# Each SRAM needs a VDD and a VSS strap over its whole height and a via stack on every one of its M4 supply stripes.
+set supply_problems {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach net {VDD VSS} {
+    set stripes 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getName] ne $net} continue
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[[$geometry getTechLayer] getName] eq "M4"} { incr stripes }
+        }
+      }
+    }
+    set whole 0
+    set fed {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        set layers [box_layers $wire]
+        if {![$wire isVia] && $layers eq "M9" && [$wire xMin] >= [$box xMin] && [$wire xMax] <= [$box xMax] &&
+            [$wire yMin] <= [$box yMin] && [$wire yMax] >= [$box yMax]} {
+          set whole 1
+        }
+        if {[$wire isVia] && [lindex $layers 0] eq "M4" && [overlaps $wire [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+          dict set fed [lindex [$wire getViaXY] 1] 1
+        }
+      }
+    }
+    if {!$whole} {
+      lappend supply_problems "[$inst getName] has no whole $net strap"
+    }
+    if {[dict size $fed] < $stripes} {
+      lappend supply_problems "[$inst getName] has stacks on [dict size $fed] of $stripes $net stripes"
+    }
+  }
+}
+if {[llength $supply_problems]} {
+  fail "SRAM supply: [join [lrange $supply_problems 0 4] {; }]"
+} else {
+  pass "SRAM supply: a whole VDD and VSS strap over every SRAM and a stack on every stripe"
+}
+
 # scan chains
 proc clock_port {net} {
   while {$net ne "NULL"} {
