@@ -158,7 +158,7 @@ if {[llength $missing]} {
 }
 
 # stacks off the reserved M7 tracks
-# Where a strap only partly covers an SRAM stripe or a rail end, the single column of cuts is sized to the overlap and can land on a reserved M7 track. Such stacks are removed from SRAM stripes, which their own pair feeds. Rail ends keep theirs for now, because removing them cuts row pieces off the grid, and the layout check counts them.
+# Where a strap only partly covers an SRAM stripe or a rail end, the single column of cuts is sized to the overlap and can land on a reserved M7 track. Such stacks are removed from SRAM stripes, which their own pair feeds, and moved along a rail end to a band centre that both the rail and the strap still cover. Where neither serves, the stack stays, because removing it cuts a row piece off the grid, and the layout check counts it.
 proc layer_names {box} {
   if {![$box isVia]} {
     return [list [[$box getTechLayer] getName]]
@@ -173,13 +173,16 @@ proc layer_names {box} {
 set clearance [dbu [expr {$m7_wire_width / 2 + $m7_spacing}]]
 set band_pitch [dbu $reserved_m7_pitch]
 set reserved_first [dbu $reserved_m7_offset]
+set band_first [dbu $band_center]
 set dropped 0
+set moved 0
 set needed 0
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   foreach swire [$net getSWires] {
     set vias {}
     set pads {}
     set rails {}
+    set straps_m9 {}
     foreach box [$swire getWires] {
       if {[$box isVia]} {
         dict lappend vias [$box getViaXY] $box
@@ -187,6 +190,8 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
         lappend pads $box
       } elseif {[layer_names $box] eq "M2"} {
         lappend rails $box
+      } elseif {[layer_names $box] eq "M9"} {
+        lappend straps_m9 $box
       }
     }
     set bad {}
@@ -218,7 +223,58 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     }
     set doomed $stripe_stacks
     dict for {rail origins} $bad {
-      incr needed [llength $origins]
+      foreach origin $origins {
+        lassign $origin x y
+        set low [$rail xMin]
+        set high [$rail xMax]
+        foreach strap $straps_m9 {
+          if {[$strap xMin] <= $x && $x <= [$strap xMax] && [$strap yMin] <= $y && $y <= [$strap yMax]} {
+            set low [expr {max($low, [$strap xMin])}]
+            set high [expr {min($high, [$strap xMax])}]
+          }
+        }
+        # The via to M9 spans the strap and stays; the rest of the stack moves beneath it.
+        set half 0
+        set lower {}
+        foreach box [dict get $vias $origin] {
+          if {[lindex [layer_names $box] end] eq "M9"} continue
+          lappend lower $box
+          set half [expr {max($half, [$box xMax] - $x, $x - [$box xMin])}]
+        }
+        set target ""
+        set k [expr {round(double($x - $band_first) / $band_pitch)}]
+        foreach step {0 -1 1} {
+          set center [expr {$band_first + ($k + $step) * $band_pitch}]
+          if {$center - $half >= $low && $center + $half <= $high} {
+            set target $center
+            break
+          }
+        }
+        if {$target eq ""} {
+          incr needed
+          continue
+        }
+        set shift [expr {$target - $x}]
+        foreach box $lower {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          odb::dbSBox_create $swire $via $target $y [$box getWireShapeType]
+          odb::dbSBox_destroy $box
+        }
+        set rest {}
+        foreach box $pads {
+          if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax] && [[$box getTechLayer] getName] ne "M8"} {
+            odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] [expr {[$box xMax] + $shift}] [$box yMax] [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+          } else {
+            lappend rest $box
+          }
+        }
+        set pads $rest
+        incr moved
+      }
     }
     foreach origin [lsort -unique $doomed] {
       lassign $origin x y
@@ -238,7 +294,7 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     }
   }
 }
-puts "via stacks removed from reserved M7 tracks: $dropped on SRAM stripes, $needed left on rail ends"
+puts "via stacks off reserved M7 tracks: $dropped removed from SRAM stripes, $moved moved along rail ends, $needed left"
 
 # supply check
 # Every supply pin must be on its net and every net must reach the block pins.

@@ -374,7 +374,7 @@ if {![string match "*-clock M5-M6*" $clock_settings]} {
   lappend layer_problems "clock trunks are not held to M5 and M6"
 }
 if {[dict size $reserved_hits]} {
-  puts "open [dict size $reserved_hits] supply via shapes touch reserved M7 tracks where a strap only partly covers a rail end or an SRAM stripe"
+  lappend layer_problems "[dict size $reserved_hits] supply shapes touch reserved M7 tracks"
 }
 if {[llength $layer_problems]} {
   fail "layers: [join [lrange [lsort -unique $layer_problems] 0 4] {; }]"
