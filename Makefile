@@ -102,7 +102,7 @@ check-cases: $(FLOW_DIR)/6_detail_place.odb
 
 picture: runs/placement.png
 runs/placement.png: $(FLOW_DIR)/6_detail_place.odb scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) openroad -no_init -exit scripts/picture.tcl
 
 ci: synth detail equiv early check check-cases
 

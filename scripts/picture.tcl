@@ -6,9 +6,16 @@ read_lef $platform_dir/lef/fakeram_256x128.lef
 read_lef $platform_dir/lef/fakeram_256x64.lef
 read_def $::env(FLOW_BUILD)/6_detail_place.def
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M9" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Blockages/*" visible true
-save_image -resolution 0.25 runs/placement.png
+# cells, macros and the keep-out; straps only on M9
+set view {
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Layers/M9" visible true
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Power" visible true
+  gui::set_display_controls "Nets/Ground" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Blockages/*" visible true
+  gui::set_display_controls "Misc/Instances/names" visible false
+  gui::fit
+}
+gui::show "$view; save_image -resolution 0.2 $::env(PICTURE)" false
