@@ -15,18 +15,18 @@ LOOP_RTL := $(ROOT)/rtl/trq_ctrl.sv $(ROOT)/rtl/trq_nbr.sv $(ROOT)/rtl/trq_pred.
 
 all: pred loop
 
-$(BUILD)/pred/tb_pred: $(ROOT)/rtl/trq_pred.sv tb_pred.sv
+$(BUILD)/pred/tb_pred: $(ROOT)/rtl/trq_pred.sv tb_pred.sv loop_ref_pkg.sv
 	$(VERILATOR) $(VFLAGS) --top-module tb_pred -Mdir $(BUILD)/pred -o tb_pred \
-	  $(ROOT)/rtl/trq_pkg.sv $(ROOT)/model/trq_model_pkg.sv $(MODELS) $(WRAPPERS) $(ROOT)/rtl/trq_pred.sv \
+	  $(ROOT)/rtl/trq_pkg.sv loop_ref_pkg.sv $(MODELS) $(WRAPPERS) $(ROOT)/rtl/trq_pred.sv \
 	  tb_pred.sv
 
 pred: $(BUILD)/pred/tb_pred
 	$< +seed=$(SEED) | tee $(BUILD)/pred.log
 	grep -q '^PASS' $(BUILD)/pred.log
 
-$(BUILD)/loop/tb_loop: $(LOOP_RTL) tb_loop.sv
+$(BUILD)/loop/tb_loop: $(LOOP_RTL) tb_loop.sv loop_ref_pkg.sv
 	$(VERILATOR) $(VFLAGS) --top-module tb_loop -Mdir $(BUILD)/loop -o tb_loop \
-	  $(ROOT)/rtl/trq_pkg.sv $(MODELS) $(WRAPPERS) $(LOOP_RTL) tb_loop.sv
+	  $(ROOT)/rtl/trq_pkg.sv loop_ref_pkg.sv $(MODELS) $(WRAPPERS) $(LOOP_RTL) tb_loop.sv
 
 loop: $(BUILD)/loop/tb_loop
 	$< +seed=$(SEED) | tee $(BUILD)/loop.log

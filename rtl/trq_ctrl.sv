@@ -1,0 +1,350 @@
+module trq_ctrl
+  import trq_pkg::*;
+(
+  input logic clk,
+  input logic rst,
+
+  input logic disp_valid,
+  output logic disp_ready,
+  // every dispatch beat is a whole tu
+  /* verilator lint_off UNUSEDSIGNAL */
+  input logic disp_first,
+  input logic disp_last,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input tu_desc_t disp_desc,
+
+  output logic iss_valid,
+  input logic iss_ready,
+  output tu_desc_t iss_desc,
+
+  input logic refs_done,
+  output logic [15:0] blk_left,
+  output logic [15:0] blk_above,
+  output logic blk_corner,
+
+  input logic act_valid,
+  input logic act_write,
+  input logic [7:0] act_addr,
+
+  output logic line_valid,
+  input logic line_ready,
+  output logic line_copy,
+  output logic line_frontier,
+  output logic [5:0] line_ctu_x,
+  input logic line_done,
+
+  input logic edge_done
+);
+
+  // at most this many tus between issue and edge write-back, the depth of the saved-sample queue
+  localparam logic [3:0] MAX_IN_FLIGHT = 4'd8;
+
+  typedef enum logic [1:0] {
+    RUN,
+    WAIT,
+    COPY
+  } switch_t;
+
+  // pending bits, one per neighbour sram word that edges are written to (addresses 0x00 to 0x9f)
+  logic [159:0] pending;
+  logic [159:0] set_mask;
+  logic [159:0] clear_mask;
+  logic [159:0] set_q;
+  logic set_valid;
+
+  // head tu
+  logic head_valid;
+  tu_desc_t head;
+  logic head_switched;
+  logic head_luma;
+  logic [5:0] head_cx;
+  logic [5:0] head_cy;
+  logic head_new_ctu;
+  logic issue;
+
+  always_comb begin
+    head_luma = (head.plane == PLANE_Y);
+    head_cx = head_luma ? head.x[11:6] : head.x[10:5];
+    head_cy = head_luma ? head.y[11:6] : head.y[10:5];
+  end
+
+  // ctu sequencing and frontiers
+  switch_t switch_state;
+  logic current_valid;
+  logic [5:0] current_cx;
+  logic [5:0] current_cy;
+  logic [1:0] busy;
+  logic back_owed;
+  logic back_running;
+  logic [5:0] back_cx;
+  logic back_frontier;
+  logic [3:0] back_seq;
+  logic [3:0] issued_count;
+  logic [3:0] done_count;
+  logic [3:0] in_flight;
+  logic target_frontier;
+  logic target_copy;
+  logic same_row;
+  logic leaving_row;
+  logic back_start;
+  logic copy_start;
+
+  always_comb begin
+    head_new_ctu = !current_valid || (head.new_picture && !head_switched) || head_cx != current_cx
+                   || head_cy != current_cy;
+    same_row = current_valid && !head.new_picture && head_cy == current_cy && head_cx > current_cx
+               && head_cx[0] != current_cx[0];
+    target_frontier = head_cx[0];
+    target_copy = (head_cy != 6'd0);
+    in_flight = issued_count - done_count;
+    back_start = back_owed && !back_running && done_count == back_seq && line_ready;
+    leaving_row = current_valid && !same_row;
+    copy_start = (switch_state == WAIT) && !leaving_row && !back_owed && !busy[target_frontier] && line_ready
+                 && target_copy;
+    issue = iss_valid && iss_ready;
+  end
+
+  always_comb begin
+    line_valid = back_start || copy_start;
+    line_copy = !back_start;
+    line_frontier = back_start ? back_frontier : target_frontier;
+    line_ctu_x = back_start ? back_cx : head_cx;
+  end
+
+  assign disp_ready = !head_valid || issue;
+  assign iss_valid = head_valid && !head_new_ctu && switch_state == RUN && !set_valid && !refs_done
+                     && in_flight < MAX_IN_FLIGHT;
+  assign iss_desc = head;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+    end else if (disp_valid && disp_ready) begin
+      head_valid <= 1'b1;
+    end else if (issue) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (disp_valid && disp_ready) begin
+      head <= disp_desc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      switch_state <= RUN;
+      current_valid <= 1'b0;
+      busy <= 2'b00;
+      back_owed <= 1'b0;
+      back_running <= 1'b0;
+      issued_count <= 4'd0;
+      done_count <= 4'd0;
+      head_switched <= 1'b0;
+    end else begin
+      if (issue) begin
+        issued_count <= issued_count + 4'd1;
+      end
+      if (edge_done) begin
+        done_count <= done_count + 4'd1;
+      end
+      if (disp_valid && disp_ready) begin
+        head_switched <= 1'b0;
+      end
+
+      // write-back of the ctu left behind, once its tus are written
+      if (back_start) begin
+        back_running <= 1'b1;
+      end
+      if (line_done && back_running) begin
+        back_running <= 1'b0;
+        back_owed <= 1'b0;
+        busy[back_frontier] <= 1'b0;
+      end
+
+      case (switch_state)
+        RUN: begin
+          if (head_valid && head_new_ctu) begin
+            switch_state <= WAIT;
+          end
+        end
+        WAIT: begin
+          if (leaving_row) begin
+
+            // leaving for another row or picture: the old ctu goes back before the copy reads the line
+            if (!back_owed) begin
+              back_owed <= 1'b1;
+              back_cx <= current_cx;
+              back_frontier <= current_cx[0];
+              back_seq <= issued_count;
+              current_valid <= 1'b0;
+            end
+          end else if (!back_owed && !busy[target_frontier] && line_ready) begin
+            if (target_copy) begin
+              switch_state <= COPY;
+            end else begin
+              switch_state <= RUN;
+              if (current_valid) begin
+                back_owed <= 1'b1;
+                back_cx <= current_cx;
+                back_frontier <= current_cx[0];
+                back_seq <= issued_count;
+              end
+              current_valid <= 1'b1;
+              current_cx <= head_cx;
+              current_cy <= head_cy;
+              busy[target_frontier] <= 1'b1;
+              head_switched <= 1'b1;
+            end
+          end
+        end
+        COPY: begin
+          if (line_done && !back_running) begin
+            switch_state <= RUN;
+
+            // the next ctu's copy has read the old corner, so the old ctu may now go back
+            if (current_valid) begin
+              back_owed <= 1'b1;
+              back_cx <= current_cx;
+              back_frontier <= current_cx[0];
+              back_seq <= issued_count;
+            end
+            current_valid <= 1'b1;
+            current_cx <= head_cx;
+            current_cy <= head_cy;
+            busy[target_frontier] <= 1'b1;
+            head_switched <= 1'b1;
+          end
+        end
+        default: begin
+          switch_state <= RUN;
+        end
+      endcase
+    end
+  end
+
+  // tu in the predictor's load phase
+  logic [1:0] load_plane;
+  logic load_frontier;
+  logic [3:0] load_xs;
+  logic [3:0] load_ys;
+  logic [4:0] load_slot;
+  logic [2:0] load_log2;
+  logic [4:0] load_ctu4;
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      load_plane <= head.plane;
+      load_frontier <= head_luma ? head.x[6] : head.x[5];
+      load_xs <= head_luma ? head.x[5:2] : {1'b0, head.x[4:2]};
+      load_ys <= head_luma ? head.y[5:2] : {1'b0, head.y[4:2]};
+      load_slot <= 5'(head.x[11:2]) - 5'(head_luma ? head.y[5:2] : {1'b0, head.y[4:2]});
+      load_log2 <= head.log2_size;
+      load_ctu4 <= head_luma ? 5'd16 : 5'd8;
+    end
+  end
+
+  // pending bits, one per neighbour sram word that edges are written to (addresses 0x00 to 0x9f)
+
+  logic [15:0] run_side;
+  logic [31:0] run_diag;
+  logic [4:0] diag_length;
+  logic [4:0] diag_start;
+  logic save_slot;
+  logic [15:0] above_field;
+  logic [15:0] left_field;
+  logic [31:0] diag_rotated;
+  logic [4:0] size4;
+
+  always_comb begin
+    size4 = 5'((6'd1 << load_log2) >> 2);
+    run_side = 16'((17'd1 << size4) - 17'd1);
+    save_slot = (load_ys == 4'd0) && (5'(load_xs) + size4 < load_ctu4);
+    diag_length = 5'(size4 * 5'd2 - 5'd1) + 5'(save_slot);
+    run_diag = 32'((33'd1 << diag_length) - 33'd1);
+    diag_start = load_slot - size4 + 5'd1;
+
+    above_field = run_side << load_xs;
+    left_field = run_side << load_ys;
+    set_mask = 160'd0;
+    case (load_plane)
+      2'd1: begin
+        diag_rotated = {16'd0, 16'(({run_diag[15:0], run_diag[15:0]} << diag_start[3:0]) >> 16)};
+        set_mask[32 + 8 * load_frontier +: 8] = above_field[7:0];
+        set_mask[80 +: 8] = left_field[7:0];
+        set_mask[128 +: 16] = diag_rotated[15:0];
+      end
+      2'd2: begin
+        diag_rotated = {16'd0, 16'(({run_diag[15:0], run_diag[15:0]} << diag_start[3:0]) >> 16)};
+        set_mask[48 + 8 * load_frontier +: 8] = above_field[7:0];
+        set_mask[88 +: 8] = left_field[7:0];
+        set_mask[144 +: 16] = diag_rotated[15:0];
+      end
+      default: begin
+        diag_rotated = 32'(({run_diag, run_diag} << diag_start) >> 32);
+        set_mask[16 * load_frontier +: 16] = above_field;
+        set_mask[64 +: 16] = left_field;
+        set_mask[96 +: 32] = diag_rotated;
+      end
+    endcase
+
+    clear_mask = 160'd0;
+    if (act_valid && act_write && act_addr < 8'hA0) begin
+      clear_mask[act_addr] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= 160'd0;
+      set_valid <= 1'b0;
+    end else begin
+      if (set_valid && (pending & ~clear_mask & set_q) == 160'd0) begin
+        pending <= (pending & ~clear_mask) | set_q;
+        set_valid <= 1'b0;
+      end else begin
+        pending <= pending & ~clear_mask;
+      end
+      if (refs_done) begin
+        set_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refs_done) begin
+      set_q <= set_mask;
+    end
+  end
+
+  // pending view of the tu being loaded
+  logic [15:0] above_pending;
+  logic [15:0] left_pending;
+  logic [31:0] diag_pending;
+
+  always_comb begin
+    case (load_plane)
+      2'd1: begin
+        above_pending = {8'd0, pending[32 + 8 * load_frontier +: 8]};
+        left_pending = {8'd0, pending[80 +: 8]};
+        diag_pending = {16'd0, pending[128 +: 16]};
+      end
+      2'd2: begin
+        above_pending = {8'd0, pending[48 + 8 * load_frontier +: 8]};
+        left_pending = {8'd0, pending[88 +: 8]};
+        diag_pending = {16'd0, pending[144 +: 16]};
+      end
+      default: begin
+        above_pending = pending[16 * load_frontier +: 16];
+        left_pending = pending[64 +: 16];
+        diag_pending = pending[96 +: 32];
+      end
+    endcase
+    blk_above = above_pending >> load_xs;
+    blk_left = left_pending >> load_ys;
+    blk_corner = (load_xs != 4'd0 || load_ys != 4'd0)
+                 && diag_pending[(load_plane == 2'd0) ? load_slot : {1'b0, load_slot[3:0]}];
+  end
+
+endmodule

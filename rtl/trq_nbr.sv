@@ -1,0 +1,319 @@
+module trq_nbr (
+  input logic clk,
+  input logic rst,
+
+  input logic edge_wr_valid,
+  input logic [7:0] edge_wr_addr,
+  input logic [39:0] edge_wr_data,
+
+  input logic ref_rd_valid,
+  output logic ref_rd_ready,
+  input logic [7:0] ref_rd_addr,
+
+  output logic act_valid,
+  output logic act_write,
+  output logic act_pred,
+  output logic [7:0] act_addr,
+  output logic [39:0] act_data,
+
+  input logic line_valid,
+  output logic line_ready,
+  input logic line_copy,
+  input logic line_frontier,
+  input logic [5:0] line_ctu_x,
+  output logic line_done
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    READ,
+    CATCH,
+    WRITE_LOW,
+    WRITE_HIGH,
+    BACK_LOW,
+    BACK_HIGH,
+    BACK_CATCH,
+    BACK_WRITE
+  } state_t;
+
+  // neighbour sram arbiter: edge writes, then reference reads, then the line engine
+  logic engine_valid;
+  logic engine_write;
+  logic [7:0] engine_addr;
+  logic [39:0] engine_data;
+  logic engine_ready;
+
+  logic nbr_ce;
+  logic nbr_we;
+  logic [7:0] nbr_addr;
+  logic [39:0] nbr_wdata;
+  logic [63:0] nbr_rdata;
+
+  always_comb begin
+    ref_rd_ready = !edge_wr_valid;
+    engine_ready = !edge_wr_valid && !ref_rd_valid;
+    nbr_ce = edge_wr_valid || ref_rd_valid || engine_valid;
+    if (edge_wr_valid) begin
+      nbr_we = 1'b1;
+      nbr_addr = edge_wr_addr;
+      nbr_wdata = edge_wr_data;
+    end else if (ref_rd_valid) begin
+      nbr_we = 1'b0;
+      nbr_addr = ref_rd_addr;
+      nbr_wdata = edge_wr_data;
+    end else begin
+      nbr_we = engine_write;
+      nbr_addr = engine_addr;
+      nbr_wdata = engine_data;
+    end
+  end
+
+  trq_sram_256x64 u_nbr_ram (
+    .clk(clk),
+    .ce(nbr_ce),
+    .we(nbr_we),
+    .addr(nbr_addr),
+    .wdata({24'd0, nbr_wdata}),
+    .rdata(nbr_rdata)
+  );
+
+  // port activity, seen by the predictor and the scoreboard a cycle after each access
+  logic act_engine;
+  logic [39:0] act_wdata;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      act_valid <= 1'b0;
+    end else begin
+      act_valid <= nbr_ce;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    act_write <= nbr_we;
+    act_pred <= !edge_wr_valid && ref_rd_valid;
+    act_engine <= engine_ready && engine_valid;
+    act_addr <= nbr_addr;
+    act_wdata <= nbr_wdata;
+  end
+
+  logic [23:0] rdata_unused;
+
+  assign act_data = act_write ? act_wdata : nbr_rdata[39:0];
+  assign rdata_unused = nbr_rdata[63:40];
+
+  // line srams, used by the engine alone
+  logic [3:0] line_ce;
+  logic line_we;
+  logic [7:0] line_addr;
+  logic [79:0] line_wdata;
+  logic [127:0] line_rdata [4];
+
+  trq_sram_256x128 u_line_y0 (
+    .clk(clk),
+    .ce(line_ce[0]),
+    .we(line_we),
+    .addr(line_addr),
+    .wdata({48'd0, line_wdata}),
+    .rdata(line_rdata[0])
+  );
+
+  trq_sram_256x128 u_line_y1 (
+    .clk(clk),
+    .ce(line_ce[1]),
+    .we(line_we),
+    .addr(line_addr),
+    .wdata({48'd0, line_wdata}),
+    .rdata(line_rdata[1])
+  );
+
+  trq_sram_256x128 u_line_cb (
+    .clk(clk),
+    .ce(line_ce[2]),
+    .we(line_we),
+    .addr(line_addr),
+    .wdata({48'd0, line_wdata}),
+    .rdata(line_rdata[2])
+  );
+
+  trq_sram_256x128 u_line_cr (
+    .clk(clk),
+    .ce(line_ce[3]),
+    .we(line_we),
+    .addr(line_addr),
+    .wdata({48'd0, line_wdata}),
+    .rdata(line_rdata[3])
+  );
+
+  // copy and write-back engine
+  state_t state;
+  logic copy_q;
+  logic frontier_q;
+  logic [5:0] ctu_x_q;
+  logic [1:0] plane_q;
+  logic [4:0] item_q;
+  logic [1:0] source_q;
+  logic [79:0] line_word_q;
+  logic [39:0] back_low_q;
+  logic [39:0] back_high_q;
+
+  logic [4:0] item_last;
+  logic [11:0] plane_x0;
+  logic [8:0] group;
+  logic [1:0] line_select;
+  logic [4:0] word_index;
+  logic [7:0] above_word;
+  logic last_plane;
+
+  always_comb begin
+    plane_x0 = (plane_q == 2'd0) ? {ctu_x_q, 6'd0} : {1'b0, ctu_x_q, 5'd0};
+
+    // copy items: the corner group, then the groups of the row above and above right
+    if (copy_q) begin
+      item_last = (plane_q == 2'd0) ? 5'd16 : 5'd8;
+      if (item_q == 5'd0) begin
+        group = 9'((plane_x0 - 12'd1) >> 3);
+      end else begin
+        group = 9'(plane_x0 >> 3) + 9'(item_q) - 9'd1;
+      end
+      word_index = {item_q[3:0] - 4'd1, 1'b0};
+    end else begin
+      item_last = (plane_q == 2'd0) ? 5'd7 : 5'd3;
+      group = 9'(plane_x0 >> 3) + 9'(item_q);
+      word_index = {item_q[3:0], 1'b0};
+    end
+    line_select = (plane_q == 2'd0) ? {1'b0, group[0]} : 2'(plane_q + 2'd1);
+
+    case (plane_q)
+      2'd1: above_word = word_index[3] ? {4'b1100, frontier_q, word_index[2:0]}
+                                       : {4'b0010, frontier_q, word_index[2:0]};
+      2'd2: above_word = word_index[3] ? {4'b1101, frontier_q, word_index[2:0]}
+                                       : {4'b0011, frontier_q, word_index[2:0]};
+      default: above_word = word_index[4] ? {3'b101, frontier_q, word_index[3:0]}
+                                          : {3'b000, frontier_q, word_index[3:0]};
+    endcase
+    last_plane = (plane_q == 2'd2);
+
+    line_ce = 4'd0;
+    line_we = 1'b0;
+    line_addr = (plane_q == 2'd0) ? group[8:1] : group[7:0];
+    line_wdata = {back_high_q, back_low_q};
+    if (state == READ) begin
+      line_ce[line_select] = 1'b1;
+    end
+    if (state == BACK_WRITE) begin
+      line_ce[line_select] = 1'b1;
+      line_we = 1'b1;
+    end
+
+    engine_valid = (state == WRITE_LOW) || (state == WRITE_HIGH) || (state == BACK_LOW) || (state == BACK_HIGH);
+    engine_write = (state == WRITE_LOW) || (state == WRITE_HIGH);
+    engine_addr = above_word;
+    engine_data = line_word_q[39:0];
+    if (state == WRITE_LOW && item_q == 5'd0) begin
+      engine_addr = {5'b11100, frontier_q, plane_q};
+      engine_data = {30'd0, line_word_q[79:70]};
+    end
+    if (state == WRITE_HIGH || state == BACK_HIGH) begin
+      engine_addr = above_word | 8'd1;
+      engine_data = line_word_q[79:40];
+    end
+  end
+
+  assign line_ready = (state == IDLE);
+
+  always_ff @(posedge clk) begin
+    if (act_valid && act_engine && !act_write) begin
+      back_high_q <= act_data;
+      back_low_q <= back_high_q;
+    end
+    if (state == CATCH) begin
+      line_word_q <= line_rdata[source_q][79:0];
+    end
+    if (state == READ) begin
+      source_q <= line_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      line_done <= 1'b0;
+    end else begin
+      line_done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (line_valid) begin
+            copy_q <= line_copy;
+            frontier_q <= line_frontier;
+            ctu_x_q <= line_ctu_x;
+            plane_q <= 2'd0;
+            item_q <= 5'd0;
+            state <= line_copy ? READ : BACK_LOW;
+          end
+        end
+        READ: begin
+          state <= CATCH;
+        end
+        CATCH: begin
+          state <= WRITE_LOW;
+        end
+        WRITE_LOW: begin
+          if (engine_ready) begin
+            if (item_q != 5'd0) begin
+              state <= WRITE_HIGH;
+            end else begin
+              item_q <= 5'd1;
+              state <= READ;
+            end
+          end
+        end
+        WRITE_HIGH: begin
+          if (engine_ready) begin
+            if (item_q != item_last) begin
+              item_q <= item_q + 5'd1;
+              state <= READ;
+            end else if (!last_plane) begin
+              plane_q <= plane_q + 2'd1;
+              item_q <= 5'd0;
+              state <= READ;
+            end else begin
+              line_done <= 1'b1;
+              state <= IDLE;
+            end
+          end
+        end
+        BACK_LOW: begin
+          if (engine_ready) begin
+            state <= BACK_HIGH;
+          end
+        end
+        BACK_HIGH: begin
+          if (engine_ready) begin
+            state <= BACK_CATCH;
+          end
+        end
+        BACK_CATCH: begin
+          state <= BACK_WRITE;
+        end
+        BACK_WRITE: begin
+          if (item_q != item_last) begin
+            item_q <= item_q + 5'd1;
+            state <= BACK_LOW;
+          end else if (!last_plane) begin
+            plane_q <= plane_q + 2'd1;
+            item_q <= 5'd0;
+            state <= BACK_LOW;
+          end else begin
+            line_done <= 1'b1;
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,258 @@
+module trq_recon
+  import trq_pkg::*;
+(
+  input logic clk,
+  input logic rst,
+
+  input logic res_valid,
+  output logic res_ready,
+  input logic res_first,
+  input logic res_last,
+  // the descriptor's qp, mode and availability fields serve other units
+  /* verilator lint_off UNUSEDSIGNAL */
+  input tu_desc_t res_desc,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input logic [63:0] res_data,
+
+  input logic save_valid,
+  input logic [9:0] save_data,
+
+  output logic edge_wr_valid,
+  output logic [7:0] edge_wr_addr,
+  output logic [39:0] edge_wr_data,
+  output logic edge_done
+);
+
+  localparam int SAVE_DEPTH = 8;
+
+  typedef enum logic [2:0] {
+    WR_LEFT,
+    WR_ABOVE,
+    WR_SAVE,
+    WR_DIAG_RIGHT,
+    WR_DIAG_BOTTOM
+  } write_t;
+
+  // saved above samples, one per tu in issue order
+  logic [9:0] save_mem [SAVE_DEPTH];
+  logic [2:0] save_head;
+  logic [2:0] save_tail;
+
+  // tu fields
+  logic luma;
+  logic [3:0] xs_next;
+  logic [3:0] ys_next;
+  logic [4:0] ctu4;
+  logic save_ok_next;
+
+  always_comb begin
+    luma = (res_desc.plane == PLANE_Y);
+    xs_next = luma ? res_desc.x[5:2] : {1'b0, res_desc.x[4:2]};
+    ys_next = luma ? res_desc.y[5:2] : {1'b0, res_desc.y[4:2]};
+    ctu4 = luma ? 5'd16 : 5'd8;
+    save_ok_next = (ys_next == 4'd0) && (5'(xs_next) + 5'((6'd1 << res_desc.log2_size) >> 2) < ctu4);
+  end
+
+  // beat position
+  logic [2:0] column_q;
+  logic [4:0] row_q;
+  logic [2:0] column_last;
+  logic [4:0] row_last;
+  logic [2:0] column;
+  logic [4:0] row;
+  logic take;
+
+  assign take = res_valid && res_ready;
+
+  always_comb begin
+    column_last = 3'((6'd1 << res_desc.log2_size) >> 2) - 3'd1;
+    row_last = 5'((6'd1 << res_desc.log2_size) - 6'd1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      column_q <= 3'd0;
+      row_q <= 5'd0;
+    end else if (take) begin
+      if (res_last) begin
+        column_q <= 3'd0;
+        row_q <= 5'd0;
+      end else if (column == column_last) begin
+        column_q <= 3'd0;
+        row_q <= row + 5'd1;
+      end else begin
+        column_q <= column + 3'd1;
+      end
+    end
+  end
+
+  // clip and edge selection
+  logic [9:0] clipped [4];
+  logic [4:0] wants;
+
+  always_comb begin
+    column = res_first ? 3'd0 : column_q;
+    row = res_first ? 5'd0 : row_q;
+    for (int k = 0; k < 4; k++) begin
+      logic signed [15:0] value;
+      value = signed'(res_data[16*k +: 16]);
+      if (value > 16'sd511) begin
+        clipped[k] = 10'sd511;
+      end else if (value < -16'sd512) begin
+        clipped[k] = -10'sd512;
+      end else begin
+        clipped[k] = value[9:0];
+      end
+    end
+    wants = 5'd0;
+    wants[WR_LEFT] = (column == column_last) && (row[1:0] == 2'd3);
+    wants[WR_ABOVE] = (row == row_last);
+    wants[WR_SAVE] = (row == row_last) && (column == column_last);
+    wants[WR_DIAG_RIGHT] = (column == column_last) && (row[1:0] == 2'd3);
+    wants[WR_DIAG_BOTTOM] = (row == row_last) && (column != column_last);
+  end
+
+  // held beat and its writes, one a cycle
+  logic [4:0] pending_q;
+  logic [9:0] beat_q [4];
+  logic [9:0] right_q [3];
+  logic [2:0] column_held;
+  logic [2:0] row_group;
+  logic last_held;
+  logic [1:0] plane_q;
+  logic [2:0] log2_q;
+  logic frontier_q;
+  logic [3:0] xs_q;
+  logic [3:0] ys_q;
+  logic [4:0] slot_q;
+  logic [9:0] save_q;
+
+  logic [4:0] pending_next;
+  write_t current;
+  logic [4:0] size4;
+
+  always_comb begin
+    current = WR_LEFT;
+    if (pending_q[WR_LEFT]) begin
+      current = WR_LEFT;
+    end else if (pending_q[WR_ABOVE]) begin
+      current = WR_ABOVE;
+    end else if (pending_q[WR_SAVE]) begin
+      current = WR_SAVE;
+    end else if (pending_q[WR_DIAG_RIGHT]) begin
+      current = WR_DIAG_RIGHT;
+    end else if (pending_q[WR_DIAG_BOTTOM]) begin
+      current = WR_DIAG_BOTTOM;
+    end
+    pending_next = pending_q;
+    pending_next[current] = 1'b0;
+    res_ready = (pending_next == 5'd0);
+    size4 = 5'((6'd1 << log2_q) >> 2);
+  end
+
+  // neighbour sram map
+  function automatic logic [7:0] above_addr(input logic [1:0] plane, input logic frontier, input logic [3:0] segment);
+    case (plane)
+      2'd1: return {4'b0010, frontier, segment[2:0]};
+      2'd2: return {4'b0011, frontier, segment[2:0]};
+      default: return {3'b000, frontier, segment[3:0]};
+    endcase
+  endfunction
+
+  function automatic logic [7:0] left_addr(input logic [1:0] plane, input logic [3:0] segment);
+    case (plane)
+      2'd1: return {5'b01010, segment[2:0]};
+      2'd2: return {5'b01011, segment[2:0]};
+      default: return {4'b0100, segment[3:0]};
+    endcase
+  endfunction
+
+  function automatic logic [7:0] diag_addr(input logic [1:0] plane, input logic [4:0] slot);
+    case (plane)
+      2'd1: return {4'b1000, slot[3:0]};
+      2'd2: return {4'b1001, slot[3:0]};
+      default: return {3'b011, slot};
+    endcase
+  endfunction
+
+  always_comb begin
+    edge_wr_valid = (pending_q != 5'd0);
+    edge_wr_addr = 8'd0;
+    edge_wr_data = {beat_q[3], beat_q[2], beat_q[1], beat_q[0]};
+    case (current)
+      WR_LEFT: begin
+        edge_wr_addr = left_addr(plane_q, ys_q + 4'(row_group));
+        edge_wr_data = {beat_q[3], right_q[2], right_q[1], right_q[0]};
+      end
+      WR_ABOVE: begin
+        edge_wr_addr = above_addr(plane_q, frontier_q, xs_q + 4'(column_held));
+      end
+      WR_SAVE: begin
+        edge_wr_addr = diag_addr(plane_q, slot_q + size4);
+        edge_wr_data = {30'd0, save_q};
+      end
+      WR_DIAG_RIGHT: begin
+        edge_wr_addr = diag_addr(plane_q, slot_q + size4 - 5'd1 - 5'(row_group));
+        edge_wr_data = {30'd0, beat_q[3]};
+      end
+      default: begin
+        edge_wr_addr = diag_addr(plane_q, slot_q + 5'(column_held) - size4 + 5'd1);
+        edge_wr_data = {30'd0, beat_q[3]};
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_q <= 5'd0;
+      edge_done <= 1'b0;
+    end else begin
+      edge_done <= last_held && (pending_q != 5'd0) && (pending_next == 5'd0);
+      if (take) begin
+        pending_q <= wants;
+        pending_q[WR_SAVE] <= wants[WR_SAVE] && save_ok_next;
+      end else begin
+        pending_q <= pending_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      for (int k = 0; k < 4; k++) begin
+        beat_q[k] <= clipped[k];
+      end
+      if (column == column_last && row[1:0] != 2'd3) begin
+        right_q[row[1:0]] <= clipped[3];
+      end
+      column_held <= column;
+      row_group <= row[4:2];
+      last_held <= res_last;
+      plane_q <= res_desc.plane;
+      log2_q <= res_desc.log2_size;
+      frontier_q <= luma ? res_desc.x[6] : res_desc.x[5];
+      xs_q <= xs_next;
+      ys_q <= ys_next;
+      slot_q <= 5'(res_desc.x[11:2]) - 5'(ys_next);
+      if (res_last) begin
+        save_q <= save_mem[save_head];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      save_head <= 3'd0;
+      save_tail <= 3'd0;
+    end else begin
+      if (save_valid) begin
+        save_mem[save_tail] <= save_data;
+        save_tail <= save_tail + 3'd1;
+      end
+      if (take && res_last) begin
+        save_head <= save_head + 3'd1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,672 @@
+module tb_loop;
+  import trq_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #5 clk = !clk;
+
+  // loop under test
+  logic disp_valid;
+  logic disp_ready;
+  tu_desc_t disp_desc;
+  logic iss_valid;
+  logic iss_ready;
+  tu_desc_t iss_desc;
+  logic refs_done;
+  logic [9:0] refs_save;
+  logic [15:0] blk_left;
+  logic [15:0] blk_above;
+  logic blk_corner;
+  logic ref_rd_valid;
+  logic ref_rd_ready;
+  logic [7:0] ref_rd_addr;
+  logic act_valid;
+  logic act_write;
+  logic act_pred;
+  logic [7:0] act_addr;
+  logic [39:0] act_data;
+  logic line_valid;
+  logic line_ready;
+  logic line_copy;
+  logic line_frontier;
+  logic [5:0] line_ctu_x;
+  logic line_done;
+  logic edge_wr_valid;
+  logic [7:0] edge_wr_addr;
+  logic [39:0] edge_wr_data;
+  logic edge_done;
+  logic pred_valid;
+  logic pred_ready;
+  logic pred_first;
+  logic pred_last;
+  tu_desc_t pred_desc;
+  logic [39:0] pred_data;
+  logic res_valid;
+  logic res_ready;
+  logic res_first;
+  logic res_last;
+  tu_desc_t res_desc;
+  logic [63:0] res_data;
+
+  trq_ctrl u_ctrl (
+    .clk,
+    .rst,
+    .disp_valid,
+    .disp_ready,
+    .disp_first(1'b1),
+    .disp_last(1'b1),
+    .disp_desc,
+    .iss_valid,
+    .iss_ready,
+    .iss_desc,
+    .refs_done,
+    .blk_left,
+    .blk_above,
+    .blk_corner,
+    .act_valid,
+    .act_write,
+    .act_addr,
+    .line_valid,
+    .line_ready,
+    .line_copy,
+    .line_frontier,
+    .line_ctu_x,
+    .line_done,
+    .edge_done
+  );
+
+  trq_nbr u_nbr (
+    .clk,
+    .rst,
+    .edge_wr_valid,
+    .edge_wr_addr,
+    .edge_wr_data,
+    .ref_rd_valid,
+    .ref_rd_ready,
+    .ref_rd_addr,
+    .act_valid,
+    .act_write,
+    .act_pred,
+    .act_addr,
+    .act_data,
+    .line_valid,
+    .line_ready,
+    .line_copy,
+    .line_frontier,
+    .line_ctu_x,
+    .line_done
+  );
+
+  trq_pred #(.TRANSFORM_WIDTH(4)) u_pred (
+    .clk,
+    .rst,
+    .scan_en(1'b0),
+    .iss_valid,
+    .iss_ready,
+    .iss_desc,
+    .blk_left,
+    .blk_above,
+    .blk_corner,
+    .refs_done,
+    .refs_save,
+    .ref_rd_valid,
+    .ref_rd_ready,
+    .ref_rd_addr,
+    .act_valid,
+    .act_write,
+    .act_pred,
+    .act_addr,
+    .act_data,
+    .pred_valid,
+    .pred_ready,
+    .pred_first,
+    .pred_last,
+    .pred_desc,
+    .pred_data
+  );
+
+  trq_recon u_recon (
+    .clk,
+    .rst,
+    .res_valid,
+    .res_ready,
+    .res_first,
+    .res_last,
+    .res_desc,
+    .res_data,
+    .save_valid(refs_done),
+    .save_data(refs_save),
+    .edge_wr_valid,
+    .edge_wr_addr,
+    .edge_wr_data,
+    .edge_done
+  );
+
+  // picture model
+  localparam int MAX_W = 256;
+  localparam int MAX_H = 256;
+
+  int pic_w;
+  int pic_h;
+  int picture [3][MAX_H][MAX_W];
+  bit decoded [3][MAX_H][MAX_W];
+
+  typedef struct {
+    int plane;
+    int log2n;
+    int x;
+    int y;
+    int mode;
+    bit smooth;
+    bit new_picture;
+    int first_expect;
+    int width;
+    int height;
+    logic [15:0] avail_left;
+    logic [15:0] avail_above;
+    bit avail_corner;
+  } tu_t;
+
+  tu_t tus [$];
+  int expect_pred [$];
+  int tu_total;
+
+  function automatic int residual(int plane, int x, int y, int width);
+    int h = (x * 73 + y * 151 + plane * 37 + width * 11) * 2654435;
+    h = h ^ (h >>> 13);
+    return (h % 301);
+  endfunction
+
+  function automatic bit in_picture(int plane, int x, int y);
+    int w = (plane == 0) ? pic_w : pic_w / 2;
+    int h = (plane == 0) ? pic_h : pic_h / 2;
+    return x >= 0 && y >= 0 && x < w && y < h;
+  endfunction
+
+  function automatic bit seen(int plane, int x, int y);
+    return in_picture(plane, x, y) && decoded[plane][y][x];
+  endfunction
+
+  // one tu in decoding order: availability, expected prediction, then its error
+  task automatic model_tu(int plane, int log2n, int x, int y, int mode, bit smooth, bit new_picture);
+    int n = 1 << log2n;
+    tu_t tu;
+    loop_ref_pkg::line_t samples;
+    loop_ref_pkg::block_t block;
+    bit [128:0] available;
+    tu.plane = plane;
+    tu.log2n = log2n;
+    tu.x = x;
+    tu.y = y;
+    tu.mode = mode;
+    tu.smooth = smooth;
+    tu.new_picture = new_picture;
+    tu.width = pic_w;
+    tu.height = pic_h;
+    tu.avail_left = '0;
+    tu.avail_above = '0;
+    for (int i = 0; i < 2 * n / 4; i++) begin
+      tu.avail_left[i] = 1;
+      tu.avail_above[i] = 1;
+      for (int k = 0; k < 4; k++) begin
+        if (!seen(plane, x - 1, y + 4 * i + k)) begin
+          tu.avail_left[i] = 0;
+        end
+        if (!seen(plane, x + 4 * i + k, y - 1)) begin
+          tu.avail_above[i] = 0;
+        end
+      end
+    end
+    tu.avail_corner = seen(plane, x - 1, y - 1);
+
+    available = '0;
+    foreach (samples[i]) begin
+      samples[i] = 0;
+    end
+    for (int i = 0; i < 2 * n; i++) begin
+      if (tu.avail_left[i / 4]) begin
+        samples[63 - i] = picture[plane][y + i][x - 1];
+        available[63 - i] = 1;
+      end
+      if (tu.avail_above[i / 4]) begin
+        samples[65 + i] = picture[plane][y - 1][x + i];
+        available[65 + i] = 1;
+      end
+    end
+    if (tu.avail_corner) begin
+      samples[64] = picture[plane][y - 1][x - 1];
+      available[64] = 1;
+    end
+    block = loop_ref_pkg::predict_block(plane, log2n, mode, smooth, samples, available);
+
+    tu.first_expect = expect_pred.size();
+    for (int i = 0; i < n * n; i++) begin
+      int e;
+      e = 0;
+      expect_pred.push_back(block[i]);
+      e = block[i] + residual(plane, x + i % n, y + i / n, pic_w);
+      e = (e > 511) ? 511 : (e < -512) ? -512 : e;
+      picture[plane][y + i / n][x + i % n] = e;
+      decoded[plane][y + i / n][x + i % n] = 1;
+    end
+    tus.push_back(tu);
+  endtask
+
+  // quadtree of one plane of one ctu, z-scan order, into a list
+  typedef struct {
+    int plane;
+    int log2n;
+    int x;
+    int y;
+  } block_pos_t;
+
+  block_pos_t list_y [$];
+  block_pos_t list_cb [$];
+  block_pos_t list_cr [$];
+
+  task automatic quadtree(int plane, int x0, int y0, int log2top, int small_percent);
+    block_pos_t stack [$];
+    block_pos_t b;
+    block_pos_t child;
+    int n;
+    int w;
+    int h;
+    w = (plane == 0) ? pic_w : pic_w / 2;
+    h = (plane == 0) ? pic_h : pic_h / 2;
+    b.plane = plane;
+    b.log2n = log2top;
+    b.x = x0;
+    b.y = y0;
+    stack.push_front(b);
+    while (stack.size() != 0) begin
+      b = stack.pop_front();
+      n = 1 << b.log2n;
+      if (b.x < w && b.y < h) begin
+        if (b.log2n > 5 || (b.log2n > 2 && (b.x + n > w || b.y + n > h || $urandom % 100 < small_percent))) begin
+          for (int q = 3; q >= 0; q--) begin
+            child = b;
+            child.log2n = b.log2n - 1;
+            child.x = b.x + (q % 2) * n / 2;
+            child.y = b.y + (q / 2) * n / 2;
+            stack.push_front(child);
+          end
+        end else begin
+          case (plane)
+            0: list_y.push_back(b);
+            1: list_cb.push_back(b);
+            default: list_cr.push_back(b);
+          endcase
+        end
+      end
+    end
+  endtask
+
+  task automatic model_ctu(int cx, int cy, int small_percent, ref bit first_of_picture);
+    block_pos_t b;
+    int plane;
+    int mode;
+    quadtree(0, cx * 64, cy * 64, 6, small_percent);
+    quadtree(1, cx * 32, cy * 32, 5, small_percent);
+    quadtree(2, cx * 32, cy * 32, 5, small_percent);
+    while (list_y.size() + list_cb.size() + list_cr.size() != 0) begin
+      plane = $urandom % 3;
+      mode = $urandom % 35;
+      if (plane == 0 && list_y.size() != 0) begin
+        b = list_y.pop_front();
+      end else if (plane == 1 && list_cb.size() != 0) begin
+        b = list_cb.pop_front();
+      end else if (plane == 2 && list_cr.size() != 0) begin
+        b = list_cr.pop_front();
+      end else begin
+        continue;
+      end
+      model_tu(b.plane, b.log2n, b.x, b.y, mode, bit'($urandom % 2), first_of_picture);
+      first_of_picture = 0;
+    end
+  endtask
+
+  task automatic model_picture(int width, int height, int small_percent, int skip_percent);
+    bit first = 1;
+    pic_w = width;
+    pic_h = height;
+    for (int p = 0; p < 3; p++) begin
+      for (int yy = 0; yy < MAX_H; yy++) begin
+        for (int xx = 0; xx < MAX_W; xx++) begin
+          decoded[p][yy][xx] = 0;
+        end
+      end
+    end
+    for (int cy = 0; cy * 64 < height; cy++) begin
+      for (int cx = 0; cx * 64 < width; cx++) begin
+        if (!(first == 0 && $urandom % 100 < skip_percent)) begin
+          model_ctu(cx, cy, small_percent, first);
+        end
+      end
+    end
+  endtask
+
+  // the layout of the above-right finding: an 8x8 at (0, 8) reads (12..15, 7) from a 4x4 at (12, 4)
+  task automatic model_above_right_case();
+    int order [10][3] = '{'{0, 0, 3}, '{8, 0, 2}, '{12, 0, 2}, '{8, 4, 2}, '{12, 4, 2}, '{0, 8, 3},
+                          '{8, 8, 3}, '{16, 0, 4}, '{0, 16, 4}, '{16, 16, 4}};
+    pic_w = 64;
+    pic_h = 64;
+    for (int p = 0; p < 3; p++) begin
+      for (int yy = 0; yy < MAX_H; yy++) begin
+        for (int xx = 0; xx < MAX_W; xx++) begin
+          decoded[p][yy][xx] = 0;
+        end
+      end
+    end
+    for (int i = 0; i < 10; i++) begin
+      model_tu(0, order[i][2], order[i][0], order[i][1], (i == 5) ? 34 : (i * 7) % 35, 0, i == 0);
+    end
+    model_tu(0, 5, 32, 0, 0, 0, 0);
+    model_tu(0, 5, 0, 32, 1, 0, 0);
+    model_tu(0, 5, 32, 32, 18, 1, 0);
+    model_tu(1, 5, 0, 0, 0, 0, 0);
+    model_tu(2, 5, 0, 0, 1, 0, 0);
+  endtask
+
+  // 4x4 luma chain for the latency figures
+  task automatic model_chain();
+    bit first = 1;
+    pic_w = 64;
+    pic_h = 64;
+    for (int p = 0; p < 3; p++) begin
+      for (int yy = 0; yy < MAX_H; yy++) begin
+        for (int xx = 0; xx < MAX_W; xx++) begin
+          decoded[p][yy][xx] = 0;
+        end
+      end
+    end
+    for (int i = 0; i < 64; i++) begin
+      int zx;
+      int zy;
+      zx = 0;
+      zy = 0;
+      for (int b = 0; b < 3; b++) begin
+        zx |= ((i >> (2 * b)) & 1) << b;
+        zy |= ((i >> (2 * b + 1)) & 1) << b;
+      end
+      model_tu(0, 2, zx * 4, zy * 4, 1 + (i % 2) * 9, 0, first);
+      first = 0;
+    end
+  endtask
+
+  // dispatch
+  int next_tu;
+  int chain_start;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      disp_valid <= 1'b0;
+      next_tu <= 0;
+    end else if (!disp_valid || disp_ready) begin
+      if (next_tu < tus.size()) begin
+        tu_t t;
+        t = tus[next_tu];
+        disp_valid <= 1'b1;
+        disp_desc <= '0;
+        disp_desc.plane <= 2'(t.plane);
+        disp_desc.log2_size <= 3'(t.log2n);
+        disp_desc.x <= 12'(t.x);
+        disp_desc.y <= 12'(t.y);
+        disp_desc.mode <= 6'(t.mode);
+        disp_desc.strong_smooth <= t.smooth;
+        disp_desc.avail_left <= t.avail_left;
+        disp_desc.avail_above <= t.avail_above;
+        disp_desc.avail_corner <= t.avail_corner;
+        disp_desc.pic_width <= 12'(t.width);
+        disp_desc.pic_height <= 12'(t.height);
+        disp_desc.new_picture <= t.new_picture;
+        disp_desc.tag <= 4'(next_tu);
+        next_tu <= next_tu + 1;
+      end else begin
+        disp_valid <= 1'b0;
+      end
+    end
+  end
+
+  // stand-in for the transforms: R = P plus a known residual, after a fixed delay
+  int latency;
+  typedef struct {
+    int due;
+    logic first;
+    logic last;
+    tu_desc_t desc;
+    logic [63:0] data;
+  } res_beat_t;
+  res_beat_t in_flight [$];
+  int pred_beat;
+  int cycle;
+  int errors;
+  int checked;
+  int pred_tu;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  assign pred_ready = (in_flight.size() < 64);
+
+  always @(posedge clk) begin
+    if (!rst && pred_valid && pred_ready) begin
+      res_beat_t beat;
+      tu_t t;
+      int n;
+      int base;
+      t = tus[pred_tu];
+      n = 1 << t.log2n;
+      base = t.first_expect + pred_beat * 4;
+      beat.due = cycle + latency;
+      beat.first = pred_first;
+      beat.last = pred_last;
+      beat.desc = pred_desc;
+      for (int k = 0; k < 4; k++) begin
+        int got;
+        int want;
+        int px;
+        int py;
+        got = int'(signed'(pred_data[10*k +: 10]));
+        want = expect_pred[base + k];
+        px = t.x + (pred_beat * 4 + k) % n;
+        py = t.y + (pred_beat * 4 + k) / n;
+        if (got != want) begin
+          if (errors < 20) begin
+            $display("ERROR tu %0d plane %0d size %0d at (%0d,%0d) mode %0d sample (%0d,%0d): got %0d want %0d",
+                     pred_tu, t.plane, n, t.x, t.y, t.mode, px, py, got, want);
+          end
+          errors++;
+        end
+        beat.data[16*k +: 16] = 16'(got + residual(t.plane, px, py, t.width));
+      end
+      checked += 4;
+      if (pred_first != (pred_beat == 0) || pred_last != (pred_beat == n * n / 4 - 1)) begin
+        $display("ERROR framing of tu %0d", pred_tu);
+        errors++;
+      end
+      in_flight.push_back(beat);
+      if (pred_beat == n * n / 4 - 1) begin
+        pred_beat <= 0;
+        pred_tu <= pred_tu + 1;
+      end else begin
+        pred_beat <= pred_beat + 1;
+      end
+    end
+  end
+
+  // driven between clock edges, from the queue as it stands after the edge
+  always @(negedge clk) begin
+    res_valid = in_flight.size() != 0 && in_flight[0].due <= cycle;
+    res_first = res_valid ? in_flight[0].first : 1'b0;
+    res_last = res_valid ? in_flight[0].last : 1'b0;
+    res_desc = res_valid ? in_flight[0].desc : '0;
+    res_data = res_valid ? in_flight[0].data : '0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst && res_valid && res_ready) begin
+      void'(in_flight.pop_front());
+    end
+  end
+
+  // latency probes
+  int issue_cycle [$];
+  int load_done_cycle;
+  int last_res_cycle;
+  int k_issue_first [$];
+  int k_refs_first [$];
+  int k_res_edge [$];
+  int k_res_first_word [$];
+  int k_link [$];
+  int last_first_beat;
+  bit measure;
+  int edge_first_word;
+  bit waiting_word;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (iss_valid && iss_ready) begin
+        issue_cycle.push_back(cycle);
+      end
+      if (refs_done) begin
+        load_done_cycle = cycle;
+      end
+      if (pred_valid && pred_ready && pred_first) begin
+        if (measure) begin
+          k_issue_first.push_back(cycle - issue_cycle[0]);
+          k_refs_first.push_back(cycle - load_done_cycle);
+          if (last_first_beat != 0) begin
+            k_link.push_back(cycle - last_first_beat);
+          end
+          last_first_beat = cycle;
+        end
+        void'(issue_cycle.pop_front());
+      end
+      if (res_valid && res_ready && res_last) begin
+        last_res_cycle = cycle;
+        waiting_word = 1;
+      end
+      if (edge_wr_valid && waiting_word) begin
+        if (measure) begin
+          k_res_first_word.push_back(cycle - last_res_cycle);
+        end
+        waiting_word = 0;
+      end
+      if (edge_done && measure) begin
+        k_res_edge.push_back(cycle - last_res_cycle);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && cycle >= trace_from && cycle < trace_to) begin
+      $display("%0d disp %b/%b iss %b/%b sw %0d pst %0d rd %b/%b %h act %b%b%b %h ew %b %h ed %b res %b/%b pend %h blk %h %h %b set %b",
+               cycle, disp_valid, disp_ready, iss_valid, iss_ready, u_ctrl.switch_state, u_pred.state, ref_rd_valid,
+               ref_rd_ready, ref_rd_addr, act_valid, act_write, act_pred, act_addr, edge_wr_valid, edge_wr_addr,
+               edge_done, res_valid, res_ready, u_ctrl.pending, blk_left, blk_above, blk_corner, u_ctrl.set_valid);
+    end
+  end
+
+  task automatic report(string name, int values [$]);
+    int low = 1 << 30;
+    int high = 0;
+    longint sum = 0;
+    foreach (values[i]) begin
+      low = (values[i] < low) ? values[i] : low;
+      high = (values[i] > high) ? values[i] : high;
+      sum += values[i];
+    end
+    if (values.size() != 0) begin
+      $display("%-44s min %0d max %0d mean %0.1f over %0d", name, low, high, real'(sum) / values.size(),
+               values.size());
+    end
+  endtask
+
+  task automatic run_until_done(int limit);
+    int start = cycle;
+    while ((pred_tu < tus.size() || in_flight.size() != 0 || u_recon.pending_q != 0) && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    repeat (20) @(posedge clk);
+    if (pred_tu < tus.size()) begin
+      $display("ERROR stalled after %0d of %0d TUs", pred_tu, tus.size());
+      $display("  next tu plane %0d log2 %0d (%0d,%0d) new %0d; ctrl switch %0d current %0d (%0d,%0d) busy %b owed %b running %b seq %0d issued %0d done %0d set %b; pred state %0d; head plane %0d (%0d,%0d)",
+               tus[pred_tu].plane, tus[pred_tu].log2n, tus[pred_tu].x, tus[pred_tu].y, tus[pred_tu].new_picture,
+               u_ctrl.switch_state, u_ctrl.current_valid, u_ctrl.current_cx, u_ctrl.current_cy, u_ctrl.busy,
+               u_ctrl.back_owed, u_ctrl.back_running, u_ctrl.back_seq, u_ctrl.issued_count, u_ctrl.done_count,
+               u_ctrl.set_valid, u_pred.state, u_ctrl.head.plane, u_ctrl.head.x, u_ctrl.head.y);
+      errors++;
+    end
+  endtask
+
+  int seed;
+  int trace_from = 0;
+  int trace_to = 0;
+
+  always @(posedge clk) begin
+    if (!rst && iss_valid && iss_ready && trace_to != 0) begin
+      $display("%0d issue plane %0d log2 %0d (%0d,%0d) avail %h %h %b", cycle, iss_desc.plane, iss_desc.log2_size,
+               iss_desc.x, iss_desc.y, iss_desc.avail_left, iss_desc.avail_above, iss_desc.avail_corner);
+    end
+    if (!rst && $test$plusargs("ctu")) begin
+      if (u_ctrl.back_start) $display("%0d back start cx %0d f %0d", cycle, u_ctrl.back_cx, u_ctrl.back_frontier);
+      if (u_ctrl.copy_start) $display("%0d copy start cx %0d cy %0d f %0d", cycle, u_ctrl.head_cx, u_ctrl.head_cy, u_ctrl.target_frontier);
+      if (line_done) $display("%0d line done", cycle);
+      if (u_ctrl.switch_state == 0 && u_ctrl.head_valid && u_ctrl.head_new_ctu) $display("%0d switch to (%0d,%0d) same_row %0d cur %0d (%0d,%0d) owed %0d busy %b", cycle, u_ctrl.head_cx, u_ctrl.head_cy, u_ctrl.same_row, u_ctrl.current_valid, u_ctrl.current_cx, u_ctrl.current_cy, u_ctrl.back_owed, u_ctrl.busy);
+    end
+    if (!rst && edge_wr_valid && trace_to != 0 && cycle < trace_to) begin
+      $display("%0d edge write %h = %h", cycle, edge_wr_addr, edge_wr_data);
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("from=%d", trace_from));
+    void'($value$plusargs("to=%d", trace_to));
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    cycle = 0;
+    errors = 0;
+    checked = 0;
+    pred_beat = 0;
+    pred_tu = 0;
+    latency = 29;
+    measure = 0;
+    last_first_beat = 0;
+    waiting_word = 0;
+
+    // above-right case, then pictures of several ctu rows, one with partial ctus and skips
+    model_above_right_case();
+    model_picture(192, 192, 35, 0);
+    model_picture(200, 136, 45, 0);
+    model_picture(256, 200, 25, 15);
+    model_picture(64, 64, 90, 0);
+    tu_total = tus.size();
+    repeat (4) @(posedge clk);
+    rst = 0;
+    run_until_done(2000000);
+    $display("loop: %0d TUs, %0d samples checked, %0d errors", tus.size(), checked, errors);
+
+    // 4x4 luma chain with the transform budget of 29 cycles
+    measure = 1;
+    model_chain();
+    run_until_done(200000);
+    report("4x4 chain: issue to first P beat", k_issue_first);
+    report("4x4 chain: references loaded to first P beat", k_refs_first);
+    report("4x4 chain: last R beat to first edge write", k_res_first_word);
+    report("4x4 chain: last R beat to edge written", k_res_edge);
+    report("4x4 chain: first P beat to next first P beat", k_link);
+    $display("loop: %0d TUs, %0d samples checked, %0d errors", tus.size(), checked, errors);
+    if (errors == 0 && pred_tu == tus.size()) begin
+      $display("PASS");
+    end else begin
+      $display("FAIL");
+    end
+    $finish;
+  end
+
+endmodule
