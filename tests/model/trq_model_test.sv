@@ -75,7 +75,7 @@ module trq_model_test;
       return data;
     endfunction
 
-    // levels in column-major order; beats past the record's own count are sent when extra > 0
+    // levels in column-major order, with an optional beat count other than the record's own
     function void send_tu(trq_model model, logic [127:0] header, block_t levels, int beats = -1,
                                     bit last_at_end = 1);
       int size = 1 << int'(header[8:6]);
@@ -333,7 +333,7 @@ module trq_model_test;
       refs_t refs;
       bit [128:0] available;
 
-      // 4x4: index 0..7 left from the bottom, 8 corner, 9..16 above
+      // 4x4 line, 0..7 left from the bottom, 8 corner, 9..16 above
       foreach (samples[i]) begin
         samples[i] = 100 + i;
       end
@@ -350,7 +350,7 @@ module trq_model_test;
         check($sformatf("corner only ref %0d", i), refs[i], 108);
       end
 
-      // above-right segment only: p[4..7][-1] are 113..116
+      // above-right segment only (p[4..7][-1] = 113..116)
       available = '0;
       available[16:13] = '1;
       refs = trq_math::substitute_refs(samples, available, 4);
@@ -361,7 +361,7 @@ module trq_model_test;
         check($sformatf("above-right only ref %0d", i), refs[i], 100 + i);
       end
 
-      // left segment only: p[-1][0..3] are 107, 106, 105, 104
+      // left segment only (p[-1][0..3] = 107..104)
       available = '0;
       available[7:4] = '1;
       refs = trq_math::substitute_refs(samples, available, 4);
@@ -424,7 +424,7 @@ module trq_model_test;
       check("no smoothing 32x32 mode 26", trq_math::ref_left(trq_math::filter_refs(refs, 0, 5, 26, 0), 32, 33), 100);
       check("smoothing 32x32 mode 27", trq_math::ref_left(trq_math::filter_refs(refs, 0, 5, 27, 0), 32, 33), 50);
 
-      // strong smoothing: corner 0, p[-1][63] = 64, p[63][-1] = -64
+      // strong smoothing from corner 0, p[-1][63] = 64 and p[63][-1] = -64
       foreach (refs[i]) begin
         refs[i] = 7 * (i % 5);
       end
@@ -527,8 +527,8 @@ module trq_model_test;
       pred = trq_math::predict(refs, 0, 2, 10);
       check("mode 10 edge", pred[1], -400 + ((0 - 100) >>> 1));
 
-      // every angular mode on a linear ramp, chroma, all sizes: the prediction is exact where the
-      // projection of the other side lands on whole samples, and close otherwise
+      // Every angular mode is run on a linear ramp at every chroma size. The prediction is exact where the
+      // projection of the other side lands on whole samples, and close to the ramp otherwise.
       for (int log2_size = 2; log2_size <= 5; log2_size++) begin
         int size = 1 << log2_size;
         for (int mode = 2; mode <= 34; mode++) begin
@@ -611,7 +611,7 @@ module trq_model_test;
       model.push_beat(picture_beat(64, 32, 5), 1, 1);
       check_picture_beat("picture start", model, 64, 32, 5, 0, 6, 0);
 
-      // first TU of the picture: references all substituted by 0, DC 256 drops to level 0 at qp 28
+      // first TU of the picture predicts 0, and its DC of 256 drops to level 0 at qp 28
       levels = zero;
       levels[0] = 1;
       header = tu_beat(1, 2, 0, 0, MODE_DC, 22, 0, 0, 16'hffff, 16'hffff, 1);
@@ -634,7 +634,7 @@ module trq_model_test;
       check("bad TU samples", int'(model.samples_in), 48);
       check_error_square("bad TU", model, 1, 0, 4, 4, 2);
 
-      // the next TU reads the bad TU's error: C = -512 + 256 rounds to level 0, error -2
+      // the next TU reads the bad TU's error, so C = -512 + 256 gives level 0 and error -2
       levels[0] = -2;
       header = tu_beat(1, 2, 4, 4, 10, 22, 0, 0, 2'b01, 2'b01, 1);
       send_tu(model, header, levels);
@@ -704,7 +704,7 @@ module trq_model_test;
       check_tu_output("TU after cut TU", model, header, 24, zero);
       check("cut TU counts samples", int'(model.samples_in), samples + 48);
 
-      // in_rst_n alone: the TU in progress becomes bad, level beats are discarded, state is kept
+      // in_rst_n alone makes the TU in progress bad and keeps the state
       header = tu_beat(1, 2, 20, 0, MODE_DC, 22, 0, 0, 0, 0, 0);
       send_tu(model, header, zero, 1, 0);
       model.reset_input();
@@ -716,7 +716,7 @@ module trq_model_test;
       send_tu(model, header, zero);
       check_tu_output("TU after input reset", model, header, 24, zero);
 
-      // rst_n: configuration and picture lost, queue emptied
+      // rst_n loses the configuration and the picture and empties the queue
       send_tu(model, tu_beat(1, 2, 28, 0, MODE_DC, 22, 0, 0, 0, 0, 0), zero, 1, 0);
       model.reset_core();
       samples = int'(model.samples_in);
