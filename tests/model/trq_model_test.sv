@@ -734,6 +734,21 @@ module trq_model_test;
       send_tu(model, header, zero);
       check_tu_output("TU after core reset", model, header, 23, zero);
 
+      // a configuration inside a picture applies to the TUs after it
+      model.push_beat(config_beat(5, 0, 0), 1, 1);
+      header = tu_beat(0, 2, 4, 0, MODE_DC, 22, 0, 0, 0, 0, 0);
+      send_tu(model, header, zero);
+      check_tu_output("TU after new configuration", model, header, 27, zero);
+
+      // a picture start cuts the TU in progress
+      samples = int'(model.samples_in);
+      send_tu(model, tu_beat(0, 2, 8, 0, MODE_DC, 22, 0, 0, 0, 0, 0), zero, 1, 0);
+      model.push_beat(picture_beat(32, 16, 10), 1, 1);
+      check("picture start cuts a TU", int'(model.samples_in), samples + 16);
+      check_picture_beat("picture after cut TU", model, 32, 16, 10, 5, 0, 0);
+      send_tu(model, tu_beat(0, 5, 0, 0, MODE_DC, 22, 0, 0, 0, 0, 0), zero);
+      check("TU outside the smaller picture", model.expected.size(), 0);
+
       send_tu(model, tu_beat(0, 2, 4, 0, MODE_DC, 22, 0, 0, 0, 0, 0), zero, 1, 0);
       model.reset_core();
       model.reset_input();
