@@ -534,8 +534,44 @@ module trq_pred
 
   logic signed [15:0] dc_sum_q;
   logic [9:0] dc_q;
-  logic [9:0] top_right_q;
-  logic [9:0] bottom_left_q;
+  logic [9:0] top_right;
+  logic [9:0] bottom_left;
+  logic signed [15:0] small_sum;
+  logic [9:0] small_dc;
+  logic small_dc_q;
+  logic direct_after_load;
+  logic direct_after_subst;
+
+  // the dc value of 4x4 and 8x8 blocks and the planar corners come straight from the line
+  always_comb begin
+    small_sum = 16'(size_q);
+    for (int i = 0; i < 8; i++) begin
+      if (i < 4 || size_q == 6'd8) begin
+        small_sum = small_sum + 16'(signed'(ref_q[CENTER + 1 + i])) + 16'(signed'(ref_q[CENTER - 1 - i]));
+      end
+    end
+    small_dc = (size_q == 6'd8) ? 10'(small_sum >>> 4) : 10'(small_sum >>> 3);
+    case (log2_q)
+      3'd2: begin
+        top_right = ref_q[CENTER + 5];
+        bottom_left = ref_q[CENTER - 5];
+      end
+      3'd3: begin
+        top_right = ref_q[CENTER + 9];
+        bottom_left = ref_q[CENTER - 9];
+      end
+      3'd4: begin
+        top_right = ref_q[CENTER + 17];
+        bottom_left = ref_q[CENTER - 17];
+      end
+      default: begin
+        top_right = ref_q[CENTER + 33];
+        bottom_left = ref_q[CENTER - 33];
+      end
+    endcase
+    direct_after_subst = !strong_q && !filter_q && project_count_q == 5'd0 && !(is_dc_q && !small_dc_q);
+    direct_after_load = direct_after_subst && !any_missing_q;
+  end
 
   assign advance = !pred_valid || pred_ready;
 
@@ -571,7 +607,8 @@ module trq_pred
 
     issue_project = (state == PROJECT) && advance;
     issue_dcsum = (state == DCSUM) && advance;
-    issue_predict = (state == PREDICT) && advance;
+    issue_predict = advance && (state == PREDICT || state == LOAD && load_complete && direct_after_load
+                                || state == SUBST && group_q == group_last_q && direct_after_subst);
   end
 
   always_ff @(posedge clk) begin
@@ -657,9 +694,9 @@ module trq_pred
       end
       s2_left <= ref_q[s1_left_pos];
       s2_corner <= ref_q[CENTER];
-      s2_top_right <= top_right_q;
-      s2_bottom_left <= bottom_left_q;
-      s2_dc <= dc_q;
+      s2_top_right <= top_right;
+      s2_bottom_left <= bottom_left;
+      s2_dc <= small_dc_q ? small_dc : dc_q;
       s2_x0 <= s1_x0;
       s2_y <= s1_y;
       s2_first <= s1_first;
@@ -908,7 +945,7 @@ module trq_pred
               state <= FILTER;
             end else if (project_count_q != 5'd0) begin
               state <= PROJECT;
-            end else if (is_dc_q) begin
+            end else if (is_dc_q && !small_dc_q) begin
               state <= DCSUM;
             end else begin
               state <= PREDICT;
@@ -926,7 +963,7 @@ module trq_pred
               state <= FILTER;
             end else if (project_count_q != 5'd0) begin
               state <= PROJECT;
-            end else if (is_dc_q) begin
+            end else if (is_dc_q && !small_dc_q) begin
               state <= DCSUM;
             end else begin
               state <= PREDICT;
@@ -1000,6 +1037,7 @@ module trq_pred
       end
       is_planar_q <= (iss_mode == 6'd0);
       is_dc_q <= (iss_mode == 6'd1);
+      small_dc_q <= (iss_mode == 6'd1) && iss_log2 <= 3'd3;
       is_vertical_q <= (iss_mode >= 6'd18);
       is_mode10_q <= (iss_mode == 6'd10);
       is_mode26_q <= (iss_mode == 6'd26);
@@ -1075,9 +1113,9 @@ module trq_pred
       step_q <= 5'd0;
       step_last_q <= is_dc_q ? 5'((size_q >> 1) - 6'd1) : project_count_q - 5'd1;
     end
-    if (state != PREDICT) begin
+    if (state == IDLE) begin
       beat_q <= 9'd0;
-      beat_last_q <= 9'((11'd1 << (2 * log2_q - 3'd2)) - 11'd1);
+      beat_last_q <= 9'((11'd1 << (2 * iss_log2 - 3'd2)) - 11'd1);
     end else if (issue_predict) begin
       beat_q <= beat_q + 9'd1;
     end
@@ -1090,24 +1128,6 @@ module trq_pred
                   + 16'(signed'(s2_window[2])) + 16'(signed'(s2_window[3]));
     end
     dc_q <= 10'((dc_sum_q + 16'(size_q)) >>> (log2_q + 3'd1));
-    case (log2_q)
-      3'd2: begin
-        top_right_q <= ref_q[CENTER + 5];
-        bottom_left_q <= ref_q[CENTER - 5];
-      end
-      3'd3: begin
-        top_right_q <= ref_q[CENTER + 9];
-        bottom_left_q <= ref_q[CENTER - 9];
-      end
-      3'd4: begin
-        top_right_q <= ref_q[CENTER + 17];
-        bottom_left_q <= ref_q[CENTER - 17];
-      end
-      default: begin
-        top_right_q <= ref_q[CENTER + 33];
-        bottom_left_q <= ref_q[CENTER - 33];
-      end
-    endcase
   end
 
 endmodule

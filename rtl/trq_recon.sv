@@ -128,26 +128,60 @@ module trq_recon
   logic [9:0] save_q;
 
   logic [4:0] pending_next;
+  logic [4:0] wants_now;
+  logic live;
+  logic [4:0] source;
+  logic [4:0] remaining;
   write_t current;
+
+  // a beat taken with no write pending issues its first write in the same cycle
+  logic [9:0] sel_beat [4];
+  logic [2:0] sel_column;
+  logic [2:0] sel_group;
+  logic [1:0] sel_plane;
+  logic [2:0] sel_log2;
+  logic sel_frontier;
+  logic [3:0] sel_xs;
+  logic [3:0] sel_ys;
+  logic [4:0] sel_slot;
+  logic [9:0] sel_save;
   logic [4:0] size4;
 
   always_comb begin
+    wants_now = wants;
+    wants_now[WR_SAVE] = wants[WR_SAVE] && save_ok_next;
+    live = take && (pending_q == 5'd0);
+    source = live ? wants_now : pending_q;
     current = WR_LEFT;
-    if (pending_q[WR_LEFT]) begin
+    if (source[WR_LEFT]) begin
       current = WR_LEFT;
-    end else if (pending_q[WR_ABOVE]) begin
+    end else if (source[WR_ABOVE]) begin
       current = WR_ABOVE;
-    end else if (pending_q[WR_SAVE]) begin
+    end else if (source[WR_SAVE]) begin
       current = WR_SAVE;
-    end else if (pending_q[WR_DIAG_RIGHT]) begin
+    end else if (source[WR_DIAG_RIGHT]) begin
       current = WR_DIAG_RIGHT;
-    end else if (pending_q[WR_DIAG_BOTTOM]) begin
+    end else if (source[WR_DIAG_BOTTOM]) begin
       current = WR_DIAG_BOTTOM;
     end
-    pending_next = pending_q;
-    pending_next[current] = 1'b0;
-    res_ready = (pending_next == 5'd0);
-    size4 = 5'((6'd1 << log2_q) >> 2);
+    remaining = source;
+    remaining[current] = 1'b0;
+    pending_next = pending_q & ~(5'd1 << current);
+    res_ready = (pending_q & (pending_q - 5'd1)) == 5'd0;
+
+    for (int k = 0; k < 4; k++) begin
+      sel_beat[k] = live ? clipped[k] : beat_q[k];
+    end
+    sel_column = live ? column : column_held;
+    sel_group = live ? row[4:2] : row_group;
+    sel_plane = live ? res_desc.plane : plane_q;
+    sel_log2 = live ? res_desc.log2_size : log2_q;
+    sel_frontier = live ? (luma ? res_desc.x[6] : res_desc.x[5]) : frontier_q;
+    sel_xs = live ? xs_next : xs_q;
+    sel_ys = live ? ys_next : ys_q;
+    sel_slot = live ? 5'(res_desc.x[11:2]) - 5'(ys_next) : slot_q;
+    sel_save = live ? save_mem[save_head] : save_q;
+    size4 = 5'((6'd1 << sel_log2) >> 2);
   end
 
   // neighbour sram map
@@ -176,28 +210,28 @@ module trq_recon
   endfunction
 
   always_comb begin
-    edge_wr_valid = (pending_q != 5'd0);
+    edge_wr_valid = (source != 5'd0);
     edge_wr_addr = 8'd0;
-    edge_wr_data = {beat_q[3], beat_q[2], beat_q[1], beat_q[0]};
+    edge_wr_data = {sel_beat[3], sel_beat[2], sel_beat[1], sel_beat[0]};
     case (current)
       WR_LEFT: begin
-        edge_wr_addr = left_addr(plane_q, ys_q + 4'(row_group));
-        edge_wr_data = {beat_q[3], right_q[2], right_q[1], right_q[0]};
+        edge_wr_addr = left_addr(sel_plane, sel_ys + 4'(sel_group));
+        edge_wr_data = {sel_beat[3], right_q[2], right_q[1], right_q[0]};
       end
       WR_ABOVE: begin
-        edge_wr_addr = above_addr(plane_q, frontier_q, xs_q + 4'(column_held));
+        edge_wr_addr = above_addr(sel_plane, sel_frontier, sel_xs + 4'(sel_column));
       end
       WR_SAVE: begin
-        edge_wr_addr = diag_addr(plane_q, slot_q + size4);
-        edge_wr_data = {30'd0, save_q};
+        edge_wr_addr = diag_addr(sel_plane, sel_slot + size4);
+        edge_wr_data = {30'd0, sel_save};
       end
       WR_DIAG_RIGHT: begin
-        edge_wr_addr = diag_addr(plane_q, slot_q + size4 - 5'd1 - 5'(row_group));
-        edge_wr_data = {30'd0, beat_q[3]};
+        edge_wr_addr = diag_addr(sel_plane, sel_slot + size4 - 5'd1 - 5'(sel_group));
+        edge_wr_data = {30'd0, sel_beat[3]};
       end
       default: begin
-        edge_wr_addr = diag_addr(plane_q, slot_q + 5'(column_held) - size4 + 5'd1);
-        edge_wr_data = {30'd0, beat_q[3]};
+        edge_wr_addr = diag_addr(sel_plane, sel_slot + 5'(sel_column) - size4 + 5'd1);
+        edge_wr_data = {30'd0, sel_beat[3]};
       end
     endcase
   end
@@ -207,12 +241,15 @@ module trq_recon
       pending_q <= 5'd0;
       edge_done <= 1'b0;
     end else begin
-      edge_done <= last_held && (pending_q != 5'd0) && (pending_next == 5'd0);
-      if (take) begin
-        pending_q <= wants;
-        pending_q[WR_SAVE] <= wants[WR_SAVE] && save_ok_next;
+      if (live) begin
+        pending_q <= remaining;
+        edge_done <= res_last && (remaining == 5'd0);
+      end else if (take) begin
+        pending_q <= wants_now;
+        edge_done <= last_held && (pending_q != 5'd0) && (pending_next == 5'd0);
       end else begin
         pending_q <= pending_next;
+        edge_done <= last_held && (pending_q != 5'd0) && (pending_next == 5'd0);
       end
     end
   end
