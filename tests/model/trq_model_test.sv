@@ -239,6 +239,10 @@ module trq_model_test;
                             1, 0, 0, -1,
                             1, 0, 0, -1,
                             1, 0, 0, -1};
+      int inverse_saturated [0:15] = '{512, 512, 512, 512,
+                                       -188, -188, -188, -188,
+                                       188, 188, 188, 188,
+                                       36, 36, 36, 36};
       int worst;
 
       // dc blocks, with saturation of both stages at 32x32
@@ -279,6 +283,14 @@ module trq_model_test;
       block[0] = -256;
       result = trq_math::inverse_transform(block, 2, 2);
       check_block("inverse dct -256", result, 4, '{16{-2}});
+
+      // first inverse stage saturates on a full first column
+      block = flat_block(0);
+      for (int v = 0; v < 4; v++) begin
+        block[v * 4] = 32767;
+      end
+      result = trq_math::inverse_transform(block, 1, 2);
+      check_block("inverse saturated column", result, 4, inverse_saturated);
 
       // The inverse of the forward transform returns 9-bit samples within 1, or within 4 at 16 and 32 points
       // where the matrix is less orthogonal. Samples beyond 9 bits can saturate the first forward stage.
@@ -324,6 +336,9 @@ module trq_model_test;
       check("quant 32767 qp 0 32x32", trq_math::quantize(32767, 0, 5), 13106);
       check("quant -32768 qp 0 32x32", trq_math::quantize(-32768, 0, 5), -13107);
       check("quant 0", trq_math::quantize(0, 51, 2), 0);
+      check("quant 15 qp 1 4x4 at the rounding edge", trq_math::quantize(15, 1, 2), 1);
+      check("quant -15 qp 1 4x4 at the rounding edge", trq_math::quantize(-15, 1, 2), -1);
+      check("quant 14 qp 1 4x4", trq_math::quantize(14, 1, 2), 0);
     endtask
 
     // references
@@ -620,9 +635,9 @@ module trq_model_test;
       check_error_square("first TU", model, 1, 0, 0, 4, 2);
       check("first TU samples", int'(model.samples_in), 16);
 
-      // its right neighbour predicts 2, which cancels level -1
+      // its right neighbour predicts 2, which cancels level -1, and its corner bit is outside the picture
       levels[0] = -1;
-      header = tu_beat(1, 2, 4, 0, MODE_DC, 22, 0, 0, 2'b01, 0, 0);
+      header = tu_beat(1, 2, 4, 0, MODE_DC, 22, 0, 0, 2'b01, 0, 1);
       send_tu(model, header, levels);
       check_tu_output("compensated TU", model, header, 28, zero);
       check_error_square("compensated TU", model, 1, 4, 0, 4, 0);
@@ -749,6 +764,8 @@ module trq_model_test;
       send_tu(model, tu_beat(0, 5, 0, 0, MODE_DC, 22, 0, 0, 0, 0, 0), zero);
       check("TU outside the smaller picture", model.expected.size(), 0);
 
+      // both resets drop a finished record that has not left
+      send_tu(model, tu_beat(0, 2, 0, 0, MODE_DC, 22, 0, 0, 0, 0, 0), zero);
       send_tu(model, tu_beat(0, 2, 4, 0, MODE_DC, 22, 0, 0, 0, 0, 0), zero, 1, 0);
       model.reset_core();
       model.reset_input();
