@@ -179,6 +179,18 @@ package trq_model_pkg;
       return sat16((coef < 0) ? -level : level);
     endfunction
 
+    static function void requantize(int level, int coef, int qp_in, int qp_out, int log2_size, bit pass,
+                                    output int new_level, output int residual);
+      int combined = sat16(longint'(dequantize(level, qp_in, log2_size)) + coef);
+      if (pass) begin
+        new_level = level;
+        residual = coef;
+      end else begin
+        new_level = quantize(combined, qp_out, log2_size);
+        residual = sat16(longint'(combined) - dequantize(new_level, qp_out, log2_size));
+      end
+    endfunction
+
     // references
 
     static function int ref_left(refs_t refs, int size, int y);
@@ -553,8 +565,8 @@ package trq_model_pkg;
       block_t rebuilt;
       block_t levels_out;
       int level;
-      int combined;
-      int requantized;
+      int new_level;
+      int difference;
       int base = plane_base(plane);
       int width = plane_width(plane);
       trq_beat_t beat;
@@ -595,16 +607,9 @@ package trq_model_pkg;
       for (int u = 0; u < size; u++) begin
         for (int v = 0; v < size; v++) begin
           level = bad ? 0 : tu_levels[u * size + v];
-          combined = trq_math::dequantize(level, qp_in, log2_size) + coefs[v * size + u];
-          combined = trq_math::sat16(combined);
-          if (pass) begin
-            levels_out[u * size + v] = level;
-            residual[v * size + u] = coefs[v * size + u];
-          end else begin
-            requantized = trq_math::quantize(combined, tu_qp_out, log2_size);
-            levels_out[u * size + v] = requantized;
-            residual[v * size + u] = trq_math::sat16(combined - trq_math::dequantize(requantized, tu_qp_out, log2_size));
-          end
+          trq_math::requantize(level, coefs[v * size + u], qp_in, tu_qp_out, log2_size, pass, new_level, difference);
+          levels_out[u * size + v] = new_level;
+          residual[v * size + u] = difference;
         end
       end
 

@@ -231,6 +231,10 @@ module trq_model_test;
                               560, 171, 83, 37,
                               272, 83, 41, 18,
                               121, 37, 18, 8};
+      int dct_single [0:15] = '{8, 11, 8, 5,
+                                10, 14, 10, 6,
+                                8, 11, 8, 5,
+                                5, 6, 5, 3};
       int dst_single [0:15] = '{0, 1, 1, 1,
                                 1, 1, 2, 2,
                                 1, 2, 3, 3,
@@ -261,6 +265,10 @@ module trq_model_test;
       check("dc 32x32 of 511 ac", result[32], 0);
       result = trq_math::forward_transform(flat_block(16), 0, 2);
       check_block("dst of flat 16", result, 4, dst_flat);
+      block = flat_block(0);
+      block[0] = 1;
+      result = trq_math::forward_transform(block, 1, 2);
+      check_block("dct of a single sample", result, 4, dct_single);
 
       // single coefficients
       block = flat_block(0);
@@ -318,6 +326,9 @@ module trq_model_test;
     // quantization
 
     task test_quantization();
+      int level;
+      int residual;
+
       check("dequant 1 qp 22 8x8", trq_math::dequantize(1, 22, 3), 128);
       check("dequant 1 qp 4 4x4", trq_math::dequantize(1, 4, 2), 32);
       check("dequant 5 qp 22 8x8", trq_math::dequantize(5, 22, 3), 640);
@@ -339,6 +350,20 @@ module trq_model_test;
       check("quant 15 qp 1 4x4 at the rounding edge", trq_math::quantize(15, 1, 2), 1);
       check("quant -15 qp 1 4x4 at the rounding edge", trq_math::quantize(-15, 1, 2), -1);
       check("quant 14 qp 1 4x4", trq_math::quantize(14, 1, 2), 0);
+
+      // requantization of one coefficient, with C saturated before the quantizer
+      trq_math::requantize(5, 0, 22, 28, 3, 0, level, residual);
+      check("requant 5 at qp 22 to 28 level", level, 2);
+      check("requant 5 at qp 22 to 28 residual", residual, 128);
+      trq_math::requantize(32767, 100, 51, 51, 2, 0, level, residual);
+      check("requant saturated level", level, 4);
+      check("requant saturated residual", residual, 3583);
+      trq_math::requantize(-32768, -100, 51, 51, 2, 0, level, residual);
+      check("requant negative saturated level", level, -4);
+      check("requant negative saturated residual", residual, -3584);
+      trq_math::requantize(7, -300, 30, 40, 4, 1, level, residual);
+      check("pass level", level, 7);
+      check("pass residual", residual, -300);
     endtask
 
     // references
@@ -484,6 +509,7 @@ module trq_model_test;
       int above [64];
       int left [64];
       int planar4 [0:15] = '{6, 7, 7, 8, 6, 6, 7, 7, 5, 6, 6, 7, 5, 5, 6, 6};
+      int planar_corners [0:15] = '{6, 10, 14, 18, 8, 12, 16, 20, 10, 14, 18, 22, 12, 16, 20, 24};
       int mode23 [0:15] = '{7, 17, 27, 37, 4, 14, 24, 34, 2, 12, 22, 32, -5, 9, 19, 29};
       int mode21 [0:15] = '{5, 15, 25, 35, -1, 9, 19, 29, -12, 4, 14, 24, -22, -2, 9, 19};
       int dc_luma [0:15] = '{10, 13, 13, 13, 8, 10, 10, 10, 8, 10, 10, 10, 8, 10, 10, 10};
@@ -501,6 +527,8 @@ module trq_model_test;
       refs = sides(4, 0, '{8, 8, 8, 8, 8, 8, 8, 8}, '{4, 4, 4, 4, 4, 4, 4, 4});
       check_block("dc chroma", trq_math::predict(refs, 1, 2, MODE_DC), 4, '{16{6}});
       check_block("planar chroma", trq_math::predict(refs, 2, 2, MODE_PLANAR), 4, planar4);
+      refs = sides(4, 0, '{0, 0, 0, 0, 32, 0, 0, 0}, '{0, 0, 0, 0, 16, 0, 0, 0});
+      check_block("planar from the far corners", trq_math::predict(refs, 1, 2, MODE_PLANAR), 4, planar_corners);
       refs = sides(4, 0, '{20, 20, 20, 20, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0, 0, 0});
       check_block("dc luma", trq_math::predict(refs, 0, 2, MODE_DC), 4, dc_luma);
       refs = sides(4, 0, '{-20, -20, -20, -20, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0, 0, 0});
