@@ -181,13 +181,13 @@ package trq_model_pkg;
 
     static function void requantize(int level, int coef, int qp_in, int qp_out, int log2_size, bit pass,
                                     output int new_level, output int residual);
-      int combined = sat16(longint'(dequantize(level, qp_in, log2_size)) + coef);
+      int combined = sat16(longint'(dequantize(level, qp_in, log2_size)) + longint'(coef));
       if (pass) begin
         new_level = level;
         residual = coef;
       end else begin
         new_level = quantize(combined, qp_out, log2_size);
-        residual = sat16(longint'(combined) - dequantize(new_level, qp_out, log2_size));
+        residual = sat16(longint'(combined) - longint'(dequantize(new_level, qp_out, log2_size)));
       end
     endfunction
 
@@ -424,7 +424,7 @@ package trq_model_pkg;
       if (!picture_valid || !in_picture(plane, x, y)) begin
         return 0;
       end
-      return picture_error[plane_base(plane) + y * plane_width(plane) + x];
+      return int'(picture_error[plane_base(plane) + y * plane_width(plane) + x]);
     endfunction
 
     // input beats
@@ -582,16 +582,16 @@ package trq_model_pkg;
       for (int i = 0; i < 2 * size; i++) begin
         if (avail_left[i / 4] && in_picture(plane, x0 - 1, y0 + (i | 3))) begin
           available[2 * size - 1 - i] = 1;
-          samples[2 * size - 1 - i] = picture_error[base + (y0 + i) * width + x0 - 1];
+          samples[2 * size - 1 - i] = int'(picture_error[base + (y0 + i) * width + x0 - 1]);
         end
         if (avail_above[i / 4] && in_picture(plane, x0 + (i | 3), y0 - 1)) begin
           available[2 * size + 1 + i] = 1;
-          samples[2 * size + 1 + i] = picture_error[base + (y0 - 1) * width + x0 + i];
+          samples[2 * size + 1 + i] = int'(picture_error[base + (y0 - 1) * width + x0 + i]);
         end
       end
       if (avail_corner && in_picture(plane, x0 - 1, y0 - 1)) begin
         available[2 * size] = 1;
-        samples[2 * size] = picture_error[base + (y0 - 1) * width + x0 - 1];
+        samples[2 * size] = int'(picture_error[base + (y0 - 1) * width + x0 - 1]);
       end
 
       refs = trq_math::substitute_refs(samples, available, size);

@@ -657,7 +657,7 @@ module trq_model_test;
       // first TU of the picture predicts 0, and its DC of 256 drops to level 0 at qp 28
       levels = zero;
       levels[0] = 1;
-      header = tu_beat(1, 2, 0, 0, MODE_DC, 22, 0, 0, 16'hffff, 16'hffff, 1);
+      header = tu_beat(1, 2, 0, 0, MODE_DC, 22, 0, 0, 'hffff, 'hffff, 1);
       send_tu(model, header, levels);
       check_tu_output("first TU", model, header, 28, zero);
       check_error_square("first TU", model, 1, 0, 0, 4, 2);
@@ -665,13 +665,13 @@ module trq_model_test;
 
       // its right neighbour predicts 2, which cancels level -1, and its corner bit is outside the picture
       levels[0] = -1;
-      header = tu_beat(1, 2, 4, 0, MODE_DC, 22, 0, 0, 2'b01, 0, 1);
+      header = tu_beat(1, 2, 4, 0, MODE_DC, 22, 0, 0, 'b01, 0, 1);
       send_tu(model, header, levels);
       check_tu_output("compensated TU", model, header, 28, zero);
       check_error_square("compensated TU", model, 1, 4, 0, 4, 0);
 
       // bad TU below the first one: its levels are taken as 0, so it rebuilds 2 and outputs nothing
-      header = tu_beat(1, 2, 0, 4, 26, 22, 0, 0, 0, 2'b11, 0);
+      header = tu_beat(1, 2, 0, 4, 26, 22, 0, 0, 0, 'b11, 0);
       send_tu(model, header, levels, 1);
       check("bad TU has no output", model.expected.size(), 0);
       check("bad TU samples", int'(model.samples_in), 48);
@@ -679,7 +679,7 @@ module trq_model_test;
 
       // the next TU reads the bad TU's error, so C = -512 + 256 gives level 0 and error -2
       levels[0] = -2;
-      header = tu_beat(1, 2, 4, 4, 10, 22, 0, 0, 2'b01, 2'b01, 1);
+      header = tu_beat(1, 2, 4, 4, 10, 22, 0, 0, 'b01, 'b01, 1);
       send_tu(model, header, levels);
       check_tu_output("TU after bad TU", model, header, 28, zero);
       check_error_square("TU after bad TU", model, 1, 4, 4, 4, -2);
@@ -726,7 +726,7 @@ module trq_model_test;
       for (int i = 0; i < 64; i++) begin
         levels[i] = i * 37 - 1000;
       end
-      header = tu_beat(0, 3, 8, 0, 7, 30, 1, 1, 16'hffff, 16'hffff, 1);
+      header = tu_beat(0, 3, 8, 0, 7, 30, 1, 1, 'hffff, 'hffff, 1);
       send_tu(model, header, levels);
       check_tu_output("pass", model, header, 30, levels);
 
@@ -881,7 +881,7 @@ module trq_model_test;
                 levels[i] = int'(next_random(21)) - 10;
               end
             end
-            header = tu_beat(plane, log2_size, x0, y0, mode, qp, 0, next_random(2), avail_left, avail_above,
+            header = tu_beat(plane, log2_size, x0, y0, mode, qp, 0, next_random(2) == 1, avail_left, avail_above,
                              corner);
             queued = model.expected.size();
             send_tu(model, header, levels);
