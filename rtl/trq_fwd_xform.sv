@@ -83,7 +83,10 @@ module trq_fwd_xform #(
   logic beat_dst;
   logic beat_block;
   logic beat_vector_end;
+  logic gather_hit [32];
   logic gather_enable [32];
+  logic block_from_beat;
+  logic start_dst;
   logic [9:0] gather_value [32];
 
   assign pred_ready = (!gather_full || gather_release) && desc_count != 3'(DESC_DEPTH);
@@ -99,7 +102,7 @@ module trq_fwd_xform #(
     logic [2:0] beat;
     beat = pred_first ? 3'd0 : in_beat;
     for (int position = 0; position < 32; position++) begin
-      gather_enable[position] = 1'b0;
+      gather_hit[position] = 1'b0;
       gather_value[position] = pred_data[9:0];
     end
     for (int lane = 0; lane < 4; lane++) begin
@@ -108,7 +111,7 @@ module trq_fwd_xform #(
       end else begin
         target = position_of(5'(4 * beat + lane), beat_log2_size);
       end
-      gather_enable[target] = pred_take;
+      gather_hit[target] = 1'b1;
       gather_value[target] = pred_data[10 * lane +: 10];
     end
   end
@@ -125,6 +128,8 @@ module trq_fwd_xform #(
 
   for (genvar position = 0; position < 32; position++) begin : g_gather
     logic gather_clk;
+
+    assign gather_enable[position] = gather_hit[position] && pred_take;
 
     trq_clock_gate u_gate (
       .clk(clk),
@@ -159,7 +164,7 @@ module trq_fwd_xform #(
           in_vector <= pred_first ? 5'd0 : in_vector;
         end
       end
-      if (pred_take && beat_vector_end) begin
+      if (pred_take && beat_vector_end && !(block_start && !gather_full)) begin
         gather_full <= 1'b1;
       end else if (gather_release) begin
         gather_full <= 1'b0;
@@ -258,7 +263,11 @@ module trq_fwd_xform #(
   assign second_credit = 5'(beat_queue_count) + 5'(beats_in_flight) + 5'd1 <= 5'(BEAT_QUEUE_DEPTH);
   assign second_go = second_has && second_credit;
 
-  assign block_start = gather_full && gather_block && open_units == 0 && !block_busy && !output_block_reserved;
+  // a 4x4 block starts in the cycle its last beat arrives, reading that beat around the gather
+  assign block_from_beat = pred_valid && !gather_full && desc_count != 3'(DESC_DEPTH) && beat_vector_end && beat_block;
+  assign block_start = (gather_full ? gather_block : block_from_beat) && open_units == 0 && !block_busy
+                     && !output_block_reserved;
+  assign start_dst = gather_full ? gather_dst : beat_dst;
   assign block_second_pass = partial_valid == 2'b11 && tag_s2[0].block && !tag_s2[0].second;
 
   // the second pass owns the low lane pair; the first pass takes both when alone
@@ -359,7 +368,7 @@ module trq_fwd_xform #(
       end
       if (block_start) begin
         block_busy <= 1'b1;
-        block_dst <= gather_dst;
+        block_dst <= start_dst;
       end else if (block_second_pass) begin
         block_busy <= 1'b0;
       end
@@ -382,7 +391,7 @@ module trq_fwd_xform #(
       .INVERSE(1'b0)
     ) u_coef (
       .block(tag_issue[pair].block),
-      .dst(block_start ? gather_dst : block_dst),
+      .dst(block_start ? start_dst : block_dst),
       .log2_size(tag_issue[pair].log2_size),
       .pair(tag_issue[pair].pair),
       .coef(table_coef[pair])
@@ -418,6 +427,14 @@ module trq_fwd_xform #(
   operand_t v2_odd_next [16];
   logic v1_load;
   logic v2_load;
+  logic [9:0] gather_view [16];
+
+  always_comb begin
+    for (int position = 0; position < 16; position++) begin
+      gather_view[position] = (block_from_beat && gather_hit[position]) ? gather_value[position] : gather[position];
+    end
+  end
+
   logic [1:0] source_s0;
 
   assign v1_load = (first_go && first_new) || block_start || block_second_pass;
@@ -429,8 +446,8 @@ module trq_fwd_xform #(
         v1_even_next[index] = operand_t'(block_result[index % 4][0]);
         v1_odd_next[index] = operand_t'(block_result[index % 4][1]);
       end else if (block_start) begin
-        v1_even_next[index] = operand_t'($signed(gather[index % 4]));
-        v1_odd_next[index] = operand_t'($signed(gather[4 + index % 4]));
+        v1_even_next[index] = operand_t'($signed(gather_view[index % 4]));
+        v1_odd_next[index] = operand_t'($signed(gather_view[4 + index % 4]));
       end else begin
         v1_even_next[index] = operand_t'($signed(gather[index])) + operand_t'($signed(gather[16 + index]));
         v1_odd_next[index] = operand_t'($signed(gather[index])) - operand_t'($signed(gather[16 + index]));
@@ -439,8 +456,8 @@ module trq_fwd_xform #(
         v2_even_next[index] = operand_t'(block_result[index % 4][2]);
         v2_odd_next[index] = operand_t'(block_result[index % 4][3]);
       end else if (block_start) begin
-        v2_even_next[index] = operand_t'($signed(gather[8 + index % 4]));
-        v2_odd_next[index] = operand_t'($signed(gather[12 + index % 4]));
+        v2_even_next[index] = operand_t'($signed(gather_view[8 + index % 4]));
+        v2_odd_next[index] = operand_t'($signed(gather_view[12 + index % 4]));
       end else begin
         v2_even_next[index] = operand_t'($signed(vector_sample[index])) + operand_t'($signed(vector_sample[16 + index]));
         v2_odd_next[index] = operand_t'($signed(vector_sample[index])) - operand_t'($signed(vector_sample[16 + index]));
@@ -707,7 +724,8 @@ module trq_fwd_xform #(
   assign head_desc = desc_queue[desc_head];
   assign head_block = head_desc.log2_size == 3'd2;
   assign out_beats = 9'((11'd1 << {head_desc.log2_size, 1'b0}) >> 1);
-  assign source_ready = desc_count != 0 && (head_block ? output_block_full : beat_queue_count != 0);
+  // the first beat of a 4x4 block may leave straight from the engine
+  assign source_ready = desc_count != 0 && (head_block ? output_block_full || block_result_load : beat_queue_count != 0);
   assign out_load = source_ready && (!coef_valid || coef_ready);
   assign beat_pop = out_load && !head_block;
   assign desc_pop = out_load && out_beat == out_beats - 9'd1;
@@ -745,7 +763,9 @@ module trq_fwd_xform #(
       coef_first <= out_beat == 9'd0;
       coef_last <= desc_pop;
       coef_desc <= head_desc;
-      if (head_block) begin
+      if (head_block && !output_block_full) begin
+        coef_data <= {block_result[0][1], block_result[0][0]};
+      end else if (head_block) begin
         coef_data <= {output_block[out_beat[2:1]][2 * out_beat[0] + 1], output_block[out_beat[2:1]][2 * out_beat[0]]};
       end else begin
         coef_data <= beat_queue[beat_head];

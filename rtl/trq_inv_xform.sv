@@ -72,7 +72,10 @@ module trq_inv_xform #(
   logic beat_dst;
   logic beat_block;
   logic beat_vector_end;
+  logic gather_hit [32];
   logic gather_enable [32];
+  logic block_from_beat;
+  logic start_dst;
   logic [15:0] gather_value [32];
 
   assign dres_ready = (!gather_full || gather_release) && desc_count != 3'(DESC_DEPTH);
@@ -89,7 +92,7 @@ module trq_inv_xform #(
     logic [3:0] beat;
     beat = dres_first ? 4'd0 : in_beat;
     for (int position = 0; position < 32; position++) begin
-      gather_enable[position] = 1'b0;
+      gather_hit[position] = 1'b0;
       gather_value[position] = dres_data[15:0];
     end
     for (int lane = 0; lane < 2; lane++) begin
@@ -98,7 +101,7 @@ module trq_inv_xform #(
       end else begin
         target = 5'(16 * lane + beat);
       end
-      gather_enable[target] = dres_take;
+      gather_hit[target] = 1'b1;
       gather_value[target] = dres_data[16 * lane +: 16];
     end
   end
@@ -115,6 +118,8 @@ module trq_inv_xform #(
 
   for (genvar position = 0; position < 32; position++) begin : g_gather
     logic gather_clk;
+
+    assign gather_enable[position] = gather_hit[position] && dres_take;
 
     trq_clock_gate u_gate (
       .clk(clk),
@@ -149,7 +154,7 @@ module trq_inv_xform #(
           in_vector <= dres_first ? 5'd0 : in_vector;
         end
       end
-      if (dres_take && beat_vector_end) begin
+      if (dres_take && beat_vector_end && !(block_start && !gather_full)) begin
         gather_full <= 1'b1;
       end else if (gather_release) begin
         gather_full <= 1'b0;
@@ -262,7 +267,11 @@ module trq_inv_xform #(
   assign second_credit = v2_active || !row_busy[row_write];
   assign second_go = second_has && second_credit;
 
-  assign block_start = gather_full && gather_block && open_units == 0 && !block_busy && !output_block_reserved;
+  // a 4x4 block starts in the cycle its last beat arrives, reading that beat around the gather
+  assign block_from_beat = dres_valid && !gather_full && desc_count != 3'(DESC_DEPTH) && beat_vector_end && beat_block;
+  assign block_start = (gather_full ? gather_block : block_from_beat) && open_units == 0 && !block_busy
+                     && !output_block_reserved;
+  assign start_dst = gather_full ? gather_dst : beat_dst;
   assign block_second_pass = partial_valid == 2'b11 && tag_s2[0].block && !tag_s2[0].second;
 
   // with both passes busy each gets one lane pair, a lone pass takes both
@@ -381,7 +390,7 @@ module trq_inv_xform #(
       end
       if (block_start) begin
         block_busy <= 1'b1;
-        block_dst <= gather_dst;
+        block_dst <= start_dst;
       end else if (block_second_pass) begin
         block_busy <= 1'b0;
       end
@@ -403,7 +412,7 @@ module trq_inv_xform #(
       .INVERSE(1'b1)
     ) u_coef (
       .block(tag_issue[pair].block),
-      .dst(block_start ? gather_dst : block_dst),
+      .dst(block_start ? start_dst : block_dst),
       .log2_size(tag_issue[pair].log2_size),
       .pair(tag_issue[pair].pair),
       .coef(table_coef[pair])
@@ -439,6 +448,14 @@ module trq_inv_xform #(
   operand_t v2_odd_next [16];
   logic v1_load;
   logic v2_load;
+  logic [15:0] gather_view [16];
+
+  always_comb begin
+    for (int position = 0; position < 16; position++) begin
+      gather_view[position] = (block_from_beat && gather_hit[position]) ? gather_value[position] : gather[position];
+    end
+  end
+
   logic [1:0] source_s0;
 
   assign v1_load = (first_go && first_new) || block_start || block_second_pass;
@@ -450,8 +467,8 @@ module trq_inv_xform #(
         v1_even_next[index] = operand_t'(block_result[index % 4][0]);
         v1_odd_next[index] = operand_t'(block_result[index % 4][1]);
       end else if (block_start) begin
-        v1_even_next[index] = operand_t'($signed(gather[index % 4]));
-        v1_odd_next[index] = operand_t'($signed(gather[4 + index % 4]));
+        v1_even_next[index] = operand_t'($signed(gather_view[index % 4]));
+        v1_odd_next[index] = operand_t'($signed(gather_view[4 + index % 4]));
       end else begin
         v1_even_next[index] = operand_t'($signed(gather[index]));
         v1_odd_next[index] = operand_t'($signed(gather[16 + index]));
@@ -460,8 +477,8 @@ module trq_inv_xform #(
         v2_even_next[index] = operand_t'(block_result[index % 4][2]);
         v2_odd_next[index] = operand_t'(block_result[index % 4][3]);
       end else if (block_start) begin
-        v2_even_next[index] = operand_t'($signed(gather[8 + index % 4]));
-        v2_odd_next[index] = operand_t'($signed(gather[12 + index % 4]));
+        v2_even_next[index] = operand_t'($signed(gather_view[8 + index % 4]));
+        v2_odd_next[index] = operand_t'($signed(gather_view[12 + index % 4]));
       end else begin
         v2_even_next[index] = operand_t'($signed(vector_sample[index]));
         v2_odd_next[index] = operand_t'($signed(vector_sample[16 + index]));
@@ -843,7 +860,8 @@ module trq_inv_xform #(
   assign head_desc = desc_queue[desc_head];
   assign head_block = head_desc.log2_size == 3'd2;
   assign out_beats = 8'((10'd1 << {head_desc.log2_size, 1'b0}) >> 2);
-  assign source_ready = desc_count != 0 && (head_block ? output_block_full : row_full[row_read]);
+  // the first beat of a 4x4 block may leave straight from the engine
+  assign source_ready = desc_count != 0 && (head_block ? output_block_full || block_result_load : row_full[row_read]);
   assign out_load = source_ready && (!res_valid || res_ready);
   assign row_drained = out_load && !head_block && row_beat == 3'(((6'd1 << row_log2_size[row_read]) >> 2) - 6'd1);
   assign desc_pop = out_load && out_beat == out_beats - 8'd1;
@@ -889,7 +907,9 @@ module trq_inv_xform #(
       res_first <= out_beat == 8'd0;
       res_last <= desc_pop;
       res_desc <= head_desc;
-      if (head_block) begin
+      if (head_block && !output_block_full) begin
+        res_data <= {block_result[0][3], block_result[0][2], block_result[0][1], block_result[0][0]};
+      end else if (head_block) begin
         res_data <= {output_block[out_beat[1:0]][3], output_block[out_beat[1:0]][2],
                      output_block[out_beat[1:0]][1], output_block[out_beat[1:0]][0]};
       end else begin
