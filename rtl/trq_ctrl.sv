@@ -46,10 +46,11 @@ module trq_ctrl
   } switch_t;
 
   // pending bits, one per neighbour sram word that edges are written to (addresses 0x00 to 0x9f)
+  // A tu's own bits are set from its load registers, which hold until the next issue, and the next
+  // issue waits for them.
   logic [159:0] pending;
   logic [159:0] set_mask;
   logic [159:0] clear_mask;
-  logic [159:0] set_q;
   logic set_valid;
 
   // head tu
@@ -246,6 +247,8 @@ module trq_ctrl
   end
 
   // pending bits, one per neighbour sram word that edges are written to (addresses 0x00 to 0x9f)
+  // A tu's own bits are set from its load registers, which hold until the next issue, and the next
+  // issue waits for them.
 
   logic [15:0] run_side;
   logic [31:0] run_diag;
@@ -300,8 +303,8 @@ module trq_ctrl
       pending <= 160'd0;
       set_valid <= 1'b0;
     end else begin
-      if (set_valid && (pending & ~clear_mask & set_q) == 160'd0) begin
-        pending <= (pending & ~clear_mask) | set_q;
+      if (set_valid && (pending & ~clear_mask & set_mask) == 160'd0) begin
+        pending <= (pending & ~clear_mask) | set_mask;
         set_valid <= 1'b0;
       end else begin
         pending <= pending & ~clear_mask;
@@ -309,12 +312,6 @@ module trq_ctrl
       if (refs_done) begin
         set_valid <= 1'b1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (refs_done) begin
-      set_q <= set_mask;
     end
   end
 

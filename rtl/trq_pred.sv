@@ -357,9 +357,10 @@ module trq_pred
   logic ask_load;
 
   always_comb begin
-    cand_left = need_left_q & ~done_left_q & ~asked_left_q & ~blk_left & ~load_left;
-    cand_above = need_above_q & ~done_above_q & ~asked_above_q & ~blk_above & ~load_above;
-    cand_corner = need_corner_q && !done_corner_q && !asked_corner_q && !blk_corner && !load_corner;
+    // a word snooped in this cycle may still be asked for once; the read returns the same value
+    cand_left = need_left_q & ~done_left_q & ~asked_left_q & ~blk_left;
+    cand_above = need_above_q & ~done_above_q & ~asked_above_q & ~blk_above;
+    cand_corner = need_corner_q && !done_corner_q && !asked_corner_q && !blk_corner;
     pick_valid = 1'b0;
     pick_addr = corner_addr_q;
     pick_left = 16'd0;
@@ -441,11 +442,22 @@ module trq_pred
   logic [7:0] filter_low;
   logic [7:0] filter_high;
 
+  // block fetch shared by the filter and stage 2: entry m is position 16 * block + m - 1
+  logic [3:0] fetch_block;
+  logic [9:0] fetch [20];
+
   always_comb begin
+    fetch_block = (state == FILTER) ? {1'b0, window_q} : s1_block;
+    for (int m = 0; m < 20; m++) begin
+      fetch[m] = 10'd0;
+      for (int b = 0; b < 9; b++) begin
+        if (fetch_block == 4'(b) && 16 * b + m >= 1 && 16 * b + m <= 129) begin
+          fetch[m] = ref_q[16 * b + m - 1];
+        end
+      end
+    end
     for (int m = 0; m < 18; m++) begin
-      logic [8:0] position;
-      position = {2'b00, window_q, 4'd0} + 9'(m) - 9'd1;
-      window_in[m] = (position > 9'd128) ? 10'd0 : ref_q[position[7:0]];
+      window_in[m] = fetch[m];
     end
     for (int j = 0; j < 16; j++) begin
       logic signed [11:0] sum;
@@ -463,23 +475,30 @@ module trq_pred
   logic [5:0] strong_step_q;
   logic [5:0] strong_k;
   logic signed [15:0] strong_corner;
+  logic signed [10:0] strong_left_delta;
+  logic signed [10:0] strong_above_delta;
+  logic signed [17:0] strong_left_product;
+  logic signed [17:0] strong_above_product;
   logic signed [15:0] strong_left_sum;
   logic signed [15:0] strong_above_sum;
   logic [9:0] strong_left;
   logic [9:0] strong_above;
-  logic [11:0] strong_unused;
+  logic [15:0] strong_unused;
 
   always_comb begin
     strong_k = strong_step_q + 6'd1;
     strong_corner = 16'(signed'(ref_q[CENTER]));
 
     // the weighted sum lies in 16 bits, so the products may wrap
-    strong_left_sum = 16'sd64 * strong_corner + 16'(strong_k) * (16'(signed'(ref_q[0])) - strong_corner)
-                      + 16'sd32;
-    strong_above_sum = 16'sd64 * strong_corner + 16'(strong_k) * (16'(signed'(ref_q[128])) - strong_corner)
-                       + 16'sd32;
+    strong_left_delta = 11'(signed'(ref_q[0])) - 11'(signed'(ref_q[CENTER]));
+    strong_above_delta = 11'(signed'(ref_q[128])) - 11'(signed'(ref_q[CENTER]));
+    strong_left_product = signed'({1'b0, strong_k}) * strong_left_delta;
+    strong_above_product = signed'({1'b0, strong_k}) * strong_above_delta;
+    strong_left_sum = (strong_corner <<< 6) + 16'(strong_left_product) + 16'sd32;
+    strong_above_sum = (strong_corner <<< 6) + 16'(strong_above_product) + 16'sd32;
     {strong_left, strong_unused[5:0]} = strong_left_sum;
     {strong_above, strong_unused[11:6]} = strong_above_sum;
+    strong_unused[15:12] = {strong_left_product[17:16], strong_above_product[17:16]};
   end
 
   // shared index, window and arithmetic pipeline
@@ -491,11 +510,12 @@ module trq_pred
 
   logic s1_valid;
   op_t s1_op;
-  logic [7:0] s1_base;
-  logic s1_descending;
-  logic [7:0] s1_left_pos;
-  logic [7:0] s1_dest;
-  logic [2:0] s1_select [LANES];
+  logic [3:0] s1_block;
+  logic [3:0] s1_offset;
+  logic [4:0] s1_left_y;
+  logic [4:0] s1_dest;
+  logic [2:0] s1_a_index [LANES];
+  logic [2:0] s1_b_index [LANES];
   logic [4:0] s1_fraction [LANES];
   logic [4:0] s1_x0;
   logic [4:0] s1_y;
@@ -504,10 +524,9 @@ module trq_pred
 
   logic s2_valid;
   op_t s2_op;
-  logic [7:0] s2_dest;
+  logic [4:0] s2_dest;
   logic [9:0] s2_a [LANES];
   logic [9:0] s2_b [LANES];
-  logic [9:0] s2_window [LANES];
   logic [4:0] s2_fraction [LANES];
   logic [9:0] s2_left;
   logic [9:0] s2_corner;
@@ -578,13 +597,16 @@ module trq_pred
   // stage 1: indices
   logic [4:0] next_x0;
   logic [4:0] next_y;
+  logic signed [6:0] row_step;
+  logic signed [6:0] lane_step [LANES];
   logic signed [12:0] row_position;
   logic signed [12:0] lane_position [LANES];
   logic signed [8:0] lane_index [LANES];
   logic signed [8:0] min_index;
   logic [4:0] project_distance;
   logic [17:0] project_product;
-  logic [7:0] project_source;
+  logic [8:0] low;
+  logic [7:0] low_fetch;
   logic issue_project;
   logic issue_dcsum;
   logic issue_predict;
@@ -592,18 +614,35 @@ module trq_pred
   always_comb begin
     next_x0 = 5'(beat_q << 2) & (5'(size_q - 6'd1));
     next_y = 5'(beat_q >> (log2_q - 3'd2));
-    row_position = (13'(next_y) + 13'sd1) * 13'(angle_q);
-    min_index = 9'sd0;
+    row_step = 7'(next_y) + 7'sd1;
+    row_position = 13'(row_step * angle_q);
     for (int j = 0; j < LANES; j++) begin
-      lane_position[j] = (13'(next_x0) + 13'(j + 1)) * 13'(angle_q);
+      lane_step[j] = 7'(next_x0) + 7'(j + 1);
+      lane_position[j] = 13'(lane_step[j] * angle_q);
       lane_index[j] = 9'(signed'({1'b0, next_y})) + 9'sd1 + 9'(lane_position[j] >>> 5);
     end
     min_index = (angle_q < 0) ? lane_index[LANES - 1] : lane_index[0];
 
     project_distance = step_q + 5'd1;
     project_product = 18'(project_distance) * 18'(inverse_q) + 18'd128;
-    project_source = is_vertical_q ? 8'(CENTER) - 8'(project_product >> 8)
-                                   : 8'(CENTER) + 8'(project_product >> 8);
+
+    // lowest position of the five-sample window
+    if (state == PROJECT) begin
+      low = is_vertical_q ? 9'(CENTER) - 9'(project_product >> 8) : 9'(CENTER) + 9'(project_product >> 8);
+    end else if (state == DCSUM) begin
+      if ({1'b0, step_q} < (size_q >> 2)) begin
+        low = 9'(CENTER + 1) + {2'b00, step_q, 2'b00};
+      end else begin
+        low = 9'(CENTER - 4) - {2'b00, step_q - 5'(size_q >> 2), 2'b00};
+      end
+    end else if (is_planar_q || is_dc_q || is_mode10_q) begin
+      low = 9'(CENTER + 1) + 9'(next_x0);
+    end else if (is_vertical_q) begin
+      low = 9'(CENTER + 1) + 9'(next_x0) + 9'(row_position >>> 5);
+    end else begin
+      low = 9'(CENTER - 4) - 9'(min_index);
+    end
+    low_fetch = 8'(low + 9'd1);
 
     issue_project = (state == PROJECT) && advance;
     issue_dcsum = (state == DCSUM) && advance;
@@ -625,37 +664,27 @@ module trq_pred
       s1_last <= (beat_q == beat_last_q);
       s1_x0 <= next_x0;
       s1_y <= next_y;
-      s1_left_pos <= 8'(CENTER - 1) - {3'b000, next_y};
-      s1_dest <= is_vertical_q ? 8'(CENTER) - 8'(project_distance) : 8'(CENTER) + 8'(project_distance);
+      s1_left_y <= next_y;
+      s1_dest <= project_distance;
+      s1_block <= low_fetch[7:4];
+      s1_offset <= low_fetch[3:0];
       for (int j = 0; j < LANES; j++) begin
-        s1_select[j] <= 3'(j);
+        s1_a_index[j] <= 3'(j);
+        s1_b_index[j] <= 3'(j + 1);
         s1_fraction[j] <= 5'(row_position);
       end
       if (state == PROJECT) begin
         s1_op <= OP_PROJECT;
-        s1_base <= project_source;
-        s1_descending <= 1'b0;
       end else if (state == DCSUM) begin
         s1_op <= OP_DCSUM;
-        if ({1'b0, step_q} < (size_q >> 2)) begin
-          s1_base <= 8'(CENTER + 1) + {1'b0, step_q, 2'b00};
-        end else begin
-          s1_base <= 8'(CENTER - 1) - {1'b0, step_q - 5'(size_q >> 2), 2'b00};
-        end
-        s1_descending <= !({1'b0, step_q} < (size_q >> 2));
       end else begin
         s1_op <= OP_PREDICT;
-        if (is_planar_q || is_dc_q || is_mode10_q) begin
-          s1_base <= 8'(CENTER + 1) + {3'b000, next_x0};
-          s1_descending <= 1'b0;
-        end else if (is_vertical_q) begin
-          s1_base <= 8'(9'(CENTER + 1) + 9'(next_x0) + 9'(row_position >>> 5));
-          s1_descending <= 1'b0;
-        end else begin
-          s1_base <= 8'(9'(CENTER) - min_index);
-          s1_descending <= 1'b1;
+
+        // horizontal modes read the window downwards
+        if (!is_planar_q && !is_dc_q && !is_mode10_q && !is_vertical_q) begin
           for (int j = 0; j < LANES; j++) begin
-            s1_select[j] <= 3'(lane_index[j] - min_index);
+            s1_a_index[j] <= 3'(9'sd4 - (lane_index[j] - min_index));
+            s1_b_index[j] <= 3'(9'sd3 - (lane_index[j] - min_index));
             s1_fraction[j] <= 5'(lane_position[j]);
           end
         end
@@ -665,12 +694,22 @@ module trq_pred
 
   // stage 2: window read
   logic [9:0] window [LANES + 1];
+  logic [9:0] left_sample;
 
   always_comb begin
     for (int i = 0; i <= LANES; i++) begin
-      logic [7:0] position;
-      position = s1_descending ? s1_base - 8'(i) : s1_base + 8'(i);
-      window[i] = (position > 8'd128) ? 10'd0 : ref_q[position];
+      window[i] = 10'd0;
+      for (int m = 0; m < 16; m++) begin
+        if (s1_offset == 4'(m)) begin
+          window[i] = fetch[m + i];
+        end
+      end
+    end
+    left_sample = 10'd0;
+    for (int y = 0; y < 32; y++) begin
+      if (s1_left_y == 5'(y)) begin
+        left_sample = ref_q[CENTER - 1 - y];
+      end
     end
   end
 
@@ -687,12 +726,11 @@ module trq_pred
       s2_op <= s1_op;
       s2_dest <= s1_dest;
       for (int j = 0; j < LANES; j++) begin
-        s2_a[j] <= window[s1_select[j]];
-        s2_b[j] <= window[s1_select[j] + 3'd1];
-        s2_window[j] <= window[j];
+        s2_a[j] <= window[s1_a_index[j]];
+        s2_b[j] <= window[s1_b_index[j]];
         s2_fraction[j] <= s1_fraction[j];
       end
-      s2_left <= ref_q[s1_left_pos];
+      s2_left <= left_sample;
       s2_corner <= ref_q[CENTER];
       s2_top_right <= top_right;
       s2_bottom_left <= bottom_left;
@@ -726,51 +764,56 @@ module trq_pred
       s3_last <= s2_last;
       for (int j = 0; j < LANES; j++) begin
         logic signed [17:0] a;
-        logic signed [17:0] b;
-        logic signed [17:0] w;
         logic signed [17:0] l;
         logic signed [17:0] c;
         logic signed [17:0] dc;
-        logic signed [17:0] n;
-        logic signed [17:0] x1;
-        logic signed [17:0] y1;
+        logic signed [10:0] delta1;
+        logic signed [10:0] delta2;
+        logic [5:0] weight1;
+        logic [5:0] weight2;
+        logic signed [17:0] product1;
+        logic signed [17:0] product2;
         logic column0;
         a = 18'(signed'(s2_a[j]));
-        b = 18'(signed'(s2_b[j]));
-        w = 18'(signed'(s2_window[j]));
         l = 18'(signed'(s2_left));
         c = 18'(signed'(s2_corner));
         dc = 18'(signed'(s2_dc));
-        n = 18'(s2_size);
-        x1 = 18'(s2_x0) + 18'(j) + 18'sd1;
-        y1 = 18'(s2_y) + 18'sd1;
         column0 = (s2_x0 == 5'd0) && (j == 0);
+
+        // one product serves angular and planar, the second planar only
+        delta1 = s2_planar ? 11'(signed'(s2_top_right)) - 11'(signed'(s2_left))
+                           : 11'(signed'(s2_b[j])) - 11'(signed'(s2_a[j]));
+        weight1 = s2_planar ? 6'(s2_x0) + 6'(j + 1) : {1'b0, s2_fraction[j]};
+        delta2 = 11'(signed'(s2_bottom_left)) - 11'(signed'(s2_a[j]));
+        weight2 = 6'(s2_y) + 6'd1;
+        product1 = 18'(signed'({1'b0, weight1}) * delta1);
+        product2 = 18'(signed'({1'b0, weight2}) * delta2);
+
         if (s2_planar) begin
-          s3_sum[j] <= n * (l + w) + x1 * (18'(signed'(s2_top_right)) - l)
-                       + y1 * (18'(signed'(s2_bottom_left)) - w) + n;
+          s3_sum[j] <= ((l + a) <<< s2_log2) + product1 + product2 + 18'(s2_size);
           s3_shift[j] <= s2_log2 + 3'd1;
         end else if (s2_dc_mode) begin
           if (s2_edge && column0 && s2_y == 5'd0) begin
-            s3_sum[j] <= l + 18'sd2 * dc + w + 18'sd2;
+            s3_sum[j] <= l + (dc <<< 1) + a + 18'sd2;
             s3_shift[j] <= 3'd2;
           end else if (s2_edge && s2_y == 5'd0) begin
-            s3_sum[j] <= w + 18'sd3 * dc + 18'sd2;
+            s3_sum[j] <= a + (dc <<< 1) + dc + 18'sd2;
             s3_shift[j] <= 3'd2;
           end else if (s2_edge && column0) begin
-            s3_sum[j] <= l + 18'sd3 * dc + 18'sd2;
+            s3_sum[j] <= l + (dc <<< 1) + dc + 18'sd2;
             s3_shift[j] <= 3'd2;
           end else begin
             s3_sum[j] <= dc;
             s3_shift[j] <= 3'd0;
           end
         end else if (s2_mode10) begin
-          s3_sum[j] <= (s2_edge && s2_y == 5'd0) ? l + ((w - c) >>> 1) : l;
+          s3_sum[j] <= (s2_edge && s2_y == 5'd0) ? l + ((a - c) >>> 1) : l;
           s3_shift[j] <= 3'd0;
         end else if (s2_mode26 && s2_edge && column0) begin
           s3_sum[j] <= a + ((l - c) >>> 1);
           s3_shift[j] <= 3'd0;
         end else begin
-          s3_sum[j] <= 18'sd32 * a + 18'(s2_fraction[j]) * (b - a) + 18'sd16;
+          s3_sum[j] <= (a <<< 5) + product1 + 18'sd16;
           s3_shift[j] <= 3'd5;
         end
       end
@@ -804,6 +847,28 @@ module trq_pred
           pred_data[10*j +: 10] <= 10'(value);
         end
       end
+    end
+  end
+
+  // serial writes: strong smoothing on both sides, projection on one
+  logic serial_left_en;
+  logic serial_above_en;
+  logic [5:0] serial_index;
+  logic [9:0] serial_left_data;
+  logic [9:0] serial_above_data;
+
+  always_comb begin
+    serial_left_en = (state == STRONG);
+    serial_above_en = (state == STRONG);
+    serial_index = strong_k;
+    serial_left_data = strong_left;
+    serial_above_data = strong_above;
+    if (s2_valid && s2_op == OP_PROJECT && advance) begin
+      serial_left_en = is_vertical_q;
+      serial_above_en = !is_vertical_q;
+      serial_index = {1'b0, s2_dest};
+      serial_left_data = s2_a[0];
+      serial_above_data = s2_a[0];
     end
   end
 
@@ -862,34 +927,26 @@ module trq_pred
       end
     end
 
-    // strong smoothing
-    if (state == STRONG) begin
-      for (int k = 1; k < 64; k++) begin
-        if (strong_k == 6'(k)) begin
-          ref_d[CENTER - k] = strong_left;
+    // strong smoothing and projection
+    for (int k = 1; k < 64; k++) begin
+      if (serial_index == 6'(k)) begin
+        if (serial_left_en) begin
+          ref_d[CENTER - k] = serial_left_data;
           ref_en[CENTER - k] = 1'b1;
-          ref_d[CENTER + k] = strong_above;
-          ref_en[CENTER + k] = 1'b1;
         end
-      end
-    end
-
-    // projection
-    if (s2_valid && s2_op == OP_PROJECT && advance) begin
-      for (int p = 0; p < POSITIONS; p++) begin
-        if (s2_dest == 8'(p)) begin
-          ref_d[p] = s2_window[0];
-          ref_en[p] = 1'b1;
+        if (serial_above_en) begin
+          ref_d[CENTER + k] = serial_above_data;
+          ref_en[CENTER + k] = 1'b1;
         end
       end
     end
   end
 
-  // the line is written only in the load to projection phases, so its clock is gated
+  // the line is written only between issue and prediction, so its clock is gated by the phase
   logic ref_write;
   logic ref_clk;
 
-  assign ref_write = |ref_en;
+  assign ref_write = (state != IDLE) && (state != PREDICT) && (state != DRAIN);
 
   trq_clock_gate u_ref_gate (
     .clk(clk),
@@ -1124,8 +1181,8 @@ module trq_pred
     if (state == IDLE) begin
       dc_sum_q <= 16'sd0;
     end else if (s2_valid && s2_op == OP_DCSUM && advance) begin
-      dc_sum_q <= dc_sum_q + 16'(signed'(s2_window[0])) + 16'(signed'(s2_window[1]))
-                  + 16'(signed'(s2_window[2])) + 16'(signed'(s2_window[3]));
+      dc_sum_q <= dc_sum_q + 16'(signed'(s2_a[0])) + 16'(signed'(s2_a[1])) + 16'(signed'(s2_a[2]))
+                  + 16'(signed'(s2_a[3]));
     end
     dc_q <= 10'((dc_sum_q + 16'(size_q)) >>> (log2_q + 3'd1));
   end

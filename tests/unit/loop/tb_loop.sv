@@ -449,7 +449,17 @@ module tb_loop;
     cycle <= cycle + 1;
   end
 
-  assign pred_ready = (in_flight.size() < 64);
+  // random stalls on both transform streams while the pictures run
+  bit stalls;
+  bit pred_go;
+  bit res_go;
+
+  always @(negedge clk) begin
+    pred_go = !stalls || ($urandom % 100 < 75);
+    res_go = !stalls || ($urandom % 100 < 80);
+  end
+
+  assign pred_ready = (in_flight.size() < 64) && pred_go;
 
   always @(posedge clk) begin
     if (!rst && pred_valid && pred_ready) begin
@@ -499,7 +509,7 @@ module tb_loop;
 
   // driven between clock edges, from the queue as it stands after the edge
   always @(negedge clk) begin
-    res_valid = in_flight.size() != 0 && in_flight[0].due <= cycle;
+    res_valid = in_flight.size() != 0 && in_flight[0].due <= cycle && res_go;
     res_first = res_valid ? in_flight[0].first : 1'b0;
     res_last = res_valid ? in_flight[0].last : 1'b0;
     res_desc = res_valid ? in_flight[0].desc : '0;
@@ -646,12 +656,14 @@ module tb_loop;
     model_picture(256, 200, 25, 15);
     model_picture(64, 64, 90, 0);
     tu_total = tus.size();
+    stalls = 1;
     repeat (4) @(posedge clk);
     rst = 0;
     run_until_done(2000000);
     $display("loop: %0d TUs, %0d samples checked, %0d errors", tus.size(), checked, errors);
 
     // 4x4 luma chain with the transform budget of 29 cycles
+    stalls = 0;
     measure = 1;
     model_chain();
     run_until_done(200000);
