@@ -484,7 +484,7 @@ module trq_tb;
                         K_EDGE + K_PRED));
   endtask
 
-  task automatic run_throughput();
+  task automatic run_xform_rate();
     longint samples;
     real measured;
     stim.config_record(4, 2, 2);
@@ -501,10 +501,7 @@ module trq_tb;
     if (measured < 1.9) fail($sformatf("rate %0.3f on 32x32 and 16x16 TUs is below 1.9 samples per cycle", measured));
   endtask
 
-  task automatic run_layout();
-    tu_fields_t tu;
-    int qp;
-
+  task automatic run_edges();
     // first TU of a picture with nothing available, partial CTUs at both edges
     stim.config_record(6, 3, 5);
     stim.picture_start(200, 136, 10);
@@ -532,54 +529,82 @@ module trq_tb;
     stim.outside_pct = 0;
     drain();
 
-    // 8x8 TU at (0,8) reading the above-right samples of the 4x4 TU at (12,4), sent
-    // right after it with luma first, then again in a second CTU with chroma between
-    stim.picture_start(128, 64, 11);
-    qp = 32;
-    for (int ctu = 0; ctu < 2; ctu++) begin
-      int x0;
-      x0 = 64 * ctu;
-      stim.plan(stim.plan_tu(0, 3, x0, 0, 0, qp));
-      if (ctu == 1) begin
-        stim.plan(stim.plan_tu(1, 2, x0 / 2, 0, 0, qp));
-        stim.plan(stim.plan_tu(2, 2, x0 / 2, 0, 0, qp));
-      end
-      for (int q = 0; q < 4; q++) begin
-        tu = stim.plan_tu(0, 2, x0 + 8 + (q % 2) * 4, (q / 2) * 4, q == 3 ? 10 : 26, qp);
-        if (q == 3) tu.level_kind = LEVELS_DENSE;
-        stim.plan(tu);
-      end
-      if (ctu == 1) begin
-        stim.plan(stim.plan_tu(1, 2, x0 / 2 + 4, 0, 1, qp));
-        stim.plan(stim.plan_tu(2, 2, x0 / 2 + 4, 0, 1, qp));
-      end
-      tu = stim.plan_tu(0, 3, x0, 8, 34, qp);
-      if (tu.avail_above[3:2] !== 2'b11) fail("layout: the 8x8 TU at (0,8) does not read its above-right samples");
-      stim.plan(tu);
-      stim.plan(stim.plan_tu(0, 3, x0 + 8, 8, 2, qp));
-      if (ctu == 0) begin
-        for (int q = 0; q < 4; q++) begin
-          stim.plan(stim.plan_tu(1, 2, (q % 2) * 4, (q / 2) * 4, 34, qp));
-        end
-        for (int q = 0; q < 4; q++) begin
-          stim.plan(stim.plan_tu(2, 2, (q % 2) * 4, (q / 2) * 4, 18, qp));
-        end
-      end else begin
-        stim.plan(stim.plan_tu(1, 2, x0 / 2, 4, 34, qp));
-        stim.plan(stim.plan_tu(2, 2, x0 / 2, 4, 34, qp));
-        stim.plan(stim.plan_tu(1, 2, x0 / 2 + 4, 4, 34, qp));
-        stim.plan(stim.plan_tu(2, 2, x0 / 2 + 4, 4, 34, qp));
-      end
-      stim.coding_block(x0 + 16, 0, 4);
-      stim.coding_block(x0, 16, 4);
-      stim.coding_block(x0 + 16, 16, 4);
-      stim.coding_block(x0 + 32, 0, 5);
-      stim.coding_block(x0, 32, 5);
-      stim.coding_block(x0 + 32, 32, 5);
-    end
+    // smallest picture
+    stim.picture_start(8, 8, 15);
+    stim.plan_picture();
     stim.emit();
     drain();
 
+    // one CTU column, with left and right edges in every TU row
+    stim.outside_pct = 40;
+    stim.picture_start(16, 136, 16);
+    stim.plan_picture();
+    stim.emit();
+    stim.outside_pct = 0;
+    drain();
+  endtask
+
+  task automatic run_r1_layout();
+    tu_fields_t tu;
+    int qp;
+    int x0;
+    int y0;
+    stim.config_record(6, 3, 5);
+
+    // in the first 16x16 of every CTU, an 8x8 TU at (0,8) reads the above-right
+    // samples of the 4x4 TU at (12,4); even CTUs send it right after that TU with
+    // luma first, odd ones in H.265 order with chroma between
+    stim.picture_start(512, 128, 11);
+    for (int ctu = 0; ctu < 16; ctu++) begin
+      x0 = 64 * (ctu % 8);
+      y0 = 64 * (ctu / 8);
+      qp = pick_range(26, 36);
+      stim.plan(stim.plan_tu(0, 3, x0, y0, pick_range(0, 34), qp));
+      if (ctu % 2 == 1) begin
+        stim.plan(stim.plan_tu(1, 2, x0 / 2, y0 / 2, 0, qp));
+        stim.plan(stim.plan_tu(2, 2, x0 / 2, y0 / 2, 0, qp));
+      end
+      for (int q = 0; q < 4; q++) begin
+        tu = stim.plan_tu(0, 2, x0 + 8 + (q % 2) * 4, y0 + (q / 2) * 4, q == 3 ? 10 : 26, qp);
+        if (q == 3) tu.level_kind = LEVELS_DENSE;
+        stim.plan(tu);
+      end
+      if (ctu % 2 == 1) begin
+        stim.plan(stim.plan_tu(1, 2, x0 / 2 + 4, y0 / 2, 1, qp));
+        stim.plan(stim.plan_tu(2, 2, x0 / 2 + 4, y0 / 2, 1, qp));
+      end
+      tu = stim.plan_tu(0, 3, x0, y0 + 8, 34, qp);
+      if (tu.avail_above[3:2] !== 2'b11) fail("r1_layout: the 8x8 TU at (0,8) does not read its above-right samples");
+      stim.plan(tu);
+      stim.plan(stim.plan_tu(0, 3, x0 + 8, y0 + 8, 2, qp));
+      if (ctu % 2 == 0) begin
+        for (int q = 0; q < 4; q++) begin
+          stim.plan(stim.plan_tu(1, 2, x0 / 2 + (q % 2) * 4, y0 / 2 + (q / 2) * 4, 34, qp));
+        end
+        for (int q = 0; q < 4; q++) begin
+          stim.plan(stim.plan_tu(2, 2, x0 / 2 + (q % 2) * 4, y0 / 2 + (q / 2) * 4, 18, qp));
+        end
+      end else begin
+        stim.plan(stim.plan_tu(1, 2, x0 / 2, y0 / 2 + 4, 34, qp));
+        stim.plan(stim.plan_tu(2, 2, x0 / 2, y0 / 2 + 4, 34, qp));
+        stim.plan(stim.plan_tu(1, 2, x0 / 2 + 4, y0 / 2 + 4, 34, qp));
+        stim.plan(stim.plan_tu(2, 2, x0 / 2 + 4, y0 / 2 + 4, 34, qp));
+      end
+      stim.coding_block(x0 + 16, y0, 4);
+      stim.coding_block(x0, y0 + 16, 4);
+      stim.coding_block(x0 + 16, y0 + 16, 4);
+      stim.coding_block(x0 + 32, y0, 5);
+      stim.coding_block(x0, y0 + 32, 5);
+      stim.coding_block(x0 + 32, y0 + 32, 5);
+    end
+    stim.emit();
+    drain();
+  endtask
+
+  task automatic run_slices();
+    tu_fields_t tu;
+    int qp;
+    stim.config_record(6, 3, 5);
     // second slice from CTU 2: the top-right 32x32 TU of CTU (1,1) has its corner and
     // above in the first slice and its above-right in its own
     stim.picture_start(256, 128, 12);
@@ -595,7 +620,7 @@ module trq_tb;
       tu = stim.planned[i];
       if (tu.plane == 0 && tu.x == 96 && tu.y == 64
           && (tu.avail_corner !== 1'b0 || tu.avail_above[7:0] !== 8'h00 || tu.avail_above[15:8] !== 8'hff)) begin
-        fail("layout: slice case does not have the intended availability");
+        fail("slices: the TU at (96,64) does not have the intended availability");
       end
     end
     stim.emit();
@@ -621,6 +646,19 @@ module trq_tb;
     stim.emit();
     drain();
 
+
+    // random content with slices starting in the middle of CTU rows
+    stim.picture_start(320, 192, 17);
+    stim.slice_starts.push_back(3);
+    stim.slice_starts.push_back(7);
+    stim.slice_starts.push_back(11);
+    stim.plan_picture();
+    stim.emit();
+    drain();
+  endtask
+
+  task automatic run_width3840();
+    stim.config_record(6, 3, 5);
     // full line width: CTUs at the right edge of a 3840-wide picture and the row
     // below, with the CTUs between left out
     stim.picture_start(3840, 128, 14);
@@ -634,23 +672,37 @@ module trq_tb;
     stim.emit();
     drain();
 
-    // smallest picture
-    stim.picture_start(8, 8, 15);
-    stim.plan_picture();
-    stim.emit();
-    drain();
   endtask
 
-  task automatic run_errors();
+  task automatic run_malformed();
     stim.config_record(5, 3, 3);
     stim.picture_start(192, 128, 20);
-    stim.config_pct = 4;
-    stim.discard_pct = 10;
-    stim.bad_pct = 5;
-    stim.stray_pct = 3;
+    stim.config_pct = 2;
+    stim.discard_pct = 15;
+    stim.bad_pct = 8;
+    stim.stray_pct = 5;
     stim.pass_pct = 10;
     stim.plan_picture();
     stim.emit();
+    drain();
+
+  endtask
+
+  task automatic run_config();
+    stim.config_record(5, 3, 3);
+    stim.picture_start(128, 64, 20);
+    stim.config_pct = 15;
+    stim.plan_picture();
+    stim.emit();
+    drain();
+
+    // a configuration record inside a TU record ends it as bad and applies
+    stim.bad_pct = 20;
+    stim.picture_start(128, 64, 26);
+    stim.plan_picture();
+    stim.emit();
+    stim.bad_pct = 0;
+    stim.config_pct = 0;
     drain();
 
     // QP clipping at both ends and saturating levels
@@ -684,9 +736,31 @@ module trq_tb;
       stim.emit();
     end
     drain();
+
+    // the configuration is lost with rst_n and is sent again before the picture start
+    reset_assert(1'b1, 1'b0);
+    stim.config_record(-3, 7, 1);
+    stim.picture_start(64, 64, 27);
+    stim.plan_picture();
+    stim.emit();
+    reset_release();
+    drain();
   endtask
 
-  task automatic run_stall();
+  task automatic run_ctu_rows();
+    ready_mode = READY_RANDOM;
+    ready_pct = 60;
+    stim.config_record(6, 4, 4);
+    stim.picture_start(320, 192, 5);
+    stim.plan_picture();
+    stim.emit();
+    stim.picture_start(192, 136, 6);
+    stim.plan_picture();
+    stim.emit();
+    drain();
+  endtask
+
+  task automatic run_out_stall();
     ready_mode = READY_SPELLS;
     ready_pct = 50;
     input_gap_pct = 20;
@@ -702,7 +776,7 @@ module trq_tb;
     $display("stall: %0d output beats in %0d records", beats_out, records_out);
   endtask
 
-  task automatic run_reset_input();
+  task automatic resets_input_side();
     beat_queue_t rest;
     ready_mode = READY_RANDOM;
     ready_pct = 70;
@@ -762,7 +836,7 @@ module trq_tb;
     stim.push(stim.picture_beat(64, 64, 99), 1'b1, 1'b1);
   endtask
 
-  task automatic run_reset_core();
+  task automatic resets_core();
     beat_queue_t rest;
     tu_fields_t old_tu;
     longint base;
@@ -859,6 +933,16 @@ module trq_tb;
     drain();
   endtask
 
+  task automatic run_resets();
+    resets_input_side();
+    drain();
+    reset_assert(1'b1, 1'b0);
+    stim.planned.delete();
+    reset_release();
+    ready_mode = READY_HIGH;
+    resets_core();
+  endtask
+
   initial begin
     model = new();
     stim = new();
@@ -872,12 +956,16 @@ module trq_tb;
     case (test_name)
       "workload": run_workload();
       "small": run_small();
-      "throughput": run_throughput();
-      "layout": run_layout();
-      "errors": run_errors();
-      "stall": run_stall();
-      "reset_input": run_reset_input();
-      "reset_core": run_reset_core();
+      "r1_layout": run_r1_layout();
+      "ctu_rows": run_ctu_rows();
+      "width3840": run_width3840();
+      "edges": run_edges();
+      "xform_rate": run_xform_rate();
+      "out_stall": run_out_stall();
+      "resets": run_resets();
+      "slices": run_slices();
+      "config": run_config();
+      "malformed": run_malformed();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain(2000);
