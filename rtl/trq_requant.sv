@@ -1,0 +1,450 @@
+module trq_requant
+  import trq_pkg::*;
+(
+  input logic clk,
+  input logic core_rst,
+
+  input logic coef_valid,
+  output logic coef_ready,
+  input logic coef_first,
+  input logic coef_last,
+  input tu_desc_t coef_desc,
+  input logic [31:0] coef_data,
+
+  output logic lvl_rd_req,
+  output logic [7:0] lvl_rd_addr,
+  input logic lvl_rd_gnt,
+  input logic [63:0] lvl_rd_data,
+
+  input logic tuok_valid,
+  output logic tuok_ready,
+  input logic tuok_bad,
+  input logic [5:0] tuok_qp,
+  input logic [2:0] tuok_log2_size,
+  input logic tuok_pass,
+
+  output logic lvl_valid,
+  input logic lvl_ready,
+  output logic lvl_last,
+  output tu_desc_t lvl_desc,
+  output logic lvl_tu_bad,
+  output logic [31:0] lvl_data,
+
+  output logic dres_valid,
+  input logic dres_ready,
+  output logic dres_first,
+  output logic dres_last,
+  output tu_desc_t dres_desc,
+  output logic [31:0] dres_data
+);
+
+  localparam int PAIR_DEPTH = 8;
+  localparam int LVL_DEPTH = 8;
+  localparam int DRES_DEPTH = 8;
+  localparam int DESC_DEPTH = 4;
+
+  function automatic logic [6:0] level_scale(input logic [2:0] rem);
+    case (rem)
+      3'd0: return 7'd40;
+      3'd1: return 7'd45;
+      3'd2: return 7'd51;
+      3'd3: return 7'd57;
+      3'd4: return 7'd64;
+      default: return 7'd72;
+    endcase
+  endfunction
+
+  function automatic logic [14:0] quant_scale(input logic [2:0] rem);
+    case (rem)
+      3'd0: return 15'd26214;
+      3'd1: return 15'd23302;
+      3'd2: return 15'd20560;
+      3'd3: return 15'd18396;
+      3'd4: return 15'd16384;
+      default: return 15'd14564;
+    endcase
+  endfunction
+
+  // rounded shift of a dequantized product, shift = 7 + k with k = log2N - 1 - qp/6
+  function automatic logic [15:0] scale_down(input logic signed [22:0] product, input logic [3:0] shift);
+    logic signed [29:0] wide;
+    logic signed [29:0] shifted;
+    logic round;
+    logic in_range;
+    wide = {product, 7'd0};
+    shifted = wide >>> shift;
+    round = shift == 4'd0 ? 1'b0 : wide[5'(shift) - 5'd1];
+    in_range = shifted[29:15] == {15{shifted[15]}};
+    if (!in_range) begin
+      return shifted[29] ? 16'h8000 : 16'h7fff;
+    end else if (shifted[15:0] == 16'h7fff) begin
+      return 16'h7fff;
+    end else begin
+      return shifted[15:0] + 16'(round);
+    end
+  endfunction
+
+  function automatic logic [15:0] sat_sum(input logic [15:0] a, input logic [15:0] b, input logic subtract);
+    logic [16:0] sum;
+    sum = subtract ? {a[15], a} - {b[15], b} : {a[15], a} + {b[15], b};
+    if (sum[16] != sum[15]) begin
+      return sum[16] ? 16'h8000 : 16'h7fff;
+    end
+    return sum[15:0];
+  endfunction
+
+  // level prefetch
+  logic read_active;
+  logic [7:0] read_addr;
+  logic [8:0] words_left;
+  logic [6:0] read_scale;
+  logic [3:0] read_shift;
+  logic read_bad;
+  logic read_gap;
+  logic [4:0] pair_credit;
+  logic read_issue;
+  logic [5:0] tuok_qp_div;
+
+  assign tuok_qp_div = tuok_qp / 6'd6;
+  assign tuok_ready = !read_active;
+  assign read_issue = read_active && !read_gap && pair_credit <= 5'(PAIR_DEPTH - 2);
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      read_active <= 1'b0;
+      words_left <= '0;
+      lvl_rd_req <= 1'b0;
+      lvl_rd_addr <= '0;
+      read_addr <= '0;
+      read_gap <= 1'b0;
+    end else begin
+      lvl_rd_req <= read_issue;
+      read_gap <= read_issue;
+      if (read_issue) begin
+        lvl_rd_addr <= read_addr;
+        read_addr <= read_addr + 8'd1;
+        words_left <= words_left - 9'd1;
+        read_active <= words_left != 9'd1;
+      end else if (tuok_valid && tuok_ready) begin
+        read_active <= 1'b1;
+        words_left <= 9'd1 << (2 * tuok_log2_size - 2);
+      end
+    end
+  end
+
+  // pass keeps the level and a bad TU reads as zero
+  always_ff @(posedge clk) begin
+    if (tuok_valid && tuok_ready) begin
+      read_bad <= tuok_bad;
+      if (tuok_pass) begin
+        read_scale <= tuok_bad ? 7'd0 : 7'd1;
+        read_shift <= 4'd7;
+      end else begin
+        read_scale <= tuok_bad ? 7'd0 : level_scale(3'(tuok_qp - tuok_qp_div * 6'd6));
+        read_shift <= 4'(4'd6 + {1'b0, tuok_log2_size} - tuok_qp_div[3:0]);
+      end
+    end
+  end
+
+  // read data
+  logic pending_valid;
+  logic [11:0] pending_side;
+  logic word_valid;
+  logic [11:0] word_side;
+  logic [63:0] word;
+  logic word_high;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      pending_valid <= 1'b0;
+      word_valid <= 1'b0;
+      word_high <= 1'b0;
+    end else begin
+      pending_valid <= lvl_rd_req && lvl_rd_gnt;
+      word_valid <= pending_valid;
+      word_high <= word_valid && !word_high;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_side <= {read_bad, read_scale, read_shift};
+    if (pending_valid) begin
+      word <= lvl_rd_data;
+      word_side <= pending_side;
+    end
+  end
+
+  // level dequantization
+  logic product_valid;
+  logic product_bad;
+  logic [3:0] product_shift;
+  logic signed [22:0] product [2];
+  logic [31:0] pair_levels;
+
+  assign pair_levels = word_high ? word[63:32] : word[31:0];
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= word_valid || word_high;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_bad <= word_side[11];
+    product_shift <= word_side[3:0];
+    for (int lane = 0; lane < 2; lane++) begin
+      product[lane] <= $signed(pair_levels[16*lane +: 16]) * $signed({1'b0, word_side[10:4]});
+    end
+  end
+
+  // pair queue
+  logic [32:0] pair_entry [PAIR_DEPTH];
+  logic [3:0] pair_wr;
+  logic [3:0] pair_rd;
+  logic pair_valid;
+  logic pair_bad;
+  logic [31:0] pair_value;
+  logic issue;
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      pair_entry[pair_wr[2:0]] <= {product_bad, scale_down(product[1], product_shift), scale_down(product[0], product_shift)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      pair_wr <= '0;
+      pair_rd <= '0;
+      pair_credit <= '0;
+    end else begin
+      pair_wr <= pair_wr + 4'(product_valid);
+      pair_rd <= pair_rd + 4'(issue);
+      pair_credit <= pair_credit + (read_issue ? 5'd2 : 5'd0) - 5'(issue);
+    end
+  end
+
+  assign pair_valid = pair_wr != pair_rd;
+  assign {pair_bad, pair_value} = pair_entry[pair_rd[2:0]];
+
+  // issue against output credits
+  logic [3:0] lvl_credit;
+  logic [3:0] dres_credit;
+  logic [2:0] desc_wr;
+  logic [2:0] desc_rd_lvl;
+  logic [2:0] desc_rd_dres;
+  logic desc_full;
+  logic lvl_pop;
+  logic dres_pop;
+
+  assign desc_full = (desc_wr - desc_rd_lvl) == 3'(DESC_DEPTH) || (desc_wr - desc_rd_dres) == 3'(DESC_DEPTH);
+  assign coef_ready = pair_valid && lvl_credit < 4'(LVL_DEPTH) && dres_credit < 4'(DRES_DEPTH) && !(coef_first && desc_full);
+  assign issue = coef_valid && coef_ready;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      lvl_credit <= '0;
+      dres_credit <= '0;
+    end else begin
+      lvl_credit <= lvl_credit + 4'(issue) - 4'(lvl_pop);
+      dres_credit <= dres_credit + 4'(issue) - 4'(dres_pop);
+    end
+  end
+
+  // desc queue shared by both outputs
+  tu_desc_t desc_entry [DESC_DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (issue && coef_first) begin
+      desc_entry[desc_wr[1:0]] <= coef_desc;
+      if (coef_desc.pass) begin
+        desc_entry[desc_wr[1:0]].qp_out <= coef_desc.qp_in;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      desc_wr <= '0;
+      desc_rd_lvl <= '0;
+      desc_rd_dres <= '0;
+    end else begin
+      desc_wr <= desc_wr + 3'(issue && coef_first);
+      desc_rd_lvl <= desc_rd_lvl + 3'(lvl_pop && lvl_last);
+      desc_rd_dres <= desc_rd_dres + 3'(dres_pop && dres_last);
+    end
+  end
+
+  // sum with the prediction
+  logic [5:0] out_qp_div;
+  logic [2:0] out_qp_rem;
+
+  assign out_qp_div = coef_desc.qp_out / 6'd6;
+  assign out_qp_rem = 3'(coef_desc.qp_out - out_qp_div * 6'd6);
+
+  logic [5:0] valid_stage;
+  logic [5:0] first_stage;
+  logic [5:0] last_stage;
+  logic [2:0] bad_stage;
+  logic [2:0] pass_stage;
+  logic [15:0] coef [2][6];
+  logic [15:0] kept_level [2][3];
+  logic [14:0] scale_q [2];
+  logic [6:0] scale_d [4];
+  logic [3:0] shift_d [5];
+  logic [4:0] qbits [3];
+  logic [25:0] offset;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      valid_stage <= '0;
+    end else begin
+      valid_stage <= {valid_stage[4:0], issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_stage <= {first_stage[4:0], coef_first};
+    last_stage <= {last_stage[4:0], coef_last};
+    bad_stage <= {bad_stage[1:0], pair_bad};
+    pass_stage <= {pass_stage[1:0], coef_desc.pass};
+
+    for (int lane = 0; lane < 2; lane++) begin
+      coef[lane][0] <= coef_desc.pass ? coef_data[16*lane +: 16] : sat_sum(pair_value[16*lane +: 16], coef_data[16*lane +: 16], 1'b0);
+      kept_level[lane][0] <= pair_value[16*lane +: 16];
+      for (int stage = 1; stage < 6; stage++) begin
+        coef[lane][stage] <= coef[lane][stage-1];
+      end
+      for (int stage = 1; stage < 3; stage++) begin
+        kept_level[lane][stage] <= kept_level[lane][stage-1];
+      end
+    end
+
+    scale_q[0] <= quant_scale(out_qp_rem);
+    scale_q[1] <= scale_q[0];
+    scale_d[0] <= coef_desc.pass ? 7'd0 : level_scale(out_qp_rem);
+    shift_d[0] <= 4'(4'd6 + {1'b0, coef_desc.log2_size} - out_qp_div[3:0]);
+    qbits[0] <= 5'(5'd21 + out_qp_div[4:0] - {2'b00, coef_desc.log2_size});
+    for (int stage = 1; stage < 4; stage++) begin
+      scale_d[stage] <= scale_d[stage-1];
+    end
+    for (int stage = 1; stage < 5; stage++) begin
+      shift_d[stage] <= shift_d[stage-1];
+    end
+    for (int stage = 1; stage < 3; stage++) begin
+      qbits[stage] <= qbits[stage-1];
+    end
+  end
+
+  // quantization products
+  logic [22:0] part_high [2];
+  logic [23:0] part_low [2];
+  logic [15:0] magnitude [2];
+
+  // the magnitude is the ones' complement here; the missing one is added as the scale in the next stage
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      magnitude[lane] = coef[lane][0] ^ {16{coef[lane][0][15]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offset <= 26'(8'd171) << (qbits[0] - 5'd9);
+    for (int lane = 0; lane < 2; lane++) begin
+      part_high[lane] <= magnitude[lane] * scale_q[0][14:8];
+      part_low[lane] <= magnitude[lane] * scale_q[0][7:0];
+    end
+  end
+
+  logic [30:0] quant_sum [2];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      quant_sum[lane] <= {part_high[lane], 8'd0} + 31'(part_low[lane]) + (coef[lane][1][15] ? 31'(scale_q[1]) : 31'd0) + 31'(offset);
+    end
+  end
+
+  // new levels
+  logic [15:0] new_level [2];
+  logic [15:0] new_level_q [2];
+  logic [14:0] level_magnitude [2];
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      level_magnitude[lane] = 15'(quant_sum[lane][30:16] >> (qbits[2] - 5'd16));
+      if (pass_stage[2]) begin
+        new_level[lane] = kept_level[lane][2];
+      end else if (coef[lane][2][15]) begin
+        new_level[lane] = -{1'b0, level_magnitude[lane]};
+      end else begin
+        new_level[lane] = {1'b0, level_magnitude[lane]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    new_level_q <= new_level;
+  end
+
+  // dequantization of the new levels
+  logic signed [22:0] requant_product [2];
+  logic [15:0] requant_value [2];
+  logic [15:0] residual [2];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      requant_product[lane] <= $signed(new_level_q[lane]) * $signed({1'b0, scale_d[3]});
+      requant_value[lane] <= scale_down(requant_product[lane], shift_d[4]);
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      residual[lane] = sat_sum(coef[lane][5], requant_value[lane], 1'b1);
+    end
+  end
+
+  // output queues
+  logic [33:0] lvl_entry [LVL_DEPTH];
+  logic [3:0] lvl_wr;
+  logic [3:0] lvl_rd;
+  logic [33:0] dres_entry [DRES_DEPTH];
+  logic [3:0] dres_wr;
+  logic [3:0] dres_rd;
+
+  always_ff @(posedge clk) begin
+    if (valid_stage[2]) begin
+      lvl_entry[lvl_wr[2:0]] <= {last_stage[2], bad_stage[2], new_level[1], new_level[0]};
+    end
+    if (valid_stage[5]) begin
+      dres_entry[dres_wr[2:0]] <= {first_stage[5], last_stage[5], residual[1], residual[0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      lvl_wr <= '0;
+      lvl_rd <= '0;
+      dres_wr <= '0;
+      dres_rd <= '0;
+    end else begin
+      lvl_wr <= lvl_wr + 4'(valid_stage[2]);
+      lvl_rd <= lvl_rd + 4'(lvl_pop);
+      dres_wr <= dres_wr + 4'(valid_stage[5]);
+      dres_rd <= dres_rd + 4'(dres_pop);
+    end
+  end
+
+  assign lvl_valid = lvl_wr != lvl_rd;
+  assign lvl_pop = lvl_valid && lvl_ready;
+  assign {lvl_last, lvl_tu_bad, lvl_data} = lvl_entry[lvl_rd[2:0]];
+  assign lvl_desc = desc_entry[desc_rd_lvl[1:0]];
+
+  assign dres_valid = dres_wr != dres_rd;
+  assign dres_pop = dres_valid && dres_ready;
+  assign {dres_first, dres_last, dres_data} = dres_entry[dres_rd[2:0]];
+  assign dres_desc = desc_entry[desc_rd_dres[1:0]];
+
+endmodule
