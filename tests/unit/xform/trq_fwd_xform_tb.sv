@@ -250,6 +250,30 @@ module trq_fwd_xform_tb;
     end
     finish_phase("slow output");
 
+    // reset in mid-traffic, then a fresh run from the first cycle after it
+    start_phase(90, 70);
+    for (int index = 0; index < 30; index++) begin
+      add_unit($urandom_range(2), $urandom_range(5, 2), 0);
+    end
+    repeat (700) @(posedge clk);
+    @(negedge clk);
+    rst = 1'b1;
+    beat_data.delete();
+    beat_first.delete();
+    beat_last.delete();
+    beat_desc.delete();
+    expect_data.delete();
+    expect_first.delete();
+    expect_last.delete();
+    expect_desc.delete();
+    repeat (2) @(negedge clk);
+    rst = 1'b0;
+    for (int index = 0; index < 30; index++) begin
+      add_unit($urandom_range(2), $urandom_range(5, 2), 0);
+    end
+    finish_phase("after reset");
+    $display("reset in mid-traffic done, errors %0d", errors);
+
     // rates
     start_phase(100, 100);
     for (int index = 0; index < 12; index++) begin
