@@ -144,7 +144,7 @@ module tb_loop;
   );
 
   // picture model
-  localparam int MAX_W = 256;
+  localparam int MAX_W = 384;
   localparam int MAX_H = 256;
 
   int pic_w;
@@ -402,7 +402,6 @@ module tb_loop;
   always @(posedge clk) begin
     if (rst) begin
       disp_valid <= 1'b0;
-      next_tu <= 0;
     end else if (!disp_valid || disp_ready) begin
       if (next_tu < tus.size()) begin
         tu_t t;
@@ -531,6 +530,7 @@ module tb_loop;
   int k_res_edge [$];
   int k_res_first_word [$];
   int k_link [$];
+  int k_res_pred [$];
   int last_first_beat;
   bit measure;
   int edge_first_word;
@@ -550,6 +550,11 @@ module tb_loop;
           k_refs_first.push_back(cycle - load_done_cycle);
           if (last_first_beat != 0) begin
             k_link.push_back(cycle - last_first_beat);
+            k_res_pred.push_back(cycle - last_res_cycle);
+            if ($test$plusargs("links")) begin
+              $display("link tu %0d at (%0d,%0d) mode %0d: %0d after the last R beat", pred_tu, tus[pred_tu].x,
+                       tus[pred_tu].y, tus[pred_tu].mode, cycle - last_res_cycle);
+            end
           end
           last_first_beat = cycle;
         end
@@ -640,6 +645,7 @@ module tb_loop;
     end
     void'($urandom(seed));
     cycle = 0;
+    next_tu = 0;
     errors = 0;
     checked = 0;
     pred_beat = 0;
@@ -662,6 +668,32 @@ module tb_loop;
     run_until_done(2000000);
     $display("loop: %0d TUs, %0d samples checked, %0d errors", tus.size(), checked, errors);
 
+    // a long transform latency keeps the in-flight limit busy; five ctu columns with many skips
+    latency = 150;
+    model_picture(320, 192, 30, 40);
+    run_until_done(2000000);
+    latency = 29;
+    $display("loop: %0d TUs, %0d samples checked, %0d errors", tus.size(), checked, errors);
+
+    // core reset in mid-picture, then a new picture
+    model_picture(192, 128, 30, 0);
+    while (pred_tu < tus.size() - 40) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    rst = 1;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    in_flight.delete();
+    issue_cycle.delete();
+    pred_tu = tus.size();
+    pred_beat = 0;
+    next_tu = tus.size();
+    rst = 0;
+    model_picture(128, 128, 40, 0);
+    run_until_done(2000000);
+    $display("loop: %0d TUs, %0d samples checked, %0d errors (after a reset)", tus.size(), checked, errors);
+
     // 4x4 luma chain with the transform budget of 29 cycles
     stalls = 0;
     measure = 1;
@@ -672,6 +704,7 @@ module tb_loop;
     report("4x4 chain: last R beat to first edge write", k_res_first_word);
     report("4x4 chain: last R beat to edge written", k_res_edge);
     report("4x4 chain: first P beat to next first P beat", k_link);
+    report("4x4 chain: last R beat to next first P beat", k_res_pred);
     $display("loop: %0d TUs, %0d samples checked, %0d errors", tus.size(), checked, errors);
     if (errors == 0 && pred_tu == tus.size()) begin
       $display("PASS");
