@@ -26,7 +26,6 @@ module trq_requant
   output logic lvl_valid,
   input logic lvl_ready,
   output logic lvl_last,
-  output tu_desc_t lvl_desc,
   output logic lvl_tu_bad,
   output logic [31:0] lvl_data,
 
@@ -233,13 +232,12 @@ module trq_requant
   logic [3:0] lvl_credit;
   logic [3:0] dres_credit;
   logic [2:0] desc_wr;
-  logic [2:0] desc_rd_lvl;
-  logic [2:0] desc_rd_dres;
+  logic [2:0] desc_rd;
   logic desc_full;
   logic lvl_pop;
   logic dres_pop;
 
-  assign desc_full = (desc_wr - desc_rd_lvl) == 3'(DESC_DEPTH) || (desc_wr - desc_rd_dres) == 3'(DESC_DEPTH);
+  assign desc_full = (desc_wr - desc_rd) == 3'(DESC_DEPTH);
   assign coef_ready = pair_valid && lvl_credit < 4'(LVL_DEPTH) && dres_credit < 4'(DRES_DEPTH) && !(coef_first && desc_full);
   assign issue = coef_valid && coef_ready;
 
@@ -253,27 +251,22 @@ module trq_requant
     end
   end
 
-  // desc queue shared by both outputs
+  // desc queue for the residual stream
   tu_desc_t desc_entry [DESC_DEPTH];
 
   always_ff @(posedge clk) begin
     if (issue && coef_first) begin
       desc_entry[desc_wr[1:0]] <= coef_desc;
-      if (coef_desc.pass) begin
-        desc_entry[desc_wr[1:0]].qp_out <= coef_desc.qp_in;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       desc_wr <= '0;
-      desc_rd_lvl <= '0;
-      desc_rd_dres <= '0;
+      desc_rd <= '0;
     end else begin
       desc_wr <= desc_wr + 3'(issue && coef_first);
-      desc_rd_lvl <= desc_rd_lvl + 3'(lvl_pop && lvl_last);
-      desc_rd_dres <= desc_rd_dres + 3'(dres_pop && dres_last);
+      desc_rd <= desc_rd + 3'(dres_pop && dres_last);
     end
   end
 
@@ -440,11 +433,10 @@ module trq_requant
   assign lvl_valid = lvl_wr != lvl_rd;
   assign lvl_pop = lvl_valid && lvl_ready;
   assign {lvl_last, lvl_tu_bad, lvl_data} = lvl_entry[lvl_rd[2:0]];
-  assign lvl_desc = desc_entry[desc_rd_lvl[1:0]];
 
   assign dres_valid = dres_wr != dres_rd;
   assign dres_pop = dres_valid && dres_ready;
   assign {dres_first, dres_last, dres_data} = dres_entry[dres_rd[2:0]];
-  assign dres_desc = desc_entry[desc_rd_dres[1:0]];
+  assign dres_desc = desc_entry[desc_rd[1:0]];
 
 endmodule

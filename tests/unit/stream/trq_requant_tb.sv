@@ -26,7 +26,6 @@ module trq_requant_tb;
   logic lvl_valid;
   logic lvl_ready = 1'b0;
   logic lvl_last;
-  tu_desc_t lvl_desc;
   logic lvl_tu_bad;
   logic [31:0] lvl_data;
   logic dres_valid;
@@ -58,7 +57,6 @@ module trq_requant_tb;
     .lvl_valid(lvl_valid),
     .lvl_ready(lvl_ready),
     .lvl_last(lvl_last),
-    .lvl_desc(lvl_desc),
     .lvl_tu_bad(lvl_tu_bad),
     .lvl_data(lvl_data),
     .dres_valid(dres_valid),
@@ -252,8 +250,7 @@ module trq_requant_tb;
           errors = errors + 1;
         end
       end
-      if (lvl_last != (lvl_index == n2 - 2) || lvl_tu_bad != tus[lvl_tu].bad
-          || lvl_desc.tag != 4'(lvl_tu) || lvl_desc.qp_out != 6'(tus[lvl_tu].pass ? tus[lvl_tu].qp_in : tus[lvl_tu].qp_out)) begin
+      if (lvl_last != (lvl_index == n2 - 2) || lvl_tu_bad != tus[lvl_tu].bad) begin
         $display("ERROR tu %0d level beat %0d: framing or desc", lvl_tu, lvl_index);
         errors = errors + 1;
       end

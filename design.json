@@ -1,0 +1,56 @@
+{
+  "top": "trq",
+  "files": [
+    "rtl/trq_pkg.sv",
+    "rtl/trq.sv",
+    "rtl/trq_clock_gate.sv",
+    "rtl/trq_ctrl.sv",
+    "rtl/trq_fwd_xform.sv",
+    "rtl/trq_in_fifo.sv",
+    "rtl/trq_inv_xform.sv",
+    "rtl/trq_nbr.sv",
+    "rtl/trq_pack.sv",
+    "rtl/trq_pred.sv",
+    "rtl/trq_recon.sv",
+    "rtl/trq_requant.sv",
+    "rtl/trq_reset_sync.sv",
+    "rtl/trq_sram_256x128.sv",
+    "rtl/trq_sram_256x64.sv",
+    "rtl/trq_sync.sv",
+    "rtl/trq_unpack.sv",
+    "rtl/trq_xform_coef.sv",
+    "rtl/trq_xform_engine.sv",
+    "rtl/trq_xform_tpose.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "in_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "in_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7"
+}
