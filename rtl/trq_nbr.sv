@@ -24,12 +24,9 @@ module trq_nbr (
   output logic line_done
 );
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     IDLE,
-    READ,
-    CATCH,
-    WRITE_LOW,
-    WRITE_HIGH,
+    COPY,
     BACK_LOW,
     BACK_HIGH,
     BACK_CATCH,
@@ -146,44 +143,65 @@ module trq_nbr (
   );
 
   // copy and write-back engine
+  // The copy reads a line word while the previous one is written, so a group takes two cycles.
+  // Only the first 32 above-right luma samples are copied, since a 32x32 tu at the right of a
+  // ctu reads no further.
   state_t state;
-  logic copy_q;
   logic frontier_q;
   logic [5:0] ctu_x_q;
+
+  logic [1:0] read_plane_q;
+  logic [4:0] read_item_q;
+  logic read_done_q;
+  logic read_flight_q;
+  logic [1:0] read_source_q;
+  logic next_valid_q;
+  logic [79:0] line_next_q;
+
   logic [1:0] plane_q;
   logic [4:0] item_q;
-  logic [1:0] source_q;
+  logic word_valid_q;
+  logic high_q;
   logic [79:0] line_word_q;
   logic [39:0] back_low_q;
   logic [39:0] back_high_q;
 
+  logic [11:0] read_x0;
+  logic [8:0] read_group;
+  logic [1:0] read_select;
+  logic [4:0] read_last;
+  logic read_issue;
+  logic [11:0] write_x0;
+  logic [8:0] back_group;
+  logic [1:0] back_select;
   logic [4:0] item_last;
-  logic [11:0] plane_x0;
-  logic [8:0] group;
-  logic [1:0] line_select;
   logic [4:0] word_index;
   logic [7:0] above_word;
-  logic last_plane;
+  logic item_done;
+  logic consume;
 
   always_comb begin
-    plane_x0 = (plane_q == 2'd0) ? {ctu_x_q, 6'd0} : {1'b0, ctu_x_q, 5'd0};
+    // copy reads: item 0 is the group holding the corner, then the row above and above right
+    read_x0 = (read_plane_q == 2'd0) ? {ctu_x_q, 6'd0} : {1'b0, ctu_x_q, 5'd0};
+    read_last = (read_plane_q == 2'd0) ? 5'd12 : 5'd8;
+    if (read_item_q == 5'd0) begin
+      read_group = 9'((read_x0 - 12'd1) >> 3);
+    end else begin
+      read_group = 9'(read_x0 >> 3) + 9'(read_item_q) - 9'd1;
+    end
+    read_select = (read_plane_q == 2'd0) ? {1'b0, read_group[0]} : 2'(read_plane_q + 2'd1);
 
-    // copy items: the corner group, then the groups of the row above and above right
-    if (copy_q) begin
-      item_last = (plane_q == 2'd0) ? 5'd16 : 5'd8;
-      if (item_q == 5'd0) begin
-        group = 9'((plane_x0 - 12'd1) >> 3);
-      end else begin
-        group = 9'(plane_x0 >> 3) + 9'(item_q) - 9'd1;
-      end
-      word_index = {item_q[3:0] - 4'd1, 1'b0};
+    // frontier words and write-back groups
+    write_x0 = (plane_q == 2'd0) ? {ctu_x_q, 6'd0} : {1'b0, ctu_x_q, 5'd0};
+    back_group = 9'(write_x0 >> 3) + 9'(item_q);
+    back_select = (plane_q == 2'd0) ? {1'b0, back_group[0]} : 2'(plane_q + 2'd1);
+    if (state == COPY) begin
+      item_last = (plane_q == 2'd0) ? 5'd12 : 5'd8;
+      word_index = {item_q[3:0] - 4'd1, high_q};
     end else begin
       item_last = (plane_q == 2'd0) ? 5'd7 : 5'd3;
-      group = 9'(plane_x0 >> 3) + 9'(item_q);
       word_index = {item_q[3:0], 1'b0};
     end
-    line_select = (plane_q == 2'd0) ? {1'b0, group[0]} : 2'(plane_q + 2'd1);
-
     case (plane_q)
       2'd1: above_word = word_index[3] ? {4'b1100, frontier_q, word_index[2:0]}
                                        : {4'b0010, frontier_q, word_index[2:0]};
@@ -192,31 +210,35 @@ module trq_nbr (
       default: above_word = word_index[4] ? {3'b101, frontier_q, word_index[3:0]}
                                           : {3'b000, frontier_q, word_index[3:0]};
     endcase
-    last_plane = (plane_q == 2'd2);
+
+    item_done = (state == COPY) && word_valid_q && engine_ready && (item_q == 5'd0 || high_q);
+    consume = next_valid_q && (!word_valid_q || item_done);
+    read_issue = (state == COPY) && !read_done_q && !read_flight_q && (!next_valid_q || consume);
 
     line_ce = 4'd0;
     line_we = 1'b0;
-    line_addr = (plane_q == 2'd0) ? group[8:1] : group[7:0];
     line_wdata = {back_high_q, back_low_q};
-    if (state == READ) begin
-      line_ce[line_select] = 1'b1;
-    end
-    if (state == BACK_WRITE) begin
-      line_ce[line_select] = 1'b1;
-      line_we = 1'b1;
+    if (state == COPY) begin
+      line_addr = (read_plane_q == 2'd0) ? read_group[8:1] : read_group[7:0];
+      line_ce[read_select] = read_issue;
+    end else begin
+      line_addr = (plane_q == 2'd0) ? back_group[8:1] : back_group[7:0];
+      if (state == BACK_WRITE) begin
+        line_ce[back_select] = 1'b1;
+        line_we = 1'b1;
+      end
     end
 
-    engine_valid = (state == WRITE_LOW) || (state == WRITE_HIGH) || (state == BACK_LOW) || (state == BACK_HIGH);
-    engine_write = (state == WRITE_LOW) || (state == WRITE_HIGH);
+    engine_valid = (state == COPY) && word_valid_q || (state == BACK_LOW) || (state == BACK_HIGH);
+    engine_write = (state == COPY);
     engine_addr = above_word;
-    engine_data = line_word_q[39:0];
-    if (state == WRITE_LOW && item_q == 5'd0) begin
+    engine_data = high_q ? line_word_q[79:40] : line_word_q[39:0];
+    if (state == COPY && item_q == 5'd0) begin
       engine_addr = {5'b11100, frontier_q, plane_q};
       engine_data = {30'd0, line_word_q[79:70]};
     end
-    if (state == WRITE_HIGH || state == BACK_HIGH) begin
+    if (state == BACK_HIGH) begin
       engine_addr = above_word | 8'd1;
-      engine_data = line_word_q[79:40];
     end
   end
 
@@ -227,11 +249,14 @@ module trq_nbr (
       back_high_q <= act_data;
       back_low_q <= back_high_q;
     end
-    if (state == CATCH) begin
-      line_word_q <= line_rdata[source_q][79:0];
+    if (read_flight_q) begin
+      line_next_q <= line_rdata[read_source_q][79:0];
     end
-    if (state == READ) begin
-      source_q <= line_select;
+    if (consume) begin
+      line_word_q <= line_next_q;
+    end
+    if (read_issue) begin
+      read_source_q <= read_select;
     end
   end
 
@@ -239,48 +264,62 @@ module trq_nbr (
     if (rst) begin
       state <= IDLE;
       line_done <= 1'b0;
+      read_flight_q <= 1'b0;
+      next_valid_q <= 1'b0;
+      word_valid_q <= 1'b0;
     end else begin
       line_done <= 1'b0;
+      read_flight_q <= read_issue;
+
+      // copy pipeline: read, hold, write
+      if (read_issue) begin
+        if (read_item_q != read_last) begin
+          read_item_q <= read_item_q + 5'd1;
+        end else if (read_plane_q != 2'd2) begin
+          read_plane_q <= read_plane_q + 2'd1;
+          read_item_q <= 5'd0;
+        end else begin
+          read_done_q <= 1'b1;
+        end
+      end
+      if (read_flight_q) begin
+        next_valid_q <= 1'b1;
+      end else if (consume) begin
+        next_valid_q <= 1'b0;
+      end
+      if (consume) begin
+        word_valid_q <= 1'b1;
+      end else if (item_done) begin
+        word_valid_q <= 1'b0;
+      end
+      if (state == COPY && word_valid_q && engine_ready && item_q != 5'd0 && !high_q) begin
+        high_q <= 1'b1;
+      end
+      if (item_done) begin
+        high_q <= 1'b0;
+        if (item_q != item_last) begin
+          item_q <= item_q + 5'd1;
+        end else if (plane_q != 2'd2) begin
+          plane_q <= plane_q + 2'd1;
+          item_q <= 5'd0;
+        end else begin
+          line_done <= 1'b1;
+          state <= IDLE;
+        end
+      end
+
       case (state)
         IDLE: begin
           if (line_valid) begin
-            copy_q <= line_copy;
             frontier_q <= line_frontier;
             ctu_x_q <= line_ctu_x;
             plane_q <= 2'd0;
             item_q <= 5'd0;
-            state <= line_copy ? READ : BACK_LOW;
-          end
-        end
-        READ: begin
-          state <= CATCH;
-        end
-        CATCH: begin
-          state <= WRITE_LOW;
-        end
-        WRITE_LOW: begin
-          if (engine_ready) begin
-            if (item_q != 5'd0) begin
-              state <= WRITE_HIGH;
-            end else begin
-              item_q <= 5'd1;
-              state <= READ;
-            end
-          end
-        end
-        WRITE_HIGH: begin
-          if (engine_ready) begin
-            if (item_q != item_last) begin
-              item_q <= item_q + 5'd1;
-              state <= READ;
-            end else if (!last_plane) begin
-              plane_q <= plane_q + 2'd1;
-              item_q <= 5'd0;
-              state <= READ;
-            end else begin
-              line_done <= 1'b1;
-              state <= IDLE;
-            end
+            high_q <= 1'b0;
+            read_plane_q <= 2'd0;
+            read_item_q <= 5'd0;
+            read_done_q <= !line_copy;
+            state <= line_copy ? COPY : BACK_LOW;
           end
         end
         BACK_LOW: begin
@@ -300,7 +339,7 @@ module trq_nbr (
           if (item_q != item_last) begin
             item_q <= item_q + 5'd1;
             state <= BACK_LOW;
-          end else if (!last_plane) begin
+          end else if (plane_q != 2'd2) begin
             plane_q <= plane_q + 2'd1;
             item_q <= 5'd0;
             state <= BACK_LOW;
@@ -310,7 +349,6 @@ module trq_nbr (
           end
         end
         default: begin
-          state <= IDLE;
         end
       endcase
     end
