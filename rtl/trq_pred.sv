@@ -873,72 +873,64 @@ module trq_pred
   end
 
   // reference line writes
+  // Loads and the filter reach a position through its side's lane bus, substitution and the serial
+  // writes through its segment's value, so each position selects between two sources only.
+  logic [9:0] lane_left [16];
+  logic [9:0] lane_above [16];
+  logic [9:0] segment_value [33];
+  logic [POSITIONS-1:0] lane_en;
+  logic [POSITIONS-1:0] segment_en;
+
   always_comb begin
-    for (int p = 0; p < POSITIONS; p++) begin
-      ref_d[p] = ref_q[p];
-      ref_en[p] = 1'b0;
+    for (int j = 0; j < 16; j++) begin
+      lane_left[j] = (state == FILTER) ? filtered[j] : act_sample[(3 - j) & 3];
+      lane_above[j] = (state == FILTER) ? filtered[j] : act_sample[(j + 3) & 3];
+    end
+    for (int q = 0; q < 33; q++) begin
+      if (state == SUBST || q == 16) begin
+        segment_value[q] = fill[q];
+      end else begin
+        segment_value[q] = (q < 16) ? serial_left_data : serial_above_data;
+      end
     end
 
-    // loads
+    lane_en = '0;
+    segment_en = '0;
     for (int i = 0; i < 16; i++) begin
       for (int k = 0; k < LANES; k++) begin
-        if (load_above[i]) begin
-          ref_d[CENTER + 1 + 4 * i + k] = act_sample[k];
-          ref_en[CENTER + 1 + 4 * i + k] = 1'b1;
-        end
-        if (load_left[i]) begin
-          ref_d[CENTER - 1 - 4 * i - k] = act_sample[k];
-          ref_en[CENTER - 1 - 4 * i - k] = 1'b1;
-        end
+        lane_en[CENTER + 1 + 4 * i + k] = load_above[i];
+        lane_en[CENTER - 1 - 4 * i - k] = load_left[i];
+        segment_en[CENTER + 1 + 4 * i + k] = fill_en[17 + i];
+        segment_en[CENTER - 1 - 4 * i - k] = fill_en[15 - i];
       end
     end
-    if (load_corner) begin
-      ref_d[CENTER] = act_sample[0];
-      ref_en[CENTER] = 1'b1;
-    end
-
-    // substitution
-    for (int q = 0; q < 16; q++) begin
-      for (int k = 0; k < LANES; k++) begin
-        if (fill_en[q]) begin
-          ref_d[CENTER - 1 - 4 * (15 - q) - k] = fill[q];
-          ref_en[CENTER - 1 - 4 * (15 - q) - k] = 1'b1;
-        end
-        if (fill_en[17 + q]) begin
-          ref_d[CENTER + 1 + 4 * q + k] = fill[17 + q];
-          ref_en[CENTER + 1 + 4 * q + k] = 1'b1;
-        end
-      end
-    end
-    if (fill_en[16]) begin
-      ref_d[CENTER] = fill[16];
-      ref_en[CENTER] = 1'b1;
-    end
-
-    // filter
+    lane_en[CENTER] = load_corner;
+    segment_en[CENTER] = fill_en[16];
     if (state == FILTER) begin
-      for (int j = 0; j < 16; j++) begin
-        for (int w = 0; w < 8; w++) begin
-          if (window_q == 3'(w) && 8'(16 * w + j) >= filter_low && 8'(16 * w + j) <= filter_high) begin
-            ref_d[16 * w + j] = filtered[j];
-            ref_en[16 * w + j] = 1'b1;
-          end
+      for (int p = 1; p < POSITIONS - 1; p++) begin
+        if (window_q == 3'(p / 16) && 8'(p) >= filter_low && 8'(p) <= filter_high) begin
+          lane_en[p] = 1'b1;
         end
       end
     end
-
-    // strong smoothing and projection
     for (int k = 1; k < 64; k++) begin
       if (serial_index == 6'(k)) begin
-        if (serial_left_en) begin
-          ref_d[CENTER - k] = serial_left_data;
-          ref_en[CENTER - k] = 1'b1;
-        end
-        if (serial_above_en) begin
-          ref_d[CENTER + k] = serial_above_data;
-          ref_en[CENTER + k] = 1'b1;
-        end
+        segment_en[CENTER - k] = segment_en[CENTER - k] || serial_left_en;
+        segment_en[CENTER + k] = segment_en[CENTER + k] || serial_above_en;
       end
+    end
+
+    for (int p = 0; p < POSITIONS; p++) begin
+      if (p < CENTER) begin
+        ref_d[p] = lane_en[p] ? lane_left[p % 16] : segment_value[15 - (CENTER - 1 - p) / 4];
+      end else if (p > CENTER) begin
+        ref_d[p] = lane_en[p] ? lane_above[p % 16] : segment_value[17 + (p - CENTER - 1) / 4];
+      end else if (lane_en[p]) begin
+        ref_d[p] = (state == FILTER) ? filtered[0] : act_sample[0];
+      end else begin
+        ref_d[p] = segment_value[16];
+      end
+      ref_en[p] = lane_en[p] || segment_en[p];
     end
   end
 
