@@ -31,6 +31,7 @@ module trq_fwd_xform #(
     $error("trq_fwd_xform is built for TRANSFORM_WIDTH = 4");
   end
 
+  typedef logic signed [10:0] first_operand_t;
   typedef logic signed [16:0] operand_t;
 
   localparam int WORD_QUEUE_DEPTH = 8;
@@ -194,6 +195,7 @@ module trq_fwd_xform #(
   logic [4:0] v2_vector;
   logic v2_last;
   logic block_busy;
+  logic block_step;
   logic block_dst;
   logic output_block_reserved;
   logic [2:0] open_units;
@@ -223,6 +225,7 @@ module trq_fwd_xform #(
     logic [2:0] log2_size;
     logic [4:0] vector;
     logic last;
+    logic half;
   } tag_t;
 
   tag_t tag_issue [2];
@@ -282,20 +285,20 @@ module trq_fwd_xform #(
     for (int pair = 0; pair < 2; pair++) begin
       tag_issue[pair] = '0;
     end
-    if (block_second_pass) begin
-      for (int pair = 0; pair < 2; pair++) begin
-        tag_issue[pair].valid = 1'b1;
-        tag_issue[pair].second = 1'b1;
-        tag_issue[pair].block = 1'b1;
-        tag_issue[pair].log2_size = 3'd2;
-        tag_issue[pair].last = 1'b1;
-      end
+    if (block_second_pass || block_step) begin
+      tag_issue[0].valid = 1'b1;
+      tag_issue[0].second = 1'b1;
+      tag_issue[0].block = 1'b1;
+      tag_issue[0].log2_size = 3'd2;
+      tag_issue[0].last = 1'b1;
+      tag_issue[0].half = block_step;
     end else if (block_start) begin
       for (int pair = 0; pair < 2; pair++) begin
         tag_issue[pair].valid = 1'b1;
         tag_issue[pair].block = 1'b1;
         tag_issue[pair].log2_size = 3'd2;
         tag_issue[pair].last = 1'b1;
+        tag_issue[pair].half = 1'(pair);
       end
     end else begin
       if (second_go) begin
@@ -344,6 +347,7 @@ module trq_fwd_xform #(
       v1_active <= 1'b0;
       v2_active <= 1'b0;
       block_busy <= 1'b0;
+      block_step <= 1'b0;
       open_units <= '0;
       words_in_flight <= '0;
       beats_in_flight <= '0;
@@ -366,12 +370,14 @@ module trq_fwd_xform #(
           v2_last <= vector_last;
         end
       end
+      // the second pass of a 4x4 block takes two cycles on the low lane pair
       if (block_start) begin
         block_busy <= 1'b1;
         block_dst <= start_dst;
-      end else if (block_second_pass) begin
+      end else if (block_step) begin
         block_busy <= 1'b0;
       end
+      block_step <= block_second_pass;
       open_units <= open_units
                    + 3'(first_go && first_new && gather_vector == 5'd0)
                    - 3'(second_end && (v2_active ? v2_last : vector_last));
@@ -391,6 +397,7 @@ module trq_fwd_xform #(
       .INVERSE(1'b0)
     ) u_coef (
       .block(tag_issue[pair].block),
+      .half(tag_issue[pair].half),
       .dst(block_start ? start_dst : block_dst),
       .log2_size(tag_issue[pair].log2_size),
       .pair(tag_issue[pair].pair),
@@ -417,12 +424,12 @@ module trq_fwd_xform #(
   end
 
   // operand registers
-  operand_t v1_even [16];
-  operand_t v1_odd [16];
+  first_operand_t v1_even [16];
+  first_operand_t v1_odd [16];
   operand_t v2_even [16];
   operand_t v2_odd [16];
-  operand_t v1_even_next [16];
-  operand_t v1_odd_next [16];
+  first_operand_t v1_even_next [16];
+  first_operand_t v1_odd_next [16];
   operand_t v2_even_next [16];
   operand_t v2_odd_next [16];
   logic v1_load;
@@ -435,29 +442,25 @@ module trq_fwd_xform #(
     end
   end
 
-  logic [1:0] source_s0;
+  logic source_s0;
 
-  assign v1_load = (first_go && first_new) || block_start || block_second_pass;
-  assign v2_load = vector_take || block_start || block_second_pass;
+  assign v1_load = (first_go && first_new) || block_start;
+  assign v2_load = vector_take || block_second_pass;
 
+  // A 4x4 block keeps rows (first pass) or columns (second pass) 0 and 2 on the
+  // even taps and 1 and 3 on the odd taps, one in taps 0-7 and one in taps 8-15.
   always_comb begin
     for (int index = 0; index < 16; index++) begin
-      if (block_second_pass) begin
-        v1_even_next[index] = operand_t'(block_result[index % 4][0]);
-        v1_odd_next[index] = operand_t'(block_result[index % 4][1]);
-      end else if (block_start) begin
-        v1_even_next[index] = operand_t'($signed(gather_view[index % 4]));
-        v1_odd_next[index] = operand_t'($signed(gather_view[4 + index % 4]));
+      if (block_start) begin
+        v1_even_next[index] = first_operand_t'($signed(gather_view[8 * (index / 8) + index % 4]));
+        v1_odd_next[index] = first_operand_t'($signed(gather_view[8 * (index / 8) + 4 + index % 4]));
       end else begin
-        v1_even_next[index] = operand_t'($signed(gather[index])) + operand_t'($signed(gather[16 + index]));
-        v1_odd_next[index] = operand_t'($signed(gather[index])) - operand_t'($signed(gather[16 + index]));
+        v1_even_next[index] = first_operand_t'($signed(gather[index])) + first_operand_t'($signed(gather[16 + index]));
+        v1_odd_next[index] = first_operand_t'($signed(gather[index])) - first_operand_t'($signed(gather[16 + index]));
       end
       if (block_second_pass) begin
-        v2_even_next[index] = operand_t'(block_result[index % 4][2]);
-        v2_odd_next[index] = operand_t'(block_result[index % 4][3]);
-      end else if (block_start) begin
-        v2_even_next[index] = operand_t'($signed(gather_view[8 + index % 4]));
-        v2_odd_next[index] = operand_t'($signed(gather_view[12 + index % 4]));
+        v2_even_next[index] = operand_t'(block_result[2 * (index / 8) + index % 2][2 * ((index % 4) / 2)]);
+        v2_odd_next[index] = operand_t'(block_result[2 * (index / 8) + index % 2][2 * ((index % 4) / 2) + 1]);
       end else begin
         v2_even_next[index] = operand_t'($signed(vector_sample[index])) + operand_t'($signed(vector_sample[16 + index]));
         v2_odd_next[index] = operand_t'($signed(vector_sample[index])) - operand_t'($signed(vector_sample[16 + index]));
@@ -509,9 +512,9 @@ module trq_fwd_xform #(
     end
   end
 
+  // the high lane pair only ever runs the first pass
   always_ff @(posedge clk) begin
-    source_s0[0] <= tag_issue[0].block ? 1'b0 : tag_issue[0].second;
-    source_s0[1] <= tag_issue[1].block ? 1'b1 : tag_issue[1].second;
+    source_s0 <= tag_issue[0].second;
   end
 
   // engine
@@ -525,10 +528,10 @@ module trq_fwd_xform #(
 
   always_comb begin
     for (int tap = 0; tap < 16; tap++) begin
-      operand[0][tap] = source_s0[0] ? v2_even[tap] : v1_even[tap];
-      operand[1][tap] = source_s0[0] ? v2_odd[tap] : v1_odd[tap];
-      operand[2][tap] = source_s0[1] ? v2_even[tap] : v1_even[tap];
-      operand[3][tap] = source_s0[1] ? v2_odd[tap] : v1_odd[tap];
+      operand[0][tap] = source_s0 ? v2_even[tap] : operand_t'(v1_even[tap]);
+      operand[1][tap] = source_s0 ? v2_odd[tap] : operand_t'(v1_odd[tap]);
+      operand[2][tap] = operand_t'(v1_even[tap]);
+      operand[3][tap] = operand_t'(v1_odd[tap]);
     end
   end
 
@@ -547,7 +550,10 @@ module trq_fwd_xform #(
     end
   end
 
-  trq_xform_engine u_engine (
+  trq_xform_engine #(
+    .LOW_WIDTH(17),
+    .HIGH_WIDTH(11)
+  ) u_engine (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
@@ -700,18 +706,37 @@ module trq_fwd_xform #(
     end
   end
 
-  // 4x4 output block
+  // 4x4 output block, filled in two halves (v = 0, 1 and v = 2, 3 of every column)
   logic signed [15:0] output_block [4][4];
-  logic output_block_full;
+  logic [1:0] output_half_full;
   logic block_result_load;
+  logic arriving_half;
+  logic beat_half;
+  logic [1:0] beat_column;
+  logic beat_arriving;
+  logic [31:0] arriving_beat;
+  logic [31:0] stored_beat;
 
-  assign block_result_load = partial_valid == 2'b11 && tag_s2[0].block && tag_s2[0].second;
+  assign block_result_load = partial_valid[0] && tag_s2[0].block && tag_s2[0].second;
+  assign arriving_half = tag_s2[0].half;
 
   always_ff @(posedge clk) begin
     if (block_result_load) begin
-      output_block <= block_result;
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int group = 0; group < 4; group++) begin
+          output_block[parity + 2 * (group / 2)][2 * arriving_half + group % 2] <= block_result[parity][group];
+        end
+      end
     end
   end
+
+  // a half may leave straight from the engine in the cycle it arrives
+  assign beat_half = out_beat[0];
+  assign beat_column = out_beat[2:1];
+  assign beat_arriving = block_result_load && arriving_half == beat_half && !output_half_full[beat_half];
+  assign arriving_beat = {block_result[{1'b0, beat_column[0]}][2 * beat_column[1] + 1],
+                          block_result[{1'b0, beat_column[0]}][2 * beat_column[1]]};
+  assign stored_beat = {output_block[beat_column][2 * beat_half + 1], output_block[beat_column][2 * beat_half]};
 
   // output register
   logic [8:0] out_beat;
@@ -719,22 +744,24 @@ module trq_fwd_xform #(
   logic out_load;
   logic head_block;
   logic source_ready;
+  logic block_drained;
   tu_desc_t head_desc;
 
   assign head_desc = desc_queue[desc_head];
   assign head_block = head_desc.log2_size == 3'd2;
   assign out_beats = 9'((11'd1 << {head_desc.log2_size, 1'b0}) >> 1);
-  // the first beat of a 4x4 block may leave straight from the engine
-  assign source_ready = desc_count != 0 && (head_block ? output_block_full || block_result_load : beat_queue_count != 0);
+  assign source_ready = desc_count != 0 && (head_block ? output_half_full[beat_half] || beat_arriving
+                                                       : beat_queue_count != 0);
   assign out_load = source_ready && (!coef_valid || coef_ready);
   assign beat_pop = out_load && !head_block;
   assign desc_pop = out_load && out_beat == out_beats - 9'd1;
+  assign block_drained = out_load && head_block && out_beat == 9'd7;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       coef_valid <= 1'b0;
       out_beat <= '0;
-      output_block_full <= 1'b0;
+      output_half_full <= '0;
       output_block_reserved <= 1'b0;
     end else begin
       if (out_load) begin
@@ -745,14 +772,14 @@ module trq_fwd_xform #(
       if (out_load) begin
         out_beat <= desc_pop ? 9'd0 : out_beat + 9'd1;
       end
-      if (block_result_load) begin
-        output_block_full <= 1'b1;
-      end else if (out_load && head_block && out_beat == 9'd7) begin
-        output_block_full <= 1'b0;
+      if (block_drained) begin
+        output_half_full <= '0;
+      end else if (block_result_load) begin
+        output_half_full[arriving_half] <= 1'b1;
       end
       if (block_start) begin
         output_block_reserved <= 1'b1;
-      end else if (out_load && head_block && out_beat == 9'd7) begin
+      end else if (block_drained) begin
         output_block_reserved <= 1'b0;
       end
     end
@@ -763,10 +790,8 @@ module trq_fwd_xform #(
       coef_first <= out_beat == 9'd0;
       coef_last <= desc_pop;
       coef_desc <= head_desc;
-      if (head_block && !output_block_full) begin
-        coef_data <= {block_result[0][1], block_result[0][0]};
-      end else if (head_block) begin
-        coef_data <= {output_block[out_beat[2:1]][2 * out_beat[0] + 1], output_block[out_beat[2:1]][2 * out_beat[0]]};
+      if (head_block) begin
+        coef_data <= beat_arriving ? arriving_beat : stored_beat;
       end else begin
         coef_data <= beat_queue[beat_head];
       end

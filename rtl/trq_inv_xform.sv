@@ -31,7 +31,7 @@ module trq_inv_xform #(
     $error("trq_inv_xform is built for TRANSFORM_WIDTH = 4");
   end
 
-  typedef logic signed [16:0] operand_t;
+  typedef logic signed [15:0] operand_t;
 
   localparam int WORD_QUEUE_DEPTH = 8;
   localparam int DESC_DEPTH = 4;
@@ -412,6 +412,7 @@ module trq_inv_xform #(
       .INVERSE(1'b1)
     ) u_coef (
       .block(tag_issue[pair].block),
+      .half(1'b0),
       .dst(block_start ? start_dst : block_dst),
       .log2_size(tag_issue[pair].log2_size),
       .pair(tag_issue[pair].pair),
@@ -536,7 +537,7 @@ module trq_inv_xform #(
   end
 
   // engine
-  operand_t operand [4][16];
+  logic signed [16:0] operand [4][16];
   logic signed [26:0] round_partial [2];
   logic signed [28:0] round_sum [4];
   logic [1:0] partial_valid;
@@ -546,10 +547,10 @@ module trq_inv_xform #(
 
   always_comb begin
     for (int tap = 0; tap < 16; tap++) begin
-      operand[0][tap] = source_s0[0] ? v2_even[tap] : v1_even[tap];
-      operand[1][tap] = source_s0[0] ? v2_odd[tap] : v1_odd[tap];
-      operand[2][tap] = source_s0[1] ? v2_even[tap] : v1_even[tap];
-      operand[3][tap] = source_s0[1] ? v2_odd[tap] : v1_odd[tap];
+      operand[0][tap] = 17'(source_s0[0] ? v2_even[tap] : v1_even[tap]);
+      operand[1][tap] = 17'(source_s0[0] ? v2_odd[tap] : v1_odd[tap]);
+      operand[2][tap] = 17'(source_s0[1] ? v2_even[tap] : v1_even[tap]);
+      operand[3][tap] = 17'(source_s0[1] ? v2_odd[tap] : v1_odd[tap]);
     end
   end
 
@@ -570,7 +571,10 @@ module trq_inv_xform #(
     end
   end
 
-  trq_xform_engine u_engine (
+  trq_xform_engine #(
+    .LOW_WIDTH(16),
+    .HIGH_WIDTH(16)
+  ) u_engine (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),

@@ -2,6 +2,7 @@ module trq_xform_coef #(
   parameter bit INVERSE = 1'b0
 ) (
   input logic block,
+  input logic half,
   input logic dst,
   input logic [2:0] log2_size,
   input logic [3:0] pair,
@@ -41,12 +42,12 @@ module trq_xform_coef #(
   // {size - 3, pair}; a tap beyond N/2 gets 0 so stale operands drop out.
   function automatic int normal_coef(int parity, int tap, int select);
     int log2n;
-    int half;
+    int half_size;
     int pair_index;
     log2n = select / 16 + 3;
     pair_index = select % 16;
-    half = (1 << log2n) / 2;
-    if (log2n > 5 || pair_index >= half || tap >= half) begin
+    half_size = (1 << log2n) / 2;
+    if (log2n > 5 || pair_index >= half_size || tap >= half_size) begin
       return 0;
     end
     if (INVERSE) begin
@@ -55,11 +56,13 @@ module trq_xform_coef #(
     return dct(log2n, 2 * pair_index + parity, tap);
   endfunction
 
-  // Block mode computes a whole 4-point vector per lane, tap 4a+b giving output a
-  function automatic int block_coef(int tap, int use_dst);
+  // Block mode works on 4-point vectors, tap 4a+b giving output a. The forward
+  // engine keeps two vectors per lane (taps 0-7 and 8-15) and makes two outputs of
+  // each, picked by the half.
+  function automatic int block_coef(int tap, int use_dst, int half_index);
     int row;
     int column;
-    row = INVERSE ? tap % 4 : tap / 4;
+    row = INVERSE ? tap % 4 : 2 * half_index + (tap / 4) % 2;
     column = INVERSE ? tap / 4 : tap % 4;
     if (use_dst != 0) begin
       return DST_MATRIX[4 * row + column];
@@ -74,19 +77,21 @@ module trq_xform_coef #(
   for (genvar parity = 0; parity < 2; parity++) begin : g_parity
     for (genvar tap = 0; tap < 16; tap++) begin : g_tap
       logic signed [7:0] table_normal [64];
-      logic signed [7:0] table_dct;
-      logic signed [7:0] table_dst;
+      logic signed [7:0] table_dct [2];
+      logic signed [7:0] table_dst [2];
 
       for (genvar entry = 0; entry < 64; entry++) begin : g_entry
         assign table_normal[entry] = 8'(normal_coef(parity, tap, entry));
       end
 
-      assign table_dct = 8'(block_coef(tap, 0));
-      assign table_dst = 8'(block_coef(tap, 1));
+      for (genvar half_index = 0; half_index < 2; half_index++) begin : g_half
+        assign table_dct[half_index] = 8'(block_coef(tap, 0, half_index));
+        assign table_dst[half_index] = 8'(block_coef(tap, 1, half_index));
+      end
 
       always_comb begin
         if (block) begin
-          coef[parity][tap] = dst ? table_dst : table_dct;
+          coef[parity][tap] = dst ? table_dst[half] : table_dct[half];
         end else begin
           coef[parity][tap] = table_normal[select];
         end

@@ -1,4 +1,7 @@
-module trq_xform_engine (
+module trq_xform_engine #(
+  parameter int LOW_WIDTH = 17,
+  parameter int HIGH_WIDTH = 17
+) (
   input logic clk,
   input logic rst,
   input logic scan_en,
@@ -55,6 +58,7 @@ module trq_xform_engine (
 
     for (genvar parity = 0; parity < 2; parity++) begin : g_lane
       localparam int LANE = 2 * pair + parity;
+      localparam int WIDTH = pair == 0 ? LOW_WIDTH : HIGH_WIDTH;
 
       logic signed [24:0] product [16];
       logic signed [26:0] group_sum [4];
@@ -62,9 +66,16 @@ module trq_xform_engine (
 
       // products
       for (genvar tap = 0; tap < 16; tap++) begin : g_tap
+        logic signed [WIDTH - 1:0] narrow;
+        logic signed [WIDTH + 7:0] value;
+
+        assign narrow = operand[LANE][tap][WIDTH - 1:0];
+
         always_ff @(posedge product_clk) begin
-          product[tap] <= operand[LANE][tap] * coef[LANE][tap];
+          value <= narrow * coef[LANE][tap];
         end
+
+        assign product[tap] = 25'(value);
       end
 
       // four partial sums, each a whole 4-point output in block mode
