@@ -40,8 +40,9 @@ set_input_delay {*}$core_side -max 400 [get_ports out_ready]
 set_input_delay {*}$core_side -min 0 [get_ports out_ready]
 
 # test ports
-set clk_chains {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}
-set in_clk_chains {scan_in[14] scan_in[15]}
+set clk_chains {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}
+# Chains are shared out by flop count at stitching. The in_clk domain holds under a sixteenth of the flops, so it gets one chain, the last.
+set in_clk_chains {scan_in[15]}
 set_input_delay {*}$core_side -max 400 [get_ports [concat test_mode scan_en $clk_chains]]
 set_input_delay {*}$core_side -min 0 [get_ports [concat test_mode scan_en $clk_chains]]
 set_output_delay {*}$core_side -max 400 [get_ports [string map {scan_in scan_out} $clk_chains]]

@@ -26,14 +26,15 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 # ports, 40% of the shift period
 set in_side [at_mean_arrival in_clk]
 set core_side [at_mean_arrival clk]
-set in_clk_chains {scan_in[14] scan_in[15]}
+# Chains are shared out by flop count at stitching. The in_clk domain holds under a sixteenth of the flops, so it gets one chain, the last.
+set in_clk_chains {scan_in[15]}
 set in_clk_inputs [concat in_data* in_valid in_first in_last $in_clk_chains]
 set in_clk_outputs [concat in_ready [string map {scan_in scan_out} $in_clk_chains]]
 set_input_delay {*}$in_side -max 4000 [get_ports $in_clk_inputs]
 set_input_delay {*}$in_side -min 0 [get_ports $in_clk_inputs]
 set_output_delay {*}$in_side -max 4000 [get_ports $in_clk_outputs]
 set_output_delay {*}$in_side -min 0 [get_ports $in_clk_outputs]
-set clk_chains {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}
+set clk_chains {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}
 set core_inputs [get_ports [concat out_ready test_mode scan_en $clk_chains]]
 set core_outputs [get_ports [concat out_data* out_valid out_first out_last [string map {scan_in scan_out} $clk_chains]]]
 set_input_delay {*}$core_side -max 4000 $core_inputs

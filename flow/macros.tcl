@@ -33,6 +33,8 @@ set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set buffer_area [expr {[microns [$buffer_master getWidth]] * [microns [$buffer_master getHeight]]}]
 set hold_channel [expr {2 * $line_inputs * $hold_buffers_per_input * $buffer_area / $channel_fill / $line_height + 2 * $macro_halo}]
 lassign $line_sram_span line_left line_right
+set line_left [expr {$line_left * $die_width}]
+set line_right [expr {$line_right * $die_width}]
 set channel [expr {($line_right - $line_left - 4 * $line_width) / 2}]
 if {$channel < $hold_channel} {
   error [format "line SRAM channel %.2f um is narrower than the %.2f um that the hold buffers need" $channel $hold_channel]

@@ -27,7 +27,7 @@ proc strap_offset {origin} {
 # pdngen drops a strap where it finds no room for it and says nothing, so every SRAM pair is checked after the build, and a pair that is not there whole is placed again elsewhere.
 proc build_grid {forbidden} {
   global block core core_left m9_width m9_pitch pair_step rail_width sram_strap_inset sram_strap_width reserved_m7_pitch
-  global band_center wide_strap_spacing sram_m8_width m8_pitch m8_m9_cut_pitch
+  global band_center sram_pair_clearance sram_m8_width m8_pitch m8_m9_cut_pitch
 
   # core grid
   set_voltage_domain -power VDD -ground VSS
@@ -66,7 +66,7 @@ proc build_grid {forbidden} {
         foreach strap $straps {
           foreach mine [list $candidate [expr {$candidate + $pair_step}]] {
             foreach other [list $strap [expr {$strap + $pair_step}]] {
-              if {abs($mine - $other) < $sram_strap_width + $wide_strap_spacing} {
+              if {abs($mine - $other) < $sram_strap_width + $sram_pair_clearance} {
                 set clear 0
               }
             }

@@ -29,7 +29,7 @@ set keepout_share 0.2
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 
 # macros
-set line_sram_span {40.0 125.0}
+set line_sram_span {0.205 0.641}
 set macro_halo 1.08
 set hold_buffers_per_input 5
 set channel_fill 0.5
@@ -49,6 +49,7 @@ set m8_m9_cut_pitch 0.114
 set wide_strap_spacing 1.0
 set sram_strap_width 1.6
 set sram_strap_inset 0.5
+set sram_pair_clearance 2.5
 
 # product rules
 set reserved_m7_every 4
