@@ -617,6 +617,24 @@ module tb_loop;
     end
   endtask
 
+  task automatic rate_run(int width, int height, int small_percent, string name);
+    int start_cycle;
+    int start_checked;
+    int area4 = 0;
+    int first_tu = tus.size();
+    model_picture(width, height, small_percent, 0);
+    for (int i = first_tu; i < tus.size(); i++) begin
+      if (tus[i].plane == 0 && tus[i].log2n == 2) begin
+        area4 += 16;
+      end
+    end
+    start_cycle = cycle;
+    start_checked = checked;
+    run_until_done(2000000);
+    $display("rate, %s: %0.2f samples a cycle at the predictor output (4x4 luma %0.0f%% of luma area)", name,
+             real'(checked - start_checked) / (cycle - start_cycle - 20), 100.0 * area4 / (width * height));
+  endtask
+
   int seed;
   int trace_from = 0;
   int trace_to = 0;
@@ -694,8 +712,12 @@ module tb_loop;
     run_until_done(2000000);
     $display("loop: %0d TUs, %0d samples checked, %0d errors (after a reset)", tus.size(), checked, errors);
 
-    // 4x4 luma chain with the transform budget of 29 cycles
+    // loop rate with a stand-in that never stalls
     stalls = 0;
+    rate_run(256, 192, 45, "mixed content");
+    rate_run(128, 128, 100, "4x4 only");
+
+    // 4x4 luma chain with the transform budget of 29 cycles
     measure = 1;
     model_chain();
     run_until_done(200000);
