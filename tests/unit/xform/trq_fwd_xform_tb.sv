@@ -305,6 +305,13 @@ module trq_fwd_xform_tb;
     $display("RATE fwd 32x32 and 16x16 alternating: %0.3f samples per cycle", rate());
 
     start_phase(100, 100);
+    for (int index = 0; index < 24; index++) begin
+      add_unit(index % 3, index % 3 == 0 ? 5 : 4, 0);
+    end
+    finish_phase("4:2:0 rate");
+    $display("RATE fwd 32x32 luma then two 16x16 chroma: %0.3f samples per cycle", rate());
+
+    start_phase(100, 100);
     for (int index = 0; index < 80; index++) begin
       add_unit(index % 3, 3, 0);
     end
