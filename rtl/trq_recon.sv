@@ -14,8 +14,8 @@ module trq_recon
   /* verilator lint_on UNUSEDSIGNAL */
   input logic [63:0] res_data,
 
-  input logic save_valid,
-  input logic [9:0] save_data,
+  input logic refs_done,
+  input logic [9:0] refs_save,
 
   output logic edge_wr_valid,
   output logic [7:0] edge_wr_addr,
@@ -282,8 +282,8 @@ module trq_recon
       save_head <= 3'd0;
       save_tail <= 3'd0;
     end else begin
-      if (save_valid) begin
-        save_mem[save_tail] <= save_data;
+      if (refs_done) begin
+        save_mem[save_tail] <= refs_save;
         save_tail <= save_tail + 3'd1;
       end
       if (take && res_last) begin
