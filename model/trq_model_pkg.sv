@@ -35,7 +35,14 @@ package trq_model_pkg;
   localparam int MODE_PLANAR = 0;
   localparam int MODE_DC = 1;
 
+  // The steps work in place on the object's own block and reference line, and none passes an unpacked
+  // array out. Verilator 5.046 folded a caller's loop counter to its initial value around calls that
+  // returned or wrote back an unpacked array.
   class trq_math;
+
+    block_t block;
+    refs_t refs;
+    block_t matrix;
 
     static function int sat16(longint value);
       if (value > 32767) begin
@@ -74,44 +81,37 @@ package trq_model_pkg;
       return COS_TABLE[angle];
     endfunction
 
-    // M[u][k] at u * N + k: DST for luma 4x4, else the 32-point matrix with rows subsampled
-    static function block_t transform_matrix(int plane, int log2_size);
-      block_t matrix;
-      int size = 1 << log2_size;
-      foreach (matrix[i]) begin
-        matrix[i] = 0;
+    // M[u][k], DST for luma 4x4, else the 32-point matrix with rows subsampled
+    static function int transform_coef(int plane, int log2_size, int frequency, int position);
+      if (plane == 0 && log2_size == 2) begin
+        return DST_MATRIX[frequency * 4 + position];
       end
-      for (int u = 0; u < size; u++) begin
-        for (int k = 0; k < size; k++) begin
-          if (plane == 0 && log2_size == 2) begin
-            matrix[u * size + k] = DST_MATRIX[u * 4 + k];
-          end else begin
-            matrix[u * size + k] = dct32_coef(u << (5 - log2_size), k);
-          end
-        end
-      end
-      return matrix;
+      return dct32_coef(frequency << (5 - log2_size), position);
     endfunction
 
-    // forward transform, rows then columns, F[v][u] at v * N + u
-    static function block_t forward_transform(block_t residual, int plane, int log2_size);
-      block_t matrix = transform_matrix(plane, log2_size);
+    function void load_matrix(int plane, int log2_size);
+      int size = 1 << log2_size;
+      for (int u = 0; u < size; u++) begin
+        for (int k = 0; k < size; k++) begin
+          matrix[u * size + k] = transform_coef(plane, log2_size, u, k);
+        end
+      end
+    endfunction
+
+    // forward transform of the block, rows then columns, F[v][u] at v * N + u
+    function void forward_transform(int plane, int log2_size);
       block_t rows;
-      block_t coefs;
       int size = 1 << log2_size;
       int shift1 = log2_size - 1;
       int shift2 = log2_size + 6;
       longint sum;
-      foreach (coefs[i]) begin
-        rows[i] = 0;
-        coefs[i] = 0;
-      end
+      load_matrix(plane, log2_size);
 
       for (int row = 0; row < size; row++) begin
         for (int u = 0; u < size; u++) begin
           sum = 0;
           for (int k = 0; k < size; k++) begin
-            sum += longint'(matrix[u * size + k]) * residual[row * size + k];
+            sum += longint'(matrix[u * size + k]) * block[row * size + k];
           end
           rows[row * size + u] = sat16((sum + (longint'(1) << (shift1 - 1))) >>> shift1);
         end
@@ -123,29 +123,23 @@ package trq_model_pkg;
           for (int k = 0; k < size; k++) begin
             sum += longint'(matrix[v * size + k]) * rows[k * size + u];
           end
-          coefs[v * size + u] = sat16((sum + (longint'(1) << (shift2 - 1))) >>> shift2);
+          block[v * size + u] = sat16((sum + (longint'(1) << (shift2 - 1))) >>> shift2);
         end
       end
-      return coefs;
     endfunction
 
-    // inverse transform, columns then rows, R before the 10-bit clip
-    static function block_t inverse_transform(block_t coefs, int plane, int log2_size);
-      block_t matrix = transform_matrix(plane, log2_size);
+    // inverse transform of the block, columns then rows, R before the 10-bit clip
+    function void inverse_transform(int plane, int log2_size);
       block_t columns;
-      block_t samples;
       int size = 1 << log2_size;
       longint sum;
-      foreach (samples[i]) begin
-        columns[i] = 0;
-        samples[i] = 0;
-      end
+      load_matrix(plane, log2_size);
 
       for (int u = 0; u < size; u++) begin
         for (int k = 0; k < size; k++) begin
           sum = 0;
           for (int v = 0; v < size; v++) begin
-            sum += longint'(matrix[v * size + k]) * coefs[v * size + u];
+            sum += longint'(matrix[v * size + k]) * block[v * size + u];
           end
           columns[k * size + u] = sat16((sum + 64) >>> 7);
         end
@@ -157,10 +151,9 @@ package trq_model_pkg;
           for (int u = 0; u < size; u++) begin
             sum += longint'(matrix[u * size + k]) * columns[row * size + u];
           end
-          samples[row * size + k] = int'((sum + (longint'(1) << 11)) >>> 12);
+          block[row * size + k] = int'((sum + (longint'(1) << 11)) >>> 12);
         end
       end
-      return samples;
     endfunction
 
     // quantization
@@ -193,16 +186,15 @@ package trq_model_pkg;
 
     // references
 
-    static function int ref_left(refs_t refs, int size, int y);
+    function int ref_left(int size, int y);
       return refs[2 * size - 1 - y];
     endfunction
 
-    static function int ref_above(refs_t refs, int size, int x);
+    function int ref_above(int size, int x);
       return refs[2 * size + 1 + x];
     endfunction
 
-    static function refs_t substitute_refs(refs_t samples, bit [128:0] available, int size);
-      refs_t refs = samples;
+    function void substitute_refs(bit [128:0] available, int size);
       int count = 4 * size + 1;
       int found = -1;
       for (int i = 0; i < count; i++) begin
@@ -214,28 +206,23 @@ package trq_model_pkg;
         foreach (refs[i]) begin
           refs[i] = 0;
         end
-        return refs;
+        return;
       end
-      refs[0] = samples[found];
+      refs[0] = refs[found];
       for (int i = 1; i < count; i++) begin
         if (!available[i]) begin
           refs[i] = refs[i - 1];
         end
       end
-      return refs;
     endfunction
 
-    static function refs_t filter_refs(refs_t refs, int plane, int log2_size, int mode, bit strong_smooth);
-      refs_t filtered = refs;
+    function void filter_refs(int plane, int log2_size, int mode, bit strong_smooth);
+      refs_t original = refs;
       int size = 1 << log2_size;
-      int last = 4 * size;
       int threshold;
       int distance;
-      int corner;
-      int left_end;
-      int above_end;
       if (plane != 0 || mode == MODE_DC || log2_size == 2) begin
-        return refs;
+        return;
       end
       threshold = (log2_size == 3) ? 7 : (log2_size == 4) ? 1 : 0;
       distance = (mode > 18) ? mode - 26 : mode - 10;
@@ -243,31 +230,25 @@ package trq_model_pkg;
         distance = -distance;
       end
       if (distance <= threshold) begin
-        return refs;
+        return;
       end
 
       // bilinear path of strong smoothing, chosen by the record's bit
       if (strong_smooth && log2_size == 5) begin
-        corner = ref_left(refs, size, -1);
-        left_end = ref_left(refs, size, 63);
-        above_end = ref_above(refs, size, 63);
         for (int i = 0; i < 63; i++) begin
-          filtered[2 * size - 1 - i] = ((63 - i) * corner + (i + 1) * left_end + 32) >>> 6;
-          filtered[2 * size + 1 + i] = ((63 - i) * corner + (i + 1) * above_end + 32) >>> 6;
+          refs[63 - i] = ((63 - i) * original[64] + (i + 1) * original[0] + 32) >>> 6;
+          refs[65 + i] = ((63 - i) * original[64] + (i + 1) * original[128] + 32) >>> 6;
         end
-        return filtered;
+        return;
       end
 
-      for (int i = 1; i < last; i++) begin
-        filtered[i] = (refs[i - 1] + 2 * refs[i] + refs[i + 1] + 2) >>> 2;
+      for (int i = 1; i < 4 * size; i++) begin
+        refs[i] = (original[i - 1] + 2 * original[i] + original[i + 1] + 2) >>> 2;
       end
-      return filtered;
     endfunction
 
-    // prediction, clipped to [-512, 511]
-
-    static function block_t predict(refs_t refs, int plane, int log2_size, int mode);
-      block_t pred;
+    // prediction of the block, clipped to [-512, 511]
+    function void predict(int plane, int log2_size, int mode);
       int size = 1 << log2_size;
       int angle = PRED_ANGLE[mode];
       int inverse = INV_ANGLE[mode];
@@ -278,8 +259,8 @@ package trq_model_pkg;
       int index;
       int fraction;
       int main;
-      foreach (pred[i]) begin
-        pred[i] = 0;
+      foreach (block[i]) begin
+        block[i] = 0;
       end
       foreach (line[i]) begin
         line[i] = 0;
@@ -288,36 +269,36 @@ package trq_model_pkg;
       if (mode == MODE_PLANAR) begin
         for (int y = 0; y < size; y++) begin
           for (int x = 0; x < size; x++) begin
-            pred[y * size + x] = ((size - 1 - x) * ref_left(refs, size, y) + (x + 1) * ref_above(refs, size, size)
-                                  + (size - 1 - y) * ref_above(refs, size, x) + (y + 1) * ref_left(refs, size, size)
-                                  + size) >>> (log2_size + 1);
+            block[y * size + x] = ((size - 1 - x) * ref_left(size, y) + (x + 1) * ref_above(size, size)
+                                   + (size - 1 - y) * ref_above(size, x) + (y + 1) * ref_left(size, size)
+                                   + size) >>> (log2_size + 1);
           end
         end
       end else if (mode == MODE_DC) begin
         sum = size;
         for (int i = 0; i < size; i++) begin
-          sum += ref_above(refs, size, i) + ref_left(refs, size, i);
+          sum += ref_above(size, i) + ref_left(size, i);
         end
         dc = sum >>> (log2_size + 1);
-        foreach (pred[i]) begin
-          pred[i] = dc;
+        foreach (block[i]) begin
+          block[i] = dc;
         end
         if (plane == 0 && size < 32) begin
-          pred[0] = (ref_left(refs, size, 0) + 2 * dc + ref_above(refs, size, 0) + 2) >>> 2;
+          block[0] = (ref_left(size, 0) + 2 * dc + ref_above(size, 0) + 2) >>> 2;
           for (int i = 1; i < size; i++) begin
-            pred[i] = (ref_above(refs, size, i) + 3 * dc + 2) >>> 2;
-            pred[i * size] = (ref_left(refs, size, i) + 3 * dc + 2) >>> 2;
+            block[i] = (ref_above(size, i) + 3 * dc + 2) >>> 2;
+            block[i * size] = (ref_left(size, i) + 3 * dc + 2) >>> 2;
           end
         end
       end else begin
         // line[32 + i] is ref[i] of H.265, i = -32..64
         for (int i = 0; i <= 2 * size; i++) begin
-          line[32 + i] = (mode >= 18) ? ref_above(refs, size, i - 1) : ref_left(refs, size, i - 1);
+          line[32 + i] = (mode >= 18) ? ref_above(size, i - 1) : ref_left(size, i - 1);
         end
         if (angle < 0 && ((size * angle) >>> 5) < -1) begin
           for (int i = (size * angle) >>> 5; i < 0; i++) begin
             index = -1 + ((i * inverse + 128) >>> 8);
-            line[32 + i] = (mode >= 18) ? ref_left(refs, size, index) : ref_above(refs, size, index);
+            line[32 + i] = (mode >= 18) ? ref_left(size, index) : ref_above(size, index);
           end
         end
 
@@ -333,9 +314,9 @@ package trq_model_pkg;
               main = line[32 + j + index + 1];
             end
             if (mode >= 18) begin
-              pred[i * size + j] = main;
+              block[i * size + j] = main;
             end else begin
-              pred[j * size + i] = main;
+              block[j * size + i] = main;
             end
           end
         end
@@ -343,20 +324,19 @@ package trq_model_pkg;
         // edge filters of modes 26 and 10, without the sample clip
         if (plane == 0 && size < 32 && mode == 26) begin
           for (int y = 0; y < size; y++) begin
-            pred[y * size] = ref_above(refs, size, 0) + ((ref_left(refs, size, y) - ref_left(refs, size, -1)) >>> 1);
+            block[y * size] = ref_above(size, 0) + ((ref_left(size, y) - ref_left(size, -1)) >>> 1);
           end
         end
         if (plane == 0 && size < 32 && mode == 10) begin
           for (int x = 0; x < size; x++) begin
-            pred[x] = ref_left(refs, size, 0) + ((ref_above(refs, size, x) - ref_left(refs, size, -1)) >>> 1);
+            block[x] = ref_left(size, 0) + ((ref_above(size, x) - ref_left(size, -1)) >>> 1);
           end
         end
       end
 
-      foreach (pred[i]) begin
-        pred[i] = clip(-512, 511, pred[i]);
+      foreach (block[i]) begin
+        block[i] = clip(-512, 511, block[i]);
       end
-      return pred;
     endfunction
 
   endclass
@@ -388,7 +368,10 @@ package trq_model_pkg;
     int tu_beats;
     int tu_levels [0:1023];
 
+    trq_math math;
+
     function new();
+      math = new();
       samples_in = 0;
       parse_state = PARSE_IDLE;
       config_valid = 0;
@@ -556,13 +539,8 @@ package trq_model_pkg;
       logic [15:0] avail_left = header[62:47];
       logic [15:0] avail_above = header[78:63];
       bit avail_corner = header[79];
-      refs_t samples;
-      refs_t refs;
       bit [128:0] available;
-      block_t pred;
-      block_t coefs;
       block_t residual;
-      block_t rebuilt;
       block_t levels_out;
       int level;
       int new_level;
@@ -575,29 +553,29 @@ package trq_model_pkg;
       samples_in += size * size;
 
       // references from the picture array
-      foreach (samples[i]) begin
-        samples[i] = 0;
+      foreach (math.refs[i]) begin
+        math.refs[i] = 0;
       end
       available = '0;
       for (int i = 0; i < 2 * size; i++) begin
         if (avail_left[i / 4] && in_picture(plane, x0 - 1, y0 + (i | 3))) begin
           available[2 * size - 1 - i] = 1;
-          samples[2 * size - 1 - i] = int'(picture_error[base + (y0 + i) * width + x0 - 1]);
+          math.refs[2 * size - 1 - i] = int'(picture_error[base + (y0 + i) * width + x0 - 1]);
         end
         if (avail_above[i / 4] && in_picture(plane, x0 + (i | 3), y0 - 1)) begin
           available[2 * size + 1 + i] = 1;
-          samples[2 * size + 1 + i] = int'(picture_error[base + (y0 - 1) * width + x0 + i]);
+          math.refs[2 * size + 1 + i] = int'(picture_error[base + (y0 - 1) * width + x0 + i]);
         end
       end
       if (avail_corner && in_picture(plane, x0 - 1, y0 - 1)) begin
         available[2 * size] = 1;
-        samples[2 * size] = int'(picture_error[base + (y0 - 1) * width + x0 - 1]);
+        math.refs[2 * size] = int'(picture_error[base + (y0 - 1) * width + x0 - 1]);
       end
 
-      refs = trq_math::substitute_refs(samples, available, size);
-      refs = trq_math::filter_refs(refs, plane, log2_size, mode, strong_smooth);
-      pred = trq_math::predict(refs, plane, log2_size, mode);
-      coefs = trq_math::forward_transform(pred, plane, log2_size);
+      math.substitute_refs(available, size);
+      math.filter_refs(plane, log2_size, mode, strong_smooth);
+      math.predict(plane, log2_size, mode);
+      math.forward_transform(plane, log2_size);
 
       // requantization, levels in column-major order
       foreach (residual[i]) begin
@@ -607,16 +585,19 @@ package trq_model_pkg;
       for (int u = 0; u < size; u++) begin
         for (int v = 0; v < size; v++) begin
           level = bad ? 0 : tu_levels[u * size + v];
-          trq_math::requantize(level, coefs[v * size + u], qp_in, tu_qp_out, log2_size, pass, new_level, difference);
+          trq_math::requantize(level, math.block[v * size + u], qp_in, tu_qp_out, log2_size, pass, new_level,
+                               difference);
           levels_out[u * size + v] = new_level;
           residual[v * size + u] = difference;
         end
       end
 
-      rebuilt = trq_math::inverse_transform(residual, plane, log2_size);
+      math.block = residual;
+      math.inverse_transform(plane, log2_size);
       for (int y = 0; y < size; y++) begin
         for (int x = 0; x < size; x++) begin
-          picture_error[base + (y0 + y) * width + x0 + x] = shortint'(trq_math::clip(-512, 511, rebuilt[y * size + x]));
+          picture_error[base + (y0 + y) * width + x0 + x] = shortint'(trq_math::clip(-512, 511,
+                                                                                      math.block[y * size + x]));
         end
       end
 

@@ -7,6 +7,7 @@ module trq_model_test;
     int failures = 0;
     int checks = 0;
     int unsigned random_state = 32'h1234_5678;
+    trq_math math = new();
 
     function void check(string what, int got, int want);
       checks++;
@@ -16,9 +17,9 @@ module trq_model_test;
       end
     endfunction
 
-    function void check_block(string what, block_t got, int size, int want []);
+    function void check_block(string what, int size, int want []);
       for (int i = 0; i < size * size; i++) begin
-        check($sformatf("%s [%0d][%0d]", what, i / size, i % size), got[i], want[i]);
+        check($sformatf("%s [%0d][%0d]", what, i / size, i % size), math.block[i], want[i]);
       end
     endfunction
 
@@ -29,12 +30,16 @@ module trq_model_test;
       return random_state % range;
     endfunction
 
-    function block_t flat_block(int value);
-      block_t block;
-      foreach (block[i]) begin
-        block[i] = value;
+    function void fill_block(int value);
+      foreach (math.block[i]) begin
+        math.block[i] = value;
       end
-      return block;
+    endfunction
+
+    function int filtered_left(refs_t line, int plane, int log2_size, int mode, bit strong_smooth, int y);
+      math.refs = line;
+      math.filter_refs(plane, log2_size, mode, strong_smooth);
+      return math.ref_left(1 << log2_size, y);
     endfunction
 
     // records
@@ -151,7 +156,6 @@ module trq_model_test;
     // transform matrix
 
     task test_matrix();
-      block_t matrix;
       int row1 [0:15] = '{90, 90, 88, 85, 82, 78, 73, 67, 61, 54, 46, 38, 31, 22, 13, 4};
       int row3 [0:15] = '{90, 82, 67, 46, 22, -4, -31, -54, -73, -85, -90, -88, -78, -61, -38, -13};
       int row31 [0:31] = '{4, -13, 22, -31, 38, -46, 54, -61, 67, -73, 78, -82, 85, -88, 90, -90,
@@ -165,47 +169,47 @@ module trq_model_test;
       int worst_norm;
       int worst_cross;
 
-      matrix = trq_math::transform_matrix(1, 5);
+      math.load_matrix(1, 5);
       for (int k = 0; k < 16; k++) begin
-        check($sformatf("dct32 row 1 col %0d", k), matrix[32 + k], row1[k]);
-        check($sformatf("dct32 row 1 col %0d", 31 - k), matrix[32 + 31 - k], -row1[k]);
-        check($sformatf("dct32 row 3 col %0d", k), matrix[3 * 32 + k], row3[k]);
+        check($sformatf("dct32 row 1 col %0d", k), math.matrix[32 + k], row1[k]);
+        check($sformatf("dct32 row 1 col %0d", 31 - k), math.matrix[32 + 31 - k], -row1[k]);
+        check($sformatf("dct32 row 3 col %0d", k), math.matrix[3 * 32 + k], row3[k]);
       end
       for (int k = 0; k < 32; k++) begin
-        check($sformatf("dct32 row 31 col %0d", k), matrix[31 * 32 + k], row31[k]);
-        check($sformatf("dct32 row 0 col %0d", k), matrix[k], 64);
+        check($sformatf("dct32 row 31 col %0d", k), math.matrix[31 * 32 + k], row31[k]);
+        check($sformatf("dct32 row 0 col %0d", k), math.matrix[k], 64);
       end
       for (int k = 0; k < 8; k++) begin
-        check($sformatf("dct32 row 2 col %0d", k), matrix[2 * 32 + k], row2[k]);
+        check($sformatf("dct32 row 2 col %0d", k), math.matrix[2 * 32 + k], row2[k]);
       end
-      matrix = trq_math::transform_matrix(1, 2);
+      math.load_matrix(1, 2);
       foreach (dct4[i]) begin
-        check($sformatf("dct4 %0d", i), matrix[i], dct4[i]);
+        check($sformatf("dct4 %0d", i), math.matrix[i], dct4[i]);
       end
-      matrix = trq_math::transform_matrix(0, 2);
+      math.load_matrix(0, 2);
       foreach (dst4[i]) begin
-        check($sformatf("dst4 %0d", i), matrix[i], dst4[i]);
+        check($sformatf("dst4 %0d", i), math.matrix[i], dst4[i]);
       end
-      matrix = trq_math::transform_matrix(0, 3);
+      math.load_matrix(0, 3);
       foreach (dct8_row1[i]) begin
-        check($sformatf("dct8 row 1 col %0d", i), matrix[8 + i], dct8_row1[i]);
+        check($sformatf("dct8 row 1 col %0d", i), math.matrix[8 + i], dct8_row1[i]);
       end
 
       // near-orthogonal rows and even or odd symmetry at every size
       for (int log2_size = 2; log2_size <= 5; log2_size++) begin
         int size = 1 << log2_size;
-        matrix = trq_math::transform_matrix(1, log2_size);
+        math.load_matrix(1, log2_size);
         worst_norm = 0;
         worst_cross = 0;
         for (int a = 0; a < size; a++) begin
           for (int k = 0; k < size; k++) begin
-            check($sformatf("dct%0d symmetry row %0d", size, a), matrix[a * size + size - 1 - k],
-                  (a % 2 == 0) ? matrix[a * size + k] : -matrix[a * size + k]);
+            check($sformatf("dct%0d symmetry row %0d", size, a), math.matrix[a * size + size - 1 - k],
+                  (a % 2 == 0) ? math.matrix[a * size + k] : -math.matrix[a * size + k]);
           end
           for (int b = 0; b < size; b++) begin
             dot = 0;
             for (int k = 0; k < size; k++) begin
-              dot += matrix[a * size + k] * matrix[b * size + k];
+              dot += math.matrix[a * size + k] * math.matrix[b * size + k];
             end
             if (a == b) begin
               norm = dot - 4096 * size;
@@ -226,7 +230,6 @@ module trq_model_test;
 
     task test_transforms();
       block_t block;
-      block_t result;
       int dst_flat [0:15] = '{1830, 560, 272, 121,
                               560, 171, 83, 37,
                               272, 83, 41, 18,
@@ -250,55 +253,60 @@ module trq_model_test;
       int worst;
 
       // dc blocks, with saturation of both stages at 32x32
-      result = trq_math::forward_transform(flat_block(100), 1, 3);
-      check("dc 8x8 of 100", result[0], 12800);
+      fill_block(100);
+      math.forward_transform(1, 3);
+      check("dc 8x8 of 100", math.block[0], 12800);
       for (int i = 1; i < 64; i++) begin
-        check($sformatf("dc 8x8 of 100 ac %0d", i), result[i], 0);
+        check($sformatf("dc 8x8 of 100 ac %0d", i), math.block[i], 0);
       end
-      result = trq_math::forward_transform(flat_block(10), 1, 2);
-      check("dc 4x4 chroma of 10", result[0], 1280);
-      result = trq_math::forward_transform(flat_block(-512), 0, 5);
-      check("dc 32x32 of -512", result[0], -32768);
-      check("dc 32x32 of -512 ac", result[1], 0);
-      result = trq_math::forward_transform(flat_block(511), 0, 5);
-      check("dc 32x32 of 511", result[0], 32767);
-      check("dc 32x32 of 511 ac", result[32], 0);
-      result = trq_math::forward_transform(flat_block(16), 0, 2);
-      check_block("dst of flat 16", result, 4, dst_flat);
-      block = flat_block(0);
-      block[0] = 1;
-      result = trq_math::forward_transform(block, 1, 2);
-      check_block("dct of a single sample", result, 4, dct_single);
+      fill_block(10);
+      math.forward_transform(1, 2);
+      check("dc 4x4 chroma of 10", math.block[0], 1280);
+      fill_block(-512);
+      math.forward_transform(0, 5);
+      check("dc 32x32 of -512", math.block[0], -32768);
+      check("dc 32x32 of -512 ac", math.block[1], 0);
+      fill_block(511);
+      math.forward_transform(0, 5);
+      check("dc 32x32 of 511", math.block[0], 32767);
+      check("dc 32x32 of 511 ac", math.block[32], 0);
+      fill_block(16);
+      math.forward_transform(0, 2);
+      check_block("dst of flat 16", 4, dst_flat);
+      fill_block(0);
+      math.block[0] = 1;
+      math.forward_transform(1, 2);
+      check_block("dct of a single sample", 4, dct_single);
 
       // single coefficients
-      block = flat_block(0);
-      block[0] = 64;
-      result = trq_math::inverse_transform(block, 1, 2);
-      check_block("inverse dc 64", result, 4, '{16{1}});
-      block = flat_block(0);
-      block[1] = 100;
-      result = trq_math::inverse_transform(block, 1, 2);
-      check_block("inverse u1 100", result, 4, one_ac);
-      block = flat_block(0);
-      block[0] = 256;
-      result = trq_math::inverse_transform(block, 0, 2);
-      check_block("inverse dst 256", result, 4, dst_single);
-      block = flat_block(0);
-      block[0] = 256;
-      result = trq_math::inverse_transform(block, 1, 2);
-      check_block("inverse dct 256", result, 4, '{16{2}});
-      block = flat_block(0);
-      block[0] = -256;
-      result = trq_math::inverse_transform(block, 2, 2);
-      check_block("inverse dct -256", result, 4, '{16{-2}});
+      fill_block(0);
+      math.block[0] = 64;
+      math.inverse_transform(1, 2);
+      check_block("inverse dc 64", 4, '{16{1}});
+      fill_block(0);
+      math.block[1] = 100;
+      math.inverse_transform(1, 2);
+      check_block("inverse u1 100", 4, one_ac);
+      fill_block(0);
+      math.block[0] = 256;
+      math.inverse_transform(0, 2);
+      check_block("inverse dst 256", 4, dst_single);
+      fill_block(0);
+      math.block[0] = 256;
+      math.inverse_transform(1, 2);
+      check_block("inverse dct 256", 4, '{16{2}});
+      fill_block(0);
+      math.block[0] = -256;
+      math.inverse_transform(2, 2);
+      check_block("inverse dct -256", 4, '{16{-2}});
 
       // first inverse stage saturates on a full first column
-      block = flat_block(0);
+      fill_block(0);
       for (int v = 0; v < 4; v++) begin
-        block[v * 4] = 32767;
+        math.block[v * 4] = 32767;
       end
-      result = trq_math::inverse_transform(block, 1, 2);
-      check_block("inverse saturated column", result, 4, inverse_saturated);
+      math.inverse_transform(1, 2);
+      check_block("inverse saturated column", 4, inverse_saturated);
 
       // The inverse of the forward transform returns 9-bit samples within 1, or within 4 at 16 and 32 points
       // where the matrix is less orthogonal. Samples beyond 9 bits can saturate the first forward stage.
@@ -308,18 +316,23 @@ module trq_model_test;
         int size = 1 << log2_size;
         worst = 0;
         for (int trial = 0; trial < 8; trial++) begin
-          block = flat_block(0);
+          block = '{default: 0};
           for (int i = 0; i < size * size; i++) begin
             block[i] = int'(next_random(512)) - 256;
           end
-          result = trq_math::inverse_transform(trq_math::forward_transform(block, plane, log2_size), plane, log2_size);
+          math.block = block;
+          math.forward_transform(plane, log2_size);
+          math.inverse_transform(plane, log2_size);
           for (int i = 0; i < size * size; i++) begin
-            int difference = result[i] - block[i];
+            int difference = math.block[i] - block[i];
             difference = (difference < 0) ? -difference : difference;
             worst = (difference > worst) ? difference : worst;
           end
         end
         check($sformatf("round trip plane %0d size %0d", plane, size), int'(worst <= ((size > 8) ? 4 : 1)), 1);
+        if (size == 32) begin
+          check("round trip not exact at 32 points", int'(worst > 0), 1);
+        end
       end
     endtask
 
@@ -373,57 +386,63 @@ module trq_model_test;
       refs_t refs;
       bit [128:0] available;
 
+
       // 4x4 line, 0..7 left from the bottom, 8 corner, 9..16 above
       foreach (samples[i]) begin
         samples[i] = 100 + i;
       end
       available = '0;
-      refs = trq_math::substitute_refs(samples, available, 4);
+      math.refs = samples;
+      math.substitute_refs(available, 4);
       for (int i = 0; i < 17; i++) begin
-        check($sformatf("none available ref %0d", i), refs[i], 0);
+        check($sformatf("none available ref %0d", i), math.refs[i], 0);
       end
 
       available = '0;
       available[8] = 1;
-      refs = trq_math::substitute_refs(samples, available, 4);
+      math.refs = samples;
+      math.substitute_refs(available, 4);
       for (int i = 0; i < 17; i++) begin
-        check($sformatf("corner only ref %0d", i), refs[i], 108);
+        check($sformatf("corner only ref %0d", i), math.refs[i], 108);
       end
 
       // above-right segment only (p[4..7][-1] = 113..116)
       available = '0;
       available[16:13] = '1;
-      refs = trq_math::substitute_refs(samples, available, 4);
+      math.refs = samples;
+      math.substitute_refs(available, 4);
       for (int i = 0; i < 13; i++) begin
-        check($sformatf("above-right only ref %0d", i), refs[i], 113);
+        check($sformatf("above-right only ref %0d", i), math.refs[i], 113);
       end
       for (int i = 13; i < 17; i++) begin
-        check($sformatf("above-right only ref %0d", i), refs[i], 100 + i);
+        check($sformatf("above-right only ref %0d", i), math.refs[i], 100 + i);
       end
 
       // left segment only (p[-1][0..3] = 107..104)
       available = '0;
       available[7:4] = '1;
-      refs = trq_math::substitute_refs(samples, available, 4);
+      math.refs = samples;
+      math.substitute_refs(available, 4);
       for (int i = 0; i < 4; i++) begin
-        check($sformatf("left only below-left ref %0d", i), refs[i], 104);
+        check($sformatf("left only below-left ref %0d", i), math.refs[i], 104);
       end
       for (int i = 4; i < 8; i++) begin
-        check($sformatf("left only ref %0d", i), refs[i], 100 + i);
+        check($sformatf("left only ref %0d", i), math.refs[i], 100 + i);
       end
       for (int i = 8; i < 17; i++) begin
-        check($sformatf("left only corner and above ref %0d", i), refs[i], 107);
+        check($sformatf("left only corner and above ref %0d", i), math.refs[i], 107);
       end
 
       // gap in the middle of the above row is filled from its left
       available = '1;
       available[12:9] = '0;
-      refs = trq_math::substitute_refs(samples, available, 4);
+      math.refs = samples;
+      math.substitute_refs(available, 4);
       for (int i = 9; i < 13; i++) begin
-        check($sformatf("above gap ref %0d", i), refs[i], 108);
+        check($sformatf("above gap ref %0d", i), math.refs[i], 108);
       end
-      check("above gap keeps the corner", refs[8], 108);
-      check("above gap keeps above-right", refs[13], 113);
+      check("above gap keeps the corner", math.refs[8], 108);
+      check("above gap keeps above-right", math.refs[13], 113);
 
       // [1 2 1] on 8x8 planar, with a spike, a negative spike and the corner
       foreach (refs[i]) begin
@@ -436,33 +455,34 @@ module trq_model_test;
       refs[17] = 4;
       refs[0] = 40;
       refs[32] = -40;
-      samples = trq_math::filter_refs(refs, 0, 3, MODE_PLANAR, 0);
-      check("smooth spike", trq_math::ref_left(samples, 8, 3), 50);
-      check("smooth spike above", trq_math::ref_left(samples, 8, 2), 25);
-      check("smooth spike below", trq_math::ref_left(samples, 8, 4), 25);
-      check("smooth negative spike", trq_math::ref_left(samples, 8, 6), -1);
-      check("smooth negative spike neighbour", trq_math::ref_left(samples, 8, 7), -1);
-      check("smooth negative spike other neighbour", trq_math::ref_left(samples, 8, 5), -1);
-      check("smooth corner", trq_math::ref_left(samples, 8, -1), 3);
-      check("smooth keeps bottom end", trq_math::ref_left(samples, 8, 15), 40);
-      check("smooth next to bottom end", trq_math::ref_left(samples, 8, 14), 10);
-      check("smooth keeps right end", trq_math::ref_above(samples, 8, 15), -40);
-      check("smooth next to right end", trq_math::ref_above(samples, 8, 14), -10);
+      math.refs = refs;
+      math.filter_refs(0, 3, MODE_PLANAR, 0);
+      check("smooth spike", math.ref_left(8, 3), 50);
+      check("smooth spike above", math.ref_left(8, 2), 25);
+      check("smooth spike below", math.ref_left(8, 4), 25);
+      check("smooth negative spike", math.ref_left(8, 6), -1);
+      check("smooth negative spike neighbour", math.ref_left(8, 7), -1);
+      check("smooth negative spike other neighbour", math.ref_left(8, 5), -1);
+      check("smooth corner", math.ref_left(8, -1), 3);
+      check("smooth keeps bottom end", math.ref_left(8, 15), 40);
+      check("smooth next to bottom end", math.ref_left(8, 14), 10);
+      check("smooth keeps right end", math.ref_above(8, 15), -40);
+      check("smooth next to right end", math.ref_above(8, 14), -10);
 
       // filtering is off for chroma, DC, 4x4, and near-vertical or near-horizontal modes
-      check("no smoothing chroma", trq_math::ref_left(trq_math::filter_refs(refs, 1, 3, MODE_PLANAR, 0), 8, 3), 100);
-      check("no smoothing dc", trq_math::ref_left(trq_math::filter_refs(refs, 0, 3, MODE_DC, 0), 8, 3), 100);
-      check("no smoothing 8x8 mode 19", trq_math::ref_left(trq_math::filter_refs(refs, 0, 3, 19, 0), 8, 3), 100);
-      check("smoothing 8x8 mode 18", trq_math::ref_left(trq_math::filter_refs(refs, 0, 3, 18, 0), 8, 3), 50);
-      check("no smoothing 16x16 mode 11", trq_math::ref_left(trq_math::filter_refs(refs, 0, 4, 11, 0), 16, 19), 100);
-      check("smoothing 16x16 mode 12", trq_math::ref_left(trq_math::filter_refs(refs, 0, 4, 12, 0), 16, 19), 50);
-      check("smoothing 16x16 mode 24", trq_math::ref_left(trq_math::filter_refs(refs, 0, 4, 24, 0), 16, 19), 50);
+      check("no smoothing chroma", filtered_left(refs, 1, 3, MODE_PLANAR, 0, 3), 100);
+      check("no smoothing dc", filtered_left(refs, 0, 3, MODE_DC, 0, 3), 100);
+      check("no smoothing 8x8 mode 19", filtered_left(refs, 0, 3, 19, 0, 3), 100);
+      check("smoothing 8x8 mode 18", filtered_left(refs, 0, 3, 18, 0, 3), 50);
+      check("no smoothing 16x16 mode 11", filtered_left(refs, 0, 4, 11, 0, 19), 100);
+      check("smoothing 16x16 mode 12", filtered_left(refs, 0, 4, 12, 0, 19), 50);
+      check("smoothing 16x16 mode 24", filtered_left(refs, 0, 4, 24, 0, 19), 50);
       foreach (refs[i]) begin
         refs[i] = 0;
       end
       refs[30] = 100;
-      check("no smoothing 32x32 mode 26", trq_math::ref_left(trq_math::filter_refs(refs, 0, 5, 26, 0), 32, 33), 100);
-      check("smoothing 32x32 mode 27", trq_math::ref_left(trq_math::filter_refs(refs, 0, 5, 27, 0), 32, 33), 50);
+      check("no smoothing 32x32 mode 26", filtered_left(refs, 0, 5, 26, 0, 33), 100);
+      check("smoothing 32x32 mode 27", filtered_left(refs, 0, 5, 27, 0, 33), 50);
 
       // strong smoothing from corner 0, p[-1][63] = 64 and p[63][-1] = -64
       foreach (refs[i]) begin
@@ -471,41 +491,41 @@ module trq_model_test;
       refs[64] = 0;
       refs[0] = 64;
       refs[128] = -64;
-      samples = trq_math::filter_refs(refs, 0, 5, 2, 1);
+      math.refs = refs;
+      math.filter_refs(0, 5, 2, 1);
       for (int i = 0; i < 63; i++) begin
-        check($sformatf("strong left %0d", i), trq_math::ref_left(samples, 32, i), i + 1);
-        check($sformatf("strong above %0d", i), trq_math::ref_above(samples, 32, i), -(i + 1));
+        check($sformatf("strong left %0d", i), math.ref_left(32, i), i + 1);
+        check($sformatf("strong above %0d", i), math.ref_above(32, i), -(i + 1));
       end
-      check("strong left end", trq_math::ref_left(samples, 32, 63), 64);
-      check("strong above end", trq_math::ref_above(samples, 32, 63), -64);
-      check("strong corner", trq_math::ref_left(samples, 32, -1), 0);
-      samples = trq_math::filter_refs(refs, 0, 4, 2, 1);
-      check("strong bit ignored at 16x16", trq_math::ref_left(samples, 16, 5),
+      check("strong left end", math.ref_left(32, 63), 64);
+      check("strong above end", math.ref_above(32, 63), -64);
+      check("strong corner", math.ref_left(32, -1), 0);
+      math.refs = refs;
+      math.filter_refs(0, 4, 2, 1);
+      check("strong bit ignored at 16x16", math.ref_left(16, 5),
             (refs[25] + 2 * refs[26] + refs[27] + 2) >>> 2);
-      samples = trq_math::filter_refs(refs, 1, 5, 2, 1);
-      check("strong bit ignored for chroma", trq_math::ref_left(samples, 32, 5), refs[58]);
+      math.refs = refs;
+      math.filter_refs(1, 5, 2, 1);
+      check("strong bit ignored for chroma", math.ref_left(32, 5), refs[58]);
     endtask
 
     // prediction
 
-    function refs_t sides(int size, int corner, int above [], int left []);
-      refs_t refs;
-      foreach (refs[i]) begin
-        refs[i] = 0;
+    function void set_sides(int size, int corner, int above [], int left []);
+      foreach (math.refs[i]) begin
+        math.refs[i] = 0;
       end
-      refs[2 * size] = corner;
+      math.refs[2 * size] = corner;
       for (int i = 0; i < 2 * size; i++) begin
-        refs[2 * size - 1 - i] = left[i];
-        refs[2 * size + 1 + i] = above[i];
+        math.refs[2 * size - 1 - i] = left[i];
+        math.refs[2 * size + 1 + i] = above[i];
       end
-      return refs;
     endfunction
 
     task test_prediction();
       refs_t refs;
       refs_t mirrored;
       block_t pred;
-      block_t other;
       int above [64];
       int left [64];
       int planar4 [0:15] = '{6, 7, 7, 8, 6, 6, 7, 7, 5, 6, 6, 7, 5, 5, 6, 6};
@@ -515,7 +535,6 @@ module trq_model_test;
       int dc_luma [0:15] = '{10, 13, 13, 13, 8, 10, 10, 10, 8, 10, 10, 10, 8, 10, 10, 10};
       int dc_negative [0:15] = '{-10, -12, -12, -12, -7, -10, -10, -10, -7, -10, -10, -10, -7, -10, -10, -10};
       int edge26 [0:15] = '{11, 10, 10, 10, 7, 10, 10, 10, 9, 10, 10, 10, 59, 10, 10, 10};
-      int want [0:1023];
       int angle;
       int error;
       int worst;
@@ -524,51 +543,60 @@ module trq_model_test;
       int offset;
 
       // dc, chroma and luma with edge filter
-      refs = sides(4, 0, '{8, 8, 8, 8, 8, 8, 8, 8}, '{4, 4, 4, 4, 4, 4, 4, 4});
-      check_block("dc chroma", trq_math::predict(refs, 1, 2, MODE_DC), 4, '{16{6}});
-      check_block("planar chroma", trq_math::predict(refs, 2, 2, MODE_PLANAR), 4, planar4);
-      refs = sides(4, 0, '{0, 0, 0, 0, 32, 0, 0, 0}, '{0, 0, 0, 0, 16, 0, 0, 0});
-      check_block("planar from the far corners", trq_math::predict(refs, 1, 2, MODE_PLANAR), 4, planar_corners);
-      refs = sides(4, 0, '{20, 20, 20, 20, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0, 0, 0});
-      check_block("dc luma", trq_math::predict(refs, 0, 2, MODE_DC), 4, dc_luma);
-      refs = sides(4, 0, '{-20, -20, -20, -20, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0, 0, 0});
-      check_block("dc luma negative", trq_math::predict(refs, 0, 2, MODE_DC), 4, dc_negative);
-      refs = sides(32, 0, '{64{20}}, '{64{0}});
-      check_block("dc luma 32x32 unfiltered", trq_math::predict(refs, 0, 5, MODE_DC), 32, '{1024{10}});
+      set_sides(4, 0, '{8, 8, 8, 8, 8, 8, 8, 8}, '{4, 4, 4, 4, 4, 4, 4, 4});
+      math.predict(1, 2, MODE_DC);
+      check_block("dc chroma", 4, '{16{6}});
+      math.predict(2, 2, MODE_PLANAR);
+      check_block("planar chroma", 4, planar4);
+      set_sides(4, 0, '{0, 0, 0, 0, 32, 0, 0, 0}, '{0, 0, 0, 0, 16, 0, 0, 0});
+      math.predict(1, 2, MODE_PLANAR);
+      check_block("planar from the far corners", 4, planar_corners);
+      set_sides(4, 0, '{20, 20, 20, 20, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0, 0, 0});
+      math.predict(0, 2, MODE_DC);
+      check_block("dc luma", 4, dc_luma);
+      set_sides(4, 0, '{-20, -20, -20, -20, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0, 0, 0});
+      math.predict(0, 2, MODE_DC);
+      check_block("dc luma negative", 4, dc_negative);
+      set_sides(32, 0, '{64{20}}, '{64{0}});
+      math.predict(0, 5, MODE_DC);
+      check_block("dc luma 32x32 unfiltered", 32, '{1024{10}});
 
       // angular by hand, chroma 4x4
-      refs = sides(4, 0, '{10, 20, 30, 40, 50, 60, 70, 80}, '{-10, -20, -30, -40, -50, -60, -70, -80});
-      check_block("mode 23", trq_math::predict(refs, 1, 2, 23), 4, mode23);
-      check_block("mode 21", trq_math::predict(refs, 1, 2, 21), 4, mode21);
-      pred = trq_math::predict(refs, 1, 2, 2);
+      set_sides(4, 0, '{10, 20, 30, 40, 50, 60, 70, 80}, '{-10, -20, -30, -40, -50, -60, -70, -80});
+      math.predict(1, 2, 23);
+      check_block("mode 23", 4, mode23);
+      math.predict(1, 2, 21);
+      check_block("mode 21", 4, mode21);
+      math.predict(1, 2, 2);
       for (int y = 0; y < 4; y++) begin
         for (int x = 0; x < 4; x++) begin
-          check($sformatf("mode 2 [%0d][%0d]", y, x), pred[y * 4 + x], -10 * (x + y + 2));
+          check($sformatf("mode 2 [%0d][%0d]", y, x), math.block[y * 4 + x], -10 * (x + y + 2));
         end
       end
-      pred = trq_math::predict(refs, 1, 2, 34);
+      math.predict(1, 2, 34);
       for (int y = 0; y < 4; y++) begin
         for (int x = 0; x < 4; x++) begin
-          check($sformatf("mode 34 [%0d][%0d]", y, x), pred[y * 4 + x], 10 * (x + y + 2));
+          check($sformatf("mode 34 [%0d][%0d]", y, x), math.block[y * 4 + x], 10 * (x + y + 2));
         end
       end
 
       // edge filter of mode 26 without the sample clip, then the 10-bit clip
-      refs = sides(4, 1, '{10, 10, 10, 10, 10, 10, 10, 10}, '{3, -4, 0, 100, 0, 0, 0, 0});
-      check_block("mode 26 edge", trq_math::predict(refs, 0, 2, 26), 4, edge26);
-      pred = trq_math::predict(refs, 1, 2, 26);
-      check("mode 26 no edge for chroma", pred[12], 10);
-      refs = sides(4, -512, '{511, 0, 0, 0, 0, 0, 0, 0}, '{511, 511, 511, 511, 0, 0, 0, 0});
-      pred = trq_math::predict(refs, 0, 2, 26);
-      check("mode 26 edge clipped high", pred[4], 511);
-      refs = sides(4, 511, '{0, 0, 0, 0, 0, 0, 0, 0}, '{-512, -512, -512, -512, 0, 0, 0, 0});
-      pred = trq_math::predict(refs, 0, 2, 10);
-      check("mode 10 edge clipped low", pred[3], -512);
-      check("mode 10 edge clipped at corner", pred[0], -512);
-      check("mode 10 below the edge", pred[8], -512);
-      refs = sides(4, 100, '{0, 0, 0, 0, 0, 0, 0, 0}, '{-400, -400, -400, -400, 0, 0, 0, 0});
-      pred = trq_math::predict(refs, 0, 2, 10);
-      check("mode 10 edge", pred[1], -400 + ((0 - 100) >>> 1));
+      set_sides(4, 1, '{10, 10, 10, 10, 10, 10, 10, 10}, '{3, -4, 0, 100, 0, 0, 0, 0});
+      math.predict(0, 2, 26);
+      check_block("mode 26 edge", 4, edge26);
+      math.predict(1, 2, 26);
+      check("mode 26 no edge for chroma", math.block[12], 10);
+      set_sides(4, -512, '{511, 0, 0, 0, 0, 0, 0, 0}, '{511, 511, 511, 511, 0, 0, 0, 0});
+      math.predict(0, 2, 26);
+      check("mode 26 edge clipped high", math.block[4], 511);
+      set_sides(4, 511, '{0, 0, 0, 0, 0, 0, 0, 0}, '{-512, -512, -512, -512, 0, 0, 0, 0});
+      math.predict(0, 2, 10);
+      check("mode 10 edge clipped low", math.block[3], -512);
+      check("mode 10 edge clipped at corner", math.block[0], -512);
+      check("mode 10 below the edge", math.block[8], -512);
+      set_sides(4, 100, '{0, 0, 0, 0, 0, 0, 0, 0}, '{-400, -400, -400, -400, 0, 0, 0, 0});
+      math.predict(0, 2, 10);
+      check("mode 10 edge", math.block[1], -400 + ((0 - 100) >>> 1));
 
       // Every angular mode is run on a linear ramp at every chroma size. The prediction is exact where the
       // projection of the other side lands on whole samples, and close to the ramp otherwise.
@@ -583,17 +611,18 @@ module trq_model_test;
             above[i] = 32 * i - angle + offset;
             left[i] = -32 + angle * i + offset;
           end
-          refs = sides(size, -32 - angle + offset, above, left);
           if (mode < 18) begin
-            refs = sides(size, -32 - angle + offset, left, above);
+            set_sides(size, -32 - angle + offset, left, above);
+          end else begin
+            set_sides(size, -32 - angle + offset, above, left);
           end
-          pred = trq_math::predict(refs, 1, log2_size, mode);
+          math.predict(1, log2_size, mode);
           worst = 0;
           for (int y = 0; y < size; y++) begin
             for (int x = 0; x < size; x++) begin
               int along = (mode < 18) ? y : x;
               int across = (mode < 18) ? x : y;
-              error = pred[y * size + x] - trq_math::clip(-512, 511, 32 * along + angle * across + offset);
+              error = math.block[y * size + x] - trq_math::clip(-512, 511, 32 * along + angle * across + offset);
               error = (error < 0) ? -error : error;
               worst = (error > worst) ? error : worst;
             end
@@ -616,12 +645,15 @@ module trq_model_test;
           for (int i = 0; i <= 4 * size; i++) begin
             mirrored[i] = refs[4 * size - i];
           end
-          pred = trq_math::predict(refs, 0, log2_size, mode);
-          other = trq_math::predict(mirrored, 0, log2_size, 36 - mode);
+          math.refs = refs;
+          math.predict(0, log2_size, mode);
+          pred = math.block;
+          math.refs = mirrored;
+          math.predict(0, log2_size, 36 - mode);
           worst = 0;
           for (int y = 0; y < size; y++) begin
             for (int x = 0; x < size; x++) begin
-              worst += int'(pred[y * size + x] != other[x * size + y]);
+              worst += int'(pred[y * size + x] != math.block[x * size + y]);
             end
           end
           check($sformatf("mirror mode %0d size %0d", mode, size), worst, 0);
@@ -634,7 +666,7 @@ module trq_model_test;
     task test_records();
       trq_model model = new();
       block_t levels;
-      block_t zero = flat_block(0);
+      block_t zero = '{default: 0};
       logic [127:0] header;
       logic [127:0] data;
       int samples;
@@ -873,7 +905,7 @@ module trq_model_test;
 
             mode = int'(next_random(35));
             qp = 20 + int'(next_random(20));
-            levels = flat_block(0);
+            levels = '{default: 0};
             for (int i = 0; i < size * size; i++) begin
               int u = i / size;
               int v = i % size;
