@@ -130,7 +130,7 @@ if {[llength $misplaced]} {
 # macros
 # Pins lie on the west edge in R0. The cells on each macro's signal nets must sit on its pin side.
 set pin_side_window 15.0
-set expected {u_nbr.u_line_y0* MY u_nbr.u_line_y1* R0 u_nbr.u_line_cb* MY u_nbr.u_line_cr* R0 u_nbr.u_nbr_ram* R0 u_fwd.u_tpose_ram* R0 u_unpack.u_level_ram* MY u_inv.u_tpose_ram* R0}
+set expected {u_nbr.u_line_y0* MY u_nbr.u_line_y1* R0 u_nbr.u_line_cb* MY u_nbr.u_line_cr* R0 u_nbr.u_nbr_ram* R0 u_fwd.u_tpose_ram* MY u_unpack.u_level_ram* MY u_inv.u_tpose_ram* R0}
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach inst [$block getInsts] {
@@ -242,6 +242,27 @@ proc clock_port {net} {
   }
   return ""
 }
+# the next scan input or the scan port, through the buffers that repair put in
+proc follow {net port_net} {
+  set nets [list $net]
+  set reached 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq $port_net} {
+      set reached 1
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [list [$iterm getInst] $reached]
+      }
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  list NULL $reached
+}
+
 set scan_flops {}
 set plain_flops {}
 foreach inst [$block getInsts] {
@@ -262,16 +283,7 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
   set length 0
   set last NULL
   while {1} {
-    set next NULL
-    set buffer NULL
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
-      if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} { set buffer [$iterm getInst] }
-    }
-    if {$next eq "NULL" && $buffer ne "NULL" && $net ne $out_net} {
-      set net [[$buffer findITerm Y] getNet]
-      continue
-    }
+    lassign [follow $net $out_net] next reached
     if {$next eq "NULL"} break
     set here [clock_port [[$next findITerm CLK] getNet]]
     if {$domain eq ""} { set domain $here }
@@ -284,13 +296,8 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
     set last $next
     set net [[$next findITerm QN] getNet]
   }
-  while {$net ne $out_net} {
-    set buffer NULL
-    foreach iterm [$net getITerms] {
-      if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} { set buffer [$iterm getInst] }
-    }
-    if {$buffer eq "NULL"} break
-    set net [[$buffer findITerm Y] getNet]
+  if {[lindex [follow $net $out_net] 1]} {
+    set net $out_net
   }
   if {$net ne $out_net} {
     lappend chain_problems "chain $index does not end on scan_out\[$index\]"
