@@ -36,8 +36,8 @@ package trq_model_pkg;
   localparam int MODE_DC = 1;
 
   // The steps work in place on the object's own block and reference line, and none passes an unpacked
-  // array out. Verilator 5.046 folded a caller's loop counter to its initial value around calls that
-  // returned or wrote back an unpacked array.
+  // array out. Around functions that returned or wrote back an unpacked array, Verilator 5.046 folded a
+  // caller's loop counter to its initial value and read stale array values.
   class trq_math;
 
     block_t block;
