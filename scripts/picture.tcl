@@ -18,4 +18,4 @@ set view {
   gui::set_display_controls "Misc/Instances/names" visible false
   gui::fit
 }
-gui::show "$view; save_image -resolution 0.2 $::env(PICTURE)" false
+gui::show "$view; save_image -resolution 0.25 $::env(PICTURE)" false

@@ -1,0 +1,73 @@
+Runs
+====
+
+Each row is one run of the flow on the full design at ``TRANSFORM_WIDTH`` = 4. Timing is
+setup in mode ``func`` at SS with 5% derates and 30 ps of uncertainty, with ideal clocks
+and placement parasitics, so it is an estimate ahead of the clock tree and routing.
+Hold is at SS under ideal clocks. Area is the cell area that placement reports,
+macros included. Runs that decided something have a record of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 12 9 9 7 11 12
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (µm²)
+     - Record
+   * - synth-1
+     - synthesis
+     - +0 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 28,808
+     - `synthesis at W = 4 <synth_w4.rst>`_
+   * - place-1
+     - detailed placement
+     - -588.4
+     - -535,092
+     - not run
+     - not run
+     - not run
+     - 32,014
+     - `scan chain split <place_chains.rst>`_
+   * - place-2
+     - detailed placement
+     - -129.3
+     - -33,999
+     - not run
+     - not run
+     - not run
+     - 31,840
+     - `scan chain split <place_chains.rst>`_
+   * - place-3
+     - detailed placement
+     - -147.5
+     - -47,884
+     - not run
+     - not run
+     - not run
+     - 31,942
+     - `transpose SRAM orientation <place_fwd_tpose.rst>`_
+   * - place-4
+     - detailed placement
+     - -104.7
+     - -26,785
+     - +24.8
+     - not run
+     - not run
+     - 32,046
+     - `placement timing <place_timing.rst>`_
+
+Global routing, detailed routing and DRC have not been run, so overflow and the DRC
+count are empty. Runs synth-1 to place-3 read the RTL as it stood in the checkout
+when the top first elaborated, with changes that were not yet committed. Run place-4
+reads the committed RTL, up to the commit that keeps reconstruction's saved-sample
+inputs named ``save_valid`` and ``save_data``.
