@@ -90,7 +90,7 @@ module trq_fwd_xform #(
   logic start_dst;
   logic [9:0] gather_value [32];
 
-  assign pred_ready = (!gather_full || gather_release) && desc_count != 3'(DESC_DEPTH);
+  assign pred_ready = (!gather_full || gather_release) && (!pred_first || desc_count != 3'(DESC_DEPTH));
   assign pred_take = pred_valid && pred_ready;
   assign desc_push = pred_take && pred_first;
 
@@ -267,7 +267,7 @@ module trq_fwd_xform #(
   assign second_go = second_has && second_credit;
 
   // a 4x4 block starts in the cycle its last beat arrives, reading that beat around the gather
-  assign block_from_beat = pred_valid && !gather_full && desc_count != 3'(DESC_DEPTH) && beat_vector_end && beat_block;
+  assign block_from_beat = pred_valid && !gather_full && (!pred_first || desc_count != 3'(DESC_DEPTH)) && beat_vector_end && beat_block;
   assign block_start = (gather_full ? gather_block : block_from_beat) && open_units == 0 && !block_busy
                      && !output_block_reserved;
   assign start_dst = gather_full ? gather_dst : beat_dst;

@@ -78,7 +78,7 @@ module trq_inv_xform #(
   logic start_dst;
   logic [15:0] gather_value [32];
 
-  assign dres_ready = (!gather_full || gather_release) && desc_count != 3'(DESC_DEPTH);
+  assign dres_ready = (!gather_full || gather_release) && (!dres_first || desc_count != 3'(DESC_DEPTH));
   assign dres_take = dres_valid && dres_ready;
   assign desc_push = dres_take && dres_first;
 
@@ -268,7 +268,7 @@ module trq_inv_xform #(
   assign second_go = second_has && second_credit;
 
   // a 4x4 block starts in the cycle its last beat arrives, reading that beat around the gather
-  assign block_from_beat = dres_valid && !gather_full && desc_count != 3'(DESC_DEPTH) && beat_vector_end && beat_block;
+  assign block_from_beat = dres_valid && !gather_full && (!dres_first || desc_count != 3'(DESC_DEPTH)) && beat_vector_end && beat_block;
   assign block_start = (gather_full ? gather_block : block_from_beat) && open_units == 0 && !block_busy
                      && !output_block_reserved;
   assign start_dst = gather_full ? gather_dst : beat_dst;

@@ -27,6 +27,7 @@ module trq_xform_tpose #(
 );
 
   localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
 
   typedef logic [2:0] bit_map_t [8];
 
@@ -76,8 +77,8 @@ module trq_xform_tpose #(
   logic [7:0] queue_index [QUEUE_DEPTH];
   logic [2:0] queue_log2_size [QUEUE_DEPTH];
   logic queue_last [QUEUE_DEPTH];
-  logic [2:0] queue_head;
-  logic [2:0] queue_tail;
+  logic [QUEUE_BITS - 1:0] queue_head;
+  logic [QUEUE_BITS - 1:0] queue_tail;
   logic queue_pop;
 
   always_ff @(posedge clk) begin
@@ -96,59 +97,137 @@ module trq_xform_tpose #(
       queue_count <= '0;
     end else begin
       if (push_valid) begin
-        queue_tail <= queue_tail + 3'd1;
+        queue_tail <= queue_tail + 1'b1;
       end
       if (queue_pop) begin
-        queue_head <= queue_head + 3'd1;
+        queue_head <= queue_head + 1'b1;
       end
       queue_count <= queue_count + 4'(push_valid) - 4'(queue_pop);
     end
   end
 
+  // Placement. Addresses are a bit permutation of an index, XORed with a
+  // constant first. A 32x32 block is written over the read order of the blocks
+  // before it (the frame); its own read order becomes the next frame. Smaller
+  // blocks take aligned windows of the frame in turn, laid out in their read
+  // order, so the next 32x32 block can reuse the frame in the order it is freed.
+  bit_map_t frame_map;
+  logic [7:0] frame_flip;
+  logic [8:0] extent;
+  logic place_first;
+
+  bit_map_t block_map;
+  logic [7:0] block_flip;
+  logic block_big;
+  logic [2:0] block_log2_size;
+
+  bit_map_t place_map;
+  logic [7:0] place_flip;
+  logic place_big;
+  logic [8:0] place_base;
+  logic [8:0] place_words;
+  logic [7:0] place_address;
+  logic [2:0] head_log2_size;
+  logic [7:0] head_index;
+
+  assign head_log2_size = queue_log2_size[queue_head];
+  assign head_index = queue_index[queue_head];
+
+  function automatic logic [7:0] rotate_right(logic [7:0] value, logic [2:0] log2_size);
+    logic [7:0] result;
+    logic [3:0] width;
+    logic [3:0] shift;
+    width = {log2_size, 1'b0} - 4'd2;
+    shift = {1'b0, log2_size} - 4'd2;
+    result = value;
+    for (int position = 0; position < 8; position++) begin
+      if (4'(position) < width) begin
+        result[position] = value[(4'(position) + shift < width) ? 3'(4'(position) + shift)
+                                                                 : 3'(4'(position) + shift - width)];
+      end
+    end
+    return result;
+  endfunction
+
+  always_comb begin
+    logic [8:0] aligned;
+    place_big = head_log2_size == 3'd5;
+    place_words = 9'd1 << ({head_log2_size, 1'b0} - 4'd2);
+    aligned = (extent + place_words - 9'd1) & ~(place_words - 9'd1);
+    if (place_big) begin
+      if (extent == 9'd0 || extent > 9'd128) begin
+        place_base = 9'd0;
+      end else if (extent > 9'd64) begin
+        place_base = 9'd128;
+      end else begin
+        place_base = 9'd64;
+      end
+    end else if (aligned + place_words > 9'd256) begin
+      place_base = 9'd0;
+    end else begin
+      place_base = aligned;
+    end
+    if (place_first) begin
+      place_map = frame_map;
+      place_flip = frame_flip ^ place_base[7:0];
+    end else begin
+      place_map = block_map;
+      place_flip = block_flip;
+    end
+    if (place_first ? place_big : block_big) begin
+      place_address = permute(place_map, head_index ^ place_flip);
+    end else begin
+      place_address = permute(place_map, rotate_right(head_index, head_log2_size) ^ place_flip);
+    end
+  end
+
+  // write stage, one word with its address waiting for the port
+  logic stage_valid;
+  logic [63:0] stage_word;
+  logic [7:0] stage_address;
+  logic stage_last;
+  logic stage_load;
+
   // blocks written and not yet read out
-  bit_map_t write_map;
-  bit_map_t block_map [2];
-  logic [2:0] block_log2_size [2];
-  logic [1:0] block_count;
+  bit_map_t read_map [4];
+  logic [7:0] read_flip [4];
+  logic read_big [4];
+  logic [2:0] read_log2_size [4];
+  logic [1:0] read_head;
+  logic [1:0] read_tail;
+  logic [2:0] block_count;
   logic [7:0] read_step;
   logic block_done;
   logic [8:0] head_words;
+  logic [255:0] busy;
 
-  assign head_words = 9'd1 << ({block_log2_size[0], 1'b0} - 4'd2);
+  assign head_words = 9'd1 << ({read_log2_size[read_head], 1'b0} - 4'd2);
 
   // write permission
   logic write_request;
-  logic [7:0] write_index;
+  logic [7:0] read_address;
 
-  assign write_index = queue_index[queue_head];
-
-  always_comb begin
-    write_request = 1'b0;
-    if (queue_count != 0) begin
-      if (block_count == 0) begin
-        write_request = 1'b1;
-      end else if (block_count == 1) begin
-        write_request = ({1'b0, write_index} >= head_words) || (read_step > write_index);
-      end
-    end
-  end
+  assign write_request = stage_valid && !busy[stage_address] && (!stage_last || block_count != 3'd4);
 
   // read permission
   logic [1:0] bank_full;
   logic fill_bank;
   logic read_request;
-  logic [2:0] head_log2_size;
+  logic [2:0] read_size;
   logic [4:0] read_element;
   logic [2:0] read_group;
   logic read_group_end;
   logic read_block_end;
 
-  assign head_log2_size = block_log2_size[0];
-  assign read_element = read_step[4:0] & 5'((6'd1 << head_log2_size) - 6'd1);
-  assign read_group = 3'(read_step >> head_log2_size);
-  assign read_group_end = read_element == 5'((6'd1 << head_log2_size) - 6'd1);
+  assign read_size = read_log2_size[read_head];
+  assign read_element = read_step[4:0] & 5'((6'd1 << read_size) - 6'd1);
+  assign read_group = 3'(read_step >> read_size);
+  assign read_group_end = read_element == 5'((6'd1 << read_size) - 6'd1);
   assign read_block_end = {1'b0, read_step} == head_words - 9'd1;
   assign read_request = (block_count != 0) && !bank_full[fill_bank];
+  assign read_address = permute(read_map[read_head],
+                                (read_big[read_head] ? {read_step[4:0], read_step[7:5]} : read_step)
+                                ^ read_flip[read_head]);
 
   // port arbitration, alternating when both ask
   // Reads fill a whole bank at a time, so a fixed read priority would hold
@@ -162,7 +241,8 @@ module trq_xform_tpose #(
     grant_read = read_request && !grant_write;
   end
 
-  assign queue_pop = grant_write;
+  assign queue_pop = stage_load;
+  assign stage_load = queue_count != 0 && (!stage_valid || grant_write);
   assign block_done = grant_read && read_block_end;
 
   always_ff @(posedge clk) begin
@@ -175,44 +255,91 @@ module trq_xform_tpose #(
 
   assign ram_ce = grant_write || grant_read;
   assign ram_we = grant_write;
-  assign ram_addr = grant_write ? permute(write_map, write_index) : permute(block_map[0], read_step);
-  assign ram_wdata = queue_word[queue_head];
+  assign ram_addr = grant_write ? stage_address : read_address;
+  assign ram_wdata = stage_word;
 
-  // address maps
-  bit_map_t next_map;
+  always_ff @(posedge clk) begin
+    if (stage_load) begin
+      stage_word <= queue_word[queue_head];
+      stage_address <= place_address;
+      stage_last <= queue_last[queue_head];
+    end
+  end
 
-  assign next_map = compose(write_map, queue_log2_size[queue_head]);
+  // a word's address stays busy from its write until its read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= '0;
+    end else begin
+      for (int address = 0; address < 256; address++) begin
+        if (grant_write && stage_address == 8'(address)) begin
+          busy[address] <= 1'b1;
+        end else if (grant_read && read_address == 8'(address)) begin
+          busy[address] <= 1'b0;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int position = 0; position < 8; position++) begin
-        write_map[position] <= 3'(position);
+        frame_map[position] <= 3'(position);
       end
+      frame_flip <= '0;
+      extent <= '0;
+      place_first <= 1'b1;
+      stage_valid <= 1'b0;
       block_count <= '0;
+      read_head <= '0;
+      read_tail <= '0;
       read_step <= '0;
     end else begin
-      if (grant_write && queue_last[queue_head]) begin
-        write_map <= next_map;
+      if (stage_load) begin
+        stage_valid <= 1'b1;
+      end else if (grant_write) begin
+        stage_valid <= 1'b0;
       end
 
-      if (block_done) begin
-        block_map[0] <= block_map[1];
-        block_log2_size[0] <= block_log2_size[1];
+      if (stage_load) begin
+        place_first <= queue_last[queue_head];
       end
-      if (grant_write && queue_last[queue_head]) begin
-        if (block_count == 0 || (block_count == 1 && block_done)) begin
-          block_map[0] <= next_map;
-          block_log2_size[0] <= queue_log2_size[queue_head];
+      if (stage_load && place_first) begin
+        if (place_big) begin
+          frame_map <= compose(frame_map, 3'd5);
+          frame_flip <= {place_flip[2:0], place_flip[7:3]};
+          extent <= '0;
         end else begin
-          block_map[1] <= next_map;
-          block_log2_size[1] <= queue_log2_size[queue_head];
+          extent <= place_base + place_words;
         end
       end
-      block_count <= block_count + 2'(grant_write && queue_last[queue_head]) - 2'(block_done);
+
+      if (grant_write && stage_last) begin
+        read_tail <= read_tail + 2'd1;
+      end
+      if (block_done) begin
+        read_head <= read_head + 2'd1;
+      end
+      block_count <= block_count + 3'(grant_write && stage_last) - 3'(block_done);
 
       if (grant_read) begin
         read_step <= read_block_end ? 8'd0 : read_step + 8'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_load && place_first) begin
+      block_map <= place_map;
+      block_flip <= place_flip;
+      block_big <= place_big;
+      block_log2_size <= head_log2_size;
+    end
+    if (grant_write && stage_last) begin
+      read_map[read_tail] <= block_map;
+      read_flip[read_tail] <= block_flip;
+      read_big[read_tail] <= block_big;
+      read_log2_size[read_tail] <= block_log2_size;
     end
   end
 
@@ -240,11 +367,11 @@ module trq_xform_tpose #(
   always_ff @(posedge clk) begin
     if (grant_read) begin
       fill_target <= fill_bank;
-      fill_position <= position_of(read_element, head_log2_size);
+      fill_position <= position_of(read_element, read_size);
       fill_end <= read_group_end;
       fill_group <= read_group;
       fill_last_group <= read_block_end;
-      fill_log2_size <= head_log2_size;
+      fill_log2_size <= read_size;
     end
   end
 
