@@ -47,7 +47,32 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "trq_tb",
+    "files": [
+      "model/trq_model_pkg.sv",
+      "tb/trq_stim_pkg.sv",
+      "tb/trq_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=small",
+      "+test=r1_layout +seed=2",
+      "+test=ctu_rows +seed=3",
+      "+test=width3840 +seed=4",
+      "+test=edges +seed=5",
+      "+test=xform_rate",
+      "+test=out_stall +seed=6",
+      "+test=resets +seed=7",
+      "+test=slices +seed=8",
+      "+test=config +seed=9",
+      "+test=malformed +seed=10 +test_mode=1"
+    ]
+  },
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64"

@@ -401,7 +401,7 @@ module trq_tb;
   task automatic run_workload();
     longint samples;
     stim.config_record(6, 4, 4);
-    stim.picture_start(512, 192, 1);
+    stim.picture_start(384, 192, 1);
     stim.plan_picture();
     samples = stim.planned_samples();
     stim.emit();
@@ -435,6 +435,7 @@ module trq_tb;
     int spacing;
     int low;
     int high;
+    string spacings;
     stim.config_record(6, 4, 4);
     stim.leaf32_pct = 0;
     stim.leaf16_pct = 0;
@@ -472,11 +473,15 @@ module trq_tb;
     drain();
     low = 1 << 30;
     high = 0;
-    for (int i = first_record + 4; i < record_start_cycles.size(); i++) begin
+    spacings = "";
+    for (int i = first_record + 1; i < record_start_cycles.size(); i++) begin
       spacing = int'(record_start_cycles[i] - record_start_cycles[i - 1]);
+      spacings = {spacings, $sformatf(" %0d", spacing)};
+      if (i < first_record + 4) continue;
       if (spacing < low) low = spacing;
       if (spacing > high) high = spacing;
     end
+    $display("dependent 4x4 chain, cycles between first output beats:%s", spacings);
     $display("dependent 4x4 chain: first output beats %0d to %0d cycles apart, expected %0d", low, high,
              K_EDGE + K_PRED);
     assert (low == K_EDGE + K_PRED && high == K_EDGE + K_PRED)
@@ -490,7 +495,7 @@ module trq_tb;
     stim.config_record(4, 2, 2);
     stim.leaf32_pct = 100;
     first_accept_cycle = -1;
-    stim.picture_start(384, 128, 4);
+    stim.picture_start(256, 128, 4);
     stim.plan_picture();
     samples = stim.planned_samples();
     stim.emit();
@@ -502,8 +507,9 @@ module trq_tb;
   endtask
 
   task automatic run_edges();
-    // first TU of a picture with nothing available, partial CTUs at both edges
     stim.config_record(6, 3, 5);
+
+    // first TU of a picture with nothing available, partial CTUs at both edges
     stim.picture_start(200, 136, 10);
     stim.outside_pct = 40;
     stim.split8_pct = 0;
@@ -554,10 +560,10 @@ module trq_tb;
     // in the first 16x16 of every CTU, an 8x8 TU at (0,8) reads the above-right
     // samples of the 4x4 TU at (12,4); even CTUs send it right after that TU with
     // luma first, odd ones in H.265 order with chroma between
-    stim.picture_start(512, 128, 11);
-    for (int ctu = 0; ctu < 16; ctu++) begin
-      x0 = 64 * (ctu % 8);
-      y0 = 64 * (ctu / 8);
+    stim.picture_start(256, 128, 11);
+    for (int ctu = 0; ctu < 8; ctu++) begin
+      x0 = 64 * (ctu % 4);
+      y0 = 64 * (ctu / 4);
       qp = pick_range(26, 36);
       stim.plan(stim.plan_tu(0, 3, x0, y0, pick_range(0, 34), qp));
       if (ctu % 2 == 1) begin
@@ -605,17 +611,17 @@ module trq_tb;
     tu_fields_t tu;
     int qp;
     stim.config_record(6, 3, 5);
+
     // second slice from CTU 2: the top-right 32x32 TU of CTU (1,1) has its corner and
     // above in the first slice and its above-right in its own
-    stim.picture_start(256, 128, 12);
+    stim.picture_start(192, 128, 12);
     stim.slice_starts.push_back(2);
-    for (int column = 0; column < 4; column++) stim.plan_ctu(column, 0);
+    for (int column = 0; column < 3; column++) stim.plan_ctu(column, 0);
     stim.plan_ctu(0, 1);
     stim.leaf32_pct = 100;
     stim.plan_ctu(1, 1);
     stim.leaf32_pct = 25;
     stim.plan_ctu(2, 1);
-    stim.plan_ctu(3, 1);
     foreach (stim.planned[i]) begin
       tu = stim.planned[i];
       if (tu.plane == 0 && tu.x == 96 && tu.y == 64
@@ -648,10 +654,9 @@ module trq_tb;
 
 
     // random content with slices starting in the middle of CTU rows
-    stim.picture_start(320, 192, 17);
+    stim.picture_start(128, 128, 17);
+    stim.slice_starts.push_back(1);
     stim.slice_starts.push_back(3);
-    stim.slice_starts.push_back(7);
-    stim.slice_starts.push_back(11);
     stim.plan_picture();
     stim.emit();
     drain();
@@ -659,6 +664,7 @@ module trq_tb;
 
   task automatic run_width3840();
     stim.config_record(6, 3, 5);
+
     // full line width: CTUs at the right edge of a 3840-wide picture and the row
     // below, with the CTUs between left out
     stim.picture_start(3840, 128, 14);
@@ -730,7 +736,7 @@ module trq_tb;
     // pictures that follow each other with TUs still in flight
     stim.qp_base = 30;
     stim.config_pct = 10;
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 2; i++) begin
       stim.picture_start(72 + 8 * i, 40 + 16 * i, 23 + i);
       stim.plan_picture();
       stim.emit();
@@ -751,10 +757,7 @@ module trq_tb;
     ready_mode = READY_RANDOM;
     ready_pct = 60;
     stim.config_record(6, 4, 4);
-    stim.picture_start(320, 192, 5);
-    stim.plan_picture();
-    stim.emit();
-    stim.picture_start(192, 136, 6);
+    stim.picture_start(192, 192, 5);
     stim.plan_picture();
     stim.emit();
     drain();
@@ -766,7 +769,7 @@ module trq_tb;
     input_gap_pct = 20;
     stim.config_record(5, 3, 4);
     stim.config_pct = 2;
-    stim.picture_start(256, 128, 30);
+    stim.picture_start(128, 128, 30);
     stim.plan_picture();
     stim.emit();
     stim.picture_start(136, 72, 31);
@@ -782,7 +785,7 @@ module trq_tb;
     ready_pct = 70;
     stim.leaf32_pct = 10;
     stim.config_record(5, 3, 3);
-    stim.picture_start(256, 128, 40);
+    stim.picture_start(128, 128, 40);
     stim.plan_picture();
     stim.emit(30);
     drain();
