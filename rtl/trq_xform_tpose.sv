@@ -31,9 +31,7 @@ module trq_xform_tpose #(
 
   typedef logic [2:0] bit_map_t [8];
 
-  // A block's word index is put through a bit permutation to get its address.
-  // The next block writes index n where this one reads at step n, so its map
-  // is this map composed with the transposition (a rotation of the index bits).
+  // a map followed by the transposition, which rotates the index bits
   function automatic bit_map_t compose(bit_map_t map, logic [2:0] log2_size);
     bit_map_t result;
     logic [3:0] width;
