@@ -61,9 +61,9 @@
     "plusargs": [
       "+test=workload",
       "+test=small",
+      "+test=chain",
       "+test=r1_layout +seed=2",
       "+test=ctu_rows +seed=3",
-      "+test=width3840 +seed=4",
       "+test=edges +seed=5",
       "+test=xform_rate",
       "+test=out_stall +seed=6",

@@ -431,11 +431,6 @@ module trq_tb;
     longint samples;
     int latency;
     int worst;
-    int first_record;
-    int spacing;
-    int low;
-    int high;
-    string spacings;
     stim.config_record(6, 4, 4);
     stim.leaf32_pct = 0;
     stim.leaf16_pct = 0;
@@ -455,9 +450,9 @@ module trq_tb;
     stim.chroma = 1'b0;
     stim.picture_start(64, 8, 3);
     drain();
-    plan_chain(32, 0);
+    plan_chain(8, 0);
     worst = 0;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 8; i++) begin
       stim.emit(1);
       drain(100);
       // counted from the first clk edge after the last beat's transfer
@@ -466,22 +461,39 @@ module trq_tb;
       if (i > 0 && latency > worst) worst = latency;
     end
     $display("FIGURE chain_latency_cycles %0d", worst + K_EDGE);
+  endtask
 
-    // dependent chain, spacing of first output beats in steady state
-    first_record = record_start_cycles.size();
-    stim.emit();
-    drain();
+  // every TU of a strip 8 rows high reads the edge of the TU before it; the input
+  // is sent ahead, so in steady state the chain alone sets the spacing
+  task automatic run_chain();
+    int first_record;
+    int spacing;
+    int low;
+    int high;
+    string spacings;
+    stim.config_record(6, 4, 4);
+    stim.chroma = 1'b0;
     low = 1 << 30;
     high = 0;
-    spacings = "";
-    for (int i = first_record + 1; i < record_start_cycles.size(); i++) begin
-      spacing = int'(record_start_cycles[i] - record_start_cycles[i - 1]);
-      spacings = {spacings, $sformatf(" %0d", spacing)};
-      if (i < first_record + 4) continue;
-      if (spacing < low) low = spacing;
-      if (spacing > high) high = spacing;
+    for (int picture = 0; picture < 3; picture++) begin
+      stim.picture_start(64, 8, 60 + picture);
+      drain();
+      plan_chain(32, 0);
+      stim.emit(1);
+      drain(100);
+      first_record = record_start_cycles.size();
+      stim.emit();
+      drain();
+      spacings = "";
+      for (int i = first_record + 1; i < record_start_cycles.size(); i++) begin
+        spacing = int'(record_start_cycles[i] - record_start_cycles[i - 1]);
+        spacings = {spacings, $sformatf(" %0d", spacing)};
+        if (i < first_record + 4) continue;
+        if (spacing < low) low = spacing;
+        if (spacing > high) high = spacing;
+      end
+      $display("dependent 4x4 chain, cycles between first output beats:%s", spacings);
     end
-    $display("dependent 4x4 chain, cycles between first output beats:%s", spacings);
     $display("dependent 4x4 chain: first output beats %0d to %0d cycles apart, expected %0d", low, high,
              K_EDGE + K_PRED);
     assert (low == K_EDGE + K_PRED && high == K_EDGE + K_PRED)
@@ -662,23 +674,6 @@ module trq_tb;
     drain();
   endtask
 
-  task automatic run_width3840();
-    stim.config_record(6, 3, 5);
-
-    // full line width: CTUs at the right edge of a 3840-wide picture and the row
-    // below, with the CTUs between left out
-    stim.picture_start(3840, 128, 14);
-    stim.plan_ctu(0, 0);
-    stim.plan_ctu(58, 0);
-    stim.plan_ctu(59, 0);
-    stim.plan_ctu(0, 1);
-    stim.plan_ctu(57, 1);
-    stim.plan_ctu(58, 1);
-    stim.plan_ctu(59, 1);
-    stim.emit();
-    drain();
-
-  endtask
 
   task automatic run_malformed();
     stim.config_record(5, 3, 3);
@@ -759,6 +754,17 @@ module trq_tb;
     stim.config_record(6, 4, 4);
     stim.picture_start(192, 192, 5);
     stim.plan_picture();
+    stim.emit();
+    drain();
+
+    // full line width: CTUs at the right edge of a 3840-wide picture and the row
+    // below, with the CTUs between left out
+    stim.picture_start(3840, 128, 14);
+    stim.plan_ctu(58, 0);
+    stim.plan_ctu(59, 0);
+    stim.plan_ctu(57, 1);
+    stim.plan_ctu(58, 1);
+    stim.plan_ctu(59, 1);
     stim.emit();
     drain();
   endtask
@@ -959,9 +965,9 @@ module trq_tb;
     case (test_name)
       "workload": run_workload();
       "small": run_small();
+      "chain": run_chain();
       "r1_layout": run_r1_layout();
       "ctu_rows": run_ctu_rows();
-      "width3840": run_width3840();
       "edges": run_edges();
       "xform_rate": run_xform_rate();
       "out_stall": run_out_stall();
