@@ -64,28 +64,21 @@ module trq_requant
     endcase
   endfunction
 
-  // rounded shift of a dequantized product, shift = 7 + k with k = log2N - 1 - qp/6
-  function automatic logic [15:0] scale_down(input logic signed [22:0] product, input logic [3:0] shift);
+  // rounded shift of a dequantized product by 7 + log2N - 1 - qp/6, as the clipped value and its rounding bit
+  function automatic logic [16:0] scale_parts(input logic signed [22:0] product, input logic [3:0] shift);
     logic signed [29:0] wide;
     logic signed [29:0] shifted;
     logic round;
-    logic in_range;
     wide = {product, 7'd0};
     shifted = wide >>> shift;
-    round = shift == 4'd0 ? 1'b0 : wide[5'(shift) - 5'd1];
-    in_range = shifted[29:15] == {15{shifted[15]}};
-    if (!in_range) begin
-      return shifted[29] ? 16'h8000 : 16'h7fff;
-    end else if (shifted[15:0] == 16'h7fff) begin
-      return 16'h7fff;
-    end else begin
-      return shifted[15:0] + 16'(round);
+    round = shift == 4'd0 ? 1'b0 : wide[5'(shift - 4'd1)];
+    if (shifted[29:15] != {15{shifted[15]}}) begin
+      return {1'b0, shifted[29] ? 16'h8000 : 16'h7fff};
     end
+    return {round && shifted[15:0] != 16'h7fff, shifted[15:0]};
   endfunction
 
-  function automatic logic [15:0] sat_sum(input logic [15:0] a, input logic [15:0] b, input logic subtract);
-    logic [16:0] sum;
-    sum = subtract ? {a[15], a} - {b[15], b} : {a[15], a} + {b[15], b};
+  function automatic logic [15:0] sat16(input logic [16:0] sum);
     if (sum[16] != sum[15]) begin
       return sum[16] ? 16'h8000 : 16'h7fff;
     end
@@ -199,17 +192,17 @@ module trq_requant
   end
 
   // pair queue
-  logic [32:0] pair_entry [PAIR_DEPTH];
+  logic [34:0] pair_entry [PAIR_DEPTH];
   logic [3:0] pair_wr;
   logic [3:0] pair_rd;
   logic pair_valid;
   logic pair_bad;
-  logic [31:0] pair_value;
+  logic [33:0] pair_value;
   logic issue;
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      pair_entry[pair_wr[2:0]] <= {product_bad, scale_down(product[1], product_shift), scale_down(product[0], product_shift)};
+      pair_entry[pair_wr[2:0]] <= {product_bad, scale_parts(product[1], product_shift), scale_parts(product[0], product_shift)};
     end
   end
 
@@ -271,6 +264,20 @@ module trq_requant
   end
 
   // sum with the prediction
+  logic [15:0] coef_sum [2];
+  logic [15:0] magnitude [2];
+
+  // the level's rounding bit enters as a carry, and the magnitude is the ones' complement whose missing one is added as one more scale
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      coef_sum[lane] = coef_data[16*lane +: 16];
+      if (!coef_desc.pass) begin
+        coef_sum[lane] = sat16({pair_value[17*lane + 15], pair_value[17*lane +: 16]} + {coef_data[16*lane + 15], coef_data[16*lane +: 16]}
+                               + 17'(pair_value[17*lane + 16]));
+      end
+    end
+  end
+
   logic [5:0] out_qp_div;
   logic [2:0] out_qp_rem;
 
@@ -284,10 +291,11 @@ module trq_requant
   logic [2:0] pass_stage;
   logic [15:0] coef [2][6];
   logic [15:0] kept_level [2][3];
-  logic [14:0] scale_q [2];
+  logic [14:0] scale_q;
   logic [6:0] scale_d [4];
   logic [3:0] shift_d [5];
-  logic [4:0] qbits [3];
+  logic [3:0] qbits [3];
+  // qbits are held less 16
   logic [25:0] offset;
 
   always_ff @(posedge clk) begin
@@ -305,8 +313,9 @@ module trq_requant
     pass_stage <= {pass_stage[1:0], coef_desc.pass};
 
     for (int lane = 0; lane < 2; lane++) begin
-      coef[lane][0] <= coef_desc.pass ? coef_data[16*lane +: 16] : sat_sum(pair_value[16*lane +: 16], coef_data[16*lane +: 16], 1'b0);
-      kept_level[lane][0] <= pair_value[16*lane +: 16];
+      coef[lane][0] <= coef_sum[lane];
+      magnitude[lane] <= coef_sum[lane] ^ {16{coef_sum[lane][15]}};
+      kept_level[lane][0] <= pair_value[17*lane +: 16];
       for (int stage = 1; stage < 6; stage++) begin
         coef[lane][stage] <= coef[lane][stage-1];
       end
@@ -315,11 +324,10 @@ module trq_requant
       end
     end
 
-    scale_q[0] <= quant_scale(out_qp_rem);
-    scale_q[1] <= scale_q[0];
+    scale_q <= quant_scale(out_qp_rem);
     scale_d[0] <= coef_desc.pass ? 7'd0 : level_scale(out_qp_rem);
     shift_d[0] <= 4'(4'd6 + {1'b0, coef_desc.log2_size} - out_qp_div[3:0]);
-    qbits[0] <= 5'(5'd21 + out_qp_div[4:0] - {2'b00, coef_desc.log2_size});
+    qbits[0] <= 4'(4'd5 + out_qp_div[3:0] - {1'b0, coef_desc.log2_size});
     for (int stage = 1; stage < 4; stage++) begin
       scale_d[stage] <= scale_d[stage-1];
     end
@@ -332,22 +340,17 @@ module trq_requant
   end
 
   // quantization products
-  logic [22:0] part_high [2];
-  logic [23:0] part_low [2];
-  logic [15:0] magnitude [2];
+  logic [20:0] part [2][3];
+  logic [25:0] offset_sign [2];
 
-  // the magnitude is the ones' complement here; the missing one is added as the scale in the next stage
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      magnitude[lane] = coef[lane][0] ^ {16{coef[lane][0][15]}};
-    end
-  end
+  assign offset = 26'(15'(8'd171) << 7) << qbits[0];
 
   always_ff @(posedge clk) begin
-    offset <= 26'(8'd171) << (qbits[0] - 5'd9);
     for (int lane = 0; lane < 2; lane++) begin
-      part_high[lane] <= magnitude[lane] * scale_q[0][14:8];
-      part_low[lane] <= magnitude[lane] * scale_q[0][7:0];
+      for (int slice = 0; slice < 3; slice++) begin
+        part[lane][slice] <= magnitude[lane] * scale_q[5*slice +: 5];
+      end
+      offset_sign[lane] <= offset + (coef[lane][0][15] ? 26'(scale_q) : 26'd0);
     end
   end
 
@@ -355,7 +358,7 @@ module trq_requant
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      quant_sum[lane] <= {part_high[lane], 8'd0} + 31'(part_low[lane]) + (coef[lane][1][15] ? 31'(scale_q[1]) : 31'd0) + 31'(offset);
+      quant_sum[lane] <= {part[lane][2], 10'd0} + 31'({part[lane][1], 5'd0}) + 31'(part[lane][0]) + 31'(offset_sign[lane]);
     end
   end
 
@@ -366,7 +369,7 @@ module trq_requant
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      level_magnitude[lane] = 15'(quant_sum[lane][30:16] >> (qbits[2] - 5'd16));
+      level_magnitude[lane] = 15'(quant_sum[lane][30:16] >> qbits[2]);
       if (pass_stage[2]) begin
         new_level[lane] = kept_level[lane][2];
       end else if (coef[lane][2][15]) begin
@@ -383,19 +386,21 @@ module trq_requant
 
   // dequantization of the new levels
   logic signed [22:0] requant_product [2];
-  logic [15:0] requant_value [2];
+  logic [16:0] requant_value [2];
   logic [15:0] residual [2];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       requant_product[lane] <= $signed(new_level_q[lane]) * $signed({1'b0, scale_d[3]});
-      requant_value[lane] <= scale_down(requant_product[lane], shift_d[4]);
+      requant_value[lane] <= scale_parts(requant_product[lane], shift_d[4]);
     end
   end
 
+  // the rounding bit of the dequantized level is taken as the carry of the subtraction
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      residual[lane] = sat_sum(coef[lane][5], requant_value[lane], 1'b1);
+      residual[lane] = sat16({coef[lane][5][15], coef[lane][5]} + {~requant_value[lane][15], ~requant_value[lane][15:0]}
+                             + 17'(!requant_value[lane][16]));
     end
   end
 
@@ -406,12 +411,15 @@ module trq_requant
   logic [33:0] dres_entry [DRES_DEPTH];
   logic [3:0] dres_wr;
   logic [3:0] dres_rd;
+  logic dres_stored;
+  logic dres_load;
+  logic dres_push;
 
   always_ff @(posedge clk) begin
     if (valid_stage[2]) begin
       lvl_entry[lvl_wr[2:0]] <= {last_stage[2], bad_stage[2], new_level[1], new_level[0]};
     end
-    if (valid_stage[5]) begin
+    if (dres_push) begin
       dres_entry[dres_wr[2:0]] <= {first_stage[5], last_stage[5], residual[1], residual[0]};
     end
   end
@@ -425,8 +433,8 @@ module trq_requant
     end else begin
       lvl_wr <= lvl_wr + 4'(valid_stage[2]);
       lvl_rd <= lvl_rd + 4'(lvl_pop);
-      dres_wr <= dres_wr + 4'(valid_stage[5]);
-      dres_rd <= dres_rd + 4'(dres_pop);
+      dres_wr <= dres_wr + 4'(dres_push);
+      dres_rd <= dres_rd + 4'(dres_load && dres_stored);
     end
   end
 
@@ -434,9 +442,29 @@ module trq_requant
   assign lvl_pop = lvl_valid && lvl_ready;
   assign {lvl_last, lvl_tu_bad, lvl_data} = lvl_entry[lvl_rd[2:0]];
 
-  assign dres_valid = dres_wr != dres_rd;
+  // the residual stream leaves from a register, which an empty queue loads directly
   assign dres_pop = dres_valid && dres_ready;
-  assign {dres_first, dres_last, dres_data} = dres_entry[dres_rd[2:0]];
+  assign dres_load = !dres_valid || dres_ready;
+  assign dres_stored = dres_wr != dres_rd;
+  assign dres_push = valid_stage[5] && !(dres_load && !dres_stored);
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      dres_valid <= 1'b0;
+    end else if (dres_load) begin
+      dres_valid <= dres_stored || valid_stage[5];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dres_load) begin
+      if (dres_stored) begin
+        {dres_first, dres_last, dres_data} <= dres_entry[dres_rd[2:0]];
+      end else begin
+        {dres_first, dres_last, dres_data} <= {first_stage[5], last_stage[5], residual[1], residual[0]};
+      end
+    end
+  end
   assign dres_desc = desc_entry[desc_rd[1:0]];
 
 endmodule

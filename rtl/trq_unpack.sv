@@ -55,23 +55,32 @@ module trq_unpack
   logic [127:0] beat;
   logic beat_take;
   logic push_in;
+  logic [129:0] next_beat;
+  logic [12:0] next_size;
+  logic [12:0] end_x;
+  logic [12:0] end_y;
 
   assign in_ready = !skid_valid;
   assign push_in = in_valid && in_ready;
+  assign next_beat = skid_valid ? skid_beat : {in_first, in_last, in_data};
+  assign next_size = 13'd1 << next_beat[8:6];
+
+  // the far corner of a TU is added up as the beat is loaded, to keep the adders off the dispatch path
+  always_ff @(posedge clk) begin
+    if (beat_take || !beat_valid) begin
+      end_x <= {1'b0, next_beat[20:9]} + next_size;
+      end_y <= {1'b0, next_beat[32:21]} + next_size;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
       skid_valid <= 1'b0;
       beat_valid <= 1'b0;
     end else if (beat_take || !beat_valid) begin
-      if (skid_valid) begin
-        {beat_first, beat_last, beat} <= skid_beat;
-        skid_valid <= 1'b0;
-        beat_valid <= 1'b1;
-      end else begin
-        {beat_first, beat_last, beat} <= {in_first, in_last, in_data};
-        beat_valid <= push_in;
-      end
+      {beat_first, beat_last, beat} <= next_beat;
+      beat_valid <= skid_valid || push_in;
+      skid_valid <= 1'b0;
     end else if (push_in) begin
       skid_beat <= {in_first, in_last, in_data};
       skid_valid <= 1'b1;
@@ -116,28 +125,28 @@ module trq_unpack
   logic [11:0] pic_height;
 
   // size decode
-  logic [12:0] size;
+  logic [11:0] size;
   logic [8:0] size_words;
   logic [7:0] size_beats;
   logic size_legal;
 
   always_comb begin
-    size = 13'd4;
+    size = 12'd4;
     size_words = 9'd4;
     size_beats = 8'd2;
     case (log2_size)
       3'd3: begin
-        size = 13'd8;
+        size = 12'd8;
         size_words = 9'd16;
         size_beats = 8'd8;
       end
       3'd4: begin
-        size = 13'd16;
+        size = 12'd16;
         size_words = 9'd64;
         size_beats = 8'd32;
       end
       3'd5: begin
-        size = 13'd32;
+        size = 12'd32;
         size_words = 9'd256;
         size_beats = 8'd128;
       end
@@ -150,17 +159,13 @@ module trq_unpack
   // picture bounds of the plane
   logic [11:0] plane_width;
   logic [11:0] plane_height;
-  logic [12:0] end_x;
-  logic [12:0] end_y;
   logic aligned;
   logic in_picture;
   logic tu_legal;
 
   assign plane_width = plane == PLANE_Y ? pic_width : {1'b0, pic_width[11:1]};
   assign plane_height = plane == PLANE_Y ? pic_height : {1'b0, pic_height[11:1]};
-  assign end_x = {1'b0, pos_x} + size;
-  assign end_y = {1'b0, pos_y} + size;
-  assign aligned = ((pos_x | pos_y) & (size[11:0] - 12'd1)) == '0;
+  assign aligned = ((pos_x | pos_y) & (size - 12'd1)) == '0;
   assign in_picture = end_x <= {1'b0, plane_width} && end_y <= {1'b0, plane_height};
   assign tu_legal = have_picture && plane != 2'd3 && size_legal && mode <= 6'd34 && aligned && in_picture;
 
@@ -205,7 +210,8 @@ module trq_unpack
 
   assign ord_full = ord_wr[3:0] == ord_rd[3:0] && ord_wr[4] != ord_rd[4];
   assign tu_slot_free = !(disp_count[3:0] == pop_count[3:0] && disp_count[4] != pop_count[4]);
-  assign slots_free = (!disp_valid || disp_ready) && !ord_full && tu_slot_free;
+  // a header waits for an empty dispatch register, to keep control's ready off the input stage
+  assign slots_free = !disp_valid && !ord_full && tu_slot_free;
 
   // level writes
   logic [9:0] alloc_pos;
