@@ -188,7 +188,6 @@ module trq_inv_xform #(
   logic [2:0] open_units;
   logic [3:0] words_in_flight;
   logic [3:0] word_queue_count;
-  logic [1:0] row_full;
   logic [1:0] row_busy;
   logic row_write;
 
@@ -765,8 +764,10 @@ module trq_inv_xform #(
   logic [15:0] row_sample [2][32];
   logic row_enable [2][32];
   logic [15:0] row_value [2][32];
-  logic [1:0] row_done;
+  logic [1:0] row_written [2];
+  logic [4:0] row_pairs [2];
   logic [2:0] row_log2_size [2];
+  logic row_beat_ready;
   logic row_read;
   logic [2:0] row_beat;
   logic row_drained;
@@ -779,7 +780,9 @@ module trq_inv_xform #(
         row_value[buffer][position] = low_result[0];
       end
     end
-    row_done = '0;
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      row_written[buffer] = '0;
+    end
     for (int pair = 0; pair < 2; pair++) begin
       size_last = 5'((6'd1 << tag_s3[pair].log2_size) - 6'd1);
       if (sum_valid[pair] && tag_s3[pair].second && !tag_s3[pair].block) begin
@@ -787,9 +790,7 @@ module trq_inv_xform #(
         row_value[tag_s3[pair].buffer][5'(tag_s3[pair].pair)] = low_result[pair];
         row_enable[tag_s3[pair].buffer][size_last - 5'(tag_s3[pair].pair)] = 1'b1;
         row_value[tag_s3[pair].buffer][size_last - 5'(tag_s3[pair].pair)] = high_result[pair];
-        if (tag_s3[pair].pair == 4'(size_last >> 1)) begin
-          row_done[tag_s3[pair].buffer] = 1'b1;
-        end
+        row_written[tag_s3[pair].buffer][pair] = 1'b1;
       end
     end
   end
@@ -816,26 +817,40 @@ module trq_inv_xform #(
     always_ff @(posedge clk) begin
       if (rst) begin
         row_busy[buffer] <= 1'b0;
-        row_full[buffer] <= 1'b0;
+        row_pairs[buffer] <= '0;
       end else begin
         if (vector_take && row_write == 1'(buffer)) begin
           row_busy[buffer] <= 1'b1;
         end else if (row_drained && row_read == 1'(buffer)) begin
           row_busy[buffer] <= 1'b0;
         end
-        if (row_done[buffer]) begin
-          row_full[buffer] <= 1'b1;
-        end else if (row_drained && row_read == 1'(buffer)) begin
-          row_full[buffer] <= 1'b0;
+        if (row_drained && row_read == 1'(buffer)) begin
+          row_pairs[buffer] <= '0;
+        end else begin
+          row_pairs[buffer] <= row_pairs[buffer] + 5'(row_written[buffer][0]) + 5'(row_written[buffer][1]);
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (row_done[buffer]) begin
-        row_log2_size[buffer] <= tag_s3[0].second ? tag_s3[0].log2_size : tag_s3[1].log2_size;
+      if (vector_take && row_write == 1'(buffer)) begin
+        row_log2_size[buffer] <= vector_log2_size;
       end
     end
+  end
+
+  // The low half of a row leaves as its pairs come in; the high half, written
+  // from the far end, waits for the last pair.
+  always_comb begin
+    logic [4:0] low_beats;
+    logic [4:0] needed;
+    low_beats = 5'((6'd1 << row_log2_size[row_read]) >> 3);
+    if ({2'b0, row_beat} < low_beats) begin
+      needed = {row_beat, 2'b0} + 5'd4;
+    end else begin
+      needed = 5'((6'd1 << row_log2_size[row_read]) >> 1);
+    end
+    row_beat_ready = row_busy[row_read] && row_pairs[row_read] >= needed;
   end
 
   // 4x4 output block
@@ -863,7 +878,7 @@ module trq_inv_xform #(
   assign head_block = head_desc.log2_size == 3'd2;
   assign out_beats = 8'((10'd1 << {head_desc.log2_size, 1'b0}) >> 2);
   // the first beat of a 4x4 block may leave straight from the engine
-  assign source_ready = desc_count != 0 && (head_block ? output_block_full || block_result_load : row_full[row_read]);
+  assign source_ready = desc_count != 0 && (head_block ? output_block_full || block_result_load : row_beat_ready);
   assign out_load = source_ready && (!res_valid || res_ready);
   assign row_drained = out_load && !head_block && row_beat == 3'(((6'd1 << row_log2_size[row_read]) >> 2) - 6'd1);
   assign desc_pop = out_load && out_beat == out_beats - 8'd1;

@@ -183,10 +183,12 @@ module trq_xform_tpose #(
   logic stage_valid;
   logic [63:0] stage_word;
   logic [7:0] stage_address;
-  logic stage_last;
+  logic stage_first;
   logic stage_load;
 
-  // blocks written and not yet read out
+  // blocks being written or written, and not yet read out; a block is read as
+  // soon as the words of a group are in, so its first reads may come before its
+  // last writes
   bit_map_t read_map [4];
   logic [7:0] read_flip [4];
   logic read_big [4];
@@ -205,7 +207,7 @@ module trq_xform_tpose #(
   logic write_request;
   logic [7:0] read_address;
 
-  assign write_request = stage_valid && !busy[stage_address] && (!stage_last || block_count != 3'd4);
+  assign write_request = stage_valid && !busy[stage_address] && (!stage_first || block_count != 3'd4);
 
   // read permission
   logic [1:0] bank_full;
@@ -222,7 +224,7 @@ module trq_xform_tpose #(
   assign read_group = 3'(read_step >> read_size);
   assign read_group_end = read_element == 5'((6'd1 << read_size) - 6'd1);
   assign read_block_end = {1'b0, read_step} == head_words - 9'd1;
-  assign read_request = (block_count != 0) && !bank_full[fill_bank];
+  assign read_request = block_count != 0 && !bank_full[fill_bank] && busy[read_address];
   assign read_address = permute(read_map[read_head],
                                 (read_big[read_head] ? {read_step[4:0], read_step[7:5]} : read_step)
                                 ^ read_flip[read_head]);
@@ -260,7 +262,7 @@ module trq_xform_tpose #(
     if (stage_load) begin
       stage_word <= queue_word[queue_head];
       stage_address <= place_address;
-      stage_last <= queue_last[queue_head];
+      stage_first <= place_first;
     end
   end
 
@@ -312,13 +314,13 @@ module trq_xform_tpose #(
         end
       end
 
-      if (grant_write && stage_last) begin
+      if (grant_write && stage_first) begin
         read_tail <= read_tail + 2'd1;
       end
       if (block_done) begin
         read_head <= read_head + 2'd1;
       end
-      block_count <= block_count + 3'(grant_write && stage_last) - 3'(block_done);
+      block_count <= block_count + 3'(grant_write && stage_first) - 3'(block_done);
 
       if (grant_read) begin
         read_step <= read_block_end ? 8'd0 : read_step + 8'd1;
@@ -333,7 +335,7 @@ module trq_xform_tpose #(
       block_big <= place_big;
       block_log2_size <= head_log2_size;
     end
-    if (grant_write && stage_last) begin
+    if (grant_write && stage_first) begin
       read_map[read_tail] <= block_map;
       read_flip[read_tail] <= block_flip;
       read_big[read_tail] <= block_big;

@@ -325,6 +325,13 @@ module trq_fwd_xform_tb;
     finish_phase("4x4 rate");
     $display("RATE fwd 4x4: %0.3f samples per cycle", rate());
 
+    // latency of a lone 32x32 unit
+    start_phase(100, 100);
+    add_unit(0, 5, 0);
+    finish_phase("32x32 latency");
+    $display("LATENCY fwd 32x32: last P to first F %0d, last P to last F %0d cycles",
+             first_out_cycle - last_in_cycle, last_out_cycle - last_in_cycle);
+
     // latency of a lone 4x4 luma unit
     start_phase(100, 100);
     add_unit(0, 2, 0);

@@ -327,6 +327,13 @@ module trq_inv_xform_tb;
     finish_phase("4x4 rate");
     $display("RATE inv 4x4: %0.3f samples per cycle", rate());
 
+    // latency of a lone 32x32 unit
+    start_phase(100, 100);
+    add_unit(0, 5, 0);
+    finish_phase("32x32 latency");
+    $display("LATENCY inv 32x32: last D to first R %0d, last D to last R %0d cycles",
+             first_out_cycle - last_in_cycle, last_out_cycle - last_in_cycle);
+
     // latency of a lone 4x4 luma unit
     start_phase(100, 100);
     add_unit(0, 2, 0);
