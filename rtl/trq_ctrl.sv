@@ -53,7 +53,10 @@ module trq_ctrl
   logic [159:0] clear_mask;
   logic set_valid;
 
-  // head tu
+  // front tu: the held one, or a dispatched one that can be issued in the cycle it arrives
+  logic held_valid;
+  tu_desc_t held;
+  logic held_switched;
   logic head_valid;
   tu_desc_t head;
   logic head_switched;
@@ -64,6 +67,9 @@ module trq_ctrl
   logic issue;
 
   always_comb begin
+    head_valid = held_valid || disp_valid;
+    head = held_valid ? held : disp_desc;
+    head_switched = held_valid && held_switched;
     head_luma = (head.plane == PLANE_Y);
     head_cx = head_luma ? head.x[11:6] : head.x[10:5];
     head_cy = head_luma ? head.y[11:6] : head.y[10:5];
@@ -112,24 +118,26 @@ module trq_ctrl
     line_ctu_x = back_start ? back_cx : head_cx;
   end
 
-  assign disp_ready = !head_valid || issue;
+  assign disp_ready = !held_valid || issue;
   assign iss_valid = head_valid && !head_new_ctu && switch_state == RUN && !set_valid && !refs_done
                      && in_flight < MAX_IN_FLIGHT;
   assign iss_desc = head;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid <= 1'b0;
-    end else if (disp_valid && disp_ready) begin
-      head_valid <= 1'b1;
-    end else if (issue) begin
-      head_valid <= 1'b0;
+      held_valid <= 1'b0;
+    end else if (held_valid) begin
+      if (issue) begin
+        held_valid <= disp_valid;
+      end
+    end else begin
+      held_valid <= disp_valid && !issue;
     end
   end
 
   always_ff @(posedge clk) begin
     if (disp_valid && disp_ready) begin
-      head <= disp_desc;
+      held <= disp_desc;
     end
   end
 
@@ -142,7 +150,7 @@ module trq_ctrl
       back_running <= 1'b0;
       issued_count <= 4'd0;
       done_count <= 4'd0;
-      head_switched <= 1'b0;
+      held_switched <= 1'b0;
     end else begin
       if (issue) begin
         issued_count <= issued_count + 4'd1;
@@ -151,7 +159,7 @@ module trq_ctrl
         done_count <= done_count + 4'd1;
       end
       if (disp_valid && disp_ready) begin
-        head_switched <= 1'b0;
+        held_switched <= 1'b0;
       end
 
       // write-back of the ctu left behind, once its tus are written
@@ -196,7 +204,7 @@ module trq_ctrl
               current_cx <= head_cx;
               current_cy <= head_cy;
               busy[target_frontier] <= 1'b1;
-              head_switched <= 1'b1;
+              held_switched <= 1'b1;
             end
           end
         end
@@ -215,7 +223,7 @@ module trq_ctrl
             current_cx <= head_cx;
             current_cy <= head_cy;
             busy[target_frontier] <= 1'b1;
-            head_switched <= 1'b1;
+            held_switched <= 1'b1;
           end
         end
         default: begin

@@ -49,6 +49,7 @@ module trq_pred
     FILTER,
     STRONG,
     PROJECT,
+    QUICK_PROJECT,
     DCSUM,
     SETTLE,
     PREDICT,
@@ -145,6 +146,9 @@ module trq_pred
   logic filter_q;
   logic strong_q;
   logic [4:0] project_count_q;
+  logic quick_project_q;
+  logic [2:0] quick_count_q;
+  logic [3:0] quick_source_q [6];
   logic [15:0] need_left_q;
   logic [15:0] need_above_q;
   logic need_corner_q;
@@ -179,6 +183,7 @@ module trq_pred
   logic signed [11:0] iss_extent;
   logic [4:0] iss_project;
   logic [4:0] iss_slot;
+  logic [3:0] iss_quick_source [6];
 
   assign iss_ready = (state == IDLE);
 
@@ -251,6 +256,11 @@ module trq_pred
     end
 
     iss_slot = 5'(iss_desc.x[11:2]) - 5'(iss_ys);
+
+    // 4x4 and 8x8 project at most six samples, from the first eight of the other side
+    for (int d = 1; d <= 6; d++) begin
+      iss_quick_source[d - 1] = 4'((17'(d) * 17'(mode_inverse(iss_mode)) + 17'd128) >> 8);
+    end
   end
 
   // load phase
@@ -588,7 +598,8 @@ module trq_pred
         bottom_left = ref_q[CENTER - 33];
       end
     endcase
-    direct_after_subst = !strong_q && !filter_q && project_count_q == 5'd0 && !(is_dc_q && !small_dc_q);
+    direct_after_subst = !strong_q && !filter_q && project_count_q == 5'd0 && !quick_project_q
+                         && !(is_dc_q && !small_dc_q);
     direct_after_load = direct_after_subst && !any_missing_q;
   end
 
@@ -646,7 +657,8 @@ module trq_pred
 
     issue_project = (state == PROJECT) && advance;
     issue_dcsum = (state == DCSUM) && advance;
-    issue_predict = advance && (state == PREDICT || state == LOAD && load_complete && direct_after_load
+    issue_predict = advance && (state == PREDICT || state == QUICK_PROJECT
+                                || state == LOAD && load_complete && direct_after_load
                                 || state == SUBST && group_q == group_last_q && direct_after_subst);
   end
 
@@ -872,6 +884,24 @@ module trq_pred
     end
   end
 
+  // quick projection of 4x4 and 8x8, all samples in one cycle
+  logic [9:0] quick_side [8];
+  logic [9:0] quick_value [6];
+
+  always_comb begin
+    for (int m = 1; m <= 8; m++) begin
+      quick_side[m - 1] = is_vertical_q ? ref_q[CENTER - m] : ref_q[CENTER + m];
+    end
+    for (int d = 0; d < 6; d++) begin
+      quick_value[d] = quick_side[0];
+      for (int m = 1; m <= 8; m++) begin
+        if (quick_source_q[d] == 4'(m)) begin
+          quick_value[d] = quick_side[m - 1];
+        end
+      end
+    end
+  end
+
   // reference line writes
   // Loads and the filter reach a position through its side's lane bus, substitution and the serial
   // writes through its segment's value, so each position selects between two sources only.
@@ -885,6 +915,12 @@ module trq_pred
     for (int j = 0; j < 16; j++) begin
       lane_left[j] = (state == FILTER) ? filtered[j] : act_sample[(3 - j) & 3];
       lane_above[j] = (state == FILTER) ? filtered[j] : act_sample[(j + 3) & 3];
+    end
+    for (int d = 1; d <= 6; d++) begin
+      if (state == QUICK_PROJECT) begin
+        lane_left[16 - d] = quick_value[d - 1];
+        lane_above[d] = quick_value[d - 1];
+      end
     end
     for (int q = 0; q < 33; q++) begin
       if (state == SUBST || q == 16) begin
@@ -905,6 +941,14 @@ module trq_pred
       end
     end
     lane_en[CENTER] = load_corner;
+    if (state == QUICK_PROJECT) begin
+      for (int d = 1; d <= 6; d++) begin
+        if (3'(d) <= quick_count_q) begin
+          lane_en[CENTER - d] = is_vertical_q;
+          lane_en[CENTER + d] = !is_vertical_q;
+        end
+      end
+    end
     segment_en[CENTER] = fill_en[16];
     if (state == FILTER) begin
       for (int p = 1; p < POSITIONS - 1; p++) begin
@@ -994,6 +1038,8 @@ module trq_pred
               state <= FILTER;
             end else if (project_count_q != 5'd0) begin
               state <= PROJECT;
+            end else if (quick_project_q) begin
+              state <= QUICK_PROJECT;
             end else if (is_dc_q && !small_dc_q) begin
               state <= DCSUM;
             end else begin
@@ -1012,6 +1058,8 @@ module trq_pred
               state <= FILTER;
             end else if (project_count_q != 5'd0) begin
               state <= PROJECT;
+            end else if (quick_project_q) begin
+              state <= QUICK_PROJECT;
             end else if (is_dc_q && !small_dc_q) begin
               state <= DCSUM;
             end else begin
@@ -1023,6 +1071,8 @@ module trq_pred
           if (window_q == window_last_q) begin
             if (project_count_q != 5'd0) begin
               state <= PROJECT;
+            end else if (quick_project_q) begin
+              state <= QUICK_PROJECT;
             end else begin
               state <= PREDICT;
             end
@@ -1032,6 +1082,8 @@ module trq_pred
           if (strong_step_q == 6'd62) begin
             if (project_count_q != 5'd0) begin
               state <= PROJECT;
+            end else if (quick_project_q) begin
+              state <= QUICK_PROJECT;
             end else begin
               state <= PREDICT;
             end
@@ -1041,6 +1093,9 @@ module trq_pred
           if (advance && step_q == step_last_q) begin
             state <= SETTLE;
           end
+        end
+        QUICK_PROJECT: begin
+          state <= PREDICT;
         end
         DCSUM: begin
           if (advance && step_q == step_last_q) begin
@@ -1095,7 +1150,10 @@ module trq_pred
       inverse_q <= mode_inverse(iss_mode);
       strong_q <= iss_filter && iss_desc.strong_smooth && iss_log2 == 3'd5;
       filter_q <= iss_filter && !(iss_desc.strong_smooth && iss_log2 == 3'd5);
-      project_count_q <= iss_project;
+      project_count_q <= (iss_log2 <= 3'd3) ? 5'd0 : iss_project;
+      quick_project_q <= (iss_log2 <= 3'd3) && iss_project != 5'd0;
+      quick_count_q <= 3'(iss_project);
+      quick_source_q <= iss_quick_source;
       need_left_q <= iss_need_left;
       need_above_q <= iss_need_above;
       need_corner_q <= iss_desc.avail_corner;
