@@ -109,6 +109,7 @@ module trq_tb;
   bit out_hold = 1'b0;
   bit out_checks_on = 1'b0;
   bit flag_checks_on = 1'b0;
+  bit flags_unknown_seen = 1'b0;
   bit out_reset_window = 1'b0;
   bit core_reset_active = 1'b1;
   real reset_asserted_at = 0.0;
@@ -237,8 +238,9 @@ module trq_tb;
     clk_cycles++;
     if (out_checks_on) begin
       if ($isunknown(out_valid)) fail("out_valid is unknown");
-      if (flag_checks_on && ($isunknown(out_first) || $isunknown(out_last))) begin
-        fail("out_first or out_last is unknown");
+      if (flag_checks_on && ($isunknown(out_first) || $isunknown(out_last)) && !flags_unknown_seen) begin
+        fail("out_first or out_last is unknown after reset (reported once)");
+        flags_unknown_seen = 1'b1;
       end
       if (out_reset_window && out_valid !== 1'b0) fail("out_valid is high while the core is held in reset");
       if (stalled && !core_reset_active && (out_valid !== 1'b1 || {out_first, out_last, out_data} !== stalled_beat)) begin
