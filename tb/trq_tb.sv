@@ -71,11 +71,15 @@ module trq_tb;
     end
   end
 
+  // in_clk runs 1 ps slow, so its phase against clk sweeps every value over about
+  // 1,000 cycles instead of the four that an exact 5:4 ratio would give
   initial begin
     #(IN_CLK_PHASE);
     forever begin
       #(IN_CLK_PERIOD / 2.0);
-      in_clk = ~in_clk;
+      in_clk = 1'b1;
+      #(IN_CLK_PERIOD / 2.0 + 0.001);
+      in_clk = 1'b0;
     end
   end
 
