@@ -819,11 +819,11 @@ module trq_tb;
     report_first_transfer("in_rst_n while idle");
     drain();
 
-    // while the pipeline is busy and the input quiet: at most two TUs are left,
-    // so their levels are already past the FIFO; a stray beat is offered
+    // while the pipeline is busy and the input quiet: with one TU left, the level
+    // ring has room for all of it, so the FIFO is empty; a stray beat is offered
     stim.emit(40);
     wait_input_sent();
-    while (records_pending() > 2) @(posedge clk);
+    while (records_pending() > 1) @(posedge clk);
     repeat (40) @(posedge in_clk);
     reset_assert(1'b0, 1'b1);
     stim.push(stim.filler(), 1'b0, 1'b1);
