@@ -49,7 +49,6 @@ module trq_pred
     FILTER,
     STRONG,
     PROJECT,
-    QUICK_PROJECT,
     DCSUM,
     SETTLE,
     PREDICT,
@@ -598,8 +597,7 @@ module trq_pred
         bottom_left = ref_q[CENTER - 33];
       end
     endcase
-    direct_after_subst = !strong_q && !filter_q && project_count_q == 5'd0 && !quick_project_q
-                         && !(is_dc_q && !small_dc_q);
+    direct_after_subst = !strong_q && !filter_q && project_count_q == 5'd0 && !(is_dc_q && !small_dc_q);
     direct_after_load = direct_after_subst && !any_missing_q;
   end
 
@@ -657,8 +655,7 @@ module trq_pred
 
     issue_project = (state == PROJECT) && advance;
     issue_dcsum = (state == DCSUM) && advance;
-    issue_predict = advance && (state == PREDICT || state == QUICK_PROJECT
-                                || state == LOAD && load_complete && direct_after_load
+    issue_predict = advance && (state == PREDICT || state == LOAD && load_complete && direct_after_load
                                 || state == SUBST && group_q == group_last_q && direct_after_subst);
   end
 
@@ -884,13 +881,18 @@ module trq_pred
     end
   end
 
-  // quick projection of 4x4 and 8x8, all samples in one cycle
+  // 4x4 and 8x8 take one preparation cycle for substitution and projection together, so a
+  // dependent tu always reaches its first beat in the same number of cycles
   logic [9:0] quick_side [8];
   logic [9:0] quick_value [6];
 
   always_comb begin
     for (int m = 1; m <= 8; m++) begin
-      quick_side[m - 1] = is_vertical_q ? ref_q[CENTER - m] : ref_q[CENTER + m];
+      if (is_vertical_q) begin
+        quick_side[m - 1] = fill_en[15 - (m - 1) / 4] ? fill[15 - (m - 1) / 4] : ref_q[CENTER - m];
+      end else begin
+        quick_side[m - 1] = fill_en[17 + (m - 1) / 4] ? fill[17 + (m - 1) / 4] : ref_q[CENTER + m];
+      end
     end
     for (int d = 0; d < 6; d++) begin
       quick_value[d] = quick_side[0];
@@ -917,7 +919,7 @@ module trq_pred
       lane_above[j] = (state == FILTER) ? filtered[j] : act_sample[(j + 3) & 3];
     end
     for (int d = 1; d <= 6; d++) begin
-      if (state == QUICK_PROJECT) begin
+      if (state == SUBST && quick_project_q) begin
         lane_left[16 - d] = quick_value[d - 1];
         lane_above[d] = quick_value[d - 1];
       end
@@ -941,7 +943,7 @@ module trq_pred
       end
     end
     lane_en[CENTER] = load_corner;
-    if (state == QUICK_PROJECT) begin
+    if (state == SUBST && quick_project_q) begin
       for (int d = 1; d <= 6; d++) begin
         if (3'(d) <= quick_count_q) begin
           lane_en[CENTER - d] = is_vertical_q;
@@ -1038,8 +1040,6 @@ module trq_pred
               state <= FILTER;
             end else if (project_count_q != 5'd0) begin
               state <= PROJECT;
-            end else if (quick_project_q) begin
-              state <= QUICK_PROJECT;
             end else if (is_dc_q && !small_dc_q) begin
               state <= DCSUM;
             end else begin
@@ -1058,8 +1058,6 @@ module trq_pred
               state <= FILTER;
             end else if (project_count_q != 5'd0) begin
               state <= PROJECT;
-            end else if (quick_project_q) begin
-              state <= QUICK_PROJECT;
             end else if (is_dc_q && !small_dc_q) begin
               state <= DCSUM;
             end else begin
@@ -1071,8 +1069,6 @@ module trq_pred
           if (window_q == window_last_q) begin
             if (project_count_q != 5'd0) begin
               state <= PROJECT;
-            end else if (quick_project_q) begin
-              state <= QUICK_PROJECT;
             end else begin
               state <= PREDICT;
             end
@@ -1082,8 +1078,6 @@ module trq_pred
           if (strong_step_q == 6'd62) begin
             if (project_count_q != 5'd0) begin
               state <= PROJECT;
-            end else if (quick_project_q) begin
-              state <= QUICK_PROJECT;
             end else begin
               state <= PREDICT;
             end
@@ -1093,9 +1087,6 @@ module trq_pred
           if (advance && step_q == step_last_q) begin
             state <= SETTLE;
           end
-        end
-        QUICK_PROJECT: begin
-          state <= PREDICT;
         end
         DCSUM: begin
           if (advance && step_q == step_last_q) begin
@@ -1158,7 +1149,7 @@ module trq_pred
       need_above_q <= iss_need_above;
       need_corner_q <= iss_desc.avail_corner;
       first_q <= iss_first;
-      any_missing_q <= iss_missing;
+      any_missing_q <= iss_missing || iss_log2 <= 3'd3;
       done_left_q <= 16'd0;
       done_above_q <= 16'd0;
       done_corner_q <= 1'b0;

@@ -44,6 +44,8 @@ module trq_recon
   logic [3:0] ys_next;
   logic [4:0] ctu4;
   logic save_ok_next;
+  logic top_right_next;
+  logic top_right_q;
 
   always_comb begin
     luma = (res_desc.plane == PLANE_Y);
@@ -51,6 +53,7 @@ module trq_recon
     ys_next = luma ? res_desc.y[5:2] : {1'b0, res_desc.y[4:2]};
     ctu4 = luma ? 5'd16 : 5'd8;
     save_ok_next = (ys_next == 4'd0) && (5'(xs_next) + 5'((6'd1 << res_desc.log2_size) >> 2) < ctu4);
+    top_right_next = res_desc.x[{1'b0, res_desc.log2_size}] && !res_desc.y[{1'b0, res_desc.log2_size}];
   end
 
   // beat position
@@ -145,6 +148,7 @@ module trq_recon
   logic [3:0] sel_ys;
   logic [4:0] sel_slot;
   logic [9:0] sel_save;
+  logic sel_top_right;
   logic [4:0] size4;
 
   always_comb begin
@@ -152,13 +156,19 @@ module trq_recon
     wants_now[WR_SAVE] = wants[WR_SAVE] && save_ok_next;
     live = take && (pending_q == 5'd0);
     source = live ? wants_now : pending_q;
+    sel_top_right = live ? top_right_next : top_right_q;
+    // The next tu in z-scan order reads first what it depends on: after a top-right tu of its
+    // parent square comes the one below left, which reads this bottom row as above right; after
+    // any other tu comes the one to the right, which reads the right column and the saved corner.
     current = WR_LEFT;
-    if (source[WR_LEFT]) begin
-      current = WR_LEFT;
-    end else if (source[WR_ABOVE]) begin
+    if (sel_top_right && source[WR_ABOVE]) begin
       current = WR_ABOVE;
+    end else if (source[WR_LEFT]) begin
+      current = WR_LEFT;
     end else if (source[WR_SAVE]) begin
       current = WR_SAVE;
+    end else if (source[WR_ABOVE]) begin
+      current = WR_ABOVE;
     end else if (source[WR_DIAG_RIGHT]) begin
       current = WR_DIAG_RIGHT;
     end else if (source[WR_DIAG_BOTTOM]) begin
@@ -271,6 +281,7 @@ module trq_recon
       xs_q <= xs_next;
       ys_q <= ys_next;
       slot_q <= 5'(res_desc.x[11:2]) - 5'(ys_next);
+      top_right_q <= top_right_next;
       if (res_last) begin
         save_q <= save_mem[save_head];
       end
