@@ -224,10 +224,45 @@ module trq_xform_tpose #(
   assign read_group = 3'(read_step >> read_size);
   assign read_group_end = read_element == 5'((6'd1 << read_size) - 6'd1);
   assign read_block_end = {1'b0, read_step} == head_words - 9'd1;
-  assign read_request = block_count != 0 && !bank_full[fill_bank] && busy[read_address];
-  assign read_address = permute(read_map[read_head],
-                                (read_big[read_head] ? {read_step[4:0], read_step[7:5]} : read_step)
-                                ^ read_flip[read_head]);
+  assign read_request = read_address_valid && !bank_full[fill_bank] && busy[read_address];
+
+  // The read address is registered, with the next step's address worked out
+  // from registers a cycle ahead, to keep the map logic off the SRAM inputs.
+  logic read_address_valid;
+  logic [1:0] next_head;
+  logic [7:0] next_step;
+  logic next_valid;
+
+  function automatic logic [7:0] address_of(bit_map_t map, logic [7:0] flip, logic big, logic [7:0] step);
+    return permute(map, (big ? {step[4:0], step[7:5]} : step) ^ flip);
+  endfunction
+
+  always_comb begin
+    next_head = read_head;
+    next_step = read_step;
+    next_valid = block_count != 0;
+    if (grant_read) begin
+      if (read_block_end) begin
+        next_head = read_head + 2'd1;
+        next_step = 8'd0;
+        next_valid = block_count > 3'd1;
+      end else begin
+        next_step = read_step + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_address_valid <= 1'b0;
+    end else begin
+      read_address_valid <= next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_address <= address_of(read_map[next_head], read_flip[next_head], read_big[next_head], next_step);
+  end
 
   // port arbitration, alternating when both ask
   // Reads fill a whole bank at a time, so a fixed read priority would hold
