@@ -237,7 +237,7 @@ module trq_fwd_xform_tb;
 
     // random sizes back to back with random stalls
     start_phase(90, 60);
-    for (int index = 0; index < 150; index++) begin
+    for (int index = 0; index < 400; index++) begin
       add_unit($urandom_range(2), $urandom_range(5, 2), $urandom_range(4) == 0 ? $urandom_range(4, 1) : 0);
     end
     finish_phase("random");
