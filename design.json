@@ -77,5 +77,22 @@
     "fakeram_256x128",
     "fakeram_256x64"
   ],
-  "platform": "asap7"
+  "platform": "asap7",
+  "spec": "doc/spec.rst",
+  "model": "model/trq_model_pkg.sv",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/trq_func.sdc",
+      "constraints/trq_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mixed_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
