@@ -250,6 +250,18 @@ module trq_fwd_xform_tb;
     end
     finish_phase("slow output");
 
+    // many small TUs in flight behind a slow output, so the transpose holds
+    // several blocks and its windows wrap
+    start_phase(100, 25);
+    for (int index = 0; index < 150; index++) begin
+      add_unit($urandom_range(2), $urandom_range(4, 3), 0);
+      if (index % 7 == 0) begin
+        add_unit($urandom_range(2), $urandom_range(5, 2), 0);
+      end
+    end
+    finish_phase("small TUs");
+    $display("small TUs done, errors %0d", errors);
+
     // reset in mid-traffic, then a fresh run from the first cycle after it
     start_phase(90, 70);
     for (int index = 0; index < 30; index++) begin
