@@ -307,10 +307,8 @@ module trq_xform_tpose #(
       busy <= '0;
     end else begin
       for (int address = 0; address < 256; address++) begin
-        if (grant_write && stage_address == 8'(address)) begin
-          busy[address] <= 1'b1;
-        end else if (grant_read && read_address == 8'(address)) begin
-          busy[address] <= 1'b0;
+        if (ram_ce && ram_addr == 8'(address)) begin
+          busy[address] <= ram_we;
         end
       end
     end
