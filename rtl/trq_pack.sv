@@ -142,8 +142,15 @@ module trq_pack (
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      {out_first, out_last, out_data} <= buffer[buffer_rd];
+    if (core_rst) begin
+      out_first <= 1'b0;
+      out_last <= 1'b0;
+    end else if (pop) begin
+      {out_first, out_last} <= buffer[buffer_rd][129:128];
+    end
+    // the data register loads on out_ready alone, which keeps the buffer count off its enable
+    if (out_load) begin
+      out_data <= buffer[buffer_rd][127:0];
     end
   end
 

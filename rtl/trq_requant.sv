@@ -163,31 +163,46 @@ module trq_requant
     if (pending_valid) begin
       word <= lvl_rd_data;
       word_side <= pending_side;
+    end else if (word_valid) begin
+      word[31:0] <= word[63:32];
     end
   end
 
   // level dequantization
+  // the product is taken in two parts and added a stage later, since this side runs ahead of the coefficients
+  logic partial_valid;
+  logic partial_bad;
+  logic [3:0] partial_shift;
+  logic signed [19:0] partial_low [2];
+  logic signed [18:0] partial_high [2];
   logic product_valid;
   logic product_bad;
   logic [3:0] product_shift;
   logic signed [22:0] product [2];
   logic [31:0] pair_levels;
 
-  assign pair_levels = word_high ? word[63:32] : word[31:0];
+  // the high pair is shifted down after the low one is taken
+  assign pair_levels = word[31:0];
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
+      partial_valid <= 1'b0;
       product_valid <= 1'b0;
     end else begin
-      product_valid <= word_valid || word_high;
+      partial_valid <= word_valid || word_high;
+      product_valid <= partial_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    product_bad <= word_side[11];
-    product_shift <= word_side[3:0];
+    partial_bad <= word_side[11];
+    partial_shift <= word_side[3:0];
+    product_bad <= partial_bad;
+    product_shift <= partial_shift;
     for (int lane = 0; lane < 2; lane++) begin
-      product[lane] <= $signed(pair_levels[16*lane +: 16]) * $signed({1'b0, word_side[10:4]});
+      partial_low[lane] <= $signed(pair_levels[16*lane +: 16]) * $signed({1'b0, word_side[7:4]});
+      partial_high[lane] <= $signed(pair_levels[16*lane +: 16]) * $signed({1'b0, word_side[10:8]});
+      product[lane] <= 23'(partial_low[lane]) + (23'(partial_high[lane]) <<< 4);
     end
   end
 

@@ -170,20 +170,33 @@ module trq_unpack
   assign tu_legal = have_picture && plane != 2'd3 && size_legal && mode <= 6'd34 && aligned && in_picture;
 
   // availability inside the picture
-  logic [10:0] rows_below;
-  logic [10:0] columns_right;
+  // both planes are worked out and the plane picks one at the end, to keep the plane bits off the subtractors
+  function automatic logic [15:0] segments_inside(input logic [10:0] limit, input logic [10:0] start);
+    logic [10:0] count;
+    count = limit - start;
+    for (int i = 0; i < 16; i++) begin
+      segments_inside[i] = count[10:4] != '0 || count[3:0] > 4'(i);
+    end
+  endfunction
+
+  logic [15:0] rows_luma;
+  logic [15:0] rows_chroma;
+  logic [15:0] columns_luma;
+  logic [15:0] columns_chroma;
   logic [15:0] avail_left;
   logic [15:0] avail_above;
   logic avail_corner;
 
-  // both are multiples of 4 in any legal record, so the low bits drop out
-  assign rows_below = {1'b0, plane_height[11:2]} - {1'b0, pos_y[11:2]};
-  assign columns_right = {1'b0, plane_width[11:2]} - {1'b0, pos_x[11:2]};
+  // positions and picture sizes are multiples of 4 in any legal record, so the low bits drop out
+  assign rows_luma = segments_inside({1'b0, pic_height[11:2]}, {1'b0, pos_y[11:2]});
+  assign rows_chroma = segments_inside({2'b00, pic_height[11:3]}, {1'b0, pos_y[11:2]});
+  assign columns_luma = segments_inside({1'b0, pic_width[11:2]}, {1'b0, pos_x[11:2]});
+  assign columns_chroma = segments_inside({2'b00, pic_width[11:3]}, {1'b0, pos_x[11:2]});
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      avail_left[i] = raw_left[i] && pos_x != '0 && rows_below > 11'(i) && size[6:1] > 6'(i);
-      avail_above[i] = raw_above[i] && pos_y != '0 && columns_right > 11'(i) && size[6:1] > 6'(i);
+      avail_left[i] = raw_left[i] && pos_x != '0 && size[6:1] > 6'(i) && (plane == PLANE_Y ? rows_luma[i] : rows_chroma[i]);
+      avail_above[i] = raw_above[i] && pos_y != '0 && size[6:1] > 6'(i) && (plane == PLANE_Y ? columns_luma[i] : columns_chroma[i]);
     end
   end
 
