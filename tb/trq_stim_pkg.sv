@@ -28,7 +28,8 @@ package trq_stim_pkg;
     LEVELS_TYPICAL,
     LEVELS_ZERO,
     LEVELS_DENSE,
-    LEVELS_EXTREME
+    LEVELS_EXTREME,
+    LEVELS_GIVEN
   } level_kind_t;
 
   typedef logic [15:0] level_array_t[];
@@ -63,6 +64,7 @@ package trq_stim_pkg;
 
     stim_beat_t beats[$];
     tu_fields_t planned[$];
+    level_array_t given_levels;
     int pending_idle = 0;
 
     // content mix
@@ -359,6 +361,7 @@ package trq_stim_pkg;
       int distance;
       int magnitude;
       int extremes[8] = '{32767, -32768, -32767, 32766, 1, -1, 12345, -20000};
+      if (kind == LEVELS_GIVEN) return given_levels;
       levels = new[size * size];
       for (int u = 0; u < size; u++) begin
         for (int v = 0; v < size; v++) begin

@@ -695,6 +695,46 @@ module trq_tb;
 
   endtask
 
+  // Drives the clips of P and E. With qp 27 in and 51 out, every level of 13 is
+  // requantized to 0, so D = C and the DST sums them in phase at one chosen sample,
+  // about 660 before the clip. The three TUs have no references (so F = 0) and
+  // leave +511 above and left of the fourth and -512 at its corner, which modes 26
+  // and 10 turn into edge-filtered samples of about 1,020.
+  task automatic clip_case();
+    int dst[4][4] = '{'{29, 55, 74, 84}, '{74, 74, 0, -74}, '{84, -29, -74, 55}, '{55, -84, 74, -29}};
+    int target_row[3] = '{3, 3, 0};
+    int target_column[3] = '{3, 0, 3};
+    int polarity[3] = '{-1, 1, 1};
+    int sign_u;
+    int sign_v;
+    tu_fields_t tu;
+    stim.config_record(24, 0, 0);
+    for (int block = 0; block < 2; block++) begin
+      stim.picture_start(64, 64, 28 + block);
+      for (int q = 0; q < 4; q++) begin
+        tu = stim.plan_tu(0, 2, (q % 2) * 4, (q / 2) * 4, q == 3 ? (block == 0 ? 26 : 10) : 1, 27);
+        tu.pass = 1'b0;
+        if (q < 3) begin
+          tu.avail_left = '0;
+          tu.avail_above = '0;
+          tu.avail_corner = 1'b0;
+          stim.given_levels = new[16];
+          for (int u = 0; u < 4; u++) begin
+            for (int v = 0; v < 4; v++) begin
+              sign_u = dst[u][target_column[q]] > 0 ? 1 : (dst[u][target_column[q]] < 0 ? -1 : 0);
+              sign_v = dst[v][target_row[q]] > 0 ? 1 : (dst[v][target_row[q]] < 0 ? -1 : 0);
+              stim.given_levels[u * 4 + v] = 16'(13 * polarity[q] * sign_u * sign_v);
+            end
+          end
+          tu.level_kind = LEVELS_GIVEN;
+        end
+        stim.mark_decoded(tu);
+        stim.push_queue(stim.tu_beats(tu, stim.kind_of(tu)));
+      end
+    end
+    drain();
+  endtask
+
   task automatic run_config();
     stim.config_record(5, 3, 3);
     stim.picture_start(128, 64, 20);
@@ -743,6 +783,8 @@ module trq_tb;
       stim.emit();
     end
     drain();
+
+    clip_case();
 
     // the configuration is lost with rst_n and is sent again before the picture start
     reset_assert(1'b1, 1'b0);
