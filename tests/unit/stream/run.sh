@@ -1,5 +1,4 @@
 #!/bin/sh
-# builds and runs one stream unit test under build/stream
 set -e
 name=$1
 shift
