@@ -304,8 +304,8 @@ module trq_requant
   logic [5:0] last_stage;
   logic [2:0] bad_stage;
   logic [2:0] pass_stage;
-  logic [15:0] coef [2][6];
-  logic [15:0] kept_level [2][3];
+  logic [COEF_W-1:0] coef [2][6];
+  logic [LEVEL_W-1:0] kept_level [2][3];
   logic [14:0] scale_q;
   logic [6:0] scale_d [4];
   logic [3:0] shift_d [5];
@@ -378,8 +378,8 @@ module trq_requant
   end
 
   // new levels
-  logic [15:0] new_level [2];
-  logic [15:0] new_level_q [2];
+  logic [LEVEL_W-1:0] new_level [2];
+  logic [LEVEL_W-1:0] new_level_q [2];
   logic [14:0] level_magnitude [2];
 
   always_comb begin

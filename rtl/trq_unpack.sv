@@ -207,7 +207,7 @@ module trq_unpack
   logic [7:0] qp_sum;
   logic [5:0] qp_out;
 
-  assign delta = plane == PLANE_Y ? delta_y : plane == PLANE_CB ? delta_cb : delta_cr;
+  assign delta = plane == PLANE_CR ? delta_cr : plane == PLANE_CB ? delta_cb : delta_y;
   assign qp_sum = {2'b00, qp_in} + {delta[6], delta};
   assign qp_out = qp_sum[7] ? 6'd0 : qp_sum > 8'd51 ? 6'd51 : qp_sum[5:0];
 
