@@ -128,7 +128,10 @@ module trq_fwd_xform #(
   for (genvar position = 0; position < 32; position++) begin : g_gather
     logic gather_clk;
 
-    assign gather_enable[position] = gather_hit[position] && pred_take;
+    // unused positions get the first beat too, so no never-written flop reaches the engine
+    assign gather_enable[position] = pred_take && (gather_hit[position]
+                                     || (pred_first && (beat_block ? position >= 16
+                                                     : 5'(position % 16) >= 5'((6'd1 << beat_log2_size) >> 1))));
 
     trq_clock_gate u_gate (
       .clk(clk),

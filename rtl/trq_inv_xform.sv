@@ -117,7 +117,10 @@ module trq_inv_xform #(
   for (genvar position = 0; position < 32; position++) begin : g_gather
     logic gather_clk;
 
-    assign gather_enable[position] = gather_hit[position] && dres_take;
+    // unused positions get the first beat too, so no never-written flop reaches the engine
+    assign gather_enable[position] = dres_take && (gather_hit[position]
+                                     || (dres_first && (beat_block ? position >= 16
+                                                     : 5'(position % 16) >= 5'((6'd1 << beat_log2_size) >> 1))));
 
     trq_clock_gate u_gate (
       .clk(clk),

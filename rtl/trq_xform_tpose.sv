@@ -380,6 +380,7 @@ module trq_xform_tpose #(
   logic fill_valid;
   logic fill_target;
   logic [4:0] fill_position;
+  logic [4:0] fill_element;
   logic fill_end;
   logic [2:0] fill_group;
   logic fill_last_group;
@@ -401,6 +402,7 @@ module trq_xform_tpose #(
     if (grant_read) begin
       fill_target <= fill_bank;
       fill_position <= position_of(read_element, read_size);
+      fill_element <= read_element;
       fill_end <= read_group_end;
       fill_group <= read_group;
       fill_last_group <= read_block_end;
@@ -420,9 +422,18 @@ module trq_xform_tpose #(
     for (genvar position = 0; position < 32; position++) begin : g_position
       logic write_clk;
 
+      // Taps beyond N/2 are multiplied by zero, but are still given a word of the
+      // block so that no never-written flop reaches the engine in simulation.
+      logic spare;
+      logic write;
+
+      assign spare = 5'(position % 16) >= 5'((6'd1 << fill_log2_size) >> 1)
+                     && (5'(position) & 5'((6'd1 << fill_log2_size) - 6'd1)) == fill_element;
+      assign write = fill_valid && fill_target == 1'(index) && (fill_position == 5'(position) || spare);
+
       trq_clock_gate u_gate (
         .clk(clk),
-        .enable(fill_valid && fill_target == 1'(index) && fill_position == 5'(position)),
+        .enable(write),
         .test_enable(scan_en),
         .gated_clk(write_clk)
       );
