@@ -695,11 +695,12 @@ module trq_tb;
 
   endtask
 
-  // Drives the clips of P and E. With qp 27 in and 51 out, every level of 13 is
+  // Drives the clips of P and E. With qp 24 in and 51 out, every level of 15 is
   // requantized to 0, so D = C and the DST sums them in phase at one chosen sample,
-  // about 660 before the clip. The three TUs have no references (so F = 0) and
+  // about 536 before the clip. The three TUs have no references (so F = 0) and
   // leave +511 above and left of the fourth and -512 at its corner, which modes 26
-  // and 10 turn into edge-filtered samples of about 1,020.
+  // and 10 turn into edge-filtered samples of about 1,020; the third picture has
+  // every sign turned.
   task automatic clip_case();
     int dst[4][4] = '{'{29, 55, 74, 84}, '{74, 74, 0, -74}, '{84, -29, -74, 55}, '{55, -84, 74, -29}};
     int target_row[3] = '{3, 3, 0};
@@ -708,11 +709,11 @@ module trq_tb;
     int sign_u;
     int sign_v;
     tu_fields_t tu;
-    stim.config_record(24, 0, 0);
-    for (int block = 0; block < 2; block++) begin
+    stim.config_record(27, 0, 0);
+    for (int block = 0; block < 3; block++) begin
       stim.picture_start(64, 64, 28 + block);
       for (int q = 0; q < 4; q++) begin
-        tu = stim.plan_tu(0, 2, (q % 2) * 4, (q / 2) * 4, q == 3 ? (block == 0 ? 26 : 10) : 1, 27);
+        tu = stim.plan_tu(0, 2, (q % 2) * 4, (q / 2) * 4, q == 3 ? (block == 1 ? 10 : 26) : 1, 24);
         tu.pass = 1'b0;
         if (q < 3) begin
           tu.avail_left = '0;
@@ -723,7 +724,7 @@ module trq_tb;
             for (int v = 0; v < 4; v++) begin
               sign_u = dst[u][target_column[q]] > 0 ? 1 : (dst[u][target_column[q]] < 0 ? -1 : 0);
               sign_v = dst[v][target_row[q]] > 0 ? 1 : (dst[v][target_row[q]] < 0 ? -1 : 0);
-              stim.given_levels[u * 4 + v] = 16'(13 * polarity[q] * sign_u * sign_v);
+              stim.given_levels[u * 4 + v] = 16'((block == 2 ? -15 : 15) * polarity[q] * sign_u * sign_v);
             end
           end
           tu.level_kind = LEVELS_GIVEN;
