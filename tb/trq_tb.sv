@@ -671,6 +671,21 @@ module trq_tb;
     drain();
 
 
+    // CTU (0,1) left out: the first TUs of CTU (1,1) have their corner available and
+    // their left column not, so the substitution search stops at the corner
+    stim.picture_start(192, 128, 18);
+    for (int column = 0; column < 3; column++) stim.plan_ctu(column, 0);
+    stim.plan_ctu(1, 1);
+    stim.plan_ctu(2, 1);
+    foreach (stim.planned[i]) begin
+      tu = stim.planned[i];
+      if (tu.plane == 0 && tu.x == 64 && tu.y == 64 && (tu.avail_corner !== 1'b1 || tu.avail_left[0] !== 1'b0)) begin
+        fail("slices: the TU at (64,64) does not have the intended availability");
+      end
+    end
+    stim.emit();
+    drain();
+
     // random content with slices starting in the middle of CTU rows
     stim.picture_start(128, 128, 17);
     stim.slice_starts.push_back(1);
