@@ -40,7 +40,7 @@ module trq_requant
   localparam int PAIR_DEPTH = 8;
   localparam int LVL_DEPTH = 8;
   localparam int DRES_DEPTH = 8;
-  localparam int DESC_DEPTH = 4;
+  localparam int DESC_DEPTH = 2;
 
   function automatic logic [6:0] level_scale(input logic [2:0] rem);
     case (rem)
@@ -239,13 +239,13 @@ module trq_requant
   // issue against output credits
   logic [3:0] lvl_credit;
   logic [3:0] dres_credit;
-  logic [2:0] desc_wr;
-  logic [2:0] desc_rd;
+  logic [1:0] desc_wr;
+  logic [1:0] desc_rd;
   logic desc_full;
   logic lvl_pop;
   logic dres_pop;
 
-  assign desc_full = (desc_wr - desc_rd) == 3'(DESC_DEPTH);
+  assign desc_full = (desc_wr - desc_rd) == 2'(DESC_DEPTH);
   assign coef_ready = pair_valid && lvl_credit < 4'(LVL_DEPTH) && dres_credit < 4'(DRES_DEPTH) && !(coef_first && desc_full);
   assign issue = coef_valid && coef_ready;
 
@@ -264,7 +264,7 @@ module trq_requant
 
   always_ff @(posedge clk) begin
     if (issue && coef_first) begin
-      desc_entry[desc_wr[1:0]] <= coef_desc;
+      desc_entry[desc_wr[0]] <= coef_desc;
     end
   end
 
@@ -273,8 +273,8 @@ module trq_requant
       desc_wr <= '0;
       desc_rd <= '0;
     end else begin
-      desc_wr <= desc_wr + 3'(issue && coef_first);
-      desc_rd <= desc_rd + 3'(dres_pop && dres_last);
+      desc_wr <= desc_wr + 2'(issue && coef_first);
+      desc_rd <= desc_rd + 2'(dres_pop && dres_last);
     end
   end
 
@@ -480,6 +480,6 @@ module trq_requant
       end
     end
   end
-  assign dres_desc = desc_entry[desc_rd[1:0]];
+  assign dres_desc = desc_entry[desc_rd[0]];
 
 endmodule

@@ -35,7 +35,7 @@ module trq_unpack
   output logic tuok_pass
 );
 
-  localparam int ORDER_DEPTH = 16;
+  localparam int ORDER_DEPTH = 8;
   localparam int TU_SLOTS = 16;
 
   typedef enum logic [1:0] {
@@ -221,7 +221,7 @@ module trq_unpack
   logic tu_slot_free;
   logic slots_free;
 
-  assign ord_full = ord_wr[3:0] == ord_rd[3:0] && ord_wr[4] != ord_rd[4];
+  assign ord_full = ord_wr[2:0] == ord_rd[2:0] && ord_wr[3] != ord_rd[3];
   assign tu_slot_free = !(disp_count[3:0] == pop_count[3:0] && disp_count[4] != pop_count[4]);
   // a header waits for an empty dispatch register, to keep control's ready off the input stage
   assign slots_free = !disp_valid && !ord_full && tu_slot_free;
@@ -420,7 +420,7 @@ module trq_unpack
 
   always_ff @(posedge clk) begin
     if (header_take) begin
-      ord_entry[ord_wr[3:0]] <= ord_new;
+      ord_entry[ord_wr[2:0]] <= ord_new;
     end
   end
 
@@ -435,7 +435,7 @@ module trq_unpack
   end
 
   assign ord_valid = ord_wr != ord_rd;
-  assign {ord_picture, ord_header} = ord_entry[ord_rd[3:0]];
+  assign {ord_picture, ord_header} = ord_entry[ord_rd[2:0]];
 
   // level ring and its writes
   always_ff @(posedge clk) begin
