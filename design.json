@@ -56,7 +56,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

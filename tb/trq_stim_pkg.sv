@@ -540,6 +540,7 @@ package trq_stim_pkg;
       beat_queue_t beat_list;
       beat_queue_t rest;
       int cut;
+      if (planned.size() == 0) return rest;
       tu = planned.pop_front();
       tu_records++;
       tu_samples += 1 << (2 * tu.log2_size);

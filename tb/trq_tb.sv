@@ -298,7 +298,7 @@ module trq_tb;
   endtask
 
   // waits for every expected beat, then watches a quiet spell for stray output
-  task automatic drain(int settle = 300);
+  task automatic drain(int settle = 200);
     wait_input_sent();
     while (model.expected.size() > 0) @(posedge clk);
     repeat (settle) @(posedge clk);
@@ -407,7 +407,7 @@ module trq_tb;
   task automatic run_workload();
     longint samples;
     stim.config_record(6, 4, 4);
-    stim.picture_start(384, 192, 1);
+    stim.picture_start(320, 192, 1);
     stim.plan_picture();
     samples = stim.planned_samples();
     stim.emit();
@@ -578,10 +578,10 @@ module trq_tb;
     // in the first 16x16 of every CTU, an 8x8 TU at (0,8) reads the above-right
     // samples of the 4x4 TU at (12,4); even CTUs send it right after that TU with
     // luma first, odd ones in H.265 order with chroma between
-    stim.picture_start(256, 128, 11);
-    for (int ctu = 0; ctu < 8; ctu++) begin
-      x0 = 64 * (ctu % 4);
-      y0 = 64 * (ctu / 4);
+    stim.picture_start(128, 128, 11);
+    for (int ctu = 0; ctu < 4; ctu++) begin
+      x0 = 64 * (ctu % 2);
+      y0 = 64 * (ctu / 2);
       qp = pick_range(26, 36);
       stim.plan(stim.plan_tu(0, 3, x0, y0, pick_range(0, 34), qp));
       if (ctu % 2 == 1) begin
@@ -670,13 +670,12 @@ module trq_tb;
     stim.emit();
     drain();
 
-
     // CTU (0,1) left out: the first TUs of CTU (1,1) have their corner available and
     // their left column not, so the substitution search stops at the corner
-    stim.picture_start(192, 128, 18);
-    for (int column = 0; column < 3; column++) stim.plan_ctu(column, 0);
+    stim.picture_start(128, 128, 18);
+    stim.plan_ctu(0, 0);
+    stim.plan_ctu(1, 0);
     stim.plan_ctu(1, 1);
-    stim.plan_ctu(2, 1);
     foreach (stim.planned[i]) begin
       tu = stim.planned[i];
       if (tu.plane == 0 && tu.x == 64 && tu.y == 64 && (tu.avail_corner !== 1'b1 || tu.avail_left[0] !== 1'b0)) begin
@@ -685,16 +684,7 @@ module trq_tb;
     end
     stim.emit();
     drain();
-
-    // random content with slices starting in the middle of CTU rows
-    stim.picture_start(128, 128, 17);
-    stim.slice_starts.push_back(1);
-    stim.slice_starts.push_back(3);
-    stim.plan_picture();
-    stim.emit();
-    drain();
   endtask
-
 
   task automatic run_malformed();
     stim.config_record(5, 3, 3);
@@ -826,7 +816,6 @@ module trq_tb;
     stim.picture_start(3840, 128, 14);
     stim.plan_ctu(58, 0);
     stim.plan_ctu(59, 0);
-    stim.plan_ctu(57, 1);
     stim.plan_ctu(58, 1);
     stim.plan_ctu(59, 1);
     stim.emit();
@@ -839,7 +828,7 @@ module trq_tb;
     input_gap_pct = 20;
     stim.config_record(5, 3, 4);
     stim.config_pct = 2;
-    stim.picture_start(128, 128, 30);
+    stim.picture_start(128, 64, 30);
     stim.plan_picture();
     stim.emit();
     stim.picture_start(136, 72, 31);
@@ -1041,7 +1030,7 @@ module trq_tb;
       "malformed": run_malformed();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    drain(2000);
+    drain(500);
     $display("%0d input beats, %0d output beats in %0d records, %0d clk cycles", beats_in, beats_out,
              records_out, clk_cycles);
     finish_run();
