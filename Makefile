@@ -80,7 +80,7 @@ detail: $(FLOW_DIR)/6_detail_place.odb
 
 # equivalence of the placed netlist with the RTL
 equiv: $(FLOW_DIR)/6_detail_place.odb
-	$(EQUIVALENCE) $(BUILD)/equiv $(FLOW_DIR)/6_equiv.v $(SYNTH_DIR)/stages $(WIDTH) $(RTL)
+	$(EQUIVALENCE) $(BUILD)/equiv $(SYNTH_DIR)/trq.v $(FLOW_DIR)/6_equiv.v $(SYNTH_DIR)/stages $(WIDTH) $(RTL)
 
 # constraints and taps on the placed DEF
 early: $(FLOW_DIR)/6_detail_place.odb
