@@ -233,7 +233,6 @@ module trq_fwd_xform #(
   tag_t tag_s0 [2];
   tag_t tag_s1 [2];
   tag_t tag_s2 [2];
-  tag_t tag_s3 [2];
 
   // pass selection
   logic first_has;
@@ -272,7 +271,7 @@ module trq_fwd_xform #(
   assign block_start = (gather_full ? gather_block : block_from_beat) && open_units == 0 && !block_busy
                      && !output_block_reserved;
   assign start_dst = gather_full ? gather_dst : beat_dst;
-  assign block_second_pass = partial_valid == 2'b11 && tag_s2[0].block && !tag_s2[0].second;
+  assign block_second_pass = partial_valid == 2'b11 && tag_s1[0].block && !tag_s1[0].second;
 
   // the second pass owns the low lane pair; the first pass takes both when alone
   assign first_on_low = first_go && !second_go && first_two;
@@ -503,13 +502,11 @@ module trq_fwd_xform #(
         tag_s0[pair] <= '0;
         tag_s1[pair] <= '0;
         tag_s2[pair] <= '0;
-        tag_s3[pair] <= '0;
       end
     end else begin
       tag_s0 <= tag_issue;
       tag_s1 <= tag_s0;
       tag_s2 <= tag_s1;
-      tag_s3 <= tag_s2;
     end
   end
 
@@ -545,8 +542,8 @@ module trq_fwd_xform #(
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      round_partial[pair] = tag_s1[pair].block ? 27'sd1 <<< (shift_of(tag_s1[pair].block, tag_s1[pair].second, tag_s1[pair].log2_size) - 4'd1) : 27'sd0;
-      round_sum[2 * pair] = tag_s2[pair].block ? 29'sd0 : 29'sd1 <<< (shift_of(tag_s2[pair].block, tag_s2[pair].second, tag_s2[pair].log2_size) - 4'd1);
+      round_partial[pair] = tag_s0[pair].block ? 27'sd1 <<< (shift_of(tag_s0[pair].block, tag_s0[pair].second, tag_s0[pair].log2_size) - 4'd1) : 27'sd0;
+      round_sum[2 * pair] = tag_s1[pair].block ? 29'sd0 : 29'sd1 <<< (shift_of(tag_s1[pair].block, tag_s1[pair].second, tag_s1[pair].log2_size) - 4'd1);
       round_sum[2 * pair + 1] = round_sum[2 * pair];
     end
   end
@@ -573,7 +570,7 @@ module trq_fwd_xform #(
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       for (int output_index = 0; output_index < 4; output_index++) begin
-        block_result[lane][output_index] = sat16(29'(partial[lane][output_index] >>> shift_of(1'b1, tag_s2[0].second, 3'd2)));
+        block_result[lane][output_index] = sat16(29'(partial[lane][output_index] >>> shift_of(1'b1, tag_s1[0].second, 3'd2)));
       end
     end
   end
@@ -583,7 +580,7 @@ module trq_fwd_xform #(
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_result[lane] = sat16(sum[lane] >>> shift_of(1'b0, tag_s3[lane / 2].second, tag_s3[lane / 2].log2_size));
+      lane_result[lane] = sat16(sum[lane] >>> shift_of(1'b0, tag_s2[lane / 2].second, tag_s2[lane / 2].log2_size));
     end
   end
 
@@ -602,12 +599,12 @@ module trq_fwd_xform #(
   logic [31:0] first_value;
   logic [31:0] second_value;
 
-  assign first_low = sum_valid[0] && !tag_s3[0].second && !tag_s3[0].block;
-  assign first_high = sum_valid[1] && !tag_s3[1].second && !tag_s3[1].block;
-  assign first_tag_pair = first_low ? tag_s3[0].pair : tag_s3[1].pair;
-  assign first_tag_log2_size = first_low ? tag_s3[0].log2_size : tag_s3[1].log2_size;
-  assign first_tag_vector = first_low ? tag_s3[0].vector : tag_s3[1].vector;
-  assign first_tag_last = first_low ? tag_s3[0].last : tag_s3[1].last;
+  assign first_low = sum_valid[0] && !tag_s2[0].second && !tag_s2[0].block;
+  assign first_high = sum_valid[1] && !tag_s2[1].second && !tag_s2[1].block;
+  assign first_tag_pair = first_low ? tag_s2[0].pair : tag_s2[1].pair;
+  assign first_tag_log2_size = first_low ? tag_s2[0].log2_size : tag_s2[1].log2_size;
+  assign first_tag_vector = first_low ? tag_s2[0].vector : tag_s2[1].vector;
+  assign first_tag_last = first_low ? tag_s2[0].last : tag_s2[1].last;
   assign first_value = first_low ? {lane_result[1], lane_result[0]} : {lane_result[3], lane_result[2]};
   assign second_value = {lane_result[3], lane_result[2]};
 
@@ -687,7 +684,7 @@ module trq_fwd_xform #(
   logic [2:0] beat_head;
   logic [2:0] beat_tail;
 
-  assign beat_push = sum_valid[0] && tag_s3[0].second && !tag_s3[0].block;
+  assign beat_push = sum_valid[0] && tag_s2[0].second && !tag_s2[0].block;
 
   always_ff @(posedge clk) begin
     if (beat_push) begin
@@ -718,8 +715,8 @@ module trq_fwd_xform #(
   logic [31:0] arriving_beat;
   logic [31:0] stored_beat;
 
-  assign block_result_load = partial_valid[0] && tag_s2[0].block && tag_s2[0].second;
-  assign arriving_half = tag_s2[0].half;
+  assign block_result_load = partial_valid[0] && tag_s1[0].block && tag_s1[0].second;
+  assign arriving_half = tag_s1[0].half;
 
   always_ff @(posedge clk) begin
     if (block_result_load) begin

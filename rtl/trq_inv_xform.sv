@@ -222,7 +222,6 @@ module trq_inv_xform #(
   tag_t tag_s0 [2];
   tag_t tag_s1 [2];
   tag_t tag_s2 [2];
-  tag_t tag_s3 [2];
 
   // pass selection
   logic first_has;
@@ -272,7 +271,7 @@ module trq_inv_xform #(
   assign block_start = (gather_full ? gather_block : block_from_beat) && open_units == 0 && !block_busy
                      && !output_block_reserved;
   assign start_dst = gather_full ? gather_dst : beat_dst;
-  assign block_second_pass = partial_valid == 2'b11 && tag_s2[0].block && !tag_s2[0].second;
+  assign block_second_pass = partial_valid == 2'b11 && tag_s1[0].block && !tag_s1[0].second;
 
   // with both passes busy each gets one lane pair, a lone pass takes both
   assign first_on_low = first_go && !second_go && first_two;
@@ -520,13 +519,11 @@ module trq_inv_xform #(
         tag_s0[pair] <= '0;
         tag_s1[pair] <= '0;
         tag_s2[pair] <= '0;
-        tag_s3[pair] <= '0;
       end
     end else begin
       tag_s0 <= tag_issue;
       tag_s1 <= tag_s0;
       tag_s2 <= tag_s1;
-      tag_s3 <= tag_s2;
     end
   end
 
@@ -557,15 +554,15 @@ module trq_inv_xform #(
   // the rounding goes on the even sum only, so both E + O and E - O get it
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      if (tag_s1[pair].block) begin
-        round_partial[pair] = tag_s1[pair].second ? 27'sd2048 : 27'sd64;
+      if (tag_s0[pair].block) begin
+        round_partial[pair] = tag_s0[pair].second ? 27'sd2048 : 27'sd64;
       end else begin
         round_partial[pair] = 27'sd0;
       end
-      if (tag_s2[pair].block) begin
+      if (tag_s1[pair].block) begin
         round_sum[2 * pair] = 29'sd0;
       end else begin
-        round_sum[2 * pair] = tag_s2[pair].second ? 29'sd2048 : 29'sd64;
+        round_sum[2 * pair] = tag_s1[pair].second ? 29'sd2048 : 29'sd64;
       end
       round_sum[2 * pair + 1] = 29'sd0;
     end
@@ -593,7 +590,7 @@ module trq_inv_xform #(
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       for (int output_index = 0; output_index < 4; output_index++) begin
-        if (tag_s2[0].second) begin
+        if (tag_s1[0].second) begin
           block_result[lane][output_index] = 16'(partial[lane][output_index] >>> 12);
         end else begin
           block_result[lane][output_index] = sat16(29'(partial[lane][output_index] >>> 7));
@@ -612,7 +609,7 @@ module trq_inv_xform #(
     for (int pair = 0; pair < 2; pair++) begin
       low_sum = 30'(sum[2 * pair]) + 30'(sum[2 * pair + 1]);
       high_sum = 30'(sum[2 * pair]) - 30'(sum[2 * pair + 1]);
-      if (tag_s3[pair].second) begin
+      if (tag_s2[pair].second) begin
         low_result[pair] = 16'(low_sum >>> 12);
         high_result[pair] = 16'(high_sum >>> 12);
       end else begin
@@ -645,36 +642,36 @@ module trq_inv_xform #(
   logic [2:0] push_log2_size;
   logic push_last;
 
-  assign first_low = sum_valid[0] && !tag_s3[0].second && !tag_s3[0].block;
-  assign first_high = sum_valid[1] && !tag_s3[1].second && !tag_s3[1].block;
+  assign first_low = sum_valid[0] && !tag_s2[0].second && !tag_s2[0].block;
+  assign first_high = sum_valid[1] && !tag_s2[1].second && !tag_s2[1].block;
 
   always_comb begin
     low_next = word_low;
     high_next = word_high;
     group_end = 1'b0;
-    group_pair = tag_s3[1].pair;
+    group_pair = tag_s2[1].pair;
     if (first_low) begin
-      low_next[tag_s3[0].pair[1:0]] = low_result[0];
-      high_next[2'd3 - tag_s3[0].pair[1:0]] = high_result[0];
-      if (tag_s3[0].pair[1:0] == 2'd3) begin
+      low_next[tag_s2[0].pair[1:0]] = low_result[0];
+      high_next[2'd3 - tag_s2[0].pair[1:0]] = high_result[0];
+      if (tag_s2[0].pair[1:0] == 2'd3) begin
         group_end = 1'b1;
-        group_pair = tag_s3[0].pair;
+        group_pair = tag_s2[0].pair;
       end
     end
     if (first_high && !group_end) begin
-      low_next[tag_s3[1].pair[1:0]] = low_result[1];
-      high_next[2'd3 - tag_s3[1].pair[1:0]] = high_result[1];
-      group_end = tag_s3[1].pair[1:0] == 2'd3;
+      low_next[tag_s2[1].pair[1:0]] = low_result[1];
+      high_next[2'd3 - tag_s2[1].pair[1:0]] = high_result[1];
+      group_end = tag_s2[1].pair[1:0] == 2'd3;
     end
   end
 
-  assign group_log2_size = first_low ? tag_s3[0].log2_size : tag_s3[1].log2_size;
-  assign group_vector = first_low ? tag_s3[0].vector : tag_s3[1].vector;
-  assign group_last = first_low ? tag_s3[0].last : tag_s3[1].last;
+  assign group_log2_size = first_low ? tag_s2[0].log2_size : tag_s2[1].log2_size;
+  assign group_vector = first_low ? tag_s2[0].vector : tag_s2[1].vector;
+  assign group_last = first_low ? tag_s2[0].last : tag_s2[1].last;
 
   // the pair after a group end starts the next group
   always_ff @(posedge clk) begin
-    if (first_low && first_high && group_end && group_pair == tag_s3[0].pair) begin
+    if (first_low && first_high && group_end && group_pair == tag_s2[0].pair) begin
       word_low[0] <= low_result[1];
       word_high[3] <= high_result[1];
     end else if (first_low || first_high) begin
@@ -787,13 +784,13 @@ module trq_inv_xform #(
       row_written[buffer] = '0;
     end
     for (int pair = 0; pair < 2; pair++) begin
-      size_last = 5'((6'd1 << tag_s3[pair].log2_size) - 6'd1);
-      if (sum_valid[pair] && tag_s3[pair].second && !tag_s3[pair].block) begin
-        row_enable[tag_s3[pair].buffer][5'(tag_s3[pair].pair)] = 1'b1;
-        row_value[tag_s3[pair].buffer][5'(tag_s3[pair].pair)] = low_result[pair];
-        row_enable[tag_s3[pair].buffer][size_last - 5'(tag_s3[pair].pair)] = 1'b1;
-        row_value[tag_s3[pair].buffer][size_last - 5'(tag_s3[pair].pair)] = high_result[pair];
-        row_written[tag_s3[pair].buffer][pair] = 1'b1;
+      size_last = 5'((6'd1 << tag_s2[pair].log2_size) - 6'd1);
+      if (sum_valid[pair] && tag_s2[pair].second && !tag_s2[pair].block) begin
+        row_enable[tag_s2[pair].buffer][5'(tag_s2[pair].pair)] = 1'b1;
+        row_value[tag_s2[pair].buffer][5'(tag_s2[pair].pair)] = low_result[pair];
+        row_enable[tag_s2[pair].buffer][size_last - 5'(tag_s2[pair].pair)] = 1'b1;
+        row_value[tag_s2[pair].buffer][size_last - 5'(tag_s2[pair].pair)] = high_result[pair];
+        row_written[tag_s2[pair].buffer][pair] = 1'b1;
       end
     end
   end
@@ -861,7 +858,7 @@ module trq_inv_xform #(
   logic output_block_full;
   logic block_result_load;
 
-  assign block_result_load = partial_valid == 2'b11 && tag_s2[0].block && tag_s2[0].second;
+  assign block_result_load = partial_valid == 2'b11 && tag_s1[0].block && tag_s1[0].second;
 
   always_ff @(posedge clk) begin
     if (block_result_load) begin

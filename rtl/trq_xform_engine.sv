@@ -16,35 +16,23 @@ module trq_xform_engine #(
   output logic signed [28:0] sum [4]
 );
 
-  logic [1:0] product_valid;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      product_valid <= '0;
       partial_valid <= '0;
       sum_valid <= '0;
     end else begin
-      product_valid <= issue;
-      partial_valid <= product_valid;
+      partial_valid <= issue;
       sum_valid <= partial_valid;
     end
   end
 
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
-    logic product_clk;
     logic partial_clk;
     logic sum_clk;
 
-    trq_clock_gate u_product_gate (
-      .clk(clk),
-      .enable(issue[pair]),
-      .test_enable(scan_en),
-      .gated_clk(product_clk)
-    );
-
     trq_clock_gate u_partial_gate (
       .clk(clk),
-      .enable(product_valid[pair]),
+      .enable(issue[pair]),
       .test_enable(scan_en),
       .gated_clk(partial_clk)
     );
@@ -64,18 +52,11 @@ module trq_xform_engine #(
       logic signed [26:0] group_sum [4];
       logic signed [28:0] lane_sum;
 
-      // products
       for (genvar tap = 0; tap < 16; tap++) begin : g_tap
         logic signed [WIDTH - 1:0] narrow;
-        logic signed [WIDTH + 7:0] value;
 
         assign narrow = operand[LANE][tap][WIDTH - 1:0];
-
-        always_ff @(posedge product_clk) begin
-          value <= narrow * coef[LANE][tap];
-        end
-
-        assign product[tap] = 25'(value);
+        assign product[tap] = 25'(narrow * coef[LANE][tap]);
       end
 
       // four partial sums, each a whole 4-point output in block mode
