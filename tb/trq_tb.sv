@@ -212,6 +212,7 @@ module trq_tb;
   // output checker
   function automatic void check_output();
     trq_beat_t expected;
+    string message;
     beats_out++;
     progress_cycle = clk_cycles;
     last_out_cycle = clk_cycles;
@@ -229,11 +230,12 @@ module trq_tb;
       beat_in_record = 0;
     end
     if (out_first !== expected.first || out_last !== expected.last || out_data !== expected.data) begin
-      fail($sformatf({"output beat %0d of record %0d (%s) differs\n",
-                      "  expected first %b last %b data %h\n",
-                      "  received first %b last %b data %h"},
-                     beat_in_record, records_out, describe(expected_header),
-                     expected.first, expected.last, expected.data, out_first, out_last, out_data));
+      message = $sformatf("output beat %0d of record %0d (%s) differs", beat_in_record, records_out,
+                          describe(expected_header));
+      message = {message, $sformatf("\n  expected first %b last %b data %h", expected.first, expected.last,
+                                    expected.data)};
+      message = {message, $sformatf("\n  received first %b last %b data %h", out_first, out_last, out_data)};
+      fail(message);
     end
     beat_in_record++;
   endfunction
