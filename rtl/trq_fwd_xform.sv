@@ -32,7 +32,7 @@ module trq_fwd_xform #(
   typedef logic signed [10:0] first_operand_t;
   typedef logic signed [16:0] operand_t;
 
-  localparam int WORD_QUEUE_DEPTH = 8;
+  localparam int WORD_QUEUE_DEPTH = 4;
   localparam int BEAT_QUEUE_DEPTH = 8;
   localparam int DESC_DEPTH = 4;
 
@@ -646,7 +646,8 @@ module trq_fwd_xform #(
   logic [63:0] ram_rdata;
 
   trq_xform_tpose #(
-    .INVERSE(1'b0)
+    .INVERSE(1'b0),
+    .QUEUE_DEPTH(WORD_QUEUE_DEPTH)
   ) u_tpose (
     .clk(clk),
     .rst(rst),
@@ -681,8 +682,8 @@ module trq_fwd_xform #(
 
   // second pass beats
   logic [31:0] beat_queue [BEAT_QUEUE_DEPTH];
-  logic [2:0] beat_head;
-  logic [2:0] beat_tail;
+  logic [$clog2(BEAT_QUEUE_DEPTH) - 1:0] beat_head;
+  logic [$clog2(BEAT_QUEUE_DEPTH) - 1:0] beat_tail;
 
   assign beat_push = sum_valid[0] && tag_s2[0].second && !tag_s2[0].block;
 
@@ -698,8 +699,8 @@ module trq_fwd_xform #(
       beat_tail <= '0;
       beat_queue_count <= '0;
     end else begin
-      beat_tail <= beat_tail + 3'(beat_push);
-      beat_head <= beat_head + 3'(beat_pop);
+      beat_tail <= beat_tail + $bits(beat_tail)'(beat_push);
+      beat_head <= beat_head + $bits(beat_head)'(beat_pop);
       beat_queue_count <= beat_queue_count + 4'(beat_push) - 4'(beat_pop);
     end
   end

@@ -48,40 +48,43 @@ module trq_xform_engine #(
       localparam int LANE = 2 * pair + parity;
       localparam int WIDTH = pair == 0 ? LOW_WIDTH : HIGH_WIDTH;
 
-      logic signed [24:0] product [16];
-      logic signed [26:0] group_sum [4];
-      logic signed [28:0] lane_sum;
+      localparam int GROUP_WIDTH = WIDTH + 10;
+      localparam int LANE_WIDTH = WIDTH + 12;
+
+      logic signed [WIDTH + 7:0] product [16];
+      logic signed [GROUP_WIDTH - 1:0] group_sum [4];
+      logic signed [LANE_WIDTH - 1:0] lane_sum;
 
       for (genvar tap = 0; tap < 16; tap++) begin : g_tap
         logic signed [WIDTH - 1:0] narrow;
 
         assign narrow = operand[LANE][tap][WIDTH - 1:0];
-        assign product[tap] = 25'(narrow * coef[LANE][tap]);
+        assign product[tap] = (WIDTH + 8)'(narrow * coef[LANE][tap]);
       end
 
       // four partial sums, each a whole 4-point output in block mode
       for (genvar group = 0; group < 4; group++) begin : g_group
         always_ff @(posedge partial_clk) begin
-          group_sum[group] <= 27'(product[4 * group])
-                            + 27'(product[4 * group + 1])
-                            + 27'(product[4 * group + 2])
-                            + 27'(product[4 * group + 3])
-                            + round_partial[pair];
+          group_sum[group] <= GROUP_WIDTH'(product[4 * group])
+                            + GROUP_WIDTH'(product[4 * group + 1])
+                            + GROUP_WIDTH'(product[4 * group + 2])
+                            + GROUP_WIDTH'(product[4 * group + 3])
+                            + GROUP_WIDTH'(round_partial[pair]);
         end
 
-        assign partial[LANE][group] = group_sum[group];
+        assign partial[LANE][group] = 27'(group_sum[group]);
       end
 
       // lane sum
       always_ff @(posedge sum_clk) begin
-        lane_sum <= 29'(group_sum[0])
-                  + 29'(group_sum[1])
-                  + 29'(group_sum[2])
-                  + 29'(group_sum[3])
-                  + round_sum[LANE];
+        lane_sum <= LANE_WIDTH'(group_sum[0])
+                  + LANE_WIDTH'(group_sum[1])
+                  + LANE_WIDTH'(group_sum[2])
+                  + LANE_WIDTH'(group_sum[3])
+                  + LANE_WIDTH'(round_sum[LANE]);
       end
 
-      assign sum[LANE] = lane_sum;
+      assign sum[LANE] = 29'(lane_sum);
     end
   end
 

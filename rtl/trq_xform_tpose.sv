@@ -1,5 +1,6 @@
 module trq_xform_tpose #(
-  parameter bit INVERSE = 1'b0
+  parameter bit INVERSE = 1'b0,
+  parameter int QUEUE_DEPTH = 8
 ) (
   input logic clk,
   input logic rst,
@@ -26,7 +27,6 @@ module trq_xform_tpose #(
   input logic [63:0] ram_rdata
 );
 
-  localparam int QUEUE_DEPTH = 8;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
 
   typedef logic [2:0] bit_map_t [8];
