@@ -78,6 +78,7 @@ package trq_stim_pkg;
     int qp_spread = 3;
     bit junk = 1;
     int outside_pct = 0;
+    bit isolated = 0;
     bit chroma = 1;
     int force_mode = -1;
 
@@ -235,6 +236,13 @@ package trq_stim_pkg;
       end
       tu.avail_corner = available(tu.plane, tu.x - 1, tu.y - 1, tu.x, tu.y);
       if (mark_outside && !in_picture(tu.plane, tu.x - 1, tu.y - 1)) tu.avail_corner = 1'b1;
+
+      // isolated TUs read no neighbour, so no TU waits for another's edge
+      if (isolated) begin
+        tu.avail_left = '0;
+        tu.avail_above = '0;
+        tu.avail_corner = 1'b0;
+      end
       return tu;
     endfunction
 

@@ -514,6 +514,7 @@ module trq_tb;
     real measured;
     stim.config_record(4, 2, 2);
     stim.leaf32_pct = 100;
+    stim.isolated = 1;
     first_accept_cycle = -1;
     stim.picture_start(256, 128, 4);
     stim.plan_picture();
