@@ -490,8 +490,9 @@ stated at RTL freeze, and must keep the order rules in the last column.
        for every 4 levels in and a read for every 4 levels out
    * - transpose (each)
      - second-pass read of TU k, first-pass write of TU k+1
-     - read first
-     - a word is written by TU k+1 only after TU k has read it
+     - alternating when both request
+     - a word is written only when the busy bit of its address is clear, that is
+       after the word held there has been read
    * - neighbour SRAM
      - predictor reference read, edge write, above-row copy write, write-back read
      - stated at RTL freeze
@@ -530,17 +531,33 @@ lone pass runs at the full 4 samples per cycle. The requantizer takes 2 coeffici
 per cycle, so a 2-D transform keeps up with it only if the passes of consecutive TUs
 overlap.
 
-The transpose memory is used in place. TU k+1's first pass writes its n-th word to
-the address that TU k's second pass read at its n-th read, in a later cycle, so a
-word is never overwritten before it has been read. This costs one read and one write
-every two cycles on the single port. The address order therefore changes from TU to
-TU, between row-major and column-major. Note that with 4-sample words the order is
-not a plain alternation of two. When a block of 2^m words with 2^a words per row is
-written row by row and read one column group at a time, the k-th TU of a run of equal
-size places word n at address n rotated left by k x a bits within m bits, which
-repeats after 8 TUs at 32x32. Sizes up to 16x16 take at most 64 words, so two of
-them fit at once in the two 128-word halves of the memory. 4x4 transposes are held
-in registers, since the chain budget has no room for a memory round trip.
+The first pass writes the intermediate block as 4-sample words, in its own order:
+word index n runs row by row in the forward transform and column by column in the
+inverse. The second pass reads one column group at a time. The N words of a group
+hold one sample of each of 4 second-pass vectors, and they fill one of two register
+banks of 32 words, from which the engine takes the 4 vectors in turn while the other
+bank fills. 4x4 transposes are held in registers, since the chain budget has no room
+for a memory round trip.
+
+The memory is used in place. The address of a word is its index, XORed with an
+offset and then permuted bit by bit. A 32x32 block is placed over the read order of the
+blocks before it (the frame), so its word n goes to the address of the n-th read of
+the block before it. Its own read order, the index rotated by 3 bits, becomes the
+next frame. Blocks of 8x8 and 16x16 take aligned windows of 16 and 64 words of the
+frame in turn, and lay out their words in their own read order, so every window is
+freed from its start. A window that would pass the end of the frame starts again at
+address 0 of the frame. A 32x32 block that follows smaller ones takes the offset 64
+or 128 when their windows end within the first 64 or 128 words of the frame, and 0
+otherwise.
+
+Every address has a busy bit, set when a word is written and cleared when it is
+read. A write waits while its address is busy and a read waits until its address is
+busy, so a word is never overwritten before it has been read, and the reads of a
+block follow its writes word by word. Up to four blocks can be held at once.
+
+The port takes one access per cycle. When a write and a read are both waiting, the
+arbiter alternates between them. A fixed read priority would hold the first-pass
+writes off for the N cycles that fill a bank and starve the engine.
 
 Clocks, resets and modes
 ========================
