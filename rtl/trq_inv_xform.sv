@@ -727,7 +727,8 @@ module trq_inv_xform #(
   logic [63:0] ram_rdata;
 
   trq_xform_tpose #(
-    .INVERSE(1'b1)
+    .INVERSE(1'b1),
+    .QUEUE_DEPTH(WORD_QUEUE_DEPTH)
   ) u_tpose (
     .clk(clk),
     .rst(rst),

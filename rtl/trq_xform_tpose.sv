@@ -29,7 +29,7 @@ module trq_xform_tpose #(
 
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
 
-  typedef logic [2:0] bit_map_t [8];
+  typedef logic [7:0][2:0] bit_map_t;
 
   // a map followed by the transposition, which rotates the index bits
   function automatic bit_map_t compose(bit_map_t map, logic [2:0] log2_size);
