@@ -71,3 +71,6 @@ count are empty. Runs synth-1 to place-3 read the RTL as it stood in the checkou
 when the top first elaborated, with changes that were not yet committed. Run place-4
 reads the committed RTL, up to the commit that keeps reconstruction's saved-sample
 inputs named ``save_valid`` and ``save_data``.
+
+The equivalence of place-4 with the RTL is recorded in `equivalence <equivalence.rst>`_:
+the layout step is proved, and the RTL step gives no answer within its time.
