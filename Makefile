@@ -54,7 +54,7 @@ $(SYNTH_DIR)/trq.v: $(STAMPS)/synth
 
 # layout stages
 $(FLOW_DIR)/kit/make_tracks.tcl: $(STAMPS)/kit
-	tclsh flow/kit_rules.tcl $(PLATFORM_DIR) $(FLOW_DIR)/kit 4
+	tclsh flow/kit_rules.tcl
 
 define layout_stage
 $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(2) $(3)

@@ -1,4 +1,4 @@
-lassign $argv platform_dir kit_dir reserve_every
+source [file join [file dirname [info script]] settings.tcl]
 file mkdir $kit_dir
 
 # reserved M7 tracks
@@ -9,8 +9,8 @@ close $source
 set tracks [open $kit_dir/make_tracks.tcl w]
 foreach line $lines {
   if {[regexp {^make_tracks M7 -x_offset (\S+) -x_pitch (\S+) -y_offset (\S+) -y_pitch (\S+)} $line -> x_offset x_pitch y_offset y_pitch]} {
-    set group_pitch [expr {$x_pitch * $reserve_every}]
-    for {set k 1} {$k < $reserve_every} {incr k} {
+    set group_pitch [expr {$x_pitch * $reserved_m7_every}]
+    for {set k 1} {$k < $reserved_m7_every} {incr k} {
       set offset [expr {$x_offset + $k * $x_pitch}]
       puts $tracks [format "make_tracks M7 -x_offset %.3f -x_pitch %.3f -y_offset %s -y_pitch %s" $offset $group_pitch $y_offset $y_pitch]
     }
@@ -25,6 +25,6 @@ close $tracks
 
 # clock trunk layers
 set clock [open $kit_dir/clock_layers.tcl w]
-puts $clock "set_routing_layers -clock M5-M6"
-puts $clock "set_wire_rc -clock -layer M5"
+puts $clock "set_routing_layers -clock $clock_trunk_layers"
+puts $clock "set_wire_rc -clock -layer [lindex [split $clock_trunk_layers -] 0]"
 close $clock
