@@ -181,6 +181,44 @@ foreach inst [$block getInsts] {
   }
 }
 
+# placement padding
+set padded {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    set clocked 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {SIGNAL CLOCK}} { incr signals }
+      if {[$mterm getName] eq "CLK"} { set clocked 1 }
+    }
+    if {[$master getType] eq "CORE" && ($clocked || $signals >= $padding_min_signal_pins)} {
+      dict set padded [$master getName] 1
+    }
+  }
+}
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  dict lappend rows $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] [dict exists $padded [[$inst getMaster] getName]]]
+}
+set abutting 0
+dict for {y cells} $rows {
+  set cells [lsort -integer -index 0 $cells]
+  for {set i 1} {$i < [llength $cells]} {incr i} {
+    lassign [lindex $cells [expr {$i - 1}]] left_x left_end left_padded
+    lassign [lindex $cells $i] right_x right_end right_padded
+    if {($left_padded || $right_padded) && $right_x - $left_end < $site_width * $padding_sites} {
+      incr abutting
+    }
+  }
+}
+if {$abutting} {
+  fail "padding: $abutting padded cells touch a neighbour"
+} else {
+  pass "padding: flops, clock gates and cells of $padding_min_signal_pins or more signal pins keep $padding_sites free site on each side"
+}
+
 # SRAM supply
 # Each SRAM needs a VDD and a VSS strap over its whole height and a via stack on every one of its M4 supply stripes.
 set supply_problems {}
