@@ -42,6 +42,10 @@ alone against their own RTL in seconds (``trq_requant`` 7 s, ``trq_fwd_xform``
 26 s, ``trq_in_fifo`` 2 s), so the size of the whole and the registers that the
 joining removes, not a difference, stop the search.
 
-The RTL step therefore fails in ``make equiv`` and in the continuous run. The next
-attempt is a proof unit by unit, with the units kept as modules in synthesis, or a
-netlist that keeps the unread registers for the proof.
+The RTL step therefore fails in ``make equiv`` and in the continuous run. A trial
+synthesis with the ten units kept as modules (``set_keep_hierarchy -ports``) gave
+137,190 cells and a 43 ps miss by the synthesis estimate, against 131,997 cells and
+12 ps to spare flat, and its ``trq_fwd_xform`` proved against the RTL in 1 min 50 s.
+A proof unit by unit on such a netlist, with the top's glue proved with the units as
+boxes, is the next attempt. It also changes the separator at the unit borders in the
+flat netlist, which the constraints and the floorplan scripts name.
