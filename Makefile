@@ -104,7 +104,13 @@ picture: runs/placement.png
 runs/placement.png: $(FLOW_DIR)/6_detail_place.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) openroad -no_init -exit scripts/picture.tcl
 
-ci: synth detail equiv early check check-cases
+# Every piece runs even when an earlier one fails, and the run fails if any did.
+ci:
+	@failed=""; \
+	for target in synth detail equiv early check check-cases; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equiv
