@@ -33,7 +33,7 @@ module trq_fwd_xform #(
   typedef logic signed [16:0] operand_t;
 
   localparam int WORD_QUEUE_DEPTH = 4;
-  localparam int BEAT_QUEUE_DEPTH = 8;
+  localparam int BEAT_QUEUE_DEPTH = 5;
   localparam int DESC_DEPTH = 4;
 
   function automatic logic signed [15:0] sat16(logic signed [28:0] value);
@@ -680,7 +680,9 @@ module trq_fwd_xform #(
     .rdata(ram_rdata)
   );
 
-  // second pass beats
+  // Second pass beats. The queue, the descriptors and the output data are held
+  // inverted, because the scan flops have only an inverted output and a true copy
+  // would cost an inverter per bit.
   logic [31:0] beat_queue [BEAT_QUEUE_DEPTH];
   logic [$clog2(BEAT_QUEUE_DEPTH) - 1:0] beat_head;
   logic [$clog2(BEAT_QUEUE_DEPTH) - 1:0] beat_tail;
@@ -689,7 +691,7 @@ module trq_fwd_xform #(
 
   always_ff @(posedge clk) begin
     if (beat_push) begin
-      beat_queue[beat_tail] <= {lane_result[1], lane_result[0]};
+      beat_queue[beat_tail] <= ~{lane_result[1], lane_result[0]};
     end
   end
 
@@ -699,8 +701,12 @@ module trq_fwd_xform #(
       beat_tail <= '0;
       beat_queue_count <= '0;
     end else begin
-      beat_tail <= beat_tail + $bits(beat_tail)'(beat_push);
-      beat_head <= beat_head + $bits(beat_head)'(beat_pop);
+      if (beat_push) begin
+        beat_tail <= beat_tail == $bits(beat_tail)'(BEAT_QUEUE_DEPTH - 1) ? '0 : beat_tail + 1'b1;
+      end
+      if (beat_pop) begin
+        beat_head <= beat_head == $bits(beat_head)'(BEAT_QUEUE_DEPTH - 1) ? '0 : beat_head + 1'b1;
+      end
       beat_queue_count <= beat_queue_count + 4'(beat_push) - 4'(beat_pop);
     end
   end
@@ -745,8 +751,13 @@ module trq_fwd_xform #(
   logic source_ready;
   logic block_drained;
   tu_desc_t head_desc;
+  tu_desc_t coef_desc_inverted;
+  logic [31:0] coef_data_inverted;
 
-  assign head_desc = desc_queue[desc_head];
+  assign coef_desc = ~coef_desc_inverted;
+  assign coef_data = ~coef_data_inverted;
+
+  assign head_desc = ~desc_queue[desc_head];
   assign head_block = head_desc.log2_size == 3'd2;
   assign out_beats = 9'((11'd1 << {head_desc.log2_size, 1'b0}) >> 1);
   assign source_ready = desc_count != 0 && (head_block ? output_half_full[beat_half] || beat_arriving
@@ -788,19 +799,19 @@ module trq_fwd_xform #(
     if (out_load) begin
       coef_first <= out_beat == 9'd0;
       coef_last <= desc_pop;
-      coef_desc <= head_desc;
+      coef_desc_inverted <= ~head_desc;
       if (head_block) begin
-        coef_data <= beat_arriving ? arriving_beat : stored_beat;
+        coef_data_inverted <= ~(beat_arriving ? arriving_beat : stored_beat);
       end else begin
-        coef_data <= beat_queue[beat_head];
+        coef_data_inverted <= beat_queue[beat_head];
       end
     end
   end
 
-  // descriptor queue
+  // descriptor queue, inverted like the beat queue
   always_ff @(posedge clk) begin
     if (desc_push) begin
-      desc_queue[desc_tail] <= pred_desc;
+      desc_queue[desc_tail] <= ~pred_desc;
     end
   end
 

@@ -31,7 +31,7 @@ module trq_inv_xform #(
 
   typedef logic signed [15:0] operand_t;
 
-  localparam int WORD_QUEUE_DEPTH = 8;
+  localparam int WORD_QUEUE_DEPTH = 5;
   localparam int DESC_DEPTH = 4;
 
   function automatic logic signed [15:0] sat16(logic signed [28:0] value);
@@ -503,14 +503,33 @@ module trq_inv_xform #(
     .gated_clk(v2_clk)
   );
 
+  // operands are held inverted, as the scan flops have only an inverted output
+  operand_t v1_even_inverted [16];
+  operand_t v1_odd_inverted [16];
+  operand_t v2_even_inverted [16];
+  operand_t v2_odd_inverted [16];
+
   always_ff @(posedge v1_clk) begin
-    v1_even <= v1_even_next;
-    v1_odd <= v1_odd_next;
+    for (int index = 0; index < 16; index++) begin
+      v1_even_inverted[index] <= ~v1_even_next[index];
+      v1_odd_inverted[index] <= ~v1_odd_next[index];
+    end
   end
 
   always_ff @(posedge v2_clk) begin
-    v2_even <= v2_even_next;
-    v2_odd <= v2_odd_next;
+    for (int index = 0; index < 16; index++) begin
+      v2_even_inverted[index] <= ~v2_even_next[index];
+      v2_odd_inverted[index] <= ~v2_odd_next[index];
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      v1_even[index] = ~v1_even_inverted[index];
+      v1_odd[index] = ~v1_odd_inverted[index];
+      v2_even[index] = ~v2_even_inverted[index];
+      v2_odd[index] = ~v2_odd_inverted[index];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -874,8 +893,13 @@ module trq_inv_xform #(
   logic head_block;
   logic source_ready;
   tu_desc_t head_desc;
+  tu_desc_t res_desc_inverted;
+  logic [63:0] res_data_inverted;
 
-  assign head_desc = desc_queue[desc_head];
+  assign res_desc = ~res_desc_inverted;
+  assign res_data = ~res_data_inverted;
+
+  assign head_desc = ~desc_queue[desc_head];
   assign head_block = head_desc.log2_size == 3'd2;
   assign out_beats = 8'((10'd1 << {head_desc.log2_size, 1'b0}) >> 2);
   // the first beat of a 4x4 block may leave straight from the engine
@@ -924,23 +948,25 @@ module trq_inv_xform #(
     if (out_load) begin
       res_first <= out_beat == 8'd0;
       res_last <= desc_pop;
-      res_desc <= head_desc;
+      res_desc_inverted <= ~head_desc;
       if (head_block && !output_block_full) begin
-        res_data <= {block_result[0][3], block_result[0][2], block_result[0][1], block_result[0][0]};
+        res_data_inverted <= ~{block_result[0][3], block_result[0][2], block_result[0][1], block_result[0][0]};
       end else if (head_block) begin
-        res_data <= {output_block[out_beat[1:0]][3], output_block[out_beat[1:0]][2],
-                     output_block[out_beat[1:0]][1], output_block[out_beat[1:0]][0]};
+        res_data_inverted <= ~{output_block[out_beat[1:0]][3], output_block[out_beat[1:0]][2],
+                               output_block[out_beat[1:0]][1], output_block[out_beat[1:0]][0]};
       end else begin
-        res_data <= {row_sample[row_read][4 * row_beat + 3], row_sample[row_read][4 * row_beat + 2],
-                     row_sample[row_read][4 * row_beat + 1], row_sample[row_read][4 * row_beat]};
+        res_data_inverted <= ~{row_sample[row_read][4 * row_beat + 3], row_sample[row_read][4 * row_beat + 2],
+                               row_sample[row_read][4 * row_beat + 1], row_sample[row_read][4 * row_beat]};
       end
     end
   end
 
-  // descriptor queue
+  // Descriptor queue. The queue and the output register are held inverted,
+  // because the scan flops have only an inverted output and a true copy would cost
+  // an inverter per bit.
   always_ff @(posedge clk) begin
     if (desc_push) begin
-      desc_queue[desc_tail] <= dres_desc;
+      desc_queue[desc_tail] <= ~dres_desc;
     end
   end
 

@@ -70,7 +70,8 @@ module trq_xform_tpose #(
     return 5'd16 + (last - element);
   endfunction
 
-  // write queue
+  // Write queue. Words are held inverted up to the SRAM, because the scan flops
+  // have only an inverted output and a true copy would cost an inverter per bit.
   logic [63:0] queue_word [QUEUE_DEPTH];
   logic [7:0] queue_index [QUEUE_DEPTH];
   logic [2:0] queue_log2_size [QUEUE_DEPTH];
@@ -81,7 +82,7 @@ module trq_xform_tpose #(
 
   always_ff @(posedge clk) begin
     if (push_valid) begin
-      queue_word[queue_tail] <= push_word;
+      queue_word[queue_tail] <= ~push_word;
       queue_index[queue_tail] <= push_index;
       queue_log2_size[queue_tail] <= push_log2_size;
       queue_last[queue_tail] <= push_last;
@@ -95,10 +96,10 @@ module trq_xform_tpose #(
       queue_count <= '0;
     end else begin
       if (push_valid) begin
-        queue_tail <= queue_tail + 1'b1;
+        queue_tail <= queue_tail == QUEUE_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_tail + 1'b1;
       end
       if (queue_pop) begin
-        queue_head <= queue_head + 1'b1;
+        queue_head <= queue_head == QUEUE_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_head + 1'b1;
       end
       queue_count <= queue_count + 4'(push_valid) - 4'(queue_pop);
     end
@@ -291,7 +292,7 @@ module trq_xform_tpose #(
   assign ram_ce = grant_write || grant_read;
   assign ram_we = grant_write;
   assign ram_addr = grant_write ? stage_address : read_address;
-  assign ram_wdata = stage_word;
+  assign ram_wdata = ~stage_word;
 
   always_ff @(posedge clk) begin
     if (stage_load) begin
