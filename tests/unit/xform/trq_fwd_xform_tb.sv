@@ -322,6 +322,10 @@ module trq_fwd_xform_tb;
     end
     finish_phase("4:2:0 rate");
     $display("RATE fwd 32x32 luma then two 16x16 chroma: %0.3f samples per cycle", rate());
+    if (rate() < 1.9) begin
+      $display("ERROR: 32x32 luma and 16x16 chroma rate below 1.9");
+      errors++;
+    end
 
     start_phase(100, 100);
     for (int index = 0; index < 80; index++) begin
@@ -350,6 +354,10 @@ module trq_fwd_xform_tb;
     finish_phase("4x4 latency");
     $display("LATENCY fwd 4x4 luma: first P to first F %0d, last P to first F %0d, first P to last F %0d cycles",
              first_out_cycle - first_in_cycle, first_out_cycle - last_in_cycle, last_out_cycle - first_in_cycle);
+    if (first_out_cycle - last_in_cycle > 5) begin
+      $display("ERROR: 4x4 luma takes more than 5 cycles from last P to first F");
+      errors++;
+    end
 
     if (errors == 0) begin
       $display("TEST PASS");

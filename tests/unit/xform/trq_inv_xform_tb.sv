@@ -324,6 +324,10 @@ module trq_inv_xform_tb;
     end
     finish_phase("4:2:0 rate");
     $display("RATE inv 32x32 luma then two 16x16 chroma: %0.3f samples per cycle", rate());
+    if (rate() < 1.9) begin
+      $display("ERROR: 32x32 luma and 16x16 chroma rate below 1.9");
+      errors++;
+    end
 
     start_phase(100, 100);
     for (int index = 0; index < 80; index++) begin
@@ -352,6 +356,10 @@ module trq_inv_xform_tb;
     finish_phase("4x4 latency");
     $display("LATENCY inv 4x4 luma: last D to first R %0d, last D to last R %0d cycles",
              first_out_cycle - last_in_cycle, last_out_cycle - last_in_cycle);
+    if (last_out_cycle - last_in_cycle > 8) begin
+      $display("ERROR: 4x4 luma takes more than 8 cycles from last D to last R");
+      errors++;
+    end
 
     if (errors == 0) begin
       $display("TEST PASS");
