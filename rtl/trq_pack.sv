@@ -110,8 +110,11 @@ module trq_pack (
     if (state == IDLE && ord_valid) begin
       header <= ord_header;
     end
-    if (state == LEVELS && lvl_valid && lvl_ready) begin
-      gathered[32*pair_count +: 32] <= lvl_data;
+    // constant slices: a variable-base part select, once written back as a shift, is miscompiled by the simulator
+    for (int pair = 0; pair < 3; pair++) begin
+      if (state == LEVELS && lvl_valid && lvl_ready && pair_count == 2'(pair)) begin
+        gathered[32*pair +: 32] <= lvl_data;
+      end
     end
   end
 

@@ -1,6 +1,5 @@
 package trq_pkg;
 
-  localparam int ERR_W = 10;
   localparam int COEF_W = 16;
   localparam int LEVEL_W = 16;
 
