@@ -59,7 +59,7 @@ foreach {pattern orient gap} [list u_nbr.u_line_y0* MY $channel u_nbr.u_line_y1*
 lappend placements \
   u_nbr.u_nbr_ram* [expr {$center_x - $small_width}] [expr {$line_y - $channel - $small_height}] R0 \
   u_fwd.u_tpose_ram* [expr {max($core_right - 0.2 * $die_width - $small_width, $cursor + $channel)}] [expr {$core_top - $small_height}] MY \
-  u_unpack.u_level_ram* [expr {max($center_x + 0.15 * $die_width, $cursor + $channel)}] [expr {$center_y - $small_height / 2}] MY \
+  u_unpack.u_level_ram* [expr {max($center_x + 0.15 * $die_width, $cursor + $channel)}] [expr {$center_y - $small_height / 2}] R0 \
   u_inv.u_tpose_ram* [expr {$center_x + $channel}] $core_bottom R0
 
 # The sites do not divide the SRAM width, so each x is rounded up to the next site and each y down to a row.
