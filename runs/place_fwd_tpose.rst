@@ -1,5 +1,5 @@
-Transpose SRAM orientation
-==========================
+SRAM orientation
+================
 
 The floorplan first placed ``u_fwd.u_tpose_ram`` R0, with its pins to the west, on the
 plan's reading that the forward engine would sit between the line SRAMs and the
@@ -33,3 +33,12 @@ SRAM) lie east and south-east. The SRAM is now placed MY, with its pins facing e
 The slack moved with the placement's own spread, not with the SRAM's read path: the
 worst paths of both runs lie inside the predictor and the inverse transform. The
 other seven SRAMs passed in both runs.
+
+The level SRAM followed in place-5. After the transforms' queues were reworked, the
+requantizer placed west of ``u_unpack.u_level_ram``, and the check failed on the
+first run of that RTL::
+
+  FAIL macro u_unpack.u_level_ram.u_macro: 32 of its cells nearby lie behind it and 0
+  before its pins
+
+It is now placed R0, and all eight SRAMs pass in place-5.

@@ -72,6 +72,37 @@ of logic on a 932 ps budget)::
   u_inv.u_engine.g_pair[0].g_lane[1].lane_sum[28]$_DFF_P_/D         7.8 1036.7 ^
   slack (VIOLATED)                                                          -104.7
 
+Run place-5, on the RTL with the transforms' queues held inverted, moved the misses
+further into the inverse transform:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 39 39
+
+   * - Unit
+     - Ends
+     - Worst start point
+     - Worst end point
+   * - ``u_pred``
+     - 576
+     - ``ref_q[57][2]``
+     - ``s2_dc[8]``, -128.5 ps
+   * - ``u_inv``
+     - 831
+     - ``u_engine.g_pair[0].g_lane[0].lane_sum[1]``
+     - ``high_word[5]``, -124.4 ps
+   * - ``u_fwd``
+     - 307
+     - ``g_table[1].coef_even[6][2]``
+     - ``u_engine.g_pair[1].g_lane[0].group_sum[1][19]``, -96.2 ps
+   * - ``u_requant``
+     - 26
+     - ``offset_sign[1][0]``
+     - ``quant_sum[1][30]``, -61.5 ps
+
+Its WNS is -128.5 ps and TNS -48,322 ps over 1,741 endpoints, with 25.8% SLVT cells
+after repair and hold at +19.2 ps under ideal clocks.
+
 These are fixed in the RTL: a sum written as one ``+`` of the four groups, or one more
 register stage in the lane, in the transform engine; the DC sum in the predictor's
 second stage; and the product split in the requantizer. No setting of placement or

@@ -65,12 +65,23 @@ macros included. Runs that decided something have a record of their own.
      - not run
      - 32,046
      - `placement timing <place_timing.rst>`_
+   * - place-5
+     - detailed placement
+     - -128.5
+     - -48,322
+     - +19.2
+     - not run
+     - not run
+     - 30,240
+     - `placement timing <place_timing.rst>`_
 
 Global routing, detailed routing and DRC have not been run, so overflow and the DRC
 count are empty. Runs synth-1 to place-3 read the RTL as it stood in the checkout
 when the top first elaborated, with changes that were not yet committed. Run place-4
 reads the committed RTL, up to the commit that keeps reconstruction's saved-sample
-inputs named ``save_valid`` and ``save_data``.
+inputs named ``save_valid`` and ``save_data``. Run place-5 reads the committed RTL up
+to the commit that holds the transforms' queues inverted (122,241 cells), with the
+level SRAM turned to R0.
 
 The equivalence of place-4 with the RTL is recorded in `equivalence <equivalence.rst>`_:
 the layout step is proved, and the RTL step gives no answer within its time.
