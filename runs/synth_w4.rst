@@ -38,6 +38,9 @@ written and with their own polarity, and no flop without a scan twin.
      - -1
      - +12
 
+Later commits that rework the transforms' queues bring the design to 122,241 cells,
+25,378 registers and 18,354 µm² of cells, with 18.2% SLVT cells (place-5).
+
 The report's own lines::
 
   Note: [FLOW-040] 135309 cells, 28687 of them registers, area 28808.1; the clock of
