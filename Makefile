@@ -95,8 +95,10 @@ check-cases: $(FLOW_DIR)/6_detail_place.odb
 	@for case in $(CASES); do \
 	  if CHECK_DB=$(abspath $(FLOW_DIR)/6_detail_place.odb) CHECK_CASE=$(abspath $$case) $(LAYOUT) scripts/check_layout.tcl > $(FLOW_DIR)/check_case.log 2>&1; then \
 	    echo "$$case: the check passed a spoiled design"; exit 1; \
+	  elif grep '^FAIL' $(FLOW_DIR)/check_case.log; then \
+	    echo "$$case: failed as it must"; \
 	  else \
-	    grep '^FAIL' $(FLOW_DIR)/check_case.log; echo "$$case: failed as it must"; \
+	    tail -3 $(FLOW_DIR)/check_case.log; echo "$$case: the check could not run"; exit 1; \
 	  fi; \
 	done
 
