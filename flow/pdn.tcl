@@ -7,7 +7,6 @@ set stack_pad_length 2.0
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
-set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

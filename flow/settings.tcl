@@ -49,6 +49,7 @@ set m8_m9_cut_pitch 0.114
 set wide_strap_spacing 1.0
 set sram_strap_width 1.6
 set sram_strap_inset 0.5
+# pdngen leaves out, without a message, a strap that stands closer than this to another one.
 set sram_pair_clearance 2.5
 
 # product rules
