@@ -29,7 +29,6 @@ verilog_design1_top: 'trq'
 verilog_design2_top: 'trq'
 liberty_files: [${list%, }]
 mode: replace
-golden_x: free
 coarse_cells: true
 clock: ['clk', 'in_clk']
 control_rule: off
@@ -50,11 +49,11 @@ mkdir -p "$work/rtl/in" "$work/layout/in"
 # The placed netlist differs by its scan flops, chains and repair buffers, so scan is held off and its outputs are taken away.
 gatesyn ref --top trq $lib_args --remove-port scan_out -o "$work/layout/in/ref.v" "$synthesized"
 cp "$placed" "$work/layout/in/net.v"
-job "$work/layout" "constants: {scan_en: 0}" "budget_wall_s: 900"
+job "$work/layout" "golden_x: free" "constants: {scan_en: 0}" "budget_wall_s: 900"
 
 # RTL against the synthesized netlist
-# The whole block in one job needs the synthesis stages as hints and the resets named.
+# The reference holds x where the RTL reads past the end of an array (SV-276 of synthesis), and synthesis chose a value there, so x of the golden may take any value. The whole block in one job needs the synthesis stages as hints and the resets named.
 gatesyn ref --top trq -G TRANSFORM_WIDTH=$width $lib_args -o "$work/rtl/in/ref.v" "$@"
 cp "$synthesized" "$work/rtl/in/net.v"
 cp -r "$(realpath "$stages")" "$work/rtl/in/stages"
-job "$work/rtl" "hints: ['in/stages']" "reset: {rst_n: 0, in_rst_n: 0}" "reset_cycles: 8" "budget_wall_s: 600"
+job "$work/rtl" "golden_x: dont_care" "hints: ['in/stages']" "reset: {rst_n: 0, in_rst_n: 0}" "reset_cycles: 8" "budget_wall_s: 600"
