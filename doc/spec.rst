@@ -321,7 +321,10 @@ are defined with the neighbour store's RTL.
 The descriptor holds plane, log2_size, x, y, mode, qp_in, qp_out, pass,
 strong_smooth, the availability bits already masked by the picture bounds, the luma
 picture width and height, new_picture (set on the first TU after a picture start)
-and a 4-bit tag (the TU's sequence number modulo 16).
+and a 4-bit tag (the TU's sequence number modulo 16). The transforms pass on only
+the fields that later units read and drive the others as 0. The forward transform
+keeps plane, log2_size, x from bit 2, y bits 2 to 5, qp_out and pass, and the
+inverse transform keeps the same fields without qp_out and pass.
 
 Unpack dispatches a TU to control as soon as its header has passed the record
 checks, and assigns the TU its span of N*N/4 words in the level ring. Prediction and

@@ -16,7 +16,10 @@ module trq_fwd_xform #(
   /* verilator lint_off UNUSEDSIGNAL */
   input logic pred_last,
   /* verilator lint_on UNUSEDSIGNAL */
+  // fields that no later unit reads are dropped here
+  /* verilator lint_off UNUSEDSIGNAL */
   input trq_pkg::tu_desc_t pred_desc,
+  /* verilator lint_on UNUSEDSIGNAL */
   input logic [39:0] pred_data,
 
   output logic coef_valid,
@@ -35,6 +38,17 @@ module trq_fwd_xform #(
   localparam int WORD_QUEUE_DEPTH = 4;
   localparam int BEAT_QUEUE_DEPTH = 5;
   localparam int DESC_DEPTH = 4;
+
+  // Only the fields read further on are carried: the requantizer reads the size,
+  // qp_out and pass, and reconstruction the plane, x from bit 2 and y bits 2 to 5.
+  typedef struct packed {
+    logic [1:0] plane;
+    logic [2:0] log2_size;
+    logic [11:2] x;
+    logic [5:2] y;
+    logic [5:0] qp_out;
+    logic pass;
+  } carried_t;
 
   function automatic logic signed [15:0] sat16(logic signed [28:0] value);
     if (value > 29'sd32767) begin
@@ -57,7 +71,7 @@ module trq_fwd_xform #(
   endfunction
 
   // descriptors in flight
-  tu_desc_t desc_queue [DESC_DEPTH];
+  carried_t desc_queue [DESC_DEPTH];
   logic [1:0] desc_head;
   logic [1:0] desc_tail;
   logic [2:0] desc_count;
@@ -750,11 +764,23 @@ module trq_fwd_xform #(
   logic head_block;
   logic source_ready;
   logic block_drained;
-  tu_desc_t head_desc;
-  tu_desc_t coef_desc_inverted;
+  carried_t head_desc;
+  carried_t coef_desc_inverted;
+  carried_t out_desc;
   logic [31:0] coef_data_inverted;
 
-  assign coef_desc = ~coef_desc_inverted;
+  assign out_desc = ~coef_desc_inverted;
+
+  always_comb begin
+    coef_desc = '0;
+    coef_desc.plane = out_desc.plane;
+    coef_desc.log2_size = out_desc.log2_size;
+    coef_desc.x[11:2] = out_desc.x;
+    coef_desc.y[5:2] = out_desc.y;
+    coef_desc.qp_out = out_desc.qp_out;
+    coef_desc.pass = out_desc.pass;
+  end
+
   assign coef_data = ~coef_data_inverted;
 
   assign head_desc = ~desc_queue[desc_head];
@@ -811,7 +837,8 @@ module trq_fwd_xform #(
   // descriptor queue, inverted like the beat queue
   always_ff @(posedge clk) begin
     if (desc_push) begin
-      desc_queue[desc_tail] <= ~pred_desc;
+      desc_queue[desc_tail] <= ~{pred_desc.plane, pred_desc.log2_size, pred_desc.x[11:2], pred_desc.y[5:2],
+                                 pred_desc.qp_out, pred_desc.pass};
     end
   end
 

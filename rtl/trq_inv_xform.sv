@@ -16,7 +16,10 @@ module trq_inv_xform #(
   /* verilator lint_off UNUSEDSIGNAL */
   input logic dres_last,
   /* verilator lint_on UNUSEDSIGNAL */
+  // fields that no later unit reads are dropped here
+  /* verilator lint_off UNUSEDSIGNAL */
   input trq_pkg::tu_desc_t dres_desc,
+  /* verilator lint_on UNUSEDSIGNAL */
   input logic [31:0] dres_data,
 
   output logic res_valid,
@@ -34,6 +37,14 @@ module trq_inv_xform #(
   localparam int WORD_QUEUE_DEPTH = 5;
   localparam int DESC_DEPTH = 4;
 
+  // reconstruction reads only the plane, the size, x from bit 2 and y bits 2 to 5
+  typedef struct packed {
+    logic [1:0] plane;
+    logic [2:0] log2_size;
+    logic [11:2] x;
+    logic [5:2] y;
+  } carried_t;
+
   function automatic logic signed [15:0] sat16(logic signed [28:0] value);
     if (value > 29'sd32767) begin
       return 16'sh7fff;
@@ -45,7 +56,7 @@ module trq_inv_xform #(
   endfunction
 
   // descriptors in flight
-  tu_desc_t desc_queue [DESC_DEPTH];
+  carried_t desc_queue [DESC_DEPTH];
   logic [1:0] desc_head;
   logic [1:0] desc_tail;
   logic [2:0] desc_count;
@@ -892,11 +903,21 @@ module trq_inv_xform #(
   logic out_load;
   logic head_block;
   logic source_ready;
-  tu_desc_t head_desc;
-  tu_desc_t res_desc_inverted;
+  carried_t head_desc;
+  carried_t res_desc_inverted;
+  carried_t out_desc;
   logic [63:0] res_data_inverted;
 
-  assign res_desc = ~res_desc_inverted;
+  assign out_desc = ~res_desc_inverted;
+
+  always_comb begin
+    res_desc = '0;
+    res_desc.plane = out_desc.plane;
+    res_desc.log2_size = out_desc.log2_size;
+    res_desc.x[11:2] = out_desc.x;
+    res_desc.y[5:2] = out_desc.y;
+  end
+
   assign res_data = ~res_data_inverted;
 
   assign head_desc = ~desc_queue[desc_head];
@@ -966,7 +987,7 @@ module trq_inv_xform #(
   // an inverter per bit.
   always_ff @(posedge clk) begin
     if (desc_push) begin
-      desc_queue[desc_tail] <= ~dres_desc;
+      desc_queue[desc_tail] <= ~{dres_desc.plane, dres_desc.log2_size, dres_desc.x[11:2], dres_desc.y[5:2]};
     end
   end
 

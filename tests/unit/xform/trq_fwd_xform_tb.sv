@@ -83,6 +83,7 @@ module trq_fwd_xform_tb;
     block_t samples;
     block_t coefs;
     tu_desc_t desc;
+    tu_desc_t kept;
     int size = 1 << log2_size;
     desc = '0;
     desc.plane = 2'(plane);
@@ -91,7 +92,16 @@ module trq_fwd_xform_tb;
     desc.y = 12'($urandom);
     desc.mode = 6'($urandom_range(34));
     desc.qp_in = 6'($urandom_range(51));
+    desc.qp_out = 6'($urandom_range(51));
+    desc.pass = 1'($urandom);
     desc.tag = 4'(units);
+    kept = '0;
+    kept.plane = desc.plane;
+    kept.log2_size = desc.log2_size;
+    kept.qp_out = desc.qp_out;
+    kept.pass = desc.pass;
+    kept.x[11:2] = desc.x[11:2];
+    kept.y[5:2] = desc.y[5:2];
     units++;
     foreach (samples[index]) begin
       samples[index] = 0;
@@ -119,7 +129,7 @@ module trq_fwd_xform_tb;
         expect_data.push_back({16'(coefs[(v + 1) * size + u]), 16'(coefs[v * size + u])});
         expect_first.push_back(u == 0 && v == 0);
         expect_last.push_back(u == size - 1 && v == size - 2);
-        expect_desc.push_back(desc);
+        expect_desc.push_back(kept);
       end
     end
   endtask

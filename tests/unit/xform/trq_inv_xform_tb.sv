@@ -85,6 +85,7 @@ module trq_inv_xform_tb;
     block_t samples;
     block_t coefs;
     tu_desc_t desc;
+    tu_desc_t kept;
     int size = 1 << log2_size;
     desc = '0;
     desc.plane = 2'(plane);
@@ -93,7 +94,14 @@ module trq_inv_xform_tb;
     desc.y = 12'($urandom);
     desc.mode = 6'($urandom_range(34));
     desc.qp_in = 6'($urandom_range(51));
+    desc.qp_out = 6'($urandom_range(51));
+    desc.pass = 1'($urandom);
     desc.tag = 4'(units);
+    kept = '0;
+    kept.plane = desc.plane;
+    kept.log2_size = desc.log2_size;
+    kept.x[11:2] = desc.x[11:2];
+    kept.y[5:2] = desc.y[5:2];
     units++;
     foreach (samples[index]) begin
       samples[index] = 0;
@@ -121,7 +129,7 @@ module trq_inv_xform_tb;
         expect_data.push_back(data);
         expect_first.push_back(row == 0 && group == 0);
         expect_last.push_back(row == size - 1 && group == size / 4 - 1);
-        expect_desc.push_back(desc);
+        expect_desc.push_back(kept);
       end
     end
   endtask
