@@ -9,43 +9,31 @@ taken off, and the control rule off for the two clocks.
    :header-rows: 1
    :widths: 34 22 14 30
 
-   * - Step
+   * - Step (place-5)
      - Verdict
      - Time
      - Setting
-   * - Synthesized against placed netlist (place-4)
+   * - Synthesized against placed netlist
      - equivalent
      - 2.5 min
      - registers free, 8 SRAMs compared at their pins
    * - RTL against synthesized netlist
-     - no answer
-     - 10 to 25 min
-     - stages as hints, with and without named resets
-   * - The same, netlist built with ``-provable``
-     - no answer
-     - 15 min
-     - stages as hints, named resets
-   * - The same, search over moved registers only
-     - no answer
-     - 4 min
-     - stages as hints, named resets
+     - equivalent
+     - 1.5 min
+     - stages as hints, resets named, x of the RTL taken as any value
 
-The checker's own lines on the RTL step::
+Cause and fix
+-------------
+
+The RTL step first gave no answer in 10, 15 and 25 minutes, with the reference's x
+treated as free::
 
   diagnosis: 1660 registers have no partner
   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the wall budget ran out
-  hints: ladder: budget-exhausted: 118466 compare points are not decided
 
-Synthesis removes 1,628 registers that nothing reads once the units are joined, merges
-145 twins and fixes 43 constants, and the reference keeps all of them. Units proved
-alone against their own RTL in seconds (``trq_requant`` 7 s, ``trq_fwd_xform``
-26 s, ``trq_in_fifo`` 2 s), so the size of the whole and the registers that the
-joining removes, not a difference, stop the search.
-
-The RTL step therefore fails in ``make equiv`` and in the continuous run. A trial
-synthesis with the ten units kept as modules (``set_keep_hierarchy -ports``) gave
-137,190 cells and a 43 ps miss by the synthesis estimate, against 131,997 cells and
-12 ps to spare flat, and its ``trq_fwd_xform`` proved against the RTL in 1 min 50 s.
-A proof unit by unit on such a netlist, with the top's glue proved with the units as
-boxes, is the next attempt. It also changes the separator at the unit borders in the
-flat netlist, which the constraints and the floorplan scripts name.
+The reference holds x where the RTL reads past the end of an array (synthesis warns
+of these as SV-276 in ``trq_pred`` and ``trq_requant``), and synthesis chose a value
+there. With x free the netlist has to agree for every value of it, which it cannot
+and which the search could not settle. With ``golden_x: dont_care`` such an x may
+take any value, and the step proved in 1.5 minutes. The reads past the end are the
+RTL owners' to remove. Until then the proof says nothing about those reads.

@@ -84,4 +84,4 @@ to the commit that holds the transforms' queues inverted (122,241 cells), with t
 level SRAM turned to R0.
 
 The equivalence of place-4 with the RTL is recorded in `equivalence <equivalence.rst>`_:
-the layout step is proved, and the RTL step gives no answer within its time.
+both steps are proved on place-5.
