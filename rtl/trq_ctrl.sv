@@ -45,10 +45,12 @@ module trq_ctrl
     COPY
   } switch_t;
 
-  // pending bits, one per neighbour sram word that edges are written to (addresses 0x00 to 0x9f)
-  // A tu's own bits are set from its load registers, which hold until the next issue, and the next
-  // issue waits for them.
+  // pending writes, a count of 0 to 3 per neighbour sram word that edges are written to (addresses
+  // 0x00 to 0x9f), held as a low and a high bit plane. A tu's own counts are raised from its load
+  // registers, which hold until the next issue, and the next issue waits for them.
   logic [159:0] pending;
+  logic [159:0] count_low;
+  logic [159:0] count_high;
   logic [159:0] set_mask;
   logic [159:0] clear_mask;
   logic set_valid;
@@ -105,7 +107,11 @@ module trq_ctrl
     target_copy = (head_cy != 6'd0);
     in_flight = issued_count - done_count;
     back_start = back_owed && !back_running && done_count == back_seq && line_ready;
-    leaving_row = current_valid && !same_row;
+    // Leaving a row or picture drains the old ctu only when its write-back must land first: when the
+    // new ctu takes the same frontier, or when the copy reads line columns of the old ctu.
+    leaving_row = current_valid && !same_row
+                  && (head_cx[0] == current_cx[0]
+                      || (target_copy && 7'(current_cx) + 7'd1 >= 7'(head_cx) && 7'(current_cx) <= 7'(head_cx) + 7'd1));
     copy_start = (switch_state == WAIT) && !leaving_row && !back_owed && !busy[target_frontier] && line_ready
                  && target_copy;
     issue = iss_valid && iss_ready;
@@ -254,10 +260,7 @@ module trq_ctrl
     end
   end
 
-  // pending bits, one per neighbour sram word that edges are written to (addresses 0x00 to 0x9f)
-  // A tu's own bits are set from its load registers, which hold until the next issue, and the next
-  // issue waits for them.
-
+  // set and clear masks
   logic [15:0] run_side;
   logic [31:0] run_diag;
   logic [4:0] diag_length;
@@ -306,16 +309,33 @@ module trq_ctrl
     end
   end
 
+  // pending counts
+  // A word may be owed by several tus in flight, which write it in issue order, so a tu that writes a
+  // word already owed by an earlier one raises its count instead of waiting for that write. Only a
+  // full count holds the next issue back.
+  logic set_take;
+  logic [159:0] clear_live;
+  logic [159:0] count_up;
+  logic [159:0] count_down;
+
+  always_comb begin
+    pending = count_low | count_high;
+    set_take = set_valid && (count_low & count_high & set_mask) == 160'd0;
+    clear_live = clear_mask & pending;
+    count_up = set_take ? set_mask & ~clear_live : 160'd0;
+    count_down = set_take ? clear_live & ~set_mask : clear_live;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending <= 160'd0;
+      count_low <= 160'd0;
+      count_high <= 160'd0;
       set_valid <= 1'b0;
     end else begin
-      if (set_valid && (pending & ~clear_mask & set_mask) == 160'd0) begin
-        pending <= (pending & ~clear_mask) | set_mask;
+      count_low <= count_low ^ (count_up | count_down);
+      count_high <= count_high ^ (count_up & count_low) ^ (count_down & ~count_low);
+      if (set_take) begin
         set_valid <= 1'b0;
-      end else begin
-        pending <= pending & ~clear_mask;
       end
       if (refs_done) begin
         set_valid <= 1'b1;
