@@ -755,16 +755,21 @@ of the RTL:
    * - K_EDGE
      - cycles from a 4x4 luma TU's first output beat (``out_ready`` held high) to its
        edge being readable
-     - stated at RTL freeze
+     - 17
    * - K_PRED
      - cycles from the first reference read of a TU whose references were pending to
        its first output beat
-     - stated at RTL freeze
+     - 19
 
 The chain figure is the cycles from the last input beat to the first output beat,
 plus K_EDGE. A second run checks the constants. In a chain of 4x4 luma TUs, each
 reading the previous one's edge, with the input ahead and ``out_ready`` held high,
 consecutive first output beats are K_EDGE + K_PRED cycles apart.
+
+Both values were measured in simulation of the RTL, with probes on the first output
+beat and on the first edge write of each TU of the chain run. They follow the
+pipeline, so they are measured again whenever a unit of the chain changes, and are
+fixed with the RTL at its freeze.
 
 Floorplan
 =========

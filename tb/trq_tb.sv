@@ -5,9 +5,9 @@ module trq_tb;
   import trq_model_pkg::*;
   import trq_stim_pkg::*;
 
-  // chain constants, provisional until the specification states them
-  localparam int K_EDGE = 20;
-  localparam int K_PRED = 20;
+  // chain constants as the specification states them
+  localparam int K_EDGE = 17;
+  localparam int K_PRED = 19;
 
   localparam real IN_CLK_PERIOD = 1.25;
   localparam real IN_CLK_PHASE = 0.437;
