@@ -15,7 +15,7 @@ export FLOW_BUILD := $(abspath $(FLOW_DIR))
 export FUNC_SDC := $(abspath $(FUNC_SDC))
 export NETLIST := $(abspath $(SYNTH_DIR)/trq.v)
 
-.PHONY: all ci synth floorplan pdn scan place stitch detail equiv early check check-cases picture clean FORCE
+.PHONY: all test function ci synth floorplan pdn scan place stitch detail equiv early check check-cases picture clean FORCE
 
 all: detail
 
@@ -107,6 +107,18 @@ runs/placement.png: $(FLOW_DIR)/6_detail_place.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) openroad -no_init -exit scripts/picture.tcl
 
 # Every piece runs even when an earlier one fails, and the run fails if any did.
+# the continuous run: the testbench through sign-off, then the flow through placement
+test:
+	@failed=""; passed=0; count=0; \
+	for target in function synth detail equiv early check check-cases; do \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed="$$failed $$target"; count=$$((count + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$count failed"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+function:
+	$(SIGNOFF) run signoff/trq.toml --only lock,design,bench --out $(BUILD)/signoff/function
+
 ci:
 	@failed=""; \
 	for target in synth detail equiv early check check-cases; do \
