@@ -789,11 +789,19 @@ The keep-out is a square of a fifth of the height H, so with an aspect ratio of 
 
   1.2 H² - (H / 5)² = 1.16 H² = 30,630 µm²,  H = 162.5 µm,  W = 195 µm
 
-The die is therefore about 195 µm x 162 µm with a keep-out of about 32 µm. The core
-margin inside the die is small against these figures and is not counted here. The
-one-site padding rule adds to the placement density but not to the utilization
-figure. The outline is fixed at RTL freeze from the frozen netlist's cell area by
-the same arithmetic, and the locked limits then hold it.
+The plan's die is therefore about 195 µm x 162 µm with a keep-out of about 32 µm.
+The one-site padding rule adds to the placement density but not to the utilization
+figure.
+
+The first synthesis gave far more cell area than the plan's estimate, so the flow
+sizes the outline by the same arithmetic from the synthesized area. On the netlist
+of run place-5 (18,354 µm² of cells)::
+
+  core less keep-out = (8,427 + 18,354) / 0.52 = 51,500 µm²
+  die = 255.9 µm x 213.3 µm (aspect 1.20), keep-out 42.66 µm square
+
+The outline is fixed at RTL freeze from the frozen netlist's cell area by this
+arithmetic, and the locked limits then hold it.
 
 Keep-out and pins
 -----------------
@@ -829,7 +837,9 @@ FIFO and unpack sit on the west edge above the keep-out. The four line SRAMs sta
 along the north edge between about x = 40 µm and x = 125 µm as two face-to-face
 pairs: ``u_line_y0`` (MY), a channel, ``u_line_y1`` (R0), then ``u_line_cb`` (MY), a
 channel, ``u_line_cr`` (R0). The pairs stand back to back. The four macros take
-4 x 16.72 = 67 µm, which leaves about 9 µm for each channel. The copy logic and the
+4 x 16.72 = 67 µm, which leaves about 9 µm for each channel on the plan's die. On
+the die of run place-5 the line SRAMs stand at x = 52.5, 91.6, 108.3 and 147.4 µm,
+and each channel is 22.35 µm wide, against about 4.6 µm that the hold buffers need. The copy logic and the
 SRAM hold buffers sit in the channels. The neighbour SRAM sits south of the line
 SRAMs near the centre, with the predictor and reconstruction around it. The forward
 transform and its transpose SRAM lie north-east of the centre, the requantizer and
@@ -845,7 +855,9 @@ Power grid
 ==========
 
 Signals use M1 to M7 and power uses M8 and M9 only. The cell rails on M1 and M2
-reach horizontal M8 and vertical M9 straps through via stacks. There are no straps on
+reach vertical M9 straps through via stacks. M8 straps lie only over the SRAMs,
+between their M4 stripes, because an M8 strap over the cell rows would cut the other
+net's rail stacks. There are no straps on
 M3 to M7, which are kept for signals, because every fourth M7 track is reserved for
 chip routing and long buses already drop to the lower layers. Via stacks are placed
 off the reserved M7 tracks. The block's power pins are on M9.
@@ -880,18 +892,24 @@ and 21 mV for VSS. The block is fed at its M9 pins. The pitch is derived as foll
 
    * - Item
      - Value
-   * - logic power at TT, workload activity
-     - from the first synthesis
-   * - sheet resistance M1, M2, M8, M9
-     - from the kit
-   * - M8 strap width and pitch
-     - from the first power-grid run
-   * - M9 strap width and pitch
-     - from the first power-grid run
-   * - computed drop, VDD and VSS
-     - from the first power-grid run
-   * - drop measured at sign-off, VDD and VSS
-     - from the first routed run
+   * - logic power at TT
+     - 226 mW (place-4) and 424 mW (place-5), both with a default activity of 0.1;
+       the workload's activity has not been applied yet
+   * - macro current
+     - 20 mW, 28.6 mA
+   * - cell rails (M1 and M2 in parallel), via stack V2 to V8
+     - 0.0279 ohm/µm, 0.081 ohm
+   * - M8 straps
+     - 0.08 µm at a 10.752 µm pitch, over the SRAMs only
+   * - M9 straps
+     - 1.6 µm, VDD and VSS pairs at a 20.48 µm pitch, and one pair over each SRAM
+   * - computed drop, fed every 50 µm along each M9 strap (0.4 ohm per square)
+     - 11.2 mV at 226 mW, 22.3 mV at 424 mW
+   * - drop measured at sign-off
+     - not run (no routed database yet)
+
+The pitch of 20.48 µm holds the budget at the first power estimate and not at the
+second, so it is fixed once the workload's power is known.
 
 Clock tree
 ==========
