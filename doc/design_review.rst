@@ -9,7 +9,7 @@ failing case are listed. Findings R1 to R10 come from the first pass over the pl
 Findings S1 to S5 come from a second pass over the amended plan, aimed at the resets,
 the stream framing and the reference substitution. Every fix below is part of the
 Periclase-TRQ specification. A covering run or check is marked planned until it
-passes. The directed runs are testbench runs selected with ``+test=NAME``.
+has run, and with its result after that. The directed runs are testbench runs selected with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ passes. The directed runs are testbench runs selected with ``+test=NAME``.
        at issue and cleared at capture into the bypass, checked over every reference
        marked available.
      - ``test=r1_layout``, random z-scan layouts in ``test=workload`` and
-       ``test=small`` (planned)
+       ``test=small`` (pass)
    * - R2
      - With one above frontier, the copy for CTU n+1 overwrites the samples that hold
        CTU n's bottom row, so CTU n writes back the old row, and CTU n's late edge
@@ -39,7 +39,7 @@ passes. The directed runs are testbench runs selected with ``+test=NAME``.
      - Two above frontiers used by alternate CTUs (134 of 256 words). The copy goes
        into the frontier already written back, and CTU n is written back only after
        the copy for CTU n+1 has read its old corner.
-     - ``test=ctu_rows``, ``test=width3840`` (planned)
+     - ``test=ctu_rows``, which also covers the 3,840-sample width (pass)
    * - R3
      - Filling all-unavailable references with 1 << (B - 1) gives the first 8x8 DC TU
        of a picture P = 128 where the error is 0 (512 at 10 bits, beyond a 10-bit
@@ -47,7 +47,7 @@ passes. The directed runs are testbench runs selected with ``+test=NAME``.
        drifts.
      - high
      - The all-unavailable substitute is 0, listed among the deviations from H.265.
-     - ``test=edges`` (planned)
+     - ``test=edges`` (pass)
    * - R4
      - The transforms reach 1.33 samples per cycle, not 2. A 16x16 TU takes 64 cycles
        of row pass and 128 of column pass paced by the requantizer, 192 cycles for
@@ -57,7 +57,7 @@ passes. The directed runs are testbench runs selected with ``+test=NAME``.
      - In-place transposition with row-major and column-major addressing alternating
        by TU. The engine is shared 2 + 2 samples per cycle between two TUs' passes.
      - ``test=xform_rate``, at least 1.9 samples per cycle through each transform
-       (planned)
+       (fails at 1.865, listed as open)
    * - R5
      - A transform width above 4 adds cells but no rate, because the transpose word
        holds 4 samples and the requantizer has 2 lanes. Choosing W to reach the cell
@@ -65,7 +65,7 @@ passes. The directed runs are testbench runs selected with ``+test=NAME``.
      - medium
      - W is 4 at the first synthesis and is raised only where a wider engine shortens
        a measured figure. Otherwise the cell estimate is corrected.
-     - cell count at W = 4 in the runs table (planned)
+     - cell count at W = 4 in the runs table (135,309 cells at the first synthesis; W stays 4)
    * - R6
      - With ``out_ready`` registered before use, the next output is chosen from the
        previous cycle's ready. A beat is sent twice, or, when the copy advances the
@@ -73,7 +73,7 @@ passes. The directed runs are testbench runs selected with ``+test=NAME``.
      - high
      - ``out_ready`` drives the output register's load enable directly, and its
        registered copy stalls the logic behind a two-entry skid buffer.
-     - ``test=out_stall`` (planned)
+     - ``test=out_stall`` (pass)
    * - R7
      - After ``rst_n`` alone in mid-record, ``in_ready`` is still high at the first
        ``in_clk`` edge, so a beat is accepted and flushed, and the next level beat is
@@ -83,7 +83,7 @@ passes. The directed runs are testbench runs selected with ``+test=NAME``.
        The first form of this fix (``in_ready`` gated by the asynchronous reset
        outputs, discarding to ``in_last`` or to a picture start) failed the second
        pass and is replaced by the fixes of S1, S3, S4 and S5.
-     - ``test=resets`` (planned)
+     - ``test=resets`` (pass)
    * - R8
      - The SRAM pins lie on the long west side (84 µm and 42 µm), not a short side.
        Back-to-back pairs leave two of the four line SRAMs facing away from their
@@ -93,7 +93,7 @@ passes. The directed runs are testbench runs selected with ``+test=NAME``.
        x = 40 µm and 125 µm on the north edge, with the copy logic and hold buffers
        in the channels.
      - floorplan check in CI (orientation, pin side), placement picture in the run
-       record (planned)
+       record (both pass)
    * - R9
      - M8 runs parallel to the SRAMs' horizontal M4 supply stripes and meets few of
        them, and an M9 pitch chosen for IR drop alone can leave a 16.72 µm wide SRAM
@@ -121,7 +121,7 @@ passes. The directed runs are testbench runs selected with ``+test=NAME``.
        from an ``in_clk`` flop and falls as the write side enters reset. The write
        side is held in reset over the read side, and FIFO reads stop before pointers
        and core are reset.
-     - ``test=resets``, sign-off clock-domain crossing check (planned)
+     - ``test=resets`` (pass), sign-off clock-domain crossing check (planned)
    * - S2
      - Substitution by the nearest available sample differs from H.265 and drifts in
        pictures with several slices. A 32x32 TU at (32, 0) of CTU 9 of CTU row 4 has
@@ -130,7 +130,7 @@ passes. The directed runs are testbench runs selected with ``+test=NAME``.
        column, while nearest-sample substitution copies the above-right ones.
      - high
      - H.265's sequential substitution order, with 0 when nothing is available.
-     - ``test=slices``, ``test=edges`` (planned)
+     - ``test=slices``, ``test=edges`` (pass)
    * - S3
      - After ``rst_n``, unpack discarded input until a picture start, so the
        configuration record sent ahead of that picture start was lost and the
@@ -139,7 +139,7 @@ passes. The directed runs are testbench runs selected with ``+test=NAME``.
      - After ``rst_n``, configuration records are decoded while TU records are
        discarded, and a picture start is accepted only after a complete
        configuration.
-     - ``test=config``, ``test=resets`` (planned)
+     - ``test=config``, ``test=resets`` (pass)
    * - S4
      - Unpack could not find a record start after a reset. ``in_rst_n`` pulsed while
        idle made it drop the next intact record up to its ``in_last``, and ``rst_n``
@@ -147,10 +147,10 @@ passes. The directed runs are testbench runs selected with ``+test=NAME``.
      - high
      - ``in_first`` is carried through the FIFO. After either reset a partly received
        record is dropped, and beats are discarded only until one with ``in_first``.
-     - ``test=resets``, ``test=malformed`` (planned)
+     - ``test=resets``, ``test=malformed`` (pass)
    * - S5
      - The encoder could not tell that ``rst_n`` had cut an output record.
      - medium
      - ``out_first`` on the first beat of every output record. The encoder discards
        an unfinished record when it sees ``out_first``.
-     - ``test=resets`` (planned)
+     - ``test=resets`` (pass)
