@@ -74,6 +74,15 @@ macros included. Runs that decided something have a record of their own.
      - not run
      - 30,240
      - `placement timing <place_timing.rst>`_
+   * - place-6
+     - detailed placement
+     - -122.2
+     - -49,558
+     - not run
+     - not run
+     - not run
+     - 30,461
+     - none; the continuous run on a clean clone
 
 Global routing, detailed routing and DRC have not been run, so overflow and the DRC
 count are empty. Runs synth-1 to place-3 read the RTL as it stood in the checkout
@@ -81,7 +90,9 @@ when the top first elaborated, with changes that were not yet committed. Run pla
 reads the committed RTL, up to the commit that keeps reconstruction's saved-sample
 inputs named ``save_valid`` and ``save_data``. Run place-5 reads the committed RTL up
 to the commit that holds the transforms' queues inverted (122,241 cells), with the
-level SRAM turned to R0.
+level SRAM turned to R0. Run place-6 is `make test` on a clean clone of commit
+2fd4fc1 (140,014 placed cells, 27.6% SLVT, 56.5% utilization after placement),
+which passed all seven pieces in 17.5 minutes.
 
 The equivalence of place-4 with the RTL is recorded in `equivalence <equivalence.rst>`_:
 both steps are proved on place-5.
