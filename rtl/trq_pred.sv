@@ -679,7 +679,7 @@ module trq_pred
       s1_offset <= low_fetch[3:0];
       for (int j = 0; j < LANES; j++) begin
         s1_a_index[j] <= 3'(j);
-        s1_b_index[j] <= 3'(j + 1);
+        s1_b_index[j] <= (5'(row_position) == 5'd0) ? 3'(j) : 3'(j + 1);
         s1_fraction[j] <= 5'(row_position);
       end
       if (state == PROJECT) begin
@@ -693,7 +693,8 @@ module trq_pred
         if (!is_planar_q && !is_dc_q && !is_mode10_q && !is_vertical_q) begin
           for (int j = 0; j < LANES; j++) begin
             s1_a_index[j] <= 3'(9'sd4 - (lane_index[j] - min_index));
-            s1_b_index[j] <= 3'(9'sd3 - (lane_index[j] - min_index));
+            s1_b_index[j] <= (5'(lane_position[j]) == 5'd0) ? 3'(9'sd4 - (lane_index[j] - min_index))
+                                                             : 3'(9'sd3 - (lane_index[j] - min_index));
             s1_fraction[j] <= 5'(lane_position[j]);
           end
         end
@@ -702,7 +703,7 @@ module trq_pred
   end
 
   // stage 2: window read
-  logic [9:0] window [LANES + 1];
+  logic [9:0] window [8];
   logic [9:0] left_sample;
 
   always_comb begin
@@ -713,6 +714,9 @@ module trq_pred
           window[i] = fetch[m + i];
         end
       end
+    end
+    for (int i = LANES + 1; i < 8; i++) begin
+      window[i] = window[LANES];
     end
     left_sample = 10'd0;
     for (int y = 0; y < 32; y++) begin
@@ -830,6 +834,10 @@ module trq_pred
   end
 
   // stage 4: shift and clip
+  logic [9:0] pred_lane [LANES];
+
+  assign pred_data = {pred_lane[3], pred_lane[2], pred_lane[1], pred_lane[0]};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pred_valid <= 1'b0;
@@ -849,11 +857,11 @@ module trq_pred
         logic signed [17:0] value;
         value = s3_sum[j] >>> s3_shift[j];
         if (value > 18'sd511) begin
-          pred_data[10*j +: 10] <= 10'sd511;
+          pred_lane[j] <= 10'sd511;
         end else if (value < -18'sd512) begin
-          pred_data[10*j +: 10] <= -10'sd512;
+          pred_lane[j] <= -10'sd512;
         end else begin
-          pred_data[10*j +: 10] <= 10'(value);
+          pred_lane[j] <= 10'(value);
         end
       end
     end
@@ -1185,7 +1193,7 @@ module trq_pred
 
     if (state == SUBST) begin
       group_q <= group_q + 2'd1;
-      carry_q <= group_out[group_q];
+      carry_q <= (group_q == 2'd0) ? group_out[0] : (group_q == 2'd1) ? group_out[1] : group_out[2];
     end
 
     window_first_q <= 3'((filter_low) >> 4);

@@ -126,6 +126,12 @@ module tb_pred;
       int n;
       job = jobs[0];
       n = 1 << job.log2n;
+      // a four-state simulator shows unknown samples, which the integer compare below would hide
+      if ($isunknown({pred_first, pred_last, pred_data})) begin
+        $display("ERROR unknown prediction at beat %0d of plane %0d size %0d mode %0d", beat_index, job.plane, n,
+                 job.mode);
+        errors++;
+      end
       if (pred_first != (beat_index == 0)) begin
         $display("ERROR first flag at beat %0d", beat_index);
         errors++;
@@ -478,6 +484,7 @@ module tb_pred;
       $display("PASS");
     end else begin
       $display("FAIL");
+      $error("pred unit test failed");
     end
     $finish;
   end
