@@ -15,7 +15,7 @@ export FLOW_BUILD := $(abspath $(FLOW_DIR))
 export FUNC_SDC := $(abspath $(FUNC_SDC))
 export NETLIST := $(abspath $(SYNTH_DIR)/trq.v)
 
-.PHONY: all test function ci synth floorplan pdn scan place stitch detail equiv early check check-cases picture clean FORCE
+.PHONY: all test function ci synth floorplan pdn scan place stitch detail cts groute equiv early check check-cases picture clean FORCE
 
 all: detail
 
@@ -45,6 +45,10 @@ $(STAMPS)/stitch: $(STAMPS)/place $(FLOW_COMMON) flow/scan_stitch.tcl FORCE
 	$(call stamp)
 $(STAMPS)/detail: $(STAMPS)/stitch $(FLOW_COMMON) flow/detail_place.tcl flow/product_rules.tcl FORCE
 	$(call stamp)
+$(STAMPS)/cts: $(STAMPS)/detail $(FLOW_COMMON) flow/clock_tree.tcl flow/product_rules.tcl FORCE
+	$(call stamp)
+$(STAMPS)/groute: $(STAMPS)/cts $(FLOW_COMMON) flow/global_route.tcl flow/product_rules.tcl FORCE
+	$(call stamp)
 
 # synthesis
 $(SYNTH_DIR)/trq.v: $(STAMPS)/synth
@@ -69,6 +73,8 @@ $(eval $(call layout_stage,3_scan_swap,scan,$(FLOW_DIR)/2_pdn.odb,scan_swap))
 $(eval $(call layout_stage,4_global_place,place,$(FLOW_DIR)/3_scan_swap.odb,global_place))
 $(eval $(call layout_stage,5_scan_stitch,stitch,$(FLOW_DIR)/4_global_place.odb,scan_stitch))
 $(eval $(call layout_stage,6_detail_place,detail,$(FLOW_DIR)/5_scan_stitch.odb,detail_place))
+$(eval $(call layout_stage,7_clock_tree,cts,$(FLOW_DIR)/6_detail_place.odb,clock_tree))
+$(eval $(call layout_stage,8_global_route,groute,$(FLOW_DIR)/7_clock_tree.odb,global_route))
 
 synth: $(SYNTH_DIR)/trq.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -77,6 +83,8 @@ scan: $(FLOW_DIR)/3_scan_swap.odb
 place: $(FLOW_DIR)/4_global_place.odb
 stitch: $(FLOW_DIR)/5_scan_stitch.odb
 detail: $(FLOW_DIR)/6_detail_place.odb
+cts: $(FLOW_DIR)/7_clock_tree.odb
+groute: $(FLOW_DIR)/8_global_route.odb
 
 # equivalence of the placed netlist with the RTL
 equiv: $(FLOW_DIR)/6_detail_place.odb

@@ -4,15 +4,20 @@ set kit_dir $build_dir/kit
 set func_sdc $::env(FUNC_SDC)
 
 # libraries
-set liberty_files {}
-foreach flavor {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend liberty_files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_*.lib.gz]
+# Setup is timed at SS and hold at SS and FF. The SRAMs have one view, used at both corners.
+set corners {slow SS fast FF}
+foreach {corner kit_corner} $corners {
+  set files {}
+  foreach flavor {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${kit_corner}_nldm_*.lib.gz]
+    }
+    lappend files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${kit_corner}_nldm_*.lib]
   }
-  lappend liberty_files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_*.lib]
+  lappend files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${kit_corner}_nldm_*.lib.gz]
+  lappend files $platform_dir/lib/NLDM/fakeram_256x128.lib $platform_dir/lib/NLDM/fakeram_256x64.lib
+  dict set liberty_files $corner $files
 }
-lappend liberty_files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz]
-lappend liberty_files $platform_dir/lib/NLDM/fakeram_256x128.lib $platform_dir/lib/NLDM/fakeram_256x64.lib
 set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -65,3 +70,16 @@ set scan_bin_height 10.8
 
 # placement
 set placement_density 0.62
+
+# clock tree
+# LVT buffers only, so the tree adds nothing to the SLVT share.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 40
+
+# timing repair
+set setup_margin 0
+set hold_margin 5
+
+# routing
+set route_adjustment 0.25
