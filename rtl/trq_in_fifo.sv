@@ -19,8 +19,8 @@ module trq_in_fifo (
   output logic [127:0] rd_data
 );
 
-  localparam int DEPTH = 8;
-  localparam int PTR_W = 4;
+  localparam int DEPTH = 4;
+  localparam int PTR_W = 3;
 
   logic [129:0] entry [DEPTH];
 
