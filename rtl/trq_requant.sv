@@ -71,7 +71,7 @@ module trq_requant
     logic round;
     wide = {product, 7'd0};
     shifted = wide >>> shift;
-    round = shift == 4'd0 ? 1'b0 : wide[5'(shift - 4'd1)];
+    round = shift != 4'd0 && wide[4'(shift - 4'd1)];
     if (shifted[29:15] != {15{shifted[15]}}) begin
       return {1'b0, shifted[29] ? 16'h8000 : 16'h7fff};
     end
@@ -260,11 +260,21 @@ module trq_requant
   end
 
   // desc queue for the residual stream
-  tu_desc_t desc_entry [DESC_DEPTH];
+  // The inverse transform reads only the plane, the size, x from bit 2 and y bits 2 to 5, so only these
+  // are carried and the other fields leave as 0. Entries are held inverted to save the output inverters.
+  typedef struct packed {
+    logic [1:0] plane;
+    logic [2:0] log2_size;
+    logic [11:2] x;
+    logic [5:2] y;
+  } carried_t;
+
+  carried_t desc_entry [DESC_DEPTH];
+  carried_t desc_head;
 
   always_ff @(posedge clk) begin
     if (issue && coef_first) begin
-      desc_entry[desc_wr[0]] <= coef_desc;
+      desc_entry[desc_wr[0]] <= ~{coef_desc.plane, coef_desc.log2_size, coef_desc.x[11:2], coef_desc.y[5:2]};
     end
   end
 
@@ -480,6 +490,14 @@ module trq_requant
       end
     end
   end
-  assign dres_desc = desc_entry[desc_rd[0]];
+
+  always_comb begin
+    desc_head = ~desc_entry[desc_rd[0]];
+    dres_desc = '0;
+    dres_desc.plane = desc_head.plane;
+    dres_desc.log2_size = desc_head.log2_size;
+    dres_desc.x[11:2] = desc_head.x;
+    dres_desc.y[5:2] = desc_head.y;
+  end
 
 endmodule

@@ -226,6 +226,9 @@ module trq_requant_tb;
       coef_desc.qp_in <= 6'(tus[coef_tu].qp_in);
       coef_desc.qp_out <= 6'(tus[coef_tu].qp_out);
       coef_desc.pass <= tus[coef_tu].pass;
+      coef_desc.plane <= 2'(coef_tu % 3);
+      coef_desc.x <= 12'(coef_tu * 37);
+      coef_desc.y <= 12'(coef_tu * 53);
       coef_desc.tag <= 4'(coef_tu);
     end else if (coef_tu == TU_COUNT && coef_valid && coef_ready) begin
       coef_valid <= 1'b0;
@@ -262,6 +265,7 @@ module trq_requant_tb;
     end
     if (dres_valid && dres_ready) begin
       int n2;
+      tu_desc_t expect_desc;
       n2 = 1 << (2 * tus[dres_tu].log2n);
       for (int lane = 0; lane < 2; lane++) begin
         int expect_level;
@@ -276,7 +280,13 @@ module trq_requant_tb;
           errors = errors + 1;
         end
       end
-      if (dres_first != (dres_index == 0) || dres_last != (dres_index == n2 - 2) || dres_desc.tag != 4'(dres_tu)) begin
+      // the residual stream carries only the fields that the inverse transform reads
+      expect_desc = '0;
+      expect_desc.plane = 2'(dres_tu % 3);
+      expect_desc.log2_size = 3'(tus[dres_tu].log2n);
+      expect_desc.x[11:2] = 10'((dres_tu * 37) >> 2);
+      expect_desc.y[5:2] = 4'((dres_tu * 53) >> 2);
+      if (dres_first != (dres_index == 0) || dres_last != (dres_index == n2 - 2) || dres_desc !== expect_desc) begin
         $display("ERROR tu %0d residual beat %0d: framing or desc", dres_tu, dres_index);
         errors = errors + 1;
       end
