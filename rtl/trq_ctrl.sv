@@ -55,9 +55,26 @@ module trq_ctrl
   logic [159:0] clear_mask;
   logic set_valid;
 
+  // fields that control and the later units read
+  typedef struct packed {
+    logic [1:0] plane;
+    logic [2:0] log2_size;
+    logic [11:2] x;
+    logic [11:2] y;
+    logic [5:0] mode;
+    logic [5:0] qp_out;
+    logic pass;
+    logic strong_smooth;
+    logic [15:0] avail_left;
+    logic [15:0] avail_above;
+    logic avail_corner;
+    logic new_picture;
+  } carried_t;
+
   // front tu: the held one, or a dispatched one that can be issued in the cycle it arrives
   logic held_valid;
-  tu_desc_t held;
+  carried_t held;
+  carried_t arrived;
   logic held_switched;
   logic head_valid;
   tu_desc_t head;
@@ -69,8 +86,13 @@ module trq_ctrl
   logic issue;
 
   always_comb begin
+    arrived = {disp_desc.plane, disp_desc.log2_size, disp_desc.x[11:2], disp_desc.y[11:2], disp_desc.mode,
+               disp_desc.qp_out, disp_desc.pass, disp_desc.strong_smooth, disp_desc.avail_left,
+               disp_desc.avail_above, disp_desc.avail_corner, disp_desc.new_picture};
     head_valid = held_valid || disp_valid;
-    head = held_valid ? held : disp_desc;
+    head = '0;
+    {head.plane, head.log2_size, head.x[11:2], head.y[11:2], head.mode, head.qp_out, head.pass, head.strong_smooth,
+     head.avail_left, head.avail_above, head.avail_corner, head.new_picture} = held_valid ? held : arrived;
     head_switched = held_valid && held_switched;
     head_luma = (head.plane == PLANE_Y);
     head_cx = head_luma ? head.x[11:6] : head.x[10:5];
@@ -143,7 +165,7 @@ module trq_ctrl
 
   always_ff @(posedge clk) begin
     if (disp_valid && disp_ready) begin
-      held <= disp_desc;
+      held <= arrived;
     end
   end
 
@@ -285,27 +307,26 @@ module trq_ctrl
     case (load_plane)
       2'd1: begin
         diag_rotated = {16'd0, 16'(({run_diag[15:0], run_diag[15:0]} << diag_start[3:0]) >> 16)};
-        set_mask[32 + 8 * load_frontier +: 8] = above_field[7:0];
+        set_mask[32 +: 16] = load_frontier ? {above_field[7:0], 8'd0} : {8'd0, above_field[7:0]};
         set_mask[80 +: 8] = left_field[7:0];
         set_mask[128 +: 16] = diag_rotated[15:0];
       end
       2'd2: begin
         diag_rotated = {16'd0, 16'(({run_diag[15:0], run_diag[15:0]} << diag_start[3:0]) >> 16)};
-        set_mask[48 + 8 * load_frontier +: 8] = above_field[7:0];
+        set_mask[48 +: 16] = load_frontier ? {above_field[7:0], 8'd0} : {8'd0, above_field[7:0]};
         set_mask[88 +: 8] = left_field[7:0];
         set_mask[144 +: 16] = diag_rotated[15:0];
       end
       default: begin
         diag_rotated = 32'(({run_diag, run_diag} << diag_start) >> 32);
-        set_mask[16 * load_frontier +: 16] = above_field;
+        set_mask[0 +: 32] = load_frontier ? {above_field, 16'd0} : {16'd0, above_field};
         set_mask[64 +: 16] = left_field;
         set_mask[96 +: 32] = diag_rotated;
       end
     endcase
 
-    clear_mask = 160'd0;
-    if (act_valid && act_write && act_addr < 8'hA0) begin
-      clear_mask[act_addr] = 1'b1;
+    for (int word = 0; word < 160; word++) begin
+      clear_mask[word] = act_valid && act_write && act_addr == 8'(word);
     end
   end
 
@@ -351,17 +372,17 @@ module trq_ctrl
   always_comb begin
     case (load_plane)
       2'd1: begin
-        above_pending = {8'd0, pending[32 + 8 * load_frontier +: 8]};
+        above_pending = {8'd0, load_frontier ? pending[40 +: 8] : pending[32 +: 8]};
         left_pending = {8'd0, pending[80 +: 8]};
         diag_pending = {16'd0, pending[128 +: 16]};
       end
       2'd2: begin
-        above_pending = {8'd0, pending[48 + 8 * load_frontier +: 8]};
+        above_pending = {8'd0, load_frontier ? pending[56 +: 8] : pending[48 +: 8]};
         left_pending = {8'd0, pending[88 +: 8]};
         diag_pending = {16'd0, pending[144 +: 16]};
       end
       default: begin
-        above_pending = pending[16 * load_frontier +: 16];
+        above_pending = load_frontier ? pending[16 +: 16] : pending[0 +: 16];
         left_pending = pending[64 +: 16];
         diag_pending = pending[96 +: 32];
       end
