@@ -791,7 +791,9 @@ module trq_inv_xform #(
     .rdata(ram_rdata)
   );
 
-  // row buffers for the second pass, filled from both ends
+  // Row buffers for the second pass. Pair q writes output q into slot q and
+  // output N-1-q into slot 16 + q, so no slot depends on the size; the high
+  // half is read back in reverse.
   logic [15:0] row_sample [2][32];
   logic row_enable [2][32];
   logic [15:0] row_value [2][32];
@@ -804,24 +806,28 @@ module trq_inv_xform #(
   logic row_drained;
 
   always_comb begin
-    logic [4:0] size_last;
-    for (int buffer = 0; buffer < 2; buffer++) begin
-      for (int position = 0; position < 32; position++) begin
-        row_enable[buffer][position] = 1'b0;
-        row_value[buffer][position] = low_result[0];
-      end
-    end
     for (int buffer = 0; buffer < 2; buffer++) begin
       row_written[buffer] = '0;
     end
     for (int pair = 0; pair < 2; pair++) begin
-      size_last = 5'((6'd1 << tag_s2[pair].log2_size) - 6'd1);
       if (sum_valid[pair] && tag_s2[pair].second && !tag_s2[pair].block) begin
-        row_enable[tag_s2[pair].buffer][5'(tag_s2[pair].pair)] = 1'b1;
-        row_value[tag_s2[pair].buffer][5'(tag_s2[pair].pair)] = low_result[pair];
-        row_enable[tag_s2[pair].buffer][size_last - 5'(tag_s2[pair].pair)] = 1'b1;
-        row_value[tag_s2[pair].buffer][size_last - 5'(tag_s2[pair].pair)] = high_result[pair];
         row_written[tag_s2[pair].buffer][pair] = 1'b1;
+      end
+    end
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      for (int slot = 0; slot < 16; slot++) begin
+        row_enable[buffer][slot] = 1'b0;
+        row_enable[buffer][16 + slot] = 1'b0;
+        row_value[buffer][slot] = low_result[0];
+        row_value[buffer][16 + slot] = high_result[0];
+        for (int pair = 0; pair < 2; pair++) begin
+          if (row_written[buffer][pair] && tag_s2[pair].pair == 4'(slot)) begin
+            row_enable[buffer][slot] = 1'b1;
+            row_enable[buffer][16 + slot] = 1'b1;
+            row_value[buffer][slot] = low_result[pair];
+            row_value[buffer][16 + slot] = high_result[pair];
+          end
+        end
       end
     end
   end
@@ -882,6 +888,24 @@ module trq_inv_xform #(
       needed = 5'((6'd1 << row_log2_size[row_read]) >> 1);
     end
     row_beat_ready = row_busy[row_read] && row_pairs[row_read] >= needed;
+  end
+
+  // beat b of the high half lies in slot group N/4 - 1 - b
+  logic [63:0] row_word;
+  logic row_high_beat;
+  logic [1:0] row_high_group;
+
+  assign row_high_beat = {2'b0, row_beat} >= 5'((6'd1 << row_log2_size[row_read]) >> 3);
+  assign row_high_group = 2'(((6'd1 << row_log2_size[row_read]) >> 2) - 6'd1) - row_beat[1:0];
+
+  always_comb begin
+    if (row_high_beat) begin
+      row_word = {row_sample[row_read][16 + 4 * row_high_group], row_sample[row_read][17 + 4 * row_high_group],
+                  row_sample[row_read][18 + 4 * row_high_group], row_sample[row_read][19 + 4 * row_high_group]};
+    end else begin
+      row_word = {row_sample[row_read][4 * row_beat + 3], row_sample[row_read][4 * row_beat + 2],
+                  row_sample[row_read][4 * row_beat + 1], row_sample[row_read][4 * row_beat]};
+    end
   end
 
   // 4x4 output block
@@ -976,8 +1000,7 @@ module trq_inv_xform #(
         res_data_inverted <= ~{output_block[out_beat[1:0]][3], output_block[out_beat[1:0]][2],
                                output_block[out_beat[1:0]][1], output_block[out_beat[1:0]][0]};
       end else begin
-        res_data_inverted <= ~{row_sample[row_read][4 * row_beat + 3], row_sample[row_read][4 * row_beat + 2],
-                               row_sample[row_read][4 * row_beat + 1], row_sample[row_read][4 * row_beat]};
+        res_data_inverted <= ~row_word;
       end
     end
   end
