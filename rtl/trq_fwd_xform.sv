@@ -60,16 +60,6 @@ module trq_fwd_xform #(
     return value[15:0];
   endfunction
 
-  // element k of a vector of N is kept at k below N/2, else at 16 + N-1-k
-  function automatic logic [4:0] position_of(logic [4:0] element, logic [2:0] log2_size);
-    logic [4:0] last;
-    last = 5'((6'd1 << log2_size) - 6'd1);
-    if (element < 5'((6'd1 << log2_size) >> 1)) begin
-      return element;
-    end
-    return 5'd16 + (last - element);
-  endfunction
-
   // descriptors in flight
   carried_t desc_queue [DESC_DEPTH];
   logic [1:0] desc_head;
@@ -110,22 +100,24 @@ module trq_fwd_xform #(
   assign beat_dst = pred_first ? (pred_desc.plane == PLANE_Y && pred_desc.log2_size == 3'd2) : in_dst;
   assign beat_block = beat_log2_size == 3'd2;
 
+  // Element k of a vector of N is kept at k below N/2, else at 16 + N-1-k.
+  // Position p below 16 then always takes lane p mod 4, and 16 + m takes lane
+  // 3 - m mod 4 from beat N/4-1-m/4, so only the write enables depend on the size.
   always_comb begin
-    logic [4:0] target;
     logic [2:0] beat;
+    logic [3:0] quarter;
     beat = pred_first ? 3'd0 : in_beat;
-    for (int position = 0; position < 32; position++) begin
-      gather_hit[position] = 1'b0;
-      gather_value[position] = pred_data[9:0];
-    end
-    for (int lane = 0; lane < 4; lane++) begin
+    quarter = 4'((6'd1 << beat_log2_size) >> 2);
+    for (int position = 0; position < 16; position++) begin
+      gather_value[position] = pred_data[10 * (position % 4) +: 10];
       if (beat_block) begin
-        target = 5'(4 * beat[1:0] + lane);
+        gather_hit[position] = beat[1:0] == 2'(position / 4);
       end else begin
-        target = position_of(5'(4 * beat + lane), beat_log2_size);
+        gather_hit[position] = beat == 3'(position / 4) && 3'(position / 4) < quarter[3:1];
       end
-      gather_hit[target] = 1'b1;
-      gather_value[target] = pred_data[10 * lane +: 10];
+      gather_value[16 + position] = pred_data[10 * (3 - position % 4) +: 10];
+      gather_hit[16 + position] = !beat_block && 3'(position / 4) < quarter[3:1]
+                                  && {1'b0, beat} == quarter - 4'd1 - 4'(position / 4);
     end
   end
 
