@@ -35,8 +35,10 @@ module trq_unpack
   output logic tuok_pass
 );
 
-  localparam int ORDER_DEPTH = 8;
-  localparam int TU_SLOTS = 16;
+  localparam int ORDER_DEPTH = 4;
+  localparam int ORDER_INDEX_W = $clog2(ORDER_DEPTH);
+  localparam int TU_SLOTS = 8;
+  localparam int SLOT_INDEX_W = $clog2(TU_SLOTS);
 
   typedef enum logic [1:0] {
     IDLE,
@@ -221,8 +223,8 @@ module trq_unpack
   logic tu_slot_free;
   logic slots_free;
 
-  assign ord_full = ord_wr[2:0] == ord_rd[2:0] && ord_wr[3] != ord_rd[3];
-  assign tu_slot_free = !(disp_count[3:0] == pop_count[3:0] && disp_count[4] != pop_count[4]);
+  assign ord_full = 5'(ord_wr - ord_rd) == 5'(ORDER_DEPTH);
+  assign tu_slot_free = 5'(disp_count - pop_count) != 5'(TU_SLOTS);
   // a header waits for an empty dispatch register, to keep control's ready off the input stage
   assign slots_free = !disp_valid && !ord_full && tu_slot_free;
 
@@ -374,32 +376,60 @@ module trq_unpack
     end
   end
 
-  // the desc is loaded on every header to keep the legality check off its enable
+  // The desc is loaded on every header to keep the legality check off its enable. Only the fields that
+  // later units read are held, and a dispatched tu is aligned, so the low position bits are 0.
+  logic [1:0] desc_plane;
+  logic [2:0] desc_log2_size;
+  logic [11:2] desc_x;
+  logic [11:2] desc_y;
+  logic [5:0] desc_mode;
+  logic [5:0] desc_qp_out;
+  logic desc_pass;
+  logic desc_strong_smooth;
+  logic [15:0] desc_avail_left;
+  logic [15:0] desc_avail_above;
+  logic desc_avail_corner;
+  logic desc_new_picture;
+
   always_ff @(posedge clk) begin
     if (header_take) begin
-      disp_desc.plane <= plane;
-      disp_desc.log2_size <= log2_size;
-      disp_desc.x <= pos_x;
-      disp_desc.y <= pos_y;
-      disp_desc.mode <= mode;
-      disp_desc.qp_in <= qp_in;
-      disp_desc.qp_out <= qp_out;
-      disp_desc.pass <= pass;
-      disp_desc.strong_smooth <= strong_smooth;
-      disp_desc.avail_left <= avail_left;
-      disp_desc.avail_above <= avail_above;
-      disp_desc.avail_corner <= avail_corner;
-      disp_desc.pic_width <= pic_width;
-      disp_desc.pic_height <= pic_height;
-      disp_desc.new_picture <= new_picture;
-      disp_desc.tag <= disp_count[3:0];
+      desc_plane <= plane;
+      desc_log2_size <= log2_size;
+      desc_x <= pos_x[11:2];
+      desc_y <= pos_y[11:2];
+      desc_mode <= mode;
+      desc_qp_out <= qp_out;
+      desc_pass <= pass;
+      desc_strong_smooth <= strong_smooth;
+      desc_avail_left <= avail_left;
+      desc_avail_above <= avail_above;
+      desc_avail_corner <= avail_corner;
+      desc_new_picture <= new_picture;
     end
   end
 
+  always_comb begin
+    disp_desc = '0;
+    disp_desc.plane = desc_plane;
+    disp_desc.log2_size = desc_log2_size;
+    disp_desc.x[11:2] = desc_x;
+    disp_desc.y[11:2] = desc_y;
+    disp_desc.mode = desc_mode;
+    disp_desc.qp_out = desc_qp_out;
+    disp_desc.pass = desc_pass;
+    disp_desc.strong_smooth = desc_strong_smooth;
+    disp_desc.avail_left = desc_avail_left;
+    disp_desc.avail_above = desc_avail_above;
+    disp_desc.avail_corner = desc_avail_corner;
+    disp_desc.new_picture = desc_new_picture;
+  end
+
   // order queue
-  logic [80:0] ord_entry [ORDER_DEPTH];
+  // the record type is not stored, since the picture flag gives it
+  logic [76:0] ord_entry [ORDER_DEPTH];
   logic ord_push;
   logic [80:0] ord_new;
+  logic [76:0] ord_head;
 
   assign ord_push = dispatch || picture_take;
 
@@ -420,7 +450,7 @@ module trq_unpack
 
   always_ff @(posedge clk) begin
     if (header_take) begin
-      ord_entry[ord_wr[2:0]] <= ord_new;
+      ord_entry[ORDER_INDEX_W'(ord_wr)] <= ord_new[80:4];
     end
   end
 
@@ -435,7 +465,9 @@ module trq_unpack
   end
 
   assign ord_valid = ord_wr != ord_rd;
-  assign {ord_picture, ord_header} = ord_entry[ord_rd[2:0]];
+  assign ord_head = ord_entry[ORDER_INDEX_W'(ord_rd)];
+  assign ord_picture = ord_head[76];
+  assign ord_header = {ord_head[75:0], ord_head[76] ? REC_PICTURE : REC_TU};
 
   // level ring and its writes
   always_ff @(posedge clk) begin
@@ -493,10 +525,10 @@ module trq_unpack
 
   always_ff @(posedge clk) begin
     if (header_take) begin
-      tu_param[disp_count[3:0]] <= {qp_in, log2_size, pass};
+      tu_param[SLOT_INDEX_W'(disp_count)] <= {qp_in, log2_size, pass};
     end
     if (tu_done || header_bad) begin
-      tu_bad[done_count[3:0]] <= tu_done_bad || header_bad;
+      tu_bad[SLOT_INDEX_W'(done_count)] <= tu_done_bad || header_bad;
     end
   end
 
@@ -513,7 +545,7 @@ module trq_unpack
   end
 
   assign tuok_valid = done_count != pop_count;
-  assign tuok_bad = tu_bad[pop_count[3:0]];
-  assign {tuok_qp, tuok_log2_size, tuok_pass} = tu_param[pop_count[3:0]];
+  assign tuok_bad = tu_bad[SLOT_INDEX_W'(pop_count)];
+  assign {tuok_qp, tuok_log2_size, tuok_pass} = tu_param[SLOT_INDEX_W'(pop_count)];
 
 endmodule

@@ -67,6 +67,7 @@ module trq_unpack_tb;
   // expected results
   typedef struct {
     tu_desc_t desc;
+    logic [5:0] qp_in;
     bit bad;
     logic [63:0] words [$];
   } tu_t;
@@ -86,7 +87,6 @@ module trq_unpack_tb;
   logic [6:0] deltas [3];
   int pic_width = 0;
   int pic_height = 0;
-  int tag = 0;
 
   function automatic logic [127:0] random_wide();
     return {$urandom, $urandom, $urandom, $urandom};
@@ -171,7 +171,7 @@ module trq_unpack_tb;
     tu.desc.x = 12'(x);
     tu.desc.y = 12'(y);
     tu.desc.mode = 6'(mode);
-    tu.desc.qp_in = data[44:39];
+    tu.qp_in = data[44:39];
     begin
       int sum;
       sum = int'(data[44:39]) + int'($signed(deltas[plane]));
@@ -184,12 +184,9 @@ module trq_unpack_tb;
       tu.desc.avail_above[i] = data[63 + i] && y > 0 && x + 4 * i < plane_w && i < n / 2;
     end
     tu.desc.avail_corner = data[79] && x > 0 && y > 0;
-    tu.desc.pic_width = 12'(pic_width);
-    tu.desc.pic_height = 12'(pic_height);
+    // qp_in, the picture size and the tag are read by no later unit and leave as 0
     tu.desc.new_picture = new_picture;
-    tu.desc.tag = 4'(tag);
     new_picture = 1'b0;
-    tag = tag + 1;
     for (int b = 0; b < n * n / 8 && !tu.bad; b++) begin
       beat_t level_beat;
       level_beat = beats[beats.size() - n * n / 8 + b];
@@ -201,7 +198,7 @@ module trq_unpack_tb;
     begin
       logic [80:0] order;
       order = {1'b0, data[79:0]};
-      order[44:39] = tu.desc.pass ? tu.desc.qp_in : tu.desc.qp_out;
+      order[44:39] = tu.desc.pass ? tu.qp_in : tu.desc.qp_out;
       orders.push_back(order);
     end
   endtask
@@ -287,7 +284,7 @@ module trq_unpack_tb;
     end
 
     if (tuok_valid && tuok_ready) begin
-      if (tuok_bad !== tus[tuok_index].bad || tuok_qp !== tus[tuok_index].desc.qp_in
+      if (tuok_bad !== tus[tuok_index].bad || tuok_qp !== tus[tuok_index].qp_in
           || tuok_log2_size !== tus[tuok_index].desc.log2_size || tuok_pass !== tus[tuok_index].desc.pass) begin
         $display("ERROR completion %0d: bad %b, expected %b", tuok_index, tuok_bad, tus[tuok_index].bad);
         errors = errors + 1;
