@@ -800,8 +800,11 @@ of run place-5 (18,354 µm² of cells)::
   core less keep-out = (8,427 + 18,354) / 0.52 = 51,500 µm²
   die = 255.9 µm x 213.3 µm (aspect 1.20), keep-out 42.66 µm square
 
-The outline is fixed at RTL freeze from the frozen netlist's cell area by this
-arithmetic, and the locked limits then hold it.
+The flow now uses an aspect ratio of 1.4, since at 1.2 the vertical routing layers
+were full while the horizontal ones were two thirds full (run record, First clock tree
+and global route). At 1.4 the same netlist gives a die of 276.6 µm x 197.6 µm. The outline
+is fixed at RTL freeze from the frozen netlist's cell area by this arithmetic, and the
+locked limits then hold it.
 
 Keep-out and pins
 -----------------
@@ -842,9 +845,12 @@ the die of run place-5 the line SRAMs stand at x = 52.5, 91.6, 108.3 and 147.4 �
 and each channel is 22.35 µm wide, against about 4.6 µm that the hold buffers need. The copy logic and the
 SRAM hold buffers sit in the channels. The neighbour SRAM sits south of the line
 SRAMs near the centre, with the predictor and reconstruction around it. The forward
-transform and its transpose SRAM lie north-east of the centre, the requantizer and
-the level SRAM east of it, and the inverse transform and its transpose SRAM south of
-it. Output packing sits on the east edge.
+transform lies north-east of the centre with its transpose SRAM in the north-east
+corner, the requantizer east of the centre with the level SRAM in the south-east
+corner, and the inverse transform and its transpose SRAM south of the centre. Output
+packing sits on the east edge. The two east SRAMs stand at the edge (R0), because
+placed in front of the forward transform they walled it into a strip 52 µm wide and
+global routing overflowed there (run record, First clock tree and global route).
 
 Each macro's pins are M4 shapes on its west edge, so a macro is placed R0 when its
 logic lies to the west and MY when its logic lies to the east. It is never rotated,

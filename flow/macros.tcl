@@ -42,6 +42,7 @@ if {$channel < $hold_channel} {
 puts [format "line SRAM channel %.2f um, hold buffers need %.2f um" $channel $hold_channel]
 
 # placements
+# The forward transpose and level SRAMs stand at the east edge, in the north-east and south-east corners, so that they do not wall the forward transform and requantizer off from the rest of the core.
 # Pins lie on the west edge in R0, so MY turns them east. Each SRAM faces its logic.
 set line_y [expr {$core_top - $line_height}]
 set nbr_ram [find_macro $block u_nbr.u_nbr_ram*]
@@ -58,8 +59,8 @@ foreach {pattern orient gap} [list u_nbr.u_line_y0* MY $channel u_nbr.u_line_y1*
 }
 lappend placements \
   u_nbr.u_nbr_ram* [expr {$center_x - $small_width}] [expr {$line_y - $channel - $small_height}] R0 \
-  u_fwd.u_tpose_ram* [expr {max($core_right - 0.2 * $die_width - $small_width, $cursor + $channel)}] [expr {$core_top - $small_height}] MY \
-  u_unpack.u_level_ram* [expr {max($center_x + 0.15 * $die_width, $cursor + $channel)}] [expr {$center_y - $small_height / 2}] R0 \
+  u_fwd.u_tpose_ram* [expr {$core_right - $small_width - $site_width}] [expr {$core_top - $small_height}] R0 \
+  u_unpack.u_level_ram* [expr {$core_right - $small_width - $site_width}] $core_bottom R0 \
   u_inv.u_tpose_ram* [expr {$center_x + $channel}] $core_bottom R0
 
 # The sites do not divide the SRAM width, so each x is rounded up to the next site and each y down to a row.

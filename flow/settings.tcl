@@ -28,7 +28,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFL* DFFASR
 # floorplan
 set site_name asap7sc7p5t
 set target_utilization 0.52
-set aspect_ratio 1.2
+set aspect_ratio 1.4
 set core_margin 1.08
 set keepout_share 0.2
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}

@@ -83,9 +83,46 @@ macros included. Runs that decided something have a record of their own.
      - not run
      - 30,461
      - none; the continuous run on a clean clone
+   * - cts-1
+     - clock tree
+     - +12.1
+     - 0
+     - +5.1
+     - not run
+     - not run
+     - 31,583
+     - `first clock tree and global route <route_first.rst>`_
+   * - groute-1
+     - global route (overflow)
+     - +12.1 (at the tree)
+     - 0
+     - +5.1
+     - 15,362 gcell edges short, peak 179%
+     - not run
+     - 31,583
+     - `first clock tree and global route <route_first.rst>`_
+   * - groute-2
+     - global route (overflow)
+     - +19.5 (at the tree)
+     - 0
+     - +5.5
+     - 5,968 gcell edges short, peak 155%
+     - not run
+     - 31,408
+     - `first clock tree and global route <route_first.rst>`_
+   * - groute-3
+     - global route (overflow)
+     - +18.1 (at the tree)
+     - 0
+     - +5.1
+     - 717 gcell edges short, peak 153%
+     - not run
+     - 31,562
+     - `first clock tree and global route <route_first.rst>`_
 
-Global routing, detailed routing and DRC have not been run, so overflow and the DRC
-count are empty. Runs synth-1 to place-3 read the RTL as it stood in the checkout
+Detailed routing and DRC have not been run, so the DRC count is empty. Hold of cts-1 and
+groute-1 is at SS with propagated clocks, and of groute-2 and groute-3 at SS and FF; the global route runs give
+the setup and hold of their clock tree stage, since routing did not finish. Runs synth-1 to place-3 read the RTL as it stood in the checkout
 when the top first elaborated, with changes that were not yet committed. Run place-4
 reads the committed RTL, up to the commit that keeps reconstruction's saved-sample
 inputs named ``save_valid`` and ``save_data``. Run place-5 reads the committed RTL up

@@ -130,7 +130,7 @@ if {[llength $misplaced]} {
 # macros
 # Pins lie on the west edge in R0. The cells on each macro's signal nets must sit on its pin side.
 set pin_side_window 15.0
-set expected {u_nbr.u_line_y0* MY u_nbr.u_line_y1* R0 u_nbr.u_line_cb* MY u_nbr.u_line_cr* R0 u_nbr.u_nbr_ram* R0 u_fwd.u_tpose_ram* MY u_unpack.u_level_ram* R0 u_inv.u_tpose_ram* R0}
+set expected {u_nbr.u_line_y0* MY u_nbr.u_line_y1* R0 u_nbr.u_line_cb* MY u_nbr.u_line_cr* R0 u_nbr.u_nbr_ram* R0 u_fwd.u_tpose_ram* R0 u_unpack.u_level_ram* R0 u_inv.u_tpose_ram* R0}
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach inst [$block getInsts] {

@@ -24,6 +24,7 @@ The picture is the detailed placement of run place-5.
 | SLVT share | at most 32% of cells | 27.6% after placement | place-6, 2fd4fc1 |
 | Utilization at floorplan | 52% | 52% (56.5% after placement) | place-6, 2fd4fc1 |
 | Static IR drop | at most 3% per rail | not measured | none |
+| Clock tree and global route | no overflow | setup +18.1 ps and hold +5.1 ps (SS and FF) after the tree; global route overflows, 717 gcell edges short (open) | groute-3, acdddef RTL |
 | Sign-off, both modes, both corners | SIGNOFF PASS | lock, design pass; bench open; the rest not run | `make test`, 4f9d66f |
 
 The design is not signed off. What is closed: the specification, the interface
@@ -32,9 +33,10 @@ testbench with eleven of its twelve runs passing, the constraints of both modes,
 synthesis, and the flow through detailed placement with scan chains, the layout
 check and a proof that the placed netlist equals the RTL. What is open, with its
 figure in `signoff/pending`: the transform rate, setup timing at placement and the
-cell count, which is 2.4 times the plan because of the two transforms. The clock
-tree, routing, GDS, the full sign-off run, IR drop, coverage and mutants have not
-been run.
+cell count, which is 2.4 times the plan because of the two transforms. The clock tree
+stage closes setup and hold by placement estimates, but global routing overflows in
+the forward transform's region, so detailed routing, GDS, the full sign-off run, IR
+drop, coverage and mutants have not been run (`runs/route_first.rst`).
 
 ## Use
 
@@ -42,7 +44,8 @@ been run.
 synthesis, the layout stages through detailed placement, equivalence, the early
 sign-off run on the placed DEF, and the layout check with its spoiled case. The
 last line counts the pieces that passed and failed. `make detail` builds through
-detailed placement, and `make picture` draws the placement.
+detailed placement, `make cts` and `make groute` through the clock tree and global
+routing, and `make picture` draws the placement.
 
 Build products go to `build/`, which may be a link to a cache folder.
 
