@@ -19,6 +19,8 @@ export NETLIST := $(abspath $(SYNTH_DIR)/trq.v)
 
 all: detail
 
+include tests/scan/targets.mk
+
 # content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage runs again for new content, never for a new date.
 define stamp
@@ -118,7 +120,7 @@ runs/placement.png: $(FLOW_DIR)/6_detail_place.odb scripts/picture.tcl
 # the continuous run: the testbench through sign-off, then the flow through placement
 test:
 	@failed=""; passed=0; count=0; \
-	for target in function synth detail equiv early check check-cases; do \
+	for target in function synth detail equiv early check check-cases dft; do \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed="$$failed $$target"; count=$$((count + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$count failed"; \
@@ -129,7 +131,7 @@ function:
 
 ci:
 	@failed=""; \
-	for target in synth detail equiv early check check-cases; do \
+	for target in synth detail equiv early check check-cases dft; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
