@@ -302,14 +302,19 @@ module trq_xform_tpose #(
     end
   end
 
-  // a word's address stays busy from its write until its read
+  // A word's address stays busy from its write until its read. The map is held
+  // as its complement, which spares an inverter behind each scan flop.
+  logic [255:0] free;
+
+  assign busy = ~free;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy <= '0;
+      free <= '1;
     end else begin
       for (int address = 0; address < 256; address++) begin
         if (ram_ce && ram_addr == 8'(address)) begin
-          busy[address] <= ram_we;
+          free[address] <= !ram_we;
         end
       end
     end
