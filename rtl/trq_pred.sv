@@ -156,7 +156,9 @@ module trq_pred
   logic any_missing_q;
 
   // reference line, position = 64 + t
+  // The line is held inverted, so the scan flops' inverted output gives the true value without an inverter.
   logic [9:0] ref_q [POSITIONS];
+  logic [9:0] ref_inverted_q [POSITIONS];
   logic [9:0] ref_d [POSITIONS];
   logic [POSITIONS-1:0] ref_en;
 
@@ -880,7 +882,9 @@ module trq_pred
     serial_index = strong_k;
     serial_left_data = strong_left;
     serial_above_data = strong_above;
-    if (s2_valid && s2_op == OP_PROJECT && advance) begin
+    // A stalled projection step writes its value again, which leaves the line unchanged. Leaving the stall
+    // out keeps pred_ready off the line's clock enables.
+    if (s2_valid && s2_op == OP_PROJECT) begin
       serial_left_en = is_vertical_q;
       serial_above_en = !is_vertical_q;
       serial_index = {1'b0, s2_dest};
@@ -988,24 +992,29 @@ module trq_pred
     end
   end
 
-  // the line is written only between issue and prediction, so its clock is gated by the phase
+  // Each position has its own clock gate, which replaces a hold multiplexer on every bit. The line is
+  // written only between issue and prediction.
   logic ref_write;
-  logic ref_clk;
+  logic [POSITIONS-1:0] ref_clk;
 
   assign ref_write = (state != IDLE) && (state != PREDICT) && (state != DRAIN);
 
-  trq_clock_gate u_ref_gate (
-    .clk(clk),
-    .enable(ref_write),
-    .test_enable(scan_en),
-    .gated_clk(ref_clk)
-  );
+  for (genvar p = 0; p < POSITIONS; p++) begin : g_ref
+    trq_clock_gate u_gate (
+      .clk(clk),
+      .enable(ref_write && ref_en[p]),
+      .test_enable(scan_en),
+      .gated_clk(ref_clk[p])
+    );
 
-  always_ff @(posedge ref_clk) begin
+    always_ff @(posedge ref_clk[p]) begin
+      ref_inverted_q[p] <= ~ref_d[p];
+    end
+  end
+
+  always_comb begin
     for (int p = 0; p < POSITIONS; p++) begin
-      if (ref_en[p]) begin
-        ref_q[p] <= ref_d[p];
-      end
+      ref_q[p] = ~ref_inverted_q[p];
     end
   end
 
