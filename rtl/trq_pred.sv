@@ -773,6 +773,23 @@ module trq_pred
     end
   end
 
+  // Planar is written as (N-1-y)*a plus a term shared by the lanes, so every mode needs one product a lane:
+  // planar (N-1-y)*a, angular f*(b-a), the dc edges 2 or 3 times dc and the mode 10 and 26 edges a - c or
+  // l - c, halved by the shift.
+  logic signed [10:0] planar_delta;
+  logic signed [17:0] planar_shared;
+  logic signed [17:0] planar_step [LANES];
+
+  always_comb begin
+    planar_delta = 11'(signed'(s2_top_right)) - 11'(signed'(s2_left));
+    planar_shared = (18'(signed'(s2_left)) <<< s2_log2) + 18'(signed'({1'b0, 6'(s2_x0) + 6'd1}) * planar_delta)
+                    + 18'(signed'({1'b0, 6'(s2_y) + 6'd1}) * signed'(s2_bottom_left)) + 18'(s2_size);
+    planar_step[0] = 18'sd0;
+    planar_step[1] = 18'(planar_delta);
+    planar_step[2] = 18'(planar_delta) <<< 1;
+    planar_step[3] = planar_step[1] + planar_step[2];
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
       s3_first <= s2_first;
@@ -780,57 +797,65 @@ module trq_pred
       for (int j = 0; j < LANES; j++) begin
         logic signed [17:0] a;
         logic signed [17:0] l;
-        logic signed [17:0] c;
         logic signed [17:0] dc;
-        logic signed [10:0] delta1;
-        logic signed [10:0] delta2;
-        logic [5:0] weight1;
-        logic [5:0] weight2;
-        logic signed [17:0] product1;
-        logic signed [17:0] product2;
+        logic signed [10:0] minuend;
+        logic signed [10:0] subtrahend;
+        logic [4:0] weight;
+        logic signed [17:0] base;
+        logic signed [17:0] extra;
+        logic signed [17:0] rounding;
+        logic [2:0] shift;
         logic column0;
         a = 18'(signed'(s2_a[j]));
         l = 18'(signed'(s2_left));
-        c = 18'(signed'(s2_corner));
         dc = 18'(signed'(s2_dc));
         column0 = (s2_x0 == 5'd0) && (j == 0);
 
-        // one product serves angular and planar, the second planar only
-        delta1 = s2_planar ? 11'(signed'(s2_top_right)) - 11'(signed'(s2_left))
-                           : 11'(signed'(s2_b[j])) - 11'(signed'(s2_a[j]));
-        weight1 = s2_planar ? 6'(s2_x0) + 6'(j + 1) : {1'b0, s2_fraction[j]};
-        delta2 = 11'(signed'(s2_bottom_left)) - 11'(signed'(s2_a[j]));
-        weight2 = 6'(s2_y) + 6'd1;
-        product1 = 18'(signed'({1'b0, weight1}) * delta1);
-        product2 = 18'(signed'({1'b0, weight2}) * delta2);
-
+        minuend = 11'(signed'(s2_a[j]));
+        subtrahend = 11'sd0;
+        weight = 5'd0;
+        base = a <<< 5;
+        extra = 18'sd0;
+        rounding = 18'sd0;
+        shift = 3'd0;
         if (s2_planar) begin
-          s3_sum[j] <= ((l + a) <<< s2_log2) + product1 + product2 + 18'(s2_size);
-          s3_shift[j] <= s2_log2 + 3'd1;
+          weight = 5'(s2_size - 6'd1) - s2_y;
+          base = planar_shared;
+          extra = planar_step[j];
+          shift = s2_log2 + 3'd1;
         end else if (s2_dc_mode) begin
-          if (s2_edge && column0 && s2_y == 5'd0) begin
-            s3_sum[j] <= l + (dc <<< 1) + a + 18'sd2;
-            s3_shift[j] <= 3'd2;
-          end else if (s2_edge && s2_y == 5'd0) begin
-            s3_sum[j] <= a + (dc <<< 1) + dc + 18'sd2;
-            s3_shift[j] <= 3'd2;
-          end else if (s2_edge && column0) begin
-            s3_sum[j] <= l + (dc <<< 1) + dc + 18'sd2;
-            s3_shift[j] <= 3'd2;
-          end else begin
-            s3_sum[j] <= dc;
-            s3_shift[j] <= 3'd0;
+          minuend = 11'(signed'(s2_dc));
+          base = dc;
+          if (s2_edge && (column0 || s2_y == 5'd0)) begin
+            weight = (column0 && s2_y == 5'd0) ? 5'd2 : 5'd3;
+            base = (column0) ? l : a;
+            extra = (column0 && s2_y == 5'd0) ? a : 18'sd0;
+            rounding = 18'sd2;
+            shift = 3'd2;
           end
         end else if (s2_mode10) begin
-          s3_sum[j] <= (s2_edge && s2_y == 5'd0) ? l + ((a - c) >>> 1) : l;
-          s3_shift[j] <= 3'd0;
+          base = l;
+          if (s2_edge && s2_y == 5'd0) begin
+            subtrahend = 11'(signed'(s2_corner));
+            weight = 5'd1;
+            base = l <<< 1;
+            shift = 3'd1;
+          end
         end else if (s2_mode26 && s2_edge && column0) begin
-          s3_sum[j] <= a + ((l - c) >>> 1);
-          s3_shift[j] <= 3'd0;
+          minuend = 11'(signed'(s2_left));
+          subtrahend = 11'(signed'(s2_corner));
+          weight = 5'd1;
+          base = a <<< 1;
+          shift = 3'd1;
         end else begin
-          s3_sum[j] <= (a <<< 5) + product1 + 18'sd16;
-          s3_shift[j] <= 3'd5;
+          minuend = 11'(signed'(s2_b[j]));
+          subtrahend = 11'(signed'(s2_a[j]));
+          weight = s2_fraction[j];
+          rounding = 18'sd16;
+          shift = 3'd5;
         end
+        s3_sum[j] <= 18'(signed'({1'b0, weight}) * (minuend - subtrahend)) + base + extra + rounding;
+        s3_shift[j] <= shift;
       end
     end
   end
