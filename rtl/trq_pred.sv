@@ -365,6 +365,10 @@ module trq_pred
   logic [15:0] pick_left;
   logic [15:0] pick_above;
   logic pick_corner;
+  logic left_found;
+  logic [3:0] left_index;
+  logic above_found;
+  logic [3:0] above_index;
   logic ask_load;
 
   always_comb begin
@@ -372,32 +376,36 @@ module trq_pred
     cand_left = need_left_q & ~done_left_q & ~asked_left_q & ~blk_left;
     cand_above = need_above_q & ~done_above_q & ~asked_above_q & ~blk_above;
     cand_corner = need_corner_q && !done_corner_q && !asked_corner_q && !blk_corner;
-    pick_valid = 1'b0;
-    pick_addr = corner_addr_q;
+    // lowest waiting segment of each side, then one address: corner first, then left, then above
+    left_found = 1'b0;
+    left_index = 4'd0;
+    above_found = 1'b0;
+    above_index = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (cand_left[i]) begin
+        left_found = 1'b1;
+        left_index = 4'(i);
+      end
+      if (cand_above[i]) begin
+        above_found = 1'b1;
+        above_index = 4'(i);
+      end
+    end
+    pick_valid = cand_corner || left_found || above_found;
     pick_left = 16'd0;
     pick_above = 16'd0;
     pick_corner = 1'b0;
-    for (int i = 15; i >= 0; i--) begin
-      if (cand_above[i]) begin
-        pick_valid = 1'b1;
-        pick_addr = above_addr(plane_q, frontier_q, above_base_q + 5'(i));
-        pick_above = 16'd1 << i;
-      end
-    end
-    for (int i = 15; i >= 0; i--) begin
-      if (cand_left[i]) begin
-        pick_valid = 1'b1;
-        pick_addr = left_addr(plane_q, left_base_q + 4'(i));
-        pick_above = 16'd0;
-        pick_left = 16'd1 << i;
-      end
-    end
     if (cand_corner) begin
-      pick_valid = 1'b1;
       pick_addr = corner_addr_q;
-      pick_above = 16'd0;
-      pick_left = 16'd0;
       pick_corner = 1'b1;
+    end else if (left_found) begin
+      pick_addr = left_addr(plane_q, left_base_q + left_index);
+      pick_left = 16'd1 << left_index;
+    end else if (above_found) begin
+      pick_addr = above_addr(plane_q, frontier_q, above_base_q + 5'(above_index));
+      pick_above = 16'd1 << above_index;
+    end else begin
+      pick_addr = corner_addr_q;
     end
     ask_load = (state == LOAD) && !load_complete && (!ask_valid_q || ref_rd_ready);
   end
@@ -488,28 +496,29 @@ module trq_pred
   logic signed [15:0] strong_corner;
   logic signed [10:0] strong_left_delta;
   logic signed [10:0] strong_above_delta;
-  logic signed [17:0] strong_left_product;
-  logic signed [17:0] strong_above_product;
+  logic signed [15:0] strong_left_step_q;
+  logic signed [15:0] strong_above_step_q;
+  logic signed [15:0] strong_left_product;
+  logic signed [15:0] strong_above_product;
   logic signed [15:0] strong_left_sum;
   logic signed [15:0] strong_above_sum;
   logic [9:0] strong_left;
   logic [9:0] strong_above;
-  logic [15:0] strong_unused;
+  logic [11:0] strong_unused;
 
   always_comb begin
     strong_k = strong_step_q + 6'd1;
     strong_corner = 16'(signed'(ref_q[CENTER]));
 
-    // the weighted sum lies in 16 bits, so the products may wrap
+    // k times the delta is accumulated over the steps; the weighted sum lies in 16 bits, so it may wrap
     strong_left_delta = 11'(signed'(ref_q[0])) - 11'(signed'(ref_q[CENTER]));
     strong_above_delta = 11'(signed'(ref_q[128])) - 11'(signed'(ref_q[CENTER]));
-    strong_left_product = signed'({1'b0, strong_k}) * strong_left_delta;
-    strong_above_product = signed'({1'b0, strong_k}) * strong_above_delta;
-    strong_left_sum = (strong_corner <<< 6) + 16'(strong_left_product) + 16'sd32;
-    strong_above_sum = (strong_corner <<< 6) + 16'(strong_above_product) + 16'sd32;
+    strong_left_product = strong_left_step_q + 16'(strong_left_delta);
+    strong_above_product = strong_above_step_q + 16'(strong_above_delta);
+    strong_left_sum = (strong_corner <<< 6) + strong_left_product + 16'sd32;
+    strong_above_sum = (strong_corner <<< 6) + strong_above_product + 16'sd32;
     {strong_left, strong_unused[5:0]} = strong_left_sum;
     {strong_above, strong_unused[11:6]} = strong_above_sum;
-    strong_unused[15:12] = {strong_left_product[17:16], strong_above_product[17:16]};
   end
 
   // shared index, window and arithmetic pipeline
@@ -616,6 +625,7 @@ module trq_pred
   logic signed [8:0] min_index;
   logic [4:0] project_distance;
   logic [17:0] project_product;
+  logic [17:0] project_sum_q;
   logic [8:0] low;
   logic [7:0] low_fetch;
   logic issue_project;
@@ -635,7 +645,7 @@ module trq_pred
     min_index = (angle_q < 0) ? lane_index[LANES - 1] : lane_index[0];
 
     project_distance = step_q + 5'd1;
-    project_product = 18'(project_distance) * 18'(inverse_q) + 18'd128;
+    project_product = project_sum_q;
 
     // lowest position of the five-sample window
     if (state == PROJECT) begin
@@ -1241,8 +1251,19 @@ module trq_pred
 
     if (state != STRONG) begin
       strong_step_q <= 6'd0;
+      strong_left_step_q <= 16'sd0;
+      strong_above_step_q <= 16'sd0;
     end else begin
       strong_step_q <= strong_step_q + 6'd1;
+      strong_left_step_q <= strong_left_product;
+      strong_above_step_q <= strong_above_product;
+    end
+
+    // distance times the inverse angle plus the rounding, one step of the distance a projected sample
+    if (state != PROJECT) begin
+      project_sum_q <= 18'(inverse_q) + 18'd128;
+    end else if (advance) begin
+      project_sum_q <= project_sum_q + 18'(inverse_q);
     end
 
     if (state == PROJECT || state == DCSUM) begin
