@@ -321,6 +321,9 @@ module trq_requant
   logic [3:0] shift_d [5];
   logic [3:0] qbits [3];
   // qbits are held less 16
+  // Each delay line alternates polarity from stage to stage, so the inverted flop output feeds the next
+  // stage directly. Odd coef stages, kept_level stages 0 and 2, scale_d stages 1 and 3, even shift_d
+  // stages and qbits stages 0 and 2 hold the complement.
   logic [25:0] offset;
 
   always_ff @(posedge clk) begin
@@ -340,27 +343,27 @@ module trq_requant
     for (int lane = 0; lane < 2; lane++) begin
       coef[lane][0] <= coef_sum[lane];
       magnitude[lane] <= coef_sum[lane] ^ {16{coef_sum[lane][15]}};
-      kept_level[lane][0] <= pair_value[17*lane +: 16];
+      kept_level[lane][0] <= ~pair_value[17*lane +: 16];
       for (int stage = 1; stage < 6; stage++) begin
-        coef[lane][stage] <= coef[lane][stage-1];
+        coef[lane][stage] <= ~coef[lane][stage-1];
       end
       for (int stage = 1; stage < 3; stage++) begin
-        kept_level[lane][stage] <= kept_level[lane][stage-1];
+        kept_level[lane][stage] <= ~kept_level[lane][stage-1];
       end
     end
 
     scale_q <= quant_scale(out_qp_rem);
     scale_d[0] <= coef_desc.pass ? 7'd0 : level_scale(out_qp_rem);
-    shift_d[0] <= 4'(4'd6 + {1'b0, coef_desc.log2_size} - out_qp_div[3:0]);
-    qbits[0] <= 4'(4'd5 + out_qp_div[3:0] - {1'b0, coef_desc.log2_size});
+    shift_d[0] <= ~4'(4'd6 + {1'b0, coef_desc.log2_size} - out_qp_div[3:0]);
+    qbits[0] <= ~4'(4'd5 + out_qp_div[3:0] - {1'b0, coef_desc.log2_size});
     for (int stage = 1; stage < 4; stage++) begin
-      scale_d[stage] <= scale_d[stage-1];
+      scale_d[stage] <= ~scale_d[stage-1];
     end
     for (int stage = 1; stage < 5; stage++) begin
-      shift_d[stage] <= shift_d[stage-1];
+      shift_d[stage] <= ~shift_d[stage-1];
     end
     for (int stage = 1; stage < 3; stage++) begin
-      qbits[stage] <= qbits[stage-1];
+      qbits[stage] <= ~qbits[stage-1];
     end
   end
 
@@ -368,7 +371,7 @@ module trq_requant
   logic [20:0] part [2][3];
   logic [25:0] offset_sign [2];
 
-  assign offset = 26'(15'(8'd171) << 7) << qbits[0];
+  assign offset = 26'(15'(8'd171) << 7) << ~qbits[0];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -394,9 +397,9 @@ module trq_requant
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      level_magnitude[lane] = 15'(quant_sum[lane][30:16] >> qbits[2]);
+      level_magnitude[lane] = 15'(quant_sum[lane][30:16] >> ~qbits[2]);
       if (pass_stage[2]) begin
-        new_level[lane] = kept_level[lane][2];
+        new_level[lane] = ~kept_level[lane][2];
       end else if (coef[lane][2][15]) begin
         new_level[lane] = -{1'b0, level_magnitude[lane]};
       end else begin
@@ -416,15 +419,15 @@ module trq_requant
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      requant_product[lane] <= $signed(new_level_q[lane]) * $signed({1'b0, scale_d[3]});
-      requant_value[lane] <= scale_parts(requant_product[lane], shift_d[4]);
+      requant_product[lane] <= $signed(new_level_q[lane]) * $signed({1'b0, ~scale_d[3]});
+      requant_value[lane] <= scale_parts(requant_product[lane], ~shift_d[4]);
     end
   end
 
   // the rounding bit of the dequantized level is taken as the carry of the subtraction
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      residual[lane] = sat16({coef[lane][5][15], coef[lane][5]} + {~requant_value[lane][15], ~requant_value[lane][15:0]}
+      residual[lane] = sat16({~coef[lane][5][15], ~coef[lane][5]} + {~requant_value[lane][15], ~requant_value[lane][15:0]}
                              + 17'(!requant_value[lane][16]));
     end
   end
