@@ -633,16 +633,20 @@ module trq_fwd_xform #(
     push_last = first_tag_last && word_pair[3:1] == 3'((5'd1 << (first_tag_log2_size - 3'd2)) - 5'd1);
   end
 
-  always_ff @(posedge clk) begin
-    if (first_low && first_high) begin
-      if (first_tag_pair[0]) begin
-        word_hold <= second_value;
-      end
-    end else if (first_low || first_high) begin
-      if (!first_tag_pair[0]) begin
-        word_hold <= first_value;
-      end
-    end
+  logic hold_load;
+  logic hold_clk;
+
+  assign hold_load = (first_low && first_high) ? first_tag_pair[0] : (first_low || first_high) && !first_tag_pair[0];
+
+  trq_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(hold_load),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    word_hold <= (first_low && first_high) ? second_value : first_value;
   end
 
   logic ram_ce;
@@ -695,9 +699,19 @@ module trq_fwd_xform #(
 
   assign beat_push = sum_valid[0] && tag_s2[0].second && !tag_s2[0].block;
 
-  always_ff @(posedge clk) begin
-    if (beat_push) begin
-      beat_queue[beat_tail] <= ~{lane_result[1], lane_result[0]};
+  // a clock gate per entry, which keeps a hold choice off every bit
+  for (genvar entry = 0; entry < BEAT_QUEUE_DEPTH; entry++) begin : g_beat_entry
+    logic entry_clk;
+
+    trq_clock_gate u_gate (
+      .clk(clk),
+      .enable(beat_push && beat_tail == $bits(beat_tail)'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      beat_queue[entry] <= ~{lane_result[1], lane_result[0]};
     end
   end
 
@@ -731,11 +745,20 @@ module trq_fwd_xform #(
   assign block_result_load = partial_valid[0] && tag_s1[0].block && tag_s1[0].second;
   assign arriving_half = tag_s1[0].half;
 
-  always_ff @(posedge clk) begin
-    if (block_result_load) begin
+  for (genvar half = 0; half < 2; half++) begin : g_output_half
+    logic half_clk;
+
+    trq_clock_gate u_gate (
+      .clk(clk),
+      .enable(block_result_load && arriving_half == 1'(half)),
+      .test_enable(scan_en),
+      .gated_clk(half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
       for (int parity = 0; parity < 2; parity++) begin
         for (int group = 0; group < 4; group++) begin
-          output_block[parity + 2 * (group / 2)][2 * arriving_half + group % 2] <= block_result[parity][group];
+          output_block[parity + 2 * (group / 2)][2 * half + group % 2] <= block_result[parity][group];
         end
       end
     end
@@ -813,16 +836,23 @@ module trq_fwd_xform #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      coef_first <= out_beat == 9'd0;
-      coef_last <= desc_pop;
-      coef_desc_inverted <= ~head_desc;
-      if (head_block) begin
-        coef_data_inverted <= ~(beat_arriving ? arriving_beat : stored_beat);
-      end else begin
-        coef_data_inverted <= beat_queue[beat_head];
-      end
+  logic out_clk;
+
+  trq_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_load),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    coef_first <= out_beat == 9'd0;
+    coef_last <= desc_pop;
+    coef_desc_inverted <= ~head_desc;
+    if (head_block) begin
+      coef_data_inverted <= ~(beat_arriving ? arriving_beat : stored_beat);
+    end else begin
+      coef_data_inverted <= beat_queue[beat_head];
     end
   end
 

@@ -80,12 +80,22 @@ module trq_xform_tpose #(
   logic [QUEUE_BITS - 1:0] queue_tail;
   logic queue_pop;
 
-  always_ff @(posedge clk) begin
-    if (push_valid) begin
-      queue_word[queue_tail] <= ~push_word;
-      queue_index[queue_tail] <= push_index;
-      queue_log2_size[queue_tail] <= push_log2_size;
-      queue_last[queue_tail] <= push_last;
+  // a clock gate per entry, which keeps a hold choice off every bit
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    trq_clock_gate u_gate (
+      .clk(clk),
+      .enable(push_valid && queue_tail == QUEUE_BITS'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_word[entry] <= ~push_word;
+      queue_index[entry] <= push_index;
+      queue_log2_size[entry] <= push_log2_size;
+      queue_last[entry] <= push_last;
     end
   end
 
@@ -294,12 +304,19 @@ module trq_xform_tpose #(
   assign ram_addr = grant_write ? stage_address : read_address;
   assign ram_wdata = ~stage_word;
 
-  always_ff @(posedge clk) begin
-    if (stage_load) begin
-      stage_word <= queue_word[queue_head];
-      stage_address <= place_address;
-      stage_first <= place_first;
-    end
+  logic stage_clk;
+
+  trq_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(stage_load),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_word <= queue_word[queue_head];
+    stage_address <= place_address;
+    stage_first <= place_first;
   end
 
   // A word's address stays busy from its write until its read. The map is held
