@@ -156,9 +156,7 @@ module trq_pred
   logic any_missing_q;
 
   // reference line, position = 64 + t
-  // The line is held inverted, so the scan flops' inverted output gives the true value without an inverter.
   logic [9:0] ref_q [POSITIONS];
-  logic [9:0] ref_inverted_q [POSITIONS];
   logic [9:0] ref_d [POSITIONS];
   logic [POSITIONS-1:0] ref_en;
 
@@ -462,6 +460,7 @@ module trq_pred
   logic [7:0] filter_high;
 
   // block fetch shared by the filter and stage 2: entry m is position 16 * block + m - 1
+  logic [3:0] s1_block;
   logic [3:0] fetch_block;
   logic [9:0] fetch [20];
 
@@ -530,7 +529,6 @@ module trq_pred
 
   logic s1_valid;
   op_t s1_op;
-  logic [3:0] s1_block;
   logic [3:0] s1_offset;
   logic [4:0] s1_left_y;
   logic [4:0] s1_dest;
@@ -810,6 +808,7 @@ module trq_pred
         logic signed [17:0] dc;
         logic signed [10:0] minuend;
         logic signed [10:0] subtrahend;
+        logic signed [10:0] difference;
         logic [4:0] weight;
         logic signed [17:0] base;
         logic signed [17:0] extra;
@@ -864,7 +863,8 @@ module trq_pred
           rounding = 18'sd16;
           shift = 3'd5;
         end
-        s3_sum[j] <= 18'(signed'({1'b0, weight}) * (minuend - subtrahend)) + base + extra + rounding;
+        difference = minuend - subtrahend;
+        s3_sum[j] <= 18'(signed'({1'b0, weight})) * 18'(difference) + base + extra + rounding;
         s3_shift[j] <= shift;
       end
     end
@@ -1028,7 +1028,8 @@ module trq_pred
   end
 
   // Each position has its own clock gate, which replaces a hold multiplexer on every bit. The line is
-  // written only between issue and prediction.
+  // written only between issue and prediction, and held inverted so that the scan flop's inverted output
+  // gives the true value.
   logic ref_write;
   logic [POSITIONS-1:0] ref_clk;
 
@@ -1042,15 +1043,13 @@ module trq_pred
       .gated_clk(ref_clk[p])
     );
 
-    always_ff @(posedge ref_clk[p]) begin
-      ref_inverted_q[p] <= ~ref_d[p];
-    end
-  end
+    logic [9:0] inverted_q;
 
-  always_comb begin
-    for (int p = 0; p < POSITIONS; p++) begin
-      ref_q[p] = ~ref_inverted_q[p];
+    always_ff @(posedge ref_clk[p]) begin
+      inverted_q <= ~ref_d[p];
     end
+
+    assign ref_q[p] = ~inverted_q;
   end
 
   // phase control
