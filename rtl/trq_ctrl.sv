@@ -51,6 +51,8 @@ module trq_ctrl
   logic [159:0] pending;
   logic [159:0] count_low;
   logic [159:0] count_high;
+  logic [159:0] count_low_n;
+  logic [159:0] count_high_n;
   logic [159:0] set_mask;
   logic [159:0] clear_mask;
   logic set_valid;
@@ -339,7 +341,10 @@ module trq_ctrl
   logic [159:0] count_up;
   logic [159:0] count_down;
 
+  // the counts are held inverted, so the logic reads the inverted flop outputs directly
   always_comb begin
+    count_low = ~count_low_n;
+    count_high = ~count_high_n;
     pending = count_low | count_high;
     set_take = set_valid && (count_low & count_high & set_mask) == 160'd0;
     clear_live = clear_mask & pending;
@@ -349,12 +354,12 @@ module trq_ctrl
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count_low <= 160'd0;
-      count_high <= 160'd0;
+      count_low_n <= '1;
+      count_high_n <= '1;
       set_valid <= 1'b0;
     end else begin
-      count_low <= count_low ^ (count_up | count_down);
-      count_high <= count_high ^ (count_up & count_low) ^ (count_down & ~count_low);
+      count_low_n <= ~(count_low ^ (count_up | count_down));
+      count_high_n <= ~(count_high ^ (count_up & count_low) ^ (count_down & ~count_low));
       if (set_take) begin
         set_valid <= 1'b0;
       end
