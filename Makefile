@@ -20,6 +20,7 @@ export NETLIST := $(abspath $(SYNTH_DIR)/trq.v)
 all: detail
 
 include tests/scan/targets.mk
+include scripts/targets.mk
 
 # content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage runs again for new content, never for a new date.
