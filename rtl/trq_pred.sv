@@ -98,6 +98,20 @@ module trq_pred
     endcase
   endfunction
 
+  // source of projected sample d in 4x4 and 8x8, a constant for each angle
+  function automatic logic [3:0] quick_source(input logic signed [6:0] angle, input int d);
+    case (angle)
+      -7'sd2: return 4'((d * 4096 + 128) >> 8);
+      -7'sd5: return 4'((d * 1638 + 128) >> 8);
+      -7'sd9: return 4'((d * 910 + 128) >> 8);
+      -7'sd13: return 4'((d * 630 + 128) >> 8);
+      -7'sd17: return 4'((d * 482 + 128) >> 8);
+      -7'sd21: return 4'((d * 390 + 128) >> 8);
+      -7'sd26: return 4'((d * 315 + 128) >> 8);
+      default: return 4'((d * 256 + 128) >> 8);
+    endcase
+  endfunction
+
   // neighbour sram map
   function automatic logic [7:0] above_addr(input logic [1:0] plane, input logic frontier, input logic [4:0] segment);
     case (plane)
@@ -147,7 +161,6 @@ module trq_pred
   logic [4:0] project_count_q;
   logic quick_project_q;
   logic [2:0] quick_count_q;
-  logic [3:0] quick_source_q [6];
   logic [15:0] need_left_q;
   logic [15:0] need_above_q;
   logic need_corner_q;
@@ -182,7 +195,6 @@ module trq_pred
   logic signed [11:0] iss_extent;
   logic [4:0] iss_project;
   logic [4:0] iss_slot;
-  logic [3:0] iss_quick_source [6];
 
   assign iss_ready = (state == IDLE);
 
@@ -255,11 +267,6 @@ module trq_pred
     end
 
     iss_slot = 5'(iss_desc.x[11:2]) - 5'(iss_ys);
-
-    // 4x4 and 8x8 project at most six samples, from the first eight of the other side
-    for (int d = 1; d <= 6; d++) begin
-      iss_quick_source[d - 1] = 4'((17'(d) * 17'(mode_inverse(iss_mode)) + 17'd128) >> 8);
-    end
   end
 
   // load phase
@@ -944,7 +951,7 @@ module trq_pred
     for (int d = 0; d < 6; d++) begin
       quick_value[d] = quick_side[0];
       for (int m = 1; m <= 8; m++) begin
-        if (quick_source_q[d] == 4'(m)) begin
+        if (quick_source(angle_q, d + 1) == 4'(m)) begin
           quick_value[d] = quick_side[m - 1];
         end
       end
@@ -1027,18 +1034,14 @@ module trq_pred
     end
   end
 
-  // Each position has its own clock gate, which replaces a hold multiplexer on every bit. The line is
-  // written only between issue and prediction, and held inverted so that the scan flop's inverted output
-  // gives the true value.
-  logic ref_write;
+  // Each position has its own clock gate, which replaces a hold multiplexer on every bit. The line is held
+  // inverted so that the scan flop's inverted output gives the true value.
   logic [POSITIONS-1:0] ref_clk;
-
-  assign ref_write = (state != IDLE) && (state != PREDICT) && (state != DRAIN);
 
   for (genvar p = 0; p < POSITIONS; p++) begin : g_ref
     trq_clock_gate u_gate (
       .clk(clk),
-      .enable(ref_write && ref_en[p]),
+      .enable(ref_en[p]),
       .test_enable(scan_en),
       .gated_clk(ref_clk[p])
     );
@@ -1195,7 +1198,6 @@ module trq_pred
       project_count_q <= (iss_log2 <= 3'd3) ? 5'd0 : iss_project;
       quick_project_q <= (iss_log2 <= 3'd3) && iss_project != 5'd0;
       quick_count_q <= 3'(iss_project);
-      quick_source_q <= iss_quick_source;
       need_left_q <= iss_need_left;
       need_above_q <= iss_need_above;
       need_corner_q <= iss_desc.avail_corner;
