@@ -1008,9 +1008,18 @@ module trq_inv_xform #(
   // Descriptor queue. The queue and the output register are held inverted,
   // because the scan flops have only an inverted output and a true copy would cost
   // an inverter per bit.
-  always_ff @(posedge clk) begin
-    if (desc_push) begin
-      desc_queue[desc_tail] <= ~{dres_desc.plane, dres_desc.log2_size, dres_desc.x[11:2], dres_desc.y[5:2]};
+  for (genvar entry = 0; entry < DESC_DEPTH; entry++) begin : g_desc_entry
+    logic entry_clk;
+
+    trq_clock_gate u_gate (
+      .clk(clk),
+      .enable(desc_push && desc_tail == 2'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      desc_queue[entry] <= ~{dres_desc.plane, dres_desc.log2_size, dres_desc.x[11:2], dres_desc.y[5:2]};
     end
   end
 

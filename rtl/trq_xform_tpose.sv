@@ -384,18 +384,37 @@ module trq_xform_tpose #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_load && place_first) begin
-      block_map <= place_map;
-      block_flip <= place_flip;
-      block_big <= place_big;
-      block_log2_size <= head_log2_size;
-    end
-    if (grant_write && stage_first) begin
-      read_map[read_tail] <= block_map;
-      read_flip[read_tail] <= block_flip;
-      read_big[read_tail] <= block_big;
-      read_log2_size[read_tail] <= block_log2_size;
+  logic block_clk;
+
+  trq_clock_gate u_block_gate (
+    .clk(clk),
+    .enable(stage_load && place_first),
+    .test_enable(scan_en),
+    .gated_clk(block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block_map <= place_map;
+    block_flip <= place_flip;
+    block_big <= place_big;
+    block_log2_size <= head_log2_size;
+  end
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_read_entry
+    logic read_clk;
+
+    trq_clock_gate u_gate (
+      .clk(clk),
+      .enable(grant_write && stage_first && read_tail == 2'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      read_map[entry] <= block_map;
+      read_flip[entry] <= block_flip;
+      read_big[entry] <= block_big;
+      read_log2_size[entry] <= block_log2_size;
     end
   end
 
