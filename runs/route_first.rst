@@ -109,4 +109,12 @@ transform. The remaining overflow is to be removed by the reduced netlist
 (transform engines, predictor and stream units). Detailed
 routing waits until global routing ends without overflow.
 
+Two faults wait for detailed routing. A trial detailed route of the clock nets
+alone on a copy of the cts-1 database stopped with DRT-0073, because 421 SRAM pins
+lie off the M4 tracks, so the macros must be placed with their pins on track. In the
+same trial, with the clock layer rule set, most trunk wire came out on M2 to M4
+(the product-rules counter found 6,003 shapes on 362 of 614 trunk nets), so the rule
+must be checked on the real route and, if it holds there too, given to the router
+per net.
+
 Not run: detailed routing, fill, GDS and the sign-off run on a routed design.
