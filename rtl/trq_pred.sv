@@ -623,7 +623,7 @@ module trq_pred
   logic [4:0] next_x0;
   logic [4:0] next_y;
   logic signed [6:0] row_step;
-  logic signed [6:0] lane_step [LANES];
+  logic signed [6:0] column_step;
   logic signed [12:0] row_position;
   logic signed [12:0] lane_position [LANES];
   logic signed [8:0] lane_index [LANES];
@@ -642,9 +642,12 @@ module trq_pred
     next_y = 5'(beat_q >> (log2_q - 3'd2));
     row_step = 7'(next_y) + 7'sd1;
     row_position = 13'(row_step * angle_q);
+    column_step = 7'(next_x0) + 7'd1;
+    lane_position[0] = 13'(column_step * angle_q);
+    lane_position[1] = lane_position[0] + 13'(angle_q);
+    lane_position[2] = lane_position[0] + 13'(angle_q <<< 1);
+    lane_position[3] = lane_position[1] + 13'(angle_q <<< 1);
     for (int j = 0; j < LANES; j++) begin
-      lane_step[j] = 7'(next_x0) + 7'(j + 1);
-      lane_position[j] = 13'(lane_step[j] * angle_q);
       lane_index[j] = 9'(signed'({1'b0, next_y})) + 9'sd1 + 9'(lane_position[j] >>> 5);
     end
     min_index = (angle_q < 0) ? lane_index[LANES - 1] : lane_index[0];
