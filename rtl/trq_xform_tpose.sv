@@ -440,16 +440,23 @@ module trq_xform_tpose #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant_read) begin
-      fill_target <= fill_bank;
-      fill_position <= position_of(read_element, read_size);
-      fill_element <= read_element;
-      fill_end <= read_group_end;
-      fill_group <= read_group;
-      fill_last_group <= read_block_end;
-      fill_log2_size <= read_size;
-    end
+  logic fill_clk;
+
+  trq_clock_gate u_fill_gate (
+    .clk(clk),
+    .enable(grant_read),
+    .test_enable(scan_en),
+    .gated_clk(fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_target <= fill_bank;
+    fill_position <= position_of(read_element, read_size);
+    fill_element <= read_element;
+    fill_end <= read_group_end;
+    fill_group <= read_group;
+    fill_last_group <= read_block_end;
+    fill_log2_size <= read_size;
   end
 
   // banks
