@@ -27,7 +27,7 @@ set_thread_count 8
 read_rtl -top trq -parameter TRANSFORM_WIDTH=$width {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 report_results
 report_cell_usage
 report_checks -path_count 20 -format end
