@@ -63,11 +63,30 @@ lappend placements \
   u_unpack.u_level_ram* [expr {$core_right - $small_width - $site_width}] $core_bottom R0 \
   u_inv.u_tpose_ram* [expr {$center_x + $channel}] $core_bottom R0
 
-# The sites do not divide the SRAM width, so each x is rounded up to the next site and each y down to a row.
+# pin tracks
+# The SRAM pins are M4 shapes on a vertical edge, 0.060 um above a multiple of 0.048 um from the macro origin in both orientations used. An origin on the M5 and M4 track grid puts every pin on an M4 track with an M5 track through it, where the router can reach it.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set pin_pitch_y [microns [lindex [$m4_grid getGridPatternY 0] 2]]
+set pin_pitch_x [microns [lindex [$m5_grid getGridPatternX 0] 2]]
+
+# Each origin goes to the grid point nearest the planned one that keeps the macro inside the core.
+proc on_grid {value pitch low high} {
+  set value [expr {round($value / $pitch) * $pitch}]
+  while {$value < $low - 1e-6} {
+    set value [expr {$value + $pitch}]
+  }
+  while {$value > $high + 1e-6} {
+    set value [expr {$value - $pitch}]
+  }
+  return $value
+}
+
 foreach {pattern x y orient} $placements {
   set inst [find_macro $block $pattern]
-  set x [site_ceil $x]
-  set y [expr {$core_bottom + floor(($y - $core_bottom) / $row_height + 1e-6) * $row_height}]
+  lassign [macro_size $inst] width height
+  set x [on_grid $x $pin_pitch_x $core_left [expr {$core_right - $width}]]
+  set y [on_grid $y $pin_pitch_y $core_bottom [expr {$core_top - $height}]]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
