@@ -7,6 +7,8 @@ RTL := rtl/trq_pkg.sv $(filter-out rtl/trq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/trq_func.sdc
 SHIFT_SDC := constraints/trq_shift.sdc
 CASES := $(wildcard tests/cases/*.tcl)
+PYTHON_EXE ?= /opt/eda/bin/python3
+SIGNOFF_CORES ?= 4
 
 include tools/tools.mk
 
@@ -15,7 +17,7 @@ export FLOW_BUILD := $(abspath $(FLOW_DIR))
 export FUNC_SDC := $(abspath $(FUNC_SDC))
 export NETLIST := $(abspath $(SYNTH_DIR)/trq.v)
 
-.PHONY: all test function ci synth floorplan pdn scan place stitch detail cts groute equiv early check check-cases picture clean FORCE
+.PHONY: all test function ci signoff synth floorplan pdn scan place stitch detail cts groute route final gds equiv early check check-cases picture clean FORCE
 
 all: detail
 
@@ -52,6 +54,12 @@ $(STAMPS)/cts: $(STAMPS)/detail $(FLOW_COMMON) flow/clock_tree.tcl flow/product_
 	$(call stamp)
 $(STAMPS)/groute: $(STAMPS)/cts $(FLOW_COMMON) flow/global_route.tcl flow/product_rules.tcl FORCE
 	$(call stamp)
+$(STAMPS)/route: $(STAMPS)/groute $(FLOW_COMMON) flow/detail_route.tcl flow/product_rules.tcl FORCE
+	$(call stamp)
+$(STAMPS)/final: $(STAMPS)/route $(FLOW_COMMON) flow/final.tcl FORCE
+	$(call stamp)
+$(STAMPS)/gds: $(STAMPS)/final scripts/stream_gds.py FORCE
+	$(call stamp)
 
 # synthesis
 $(SYNTH_DIR)/trq.v: $(STAMPS)/synth
@@ -78,6 +86,12 @@ $(eval $(call layout_stage,5_scan_stitch,stitch,$(FLOW_DIR)/4_global_place.odb,s
 $(eval $(call layout_stage,6_detail_place,detail,$(FLOW_DIR)/5_scan_stitch.odb,detail_place))
 $(eval $(call layout_stage,7_clock_tree,cts,$(FLOW_DIR)/6_detail_place.odb,clock_tree))
 $(eval $(call layout_stage,8_global_route,groute,$(FLOW_DIR)/7_clock_tree.odb,global_route))
+$(eval $(call layout_stage,9_detail_route,route,$(FLOW_DIR)/8_global_route.odb,detail_route))
+$(eval $(call layout_stage,10_final,final,$(FLOW_DIR)/9_detail_route.odb,final))
+
+# layout stream
+$(FLOW_DIR)/10_final.gds: $(STAMPS)/gds $(FLOW_DIR)/10_final.odb
+	$(PYTHON_EXE) scripts/stream_gds.py $(FLOW_DIR)/10_final.def $@
 
 synth: $(SYNTH_DIR)/trq.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -88,6 +102,9 @@ stitch: $(FLOW_DIR)/5_scan_stitch.odb
 detail: $(FLOW_DIR)/6_detail_place.odb
 cts: $(FLOW_DIR)/7_clock_tree.odb
 groute: $(FLOW_DIR)/8_global_route.odb
+route: $(FLOW_DIR)/9_detail_route.odb
+final: $(FLOW_DIR)/10_final.odb
+gds: $(FLOW_DIR)/10_final.gds
 
 # equivalence of the placed netlist with the RTL
 equiv: $(FLOW_DIR)/6_detail_place.odb
@@ -133,6 +150,15 @@ function:
 ci:
 	@failed=""; \
 	for target in synth detail equiv early check check-cases dft; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# the whole sign-off: every stage through GDS, the sign-off command, then the project's own checks on the final layout
+signoff: $(FLOW_DIR)/10_final.gds
+	@failed=""; \
+	$(SIGNOFF) run signoff/trq.toml -j $(SIGNOFF_CORES) || failed="$$failed sign-off"; \
+	for target in rules vt-mix utilization rules-cases dft; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -83,3 +83,7 @@ set hold_margin 5
 
 # routing
 set route_adjustment 0.25
+set route_iterations 64
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/trq.v"
-def = "build/flow/6_detail_place.def"
+def = "build/flow/10_final.def"
+gds = "build/flow/10_final.gds"
 
 [[mode]]
 name = "func"
