@@ -101,7 +101,7 @@ foreach domain {clk in_clk} {
     }
     lappend units [concat [location_key $inst] [list $unit]]
   }
-  set units [lsort -integer -index 1 [lsort -integer -index 0 $units]]
+  set units [lsort -integer -index 0 [lsort -integer -index 1 $units]]
   set count [dict get $chain_counts $domain]
   set size [expr {double([llength $units]) / $count}]
   for {set chain 0} {$chain < $count} {incr chain} {
