@@ -35,7 +35,7 @@ set hold_channel [expr {2 * $line_inputs * $hold_buffers_per_input * $buffer_are
 lassign $line_sram_span line_left line_right
 set line_left [expr {$line_left * $die_width}]
 set line_right [expr {$line_right * $die_width}]
-set channel [expr {($line_right - $line_left - 4 * $line_width) / 2}]
+set channel [expr {($line_right - $line_left - 4 * $line_width - $macro_halo) / 2}]
 if {$channel < $hold_channel} {
   error [format "line SRAM channel %.2f um is narrower than the %.2f um that the hold buffers need" $channel $hold_channel]
 }
@@ -50,9 +50,10 @@ lassign [macro_size $nbr_ram] small_width small_height
 proc site_ceil {x} {
   expr {$::core_left + ceil(($x - $::core_left) / $::site_width - 1e-6) * $::site_width}
 }
+# The pairs stand back to back a halo apart, because their M4 obstructions closer than that break the spacing rule.
 set placements {}
 set cursor $line_left
-foreach {pattern orient gap} [list u_nbr.u_line_y0* MY $channel u_nbr.u_line_y1* R0 0 u_nbr.u_line_cb* MY $channel u_nbr.u_line_cr* R0 0] {
+foreach {pattern orient gap} [list u_nbr.u_line_y0* MY $channel u_nbr.u_line_y1* R0 $macro_halo u_nbr.u_line_cb* MY $channel u_nbr.u_line_cr* R0 0] {
   set x [site_ceil $cursor]
   lappend placements $pattern $x $line_y $orient
   set cursor [expr {$x + $line_width + $gap}]
