@@ -17,7 +17,7 @@ export FLOW_BUILD := $(abspath $(FLOW_DIR))
 export FUNC_SDC := $(abspath $(FUNC_SDC))
 export NETLIST := $(abspath $(SYNTH_DIR)/trq.v)
 
-.PHONY: all test function ci signoff synth floorplan pdn scan place stitch detail cts groute route final gds equiv early check check-cases picture clean FORCE
+.PHONY: all test function ci signoff synth floorplan pdn scan place stitch detail cts groute route eco final gds equiv early check check-cases picture clean FORCE
 
 all: detail
 
@@ -56,7 +56,9 @@ $(STAMPS)/groute: $(STAMPS)/cts $(FLOW_COMMON) flow/global_route.tcl flow/produc
 	$(call stamp)
 $(STAMPS)/route: $(STAMPS)/groute $(FLOW_COMMON) flow/detail_route.tcl flow/product_rules.tcl FORCE
 	$(call stamp)
-$(STAMPS)/final: $(STAMPS)/route $(FLOW_COMMON) flow/final.tcl FORCE
+$(STAMPS)/eco: $(STAMPS)/route $(FLOW_COMMON) flow/route_eco.tcl flow/product_rules.tcl FORCE
+	$(call stamp)
+$(STAMPS)/final: $(STAMPS)/eco $(FLOW_COMMON) flow/final.tcl FORCE
 	$(call stamp)
 $(STAMPS)/gds: $(STAMPS)/final scripts/stream_gds.py FORCE
 	$(call stamp)
@@ -87,11 +89,12 @@ $(eval $(call layout_stage,6_detail_place,detail,$(FLOW_DIR)/5_scan_stitch.odb,d
 $(eval $(call layout_stage,7_clock_tree,cts,$(FLOW_DIR)/6_detail_place.odb,clock_tree))
 $(eval $(call layout_stage,8_global_route,groute,$(FLOW_DIR)/7_clock_tree.odb,global_route))
 $(eval $(call layout_stage,9_detail_route,route,$(FLOW_DIR)/8_global_route.odb,detail_route))
-$(eval $(call layout_stage,10_final,final,$(FLOW_DIR)/9_detail_route.odb,final))
+$(eval $(call layout_stage,10_route_eco,eco,$(FLOW_DIR)/9_detail_route.odb,route_eco))
+$(eval $(call layout_stage,11_final,final,$(FLOW_DIR)/10_route_eco.odb,final))
 
 # layout stream
-$(FLOW_DIR)/10_final.gds: $(STAMPS)/gds $(FLOW_DIR)/10_final.odb
-	$(PYTHON_EXE) scripts/stream_gds.py $(FLOW_DIR)/10_final.def $@
+$(FLOW_DIR)/11_final.gds: $(STAMPS)/gds $(FLOW_DIR)/11_final.odb
+	$(PYTHON_EXE) scripts/stream_gds.py $(FLOW_DIR)/11_final.def $@
 
 synth: $(SYNTH_DIR)/trq.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -103,8 +106,9 @@ detail: $(FLOW_DIR)/6_detail_place.odb
 cts: $(FLOW_DIR)/7_clock_tree.odb
 groute: $(FLOW_DIR)/8_global_route.odb
 route: $(FLOW_DIR)/9_detail_route.odb
-final: $(FLOW_DIR)/10_final.odb
-gds: $(FLOW_DIR)/10_final.gds
+eco: $(FLOW_DIR)/10_route_eco.odb
+final: $(FLOW_DIR)/11_final.odb
+gds: $(FLOW_DIR)/11_final.gds
 
 # equivalence of the placed netlist with the RTL
 equiv: $(FLOW_DIR)/6_detail_place.odb
@@ -155,7 +159,7 @@ ci:
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # the whole sign-off: every stage through GDS, the sign-off command, then the project's own checks on the final layout
-signoff: $(FLOW_DIR)/10_final.gds
+signoff: $(FLOW_DIR)/11_final.gds
 	@failed=""; \
 	$(SIGNOFF) run signoff/trq.toml -j $(SIGNOFF_CORES) || failed="$$failed sign-off"; \
 	for target in rules vt-mix utilization rules-cases dft; do \

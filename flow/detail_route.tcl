@@ -12,6 +12,9 @@ detailed_route -output_drc $build_dir/9_route_drc.rpt \
   -verbose 1
 
 check_antennas
+
+# Timing is reported as mode func has it, with scan_en low.
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 report_stage 9_detail_route
 write_stage 9_detail_route

@@ -1,15 +1,18 @@
 source [file join [file dirname [info script]] load.tcl]
-read_stage $build_dir/9_detail_route.odb 1
+read_stage $build_dir/10_route_eco.odb 1
 
 # fill
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_stage 10_final
-report_clock_skew -digits 1
+write_stage 11_final
+write_verilog $build_dir/11_final.v
 
-write_stage 10_final
-write_verilog $build_dir/10_final.v
+# timing on extracted wires
+set_case_analysis 0 [get_ports scan_en]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/11_final.spef
+read_spef $build_dir/11_final.spef
+report_stage 11_final
+report_clock_skew -digits 1

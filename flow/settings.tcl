@@ -86,4 +86,7 @@ set route_adjustment 0.25
 set route_iterations 64
 
 # fill
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# routed timing repair
+set eco_hold_margin 2

@@ -1,4 +1,4 @@
-RULES_DB ?= $(FLOW_DIR)/10_final.odb
+RULES_DB ?= $(FLOW_DIR)/11_final.odb
 RULES_SETTINGS := $(abspath flow/settings.tcl) $(abspath $(FLOW_DIR)/kit/reserved_m7.tcl)
 
 # each spoiled case with the script that must catch it

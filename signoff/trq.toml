@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/trq.v"
-def = "build/flow/10_final.def"
-gds = "build/flow/10_final.gds"
+def = "build/flow/11_final.def"
+gds = "build/flow/11_final.gds"
 
 [[mode]]
 name = "func"
