@@ -134,9 +134,11 @@ check-cases: $(FLOW_DIR)/6_detail_place.odb
 	  fi; \
 	done
 
-picture: runs/placement.png
+picture: runs/placement.png runs/layout.png
 runs/placement.png: $(FLOW_DIR)/6_detail_place.odb scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) openroad -no_init -exit scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) PICTURE_DEF=$(abspath $(FLOW_DIR)/6_detail_place.def) PICTURE_WIRES=0 openroad -no_init -exit scripts/picture.tcl
+runs/layout.png: $(FLOW_DIR)/11_final.odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) PICTURE_DEF=$(abspath $(FLOW_DIR)/11_final.def) PICTURE_WIRES=1 openroad -no_init -exit scripts/picture.tcl
 
 # Every piece runs even when an earlier one fails, and the run fails if any did.
 # the continuous run: the testbench through sign-off, then the flow through placement
