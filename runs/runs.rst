@@ -119,8 +119,46 @@ macros included. Runs that decided something have a record of their own.
      - not run
      - 31,562
      - `first clock tree and global route <route_first.rst>`_
+   * - groute-4
+     - global route (overflow)
+     - +16.5 (at the tree)
+     - 0
+     - +5
+     - 41 gcell edges short, peak 142%
+     - not run
+     - 29,835
+     - `scan chain order and the first routed design <route_stitch.rst>`_
+   * - route-trial
+     - detailed route (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - as groute-4
+     - 283,334 after two passes
+     - 29,835
+     - `scan chain order and the first routed design <route_stitch.rst>`_
+   * - route-1
+     - GDS
+     - +18.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 29,810
+     - `scan chain order and the first routed design <route_stitch.rst>`_
+   * - signoff-1
+     - sign-off on route-1
+     - +29.4 (func, SS)
+     - 0 in func, mode shift fails
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 29,810
+     - `first full sign-off <signoff_first.rst>`_
 
-Detailed routing and DRC have not been run, so the DRC count is empty. Hold of cts-1 and
+Runs groute-4 to signoff-1 read the RTL of commit 8abcb7c (109,374 cells at synthesis). Their
+timing is on extracted wires from route-1 on, and the DRC column counts the router's markers,
+with the sign-off DRC deck clean on signoff-1. Hold of cts-1 and
 groute-1 is at SS with propagated clocks, and of groute-2 and groute-3 at SS and FF; the global route runs give
 the setup and hold of their clock tree stage, since routing did not finish. Runs synth-1 to place-3 read the RTL as it stood in the checkout
 when the top first elaborated, with changes that were not yet committed. Run place-4
