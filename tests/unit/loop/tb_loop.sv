@@ -453,12 +453,13 @@ module tb_loop;
   bit pred_go;
   bit res_go;
 
+  // Ready is registered between edges from the queue as the last edge left it. Read straight from the
+  // queue, it could change within the edge at which the predictor samples it.
   always @(negedge clk) begin
     pred_go = !stalls || ($urandom % 100 < 75);
     res_go = !stalls || ($urandom % 100 < 80);
+    pred_ready <= (in_flight.size() < 64) && pred_go;
   end
-
-  assign pred_ready = (in_flight.size() < 64) && pred_go;
 
   always @(posedge clk) begin
     if (!rst && pred_valid && pred_ready) begin
