@@ -12,7 +12,10 @@ module trq_pred
 
   input logic iss_valid,
   output logic iss_ready,
+  // the predictor keeps only the fields that it and the forward transform read
+  /* verilator lint_off UNUSEDSIGNAL */
   input tu_desc_t iss_desc,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input logic [15:0] blk_left,
   input logic [15:0] blk_above,
@@ -46,7 +49,7 @@ module trq_pred
     IDLE,
     LOAD,
     SUBST,
-    FILTER,
+    PASS,
     STRONG,
     PROJECT,
     DCSUM,
@@ -140,7 +143,10 @@ module trq_pred
   state_t state;
 
   // tu registers
-  tu_desc_t desc_q;
+  logic [11:2] desc_x_q;
+  logic [5:2] desc_y_q;
+  logic [5:0] desc_qp_q;
+  logic desc_pass_q;
   logic [2:0] log2_q;
   logic [5:0] size_q;
   logic [1:0] plane_q;
@@ -418,61 +424,98 @@ module trq_pred
   assign ref_rd_valid = ask_valid_q;
   assign ref_rd_addr = ask_addr_q;
 
-  // substitution in three groups of segments
-  logic [1:0] group_q;
-  logic [1:0] group_last_q;
-  logic [9:0] carry_q;
-  logic [9:0] boundary [33];
-  logic in_range [33];
-  logic available [33];
-  logic [9:0] fill [33];
-  logic [9:0] group_out [3];
-  logic [32:0] fill_en;
+  // 4x4 and 8x8 substitution in one cycle, in list order from the bottom-left
+  logic [9:0] boundary [12:20];
+  logic available [12:20];
+  logic [9:0] fill [12:20];
+  logic [20:12] fill_en;
 
   always_comb begin
-    for (int q = 0; q < 16; q++) begin
+    logic [9:0] carry;
+    for (int q = 12; q < 16; q++) begin
       boundary[q] = ref_q[CENTER - 1 - 4 * (15 - q)];
-      in_range[q] = (15 - q) < 32'(size_q >> 1);
       available[q] = need_left_q[15 - q];
-      boundary[17 + q] = ref_q[CENTER + 4 + 4 * q];
-      in_range[17 + q] = q < 32'(size_q >> 1);
-      available[17 + q] = need_above_q[q];
+      boundary[17 + q - 12] = ref_q[CENTER + 4 + 4 * (q - 12)];
+      available[17 + q - 12] = need_above_q[q - 12];
     end
     boundary[16] = ref_q[CENTER];
-    in_range[16] = 1'b1;
     available[16] = need_corner_q;
 
-    for (int g = 0; g < 3; g++) begin
-      logic [9:0] carry;
-      carry = (g == 0 || (g == 1 && size_q <= 6'd8)) ? first_value_q : carry_q;
-      for (int q = 11 * g; q < 11 * g + 11; q++) begin
-        fill[q] = carry;
-        fill_en[q] = (state == SUBST) && (group_q == 2'(g)) && in_range[q] && !available[q];
-        if (in_range[q] && available[q]) begin
-          carry = boundary[q];
-        end
+    carry = first_value_q;
+    for (int q = 12; q <= 20; q++) begin
+      logic in_range;
+      in_range = (q < 16) ? (15 - q) < 32'(size_q >> 1) : (q == 16) || (q - 17) < 32'(size_q >> 1);
+      fill[q] = carry;
+      fill_en[q] = (state == SUBST) && in_range && !available[q];
+      if (in_range && available[q]) begin
+        carry = boundary[q];
       end
-      group_out[g] = carry;
     end
   end
 
-  // [1 2 1] filter, 16 positions a cycle
-  logic [2:0] window_q;
-  logic [2:0] window_last_q;
-  logic [2:0] window_first_q;
-  logic [9:0] previous_q;
-  logic [9:0] window_in [18];
-  logic [9:0] filtered [16];
+  // block pass: substitution and the [1 2 1] filter, 16 positions a cycle
+  logic [7:0] pass_left_q;
+  logic pass_started_q;
+  logic [9:0] carry_q;
+  logic [7:0] range_blocks;
+  logic [7:0] work_blocks;
+  logic [2:0] pass_block;
+  logic pass_last;
+  logic [POSITIONS-1:0] position_avail;
+  logic [POSITIONS-1:0] position_in_range;
+  logic [9:0] pass_value [16];
+  logic [9:0] end_value;
+  logic end_write;
   logic [7:0] filter_low;
   logic [7:0] filter_high;
+  logic [7:0] range_low;
+  logic [7:0] range_high;
 
-  // block fetch shared by the filter and stage 2: entry m is position 16 * block + m - 1
+  // block fetch shared by the pass and stage 2: entry m is position 16 * block + m - 1
   logic [3:0] s1_block;
   logic [3:0] fetch_block;
   logic [9:0] fetch [20];
 
   always_comb begin
-    fetch_block = (state == FILTER) ? {1'b0, window_q} : s1_block;
+    range_low = 8'd64 - {1'b0, size_q, 1'b0};
+    range_high = 8'd64 + {1'b0, size_q, 1'b0};
+    filter_low = range_low + 8'd1;
+    filter_high = range_high - 8'd1;
+    for (int p = 0; p < POSITIONS; p++) begin
+      if (p < CENTER) begin
+        position_avail[p] = need_left_q[(CENTER - 1 - p) / 4];
+      end else if (p == CENTER) begin
+        position_avail[p] = need_corner_q;
+      end else begin
+        position_avail[p] = need_above_q[(p - CENTER - 1) / 4];
+      end
+      position_in_range[p] = 8'(p) >= range_low && 8'(p) <= range_high;
+    end
+    for (int b = 0; b < 8; b++) begin
+      range_blocks[b] = 1'b0;
+      work_blocks[b] = 1'b0;
+      for (int m = 0; m < 16; m++) begin
+        if (position_in_range[16 * b + m]) begin
+          range_blocks[b] = 1'b1;
+          if (!position_avail[16 * b + m]) begin
+            work_blocks[b] = 1'b1;
+          end
+        end
+      end
+    end
+
+    // lowest block still to do
+    pass_block = 3'd0;
+    for (int b = 7; b >= 0; b--) begin
+      if (pass_left_q[b]) begin
+        pass_block = 3'(b);
+      end
+    end
+    pass_last = (pass_left_q & ~(8'd1 << pass_block)) == 8'd0;
+  end
+
+  always_comb begin
+    fetch_block = (state == PASS) ? {1'b0, pass_block} : s1_block;
     for (int m = 0; m < 20; m++) begin
       fetch[m] = 10'd0;
       for (int b = 0; b < 9; b++) begin
@@ -481,50 +524,74 @@ module trq_pred
         end
       end
     end
+  end
+
+  // A word already rewritten by the filter is read back as the unfiltered value kept in carry_q; a word
+  // before a skipped block is available, so the line holds it unchanged.
+  logic [9:0] pass_in [18];
+  logic [9:0] filtered [16];
+
+  always_comb begin
+    logic [9:0] carry;
+    logic entry_avail [18];
     for (int m = 0; m < 18; m++) begin
-      window_in[m] = fetch[m];
+      entry_avail[m] = 1'b0;
+      for (int b = 0; b < 8; b++) begin
+        if (pass_block == 3'(b) && 16 * b + m >= 1 && 16 * b + m <= 129) begin
+          entry_avail[m] = position_avail[16 * b + m - 1];
+        end
+      end
+    end
+    if (pass_started_q) begin
+      carry = (entry_avail[0] && !filter_q) ? fetch[0] : carry_q;
+    end else begin
+      carry = entry_avail[0] ? fetch[0] : first_value_q;
+    end
+    pass_in[0] = carry;
+    for (int m = 1; m < 18; m++) begin
+      if (entry_avail[m]) begin
+        carry = fetch[m];
+      end
+      pass_in[m] = carry;
     end
     for (int j = 0; j < 16; j++) begin
       logic signed [11:0] sum;
-      logic [9:0] left_value;
-      left_value = (j == 0 && window_q != window_first_q) ? previous_q : window_in[j];
-      sum = 12'(signed'(left_value)) + 12'(signed'(window_in[j + 1])) * 12'sd2
-            + 12'(signed'(window_in[j + 2])) + 12'sd2;
+      logic [7:0] position;
+      sum = 12'(signed'(pass_in[j])) + 12'(signed'(pass_in[j + 1])) * 12'sd2 + 12'(signed'(pass_in[j + 2]))
+            + 12'sd2;
       filtered[j] = 10'(sum >>> 2);
+      position = {1'b0, pass_block, 4'(j)};
+      pass_value[j] = (filter_q && position >= filter_low && position <= filter_high) ? filtered[j]
+                                                                                   : pass_in[j + 1];
     end
-    filter_low = 8'd65 - {1'b0, size_q, 1'b0};
-    filter_high = 8'd63 + {1'b0, size_q, 1'b0};
+
+    // the last position of a 16x16 or 32x32 line lies past its last block
+    end_value = pass_in[17];
+    end_write = (state == PASS) && size_q >= 6'd16 && {1'b0, pass_block, 4'd0} == range_high - 8'd16;
   end
 
-  // strong smoothing, one sample each side a cycle
-  logic [5:0] strong_step_q;
-  logic [5:0] strong_k;
-  logic signed [15:0] strong_corner;
+  // strong smoothing, four samples each side a cycle
+  logic [3:0] strong_step_q;
+  logic signed [15:0] strong_left_acc_q;
+  logic signed [15:0] strong_above_acc_q;
   logic signed [10:0] strong_left_delta;
   logic signed [10:0] strong_above_delta;
-  logic signed [15:0] strong_left_step_q;
-  logic signed [15:0] strong_above_step_q;
-  logic signed [15:0] strong_left_product;
-  logic signed [15:0] strong_above_product;
-  logic signed [15:0] strong_left_sum;
-  logic signed [15:0] strong_above_sum;
-  logic [9:0] strong_left;
-  logic [9:0] strong_above;
-  logic [11:0] strong_unused;
+  logic signed [15:0] strong_left_sum [LANES];
+  logic signed [15:0] strong_above_sum [LANES];
+  logic signed [15:0] strong_start;
 
   always_comb begin
-    strong_k = strong_step_q + 6'd1;
-    strong_corner = 16'(signed'(ref_q[CENTER]));
-
-    // k times the delta is accumulated over the steps; the weighted sum lies in 16 bits, so it may wrap
+    // the weighted sums lie in 16 bits, so they may wrap
+    strong_start = (16'(signed'(ref_q[CENTER])) <<< 6) + 16'sd32;
     strong_left_delta = 11'(signed'(ref_q[0])) - 11'(signed'(ref_q[CENTER]));
     strong_above_delta = 11'(signed'(ref_q[128])) - 11'(signed'(ref_q[CENTER]));
-    strong_left_product = strong_left_step_q + 16'(strong_left_delta);
-    strong_above_product = strong_above_step_q + 16'(strong_above_delta);
-    strong_left_sum = (strong_corner <<< 6) + strong_left_product + 16'sd32;
-    strong_above_sum = (strong_corner <<< 6) + strong_above_product + 16'sd32;
-    {strong_left, strong_unused[5:0]} = strong_left_sum;
-    {strong_above, strong_unused[11:6]} = strong_above_sum;
+    // the first step starts from the corner as the pass has just left it
+    for (int k = 0; k < LANES; k++) begin
+      strong_left_sum[k] = ((strong_step_q == 4'd0) ? strong_start : strong_left_acc_q)
+                           + 16'(strong_left_delta) * 16'(k + 1);
+      strong_above_sum[k] = ((strong_step_q == 4'd0) ? strong_start : strong_above_acc_q)
+                            + 16'(strong_above_delta) * 16'(k + 1);
+    end
   end
 
   // shared index, window and arithmetic pipeline
@@ -585,6 +652,7 @@ module trq_pred
   logic small_dc_q;
   logic direct_after_load;
   logic direct_after_subst;
+  logic direct_after_pass;
 
   // the dc value of 4x4 and 8x8 blocks and the planar corners come straight from the line
   always_comb begin
@@ -613,7 +681,8 @@ module trq_pred
         bottom_left = ref_q[CENTER - 33];
       end
     endcase
-    direct_after_subst = !strong_q && !filter_q && project_count_q == 5'd0 && !(is_dc_q && !small_dc_q);
+    direct_after_pass = !strong_q && project_count_q == 5'd0 && !(is_dc_q && !small_dc_q);
+    direct_after_subst = direct_after_pass && !filter_q;
     direct_after_load = direct_after_subst && !any_missing_q;
   end
 
@@ -676,7 +745,8 @@ module trq_pred
     issue_project = (state == PROJECT) && advance;
     issue_dcsum = (state == DCSUM) && advance;
     issue_predict = advance && (state == PREDICT || state == LOAD && load_complete && direct_after_load
-                                || state == SUBST && group_q == group_last_q && direct_after_subst);
+                                || state == SUBST && direct_after_subst
+                                || state == PASS && pass_last && direct_after_pass);
   end
 
   always_ff @(posedge clk) begin
@@ -883,7 +953,25 @@ module trq_pred
   // stage 4: shift and clip
   logic [9:0] pred_lane [LANES];
 
+  logic [1:0] out_plane_q;
+  logic [2:0] out_log2_q;
+  logic [11:2] out_x_q;
+  logic [5:2] out_y_q;
+  logic [5:0] out_qp_q;
+  logic out_pass_q;
+
   assign pred_data = {pred_lane[3], pred_lane[2], pred_lane[1], pred_lane[0]};
+
+  // only the fields that the forward transform reads are carried
+  always_comb begin
+    pred_desc = '0;
+    pred_desc.plane = out_plane_q;
+    pred_desc.log2_size = out_log2_q;
+    pred_desc.x[11:2] = out_x_q;
+    pred_desc.y[5:2] = out_y_q;
+    pred_desc.qp_out = out_qp_q;
+    pred_desc.pass = out_pass_q;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -898,7 +986,12 @@ module trq_pred
       pred_first <= s3_first;
       pred_last <= s3_last;
       if (s3_first) begin
-        pred_desc <= desc_q;
+        out_plane_q <= plane_q;
+        out_log2_q <= log2_q;
+        out_x_q <= desc_x_q;
+        out_y_q <= desc_y_q;
+        out_qp_q <= desc_qp_q;
+        out_pass_q <= desc_pass_q;
       end
       for (int j = 0; j < LANES; j++) begin
         logic signed [17:0] value;
@@ -914,27 +1007,26 @@ module trq_pred
     end
   end
 
-  // serial writes: strong smoothing on both sides, projection on one
-  logic serial_left_en;
-  logic serial_above_en;
-  logic [5:0] serial_index;
-  logic [9:0] serial_left_data;
-  logic [9:0] serial_above_data;
+  // four-sample words: loads, strong smoothing and projection
+  logic [9:0] word_left [LANES];
+  logic [9:0] word_above [LANES];
+  logic project_write;
 
   always_comb begin
-    serial_left_en = (state == STRONG);
-    serial_above_en = (state == STRONG);
-    serial_index = strong_k;
-    serial_left_data = strong_left;
-    serial_above_data = strong_above;
     // A stalled projection step writes its value again, which leaves the line unchanged. Leaving the stall
     // out keeps pred_ready off the line's clock enables.
-    if (s2_valid && s2_op == OP_PROJECT) begin
-      serial_left_en = is_vertical_q;
-      serial_above_en = !is_vertical_q;
-      serial_index = {1'b0, s2_dest};
-      serial_left_data = s2_a[0];
-      serial_above_data = s2_a[0];
+    project_write = s2_valid && s2_op == OP_PROJECT;
+    for (int k = 0; k < LANES; k++) begin
+      if (state == STRONG) begin
+        word_left[k] = strong_left_sum[k][15:6];
+        word_above[k] = strong_above_sum[k][15:6];
+      end else if (state == LOAD) begin
+        word_left[k] = act_sample[k];
+        word_above[k] = act_sample[k];
+      end else begin
+        word_left[k] = s2_a[0];
+        word_above[k] = s2_a[0];
+      end
     end
   end
 
@@ -962,78 +1054,93 @@ module trq_pred
   end
 
   // reference line writes
-  // Loads and the filter reach a position through its side's lane bus, substitution and the serial
-  // writes through its segment's value, so each position selects between two sources only.
+  // Every write reaches a position through its side's lane bus, so a position has no multiplexer of its
+  // own. Lane j carries position 16 * b + j of block b on each side.
   logic [9:0] lane_left [16];
   logic [9:0] lane_above [16];
-  logic [9:0] segment_value [33];
+  logic [9:0] corner_value;
   logic [POSITIONS-1:0] lane_en;
-  logic [POSITIONS-1:0] segment_en;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      lane_left[j] = (state == FILTER) ? filtered[j] : act_sample[(3 - j) & 3];
-      lane_above[j] = (state == FILTER) ? filtered[j] : act_sample[(j + 3) & 3];
-    end
-    for (int d = 1; d <= 6; d++) begin
-      if (state == SUBST && quick_project_q) begin
-        lane_left[16 - d] = quick_value[d - 1];
-        lane_above[d] = quick_value[d - 1];
-      end
-    end
-    for (int q = 0; q < 33; q++) begin
-      if (state == SUBST || q == 16) begin
-        segment_value[q] = fill[q];
+      if (state == PASS) begin
+        lane_left[j] = pass_value[j];
+        lane_above[j] = pass_value[j];
+      end else if (state == SUBST) begin
+        lane_left[j] = fill[12 + j / 4];
+        lane_above[j] = fill[(j == 0) ? 20 : 17 + (j - 1) / 4];
       end else begin
-        segment_value[q] = (q < 16) ? serial_left_data : serial_above_data;
+        lane_left[j] = word_left[(3 - j) & 3];
+        lane_above[j] = word_above[(j + 3) & 3];
       end
     end
-
-    lane_en = '0;
-    segment_en = '0;
-    for (int i = 0; i < 16; i++) begin
-      for (int k = 0; k < LANES; k++) begin
-        lane_en[CENTER + 1 + 4 * i + k] = load_above[i];
-        lane_en[CENTER - 1 - 4 * i - k] = load_left[i];
-        segment_en[CENTER + 1 + 4 * i + k] = fill_en[17 + i];
-        segment_en[CENTER - 1 - 4 * i - k] = fill_en[15 - i];
-      end
-    end
-    lane_en[CENTER] = load_corner;
-    if (state == SUBST && quick_project_q) begin
-      for (int d = 1; d <= 6; d++) begin
-        if (3'(d) <= quick_count_q) begin
-          lane_en[CENTER - d] = is_vertical_q;
-          lane_en[CENTER + d] = !is_vertical_q;
+    // projected samples of 4x4 and 8x8 take their lanes from the fill of the side they land on
+    for (int d = 1; d <= 6; d++) begin
+      if (state == SUBST && quick_project_q && 3'(d) <= quick_count_q) begin
+        if (is_vertical_q) begin
+          lane_left[16 - d] = quick_value[d - 1];
+        end else begin
+          lane_above[d] = quick_value[d - 1];
         end
       end
     end
-    segment_en[CENTER] = fill_en[16];
-    if (state == FILTER) begin
-      for (int p = 1; p < POSITIONS - 1; p++) begin
-        if (window_q == 3'(p / 16) && 8'(p) >= filter_low && 8'(p) <= filter_high) begin
+    if (state == PASS) begin
+      corner_value = pass_value[0];
+    end else if (state == SUBST) begin
+      corner_value = fill[16];
+    end else begin
+      corner_value = act_sample[0];
+    end
+
+    lane_en = '0;
+    for (int i = 0; i < 16; i++) begin
+      for (int k = 0; k < LANES; k++) begin
+        lane_en[CENTER + 1 + 4 * i + k] = load_above[i]
+                                          || (state == STRONG && strong_step_q == 4'(i))
+                                          || (project_write && !is_vertical_q && {1'b0, s2_dest} == 6'(1 + 4 * i + k));
+        lane_en[CENTER - 1 - 4 * i - k] = load_left[i]
+                                          || (state == STRONG && strong_step_q == 4'(i))
+                                          || (project_write && is_vertical_q && {1'b0, s2_dest} == 6'(1 + 4 * i + k));
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < LANES; k++) begin
+        lane_en[CENTER + 1 + 4 * i + k] = lane_en[CENTER + 1 + 4 * i + k] || fill_en[17 + i];
+        lane_en[CENTER - 1 - 4 * i - k] = lane_en[CENTER - 1 - 4 * i - k] || fill_en[15 - i];
+      end
+    end
+    lane_en[CENTER] = load_corner || fill_en[16];
+    if (state == SUBST && quick_project_q) begin
+      for (int d = 1; d <= 6; d++) begin
+        if (3'(d) <= quick_count_q) begin
+          lane_en[CENTER - d] = lane_en[CENTER - d] || is_vertical_q;
+          lane_en[CENTER + d] = lane_en[CENTER + d] || !is_vertical_q;
+        end
+      end
+    end
+    if (state == PASS) begin
+      for (int p = 0; p < POSITIONS - 1; p++) begin
+        if (pass_block == 3'(p / 16) && position_in_range[p]) begin
           lane_en[p] = 1'b1;
         end
       end
     end
-    for (int k = 1; k < 64; k++) begin
-      if (serial_index == 6'(k)) begin
-        segment_en[CENTER - k] = segment_en[CENTER - k] || serial_left_en;
-        segment_en[CENTER + k] = segment_en[CENTER + k] || serial_above_en;
-      end
+    if (end_write) begin
+      lane_en[CENTER + 32] = lane_en[CENTER + 32] || size_q == 6'd16;
+      lane_en[CENTER + 64] = 1'b1;
     end
 
     for (int p = 0; p < POSITIONS; p++) begin
       if (p < CENTER) begin
-        ref_d[p] = lane_en[p] ? lane_left[p % 16] : segment_value[15 - (CENTER - 1 - p) / 4];
-      end else if (p > CENTER) begin
-        ref_d[p] = lane_en[p] ? lane_above[p % 16] : segment_value[17 + (p - CENTER - 1) / 4];
-      end else if (lane_en[p]) begin
-        ref_d[p] = (state == FILTER) ? filtered[0] : act_sample[0];
+        ref_d[p] = lane_left[p % 16];
+      end else if (p == CENTER) begin
+        ref_d[p] = corner_value;
+      end else if ((p == CENTER + 32 || p == CENTER + 64) && end_write) begin
+        ref_d[p] = end_value;
       end else begin
-        ref_d[p] = segment_value[16];
+        ref_d[p] = lane_above[p % 16];
       end
-      ref_en[p] = lane_en[p] || segment_en[p];
+      ref_en[p] = lane_en[p];
     end
   end
 
@@ -1060,6 +1167,7 @@ module trq_pred
 
   // phase control
   logic [9:0] save_value;
+  state_t after_pass;
 
   always_comb begin
     case (log2_q)
@@ -1071,6 +1179,18 @@ module trq_pred
   end
 
   assign refs_save = save_value;
+
+  always_comb begin
+    if (strong_q) begin
+      after_pass = STRONG;
+    end else if (project_count_q != 5'd0) begin
+      after_pass = PROJECT;
+    end else if (is_dc_q && !small_dc_q) begin
+      after_pass = DCSUM;
+    end else begin
+      after_pass = PREDICT;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1090,17 +1210,11 @@ module trq_pred
             refs_done <= 1'b1;
             ask_valid_q <= 1'b0;
             if (any_missing_q) begin
-              state <= SUBST;
-            end else if (strong_q) begin
-              state <= STRONG;
+              state <= (size_q <= 6'd8) ? SUBST : PASS;
             end else if (filter_q) begin
-              state <= FILTER;
-            end else if (project_count_q != 5'd0) begin
-              state <= PROJECT;
-            end else if (is_dc_q && !small_dc_q) begin
-              state <= DCSUM;
+              state <= PASS;
             end else begin
-              state <= PREDICT;
+              state <= after_pass;
             end
           end else if (ask_load) begin
             ask_valid_q <= pick_valid;
@@ -1108,36 +1222,16 @@ module trq_pred
           end
         end
         SUBST: begin
-          if (group_q == group_last_q) begin
-            if (strong_q) begin
-              state <= STRONG;
-            end else if (filter_q) begin
-              state <= FILTER;
-            end else if (project_count_q != 5'd0) begin
-              state <= PROJECT;
-            end else if (is_dc_q && !small_dc_q) begin
-              state <= DCSUM;
-            end else begin
-              state <= PREDICT;
-            end
-          end
+          state <= filter_q ? PASS : after_pass;
         end
-        FILTER: begin
-          if (window_q == window_last_q) begin
-            if (project_count_q != 5'd0) begin
-              state <= PROJECT;
-            end else begin
-              state <= PREDICT;
-            end
+        PASS: begin
+          if (pass_last) begin
+            state <= after_pass;
           end
         end
         STRONG: begin
-          if (strong_step_q == 6'd62) begin
-            if (project_count_q != 5'd0) begin
-              state <= PROJECT;
-            end else begin
-              state <= PREDICT;
-            end
+          if (strong_step_q == 4'd15) begin
+            state <= (project_count_q != 5'd0) ? PROJECT : PREDICT;
           end
         end
         PROJECT: begin
@@ -1175,7 +1269,10 @@ module trq_pred
   // issue capture and per-phase counters
   always_ff @(posedge clk) begin
     if (state == IDLE && iss_valid) begin
-      desc_q <= iss_desc;
+      desc_x_q <= iss_desc.x[11:2];
+      desc_y_q <= iss_desc.y[5:2];
+      desc_qp_q <= iss_desc.qp_out;
+      desc_pass_q <= iss_desc.pass;
       log2_q <= iss_log2;
       size_q <= 6'd1 << iss_log2;
       plane_q <= iss_desc.plane;
@@ -1235,32 +1332,24 @@ module trq_pred
       if (load_corner && first_q == 6'd16) begin
         first_value_q <= act_sample[0];
       end
-      group_q <= (size_q <= 6'd8) ? 2'd1 : 2'd0;
-      group_last_q <= (size_q <= 6'd8) ? 2'd1 : 2'd2;
     end
 
-    if (state == SUBST) begin
-      group_q <= group_q + 2'd1;
-      carry_q <= (group_q == 2'd0) ? group_out[0] : (group_q == 2'd1) ? group_out[1] : group_out[2];
-    end
-
-    window_first_q <= 3'((filter_low) >> 4);
-    if (state != FILTER) begin
-      window_q <= 3'(filter_low >> 4);
-      window_last_q <= 3'(filter_high >> 4);
+    // blocks of the pass, lowest first
+    if (state == PASS) begin
+      pass_left_q <= pass_left_q & ~(8'd1 << pass_block);
+      pass_started_q <= 1'b1;
+      carry_q <= pass_in[16];
     end else begin
-      window_q <= window_q + 3'd1;
-      previous_q <= window_in[16];
+      pass_left_q <= filter_q ? range_blocks : work_blocks;
+      pass_started_q <= 1'b0;
     end
 
     if (state != STRONG) begin
-      strong_step_q <= 6'd0;
-      strong_left_step_q <= 16'sd0;
-      strong_above_step_q <= 16'sd0;
+      strong_step_q <= 4'd0;
     end else begin
-      strong_step_q <= strong_step_q + 6'd1;
-      strong_left_step_q <= strong_left_product;
-      strong_above_step_q <= strong_above_product;
+      strong_step_q <= strong_step_q + 4'd1;
+      strong_left_acc_q <= strong_left_sum[LANES - 1];
+      strong_above_acc_q <= strong_above_sum[LANES - 1];
     end
 
     // distance times the inverse angle plus the rounding, one step of the distance a projected sample
