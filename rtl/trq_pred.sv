@@ -285,6 +285,17 @@ module trq_pred
   logic ask_valid_q;
   logic [7:0] ask_addr_q;
 
+  // segment flags held inverted
+  logic [15:0] done_left_n;
+  logic [15:0] done_above_n;
+  logic [15:0] asked_left_n;
+  logic [15:0] asked_above_n;
+
+  assign done_left_q = ~done_left_n;
+  assign done_above_q = ~done_above_n;
+  assign asked_left_q = ~asked_left_n;
+  assign asked_above_q = ~asked_above_n;
+
   logic act_take;
   logic [1:0] act_plane;
   logic act_is_above;
@@ -639,6 +650,7 @@ module trq_pred
 
   logic s3_valid;
   logic signed [17:0] s3_sum [LANES];
+  logic signed [17:0] s3_sum_n [LANES];
   logic [2:0] s3_shift [LANES];
   logic s3_first;
   logic s3_last;
@@ -861,17 +873,21 @@ module trq_pred
     end
   end
 
-  // Planar is written as (N-1-y)*a plus a term shared by the lanes, so every mode needs one product a lane:
-  // planar (N-1-y)*a, angular f*(b-a), the dc edges 2 or 3 times dc and the mode 10 and 26 edges a - c or
-  // l - c, halved by the shift.
+  // Planar is written as (N-1-y)*(a-bl) plus a term shared by the lanes, so every mode needs one product a
+  // lane: planar (N-1-y)*(a-bl), angular f*(b-a), the dc edges 2 or 3 times dc and the mode 10 and 26 edges
+  // a - c or l - c, halved by the shift. The shared term N*(l+bl+1) + (x0+1)*(tr-l) takes x0 as a multiple
+  // of 4, so it needs no multiplier.
   logic signed [10:0] planar_delta;
+  logic signed [15:0] planar_group;
   logic signed [17:0] planar_shared;
   logic signed [17:0] planar_step [LANES];
 
   always_comb begin
     planar_delta = 11'(signed'(s2_top_right)) - 11'(signed'(s2_left));
-    planar_shared = (18'(signed'(s2_left)) <<< s2_log2) + 18'(signed'({1'b0, 6'(s2_x0) + 6'd1}) * planar_delta)
-                    + 18'(signed'({1'b0, 6'(s2_y) + 6'd1}) * signed'(s2_bottom_left)) + 18'(s2_size);
+    planar_group = (s2_x0[2] ? 16'(planar_delta) : 16'sd0) + (s2_x0[3] ? (16'(planar_delta) <<< 1) : 16'sd0)
+                   + (s2_x0[4] ? (16'(planar_delta) <<< 2) : 16'sd0);
+    planar_shared = ((18'(signed'(s2_left)) + 18'(signed'(s2_bottom_left)) + 18'sd1) <<< s2_log2)
+                    + (18'(planar_group) <<< 2) + 18'(planar_delta);
     planar_step[0] = 18'sd0;
     planar_step[1] = 18'(planar_delta);
     planar_step[2] = 18'(planar_delta) <<< 1;
@@ -908,6 +924,7 @@ module trq_pred
         rounding = 18'sd0;
         shift = 3'd0;
         if (s2_planar) begin
+          subtrahend = 11'(signed'(s2_bottom_left));
           weight = 5'(s2_size - 6'd1) - s2_y;
           base = planar_shared;
           extra = planar_step[j];
@@ -944,7 +961,7 @@ module trq_pred
           shift = 3'd5;
         end
         difference = minuend - subtrahend;
-        s3_sum[j] <= 18'(signed'({1'b0, weight})) * 18'(difference) + base + extra + rounding;
+        s3_sum_n[j] <= ~(18'(signed'({1'b0, weight})) * 18'(difference) + base + extra + rounding);
         s3_shift[j] <= shift;
       end
     end
@@ -952,6 +969,15 @@ module trq_pred
 
   // stage 4: shift and clip
   logic [9:0] pred_lane [LANES];
+  logic [9:0] pred_lane_n [LANES];
+
+  // the sums and the output lanes are held inverted, which the adders and the clip absorb
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      s3_sum[j] = ~s3_sum_n[j];
+      pred_lane[j] = ~pred_lane_n[j];
+    end
+  end
 
   logic [1:0] out_plane_q;
   logic [2:0] out_log2_q;
@@ -997,11 +1023,11 @@ module trq_pred
         logic signed [17:0] value;
         value = s3_sum[j] >>> s3_shift[j];
         if (value > 18'sd511) begin
-          pred_lane[j] <= 10'sd511;
+          pred_lane_n[j] <= -10'sd512;
         end else if (value < -18'sd512) begin
-          pred_lane[j] <= -10'sd512;
+          pred_lane_n[j] <= 10'sd511;
         end else begin
-          pred_lane[j] <= 10'(value);
+          pred_lane_n[j] <= ~10'(value);
         end
       end
     end
@@ -1303,22 +1329,22 @@ module trq_pred
       need_corner_q <= iss_desc.avail_corner;
       first_q <= iss_first;
       any_missing_q <= iss_missing || iss_log2 <= 3'd3;
-      done_left_q <= 16'd0;
-      done_above_q <= 16'd0;
+      done_left_n <= 16'hffff;
+      done_above_n <= 16'hffff;
       done_corner_q <= 1'b0;
-      asked_left_q <= 16'd0;
-      asked_above_q <= 16'd0;
+      asked_left_n <= 16'hffff;
+      asked_above_n <= 16'hffff;
       asked_corner_q <= 1'b0;
       first_value_q <= 10'd0;
     end
 
     if (state == LOAD) begin
-      done_left_q <= done_left_q | load_left;
-      done_above_q <= done_above_q | load_above;
+      done_left_n <= ~(done_left_q | load_left);
+      done_above_n <= ~(done_above_q | load_above);
       done_corner_q <= done_corner_q | load_corner;
       if (ask_load && pick_valid) begin
-        asked_left_q <= asked_left_q | pick_left;
-        asked_above_q <= asked_above_q | pick_above;
+        asked_left_n <= ~(asked_left_q | pick_left);
+        asked_above_n <= ~(asked_above_q | pick_above);
         asked_corner_q <= asked_corner_q | pick_corner;
       end
       for (int i = 0; i < 16; i++) begin
