@@ -101,7 +101,7 @@ module trq_pred
     endcase
   endfunction
 
-  // source of projected sample d in 4x4 and 8x8, a constant for each angle
+  // source of projected sample d in 4x4, a constant for each angle
   function automatic logic [3:0] quick_source(input logic signed [6:0] angle, input int d);
     case (angle)
       -7'sd2: return 4'((d * 4096 + 128) >> 8);
@@ -166,7 +166,7 @@ module trq_pred
   logic strong_q;
   logic [4:0] project_count_q;
   logic quick_project_q;
-  logic [2:0] quick_count_q;
+  logic [1:0] quick_count_q;
   logic [15:0] need_left_q;
   logic [15:0] need_above_q;
   logic need_corner_q;
@@ -435,30 +435,28 @@ module trq_pred
   assign ref_rd_valid = ask_valid_q;
   assign ref_rd_addr = ask_addr_q;
 
-  // 4x4 and 8x8 substitution in one cycle, in list order from the bottom-left
-  logic [9:0] boundary [12:20];
-  logic available [12:20];
-  logic [9:0] fill [12:20];
-  logic [20:12] fill_en;
+  // 4x4 substitution in one cycle, in list order from the bottom-left
+  logic [9:0] boundary [14:18];
+  logic available [14:18];
+  logic [9:0] fill [14:18];
+  logic [18:14] fill_en;
 
   always_comb begin
     logic [9:0] carry;
-    for (int q = 12; q < 16; q++) begin
+    for (int q = 14; q < 16; q++) begin
       boundary[q] = ref_q[CENTER - 1 - 4 * (15 - q)];
       available[q] = need_left_q[15 - q];
-      boundary[17 + q - 12] = ref_q[CENTER + 4 + 4 * (q - 12)];
-      available[17 + q - 12] = need_above_q[q - 12];
+      boundary[17 + q - 14] = ref_q[CENTER + 4 + 4 * (q - 14)];
+      available[17 + q - 14] = need_above_q[q - 14];
     end
     boundary[16] = ref_q[CENTER];
     available[16] = need_corner_q;
 
     carry = first_value_q;
-    for (int q = 12; q <= 20; q++) begin
-      logic in_range;
-      in_range = (q < 16) ? (15 - q) < 32'(size_q >> 1) : (q == 16) || (q - 17) < 32'(size_q >> 1);
+    for (int q = 14; q <= 18; q++) begin
       fill[q] = carry;
-      fill_en[q] = (state == SUBST) && in_range && !available[q];
-      if (in_range && available[q]) begin
+      fill_en[q] = (state == SUBST) && !available[q];
+      if (available[q]) begin
         carry = boundary[q];
       end
     end
@@ -1056,22 +1054,22 @@ module trq_pred
     end
   end
 
-  // 4x4 and 8x8 take one preparation cycle for substitution and projection together, so a
-  // dependent tu always reaches its first beat in the same number of cycles
-  logic [9:0] quick_side [8];
-  logic [9:0] quick_value [6];
+  // 4x4 takes one preparation cycle for substitution and projection together, so a dependent tu always
+  // reaches its first beat in the same number of cycles
+  logic [9:0] quick_side [4];
+  logic [9:0] quick_value [3];
 
   always_comb begin
-    for (int m = 1; m <= 8; m++) begin
+    for (int m = 1; m <= 4; m++) begin
       if (is_vertical_q) begin
-        quick_side[m - 1] = fill_en[15 - (m - 1) / 4] ? fill[15 - (m - 1) / 4] : ref_q[CENTER - m];
+        quick_side[m - 1] = fill_en[15] ? fill[15] : ref_q[CENTER - m];
       end else begin
-        quick_side[m - 1] = fill_en[17 + (m - 1) / 4] ? fill[17 + (m - 1) / 4] : ref_q[CENTER + m];
+        quick_side[m - 1] = fill_en[17] ? fill[17] : ref_q[CENTER + m];
       end
     end
-    for (int d = 0; d < 6; d++) begin
+    for (int d = 0; d < 3; d++) begin
       quick_value[d] = quick_side[0];
-      for (int m = 1; m <= 8; m++) begin
+      for (int m = 1; m <= 4; m++) begin
         if (quick_source(angle_q, d + 1) == 4'(m)) begin
           quick_value[d] = quick_side[m - 1];
         end
@@ -1093,16 +1091,16 @@ module trq_pred
         lane_left[j] = pass_value[j];
         lane_above[j] = pass_value[j];
       end else if (state == SUBST) begin
-        lane_left[j] = fill[12 + j / 4];
-        lane_above[j] = fill[(j == 0) ? 20 : 17 + (j - 1) / 4];
+        lane_left[j] = (j >= 12) ? fill[15] : fill[14];
+        lane_above[j] = (j >= 1 && j <= 4) ? fill[17] : fill[18];
       end else begin
         lane_left[j] = word_left[(3 - j) & 3];
         lane_above[j] = word_above[(j + 3) & 3];
       end
     end
-    // projected samples of 4x4 and 8x8 take their lanes from the fill of the side they land on
-    for (int d = 1; d <= 6; d++) begin
-      if (state == SUBST && quick_project_q && 3'(d) <= quick_count_q) begin
+    // projected samples of 4x4 take their lanes from the fill of the side they land on
+    for (int d = 1; d <= 3; d++) begin
+      if (state == SUBST && quick_project_q && 2'(d) <= quick_count_q) begin
         if (is_vertical_q) begin
           lane_left[16 - d] = quick_value[d - 1];
         end else begin
@@ -1129,7 +1127,7 @@ module trq_pred
                                           || (project_write && is_vertical_q && {1'b0, s2_dest} == 6'(1 + 4 * i + k));
       end
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 2; i++) begin
       for (int k = 0; k < LANES; k++) begin
         lane_en[CENTER + 1 + 4 * i + k] = lane_en[CENTER + 1 + 4 * i + k] || fill_en[17 + i];
         lane_en[CENTER - 1 - 4 * i - k] = lane_en[CENTER - 1 - 4 * i - k] || fill_en[15 - i];
@@ -1137,8 +1135,8 @@ module trq_pred
     end
     lane_en[CENTER] = load_corner || fill_en[16];
     if (state == SUBST && quick_project_q) begin
-      for (int d = 1; d <= 6; d++) begin
-        if (3'(d) <= quick_count_q) begin
+      for (int d = 1; d <= 3; d++) begin
+        if (2'(d) <= quick_count_q) begin
           lane_en[CENTER - d] = lane_en[CENTER - d] || is_vertical_q;
           lane_en[CENTER + d] = lane_en[CENTER + d] || !is_vertical_q;
         end
@@ -1236,7 +1234,7 @@ module trq_pred
             refs_done <= 1'b1;
             ask_valid_q <= 1'b0;
             if (any_missing_q) begin
-              state <= (size_q <= 6'd8) ? SUBST : PASS;
+              state <= (size_q == 6'd4) ? SUBST : PASS;
             end else if (filter_q) begin
               state <= PASS;
             end else begin
@@ -1321,14 +1319,14 @@ module trq_pred
       inverse_q <= mode_inverse(iss_mode);
       strong_q <= iss_filter && iss_desc.strong_smooth && iss_log2 == 3'd5;
       filter_q <= iss_filter && !(iss_desc.strong_smooth && iss_log2 == 3'd5);
-      project_count_q <= (iss_log2 <= 3'd3) ? 5'd0 : iss_project;
-      quick_project_q <= (iss_log2 <= 3'd3) && iss_project != 5'd0;
-      quick_count_q <= 3'(iss_project);
+      project_count_q <= (iss_log2 == 3'd2) ? 5'd0 : iss_project;
+      quick_project_q <= (iss_log2 == 3'd2) && iss_project != 5'd0;
+      quick_count_q <= 2'(iss_project);
       need_left_q <= iss_need_left;
       need_above_q <= iss_need_above;
       need_corner_q <= iss_desc.avail_corner;
       first_q <= iss_first;
-      any_missing_q <= iss_missing || iss_log2 <= 3'd3;
+      any_missing_q <= iss_missing || iss_log2 == 3'd2;
       done_left_n <= 16'hffff;
       done_above_n <= 16'hffff;
       done_corner_q <= 1'b0;
