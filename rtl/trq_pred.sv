@@ -654,6 +654,8 @@ module trq_pred
   logic s3_last;
 
   logic signed [15:0] dc_sum_q;
+  logic [9:0] dc_word [LANES];
+  logic dc_add;
   logic [9:0] dc_q;
   logic [9:0] top_right;
   logic [9:0] bottom_left;
@@ -664,15 +666,13 @@ module trq_pred
   logic direct_after_subst;
   logic direct_after_pass;
 
-  // the dc value of 4x4 and 8x8 blocks and the planar corners come straight from the line
+  // the dc value of 4x4 blocks and the planar corners come straight from the line
   always_comb begin
-    small_sum = 16'(size_q);
-    for (int i = 0; i < 8; i++) begin
-      if (i < 4 || size_q == 6'd8) begin
-        small_sum = small_sum + 16'(signed'(ref_q[CENTER + 1 + i])) + 16'(signed'(ref_q[CENTER - 1 - i]));
-      end
+    small_sum = 16'sd4;
+    for (int i = 0; i < 4; i++) begin
+      small_sum = small_sum + 16'(signed'(ref_q[CENTER + 1 + i])) + 16'(signed'(ref_q[CENTER - 1 - i]));
     end
-    small_dc = (size_q == 6'd8) ? 10'(small_sum >>> 4) : 10'(small_sum >>> 3);
+    small_dc = 10'(small_sum >>> 3);
     case (log2_q)
       3'd2: begin
         top_right = ref_q[CENTER + 5];
@@ -697,6 +697,21 @@ module trq_pred
   end
 
   assign advance = !pred_valid || pred_ready;
+
+  // dc terms: a loaded word once, or the window in the sum steps
+  always_comb begin
+    logic dc_load;
+    dc_load = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      if (6'(i) < (size_q >> 2) && (load_above[i] && !done_above_q[i] || load_left[i] && !done_left_q[i])) begin
+        dc_load = 1'b1;
+      end
+    end
+    for (int k = 0; k < LANES; k++) begin
+      dc_word[k] = (state == LOAD) ? act_sample[k] : s2_a[k];
+    end
+    dc_add = (state == LOAD) ? is_dc_q && !any_missing_q && dc_load : s2_valid && s2_op == OP_DCSUM && advance;
+  end
 
   // stage 1: indices
   logic [4:0] next_x0;
@@ -1237,6 +1252,9 @@ module trq_pred
               state <= (size_q == 6'd4) ? SUBST : PASS;
             end else if (filter_q) begin
               state <= PASS;
+            end else if (is_dc_q) begin
+              // dc_q follows the last load a cycle later, so the first beat issues from PREDICT
+              state <= PREDICT;
             end else begin
               state <= after_pass;
             end
@@ -1310,7 +1328,7 @@ module trq_pred
       end
       is_planar_q <= (iss_mode == 6'd0);
       is_dc_q <= (iss_mode == 6'd1);
-      small_dc_q <= (iss_mode == 6'd1) && iss_log2 <= 3'd3;
+      small_dc_q <= (iss_mode == 6'd1) && iss_log2 == 3'd2;
       is_vertical_q <= (iss_mode >= 6'd18);
       is_mode10_q <= (iss_mode == 6'd10);
       is_mode26_q <= (iss_mode == 6'd26);
@@ -1398,12 +1416,12 @@ module trq_pred
       beat_q <= beat_q + 9'd1;
     end
 
-    // dc sum over the 2N references next to the block
+    // dc sum over the 2N references next to the block, taken from the loads when none is missing
     if (state == IDLE) begin
       dc_sum_q <= 16'sd0;
-    end else if (s2_valid && s2_op == OP_DCSUM && advance) begin
-      dc_sum_q <= dc_sum_q + 16'(signed'(s2_a[0])) + 16'(signed'(s2_a[1])) + 16'(signed'(s2_a[2]))
-                  + 16'(signed'(s2_a[3]));
+    end else if (dc_add) begin
+      dc_sum_q <= dc_sum_q + 16'(signed'(dc_word[0])) + 16'(signed'(dc_word[1])) + 16'(signed'(dc_word[2]))
+                  + 16'(signed'(dc_word[3]));
     end
     dc_q <= 10'((dc_sum_q + 16'(size_q)) >>> (log2_q + 3'd1));
   end
