@@ -613,7 +613,6 @@ module trq_pred
   logic s1_valid;
   op_t s1_op;
   logic [3:0] s1_offset;
-  logic [4:0] s1_left_y;
   logic [4:0] s1_dest;
   logic [2:0] s1_a_index [LANES];
   logic [2:0] s1_b_index [LANES];
@@ -788,7 +787,6 @@ module trq_pred
       s1_last <= (beat_q == beat_last_q);
       s1_x0 <= next_x0;
       s1_y <= next_y;
-      s1_left_y <= next_y;
       s1_dest <= project_distance;
       s1_block <= low_fetch[7:4];
       s1_offset <= low_fetch[3:0];
@@ -835,7 +833,7 @@ module trq_pred
     end
     left_sample = 10'd0;
     for (int y = 0; y < 32; y++) begin
-      if (s1_left_y == 5'(y)) begin
+      if (s1_y == 5'(y)) begin
         left_sample = ref_q[CENTER - 1 - y];
       end
     end
