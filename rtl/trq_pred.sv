@@ -87,16 +87,16 @@ module trq_pred
     endcase
   endfunction
 
-  // magnitude of invAngle
-  function automatic logic [12:0] mode_inverse(input logic [5:0] mode);
-    case (mode)
-      6'd11, 6'd25: return 13'd4096;
-      6'd12, 6'd24: return 13'd1638;
-      6'd13, 6'd23: return 13'd910;
-      6'd14, 6'd22: return 13'd630;
-      6'd15, 6'd21: return 13'd482;
-      6'd16, 6'd20: return 13'd390;
-      6'd17, 6'd19: return 13'd315;
+  // magnitude of invAngle for a negative angle
+  function automatic logic [12:0] angle_inverse(input logic signed [6:0] angle);
+    case (angle)
+      -7'sd2: return 13'd4096;
+      -7'sd5: return 13'd1638;
+      -7'sd9: return 13'd910;
+      -7'sd13: return 13'd630;
+      -7'sd17: return 13'd482;
+      -7'sd21: return 13'd390;
+      -7'sd26: return 13'd315;
       default: return 13'd256;
     endcase
   endfunction
@@ -161,7 +161,7 @@ module trq_pred
   logic is_mode26_q;
   logic edge_filter_q;
   logic signed [6:0] angle_q;
-  logic [12:0] inverse_q;
+  logic [12:0] inverse;
   logic filter_q;
   logic strong_q;
   logic [4:0] project_count_q;
@@ -203,6 +203,7 @@ module trq_pred
   logic [4:0] iss_slot;
 
   assign iss_ready = (state == IDLE);
+  assign inverse = angle_inverse(angle_q);
 
   always_comb begin
     iss_log2 = iss_desc.log2_size;
@@ -1332,7 +1333,6 @@ module trq_pred
       is_mode26_q <= (iss_mode == 6'd26);
       edge_filter_q <= iss_luma && iss_log2 != 3'd5;
       angle_q <= iss_angle;
-      inverse_q <= mode_inverse(iss_mode);
       strong_q <= iss_filter && iss_desc.strong_smooth && iss_log2 == 3'd5;
       filter_q <= iss_filter && !(iss_desc.strong_smooth && iss_log2 == 3'd5);
       project_count_q <= (iss_log2 == 3'd2) ? 5'd0 : iss_project;
@@ -1394,9 +1394,9 @@ module trq_pred
 
     // distance times the inverse angle plus the rounding, one step of the distance a projected sample
     if (state != PROJECT) begin
-      project_sum_q <= 18'(inverse_q) + 18'd128;
+      project_sum_q <= 18'(inverse) + 18'd128;
     end else if (advance) begin
-      project_sum_q <= project_sum_q + 18'(inverse_q);
+      project_sum_q <= project_sum_q + 18'(inverse);
     end
 
     if (state == PROJECT || state == DCSUM) begin
