@@ -31,14 +31,15 @@ module trq_xform_tpose #(
 
   typedef logic [7:0][2:0] bit_map_t;
 
-  // a map followed by the transposition, which rotates the index bits
+  // A memory word holds two samples of each of two rows, so the word index is
+  // a row pair above a column pair, and the transposition swaps the two halves.
   function automatic bit_map_t compose(bit_map_t map, logic [2:0] log2_size);
     bit_map_t result;
     logic [3:0] width;
     logic [3:0] shift;
     logic [3:0] source;
     width = {log2_size, 1'b0} - 4'd2;
-    shift = {1'b0, log2_size} - 4'd2;
+    shift = {1'b0, log2_size} - 4'd1;
     for (int position = 0; position < 8; position++) begin
       source = {1'b0, map[position]};
       if (source < width) begin
@@ -58,16 +59,28 @@ module trq_xform_tpose #(
     return result;
   endfunction
 
-  function automatic logic [4:0] position_of(logic [4:0] element, logic [2:0] log2_size);
-    logic [4:0] last;
-    last = 5'((6'd1 << log2_size) - 6'd1);
-    if (INVERSE) begin
-      return {element[0], element[4:1]};
+  function automatic logic [7:0] rotate_right(logic [7:0] value, logic [2:0] log2_size);
+    logic [7:0] result;
+    logic [3:0] width;
+    logic [3:0] shift;
+    width = {log2_size, 1'b0} - 4'd2;
+    shift = {1'b0, log2_size} - 4'd1;
+    result = value;
+    for (int position = 0; position < 8; position++) begin
+      if (4'(position) < width) begin
+        result[position] = value[(4'(position) + shift < width) ? 3'(4'(position) + shift)
+                                                                 : 3'(4'(position) + shift - width)];
+      end
     end
-    if (element[4:0] < 5'((6'd1 << log2_size) >> 1)) begin
-      return element;
+    return result;
+  endfunction
+
+  // bank pair that takes rows 2i and 2i+1
+  function automatic logic [3:0] pair_of(logic [3:0] row_pair, logic [2:0] log2_size);
+    if (INVERSE || {row_pair, 1'b0} < 5'((6'd1 << log2_size) >> 1)) begin
+      return row_pair;
     end
-    return 5'd16 + (last - element);
+    return 4'd8 + 4'((5'd1 << (log2_size - 3'd1)) - 5'd1 - 5'(row_pair));
   endfunction
 
   // Write queue. Words are held inverted up to the SRAM, because the scan flops
@@ -115,11 +128,33 @@ module trq_xform_tpose #(
     end
   end
 
-  // Placement. Addresses are a bit permutation of an index, XORed with a
+  // head word fields
+  logic [2:0] head_log2_size;
+  logic [7:0] head_index;
+  logic [63:0] head_word;
+  logic head_odd;
+  logic [2:0] head_slot;
+  logic [7:0] head_pair_index;
+
+  assign head_log2_size = queue_log2_size[queue_head];
+  assign head_index = queue_index[queue_head];
+  assign head_word = queue_word[queue_head];
+
+  always_comb begin
+    logic [7:0] row_mask;
+    row_mask = 8'((9'd1 << (head_log2_size - 3'd1)) - 9'd1);
+    head_odd = head_index[head_log2_size - 3'd2];
+    head_slot = 3'(head_index & ((8'd1 << (head_log2_size - 3'd2)) - 8'd1));
+    head_pair_index = (head_index & ~row_mask) | {4'd0, head_slot, 1'b0};
+  end
+
+  // Placement. Addresses are a bit permutation of a word index, XORed with a
   // constant first. A 32x32 block is written over the read order of the blocks
   // before it (the frame); its own read order becomes the next frame. Smaller
-  // blocks take aligned windows of the frame in turn, laid out in their read
-  // order, so the next 32x32 block can reuse the frame in the order it is freed.
+  // blocks take aligned windows of the frame in turn and lay out their words in
+  // write order, so a block that follows a 32x32 one finds its first addresses
+  // among the first read. A 32x32 block after smaller ones starts at offset 128,
+  // which leaves their windows to its second half, when they have been read.
   bit_map_t frame_map;
   logic [7:0] frame_flip;
   logic [8:0] extent;
@@ -127,7 +162,6 @@ module trq_xform_tpose #(
 
   bit_map_t block_map;
   logic [7:0] block_flip;
-  logic block_big;
   logic [2:0] block_log2_size;
 
   bit_map_t place_map;
@@ -136,27 +170,7 @@ module trq_xform_tpose #(
   logic [8:0] place_base;
   logic [8:0] place_words;
   logic [7:0] place_address;
-  logic [2:0] head_log2_size;
-  logic [7:0] head_index;
-
-  assign head_log2_size = queue_log2_size[queue_head];
-  assign head_index = queue_index[queue_head];
-
-  function automatic logic [7:0] rotate_right(logic [7:0] value, logic [2:0] log2_size);
-    logic [7:0] result;
-    logic [3:0] width;
-    logic [3:0] shift;
-    width = {log2_size, 1'b0} - 4'd2;
-    shift = {1'b0, log2_size} - 4'd2;
-    result = value;
-    for (int position = 0; position < 8; position++) begin
-      if (4'(position) < width) begin
-        result[position] = value[(4'(position) + shift < width) ? 3'(4'(position) + shift)
-                                                                 : 3'(4'(position) + shift - width)];
-      end
-    end
-    return result;
-  endfunction
+  logic [7:0] place_next_address;
 
   always_comb begin
     logic [8:0] aligned;
@@ -164,13 +178,7 @@ module trq_xform_tpose #(
     place_words = 9'd1 << ({head_log2_size, 1'b0} - 4'd2);
     aligned = (extent + place_words - 9'd1) & ~(place_words - 9'd1);
     if (place_big) begin
-      if (extent == 9'd0 || extent > 9'd128) begin
-        place_base = 9'd0;
-      end else if (extent > 9'd64) begin
-        place_base = 9'd128;
-      end else begin
-        place_base = 9'd64;
-      end
+      place_base = (extent == 9'd0 || extent > 9'd128) ? 9'd0 : 9'd128;
     end else if (aligned + place_words > 9'd256) begin
       place_base = 9'd0;
     end else begin
@@ -183,10 +191,33 @@ module trq_xform_tpose #(
       place_map = block_map;
       place_flip = block_flip;
     end
-    if (place_first ? place_big : block_big) begin
-      place_address = permute(place_map, head_index ^ place_flip);
-    end else begin
-      place_address = permute(place_map, rotate_right(head_index, head_log2_size) ^ place_flip);
+    place_address = permute(place_map, head_pair_index ^ place_flip);
+    place_next_address = permute(place_map, (head_pair_index | 8'd1) ^ place_flip);
+  end
+
+  // Row pair slots. An even row's word waits in its slot for the odd row below.
+  // The odd word then writes the left column pair at once and leaves the right
+  // one in the slot, written when the next even word needs the slot, so every
+  // pushed word costs one write.
+  logic [63:0] slot_word [8];
+  logic [7:0] slot_address [8];
+  logic [7:0] pending;
+  logic [7:0] pending_next;
+  logic [7:0] drain;
+  logic [2:0] drain_slot;
+  logic [2:0] flush_slot;
+  logic head_flush;
+  logic head_stage;
+  logic head_ready;
+  logic head_conflict;
+  logic idle_flush;
+
+  always_comb begin
+    drain_slot = '0;
+    for (int slot = 7; slot >= 0; slot--) begin
+      if (drain[slot]) begin
+        drain_slot = 3'(slot);
+      end
     end
   end
 
@@ -196,13 +227,96 @@ module trq_xform_tpose #(
   logic [7:0] stage_address;
   logic stage_first;
   logic stage_load;
+  logic stage_free;
+  logic grant_write;
+  logic grant_read;
+
+  // Right tiles that a block's last row pair leaves in the slots are drained
+  // on their own. An odd word whose tiles would land on the address of one of
+  // them waits, because that address reads as free until the drain writes it.
+  always_comb begin
+    head_conflict = 1'b0;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (drain[slot] && (slot_address[slot] == place_address || slot_address[slot] == place_next_address)) begin
+        head_conflict = 1'b1;
+      end
+    end
+  end
+
+  assign head_flush = !head_odd && pending[head_slot];
+  assign head_stage = head_odd || head_flush;
+  assign head_ready = queue_count != 0 && !(head_odd && head_conflict);
+  assign stage_free = !stage_valid || grant_write;
+  assign queue_pop = head_ready && (!head_stage || stage_free);
+
+  // Other right tiles wait for the even word that needs their slot, because a
+  // flush ahead of that would hold the stage when the next word pair arrives.
+  assign idle_flush = drain != 8'd0 && stage_free && !(head_ready && head_stage);
+  assign stage_load = (queue_pop && head_stage) || idle_flush;
+  assign flush_slot = head_ready && head_stage ? head_slot : drain_slot;
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      if (queue_pop && head_odd && head_slot == 3'(slot)) begin
+        pending_next[slot] = 1'b1;
+      end else if (stage_load && !(queue_pop && head_odd) && flush_slot == 3'(slot)) begin
+        pending_next[slot] = 1'b0;
+      end else begin
+        pending_next[slot] = pending[slot];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= '0;
+      drain <= '0;
+    end else begin
+      pending <= pending_next;
+      if (queue_pop && queue_last[queue_head]) begin
+        drain <= pending_next;
+      end else begin
+        drain <= drain & pending_next;
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+    logic low_clk;
+    logic high_clk;
+    logic fill;
+
+    assign fill = queue_pop && head_slot == 3'(slot);
+
+    trq_clock_gate u_low_gate (
+      .clk(clk),
+      .enable(fill),
+      .test_enable(scan_en),
+      .gated_clk(low_clk)
+    );
+
+    trq_clock_gate u_high_gate (
+      .clk(clk),
+      .enable(fill && !head_odd),
+      .test_enable(scan_en),
+      .gated_clk(high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      slot_word[slot][31:0] <= head_odd ? head_word[63:32] : head_word[31:0];
+      slot_address[slot] <= place_next_address;
+    end
+
+    always_ff @(posedge high_clk) begin
+      slot_word[slot][63:32] <= head_word[63:32];
+    end
+  end
 
   // blocks being written or written, and not yet read out; a block is read as
   // soon as the words of a group are in, so its first reads may come before its
   // last writes
   bit_map_t read_map [4];
   logic [7:0] read_flip [4];
-  logic read_big [4];
   logic [2:0] read_log2_size [4];
   logic [1:0] read_head;
   logic [1:0] read_tail;
@@ -225,27 +339,28 @@ module trq_xform_tpose #(
   logic fill_bank;
   logic read_request;
   logic [2:0] read_size;
-  logic [4:0] read_element;
-  logic [2:0] read_group;
+  logic [3:0] read_pair;
+  logic [3:0] read_group;
   logic read_group_end;
   logic read_block_end;
+  logic read_address_valid;
 
   assign read_size = read_log2_size[read_head];
-  assign read_element = read_step[4:0] & 5'((6'd1 << read_size) - 6'd1);
-  assign read_group = 3'(read_step >> read_size);
-  assign read_group_end = read_element == 5'((6'd1 << read_size) - 6'd1);
+  assign read_pair = read_step[3:0] & 4'((5'd1 << (read_size - 3'd1)) - 5'd1);
+  assign read_group = 4'(read_step >> (read_size - 3'd1));
+  assign read_group_end = read_pair == 4'((5'd1 << (read_size - 3'd1)) - 5'd1);
   assign read_block_end = {1'b0, read_step} == head_words - 9'd1;
   assign read_request = read_address_valid && !bank_full[fill_bank] && busy[read_address];
 
   // The read address is registered, with the next step's address worked out
   // from registers a cycle ahead, to keep the map logic off the SRAM inputs.
-  logic read_address_valid;
   logic [1:0] next_head;
   logic [7:0] next_step;
   logic next_valid;
+  logic last_was_read;
 
-  function automatic logic [7:0] address_of(bit_map_t map, logic [7:0] flip, logic big, logic [7:0] step);
-    return permute(map, (big ? {step[4:0], step[7:5]} : step) ^ flip);
+  function automatic logic [7:0] address_of(bit_map_t map, logic [7:0] flip, logic [2:0] log2_size, logic [7:0] step);
+    return permute(map, rotate_right(step, log2_size) ^ flip);
   endfunction
 
   always_comb begin
@@ -272,23 +387,17 @@ module trq_xform_tpose #(
   end
 
   always_ff @(posedge clk) begin
-    read_address <= address_of(read_map[next_head], read_flip[next_head], read_big[next_head], next_step);
+    read_address <= address_of(read_map[next_head], read_flip[next_head], read_log2_size[next_head], next_step);
   end
 
   // port arbitration, alternating when both ask
   // Reads fill a whole bank at a time, so a fixed read priority would hold
   // first-pass writes off for N cycles and starve the engine.
-  logic last_was_read;
-  logic grant_write;
-  logic grant_read;
-
   always_comb begin
     grant_write = write_request && (!read_request || last_was_read);
     grant_read = read_request && !grant_write;
   end
 
-  assign queue_pop = stage_load;
-  assign stage_load = queue_count != 0 && (!stage_valid || grant_write);
   assign block_done = grant_read && read_block_end;
 
   always_ff @(posedge clk) begin
@@ -313,10 +422,17 @@ module trq_xform_tpose #(
     .gated_clk(stage_clk)
   );
 
+  // left column pair from the slot and the odd word, or a slot's right pair
   always_ff @(posedge stage_clk) begin
-    stage_word <= queue_word[queue_head];
-    stage_address <= place_address;
-    stage_first <= place_first;
+    if (head_ready && head_odd) begin
+      stage_word <= {head_word[31:0], slot_word[head_slot][31:0]};
+      stage_address <= place_address;
+      stage_first <= head_pair_index == 8'd0;
+    end else begin
+      stage_word <= {slot_word[flush_slot][31:0], slot_word[flush_slot][63:32]};
+      stage_address <= slot_address[flush_slot];
+      stage_first <= 1'b0;
+    end
   end
 
   // A word's address stays busy from its write until its read. The map is held
@@ -357,13 +473,13 @@ module trq_xform_tpose #(
         stage_valid <= 1'b0;
       end
 
-      if (stage_load) begin
+      if (queue_pop) begin
         place_first <= queue_last[queue_head];
       end
-      if (stage_load && place_first) begin
+      if (queue_pop && place_first) begin
         if (place_big) begin
           frame_map <= compose(frame_map, 3'd5);
-          frame_flip <= {place_flip[2:0], place_flip[7:3]};
+          frame_flip <= {place_flip[3:0], place_flip[7:4]};
           extent <= '0;
         end else begin
           extent <= place_base + place_words;
@@ -388,7 +504,7 @@ module trq_xform_tpose #(
 
   trq_clock_gate u_block_gate (
     .clk(clk),
-    .enable(stage_load && place_first),
+    .enable(queue_pop && place_first),
     .test_enable(scan_en),
     .gated_clk(block_clk)
   );
@@ -396,7 +512,6 @@ module trq_xform_tpose #(
   always_ff @(posedge block_clk) begin
     block_map <= place_map;
     block_flip <= place_flip;
-    block_big <= place_big;
     block_log2_size <= head_log2_size;
   end
 
@@ -413,7 +528,6 @@ module trq_xform_tpose #(
     always_ff @(posedge read_clk) begin
       read_map[entry] <= block_map;
       read_flip[entry] <= block_flip;
-      read_big[entry] <= block_big;
       read_log2_size[entry] <= block_log2_size;
     end
   end
@@ -421,10 +535,9 @@ module trq_xform_tpose #(
   // fill pipeline, read data lands a cycle after the access
   logic fill_valid;
   logic fill_target;
-  logic [4:0] fill_position;
-  logic [4:0] fill_element;
+  logic [3:0] fill_pair;
   logic fill_end;
-  logic [2:0] fill_group;
+  logic [3:0] fill_group;
   logic fill_last_group;
   logic [2:0] fill_log2_size;
 
@@ -451,24 +564,27 @@ module trq_xform_tpose #(
 
   always_ff @(posedge fill_clk) begin
     fill_target <= fill_bank;
-    fill_position <= position_of(read_element, read_size);
-    fill_element <= read_element;
+    fill_pair <= pair_of(read_pair, read_size);
     fill_end <= read_group_end;
     fill_group <= read_group;
     fill_last_group <= read_block_end;
     fill_log2_size <= read_size;
   end
 
-  // banks
-  logic [63:0] bank [2][32];
-  logic [2:0] bank_group [2];
+  // Banks, two columns of a block each. A memory word fills two positions,
+  // rows 2i and 2i+1 of a column pair, from its low and high halves.
+  logic [31:0] bank [2][32];
+  logic [3:0] bank_group [2];
   logic bank_last_group [2];
   logic [2:0] bank_log2_size [2];
   logic take_bank;
-  logic [1:0] take_vector;
+  logic take_column;
 
   for (genvar index = 0; index < 2; index++) begin : g_bank
-    for (genvar position = 0; position < 32; position++) begin : g_position
+    for (genvar pair = 0; pair < 16; pair++) begin : g_pair
+      localparam int LOW_POSITION = INVERSE ? pair : (pair < 8 ? 2 * pair : 2 * pair + 1);
+      localparam int HIGH_POSITION = INVERSE ? 16 + pair : (pair < 8 ? 2 * pair + 1 : 2 * pair);
+
       logic write_clk;
 
       // Taps beyond N/2 are multiplied by zero, but are still given a word of the
@@ -476,9 +592,8 @@ module trq_xform_tpose #(
       logic spare;
       logic write;
 
-      assign spare = 5'(position % 16) >= 5'((6'd1 << fill_log2_size) >> 1)
-                     && (5'(position) & 5'((6'd1 << fill_log2_size) - 6'd1)) == fill_element;
-      assign write = fill_valid && fill_target == 1'(index) && (fill_position == 5'(position) || spare);
+      assign spare = 5'(LOW_POSITION % 16) >= 5'((6'd1 << fill_log2_size) >> 1);
+      assign write = fill_valid && fill_target == 1'(index) && (fill_pair == 4'(pair) || spare);
 
       trq_clock_gate u_gate (
         .clk(clk),
@@ -487,13 +602,16 @@ module trq_xform_tpose #(
         .gated_clk(write_clk)
       );
 
-      logic [63:0] word;
+      logic [31:0] low_word;
+      logic [31:0] high_word;
 
       always_ff @(posedge write_clk) begin
-        word <= ram_rdata;
+        low_word <= ram_rdata[31:0];
+        high_word <= ram_rdata[63:32];
       end
 
-      assign bank[index][position] = word;
+      assign bank[index][LOW_POSITION] = low_word;
+      assign bank[index][HIGH_POSITION] = high_word;
     end
 
     always_ff @(posedge clk) begin
@@ -501,7 +619,7 @@ module trq_xform_tpose #(
         bank_full[index] <= 1'b0;
       end else if (fill_valid && fill_end && fill_target == 1'(index)) begin
         bank_full[index] <= 1'b1;
-      end else if (vector_take && take_bank == 1'(index) && take_vector == 2'd3) begin
+      end else if (vector_take && take_bank == 1'(index) && take_column) begin
         bank_full[index] <= 1'b0;
       end
     end
@@ -515,26 +633,26 @@ module trq_xform_tpose #(
     end
   end
 
-  // vectors out, four per bank
+  // vectors out, two per bank
   always_ff @(posedge clk) begin
     if (rst) begin
       take_bank <= 1'b0;
-      take_vector <= '0;
+      take_column <= 1'b0;
     end else if (vector_take) begin
-      take_vector <= take_vector + 2'd1;
-      if (take_vector == 2'd3) begin
+      take_column <= !take_column;
+      if (take_column) begin
         take_bank <= !take_bank;
       end
     end
   end
 
   assign vector_valid = bank_full[take_bank];
-  assign vector_index = {bank_group[take_bank], take_vector};
-  assign vector_last = bank_last_group[take_bank] && take_vector == 2'd3;
+  assign vector_index = {bank_group[take_bank], take_column};
+  assign vector_last = bank_last_group[take_bank] && take_column;
   assign vector_log2_size = bank_log2_size[take_bank];
 
   for (genvar position = 0; position < 32; position++) begin : g_sample
-    assign vector_sample[position] = bank[take_bank][position][16 * take_vector +: 16];
+    assign vector_sample[position] = bank[take_bank][position][16 * take_column +: 16];
   end
 
 endmodule
