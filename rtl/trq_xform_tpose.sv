@@ -192,7 +192,9 @@ module trq_xform_tpose #(
       place_flip = block_flip;
     end
     place_address = permute(place_map, head_pair_index ^ place_flip);
-    place_next_address = permute(place_map, (head_pair_index | 8'd1) ^ place_flip);
+    for (int position = 0; position < 8; position++) begin
+      place_next_address[position] = place_address[position] ^ (place_map[position] == 3'd0);
+    end
   end
 
   // Row pair slots. An even row's word waits in its slot for the odd row below.
