@@ -50,11 +50,11 @@ module trq_fwd_xform #(
     logic pass;
   } carried_t;
 
-  function automatic logic signed [15:0] sat16(logic signed [28:0] value);
-    if (value > 29'sd32767) begin
+  function automatic logic signed [15:0] sat16(logic signed [29:0] value);
+    if (value > 30'sd32767) begin
       return 16'sh7fff;
     end
-    if (value < -29'sd32768) begin
+    if (value < -30'sd32768) begin
       return -16'sh8000;
     end
     return value[15:0];
@@ -202,7 +202,10 @@ module trq_fwd_xform #(
   logic [4:0] v2_vector;
   logic v2_last;
   logic block_busy;
-  logic block_step;
+  logic block_early_done;
+  logic block_columns_busy;
+  logic block_step_run;
+  logic [1:0] block_step_count;
   logic block_dst;
   logic output_block_reserved;
   logic [2:0] open_units;
@@ -220,19 +223,19 @@ module trq_fwd_xform #(
   logic vector_take;
 
   // block results, shifted and saturated
-  logic signed [15:0] block_result [4][4];
-  logic block_second_pass;
+  logic signed [15:0] even_block_result [2][2];
+  logic signed [15:0] odd_block_result [2][4];
 
   // stage tags, one set per lane pair
   typedef struct packed {
     logic valid;
     logic second;
     logic block;
+    logic [1:0] step;
     logic [3:0] pair;
     logic [2:0] log2_size;
     logic [4:0] vector;
     logic last;
-    logic half;
   } tag_t;
 
   tag_t tag_issue [2];
@@ -253,7 +256,16 @@ module trq_fwd_xform #(
   logic [3:0] second_pair;
   logic second_credit;
   logic second_go;
+  logic block_early;
   logic block_start;
+  logic block_step;
+  logic [1:0] block_step_index;
+  logic early_from_beat;
+  logic early_ready;
+  logic engine_idle;
+  logic early_arrival;
+  logic late_arrival;
+  logic column_arrival;
   logic first_on_low;
   logic first_on_high;
   logic [1:0] first_pairs;
@@ -267,20 +279,31 @@ module trq_fwd_xform #(
   assign first_go = first_has && first_credit;
 
   assign second_new = !v2_active && vector_valid;
-  assign second_has = (v2_active || second_new) && !block_busy;
+  assign second_has = (v2_active || second_new) && !block_busy && !block_columns_busy;
   assign second_pair = v2_active ? v2_pair : 4'd0;
   assign second_credit = 5'(beat_queue_count) + 5'(beats_in_flight) + 5'd1 <= 5'(BEAT_QUEUE_DEPTH);
   assign second_go = second_has && second_credit;
 
-  // a 4x4 block starts in the cycle its last beat arrives, reading that beat around the gather
+  // A 4x4 block runs rows 0 to 2 as soon as row 2 is in (early), then row 3 in the
+  // cycle it arrives (late), reading the arriving beat around the gather. Its
+  // columns then take four steps on the low lane pair.
+  assign engine_idle = open_units == 0 && !block_busy && !block_columns_busy;
+  assign early_from_beat = pred_valid && !gather_full && !pred_first && beat_block && in_beat == 3'd2;
+  assign early_ready = !block_early_done && ((gather_full && gather_block) || early_from_beat
+                                             || (!gather_full && in_log2_size == 3'd2 && in_beat == 3'd3));
+  assign block_early = early_ready && engine_idle;
   assign block_from_beat = pred_valid && !gather_full && (!pred_first || desc_count != 3'(DESC_DEPTH)) && beat_vector_end && beat_block;
-  assign block_start = (gather_full ? gather_block : block_from_beat) && open_units == 0 && !block_busy
-                     && !output_block_reserved;
+  assign block_start = block_early_done && !output_block_reserved && (gather_full ? gather_block : block_from_beat);
   assign start_dst = gather_full ? gather_dst : beat_dst;
-  assign block_second_pass = partial_valid == 2'b11 && tag_s1[0].block && !tag_s1[0].second;
+
+  assign early_arrival = partial_valid[0] && tag_s1[0].block && !tag_s1[0].second && tag_s1[0].step == 2'd0;
+  assign late_arrival = partial_valid[0] && tag_s1[0].block && !tag_s1[0].second && tag_s1[0].step == 2'd1;
+  assign column_arrival = partial_valid[0] && tag_s1[0].block && tag_s1[0].second;
+  assign block_step = late_arrival || block_step_run;
+  assign block_step_index = late_arrival ? 2'd0 : block_step_count;
 
   // the second pass owns the low lane pair; the first pass takes both when alone
-  assign first_on_low = first_go && !second_go && first_two;
+  assign first_on_low = first_go && !second_go && first_two && !block_columns_busy;
   assign first_on_high = first_go;
   assign first_pairs = first_on_low ? 2'd2 : {1'b0, first_go};
 
@@ -291,22 +314,23 @@ module trq_fwd_xform #(
     for (int pair = 0; pair < 2; pair++) begin
       tag_issue[pair] = '0;
     end
-    if (block_second_pass || block_step) begin
-      tag_issue[0].valid = 1'b1;
-      tag_issue[0].second = 1'b1;
-      tag_issue[0].block = 1'b1;
-      tag_issue[0].log2_size = 3'd2;
-      tag_issue[0].last = 1'b1;
-      tag_issue[0].half = block_step;
-    end else if (block_start) begin
+    if (block_early || block_start) begin
       for (int pair = 0; pair < 2; pair++) begin
         tag_issue[pair].valid = 1'b1;
         tag_issue[pair].block = 1'b1;
+        tag_issue[pair].step = {1'b0, block_start};
         tag_issue[pair].log2_size = 3'd2;
         tag_issue[pair].last = 1'b1;
-        tag_issue[pair].half = 1'(pair);
       end
     end else begin
+      if (block_step) begin
+        tag_issue[0].valid = 1'b1;
+        tag_issue[0].second = 1'b1;
+        tag_issue[0].block = 1'b1;
+        tag_issue[0].step = block_step_index;
+        tag_issue[0].log2_size = 3'd2;
+        tag_issue[0].last = 1'b1;
+      end
       if (second_go) begin
         tag_issue[0].valid = 1'b1;
         tag_issue[0].second = 1'b1;
@@ -353,7 +377,9 @@ module trq_fwd_xform #(
       v1_active <= 1'b0;
       v2_active <= 1'b0;
       block_busy <= 1'b0;
-      block_step <= 1'b0;
+      block_early_done <= 1'b0;
+      block_columns_busy <= 1'b0;
+      block_step_run <= 1'b0;
       open_units <= '0;
       words_in_flight <= '0;
       beats_in_flight <= '0;
@@ -376,14 +402,27 @@ module trq_fwd_xform #(
           v2_last <= vector_last;
         end
       end
-      // the second pass of a 4x4 block takes two cycles on the low lane pair
-      if (block_start) begin
+      // both lane pairs are held from the early rows to the late row, the low pair
+      // from then on until the last column step
+      if (block_early) begin
         block_busy <= 1'b1;
-        block_dst <= start_dst;
-      end else if (block_step) begin
+        block_early_done <= 1'b1;
+      end else if (block_start) begin
         block_busy <= 1'b0;
+        block_early_done <= 1'b0;
       end
-      block_step <= block_second_pass;
+      if (block_start) begin
+        block_columns_busy <= 1'b1;
+      end else if (block_step_run && block_step_count == 2'd3) begin
+        block_columns_busy <= 1'b0;
+      end
+      if (late_arrival) begin
+        block_step_run <= 1'b1;
+        block_step_count <= 2'd1;
+      end else if (block_step_run) begin
+        block_step_run <= block_step_count != 2'd3;
+        block_step_count <= block_step_count + 2'd1;
+      end
       open_units <= open_units
                    + 3'(first_go && first_new && gather_vector == 5'd0)
                    - 3'(second_end && (v2_active ? v2_last : vector_last));
@@ -392,22 +431,34 @@ module trq_fwd_xform #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (block_early) begin
+      block_dst <= gather_full ? gather_dst : in_dst;
+    end
+  end
+
   // coefficients
-  logic signed [7:0] table_coef [2][2][16];
-  logic signed [7:0] coef_s0 [4][16];
+  logic signed [7:0] table_even [2][8];
+  logic signed [7:0] table_odd [2][16];
+  logic signed [7:0] even_coef_s0 [2][8];
+  logic signed [7:0] odd_coef_s0 [2][16];
 
   for (genvar pair = 0; pair < 2; pair++) begin : g_table
     logic coef_clk;
 
     trq_xform_coef #(
-      .INVERSE(1'b0)
+      .INVERSE(1'b0),
+      .SIDE(1'(pair)),
+      .EVEN_TAPS(8)
     ) u_coef (
       .block(tag_issue[pair].block),
-      .half(tag_issue[pair].half),
-      .dst(block_start ? start_dst : block_dst),
+      .second(tag_issue[pair].second),
+      .step(tag_issue[pair].step),
+      .dst(block_early ? (gather_full ? gather_dst : in_dst) : block_dst),
       .log2_size(tag_issue[pair].log2_size),
-      .pair(tag_issue[pair].pair),
-      .coef(table_coef[pair])
+      .index(tag_issue[pair].pair),
+      .even_coef(table_even[pair]),
+      .odd_coef(table_odd[pair])
     );
 
     trq_clock_gate u_gate (
@@ -417,65 +468,104 @@ module trq_fwd_xform #(
       .gated_clk(coef_clk)
     );
 
-    logic signed [7:0] coef_even [16];
-    logic signed [7:0] coef_odd [16];
-
     always_ff @(posedge coef_clk) begin
-      coef_even <= table_coef[pair][0];
-      coef_odd <= table_coef[pair][1];
+      even_coef_s0[pair] <= table_even[pair];
+      odd_coef_s0[pair] <= table_odd[pair];
     end
-
-    assign coef_s0[2 * pair] = coef_even;
-    assign coef_s0[2 * pair + 1] = coef_odd;
   end
 
-  // operand registers
-  first_operand_t v1_even [16];
-  first_operand_t v1_odd [16];
-  operand_t v2_even [16];
-  operand_t v2_odd [16];
-  first_operand_t v1_even_next [16];
-  first_operand_t v1_odd_next [16];
-  operand_t v2_even_next [16];
-  operand_t v2_odd_next [16];
+  // Operand registers. The even half of a vector is kept as the N/4 sums (taps 0-7)
+  // and differences (taps 8-15) of its mirrored elements, so an even lane needs only
+  // 8 taps: sums for outputs 4k, differences for outputs 4k + 2.
+  typedef logic signed [11:0] first_even_t;
+  typedef logic signed [10:0] first_odd_t;
+  typedef logic signed [17:0] second_even_t;
+  typedef logic signed [16:0] second_odd_t;
+
+  first_even_t v1_even [16];
+  first_odd_t v1_odd [16];
+  second_even_t v2_even [16];
+  second_odd_t v2_odd [16];
+  first_even_t v1_even_next [16];
+  first_odd_t v1_odd_next [16];
+  second_even_t v2_even_next [16];
+  second_odd_t v2_odd_next [16];
   logic v1_load;
-  logic v2_load;
   logic [9:0] gather_view [16];
 
+  // rows 0 to 2 go early and row 3 late, each maybe arriving in this cycle
   always_comb begin
     for (int position = 0; position < 16; position++) begin
-      gather_view[position] = (block_from_beat && gather_hit[position]) ? gather_value[position] : gather[position];
+      gather_view[position] = (pred_valid && !gather_full && gather_hit[position]) ? gather_value[position]
+                                                                                   : gather[position];
     end
   end
 
-  logic source_s0;
+  // mirror of element i of the even half, N/2 - 1 - i
+  function automatic logic [3:0] mirror(logic [2:0] log2_size, int index);
+    return 4'((5'd1 << (log2_size - 3'd1)) - 5'd1 - 5'(index));
+  endfunction
 
-  assign v1_load = (first_go && first_new) || block_start;
-  assign v2_load = vector_take || block_second_pass;
+  // Rows of the block's first pass, as they sit in the lanes: the odd lanes hold rows
+  // 0 and 1, the even lanes row 2 (early) or row 3 (late).
+  logic block_rows_arrival;
+  logic signed [15:0] block_intermediate [4][4];
 
-  // A 4x4 block keeps rows (first pass) or columns (second pass) 0 and 2 on the
-  // even taps and 1 and 3 on the odd taps, one in taps 0-7 and one in taps 8-15.
+  assign block_rows_arrival = early_arrival || late_arrival;
+
   always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      block_intermediate[0][column] = odd_block_result[column / 2][column % 2];
+      block_intermediate[1][column] = odd_block_result[column / 2][2 + column % 2];
+      block_intermediate[2][column] = even_block_result[column / 2][column % 2];
+      block_intermediate[3][column] = even_block_result[column / 2][column % 2];
+    end
+  end
+
+  always_comb begin
+    first_even_t even_first [16];
+    second_even_t even_second [16];
     for (int index = 0; index < 16; index++) begin
-      if (block_start) begin
-        v1_even_next[index] = first_operand_t'($signed(gather_view[8 * (index / 8) + index % 4]));
-        v1_odd_next[index] = first_operand_t'($signed(gather_view[8 * (index / 8) + 4 + index % 4]));
+      even_first[index] = first_even_t'($signed(gather[index])) + first_even_t'($signed(gather[16 + index]));
+      even_second[index] = second_even_t'($signed(vector_sample[index])) + second_even_t'($signed(vector_sample[16 + index]));
+    end
+    for (int index = 0; index < 8; index++) begin
+      first_even_t mirror_first;
+      second_even_t mirror_second;
+      mirror_first = even_first[mirror(gather_log2_size, index)];
+      mirror_second = even_second[mirror(vector_log2_size, index)];
+      if (block_early) begin
+        v1_even_next[index] = first_even_t'($signed(gather_view[8 + index % 4]));
+      end else if (block_start) begin
+        v1_even_next[index] = first_even_t'($signed(gather_view[12 + index % 4]));
       end else begin
-        v1_even_next[index] = first_operand_t'($signed(gather[index])) + first_operand_t'($signed(gather[16 + index]));
-        v1_odd_next[index] = first_operand_t'($signed(gather[index])) - first_operand_t'($signed(gather[16 + index]));
+        v1_even_next[index] = even_first[index] + mirror_first;
       end
-      if (block_second_pass) begin
-        v2_even_next[index] = operand_t'(block_result[2 * (index / 8) + index % 2][2 * ((index % 4) / 2)]);
-        v2_odd_next[index] = operand_t'(block_result[2 * (index / 8) + index % 2][2 * ((index % 4) / 2) + 1]);
+      v1_even_next[8 + index] = even_first[index] - mirror_first;
+      if (block_rows_arrival) begin
+        v2_even_next[index] = second_even_t'(block_intermediate[index % 4][index / 4]);
       end else begin
-        v2_even_next[index] = operand_t'($signed(vector_sample[index])) + operand_t'($signed(vector_sample[16 + index]));
-        v2_odd_next[index] = operand_t'($signed(vector_sample[index])) - operand_t'($signed(vector_sample[16 + index]));
+        v2_even_next[index] = even_second[index] + mirror_second;
+      end
+      v2_even_next[8 + index] = even_second[index] - mirror_second;
+    end
+    for (int index = 0; index < 16; index++) begin
+      if (block_early || block_start) begin
+        v1_odd_next[index] = first_odd_t'($signed(gather_view[4 * (index / 8) + index % 4]));
+      end else begin
+        v1_odd_next[index] = first_odd_t'($signed(gather[index])) - first_odd_t'($signed(gather[16 + index]));
+      end
+      if (block_rows_arrival) begin
+        v2_odd_next[index] = second_odd_t'(block_intermediate[index % 4][index / 4]);
+      end else begin
+        v2_odd_next[index] = second_odd_t'($signed(vector_sample[index])) - second_odd_t'($signed(vector_sample[16 + index]));
       end
     end
   end
+
+  assign v1_load = (first_go && first_new) || block_early || block_start;
 
   logic v1_clk;
-  logic v2_clk;
 
   trq_clock_gate u_v1_gate (
     .clk(clk),
@@ -484,21 +574,45 @@ module trq_fwd_xform #(
     .gated_clk(v1_clk)
   );
 
-  trq_clock_gate u_v2_gate (
-    .clk(clk),
-    .enable(v2_load),
-    .test_enable(scan_en),
-    .gated_clk(v2_clk)
-  );
-
   always_ff @(posedge v1_clk) begin
     v1_even <= v1_even_next;
     v1_odd <= v1_odd_next;
   end
 
-  always_ff @(posedge v2_clk) begin
-    v2_even <= v2_even_next;
-    v2_odd <= v2_odd_next;
+  // The block loads rows 0 to 2 of its intermediate on the early arrival and row 3
+  // on the late one, so the taps of each row index have a clock gate of their own.
+  logic v2_row_clk [4];
+  logic v2_difference_clk;
+
+  for (genvar row = 0; row < 4; row++) begin : g_v2_row
+    trq_clock_gate u_gate (
+      .clk(clk),
+      .enable(vector_take || (row == 3 ? late_arrival : early_arrival)),
+      .test_enable(scan_en),
+      .gated_clk(v2_row_clk[row])
+    );
+
+    always_ff @(posedge v2_row_clk[row]) begin
+      for (int index = row; index < 16; index += 4) begin
+        v2_odd[index] <= v2_odd_next[index];
+      end
+      for (int index = row; index < 8; index += 4) begin
+        v2_even[index] <= v2_even_next[index];
+      end
+    end
+  end
+
+  trq_clock_gate u_v2_difference_gate (
+    .clk(clk),
+    .enable(vector_take),
+    .test_enable(scan_en),
+    .gated_clk(v2_difference_clk)
+  );
+
+  always_ff @(posedge v2_difference_clk) begin
+    for (int index = 8; index < 16; index++) begin
+      v2_even[index] <= v2_even_next[index];
+    end
   end
 
   // stage tags
@@ -516,26 +630,40 @@ module trq_fwd_xform #(
     end
   end
 
-  // the high lane pair only ever runs the first pass
+  // operand choices for stage 0; the high lane pair only ever runs the first pass
+  logic source_s0;
+  logic [1:0] difference_s0;
+
   always_ff @(posedge clk) begin
     source_s0 <= tag_issue[0].second;
+    for (int pair = 0; pair < 2; pair++) begin
+      difference_s0[pair] <= !tag_issue[pair].block && tag_issue[pair].pair[0];
+    end
   end
 
   // engine
-  operand_t operand [4][16];
-  logic signed [26:0] round_partial [2];
-  logic signed [28:0] round_sum [4];
+  logic signed [17:0] even_operand [2][8];
+  logic signed [17:0] odd_operand [2][16];
+  logic signed [27:0] round_partial [2];
+  logic signed [29:0] round_sum [4];
   logic [1:0] partial_valid;
-  logic signed [26:0] partial [4][4];
+  logic signed [27:0] even_partial [2][2];
+  logic signed [27:0] odd_partial [2][4];
   logic [1:0] sum_valid;
-  logic signed [28:0] sum [4];
+  logic signed [29:0] sum [4];
 
   always_comb begin
+    for (int tap = 0; tap < 8; tap++) begin
+      if (source_s0) begin
+        even_operand[0][tap] = 18'(difference_s0[0] ? v2_even[8 + tap] : v2_even[tap]);
+      end else begin
+        even_operand[0][tap] = 18'(difference_s0[0] ? v1_even[8 + tap] : v1_even[tap]);
+      end
+      even_operand[1][tap] = 18'(difference_s0[1] ? v1_even[8 + tap] : v1_even[tap]);
+    end
     for (int tap = 0; tap < 16; tap++) begin
-      operand[0][tap] = source_s0 ? v2_even[tap] : operand_t'(v1_even[tap]);
-      operand[1][tap] = source_s0 ? v2_odd[tap] : operand_t'(v1_odd[tap]);
-      operand[2][tap] = operand_t'(v1_even[tap]);
-      operand[3][tap] = operand_t'(v1_odd[tap]);
+      odd_operand[0][tap] = source_s0 ? 18'(v2_odd[tap]) : 18'(v1_odd[tap]);
+      odd_operand[1][tap] = 18'(v1_odd[tap]);
     end
   end
 
@@ -548,35 +676,46 @@ module trq_fwd_xform #(
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      round_partial[pair] = tag_s0[pair].block ? 27'sd1 <<< (shift_of(tag_s0[pair].block, tag_s0[pair].second, tag_s0[pair].log2_size) - 4'd1) : 27'sd0;
-      round_sum[2 * pair] = tag_s1[pair].block ? 29'sd0 : 29'sd1 <<< (shift_of(tag_s1[pair].block, tag_s1[pair].second, tag_s1[pair].log2_size) - 4'd1);
+      round_partial[pair] = tag_s0[pair].block ? 28'sd1 <<< (shift_of(tag_s0[pair].block, tag_s0[pair].second, tag_s0[pair].log2_size) - 4'd1) : 28'sd0;
+      round_sum[2 * pair] = tag_s1[pair].block ? 30'sd0 : 30'sd1 <<< (shift_of(tag_s1[pair].block, tag_s1[pair].second, tag_s1[pair].log2_size) - 4'd1);
       round_sum[2 * pair + 1] = round_sum[2 * pair];
     end
   end
 
   trq_xform_engine #(
-    .LOW_WIDTH(17),
-    .HIGH_WIDTH(11)
+    .EVEN_TAPS(8),
+    .LOW_EVEN_WIDTH(18),
+    .LOW_ODD_WIDTH(17),
+    .HIGH_EVEN_WIDTH(12),
+    .HIGH_ODD_WIDTH(11)
   ) u_engine (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .issue({tag_s0[1].valid, tag_s0[0].valid}),
-    .operand(operand),
-    .coef(coef_s0),
+    .even_operand(even_operand),
+    .odd_operand(odd_operand),
+    .even_coef(even_coef_s0),
+    .odd_coef(odd_coef_s0),
     .round_partial(round_partial),
     .round_sum(round_sum),
     .partial_valid(partial_valid),
-    .partial(partial),
+    .even_partial(even_partial),
+    .odd_partial(odd_partial),
     .sum_valid(sum_valid),
     .sum(sum)
   );
 
   // block results
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      for (int output_index = 0; output_index < 4; output_index++) begin
-        block_result[lane][output_index] = sat16(29'(partial[lane][output_index] >>> shift_of(1'b1, tag_s1[0].second, 3'd2)));
+    logic [3:0] shift;
+    shift = shift_of(1'b1, tag_s1[0].second, 3'd2);
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int group = 0; group < 2; group++) begin
+        even_block_result[pair][group] = sat16(30'(even_partial[pair][group] >>> shift));
+      end
+      for (int group = 0; group < 4; group++) begin
+        odd_block_result[pair][group] = sat16(30'(odd_partial[pair][group] >>> shift));
       end
     end
   end
@@ -731,45 +870,46 @@ module trq_fwd_xform #(
     end
   end
 
-  // 4x4 output block, filled in two halves (v = 0, 1 and v = 2, 3 of every column)
+  // 4x4 output block, F[v][u] at [u][v]. Column steps 0 and 1 bring outputs 0-1 and
+  // 2-3 of columns 0 and 1, step s output s of columns 2 and 3.
   logic signed [15:0] output_block [4][4];
-  logic [1:0] output_half_full;
-  logic block_result_load;
-  logic arriving_half;
+  logic [2:0] steps_arrived;
   logic beat_half;
   logic [1:0] beat_column;
+  logic beat_stored;
   logic beat_arriving;
   logic [31:0] arriving_beat;
   logic [31:0] stored_beat;
 
-  assign block_result_load = partial_valid[0] && tag_s1[0].block && tag_s1[0].second;
-  assign arriving_half = tag_s1[0].half;
-
-  for (genvar half = 0; half < 2; half++) begin : g_output_half
-    logic half_clk;
+  for (genvar step = 0; step < 4; step++) begin : g_output_step
+    logic step_clk;
 
     trq_clock_gate u_gate (
       .clk(clk),
-      .enable(block_result_load && arriving_half == 1'(half)),
+      .enable(column_arrival && tag_s1[0].step == 2'(step)),
       .test_enable(scan_en),
-      .gated_clk(half_clk)
+      .gated_clk(step_clk)
     );
 
-    always_ff @(posedge half_clk) begin
-      for (int parity = 0; parity < 2; parity++) begin
-        for (int group = 0; group < 4; group++) begin
-          output_block[parity + 2 * (group / 2)][2 * half + group % 2] <= block_result[parity][group];
+    always_ff @(posedge step_clk) begin
+      if (step < 2) begin
+        for (int column = 0; column < 2; column++) begin
+          output_block[column][2 * step] <= odd_block_result[0][column];
+          output_block[column][2 * step + 1] <= even_block_result[0][column];
         end
+      end
+      for (int column = 2; column < 4; column++) begin
+        output_block[column][step] <= odd_block_result[0][column];
       end
     end
   end
 
-  // a half may leave straight from the engine in the cycle it arrives
+  // the first two beats may leave straight from the engine in the cycle they arrive
   assign beat_half = out_beat[0];
   assign beat_column = out_beat[2:1];
-  assign beat_arriving = block_result_load && arriving_half == beat_half && !output_half_full[beat_half];
-  assign arriving_beat = {block_result[{1'b0, beat_column[0]}][2 * beat_column[1] + 1],
-                          block_result[{1'b0, beat_column[0]}][2 * beat_column[1]]};
+  assign beat_stored = beat_column[1] ? steps_arrived > {1'b0, beat_half, 1'b1} : steps_arrived > {2'b0, beat_half};
+  assign beat_arriving = column_arrival && beat_column == 2'd0 && tag_s1[0].step == {1'b0, beat_half};
+  assign arriving_beat = {even_block_result[0][0], odd_block_result[0][0]};
   assign stored_beat = {output_block[beat_column][2 * beat_half + 1], output_block[beat_column][2 * beat_half]};
 
   // output register
@@ -801,8 +941,7 @@ module trq_fwd_xform #(
   assign head_desc = ~desc_queue[desc_head];
   assign head_block = head_desc.log2_size == 3'd2;
   assign out_beats = 9'((11'd1 << {head_desc.log2_size, 1'b0}) >> 1);
-  assign source_ready = desc_count != 0 && (head_block ? output_half_full[beat_half] || beat_arriving
-                                                       : beat_queue_count != 0);
+  assign source_ready = desc_count != 0 && (head_block ? beat_stored || beat_arriving : beat_queue_count != 0);
   assign out_load = source_ready && (!coef_valid || coef_ready);
   assign beat_pop = out_load && !head_block;
   assign desc_pop = out_load && out_beat == out_beats - 9'd1;
@@ -812,7 +951,7 @@ module trq_fwd_xform #(
     if (rst) begin
       coef_valid <= 1'b0;
       out_beat <= '0;
-      output_half_full <= '0;
+      steps_arrived <= '0;
       output_block_reserved <= 1'b0;
     end else begin
       if (out_load) begin
@@ -824,9 +963,9 @@ module trq_fwd_xform #(
         out_beat <= desc_pop ? 9'd0 : out_beat + 9'd1;
       end
       if (block_drained) begin
-        output_half_full <= '0;
-      end else if (block_result_load) begin
-        output_half_full[arriving_half] <= 1'b1;
+        steps_arrived <= '0;
+      end else if (column_arrival) begin
+        steps_arrived <= steps_arrived + 3'd1;
       end
       if (block_start) begin
         output_block_reserved <= 1'b1;
@@ -850,7 +989,7 @@ module trq_fwd_xform #(
     coef_last <= desc_pop;
     coef_desc_inverted <= ~head_desc;
     if (head_block) begin
-      coef_data_inverted <= ~(beat_arriving ? arriving_beat : stored_beat);
+      coef_data_inverted <= ~(beat_stored ? stored_beat : arriving_beat);
     end else begin
       coef_data_inverted <= beat_queue[beat_head];
     end

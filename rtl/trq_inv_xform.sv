@@ -412,21 +412,26 @@ module trq_inv_xform #(
   end
 
   // coefficients
-  logic signed [7:0] table_coef [2][2][16];
-  logic signed [7:0] coef_s0 [4][16];
+  logic signed [7:0] table_even [2][16];
+  logic signed [7:0] table_odd [2][16];
+  logic signed [7:0] even_coef_s0 [2][16];
+  logic signed [7:0] odd_coef_s0 [2][16];
 
   for (genvar pair = 0; pair < 2; pair++) begin : g_table
     logic coef_clk;
 
     trq_xform_coef #(
-      .INVERSE(1'b1)
+      .INVERSE(1'b1),
+      .EVEN_TAPS(16)
     ) u_coef (
       .block(tag_issue[pair].block),
-      .half(1'b0),
+      .second(1'b0),
+      .step(2'd0),
       .dst(block_start ? start_dst : block_dst),
       .log2_size(tag_issue[pair].log2_size),
-      .pair(tag_issue[pair].pair),
-      .coef(table_coef[pair])
+      .index(tag_issue[pair].pair),
+      .even_coef(table_even[pair]),
+      .odd_coef(table_odd[pair])
     );
 
     trq_clock_gate u_gate (
@@ -436,16 +441,10 @@ module trq_inv_xform #(
       .gated_clk(coef_clk)
     );
 
-    logic signed [7:0] coef_even [16];
-    logic signed [7:0] coef_odd [16];
-
     always_ff @(posedge coef_clk) begin
-      coef_even <= table_coef[pair][0];
-      coef_odd <= table_coef[pair][1];
+      even_coef_s0[pair] <= table_even[pair];
+      odd_coef_s0[pair] <= table_odd[pair];
     end
-
-    assign coef_s0[2 * pair] = coef_even;
-    assign coef_s0[2 * pair + 1] = coef_odd;
   end
 
   // operand registers
@@ -564,20 +563,25 @@ module trq_inv_xform #(
   end
 
   // engine
-  logic signed [16:0] operand [4][16];
-  logic signed [26:0] round_partial [2];
-  logic signed [28:0] round_sum [4];
+  logic signed [17:0] even_operand [2][16];
+  logic signed [17:0] odd_operand [2][16];
+  logic signed [27:0] round_partial [2];
+  logic signed [29:0] round_sum [4];
   logic [1:0] partial_valid;
-  logic signed [26:0] partial [4][4];
+  logic signed [27:0] even_partial [2][4];
+  logic signed [27:0] odd_partial [2][4];
+  logic signed [27:0] partial [4][4];
   logic [1:0] sum_valid;
-  logic signed [28:0] sum [4];
+  logic signed [29:0] sum [4];
 
   always_comb begin
-    for (int tap = 0; tap < 16; tap++) begin
-      operand[0][tap] = 17'(source_s0[0] ? v2_even[tap] : v1_even[tap]);
-      operand[1][tap] = 17'(source_s0[0] ? v2_odd[tap] : v1_odd[tap]);
-      operand[2][tap] = 17'(source_s0[1] ? v2_even[tap] : v1_even[tap]);
-      operand[3][tap] = 17'(source_s0[1] ? v2_odd[tap] : v1_odd[tap]);
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int tap = 0; tap < 16; tap++) begin
+        even_operand[pair][tap] = 18'(source_s0[pair] ? v2_even[tap] : v1_even[tap]);
+        odd_operand[pair][tap] = 18'(source_s0[pair] ? v2_odd[tap] : v1_odd[tap]);
+      end
+      partial[2 * pair] = even_partial[pair];
+      partial[2 * pair + 1] = odd_partial[pair];
     end
   end
 
@@ -585,33 +589,39 @@ module trq_inv_xform #(
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
       if (tag_s0[pair].block) begin
-        round_partial[pair] = tag_s0[pair].second ? 27'sd2048 : 27'sd64;
+        round_partial[pair] = tag_s0[pair].second ? 28'sd2048 : 28'sd64;
       end else begin
-        round_partial[pair] = 27'sd0;
+        round_partial[pair] = 28'sd0;
       end
       if (tag_s1[pair].block) begin
-        round_sum[2 * pair] = 29'sd0;
+        round_sum[2 * pair] = 30'sd0;
       end else begin
-        round_sum[2 * pair] = tag_s1[pair].second ? 29'sd2048 : 29'sd64;
+        round_sum[2 * pair] = tag_s1[pair].second ? 30'sd2048 : 30'sd64;
       end
-      round_sum[2 * pair + 1] = 29'sd0;
+      round_sum[2 * pair + 1] = 30'sd0;
     end
   end
 
   trq_xform_engine #(
-    .LOW_WIDTH(16),
-    .HIGH_WIDTH(16)
+    .EVEN_TAPS(16),
+    .LOW_EVEN_WIDTH(16),
+    .LOW_ODD_WIDTH(16),
+    .HIGH_EVEN_WIDTH(16),
+    .HIGH_ODD_WIDTH(16)
   ) u_engine (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .issue({tag_s0[1].valid, tag_s0[0].valid}),
-    .operand(operand),
-    .coef(coef_s0),
+    .even_operand(even_operand),
+    .odd_operand(odd_operand),
+    .even_coef(even_coef_s0),
+    .odd_coef(odd_coef_s0),
     .round_partial(round_partial),
     .round_sum(round_sum),
     .partial_valid(partial_valid),
-    .partial(partial),
+    .even_partial(even_partial),
+    .odd_partial(odd_partial),
     .sum_valid(sum_valid),
     .sum(sum)
   );

@@ -1,12 +1,16 @@
 module trq_xform_coef #(
-  parameter bit INVERSE = 1'b0
+  parameter bit INVERSE = 1'b0,
+  parameter bit SIDE = 1'b0,
+  parameter int EVEN_TAPS = 16
 ) (
   input logic block,
-  input logic half,
+  input logic second,
+  input logic [1:0] step,
   input logic dst,
   input logic [2:0] log2_size,
-  input logic [3:0] pair,
-  output logic signed [7:0] coef [2][16]
+  input logic [3:0] index,
+  output logic signed [7:0] even_coef [EVEN_TAPS],
+  output logic signed [7:0] odd_coef [16]
 );
 
   localparam int COS_TABLE [33] = '{64, 90, 90, 90, 89, 88, 87, 85, 83, 82, 80, 78, 75, 73, 70, 67, 64,
@@ -38,63 +42,106 @@ module trq_xform_coef #(
     return dct32(frequency << (5 - log2n), position);
   endfunction
 
-  // Normal mode works on even and odd halves for N = 8 to 32. Select is
-  // {size - 3, pair}; a tap beyond N/2 gets 0 so stale operands drop out.
+  // Normal mode, N = 8 to 32, select {size - 3, index}. The forward engine takes
+  // output pair p: the even lane makes output 2p from the N/4 sums (p even) or
+  // differences (p odd) of the mirrored elements of the even half, the odd lane
+  // output 2p + 1. The inverse takes output pair q, q and N - 1 - q, from the even
+  // and odd inputs. Taps past the vector get 0, so stale operands drop out.
   function automatic int normal_coef(int parity, int tap, int select);
     int log2n;
-    int half_size;
-    int pair_index;
+    int size;
+    int item;
     log2n = select / 16 + 3;
-    pair_index = select % 16;
-    half_size = (1 << log2n) / 2;
-    if (log2n > 5 || pair_index >= half_size || tap >= half_size) begin
+    item = select % 16;
+    size = 1 << log2n;
+    if (log2n > 5 || item >= size / 2) begin
       return 0;
     end
     if (INVERSE) begin
-      return dct(log2n, 2 * tap + parity, pair_index);
+      return tap < size / 2 ? dct(log2n, 2 * tap + parity, item) : 0;
     end
-    return dct(log2n, 2 * pair_index + parity, tap);
+    if (parity == 0) begin
+      return tap < size / 4 ? dct(log2n, 2 * item, tap) : 0;
+    end
+    return tap < size / 2 ? dct(log2n, 2 * item + 1, tap) : 0;
   endfunction
 
-  // Block mode works on 4-point vectors, tap 4a+b giving output a. The forward
-  // engine keeps two vectors per lane (taps 0-7 and 8-15) and makes two outputs of
-  // each, picked by the half.
-  function automatic int block_coef(int tap, int use_dst, int half_index);
+  // 4x4 matrix entry for output o and input position p
+  function automatic int block_matrix(int use_dst, int output_index, int position);
     int row;
     int column;
-    row = INVERSE ? tap % 4 : 2 * half_index + (tap / 4) % 2;
-    column = INVERSE ? tap / 4 : tap % 4;
+    row = INVERSE ? position : output_index;
+    column = INVERSE ? output_index : position;
     if (use_dst != 0) begin
       return DST_MATRIX[4 * row + column];
     end
     return dct(2, row, column);
   endfunction
 
-  logic [5:0] select;
+  // Block mode, select {second, step, dst}. Tap 4g + p is input p of group g. The
+  // inverse makes output g of a vector in each pass, inputs in the taps. In the
+  // forward first pass the even lane makes outputs 2 * SIDE + g of one vector, the
+  // odd lane outputs 2 * SIDE and 2 * SIDE + 1 of two vectors. In the forward
+  // second pass, which runs on side 0 alone, step i has the odd lane make output i
+  // of columns 2 and 3 and output 2i of columns 0 and 1, and the even lane output
+  // 2i + 1 of columns 0 and 1.
+  function automatic int block_coef(int parity, int tap, int select);
+    int use_dst;
+    int stage;
+    int pass;
+    int group;
+    int position;
+    use_dst = select % 2;
+    stage = (select / 2) % 4;
+    pass = select / 8;
+    group = tap / 4;
+    position = tap % 4;
+    if (INVERSE) begin
+      return block_matrix(use_dst, group, position);
+    end
+    if (pass == 0) begin
+      return block_matrix(use_dst, parity == 0 ? 2 * int'(SIDE) + group : 2 * int'(SIDE) + group % 2, position);
+    end
+    if (SIDE) begin
+      return 0;
+    end
+    if (parity == 0) begin
+      return stage < 2 ? block_matrix(use_dst, 2 * stage + 1, position) : 0;
+    end
+    if (group < 2) begin
+      return stage < 2 ? block_matrix(use_dst, 2 * stage, position) : 0;
+    end
+    return block_matrix(use_dst, stage, position);
+  endfunction
 
-  assign select = {2'(log2_size - 3'd3), pair};
+  logic [5:0] normal_select;
+  logic [3:0] block_select;
+
+  assign normal_select = {2'(log2_size - 3'd3), index};
+  assign block_select = {second, step, dst};
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_parity
-    for (genvar tap = 0; tap < 16; tap++) begin : g_tap
-      logic signed [7:0] table_normal [64];
-      logic signed [7:0] table_dct [2];
-      logic signed [7:0] table_dst [2];
+    localparam int TAPS = parity == 0 ? EVEN_TAPS : 16;
 
-      for (genvar entry = 0; entry < 64; entry++) begin : g_entry
+    for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
+      logic signed [7:0] table_normal [64];
+      logic signed [7:0] table_block [16];
+      logic signed [7:0] value;
+
+      for (genvar entry = 0; entry < 64; entry++) begin : g_normal
         assign table_normal[entry] = 8'(normal_coef(parity, tap, entry));
       end
 
-      for (genvar half_index = 0; half_index < 2; half_index++) begin : g_half
-        assign table_dct[half_index] = 8'(block_coef(tap, 0, half_index));
-        assign table_dst[half_index] = 8'(block_coef(tap, 1, half_index));
+      for (genvar entry = 0; entry < 16; entry++) begin : g_block
+        assign table_block[entry] = 8'(block_coef(parity, tap, entry));
       end
 
-      always_comb begin
-        if (block) begin
-          coef[parity][tap] = dst ? table_dst[half] : table_dct[half];
-        end else begin
-          coef[parity][tap] = table_normal[select];
-        end
+      assign value = block ? table_block[block_select] : table_normal[normal_select];
+
+      if (parity == 0) begin : g_even
+        assign even_coef[tap] = value;
+      end else begin : g_odd
+        assign odd_coef[tap] = value;
       end
     end
   end

@@ -1,19 +1,28 @@
 module trq_xform_engine #(
-  parameter int LOW_WIDTH = 17,
-  parameter int HIGH_WIDTH = 17
+  parameter int EVEN_TAPS = 16,
+  parameter int LOW_EVEN_WIDTH = 16,
+  parameter int LOW_ODD_WIDTH = 16,
+  parameter int HIGH_EVEN_WIDTH = 16,
+  parameter int HIGH_ODD_WIDTH = 16
 ) (
   input logic clk,
   input logic rst,
   input logic scan_en,
   input logic [1:0] issue,
-  input logic signed [16:0] operand [4][16],
-  input logic signed [7:0] coef [4][16],
-  input logic signed [26:0] round_partial [2],
-  input logic signed [28:0] round_sum [4],
+  // operands are sign-extended to 18 bits; each lane reads only its own width
+  /* verilator lint_off UNUSEDSIGNAL */
+  input logic signed [17:0] even_operand [2][EVEN_TAPS],
+  input logic signed [17:0] odd_operand [2][16],
+  /* verilator lint_on UNUSEDSIGNAL */
+  input logic signed [7:0] even_coef [2][EVEN_TAPS],
+  input logic signed [7:0] odd_coef [2][16],
+  input logic signed [27:0] round_partial [2],
+  input logic signed [29:0] round_sum [4],
   output logic [1:0] partial_valid,
-  output logic signed [26:0] partial [4][4],
+  output logic signed [27:0] even_partial [2][EVEN_TAPS / 4],
+  output logic signed [27:0] odd_partial [2][4],
   output logic [1:0] sum_valid,
-  output logic signed [28:0] sum [4]
+  output logic signed [29:0] sum [4]
 );
 
   always_ff @(posedge clk) begin
@@ -46,24 +55,35 @@ module trq_xform_engine #(
 
     for (genvar parity = 0; parity < 2; parity++) begin : g_lane
       localparam int LANE = 2 * pair + parity;
-      localparam int WIDTH = pair == 0 ? LOW_WIDTH : HIGH_WIDTH;
+      localparam int TAPS = parity == 0 ? EVEN_TAPS : 16;
+      localparam int GROUPS = TAPS / 4;
+      localparam int WIDTH = pair == 0 ? (parity == 0 ? LOW_EVEN_WIDTH : LOW_ODD_WIDTH)
+                                       : (parity == 0 ? HIGH_EVEN_WIDTH : HIGH_ODD_WIDTH);
 
       localparam int GROUP_WIDTH = WIDTH + 10;
       localparam int LANE_WIDTH = WIDTH + 12;
 
-      logic signed [WIDTH + 7:0] product [16];
-      logic signed [GROUP_WIDTH - 1:0] group_sum [4];
+      logic signed [WIDTH + 7:0] product [TAPS];
+      logic signed [GROUP_WIDTH - 1:0] group_sum [GROUPS];
       logic signed [LANE_WIDTH - 1:0] lane_sum;
 
-      for (genvar tap = 0; tap < 16; tap++) begin : g_tap
+      for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
         logic signed [WIDTH - 1:0] narrow;
+        logic signed [7:0] weight;
 
-        assign narrow = operand[LANE][tap][WIDTH - 1:0];
-        assign product[tap] = (WIDTH + 8)'(narrow * coef[LANE][tap]);
+        if (parity == 0) begin : g_even
+          assign narrow = even_operand[pair][tap][WIDTH - 1:0];
+          assign weight = even_coef[pair][tap];
+        end else begin : g_odd
+          assign narrow = odd_operand[pair][tap][WIDTH - 1:0];
+          assign weight = odd_coef[pair][tap];
+        end
+
+        assign product[tap] = (WIDTH + 8)'(narrow * weight);
       end
 
-      // four partial sums, each a whole 4-point output in block mode
-      for (genvar group = 0; group < 4; group++) begin : g_group
+      // partial sums of four taps, each a whole 4-point output in block mode
+      for (genvar group = 0; group < GROUPS; group++) begin : g_group
         always_ff @(posedge partial_clk) begin
           group_sum[group] <= GROUP_WIDTH'(product[4 * group])
                             + GROUP_WIDTH'(product[4 * group + 1])
@@ -72,19 +92,24 @@ module trq_xform_engine #(
                             + GROUP_WIDTH'(round_partial[pair]);
         end
 
-        assign partial[LANE][group] = 27'(group_sum[group]);
+        if (parity == 0) begin : g_even_out
+          assign even_partial[pair][group] = 28'(group_sum[group]);
+        end else begin : g_odd_out
+          assign odd_partial[pair][group] = 28'(group_sum[group]);
+        end
       end
 
       // lane sum
       always_ff @(posedge sum_clk) begin
-        lane_sum <= LANE_WIDTH'(group_sum[0])
-                  + LANE_WIDTH'(group_sum[1])
-                  + LANE_WIDTH'(group_sum[2])
-                  + LANE_WIDTH'(group_sum[3])
-                  + LANE_WIDTH'(round_sum[LANE]);
+        logic signed [LANE_WIDTH - 1:0] total;
+        total = LANE_WIDTH'(round_sum[LANE]);
+        for (int group = 0; group < GROUPS; group++) begin
+          total = total + LANE_WIDTH'(group_sum[group]);
+        end
+        lane_sum <= total;
       end
 
-      assign sum[LANE] = 29'(lane_sum);
+      assign sum[LANE] = 30'(lane_sum);
     end
   end
 
