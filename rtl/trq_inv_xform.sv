@@ -95,7 +95,8 @@ module trq_inv_xform #(
   assign beat_dst = dres_first ? (dres_desc.plane == PLANE_Y && dres_desc.log2_size == 3'd2) : in_dst;
   assign beat_block = beat_log2_size == 3'd2;
 
-  // even elements at v/2, odd ones at 16 + v/2; a 4x4 block in column-major order
+  // Even elements at v/2, odd ones at 16 + v/2. A 4x4 block is kept in column-major
+  // order twice, at 0 and at 16, so the even and the odd taps both see it.
   always_comb begin
     logic [4:0] target;
     logic [3:0] beat;
@@ -107,6 +108,8 @@ module trq_inv_xform #(
     for (int lane = 0; lane < 2; lane++) begin
       if (beat_block) begin
         target = 5'(2 * beat[2:0] + lane);
+        gather_hit[target + 5'd16] = 1'b1;
+        gather_value[target + 5'd16] = dres_data[16 * lane +: 16];
       end else begin
         target = 5'(16 * lane + beat);
       end
@@ -130,8 +133,8 @@ module trq_inv_xform #(
 
     // unused positions get the first beat too, so no never-written flop reaches the engine
     assign gather_enable[position] = dres_take && (gather_hit[position]
-                                     || (dres_first && (beat_block ? position >= 16
-                                                     : 5'(position % 16) >= 5'((6'd1 << beat_log2_size) >> 1))));
+                                     || (dres_first && !beat_block
+                                         && 5'(position % 16) >= 5'((6'd1 << beat_log2_size) >> 1)));
 
     trq_clock_gate u_gate (
       .clk(clk),
@@ -422,6 +425,7 @@ module trq_inv_xform #(
 
     trq_xform_coef #(
       .INVERSE(1'b1),
+      .SIDE(1'(pair)),
       .EVEN_TAPS(16)
     ) u_coef (
       .block(tag_issue[pair].block),
@@ -458,41 +462,38 @@ module trq_inv_xform #(
   operand_t v2_odd_next [16];
   logic v1_load;
   logic v2_load;
-  logic [15:0] gather_view [16];
+  logic [15:0] gather_view [32];
 
+  // a block starting on its last beat reads that beat around the gather
   always_comb begin
-    for (int position = 0; position < 16; position++) begin
-      gather_view[position] = (block_from_beat && gather_hit[position]) ? gather_value[position] : gather[position];
+    gather_view = gather;
+    for (int position = 14; position < 32; position += 16) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (block_from_beat) begin
+          gather_view[position + lane] = dres_data[16 * lane +: 16];
+        end
+      end
     end
   end
 
   logic [1:0] source_s0;
 
   assign v1_load = (first_go && first_new) || block_start || block_second_pass;
-  assign v2_load = vector_take || block_start || block_second_pass;
+  assign v2_load = vector_take;
 
+  // A 4x4 block runs both passes from the first vectors, lane k making output k of
+  // every column (first pass) or row (second pass), one per group of four taps.
   always_comb begin
     for (int index = 0; index < 16; index++) begin
       if (block_second_pass) begin
-        v1_even_next[index] = operand_t'(block_result[index % 4][0]);
-        v1_odd_next[index] = operand_t'(block_result[index % 4][1]);
-      end else if (block_start) begin
-        v1_even_next[index] = operand_t'($signed(gather_view[index % 4]));
-        v1_odd_next[index] = operand_t'($signed(gather_view[4 + index % 4]));
+        v1_even_next[index] = operand_t'(block_result[index / 4][index % 4]);
+        v1_odd_next[index] = operand_t'(block_result[index / 4][index % 4]);
       end else begin
-        v1_even_next[index] = operand_t'($signed(gather[index]));
-        v1_odd_next[index] = operand_t'($signed(gather[16 + index]));
+        v1_even_next[index] = operand_t'($signed(gather_view[index]));
+        v1_odd_next[index] = operand_t'($signed(gather_view[16 + index]));
       end
-      if (block_second_pass) begin
-        v2_even_next[index] = operand_t'(block_result[index % 4][2]);
-        v2_odd_next[index] = operand_t'(block_result[index % 4][3]);
-      end else if (block_start) begin
-        v2_even_next[index] = operand_t'($signed(gather_view[8 + index % 4]));
-        v2_odd_next[index] = operand_t'($signed(gather_view[12 + index % 4]));
-      end else begin
-        v2_even_next[index] = operand_t'($signed(vector_sample[index]));
-        v2_odd_next[index] = operand_t'($signed(vector_sample[16 + index]));
-      end
+      v2_even_next[index] = operand_t'($signed(vector_sample[index]));
+      v2_odd_next[index] = operand_t'($signed(vector_sample[16 + index]));
     end
   end
 
@@ -556,10 +557,10 @@ module trq_inv_xform #(
     end
   end
 
-  // block passes read the first vectors on the low pair and the second on the high pair
   always_ff @(posedge clk) begin
-    source_s0[0] <= tag_issue[0].block ? 1'b0 : tag_issue[0].second;
-    source_s0[1] <= tag_issue[1].block ? 1'b1 : tag_issue[1].second;
+    for (int pair = 0; pair < 2; pair++) begin
+      source_s0[pair] <= !tag_issue[pair].block && tag_issue[pair].second;
+    end
   end
 
   // engine
@@ -927,7 +928,11 @@ module trq_inv_xform #(
 
   always_ff @(posedge clk) begin
     if (block_result_load) begin
-      output_block <= block_result;
+      for (int row = 0; row < 4; row++) begin
+        for (int column = 0; column < 4; column++) begin
+          output_block[row][column] <= block_result[column][row];
+        end
+      end
     end
   end
 
@@ -1005,7 +1010,7 @@ module trq_inv_xform #(
       res_last <= desc_pop;
       res_desc_inverted <= ~head_desc;
       if (head_block && !output_block_full) begin
-        res_data_inverted <= ~{block_result[0][3], block_result[0][2], block_result[0][1], block_result[0][0]};
+        res_data_inverted <= ~{block_result[3][0], block_result[2][0], block_result[1][0], block_result[0][0]};
       end else if (head_block) begin
         res_data_inverted <= ~{output_block[out_beat[1:0]][3], output_block[out_beat[1:0]][2],
                                output_block[out_beat[1:0]][1], output_block[out_beat[1:0]][0]};

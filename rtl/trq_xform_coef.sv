@@ -78,8 +78,8 @@ module trq_xform_coef #(
     return dct(2, row, column);
   endfunction
 
-  // Block mode, select {second, step, dst}. Tap 4g + p is input p of group g. The
-  // inverse makes output g of a vector in each pass, inputs in the taps. In the
+  // Block mode, select {second, step, dst}. Tap 4g + p is input p of group g. In
+  // both inverse passes lane k (2 * SIDE + parity) makes output k of every group. In the
   // forward first pass the even lane makes outputs 2 * SIDE + g of one vector, the
   // odd lane outputs 2 * SIDE and 2 * SIDE + 1 of two vectors. In the forward
   // second pass, which runs on side 0 alone, step i has the odd lane make output i
@@ -97,7 +97,7 @@ module trq_xform_coef #(
     group = tap / 4;
     position = tap % 4;
     if (INVERSE) begin
-      return block_matrix(use_dst, group, position);
+      return block_matrix(use_dst, 2 * int'(SIDE) + parity, position);
     end
     if (pass == 0) begin
       return block_matrix(use_dst, parity == 0 ? 2 * int'(SIDE) + group : 2 * int'(SIDE) + group % 2, position);
