@@ -501,9 +501,17 @@ module trq_fwd_xform #(
     end
   end
 
-  // mirror of element i of the even half, N/2 - 1 - i
+  // Mirror of element i of the even half, N/2 - 1 - i. Taps from N/4 on get
+  // coefficient 0, so elements 4 to 7 pair as for N = 32 and elements 2 and 3 as for
+  // N = 16 at any size, which keeps most pairs fixed.
   function automatic logic [3:0] mirror(logic [2:0] log2_size, int index);
-    return 4'((5'd1 << (log2_size - 3'd1)) - 5'd1 - 5'(index));
+    if (index >= 4 || log2_size == 3'd5) begin
+      return 4'(15 - index);
+    end
+    if (index >= 2 || log2_size == 3'd4) begin
+      return 4'(7 - index);
+    end
+    return 4'(3 - index);
   endfunction
 
   // Rows of the block's first pass, as they sit in the lanes: the odd lanes hold rows
