@@ -89,7 +89,6 @@ module trq_fwd_xform #(
   logic gather_hit [32];
   logic gather_enable [32];
   logic block_from_beat;
-  logic start_dst;
   logic [9:0] gather_value [32];
 
   assign pred_ready = (!gather_full || gather_release) && (!pred_first || desc_count != 3'(DESC_DEPTH));
@@ -294,7 +293,6 @@ module trq_fwd_xform #(
   assign block_early = early_ready && engine_idle;
   assign block_from_beat = pred_valid && !gather_full && (!pred_first || desc_count != 3'(DESC_DEPTH)) && beat_vector_end && beat_block;
   assign block_start = block_early_done && !output_block_reserved && (gather_full ? gather_block : block_from_beat);
-  assign start_dst = gather_full ? gather_dst : beat_dst;
 
   assign early_arrival = partial_valid[0] && tag_s1[0].block && !tag_s1[0].second && tag_s1[0].step == 2'd0;
   assign late_arrival = partial_valid[0] && tag_s1[0].block && !tag_s1[0].second && tag_s1[0].step == 2'd1;
@@ -468,10 +466,16 @@ module trq_fwd_xform #(
       .gated_clk(coef_clk)
     );
 
+    logic signed [7:0] even_coef [8];
+    logic signed [7:0] odd_coef [16];
+
     always_ff @(posedge coef_clk) begin
-      even_coef_s0[pair] <= table_even[pair];
-      odd_coef_s0[pair] <= table_odd[pair];
+      even_coef <= table_even[pair];
+      odd_coef <= table_odd[pair];
     end
+
+    assign even_coef_s0[pair] = even_coef;
+    assign odd_coef_s0[pair] = odd_coef;
   end
 
   // Operand registers. The even half of a vector is kept as the N/4 sums (taps 0-7)
@@ -654,7 +658,10 @@ module trq_fwd_xform #(
   logic signed [17:0] odd_operand [2][16];
   logic signed [27:0] round_partial [2];
   logic signed [29:0] round_sum [4];
+  // block passes always hold the low lane pair, so its valid alone marks them
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0] partial_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [27:0] even_partial [2][2];
   logic signed [27:0] odd_partial [2][4];
   logic [1:0] sum_valid;

@@ -445,10 +445,16 @@ module trq_inv_xform #(
       .gated_clk(coef_clk)
     );
 
+    logic signed [7:0] even_coef [16];
+    logic signed [7:0] odd_coef [16];
+
     always_ff @(posedge coef_clk) begin
-      even_coef_s0[pair] <= table_even[pair];
-      odd_coef_s0[pair] <= table_odd[pair];
+      even_coef <= table_even[pair];
+      odd_coef <= table_odd[pair];
     end
+
+    assign even_coef_s0[pair] = even_coef;
+    assign odd_coef_s0[pair] = odd_coef;
   end
 
   // operand registers
