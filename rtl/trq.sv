@@ -32,6 +32,8 @@ module trq
   assign scan_out = '0;
 
   // reset synchronizers
+  // The two in_clk copies assert asynchronously, because they also gate in_ready. The core
+  // copies sample the reset as data, so no core flop sees a reset change between clock edges.
   logic core_rst_n;
   logic in_side_rst_n;
   logic wr_core_rst_n;
@@ -53,14 +55,18 @@ module trq
     .rst_n(in_side_rst_n)
   );
 
-  trq_reset_sync u_wr_core_rst_sync (
+  trq_reset_sync #(
+    .ASSERT_ASYNC(1'b1)
+  ) u_wr_core_rst_sync (
     .clk(in_clk),
     .test_mode(test_mode),
     .async_rst_n(rst_n),
     .rst_n(wr_core_rst_n)
   );
 
-  trq_reset_sync u_wr_in_rst_sync (
+  trq_reset_sync #(
+    .ASSERT_ASYNC(1'b1)
+  ) u_wr_in_rst_sync (
     .clk(in_clk),
     .test_mode(test_mode),
     .async_rst_n(in_rst_n),

@@ -25,12 +25,12 @@ module trq_in_fifo (
   logic [129:0] entry [DEPTH];
 
   logic rd_rst_in_clk;
-  logic wr_rst;
   logic wr_rst_next;
-  logic [PTR_W-1:0] wr_ptr;
-  logic [PTR_W-1:0] wr_ptr_next;
+  logic wr_ready;
   logic [PTR_W-1:0] wr_gray;
   logic [PTR_W-1:0] wr_gray_next;
+  logic [PTR_W-1:0] wr_ptr;
+  logic [PTR_W-1:0] wr_step;
   logic [PTR_W-1:0] rd_gray_in_clk;
   logic full_next;
   logic push;
@@ -50,10 +50,32 @@ module trq_in_fifo (
 
   assign wr_rst_next = !wr_core_rst_n || !wr_in_rst_n || rd_rst_in_clk;
 
+  // ready
+  // Both write-side reset synchronizers assert asynchronously, so in_ready falls with
+  // either reset between in_clk edges.
+  assign in_ready = wr_ready && wr_core_rst_n && wr_in_rst_n;
+
+  always_ff @(posedge in_clk) begin
+    wr_ready <= !wr_rst_next && !full_next;
+  end
+
   // write pointer
+  // A reset can take push away just before an edge. Only the Gray pointer holds state, and
+  // a push toggles one of its bits, so the read side sees either the old or the new count.
+  // The pointer is cleared only once the read side is known to be in reset.
   assign push = in_valid && in_ready;
-  assign wr_ptr_next = wr_rst ? '0 : wr_ptr + PTR_W'(push);
-  assign wr_gray_next = wr_ptr_next ^ (wr_ptr_next >> 1);
+  always_comb begin
+    for (int i = 0; i < PTR_W; i++) begin
+      wr_ptr[i] = ^(wr_gray >> i);
+    end
+  end
+
+  assign wr_step = (wr_ptr + 1'b1) ^ ((wr_ptr + 1'b1) >> 1) ^ wr_gray;
+  assign wr_gray_next = rd_rst_in_clk ? '0 : wr_gray ^ (wr_step & {PTR_W{push}});
+
+  always_ff @(posedge in_clk) begin
+    wr_gray <= wr_gray_next;
+  end
 
   trq_sync #(.WIDTH(PTR_W)) u_rd_gray_sync (
     .clk(in_clk),
@@ -63,16 +85,11 @@ module trq_in_fifo (
 
   assign full_next = wr_gray_next == {~rd_gray_in_clk[PTR_W-1:PTR_W-2], rd_gray_in_clk[PTR_W-3:0]};
 
-  // in_ready falls at the same edge as wr_rst rises
+  // storage
+  // The entry is loaded on the registered ready alone, so a reset between edges never
+  // leaves it half written. A word loaded without a push sits in a free entry.
   always_ff @(posedge in_clk) begin
-    wr_rst <= wr_rst_next;
-    in_ready <= !wr_rst_next && !full_next;
-    wr_ptr <= wr_ptr_next;
-    wr_gray <= wr_gray_next;
-  end
-
-  always_ff @(posedge in_clk) begin
-    if (push) begin
+    if (in_valid && wr_ready) begin
       entry[wr_ptr[PTR_W-2:0]] <= {in_first, in_last, in_data};
     end
   end

@@ -1,17 +1,44 @@
-module trq_reset_sync (
+module trq_reset_sync #(
+  parameter bit ASSERT_ASYNC = 1'b0
+) (
   input logic clk,
   input logic test_mode,
   input logic async_rst_n,
   output logic rst_n
 );
 
-  logic stage_meta;
   logic stage_sync;
 
-  // the raw reset is sampled as data, so both edges of the output are synchronous
-  always_ff @(posedge clk) begin
-    stage_meta <= async_rst_n;
-    stage_sync <= stage_meta;
+  if (ASSERT_ASYNC) begin : g_async
+    logic stage_meta_n;
+
+    // Both stages take the raw reset on their asynchronous pins, so the output falls
+    // within gate delays of the port and rises at the second edge after release.
+    // The kit's only such flop has just QN, so the first stage is forced through
+    // RESETN (QN high) and the second, which samples that QN, through SETN (QN low).
+    DFFASRHQNx1_ASAP7_75t_L stage_meta (
+      .CLK(clk),
+      .D(1'b1),
+      .RESETN(async_rst_n),
+      .SETN(1'b1),
+      .QN(stage_meta_n)
+    );
+
+    DFFASRHQNx1_ASAP7_75t_L stage_last (
+      .CLK(clk),
+      .D(stage_meta_n),
+      .RESETN(1'b1),
+      .SETN(async_rst_n),
+      .QN(stage_sync)
+    );
+  end else begin : g_sampled
+    logic stage_meta;
+
+    // the raw reset is sampled as data, so both edges of the output are synchronous
+    always_ff @(posedge clk) begin
+      stage_meta <= async_rst_n;
+      stage_sync <= stage_meta;
+    end
   end
 
   // scan bypass

@@ -31,8 +31,8 @@ module trq_in_fifo_tb;
 
   trq_reset_sync u_core_rst_sync (.clk(clk), .test_mode(test_mode), .async_rst_n(rst_n), .rst_n(core_rst_n));
   trq_reset_sync u_in_side_rst_sync (.clk(clk), .test_mode(test_mode), .async_rst_n(in_rst_n), .rst_n(in_side_rst_n));
-  trq_reset_sync u_wr_core_rst_sync (.clk(in_clk), .test_mode(test_mode), .async_rst_n(rst_n), .rst_n(wr_core_rst_n));
-  trq_reset_sync u_wr_in_rst_sync (.clk(in_clk), .test_mode(test_mode), .async_rst_n(in_rst_n), .rst_n(wr_in_rst_n));
+  trq_reset_sync #(.ASSERT_ASYNC(1'b1)) u_wr_core_rst_sync (.clk(in_clk), .test_mode(test_mode), .async_rst_n(rst_n), .rst_n(wr_core_rst_n));
+  trq_reset_sync #(.ASSERT_ASYNC(1'b1)) u_wr_in_rst_sync (.clk(in_clk), .test_mode(test_mode), .async_rst_n(in_rst_n), .rst_n(wr_in_rst_n));
 
   trq_in_fifo dut (
     .in_clk(in_clk),
@@ -114,12 +114,21 @@ module trq_in_fifo_tb;
     end else begin
       in_clk_edges_in_reset = 0;
     end
-    if (in_clk_edges_in_reset > 3 && in_ready) begin
-      $display("ERROR in_ready high %0d in_clk edges into a reset", in_clk_edges_in_reset);
+    if (in_clk_edges_in_reset > 0 && in_ready) begin
+      $display("ERROR in_ready high at the in_clk edge %0d after a reset asserted", in_clk_edges_in_reset);
       errors = errors + 1;
     end
-    if (dut.wr_rst && in_ready) begin
+    if ((!dut.wr_core_rst_n || !dut.wr_in_rst_n || dut.rd_rst_in_clk) && in_ready) begin
       $display("ERROR in_ready high while the write side is in reset");
+      errors = errors + 1;
+    end
+  end
+
+  // in_ready falls with either reset, before the next in_clk edge
+  always @(negedge rst_n or negedge in_rst_n) begin
+    #1ps;
+    if (in_ready !== 1'b0) begin
+      $display("ERROR in_ready is %b 1 ps after a reset asserted at %0.3f ns", in_ready, $realtime - 0.001);
       errors = errors + 1;
     end
   end
