@@ -29,7 +29,7 @@ def flop_cone(nets, depth_limit, cells, drivers):
                 frontier.append(pin)
                 continue
             cell, connections = cells[name]
-            if cell.startswith(("SDFH", "DFFHQN")):
+            if cell.startswith(("SDFH", "DFFHQN", "DFFASR")):
                 if name not in depths:
                     depths[name] = depth
                     next_frontier.append(connections["D"])
