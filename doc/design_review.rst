@@ -79,11 +79,14 @@ has run, and with its result after that. The directed runs are testbench runs se
        ``in_clk`` edge, so a beat is accepted and flushed, and the next level beat is
        taken as a record start. The output record in progress is cut with no marker.
      - high
-     - Record framing with ``in_first``, ``in_last``, ``out_first`` and ``out_last``.
-       The first form of this fix (``in_ready`` gated by the asynchronous reset
-       outputs, discarding to ``in_last`` or to a picture start) failed the second
-       pass and is replaced by the fixes of S1, S3, S4 and S5.
-     - ``test=resets`` (pass)
+     - ``in_ready`` is the AND of its flop and the two ``in_clk`` reset
+       synchronizers, which assert asynchronously, so it falls within gate delays
+       of either reset and stays low until both sides are out of reset. Record
+       framing with ``in_first``, ``in_last``, ``out_first`` and ``out_last``, and
+       the resynchronization of S3, S4 and S5.
+     - ``test=resets`` (pass), the input FIFO unit test and the full-design reset
+       check of ``in_ready``, no beat accepted while either reset is asserted
+       (pass)
    * - R8
      - The SRAM pins lie on the long west side (84 µm and 42 µm), not a short side.
        Back-to-back pairs leave two of the four line SRAMs facing away from their
@@ -117,10 +120,13 @@ has run, and with its result after that. The directed runs are testbench runs se
        ``clk`` edge, the synchronizer output falls asynchronously into the running
        read pointer and unpack.
      - high
-     - Both edges of both resets are synchronized in each domain. ``in_ready`` comes
-       from an ``in_clk`` flop and falls as the write side enters reset. The write
-       side is held in reset over the read side, and FIFO reads stop before pointers
-       and core are reset.
+     - In the ``clk`` domain both edges of both resets are synchronized. In the
+       ``in_clk`` domain the synchronizers assert asynchronously and gate
+       ``in_ready`` (R7), and a beat caught in the decoder's setup window is
+       handled as one taken just before the reset, since the reset flushes the FIFO.
+       The write pointer holds its state in Gray code alone, so a push cut near an
+       edge leaves it at the old or the new count. The write side is held in reset
+       over the read side, and FIFO reads stop before pointers and core are reset.
      - ``test=resets`` (pass), sign-off clock-domain crossing check (planned)
    * - S2
      - Substitution by the nearest available sample differs from H.265 and drifts in

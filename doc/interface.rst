@@ -103,8 +103,9 @@ Ports
      - 40% of the period
 
 Budgets count from the mean clock arrival at the block's registers. Inputs are
-driven by ``BUFx2_ASAP7_75t_R`` and outputs are loaded with 5 fF. Every output,
-``in_ready`` included, comes straight from a flop. ``out_ready`` drives the load
+driven by ``BUFx2_ASAP7_75t_R`` and outputs are loaded with 5 fF. Every output but
+``in_ready`` comes straight from a flop. ``in_ready`` is a flop gated by the two
+``in_clk`` reset synchronizers (see Clocks and resets). ``out_ready`` drives the load
 enable of the output register directly.
 
 In mode ``func`` the ports ``test_mode`` and ``scan_en`` are held at 0. In mode
@@ -430,10 +431,11 @@ cycles), and its assertion and release may be asynchronous to both clocks. After
 power-up ``rst_n`` must be asserted before any record is sent. Either reset flushes
 the input FIFO from both sides.
 
-``in_ready`` is 0 during reset. After either reset is asserted, ``in_ready`` falls
-at the third or fourth ``in_clk`` edge (the fourth when the synchronizer's first flop
-goes metastable). Beats transferred up to and including that edge are taken by a
-write side that is not yet in reset. After the later of the two resets is released,
+``in_ready`` is 0 during reset. It falls within gate delays of the assertion of
+either reset, so no beat is transferred at an ``in_clk`` edge while either reset is
+asserted. When an assertion falls inside the setup window of an edge, the decoder and
+the block may each see that edge's beat as transferred or not, and the beat is then
+handled as one transferred just before the reset (see Cases). After the later of the two resets is released,
 ``in_ready`` rises within 10 ns, and a beat can be transferred at the next ``in_clk``
 edge. The decoder must not count on an exact cycle.
 

@@ -190,7 +190,7 @@ Units
      - Cells (est.)
    * - Input crossing
      - ``trq_in_fifo``
-     - 8-entry asynchronous FIFO of 130-bit entries (data, ``in_first``,
+     - 4-entry asynchronous FIFO of 130-bit entries (data, ``in_first``,
        ``in_last``), Gray pointers, reset sequencing
      - none
      - 2,500
@@ -610,12 +610,17 @@ never samples two steps of a pointer at once.
 Resets
 ------
 
-No flop has an asynchronous reset, because the kit's scan flops have none. Each
-domain resets synchronously from its own synchronized copies of both resets.
-``trq_reset_sync`` is a 2-flop synchronizer of plain flops that samples the
-low-active input as data, so its output changes at clock edges on both assertion and
-release. When ``test_mode`` is 1 its output follows the port. There are four of
-them, for ``rst_n`` and ``in_rst_n`` in each domain.
+Every functional flop resets synchronously, because the kit's scan flops have no
+asynchronous reset. Each domain resets from its own synchronized copies of both
+resets, made by ``trq_reset_sync``, four instances in all. The two in the ``clk``
+domain are 2-flop synchronizers of plain flops that sample the low-active input as
+data, so their outputs change at clock edges on both assertion and release, and no
+``clk`` flop sees its reset change between edges. The two in the ``in_clk`` domain
+(parameter ``ASSERT_ASYNC``) are built of ``DFFASRHQNx1_ASAP7_75t_L``, the kit's flop
+with asynchronous set and reset, with the raw reset on the asynchronous pins of both
+stages. Their outputs fall within gate delays of the port and rise at the second
+``in_clk`` edge after release. When ``test_mode`` is 1 every synchronizer output
+follows its port.
 
 .. list-table::
    :header-rows: 1
@@ -635,23 +640,38 @@ them, for ``rst_n`` and ``in_rst_n`` in each domain.
      - ``clk``
      - a flop loaded with ``core_rst`` or ``in_side_rst``, which resets the FIFO
        read side and stops its reads
-   * - ``wr_rst``
+   * - ``wr_core_rst_n``, ``wr_in_rst_n``
      - ``in_clk``
-     - a flop loaded with not sync_in(``rst_n``) or not sync_in(``in_rst_n``) or
-       sync_in(``rd_rst``) (the last through ``trq_sync``), which resets the FIFO
-       write side
+     - sync_in(``rst_n``) and sync_in(``in_rst_n``), asserted asynchronously
+   * - ``rd_rst_in_clk``
+     - ``in_clk``
+     - ``rd_rst`` through ``trq_sync``, which clears the write pointer
+   * - ``wr_ready``
+     - ``in_clk``
+     - a flop loaded with (both ``in_clk`` copies high) and (not ``rd_rst_in_clk``)
+       and (FIFO not full after this edge)
    * - ``in_ready``
      - ``in_clk``
-     - a flop loaded at the same edge as ``wr_rst`` with (not the next ``wr_rst``)
-       and (FIFO not full after this edge)
+     - ``wr_ready`` and ``wr_core_rst_n`` and ``wr_in_rst_n``
 
-On assertion of either reset, ``in_ready`` falls at the first ``in_clk`` edge at which
-the write side enters reset, the third or fourth edge after the assertion. The read
-side enters reset at the third or fourth ``clk`` edge. A pointer that a reset sets to
-zero reaches the other side through two synchronizer flops, which is no earlier than
-that side's own reset, so neither running side sees a pointer step that is not a Gray
-step. The read side must not read in any cycle in which ``rd_rst`` is high, because
-its margin over the arrival of the reset write pointer is about one ``clk`` cycle.
+``in_ready`` therefore falls within gate delays of the assertion of either reset, and
+no beat is accepted at any ``in_clk`` edge while either reset is asserted. A beat
+offered at an edge inside the setup window of the assertion may be taken or not, and
+is then handled as one taken just before the reset. The write side keeps its state in the Gray write pointer alone.
+The binary pointer is decoded from it, and a push toggles one Gray bit, so a push
+that the reset takes away near an edge leaves the pointer at either the old or the
+new count. The storage is loaded on ``in_valid`` and ``wr_ready``, which the reset
+does not reach between edges, and a word loaded without a push lies in a free entry.
+The write pointer is cleared only by ``rd_rst_in_clk``, which comes after the read
+side has entered reset.
+
+The read side enters reset at the third or fourth ``clk`` edge after the assertion.
+A pointer that a reset sets to zero reaches the other side through two synchronizer
+flops. The write side is in reset from the assertion and the read side from
+``rd_rst``, before either pointer can step back to zero, so neither running side sees
+a pointer step that is not a Gray step. The read side must not read in any cycle in
+which ``rd_rst`` is high, because its margin over the arrival of the reset write
+pointer is about one ``clk`` cycle.
 
 On release, the read side leaves reset first. The write side stays in reset until
 ``rd_rst`` has fallen and crossed through ``trq_sync``, so it is in reset for the
@@ -660,8 +680,8 @@ either side leaves reset, and a reset of either domain alone flushes the FIFO fr
 both sides. ``in_ready`` rises within 10 ns of the release.
 
 Each reset must be held low for at least 10 ns (8 ``in_clk`` cycles). That lets each
-synchronizer sample the low level at several edges even when its first flop goes
-metastable, and lets both pointers reach zero. Both clocks run during reset.
+``clk`` synchronizer sample the low level at several edges even when its first flop
+goes metastable, and lets both pointers reach zero. Both clocks run during reset.
 
 ``in_first`` is carried through the FIFO with each beat, so unpack can find the next
 record after any reset without counting beats. After ``in_rst_n`` alone, unpack marks
@@ -682,7 +702,7 @@ which ``test_mode`` bypasses. The flops of ``trq_sync`` are scan flops. There ar
 chains, stitched by placement after the first global placement. No chain crosses a
 clock domain. The chains are split between the domains in proportion to their flop
 counts, at least one for ``in_clk``, and the chain lengths within a domain differ by
-at most one flop. The ``in_clk`` domain holds about 1,060 flops (the FIFO's 8 x 130
+at most one flop. The ``in_clk`` domain holds about 530 flops (the FIFO's 4 x 130
 storage flops and its pointers). The flop counts and the split are stated at RTL
 freeze. The kit's scan flop has only an inverted output, so each chain inverts once
 per flop. Clock gates are ``trq_clock_gate`` with SE on ``scan_en``, used on wide
