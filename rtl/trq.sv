@@ -314,6 +314,7 @@ module trq
   trq_requant u_requant (
     .clk(clk),
     .core_rst(core_rst),
+    .scan_en(scan_en),
     .coef_valid(coef_valid),
     .coef_ready(coef_ready),
     .coef_first(coef_first),

@@ -3,6 +3,7 @@ module trq_requant
 (
   input logic clk,
   input logic core_rst,
+  input logic scan_en,
 
   input logic coef_valid,
   output logic coef_ready,
@@ -125,16 +126,23 @@ module trq_requant
   end
 
   // pass keeps the level and a bad TU reads as zero
-  always_ff @(posedge clk) begin
-    if (tuok_valid && tuok_ready) begin
-      read_bad <= tuok_bad;
-      if (tuok_pass) begin
-        read_scale <= tuok_bad ? 7'd0 : 7'd1;
-        read_shift <= 4'd7;
-      end else begin
-        read_scale <= tuok_bad ? 7'd0 : level_scale(3'(tuok_qp - tuok_qp_div * 6'd6));
-        read_shift <= 4'(4'd6 + {1'b0, tuok_log2_size} - tuok_qp_div[3:0]);
-      end
+  logic read_clk;
+
+  trq_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(tuok_valid && tuok_ready),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_bad <= tuok_bad;
+    if (tuok_pass) begin
+      read_scale <= tuok_bad ? 7'd0 : 7'd1;
+      read_shift <= 4'd7;
+    end else begin
+      read_scale <= tuok_bad ? 7'd0 : level_scale(3'(tuok_qp - tuok_qp_div * 6'd6));
+      read_shift <= 4'(4'd6 + {1'b0, tuok_log2_size} - tuok_qp_div[3:0]);
     end
   end
 
@@ -158,14 +166,35 @@ module trq_requant
     end
   end
 
+  // the high half loads only with a new word, the low half also shifts the high half down
+  logic word_high_clk;
+  logic word_low_clk;
+
+  trq_clock_gate u_word_high_gate (
+    .clk(clk),
+    .enable(pending_valid),
+    .test_enable(scan_en),
+    .gated_clk(word_high_clk)
+  );
+
+  trq_clock_gate u_word_low_gate (
+    .clk(clk),
+    .enable(pending_valid || word_valid),
+    .test_enable(scan_en),
+    .gated_clk(word_low_clk)
+  );
+
   always_ff @(posedge clk) begin
     pending_side <= {read_bad, read_scale, read_shift};
-    if (pending_valid) begin
-      word <= lvl_rd_data;
-      word_side <= pending_side;
-    end else if (word_valid) begin
-      word[31:0] <= word[63:32];
-    end
+  end
+
+  always_ff @(posedge word_high_clk) begin
+    word[63:32] <= lvl_rd_data[63:32];
+    word_side <= pending_side;
+  end
+
+  always_ff @(posedge word_low_clk) begin
+    word[31:0] <= pending_valid ? lvl_rd_data[31:0] : word[63:32];
   end
 
   // level dequantization
@@ -208,6 +237,7 @@ module trq_requant
 
   // pair queue
   logic [34:0] pair_entry [PAIR_DEPTH];
+  logic [34:0] pair_next;
   logic [3:0] pair_wr;
   logic [3:0] pair_rd;
   logic pair_valid;
@@ -215,10 +245,24 @@ module trq_requant
   logic [33:0] pair_value;
   logic issue;
 
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      pair_entry[pair_wr[2:0]] <= {product_bad, scale_parts(product[1], product_shift), scale_parts(product[0], product_shift)};
+  assign pair_next = {product_bad, scale_parts(product[1], product_shift), scale_parts(product[0], product_shift)};
+
+  for (genvar index = 0; index < PAIR_DEPTH; index++) begin : g_pair_entry
+    logic entry_clk;
+    logic [34:0] value;
+
+    trq_clock_gate u_gate (
+      .clk(clk),
+      .enable(product_valid && pair_wr[2:0] == 3'(index)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= pair_next;
     end
+
+    assign pair_entry[index] = value;
   end
 
   always_ff @(posedge clk) begin
@@ -272,10 +316,22 @@ module trq_requant
   carried_t desc_entry [DESC_DEPTH];
   carried_t desc_head;
 
-  always_ff @(posedge clk) begin
-    if (issue && coef_first) begin
-      desc_entry[desc_wr[0]] <= ~{coef_desc.plane, coef_desc.log2_size, coef_desc.x[11:2], coef_desc.y[5:2]};
+  for (genvar index = 0; index < DESC_DEPTH; index++) begin : g_desc_entry
+    logic entry_clk;
+    carried_t value;
+
+    trq_clock_gate u_gate (
+      .clk(clk),
+      .enable(issue && coef_first && desc_wr[0] == 1'(index)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= ~{coef_desc.plane, coef_desc.log2_size, coef_desc.x[11:2], coef_desc.y[5:2]};
     end
+
+    assign desc_entry[index] = value;
   end
 
   always_ff @(posedge clk) begin
@@ -443,13 +499,40 @@ module trq_requant
   logic dres_load;
   logic dres_push;
 
-  always_ff @(posedge clk) begin
-    if (valid_stage[2]) begin
-      lvl_entry[lvl_wr[2:0]] <= {last_stage[2], bad_stage[2], new_level[1], new_level[0]};
+  for (genvar index = 0; index < LVL_DEPTH; index++) begin : g_lvl_entry
+    logic entry_clk;
+    logic [33:0] value;
+
+    trq_clock_gate u_gate (
+      .clk(clk),
+      .enable(valid_stage[2] && lvl_wr[2:0] == 3'(index)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= {last_stage[2], bad_stage[2], new_level[1], new_level[0]};
     end
-    if (dres_push) begin
-      dres_entry[dres_wr[2:0]] <= {first_stage[5], last_stage[5], residual[1], residual[0]};
+
+    assign lvl_entry[index] = value;
+  end
+
+  for (genvar index = 0; index < DRES_DEPTH; index++) begin : g_dres_entry
+    logic entry_clk;
+    logic [33:0] value;
+
+    trq_clock_gate u_gate (
+      .clk(clk),
+      .enable(dres_push && dres_wr[2:0] == 3'(index)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= {first_stage[5], last_stage[5], residual[1], residual[0]};
     end
+
+    assign dres_entry[index] = value;
   end
 
   always_ff @(posedge clk) begin
@@ -484,13 +567,20 @@ module trq_requant
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dres_load) begin
-      if (dres_stored) begin
-        {dres_first, dres_last, dres_data} <= dres_entry[dres_rd[2:0]];
-      end else begin
-        {dres_first, dres_last, dres_data} <= {first_stage[5], last_stage[5], residual[1], residual[0]};
-      end
+  logic dres_clk;
+
+  trq_clock_gate u_dres_gate (
+    .clk(clk),
+    .enable(dres_load),
+    .test_enable(scan_en),
+    .gated_clk(dres_clk)
+  );
+
+  always_ff @(posedge dres_clk) begin
+    if (dres_stored) begin
+      {dres_first, dres_last, dres_data} <= dres_entry[dres_rd[2:0]];
+    end else begin
+      {dres_first, dres_last, dres_data} <= {first_stage[5], last_stage[5], residual[1], residual[0]};
     end
   end
 

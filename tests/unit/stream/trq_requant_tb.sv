@@ -38,6 +38,7 @@ module trq_requant_tb;
   trq_requant dut (
     .clk(clk),
     .core_rst(core_rst),
+    .scan_en(1'b0),
     .coef_valid(coef_valid),
     .coef_ready(coef_ready),
     .coef_first(coef_first),
