@@ -127,6 +127,7 @@ module trq
 
   trq_unpack u_unpack (
     .clk(clk),
+    .scan_en(scan_en),
     .core_rst(core_rst),
     .flush(rd_rst),
     .in_valid(fifo_valid),

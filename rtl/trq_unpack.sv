@@ -2,6 +2,7 @@ module trq_unpack
   import trq_pkg::*;
 (
   input logic clk,
+  input logic scan_en,
   input logic core_rst,
   input logic flush,
 
@@ -67,12 +68,34 @@ module trq_unpack
   assign next_beat = skid_valid ? skid_beat : {in_first, in_last, in_data};
   assign next_size = 13'd1 << next_beat[8:6];
 
+  // Beat and skid data also load in reset, where their valid flags are cleared, to keep the
+  // reset off the gate enables.
+  logic beat_clk;
+  logic skid_clk;
+
+  trq_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(beat_take || !beat_valid),
+    .test_enable(scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  trq_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(push_in && beat_valid && !beat_take),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
   // the far corner of a TU is added up as the beat is loaded, to keep the adders off the dispatch path
-  always_ff @(posedge clk) begin
-    if (beat_take || !beat_valid) begin
-      end_x <= {1'b0, next_beat[20:9]} + next_size;
-      end_y <= {1'b0, next_beat[32:21]} + next_size;
-    end
+  always_ff @(posedge beat_clk) begin
+    end_x <= {1'b0, next_beat[20:9]} + next_size;
+    end_y <= {1'b0, next_beat[32:21]} + next_size;
+    {beat_first, beat_last, beat} <= next_beat;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_beat <= {in_first, in_last, in_data};
   end
 
   always_ff @(posedge clk) begin
@@ -80,11 +103,9 @@ module trq_unpack
       skid_valid <= 1'b0;
       beat_valid <= 1'b0;
     end else if (beat_take || !beat_valid) begin
-      {beat_first, beat_last, beat} <= next_beat;
       beat_valid <= skid_valid || push_in;
       skid_valid <= 1'b0;
     end else if (push_in) begin
-      skid_beat <= {in_first, in_last, in_data};
       skid_valid <= 1'b1;
     end
   end
@@ -391,21 +412,28 @@ module trq_unpack
   logic desc_avail_corner;
   logic desc_new_picture;
 
-  always_ff @(posedge clk) begin
-    if (header_take) begin
-      desc_plane <= plane;
-      desc_log2_size <= log2_size;
-      desc_x <= pos_x[11:2];
-      desc_y <= pos_y[11:2];
-      desc_mode <= mode;
-      desc_qp_out <= qp_out;
-      desc_pass <= pass;
-      desc_strong_smooth <= strong_smooth;
-      desc_avail_left <= avail_left;
-      desc_avail_above <= avail_above;
-      desc_avail_corner <= avail_corner;
-      desc_new_picture <= new_picture;
-    end
+  logic header_clk;
+
+  trq_clock_gate u_header_gate (
+    .clk(clk),
+    .enable(header_take),
+    .test_enable(scan_en),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    desc_plane <= plane;
+    desc_log2_size <= log2_size;
+    desc_x <= pos_x[11:2];
+    desc_y <= pos_y[11:2];
+    desc_mode <= mode;
+    desc_qp_out <= qp_out;
+    desc_pass <= pass;
+    desc_strong_smooth <= strong_smooth;
+    desc_avail_left <= avail_left;
+    desc_avail_above <= avail_above;
+    desc_avail_corner <= avail_corner;
+    desc_new_picture <= new_picture;
   end
 
   always_comb begin
@@ -448,10 +476,22 @@ module trq_unpack
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (header_take) begin
-      ord_entry[ORDER_INDEX_W'(ord_wr)] <= ord_new[80:4];
+  for (genvar index = 0; index < ORDER_DEPTH; index++) begin : g_ord_entry
+    logic entry_clk;
+    logic [76:0] value;
+
+    trq_clock_gate u_gate (
+      .clk(clk),
+      .enable(header_take && ORDER_INDEX_W'(ord_wr) == ORDER_INDEX_W'(index)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= ord_new[80:4];
     end
+
+    assign ord_entry[index] = value;
   end
 
   always_ff @(posedge clk) begin
@@ -523,10 +563,25 @@ module trq_unpack
 
   assign header_bad = dispatch && beat_last;
 
-  always_ff @(posedge clk) begin
-    if (header_take) begin
-      tu_param[SLOT_INDEX_W'(disp_count)] <= {qp_in, log2_size, pass};
+  for (genvar index = 0; index < TU_SLOTS; index++) begin : g_tu_param
+    logic entry_clk;
+    logic [9:0] value;
+
+    trq_clock_gate u_gate (
+      .clk(clk),
+      .enable(header_take && SLOT_INDEX_W'(disp_count) == SLOT_INDEX_W'(index)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= {qp_in, log2_size, pass};
     end
+
+    assign tu_param[index] = value;
+  end
+
+  always_ff @(posedge clk) begin
     if (tu_done || header_bad) begin
       tu_bad[SLOT_INDEX_W'(done_count)] <= tu_done_bad || header_bad;
     end

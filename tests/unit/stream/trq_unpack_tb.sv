@@ -36,6 +36,7 @@ module trq_unpack_tb;
 
   trq_unpack dut (
     .clk(clk),
+    .scan_en(1'b0),
     .core_rst(core_rst),
     .flush(flush),
     .in_valid(in_valid),
