@@ -393,6 +393,7 @@ module trq
   // output packing
   trq_pack u_pack (
     .clk(clk),
+    .scan_en(scan_en),
     .core_rst(core_rst),
     .ord_valid(ord_valid),
     .ord_ready(ord_ready),

@@ -1,6 +1,7 @@
 module trq_pack (
   input logic clk,
   input logic core_rst,
+  input logic scan_en,
 
   input logic ord_valid,
   output logic ord_ready,
@@ -29,7 +30,7 @@ module trq_pack (
 
   state_t state;
   logic [79:0] header;
-  logic [95:0] gathered;
+  logic [31:0] gathered [3];
   logic [1:0] pair_count;
 
   // two-entry buffer in front of the output register
@@ -63,7 +64,7 @@ module trq_pack (
       LEVELS: begin
         lvl_ready = pair_count != 2'd3 || room;
         push = lvl_valid && pair_count == 2'd3 && room;
-        push_beat = {1'b0, lvl_last, lvl_data, gathered};
+        push_beat = {1'b0, lvl_last, lvl_data, gathered[2], gathered[1], gathered[0]};
       end
       default: begin
         lvl_ready = 1'b1;
@@ -106,22 +107,54 @@ module trq_pack (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && ord_valid) begin
-      header <= ord_header;
-    end
-    // constant slices: a variable-base part select, once written back as a shift, is miscompiled by the simulator
-    for (int pair = 0; pair < 3; pair++) begin
-      if (state == LEVELS && lvl_valid && lvl_ready && pair_count == 2'(pair)) begin
-        gathered[32*pair +: 32] <= lvl_data;
-      end
-    end
+  logic header_clk;
+
+  trq_clock_gate u_header_gate (
+    .clk(clk),
+    .enable(state == IDLE && ord_valid),
+    .test_enable(scan_en),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header <= ord_header;
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      buffer[buffer_wr] <= push_beat;
+  for (genvar pair = 0; pair < 3; pair++) begin : g_gathered
+    logic pair_clk;
+
+    trq_clock_gate u_gate (
+      .clk(clk),
+      .enable(state == LEVELS && lvl_valid && lvl_ready && pair_count == 2'(pair)),
+      .test_enable(scan_en),
+      .gated_clk(pair_clk)
+    );
+
+    logic [31:0] value;
+
+    always_ff @(posedge pair_clk) begin
+      value <= lvl_data;
     end
+
+    assign gathered[pair] = value;
+  end
+
+  for (genvar index = 0; index < 2; index++) begin : g_buffer
+    logic entry_clk;
+    logic [129:0] value;
+
+    trq_clock_gate u_gate (
+      .clk(clk),
+      .enable(push && buffer_wr == 1'(index)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= push_beat;
+    end
+
+    assign buffer[index] = value;
   end
 
   // output register

@@ -24,6 +24,7 @@ module trq_pack_tb;
 
   trq_pack dut (
     .clk(clk),
+    .scan_en(1'b0),
     .core_rst(core_rst),
     .ord_valid(ord_valid),
     .ord_ready(ord_ready),
