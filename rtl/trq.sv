@@ -86,6 +86,7 @@ module trq
 
   trq_in_fifo u_in_fifo (
     .in_clk(in_clk),
+    .scan_en(scan_en),
     .wr_core_rst_n(wr_core_rst_n),
     .wr_in_rst_n(wr_in_rst_n),
     .in_valid(in_valid),

@@ -1,5 +1,6 @@
 module trq_in_fifo (
   input logic in_clk,
+  input logic scan_en,
   input logic wr_core_rst_n,
   input logic wr_in_rst_n,
   input logic in_valid,
@@ -22,7 +23,10 @@ module trq_in_fifo (
   localparam int DEPTH = 4;
   localparam int PTR_W = 3;
 
+  // each entry is written on its own gated clock and keeps the name that the constraints use
+  /* verilator lint_off MULTIDRIVEN */
   logic [129:0] entry [DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
 
   logic rd_rst_in_clk;
   logic wr_rst_next;
@@ -87,10 +91,19 @@ module trq_in_fifo (
 
   // storage
   // The entry is loaded on the registered ready alone, so a reset between edges never
-  // leaves it half written. A word loaded without a push sits in a free entry.
-  always_ff @(posedge in_clk) begin
-    if (in_valid && wr_ready) begin
-      entry[wr_ptr[PTR_W-2:0]] <= {in_first, in_last, in_data};
+  // reaches its clock gate. A word loaded without a push sits in a free entry.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic entry_clk;
+
+    trq_clock_gate u_gate (
+      .clk(in_clk),
+      .enable(in_valid && wr_ready && wr_ptr[PTR_W-2:0] == (PTR_W-1)'(index)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[index] <= {in_first, in_last, in_data};
     end
   end
 

@@ -36,6 +36,7 @@ module trq_in_fifo_tb;
 
   trq_in_fifo dut (
     .in_clk(in_clk),
+    .scan_en(1'b0),
     .wr_core_rst_n(wr_core_rst_n),
     .wr_in_rst_n(wr_in_rst_n),
     .in_valid(in_valid),
