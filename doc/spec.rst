@@ -619,8 +619,10 @@ data, so their outputs change at clock edges on both assertion and release, and 
 (parameter ``ASSERT_ASYNC``) are built of ``DFFASRHQNx1_ASAP7_75t_L``, the kit's flop
 with asynchronous set and reset, with the raw reset on the asynchronous pins of both
 stages. Their outputs fall within gate delays of the port and rise at the second
-``in_clk`` edge after release. When ``test_mode`` is 1 every synchronizer output
-follows its port.
+``in_clk`` edge after release. When ``test_mode`` is 1 the outputs of the two ``clk``
+synchronizers follow their ports. The ``in_clk`` synchronizers have no such bypass,
+because the port already reaches their flops, and a bypass would add a path from the
+reset ports to ``in_ready`` that synthesis times in every mode.
 
 .. list-table::
    :header-rows: 1
@@ -697,8 +699,9 @@ discard it. Reset values are ``out_valid`` = 0 and ``in_ready`` = 0.
 Scan
 ----
 
-Every flop is a scan flop except the eight flops of the four reset synchronizers,
-which ``test_mode`` bypasses. The flops of ``trq_sync`` are scan flops. There are 16
+Every flop is a scan flop except the eight flops of the four reset synchronizers.
+``test_mode`` bypasses the two in the ``clk`` domain, and the two in the ``in_clk``
+domain take the ports on their asynchronous pins. The flops of ``trq_sync`` are scan flops. There are 16
 chains, stitched by placement after the first global placement. No chain crosses a
 clock domain. The chains are split between the domains in proportion to their flop
 counts, at least one for ``in_clk``, and the chain lengths within a domain differ by

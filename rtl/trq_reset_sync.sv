@@ -31,6 +31,10 @@ module trq_reset_sync #(
       .SETN(async_rst_n),
       .QN(stage_sync)
     );
+
+    // No scan bypass, since the port already reaches both flops. A bypass would also put
+    // a path from the reset port to in_ready that synthesis times in every mode.
+    assign rst_n = stage_sync;
   end else begin : g_sampled
     logic stage_meta;
 
@@ -39,9 +43,9 @@ module trq_reset_sync #(
       stage_meta <= async_rst_n;
       stage_sync <= stage_meta;
     end
-  end
 
-  // scan bypass
-  assign rst_n = test_mode ? async_rst_n : stage_sync;
+    // scan bypass
+    assign rst_n = test_mode ? async_rst_n : stage_sync;
+  end
 
 endmodule
