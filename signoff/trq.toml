@@ -48,3 +48,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis, and the RTL ties scan_out low"
+
+# each transform on 32x32 luma and 16x16 chroma (design review R4)
+[[goal]]
+figure = "bench_transform_rate"
+min = 1.9
