@@ -16,8 +16,10 @@ module fakeram_256x128 (
     end
   end
 
+  // Read data is unknown after a write or an idle cycle, because the design may use it
+  // only in the cycle after a read.
   always_ff @(posedge clk) begin
-    if (ce_in) begin
+    if (ce_in && !we_in) begin
       rd_out <= mem[addr_in];
     end else begin
       rd_out <= 'x;
