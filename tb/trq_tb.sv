@@ -348,14 +348,19 @@ module trq_tb;
     input_hold = 1'b0;
   endtask
 
+  // The write side leaves reset only after rd_rst has fallen and crossed into in_clk, so
+  // in_ready must stay low for two clk cycles of reset synchronizer (none while test_mode
+  // bypasses it) and two in_clk cycles after the release, less 0.1 ns for coinciding edges.
   task automatic reset_release(real low_ns = 14.0, real stagger = 0.0);
     real released_at;
+    real earliest_rise;
     if ($realtime - reset_asserted_at < low_ns) #(low_ns - ($realtime - reset_asserted_at));
     #(real'(pick(500)) / 1000.0);
     rst_n = 1'b1;
     if (stagger > 0.0) #(stagger);
     in_rst_n = 1'b1;
     released_at = $realtime;
+    earliest_rise = released_at + (test_mode ? 0.0 : 2.0 * clk_period) + 2.0 * IN_CLK_PERIOD - 0.1;
     in_reset_window = 1'b0;
     out_reset_window = 1'b0;
     core_reset_active = 1'b0;
@@ -364,7 +369,13 @@ module trq_tb;
     forever begin
       @(posedge in_clk);
       #0.05;
-      if (in_ready === 1'b1) break;
+      if (in_ready === 1'b1) begin
+        if ($realtime - 0.05 < earliest_rise) begin
+          fail($sformatf("in_ready rose %0.3f ns after reset release, before the read side can have left reset",
+                         $realtime - 0.05 - released_at));
+        end
+        break;
+      end
       if ($realtime - released_at > 10.0 + IN_CLK_PERIOD) begin
         fail("in_ready did not rise within 10 ns of reset release");
         break;
