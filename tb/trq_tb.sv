@@ -752,6 +752,35 @@ module trq_tb;
     drain();
   endtask
 
+  // A configuration record with its ignored bits 0 whose fields, read as a TU header,
+  // name a legal 4x4 luma TU at (4,0) with no references: delta_y 8 gives plane 0 and
+  // log2_size 2, and delta_cb 1 gives x = 4. Such a TU would write its rebuilt error of 0
+  // over the right column that the TU at (8,0) predicts from in mode 10. The TUs before
+  // it go from qp 10 to 34, so that column holds a large error.
+  task automatic config_as_header();
+    tu_fields_t tu;
+    stim.config_pct = 0;
+    stim.config_record(24, 2, 2);
+    stim.picture_start(64, 64, 32);
+    for (int q = 0; q < 4; q++) begin
+      tu = stim.plan_tu(0, 2, (q % 2) * 4, (q / 2) * 4, q == 1 ? 26 : 1, 10);
+      tu.pass = 1'b0;
+      tu.level_kind = LEVELS_DENSE;
+      stim.plan(tu);
+    end
+    stim.emit();
+    stim.junk = 1'b0;
+    stim.config_record(8, 1, 0);
+    stim.junk = 1'b1;
+    for (int q = 0; q < 4; q++) begin
+      tu = stim.plan_tu(0, 2, 8 + (q % 2) * 4, (q / 2) * 4, q == 0 ? 10 : 1, 10);
+      tu.pass = 1'b0;
+      stim.plan(tu);
+    end
+    stim.emit();
+    drain();
+  endtask
+
   task automatic run_config();
     stim.config_record(5, 3, 3);
     stim.picture_start(128, 64, 20);
@@ -802,6 +831,7 @@ module trq_tb;
     drain();
 
     clip_case();
+    config_as_header();
 
     // the configuration is lost with rst_n and is sent again before the picture start
     reset_assert(1'b1, 1'b0);
