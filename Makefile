@@ -117,22 +117,33 @@ picture: runs/placement.png
 runs/placement.png: $(FLOW_DIR)/6_detail_place.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) openroad -no_init -exit scripts/picture.tcl
 
-# Every piece runs even when an earlier one fails, and the run fails if any did.
-# the continuous run: the testbench through sign-off, then the flow through placement
+# flow pieces of the continuous run
+FLOW_PIECES := synth detail equiv early check check-cases dft
+
+# Every piece runs even when an earlier one fails, and the run fails if any did. The sign-off
+# piece needs only the sources, so it runs beside the flow and its log is printed at the end.
+# the continuous run: testbench, goals and mutants through sign-off, and the flow through placement
 test:
-	@failed=""; passed=0; count=0; \
-	for target in function synth detail equiv early check check-cases dft; do \
+	@mkdir -p $(BUILD); \
+	$(MAKE) --no-print-directory function > $(BUILD)/function.log 2>&1 & function_job=$$!; \
+	failed=""; passed=0; count=0; \
+	for target in $(FLOW_PIECES); do \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed="$$failed $$target"; count=$$((count + 1)); fi; \
 	done; \
+	if wait $$function_job; then passed=$$((passed + 1)); else failed="$$failed function"; count=$$((count + 1)); fi; \
+	cat $(BUILD)/function.log; \
 	echo "$$passed passed, $$count failed"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
+# cores for the sign-off piece, beside the flow's THREADS
+FUNCTION_JOBS ?= 6
+
 function:
-	$(SIGNOFF) run signoff/trq.toml --only lock,design,bench --out $(BUILD)/signoff/function
+	$(SIGNOFF) run signoff/trq.toml -j $(FUNCTION_JOBS) --only lock,design,bench,goals,mutants --out $(BUILD)/signoff/function
 
 ci:
 	@failed=""; \
-	for target in synth detail equiv early check check-cases dft; do \
+	for target in $(FLOW_PIECES); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -40,11 +40,14 @@ drop, coverage and mutants have not been run (`runs/route_first.rst`).
 
 ## Use
 
-`make test` is the continuous run: `signoff run --only lock,design,bench`, then
+`make test` is the continuous run. It runs `signoff run --only
+lock,design,bench,goals,mutants` (`make function`, on `FUNCTION_JOBS` cores) beside
 synthesis, the layout stages through detailed placement, equivalence, the early
 sign-off run on the placed DEF, the layout check with its spoiled case, and the scan shift and four-state reset
 simulations of the placed netlist with their spoiled cases (`make dft`). The
-last line counts the pieces that passed and failed. `make detail` builds through
+last line counts the pieces that passed and failed. Coverage is checked with
+`signoff run signoff/trq.toml --only coverage` and joins the continuous run at RTL
+freeze. `make detail` builds through
 detailed placement, `make cts` and `make groute` through the clock tree and global
 routing, and `make picture` draws the placement.
 
