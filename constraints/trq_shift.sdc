@@ -42,13 +42,13 @@ set_input_delay {*}$core_side -min 0 $core_inputs
 set_output_delay {*}$core_side -max 4000 $core_outputs
 set_output_delay {*}$core_side -min 0 $core_outputs
 
-# asynchronous resets
-# rst_n and in_rst_n assert and release at any time and are sampled only by the reset synchronizers. The port budget and the bound together keep their wires within one core period, and hold has no meaning against an asynchronous source.
+# resets
+# test_mode bypasses the core reset synchronizers, so in this mode rst_n reaches the core flops as data and is timed at the port budget like any other input. in_rst_n still goes only to its synchronizers, which keep no bypass, and one core period bounds its wires. Hold is not checked from either port, since the tester holds both inactive while the chains shift.
 set_input_delay {*}$core_side -max 4000 [get_ports rst_n]
 set_input_delay {*}$core_side -min 0 [get_ports rst_n]
 set_input_delay {*}$in_side -max 4000 [get_ports in_rst_n]
 set_input_delay {*}$in_side -min 0 [get_ports in_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n in_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports in_rst_n]
 set_false_path -hold -from [get_ports {rst_n in_rst_n}]
 
 # input fifo, in_clk to clk

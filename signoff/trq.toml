@@ -42,7 +42,7 @@ reason = "outside resets, asserted and released at any time, sampled by the rese
 scheme = "other"
 from = ["rst_n", "in_rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers while the chains shift"
+reason = "test_mode bypasses the core reset synchronizers while the chains shift, and the tester holds both resets inactive"
 
 [[inserted]]
 hold = { scan_en = 0 }
