@@ -3,6 +3,10 @@ read_stage $build_dir/5_scan_stitch.odb
 source [file join [file dirname [info script]] product_rules.tcl]
 check_constraints $build_dir/6_constraints.rpt
 
+# port buffers
+# Every port meets one buffer of its own, so its load and drive are those of that cell. This runs after stitching, since the scan outputs are joined to their chains only then.
+buffer_ports -inputs -outputs
+
 # electrical repair
 estimate_parasitics -placement
 repair_design
