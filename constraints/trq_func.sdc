@@ -66,8 +66,8 @@ set_false_path -hold -from [get_ports {rst_n in_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from [get_cells u_in_fifo.wr_gray*] -to [get_cells u_in_fifo.u_wr_gray_sync.stage_meta*]
 set_false_path -hold -from [get_cells u_in_fifo.wr_gray*] -to [get_cells u_in_fifo.u_wr_gray_sync.stage_meta*]
 # The entries are read only under the synchronized write pointer, two core cycles after they were written and held since, so one core period bounds them.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_in_fifo.entry*] -to [get_clocks clk]
-set_false_path -hold -from [get_cells u_in_fifo.entry*] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_in_fifo.entry*word*] -to [get_clocks clk]
+set_false_path -hold -from [get_cells u_in_fifo.entry*word*] -to [get_clocks clk]
 
 # input fifo, clk to in_clk
 # The read pointer crosses in Gray code through a two-flop synchronizer, bounded as the write pointer.

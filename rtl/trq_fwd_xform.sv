@@ -604,14 +604,6 @@ module trq_fwd_xform #(
       .gated_clk(v2_row_clk[row])
     );
 
-    always_ff @(posedge v2_row_clk[row]) begin
-      for (int index = row; index < 16; index += 4) begin
-        v2_odd[index] <= v2_odd_next[index];
-      end
-      for (int index = row; index < 8; index += 4) begin
-        v2_even[index] <= v2_even_next[index];
-      end
-    end
   end
 
   trq_clock_gate u_v2_difference_gate (
@@ -621,10 +613,31 @@ module trq_fwd_xform #(
     .gated_clk(v2_difference_clk)
   );
 
-  always_ff @(posedge v2_difference_clk) begin
-    for (int index = 8; index < 16; index++) begin
-      v2_even[index] <= v2_even_next[index];
+  // Each tap is a register of its own, so no tool takes the taps for a memory with several write clocks.
+  for (genvar index = 0; index < 16; index++) begin : g_v2_odd
+    second_odd_t value;
+
+    always_ff @(posedge v2_row_clk[index % 4]) begin
+      value <= v2_odd_next[index];
     end
+
+    assign v2_odd[index] = value;
+  end
+
+  for (genvar index = 0; index < 16; index++) begin : g_v2_even
+    second_even_t value;
+
+    if (index < 8) begin : g_row
+      always_ff @(posedge v2_row_clk[index % 4]) begin
+        value <= v2_even_next[index];
+      end
+    end else begin : g_difference
+      always_ff @(posedge v2_difference_clk) begin
+        value <= v2_even_next[index];
+      end
+    end
+
+    assign v2_even[index] = value;
   end
 
   // stage tags
@@ -864,9 +877,13 @@ module trq_fwd_xform #(
       .gated_clk(entry_clk)
     );
 
+    logic [31:0] word;
+
     always_ff @(posedge entry_clk) begin
-      beat_queue[entry] <= ~{lane_result[1], lane_result[0]};
+      word <= ~{lane_result[1], lane_result[0]};
     end
+
+    assign beat_queue[entry] = word;
   end
 
   always_ff @(posedge clk) begin
@@ -896,26 +913,34 @@ module trq_fwd_xform #(
   logic [31:0] arriving_beat;
   logic [31:0] stored_beat;
 
-  for (genvar step = 0; step < 4; step++) begin : g_output_step
-    logic step_clk;
+  logic output_step_clk [4];
 
+  for (genvar step = 0; step < 4; step++) begin : g_output_step
     trq_clock_gate u_gate (
       .clk(clk),
       .enable(column_arrival && tag_s1[0].step == 2'(step)),
       .test_enable(scan_en),
-      .gated_clk(step_clk)
+      .gated_clk(output_step_clk[step])
     );
+  end
 
-    always_ff @(posedge step_clk) begin
-      if (step < 2) begin
-        for (int column = 0; column < 2; column++) begin
-          output_block[column][2 * step] <= odd_block_result[0][column];
-          output_block[column][2 * step + 1] <= even_block_result[0][column];
+  for (genvar column = 0; column < 4; column++) begin : g_output_column
+    for (genvar row = 0; row < 4; row++) begin : g_output_row
+      localparam int STEP = column < 2 ? row / 2 : row;
+
+      logic signed [15:0] value;
+
+      if (column < 2 && row % 2 == 1) begin : g_even
+        always_ff @(posedge output_step_clk[STEP]) begin
+          value <= even_block_result[0][column];
+        end
+      end else begin : g_odd
+        always_ff @(posedge output_step_clk[STEP]) begin
+          value <= odd_block_result[0][column];
         end
       end
-      for (int column = 2; column < 4; column++) begin
-        output_block[column][step] <= odd_block_result[0][column];
-      end
+
+      assign output_block[column][row] = value;
     end
   end
 

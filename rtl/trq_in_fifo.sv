@@ -23,10 +23,7 @@ module trq_in_fifo (
   localparam int DEPTH = 4;
   localparam int PTR_W = 3;
 
-  // each entry is written on its own gated clock and keeps the name that the constraints use
-  /* verilator lint_off MULTIDRIVEN */
-  logic [129:0] entry [DEPTH];
-  /* verilator lint_on MULTIDRIVEN */
+  logic [129:0] stored [DEPTH];
 
   logic rd_rst_in_clk;
   logic wr_rst_next;
@@ -92,8 +89,10 @@ module trq_in_fifo (
   // storage
   // The entry is loaded on the registered ready alone, so a reset between edges never
   // reaches its clock gate. A word loaded without a push sits in a free entry.
-  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+  // Each entry is a register of its own on its own gated clock, under the name entry that the constraints use.
+  for (genvar index = 0; index < DEPTH; index++) begin : entry
     logic entry_clk;
+    logic [129:0] word;
 
     trq_clock_gate u_gate (
       .clk(in_clk),
@@ -103,8 +102,10 @@ module trq_in_fifo (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry[index] <= {in_first, in_last, in_data};
+      word <= {in_first, in_last, in_data};
     end
+
+    assign stored[index] = word;
   end
 
   // read side
@@ -121,7 +122,7 @@ module trq_in_fifo (
   assign rd_valid = !rd_rst && (rd_gray != wr_gray_clk);
   assign pop = rd_valid && rd_ready;
   assign rd_ptr_next = rd_ptr + PTR_W'(pop);
-  assign {rd_first, rd_last, rd_data} = entry[rd_ptr[PTR_W-2:0]];
+  assign {rd_first, rd_last, rd_data} = stored[rd_ptr[PTR_W-2:0]];
 
   always_ff @(posedge clk) begin
     if (rd_rst) begin

@@ -104,12 +104,23 @@ module trq_xform_tpose #(
       .gated_clk(entry_clk)
     );
 
+    // Each entry is a register of its own, so no tool takes the queue for a memory with several write clocks.
+    logic [63:0] word;
+    logic [7:0] index;
+    logic [2:0] log2_size;
+    logic last;
+
     always_ff @(posedge entry_clk) begin
-      queue_word[entry] <= ~push_word;
-      queue_index[entry] <= push_index;
-      queue_log2_size[entry] <= push_log2_size;
-      queue_last[entry] <= push_last;
+      word <= ~push_word;
+      index <= push_index;
+      log2_size <= push_log2_size;
+      last <= push_last;
     end
+
+    assign queue_word[entry] = word;
+    assign queue_index[entry] = index;
+    assign queue_log2_size[entry] = log2_size;
+    assign queue_last[entry] = last;
   end
 
   always_ff @(posedge clk) begin
@@ -304,14 +315,21 @@ module trq_xform_tpose #(
       .gated_clk(high_clk)
     );
 
+    logic [31:0] low_word;
+    logic [31:0] high_word;
+    logic [7:0] address;
+
     always_ff @(posedge low_clk) begin
-      slot_word[slot][31:0] <= head_odd ? head_word[63:32] : head_word[31:0];
-      slot_address[slot] <= place_next_address;
+      low_word <= head_odd ? head_word[63:32] : head_word[31:0];
+      address <= place_next_address;
     end
 
     always_ff @(posedge high_clk) begin
-      slot_word[slot][63:32] <= head_word[63:32];
+      high_word <= head_word[63:32];
     end
+
+    assign slot_word[slot] = {high_word, low_word};
+    assign slot_address[slot] = address;
   end
 
   // blocks being written or written, and not yet read out; a block is read as
@@ -527,11 +545,19 @@ module trq_xform_tpose #(
       .gated_clk(read_clk)
     );
 
+    bit_map_t map;
+    logic [7:0] flip;
+    logic [2:0] log2_size;
+
     always_ff @(posedge read_clk) begin
-      read_map[entry] <= block_map;
-      read_flip[entry] <= block_flip;
-      read_log2_size[entry] <= block_log2_size;
+      map <= block_map;
+      flip <= block_flip;
+      log2_size <= block_log2_size;
     end
+
+    assign read_map[entry] = map;
+    assign read_flip[entry] = flip;
+    assign read_log2_size[entry] = log2_size;
   end
 
   // fill pipeline, read data lands a cycle after the access
