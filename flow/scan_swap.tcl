@@ -65,6 +65,12 @@ foreach first $reset_flops {
     }
   }
 }
+# The two in_clk synchronizers are built of set-reset flops, which have no scan twin and stay as they are.
+foreach inst [$block getInsts] {
+  if {[string match DFFASR* [[$inst getMaster] getName]]} {
+    lappend reset_flops $inst
+  }
+}
 if {[llength $reset_flops] != 8} {
   error "found [llength $reset_flops] reset synchronizer flops, not the 8 of four synchronizers"
 }
