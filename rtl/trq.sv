@@ -32,6 +32,8 @@ module trq
   assign scan_out = '0;
 
   // reset synchronizers
+  // The two in_clk copies assert asynchronously, because they also gate in_ready. The core
+  // copies sample the reset as data, so no core flop sees a reset change between clock edges.
   logic core_rst_n;
   logic in_side_rst_n;
   logic wr_core_rst_n;
@@ -53,14 +55,18 @@ module trq
     .rst_n(in_side_rst_n)
   );
 
-  trq_reset_sync u_wr_core_rst_sync (
+  trq_reset_sync #(
+    .ASSERT_ASYNC(1'b1)
+  ) u_wr_core_rst_sync (
     .clk(in_clk),
     .test_mode(test_mode),
     .async_rst_n(rst_n),
     .rst_n(wr_core_rst_n)
   );
 
-  trq_reset_sync u_wr_in_rst_sync (
+  trq_reset_sync #(
+    .ASSERT_ASYNC(1'b1)
+  ) u_wr_in_rst_sync (
     .clk(in_clk),
     .test_mode(test_mode),
     .async_rst_n(in_rst_n),
@@ -80,6 +86,7 @@ module trq
 
   trq_in_fifo u_in_fifo (
     .in_clk(in_clk),
+    .scan_en(scan_en),
     .wr_core_rst_n(wr_core_rst_n),
     .wr_in_rst_n(wr_in_rst_n),
     .in_valid(in_valid),
@@ -121,6 +128,7 @@ module trq
 
   trq_unpack u_unpack (
     .clk(clk),
+    .scan_en(scan_en),
     .core_rst(core_rst),
     .flush(rd_rst),
     .in_valid(fifo_valid),
@@ -308,6 +316,7 @@ module trq
   trq_requant u_requant (
     .clk(clk),
     .core_rst(core_rst),
+    .scan_en(scan_en),
     .coef_valid(coef_valid),
     .coef_ready(coef_ready),
     .coef_first(coef_first),
@@ -385,6 +394,7 @@ module trq
   // output packing
   trq_pack u_pack (
     .clk(clk),
+    .scan_en(scan_en),
     .core_rst(core_rst),
     .ord_valid(ord_valid),
     .ord_ready(ord_ready),

@@ -12,7 +12,10 @@ module trq_pred
 
   input logic iss_valid,
   output logic iss_ready,
+  // the predictor keeps only the fields that it and the forward transform read
+  /* verilator lint_off UNUSEDSIGNAL */
   input tu_desc_t iss_desc,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input logic [15:0] blk_left,
   input logic [15:0] blk_above,
@@ -46,7 +49,7 @@ module trq_pred
     IDLE,
     LOAD,
     SUBST,
-    FILTER,
+    PASS,
     STRONG,
     PROJECT,
     DCSUM,
@@ -84,21 +87,21 @@ module trq_pred
     endcase
   endfunction
 
-  // magnitude of invAngle
-  function automatic logic [12:0] mode_inverse(input logic [5:0] mode);
-    case (mode)
-      6'd11, 6'd25: return 13'd4096;
-      6'd12, 6'd24: return 13'd1638;
-      6'd13, 6'd23: return 13'd910;
-      6'd14, 6'd22: return 13'd630;
-      6'd15, 6'd21: return 13'd482;
-      6'd16, 6'd20: return 13'd390;
-      6'd17, 6'd19: return 13'd315;
+  // magnitude of invAngle for a negative angle
+  function automatic logic [12:0] angle_inverse(input logic signed [6:0] angle);
+    case (angle)
+      -7'sd2: return 13'd4096;
+      -7'sd5: return 13'd1638;
+      -7'sd9: return 13'd910;
+      -7'sd13: return 13'd630;
+      -7'sd17: return 13'd482;
+      -7'sd21: return 13'd390;
+      -7'sd26: return 13'd315;
       default: return 13'd256;
     endcase
   endfunction
 
-  // source of projected sample d in 4x4 and 8x8, a constant for each angle
+  // source of projected sample d in 4x4, a constant for each angle
   function automatic logic [3:0] quick_source(input logic signed [6:0] angle, input int d);
     case (angle)
       -7'sd2: return 4'((d * 4096 + 128) >> 8);
@@ -140,7 +143,10 @@ module trq_pred
   state_t state;
 
   // tu registers
-  tu_desc_t desc_q;
+  logic [11:2] desc_x_q;
+  logic [5:2] desc_y_q;
+  logic [5:0] desc_qp_q;
+  logic desc_pass_q;
   logic [2:0] log2_q;
   logic [5:0] size_q;
   logic [1:0] plane_q;
@@ -155,12 +161,12 @@ module trq_pred
   logic is_mode26_q;
   logic edge_filter_q;
   logic signed [6:0] angle_q;
-  logic [12:0] inverse_q;
+  logic [12:0] inverse;
   logic filter_q;
   logic strong_q;
   logic [4:0] project_count_q;
   logic quick_project_q;
-  logic [2:0] quick_count_q;
+  logic [1:0] quick_count_q;
   logic [15:0] need_left_q;
   logic [15:0] need_above_q;
   logic need_corner_q;
@@ -197,6 +203,7 @@ module trq_pred
   logic [4:0] iss_slot;
 
   assign iss_ready = (state == IDLE);
+  assign inverse = angle_inverse(angle_q);
 
   always_comb begin
     iss_log2 = iss_desc.log2_size;
@@ -278,6 +285,17 @@ module trq_pred
   logic asked_corner_q;
   logic ask_valid_q;
   logic [7:0] ask_addr_q;
+
+  // segment flags held inverted
+  logic [15:0] done_left_n;
+  logic [15:0] done_above_n;
+  logic [15:0] asked_left_n;
+  logic [15:0] asked_above_n;
+
+  assign done_left_q = ~done_left_n;
+  assign done_above_q = ~done_above_n;
+  assign asked_left_q = ~asked_left_n;
+  assign asked_above_q = ~asked_above_n;
 
   logic act_take;
   logic [1:0] act_plane;
@@ -418,61 +436,96 @@ module trq_pred
   assign ref_rd_valid = ask_valid_q;
   assign ref_rd_addr = ask_addr_q;
 
-  // substitution in three groups of segments
-  logic [1:0] group_q;
-  logic [1:0] group_last_q;
-  logic [9:0] carry_q;
-  logic [9:0] boundary [33];
-  logic in_range [33];
-  logic available [33];
-  logic [9:0] fill [33];
-  logic [9:0] group_out [3];
-  logic [32:0] fill_en;
+  // 4x4 substitution in one cycle, in list order from the bottom-left
+  logic [9:0] boundary [14:18];
+  logic available [14:18];
+  logic [9:0] fill [14:18];
+  logic [18:14] fill_en;
 
   always_comb begin
-    for (int q = 0; q < 16; q++) begin
+    logic [9:0] carry;
+    for (int q = 14; q < 16; q++) begin
       boundary[q] = ref_q[CENTER - 1 - 4 * (15 - q)];
-      in_range[q] = (15 - q) < 32'(size_q >> 1);
       available[q] = need_left_q[15 - q];
-      boundary[17 + q] = ref_q[CENTER + 4 + 4 * q];
-      in_range[17 + q] = q < 32'(size_q >> 1);
-      available[17 + q] = need_above_q[q];
+      boundary[17 + q - 14] = ref_q[CENTER + 4 + 4 * (q - 14)];
+      available[17 + q - 14] = need_above_q[q - 14];
     end
     boundary[16] = ref_q[CENTER];
-    in_range[16] = 1'b1;
     available[16] = need_corner_q;
 
-    for (int g = 0; g < 3; g++) begin
-      logic [9:0] carry;
-      carry = (g == 0 || (g == 1 && size_q <= 6'd8)) ? first_value_q : carry_q;
-      for (int q = 11 * g; q < 11 * g + 11; q++) begin
-        fill[q] = carry;
-        fill_en[q] = (state == SUBST) && (group_q == 2'(g)) && in_range[q] && !available[q];
-        if (in_range[q] && available[q]) begin
-          carry = boundary[q];
-        end
+    carry = first_value_q;
+    for (int q = 14; q <= 18; q++) begin
+      fill[q] = carry;
+      fill_en[q] = (state == SUBST) && !available[q];
+      if (available[q]) begin
+        carry = boundary[q];
       end
-      group_out[g] = carry;
     end
   end
 
-  // [1 2 1] filter, 16 positions a cycle
-  logic [2:0] window_q;
-  logic [2:0] window_last_q;
-  logic [2:0] window_first_q;
-  logic [9:0] previous_q;
-  logic [9:0] window_in [18];
-  logic [9:0] filtered [16];
+  // block pass: substitution and the [1 2 1] filter, 16 positions a cycle
+  logic [7:0] pass_left_q;
+  logic pass_started_q;
+  logic [9:0] carry_q;
+  logic [7:0] range_blocks;
+  logic [7:0] work_blocks;
+  logic [2:0] pass_block;
+  logic pass_last;
+  logic [POSITIONS-1:0] position_avail;
+  logic [POSITIONS-1:0] position_in_range;
+  logic [9:0] pass_value [16];
+  logic [9:0] end_value;
+  logic end_write;
   logic [7:0] filter_low;
   logic [7:0] filter_high;
+  logic [7:0] range_low;
+  logic [7:0] range_high;
 
-  // block fetch shared by the filter and stage 2: entry m is position 16 * block + m - 1
+  // block fetch shared by the pass and stage 2: entry m is position 16 * block + m - 1
   logic [3:0] s1_block;
   logic [3:0] fetch_block;
   logic [9:0] fetch [20];
 
   always_comb begin
-    fetch_block = (state == FILTER) ? {1'b0, window_q} : s1_block;
+    range_low = 8'd64 - {1'b0, size_q, 1'b0};
+    range_high = 8'd64 + {1'b0, size_q, 1'b0};
+    filter_low = range_low + 8'd1;
+    filter_high = range_high - 8'd1;
+    for (int p = 0; p < POSITIONS; p++) begin
+      if (p < CENTER) begin
+        position_avail[p] = need_left_q[(CENTER - 1 - p) / 4];
+      end else if (p == CENTER) begin
+        position_avail[p] = need_corner_q;
+      end else begin
+        position_avail[p] = need_above_q[(p - CENTER - 1) / 4];
+      end
+      position_in_range[p] = 8'(p) >= range_low && 8'(p) <= range_high;
+    end
+    for (int b = 0; b < 8; b++) begin
+      range_blocks[b] = 1'b0;
+      work_blocks[b] = 1'b0;
+      for (int m = 0; m < 16; m++) begin
+        if (position_in_range[16 * b + m]) begin
+          range_blocks[b] = 1'b1;
+          if (!position_avail[16 * b + m]) begin
+            work_blocks[b] = 1'b1;
+          end
+        end
+      end
+    end
+
+    // lowest block still to do
+    pass_block = 3'd0;
+    for (int b = 7; b >= 0; b--) begin
+      if (pass_left_q[b]) begin
+        pass_block = 3'(b);
+      end
+    end
+    pass_last = (pass_left_q & ~(8'd1 << pass_block)) == 8'd0;
+  end
+
+  always_comb begin
+    fetch_block = (state == PASS) ? {1'b0, pass_block} : s1_block;
     for (int m = 0; m < 20; m++) begin
       fetch[m] = 10'd0;
       for (int b = 0; b < 9; b++) begin
@@ -481,50 +534,74 @@ module trq_pred
         end
       end
     end
+  end
+
+  // A word already rewritten by the filter is read back as the unfiltered value kept in carry_q; a word
+  // before a skipped block is available, so the line holds it unchanged.
+  logic [9:0] pass_in [18];
+  logic [9:0] filtered [16];
+
+  always_comb begin
+    logic [9:0] carry;
+    logic entry_avail [18];
     for (int m = 0; m < 18; m++) begin
-      window_in[m] = fetch[m];
+      entry_avail[m] = 1'b0;
+      for (int b = 0; b < 8; b++) begin
+        if (pass_block == 3'(b) && 16 * b + m >= 1 && 16 * b + m <= 129) begin
+          entry_avail[m] = position_avail[16 * b + m - 1];
+        end
+      end
+    end
+    if (pass_started_q) begin
+      carry = (entry_avail[0] && !filter_q) ? fetch[0] : carry_q;
+    end else begin
+      carry = entry_avail[0] ? fetch[0] : first_value_q;
+    end
+    pass_in[0] = carry;
+    for (int m = 1; m < 18; m++) begin
+      if (entry_avail[m]) begin
+        carry = fetch[m];
+      end
+      pass_in[m] = carry;
     end
     for (int j = 0; j < 16; j++) begin
       logic signed [11:0] sum;
-      logic [9:0] left_value;
-      left_value = (j == 0 && window_q != window_first_q) ? previous_q : window_in[j];
-      sum = 12'(signed'(left_value)) + 12'(signed'(window_in[j + 1])) * 12'sd2
-            + 12'(signed'(window_in[j + 2])) + 12'sd2;
+      logic [7:0] position;
+      sum = 12'(signed'(pass_in[j])) + 12'(signed'(pass_in[j + 1])) * 12'sd2 + 12'(signed'(pass_in[j + 2]))
+            + 12'sd2;
       filtered[j] = 10'(sum >>> 2);
+      position = {1'b0, pass_block, 4'(j)};
+      pass_value[j] = (filter_q && position >= filter_low && position <= filter_high) ? filtered[j]
+                                                                                   : pass_in[j + 1];
     end
-    filter_low = 8'd65 - {1'b0, size_q, 1'b0};
-    filter_high = 8'd63 + {1'b0, size_q, 1'b0};
+
+    // the last position of a 16x16 or 32x32 line lies past its last block
+    end_value = pass_in[17];
+    end_write = (state == PASS) && size_q >= 6'd16 && {1'b0, pass_block, 4'd0} == range_high - 8'd16;
   end
 
-  // strong smoothing, one sample each side a cycle
-  logic [5:0] strong_step_q;
-  logic [5:0] strong_k;
-  logic signed [15:0] strong_corner;
+  // strong smoothing, four samples each side a cycle
+  logic [3:0] strong_step_q;
+  logic signed [15:0] strong_left_acc_q;
+  logic signed [15:0] strong_above_acc_q;
   logic signed [10:0] strong_left_delta;
   logic signed [10:0] strong_above_delta;
-  logic signed [15:0] strong_left_step_q;
-  logic signed [15:0] strong_above_step_q;
-  logic signed [15:0] strong_left_product;
-  logic signed [15:0] strong_above_product;
-  logic signed [15:0] strong_left_sum;
-  logic signed [15:0] strong_above_sum;
-  logic [9:0] strong_left;
-  logic [9:0] strong_above;
-  logic [11:0] strong_unused;
+  logic signed [15:0] strong_left_sum [LANES];
+  logic signed [15:0] strong_above_sum [LANES];
+  logic signed [15:0] strong_start;
 
   always_comb begin
-    strong_k = strong_step_q + 6'd1;
-    strong_corner = 16'(signed'(ref_q[CENTER]));
-
-    // k times the delta is accumulated over the steps; the weighted sum lies in 16 bits, so it may wrap
+    // the weighted sums lie in 16 bits, so they may wrap
+    strong_start = (16'(signed'(ref_q[CENTER])) <<< 6) + 16'sd32;
     strong_left_delta = 11'(signed'(ref_q[0])) - 11'(signed'(ref_q[CENTER]));
     strong_above_delta = 11'(signed'(ref_q[128])) - 11'(signed'(ref_q[CENTER]));
-    strong_left_product = strong_left_step_q + 16'(strong_left_delta);
-    strong_above_product = strong_above_step_q + 16'(strong_above_delta);
-    strong_left_sum = (strong_corner <<< 6) + strong_left_product + 16'sd32;
-    strong_above_sum = (strong_corner <<< 6) + strong_above_product + 16'sd32;
-    {strong_left, strong_unused[5:0]} = strong_left_sum;
-    {strong_above, strong_unused[11:6]} = strong_above_sum;
+    // the first step starts from the corner as the pass has just left it
+    for (int k = 0; k < LANES; k++) begin
+      strong_left_sum[k] = ((strong_step_q == 4'd0) ? strong_start : strong_left_acc_q)
+                           + 16'(strong_left_delta) * 16'(k + 1);
+      strong_above_sum[k] = ((strong_step_q == 4'd0) ? strong_start : strong_above_acc_q)
+                            + 16'(strong_above_delta) * 16'(k + 1);
+    end
   end
 
   // shared index, window and arithmetic pipeline
@@ -537,7 +614,6 @@ module trq_pred
   logic s1_valid;
   op_t s1_op;
   logic [3:0] s1_offset;
-  logic [4:0] s1_left_y;
   logic [4:0] s1_dest;
   logic [2:0] s1_a_index [LANES];
   logic [2:0] s1_b_index [LANES];
@@ -572,11 +648,14 @@ module trq_pred
 
   logic s3_valid;
   logic signed [17:0] s3_sum [LANES];
+  logic signed [17:0] s3_sum_n [LANES];
   logic [2:0] s3_shift [LANES];
   logic s3_first;
   logic s3_last;
 
   logic signed [15:0] dc_sum_q;
+  logic [9:0] dc_word [LANES];
+  logic dc_add;
   logic [9:0] dc_q;
   logic [9:0] top_right;
   logic [9:0] bottom_left;
@@ -585,16 +664,15 @@ module trq_pred
   logic small_dc_q;
   logic direct_after_load;
   logic direct_after_subst;
+  logic direct_after_pass;
 
-  // the dc value of 4x4 and 8x8 blocks and the planar corners come straight from the line
+  // the dc value of 4x4 blocks and the planar corners come straight from the line
   always_comb begin
-    small_sum = 16'(size_q);
-    for (int i = 0; i < 8; i++) begin
-      if (i < 4 || size_q == 6'd8) begin
-        small_sum = small_sum + 16'(signed'(ref_q[CENTER + 1 + i])) + 16'(signed'(ref_q[CENTER - 1 - i]));
-      end
+    small_sum = 16'sd4;
+    for (int i = 0; i < 4; i++) begin
+      small_sum = small_sum + 16'(signed'(ref_q[CENTER + 1 + i])) + 16'(signed'(ref_q[CENTER - 1 - i]));
     end
-    small_dc = (size_q == 6'd8) ? 10'(small_sum >>> 4) : 10'(small_sum >>> 3);
+    small_dc = 10'(small_sum >>> 3);
     case (log2_q)
       3'd2: begin
         top_right = ref_q[CENTER + 5];
@@ -613,11 +691,27 @@ module trq_pred
         bottom_left = ref_q[CENTER - 33];
       end
     endcase
-    direct_after_subst = !strong_q && !filter_q && project_count_q == 5'd0 && !(is_dc_q && !small_dc_q);
+    direct_after_pass = !strong_q && project_count_q == 5'd0 && !(is_dc_q && !small_dc_q);
+    direct_after_subst = direct_after_pass && !filter_q;
     direct_after_load = direct_after_subst && !any_missing_q;
   end
 
   assign advance = !pred_valid || pred_ready;
+
+  // dc terms: a loaded word once, or the window in the sum steps
+  always_comb begin
+    logic dc_load;
+    dc_load = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      if (6'(i) < (size_q >> 2) && (load_above[i] && !done_above_q[i] || load_left[i] && !done_left_q[i])) begin
+        dc_load = 1'b1;
+      end
+    end
+    for (int k = 0; k < LANES; k++) begin
+      dc_word[k] = (state == LOAD) ? act_sample[k] : s2_a[k];
+    end
+    dc_add = (state == LOAD) ? is_dc_q && !any_missing_q && dc_load : s2_valid && s2_op == OP_DCSUM && advance;
+  end
 
   // stage 1: indices
   logic [4:0] next_x0;
@@ -676,7 +770,8 @@ module trq_pred
     issue_project = (state == PROJECT) && advance;
     issue_dcsum = (state == DCSUM) && advance;
     issue_predict = advance && (state == PREDICT || state == LOAD && load_complete && direct_after_load
-                                || state == SUBST && group_q == group_last_q && direct_after_subst);
+                                || state == SUBST && direct_after_subst
+                                || state == PASS && pass_last && direct_after_pass);
   end
 
   always_ff @(posedge clk) begin
@@ -693,7 +788,6 @@ module trq_pred
       s1_last <= (beat_q == beat_last_q);
       s1_x0 <= next_x0;
       s1_y <= next_y;
-      s1_left_y <= next_y;
       s1_dest <= project_distance;
       s1_block <= low_fetch[7:4];
       s1_offset <= low_fetch[3:0];
@@ -740,7 +834,7 @@ module trq_pred
     end
     left_sample = 10'd0;
     for (int y = 0; y < 32; y++) begin
-      if (s1_left_y == 5'(y)) begin
+      if (s1_y == 5'(y)) begin
         left_sample = ref_q[CENTER - 1 - y];
       end
     end
@@ -791,17 +885,21 @@ module trq_pred
     end
   end
 
-  // Planar is written as (N-1-y)*a plus a term shared by the lanes, so every mode needs one product a lane:
-  // planar (N-1-y)*a, angular f*(b-a), the dc edges 2 or 3 times dc and the mode 10 and 26 edges a - c or
-  // l - c, halved by the shift.
+  // Planar is written as (N-1-y)*(a-bl) plus a term shared by the lanes, so every mode needs one product a
+  // lane: planar (N-1-y)*(a-bl), angular f*(b-a), the dc edges 2 or 3 times dc and the mode 10 and 26 edges
+  // a - c or l - c, halved by the shift. The shared term N*(l+bl+1) + (x0+1)*(tr-l) takes x0 as a multiple
+  // of 4, so it needs no multiplier.
   logic signed [10:0] planar_delta;
+  logic signed [15:0] planar_group;
   logic signed [17:0] planar_shared;
   logic signed [17:0] planar_step [LANES];
 
   always_comb begin
     planar_delta = 11'(signed'(s2_top_right)) - 11'(signed'(s2_left));
-    planar_shared = (18'(signed'(s2_left)) <<< s2_log2) + 18'(signed'({1'b0, 6'(s2_x0) + 6'd1}) * planar_delta)
-                    + 18'(signed'({1'b0, 6'(s2_y) + 6'd1}) * signed'(s2_bottom_left)) + 18'(s2_size);
+    planar_group = (s2_x0[2] ? 16'(planar_delta) : 16'sd0) + (s2_x0[3] ? (16'(planar_delta) <<< 1) : 16'sd0)
+                   + (s2_x0[4] ? (16'(planar_delta) <<< 2) : 16'sd0);
+    planar_shared = ((18'(signed'(s2_left)) + 18'(signed'(s2_bottom_left)) + 18'sd1) <<< s2_log2)
+                    + (18'(planar_group) <<< 2) + 18'(planar_delta);
     planar_step[0] = 18'sd0;
     planar_step[1] = 18'(planar_delta);
     planar_step[2] = 18'(planar_delta) <<< 1;
@@ -838,6 +936,7 @@ module trq_pred
         rounding = 18'sd0;
         shift = 3'd0;
         if (s2_planar) begin
+          subtrahend = 11'(signed'(s2_bottom_left));
           weight = 5'(s2_size - 6'd1) - s2_y;
           base = planar_shared;
           extra = planar_step[j];
@@ -874,7 +973,7 @@ module trq_pred
           shift = 3'd5;
         end
         difference = minuend - subtrahend;
-        s3_sum[j] <= 18'(signed'({1'b0, weight})) * 18'(difference) + base + extra + rounding;
+        s3_sum_n[j] <= ~(18'(signed'({1'b0, weight})) * 18'(difference) + base + extra + rounding);
         s3_shift[j] <= shift;
       end
     end
@@ -882,8 +981,35 @@ module trq_pred
 
   // stage 4: shift and clip
   logic [9:0] pred_lane [LANES];
+  logic [9:0] pred_lane_n [LANES];
+
+  // the sums and the output lanes are held inverted, which the adders and the clip absorb
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      s3_sum[j] = ~s3_sum_n[j];
+      pred_lane[j] = ~pred_lane_n[j];
+    end
+  end
+
+  logic [1:0] out_plane_q;
+  logic [2:0] out_log2_q;
+  logic [11:2] out_x_q;
+  logic [5:2] out_y_q;
+  logic [5:0] out_qp_q;
+  logic out_pass_q;
 
   assign pred_data = {pred_lane[3], pred_lane[2], pred_lane[1], pred_lane[0]};
+
+  // only the fields that the forward transform reads are carried
+  always_comb begin
+    pred_desc = '0;
+    pred_desc.plane = out_plane_q;
+    pred_desc.log2_size = out_log2_q;
+    pred_desc.x[11:2] = out_x_q;
+    pred_desc.y[5:2] = out_y_q;
+    pred_desc.qp_out = out_qp_q;
+    pred_desc.pass = out_pass_q;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -898,62 +1024,66 @@ module trq_pred
       pred_first <= s3_first;
       pred_last <= s3_last;
       if (s3_first) begin
-        pred_desc <= desc_q;
+        out_plane_q <= plane_q;
+        out_log2_q <= log2_q;
+        out_x_q <= desc_x_q;
+        out_y_q <= desc_y_q;
+        out_qp_q <= desc_qp_q;
+        out_pass_q <= desc_pass_q;
       end
       for (int j = 0; j < LANES; j++) begin
         logic signed [17:0] value;
         value = s3_sum[j] >>> s3_shift[j];
         if (value > 18'sd511) begin
-          pred_lane[j] <= 10'sd511;
+          pred_lane_n[j] <= -10'sd512;
         end else if (value < -18'sd512) begin
-          pred_lane[j] <= -10'sd512;
+          pred_lane_n[j] <= 10'sd511;
         end else begin
-          pred_lane[j] <= 10'(value);
+          pred_lane_n[j] <= ~10'(value);
         end
       end
     end
   end
 
-  // serial writes: strong smoothing on both sides, projection on one
-  logic serial_left_en;
-  logic serial_above_en;
-  logic [5:0] serial_index;
-  logic [9:0] serial_left_data;
-  logic [9:0] serial_above_data;
+  // four-sample words: loads, strong smoothing and projection
+  logic [9:0] word_left [LANES];
+  logic [9:0] word_above [LANES];
+  logic project_write;
 
   always_comb begin
-    serial_left_en = (state == STRONG);
-    serial_above_en = (state == STRONG);
-    serial_index = strong_k;
-    serial_left_data = strong_left;
-    serial_above_data = strong_above;
     // A stalled projection step writes its value again, which leaves the line unchanged. Leaving the stall
     // out keeps pred_ready off the line's clock enables.
-    if (s2_valid && s2_op == OP_PROJECT) begin
-      serial_left_en = is_vertical_q;
-      serial_above_en = !is_vertical_q;
-      serial_index = {1'b0, s2_dest};
-      serial_left_data = s2_a[0];
-      serial_above_data = s2_a[0];
+    project_write = s2_valid && s2_op == OP_PROJECT;
+    for (int k = 0; k < LANES; k++) begin
+      if (state == STRONG) begin
+        word_left[k] = strong_left_sum[k][15:6];
+        word_above[k] = strong_above_sum[k][15:6];
+      end else if (state == LOAD) begin
+        word_left[k] = act_sample[k];
+        word_above[k] = act_sample[k];
+      end else begin
+        word_left[k] = s2_a[0];
+        word_above[k] = s2_a[0];
+      end
     end
   end
 
-  // 4x4 and 8x8 take one preparation cycle for substitution and projection together, so a
-  // dependent tu always reaches its first beat in the same number of cycles
-  logic [9:0] quick_side [8];
-  logic [9:0] quick_value [6];
+  // 4x4 takes one preparation cycle for substitution and projection together, so a dependent tu always
+  // reaches its first beat in the same number of cycles
+  logic [9:0] quick_side [4];
+  logic [9:0] quick_value [3];
 
   always_comb begin
-    for (int m = 1; m <= 8; m++) begin
+    for (int m = 1; m <= 4; m++) begin
       if (is_vertical_q) begin
-        quick_side[m - 1] = fill_en[15 - (m - 1) / 4] ? fill[15 - (m - 1) / 4] : ref_q[CENTER - m];
+        quick_side[m - 1] = fill_en[15] ? fill[15] : ref_q[CENTER - m];
       end else begin
-        quick_side[m - 1] = fill_en[17 + (m - 1) / 4] ? fill[17 + (m - 1) / 4] : ref_q[CENTER + m];
+        quick_side[m - 1] = fill_en[17] ? fill[17] : ref_q[CENTER + m];
       end
     end
-    for (int d = 0; d < 6; d++) begin
+    for (int d = 0; d < 3; d++) begin
       quick_value[d] = quick_side[0];
-      for (int m = 1; m <= 8; m++) begin
+      for (int m = 1; m <= 4; m++) begin
         if (quick_source(angle_q, d + 1) == 4'(m)) begin
           quick_value[d] = quick_side[m - 1];
         end
@@ -962,78 +1092,93 @@ module trq_pred
   end
 
   // reference line writes
-  // Loads and the filter reach a position through its side's lane bus, substitution and the serial
-  // writes through its segment's value, so each position selects between two sources only.
+  // Every write reaches a position through its side's lane bus, so a position has no multiplexer of its
+  // own. Lane j carries position 16 * b + j of block b on each side.
   logic [9:0] lane_left [16];
   logic [9:0] lane_above [16];
-  logic [9:0] segment_value [33];
+  logic [9:0] corner_value;
   logic [POSITIONS-1:0] lane_en;
-  logic [POSITIONS-1:0] segment_en;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      lane_left[j] = (state == FILTER) ? filtered[j] : act_sample[(3 - j) & 3];
-      lane_above[j] = (state == FILTER) ? filtered[j] : act_sample[(j + 3) & 3];
-    end
-    for (int d = 1; d <= 6; d++) begin
-      if (state == SUBST && quick_project_q) begin
-        lane_left[16 - d] = quick_value[d - 1];
-        lane_above[d] = quick_value[d - 1];
-      end
-    end
-    for (int q = 0; q < 33; q++) begin
-      if (state == SUBST || q == 16) begin
-        segment_value[q] = fill[q];
+      if (state == PASS) begin
+        lane_left[j] = pass_value[j];
+        lane_above[j] = pass_value[j];
+      end else if (state == SUBST) begin
+        lane_left[j] = (j >= 12) ? fill[15] : fill[14];
+        lane_above[j] = (j >= 1 && j <= 4) ? fill[17] : fill[18];
       end else begin
-        segment_value[q] = (q < 16) ? serial_left_data : serial_above_data;
+        lane_left[j] = word_left[(3 - j) & 3];
+        lane_above[j] = word_above[(j + 3) & 3];
       end
     end
-
-    lane_en = '0;
-    segment_en = '0;
-    for (int i = 0; i < 16; i++) begin
-      for (int k = 0; k < LANES; k++) begin
-        lane_en[CENTER + 1 + 4 * i + k] = load_above[i];
-        lane_en[CENTER - 1 - 4 * i - k] = load_left[i];
-        segment_en[CENTER + 1 + 4 * i + k] = fill_en[17 + i];
-        segment_en[CENTER - 1 - 4 * i - k] = fill_en[15 - i];
-      end
-    end
-    lane_en[CENTER] = load_corner;
-    if (state == SUBST && quick_project_q) begin
-      for (int d = 1; d <= 6; d++) begin
-        if (3'(d) <= quick_count_q) begin
-          lane_en[CENTER - d] = is_vertical_q;
-          lane_en[CENTER + d] = !is_vertical_q;
+    // projected samples of 4x4 take their lanes from the fill of the side they land on
+    for (int d = 1; d <= 3; d++) begin
+      if (state == SUBST && quick_project_q && 2'(d) <= quick_count_q) begin
+        if (is_vertical_q) begin
+          lane_left[16 - d] = quick_value[d - 1];
+        end else begin
+          lane_above[d] = quick_value[d - 1];
         end
       end
     end
-    segment_en[CENTER] = fill_en[16];
-    if (state == FILTER) begin
-      for (int p = 1; p < POSITIONS - 1; p++) begin
-        if (window_q == 3'(p / 16) && 8'(p) >= filter_low && 8'(p) <= filter_high) begin
+    if (state == PASS) begin
+      corner_value = pass_value[0];
+    end else if (state == SUBST) begin
+      corner_value = fill[16];
+    end else begin
+      corner_value = act_sample[0];
+    end
+
+    lane_en = '0;
+    for (int i = 0; i < 16; i++) begin
+      for (int k = 0; k < LANES; k++) begin
+        lane_en[CENTER + 1 + 4 * i + k] = load_above[i]
+                                          || (state == STRONG && strong_step_q == 4'(i))
+                                          || (project_write && !is_vertical_q && {1'b0, s2_dest} == 6'(1 + 4 * i + k));
+        lane_en[CENTER - 1 - 4 * i - k] = load_left[i]
+                                          || (state == STRONG && strong_step_q == 4'(i))
+                                          || (project_write && is_vertical_q && {1'b0, s2_dest} == 6'(1 + 4 * i + k));
+      end
+    end
+    for (int i = 0; i < 2; i++) begin
+      for (int k = 0; k < LANES; k++) begin
+        lane_en[CENTER + 1 + 4 * i + k] = lane_en[CENTER + 1 + 4 * i + k] || fill_en[17 + i];
+        lane_en[CENTER - 1 - 4 * i - k] = lane_en[CENTER - 1 - 4 * i - k] || fill_en[15 - i];
+      end
+    end
+    lane_en[CENTER] = load_corner || fill_en[16];
+    if (state == SUBST && quick_project_q) begin
+      for (int d = 1; d <= 3; d++) begin
+        if (2'(d) <= quick_count_q) begin
+          lane_en[CENTER - d] = lane_en[CENTER - d] || is_vertical_q;
+          lane_en[CENTER + d] = lane_en[CENTER + d] || !is_vertical_q;
+        end
+      end
+    end
+    if (state == PASS) begin
+      for (int p = 0; p < POSITIONS - 1; p++) begin
+        if (pass_block == 3'(p / 16) && position_in_range[p]) begin
           lane_en[p] = 1'b1;
         end
       end
     end
-    for (int k = 1; k < 64; k++) begin
-      if (serial_index == 6'(k)) begin
-        segment_en[CENTER - k] = segment_en[CENTER - k] || serial_left_en;
-        segment_en[CENTER + k] = segment_en[CENTER + k] || serial_above_en;
-      end
+    if (end_write) begin
+      lane_en[CENTER + 32] = lane_en[CENTER + 32] || size_q == 6'd16;
+      lane_en[CENTER + 64] = 1'b1;
     end
 
     for (int p = 0; p < POSITIONS; p++) begin
       if (p < CENTER) begin
-        ref_d[p] = lane_en[p] ? lane_left[p % 16] : segment_value[15 - (CENTER - 1 - p) / 4];
-      end else if (p > CENTER) begin
-        ref_d[p] = lane_en[p] ? lane_above[p % 16] : segment_value[17 + (p - CENTER - 1) / 4];
-      end else if (lane_en[p]) begin
-        ref_d[p] = (state == FILTER) ? filtered[0] : act_sample[0];
+        ref_d[p] = lane_left[p % 16];
+      end else if (p == CENTER) begin
+        ref_d[p] = corner_value;
+      end else if ((p == CENTER + 32 || p == CENTER + 64) && end_write) begin
+        ref_d[p] = end_value;
       end else begin
-        ref_d[p] = segment_value[16];
+        ref_d[p] = lane_above[p % 16];
       end
-      ref_en[p] = lane_en[p] || segment_en[p];
+      ref_en[p] = lane_en[p];
     end
   end
 
@@ -1060,6 +1205,7 @@ module trq_pred
 
   // phase control
   logic [9:0] save_value;
+  state_t after_pass;
 
   always_comb begin
     case (log2_q)
@@ -1071,6 +1217,18 @@ module trq_pred
   end
 
   assign refs_save = save_value;
+
+  always_comb begin
+    if (strong_q) begin
+      after_pass = STRONG;
+    end else if (project_count_q != 5'd0) begin
+      after_pass = PROJECT;
+    end else if (is_dc_q && !small_dc_q) begin
+      after_pass = DCSUM;
+    end else begin
+      after_pass = PREDICT;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1090,17 +1248,14 @@ module trq_pred
             refs_done <= 1'b1;
             ask_valid_q <= 1'b0;
             if (any_missing_q) begin
-              state <= SUBST;
-            end else if (strong_q) begin
-              state <= STRONG;
+              state <= (size_q == 6'd4) ? SUBST : PASS;
             end else if (filter_q) begin
-              state <= FILTER;
-            end else if (project_count_q != 5'd0) begin
-              state <= PROJECT;
-            end else if (is_dc_q && !small_dc_q) begin
-              state <= DCSUM;
-            end else begin
+              state <= PASS;
+            end else if (is_dc_q) begin
+              // dc_q follows the last load a cycle later, so the first beat issues from PREDICT
               state <= PREDICT;
+            end else begin
+              state <= after_pass;
             end
           end else if (ask_load) begin
             ask_valid_q <= pick_valid;
@@ -1108,36 +1263,16 @@ module trq_pred
           end
         end
         SUBST: begin
-          if (group_q == group_last_q) begin
-            if (strong_q) begin
-              state <= STRONG;
-            end else if (filter_q) begin
-              state <= FILTER;
-            end else if (project_count_q != 5'd0) begin
-              state <= PROJECT;
-            end else if (is_dc_q && !small_dc_q) begin
-              state <= DCSUM;
-            end else begin
-              state <= PREDICT;
-            end
-          end
+          state <= filter_q ? PASS : after_pass;
         end
-        FILTER: begin
-          if (window_q == window_last_q) begin
-            if (project_count_q != 5'd0) begin
-              state <= PROJECT;
-            end else begin
-              state <= PREDICT;
-            end
+        PASS: begin
+          if (pass_last) begin
+            state <= after_pass;
           end
         end
         STRONG: begin
-          if (strong_step_q == 6'd62) begin
-            if (project_count_q != 5'd0) begin
-              state <= PROJECT;
-            end else begin
-              state <= PREDICT;
-            end
+          if (strong_step_q == 4'd15) begin
+            state <= (project_count_q != 5'd0) ? PROJECT : PREDICT;
           end
         end
         PROJECT: begin
@@ -1175,7 +1310,10 @@ module trq_pred
   // issue capture and per-phase counters
   always_ff @(posedge clk) begin
     if (state == IDLE && iss_valid) begin
-      desc_q <= iss_desc;
+      desc_x_q <= iss_desc.x[11:2];
+      desc_y_q <= iss_desc.y[5:2];
+      desc_qp_q <= iss_desc.qp_out;
+      desc_pass_q <= iss_desc.pass;
       log2_q <= iss_log2;
       size_q <= 6'd1 << iss_log2;
       plane_q <= iss_desc.plane;
@@ -1189,39 +1327,38 @@ module trq_pred
       end
       is_planar_q <= (iss_mode == 6'd0);
       is_dc_q <= (iss_mode == 6'd1);
-      small_dc_q <= (iss_mode == 6'd1) && iss_log2 <= 3'd3;
+      small_dc_q <= (iss_mode == 6'd1) && iss_log2 == 3'd2;
       is_vertical_q <= (iss_mode >= 6'd18);
       is_mode10_q <= (iss_mode == 6'd10);
       is_mode26_q <= (iss_mode == 6'd26);
       edge_filter_q <= iss_luma && iss_log2 != 3'd5;
       angle_q <= iss_angle;
-      inverse_q <= mode_inverse(iss_mode);
       strong_q <= iss_filter && iss_desc.strong_smooth && iss_log2 == 3'd5;
       filter_q <= iss_filter && !(iss_desc.strong_smooth && iss_log2 == 3'd5);
-      project_count_q <= (iss_log2 <= 3'd3) ? 5'd0 : iss_project;
-      quick_project_q <= (iss_log2 <= 3'd3) && iss_project != 5'd0;
-      quick_count_q <= 3'(iss_project);
+      project_count_q <= (iss_log2 == 3'd2) ? 5'd0 : iss_project;
+      quick_project_q <= (iss_log2 == 3'd2) && iss_project != 5'd0;
+      quick_count_q <= 2'(iss_project);
       need_left_q <= iss_need_left;
       need_above_q <= iss_need_above;
       need_corner_q <= iss_desc.avail_corner;
       first_q <= iss_first;
-      any_missing_q <= iss_missing || iss_log2 <= 3'd3;
-      done_left_q <= 16'd0;
-      done_above_q <= 16'd0;
+      any_missing_q <= iss_missing || iss_log2 == 3'd2;
+      done_left_n <= 16'hffff;
+      done_above_n <= 16'hffff;
       done_corner_q <= 1'b0;
-      asked_left_q <= 16'd0;
-      asked_above_q <= 16'd0;
+      asked_left_n <= 16'hffff;
+      asked_above_n <= 16'hffff;
       asked_corner_q <= 1'b0;
       first_value_q <= 10'd0;
     end
 
     if (state == LOAD) begin
-      done_left_q <= done_left_q | load_left;
-      done_above_q <= done_above_q | load_above;
+      done_left_n <= ~(done_left_q | load_left);
+      done_above_n <= ~(done_above_q | load_above);
       done_corner_q <= done_corner_q | load_corner;
       if (ask_load && pick_valid) begin
-        asked_left_q <= asked_left_q | pick_left;
-        asked_above_q <= asked_above_q | pick_above;
+        asked_left_n <= ~(asked_left_q | pick_left);
+        asked_above_n <= ~(asked_above_q | pick_above);
         asked_corner_q <= asked_corner_q | pick_corner;
       end
       for (int i = 0; i < 16; i++) begin
@@ -1235,39 +1372,31 @@ module trq_pred
       if (load_corner && first_q == 6'd16) begin
         first_value_q <= act_sample[0];
       end
-      group_q <= (size_q <= 6'd8) ? 2'd1 : 2'd0;
-      group_last_q <= (size_q <= 6'd8) ? 2'd1 : 2'd2;
     end
 
-    if (state == SUBST) begin
-      group_q <= group_q + 2'd1;
-      carry_q <= (group_q == 2'd0) ? group_out[0] : (group_q == 2'd1) ? group_out[1] : group_out[2];
-    end
-
-    window_first_q <= 3'((filter_low) >> 4);
-    if (state != FILTER) begin
-      window_q <= 3'(filter_low >> 4);
-      window_last_q <= 3'(filter_high >> 4);
+    // blocks of the pass, lowest first
+    if (state == PASS) begin
+      pass_left_q <= pass_left_q & ~(8'd1 << pass_block);
+      pass_started_q <= 1'b1;
+      carry_q <= pass_in[16];
     end else begin
-      window_q <= window_q + 3'd1;
-      previous_q <= window_in[16];
+      pass_left_q <= filter_q ? range_blocks : work_blocks;
+      pass_started_q <= 1'b0;
     end
 
     if (state != STRONG) begin
-      strong_step_q <= 6'd0;
-      strong_left_step_q <= 16'sd0;
-      strong_above_step_q <= 16'sd0;
+      strong_step_q <= 4'd0;
     end else begin
-      strong_step_q <= strong_step_q + 6'd1;
-      strong_left_step_q <= strong_left_product;
-      strong_above_step_q <= strong_above_product;
+      strong_step_q <= strong_step_q + 4'd1;
+      strong_left_acc_q <= strong_left_sum[LANES - 1];
+      strong_above_acc_q <= strong_above_sum[LANES - 1];
     end
 
     // distance times the inverse angle plus the rounding, one step of the distance a projected sample
     if (state != PROJECT) begin
-      project_sum_q <= 18'(inverse_q) + 18'd128;
+      project_sum_q <= 18'(inverse) + 18'd128;
     end else if (advance) begin
-      project_sum_q <= project_sum_q + 18'(inverse_q);
+      project_sum_q <= project_sum_q + 18'(inverse);
     end
 
     if (state == PROJECT || state == DCSUM) begin
@@ -1285,12 +1414,12 @@ module trq_pred
       beat_q <= beat_q + 9'd1;
     end
 
-    // dc sum over the 2N references next to the block
+    // dc sum over the 2N references next to the block, taken from the loads when none is missing
     if (state == IDLE) begin
       dc_sum_q <= 16'sd0;
-    end else if (s2_valid && s2_op == OP_DCSUM && advance) begin
-      dc_sum_q <= dc_sum_q + 16'(signed'(s2_a[0])) + 16'(signed'(s2_a[1])) + 16'(signed'(s2_a[2]))
-                  + 16'(signed'(s2_a[3]));
+    end else if (dc_add) begin
+      dc_sum_q <= dc_sum_q + 16'(signed'(dc_word[0])) + 16'(signed'(dc_word[1])) + 16'(signed'(dc_word[2]))
+                  + 16'(signed'(dc_word[3]));
     end
     dc_q <= 10'((dc_sum_q + 16'(size_q)) >>> (log2_q + 3'd1));
   end

@@ -42,10 +42,15 @@ reason = "outside resets, asserted and released at any time, sampled by the rese
 scheme = "other"
 from = ["rst_n", "in_rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers while the chains shift"
+reason = "test_mode bypasses the core reset synchronizers while the chains shift, and the tester holds both resets inactive"
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis, and the RTL ties scan_out low"
+
+# each transform on 32x32 luma and 16x16 chroma (design review R4)
+[[goal]]
+figure = "bench_transform_rate"
+min = 1.9

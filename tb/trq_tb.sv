@@ -348,14 +348,19 @@ module trq_tb;
     input_hold = 1'b0;
   endtask
 
+  // The write side leaves reset only after rd_rst has fallen and crossed into in_clk, so
+  // in_ready must stay low for two clk cycles of reset synchronizer (none while test_mode
+  // bypasses it) and two in_clk cycles after the release, less 0.1 ns for coinciding edges.
   task automatic reset_release(real low_ns = 14.0, real stagger = 0.0);
     real released_at;
+    real earliest_rise;
     if ($realtime - reset_asserted_at < low_ns) #(low_ns - ($realtime - reset_asserted_at));
     #(real'(pick(500)) / 1000.0);
     rst_n = 1'b1;
     if (stagger > 0.0) #(stagger);
     in_rst_n = 1'b1;
     released_at = $realtime;
+    earliest_rise = released_at + (test_mode ? 0.0 : 2.0 * clk_period) + 2.0 * IN_CLK_PERIOD - 0.1;
     in_reset_window = 1'b0;
     out_reset_window = 1'b0;
     core_reset_active = 1'b0;
@@ -364,7 +369,13 @@ module trq_tb;
     forever begin
       @(posedge in_clk);
       #0.05;
-      if (in_ready === 1'b1) break;
+      if (in_ready === 1'b1) begin
+        if ($realtime - 0.05 < earliest_rise) begin
+          fail($sformatf("in_ready rose %0.3f ns after reset release, before the read side can have left reset",
+                         $realtime - 0.05 - released_at));
+        end
+        break;
+      end
       if ($realtime - released_at > 10.0 + IN_CLK_PERIOD) begin
         fail("in_ready did not rise within 10 ns of reset release");
         break;
@@ -511,7 +522,6 @@ module trq_tb;
 
   task automatic run_xform_rate();
     longint samples;
-    real measured;
     stim.config_record(4, 2, 2);
     stim.leaf32_pct = 100;
     stim.isolated = 1;
@@ -521,10 +531,8 @@ module trq_tb;
     samples = stim.planned_samples();
     stim.emit();
     drain();
-    measured = rate(samples);
     $display("32x32 luma and 16x16 chroma: %0d samples in %0d cycles", samples, last_out_cycle - first_accept_cycle);
-    $display("FIGURE large_rate %0.3f", measured);
-    if (measured < 1.9) fail($sformatf("rate %0.3f on 32x32 and 16x16 TUs is below 1.9 samples per cycle", measured));
+    $display("FIGURE transform_rate %0.3f", rate(samples));
   endtask
 
   task automatic run_edges();
@@ -744,6 +752,35 @@ module trq_tb;
     drain();
   endtask
 
+  // A configuration record with its ignored bits 0 whose fields, read as a TU header,
+  // name a legal 4x4 luma TU at (4,0) with no references: delta_y 8 gives plane 0 and
+  // log2_size 2, and delta_cb 1 gives x = 4. Such a TU would write its rebuilt error of 0
+  // over the right column that the TU at (8,0) predicts from in mode 10. The TUs before
+  // it go from qp 10 to 34, so that column holds a large error.
+  task automatic config_as_header();
+    tu_fields_t tu;
+    stim.config_pct = 0;
+    stim.config_record(24, 2, 2);
+    stim.picture_start(64, 64, 32);
+    for (int q = 0; q < 4; q++) begin
+      tu = stim.plan_tu(0, 2, (q % 2) * 4, (q / 2) * 4, q == 1 ? 26 : 1, 10);
+      tu.pass = 1'b0;
+      tu.level_kind = LEVELS_DENSE;
+      stim.plan(tu);
+    end
+    stim.emit();
+    stim.junk = 1'b0;
+    stim.config_record(8, 1, 0);
+    stim.junk = 1'b1;
+    for (int q = 0; q < 4; q++) begin
+      tu = stim.plan_tu(0, 2, 8 + (q % 2) * 4, (q / 2) * 4, q == 0 ? 10 : 1, 10);
+      tu.pass = 1'b0;
+      stim.plan(tu);
+    end
+    stim.emit();
+    drain();
+  endtask
+
   task automatic run_config();
     stim.config_record(5, 3, 3);
     stim.picture_start(128, 64, 20);
@@ -794,6 +831,7 @@ module trq_tb;
     drain();
 
     clip_case();
+    config_as_header();
 
     // the configuration is lost with rst_n and is sent again before the picture start
     reset_assert(1'b1, 1'b0);
