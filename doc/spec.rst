@@ -257,9 +257,10 @@ Every cell that is not inferred is behind a wrapper: ``trq_sram_256x128`` and
 The parameter ``TRANSFORM_WIDTH`` (W, samples per cycle of each 1-D transform
 engine) is set on ``trq``, ``trq_fwd_xform``, ``trq_inv_xform`` and ``trq_pred``. It
 is 4 by default and may be 4 to 6, and the rates below hold across that range. The
-transpose word holds 4 samples and the requantizer has 2 lanes, so a W above 4 speeds
-only the register-held 4x4 passes. The first synthesis counts cells at W = 4, and W
-is raised only where a wider engine shortens a measured figure.
+transpose word holds 4 samples and the requantizer has 2 lanes, so a W above 4 could
+speed up only the register-held 4x4 passes. The RTL therefore builds both engines and
+the predictor for 4 samples per cycle whatever the value. The first synthesis counts
+cells at W = 4, and W is raised only where a wider engine shortens a measured figure.
 
 Pipeline
 ========
@@ -333,6 +334,92 @@ levels are written into the ring as their beats arrive, and the completion entry
 record is complete or known to be bad. The requantizer waits for that entry before
 it reads the TU's levels, and takes every level as 0 when the bad bit is set. Pack
 drops the beats of a bad TU.
+
+Transforms
+----------
+
+Each transform has one engine of four lanes in two lane pairs, the low pair and the
+high pair. A lane multiplies its taps by 8-bit coefficients, adds each group of four
+products in the stage that multiplies, and adds the groups in the next stage, so it
+makes one output a cycle. The rounding, shift and sat16 of Step 4 or Step 6 follow
+the lane sum. With both passes issuing, the engine gives 2 samples a cycle to the
+second pass of TU k and 2 to the first pass of TU k+1.
+
+In the forward transform, the gather holds element k of a vector at position k below
+N/2 and at 16 + N-1-k from N/2 on, so that positions k and 16 + k hold a mirrored
+pair. The odd lane has 16 taps on the differences x[k] - x[N-1-k] and makes the odd
+outputs. The even half e[k] = x[k] + x[N-1-k] is split once more, so the even lane
+has 8 taps, on e[k] + e[N/2-1-k] for outputs 4m and on e[k] - e[N/2-1-k] for outputs
+4m + 2. A lane pair thus makes outputs 2p and 2p + 1 in one cycle. The second pass
+(columns of T1) runs on the low pair only, at 2 coefficients a cycle, which is the
+requantizer's rate. The first pass (rows of P) runs on the high pair in cycles in
+which the second pass issues, and on both pairs, at 4 samples a cycle, in the others.
+The high pair serves the first pass alone, so its operands have 12 bits on the even
+lane and 11 bits on the odd lane.
+
+In the inverse transform, the gather holds the even elements of a vector at position
+k/2 and the odd ones at 16 + (k-1)/2. The even lane has 16 taps on the even elements
+and makes E, the odd lane has 16 taps on the odd elements and makes O, and the pair
+makes out[q] = E + O and out[N-1-q] = E - O in one cycle. When both passes issue, the
+second pass (rows of G) takes the low pair and the first pass (columns of D) the high
+pair. A lone pass takes both pairs and makes 4 samples a cycle. The second pass
+writes each row into one of two row buffers of 32 samples. The low half of a row
+leaves in 4-sample beats as its pairs come in, and the high half after the last pair.
+
+First-pass results go to the transpose memory as 4-sample words, through a write
+queue of 4 words in the forward transform and 5 in the inverse. The forward
+transform's second pass fills a queue of 5 beats ahead of its output register, and
+each transform holds the descriptors of up to 4 TUs. A pass issues only when the
+queue behind it has room for every result already in flight, and the inverse starts
+a second-pass row only when a row buffer is free.
+
+4x4 TUs do not use the transpose memory, since the chain budget has no room for a
+memory round trip. In block mode each group of four taps makes a whole 4-point
+output, and a 4x4 TU starts only when no other TU is in the engine.
+
+In the forward transform the first pass of a 4x4 block runs on both lane pairs as
+soon as row 2 is in, with rows 0 and 1 on the odd lanes and row 2 on the even lanes.
+Row 3 follows on the even lanes in the cycle in which its beat arrives, read around
+the gather. The intermediate block goes straight into the second-pass operand
+registers, and the columns take four steps on the low lane pair. The first two F
+beats can be loaded into the output register straight from the engine.
+
+In the inverse transform a 4x4 block is gathered twice, at positions 0 and 16, so
+that the even and the odd lanes both see it, and it starts in the cycle in which its
+last beat arrives. Both passes run on both lane pairs from the first-pass operand
+registers, lane k making output k of every column and then of every row, one output
+for each group of four taps. The first-pass results are loaded back into those
+registers as soon as their partial sums are formed, so the second-pass operand
+registers load only from the transpose memory. The first R beat can be loaded into
+the output register straight from the engine.
+
+.. list-table:: 4x4 luma latency in the transforms' unit tests (no stalls)
+   :header-rows: 1
+   :widths: 20 30 30 20
+
+   * - Transform
+     - From
+     - To
+     - Cycles
+   * - forward
+     - last P beat
+     - first F beat
+     - 5
+   * - forward
+     - first P beat
+     - last F beat
+     - 15
+   * - inverse
+     - last D beat
+     - first R beat
+     - 5
+   * - inverse
+     - last D beat
+     - last R beat
+     - 8
+
+The unit tests fail when the forward takes more than 5 cycles from the last P beat to
+the first F beat, or the inverse more than 8 from the last D beat to the last R beat.
 
 Output
 ------
@@ -528,22 +615,19 @@ so the copy may be skipped.
 In-place transposition
 ----------------------
 
-Each 1-D engine runs W = 4 samples per cycle. With two passes in flight it gives 2
-samples per cycle to the second pass of TU k and 2 to the first pass of TU k+1. A
-lone pass runs at the full 4 samples per cycle. The requantizer takes 2 coefficients
-per cycle, so a 2-D transform keeps up with it only if the passes of consecutive TUs
-overlap.
+The requantizer takes 2 coefficients per cycle, so a 2-D transform keeps up with it
+only if the second pass of TU k overlaps the first pass of TU k+1. Each transpose
+memory is therefore used in place.
 
 The first pass writes the intermediate block as 4-sample words, in its own order:
 word index n runs row by row in the forward transform and column by column in the
 inverse. The second pass reads one column group at a time. The N words of a group
 hold one sample of each of 4 second-pass vectors, and they fill one of two register
 banks of 32 words, from which the engine takes the 4 vectors in turn while the other
-bank fills. 4x4 transposes are held in registers, since the chain budget has no room
-for a memory round trip.
+bank fills.
 
-The memory is used in place. The address of a word is its index, XORed with an
-offset and then permuted bit by bit. A 32x32 block is placed over the read order of the
+The address of a word is its index, XORed with an offset and then permuted bit by
+bit. A 32x32 block is placed over the read order of the
 blocks before it (the frame), so its word n goes to the address of the n-th read of
 the block before it. Its own read order, the index rotated by 3 bits, becomes the
 next frame. Blocks of 8x8 and 16x16 take aligned windows of 16 and 64 words of the
