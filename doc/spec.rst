@@ -494,11 +494,11 @@ read with ``ce`` set. Every signal pin is on M4 along the macro's long west side
    * - ``u_fwd/u_tpose_ram``
      - 256x64
      - forward intermediate T1, one 32x32 block
-     - 4 samples of 16 bits
+     - 2x2 tile of 16-bit samples
    * - ``u_inv/u_tpose_ram``
      - 256x64
      - inverse intermediate G, one 32x32 block
-     - 4 samples of 16 bits
+     - 2x2 tile of 16-bit samples
 
 Word maps
 ---------
@@ -555,8 +555,8 @@ dispatch that waited for an empty ring would hold back-to-back 32x32 TUs to abou
 1.33 samples per cycle. The words that a bad TU leaves unwritten are freed as the
 requantizer passes over them.
 
-Transpose memories. A 32x32 intermediate takes all 256 words. Transposition is
-described below.
+Transpose memories. A word holds a 2x2 tile, and a 32x32 intermediate takes all 256
+words. The tile and its placement are described under In-place transposition.
 
 Arbiters and priorities
 -----------------------
@@ -619,23 +619,44 @@ The requantizer takes 2 coefficients per cycle, so a 2-D transform keeps up with
 only if the second pass of TU k overlaps the first pass of TU k+1. Each transpose
 memory is therefore used in place.
 
-The first pass writes the intermediate block as 4-sample words, in its own order:
-word index n runs row by row in the forward transform and column by column in the
-inverse. The second pass reads one column group at a time. The N words of a group
-hold one sample of each of 4 second-pass vectors, and they fill one of two register
-banks of 32 words, from which the engine takes the 4 vectors in turn while the other
-bank fills.
+The first pass delivers 4-sample words, each holding four consecutive samples of one
+first-pass vector (a row of T1 in the forward transform, a column of G in the
+inverse), and word index n runs vector by vector. A memory word holds a 2x2 tile,
+which is two samples of each of the vectors 2i and 2i+1 in the columns 2j and 2j+1.
+Bits [31:0] hold vector 2i and bits [63:32] vector 2i+1, each with column 2j in its
+lower 16 bits. The tile index is the row pair i above the column pair j, with
+log2N - 1 bits each, so a 32x32 block takes all 256 words, a 16x16 block 64 and an
+8x8 block 16.
 
-The address of a word is its index, XORed with an offset and then permuted bit by
-bit. A 32x32 block is placed over the read order of the
-blocks before it (the frame), so its word n goes to the address of the n-th read of
-the block before it. Its own read order, the index rotated by 3 bits, becomes the
-next frame. Blocks of 8x8 and 16x16 take aligned windows of 16 and 64 words of the
-frame in turn, and lay out their words in their own read order, so every window is
-freed from its start. A window that would pass the end of the frame starts again at
-address 0 of the frame. A 32x32 block that follows smaller ones takes the offset 64
-or 128 when their windows end within the first 64 or 128 words of the frame, and 0
-otherwise.
+Tiles are formed in eight row-pair slots, one for each word position along a vector.
+An even vector's word waits in its slot. The odd vector's word at the same position
+then completes two tiles. The left tile (the lower column pair) is written at once,
+and the right tile stays in the slot until the next even word needs the slot and
+writes it, so every word costs one write. The right tiles that the last row pair of a
+block leaves behind are written whenever the write stage has nothing else to write.
+An odd word whose tiles would land on the address of such a leftover tile waits until
+that tile is written, because the address reads as free until then. Apart from that,
+the next block does not wait for the leftover tiles.
+
+The second pass reads one column pair at a time. Its N/2 words, one for each row
+pair, hold two samples of each of two second-pass vectors. They fill one of two
+register banks of 32 positions of two samples, from which the engine takes the two
+vectors in turn while the other bank fills. Each row lands at the bank position that
+the first-pass gather gives that element (see Transforms).
+
+The address of a tile is its index, XORed with an offset and then permuted bit by
+bit. Every block is read in the order of its index with the two halves swapped, that
+is column pair by column pair, and row pair by row pair within each. A 32x32 block is
+placed over the read order of the last 32x32 block (the frame, which is the index
+itself after reset), so its tile n goes to the address of that block's n-th read,
+and its own read order becomes the next frame. Blocks of 8x8 and 16x16 take aligned
+windows of 16 and 64 positions of the frame in turn and lay out their tiles in write
+order, so a block that follows a 32x32 block finds its first addresses among the
+first read. A window that would pass the end of the frame starts again at position 0.
+A 32x32 block that follows smaller ones starts at offset 128 (tile n at frame
+position n XOR 128) when their windows end within the first 128 positions of the
+frame, and at offset 0 otherwise. Its second half then falls on the windows of the
+smaller blocks, which gives their reads time to free them.
 
 Every address has a busy bit, set when a word is written and cleared when it is
 read. A write waits while its address is busy and a read waits until its address is
@@ -644,7 +665,7 @@ block follow its writes word by word. Up to four blocks can be held at once.
 
 The port takes one access per cycle. When a write and a read are both waiting, the
 arbiter alternates between them. A fixed read priority would hold the first-pass
-writes off for the N cycles that fill a bank and starve the engine.
+writes off for the N/2 cycles that fill a bank and starve the engine.
 
 Clocks, resets and modes
 ========================
