@@ -322,10 +322,11 @@ are defined with the neighbour store's RTL.
 The descriptor holds plane, log2_size, x, y, mode, qp_in, qp_out, pass,
 strong_smooth, the availability bits already masked by the picture bounds, the luma
 picture width and height, new_picture (set on the first TU after a picture start)
-and a 4-bit tag (the TU's sequence number modulo 16). The transforms pass on only
-the fields that later units read and drive the others as 0. The forward transform
-keeps plane, log2_size, x from bit 2, y bits 2 to 5, qp_out and pass, and the
-inverse transform keeps the same fields without qp_out and pass.
+and a 4-bit tag (the TU's sequence number modulo 16). The predictor and the
+transforms pass on only the fields that later units read and drive the others as 0.
+The predictor and the forward transform keep plane, log2_size, x from bit 2, y bits 2
+to 5, qp_out and pass, and the inverse transform keeps the same fields without qp_out
+and pass.
 
 Unpack dispatches a TU to control as soon as its header has passed the record
 checks, and assigns the TU its span of N*N/4 words in the level ring. Prediction and
@@ -334,6 +335,71 @@ levels are written into the ring as their beats arrive, and the completion entry
 record is complete or known to be bad. The requantizer waits for that entry before
 it reads the TU's levels, and takes every level as 0 when the bad bit is set. Pack
 drops the beats of a bad TU.
+
+Predictor
+---------
+
+The predictor works on one TU at a time, and takes the next one from control once
+the last beat of P has entered its output pipeline. It holds the TU's references in a
+line of 129 registers of 10 bits, with p[-1][y] at position 63 - y, p[-1][-1] at
+position 64 and p[x][-1] at position 65 + x. Every write reaches a position through
+one of two buses of 16 lanes, one for each side of the corner, in which lane j
+carries position 16b + j of block b. A position therefore has no multiplexer of its
+own.
+
+A TU passes through the phases below in this order and skips those it does not need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Phase
+     - Work
+     - Cycles
+   * - Load
+     - The words of the references marked available are read from the neighbour
+       SRAM, one request a cycle, the corner first, then the left segments from the
+       top and the above segments from the left. A needed word that passes the port
+       as an edge write or as a read is taken in the cycle after, without a request
+       of its own. A segment that is pending in the scoreboard is not requested.
+       When no reference is missing, the DC sum of an 8x8 or larger TU is formed
+       from the loaded words.
+     - one for each word, as the port grants
+   * - Substitution, 4x4
+     - Substitution of every 4x4 TU, together with the projected references of a
+       negative angle, so that every 4x4 TU takes the same number of cycles from
+       its last reference to its first beat.
+     - 1
+   * - Block pass, 8x8 and larger
+     - Substitution and the [1 2 1] filter, 16 positions a cycle. A filtered TU
+       passes every block of 16 positions that holds its 4N + 1 references. A TU
+       that is not filtered passes only the blocks that hold a missing reference.
+     - 3 (8x8), 5 (16x16) or 8 (32x32) when filtered
+   * - Strong smoothing
+     - The bilinear filter of luma 32x32, four samples of each side a cycle.
+     - 16
+   * - Projection, 8x8 and larger
+     - The projected references of a negative angle other than -32, which the
+       prediction reads beyond the corner, one sample a cycle.
+     - -((N x angle) >> 5) - 1
+   * - DC sum, 8x8 and larger
+     - The sum of the 2N references, four a cycle, when a reference was missing.
+     - N/2
+   * - Prediction
+     - P, four samples a cycle in raster order, through four stages (indices,
+       window read, one product a lane, shift and clip).
+     - N x N / 4
+
+The predictor waits for its pipeline to empty after the projection and the DC sum,
+because both run through its window stages. The DC value of a 4x4 TU is summed
+directly from the line.
+
+Every mode needs one product a lane. Planar is computed as (N-1-y) x (p[x][-1] -
+p[-1][N]) plus a term that the four lanes of a beat share, N x (p[-1][y] + p[-1][N] +
+1) + (x0 + 1) x (p[N][-1] - p[-1][y]), to which lane j adds j x (p[N][-1] -
+p[-1][y]). The first column x0 of a beat is a multiple of 4, so the shared term is
+formed by shifts and adds without a multiplier. The sum equals that of H.265, so the
+results are those of Step 3.
 
 Transforms
 ----------
