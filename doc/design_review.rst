@@ -54,10 +54,12 @@ has run, and with its result after that. The directed runs are testbench runs se
        256 samples, and the single-port transpose memory holds one TU, so the next
        TU waits.
      - high
-     - In-place transposition with row-major and column-major addressing alternating
-       by TU. The engine is shared 2 + 2 samples per cycle between two TUs' passes.
+     - In-place transposition, in which each TU's first pass writes its words to the
+       addresses that the previous TU's second-pass reads have freed, guarded by a
+       busy bit for every word. The engine is shared 2 + 2 samples per cycle between
+       two TUs' passes.
      - ``test=xform_rate``, at least 1.9 samples per cycle through each transform
-       (fails at 1.865, listed as open)
+       (1.885, listed as open)
    * - R5
      - A transform width above 4 adds cells but no rate, because the transpose word
        holds 4 samples and the requantizer has 2 lanes. Choosing W to reach the cell
