@@ -359,11 +359,12 @@ A TU passes through the phases below in this order and skips those it does not n
    * - Load
      - The words of the references marked available are read from the neighbour
        SRAM, one request a cycle, the corner first, then the left segments from the
-       top and the above segments from the left. A needed word that passes the port
-       as an edge write or as a read is taken in the cycle after, without a request
-       of its own. A segment that is pending in the scoreboard is not requested.
-       When no reference is missing, the DC sum of an 8x8 or larger TU is formed
-       from the loaded words.
+       top and the above segments from the left. The predictor sees every write to
+       the neighbour SRAM and every read of its own in the cycle after, and takes
+       each needed word from there, so a word written while the TU loads needs no
+       request. A segment that is pending in the scoreboard is not requested. When
+       no reference is missing, the DC sum of an 8x8 or larger TU is formed from
+       the loaded words.
      - one for each word, as the port grants
    * - Substitution, 4x4
      - Substitution of every 4x4 TU, together with the projected references of a
