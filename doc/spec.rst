@@ -708,8 +708,8 @@ the next block does not wait for the leftover tiles.
 The second pass reads one column pair at a time. Its N/2 words, one for each row
 pair, hold two samples of each of two second-pass vectors. They fill one of two
 register banks of 32 positions of two samples, from which the engine takes the two
-vectors in turn while the other bank fills. Each row lands at the bank position that
-the first-pass gather gives that element (see Transforms).
+vectors in turn while the other bank fills. Element r of a second-pass vector lands
+at the bank position that the first-pass gather gives element r (see Transforms).
 
 The address of a tile is its index, XORed with an offset and then permuted bit by
 bit. Every block is read in the order of its index with the two halves swapped, that
