@@ -257,9 +257,10 @@ Every cell that is not inferred is behind a wrapper: ``trq_sram_256x128`` and
 The parameter ``TRANSFORM_WIDTH`` (W, samples per cycle of each 1-D transform
 engine) is set on ``trq``, ``trq_fwd_xform``, ``trq_inv_xform`` and ``trq_pred``. It
 is 4 by default and may be 4 to 6, and the rates below hold across that range. The
-transpose word holds 4 samples and the requantizer has 2 lanes, so a W above 4 speeds
-only the register-held 4x4 passes. The first synthesis counts cells at W = 4, and W
-is raised only where a wider engine shortens a measured figure.
+transpose word holds 4 samples and the requantizer has 2 lanes, so a W above 4 could
+speed up only the register-held 4x4 passes. The RTL therefore builds both engines and
+the predictor for 4 samples per cycle whatever the value. The first synthesis counts
+cells at W = 4, and W is raised only where a wider engine shortens a measured figure.
 
 Pipeline
 ========
@@ -321,10 +322,11 @@ are defined with the neighbour store's RTL.
 The descriptor holds plane, log2_size, x, y, mode, qp_in, qp_out, pass,
 strong_smooth, the availability bits already masked by the picture bounds, the luma
 picture width and height, new_picture (set on the first TU after a picture start)
-and a 4-bit tag (the TU's sequence number modulo 16). The transforms pass on only
-the fields that later units read and drive the others as 0. The forward transform
-keeps plane, log2_size, x from bit 2, y bits 2 to 5, qp_out and pass, and the
-inverse transform keeps the same fields without qp_out and pass.
+and a 4-bit tag (the TU's sequence number modulo 16). The predictor and the
+transforms pass on only the fields that later units read and drive the others as 0.
+The predictor and the forward transform keep plane, log2_size, x from bit 2, y bits 2
+to 5, qp_out and pass, and the inverse transform keeps the same fields without qp_out
+and pass.
 
 Unpack dispatches a TU to control as soon as its header has passed the record
 checks, and assigns the TU its span of N*N/4 words in the level ring. Prediction and
@@ -333,6 +335,158 @@ levels are written into the ring as their beats arrive, and the completion entry
 record is complete or known to be bad. The requantizer waits for that entry before
 it reads the TU's levels, and takes every level as 0 when the bad bit is set. Pack
 drops the beats of a bad TU.
+
+Predictor
+---------
+
+The predictor works on one TU at a time, and takes the next one from control once
+the last beat of P has entered its output pipeline. It holds the TU's references in a
+line of 129 registers of 10 bits, with p[-1][y] at position 63 - y, p[-1][-1] at
+position 64 and p[x][-1] at position 65 + x. Every write reaches a position through
+one of two buses of 16 lanes, one for each side of the corner, in which lane j
+carries position 16b + j of block b. A position therefore has no multiplexer of its
+own.
+
+A TU passes through the phases below in this order and skips those it does not need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Phase
+     - Work
+     - Cycles
+   * - Load
+     - The words of the references marked available are read from the neighbour
+       SRAM, one request a cycle, the corner first, then the left segments from the
+       top and the above segments from the left. The predictor sees every write to
+       the neighbour SRAM and every read of its own in the cycle after, and takes
+       each needed word from there, so a word written while the TU loads needs no
+       request. A segment that is pending in the scoreboard is not requested. When
+       no reference is missing, the DC sum of an 8x8 or larger TU is formed from
+       the loaded words.
+     - one for each word, as the port grants
+   * - Substitution, 4x4
+     - Substitution of every 4x4 TU, together with the projected references of a
+       negative angle, so that every 4x4 TU takes the same number of cycles from
+       its last reference to its first beat.
+     - 1
+   * - Block pass, 8x8 and larger
+     - Substitution and the [1 2 1] filter, 16 positions a cycle. A filtered TU
+       passes every block of 16 positions that holds its 4N + 1 references. A TU
+       that is not filtered passes only the blocks that hold a missing reference.
+     - 3 (8x8), 5 (16x16) or 8 (32x32) when filtered
+   * - Strong smoothing
+     - The bilinear filter of luma 32x32, four samples of each side a cycle.
+     - 16
+   * - Projection, 8x8 and larger
+     - The projected references of a negative angle other than -32, which the
+       prediction reads beyond the corner, one sample a cycle.
+     - -((N x angle) >> 5) - 1
+   * - DC sum, 8x8 and larger
+     - The sum of the 2N references, four a cycle, when a reference was missing.
+     - N/2
+   * - Prediction
+     - P, four samples a cycle in raster order, through four stages (indices,
+       window read, one product a lane, shift and clip).
+     - N x N / 4
+
+The predictor waits for its pipeline to empty after the projection and the DC sum,
+because both run through its window stages. The DC value of a 4x4 TU is summed
+directly from the line.
+
+Every mode needs one product a lane. Planar is computed as (N-1-y) x (p[x][-1] -
+p[-1][N]) plus a term that the four lanes of a beat share, N x (p[-1][y] + p[-1][N] +
+1) + (x0 + 1) x (p[N][-1] - p[-1][y]), to which lane j adds j x (p[N][-1] -
+p[-1][y]). The first column x0 of a beat is a multiple of 4, so the shared term is
+formed by shifts and adds without a multiplier. The sum equals that of H.265, so the
+results are those of Step 3.
+
+Transforms
+----------
+
+Each transform has one engine of four lanes in two lane pairs, the low pair and the
+high pair. A lane multiplies its taps by 8-bit coefficients, adds each group of four
+products in the stage that multiplies, and adds the groups in the next stage, so it
+makes one output a cycle. The rounding, shift and sat16 of Step 4 or Step 6 follow
+the lane sum. With both passes issuing, the engine gives 2 samples a cycle to the
+second pass of TU k and 2 to the first pass of TU k+1.
+
+In the forward transform, the gather holds element k of a vector at position k below
+N/2 and at 16 + N-1-k from N/2 on, so that positions k and 16 + k hold a mirrored
+pair. The odd lane has 16 taps on the differences x[k] - x[N-1-k] and makes the odd
+outputs. The even half e[k] = x[k] + x[N-1-k] is split once more, so the even lane
+has 8 taps, on e[k] + e[N/2-1-k] for outputs 4m and on e[k] - e[N/2-1-k] for outputs
+4m + 2. A lane pair thus makes outputs 2p and 2p + 1 in one cycle. The second pass
+(columns of T1) runs on the low pair only, at 2 coefficients a cycle, which is the
+requantizer's rate. The first pass (rows of P) runs on the high pair in cycles in
+which the second pass issues, and on both pairs, at 4 samples a cycle, in the others.
+The high pair serves the first pass alone, so its operands have 12 bits on the even
+lane and 11 bits on the odd lane.
+
+In the inverse transform, the gather holds the even elements of a vector at position
+k/2 and the odd ones at 16 + (k-1)/2. The even lane has 16 taps on the even elements
+and makes E, the odd lane has 16 taps on the odd elements and makes O, and the pair
+makes out[q] = E + O and out[N-1-q] = E - O in one cycle. When both passes issue, the
+second pass (rows of G) takes the low pair and the first pass (columns of D) the high
+pair. A lone pass takes both pairs and makes 4 samples a cycle. The second pass
+writes each row into one of two row buffers of 32 samples. The low half of a row
+leaves in 4-sample beats as its pairs come in, and the high half after the last pair.
+
+First-pass results go to the transpose memory as 4-sample words, through a write
+queue of 4 words in the forward transform and 5 in the inverse. The forward
+transform's second pass fills a queue of 5 beats ahead of its output register, and
+each transform holds the descriptors of up to 4 TUs. A pass issues only when the
+queue behind it has room for every result already in flight, and the inverse starts
+a second-pass row only when a row buffer is free.
+
+4x4 TUs do not use the transpose memory, since the chain budget has no room for a
+memory round trip. In block mode each group of four taps makes a whole 4-point
+output, and a 4x4 TU starts only when no other TU is in the engine.
+
+In the forward transform the first pass of a 4x4 block runs on both lane pairs as
+soon as row 2 is in, with rows 0 and 1 on the odd lanes and row 2 on the even lanes.
+Row 3 follows on the even lanes in the cycle in which its beat arrives, read around
+the gather. The intermediate block goes straight into the second-pass operand
+registers, and the columns take four steps on the low lane pair. The first two F
+beats can be loaded into the output register straight from the engine.
+
+In the inverse transform a 4x4 block is gathered twice, at positions 0 and 16, so
+that the even and the odd lanes both see it, and it starts in the cycle in which its
+last beat arrives. Both passes run on both lane pairs from the first-pass operand
+registers, lane k making output k of every column and then of every row, one output
+for each group of four taps. The first-pass results are loaded back into those
+registers as soon as their partial sums are formed, so the second-pass operand
+registers load only from the transpose memory. The first R beat can be loaded into
+the output register straight from the engine.
+
+.. list-table:: 4x4 luma latency in the transforms' unit tests (no stalls)
+   :header-rows: 1
+   :widths: 20 30 30 20
+
+   * - Transform
+     - From
+     - To
+     - Cycles
+   * - forward
+     - last P beat
+     - first F beat
+     - 5
+   * - forward
+     - first P beat
+     - last F beat
+     - 15
+   * - inverse
+     - last D beat
+     - first R beat
+     - 5
+   * - inverse
+     - last D beat
+     - last R beat
+     - 8
+
+The unit tests fail when the forward takes more than 5 cycles from the last P beat to
+the first F beat, or the inverse more than 8 from the last D beat to the last R beat.
 
 Output
 ------
@@ -407,11 +561,11 @@ read with ``ce`` set. Every signal pin is on M4 along the macro's long west side
    * - ``u_fwd/u_tpose_ram``
      - 256x64
      - forward intermediate T1, one 32x32 block
-     - 4 samples of 16 bits
+     - 2x2 tile of 16-bit samples
    * - ``u_inv/u_tpose_ram``
      - 256x64
      - inverse intermediate G, one 32x32 block
-     - 4 samples of 16 bits
+     - 2x2 tile of 16-bit samples
 
 Word maps
 ---------
@@ -468,8 +622,8 @@ dispatch that waited for an empty ring would hold back-to-back 32x32 TUs to abou
 1.33 samples per cycle. The words that a bad TU leaves unwritten are freed as the
 requantizer passes over them.
 
-Transpose memories. A 32x32 intermediate takes all 256 words. Transposition is
-described below.
+Transpose memories. A word holds a 2x2 tile, and a 32x32 intermediate takes all 256
+words. The tile and its placement are described under In-place transposition.
 
 Arbiters and priorities
 -----------------------
@@ -528,30 +682,48 @@ so the copy may be skipped.
 In-place transposition
 ----------------------
 
-Each 1-D engine runs W = 4 samples per cycle. With two passes in flight it gives 2
-samples per cycle to the second pass of TU k and 2 to the first pass of TU k+1. A
-lone pass runs at the full 4 samples per cycle. The requantizer takes 2 coefficients
-per cycle, so a 2-D transform keeps up with it only if the passes of consecutive TUs
-overlap.
+The requantizer takes 2 coefficients per cycle, so a 2-D transform keeps up with it
+only if the second pass of TU k overlaps the first pass of TU k+1. Each transpose
+memory is therefore used in place.
 
-The first pass writes the intermediate block as 4-sample words, in its own order:
-word index n runs row by row in the forward transform and column by column in the
-inverse. The second pass reads one column group at a time. The N words of a group
-hold one sample of each of 4 second-pass vectors, and they fill one of two register
-banks of 32 words, from which the engine takes the 4 vectors in turn while the other
-bank fills. 4x4 transposes are held in registers, since the chain budget has no room
-for a memory round trip.
+The first pass delivers 4-sample words, each holding four consecutive samples of one
+first-pass vector (a row of T1 in the forward transform, a column of G in the
+inverse), and word index n runs vector by vector. A memory word holds a 2x2 tile,
+which is two samples of each of the vectors 2i and 2i+1 in the columns 2j and 2j+1.
+Bits [31:0] hold vector 2i and bits [63:32] vector 2i+1, each with column 2j in its
+lower 16 bits. The tile index is the row pair i above the column pair j, with
+log2N - 1 bits each, so a 32x32 block takes all 256 words, a 16x16 block 64 and an
+8x8 block 16.
 
-The memory is used in place. The address of a word is its index, XORed with an
-offset and then permuted bit by bit. A 32x32 block is placed over the read order of the
-blocks before it (the frame), so its word n goes to the address of the n-th read of
-the block before it. Its own read order, the index rotated by 3 bits, becomes the
-next frame. Blocks of 8x8 and 16x16 take aligned windows of 16 and 64 words of the
-frame in turn, and lay out their words in their own read order, so every window is
-freed from its start. A window that would pass the end of the frame starts again at
-address 0 of the frame. A 32x32 block that follows smaller ones takes the offset 64
-or 128 when their windows end within the first 64 or 128 words of the frame, and 0
-otherwise.
+Tiles are formed in eight row-pair slots, one for each word position along a vector.
+An even vector's word waits in its slot. The odd vector's word at the same position
+then completes two tiles. The left tile (the lower column pair) is written at once,
+and the right tile stays in the slot until the next even word needs the slot and
+writes it, so every word costs one write. The right tiles that the last row pair of a
+block leaves behind are written whenever the write stage has nothing else to write.
+An odd word whose tiles would land on the address of such a leftover tile waits until
+that tile is written, because the address reads as free until then. Apart from that,
+the next block does not wait for the leftover tiles.
+
+The second pass reads one column pair at a time. Its N/2 words, one for each row
+pair, hold two samples of each of two second-pass vectors. They fill one of two
+register banks of 32 positions of two samples, from which the engine takes the two
+vectors in turn while the other bank fills. Element r of a second-pass vector lands
+at the bank position that the first-pass gather gives element r (see Transforms).
+
+The address of a tile is its index, XORed with an offset and then permuted bit by
+bit. Every block is read in the order of its index with the two halves swapped, that
+is column pair by column pair, and row pair by row pair within each. A 32x32 block is
+placed over the read order of the last 32x32 block (the frame, which is the index
+itself after reset), so its tile n goes to the address of that block's n-th read,
+and its own read order becomes the next frame. Blocks of 8x8 and 16x16 take aligned
+windows of 16 and 64 positions of the frame in turn and lay out their tiles in write
+order, so a block that follows a 32x32 block finds its first addresses among the
+first read. A window that would pass the end of the frame starts again at position 0.
+A 32x32 block that follows smaller ones starts at offset 128 (tile n at frame
+position n XOR 128) when their windows end within the first 128 positions of the
+frame, and at offset 0 otherwise. Its second half then falls on the windows of the
+smaller blocks, which gives their reads time to free them.
 
 Every address has a busy bit, set when a word is written and cleared when it is
 read. A write waits while its address is busy and a read waits until its address is
@@ -560,7 +732,7 @@ block follow its writes word by word. Up to four blocks can be held at once.
 
 The port takes one access per cycle. When a write and a read are both waiting, the
 arbiter alternates between them. A fixed read priority would hold the first-pass
-writes off for the N cycles that fill a bank and starve the engine.
+writes off for the N/2 cycles that fill a bank and starve the engine.
 
 Clocks, resets and modes
 ========================
