@@ -17,7 +17,7 @@ export FLOW_BUILD := $(abspath $(FLOW_DIR))
 export FUNC_SDC := $(abspath $(FUNC_SDC))
 export NETLIST := $(abspath $(SYNTH_DIR)/trq.v)
 
-.PHONY: all test function ci signoff synth floorplan pdn scan place stitch detail cts groute route eco final gds equiv early check check-cases picture clean FORCE
+.PHONY: all test function ci signoff synth floorplan pdn scan place stitch detail cts groute route eco final gds views equiv early check check-cases picture clean FORCE
 
 all: detail
 
@@ -96,6 +96,11 @@ $(eval $(call layout_stage,11_final,final,$(FLOW_DIR)/10_route_eco.odb,final))
 $(FLOW_DIR)/11_final.gds: $(STAMPS)/gds $(FLOW_DIR)/11_final.odb
 	$(PYTHON_EXE) scripts/stream_gds.py $(FLOW_DIR)/11_final.def $@
 
+# hand-off views: LEF, Liberty at SS and FF, netlist, SPEF, SDC and GDS in build/flow/views
+$(FLOW_DIR)/views/trq_fast.lib: $(FLOW_DIR)/11_final.gds flow/views.tcl $(FUNC_SDC)
+	VIEW_CORNER=slow $(LAYOUT) flow/views.tcl > $(FLOW_DIR)/views_slow.log 2>&1 || (tail -20 $(FLOW_DIR)/views_slow.log; exit 1)
+	VIEW_CORNER=fast $(LAYOUT) flow/views.tcl > $(FLOW_DIR)/views_fast.log 2>&1 || (tail -20 $(FLOW_DIR)/views_fast.log; exit 1)
+
 synth: $(SYNTH_DIR)/trq.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
@@ -109,6 +114,7 @@ route: $(FLOW_DIR)/9_detail_route.odb
 eco: $(FLOW_DIR)/10_route_eco.odb
 final: $(FLOW_DIR)/11_final.odb
 gds: $(FLOW_DIR)/11_final.gds
+views: $(FLOW_DIR)/views/trq_fast.lib
 
 # equivalence of the placed netlist with the RTL
 equiv: $(FLOW_DIR)/6_detail_place.odb
