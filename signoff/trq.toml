@@ -29,7 +29,7 @@ reason = "FIFO pointers cross in Gray code, and the read-side reset reaches the 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_in_fifo.entry"]
+from = ["u_in_fifo.entry[*].word"]
 reason = "FIFO entries are read only where the synchronized write pointer shows them written"
 
 [[crossing]]
