@@ -178,7 +178,7 @@ ci:
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # the whole sign-off: every stage through GDS, the sign-off command, then the project's own checks on the final layout
-signoff: $(FLOW_DIR)/11_final.gds
+signoff: $(FLOW_DIR)/11_final.gds $(FLOW_DIR)/views/trq_fast.lib
 	@failed=""; \
 	$(SIGNOFF) run signoff/trq.toml -j $(SIGNOFF_CORES) || failed="$$failed sign-off"; \
 	for target in rules vt-mix utilization rules-cases dft; do \
