@@ -71,23 +71,31 @@ set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
 set pin_pitch_y [microns [lindex [$m4_grid getGridPatternY 0] 2]]
 set pin_pitch_x [microns [lindex [$m5_grid getGridPatternX 0] 2]]
 
-# Each origin goes to the grid point nearest the planned one that keeps the macro inside the core.
-proc on_grid {value pitch low high} {
-  set value [expr {round($value / $pitch) * $pitch}]
-  while {$value < $low - 1e-6} {
-    set value [expr {$value + $pitch}]
+# Each origin also lies on the placement grid of sites and rows, counted from the core's corner, so it goes to the
+# nearest point of both grids that keeps the macro inside the core.
+proc on_grids {value base step pitch low high} {
+  set base [dbu $base]
+  set step [dbu $step]
+  set pitch [dbu $pitch]
+  set low [dbu $low]
+  set high [dbu $high]
+  set middle [expr {round(([dbu $value] - $base) / double($step))}]
+  for {set distance 0} {$distance <= $pitch} {incr distance} {
+    foreach index [list [expr {$middle - $distance}] [expr {$middle + $distance}]] {
+      set candidate [expr {$base + $index * $step}]
+      if {$candidate >= $low && $candidate <= $high && $candidate % $pitch == 0} {
+        return [microns $candidate]
+      }
+    }
   }
-  while {$value > $high + 1e-6} {
-    set value [expr {$value - $pitch}]
-  }
-  return $value
+  error "no point of both grids near $value um"
 }
 
 foreach {pattern x y orient} $placements {
   set inst [find_macro $block $pattern]
   lassign [macro_size $inst] width height
-  set x [on_grid $x $pin_pitch_x $core_left [expr {$core_right - $width}]]
-  set y [on_grid $y $pin_pitch_y $core_bottom [expr {$core_top - $height}]]
+  set x [on_grids $x $core_left $site_width $pin_pitch_x $core_left [expr {$core_right - $width}]]
+  set y [on_grids $y $core_bottom $row_height $pin_pitch_y $core_bottom [expr {$core_top - $height}]]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
