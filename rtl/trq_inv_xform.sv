@@ -1039,9 +1039,13 @@ module trq_inv_xform #(
       .gated_clk(entry_clk)
     );
 
+    carried_t word;
+
     always_ff @(posedge entry_clk) begin
-      desc_queue[entry] <= ~{dres_desc.plane, dres_desc.log2_size, dres_desc.x[11:2], dres_desc.y[5:2]};
+      word <= ~{dres_desc.plane, dres_desc.log2_size, dres_desc.x[11:2], dres_desc.y[5:2]};
     end
+
+    assign desc_queue[entry] = word;
   end
 
   always_ff @(posedge clk) begin
