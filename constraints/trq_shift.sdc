@@ -43,13 +43,11 @@ set_output_delay {*}$core_side -max 4000 $core_outputs
 set_output_delay {*}$core_side -min 0 $core_outputs
 
 # resets
-# test_mode bypasses the core reset synchronizers, so in this mode rst_n reaches the core flops as data and is timed at the port budget, setup and hold, like any other input. in_rst_n still goes only to its synchronizers, which keep no bypass, so one core period bounds its wires and hold has no meaning against it.
+# test_mode bypasses the core reset synchronizers, so in this mode rst_n reaches the core flops, and in_rst_n the read side's reset, as data. Both are timed at their port budgets, setup and hold, like any other input, and this also bounds in_rst_n at the asynchronous pins of its own synchronizer.
 set_input_delay {*}$core_side -max 4000 [get_ports rst_n]
 set_input_delay {*}$core_side -min 0 [get_ports rst_n]
 set_input_delay {*}$in_side -max 4000 [get_ports in_rst_n]
 set_input_delay {*}$in_side -min 0 [get_ports in_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports in_rst_n]
-set_false_path -hold -from [get_ports in_rst_n]
 
 # input fifo, in_clk to clk
 # The write pointer crosses in Gray code through a two-flop synchronizer. One core period bounds the skew between its bits, and hold between unrelated clocks is not checked.
