@@ -48,6 +48,8 @@ set_input_delay {*}$core_side -max 4000 [get_ports rst_n]
 set_input_delay {*}$core_side -min 0 [get_ports rst_n]
 set_input_delay {*}$in_side -max 4000 [get_ports in_rst_n]
 set_input_delay {*}$in_side -min 0 [get_ports in_rst_n]
+# The first stages of the bypassed synchronizers still sample the ports, but nothing reads their outputs in this mode, so their hold is not checked.
+set_false_path -hold -from [get_ports {rst_n in_rst_n}] -to [get_cells {u_core_rst_sync.g_sampled.stage_meta* u_in_side_rst_sync.g_sampled.stage_meta*}]
 
 # input fifo, in_clk to clk
 # The write pointer crosses in Gray code through a two-flop synchronizer. One core period bounds the skew between its bits, and hold between unrelated clocks is not checked.
