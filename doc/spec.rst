@@ -997,9 +997,15 @@ of run place-5 (18,354 µm² of cells)::
 
 The flow now uses an aspect ratio of 1.4, since at 1.2 the vertical routing layers
 were full while the horizontal ones were two thirds full (run record, First clock tree
-and global route). At 1.4 the same netlist gives a die of 276.6 µm x 197.6 µm. The outline
-is fixed at RTL freeze from the frozen netlist's cell area by this arithmetic, and the
-locked limits then hold it.
+and global route). At 1.4 the same netlist gives a die of 276.6 µm x 197.6 µm. On the netlist of run
+route-3 (100,433 cells at synthesis, 15,431 µm² of cells and 177 µm² of taps)::
+
+  core less keep-out = (8,427 + 15,431 + 177) / 0.52 = 46,220 µm²
+  die = 259.6 µm x 185.5 µm (aspect 1.40), keep-out 36.0 µm square on the core
+
+and the utilization script measures 52.4% at the floorplan and 60.0% on the final
+design. The outline is fixed at RTL freeze from the frozen netlist's cell area by this
+arithmetic, and the locked limits then hold it.
 
 Keep-out and pins
 -----------------
@@ -1046,6 +1052,13 @@ corner, and the inverse transform and its transpose SRAM south of the centre. Ou
 packing sits on the east edge. The two east SRAMs stand at the edge (R0), because
 placed in front of the forward transform they walled it into a strip 52 µm wide and
 global routing overflowed there (run record, First clock tree and global route).
+
+The two pairs stand a halo (1.08 µm) apart, because the M4 obstructions of two
+macros that touch break the M4 spacing rule. Every macro origin lies on the placement
+grid, a whole number of sites (0.054 µm) and rows (0.27 µm) from the core's corner,
+and on the M5 and M4 track pitch of 0.048 µm, so that every M4 pin lies on a track
+that the router reaches. Both grids together give steps of 0.432 µm in x and 2.16 µm
+in y.
 
 Each macro's pins are M4 shapes on its west edge, so a macro is placed R0 when its
 logic lies to the west and MY when its logic lies to the east. It is never rotated,
