@@ -155,8 +155,55 @@ macros included. Runs that decided something have a record of their own.
      - 0
      - 29,810
      - `first full sign-off <signoff_first.rst>`_
+   * - route-2
+     - GDS
+     - +12.7
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 27,522
+     - `sign-off of the integrated design <signoff_final.rst>`_
+   * - signoff-2
+     - sign-off on route-2 (stopped)
+     - +12.7 (func), shift fails
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 27,522
+     - `sign-off of the integrated design <signoff_final.rst>`_
+   * - split-1 to split-3
+     - GDS (trial, not taken)
+     - -76.3 to +10.6
+     - -76,966 to 0
+     - +1.6 to +6.0
+     - 0
+     - 10 to 0
+     - 27,448
+     - `inverse transform split in layout <route_inverse_split.rst>`_
+   * - route-3
+     - GDS
+     - +19.5
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 27,526
+     - `sign-off of the integrated design <signoff_final.rst>`_
+   * - signoff-3
+     - sign-off on route-3, SIGNOFF OPEN
+     - +25.4 (func, SS)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 27,526
+     - `sign-off of the integrated design <signoff_final.rst>`_
 
-Runs groute-4 to signoff-1 read the RTL of commit 8abcb7c (109,374 cells at synthesis). Their
+Runs groute-4 to signoff-1 read the RTL of commit 8abcb7c (109,374 cells at synthesis), runs
+route-2 to signoff-3 the RTL of commit 0c5a40f and a81f20a (100,433 cells), and the split
+runs the RTL of commit 003b0ff (97,194 cells). Their
 timing is on extracted wires from route-1 on, and the DRC column counts the router's markers,
 with the sign-off DRC deck clean on signoff-1. Hold of cts-1 and
 groute-1 is at SS with propagated clocks, and of groute-2 and groute-3 at SS and FF; the global route runs give

@@ -1,5 +1,5 @@
 First full sign-off
-==================
+===================
 
 Run signoff-1 is ``signoff run signoff/trq.toml -j 3 --record`` on the routed design of
 run route-1 (RTL of commit 8abcb7c, flow of commit 7732cf8), in both modes and at SS,
