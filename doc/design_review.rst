@@ -106,15 +106,17 @@ has run, and with its result after that. The directed runs are testbench runs se
      - medium
      - A VDD and VSS pair of M9 straps over each SRAM, placed by query, with a via
        stack on every M4 stripe, off the reserved M7 tracks.
-     - sign-off grid and macro checks, IR drop at the SRAMs (planned)
+     - sign-off grid and macro checks pass on run signoff-3, static IR drop 1.72%
+       (VDD) and 2.16% (VSS) over the whole block
    * - R10
      - The budgets had no SRAM hold buffers. About 630 SRAM inputs need 58 ps of hold
        at FF against a 30 ps clock-to-output of the scan flop, about 3,000 buffers.
      - low
      - A line of 3,000 cells in the unit table, and room for the buffers in the SRAM
        channels.
-     - hold slack at FF in the first routed run, buffer count in the run record
-       (planned)
+     - hold slack at FF +5.3 ps on run signoff-3; the flow inserts about 11,800
+       hold buffers in all on run route-3 (tree stage, global route and the routed
+       repair); how many of them serve the SRAM inputs was not counted
    * - S1
      - Each reset's assertion reached the other, running domain unsynchronized. When
        ``rst_n`` falls 10 ps before an ``in_clk`` edge, ``in_ready`` drops within gate
