@@ -214,7 +214,9 @@ inputs named ``save_valid`` and ``save_data``. Run place-5 reads the committed R
 to the commit that holds the transforms' queues inverted (122,241 cells), with the
 level SRAM turned to R0. Run place-6 is `make test` on a clean clone of commit
 2fd4fc1 (140,014 placed cells, 27.6% SLVT, 56.5% utilization after placement),
-which passed all seven pieces in 17.5 minutes.
+which passed all seven pieces in 17.5 minutes. `make test` on a clean clone of commit
+96dec5e, with an empty environment, passed all eight pieces (the sign-off piece now
+runs beside the flow) in 7.2 minutes.
 
 The equivalence of place-4 with the RTL is recorded in `equivalence <equivalence.rst>`_:
 both steps are proved on place-5.
