@@ -577,6 +577,45 @@ module trq_tb;
     stim.emit();
     stim.outside_pct = 0;
     drain();
+
+    // The 16x16 chroma TU at the right of the first CTU saves no corner, since the next CTU
+    // does not read it. Each plane goes on at once with the first four 4x4 TUs of the next CTU,
+    // their neighbour flags cleared except the corner of the fourth, which only the first writes;
+    // a stray save would release that read before the corner is written.
+    begin
+      tu_fields_t tu;
+      int qp;
+      qp = 30;
+      stim.picture_start(128, 32, 17);
+      stim.zero_pct = 0;
+      stim.plan(stim.plan_tu(0, 5, 0, 0, stim.luma_mode(), qp));
+      stim.plan(stim.plan_tu(1, 4, 0, 0, 0, qp));
+      stim.plan(stim.plan_tu(2, 4, 0, 0, 0, qp));
+      stim.plan(stim.plan_tu(0, 5, 32, 0, stim.luma_mode(), qp));
+      for (int plane = 1; plane < 3; plane++) begin
+        stim.plan(stim.plan_tu(plane, 4, 16, 0, 26, qp));
+        for (int q = 0; q < 4; q++) begin
+          tu = stim.plan_tu(plane, 2, 32 + (q % 2) * 4, (q / 2) * 4, 18, qp);
+          tu.avail_left = '0;
+          tu.avail_above = '0;
+          if (q < 3) tu.avail_corner = 1'b0;
+          if (q == 0) tu.level_kind = LEVELS_DENSE;
+          stim.plan(tu);
+        end
+      end
+
+      // luma of the next CTU
+      for (int q = 0; q < 4; q++) begin
+        stim.plan(stim.plan_tu(0, 3, 64 + (q % 2) * 8, (q / 2) * 8, stim.luma_mode(), qp));
+      end
+      stim.coding_block(80, 0, 4);
+      stim.coding_block(64, 16, 4);
+      stim.coding_block(80, 16, 4);
+      stim.coding_block(96, 0, 5);
+      stim.emit();
+      stim.zero_pct = 15;
+      drain();
+    end
   endtask
 
   task automatic run_r1_layout();
