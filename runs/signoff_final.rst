@@ -97,3 +97,17 @@ because the router routes the nets from leaf buffers to clock gates as leaf nets
 Synthesis gives 100,433 cells against the specification's ceiling of 100,000.
 Placement WNS is -67.5 ps against the -50 ps target, although setup closes after the
 tree. All three stand in ``signoff/pending``.
+
+Mutant survivors
+----------------
+
+signoff-3 left three survivors. Survivor 0 (``trq_recon.sv`` line 55, a bit of the
+corner-save bound stuck at 0) wrote a stray corner save for a chroma TU that ends at a
+CTU's right edge in the CTU's top row. The edges run now follows such a TU with the
+next CTU's first 4x4 TUs, so the stray save releases a corner read early and the
+output differs. The mutant check on commit 0d98d29 catches it (29 of 30). Survivor 22
+(``trq_pred.sv`` line 99) inverts a bit of the default inverse angle, which only
+angles that never project select, so no output can show it. Survivor 108
+(``trq_recon.sv`` line 256) needs a last beat with no edge write pending, which the
+reconstruction never produces. Neither was proved unreachable by the check, whose
+proof ran out of time, so both stand as survivors.

@@ -37,7 +37,7 @@ the row says otherwise. Runs are listed in `runs/runs.rst`.
 
 The design is not signed off. Closed: the specification, interface and review table
 (doc/), the reference model, the RTL of every unit, the testbench (all 12 runs pass,
-coverage 99.6% of lines and 99.1% of branches, 28 of 30 mutants caught), the
+coverage 99.6% of lines and 99.1% of branches, 29 of 30 mutants caught on commit 0d98d29), the
 constraints of both modes, synthesis, and the whole flow to GDS with scan chains,
 clock trees, detailed routing with no marker, the routed timing repair, fill, the
 hand-off views, and every check of the sign-off command but the goals. Open, each
