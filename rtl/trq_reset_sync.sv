@@ -45,7 +45,23 @@ module trq_reset_sync #(
     end
 
     // scan bypass
-    assign rst_n = test_mode ? async_rst_n : stage_sync;
+    // Built of kit cells, as the flops above are. Left to synthesis, the choice was merged
+    // into the reset logic behind it with a consensus term (async_rst_n & stage_sync),
+    // which gives the port a path into the core that test_mode does not hold off.
+    logic test_mode_n;
+
+    INVx1_ASAP7_75t_L bypass_select (
+      .A(test_mode),
+      .Y(test_mode_n)
+    );
+
+    AO22x1_ASAP7_75t_L bypass (
+      .A1(test_mode),
+      .A2(async_rst_n),
+      .B1(test_mode_n),
+      .B2(stage_sync),
+      .Y(rst_n)
+    );
   end
 
 endmodule
