@@ -174,9 +174,19 @@ set band_pitch [dbu $reserved_m7_pitch]
 set reserved_first [dbu $reserved_m7_offset]
 set band_first [dbu $band_center]
 set dropped 0
+set clashed 0
+set m8_spacing [[[ord::get_db_tech] findLayer M8] getSpacing]
 set moved 0
 set needed 0
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  set stripes_m8 {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [layer_names $box] eq "M8" && [microns [expr {max([$box dx], [$box dy])}]] >= $stack_pad_length} {
+        lappend stripes_m8 $box
+      }
+    }
+  }
   foreach swire [$net getSWires] {
     set vias {}
     set pads {}
@@ -221,6 +231,40 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
       }
     }
     set doomed $stripe_stacks
+
+    # rail stacks against SRAM stripes
+    # A rail end can start just inside a core strap that also takes the M8 stripes of an SRAM beside it. The stack there lands within M8 spacing of a stripe and its cuts, which breaks spacing, cut and M8 step rules, so it is removed where its rail keeps another stack.
+    set remaining {}
+    foreach state {good bad} {
+      dict for {rail origins} [set $state] {
+        dict incr remaining $rail [llength $origins]
+      }
+    }
+    foreach state {good bad} {
+      dict for {rail origins} [set $state] {
+        set kept {}
+        foreach origin $origins {
+          set clash 0
+          foreach box [dict get $vias $origin] {
+            if {"M8" ni [layer_names $box]} continue
+            foreach stripe $stripes_m8 {
+              if {[$box xMin] < [$stripe xMax] + $m8_spacing && [$box xMax] > [$stripe xMin] - $m8_spacing
+                  && [$box yMin] < [$stripe yMax] + $m8_spacing && [$box yMax] > [$stripe yMin] - $m8_spacing} {
+                set clash 1
+              }
+            }
+          }
+          if {$clash && [dict get $remaining $rail] > 1} {
+            lappend doomed $origin
+            dict incr remaining $rail -1
+            incr clashed
+          } else {
+            lappend kept $origin
+          }
+        }
+        dict set $state $rail $kept
+      }
+    }
     dict for {rail origins} $bad {
       foreach origin $origins {
         lassign $origin x y
@@ -294,6 +338,7 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   }
 }
 puts "via stacks off reserved M7 tracks: $dropped removed from SRAM stripes, $moved moved along rail ends, $needed left"
+puts "rail stacks against SRAM stripes: $clashed removed"
 
 # supply check
 # Every supply pin must be on its net and every net must reach the block pins.
