@@ -155,6 +155,42 @@ macros included. Runs that decided something have a record of their own.
      - 0
      - 29,810
      - `first full sign-off <signoff_first.rst>`_
+   * - route-2
+     - GDS
+     - +21.2
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 27,502
+     - `inverse transform split in layout <route_inverse_split.rst>`_
+   * - route-3
+     - GDS
+     - -76.3
+     - -76,966
+     - +1.6
+     - 0
+     - 10
+     - 27,290
+     - `inverse transform split in layout <route_inverse_split.rst>`_
+   * - route-4
+     - GDS
+     - +10.5
+     - 0
+     - +5.9
+     - 0
+     - 10
+     - not kept
+     - `inverse transform split in layout <route_inverse_split.rst>`_
+   * - route-5
+     - GDS
+     - +10.6
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 27,448
+     - `inverse transform split in layout <route_inverse_split.rst>`_
 
 Runs groute-4 to signoff-1 read the RTL of commit 8abcb7c (109,374 cells at synthesis). Their
 timing is on extracted wires from route-1 on, and the DRC column counts the router's markers,
@@ -168,6 +204,10 @@ to the commit that holds the transforms' queues inverted (122,241 cells), with t
 level SRAM turned to R0. Run place-6 is `make test` on a clean clone of commit
 2fd4fc1 (140,014 placed cells, 27.6% SLVT, 56.5% utilization after placement),
 which passed all seven pieces in 17.5 minutes.
+
+Runs route-2 to route-5 use the flow of commit 0f0a247 with the changes that their
+record names. Route-2 reads the RTL of that commit (100,433 cells at synthesis), and
+route-3 to route-5 the RTL of commit 003b0ff (97,194 cells).
 
 The equivalence of place-4 with the RTL is recorded in `equivalence <equivalence.rst>`_:
 both steps are proved on place-5.

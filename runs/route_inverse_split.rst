@@ -1,0 +1,113 @@
+Inverse transform split in layout
+=================================
+
+Runs route-2 to route-5 take the whole design through the layout flow of commit 0f0a247
+(``make gds``, 8 threads). Run route-2 reads the RTL of that commit, the last before the
+inverse transform's even half was split (100,433 cells at synthesis). Runs route-3 to
+route-5 read the split RTL of commit 003b0ff (97,194 cells, 22,214 registers). Timing is
+setup and hold in mode ``func`` at SS on extracted wires, and the DRC column counts the
+router's markers after the routed repair.
+
+Failing paths
+-------------
+
+Route-3 missed the clock by 76.3 ps with 77 ns of TNS. The worst ends of the final design
+lay in the inverse engine, the forward engine and the predictor, all within 5 ps of each
+other, and the path delay group held the worst of all:
+
+.. code-block:: text
+
+   u_pred.state[2]$_DFFE_PP_/D                          986.8 1063.1  -76.3 (VIOLATED)
+   u_inv.u_engine.g_pair[1].g_lane[0].group_sum[0][19] 1226.8 1299.5  -72.6 (VIOLATED)
+   u_fwd.u_engine.g_pair[0].g_lane[1].group_sum[3][25] 1221.5 1293.9  -72.4 (VIOLATED)
+
+The forward engine and the predictor did not change with the split, so the miss was not
+in the inverse engine alone. The clock tree stage shows where it came from. Its setup
+repair started at -254.9 ps, on a path from ``rst_n``, and stopped early:
+
+.. code-block:: text
+
+   0 | ... | -254.879 | -209479.9 | 2315 | u_fwd.steps_arrived\[0\]$_DFFE_PP_/D
+   [INFO RSZ-9960] The target was taken to be out of reach: at the pace of the first
+   steps over 10 % of the period would stay missed. Fewer steps were taken, ...
+
+In route-2 the same repair started at -106.7 ps and closed at +22.0 ps.
+
+Diagnosis
+---------
+
+Synthesis mapped the core reset bypass of the split netlist into one gate that keeps a
+consensus term, so ``rst_n`` has an arc to the core reset net beside the one that
+``test_mode`` = 0 holds off:
+
+.. code-block:: text
+
+   AO222x2_ASAP7_75t_SL _115604_ (.A1(test_mode), .A2(rst_n), .B1(_032232_),
+     .B2(_032592_), .C1(rst_n), .C2(_032592_))
+
+Through it, ``rst_n`` reached every flop with a synchronous reset under the bound of one
+core period. After the clock tree, the port budget of ``rst_n`` counts from the mean
+clock arrival (about 330 ps), which the bound does not give back, so these paths opened
+the repair 255 ps short. The netlist of route-2 has no such gate. The inverse engine's
+even lane was the worst path at detailed placement (-106.6 ps against -73.0 ps in route-2),
+but the repair of the clock tree stage closes it once the reset paths are gone.
+
+Route-4 then met timing but left ten router markers on VSS, on V8 and M8 at x = 127.6 um.
+The split's die is 258.2 um wide, so ``u_line_cb`` ends at x = 126.4 um and the row pieces
+east of it start inside the VSS strap at x = 126.9 um, which also takes that SRAM's M8
+stripes. Four rail-end via stacks there landed within M8 spacing of a stripe.
+
+Fix
+---
+
+The functional constraints cut the setup paths from ``rst_n`` into the ``clk`` domain,
+which test_mode holds off in that mode. The power grid script removes a rail via stack
+that lands within M8 spacing of an SRAM stripe, where the rail keeps another stack (five
+stacks in route-5). The inverse engine was left as it is. A register after the even
+operand choice would add a cycle to every transform of 8x8 and above and was not needed
+for the clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Run
+     - Cells at synthesis
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - DRC
+     - Clock tree WNS (ps)
+   * - route-2
+     - 100,433
+     - +21.2
+     - 0
+     - +6.3
+     - 0
+     - +22.0
+   * - route-3
+     - 97,194
+     - -76.3
+     - -76,966
+     - +1.6
+     - 10
+     - -140.2
+   * - route-4
+     - 97,194
+     - +10.5
+     - 0
+     - +5.9
+     - 10
+     - +25.2
+   * - route-5
+     - 97,194
+     - +10.6
+     - 0
+     - +6.0
+     - 0
+     - +25.2
+
+Route-5 passes the floorplan and scan checks, and the testbench passes on the same RTL
+(mixed rate 0.967, small rate 0.657, chain 43 cycles, transform rate 1.888, a listed miss
+against 1.9). Sign-off was not run on route-5, and the early check and equivalence were
+not run either.
