@@ -109,5 +109,15 @@ for the clock.
 
 Route-5 passes the floorplan and scan checks, and the testbench passes on the same RTL
 (mixed rate 0.967, small rate 0.657, chain 43 cycles, transform rate 1.888, a listed miss
-against 1.9). Sign-off was not run on route-5, and the early check and equivalence were
-not run either.
+against 1.9). Sign-off's slack and electrical checks were run on route-5. Electrical
+passes, and mode ``func`` passes at every corner (setup +18.4 ps at SS, hold +6.0 ps at
+FF). Mode ``shift`` fails on the paths from ``in_rst_n``, which the shift constraints give
+both a 4 ns port budget and the one-period bound of its synchronizers:
+
+.. code-block:: text
+
+   fail setup/shift/SS: -3.4243 ns (at least 0), in_rst_n to u_in_fifo.rd_rst$_DFF_P_/D
+   fail recovery/shift/SS: -3.3109 ns (at least 0), in_rst_n to
+     u_wr_in_rst_sync.g_async.stage_last/SETN
+
+The rest of sign-off, the early check and equivalence were not run on route-5.
