@@ -34,8 +34,9 @@ module trq_inv_xform #(
 
   typedef logic signed [15:0] operand_t;
 
-  localparam int WORD_QUEUE_DEPTH = 5;
+  localparam int WORD_QUEUE_DEPTH = 8;
   localparam int DESC_DEPTH = 4;
+  localparam int ROW_BUFFERS = 3;
 
   // reconstruction reads only the plane, the size, x from bit 2 and y bits 2 to 5
   typedef struct packed {
@@ -95,8 +96,9 @@ module trq_inv_xform #(
   assign beat_dst = dres_first ? (dres_desc.plane == PLANE_Y && dres_desc.log2_size == 3'd2) : in_dst;
   assign beat_block = beat_log2_size == 3'd2;
 
-  // Even elements at v/2, odd ones at 16 + v/2. A 4x4 block is kept in column-major
-  // order twice, at 0 and at 16, so the even and the odd taps both see it.
+  // Even elements at v/2, odd ones at 16 + v/2. A 4x4 block element e, in
+  // column-major order, is kept at 16 + e for the odd taps and at 2e (columns 0 and
+  // 1) or 2e - 15 (columns 2 and 3) for the even taps, which take every other one.
   always_comb begin
     logic [4:0] target;
     logic [3:0] beat;
@@ -110,6 +112,7 @@ module trq_inv_xform #(
         target = 5'(2 * beat[2:0] + lane);
         gather_hit[target + 5'd16] = 1'b1;
         gather_value[target + 5'd16] = dres_data[16 * lane +: 16];
+        target = {1'b0, target[2:0], target[3]};
       end else begin
         target = 5'(16 * lane + beat);
       end
@@ -198,15 +201,17 @@ module trq_inv_xform #(
   logic [2:0] v2_log2_size;
   logic [4:0] v2_vector;
   logic v2_last;
-  logic v2_buffer;
+  logic [1:0] v2_buffer;
   logic block_busy;
+  logic block_early_done;
   logic block_dst;
+  logic [1:0] push_wait;
   logic output_block_reserved;
   logic [2:0] open_units;
   logic [3:0] words_in_flight;
   logic [3:0] word_queue_count;
-  logic [1:0] row_busy;
-  logic row_write;
+  logic [ROW_BUFFERS - 1:0] row_busy;
+  logic [1:0] row_write;
 
   // transpose memory side
   logic vector_valid;
@@ -216,9 +221,6 @@ module trq_inv_xform #(
   logic [2:0] vector_log2_size;
   logic vector_take;
 
-  // block results, shifted and saturated
-  logic signed [15:0] block_result [4][4];
-  logic block_second_pass;
 
   // stage tags, one set per lane pair
   typedef struct packed {
@@ -229,7 +231,7 @@ module trq_inv_xform #(
     logic [2:0] log2_size;
     logic [4:0] vector;
     logic last;
-    logic buffer;
+    logic [1:0] buffer;
   } tag_t;
 
   tag_t tag_issue [2];
@@ -243,7 +245,7 @@ module trq_inv_xform #(
   logic [3:0] first_pair;
   logic [2:0] first_log2_size;
   logic [3:0] first_last_pair;
-  logic first_two;
+  logic first_group_end;
   logic first_credit;
   logic first_go;
   logic second_has;
@@ -251,10 +253,15 @@ module trq_inv_xform #(
   logic [3:0] second_pair;
   logic [2:0] second_log2_size;
   logic [3:0] second_last_pair;
-  logic second_two;
   logic second_credit;
   logic second_go;
+  logic block_early;
   logic block_start;
+  logic block_late_rows;
+  logic early_ready;
+  logic engine_idle;
+  logic early_arrival;
+  logic late_arrival;
   logic first_on_low;
   logic first_on_high;
   logic second_on_high;
@@ -266,8 +273,12 @@ module trq_inv_xform #(
   assign first_pair = v1_active ? v1_pair : 4'd0;
   assign first_log2_size = v1_active ? v1_log2_size : gather_log2_size;
   assign first_last_pair = 4'((5'd1 << (first_log2_size - 3'd1)) - 5'd1);
-  assign first_two = first_pair != first_last_pair;
-  assign first_credit = 5'(word_queue_count) + 5'(words_in_flight) + 5'd2 <= 5'(WORD_QUEUE_DEPTH);
+  // Every set reserves a transpose word. A group's words leave one a cycle, so the
+  // step that ends a group waits until the last group's words are out.
+  assign first_group_end = (first_pair[0] || !second_go)
+                         && (first_pair[2:1] == 2'd3 || (first_log2_size == 3'd3 && first_pair[1]));
+  assign first_credit = 5'(word_queue_count) + 5'(words_in_flight) + 5'd1 <= 5'(WORD_QUEUE_DEPTH)
+                      && !(first_group_end && push_wait != 2'd0);
   assign first_go = first_has && first_credit;
 
   // a new row needs a free row buffer
@@ -276,21 +287,29 @@ module trq_inv_xform #(
   assign second_pair = v2_active ? v2_pair : 4'd0;
   assign second_log2_size = v2_active ? v2_log2_size : vector_log2_size;
   assign second_last_pair = 4'((5'd1 << (second_log2_size - 3'd1)) - 5'd1);
-  assign second_two = second_pair != second_last_pair;
   assign second_credit = v2_active || !row_busy[row_write];
   assign second_go = second_has && second_credit;
 
-  // a 4x4 block starts in the cycle its last beat arrives, reading that beat around the gather
+  // A 4x4 block runs columns 0 to 2 once they are in (early), and column 3 in the
+  // cycle its last beat arrives (late), reading that beat around the gather. The even
+  // lanes take columns 0-1 early and 2-3 late. Its rows then take two steps, the
+  // second for the even lanes' rows 2 and 3.
+  assign engine_idle = open_units == 0 && !block_busy;
+  assign early_ready = !block_early_done && ((gather_full && gather_block)
+                                             || (!gather_full && in_log2_size == 3'd2 && in_beat[3:1] == 3'd3));
+  assign block_early = early_ready && engine_idle;
   assign block_from_beat = dres_valid && !gather_full && (!dres_first || desc_count != 3'(DESC_DEPTH)) && beat_vector_end && beat_block;
-  assign block_start = (gather_full ? gather_block : block_from_beat) && open_units == 0 && !block_busy
-                     && !output_block_reserved;
-  assign start_dst = gather_full ? gather_dst : beat_dst;
-  assign block_second_pass = partial_valid == 2'b11 && tag_s1[0].block && !tag_s1[0].second;
+  assign block_start = block_early_done && !output_block_reserved && (gather_full ? gather_block : block_from_beat);
+  assign start_dst = gather_full ? gather_dst : in_dst;
+  assign early_arrival = partial_valid[0] && tag_s1[0].block && !tag_s1[0].second && !tag_s1[0].pair[0];
+  assign late_arrival = partial_valid[0] && tag_s1[0].block && !tag_s1[0].second && tag_s1[0].pair[0];
 
-  // with both passes busy each gets one lane pair, a lone pass takes both
-  assign first_on_low = first_go && !second_go && first_two;
+  // With both passes busy each gets one lane pair, a lone pass takes both. Two
+  // steps go together only from an even step, so both halves of a set arrive in
+  // one cycle or on one lane pair.
+  assign first_on_low = first_go && !second_go && !first_pair[0];
   assign first_on_high = first_go;
-  assign second_on_high = second_go && !first_go && second_two;
+  assign second_on_high = second_go && !first_go && !second_pair[0];
   assign first_pairs = first_on_low ? 2'd2 : {1'b0, first_go};
   assign second_pairs = second_on_high ? 2'd2 : {1'b0, second_go};
 
@@ -301,18 +320,12 @@ module trq_inv_xform #(
     for (int pair = 0; pair < 2; pair++) begin
       tag_issue[pair] = '0;
     end
-    if (block_second_pass) begin
+    if (block_early || block_start || late_arrival || block_late_rows) begin
       for (int pair = 0; pair < 2; pair++) begin
         tag_issue[pair].valid = 1'b1;
-        tag_issue[pair].second = 1'b1;
+        tag_issue[pair].second = late_arrival || block_late_rows;
         tag_issue[pair].block = 1'b1;
-        tag_issue[pair].log2_size = 3'd2;
-        tag_issue[pair].last = 1'b1;
-      end
-    end else if (block_start) begin
-      for (int pair = 0; pair < 2; pair++) begin
-        tag_issue[pair].valid = 1'b1;
-        tag_issue[pair].block = 1'b1;
+        tag_issue[pair].pair = {3'd0, block_start || block_late_rows};
         tag_issue[pair].log2_size = 3'd2;
         tag_issue[pair].last = 1'b1;
       end
@@ -353,33 +366,27 @@ module trq_inv_xform #(
   logic second_end;
   logic [3:0] first_top_pair;
   logic [3:0] second_top_pair;
-  logic [2:0] new_words;
-  logic [1:0] words_pushed;
+  logic new_words;
+  logic words_pushed;
 
   assign first_top_pair = first_pair + 4'(first_pairs) - 4'd1;
   assign second_top_pair = second_pair + 4'(second_pairs) - 4'd1;
   assign first_end = first_go && first_top_pair == first_last_pair;
   assign second_end = second_go && second_top_pair == second_last_pair;
 
-  // each group of four pairs gives a low and a high word
-  always_comb begin
-    new_words = 3'd0;
-    if (first_go && first_pair[1:0] == 2'd3) begin
-      new_words = 3'd2;
-    end
-    if (first_on_low && first_pair[1:0] == 2'd2) begin
-      new_words = 3'd2;
-    end
-  end
+  assign new_words = first_go && (first_on_low || first_pair[0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       v1_active <= 1'b0;
       v2_active <= 1'b0;
       block_busy <= 1'b0;
+      block_early_done <= 1'b0;
+      block_late_rows <= 1'b0;
       open_units <= '0;
       words_in_flight <= '0;
-      row_write <= 1'b0;
+      push_wait <= '0;
+      row_write <= '0;
     end else begin
       if (first_go) begin
         v1_active <= !first_end;
@@ -398,26 +405,42 @@ module trq_inv_xform #(
           v2_vector <= vector_index;
           v2_last <= vector_last;
           v2_buffer <= row_write;
-          row_write <= !row_write;
+          row_write <= row_write == 2'(ROW_BUFFERS - 1) ? 2'd0 : row_write + 2'd1;
         end
       end
-      if (block_start) begin
+      // both lane pairs are held from the early columns to the second row step
+      if (block_early) begin
         block_busy <= 1'b1;
-        block_dst <= start_dst;
-      end else if (block_second_pass) begin
+        block_early_done <= 1'b1;
+      end else if (block_late_rows) begin
         block_busy <= 1'b0;
       end
+      if (block_start) begin
+        block_early_done <= 1'b0;
+      end
+      block_late_rows <= late_arrival;
       open_units <= open_units
                   + 3'(first_go && first_new && gather_vector == 5'd0)
                   - 3'(second_end && (v2_active ? v2_last : vector_last));
       words_in_flight <= words_in_flight + 4'(new_words) - 4'(words_pushed);
+      if (first_go && first_group_end && (first_on_low || first_pair[0])) begin
+        push_wait <= first_log2_size == 3'd3 ? 2'd1 : 2'd3;
+      end else if (push_wait != 2'd0) begin
+        push_wait <= push_wait - 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_early) begin
+      block_dst <= start_dst;
     end
   end
 
   // coefficients
-  logic signed [7:0] table_even [2][16];
+  logic signed [7:0] table_even [2][8];
   logic signed [7:0] table_odd [2][16];
-  logic signed [7:0] even_coef_s0 [2][16];
+  logic signed [7:0] even_coef_s0 [2][8];
   logic signed [7:0] odd_coef_s0 [2][16];
 
   for (genvar pair = 0; pair < 2; pair++) begin : g_table
@@ -426,12 +449,12 @@ module trq_inv_xform #(
     trq_xform_coef #(
       .INVERSE(1'b1),
       .SIDE(1'(pair)),
-      .EVEN_TAPS(16)
+      .EVEN_TAPS(8)
     ) u_coef (
       .block(tag_issue[pair].block),
       .second(1'b0),
       .step(2'd0),
-      .dst(block_start ? start_dst : block_dst),
+      .dst(block_early ? start_dst : block_dst),
       .log2_size(tag_issue[pair].log2_size),
       .index(tag_issue[pair].pair),
       .even_coef(table_even[pair]),
@@ -445,7 +468,7 @@ module trq_inv_xform #(
       .gated_clk(coef_clk)
     );
 
-    logic signed [7:0] even_coef [16];
+    logic signed [7:0] even_coef [8];
     logic signed [7:0] odd_coef [16];
 
     always_ff @(posedge coef_clk) begin
@@ -457,7 +480,8 @@ module trq_inv_xform #(
     assign odd_coef_s0[pair] = odd_coef;
   end
 
-  // operand registers
+  // Operand registers. The even taps take every other even element, 4k for an even
+  // step and 4k + 2 for an odd one, or a 4x4 block's columns 0-1 and 2-3.
   operand_t v1_even [16];
   operand_t v1_odd [16];
   operand_t v2_even [16];
@@ -467,57 +491,61 @@ module trq_inv_xform #(
   operand_t v2_even_next [16];
   operand_t v2_odd_next [16];
   logic v1_load;
-  logic v2_load;
   logic [15:0] gather_view [32];
 
   // a block starting on its last beat reads that beat around the gather
   always_comb begin
     gather_view = gather;
-    for (int position = 14; position < 32; position += 16) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        if (block_from_beat) begin
-          gather_view[position + lane] = dres_data[16 * lane +: 16];
-        end
+    if (block_from_beat) begin
+      gather_view[13] = dres_data[15:0];
+      gather_view[15] = dres_data[31:16];
+      gather_view[30] = dres_data[15:0];
+      gather_view[31] = dres_data[31:16];
+    end
+  end
+
+  assign v1_load = (first_go && first_new) || block_early || block_start;
+
+  // Intermediate of a 4x4 block, row k (output k of the first pass) and column c at
+  // 4k + c. The even lanes give rows 0 and 2, the odd lanes rows 1 and 3.
+  logic signed [15:0] even_block_result [2][2];
+  logic signed [15:0] odd_block_result [2][4];
+  logic signed [15:0] block_intermediate [16];
+  logic block_arrival;
+
+  assign block_arrival = early_arrival || late_arrival;
+
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      if ((index / 4) % 2 == 0) begin
+        block_intermediate[index] = even_block_result[index / 8][index % 2];
+      end else begin
+        block_intermediate[index] = odd_block_result[index / 8][index % 4];
       end
     end
   end
 
-  logic [1:0] source_s0;
-
-  assign v1_load = (first_go && first_new) || block_start || block_second_pass;
-  assign v2_load = vector_take;
-
-  // A 4x4 block runs both passes from the first vectors, lane k making output k of
-  // every column (first pass) or row (second pass), one per group of four taps.
   always_comb begin
     for (int index = 0; index < 16; index++) begin
-      if (block_second_pass) begin
-        v1_even_next[index] = operand_t'(block_result[index / 4][index % 4]);
-        v1_odd_next[index] = operand_t'(block_result[index / 4][index % 4]);
+      v1_even_next[index] = operand_t'($signed(gather_view[index]));
+      v1_odd_next[index] = operand_t'($signed(gather_view[16 + index]));
+      if (block_arrival) begin
+        v2_even_next[{index[2:0], index[3]}] = block_intermediate[index];
+        v2_odd_next[index] = block_intermediate[index];
       end else begin
-        v1_even_next[index] = operand_t'($signed(gather_view[index]));
-        v1_odd_next[index] = operand_t'($signed(gather_view[16 + index]));
+        v2_even_next[index] = operand_t'($signed(vector_sample[index]));
+        v2_odd_next[index] = operand_t'($signed(vector_sample[16 + index]));
       end
-      v2_even_next[index] = operand_t'($signed(vector_sample[index]));
-      v2_odd_next[index] = operand_t'($signed(vector_sample[16 + index]));
     end
   end
 
   logic v1_clk;
-  logic v2_clk;
 
   trq_clock_gate u_v1_gate (
     .clk(clk),
     .enable(v1_load),
     .test_enable(scan_en),
     .gated_clk(v1_clk)
-  );
-
-  trq_clock_gate u_v2_gate (
-    .clk(clk),
-    .enable(v2_load),
-    .test_enable(scan_en),
-    .gated_clk(v2_clk)
   );
 
   // operands are held inverted, as the scan flops have only an inverted output
@@ -533,11 +561,33 @@ module trq_inv_xform #(
     end
   end
 
-  always_ff @(posedge v2_clk) begin
-    for (int index = 0; index < 16; index++) begin
-      v2_even_inverted[index] <= ~v2_even_next[index];
-      v2_odd_inverted[index] <= ~v2_odd_next[index];
+  // The early columns give the block intermediate's columns 0-1 of even rows and
+  // 0-2 of odd rows, the late column the rest, so each part has its own clock gate.
+  logic part_clk [2];
+
+  for (genvar part = 0; part < 2; part++) begin : g_v2_part
+    trq_clock_gate u_gate (
+      .clk(clk),
+      .enable(vector_take || (part == 0 ? early_arrival : late_arrival)),
+      .test_enable(scan_en),
+      .gated_clk(part_clk[part])
+    );
+  end
+
+  for (genvar index = 0; index < 16; index++) begin : g_v2_entry
+    localparam int PART = index % 4 < ((index / 4) % 2 == 0 ? 2 : 3) ? 0 : 1;
+    localparam int EVEN_POSITION = 2 * (index % 8) + index / 8;
+
+    operand_t even_inverted;
+    operand_t odd_inverted;
+
+    always_ff @(posedge part_clk[PART]) begin
+      even_inverted <= ~v2_even_next[EVEN_POSITION];
+      odd_inverted <= ~v2_odd_next[index];
     end
+
+    assign v2_even_inverted[EVEN_POSITION] = even_inverted;
+    assign v2_odd_inverted[index] = odd_inverted;
   end
 
   always_comb begin
@@ -563,36 +613,47 @@ module trq_inv_xform #(
     end
   end
 
+  // even operand choice for stage 0, one-hot: first or second pass, even or odd step
+  logic [3:0] even_select_s0 [2];
+  logic [1:0] source_s0;
+
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < 2; pair++) begin
-      source_s0[pair] <= !tag_issue[pair].block && tag_issue[pair].second;
+      source_s0[pair] <= tag_issue[pair].second;
+      even_select_s0[pair] <= 4'd1 << {tag_issue[pair].second, tag_issue[pair].pair[0]};
     end
   end
 
   // engine
-  logic signed [17:0] even_operand [2][16];
+  logic signed [17:0] even_operand [2][8];
   logic signed [17:0] odd_operand [2][16];
   logic signed [27:0] round_partial [2];
   logic signed [29:0] round_sum [4];
+  // block steps always hold both lane pairs, so the low valid alone marks them
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0] partial_valid;
-  logic signed [27:0] even_partial [2][4];
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [27:0] even_partial [2][2];
   logic signed [27:0] odd_partial [2][4];
-  logic signed [27:0] partial [4][4];
   logic [1:0] sum_valid;
   logic signed [29:0] sum [4];
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
+      for (int tap = 0; tap < 8; tap++) begin
+        even_operand[pair][tap] = 18'(operand_t'(({16{even_select_s0[pair][0]}} & v1_even[2 * tap])
+                                                 | ({16{even_select_s0[pair][1]}} & v1_even[2 * tap + 1])
+                                                 | ({16{even_select_s0[pair][2]}} & v2_even[2 * tap])
+                                                 | ({16{even_select_s0[pair][3]}} & v2_even[2 * tap + 1])));
+      end
       for (int tap = 0; tap < 16; tap++) begin
-        even_operand[pair][tap] = 18'(source_s0[pair] ? v2_even[tap] : v1_even[tap]);
         odd_operand[pair][tap] = 18'(source_s0[pair] ? v2_odd[tap] : v1_odd[tap]);
       end
-      partial[2 * pair] = even_partial[pair];
-      partial[2 * pair + 1] = odd_partial[pair];
     end
   end
 
-  // the rounding goes on the even sum only, so both E + O and E - O get it
+  // The rounding goes on the even sum of an even step only, since both outputs of
+  // its set carry it.
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
       if (tag_s0[pair].block) begin
@@ -600,7 +661,7 @@ module trq_inv_xform #(
       end else begin
         round_partial[pair] = 28'sd0;
       end
-      if (tag_s1[pair].block) begin
+      if (tag_s1[pair].block || tag_s1[pair].pair[0]) begin
         round_sum[2 * pair] = 30'sd0;
       end else begin
         round_sum[2 * pair] = tag_s1[pair].second ? 30'sd2048 : 30'sd64;
@@ -610,7 +671,7 @@ module trq_inv_xform #(
   end
 
   trq_xform_engine #(
-    .EVEN_TAPS(16),
+    .EVEN_TAPS(8),
     .LOW_EVEN_WIDTH(16),
     .LOW_ODD_WIDTH(16),
     .HIGH_EVEN_WIDTH(16),
@@ -634,137 +695,243 @@ module trq_inv_xform #(
   );
 
   // block results; R needs no saturation, since |R| stays below 2^15
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      for (int output_index = 0; output_index < 4; output_index++) begin
-        if (tag_s1[0].second) begin
-          block_result[lane][output_index] = 16'(partial[lane][output_index] >>> 12);
-        end else begin
-          block_result[lane][output_index] = sat16(29'(partial[lane][output_index] >>> 7));
-        end
-      end
+  function automatic logic signed [15:0] scaled(logic second, logic signed [29:0] value);
+    if (second) begin
+      return 16'(value >>> 12);
     end
-  end
-
-  // normal results, out[q] = E + O and out[N-1-q] = E - O
-  logic signed [15:0] low_result [2];
-  logic signed [15:0] high_result [2];
+    return sat16(29'(value >>> 7));
+  endfunction
 
   always_comb begin
-    logic signed [29:0] low_sum;
-    logic signed [29:0] high_sum;
     for (int pair = 0; pair < 2; pair++) begin
-      low_sum = 30'(sum[2 * pair]) + 30'(sum[2 * pair + 1]);
-      high_sum = 30'(sum[2 * pair]) - 30'(sum[2 * pair + 1]);
-      if (tag_s2[pair].second) begin
-        low_result[pair] = 16'(low_sum >>> 12);
-        high_result[pair] = 16'(high_sum >>> 12);
-      end else begin
-        low_result[pair] = sat16(29'(low_sum >>> 7));
-        high_result[pair] = sat16(29'(high_sum >>> 7));
+      for (int group = 0; group < 2; group++) begin
+        even_block_result[pair][group] = scaled(tag_s1[0].second, 30'(even_partial[pair][group]));
+      end
+      for (int group = 0; group < 4; group++) begin
+        odd_block_result[pair][group] = scaled(tag_s1[0].second, 30'(odd_partial[pair][group]));
       end
     end
   end
 
-  // first pass words: four pairs give words 4g..4g+3 and N-4-4g..N-1-4g of a column
-  logic first_low;
-  logic first_high;
+  // Output sets. Step h makes output pair q = h/2 when even and N/2 - 1 - h/2 when
+  // odd, so set c = h/2 holds pairs c and N/2 - 1 - c. With EE the even step's even
+  // sum and EO the odd step's, E is EE - EO for pair c and EE + EO for the other,
+  // and each pair gives E + O at q and E - O at N - 1 - q. The even step waits in a
+  // hold register when the two steps take one lane pair in turn.
+  typedef struct packed {
+    logic signed [15:0] mirror_high;
+    logic signed [15:0] mirror_low;
+    logic signed [15:0] high;
+    logic signed [15:0] low;
+  } set_result_t;
+
+  function automatic set_result_t combine(logic second, logic signed [29:0] even_sum, logic signed [29:0] odd_sum,
+                                          logic signed [29:0] mirror_even_sum, logic signed [29:0] mirror_odd_sum);
+    set_result_t result;
+    logic signed [29:0] even_low;
+    logic signed [29:0] even_mirror;
+    even_low = even_sum - mirror_even_sum;
+    even_mirror = even_sum + mirror_even_sum;
+    result.low = scaled(second, even_low + odd_sum);
+    result.high = scaled(second, even_low - odd_sum);
+    result.mirror_low = scaled(second, even_mirror + mirror_odd_sum);
+    result.mirror_high = scaled(second, even_mirror - mirror_odd_sum);
+    return result;
+  endfunction
+
+  // first pass sets end on the high lane pair
+  logic first_set;
+  logic first_dual;
+  logic first_hold_load;
+  logic signed [27:0] first_hold_even;
+  logic signed [27:0] first_hold_odd;
+  set_result_t first_result;
+
+  assign first_set = sum_valid[1] && !tag_s2[1].second && !tag_s2[1].block && tag_s2[1].pair[0];
+  assign first_dual = sum_valid[0] && !tag_s2[0].second && !tag_s2[0].block;
+  assign first_hold_load = sum_valid[1] && !tag_s2[1].second && !tag_s2[1].block && !tag_s2[1].pair[0];
+  assign first_result = combine(1'b0, first_dual ? sum[0] : 30'(first_hold_even), first_dual ? sum[1] : 30'(first_hold_odd),
+                                sum[2], sum[3]);
+
+  // second pass sets end on the high lane pair when both run it, else on the low one
+  logic second_set;
+  logic second_dual;
+  logic second_hold_load;
+  logic signed [27:0] second_hold_even;
+  logic signed [27:0] second_hold_odd;
+  // only the step, size and buffer are read
+  /* verilator lint_off UNUSEDSIGNAL */
+  tag_t second_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
+  set_result_t second_result;
+
+  assign second_dual = sum_valid[1] && tag_s2[1].second && !tag_s2[1].block;
+  assign second_tag = second_dual ? tag_s2[1] : tag_s2[0];
+  assign second_set = second_dual || (sum_valid[0] && tag_s2[0].second && !tag_s2[0].block && tag_s2[0].pair[0]);
+  assign second_hold_load = sum_valid[0] && tag_s2[0].second && !tag_s2[0].block && !tag_s2[0].pair[0];
+  assign second_result = combine(1'b1, second_dual ? sum[0] : 30'(second_hold_even),
+                                 second_dual ? sum[1] : 30'(second_hold_odd),
+                                 second_dual ? sum[2] : sum[0], second_dual ? sum[3] : sum[1]);
+
+  logic first_hold_clk;
+  logic second_hold_clk;
+
+  trq_clock_gate u_first_hold_gate (
+    .clk(clk),
+    .enable(first_hold_load),
+    .test_enable(scan_en),
+    .gated_clk(first_hold_clk)
+  );
+
+  trq_clock_gate u_second_hold_gate (
+    .clk(clk),
+    .enable(second_hold_load),
+    .test_enable(scan_en),
+    .gated_clk(second_hold_clk)
+  );
+
+  always_ff @(posedge first_hold_clk) begin
+    first_hold_even <= 28'(sum[2]);
+    first_hold_odd <= 28'(sum[3]);
+  end
+
+  always_ff @(posedge second_hold_clk) begin
+    second_hold_even <= 28'(sum[0]);
+    second_hold_odd <= 28'(sum[1]);
+  end
+
+  // First pass words. Sets 4g to 4g+3 give words g (low), N/4-1-g (high), N/8-1-g
+  // (mirror low) and N/8+g (mirror high) of a column; an 8-point column has two
+  // words, each half from the low and half from the mirror side.
   logic [15:0] word_low [4];
   logic [15:0] word_high [4];
-  logic [15:0] low_next [4];
-  logic [15:0] high_next [4];
+  logic [15:0] word_mirror_low [4];
+  logic [15:0] word_mirror_high [4];
+  logic [2:0] first_item;
   logic group_end;
-  logic [3:0] group_pair;
-  logic [2:0] group_log2_size;
-  logic [4:0] group_vector;
-  logic group_last;
-  logic high_pending;
-  logic [63:0] high_word;
-  logic [7:0] high_index;
-  logic [2:0] high_log2_size;
-  logic high_last;
+  logic group_eight;
+  logic [7:0] group_base;
+  logic [1:0] push_phase;
+  logic push_eight;
+  logic [7:0] push_base;
+  logic [1:0] push_group;
+  logic [2:0] push_group_log2_size;
+  logic push_group_last;
+  logic [63:0] held_mirror_low;
+  logic [63:0] held_mirror_high;
   logic word_push;
   logic [63:0] push_word;
   logic [7:0] push_index;
   logic [2:0] push_log2_size;
   logic push_last;
 
-  assign first_low = sum_valid[0] && !tag_s2[0].second && !tag_s2[0].block;
-  assign first_high = sum_valid[1] && !tag_s2[1].second && !tag_s2[1].block;
+  assign first_item = tag_s2[1].pair[3:1];
+  assign group_eight = tag_s2[1].log2_size == 3'd3;
+  assign group_end = first_set && (first_item[1:0] == 2'd3 || (group_eight && first_item[0]));
+  assign group_base = 8'(tag_s2[1].vector) << (tag_s2[1].log2_size - 3'd2);
 
-  always_comb begin
-    low_next = word_low;
-    high_next = word_high;
-    group_end = 1'b0;
-    group_pair = tag_s2[1].pair;
-    if (first_low) begin
-      low_next[tag_s2[0].pair[1:0]] = low_result[0];
-      high_next[2'd3 - tag_s2[0].pair[1:0]] = high_result[0];
-      if (tag_s2[0].pair[1:0] == 2'd3) begin
-        group_end = 1'b1;
-        group_pair = tag_s2[0].pair;
-      end
+  // set 4g + i fills place i of the low and mirror high words, 3 - i of the others
+  for (genvar place = 0; place < 4; place++) begin : g_word_place
+    logic place_clk;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic [15:0] mirror_low;
+    logic [15:0] mirror_high;
+
+    trq_clock_gate u_gate (
+      .clk(clk),
+      .enable(first_set && first_item[1:0] == 2'(place)),
+      .test_enable(scan_en),
+      .gated_clk(place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      low <= first_result.low;
+      high <= first_result.high;
+      mirror_low <= first_result.mirror_low;
+      mirror_high <= first_result.mirror_high;
     end
-    if (first_high && !group_end) begin
-      low_next[tag_s2[1].pair[1:0]] = low_result[1];
-      high_next[2'd3 - tag_s2[1].pair[1:0]] = high_result[1];
-      group_end = tag_s2[1].pair[1:0] == 2'd3;
-    end
+
+    assign word_low[place] = low;
+    assign word_high[3 - place] = high;
+    assign word_mirror_low[3 - place] = mirror_low;
+    assign word_mirror_high[place] = mirror_high;
   end
 
-  assign group_log2_size = first_low ? tag_s2[0].log2_size : tag_s2[1].log2_size;
-  assign group_vector = first_low ? tag_s2[0].vector : tag_s2[1].vector;
-  assign group_last = first_low ? tag_s2[0].last : tag_s2[1].last;
-
-  // the pair after a group end starts the next group
-  always_ff @(posedge clk) begin
-    if (first_low && first_high && group_end && group_pair == tag_s2[0].pair) begin
-      word_low[0] <= low_result[1];
-      word_high[3] <= high_result[1];
-    end else if (first_low || first_high) begin
-      word_low <= low_next;
-      word_high <= high_next;
-    end
-  end
-
-  assign word_push = (first_low || first_high) && group_end || high_pending;
-  assign words_pushed = 2'(word_push);
-
-  always_comb begin
-    logic [2:0] group;
-    group = 3'(group_pair >> 2);
-    if (high_pending) begin
-      push_word = high_word;
-      push_index = high_index;
-      push_log2_size = high_log2_size;
-      push_last = high_last;
-    end else begin
-      push_word = {low_next[3], low_next[2], low_next[1], low_next[0]};
-      push_index = (8'(group_vector) << (group_log2_size - 3'd2)) + 8'(group);
-      push_log2_size = group_log2_size;
-      push_last = 1'b0;
-    end
-  end
-
+  // the group's first word leaves at once, the rest one a cycle after it
   always_ff @(posedge clk) begin
     if (rst) begin
-      high_pending <= 1'b0;
+      push_phase <= '0;
+    end else if (group_end) begin
+      push_phase <= 2'd1;
+    end else if (push_phase == 2'd1 && push_eight) begin
+      push_phase <= 2'd0;
     end else begin
-      high_pending <= (first_low || first_high) && group_end;
+      push_phase <= push_phase + {1'b0, push_phase != 2'd0};
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [2:0] words_per_row;
-    logic [2:0] group;
-    words_per_row = 3'((6'd1 << group_log2_size) >> 2);
-    group = 3'(group_pair >> 2);
-    if ((first_low || first_high) && group_end) begin
-      high_word <= {high_next[3], high_next[2], high_next[1], high_next[0]};
-      high_index <= (8'(group_vector) << (group_log2_size - 3'd2)) + 8'(3'(words_per_row - 3'd1 - group));
-      high_log2_size <= group_log2_size;
-      high_last <= group_last && group_pair == 4'((5'd1 << (group_log2_size - 3'd1)) - 5'd1);
+    if (group_end) begin
+      push_eight <= group_eight;
+      push_base <= group_base;
+      push_group <= 2'(first_item >> 2);
+      push_group_log2_size <= tag_s2[1].log2_size;
+      push_group_last <= tag_s2[1].last && tag_s2[1].pair == 4'((5'd1 << (tag_s2[1].log2_size - 3'd1)) - 5'd1);
     end
+  end
+
+  logic held_clk;
+
+  trq_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(push_phase == 2'd1 && !push_eight),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_mirror_low <= {word_mirror_low[3], word_mirror_low[2], word_mirror_low[1], word_mirror_low[0]};
+    held_mirror_high <= {word_mirror_high[3], word_mirror_high[2], word_mirror_high[1], word_mirror_high[0]};
+  end
+
+  assign word_push = group_end || push_phase != 2'd0;
+  assign words_pushed = word_push;
+
+  always_comb begin
+    logic [7:0] quarter;
+    quarter = (8'd1 << push_group_log2_size) >> 2;
+    push_log2_size = push_group_log2_size;
+    push_last = 1'b0;
+    case (push_phase)
+      2'd1: begin
+        if (push_eight) begin
+          push_word = {word_high[3], word_high[2], word_mirror_high[1], word_mirror_high[0]};
+        end else begin
+          push_word = {word_high[3], word_high[2], word_high[1], word_high[0]};
+        end
+        push_index = push_base + quarter - 8'd1 - 8'(push_group);
+        push_last = push_group_last && push_eight;
+      end
+      2'd2: begin
+        push_word = held_mirror_low;
+        push_index = push_base + (quarter >> 1) - 8'd1 - 8'(push_group);
+      end
+      2'd3: begin
+        push_word = held_mirror_high;
+        push_index = push_base + (quarter >> 1) + 8'(push_group);
+        push_last = push_group_last;
+      end
+      default: begin
+        if (group_eight) begin
+          push_word = {word_mirror_low[3], first_result.mirror_low, first_result.low, word_low[0]};
+        end else begin
+          push_word = {first_result.low, word_low[2], word_low[1], word_low[0]};
+        end
+        push_index = group_base + 8'(first_item >> 2);
+        push_log2_size = tag_s2[1].log2_size;
+      end
+    endcase
   end
 
   logic ram_ce;
@@ -810,46 +977,38 @@ module trq_inv_xform #(
 
   // Row buffers for the second pass. Pair q writes output q into slot q and
   // output N-1-q into slot 16 + q, so no slot depends on the size; the high
-  // half is read back in reverse.
-  logic [15:0] row_sample [2][32];
-  logic row_enable [2][32];
-  logic [15:0] row_value [2][32];
-  logic [1:0] row_written [2];
-  logic [4:0] row_pairs [2];
-  logic [2:0] row_log2_size [2];
+  // half is read back in reverse. There are three, because a row's middle beats
+  // wait for its last set, and with two a lone second pass stalls on each drain.
+  logic [15:0] row_sample [ROW_BUFFERS][32];
+  logic row_enable [ROW_BUFFERS][32];
+  logic [15:0] row_value [32];
+  logic row_written [ROW_BUFFERS];
+  logic [3:0] row_sets [ROW_BUFFERS];
+  logic [2:0] row_log2_size [ROW_BUFFERS];
   logic row_beat_ready;
-  logic row_read;
+  logic [1:0] row_read;
   logic [2:0] row_beat;
   logic row_drained;
 
   always_comb begin
-    for (int buffer = 0; buffer < 2; buffer++) begin
-      row_written[buffer] = '0;
+    logic [3:0] item;
+    logic [3:0] mirror;
+    item = {1'b0, second_tag.pair[3:1]};
+    mirror = 4'((5'd1 << (second_tag.log2_size - 3'd1)) - 5'd1) - item;
+    for (int buffer = 0; buffer < ROW_BUFFERS; buffer++) begin
+      row_written[buffer] = second_set && second_tag.buffer == 2'(buffer);
     end
-    for (int pair = 0; pair < 2; pair++) begin
-      if (sum_valid[pair] && tag_s2[pair].second && !tag_s2[pair].block) begin
-        row_written[tag_s2[pair].buffer][pair] = 1'b1;
-      end
-    end
-    for (int buffer = 0; buffer < 2; buffer++) begin
-      for (int slot = 0; slot < 16; slot++) begin
-        row_enable[buffer][slot] = 1'b0;
-        row_enable[buffer][16 + slot] = 1'b0;
-        row_value[buffer][slot] = low_result[0];
-        row_value[buffer][16 + slot] = high_result[0];
-        for (int pair = 0; pair < 2; pair++) begin
-          if (row_written[buffer][pair] && tag_s2[pair].pair == 4'(slot)) begin
-            row_enable[buffer][slot] = 1'b1;
-            row_enable[buffer][16 + slot] = 1'b1;
-            row_value[buffer][slot] = low_result[pair];
-            row_value[buffer][16 + slot] = high_result[pair];
-          end
-        end
+    for (int slot = 0; slot < 16; slot++) begin
+      row_value[slot] = 4'(slot) == item ? second_result.low : second_result.mirror_low;
+      row_value[16 + slot] = 4'(slot) == item ? second_result.high : second_result.mirror_high;
+      for (int buffer = 0; buffer < ROW_BUFFERS; buffer++) begin
+        row_enable[buffer][slot] = row_written[buffer] && (4'(slot) == item || 4'(slot) == mirror);
+        row_enable[buffer][16 + slot] = row_enable[buffer][slot];
       end
     end
   end
 
-  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_row
+  for (genvar buffer = 0; buffer < ROW_BUFFERS; buffer++) begin : g_row
     for (genvar position = 0; position < 32; position++) begin : g_position
       logic row_clk;
       logic [15:0] sample;
@@ -862,7 +1021,7 @@ module trq_inv_xform #(
       );
 
       always_ff @(posedge row_clk) begin
-        sample <= row_value[buffer][position];
+        sample <= row_value[position];
       end
 
       assign row_sample[buffer][position] = sample;
@@ -871,40 +1030,39 @@ module trq_inv_xform #(
     always_ff @(posedge clk) begin
       if (rst) begin
         row_busy[buffer] <= 1'b0;
-        row_pairs[buffer] <= '0;
+        row_sets[buffer] <= '0;
       end else begin
-        if (vector_take && row_write == 1'(buffer)) begin
+        if (vector_take && row_write == 2'(buffer)) begin
           row_busy[buffer] <= 1'b1;
-        end else if (row_drained && row_read == 1'(buffer)) begin
+        end else if (row_drained && row_read == 2'(buffer)) begin
           row_busy[buffer] <= 1'b0;
         end
-        if (row_drained && row_read == 1'(buffer)) begin
-          row_pairs[buffer] <= '0;
+        if (row_drained && row_read == 2'(buffer)) begin
+          row_sets[buffer] <= '0;
         end else begin
-          row_pairs[buffer] <= row_pairs[buffer] + 5'(row_written[buffer][0]) + 5'(row_written[buffer][1]);
+          row_sets[buffer] <= row_sets[buffer] + 4'(row_written[buffer]);
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (vector_take && row_write == 1'(buffer)) begin
+      if (vector_take && row_write == 2'(buffer)) begin
         row_log2_size[buffer] <= vector_log2_size;
       end
     end
   end
 
-  // The low half of a row leaves as its pairs come in; the high half, written
-  // from the far end, waits for the last pair.
+  // Beats of the row's first quarter leave as their sets come in; the rest, filled
+  // from both ends of each half, wait for the last set.
   always_comb begin
-    logic [4:0] low_beats;
+    logic [4:0] quarter;
     logic [4:0] needed;
-    low_beats = 5'((6'd1 << row_log2_size[row_read]) >> 3);
-    if ({2'b0, row_beat} < low_beats) begin
-      needed = {row_beat, 2'b0} + 5'd4;
-    end else begin
-      needed = 5'((6'd1 << row_log2_size[row_read]) >> 1);
+    quarter = 5'((6'd1 << row_log2_size[row_read]) >> 2);
+    needed = {row_beat, 2'b0} + 5'd4;
+    if (needed > quarter) begin
+      needed = quarter;
     end
-    row_beat_ready = row_busy[row_read] && row_pairs[row_read] >= needed;
+    row_beat_ready = row_busy[row_read] && 5'(row_sets[row_read]) >= needed;
   end
 
   // beat b of the high half lies in slot group N/4 - 1 - b
@@ -925,19 +1083,32 @@ module trq_inv_xform #(
     end
   end
 
-  // 4x4 output block
+  // 4x4 output block, row r of column k from group r of lane k. The first row step
+  // gives rows 0 and 1 and the odd columns, the second the even columns of rows 2
+  // and 3.
   logic signed [15:0] output_block [4][4];
   logic output_block_full;
   logic block_result_load;
+  logic block_late_result_load;
 
-  assign block_result_load = partial_valid == 2'b11 && tag_s1[0].block && tag_s1[0].second;
+  assign block_result_load = partial_valid[0] && tag_s1[0].block && tag_s1[0].second && !tag_s1[0].pair[0];
+  assign block_late_result_load = partial_valid[0] && tag_s1[0].block && tag_s1[0].second && tag_s1[0].pair[0];
 
   always_ff @(posedge clk) begin
     if (block_result_load) begin
       for (int row = 0; row < 4; row++) begin
-        for (int column = 0; column < 4; column++) begin
-          output_block[row][column] <= block_result[column][row];
-        end
+        output_block[row][1] <= odd_block_result[0][row];
+        output_block[row][3] <= odd_block_result[1][row];
+      end
+    end
+    for (int row = 0; row < 2; row++) begin
+      if (block_result_load) begin
+        output_block[row][0] <= even_block_result[0][row];
+        output_block[row][2] <= even_block_result[1][row];
+      end
+      if (block_late_result_load) begin
+        output_block[2 + row][0] <= even_block_result[0][row];
+        output_block[2 + row][2] <= even_block_result[1][row];
       end
     end
   end
@@ -979,7 +1150,7 @@ module trq_inv_xform #(
       res_valid <= 1'b0;
       out_beat <= '0;
       row_beat <= '0;
-      row_read <= 1'b0;
+      row_read <= '0;
       output_block_full <= 1'b0;
       output_block_reserved <= 1'b0;
     end else begin
@@ -995,7 +1166,7 @@ module trq_inv_xform #(
         row_beat <= row_drained ? 3'd0 : row_beat + 3'd1;
       end
       if (row_drained) begin
-        row_read <= !row_read;
+        row_read <= row_read == 2'(ROW_BUFFERS - 1) ? 2'd0 : row_read + 2'd1;
       end
       if (block_result_load) begin
         output_block_full <= 1'b1;
@@ -1016,7 +1187,8 @@ module trq_inv_xform #(
       res_last <= desc_pop;
       res_desc_inverted <= ~head_desc;
       if (head_block && !output_block_full) begin
-        res_data_inverted <= ~{block_result[3][0], block_result[2][0], block_result[1][0], block_result[0][0]};
+        res_data_inverted <= ~{odd_block_result[1][0], even_block_result[1][0], odd_block_result[0][0],
+                               even_block_result[0][0]};
       end else if (head_block) begin
         res_data_inverted <= ~{output_block[out_beat[1:0]][3], output_block[out_beat[1:0]][2],
                                output_block[out_beat[1:0]][1], output_block[out_beat[1:0]][0]};

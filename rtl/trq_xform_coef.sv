@@ -45,12 +45,15 @@ module trq_xform_coef #(
   // Normal mode, N = 8 to 32, select {size - 3, index}. The forward engine takes
   // output pair p: the even lane makes output 2p from the N/4 sums (p even) or
   // differences (p odd) of the mirrored elements of the even half, the odd lane
-  // output 2p + 1. The inverse takes output pair q, q and N - 1 - q, from the even
-  // and odd inputs. Taps past the vector get 0, so stale operands drop out.
+  // output 2p + 1. The inverse takes step h of output pair q, q and N - 1 - q, with
+  // q = h/2 for even h and N/2 - 1 - h/2 for odd h: the odd lane sums the odd
+  // inputs, the even lane the inputs 4k (even h) or 4k + 2 (odd h). Taps past the
+  // vector get 0, so stale operands drop out.
   function automatic int normal_coef(int parity, int tap, int select);
     int log2n;
     int size;
     int item;
+    int position;
     log2n = select / 16 + 3;
     item = select % 16;
     size = 1 << log2n;
@@ -58,7 +61,11 @@ module trq_xform_coef #(
       return 0;
     end
     if (INVERSE) begin
-      return tap < size / 2 ? dct(log2n, 2 * tap + parity, item) : 0;
+      position = item % 2 == 0 ? item / 2 : size / 2 - 1 - item / 2;
+      if (parity == 0) begin
+        return tap < size / 4 ? dct(log2n, 4 * tap + 2 * (item % 2), position) : 0;
+      end
+      return tap < size / 2 ? dct(log2n, 2 * tap + 1, position) : 0;
     end
     if (parity == 0) begin
       return tap < size / 4 ? dct(log2n, 2 * item, tap) : 0;
@@ -79,7 +86,7 @@ module trq_xform_coef #(
   endfunction
 
   // Block mode, select {second, step, dst}. Tap 4g + p is input p of group g. In
-  // both inverse passes lane k (2 * SIDE + parity) makes output k of every group. In the
+  // both inverse passes lane k (2 * SIDE + parity) makes output k of every group it has. In the
   // forward first pass the even lane makes outputs 2 * SIDE + g of one vector, the
   // odd lane outputs 2 * SIDE and 2 * SIDE + 1 of two vectors. In the forward
   // second pass, which runs on side 0 alone, step i has the odd lane make output i

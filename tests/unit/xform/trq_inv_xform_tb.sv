@@ -357,6 +357,10 @@ module trq_inv_xform_tb;
     finish_phase("32x32 latency");
     $display("LATENCY inv 32x32: last D to first R %0d, last D to last R %0d cycles",
              first_out_cycle - last_in_cycle, last_out_cycle - last_in_cycle);
+    if (first_out_cycle - last_in_cycle > 20 || last_out_cycle - last_in_cycle > 293) begin
+      $display("ERROR: 32x32 takes more than 20 cycles to the first R or 293 to the last");
+      errors++;
+    end
 
     // latency of a lone 4x4 luma unit
     start_phase(100, 100);
