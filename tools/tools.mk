@@ -6,3 +6,4 @@ LAYOUT = laypnr -threads $(THREADS) -exit
 SIGNOFF = signoff
 EQUIVALENCE = tools/equiv.sh
 CHECK_LOG = tools/check_log.sh
+NET_LAYERS_HOOK = $(abspath tools/net_layers.tcl)
