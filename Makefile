@@ -16,6 +16,7 @@ export PLATFORM_DIR
 export FLOW_BUILD := $(abspath $(FLOW_DIR))
 export FUNC_SDC := $(abspath $(FUNC_SDC))
 export NETLIST := $(abspath $(SYNTH_DIR)/trq.v)
+export NET_LAYERS_HOOK
 
 .PHONY: all test function ci signoff synth floorplan pdn scan place stitch detail cts groute route eco final gds views equiv early check check-cases picture clean FORCE
 
@@ -52,11 +53,11 @@ $(STAMPS)/detail: $(STAMPS)/stitch $(FLOW_COMMON) flow/detail_place.tcl flow/pro
 	$(call stamp)
 $(STAMPS)/cts: $(STAMPS)/detail $(FLOW_COMMON) flow/clock_tree.tcl flow/product_rules.tcl FORCE
 	$(call stamp)
-$(STAMPS)/groute: $(STAMPS)/cts $(FLOW_COMMON) flow/global_route.tcl flow/product_rules.tcl FORCE
+$(STAMPS)/groute: $(STAMPS)/cts $(FLOW_COMMON) flow/global_route.tcl flow/product_rules.tcl flow/clock_trunk.tcl $(NET_LAYERS_HOOK) FORCE
 	$(call stamp)
 $(STAMPS)/route: $(STAMPS)/groute $(FLOW_COMMON) flow/detail_route.tcl flow/product_rules.tcl FORCE
 	$(call stamp)
-$(STAMPS)/eco: $(STAMPS)/route $(FLOW_COMMON) flow/route_eco.tcl flow/product_rules.tcl FORCE
+$(STAMPS)/eco: $(STAMPS)/route $(FLOW_COMMON) flow/route_eco.tcl flow/product_rules.tcl flow/clock_trunk.tcl $(NET_LAYERS_HOOK) FORCE
 	$(call stamp)
 $(STAMPS)/final: $(STAMPS)/eco $(FLOW_COMMON) flow/final.tcl FORCE
 	$(call stamp)

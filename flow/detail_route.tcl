@@ -3,7 +3,7 @@ read_stage $build_dir/8_global_route.odb 1
 source [file join [file dirname [info script]] product_rules.tcl]
 
 # routing
-# The clock trunk nets keep the M5 and M6 layer range that product_rules.tcl gives them.
+# The clock trunk nets keep the M5 and M6 guides that global routing gave them.
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $build_dir/9_route_drc.rpt \
   -bottom_routing_layer $bottom_layer \

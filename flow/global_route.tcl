@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 read_stage $build_dir/7_clock_tree.odb 1
 source [file join [file dirname [info script]] product_rules.tcl]
+source [file join [file dirname [info script]] clock_trunk.tcl]
 
 set_global_routing_layer_adjustment [string map {- -} $signal_layers] $route_adjustment
 global_route -congestion_report_file $build_dir/8_congestion.rpt

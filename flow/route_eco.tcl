@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 read_stage $build_dir/9_detail_route.odb 1
 source [file join [file dirname [info script]] product_rules.tcl]
+source [file join [file dirname [info script]] clock_trunk.tcl]
 
 proc load_extraction {name} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
