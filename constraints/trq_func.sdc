@@ -60,8 +60,6 @@ set_input_delay {*}$in_side -max 500 [get_ports in_rst_n]
 set_input_delay {*}$in_side -min 0 [get_ports in_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n in_rst_n}]
 set_false_path -hold -from [get_ports {rst_n in_rst_n}]
-# Past its synchronizer rst_n reaches the core only through the scan bypass, which test_mode holds off here. Synthesis may fold that bypass into a gate in which the port keeps a timing arc beside the held select (an AO222 with the consensus term), so every path from rst_n into the clk domain is cut. The synchronizer's first stage samples the port asynchronously in any case.
-set_false_path -setup -from [get_ports rst_n] -to [get_clocks clk]
 
 # input fifo, in_clk to clk
 # The write pointer crosses in Gray code through a two-flop synchronizer. One core period bounds the skew between its bits, and hold between unrelated clocks is not checked.
