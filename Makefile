@@ -169,7 +169,7 @@ test:
 FUNCTION_JOBS ?= 6
 
 function:
-	$(SIGNOFF) run signoff/trq.toml -j $(FUNCTION_JOBS) --only lock,design,bench,goals,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) run signoff/trq.toml -j $(FUNCTION_JOBS) --only lock,design,bench,goals,mutants,coverage --out $(BUILD)/signoff/function
 
 ci:
 	@failed=""; \

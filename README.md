@@ -49,13 +49,12 @@ RTL is not frozen yet, so the outline follows the netlist (die 259.6 x 185.5 um)
 ## Use
 
 `make test` is the continuous run. It runs `signoff run --only
-lock,design,bench,goals,mutants` (`make function`, on `FUNCTION_JOBS` cores) beside
+lock,design,bench,goals,mutants,coverage` (`make function`, on `FUNCTION_JOBS` cores) beside
 synthesis, the layout stages through detailed placement, equivalence, the early
 sign-off run on the placed DEF, the layout check with its spoiled case, and the scan
 shift and four-state reset simulations of the placed netlist with their spoiled cases
-(`make dft`). The last line counts the pieces that passed and failed. Coverage is
-checked with `signoff run signoff/trq.toml --only coverage` and joins the continuous
-run at RTL freeze.
+(`make dft`). The last line counts the pieces that passed and failed. Coverage must
+reach 90% of lines and of branches.
 
 `make detail`, `cts`, `groute`, `route`, `eco` and `final` build through each layout
 stage, `make gds` streams the final layout, and `make views` writes the hand-off views
