@@ -425,16 +425,25 @@ The high pair serves the first pass alone, so its operands have 12 bits on the e
 lane and 11 bits on the odd lane.
 
 In the inverse transform, the gather holds the even elements of a vector at position
-k/2 and the odd ones at 16 + (k-1)/2. The even lane has 16 taps on the even elements
-and makes E, the odd lane has 16 taps on the odd elements and makes O, and the pair
-makes out[q] = E + O and out[N-1-q] = E - O in one cycle. When both passes issue, the
-second pass (rows of G) takes the low pair and the first pass (columns of D) the high
-pair. A lone pass takes both pairs and makes 4 samples a cycle. The second pass
-writes each row into one of two row buffers of 32 samples. The low half of a row
-leaves in 4-sample beats as its pairs come in, and the high half after the last pair.
+k/2 and the odd ones at 16 + (k-1)/2. The odd lane has 16 taps on the odd elements
+and makes O. The even elements are split once more, as in the forward transform, so
+the even lane has 8 taps. Step h of a pass reads the elements 4k for an even h and
+4k + 2 for an odd h, and its even sum (EE or EO) serves two output pairs. Steps 2c
+and 2c + 1 form set c, which holds output pairs c and N/2 - 1 - c. Pair c takes
+E = EE - EO and pair N/2 - 1 - c takes E = EE + EO, and each pair q makes
+out[q] = E + O and out[N-1-q] = E - O. The rounding goes on EE only. Two steps issue
+together only from an even step, so both halves of a set come in one cycle or on one
+lane pair in turn, and in the second case the even step waits in a hold register.
+When both passes issue, the second pass (rows of G) takes the low pair and the first
+pass (columns of D) the high pair. A lone pass takes both pairs and makes 4 samples a
+cycle. The second pass writes each set into one of three row buffers of 32 samples.
+The beats of a row's first quarter leave as their sets come in, and the rest after
+the row's last set. With two buffers a lone second pass stalled on each drain.
 
 First-pass results go to the transpose memory as 4-sample words, through a write
-queue of 4 words in the forward transform and 5 in the inverse. The forward
+queue of 4 words in the forward transform and 8 in the inverse. In the inverse each
+set reserves one word, and a group of four sets gives four words (two for 8x8) that
+leave one a cycle. The forward
 transform's second pass fills a queue of 5 beats ahead of its output register, and
 each transform holds the descriptors of up to 4 TUs. A pass issues only when the
 queue behind it has room for every result already in flight, and the inverse starts
@@ -452,10 +461,11 @@ registers, and the columns take four steps on the low lane pair. The first two F
 beats can be loaded into the output register straight from the engine.
 
 In the inverse transform a 4x4 block is gathered twice, at positions 0 and 16, so
-that the even and the odd lanes both see it, and it starts in the cycle in which its
-last beat arrives. Both passes run on both lane pairs from the first-pass operand
-registers, lane k making output k of every column and then of every row, one output
-for each group of four taps. The first-pass results are loaded back into those
+that the even and the odd lanes both see it. Columns 0 to 2 run as soon as they are
+in, and column 3 in the cycle in which its beat arrives, read around the gather. The
+even lanes take columns 0 and 1 early and 2 and 3 late. The rows then take two steps,
+the second for the even lanes' rows 2 and 3, one cycle after the first. Each group
+of four taps makes one output. The first-pass results are loaded back into those
 registers as soon as their partial sums are formed, so the second-pass operand
 registers load only from the transpose memory. The first R beat can be loaded into
 the output register straight from the engine.
@@ -792,7 +802,10 @@ data, so their outputs change at clock edges on both assertion and release, and 
 with asynchronous set and reset, with the raw reset on the asynchronous pins of both
 stages. Their outputs fall within gate delays of the port and rise at the second
 ``in_clk`` edge after release. When ``test_mode`` is 1 the outputs of the two ``clk``
-synchronizers follow their ports. The ``in_clk`` synchronizers have no such bypass,
+synchronizers follow their ports. That bypass is built of kit cells (``INVx1`` and
+``AO22x1``), as the asynchronous synchronizers are. Left to synthesis, the choice was
+merged into the reset logic behind it with a consensus term, which gave ``rst_n`` a
+path into the core flops that ``test_mode`` = 0 does not block. The ``in_clk`` synchronizers have no such bypass,
 because the port already reaches their flops, and a bypass would add a path from the
 reset ports to ``in_ready`` that synthesis times in every mode.
 
@@ -1132,6 +1145,13 @@ The ``clk`` tree is built from its pin at the south edge. Its trunk, from the ro
 the last buffer level before the flops, is routed on M5 and M6, with shapes below M5
 only in the via stacks and in the pin access of its own cells. ``in_clk`` has a
 small tree of its own at the west edge, over the FIFO's write side.
+
+The router applies its clock layer range only to clock nets that reach no register
+clock pin, and it counts a clock gate's clock pin as one. The nets from the last
+buffers of the ``clk`` tree into the clock gates would therefore route as leaves, on
+any signal layer. The flow lists every clock net that feeds a buffer, an inverter or
+a clock gate (857 nets) and gives each of them M5 and M6 by name before global
+routing.
 
 Product rules
 =============
