@@ -51,7 +51,7 @@ $(STAMPS)/stitch: $(STAMPS)/place $(FLOW_COMMON) flow/scan_stitch.tcl FORCE
 	$(call stamp)
 $(STAMPS)/detail: $(STAMPS)/stitch $(FLOW_COMMON) flow/detail_place.tcl flow/product_rules.tcl FORCE
 	$(call stamp)
-$(STAMPS)/cts: $(STAMPS)/detail $(FLOW_COMMON) flow/clock_tree.tcl flow/product_rules.tcl FORCE
+$(STAMPS)/cts: $(STAMPS)/detail $(FLOW_COMMON) flow/clock_tree.tcl flow/scan_reorder.tcl flow/product_rules.tcl FORCE
 	$(call stamp)
 $(STAMPS)/groute: $(STAMPS)/cts $(FLOW_COMMON) flow/global_route.tcl flow/product_rules.tcl flow/clock_trunk.tcl $(NET_LAYERS_HOOK) FORCE
 	$(call stamp)
@@ -182,9 +182,10 @@ ci:
 signoff: $(FLOW_DIR)/11_final.gds $(FLOW_DIR)/views/trq_fast.lib
 	@failed=""; \
 	$(SIGNOFF) run signoff/trq.toml -j $(SIGNOFF_CORES) || failed="$$failed sign-off"; \
-	for target in rules vt-mix utilization rules-cases dft; do \
+	for target in rules vt-mix utilization rules-cases; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
+	$(MAKE) --no-print-directory dft DFT_NETLIST=$(FLOW_DIR)/11_final.v DFT_DIR=$(BUILD)/dft_final || failed="$$failed dft"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 clean:

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] product_rules.tcl]
 # clock trees
 # The trunk nets keep to M5 and M6 (product_rules.tcl). The SRAMs are sinks of the register tree, so their clock comes with the flops' and not ahead of it.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -apply_ndr half
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # port budgets follow the tree
 set ::clock_tree_built 1
