@@ -141,3 +141,21 @@ come back once the reset synchronizer's bypass is built so that synthesis cannot
 the port into the reset logic, for example as a kept multiplexer cell inside the
 synchronizer wrapper. The power grid change of split-2 was not needed on the main line's
 die and is not in it.
+
+Taken with a kit-cell bypass
+----------------------------
+
+Commit 6e53ed7 builds the scan bypass of the two ``clk`` reset synchronizers of kit
+cells (``INVx1`` and ``AO22x1``), which synthesis keeps as written, and commit 8de70bd
+brings the split back with the power grid change of split-2. Synthesis of that commit
+gives 95,020 cells, and ``rst_n`` reaches only the bypass cell, the first synchronizer
+stage and the asynchronous pins of the write-side synchronizers:
+
+.. code-block:: text
+
+   AO22x1_ASAP7_75t_L \u_core_rst_sync.g_sampled.bypass  ( .A1(test_mode), .A2(rst_n), ...
+
+Sign-off's crossings check passes on that layout (6 of 6 items, run route-4). The
+functional constraints' setup cut from ``rst_n`` is dropped again in commit 04df15a,
+since it is no longer needed and it took the one-period bound off the path into the
+first synchronizer stage.
