@@ -887,8 +887,11 @@ Scan
 Every flop is a scan flop except the eight flops of the four reset synchronizers.
 ``test_mode`` bypasses the two in the ``clk`` domain, and the two in the ``in_clk``
 domain take the ports on their asynchronous pins. The flops of ``trq_sync`` are scan flops. There are 16
-chains, stitched by placement after the first global placement. No chain crosses a
-clock domain. The chains are split between the domains in proportion to their flop
+chains, stitched by placement after the first global placement. Once the clock tree
+is built, the flops of each chain are ordered again so that those of one leaf net of
+the tree follow each other, in the order in which the chain first met that leaf. A
+shift hop then crosses between leaves only at the edge of a group, and only those
+hops need hold buffers. No chain crosses a clock domain. The chains are split between the domains in proportion to their flop
 counts, at least one for ``in_clk``, and the chain lengths within a domain differ by
 at most one flop. The ``in_clk`` domain holds about 530 flops (the FIFO's 4 x 130
 storage flops and its pointers). The flop counts and the split are stated at RTL
