@@ -15,6 +15,13 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
+# shift-mode hold into the read side's reset
+# With test_mode high, in_rst_n reaches u_in_fifo.rd_rst through the bypass of its synchronizer, a path that the functional constraints, which the repairs read, do not time. Mode shift times it from the in_clk port budget into the later clk tree, and it missed hold by 4.6 ps at FF in run signoff-4. Two buffers ahead of the bypass input, which nothing else reads, give it margin.
+foreach stage {1 2} {
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins u_in_side_rst_sync.g_sampled.bypass/A2] -buffer_name shift_hold]
+  set_dont_touch $buffer
+}
+
 repair_both $setup_margin $hold_margin
 detailed_placement
 check_placement -verbose

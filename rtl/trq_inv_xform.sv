@@ -525,12 +525,13 @@ module trq_inv_xform #(
     end
   end
 
+  // A block's element i goes to even position {i[2:0], i[3]}, so position p reads element {p[0], p[3:1]}.
   always_comb begin
     for (int index = 0; index < 16; index++) begin
       v1_even_next[index] = operand_t'($signed(gather_view[index]));
       v1_odd_next[index] = operand_t'($signed(gather_view[16 + index]));
       if (block_arrival) begin
-        v2_even_next[{index[2:0], index[3]}] = block_intermediate[index];
+        v2_even_next[index] = block_intermediate[{index[0], index[3:1]}];
         v2_odd_next[index] = block_intermediate[index];
       end else begin
         v2_even_next[index] = operand_t'($signed(vector_sample[index]));
