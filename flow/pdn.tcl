@@ -107,6 +107,71 @@ proc build_grid {forbidden} {
     add_pdn_connect -grid sram_$name -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
   }
 
+  # SRAM edge straps
+  # A rail piece that ends at an SRAM is fed from one side only, and one that starts far from a strap drops most (3.7% at 15 um in run signoff-4). Where a supply has no strap within reach of an SRAM side that faces rows, a core strap of that supply is added beside it.
+  global macro_halo edge_strap_reach edge_strap_gap
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+  }
+  set placed_straps {}
+  foreach strap $straps {
+    lappend placed_straps [list $strap VDD] [list [expr {$strap + $pair_step}] VSS]
+  }
+  set core_right [expr {$core_left + [microns [$core dx]]}]
+  foreach macro $macro_boxes {
+    lassign $macro x1 y1 x2 y2
+    foreach {edge direction} [list $x2 1 $x1 -1] {
+      set outside [expr {$edge + $direction * ($macro_halo + $edge_strap_gap)}]
+      if {$outside - $pair_step <= $core_left || $outside + $pair_step >= $core_right} continue
+      set facing_rows 1
+      foreach other $macro_boxes {
+        lassign $other ox1 oy1 ox2 oy2
+        if {$ox1 <= $outside && $outside <= $ox2 && $oy1 < $y2 && $oy2 > $y1} {
+          set facing_rows 0
+        }
+      }
+      if {!$facing_rows} continue
+      set near [expr {$direction > 0 ? $edge + $macro_halo : $edge - $edge_strap_reach}]
+      set far [expr {$direction > 0 ? $edge + $edge_strap_reach : $edge - $macro_halo}]
+      foreach net {VDD VSS} {
+        set served 0
+        foreach item $placed_straps {
+          lassign $item x strap_net
+          if {$strap_net eq $net && $x >= $near && $x <= $far} {
+            set served 1
+          }
+        }
+        if {$served} continue
+        set first [expr {$band_center + ($direction > 0 ? ceil(($outside - $band_center) / $reserved_m7_pitch) : floor(($outside - $band_center) / $reserved_m7_pitch)) * $reserved_m7_pitch}]
+        set placed ""
+        for {set candidate $first} {$candidate >= $near && $candidate <= $far} {set candidate [expr {$candidate + $direction * $reserved_m7_pitch}]} {
+          set clear [expr {[lsearch -real $forbidden $candidate] < 0}]
+          foreach item $placed_straps {
+            if {abs($candidate - [lindex $item 0]) < $sram_strap_width + $sram_pair_clearance} {
+              set clear 0
+            }
+          }
+          if {$clear} {
+            set placed $candidate
+            break
+          }
+        }
+        if {$placed eq ""} {
+          puts [format "no room for a %s edge strap beside the SRAM side at %.3f um" $net $edge]
+          continue
+        }
+        lappend placed_straps [list $placed $net]
+        add_pdn_stripe -grid core -layer M9 -nets $net -width $sram_strap_width -pitch [expr {2 * [microns [$core dx]]}] \
+          -offset [expr {$placed - $core_left}]
+        puts [format "%s edge strap at %.3f um beside the SRAM side at %.3f um" $net $placed $edge]
+      }
+    }
+  }
+
   pdngen
   return $pairs
 }

@@ -56,6 +56,9 @@ set sram_strap_width 1.6
 set sram_strap_inset 0.5
 # pdngen leaves out, without a message, a strap that stands closer than this to another one.
 set sram_pair_clearance 2.5
+# A rail piece that ends at an SRAM side gets a strap pair within this reach of the side.
+set edge_strap_reach 10.0
+set edge_strap_gap 1.0
 
 # product rules
 set reserved_m7_every 4
