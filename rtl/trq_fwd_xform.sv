@@ -655,21 +655,43 @@ module trq_fwd_xform #(
     end
   end
 
-  // operand choices for stage 0; the high lane pair only ever runs the first pass
-  logic source_s0;
-  logic [1:0] difference_s0;
+  // Operand choices for stage 0. The high lane pair only ever runs the first pass.
+  // Every tap has its own copy of its choice, so no select register drives more
+  // than one tap's bits. The low even choice is one-hot: first or second pass, sums
+  // or differences.
+  logic [3:0] even_select_s0 [8];
+  logic source_s0 [16];
+  logic difference_s0 [8];
+  logic block_first_s0 [4];
+  logic block_second_s0 [4];
+  logic signed [27:0] round_partial [4];
 
   always_ff @(posedge clk) begin
-    source_s0 <= tag_issue[0].second;
-    for (int pair = 0; pair < 2; pair++) begin
-      difference_s0[pair] <= !tag_issue[pair].block && tag_issue[pair].pair[0];
+    for (int tap = 0; tap < 8; tap++) begin
+      even_select_s0[tap] <= 4'd1 << {tag_issue[0].second, !tag_issue[0].block && tag_issue[0].pair[0]};
+      difference_s0[tap] <= !tag_issue[1].block && tag_issue[1].pair[0];
+    end
+    for (int tap = 0; tap < 16; tap++) begin
+      source_s0[tap] <= tag_issue[0].second;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      block_first_s0[lane] <= tag_issue[lane / 2].block && !tag_issue[lane / 2].second;
+      block_second_s0[lane] <= tag_issue[lane / 2].block && tag_issue[lane / 2].second;
+    end
+  end
+
+  // Block rounding of the partial sums, 1 in the first pass and 128 in the second.
+  // Each lane has its own flags, so the rounding bit reaches the adder trees
+  // straight from a register.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      round_partial[lane] = (28'(block_second_s0[lane]) << 7) | 28'(block_first_s0[lane]);
     end
   end
 
   // engine
   logic signed [17:0] even_operand [2][8];
   logic signed [17:0] odd_operand [2][16];
-  logic signed [27:0] round_partial [2];
   logic signed [29:0] round_sum [4];
   // block passes always hold the low lane pair, so its valid alone marks them
   /* verilator lint_off UNUSEDSIGNAL */
@@ -682,15 +704,14 @@ module trq_fwd_xform #(
 
   always_comb begin
     for (int tap = 0; tap < 8; tap++) begin
-      if (source_s0) begin
-        even_operand[0][tap] = 18'(difference_s0[0] ? v2_even[8 + tap] : v2_even[tap]);
-      end else begin
-        even_operand[0][tap] = 18'(difference_s0[0] ? v1_even[8 + tap] : v1_even[tap]);
-      end
-      even_operand[1][tap] = 18'(difference_s0[1] ? v1_even[8 + tap] : v1_even[tap]);
+      even_operand[0][tap] = ({18{even_select_s0[tap][0]}} & 18'(v1_even[tap]))
+                           | ({18{even_select_s0[tap][1]}} & 18'(v1_even[8 + tap]))
+                           | ({18{even_select_s0[tap][2]}} & 18'(v2_even[tap]))
+                           | ({18{even_select_s0[tap][3]}} & 18'(v2_even[8 + tap]));
+      even_operand[1][tap] = 18'(difference_s0[tap] ? v1_even[8 + tap] : v1_even[tap]);
     end
     for (int tap = 0; tap < 16; tap++) begin
-      odd_operand[0][tap] = source_s0 ? 18'(v2_odd[tap]) : 18'(v1_odd[tap]);
+      odd_operand[0][tap] = source_s0[tap] ? 18'(v2_odd[tap]) : 18'(v1_odd[tap]);
       odd_operand[1][tap] = 18'(v1_odd[tap]);
     end
   end
@@ -704,7 +725,6 @@ module trq_fwd_xform #(
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      round_partial[pair] = tag_s0[pair].block ? 28'sd1 <<< (shift_of(tag_s0[pair].block, tag_s0[pair].second, tag_s0[pair].log2_size) - 4'd1) : 28'sd0;
       round_sum[2 * pair] = tag_s1[pair].block ? 30'sd0 : 30'sd1 <<< (shift_of(tag_s1[pair].block, tag_s1[pair].second, tag_s1[pair].log2_size) - 4'd1);
       round_sum[2 * pair + 1] = round_sum[2 * pair];
     end
@@ -715,7 +735,8 @@ module trq_fwd_xform #(
     .LOW_EVEN_WIDTH(18),
     .LOW_ODD_WIDTH(17),
     .HIGH_EVEN_WIDTH(12),
-    .HIGH_ODD_WIDTH(11)
+    .HIGH_ODD_WIDTH(11),
+    .RECODED_LANES(4'b1111)
   ) u_engine (
     .clk(clk),
     .rst(rst),

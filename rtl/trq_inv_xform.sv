@@ -613,21 +613,42 @@ module trq_inv_xform #(
     end
   end
 
-  // even operand choice for stage 0, one-hot: first or second pass, even or odd step
-  logic [3:0] even_select_s0 [2];
-  logic [1:0] source_s0;
+  // Operand choices for stage 0. Every tap has its own copy of its choice, so no
+  // select register drives more than one tap's 16 bits. The even choice is one-hot:
+  // first or second pass, even or odd step.
+  logic [3:0] even_select_s0 [2][8];
+  logic source_s0 [2][16];
+  logic block_first_s0 [4];
+  logic block_second_s0 [4];
+  logic signed [27:0] round_partial [4];
 
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < 2; pair++) begin
-      source_s0[pair] <= tag_issue[pair].second;
-      even_select_s0[pair] <= 4'd1 << {tag_issue[pair].second, tag_issue[pair].pair[0]};
+      for (int tap = 0; tap < 8; tap++) begin
+        even_select_s0[pair][tap] <= 4'd1 << {tag_issue[pair].second, tag_issue[pair].pair[0]};
+      end
+      for (int tap = 0; tap < 16; tap++) begin
+        source_s0[pair][tap] <= tag_issue[pair].second;
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      block_first_s0[lane] <= tag_issue[lane / 2].block && !tag_issue[lane / 2].second;
+      block_second_s0[lane] <= tag_issue[lane / 2].block && tag_issue[lane / 2].second;
+    end
+  end
+
+  // Block rounding of the partial sums, 64 in the first pass and 2048 in the
+  // second. Each lane has its own flags, so the rounding bit reaches the adder
+  // trees straight from a register.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      round_partial[lane] = (28'(block_second_s0[lane]) << 11) | (28'(block_first_s0[lane]) << 6);
     end
   end
 
   // engine
   logic signed [17:0] even_operand [2][8];
   logic signed [17:0] odd_operand [2][16];
-  logic signed [27:0] round_partial [2];
   logic signed [29:0] round_sum [4];
   // block steps always hold both lane pairs, so the low valid alone marks them
   /* verilator lint_off UNUSEDSIGNAL */
@@ -641,13 +662,13 @@ module trq_inv_xform #(
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
       for (int tap = 0; tap < 8; tap++) begin
-        even_operand[pair][tap] = 18'(operand_t'(({16{even_select_s0[pair][0]}} & v1_even[2 * tap])
-                                                 | ({16{even_select_s0[pair][1]}} & v1_even[2 * tap + 1])
-                                                 | ({16{even_select_s0[pair][2]}} & v2_even[2 * tap])
-                                                 | ({16{even_select_s0[pair][3]}} & v2_even[2 * tap + 1])));
+        even_operand[pair][tap] = 18'(operand_t'(({16{even_select_s0[pair][tap][0]}} & v1_even[2 * tap])
+                                                 | ({16{even_select_s0[pair][tap][1]}} & v1_even[2 * tap + 1])
+                                                 | ({16{even_select_s0[pair][tap][2]}} & v2_even[2 * tap])
+                                                 | ({16{even_select_s0[pair][tap][3]}} & v2_even[2 * tap + 1])));
       end
       for (int tap = 0; tap < 16; tap++) begin
-        odd_operand[pair][tap] = 18'(source_s0[pair] ? v2_odd[tap] : v1_odd[tap]);
+        odd_operand[pair][tap] = 18'(source_s0[pair][tap] ? v2_odd[tap] : v1_odd[tap]);
       end
     end
   end
@@ -656,11 +677,6 @@ module trq_inv_xform #(
   // its set carry it.
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      if (tag_s0[pair].block) begin
-        round_partial[pair] = tag_s0[pair].second ? 28'sd2048 : 28'sd64;
-      end else begin
-        round_partial[pair] = 28'sd0;
-      end
       if (tag_s1[pair].block || tag_s1[pair].pair[0]) begin
         round_sum[2 * pair] = 30'sd0;
       end else begin
@@ -675,7 +691,8 @@ module trq_inv_xform #(
     .LOW_EVEN_WIDTH(16),
     .LOW_ODD_WIDTH(16),
     .HIGH_EVEN_WIDTH(16),
-    .HIGH_ODD_WIDTH(16)
+    .HIGH_ODD_WIDTH(16),
+    .RECODED_LANES(4'b1111)
   ) u_engine (
     .clk(clk),
     .rst(rst),

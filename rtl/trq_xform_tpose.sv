@@ -92,6 +92,7 @@ module trq_xform_tpose #(
   logic [QUEUE_BITS - 1:0] queue_head;
   logic [QUEUE_BITS - 1:0] queue_tail;
   logic queue_pop;
+  logic [QUEUE_BITS - 1:0] head_after;
 
   // a clock gate per entry, which keeps a hold choice off every bit
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
@@ -133,23 +134,37 @@ module trq_xform_tpose #(
         queue_tail <= queue_tail == QUEUE_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_tail + 1'b1;
       end
       if (queue_pop) begin
-        queue_head <= queue_head == QUEUE_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_head + 1'b1;
+        queue_head <= head_after;
       end
       queue_count <= queue_count + 4'(push_valid) - 4'(queue_pop);
     end
   end
 
-  // head word fields
+  // Head word fields. The size, index and last flag of the head have registers of
+  // their own, loaded as the head moves, because through the queue's multiplexer
+  // they came too late for the placement and the slot choice behind them.
   logic [2:0] head_log2_size;
   logic [7:0] head_index;
+  logic head_last;
   logic [63:0] head_word;
   logic head_odd;
   logic [2:0] head_slot;
   logic [7:0] head_pair_index;
 
-  assign head_log2_size = queue_log2_size[queue_head];
-  assign head_index = queue_index[queue_head];
+  assign head_after = queue_head == QUEUE_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_head + 1'b1;
   assign head_word = queue_word[queue_head];
+
+  always_ff @(posedge clk) begin
+    if (queue_pop ? queue_count == 4'd1 : queue_count == 4'd0) begin
+      head_log2_size <= push_log2_size;
+      head_index <= push_index;
+      head_last <= push_last;
+    end else if (queue_pop) begin
+      head_log2_size <= queue_log2_size[head_after];
+      head_index <= queue_index[head_after];
+      head_last <= queue_last[head_after];
+    end
+  end
 
   always_comb begin
     logic [7:0] row_mask;
@@ -183,18 +198,30 @@ module trq_xform_tpose #(
   logic [7:0] place_address;
   logic [7:0] place_next_address;
 
-  always_comb begin
+  // The window of each block size is found from the extent alone, so the head's
+  // size only chooses among them and is not waited for by the sums.
+  function automatic logic [8:0] window_base(logic [8:0] extent_value, logic [2:0] log2_size);
+    logic [8:0] words;
     logic [8:0] aligned;
+    words = 9'd1 << ({log2_size, 1'b0} - 4'd2);
+    aligned = (extent_value + words - 9'd1) & ~(words - 9'd1);
+    if (log2_size == 3'd5) begin
+      return (extent_value == 9'd0 || extent_value > 9'd128) ? 9'd0 : 9'd128;
+    end
+    if (aligned + words > 9'd256) begin
+      return 9'd0;
+    end
+    return aligned;
+  endfunction
+
+  always_comb begin
     place_big = head_log2_size == 3'd5;
     place_words = 9'd1 << ({head_log2_size, 1'b0} - 4'd2);
-    aligned = (extent + place_words - 9'd1) & ~(place_words - 9'd1);
-    if (place_big) begin
-      place_base = (extent == 9'd0 || extent > 9'd128) ? 9'd0 : 9'd128;
-    end else if (aligned + place_words > 9'd256) begin
-      place_base = 9'd0;
-    end else begin
-      place_base = aligned;
-    end
+    case (head_log2_size)
+      3'd3: place_base = window_base(extent, 3'd3);
+      3'd4: place_base = window_base(extent, 3'd4);
+      default: place_base = window_base(extent, 3'd5);
+    endcase
     if (place_first) begin
       place_map = frame_map;
       place_flip = frame_flip ^ place_base[7:0];
@@ -286,7 +313,7 @@ module trq_xform_tpose #(
       drain <= '0;
     end else begin
       pending <= pending_next;
-      if (queue_pop && queue_last[queue_head]) begin
+      if (queue_pop && head_last) begin
         drain <= pending_next;
       end else begin
         drain <= drain & pending_next;
@@ -372,11 +399,14 @@ module trq_xform_tpose #(
   assign read_block_end = {1'b0, read_step} == head_words - 9'd1;
   assign read_request = read_address_valid && !bank_full[fill_bank] && busy[read_address];
 
-  // The read address is registered, with the next step's address worked out
-  // from registers a cycle ahead, to keep the map logic off the SRAM inputs.
-  logic [1:0] next_head;
-  logic [7:0] next_step;
+  // The read address is registered. The next step's address and the first address
+  // of a block are worked out from registers, and the grant only chooses between
+  // them and the held address, which keeps the busy lookup behind the grant and the
+  // map logic in parallel.
   logic next_valid;
+  logic [1:0] start_head;
+  logic [7:0] start_address;
+  logic [7:0] step_address;
   logic last_was_read;
 
   function automatic logic [7:0] address_of(bit_map_t map, logic [7:0] flip, logic [2:0] log2_size, logic [7:0] step);
@@ -384,19 +414,15 @@ module trq_xform_tpose #(
   endfunction
 
   always_comb begin
-    next_head = read_head;
-    next_step = read_step;
     next_valid = block_count != 0;
-    if (grant_read) begin
-      if (read_block_end) begin
-        next_head = read_head + 2'd1;
-        next_step = 8'd0;
-        next_valid = block_count > 3'd1;
-      end else begin
-        next_step = read_step + 8'd1;
-      end
+    if (grant_read && read_block_end) begin
+      next_valid = block_count > 3'd1;
     end
   end
+
+  assign start_head = read_address_valid ? read_head + 2'd1 : read_head;
+  assign start_address = permute(read_map[start_head], read_flip[start_head]);
+  assign step_address = address_of(read_map[read_head], read_flip[read_head], read_log2_size[read_head], read_step + 8'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -407,7 +433,11 @@ module trq_xform_tpose #(
   end
 
   always_ff @(posedge clk) begin
-    read_address <= address_of(read_map[next_head], read_flip[next_head], read_log2_size[next_head], next_step);
+    if (!read_address_valid || (grant_read && read_block_end)) begin
+      read_address <= start_address;
+    end else if (grant_read) begin
+      read_address <= step_address;
+    end
   end
 
   // port arbitration, alternating when both ask
@@ -494,7 +524,7 @@ module trq_xform_tpose #(
       end
 
       if (queue_pop) begin
-        place_first <= queue_last[queue_head];
+        place_first <= head_last;
       end
       if (queue_pop && place_first) begin
         if (place_big) begin
