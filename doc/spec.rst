@@ -679,6 +679,14 @@ A CTU is ended by the first TU record of another CTU or by a picture start. For 
 first CTU row of a picture the above row lies outside the picture and is never read,
 so the copy may be skipped.
 
+The copy for the CTU to the right of CTU n in the same row does not wait for that
+CTU's first TU. It starts as soon as frontier (n+1) mod 2 is free, that is once CTU n-1
+has been written back, and takes the neighbour SRAM's port only in cycles that no
+edge write or reference read uses. If the next TU belongs to another CTU or to a new
+picture, the copy is made again when that TU arrives. The first CTU of a row
+therefore still waits for its copy, which costs about 25 cycles of transform rate
+for each CTU row.
+
 In-place transposition
 ----------------------
 

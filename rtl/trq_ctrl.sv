@@ -121,6 +121,10 @@ module trq_ctrl
   logic leaving_row;
   logic back_start;
   logic copy_start;
+  logic ahead_running;
+  logic ahead_valid;
+  logic ahead_match;
+  logic ahead_start;
 
   always_comb begin
     head_new_ctu = !current_valid || (head.new_picture && !head_switched) || head_cx != current_cx
@@ -136,16 +140,29 @@ module trq_ctrl
     leaving_row = current_valid && !same_row
                   && (head_cx[0] == current_cx[0]
                       || (target_copy && 7'(current_cx) + 7'd1 >= 7'(head_cx) && 7'(current_cx) <= 7'(head_cx) + 7'd1));
+    ahead_match = ahead_valid && !head.new_picture && head_cy == current_cy && head_cx == current_cx + 6'd1;
     copy_start = (switch_state == WAIT) && !leaving_row && !back_owed && !busy[target_frontier] && line_ready
-                 && target_copy;
+                 && target_copy && !ahead_match;
+    // The next ctu of the row gets its above row as soon as its frontier is free, before its first tu
+    // arrives. If the next tu is elsewhere, the copy is made again at the switch.
+    ahead_start = (switch_state == RUN) && current_valid && current_cy != 6'd0 && !ahead_valid && !ahead_running
+                  && !back_owed && !busy[!current_cx[0]] && line_ready;
     issue = iss_valid && iss_ready;
   end
 
   always_comb begin
-    line_valid = back_start || copy_start;
+    line_valid = back_start || copy_start || ahead_start;
     line_copy = !back_start;
-    line_frontier = back_start ? back_frontier : target_frontier;
-    line_ctu_x = back_start ? back_cx : head_cx;
+    if (back_start) begin
+      line_frontier = back_frontier;
+      line_ctu_x = back_cx;
+    end else if (ahead_start) begin
+      line_frontier = !current_cx[0];
+      line_ctu_x = current_cx + 6'd1;
+    end else begin
+      line_frontier = target_frontier;
+      line_ctu_x = head_cx;
+    end
   end
 
   assign disp_ready = !held_valid || issue;
@@ -178,6 +195,8 @@ module trq_ctrl
       busy <= 2'b00;
       back_owed <= 1'b0;
       back_running <= 1'b0;
+      ahead_running <= 1'b0;
+      ahead_valid <= 1'b0;
       issued_count <= 4'd0;
       done_count <= 4'd0;
       held_switched <= 1'b0;
@@ -195,6 +214,13 @@ module trq_ctrl
       // write-back of the ctu left behind, once its tus are written
       if (back_start) begin
         back_running <= 1'b1;
+      end
+      if (ahead_start) begin
+        ahead_running <= 1'b1;
+      end
+      if (line_done && ahead_running) begin
+        ahead_running <= 1'b0;
+        ahead_valid <= 1'b1;
       end
       if (line_done && back_running) begin
         back_running <= 1'b0;
@@ -220,7 +246,8 @@ module trq_ctrl
               current_valid <= 1'b0;
             end
           end else if (!back_owed && !busy[target_frontier] && line_ready) begin
-            if (target_copy) begin
+            ahead_valid <= 1'b0;
+            if (target_copy && !ahead_match) begin
               switch_state <= COPY;
             end else begin
               switch_state <= RUN;

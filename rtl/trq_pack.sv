@@ -29,6 +29,7 @@ module trq_pack (
   } state_t;
 
   state_t state;
+  logic next_header;
   logic [79:0] header;
   logic [31:0] gathered [3];
   logic [1:0] pair_count;
@@ -47,6 +48,9 @@ module trq_pack (
   // room comes from registers only, so out_ready never reaches the record logic
   assign room = buffer_count != 2'd2;
 
+  // the header of the next tu record is taken with the last levels of this one
+  assign next_header = lvl_valid && lvl_ready && lvl_last && ord_valid && !ord_picture;
+
   always_comb begin
     push = 1'b0;
     push_beat = {1'b1, 1'b1, 48'd0, ord_header};
@@ -58,11 +62,13 @@ module trq_pack (
         push = ord_valid && ord_picture && room;
       end
       HEADER: begin
-        push = lvl_valid && !lvl_tu_bad && room;
+        lvl_ready = !lvl_tu_bad && room;
+        push = lvl_valid && lvl_ready;
         push_beat = {1'b1, 1'b0, 48'd0, header};
       end
       LEVELS: begin
         lvl_ready = pair_count != 2'd3 || room;
+        ord_ready = next_header;
         push = lvl_valid && pair_count == 2'd3 && room;
         push_beat = {1'b0, lvl_last, lvl_data, gathered[2], gathered[1], gathered[0]};
       end
@@ -87,13 +93,16 @@ module trq_pack (
           if (lvl_valid && lvl_tu_bad) begin
             state <= DROP;
           end else if (push) begin
+            pair_count <= 2'd1;
             state <= LEVELS;
           end
         end
         LEVELS: begin
           if (lvl_valid && lvl_ready) begin
             pair_count <= pair_count + 2'd1;
-            if (lvl_last) begin
+            if (next_header) begin
+              state <= HEADER;
+            end else if (lvl_last) begin
               state <= IDLE;
             end
           end
@@ -111,7 +120,7 @@ module trq_pack (
 
   trq_clock_gate u_header_gate (
     .clk(clk),
-    .enable(state == IDLE && ord_valid),
+    .enable(ord_valid && ord_ready),
     .test_enable(scan_en),
     .gated_clk(header_clk)
   );
@@ -125,7 +134,7 @@ module trq_pack (
 
     trq_clock_gate u_gate (
       .clk(clk),
-      .enable(state == LEVELS && lvl_valid && lvl_ready && pair_count == 2'(pair)),
+      .enable((state == LEVELS || state == HEADER) && lvl_valid && lvl_ready && pair_count == 2'(pair)),
       .test_enable(scan_en),
       .gated_clk(pair_clk)
     );

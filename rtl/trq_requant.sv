@@ -40,7 +40,9 @@ module trq_requant
 
   localparam int PAIR_DEPTH = 8;
   localparam int LVL_DEPTH = 8;
-  localparam int DRES_DEPTH = 8;
+  // The residual queue holds the six stages in flight and still takes a stall of the inverse
+  // transform's input of eight cycles, which happens once in each 32x32 block after 16x16 ones.
+  localparam int DRES_DEPTH = 14;
   localparam int DESC_DEPTH = 2;
 
   function automatic logic [6:0] level_scale(input logic [2:0] rem);
@@ -493,8 +495,8 @@ module trq_requant
   logic [3:0] lvl_wr;
   logic [3:0] lvl_rd;
   logic [33:0] dres_entry [DRES_DEPTH];
-  logic [3:0] dres_wr;
-  logic [3:0] dres_rd;
+  logic [4:0] dres_wr;
+  logic [4:0] dres_rd;
   logic dres_stored;
   logic dres_load;
   logic dres_push;
@@ -523,7 +525,7 @@ module trq_requant
 
     trq_clock_gate u_gate (
       .clk(clk),
-      .enable(dres_push && dres_wr[2:0] == 3'(index)),
+      .enable(dres_push && dres_wr[3:0] == 4'(index)),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -544,8 +546,12 @@ module trq_requant
     end else begin
       lvl_wr <= lvl_wr + 4'(valid_stage[2]);
       lvl_rd <= lvl_rd + 4'(lvl_pop);
-      dres_wr <= dres_wr + 4'(dres_push);
-      dres_rd <= dres_rd + 4'(dres_load && dres_stored);
+      if (dres_push) begin
+        dres_wr <= (dres_wr[3:0] == 4'(DRES_DEPTH - 1)) ? {!dres_wr[4], 4'd0} : dres_wr + 5'd1;
+      end
+      if (dres_load && dres_stored) begin
+        dres_rd <= (dres_rd[3:0] == 4'(DRES_DEPTH - 1)) ? {!dres_rd[4], 4'd0} : dres_rd + 5'd1;
+      end
     end
   end
 
@@ -578,7 +584,7 @@ module trq_requant
 
   always_ff @(posedge dres_clk) begin
     if (dres_stored) begin
-      {dres_first, dres_last, dres_data} <= dres_entry[dres_rd[2:0]];
+      {dres_first, dres_last, dres_data} <= dres_entry[dres_rd[3:0]];
     end else begin
       {dres_first, dres_last, dres_data} <= {first_stage[5], last_stage[5], residual[1], residual[0]};
     end
