@@ -639,8 +639,8 @@ Arbiters and priorities
 -----------------------
 
 Each memory has one arbiter. The priorities of the level ring and the transpose
-memories are fixed here. The neighbour store's and line SRAMs' priorities are
-stated at RTL freeze, and must keep the order rules in the last column.
+memories, the neighbour store and the line SRAMs are as in the RTL frozen under tag
+``trq-rtl-freeze``, and keep the order rules in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -662,11 +662,13 @@ stated at RTL freeze, and must keep the order rules in the last column.
        after the word held there has been read
    * - neighbour SRAM
      - predictor reference read, edge write, above-row copy write, write-back read
-     - stated at RTL freeze
+     - edge write first, then reference read, then the line engine (copy write or
+       write-back read)
      - see Above frontiers
    * - line SRAMs
      - above-row copy read, write-back write
-     - stated at RTL freeze
+     - none needed, since the line engine runs one copy or one write-back at a time,
+       as the control starts it
      - see Above frontiers
 
 Above frontiers
@@ -902,8 +904,8 @@ shift hop then crosses between leaves only at the edge of a group, and only thos
 hops need hold buffers. No chain crosses a clock domain. The chains are split between the domains in proportion to their flop
 counts, at least one for ``in_clk``, and the chain lengths within a domain differ by
 at most one flop. The ``in_clk`` domain holds about 530 flops (the FIFO's 4 x 130
-storage flops and its pointers). The flop counts and the split are stated at RTL
-freeze. The kit's scan flop has only an inverted output, so each chain inverts once
+storage flops and its pointers). At RTL freeze the ``clk`` domain has 22,043 scan
+flops in 15 chains of 1,469 or 1,470, and the ``in_clk`` domain 532 in one chain. The kit's scan flop has only an inverted output, so each chain inverts once
 per flop. Clock gates are ``trq_clock_gate`` with SE on ``scan_en``, used on wide
 register banks with a common enable, so every gated clock runs during shift.
 
@@ -1027,9 +1029,21 @@ route-3 (100,433 cells at synthesis, 15,431 µm² of cells and 177 µm² of taps
   core less keep-out = (8,427 + 15,431 + 177) / 0.52 = 46,220 µm²
   die = 259.6 µm x 185.5 µm (aspect 1.40), keep-out 36.0 µm square on the core
 
-and the utilization script measures 52.4% at the floorplan and 60.0% on the final
-design. The outline is fixed at RTL freeze from the frozen netlist's cell area by this
-arithmetic, and the locked limits then hold it.
+and the utilization script measured 52.4% at the floorplan and 60.0% on the final
+design.
+
+The outline was fixed at RTL freeze (tag ``trq-rtl-freeze``, commit ed4f866) from the
+frozen netlist by the same arithmetic. Synthesis gives 97,937 cells with 15,596.5 µm²
+of cell area, so::
+
+  core less keep-out = (8,426.9 + 15,596.5) / 0.52 = 46,199 µm²
+  core = 4,784 sites x 682 rows = 258.336 µm x 184.140 µm
+  die  = 260.496 µm x 186.300 µm (aspect 1.40), keep-out 37.26 µm square (36.18 µm on the core)
+  utilization = 24,023.4 / (47,570 - 1,309) = 51.9%
+
+The flow now takes the core size in sites and rows from its settings. It still
+derives the outline that 52% would give for the netlist it reads and reports both, so
+a later netlist shows how far it has moved.
 
 Keep-out and pins
 -----------------
@@ -1105,6 +1119,12 @@ only where it happens to lie over one. Each SRAM therefore gets a VDD and VSS pa
 M9 straps over it, placed by query, with a via stack on every M4 stripe. Without them
 an IR-derived M9 pitch could leave a 16.72 µm wide SRAM between two straps.
 
+A rail piece that ends at an SRAM side is fed from that end's far side only. Where a
+supply has no M9 strap within 10 µm of an SRAM side that faces rows, a core strap of
+that supply is added beside the side. Without these, the pieces east of
+``u_nbr.u_nbr_ram`` and ``u_nbr.u_line_cb`` started 15 µm from their first stack, and
+sign-off measured 3.7% of drop at their ends.
+
 Strap pitch
 -----------
 
@@ -1144,10 +1164,10 @@ and 21 mV for VSS. The block is fed at its M9 pins. The pitch is derived as foll
    * - computed drop, fed every 50 µm along each M9 strap (0.4 ohm per square)
      - 11.2 mV at 226 mW, 22.3 mV at 424 mW
    * - drop measured at sign-off
-     - not run (no routed database yet)
+     - see the README's table of results (the workload's power at TT is about 67 mW)
 
-The pitch of 20.48 µm holds the budget at the first power estimate and not at the
-second, so it is fixed once the workload's power is known.
+The pitch of 20.48 µm was kept once the workload's power was known, since it is far
+below the first estimates and the measured drop stays within the budget.
 
 Clock tree
 ==========

@@ -40,6 +40,13 @@ for {set pass 0} {$pass < 20} {incr pass} {
 }
 set rows [expr {int(ceil(($die_height - 2 * $core_margin) / $row_height))}]
 set sites [expr {int(ceil(($aspect_ratio * $die_height - 2 * $core_margin) / $site_width))}]
+puts [format "outline at %.0f%%: core %d sites x %d rows" [expr {100 * $target_utilization}] $sites $rows]
+
+# The outline is fixed at RTL freeze. The one derived above is only reported, so that a later netlist shows how far it has moved.
+if {$core_sites ne ""} {
+  set sites $core_sites
+  set rows $core_rows
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -50,6 +57,9 @@ initialize_floorplan -site $site_name \
 source $kit_dir/make_tracks.tcl
 puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, macros %.1f um2" \
   $die_width $die_height $core_width $core_height $cell_area $macro_area]
+set keepout_in_core [expr {($keepout_share * $die_height - $core_margin) ** 2}]
+puts [format "utilization over the core less the keep-out: %.1f%%" \
+  [expr {100 * $placed_area / ($core_width * $core_height - $keepout_in_core)}]]
 
 source [file join [file dirname [info script]] keepout.tcl]
 source [file join [file dirname [info script]] macros.tcl]
