@@ -9,6 +9,8 @@ SHIFT_SDC := constraints/trq_shift.sdc
 CASES := $(wildcard tests/cases/*.tcl)
 PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF_CORES ?= 4
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 
@@ -181,7 +183,7 @@ ci:
 # the whole sign-off: every stage through GDS, the sign-off command, then the project's own checks on the final layout
 signoff: $(FLOW_DIR)/11_final.gds $(FLOW_DIR)/views/trq_fast.lib
 	@failed=""; \
-	$(SIGNOFF) run signoff/trq.toml -j $(SIGNOFF_CORES) || failed="$$failed sign-off"; \
+	$(SIGNOFF) run signoff/trq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	for target in rules vt-mix utilization rules-cases; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
