@@ -114,9 +114,10 @@ has run, and with its result after that. The directed runs are testbench runs se
      - low
      - A line of 3,000 cells in the unit table, and room for the buffers in the SRAM
        channels.
-     - hold slack at FF +5.3 ps on run signoff-3; the flow inserts about 11,800
-       hold buffers in all on run route-3 (tree stage, global route and the routed
-       repair); how many of them serve the SRAM inputs was not counted
+     - hold slack at FF on the sign-off run of the frozen RTL (see the README); on
+       route-9 the final design holds 4,137 hold buffers, 206 of them at SRAM
+       inputs and 1,539 at scan inputs, after the chains were ordered by clock leaf
+       (12,096 on route-6 before that)
    * - S1
      - Each reset's assertion reached the other, running domain unsynchronized. When
        ``rst_n`` falls 10 ps before an ``in_clk`` edge, ``in_ready`` drops within gate
@@ -131,7 +132,8 @@ has run, and with its result after that. The directed runs are testbench runs se
        The write pointer holds its state in Gray code alone, so a push cut near an
        edge leaves it at the old or the new count. The write side is held in reset
        over the read side, and FIFO reads stop before pointers and core are reset.
-     - ``test=resets`` (pass), sign-off clock-domain crossing check (planned)
+     - ``test=resets`` (pass), sign-off crossings check (pass on signoff-3 and
+       signoff-4)
    * - S2
      - Substitution by the nearest available sample differs from H.265 and drifts in
        pictures with several slices. A 32x32 TU at (32, 0) of CTU 9 of CTU row 4 has

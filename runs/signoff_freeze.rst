@@ -1,0 +1,121 @@
+Sign-off at RTL freeze
+======================
+
+These runs take the design from the inverse transform split to the RTL freeze (tag
+``trq-rtl-freeze``, commit ed4f866) and its sign-off. Every layout run is ``make gds``
+at 8 threads, and the sign-off runs are ``make signoff`` on a clean clone at 4 cores.
+
+Scan order and hold buffers
+---------------------------
+
+On route-6 the final design held 12,096 hold buffers, 8,992 of them in front of scan
+inputs. The chains are stitched by location before the clock tree, and 16,655 of the
+chain hops ran between flops of two different leaf nets, whose skew the hold repair
+then covered. Route-7 orders each chain again after the tree, so that the flops of one
+leaf net follow each other (``flow/scan_reorder.tcl``). The hops between leaves fall to
+2,347.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Run
+     - Hold buffers
+     - Before scan inputs
+     - Final cell area (µm²)
+     - Setup, hold (ps)
+   * - route-6
+     - 12,096
+     - 8,992
+     - 27,383
+     - +19.9, +5.6
+   * - route-7
+     - 3,809
+     - 1,407
+     - 26,722
+     - +24.2, +7.0
+
+The scan shift and reset simulations now run on the final netlist in ``make signoff``,
+since the chain order changes after placement. Both pass with their spoiled cases.
+
+Sign-off of a clean clone (signoff-4)
+-------------------------------------
+
+Signoff-4 is ``make signoff`` on a clean clone of commit 3eef8ee, the first run of the
+whole target as one command. It rebuilt synthesis, every layout stage, the GDS and the
+views, and ran the sign-off command and the project's checks in 52 minutes. The
+verdict was SIGNOFF FAIL, with 23 checks passing:
+
+.. code-block:: text
+
+   FAIL  rtl    fail loops: only in the RTL: the loop through u_inv.v2_even_next[222], ...
+   FAIL  slack  fail hold/shift/FF: -0.004572 ns (at least 0), in_rst_n to u_in_fifo.rd_rst$_SDFF_PP1_/D
+   FAIL  ir     fail drop/VDD: 3.6769 % (at most 3), 25.7 mV at clkbuf_leaf_171_clk (130.302, 71.55)
+   OPEN  goals  fail bench_transform_rate: 1.888 (at least 1.9)
+   FAIL  record fail synth_cells: 94952, recorded as 1.0042e+05
+
+- rtl. The inverse transform wrote a 4x4 block's even operands into v2_even_next at
+  permuted positions inside a loop. Sign-off's reading of the RTL took that for a
+  combinational loop through every element. Each position now reads its block element
+  directly (commit 54cf67d). The rtl check passes on that commit.
+- slack. With ``test_mode`` high, ``in_rst_n`` reaches ``u_in_fifo.rd_rst`` through the
+  kit-cell bypass, from the ``in_clk`` port budget into the later ``clk`` tree. The
+  functional constraints, which the repairs read, do not time that path. The clock tree
+  stage now puts two buffers ahead of the bypass input, which gives +12.2 ps by the
+  flow's own timing in mode shift at FF.
+- ir. The rail pieces east of ``u_nbr.u_nbr_ram`` and ``u_nbr.u_line_cb`` started
+  15 µm from their first via stack and were fed from that side only. The drop along
+  the row at y = 71.55 µm fell from 0.7 V at x = 158 µm to 0.674 V at the SRAM's side.
+  The power grid now adds a core strap of each supply within 10 µm of every SRAM side
+  that faces rows (commit 827b8f4). The sign-off ir check then gives 1.64% (VDD) and
+  1.36% (VSS).
+- goals and record. The transform rate and the recorded figures are taken up below.
+
+Placement timing
+----------------
+
+Placement timing of the split netlist was -93.7 ps, at the inverse engine's partial
+sums behind an even-operand select register that drove 26 to 39 loads. Commit cbe50d2
+gives every tap its own select copy, recodes the registered coefficient into four
+radix-4 digits so that the late operand meets only a choice and an inversion, feeds
+the block rounding from per-lane flags, and splits the transpose's read-address choice
+from its busy lookup. On its own branch that took placement from -93.7 to -58.4 ps
+(TNS -14.2 to -2.1 ns) for 2,400 more cells.
+
+Synthesis moves these paths a good deal on small RTL changes. Across eleven variants of
+that change the engines' worst slack at placement ranged from -30 to -80 ps and the
+cell count from 95,368 to 99,375, and the merged RTL with the loop fix above gave
+99,889 cells before the rate change and 97,937 after it. The frozen netlist misses the
+placement target at -71.3 ps, in the forward engine's partial sums. It stays in
+``signoff/pending``. Registering the operand choice a stage earlier in every lane would
+likely settle it, for an estimated 700 to 1,500 cells.
+
+Transform rate
+--------------
+
+The testbench's transform-rate run should take 768 cycles for each 32x32 luma TU with
+its two 16x16 chroma TUs. Counts of each unit's idle cycles showed three causes, which
+commit fbb199d removes:
+
+- the requantizer's residual queue held 8 entries, one more than its stages in flight,
+  so a stall of about six cycles at the inverse transform's input reached back to the
+  forward transform once in each block (150 cycles in the run). It now holds 14;
+- in the second CTU row, a CTU's above-row copy started only with its first TU, which
+  held its issue for about 76 cycles. The copy for the CTU to the right now starts as
+  soon as its frontier is written back;
+- pack lost two cycles of level intake between TU records. It now takes the next TU's
+  header with the last levels.
+
+The rate rose from 1.888 to 1.904, and the mixed rate from 0.967 to 0.968. A block
+still takes 797 to 800 cycles. The forward transform's 32x32 first pass, when it
+follows the 16x16 chroma blocks, finds free transpose words only near the end of their
+column reads, because the 8x8 and 16x16 windows are laid out row by row and read by
+column pairs. That was not changed.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ed4f866 (tag ``trq-rtl-freeze``): 97,937 cells at
+synthesis, 22,583 of them registers. Route-9 takes it through the flow, and the
+outline that 52% gives for it (core 4,784 sites by 682 rows, 51.9%) is fixed in the
+flow's settings from then on.
