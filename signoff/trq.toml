@@ -54,3 +54,11 @@ reason = "scan flops and chains are put in after synthesis, and the RTL ties sca
 [[goal]]
 figure = "bench_transform_rate"
 min = 1.9
+
+# The per-tap copies of the inverse transform's odd operand choice hold equal values
+# from the first clock on, and synthesis lets one stand in for another. The rtl check
+# compares next states register by register and cannot follow that; the equivalence
+# check (make equiv) proves the placed netlist equal to the RTL from reset.
+[[retimed]]
+registers = ["u_inv.source_s0*"]
+reason = "synthesis lets the equal per-tap copies of the inverse transform's odd operand choice stand in for each other; the equivalence check proves the placed netlist equal to the RTL"
