@@ -263,13 +263,23 @@ macros included. Runs that decided something have a record of their own.
      - 0
      - 27,316
      - `sign-off at RTL freeze <signoff_freeze.rst>`_
+   * - signoff-5
+     - ``make signoff`` on a clean clone, SIGNOFF FAIL (rtl)
+     - +24.8 (func, SS)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 27,316
+     - `sign-off at RTL freeze <signoff_freeze.rst>`_
 
 Runs groute-4 to signoff-1 read the RTL of commit 8abcb7c (109,374 cells at synthesis), runs
 route-2 to signoff-3 the RTL of commit 0c5a40f and a81f20a (100,433 cells), and the split
 runs the RTL of commit 003b0ff (97,194 cells). Route-4 and route-5 read commit 8de70bd
 (inverse split with the kit-cell reset bypass, 95,020 cells), route-6, route-7, signoff-4
-and route-8 commits 04df15a to 827b8f4 (94,960 cells), and route-9 the RTL frozen under
-tag ``trq-rtl-freeze`` (97,937 cells). Their
+and route-8 commits 04df15a to 827b8f4 (94,960 cells), and route-9 and the later runs
+the RTL frozen under tag ``trq-rtl-freeze`` (97,937 cells). ``make test`` on commit
+d985e32 passed all eight pieces in 9.1 minutes at 4 threads, beside a sign-off run. Their
 timing is on extracted wires from route-1 on, and the DRC column counts the router's markers,
 with the sign-off DRC deck clean on signoff-1. Hold of cts-1 and
 groute-1 is at SS with propagated clocks, and of groute-2 and groute-3 at SS and FF; the global route runs give

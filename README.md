@@ -7,44 +7,58 @@ records from the entropy decoder on a 128-bit stream at 800 MHz and gives
 requantized records to the entropy encoder at the 1.0 GHz core clock. It is built
 flat on ASAP7 as level `trq` with eight SRAM macros.
 
-<img src="runs/layout.png" alt="routed design, run route-3" width="320">
+<img src="runs/layout.png" alt="routed design, run route-9" width="320">
 
-The picture is the routed design of run route-3 (signal wires on M2 to M7), with the
+The picture is the routed design of run route-9 (signal wires on M2 to M7), with the
 eight SRAMs and the process-monitor keep-out at the south-west corner.
 
 ## Targets and results
 
-Figures are from run route-3 and its sign-off run signoff-3, on commit cdd10ad, unless
-the row says otherwise. Runs are listed in `runs/runs.rst`.
+The RTL is frozen under tag `trq-rtl-freeze` (commit ed4f866). Figures are from the
+sign-off run signoff-5, which is `make signoff` on a clean clone of commit 5fa136f
+and repeats the layout of run route-9, unless the row says otherwise. Runs are listed
+in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Mixed-content rate | at least 0.8 samples per cycle | 0.947 | signoff-3, bench `test=workload` |
-| 4x4-only rate | at least 0.3 samples per cycle | 0.657 | signoff-3, bench `test=small` |
-| 4x4 luma chain | at most 48 cycles | 43 | signoff-3, bench `test=small` |
-| Transform rate (plan review R4) | at least 1.9 samples per cycle | 1.885 (open) | signoff-3, bench `test=xform_rate` |
-| Setup, 1.0 GHz at SS, 5% OCV, both modes | no negative slack | +25.4 ps (func, SS) | signoff-3 |
-| Hold at SS and FF, both modes | no negative slack | +5.3 ps (func, FF), +5.0 ps (shift, FF) | signoff-3 |
-| Setup at placement | within 50 ps of the period | -67.5 ps (open) | route-3 |
-| Size | about 50,000 cells, at most 100,000 at synthesis | 100,433 at synthesis (open) | route-3 |
-| SLVT share | at most 32% of cells | 25.1% | route-3, `make vt-mix` |
-| Utilization | 52% at the floorplan | 52.4% at the floorplan, 60.0% final | route-3, `make utilization` |
-| Static IR drop | at most 3% per rail | VDD 1.72%, VSS 2.16% | signoff-3 |
-| Product rules | 0 of each | reserved M7 tracks 0, padding 0, clock trunk layers 941 (open) | route-3, `make rules` |
-| DRC and LVS | clean | 258 rules clean, LVS clean | signoff-3 |
-| Power, workload at TT | (for the chip's budget) | 67.0 mW | signoff-3 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, the transform-rate goal open | signoff-3 |
+| Mixed-content rate | at least 0.8 samples per cycle | 0.968 | signoff-5, bench `test=workload` |
+| 4x4-only rate | at least 0.3 samples per cycle | 0.657 | signoff-5, bench `test=small` |
+| 4x4 luma chain | at most 48 cycles | 43 | signoff-5, bench `test=small` |
+| Transform rate (plan review R4) | at least 1.9 samples per cycle | 1.904 | signoff-5, bench `test=xform_rate` |
+| Setup, 1.0 GHz at SS, 5% OCV, both modes | no negative slack | +24.8 ps (func, SS) | signoff-5 |
+| Hold at SS, TT and FF, both modes | no negative slack | +7.6 ps (func and shift, FF) | signoff-5 |
+| Setup at placement | within 50 ps of the period | -71.3 ps (open) | route-9 |
+| Size | about 50,000 cells, at most 100,000 at synthesis | 97,937 at synthesis, 110,066 placed | route-9, signoff-5 |
+| SLVT share | at most 32% of cells | 23.9% | signoff-5, `make vt-mix` |
+| Utilization | 52% at the floorplan | 51.9% at the floorplan, 59.1% final | route-9, `make utilization` |
+| Static IR drop | at most 3% per rail | VDD 1.19%, VSS 1.33% | signoff-5 |
+| Product rules | 0 of each | reserved M7 tracks 0, clock trunk layers 0, padding 0 | signoff-5, `make rules` |
+| DRC and LVS | clean | clean | signoff-5 |
+| Coverage | 90% of lines and branches | 99.7% and 99.2% | signoff-5 |
+| Mutants | caught | 29 of 30 (one survivor listed below) | signoff-5 |
+| Power, workload at TT | (for the chip's budget) | 66.9 mW | signoff-5 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, rtl fails (see below) | signoff-5 |
 
-The design is not signed off. Closed: the specification, interface and review table
-(doc/), the reference model, the RTL of every unit, the testbench (all 12 runs pass,
-coverage 99.6% of lines and 99.1% of branches, 29 of 30 mutants caught on commit 0d98d29), the
-constraints of both modes, synthesis, and the whole flow to GDS with scan chains,
-clock trees, detailed routing with no marker, the routed timing repair, fill, the
-hand-off views, and every check of the sign-off command but the goals. Open, each
-with its figure in `signoff/pending`: the transform rate (1.885 against 1.9), the cell
-count (433 over the ceiling at synthesis), setup at placement, and the clock-trunk
-layer rule, which the router breaks on the nets from leaf buffers to clock gates. The
-RTL is not frozen yet, so the outline follows the netlist (die 259.6 x 185.5 um).
+The design is not signed off yet. Closed: the specification, interface and review table
+(doc/), the reference model, the RTL of every unit (frozen), the testbench (every run
+passes), the constraints of both modes, synthesis, and the whole flow to GDS with
+scan chains ordered by clock leaf, clock trees with the trunk on M5 and M6, detailed
+routing with no marker, the routed timing repair, fill, the hand-off views, and every
+check of the sign-off command but rtl. `make signoff` rebuilds all of it from a clean
+checkout as one command.
+
+Open:
+
+- The rtl check finds that the inverse transform's odd-lane partial sums differ from
+  the RTL register by register. Synthesis lets the 16 per-tap copies of the odd
+  operand choice (`u_inv.source_s0`), which are equal from the first clock on, stand
+  in for each other, and the check compares next states one register at a time. The
+  equivalence check (`make equiv`) proves the placed netlist equal to the RTL.
+- Setup at placement misses the -50 ps target at -71.3 ps, in the transforms' partial
+  sums. It is listed in `signoff/pending`. Setup is met after the clock tree.
+- Mutant 23 (a bit of a constant in the predictor's table of inverses,
+  `trq_pred.sv` line 99) survives. By reading the RTL it cannot reach an output, but
+  that was not proved.
 
 ## Use
 
@@ -62,7 +76,9 @@ stage, `make gds` streams the final layout, and `make views` writes the hand-off
 `build/flow/views/`. `make signoff` rebuilds everything through the views and then
 runs the whole sign-off command and the project's own checks: the product-rules
 counter (`make rules`, which the chip top also receives), the Vt mix, utilization,
-their spoiled cases and `make dft`. `make picture` draws the placement and the routed
+their spoiled cases and the scan and reset simulations of the final netlist.
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the main
+figures. `make picture` draws the placement and the routed
 layout.
 
 Build products go to `build/`, which may be a link to a cache folder.
