@@ -914,7 +914,7 @@ Rates and latency
 
 A 4K60 4:2:0 stream carries 3840 x 2160 x 1.5 x 60 = 746 million samples per second,
 0.75 samples per cycle of the 1.0 GHz clock. The peak rate through the pipeline is 2
-samples per cycle. The testbench measures three figures at the ports.
+samples per cycle. The testbench measures four figures at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -932,6 +932,10 @@ samples per cycle. The testbench measures three figures at the ports.
    * - ``FIGURE chain_latency_cycles``
      - 4x4 luma chain, see below
      - at most 48
+   * - ``FIGURE transform_rate``
+     - samples per core cycle through both transforms, independent 32x32 luma and
+       16x16 chroma TUs
+     - at least 1.9
 
 Dependent luma TUs form a chain in which each reads the previous one's edge, so the
 latency of one TU sets the rate on real content. The chain latency counts ``clk``
