@@ -616,7 +616,73 @@ module trq_tb;
       stim.zero_pct = 15;
       drain();
     end
+
+    // Modes 17 and 19 (angle -26) extend the main reference of 8x8 and larger TUs with
+    // samples projected from the side reference. The CTUs above and left of them have
+    // dense levels, so the rebuilt error differs from sample to sample on both sides.
+    stim.picture_start(192, 128, 19);
+    stim.zero_pct = 0;
+    for (int column = 0; column < 3; column++) stim.plan_ctu(column, 0);
+    stim.plan_ctu(0, 1);
+    foreach (stim.planned[i]) stim.planned[i].level_kind = LEVELS_DENSE;
+    plan_projected_ctu(1, 1, 1'b0, 1'b1);
+    plan_projected_ctu(2, 1, 1'b1, 1'b0);
+    stim.emit();
+    stim.zero_pct = 15;
+    drain();
   endtask
+
+  // an angular TU whose references are available on both sides over its own width
+  function automatic void plan_projected(int plane, int log2_size, int x, int y, int mode);
+    tu_fields_t tu;
+    logic [15:0] mask;
+    tu = stim.plan_tu(plane, log2_size, x, y, mode, 30);
+    tu.strong_smoothing = 1'b0;
+    mask = 16'((1 << (1 << (log2_size - 2))) - 1);
+    if ((tu.avail_left & tu.avail_above & mask) !== mask || tu.avail_corner !== 1'b1) begin
+      fail($sformatf("edges: the TU of plane %0d at (%0d,%0d) lacks references on a side", plane, x, y));
+    end
+    stim.plan(tu);
+  endfunction
+
+  // one CTU of 8x8 to 32x32 TUs in modes 17 and 19, chroma either whole or in 16x16 and 8x8
+  function automatic void plan_projected_ctu(int column, int row, bit swap, bit whole_chroma);
+    int x0;
+    int y0;
+    int modes[2];
+    x0 = 64 * column;
+    y0 = 64 * row;
+    modes[0] = swap ? 19 : 17;
+    modes[1] = swap ? 17 : 19;
+
+    // luma
+    plan_projected(0, 5, x0, y0, modes[0]);
+    plan_projected(0, 4, x0 + 32, y0, modes[1]);
+    plan_projected(0, 4, x0 + 48, y0, modes[0]);
+    for (int q = 0; q < 4; q++) plan_projected(0, 3, x0 + 32 + (q % 2) * 8, y0 + 16 + (q / 2) * 8, modes[q % 2]);
+    plan_projected(0, 4, x0 + 48, y0 + 16, modes[1]);
+    plan_projected(0, 5, x0, y0 + 32, modes[1]);
+    plan_projected(0, 4, x0 + 32, y0 + 32, modes[0]);
+    plan_projected(0, 4, x0 + 48, y0 + 32, modes[1]);
+    for (int q = 0; q < 4; q++) plan_projected(0, 3, x0 + 32 + (q % 2) * 8, y0 + 48 + (q / 2) * 8, modes[(q + q / 2) % 2]);
+    plan_projected(0, 4, x0 + 48, y0 + 48, modes[0]);
+
+    // chroma, the planes in opposite modes
+    for (int plane = 1; plane < 3; plane++) begin
+      int first;
+      int second;
+      first = modes[plane - 1];
+      second = modes[2 - plane];
+      if (whole_chroma) begin
+        plan_projected(plane, 5, x0 / 2, y0 / 2, first);
+      end else begin
+        plan_projected(plane, 4, x0 / 2, y0 / 2, first);
+        plan_projected(plane, 4, x0 / 2 + 16, y0 / 2, second);
+        for (int q = 0; q < 4; q++) plan_projected(plane, 3, x0 / 2 + (q % 2) * 8, y0 / 2 + 16 + (q / 2) * 8, modes[q % 2]);
+        plan_projected(plane, 4, x0 / 2 + 16, y0 / 2 + 16, first);
+      end
+    end
+  endfunction
 
   task automatic run_r1_layout();
     tu_fields_t tu;
