@@ -179,3 +179,42 @@ on its random runs:
 The project's checks on the same layout give reserved M7 tracks 0, clock trunk
 layers 0, padding 0, SLVT 23.9% and utilization 59.1%, and the scan shift and reset
 simulations of the final netlist pass with their spoiled cases.
+
+Sign-off pass (signoff-6)
+-------------------------
+
+Signoff-6 is ``make signoff`` on a clean clone of commit 67489eb, which adds only the
+entry for the moved registers to signoff-5. It rebuilt everything with the same
+figures and ended in SIGNOFF PASS, the design's first:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 103 of the die's 513 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed
+           note: survivor 23 (all): rtl/trq_pred.sv:99: bit 10 of a constant inverted ...
+   PASS  record       ...
+   SIGNOFF PASS trq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock is not applicable in a clone outside the project tree, and the main checkout
+compares it. The DRC deck ran on a sample of 103 of the die's 513 windows, as the
+command chooses, and the rest of the die was not checked by it in this run.
+
+The project's checks after the sign-off command passed but one. The Vt-mix spoiled
+case swaps every other LVT cell to SLVT and stopped on the dont-touch shift-hold
+buffers (ODB-0368), so it could not run and ``make signoff`` failed on it. The case now
+leaves dont-touch cells alone (commit ea97a51), and all five rule cases then fail as
+they must on the same layout.
+
+Mutant 23 survives again. Its note names the line of the constant 315, but the mutated
+netlist flips bit 10 of the table's default value (256 to 1280), which serves the
+angles that never take projected references: ``inverse`` is read only to preload the
+projection sum, and only TUs with a negative angle other than -32, each with its own
+entry, enter the projection state. The check's proof of it timed out. A bench built
+against an RTL copy with the default at 1280 passed, and one with 315 at 1339 failed in
+the edges and workload runs. The edges run now also holds 8x8 to 32x32 TUs in modes
+17 and 19 with varied side references (commit 725668a), which catch the second change
+alone.

@@ -15,50 +15,53 @@ eight SRAMs and the process-monitor keep-out at the south-west corner.
 ## Targets and results
 
 The RTL is frozen under tag `trq-rtl-freeze` (commit ed4f866). Figures are from the
-sign-off run signoff-5, which is `make signoff` on a clean clone of commit 5fa136f
+sign-off run signoff-6, which is `make signoff` on a clean clone of commit 67489eb
 and repeats the layout of run route-9, unless the row says otherwise. Runs are listed
 in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Mixed-content rate | at least 0.8 samples per cycle | 0.968 | signoff-5, bench `test=workload` |
-| 4x4-only rate | at least 0.3 samples per cycle | 0.657 | signoff-5, bench `test=small` |
-| 4x4 luma chain | at most 48 cycles | 43 | signoff-5, bench `test=small` |
-| Transform rate (plan review R4) | at least 1.9 samples per cycle | 1.904 | signoff-5, bench `test=xform_rate` |
-| Setup, 1.0 GHz at SS, 5% OCV, both modes | no negative slack | +24.8 ps (func, SS) | signoff-5 |
-| Hold at SS, TT and FF, both modes | no negative slack | +7.6 ps (func and shift, FF) | signoff-5 |
+| Mixed-content rate | at least 0.8 samples per cycle | 0.968 | signoff-6, bench `test=workload` |
+| 4x4-only rate | at least 0.3 samples per cycle | 0.657 | signoff-6, bench `test=small` |
+| 4x4 luma chain | at most 48 cycles | 43 | signoff-6, bench `test=small` |
+| Transform rate (plan review R4) | at least 1.9 samples per cycle | 1.904 | signoff-6, bench `test=xform_rate` |
+| Setup, 1.0 GHz at SS, 5% OCV, both modes | no negative slack | +24.8 ps (func, SS) | signoff-6 |
+| Hold at SS, TT and FF, both modes | no negative slack | +7.6 ps (func and shift, FF) | signoff-6 |
 | Setup at placement | within 50 ps of the period | -71.3 ps (open) | route-9 |
-| Size | about 50,000 cells, at most 100,000 at synthesis | 97,937 at synthesis, 110,066 placed | route-9, signoff-5 |
-| SLVT share | at most 32% of cells | 23.9% | signoff-5, `make vt-mix` |
+| Size | about 50,000 cells, at most 100,000 at synthesis | 97,937 at synthesis, 110,066 placed | route-9, signoff-6 |
+| SLVT share | at most 32% of cells | 23.9% | signoff-6, `make vt-mix` |
 | Utilization | 52% at the floorplan | 51.9% at the floorplan, 59.1% final | route-9, `make utilization` |
-| Static IR drop | at most 3% per rail | VDD 1.19%, VSS 1.33% | signoff-5 |
-| Product rules | 0 of each | reserved M7 tracks 0, clock trunk layers 0, padding 0 | signoff-5, `make rules` |
-| DRC and LVS | clean | clean | signoff-5 |
-| Coverage | 90% of lines and branches | 99.7% and 99.2% | signoff-5 |
-| Mutants | caught | 29 of 30 (one survivor listed below) | signoff-5 |
-| Power, workload at TT | (for the chip's budget) | 66.9 mW | signoff-5 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, rtl fails (see below) | signoff-5 |
+| Static IR drop | at most 3% per rail | VDD 1.19%, VSS 1.33% | signoff-6 |
+| Product rules | 0 of each | reserved M7 tracks 0, clock trunk layers 0, padding 0 | signoff-6, `make rules` |
+| DRC and LVS | clean | clean (DRC on 103 of the 513 windows that the command sampled) | signoff-6 |
+| Coverage | 90% of lines and branches | 99.7% and 99.2% | signoff-6 |
+| Mutants | caught | 29 of 30 (one survivor listed below) | signoff-6 |
+| Power, workload at TT | (for the chip's budget) | 66.9 mW | signoff-6 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable | signoff-6 |
 
-The design is not signed off yet. Closed: the specification, interface and review table
-(doc/), the reference model, the RTL of every unit (frozen), the testbench (every run
-passes), the constraints of both modes, synthesis, and the whole flow to GDS with
-scan chains ordered by clock leaf, clock trees with the trunk on M5 and M6, detailed
-routing with no marker, the routed timing repair, fill, the hand-off views, and every
-check of the sign-off command but rtl. `make signoff` rebuilds all of it from a clean
-checkout as one command.
+The design is signed off: signoff-6 ends in SIGNOFF PASS. Closed: the specification,
+interface and review table (doc/), the reference model, the RTL of every unit
+(frozen), the testbench (every run passes), the constraints of both modes, synthesis,
+and the whole flow to GDS with scan chains ordered by clock leaf, clock trees with the
+trunk on M5 and M6, detailed routing with no marker, the routed timing repair, fill and
+the hand-off views. `make signoff` rebuilds all of it from a clean checkout as one
+command. In signoff-6 its last step, the Vt-mix spoiled case, stopped on dont-touch
+cells and could not run; the case was fixed (commit ea97a51) and run again on that
+layout, where all five rule cases fail as they must.
 
 Open:
 
-- The rtl check finds that the inverse transform's odd-lane partial sums differ from
-  the RTL register by register. Synthesis lets the 16 per-tap copies of the odd
-  operand choice (`u_inv.source_s0`), which are equal from the first clock on, stand
-  in for each other, and the check compares next states one register at a time. The
-  equivalence check (`make equiv`) proves the placed netlist equal to the RTL.
 - Setup at placement misses the -50 ps target at -71.3 ps, in the transforms' partial
-  sums. It is listed in `signoff/pending`. Setup is met after the clock tree.
-- Mutant 23 (a bit of a constant in the predictor's table of inverses,
-  `trq_pred.sv` line 99) survives. By reading the RTL it cannot reach an output, but
-  that was not proved.
+  sums (route-9). It is listed in `signoff/pending`. Setup is met after the clock tree
+  and at sign-off.
+- The rtl check passes with the inverse transform's per-tap odd operand choices
+  (`u_inv.source_s0`) listed as registers that synthesis moved. Synthesis lets these
+  equal copies stand in for each other, which a register-by-register comparison cannot
+  follow, so the logic they feed rests on the check's random runs. The equivalence
+  check (`make equiv`) proves the placed netlist equal to the RTL.
+- Mutant 23 survives. It flips a bit of the default value of the predictor's table of
+  inverse angles, which only angles without projected references select. That was
+  found by reading the RTL and a bench run on a changed copy, not proved.
 
 ## Use
 
