@@ -288,7 +288,9 @@ runs the RTL of commit 003b0ff (97,194 cells). Route-4 and route-5 read commit 8
 (inverse split with the kit-cell reset bypass, 95,020 cells), route-6, route-7, signoff-4
 and route-8 commits 04df15a to 827b8f4 (94,960 cells), and route-9 and the later runs
 the RTL frozen under tag ``trq-rtl-freeze`` (97,937 cells). ``make test`` on commit
-d985e32 passed all eight pieces in 9.1 minutes at 4 threads, beside a sign-off run. Their
+d985e32 passed all eight pieces in 9.1 minutes at 4 threads, beside a sign-off run, and
+the continuous run (``.ci/run``) on a clean clone of commit ea97a51, with an empty
+environment, passed all eight in 5.9 minutes. Their
 timing is on extracted wires from route-1 on, and the DRC column counts the router's markers,
 with the sign-off DRC deck clean on signoff-1. Hold of cts-1 and
 groute-1 is at SS with propagated clocks, and of groute-2 and groute-3 at SS and FF; the global route runs give
