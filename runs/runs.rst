@@ -281,6 +281,15 @@ macros included. Runs that decided something have a record of their own.
      - 0
      - 27,316
      - `sign-off at RTL freeze <signoff_freeze.rst>`_
+   * - signoff-7
+     - ``make signoff`` on a clean clone, SIGNOFF PASS, every project check passes
+     - +24.8 (func, SS)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 27,316
+     - `sign-off at RTL freeze <signoff_freeze.rst>`_
 
 Runs groute-4 to signoff-1 read the RTL of commit 8abcb7c (109,374 cells at synthesis), runs
 route-2 to signoff-3 the RTL of commit 0c5a40f and a81f20a (100,433 cells), and the split

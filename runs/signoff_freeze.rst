@@ -218,3 +218,10 @@ against an RTL copy with the default at 1280 passed, and one with 315 at 1339 fa
 the edges and workload runs. The edges run now also holds 8x8 to 32x32 TUs in modes
 17 and 19 with varied side references (commit 725668a), which catch the second change
 alone.
+
+Signoff-7 is ``make signoff`` on a clean clone of commit 7e5c8f8, with an empty
+environment, the first whole run of the target to pass. It took 54 minutes, ended in
+SIGNOFF PASS with the figures of signoff-6, and every check of the project after it
+passed: the three rule counts at 0 with their spoiled cases, the Vt mix and
+utilization with theirs, and the scan shift and reset simulations of the final netlist
+with theirs.

@@ -45,9 +45,8 @@ interface and review table (doc/), the reference model, the RTL of every unit
 and the whole flow to GDS with scan chains ordered by clock leaf, clock trees with the
 trunk on M5 and M6, detailed routing with no marker, the routed timing repair, fill and
 the hand-off views. `make signoff` rebuilds all of it from a clean checkout as one
-command. In signoff-6 its last step, the Vt-mix spoiled case, stopped on dont-touch
-cells and could not run; the case was fixed (commit ea97a51) and run again on that
-layout, where all five rule cases fail as they must.
+command: signoff-7 ran the whole target on a clean clone of commit 7e5c8f8 in 54
+minutes, with SIGNOFF PASS, the same figures and every project check passing.
 
 Open:
 
