@@ -35,8 +35,8 @@ module trq_fwd_xform #(
   typedef logic signed [10:0] first_operand_t;
   typedef logic signed [16:0] operand_t;
 
-  localparam int WORD_QUEUE_DEPTH = 4;
-  localparam int BEAT_QUEUE_DEPTH = 5;
+  localparam int WORD_QUEUE_DEPTH = 5;
+  localparam int BEAT_QUEUE_DEPTH = 6;
   localparam int DESC_DEPTH = 4;
 
   // Only the fields read further on are carried: the requantizer reads the size,
@@ -241,6 +241,7 @@ module trq_fwd_xform #(
   tag_t tag_s0 [2];
   tag_t tag_s1 [2];
   tag_t tag_s2 [2];
+  tag_t tag_s3 [2];
 
   // pass selection
   logic first_has;
@@ -294,9 +295,9 @@ module trq_fwd_xform #(
   assign block_from_beat = pred_valid && !gather_full && (!pred_first || desc_count != 3'(DESC_DEPTH)) && beat_vector_end && beat_block;
   assign block_start = block_early_done && !output_block_reserved && (gather_full ? gather_block : block_from_beat);
 
-  assign early_arrival = partial_valid[0] && tag_s1[0].block && !tag_s1[0].second && tag_s1[0].step == 2'd0;
-  assign late_arrival = partial_valid[0] && tag_s1[0].block && !tag_s1[0].second && tag_s1[0].step == 2'd1;
-  assign column_arrival = partial_valid[0] && tag_s1[0].block && tag_s1[0].second;
+  assign early_arrival = partial_valid[0] && tag_s2[0].block && !tag_s2[0].second && tag_s2[0].step == 2'd0;
+  assign late_arrival = partial_valid[0] && tag_s2[0].block && !tag_s2[0].second && tag_s2[0].step == 2'd1;
+  assign column_arrival = partial_valid[0] && tag_s2[0].block && tag_s2[0].second;
   assign block_step = late_arrival || block_step_run;
   assign block_step_index = late_arrival ? 2'd0 : block_step_count;
 
@@ -438,44 +439,46 @@ module trq_fwd_xform #(
   // coefficients
   logic signed [7:0] table_even [2][8];
   logic signed [7:0] table_odd [2][16];
-  logic signed [7:0] even_coef_s0 [2][8];
-  logic signed [7:0] odd_coef_s0 [2][16];
+  logic signed [7:0] even_coef_s1 [2][8];
+  logic signed [7:0] odd_coef_s1 [2][16];
+  logic operand_clk [2];
 
+  // The table reads the stage-0 tag, so the coefficients reach the engine with the
+  // operands. Only a block reads the destination, and block_dst holds it until the
+  // next block is issued, which is after the last column step has left stage 0.
   for (genvar pair = 0; pair < 2; pair++) begin : g_table
-    logic coef_clk;
-
     trq_xform_coef #(
       .INVERSE(1'b0),
       .SIDE(1'(pair)),
       .EVEN_TAPS(8)
     ) u_coef (
-      .block(tag_issue[pair].block),
-      .second(tag_issue[pair].second),
-      .step(tag_issue[pair].step),
-      .dst(block_early ? (gather_full ? gather_dst : in_dst) : block_dst),
-      .log2_size(tag_issue[pair].log2_size),
-      .index(tag_issue[pair].pair),
+      .block(tag_s0[pair].block),
+      .second(tag_s0[pair].second),
+      .step(tag_s0[pair].step),
+      .dst(block_dst),
+      .log2_size(tag_s0[pair].log2_size),
+      .index(tag_s0[pair].pair),
       .even_coef(table_even[pair]),
       .odd_coef(table_odd[pair])
     );
 
     trq_clock_gate u_gate (
       .clk(clk),
-      .enable(tag_issue[pair].valid),
+      .enable(tag_s0[pair].valid),
       .test_enable(scan_en),
-      .gated_clk(coef_clk)
+      .gated_clk(operand_clk[pair])
     );
 
     logic signed [7:0] even_coef [8];
     logic signed [7:0] odd_coef [16];
 
-    always_ff @(posedge coef_clk) begin
+    always_ff @(posedge operand_clk[pair]) begin
       even_coef <= table_even[pair];
       odd_coef <= table_odd[pair];
     end
 
-    assign even_coef_s0[pair] = even_coef;
-    assign odd_coef_s0[pair] = odd_coef;
+    assign even_coef_s1[pair] = even_coef;
+    assign odd_coef_s1[pair] = odd_coef;
   end
 
   // Operand registers. The even half of a vector is kept as the N/4 sums (taps 0-7)
@@ -647,45 +650,71 @@ module trq_fwd_xform #(
         tag_s0[pair] <= '0;
         tag_s1[pair] <= '0;
         tag_s2[pair] <= '0;
+        tag_s3[pair] <= '0;
       end
     end else begin
       tag_s0 <= tag_issue;
       tag_s1 <= tag_s0;
       tag_s2 <= tag_s1;
+      tag_s3 <= tag_s2;
     end
   end
 
-  // Operand choices for stage 0. The high lane pair only ever runs the first pass.
-  // Every tap has its own copy of its choice, so no select register drives more
-  // than one tap's bits. The low even choice is one-hot: first or second pass, sums
-  // or differences.
-  logic [3:0] even_select_s0 [8];
-  logic source_s0 [16];
-  logic difference_s0 [8];
-  logic block_first_s0 [4];
-  logic block_second_s0 [4];
-  logic signed [27:0] round_partial [4];
+  // Operand choices in stage 0, registered for the engine. The high lane pair only
+  // ever runs the first pass. The operand registers hold the complement, because
+  // the scan flops have only an inverted output and a true copy would cost an
+  // inverter per bit.
+  logic low_second;
+  logic low_difference;
+  logic high_difference;
+  second_even_t low_even_s1 [8];
+  second_odd_t low_odd_s1 [16];
+  first_even_t high_even_s1 [8];
+  first_odd_t high_odd_s1 [16];
 
-  always_ff @(posedge clk) begin
+  assign low_second = tag_s0[0].second;
+  assign low_difference = !tag_s0[0].block && tag_s0[0].pair[0];
+  assign high_difference = !tag_s0[1].block && tag_s0[1].pair[0];
+
+  always_ff @(posedge operand_clk[0]) begin
     for (int tap = 0; tap < 8; tap++) begin
-      even_select_s0[tap] <= 4'd1 << {tag_issue[0].second, !tag_issue[0].block && tag_issue[0].pair[0]};
-      difference_s0[tap] <= !tag_issue[1].block && tag_issue[1].pair[0];
+      if (low_second) begin
+        low_even_s1[tap] <= ~(low_difference ? v2_even[8 + tap] : v2_even[tap]);
+      end else begin
+        low_even_s1[tap] <= ~(low_difference ? second_even_t'(v1_even[8 + tap]) : second_even_t'(v1_even[tap]));
+      end
     end
     for (int tap = 0; tap < 16; tap++) begin
-      source_s0[tap] <= tag_issue[0].second;
+      low_odd_s1[tap] <= ~(low_second ? v2_odd[tap] : second_odd_t'(v1_odd[tap]));
     end
-    for (int lane = 0; lane < 4; lane++) begin
-      block_first_s0[lane] <= tag_issue[lane / 2].block && !tag_issue[lane / 2].second;
-      block_second_s0[lane] <= tag_issue[lane / 2].block && tag_issue[lane / 2].second;
+  end
+
+  always_ff @(posedge operand_clk[1]) begin
+    for (int tap = 0; tap < 8; tap++) begin
+      high_even_s1[tap] <= ~(high_difference ? v1_even[8 + tap] : v1_even[tap]);
+    end
+    for (int tap = 0; tap < 16; tap++) begin
+      high_odd_s1[tap] <= ~v1_odd[tap];
     end
   end
 
   // Block rounding of the partial sums, 1 in the first pass and 128 in the second.
   // Each lane has its own flags, so the rounding bit reaches the adder trees
   // straight from a register.
+  logic block_first_s1 [4];
+  logic block_second_s1 [4];
+  logic signed [27:0] round_partial [4];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      block_first_s1[lane] <= tag_s0[lane / 2].block && !tag_s0[lane / 2].second;
+      block_second_s1[lane] <= tag_s0[lane / 2].block && tag_s0[lane / 2].second;
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      round_partial[lane] = (28'(block_second_s0[lane]) << 7) | 28'(block_first_s0[lane]);
+      round_partial[lane] = (28'(block_second_s1[lane]) << 7) | 28'(block_first_s1[lane]);
     end
   end
 
@@ -704,15 +733,12 @@ module trq_fwd_xform #(
 
   always_comb begin
     for (int tap = 0; tap < 8; tap++) begin
-      even_operand[0][tap] = ({18{even_select_s0[tap][0]}} & 18'(v1_even[tap]))
-                           | ({18{even_select_s0[tap][1]}} & 18'(v1_even[8 + tap]))
-                           | ({18{even_select_s0[tap][2]}} & 18'(v2_even[tap]))
-                           | ({18{even_select_s0[tap][3]}} & 18'(v2_even[8 + tap]));
-      even_operand[1][tap] = 18'(difference_s0[tap] ? v1_even[8 + tap] : v1_even[tap]);
+      even_operand[0][tap] = 18'(~low_even_s1[tap]);
+      even_operand[1][tap] = 18'(~high_even_s1[tap]);
     end
     for (int tap = 0; tap < 16; tap++) begin
-      odd_operand[0][tap] = source_s0[tap] ? 18'(v2_odd[tap]) : 18'(v1_odd[tap]);
-      odd_operand[1][tap] = 18'(v1_odd[tap]);
+      odd_operand[0][tap] = 18'(~low_odd_s1[tap]);
+      odd_operand[1][tap] = 18'(~high_odd_s1[tap]);
     end
   end
 
@@ -725,7 +751,7 @@ module trq_fwd_xform #(
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      round_sum[2 * pair] = tag_s1[pair].block ? 30'sd0 : 30'sd1 <<< (shift_of(tag_s1[pair].block, tag_s1[pair].second, tag_s1[pair].log2_size) - 4'd1);
+      round_sum[2 * pair] = tag_s2[pair].block ? 30'sd0 : 30'sd1 <<< (shift_of(tag_s2[pair].block, tag_s2[pair].second, tag_s2[pair].log2_size) - 4'd1);
       round_sum[2 * pair + 1] = round_sum[2 * pair];
     end
   end
@@ -741,11 +767,11 @@ module trq_fwd_xform #(
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .issue({tag_s0[1].valid, tag_s0[0].valid}),
+    .issue({tag_s1[1].valid, tag_s1[0].valid}),
     .even_operand(even_operand),
     .odd_operand(odd_operand),
-    .even_coef(even_coef_s0),
-    .odd_coef(odd_coef_s0),
+    .even_coef(even_coef_s1),
+    .odd_coef(odd_coef_s1),
     .round_partial(round_partial),
     .round_sum(round_sum),
     .partial_valid(partial_valid),
@@ -758,7 +784,7 @@ module trq_fwd_xform #(
   // block results
   always_comb begin
     logic [3:0] shift;
-    shift = shift_of(1'b1, tag_s1[0].second, 3'd2);
+    shift = shift_of(1'b1, tag_s2[0].second, 3'd2);
     for (int pair = 0; pair < 2; pair++) begin
       for (int group = 0; group < 2; group++) begin
         even_block_result[pair][group] = sat16(30'(even_partial[pair][group] >>> shift));
@@ -774,7 +800,7 @@ module trq_fwd_xform #(
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_result[lane] = sat16(sum[lane] >>> shift_of(1'b0, tag_s2[lane / 2].second, tag_s2[lane / 2].log2_size));
+      lane_result[lane] = sat16(sum[lane] >>> shift_of(1'b0, tag_s3[lane / 2].second, tag_s3[lane / 2].log2_size));
     end
   end
 
@@ -793,12 +819,12 @@ module trq_fwd_xform #(
   logic [31:0] first_value;
   logic [31:0] second_value;
 
-  assign first_low = sum_valid[0] && !tag_s2[0].second && !tag_s2[0].block;
-  assign first_high = sum_valid[1] && !tag_s2[1].second && !tag_s2[1].block;
-  assign first_tag_pair = first_low ? tag_s2[0].pair : tag_s2[1].pair;
-  assign first_tag_log2_size = first_low ? tag_s2[0].log2_size : tag_s2[1].log2_size;
-  assign first_tag_vector = first_low ? tag_s2[0].vector : tag_s2[1].vector;
-  assign first_tag_last = first_low ? tag_s2[0].last : tag_s2[1].last;
+  assign first_low = sum_valid[0] && !tag_s3[0].second && !tag_s3[0].block;
+  assign first_high = sum_valid[1] && !tag_s3[1].second && !tag_s3[1].block;
+  assign first_tag_pair = first_low ? tag_s3[0].pair : tag_s3[1].pair;
+  assign first_tag_log2_size = first_low ? tag_s3[0].log2_size : tag_s3[1].log2_size;
+  assign first_tag_vector = first_low ? tag_s3[0].vector : tag_s3[1].vector;
+  assign first_tag_last = first_low ? tag_s3[0].last : tag_s3[1].last;
   assign first_value = first_low ? {lane_result[1], lane_result[0]} : {lane_result[3], lane_result[2]};
   assign second_value = {lane_result[3], lane_result[2]};
 
@@ -885,7 +911,7 @@ module trq_fwd_xform #(
   logic [$clog2(BEAT_QUEUE_DEPTH) - 1:0] beat_head;
   logic [$clog2(BEAT_QUEUE_DEPTH) - 1:0] beat_tail;
 
-  assign beat_push = sum_valid[0] && tag_s2[0].second && !tag_s2[0].block;
+  assign beat_push = sum_valid[0] && tag_s3[0].second && !tag_s3[0].block;
 
   // a clock gate per entry, which keeps a hold choice off every bit
   for (genvar entry = 0; entry < BEAT_QUEUE_DEPTH; entry++) begin : g_beat_entry
@@ -939,7 +965,7 @@ module trq_fwd_xform #(
   for (genvar step = 0; step < 4; step++) begin : g_output_step
     trq_clock_gate u_gate (
       .clk(clk),
-      .enable(column_arrival && tag_s1[0].step == 2'(step)),
+      .enable(column_arrival && tag_s2[0].step == 2'(step)),
       .test_enable(scan_en),
       .gated_clk(output_step_clk[step])
     );
@@ -969,7 +995,7 @@ module trq_fwd_xform #(
   assign beat_half = out_beat[0];
   assign beat_column = out_beat[2:1];
   assign beat_stored = beat_column[1] ? steps_arrived > {1'b0, beat_half, 1'b1} : steps_arrived > {2'b0, beat_half};
-  assign beat_arriving = column_arrival && beat_column == 2'd0 && tag_s1[0].step == {1'b0, beat_half};
+  assign beat_arriving = column_arrival && beat_column == 2'd0 && tag_s2[0].step == {1'b0, beat_half};
   assign arriving_beat = {even_block_result[0][0], odd_block_result[0][0]};
   assign stored_beat = {output_block[beat_column][2 * beat_half + 1], output_block[beat_column][2 * beat_half]};
 
