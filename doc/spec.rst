@@ -957,7 +957,7 @@ issue its first reference read.
    * - Prediction, first row to last
      - 4
    * - Forward transform, rows, register transpose, columns
-     - 12
+     - 11
    * - Requantizer, 16 coefficients on two lanes
      - 11
    * - Inverse transform, cut through from the first column
@@ -984,7 +984,7 @@ of the RTL:
    * - K_PRED
      - cycles from the first reference read of a TU whose references were pending to
        its first output beat
-     - 21
+     - 20
 
 The chain figure is the cycles from the last input beat to the first output beat,
 plus K_EDGE. A second run checks the constants. In a chain of 4x4 luma TUs, each

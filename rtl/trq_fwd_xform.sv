@@ -265,6 +265,7 @@ module trq_fwd_xform #(
   logic engine_idle;
   logic early_arrival;
   logic late_arrival;
+  logic late_engine;
   logic column_arrival;
   logic first_on_low;
   logic first_on_high;
@@ -286,7 +287,8 @@ module trq_fwd_xform #(
 
   // A 4x4 block runs rows 0 to 2 as soon as row 2 is in (early), then row 3 in the
   // cycle it arrives (late), reading the arriving beat around the gather. Its
-  // columns then take four steps on the low lane pair.
+  // columns then take four steps on the low lane pair, the first issued while row 3
+  // is still in the engine, so that its operand choice takes row 3 as it arrives.
   assign engine_idle = open_units == 0 && !block_busy && !block_columns_busy;
   assign early_from_beat = pred_valid && !gather_full && !pred_first && beat_block && in_beat == 3'd2;
   assign early_ready = !block_early_done && ((gather_full && gather_block) || early_from_beat
@@ -298,8 +300,9 @@ module trq_fwd_xform #(
   assign early_arrival = partial_valid[0] && tag_s2[0].block && !tag_s2[0].second && tag_s2[0].step == 2'd0;
   assign late_arrival = partial_valid[0] && tag_s2[0].block && !tag_s2[0].second && tag_s2[0].step == 2'd1;
   assign column_arrival = partial_valid[0] && tag_s2[0].block && tag_s2[0].second;
-  assign block_step = late_arrival || block_step_run;
-  assign block_step_index = late_arrival ? 2'd0 : block_step_count;
+  assign late_engine = tag_s1[0].valid && tag_s1[0].block && !tag_s1[0].second && tag_s1[0].step == 2'd1;
+  assign block_step = late_engine || block_step_run;
+  assign block_step_index = late_engine ? 2'd0 : block_step_count;
 
   // the second pass owns the low lane pair; the first pass takes both when alone
   assign first_on_low = first_go && !second_go && first_two && !block_columns_busy;
@@ -415,7 +418,7 @@ module trq_fwd_xform #(
       end else if (block_step_run && block_step_count == 2'd3) begin
         block_columns_busy <= 1'b0;
       end
-      if (late_arrival) begin
+      if (late_engine) begin
         block_step_run <= 1'b1;
         block_step_count <= 2'd1;
       end else if (block_step_run) begin
@@ -676,16 +679,23 @@ module trq_fwd_xform #(
   assign low_difference = !tag_s0[0].block && tag_s0[0].pair[0];
   assign high_difference = !tag_s0[1].block && tag_s0[1].pair[0];
 
+  // row 3 of a block reaches its first column step straight from the engine
   always_ff @(posedge operand_clk[0]) begin
     for (int tap = 0; tap < 8; tap++) begin
-      if (low_second) begin
+      if (late_arrival && tap % 4 == 3) begin
+        low_even_s1[tap] <= ~second_even_t'(block_intermediate[3][tap / 4]);
+      end else if (low_second) begin
         low_even_s1[tap] <= ~(low_difference ? v2_even[8 + tap] : v2_even[tap]);
       end else begin
         low_even_s1[tap] <= ~(low_difference ? second_even_t'(v1_even[8 + tap]) : second_even_t'(v1_even[tap]));
       end
     end
     for (int tap = 0; tap < 16; tap++) begin
-      low_odd_s1[tap] <= ~(low_second ? v2_odd[tap] : second_odd_t'(v1_odd[tap]));
+      if (late_arrival && tap % 4 == 3) begin
+        low_odd_s1[tap] <= ~second_odd_t'(block_intermediate[3][tap / 4]);
+      end else begin
+        low_odd_s1[tap] <= ~(low_second ? v2_odd[tap] : second_odd_t'(v1_odd[tap]));
+      end
     end
   end
 

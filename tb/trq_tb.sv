@@ -7,7 +7,7 @@ module trq_tb;
 
   // chain constants as the specification states them
   localparam int K_EDGE = 17;
-  localparam int K_PRED = 21;
+  localparam int K_PRED = 20;
 
   localparam real IN_CLK_PERIOD = 1.25;
   localparam real IN_CLK_PHASE = 0.437;

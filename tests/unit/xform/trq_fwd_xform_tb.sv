@@ -364,8 +364,8 @@ module trq_fwd_xform_tb;
     finish_phase("4x4 latency");
     $display("LATENCY fwd 4x4 luma: first P to first F %0d, last P to first F %0d, first P to last F %0d cycles",
              first_out_cycle - first_in_cycle, first_out_cycle - last_in_cycle, last_out_cycle - first_in_cycle);
-    if (first_out_cycle - last_in_cycle > 7) begin
-      $display("ERROR: 4x4 luma takes more than 7 cycles from last P to first F");
+    if (first_out_cycle - last_in_cycle > 6) begin
+      $display("ERROR: 4x4 luma takes more than 6 cycles from last P to first F");
       errors++;
     end
 
