@@ -475,13 +475,23 @@ module trq_fwd_xform #(
     logic signed [7:0] even_coef [8];
     logic signed [7:0] odd_coef [16];
 
+    // held as the complement, like the operands below
     always_ff @(posedge operand_clk[pair]) begin
-      even_coef <= table_even[pair];
-      odd_coef <= table_odd[pair];
+      for (int tap = 0; tap < 8; tap++) begin
+        even_coef[tap] <= ~table_even[pair][tap];
+      end
+      for (int tap = 0; tap < 16; tap++) begin
+        odd_coef[tap] <= ~table_odd[pair][tap];
+      end
     end
 
-    assign even_coef_s1[pair] = even_coef;
-    assign odd_coef_s1[pair] = odd_coef;
+    for (genvar tap = 0; tap < 8; tap++) begin : g_even
+      assign even_coef_s1[pair][tap] = ~even_coef[tap];
+    end
+
+    for (genvar tap = 0; tap < 16; tap++) begin : g_odd
+      assign odd_coef_s1[pair][tap] = ~odd_coef[tap];
+    end
   end
 
   // Operand registers. The even half of a vector is kept as the N/4 sums (taps 0-7)
@@ -668,6 +678,7 @@ module trq_fwd_xform #(
   // the scan flops have only an inverted output and a true copy would cost an
   // inverter per bit.
   logic low_second;
+  logic [3:0] low_select;
   logic low_difference;
   logic high_difference;
   second_even_t low_even_s1 [8];
@@ -676,6 +687,7 @@ module trq_fwd_xform #(
   first_odd_t high_odd_s1 [16];
 
   assign low_second = tag_s0[0].second;
+  assign low_select = 4'd1 << {low_second, low_difference};
   assign low_difference = !tag_s0[0].block && tag_s0[0].pair[0];
   assign high_difference = !tag_s0[1].block && tag_s0[1].pair[0];
 
@@ -684,10 +696,11 @@ module trq_fwd_xform #(
     for (int tap = 0; tap < 8; tap++) begin
       if (late_arrival && tap % 4 == 3) begin
         low_even_s1[tap] <= ~second_even_t'(block_intermediate[3][tap / 4]);
-      end else if (low_second) begin
-        low_even_s1[tap] <= ~(low_difference ? v2_even[8 + tap] : v2_even[tap]);
       end else begin
-        low_even_s1[tap] <= ~(low_difference ? second_even_t'(v1_even[8 + tap]) : second_even_t'(v1_even[tap]));
+        low_even_s1[tap] <= ~(({18{low_select[0]}} & 18'(v1_even[tap]))
+                            | ({18{low_select[1]}} & 18'(v1_even[8 + tap]))
+                            | ({18{low_select[2]}} & 18'(v2_even[tap]))
+                            | ({18{low_select[3]}} & 18'(v2_even[8 + tap])));
       end
     end
     for (int tap = 0; tap < 16; tap++) begin
