@@ -721,23 +721,14 @@ module trq_fwd_xform #(
     end
   end
 
-  // Block rounding of the partial sums, 1 in the first pass and 128 in the second.
-  // Each lane has its own flags, so the rounding bit reaches the adder trees
-  // straight from a register.
-  logic block_first_s1 [4];
-  logic block_second_s1 [4];
+  // block rounding of the partial sums, 1 in the first pass and 128 in the second
   logic signed [27:0] round_partial [4];
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      block_first_s1[lane] <= tag_s0[lane / 2].block && !tag_s0[lane / 2].second;
-      block_second_s1[lane] <= tag_s0[lane / 2].block && tag_s0[lane / 2].second;
-    end
-  end
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      round_partial[lane] = (28'(block_second_s1[lane]) << 7) | 28'(block_first_s1[lane]);
+      round_partial[lane] = '0;
+      round_partial[lane][7] = tag_s1[lane / 2].block && tag_s1[lane / 2].second;
+      round_partial[lane][0] = tag_s1[lane / 2].block && !tag_s1[lane / 2].second;
     end
   end
 
