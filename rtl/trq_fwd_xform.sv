@@ -494,7 +494,7 @@ module trq_fwd_xform #(
     end
   end
 
-  // Operand registers. The even half of a vector is kept as the N/4 sums (taps 0-7)
+  // Vector registers. The even half of a vector is kept as the N/4 sums (taps 0-7)
   // and differences (taps 8-15) of its mirrored elements, so an even lane needs only
   // 8 taps: sums for outputs 4k, differences for outputs 4k + 2.
   typedef logic signed [11:0] first_even_t;
