@@ -408,7 +408,11 @@ Transforms
 Each transform has one engine of four lanes in two lane pairs, the low pair and the
 high pair. A lane multiplies its taps by 8-bit coefficients, adds each group of four
 products in the stage that multiplies, and adds the groups in the next stage, so it
-makes one output a cycle. The rounding, shift and sat16 of Step 4 or Step 6 follow
+makes one output a cycle. In the forward transform the operands that an issue
+chooses from the vector registers are registered for the engine one cycle later,
+together with the coefficients looked up from the issue, so the choice and the adder
+tree take a cycle each. The inverse transform chooses its operands in the cycle that
+multiplies. The rounding, shift and sat16 of Step 4 or Step 6 follow
 the lane sum. With both passes issuing, the engine gives 2 samples a cycle to the
 second pass of TU k and 2 to the first pass of TU k+1.
 
@@ -441,10 +445,10 @@ The beats of a row's first quarter leave as their sets come in, and the rest aft
 the row's last set. With two buffers a lone second pass stalled on each drain.
 
 First-pass results go to the transpose memory as 4-sample words, through a write
-queue of 4 words in the forward transform and 8 in the inverse. In the inverse each
+queue of 5 words in the forward transform and 8 in the inverse. In the inverse each
 set reserves one word, and a group of four sets gives four words (two for 8x8) that
 leave one a cycle. The forward
-transform's second pass fills a queue of 5 beats ahead of its output register, and
+transform's second pass fills a queue of 6 beats ahead of its output register, and
 each transform holds the descriptors of up to 4 TUs. A pass issues only when the
 queue behind it has room for every result already in flight, and the inverse starts
 a second-pass row only when a row buffer is free.
@@ -457,7 +461,9 @@ In the forward transform the first pass of a 4x4 block runs on both lane pairs a
 soon as row 2 is in, with rows 0 and 1 on the odd lanes and row 2 on the even lanes.
 Row 3 follows on the even lanes in the cycle in which its beat arrives, read around
 the gather. The intermediate block goes straight into the second-pass operand
-registers, and the columns take four steps on the low lane pair. The first two F
+registers, and the columns take four steps on the low lane pair. The first column
+step issues while row 3 is still in the engine, and its choice takes row 3's partial
+sums as they are formed. The first two F
 beats can be loaded into the output register straight from the engine.
 
 In the inverse transform a 4x4 block is gathered twice, at positions 0 and 16, so
@@ -481,11 +487,11 @@ the output register straight from the engine.
    * - forward
      - last P beat
      - first F beat
-     - 5
+     - 6
    * - forward
      - first P beat
      - last F beat
-     - 15
+     - 16
    * - inverse
      - last D beat
      - first R beat
@@ -495,7 +501,7 @@ the output register straight from the engine.
      - last R beat
      - 8
 
-The unit tests fail when the forward takes more than 5 cycles from the last P beat to
+The unit tests fail when the forward takes more than 6 cycles from the last P beat to
 the first F beat, or the inverse more than 8 from the last D beat to the last R beat.
 
 Output
@@ -640,7 +646,7 @@ Arbiters and priorities
 
 Each memory has one arbiter. The priorities of the level ring and the transpose
 memories, the neighbour store and the line SRAMs are as in the RTL frozen under tag
-``trq-rtl-freeze``, and keep the order rules in the last column.
+``trq-rtl-freeze-2``, and keep the order rules in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -904,8 +910,8 @@ shift hop then crosses between leaves only at the edge of a group, and only thos
 hops need hold buffers. No chain crosses a clock domain. The chains are split between the domains in proportion to their flop
 counts, at least one for ``in_clk``, and the chain lengths within a domain differ by
 at most one flop. The ``in_clk`` domain holds about 530 flops (the FIFO's 4 x 130
-storage flops and its pointers). At RTL freeze the ``clk`` domain has 22,043 scan
-flops in 15 chains of 1,469 or 1,470, and the ``in_clk`` domain 532 in one chain. The kit's scan flop has only an inverted output, so each chain inverts once
+storage flops and its pointers). In the frozen RTL the ``clk`` domain has 22,802 scan
+flops in 15 chains of 1,520 or 1,521, and the ``in_clk`` domain 532 in one chain. The kit's scan flop has only an inverted output, so each chain inverts once
 per flop. Clock gates are ``trq_clock_gate`` with SE on ``scan_en``, used on wide
 register banks with a common enable, so every gated clock runs during shift.
 
@@ -964,8 +970,8 @@ issue its first reference read.
      - 8
    * - Clip and edge capture into the bypass
      - 2
-   * - Total (limit 48, margin 4)
-     - 44
+   * - Total (limit 48, margin 3)
+     - 45
 
 The testbench sees only the ports, so it derives the chain figure from two constants
 of the RTL:
@@ -1045,7 +1051,9 @@ of cell area, so::
   die  = 260.496 µm x 186.300 µm (aspect 1.40), keep-out 37.26 µm square (36.18 µm on the core)
   utilization = 24,023.4 / (47,570 - 1,309) = 51.9%
 
-The flow now takes the core size in sites and rows from its settings. It still
+The forward transform's operand register stage came after that freeze, and its
+netlist (tag ``trq-rtl-freeze-2``, 98,411 cells with 15,818.4 µm² of cell area) fills
+52.4% of the same outline. The flow takes the core size in sites and rows from its settings. It still
 derives the outline that 52% would give for the netlist it reads and reports both, so
 a later netlist shows how far it has moved.
 
