@@ -290,13 +290,105 @@ macros included. Runs that decided something have a record of their own.
      - 0
      - 27,316
      - `sign-off at RTL freeze <signoff_freeze.rst>`_
+   * - place-7
+     - detailed placement
+     - -68.8
+     - -13,823
+     - not run
+     - not run
+     - not run
+     - 26,485
+     - `operand register stage <place_operand_stage.rst>`_
+   * - place-8
+     - detailed placement
+     - -69.8
+     - -3,770
+     - not run
+     - not run
+     - not run
+     - 26,490
+     - `operand register stage <place_operand_stage.rst>`_
+   * - place-9
+     - detailed placement
+     - -58.5
+     - -2,234
+     - not run
+     - not run
+     - not run
+     - 27,220
+     - `operand register stage <place_operand_stage.rst>`_
+   * - place-10
+     - detailed placement
+     - -61.9
+     - -772
+     - not run
+     - not run
+     - not run
+     - 26,537
+     - `operand register stage <place_operand_stage.rst>`_
+   * - place-11
+     - detailed placement
+     - -37.2
+     - -1,647
+     - not run
+     - not run
+     - not run
+     - 27,135
+     - `operand register stage <place_operand_stage.rst>`_
+   * - place-12
+     - detailed placement
+     - -41.2
+     - -2,066
+     - not run
+     - not run
+     - not run
+     - 26,937
+     - `operand register stage <place_operand_stage.rst>`_
+   * - place-13
+     - detailed placement
+     - -30.3
+     - -429
+     - not run
+     - not run
+     - not run
+     - 27,021
+     - `operand register stage <place_operand_stage.rst>`_
+   * - place-14
+     - detailed placement
+     - -52.6
+     - -1,689
+     - not run
+     - not run
+     - not run
+     - 26,969
+     - `operand register stage <place_operand_stage.rst>`_
+   * - place-15
+     - detailed placement
+     - -80.4
+     - -3,292
+     - not run
+     - not run
+     - not run
+     - 27,039
+     - `operand register stage <place_operand_stage.rst>`_
+   * - route-10
+     - GDS
+     - +26.3 (placement -31.4)
+     - 0 (placement -2,067)
+     - +6.2
+     - 0
+     - 0
+     - 27,625
+     - `operand register stage <place_operand_stage.rst>`_
 
 Runs groute-4 to signoff-1 read the RTL of commit 8abcb7c (109,374 cells at synthesis), runs
 route-2 to signoff-3 the RTL of commit 0c5a40f and a81f20a (100,433 cells), and the split
 runs the RTL of commit 003b0ff (97,194 cells). Route-4 and route-5 read commit 8de70bd
 (inverse split with the kit-cell reset bypass, 95,020 cells), route-6, route-7, signoff-4
 and route-8 commits 04df15a to 827b8f4 (94,960 cells), and route-9 and the later runs
-the RTL frozen under tag ``trq-rtl-freeze`` (97,937 cells). ``make test`` on commit
+the RTL frozen under tag ``trq-rtl-freeze`` (97,937 cells). Runs place-7 to place-15
+change that RTL as their record says, and route-10 and the later runs read the RTL
+frozen under tag ``trq-rtl-freeze-2`` (98,411 cells). ``make test`` on commit
 d985e32 passed all eight pieces in 9.1 minutes at 4 threads, beside a sign-off run, and
 the continuous run (``.ci/run``) on a clean clone of commit ea97a51, with an empty
 environment, passed all eight in 5.9 minutes. Their
