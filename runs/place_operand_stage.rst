@@ -174,8 +174,8 @@ end is -30.2 ps, but it rests on how synthesis builds that stage, which put it a
      - 45
 
 The rates and the chain latency are from ``make function`` on the RTL of tag
-``trq-rtl-freeze-2``. Its mutant run caught 29 of 31 mutants, with 3 set aside by the
-command's rule. Survivor 23 is the
+``trq-rtl-freeze-2``. Its mutant run caught 29 of the 30 mutants of its main draw, with
+3 more set aside by the command's rule, and 19 of the 20 of its control draw. Survivor 23 is the
 predictor's table default described in the README. Survivor 109 holds the term
 ``remaining == 5'd0`` at 0 where reconstruction takes a TU's last beat with no write
 pending. That beat always wants the left, above and diagonal writes, so at least two
