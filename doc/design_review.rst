@@ -59,7 +59,7 @@ has run, and with its result after that. The directed runs are testbench runs se
        busy bit for every word. The engine is shared 2 + 2 samples per cycle between
        two TUs' passes.
      - ``test=xform_rate``, at least 1.9 samples per cycle through each transform
-       (1.904, pass)
+       (1.906, pass)
    * - R5
      - A transform width above 4 adds cells but no rate, because the transpose word
        holds 4 samples and the requantizer has 2 lanes. Choosing W to reach the cell

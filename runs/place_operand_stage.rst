@@ -181,3 +181,20 @@ predictor's table default described in the README. Survivor 109 holds the term
 pending. That beat always wants the left, above and diagonal writes, so at least two
 remain after the first and the term is never true. A probe on it in all 16 testbench
 runs never fired, so no test can catch the mutant. This was not proved.
+
+Signoff-8, ``make signoff`` on a clean clone of commit 9e4efc7, ends in SIGNOFF PASS
+with every project check passing::
+
+  PASS  slack        45 of 45 items passed, 829 s
+  PASS  rtl          7 of 7 items passed, 1584 s
+  PASS  ir           2 of 2 items passed, 1848 s
+  PASS  mutants      2 of 2 items passed, 3259 s
+  figures: bench_mixed_rate=0.96 bench_small_rate=0.637 bench_chain_latency_cycles=45
+    bench_transform_rate=1.906 synth_cells=98403 power_mw=67.7 setup_slack_ns=0.038221
+    hold_slack_ns=0.006132
+  SIGNOFF PASS trq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+    faults, record
+
+The worst setup end at sign-off is in the inverse engine (+38.2 ps, func at SS) and
+the worst hold end a scan hop in the inverse transpose memory (+6.1 ps at FF). The
+figures are recorded in ``runs/signoff.csv``.

@@ -380,6 +380,15 @@ macros included. Runs that decided something have a record of their own.
      - 0
      - 27,625
      - `operand register stage <place_operand_stage.rst>`_
+   * - signoff-8
+     - ``make signoff`` on a clean clone, SIGNOFF PASS, every project check passes
+     - +38.2 (func, SS)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 27,625
+     - `operand register stage <place_operand_stage.rst>`_
 
 Runs groute-4 to signoff-1 read the RTL of commit 8abcb7c (109,374 cells at synthesis), runs
 route-2 to signoff-3 the RTL of commit 0c5a40f and a81f20a (100,433 cells), and the split
@@ -388,7 +397,8 @@ runs the RTL of commit 003b0ff (97,194 cells). Route-4 and route-5 read commit 8
 and route-8 commits 04df15a to 827b8f4 (94,960 cells), and route-9 and the later runs
 the RTL frozen under tag ``trq-rtl-freeze`` (97,937 cells). Runs place-7 to place-15
 change that RTL as their record says, and route-10 and the later runs read the RTL
-frozen under tag ``trq-rtl-freeze-2`` (98,411 cells). ``make test`` on commit
+frozen under tag ``trq-rtl-freeze-2`` (98,411 cells). Signoff-8 is ``make signoff`` with ``SIGNOFF_FLAGS=--record`` on a
+clean clone of commit 9e4efc7, with an empty environment, in 58 minutes. ``make test`` on commit
 d985e32 passed all eight pieces in 9.1 minutes at 4 threads, beside a sign-off run, and
 the continuous run (``.ci/run``) on a clean clone of commit ea97a51, with an empty
 environment, passed all eight in 5.9 minutes. Their

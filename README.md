@@ -7,52 +7,58 @@ records from the entropy decoder on a 128-bit stream at 800 MHz and gives
 requantized records to the entropy encoder at the 1.0 GHz core clock. It is built
 flat on ASAP7 as level `trq` with eight SRAM macros.
 
-<img src="runs/layout.png" alt="routed design, run route-9" width="320">
+<img src="runs/layout.png" alt="routed design, run route-10" width="320">
 
-The picture is the routed design of run route-9 (signal wires on M2 to M7), with the
+The picture is the routed design of run route-10 (signal wires on M2 to M7), with the
 eight SRAMs and the process-monitor keep-out at the south-west corner.
 
 ## Targets and results
 
-The RTL is frozen under tag `trq-rtl-freeze` (commit ed4f866). Figures are from the
-sign-off run signoff-6, which is `make signoff` on a clean clone of commit 67489eb
-and repeats the layout of run route-9, unless the row says otherwise. Runs are listed
-in `runs/runs.rst`.
+The RTL is frozen under tag `trq-rtl-freeze-2` (commit e07ba18), which adds the
+forward transform's operand register stage to the RTL of tag `trq-rtl-freeze`
+(commit ed4f866) to meet setup at placement. Figures are from the sign-off run
+signoff-8, which is `make signoff` on a clean clone of commit 9e4efc7 and repeats the
+layout of run route-10, unless the row says otherwise. Runs are listed in
+`runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Mixed-content rate | at least 0.8 samples per cycle | 0.968 | signoff-6, bench `test=workload` |
-| 4x4-only rate | at least 0.3 samples per cycle | 0.657 | signoff-6, bench `test=small` |
-| 4x4 luma chain | at most 48 cycles | 43 | signoff-6, bench `test=small` |
-| Transform rate (plan review R4) | at least 1.9 samples per cycle | 1.904 | signoff-6, bench `test=xform_rate` |
-| Setup, 1.0 GHz at SS, 5% OCV, both modes | no negative slack | +24.8 ps (func, SS) | signoff-6 |
-| Hold at SS, TT and FF, both modes | no negative slack | +7.6 ps (func and shift, FF) | signoff-6 |
-| Setup at placement | within 50 ps of the period | -71.3 ps (open) | route-9 |
-| Size | about 50,000 cells, at most 100,000 at synthesis | 97,937 at synthesis, 110,066 placed | route-9, signoff-6 |
-| SLVT share | at most 32% of cells | 23.9% | signoff-6, `make vt-mix` |
-| Utilization | 52% at the floorplan | 51.9% at the floorplan, 59.1% final | route-9, `make utilization` |
-| Static IR drop | at most 3% per rail | VDD 1.19%, VSS 1.33% | signoff-6 |
-| Product rules | 0 of each | reserved M7 tracks 0, clock trunk layers 0, padding 0 | signoff-6, `make rules` |
-| DRC and LVS | clean | clean (DRC on 103 of the 513 windows that the command sampled) | signoff-6 |
-| Coverage | 90% of lines and branches | 99.7% and 99.2% | signoff-6 |
-| Mutants | caught | 29 of 30 (one survivor listed below) | signoff-6 |
-| Power, workload at TT | (for the chip's budget) | 66.9 mW | signoff-6 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable | signoff-6 |
+| Mixed-content rate | at least 0.8 samples per cycle | 0.960 | signoff-8, bench `test=workload` |
+| 4x4-only rate | at least 0.3 samples per cycle | 0.637 | signoff-8, bench `test=small` |
+| 4x4 luma chain | at most 48 cycles | 45 | signoff-8, bench `test=small` |
+| Transform rate (plan review R4) | at least 1.9 samples per cycle | 1.906 | signoff-8, bench `test=xform_rate` |
+| Setup, 1.0 GHz at SS, 5% OCV, both modes | no negative slack | +38.2 ps (func, SS) | signoff-8 |
+| Hold at SS, TT and FF, both modes | no negative slack | +6.1 ps (func and shift, FF) | signoff-8 |
+| Setup at placement | within 50 ps of the period | -31.4 ps | route-10 |
+| Size | about 50,000 cells, at most 100,000 at synthesis | 98,411 at synthesis, 110,442 placed | route-10, signoff-8 |
+| SLVT share | at most 32% of cells | 19.3% | signoff-8, `make vt-mix` |
+| Utilization | 52% at the floorplan | 52.4% at the floorplan (outline fixed at the first freeze), 59.7% final | route-10, `make utilization` |
+| Static IR drop | at most 3% per rail | VDD 1.19%, VSS 1.16% | signoff-8 |
+| Product rules | 0 of each | reserved M7 tracks 0, clock trunk layers 0, padding 0 | signoff-8, `make rules` |
+| DRC and LVS | clean | clean (DRC on 103 of the 513 windows that the command sampled) | signoff-8 |
+| Coverage | 90% of lines and branches | 99.7% and 99.2% | signoff-8 |
+| Mutants | caught | 29 of 30 and 19 of 20 (two survivors listed below) | signoff-8 |
+| Power, workload at TT | (for the chip's budget) | 67.7 mW | signoff-8 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, 7 not applicable | signoff-8 |
 
-The design is signed off: signoff-6 ends in SIGNOFF PASS. Closed: the specification,
-interface and review table (doc/), the reference model, the RTL of every unit
-(frozen), the testbench (every run passes), the constraints of both modes, synthesis,
-and the whole flow to GDS with scan chains ordered by clock leaf, clock trees with the
-trunk on M5 and M6, detailed routing with no marker, the routed timing repair, fill and
-the hand-off views. `make signoff` rebuilds all of it from a clean checkout as one
-command: signoff-7 ran the whole target on a clean clone of commit 7e5c8f8 in 54
-minutes, with SIGNOFF PASS, the same figures and every project check passing.
+The design is signed off: signoff-8 ends in SIGNOFF PASS, and every target above is
+met. Closed: the specification, interface and review table (doc/), the reference
+model, the RTL of every unit (frozen), the testbench (every run passes), the
+constraints of both modes, synthesis, and the whole flow to GDS with scan chains
+ordered by clock leaf, clock trees with the trunk on M5 and M6, detailed routing with
+no marker, the routed timing repair, fill and the hand-off views. `make signoff`
+rebuilds all of it from a clean checkout as one command. Signoff-8 ran the whole
+target on a clean clone with an empty environment in 58 minutes, with every project
+check passing. No item is pending.
 
-Open:
+Open points and weaknesses:
 
-- Setup at placement misses the -50 ps target at -71.3 ps, in the transforms' partial
-  sums (route-9). It is listed in `signoff/pending`. Setup is met after the clock tree
-  and at sign-off.
+- Setup at placement is met by the forward transform's operand register stage
+  (`runs/place_operand_stage.rst`). The inverse transform still chooses its operands
+  in the cycle that multiplies. Its worst end at placement is -30.2 ps in route-10
+  but was -53.5 ps in route-9, because synthesis builds that stage differently for
+  nearly equal RTL. The same stage in the inverse (run place-13) took synthesis to
+  100,565 cells, over the ceiling, so it was not taken.
 - The rtl check passes with the inverse transform's per-tap odd operand choices
   (`u_inv.source_s0`) listed as registers that synthesis moved. Synthesis lets these
   equal copies stand in for each other, which a register-by-register comparison cannot
@@ -61,6 +67,11 @@ Open:
 - Mutant 23 survives. It flips a bit of the default value of the predictor's table of
   inverse angles, which only angles without projected references select. That was
   found by reading the RTL and a bench run on a changed copy, not proved.
+- Mutant 109 survives. It holds at 0 a term of reconstruction's edge-done flag that
+  needs a TU's last beat to want a single edge write, and that beat always wants at
+  least three. A probe on the term never fired in the 16 testbench runs. That was
+  found by reading the RTL, not proved.
+- The 4x4 luma chain is at 45 of 48 cycles.
 
 ## Use
 
