@@ -398,7 +398,9 @@ and route-8 commits 04df15a to 827b8f4 (94,960 cells), and route-9 and the later
 the RTL frozen under tag ``trq-rtl-freeze`` (97,937 cells). Runs place-7 to place-15
 change that RTL as their record says, and route-10 and the later runs read the RTL
 frozen under tag ``trq-rtl-freeze-2`` (98,411 cells). Signoff-8 is ``make signoff`` with ``SIGNOFF_FLAGS=--record`` on a
-clean clone of commit 9e4efc7, with an empty environment, in 58 minutes. ``make test`` on commit
+clean clone of commit 9e4efc7, with an empty environment, in 58 minutes. The
+continuous run on a clean clone of commit 6e59011, with an empty environment, passed
+all eight pieces in 8.3 minutes. ``make test`` on commit
 d985e32 passed all eight pieces in 9.1 minutes at 4 threads, beside a sign-off run, and
 the continuous run (``.ci/run``) on a clean clone of commit ea97a51, with an empty
 environment, passed all eight in 5.9 minutes. Their
