@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 50,000 placed cells, as a ceiling on synthesis
+# planned size at synthesis, corrected from the first synthesis at the smallest
+# transform width; the size check allows 1.5 times this
 cells = 100000
 
 [limits]
@@ -117,3 +118,9 @@ min = 0.3
 [[goal]]
 figure = "bench_chain_latency_cycles"
 max = 48
+
+# outline fixed at RTL freeze from 52% utilization: die 260.496 um x 186.300 um
+[[goal]]
+figure = "die_area_um2"
+min = 48530
+max = 48531
