@@ -117,13 +117,22 @@ Only a register ahead of the engine cleared every end below -50 ps. In place-12 
 forward transform's worst end is -28.7 ps and the inverse's -41.2 ps, where the
 coefficient register's digit decode now leads.
 
-With the stage in both transforms (place-13) the design is 565 cells over the ceiling
-of 100,000 at synthesis. The stage itself costs about 1,550 registers. Synthesis
-varied the rest, with 97,291 to 100,565 cells for the same function in place-13 to
-place-15. Keeping the best of four builds (place-14, a synthesis setting) came under
-the ceiling but lost the placement target, and registering the coefficients' radix-4
-digits (place-15) moved the worst end to the digit registers, each of which drives 17
-to 19 gates through one buffer.
+With the stage in both transforms (place-13) synthesis gives 100,565 cells. The
+stage itself costs about 1,550 registers. Synthesis varied the rest, with 97,291 to
+100,565 cells for the same function in place-13 to place-15. Keeping the best of four
+builds (place-14, a synthesis setting) gave fewer cells but lost the placement target,
+and registering the coefficients' radix-4 digits (place-15) moved the worst end to the
+digit registers, each of which drives 17 to 19 gates through one buffer.
+
+This record first turned place-13 down as over a ceiling of 100,000 cells at
+synthesis. The specification's limits give 100,000 as the planned size at synthesis,
+with 1.5 times that allowed by the size check, so there is no such ceiling. Judged on
+timing, the 4x4 chain and area, the choice stands. Place-13 is 1.1 ps better than
+route-10 at placement (-30.3 ps against -31.4 ps), which is within the spread that
+synthesis alone gives, while it takes the 4x4 luma chain from 45 to 47 of its 48
+cycles and adds about 2,150 cells. The stage
+in the forward transform alone meets the placement target with 3 cycles of chain
+margin.
 
 Fix
 ---

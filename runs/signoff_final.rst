@@ -94,7 +94,10 @@ Still open
 The transform rate stays below 1.9 (``signoff/pending``). The project's own rule
 counter finds 941 clock-trunk wire shapes below M5 or on M7 on the routed design,
 because the router routes the nets from leaf buffers to clock gates as leaf nets.
-Synthesis gives 100,433 cells against the specification's ceiling of 100,000.
+Synthesis gives 100,433 cells, above the 100,000 that the limits then gave. (The
+limits give 100,000 as the planned size at synthesis, with 1.5 times that allowed,
+so this row was never a miss of the specification. It was closed when synthesis
+came under 100,000.)
 Placement WNS is -67.5 ps against the -50 ps target, although setup closes after the
 tree. All three stand in ``signoff/pending``.
 

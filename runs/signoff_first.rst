@@ -71,6 +71,7 @@ scan outputs) meet logic with no buffer. The flow now puts a buffer on every por
 scan stitching.
 
 The size check passed with 109,060 cells (buffers and ties aside) against its bar of
-1.5 times the 100,000 of the limits. The specification's limits give 100,000 as the
-ceiling at synthesis, so the count stands in ``signoff/pending`` as the project's own
-row until synthesis is under it.
+1.5 times the 100,000 of the limits. The count was read as over a ceiling of 100,000 at
+synthesis and listed in ``signoff/pending`` as the project's own row. The limits give
+100,000 as the planned size at synthesis, with 1.5 times that allowed, so the row
+was not needed.

@@ -105,5 +105,6 @@ passes, and no measured figure is yet shortened by it. The planned size is corre
 to the measured one instead: about 132,000 cells and 19,800 µm² of cells at W = 4.
 The outline follows from that area (see the floorplan derivation in the flow's
 settings), which makes the die about 263 µm x 219 µm in place of the plan's
-195 µm x 162 µm. The locked ceiling of 100,000 cells, which lets synthesis hold
-150,000, is met with 12% to spare.
+195 µm x 162 µm. The size check allows 1.5 times the 100,000 cells of the limits, so synthesis may
+hold 150,000, and is met with 12% to spare. (The limits give 100,000 as the planned
+size at synthesis. Later records called it a ceiling, which it is not.)
