@@ -20,7 +20,7 @@ export FUNC_SDC := $(abspath $(FUNC_SDC))
 export NETLIST := $(abspath $(SYNTH_DIR)/trq.v)
 export NET_LAYERS_HOOK
 
-.PHONY: all test function ci signoff synth floorplan pdn scan place stitch detail cts groute route eco final gds views equiv early check check-cases picture clean FORCE
+.PHONY: all test function ci signoff copy-fanout synth floorplan pdn scan place stitch detail cts groute route eco final gds views equiv early check check-cases picture clean FORCE
 
 all: detail
 
@@ -142,6 +142,20 @@ check-cases: $(FLOW_DIR)/6_detail_place.odb
 	    tail -3 $(FLOW_DIR)/check_case.log; echo "$$case: the check could not run"; exit 1; \
 	  fi; \
 	done
+
+# per-tap copies of the inverse transform's odd operand choice, in the synthesized and the final netlist
+COPY_PATTERN := u_inv.source_s0*
+copy-fanout: $(SYNTH_DIR)/trq.v $(FLOW_DIR)/11_final.odb
+	COPY_NETLIST=$(abspath $(SYNTH_DIR)/trq.v) COPY_PATTERN='$(COPY_PATTERN)' $(LAYOUT) scripts/copy_fanout.tcl
+	COPY_DB=$(abspath $(FLOW_DIR)/11_final.odb) COPY_PATTERN='$(COPY_PATTERN)' $(LAYOUT) scripts/copy_fanout.tcl
+	@if COPY_NETLIST=$(abspath $(SYNTH_DIR)/trq.v) COPY_PATTERN='$(COPY_PATTERN)' CHECK_CASE=$(abspath tests/cases/copies/shared_copy.tcl) \
+	    $(LAYOUT) scripts/copy_fanout.tcl > $(FLOW_DIR)/copy_case.log 2>&1; then \
+	  echo "tests/cases/copies/shared_copy.tcl: the count passed a shared copy"; exit 1; \
+	elif grep '^FAIL' $(FLOW_DIR)/copy_case.log; then \
+	  echo "tests/cases/copies/shared_copy.tcl: failed as it must"; \
+	else \
+	  tail -3 $(FLOW_DIR)/copy_case.log; echo "tests/cases/copies/shared_copy.tcl: the count could not run"; exit 1; \
+	fi
 
 picture: runs/placement.png runs/layout.png
 runs/placement.png: $(FLOW_DIR)/6_detail_place.odb scripts/picture.tcl

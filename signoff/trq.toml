@@ -55,10 +55,13 @@ reason = "scan flops and chains are put in after synthesis, and the RTL ties sca
 figure = "bench_transform_rate"
 min = 1.9
 
-# The per-tap copies of the inverse transform's odd operand choice hold equal values
-# from the first clock on, and synthesis lets one stand in for another. The rtl check
-# compares next states register by register and cannot follow that; the equivalence
-# check (make equiv) proves the placed netlist equal to the RTL from reset.
+# The inverse transform's odd operand choice has a copy for each pair and tap
+# (source_s0, 32 registers), and synthesis keeps every copy on its own tap
+# (make copy-fanout). The rtl check reads the unpacked array as two 16-bit memory
+# words and cannot pair them with the netlist's 32 flops, so without this entry it
+# finds the 208 odd-lane partial sums that they feed different. Those rest on the
+# check's random runs. The equivalence check (make equiv) proves the placed netlist
+# equal to the RTL.
 [[retimed]]
 registers = ["u_inv.source_s0*"]
-reason = "synthesis lets the equal per-tap copies of the inverse transform's odd operand choice stand in for each other; the equivalence check proves the placed netlist equal to the RTL"
+reason = "the rtl check reads the per-tap copies of the inverse transform's odd operand choice as two memory words and cannot pair them with the 32 flops that synthesis keeps, one on each tap; the equivalence check proves the placed netlist equal to the RTL"
