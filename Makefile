@@ -29,9 +29,10 @@ include scripts/targets.mk
 
 # content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage runs again for new content, never for a new date.
+# Only the contents are hashed, so a checkout in another folder keeps its stamps.
 define stamp
 @mkdir -p $(@D)
-@(sha256sum $(filter-out FORCE,$^); echo '$(1)') | sha256sum > $@.new
+@(for input in $(filter-out FORCE,$^); do sha256sum < $$input; done; echo '$(1)') | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
