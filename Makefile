@@ -20,7 +20,7 @@ export FUNC_SDC := $(abspath $(FUNC_SDC))
 export NETLIST := $(abspath $(SYNTH_DIR)/trq.v)
 export NET_LAYERS_HOOK
 
-.PHONY: all test function ci signoff copy-fanout synth floorplan pdn scan place stitch detail cts groute route eco final gds views equiv early check check-cases picture clean FORCE
+.PHONY: all test function ci signoff copy-fanout abstract abstract-check abstract-cases synth floorplan pdn scan place stitch detail cts groute route eco final gds views equiv early check check-cases picture clean FORCE
 
 all: detail
 
@@ -105,6 +105,33 @@ $(FLOW_DIR)/views/trq_fast.lib: $(FLOW_DIR)/11_final.gds flow/views.tcl $(FUNC_S
 	VIEW_CORNER=slow $(LAYOUT) flow/views.tcl > $(FLOW_DIR)/views_slow.log 2>&1 || (tail -20 $(FLOW_DIR)/views_slow.log; exit 1)
 	VIEW_CORNER=fast $(LAYOUT) flow/views.tcl > $(FLOW_DIR)/views_fast.log 2>&1 || (tail -20 $(FLOW_DIR)/views_fast.log; exit 1)
 
+# abstract for the chip top, by query of the final layout
+ABSTRACT_LEF := $(FLOW_DIR)/views/trq.lef
+ABSTRACT_SETTINGS := $(abspath flow/settings.tcl) $(abspath $(FLOW_DIR)/kit/reserved_m7.tcl)
+ABSTRACT_CASES := $(wildcard tests/cases/abstract/*.tcl)
+
+$(ABSTRACT_LEF): $(FLOW_DIR)/11_final.odb $(FLOW_DIR)/kit/make_tracks.tcl flow/abstract.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	ABSTRACT_LEF=$(abspath $@) $(LAYOUT) flow/abstract.tcl > $(FLOW_DIR)/abstract.log 2>&1 || (tail -20 $(FLOW_DIR)/abstract.log; exit 1)
+	grep '^obstructions' $(FLOW_DIR)/abstract.log
+
+abstract-check: $(ABSTRACT_LEF)
+	CHECK_DB=$(abspath $(FLOW_DIR)/11_final.odb) CHECK_LEF=$(abspath $(ABSTRACT_LEF)) RULES_SETTINGS="$(ABSTRACT_SETTINGS)" \
+	  $(LAYOUT) scripts/check_abstract.tcl
+
+# Each case spoils the abstract's text in one way, and the check must fail on it.
+abstract-cases: $(ABSTRACT_LEF)
+	@for case in $(ABSTRACT_CASES); do \
+	  if CHECK_DB=$(abspath $(FLOW_DIR)/11_final.odb) CHECK_LEF=$(abspath $(ABSTRACT_LEF)) CHECK_CASE=$(abspath $$case) \
+	      RULES_SETTINGS="$(ABSTRACT_SETTINGS)" $(LAYOUT) scripts/check_abstract.tcl > $(FLOW_DIR)/abstract_case.log 2>&1; then \
+	    echo "$$case: the check passed a spoiled abstract"; exit 1; \
+	  elif grep -m 1 '^FAIL' $(FLOW_DIR)/abstract_case.log; then \
+	    echo "$$case: failed as it must"; \
+	  else \
+	    tail -3 $(FLOW_DIR)/abstract_case.log; echo "$$case: the check could not run"; exit 1; \
+	  fi; \
+	done
+
 synth: $(SYNTH_DIR)/trq.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
@@ -118,7 +145,8 @@ route: $(FLOW_DIR)/9_detail_route.odb
 eco: $(FLOW_DIR)/10_route_eco.odb
 final: $(FLOW_DIR)/11_final.odb
 gds: $(FLOW_DIR)/11_final.gds
-views: $(FLOW_DIR)/views/trq_fast.lib
+views: $(FLOW_DIR)/views/trq_fast.lib $(ABSTRACT_LEF)
+abstract: $(ABSTRACT_LEF)
 
 # equivalence of the placed netlist with the RTL
 equiv: $(FLOW_DIR)/6_detail_place.odb
