@@ -20,7 +20,7 @@ export FUNC_SDC := $(abspath $(FUNC_SDC))
 export NETLIST := $(abspath $(SYNTH_DIR)/trq.v)
 export NET_LAYERS_HOOK
 
-.PHONY: all test function ci signoff copy-fanout abstract abstract-check abstract-cases synth floorplan pdn scan place stitch detail cts groute route eco final gds views equiv early check check-cases picture clean FORCE
+.PHONY: all test function ci signoff copy-fanout clock-report clock-case macro-table abstract abstract-check abstract-cases synth floorplan pdn scan place stitch detail cts groute route eco final gds views equiv early check check-cases picture clean FORCE
 
 all: detail
 
@@ -185,6 +185,35 @@ copy-fanout: $(SYNTH_DIR)/trq.v $(FLOW_DIR)/11_final.odb
 	else \
 	  tail -3 $(FLOW_DIR)/copy_case.log; echo "tests/cases/copies/shared_copy.tcl: the count could not run"; exit 1; \
 	fi
+
+# insertion delay and skew of both clocks at SS and FF, one corner a session
+CLOCK_DB ?= $(FLOW_DIR)/11_final.odb
+CLOCK_SPEF ?= $(FLOW_DIR)/11_final.spef
+CLOCK_CASE := tests/cases/clock/sram_clock_cut.tcl
+
+clock-report: $(CLOCK_DB)
+	@for corner in SS FF; do \
+	  CHECK_DB=$(abspath $(CLOCK_DB)) CHECK_SPEF=$(abspath $(CLOCK_SPEF)) CLOCK_CORNER=$$corner \
+	    $(LAYOUT) scripts/clock_tree_report.tcl > $(FLOW_DIR)/clock_tree_$$corner.rpt 2>&1 \
+	    || { grep '^FAIL' $(FLOW_DIR)/clock_tree_$$corner.rpt || tail -3 $(FLOW_DIR)/clock_tree_$$corner.rpt; exit 1; }; \
+	  sed -n '/^corner /,$$p' $(FLOW_DIR)/clock_tree_$$corner.rpt; \
+	done
+
+# The case cuts one SRAM clock pin from the tree, and the report must fail on it.
+clock-case: $(CLOCK_DB)
+	@if CHECK_DB=$(abspath $(CLOCK_DB)) CHECK_SPEF=$(abspath $(CLOCK_SPEF)) CLOCK_CORNER=SS CHECK_CASE=$(abspath $(CLOCK_CASE)) \
+	    $(LAYOUT) scripts/clock_tree_report.tcl > $(FLOW_DIR)/clock_case.log 2>&1; then \
+	  echo "$(CLOCK_CASE): the clock report passed a spoiled design"; exit 1; \
+	elif grep -E '^FAIL .*(no propagated clock arrival|no clk arrival)' $(FLOW_DIR)/clock_case.log; then \
+	  echo "$(CLOCK_CASE): failed as it must"; \
+	else \
+	  tail -3 $(FLOW_DIR)/clock_case.log; echo "$(CLOCK_CASE): the clock report could not run"; exit 1; \
+	fi
+
+# macro origins, orientations, pin sides, facing logic and M9 straps
+macro-table: $(CLOCK_DB)
+	CHECK_DB=$(abspath $(CLOCK_DB)) $(LAYOUT) scripts/macro_table.tcl > $(FLOW_DIR)/macro_table.rpt 2>&1 || (tail -3 $(FLOW_DIR)/macro_table.rpt; exit 1)
+	sed -n '/^die /,$$p' $(FLOW_DIR)/macro_table.rpt
 
 picture: runs/placement.png runs/layout.png
 runs/placement.png: $(FLOW_DIR)/6_detail_place.odb scripts/picture.tcl

@@ -8,8 +8,12 @@ cloud transcoder between an entropy decoder and an entropy encoder, one block pe
 4K60 4:2:0 stream, eight blocks per chip. Transform-unit (TU) records enter on a
 128-bit stream at 800 MHz, are requantized, and leave on a 128-bit stream at the
 1.0 GHz core clock. The block is implemented flat on ASAP7 as one level named
-``trq`` (top module ``trq``), with about 50,000 placed cells (53,000 by the unit
-estimates below) and eight SRAM macros.
+``trq`` (top module ``trq``) with eight SRAM macros. The specification's limits give
+100,000 cells as the planned size at synthesis, corrected from the first synthesis at
+W = 4 (the requirements estimated about 50,000 placed cells, and the unit estimates
+below add up to 53,000). The size check allows 1.5 times the planned size, and no
+design choice is bounded by 100,000 itself. The design as built has 98,411 cells at
+synthesis and 110,442 placed.
 What is seen at the ports is specified in the Periclase-TRQ interface.
 
 Drift model
@@ -259,8 +263,8 @@ engine) is set on ``trq``, ``trq_fwd_xform``, ``trq_inv_xform`` and ``trq_pred``
 is 4 by default and may be 4 to 6, and the rates below hold across that range. The
 transpose word holds 4 samples and the requantizer has 2 lanes, so a W above 4 could
 speed up only the register-held 4x4 passes. The RTL therefore builds both engines and
-the predictor for 4 samples per cycle whatever the value. The first synthesis counts
-cells at W = 4, and W is raised only where a wider engine shortens a measured figure.
+the predictor for 4 samples per cycle whatever the value. W is raised only where a
+wider engine shortens a measured figure, and the design is built at W = 4.
 
 Pipeline
 ========
@@ -1008,54 +1012,60 @@ Floorplan
 Outline
 -------
 
-The outline is a rectangle sized for 52% utilization, where utilization is the area
-of cells, taps and macros over the core less the keep-out. From the plan's estimate::
+The outline is a rectangle fixed at RTL freeze (tag ``trq-rtl-freeze``, commit
+ed4f866). It was sized for 52% utilization from the frozen netlist, where
+utilization is the placed area over the core less the keep-out. The derivation uses
+the synthesized netlist, which has no taps yet::
 
-  macros  = 4 x 16.72 x 84 + 4 x 16.72 x 42 = 5,618 + 2,809 = 8,427 µm²
-  cells   = about 7,500 µm²  (about 53,000 cells at W = 4)
-  core less keep-out = (8,427 + 7,500) / 0.52 = 30,630 µm²
-
-The keep-out is a square of a fifth of the height H, so with an aspect ratio of 1.2
-(the allowed range is 1.0 to 1.4, wider than tall)::
-
-  1.2 H² - (H / 5)² = 1.16 H² = 30,630 µm²,  H = 162.5 µm,  W = 195 µm
-
-The plan's die is therefore about 195 µm x 162 µm with a keep-out of about 32 µm.
-The one-site padding rule adds to the placement density but not to the utilization
-figure.
-
-The first synthesis gave far more cell area than the plan's estimate, so the flow
-sizes the outline by the same arithmetic from the synthesized area. On the netlist
-of run place-5 (18,354 µm² of cells)::
-
-  core less keep-out = (8,427 + 18,354) / 0.52 = 51,500 µm²
-  die = 255.9 µm x 213.3 µm (aspect 1.20), keep-out 42.66 µm square
-
-The flow now uses an aspect ratio of 1.4, since at 1.2 the vertical routing layers
-were full while the horizontal ones were two thirds full (run record, First clock tree
-and global route). At 1.4 the same netlist gives a die of 276.6 µm x 197.6 µm. On the netlist of run
-route-3 (100,433 cells at synthesis, 15,431 µm² of cells and 177 µm² of taps)::
-
-  core less keep-out = (8,427 + 15,431 + 177) / 0.52 = 46,220 µm²
-  die = 259.6 µm x 185.5 µm (aspect 1.40), keep-out 36.0 µm square on the core
-
-and the utilization script measured 52.4% at the floorplan and 60.0% on the final
-design.
-
-The outline was fixed at RTL freeze (tag ``trq-rtl-freeze``, commit ed4f866) from the
-frozen netlist by the same arithmetic. Synthesis gives 97,937 cells with 15,596.5 µm²
-of cell area, so::
-
+  macros = 4 x 16.72 x 84 + 4 x 16.72 x 42 = 8,426.9 µm²
+  cells  = 15,596.5 µm²  (97,937 cells at synthesis, W = 4)
   core less keep-out = (8,426.9 + 15,596.5) / 0.52 = 46,199 µm²
-  core = 4,784 sites x 682 rows = 258.336 µm x 184.140 µm
-  die  = 260.496 µm x 186.300 µm (aspect 1.40), keep-out 37.26 µm square (36.18 µm on the core)
-  utilization = 24,023.4 / (47,570 - 1,309) = 51.9%
 
-The forward transform's operand register stage came after that freeze, and its
-netlist (tag ``trq-rtl-freeze-2``, 98,411 cells with 15,818.4 µm² of cell area) fills
-52.4% of the same outline. The flow takes the core size in sites and rows from its settings. It still
-derives the outline that 52% would give for the netlist it reads and reports both, so
-a later netlist shows how far it has moved.
+The aspect ratio is 1.40, the top of the allowed range, because at 1.2 the vertical
+routing layers filled while the horizontal ones were two thirds full (run record,
+First clock tree and global route). The core has a margin of 1.08 µm on every side,
+and the keep-out is a square of a fifth of the die height H at the south-west corner
+of the die, so H/5 - 1.08 µm of it lies on the core::
+
+  (1.40 H - 2.16) x (H - 2.16) - (H/5 - 1.08)² = 46,199 µm²,  H = 186.06 µm
+  core = 4,784 sites x 682 rows (rounded up) = 258.336 µm x 184.140 µm
+  die  = 260.496 µm x 186.300 µm (aspect 1.398)
+  keep-out = 37.26 µm square on the die, 36.18 µm square (1,309.0 µm²) on the core
+  core less keep-out = 47,570.0 - 1,309.0 = 46,261.0 µm²
+
+The flow's settings hold the core size in sites and rows. The floorplan stage still
+derives the outline that 52% would give for the netlist it reads and prints it
+beside the fixed one, so a later netlist shows how far it has moved (4,806 sites x
+685 rows for the netlist of tag ``trq-rtl-freeze-2``). The die area is a goal in the
+specification's limits (``die_area_um2``, 48,530 to 48,531 µm²). The one-site
+padding rule adds to the placement density but not to the utilization.
+
+The design as built is the netlist of tag ``trq-rtl-freeze-2`` (98,411 cells at
+synthesis, 15,818.4 µm² of cells) in this outline. Two figures of utilization are
+reported, and they differ only in the area they divide by. The project's script
+(``make utilization``) divides by the core less the keep-out, as the derivation
+does. Sign-off's ``utilisation_pct`` divides the same placed area by the whole core,
+keep-out included. Neither counts fill or decap cells.
+
+.. list-table:: Utilization of the design as built (run signoff-8)
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - Measure
+     - Area counted
+     - Utilization
+   * - floorplan stage, synthesized netlist
+     - cells 15,818.4 and macros 8,426.9 µm² over 46,261.0 µm²
+     - 52.4%
+   * - utilization script, floorplan
+     - the same with taps (178.0 µm²)
+     - 52.8%
+   * - utilization script, final layout
+     - cells 19,020.3, taps 178.0 and macros 8,426.9 µm² over 46,261.0 µm²
+     - 59.7%
+   * - sign-off, final layout
+     - the same placed area over the whole core, 47,570.0 µm²
+     - 58.07%
 
 Keep-out and pins
 -----------------
@@ -1073,47 +1083,117 @@ signal wires on M1 to M7. Only the M8 and M9 grid crosses it.
    * - west
      - ``in_clk``, ``in_rst_n``, ``in_valid``, ``in_first``, ``in_last``,
        ``in_data``, ``in_ready`` (134 pins)
-     - above the keep-out, centred on the FIFO and unpack
+     - y = 79.3 to 92.1 µm, above the keep-out and level with the FIFO and
+       unpack
    * - east
      - ``out_valid``, ``out_first``, ``out_last``, ``out_data``, ``out_ready``
        (132 pins)
-     - centred on output packing
+     - y = 38.5 to 52.7 µm, beside output packing
    * - south
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
        (36 pins)
-     - east of the keep-out
+     - x = 38.4 to 259.3 µm, east of the keep-out, with ``clk`` at x = 135.2 µm
 
 Macro placement
 ---------------
 
 Data flows from west to east and loops back through the neighbour store. The input
 FIFO and unpack sit on the west edge above the keep-out. The four line SRAMs stand
-along the north edge between about x = 40 µm and x = 125 µm as two face-to-face
-pairs: ``u_line_y0`` (MY), a channel, ``u_line_y1`` (R0), then ``u_line_cb`` (MY), a
-channel, ``u_line_cr`` (R0). The pairs stand back to back. The four macros take
-4 x 16.72 = 67 µm, which leaves about 9 µm for each channel on the plan's die. On
-the die of run place-5 the line SRAMs stand at x = 52.5, 91.6, 108.3 and 147.4 µm,
-and each channel is 22.35 µm wide, against about 4.6 µm that the hold buffers need. The copy logic and the
-SRAM hold buffers sit in the channels. The neighbour SRAM sits south of the line
-SRAMs near the centre, with the predictor and reconstruction around it. The forward
-transform lies north-east of the centre with its transpose SRAM in the north-east
-corner, the requantizer east of the centre with the level SRAM in the south-east
-corner, and the inverse transform and its transpose SRAM south of the centre. Output
-packing sits on the east edge. The two east SRAMs stand at the edge (R0), because
-placed in front of the forward transform they walled it into a strip 52 µm wide and
-global routing overflowed there (run record, First clock tree and global route).
-
-The two pairs stand a halo (1.08 µm) apart, because the M4 obstructions of two
-macros that touch break the M4 spacing rule. Every macro origin lies on the placement
-grid, a whole number of sites (0.054 µm) and rows (0.27 µm) from the core's corner,
-and on the M5 and M4 track pitch of 0.048 µm, so that every M4 pin lies on a track
-that the router reaches. Both grids together give steps of 0.432 µm in x and 2.16 µm
-in y.
+along the north edge, flush with the core, as two face-to-face pairs:
+``u_line_y0`` (MY), a channel, ``u_line_y1`` (R0), then ``u_line_cb`` (MY), a
+channel, ``u_line_cr`` (R0). The pairs stand back to back. The copy logic and the
+SRAM hold buffers sit in the two channels, which are 22.59 µm and 23.02 µm wide
+against the 4.56 µm that the hold buffers need. The neighbour SRAM sits south of the
+line SRAMs near the centre, with the predictor and reconstruction around it. The
+forward transform lies north-east of the centre with its transpose SRAM in the
+north-east corner, the requantizer east of the centre with the level SRAM in the
+south-east corner, and the inverse transform south of the centre with its transpose
+SRAM on the south edge. Output packing sits on the east edge. The two east SRAMs
+stand at the edge, because placed in front of the forward transform they walled it
+into a strip 52 µm wide and global routing overflowed there (run record, First clock
+tree and global route).
 
 Each macro's pins are M4 shapes on its west edge, so a macro is placed R0 when its
 logic lies to the west and MY when its logic lies to the east. It is never rotated,
-because rotation would put the M4 pins on a horizontal edge. The floorplan script
-finds every macro and port by query and places them by these rules.
+because rotation would put the M4 pins on a horizontal edge. Every macro origin lies
+on the placement grid, a whole number of sites (0.054 µm) and rows (0.27 µm) from the
+core's corner, and on the M5 and M4 track pitch of 0.048 µm, so that every M4 pin
+lies on a track that the router reaches. Both grids together give steps of 0.432 µm
+in x and 2.16 µm in y. The two pairs stand about a halo apart (0.99 µm after the
+snap to these grids), because the M4 obstructions of two macros that touch break the
+M4 spacing rule. The floorplan script finds every macro and port by query and
+places them by these rules.
+
+The table is read from the final layout of run signoff-8, which repeats the layout
+of run route-10, by ``scripts/macro_table.tcl`` (``make macro-table``). The origin
+is the lower-left corner of the placed macro. The logic faced is the unit of the
+registers that the macro's signal pins reach through gates and buffers, with the
+number of such registers (at most three units are listed).
+
+.. list-table:: Macros as placed
+   :header-rows: 1
+   :widths: 27 12 18 9 9 25
+
+   * - Instance
+     - Macro
+     - Origin (µm)
+     - Orient
+     - Pins
+     - Logic faced (registers)
+   * - ``u_nbr.u_line_y0.u_macro``
+     - 256x128
+     - 53.568, 99.360
+     - MY
+     - east
+     - neighbour store copy logic in the west channel (``u_nbr``, 185)
+   * - ``u_nbr.u_line_y1.u_macro``
+     - 256x128
+     - 92.880, 99.360
+     - R0
+     - west
+     - the same channel (``u_nbr``, 183)
+   * - ``u_nbr.u_line_cb.u_macro``
+     - 256x128
+     - 110.592, 99.360
+     - MY
+     - east
+     - neighbour store copy logic in the east channel (``u_nbr``, 185)
+   * - ``u_nbr.u_line_cr.u_macro``
+     - 256x128
+     - 150.336, 99.360
+     - R0
+     - west
+     - the same channel (``u_nbr``, 185)
+   * - ``u_nbr.u_nbr_ram.u_macro``
+     - 256x64
+     - 113.616, 36.720
+     - R0
+     - west
+     - predictor (``u_pred``, 773), reconstruction (``u_recon``, 146),
+       neighbour store control (``u_nbr``, 133)
+   * - ``u_fwd.u_tpose_ram.u_macro``
+     - 256x64
+     - 242.352, 142.560
+     - R0
+     - west
+     - forward transpose (``u_fwd.u_tpose``, 2,126)
+   * - ``u_unpack.u_level_ram.u_macro``
+     - 256x64
+     - 242.352, 2.160
+     - R0
+     - west
+     - unpack level writes (``u_unpack``, 145), requantizer reads
+       (``u_requant``, 73)
+   * - ``u_inv.u_tpose_ram.u_macro``
+     - 256x64
+     - 152.928, 2.160
+     - R0
+     - west
+     - inverse transpose (``u_inv.u_tpose``, 2,129)
+
+The 256x128 is 16.72 µm x 84 µm and the 256x64 is 16.72 µm x 42 µm. The line SRAMs
+span x = 53.568 to 167.056 µm with their top edges at the core's top edge
+(y = 183.36 µm).
 
 Power grid
 ==========
@@ -1121,80 +1201,311 @@ Power grid
 Signals use M1 to M7 and power uses M8 and M9 only. The cell rails on M1 and M2
 reach vertical M9 straps through via stacks. M8 straps lie only over the SRAMs,
 between their M4 stripes, because an M8 strap over the cell rows would cut the other
-net's rail stacks. There are no straps on
-M3 to M7, which are kept for signals, because every fourth M7 track is reserved for
-chip routing and long buses already drop to the lower layers. Via stacks are placed
-off the reserved M7 tracks. The block's power pins are on M9.
+net's rail stacks. There are no straps on M3 to M7, which are kept for signals,
+because every fourth M7 track is reserved for chip routing and long buses already
+drop to the lower layers. The block's power pins are the M9 straps, one pin shape on
+each, over the whole core height.
 
-The SRAMs' supplies are horizontal M4 stripes, parallel to M8, which an M8 strap meets
-only where it happens to lie over one. Each SRAM therefore gets a VDD and VSS pair of
-M9 straps over it, placed by query, with a via stack on every M4 stripe. Without them
-an IR-derived M9 pitch could leave a 16.72 µm wide SRAM between two straps.
+Every M9 strap is centred in a free band between two reserved M7 tracks (centres at
+0.144 µm + k x 0.256 µm), so its single column of via stacks stays off the reserved
+tracks. Where a strap only partly covers an SRAM stripe or a rail end, the flow
+removes the stack from the SRAM stripe, which its own pair feeds, or moves it along
+the rail end to a band centre.
 
-A rail piece that ends at an SRAM side is fed from that end's far side only. Where a
-supply has no M9 strap within 10 µm of an SRAM side that faces rows, a core strap of
-that supply is added beside the side. Without these, the pieces east of
-``u_nbr.u_nbr_ram`` and ``u_nbr.u_line_cb`` started 15 µm from their first stack, and
-sign-off measured 3.7% of drop at their ends.
+The SRAMs' supplies are horizontal M4 stripes, parallel to M8, which an M8 strap
+meets only where it happens to lie over one. Each SRAM therefore has a VDD and VSS
+pair of M9 straps wholly over it (0.5 µm inside its sides), found by query, with a
+via stack on every M4 stripe. A core pair serves where one lies over the SRAM, and a
+pair is added where none does. A rail piece that ends at an SRAM side is fed from
+its far end only. Where a supply has no M9 strap within 10 µm of an SRAM side that
+faces rows, a single edge strap of that supply is added beside the side, 1.0 µm past
+the halo.
 
-Strap pitch
------------
-
-The static drop on each rail must stay within 3% of 0.7 V, which is 21 mV for VDD
-and 21 mV for VSS. The block is fed at its M9 pins. The pitch is derived as follows.
-
-1. Each 256x128 draws 3 mW / 0.7 V = 4.3 mA and each 256x64 draws 2 mW / 0.7 V =
-   2.9 mA, 29 mA for the eight macros. The logic power is taken from the
-   synthesized netlist with the activity of the testbench's workload at TT, and
-   spread evenly over the core less the macros and the keep-out.
-2. The sheet resistances of M1, M2, M8 and M9 and the via resistances are the
-   kit's, as the sign-off IR check uses them.
-3. The drop is the sum of three parts in series: M8 between M9 straps, the via
-   stacks, and the cell rails between stacks. A strap segment of length s and width w
-   fed at both ends that draws a current I evenly along it drops I x R / 8, with
-   R = R_sheet x s / w.
-4. The M9 and M8 pitches are chosen so that the sum stays within 21 mV with a margin
-   of a quarter (about 16 mV), and each SRAM's own M9 pair carries its macro current.
-
-.. list-table:: Power-grid figures (completed from the first power-grid run)
+.. list-table:: Straps of the final layout (run signoff-8)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 18 12 10 60
 
-   * - Item
-     - Value
-   * - logic power at TT
-     - 226 mW (place-4) and 424 mW (place-5), both with a default activity of 0.1;
-       the workload's activity has not been applied yet
-   * - macro current
-     - 20 mW, 28.6 mA
-   * - cell rails (M1 and M2 in parallel), via stack V2 to V8
-     - 0.0279 ohm/µm, 0.081 ohm
-   * - M8 straps
-     - 0.08 µm at a 10.752 µm pitch, over the SRAMs only
-   * - M9 straps
-     - 1.6 µm, VDD and VSS pairs at a 20.48 µm pitch, and one pair over each SRAM
-   * - computed drop, fed every 50 µm along each M9 strap (0.4 ohm per square)
-     - 11.2 mV at 226 mW, 22.3 mV at 424 mW
-   * - drop measured at sign-off
-     - see the README's table of results (the workload's power at TT is about 67 mW)
+   * - Straps
+     - Direction
+     - Width
+     - Placement
+   * - M1 and M2 rails
+     - horizontal
+     - 0.018 µm
+     - on every row boundary, joined to the M9 straps above them by via stacks
+   * - M9 core grid
+     - vertical
+     - 1.6 µm
+     - VDD and VSS pairs at a 20.48 µm pitch, VSS 2.816 µm east of VDD, the first
+       VDD at x = 1.168 µm (13 pairs, VDD at 1.168 to 246.928 µm)
+   * - M9 SRAM pairs
+     - vertical
+     - 1.6 µm
+     - VDD at x = 116.880 and 157.328 µm, each with VSS 2.816 µm east, added over
+       ``u_line_cb`` and ``u_line_cr``
+   * - M9 edge straps
+     - vertical
+     - 1.6 µm
+     - VDD at x = 51.344, 72.592, 111.504, 131.216, 139.920, 172.176 and
+       240.016 µm, VSS at x = 76.944, 135.568, 176.528 and 235.664 µm
+   * - M8 over SRAMs
+     - horizontal
+     - 0.08 µm
+     - over each SRAM only, at a 10.752 µm pitch (10.8 µm rounded to whole M4
+       stripe pitches), between the M4 stripes, joined to every M9 strap they cross
 
-The pitch of 20.48 µm was kept once the workload's power was known, since it is far
-below the first estimates and the measured drop stays within the budget.
+The block has 22 VDD and 19 VSS straps. Each SRAM is served by the M9 straps that
+lie wholly over it:
+
+.. list-table:: M9 straps over each SRAM (x of the strap centre, µm)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Instance
+     - VDD
+     - VSS
+   * - ``u_nbr.u_line_y0.u_macro``
+     - 62.608
+     - 65.424
+   * - ``u_nbr.u_line_y1.u_macro``
+     - 103.568
+     - 106.384
+   * - ``u_nbr.u_line_cb.u_macro``
+     - 111.504 (edge), 116.880, 124.048
+     - 119.696, 126.864
+   * - ``u_nbr.u_line_cr.u_macro``
+     - 157.328, 165.008
+     - 160.144
+   * - ``u_nbr.u_nbr_ram.u_macro``
+     - 116.880, 124.048
+     - 119.696, 126.864
+   * - ``u_fwd.u_tpose_ram.u_macro``
+     - 246.928
+     - 249.744
+   * - ``u_unpack.u_level_ram.u_macro``
+     - 246.928
+     - 249.744
+   * - ``u_inv.u_tpose_ram.u_macro``
+     - 157.328, 165.008
+     - 160.144, 167.824
+
+Power and static drop
+---------------------
+
+The static drop on each rail must stay within 3% of 0.7 V, which is 21 mV. Power is
+taken at TT with the activity of the testbench's workload. In run signoff-8 it is
+67.70 mW, of which the macros draw 42.69 mW (5.82 mW for each 256x128 and 4.8 to
+4.9 mW for each 256x64), the registers 10.85 mW, the combinational cells 7.56 mW
+and the clock network 6.60 mW. Leakage is 1.43 mW of the total. The macro figures
+rest on the SRAMs' typical-only model, so they and the drop are estimates. They are
+above the 3 mW and 2 mW that the requirements assume for each macro, and a lower
+current can only lower a static drop, so the measured drop covers those figures too.
+
+The logic's share of the drop follows from the 20.48 µm pitch. The logic draws 67.70 - 42.69 = 25.0 mW
+over the core less the keep-out and the macros (37,834 µm²), which is 0.94 µA/µm²
+at 0.7 V. Each VDD strap feeds a band of 20.48 µm::
+
+  M9 strap, 1.6 µm at 0.4 ohm per square, fed every 50 µm along it:
+    19.3 µA/µm x (50 µm)² x 0.25 ohm/µm / 8 = 1.5 mV
+  cell rails (M1 and M2 in parallel, 0.0279 ohm/µm), 20.48 µm between stacks: below 0.01 mV
+  via stack V2 to V8 (0.081 ohm), 10 µA a stack: below 0.01 mV
+
+Feeds every 50 µm stand for the chip's bumps. Each SRAM's current enters through its
+own M9 pair and the via stacks on its M4 stripes, so the macros' share of the drop
+stays over the macros. Sign-off feeds the grid along the whole length of every M9
+pin, so its figure leaves out the M9 term above, which the chip top must carry in its
+own share of the budget.
+
+.. list-table:: Static drop at TT, workload power (run signoff-8)
+   :header-rows: 1
+   :widths: 10 16 16 16 42
+
+   * - Rail
+     - Worst
+     - Average
+     - Of 0.7 V
+     - Worst place
+   * - VDD
+     - 8.34 mV
+     - 0.77 mV
+     - 1.19%
+     - supply pins of ``u_fwd.u_tpose_ram`` and ``u_unpack.u_level_ram``, the
+       two SRAMs at the east edge
+   * - VSS
+     - 8.09 mV
+     - 0.85 mV
+     - 1.16%
+     - cell rails near x = 36.7 µm, y = 78.3 µm
 
 Clock tree
 ==========
 
-The ``clk`` tree is built from its pin at the south edge. Its trunk, from the root to
-the last buffer level before the flops, is routed on M5 and M6, with shapes below M5
-only in the via stacks and in the pin access of its own cells. ``in_clk`` has a
-small tree of its own at the west edge, over the FIFO's write side.
+The ``clk`` tree is built from its pin at the south edge, with LVT buffers only
+(``BUFx4``, ``BUFx8`` and ``BUFx12f``, with a ``BUFx16f`` root), so the tree adds
+nothing to the SLVT share, and a skew bound of 40 ps. The SRAMs are sinks of the
+register tree, so their clock arrives with the flops' and not ahead of it. Its
+trunk, from the root to the last buffer level before the flops, is routed on M5 and
+M6, with shapes below M5 only in the via stacks and in the pin access of its own
+cells. ``in_clk`` has a small tree of its own at the west edge, over the FIFO's
+write side, and reaches no SRAM.
 
 The router applies its clock layer range only to clock nets that reach no register
 clock pin, and it counts a clock gate's clock pin as one. The nets from the last
 buffers of the ``clk`` tree into the clock gates would therefore route as leaves, on
 any signal layer. The flow lists every clock net that feeds a buffer, an inverter or
-a clock gate (857 nets) and gives each of them M5 and M6 by name before global
-routing.
+a clock gate (897 nets in run signoff-8) and gives each of them M5 and M6 by name
+before global routing.
+
+The insertion delay is the arrival of the rising edge at a sink's clock pin, counted
+from the clock port, and the skew is the largest minus the smallest arrival in a
+group. ``scripts/clock_tree_report.tcl`` (``make clock-report``) measures them on the
+final layout of run signoff-8 with its extracted parasitics, one corner per session,
+under the functional constraints. Late arrivals carry the constraints' 1.05 derate
+and early arrivals the 0.95 derate. Times are in ps.
+
+.. list-table:: Insertion delay and skew (run signoff-8)
+   :header-rows: 1
+   :widths: 9 9 8 8 22 8 22 8
+
+   * - Clock
+     - Sinks
+     - Count
+     - Corner
+     - Late min, mean, max
+     - Late skew
+     - Early min, mean, max
+     - Early skew
+   * - ``clk``
+     - flops
+     - 22,806
+     - SS
+     - 272.5, 296.8, 312.9
+     - 40.4
+     - 231.0, 248.5, 264.4
+     - 33.5
+   * - ``clk``
+     - SRAMs
+     - 8
+     - SS
+     - 288.2, 293.1, 300.7
+     - 12.4
+     - 244.5, 248.4, 253.1
+     - 8.6
+   * - ``in_clk``
+     - flops
+     - 536
+     - SS
+     - 196.1, 198.8, 200.4
+     - 4.4
+     - 162.3, 164.6, 168.6
+     - 6.3
+   * - ``clk``
+     - flops
+     - 22,806
+     - FF
+     - 164.6, 179.1, 191.7
+     - 27.1
+     - 140.6, 152.2, 162.7
+     - 22.1
+   * - ``clk``
+     - SRAMs
+     - 8
+     - FF
+     - 174.7, 178.0, 185.0
+     - 10.3
+     - 149.8, 152.6, 157.7
+     - 7.8
+   * - ``in_clk``
+     - flops
+     - 536
+     - FF
+     - 119.5, 121.6, 123.5
+     - 4.0
+     - 101.0, 102.7, 106.4
+     - 5.4
+
+The SRAM clock pins lie inside the spread of the flops at both corners. The line
+SRAMs ``u_line_y0`` and ``u_line_y1`` are clocked last (299.2 ps and 300.7 ps late at
+SS), and the other six within 288.2 ps to 293.2 ps. The skew of a group is wider than
+the skew between the launching and capturing registers of a timed path, which
+sign-off reports as 34.2 ps. Every register clock pin of the design is a sink of one
+of the two clocks (22,806 and 536 make the 23,342 registers).
+
+The report fails, with a line starting with ``FAIL``, when a clock is not defined,
+when a register clock pin has no propagated clock arrival, when an SRAM's clock pin
+has no ``clk`` arrival, when an expected group (``clk`` at flops and SRAMs,
+``in_clk`` at flops) is empty, or when an arrival cannot be read. The spoiled case
+``tests/cases/clock/sram_clock_cut.tcl`` cuts the clock pin of
+``u_unpack.u_level_ram`` from its net, and the report stops with
+``FAIL 1 register clock pins have no propagated clock arrival``.
+
+Margins
+=======
+
+Sign-off times mode ``func`` (``clk`` at 1.0 ns and ``in_clk`` at 1.25 ns, with
+``scan_en`` and ``test_mode`` held low) and mode ``shift`` (both clocks at 10 ns,
+with both held high) at SS, TT and FF, on extracted parasitics. Setup uncertainty is
+30 ps and hold uncertainty 8 ps on every clock, cells and wires are derated by 5%
+early and late, and the SRAMs by 10%. Setup is signed off at SS and hold at SS and
+FF. The slacks below are from run signoff-8 and are counted after the uncertainty.
+
+.. list-table:: Worst setup and hold slack (run signoff-8)
+   :header-rows: 1
+   :widths: 8 8 10 32 10 32
+
+   * - Mode
+     - Corner
+     - Setup
+     - Worst setup end
+     - Hold
+     - Worst hold end
+   * - func
+     - SS
+     - +38.2 ps
+     - inverse transform register to register, operand register
+       (``u_inv.g_v2_entry``) to adder tree sum (``u_inv.u_engine``)
+     - +18.5 ps
+     - scan chain shift, QN to SI between two control flops of the inverse
+       transpose (``u_inv.u_tpose.extent``)
+   * - func
+     - TT
+     - +210.0 ps
+     - input port ``in_rst_n`` to the bypass gate of its reset synchronizer, under
+       the 1 ns max-delay bound of the reset ports
+     - +10.1 ps
+     - scan chain shift, as at SS
+   * - func
+     - FF
+     - +265.4 ps
+     - input port ``in_rst_n`` to the reset synchronizer bypass, as at TT
+     - +6.1 ps
+     - scan chain shift, as at SS
+   * - shift
+     - SS
+     - +337.8 ps
+     - input FIFO entry to unpack register (``u_in_fifo.entry`` to
+       ``u_unpack.end_y``), under the 1 ns max-delay bound of the FIFO crossing
+     - +18.5 ps
+     - scan chain shift, as in ``func``
+   * - shift
+     - TT
+     - +531.1 ps
+     - input FIFO entry to unpack register, as at SS
+     - +10.1 ps
+     - scan chain shift, as in ``func``
+   * - shift
+     - FF
+     - +637.7 ps
+     - input FIFO entry to unpack register (``u_unpack.end_x``)
+     - +6.1 ps
+     - scan chain shift, as in ``func``
+
+Only the SS setup slack in ``func`` is a register-to-register path at the clock. At
+TT and FF, and in ``shift`` with its 10 ns period, the worst setup ends are paths
+under the 1 ns max-delay bounds of the reset ports and the FIFO crossing. The worst
+hold end is the same scan chain hop in both modes, because the SI pin is timed
+whatever ``scan_en`` holds. Hold at FF is +6.1 ps on top of the 8 ps hold
+uncertainty, so the hop has 14.1 ps before the uncertainty is taken.
 
 Product rules
 =============

@@ -111,3 +111,31 @@ repair was changed to chase them.
 Not run: the clock tree, routing and hold at FF, so the hold figure above says little
 yet. The figures rest on the SRAMs' typical-only views, derated by 10%, and are
 estimates.
+
+Power-grid estimate
+-------------------
+
+The first power-grid pitch was set from the power of these placements, with a default
+activity of 0.1 at TT, before the workload's activity was applied. The drop was
+computed by hand as three parts in series (M8 between M9 straps, the via stacks, and
+the cell rails between stacks), with the grid fed every 50 µm along each M9 strap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - logic power at TT, default activity 0.1
+     - 226 mW (place-4), 424 mW (place-5)
+   * - macro power, the specification's figures
+     - 20 mW, 28.6 mA
+   * - cell rails (M1 and M2 in parallel), via stack V2 to V8
+     - 0.0279 ohm/µm, 0.081 ohm
+   * - M9 straps
+     - 1.6 µm, VDD and VSS pairs at a 20.48 µm pitch, one pair over each SRAM
+   * - computed drop
+     - 11.2 mV at 226 mW, 22.3 mV at 424 mW
+
+The pitch of 20.48 µm was kept once the workload's power was known (67.7 mW at TT in
+signoff-8), and sign-off measured 1.19% (VDD) and 1.16% (VSS) on it.
