@@ -20,7 +20,7 @@ export FUNC_SDC := $(abspath $(FUNC_SDC))
 export NETLIST := $(abspath $(SYNTH_DIR)/trq.v)
 export NET_LAYERS_HOOK
 
-.PHONY: all test function ci signoff copy-fanout clock-report clock-case macro-table abstract abstract-check abstract-cases synth floorplan pdn scan place stitch detail cts groute route eco final gds views equiv early check check-cases picture clean FORCE
+.PHONY: all test function ci signoff handoff model-check update-views copy-fanout clock-report clock-case macro-table abstract abstract-check abstract-cases synth floorplan pdn scan place stitch detail cts groute route eco final gds views equiv early check check-cases picture clean FORCE
 
 all: detail
 
@@ -100,10 +100,35 @@ $(eval $(call layout_stage,11_final,final,$(FLOW_DIR)/10_route_eco.odb,final))
 $(FLOW_DIR)/11_final.gds: $(STAMPS)/gds $(FLOW_DIR)/11_final.odb
 	$(PYTHON_EXE) scripts/stream_gds.py $(FLOW_DIR)/11_final.def $@
 
-# hand-off views: LEF, Liberty at SS and FF, netlist, SPEF, SDC and GDS in build/flow/views
-$(FLOW_DIR)/views/trq_fast.lib: $(FLOW_DIR)/11_final.gds flow/views.tcl $(FUNC_SDC)
-	VIEW_CORNER=slow $(LAYOUT) flow/views.tcl > $(FLOW_DIR)/views_slow.log 2>&1 || (tail -20 $(FLOW_DIR)/views_slow.log; exit 1)
-	VIEW_CORNER=fast $(LAYOUT) flow/views.tcl > $(FLOW_DIR)/views_fast.log 2>&1 || (tail -20 $(FLOW_DIR)/views_fast.log; exit 1)
+# hand-off views: Liberty for each mode at SS and FF, the SDC of both modes, netlist, SPEF and GDS in build/flow/views
+VIEW_DIR := $(FLOW_DIR)/views
+VIEW_LIBS := $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEW_DIR)/trq_$(mode)_$(corner).lib))
+view_corner = $(patsubst ss,slow,$(patsubst ff,fast,$(word 2,$(subst _, ,$(1)))))
+MODEL_CASES := $(wildcard tests/cases/models/*.tcl)
+
+# one mode and one corner a session
+$(VIEW_DIR)/trq_%.lib: $(FLOW_DIR)/11_final.gds flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(call view_corner,$*) $(LAYOUT) flow/views.tcl > $(FLOW_DIR)/views_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/views_$*.log; exit 1)
+
+# each model against the flow's own timing of the final netlist at its corner, then the spoiled models
+model-check: $(VIEW_LIBS)
+	@for view in func_slow func_fast shift_slow shift_fast; do \
+	  log=$(FLOW_DIR)/model_check_$$view.log; \
+	  MODEL_MODE=$${view%_*} MODEL_CORNER=$${view#*_} $(LAYOUT) scripts/check_models.tcl > $$log 2>&1; status=$$?; \
+	  sed -n '/^class/,$$p' $$log; \
+	  if [ $$status -ne 0 ]; then grep '^FAIL' $$log || tail -5 $$log; exit 1; fi; \
+	done
+	@for case in $(MODEL_CASES); do \
+	  log=$(FLOW_DIR)/model_case.log; \
+	  if MODEL_CASE=$(abspath $$case) MODEL_MODE=func MODEL_CORNER=slow $(LAYOUT) scripts/check_models.tcl > $$log 2>&1; then \
+	    echo "$$case: the model check passed a spoiled model"; exit 1; \
+	  elif grep -E '^FAIL [a-z_]+: ' $$log; then \
+	    echo "$$case: the model check failed as it must"; \
+	  else \
+	    tail -3 $$log; echo "$$case: the model check could not run"; exit 1; \
+	  fi; \
+	done
 
 # abstract for the chip top, by query of the final layout
 ABSTRACT_LEF := $(FLOW_DIR)/views/trq.lef
@@ -145,7 +170,7 @@ route: $(FLOW_DIR)/9_detail_route.odb
 eco: $(FLOW_DIR)/10_route_eco.odb
 final: $(FLOW_DIR)/11_final.odb
 gds: $(FLOW_DIR)/11_final.gds
-views: $(FLOW_DIR)/views/trq_fast.lib $(ABSTRACT_LEF)
+views: $(VIEW_LIBS) $(ABSTRACT_LEF)
 abstract: $(ABSTRACT_LEF)
 
 # equivalence of the placed netlist with the RTL
@@ -255,14 +280,24 @@ ci:
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # the whole sign-off: every stage through GDS, the sign-off command, then the project's own checks on the final layout
-signoff: $(FLOW_DIR)/11_final.gds $(FLOW_DIR)/views/trq_fast.lib
+signoff: $(FLOW_DIR)/11_final.gds $(VIEW_LIBS) $(ABSTRACT_LEF)
 	@failed=""; \
 	$(SIGNOFF) run signoff/trq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
-	for target in rules vt-mix utilization rules-cases; do \
+	for target in rules vt-mix utilization rules-cases abstract-check abstract-cases model-check clock-report clock-case copy-fanout handoff; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	$(MAKE) --no-print-directory dft DFT_NETLIST=$(FLOW_DIR)/11_final.v DFT_DIR=$(BUILD)/dft_final || failed="$$failed dft"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# what the chip top receives, with a manifest of checksums, the commit and the run
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_RUN ?= make handoff in a working checkout
+handoff: $(VIEW_LIBS) $(ABSTRACT_LEF)
+	HANDOFF_RUN='$(HANDOFF_RUN)' scripts/handoff.sh $(VIEW_DIR) $(HANDOFF_DIR)
+
+# The text views are committed under views/, and sign-off holds them equal to the built ones.
+update-views: $(VIEW_LIBS) $(ABSTRACT_LEF)
+	cp $(VIEW_LIBS) $(ABSTRACT_LEF) $(VIEW_DIR)/trq_func.sdc $(VIEW_DIR)/trq_shift.sdc views/
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equiv

@@ -65,3 +65,16 @@ min = 1.9
 [[retimed]]
 registers = ["u_inv.source_s0*"]
 reason = "the rtl check reads the per-tap copies of the inverse transform's odd operand choice as two memory words and cannot pair them with the 32 flops that synthesis keeps, one on each tap; the equivalence check proves the placed netlist equal to the RTL"
+
+# hand-off views that the chip team reads, committed under views/
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/flow/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/trq.lef"
+built = "build/flow/views/trq.lef"
