@@ -7,7 +7,8 @@ alone, by reading and arithmetic. Each finding was worked through a concrete cas
 step by step, and the plan's budgets were recomputed, so that only faults shown by a
 failing case are listed. Findings R1 to R10 come from the first pass over the plan.
 Findings S1 to S5 come from a second pass over the amended plan, aimed at the resets,
-the stream framing and the reference substitution. Every fix below is part of the
+the stream framing and the reference substitution. Findings C1 and C2 come from a
+reading of the signed-off design. Every fix below is part of the
 Periclase-TRQ specification. A covering run or check is marked planned until it
 has run, and with its result after that. The directed runs are testbench runs selected with ``+test=NAME``.
 
@@ -166,3 +167,26 @@ has run, and with its result after that. The directed runs are testbench runs se
      - ``out_first`` on the first beat of every output record. The encoder discards
        an unfinished record when it sees ``out_first``.
      - ``test=resets`` (pass)
+   * - C1
+     - Mutants 23 (the default of the predictor's inverse-angle table) and 109
+       (reconstruction's ``remaining == 5'd0`` term held at 0) survive, and each was
+       judged unreachable by reading alone, without a test or a proof.
+     - low
+     - No design change. Each mutation is kept as a patch, a test that kills it was
+       sought at the ports, and sequential equivalence of the mutated unit with the
+       frozen one was tried. Neither is settled, and both stay listed as survivors.
+     - run record Mutant survivors of signoff-8 (no killing test found, proofs
+       undecided for 23 and a unit counterexample for 109)
+   * - C2
+     - The rtl check of sign-off passed only with the inverse transform's per-tap
+       operand copies (``u_inv.source_s0``) listed as registers that synthesis had
+       moved. If synthesis let one copy stand in for another, the netlist would not
+       hold the copies that the placement timing relied on.
+     - medium
+     - The copies were counted in the RTL, the synthesized and the final netlist
+       (32 each, every copy on its own tap only). The check itself reads the array as
+       two memory words and cannot pair them, so the entry stays with that reason,
+       and the 208 odd-lane group sums rest on the check's random runs.
+     - ``make copy-fanout`` and its spoiled case, the rtl check without the entry
+       (fails on the 208 group sums), ``make equiv`` (pass); run record Per-tap
+       operand copies

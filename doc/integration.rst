@@ -1,0 +1,600 @@
+=============================
+Periclase-TRQ integration
+=============================
+
+Periclase-TRQ (cell ``trq``) is a hardened ASAP7 block with eight SRAM macros inside
+it. It runs its core at 1.0 GHz on ``clk`` and takes its input stream on the entropy
+decoder's 800 MHz ``in_clk``. The chip top receives the views listed under Views,
+places the block as one macro, feeds its power grid on M9 and routes over it on M7
+tracks that the block leaves free. The ports and the record formats are defined in
+the Periclase-TRQ interface, and the design in the Periclase-TRQ specification.
+
+Figures below come from sign-off run signoff-8 (the layout of run route-10) unless a
+row names another run. Figures that rest on the SRAMs' typical-only timing view are
+estimates.
+
+Outline and pins
+================
+
+The block is a rectangle of 260.496 µm x 186.300 µm (48,530.4 µm²) with its origin at
+the south-west corner. Its core starts 1.08 µm inside every edge. The views and the checks below
+are for the block placed R0. In another orientation the chip must check again that
+the pins lie on its tracks and that the reserved M7 tracks fall on its own.
+
+Signal pins are 0.024 µm wide on the track pitch of their layer and reach 0.084 µm
+into the block. Positions are the pin centres, measured from the block's south-west
+corner along the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 42 40
+
+   * - Edge
+     - Layer
+     - Ports
+     - Position (µm)
+   * - west
+     - M4
+     - ``in_clk``
+     - y = 79.308
+   * - west
+     - M4
+     - ``in_data[127:0]``, ``in_first``, ``in_last``, ``in_ready``, ``in_rst_n``,
+       ``in_valid``
+     - y = 79.404 to 92.076, on a 0.096 µm pitch
+   * - east
+     - M4
+     - ``out_data[127:0]``, ``out_valid``, ``out_ready``, ``out_last``,
+       ``out_first``
+     - y = 38.508 to 52.716
+   * - south
+     - M5
+     - ``clk``
+     - x = 135.180
+   * - south
+     - M5
+     - ``rst_n``, ``test_mode``, ``scan_en``
+     - x = 131.436 to 131.724
+   * - south
+     - M5
+     - ``scan_out[15:0]``
+     - x = 113.964 to 116.940
+   * - south
+     - M5
+     - ``scan_in[0]``, ``scan_in[10]``
+     - x = 38.412 and 38.508
+   * - south
+     - M5
+     - ``scan_in[15:11]``, ``scan_in[9:1]``
+     - x = 256.716 to 259.308
+   * - inside
+     - M9
+     - ``VDD`` (22 straps), ``VSS`` (19 straps)
+     - vertical, 1.6 µm wide, y = 1.07 to 185.23
+
+The exact shapes are in the abstract. The pins of the input stream are centred on
+the input FIFO, and those of the output stream on the output packing, so the chip
+should bring each stream to its edge as a bus without crossing it over the block.
+
+Keep-out
+========
+
+A square of 37.26 µm (a fifth of the block's height) at the block's south-west
+corner is kept for the chip's process monitor. The block has no rows, cells or
+signal wires there on M1 to M7, and the abstract has no obstruction there on those
+layers. The chip may place its monitor in the square and route to it on M1 to M7
+from the west and south edges. The block's M8 and M9 power grid crosses the square
+as drawn in the abstract (the M9 straps and the M8 via-stack pads under them), so
+the chip must keep its own shapes on M8 and M9 clear of those.
+
+Reserved M7 tracks
+==================
+
+M7 is vertical, with tracks at x = 0.016 µm + k x 0.064 µm from the block's west
+edge. Every fourth track, at x = 0.016 µm + k x 0.256 µm, is kept for chip routing
+across the block. The block's own M7 wires use only the other three tracks of each
+group of four, and its abstract obstructs M7 in strips between the reserved tracks,
+leaving each reserved track free by half a wire width and one spacing (0.048 µm) on
+either side. The block must be placed with its x origin a multiple of 0.256 µm from the chip's
+first M7 track less 0.016 µm, so that its tracks fall on the chip's and its reserved
+tracks on the chip's reserved ones. Below M7 the
+abstract closes M1 to M6 over the whole block, keep-out aside, and leaves openings
+only in front of the pins.
+
+Power
+=====
+
+VDD and VSS are pins on M9 only. The block's grid has vertical M9 straps of 1.6 µm
+on a pitch of 20.48 µm, in VDD and VSS pairs centred between reserved M7 tracks,
+with a further VDD and VSS pair over each SRAM. They run the full height of the core
+(y = 1.07 µm to 185.23 µm), 22 of VDD and 19 of VSS, and every one is a pin. The
+chip's M9 or bump layer must connect to every strap. The cell rails on M1 and M2
+reach M9 through via stacks, and the SRAM supply stripes on M4 reach it through M8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (TT, 0.7 V)
+     - Power
+     - Current per rail
+   * - workload, mixed content at 0.96 samples per cycle (signoff-8)
+     - 67.7 mW
+     - 96.7 mA
+   * - of which SRAMs (Liberty plus the specification's 3 mW and 2 mW per macro)
+     - 42.7 mW
+     - 61.0 mA
+   * - of which clock tree
+     - 6.6 mW
+     - 9.4 mA
+   * - peak, estimate
+     - about 112 mW
+     - about 160 mA
+
+The peak figure was not simulated. It scales every part of the workload's power but
+the clock tree, leakage and the fixed SRAM figures by 2 / 0.96, the ratio of the peak
+rate to the workload's rate, and is meant for sizing the chip's grid, not as a
+sign-off figure.
+
+Static IR drop
+==============
+
+Static drop adds up through the levels of a hierarchy, so the 3% per rail of the
+specification is shared between the block and the chip. Sign-off measured the
+block's own drop at the workload's power with ideal supplies on its M9 pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - Block's own drop (signoff-8)
+     - Limit
+     - Left for the chip's grid, to the block's M9 pins
+   * - VDD
+     - 1.19% (8.3 mV, at ``u_fwd.u_tpose_ram``)
+     - 3% (21 mV)
+     - 1.81% (12.7 mV)
+   * - VSS
+     - 1.16% (8.1 mV)
+     - 3% (21 mV)
+     - 1.84% (12.9 mV)
+
+Resets
+======
+
+``rst_n`` resets the core and ``in_rst_n`` the input side. Both are active low and
+may be asserted and released at any time, asynchronously to both clocks, and in
+either order. Each must stay low for at least 10 ns, and both clocks must run while
+either is low. After power-up ``rst_n`` must be asserted before the first record.
+``in_ready`` falls within gate delays of either assertion and rises within 10 ns of
+the later release. The chip's reset controller needs no sequencing between the two.
+What each reset alone does to the streams is defined in the Periclase-TRQ interface,
+section Clocks and resets.
+
+Port budgets
+============
+
+Budgets count from the mean clock arrival at the block's port registers, which is
+where the Liberty models put their arcs. Every input is driven by the chip, and every
+output loads the chip with 5 fF in the block's constraints. Every output but
+``in_ready`` comes straight from a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Ports
+     - Clock
+     - Edge
+     - Budget outside the block, mode ``func``
+   * - ``in_data``, ``in_valid``, ``in_first``, ``in_last``
+     - ``in_clk``
+     - west
+     - input delay 500 ps
+   * - ``in_ready``
+     - ``in_clk``
+     - west
+     - output delay 550 ps
+   * - ``out_data``, ``out_valid``, ``out_first``, ``out_last``
+     - ``clk``
+     - east
+     - output delay 450 ps
+   * - ``out_ready``
+     - ``clk``
+     - east
+     - input delay 400 ps
+   * - ``rst_n``, ``in_rst_n``
+     - none
+     - south, west
+     - 400 ps and 500 ps, and at most 1 ns to the reset synchronizers
+   * - ``test_mode``, ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - south
+     - 40% of the period (400 ps in ``func``, 4 ns in ``shift``)
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``in_clk``
+     - south
+     - 40% of the period (500 ps in ``func``, 4 ns in ``shift``)
+
+The SDC views (``trq_func.sdc``, ``trq_shift.sdc``) are the block's own constraints
+with these budgets. Each minimum delay is 0, so the hold check at a port assumes the
+chip's path is at least as early as the clock at the port registers.
+
+Scan
+====
+
+Every flop is a scan flop but the eight flops of the four reset synchronizers, which
+``test_mode`` bypasses. Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1 and
+runs both clocks at 100 MHz. Clock gates pass the clock while ``scan_en`` is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chains
+     - Clock
+     - Length
+   * - ``scan_in[14:0]`` to ``scan_out[14:0]``
+     - ``clk``
+     - 15 chains of 1,520 or 1,521 flops (22,802 in all)
+   * - ``scan_in[15]`` to ``scan_out[15]``
+     - ``in_clk``
+     - 532 flops
+
+Each scan flop has only an inverted output, so each flop inverts the shifted bit. The
+tester must shift at least 1,521 cycles to load the longest chain. No chain crosses a
+clock domain, and both clocks must be pulsed during shift. The chain order follows
+the placement, and ``make dft`` shifts a pattern through every chain of the final
+netlist.
+
+Clocks
+======
+
+``clk`` enters at the south edge and ``in_clk`` at the west edge. Each has its own
+tree inside the block, built from the pin, and the two are asynchronous. The chip
+should drive each pin from a point of its own tree and balance that point to the
+block's insertion delay, so that the block's registers see the chip's clock at the
+mean arrival below. The port budgets and the Liberty models count from that mean
+arrival.
+
+``scripts/clock_tree_report.tcl`` (``make clock-report``) measured the trees on the
+final layout of run signoff-8, one corner per session. Late arrivals carry the
+1.05 derate of the constraints and early arrivals the 0.95 derate. Times are in ps
+from the block's clock pin.
+
+.. list-table:: Insertion delay and skew (run signoff-8)
+   :header-rows: 1
+   :widths: 10 12 8 8 30 10 22
+
+   * - Clock
+     - Sinks
+     - Count
+     - Corner
+     - Late min, mean, max
+     - Late skew
+     - Early mean
+   * - ``clk``
+     - flops
+     - 22,806
+     - SS
+     - 272.5, 296.8, 312.9
+     - 40.4
+     - 248.5
+   * - ``clk``
+     - SRAMs
+     - 8
+     - SS
+     - 288.2, 293.1, 300.7
+     - 12.4
+     - 248.4
+   * - ``in_clk``
+     - flops
+     - 536
+     - SS
+     - 196.1, 198.8, 200.4
+     - 4.4
+     - 164.6
+   * - ``clk``
+     - flops
+     - 22,806
+     - FF
+     - 164.6, 179.1, 191.7
+     - 27.1
+     - 152.2
+   * - ``clk``
+     - SRAMs
+     - 8
+     - FF
+     - 174.7, 178.0, 185.0
+     - 10.3
+     - 152.6
+   * - ``in_clk``
+     - flops
+     - 536
+     - FF
+     - 119.5, 121.6, 123.5
+     - 4.0
+     - 102.7
+
+The latency that the chip balances to is the mean arrival at the port registers,
+which sign-off reports as 270 ps (``clk``) and 181 ps (``in_clk``) at SS and 165 ps
+and 112 ps at FF. Port registers lie within 9 ps of that mean at SS and 11 ps at FF.
+
+Margins
+=======
+
+Sign-off timed both modes at SS, TT and FF on the extracted parasitics of the final
+layout, with 30 ps of setup and 8 ps of hold uncertainty, 5% derates on cells and
+wires and 10% on the SRAMs, whose views are typical only. This table is the
+specification's (section Margins).
+
+.. list-table:: Worst setup and hold slack (run signoff-8)
+   :header-rows: 1
+   :widths: 8 8 10 32 10 32
+
+   * - Mode
+     - Corner
+     - Setup
+     - Worst setup end
+     - Hold
+     - Worst hold end
+   * - func
+     - SS
+     - +38.2 ps
+     - inverse transform register to register, operand register
+       (``u_inv.g_v2_entry``) to adder tree sum (``u_inv.u_engine``)
+     - +18.5 ps
+     - scan chain shift, QN to SI between two control flops of the inverse
+       transpose (``u_inv.u_tpose.extent``)
+   * - func
+     - TT
+     - +210.0 ps
+     - input port ``in_rst_n`` to the bypass gate of its reset synchronizer, under
+       the 1 ns max-delay bound of the reset ports
+     - +10.1 ps
+     - scan chain shift, as at SS
+   * - func
+     - FF
+     - +265.4 ps
+     - input port ``in_rst_n`` to the reset synchronizer bypass, as at TT
+     - +6.1 ps
+     - scan chain shift, as at SS
+   * - shift
+     - SS
+     - +337.8 ps
+     - input FIFO entry to unpack register (``u_in_fifo.entry`` to
+       ``u_unpack.end_y``), under the 1 ns max-delay bound of the FIFO crossing
+     - +18.5 ps
+     - scan chain shift, as in ``func``
+   * - shift
+     - TT
+     - +531.1 ps
+     - input FIFO entry to unpack register, as at SS
+     - +10.1 ps
+     - scan chain shift, as in ``func``
+   * - shift
+     - FF
+     - +637.7 ps
+     - input FIFO entry to unpack register (``u_unpack.end_x``)
+     - +6.1 ps
+     - scan chain shift, as in ``func``
+
+Only the SS setup slack in ``func`` is a register-to-register path at the clock. At
+TT and FF, and in ``shift`` with its 10 ns period, the worst setup ends are paths
+under the 1 ns max-delay bounds of the reset ports and the FIFO crossing. The worst
+hold end is the same scan chain hop in both modes, because the SI pin is timed
+whatever ``scan_en`` holds. Hold at FF is +6.1 ps on top of the 8 ps hold
+uncertainty, so the hop has 14.1 ps before the uncertainty is taken.
+
+The hold margin at FF is small. The block has not been timed flat inside a chip, so
+the chip should time it flat at FF from the netlist and SPEF views at least once,
+with its own clock arrival at the block's pins.
+
+Timing models
+=============
+
+The block is timed at the chip by its Liberty models, one for each mode at SS and
+FF (``trq_func_ss.lib``, ``trq_func_ff.lib``, ``trq_shift_ss.lib``,
+``trq_shift_ff.lib``). Each was written from the final netlist with its extracted
+parasitics, in a session that loaded only its own corner and mode, from the block's
+constraints without the port driving cell, so that no driver of the block's is
+counted into the arcs. The arcs count from the block's clock pins and include the
+clock trees inside the block. The chip supplies its own drivers and loads, and
+reads the SDC view of the same mode for the port budgets. Mode ``shift`` has its own
+pair because its case analysis differs (``scan_en`` and ``test_mode`` at 1), so its
+arcs through the scan paths are not those of ``func``.
+
+``make model-check`` compares, for every port class, the models' setup, hold and
+clock-to-output arcs with the flow's own timing of the final netlist and SPEF at
+the same corner and mode, with the same constraints. Both sides take the inputs at
+0 ps of slew and the outputs at 5 fF, the load of the block's constraints. An input
+arc is then read at its table's first slew point, with no interpolation, and an
+output arc is interpolated in load between the table's points, since the model adds
+the pin's own wire capacitance to the 5 fF.
+
+The tolerance is 2 ps. The inputs agree within 0.01 ps, the rounding of the tables.
+The outputs differ by up to 0.86 ps, which is the linear interpolation between the
+load points of a delay that is slightly curved in load. The tolerance allows twice
+that, and stays under a third of the smallest hold margin of the block (6.1 ps at
+FF), so a model within it cannot hide a hold miss that the block's own timing would
+show. The reset ports (``rst_n``, ``in_rst_n``) and the clock pins have no compared
+arcs, and the test controls are held constant in both modes.
+
+.. list-table:: Largest difference, model against the flow's timing (run signoff-8 layout)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Model
+     - Inputs
+     - Outputs
+     - Overall
+   * - ``trq_func_ss``
+     - 0.01 ps (``in_data`` setup)
+     - 0.86 ps (``out_data`` clock to output)
+     - 0.86 ps
+   * - ``trq_func_ff``
+     - 0.01 ps
+     - 0.49 ps
+     - 0.49 ps
+   * - ``trq_shift_ss``
+     - 0.01 ps
+     - 0.86 ps
+     - 0.86 ps
+   * - ``trq_shift_ff``
+     - 0.01 ps
+     - 0.49 ps
+     - 0.49 ps
+
+Each spoiled model fails the check: one with the setup tables of ``in_valid``
+lengthened by 20% (44.6 ps over) and one without the hold arcs of ``out_ready``.
+
+Views
+=====
+
+``make handoff`` gathers the views in ``build/handoff/`` with a manifest that gives
+each file's SHA-256 checksum and size, the commit and the run it was built from. The
+text views are also committed under ``views/``, written by the flow and marked as
+generated, and sign-off holds them equal to the rebuilt ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``trq.gds``
+     - the final layout as streamed for sign-off, with the SRAMs as black boxes of
+       their LEF
+   * - ``trq.lef``
+     - the abstract, with pins on their layers and obstructions from the layout
+   * - ``trq_func_ss.lib``, ``trq_func_ff.lib``
+     - timing models of mode ``func``
+   * - ``trq_shift_ss.lib``, ``trq_shift_ff.lib``
+     - timing models of mode ``shift``
+   * - ``trq.v``
+     - the final netlist, scan chains included
+   * - ``trq.spef``
+     - parasitics of the final layout. ASAP7 has one extraction rule set, so one
+       file serves both corners.
+   * - ``trq_func.sdc``, ``trq_shift.sdc``
+     - the block's constraints of each mode with its port budgets
+   * - ``count_rules.tcl``
+     - the product-rules script (see Product rules in the chip)
+   * - ``integration.rst``
+     - this document
+
+The abstract obstructs M1 to M6 over the die, the keep-out and pin openings aside,
+and M7 in strips that leave every reserved track free. M8 and M9 carry the grid's
+shapes as drawn, and every M9 strap is a pin. ``make abstract-check`` holds every
+block shape on M1 to M7 inside the abstract's obstructions and pins, and checks
+that no obstruction lies on a reserved track or in the keep-out. The obstructions
+carry a design-rule width equal to the layer's minimum, so the chip's router spaces
+its wires from them as from minimum-width metal.
+
+Product rules in the chip
+=========================
+
+The block leaves every fourth M7 track to the chip. These reserved tracks are at
+x = 0.016 µm + k x 0.256 µm from the block's west edge when it is placed R0. Its
+clock trunks use M5 and M6 only, and its flops, clock gates and cells with five or
+more signal pins have one site of padding on each side. ``count_rules.tcl`` counts
+the violations of each rule on a routed database. It prints one count per rule and
+exits with 1 when any count is above zero or when it cannot run.
+
+On the block's own database the script needs only the layout. In a chip,
+``RULES_INSTANCE`` names the block. When that name is a macro instance, the script
+checks that the block's reserved tracks fall on the chip's, that the abstract leaves
+each reserved track free with one spacing on each side, and that no chip M7 wire off
+a reserved track meets the abstract's M7. Wires over the keep-out are allowed. The
+clock trunk and padding rules cannot be seen through an abstract, so the script
+reports them as not counted, and they stand as counted on the block's own database
+(0 and 0 in signoff-8).
+
+When the block's cells are flattened into the chip under the name (``u_trq/`` or
+``u_trq.``), all three rules are counted on them. The block's region is the box
+around its cells and the wires of its internal nets. Inside it, the block's nets and
+the supplies must leave the reserved tracks free, and chip nets must keep to them. A
+flattened block has no outline to count tracks from, so ``RULES_M7_ORIGIN`` must be
+given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``CHECK_DB``
+     - none
+     - routed database to read
+   * - ``CHECK_DEF``, ``CHECK_LEFS``
+     - none
+     - DEF and its LEF files, technology LEF first, read when ``CHECK_DB`` is not set
+   * - ``RULES_INSTANCE``
+     - empty, the database is the block
+     - the block's macro instance, or the prefix of its flattened cells
+   * - ``RULES_M7_ORIGIN``
+     - the block's west edge + 0.016 µm, or for a macro its own track from its
+       placement; none when flattened
+     - the x, in µm in the database's coordinates, of any one reserved M7 track, the
+       others following every 0.256 µm
+   * - ``RULES_DETAILS``
+     - 5
+     - violations listed for each rule
+
+For a chip with the block placed as ``u_trq`` and its reserved tracks at
+x = 0.144 µm + k x 0.256 µm::
+
+   CHECK_DEF=chip.def CHECK_LEFS="asap7_tech_1x_201209.lef trq.lef" \
+     RULES_INSTANCE=u_trq RULES_M7_ORIGIN=0.144 \
+     openroad -exit count_rules.tcl
+
+The script's built-in rule values are the kit's, so it needs no settings file of
+this project. Its spoiled cases (``make rules-cases``) build chips from the block's
+own layout, flattened and as a macro, and each fails as it must. It has not been run
+on a chip routed by a chip flow.
+
+Note for the chip top
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Figure
+     - Measured
+     - Limit
+     - Run
+   * - SLVT share (``make vt-mix``)
+     - 19.3% of cells, the rest LVT
+     - at most 32%
+     - signoff-8
+   * - static IR drop, block alone
+     - VDD 1.19%, VSS 1.16%
+     - 3% per rail, shared with the chip
+     - signoff-8
+   * - 4x4 luma chain latency
+     - 45 cycles
+     - at most 48
+     - signoff-8, bench ``test=small``
+   * - power, workload at TT
+     - 67.7 mW
+     -
+     - signoff-8
+
+Not checked
+===========
+
+- DRC ran on the sample of windows that the sign-off command draws (103 of the die's
+  513 windows in signoff-8), not on the whole die.
+- ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins,
+  and extracted no devices. The SRAMs are black boxes with their LEF pins.
+- The SRAMs have a typical timing view only, used at every corner under a 10%
+  derate, and their power comes from the same view. Every timing, power and drop
+  figure that involves them is an estimate.
+- ASAP7 has no antenna rules, so no antenna check applies.
+- Current density (electromigration) was not judged.
+- The peak current is an estimate, not a simulation.
+- The block has not been timed flat inside a chip, and the rules script has not run
+  on a chip routed by a chip flow.
