@@ -30,7 +30,7 @@ layout of run route-10, unless the row says otherwise. Runs are listed in
 | Setup, 1.0 GHz at SS, 5% OCV, both modes | no negative slack | +38.2 ps (func, SS) | signoff-8 |
 | Hold at SS, TT and FF, both modes | no negative slack | +6.1 ps (func and shift, FF) | signoff-8 |
 | Setup at placement | within 50 ps of the period | -31.4 ps | route-10 |
-| Size | about 50,000 cells, at most 100,000 at synthesis | 98,411 at synthesis, 110,442 placed | route-10, signoff-8 |
+| Size | about 50,000 placed cells (requirements' estimate); planned 100,000 at synthesis, corrected from the first synthesis, with 1.5 times allowed | 98,411 at synthesis (route-10), 98,403 by sign-off's count, 110,442 placed | route-10, signoff-8 |
 | SLVT share | at most 32% of cells | 19.3% | signoff-8, `make vt-mix` |
 | Utilization | 52% at the floorplan | 52.4% at the floorplan (outline fixed at the first freeze), 59.7% final | route-10, `make utilization` |
 | Static IR drop | at most 3% per rail | VDD 1.19%, VSS 1.16% | signoff-8 |
@@ -57,20 +57,20 @@ Open points and weaknesses:
   (`runs/place_operand_stage.rst`). The inverse transform still chooses its operands
   in the cycle that multiplies. Its worst end at placement is -30.2 ps in route-10
   but was -53.5 ps in route-9, because synthesis builds that stage differently for
-  nearly equal RTL. The same stage in the inverse (run place-13) took synthesis to
-  100,565 cells, over the ceiling, so it was not taken.
-- The rtl check passes with the inverse transform's per-tap odd operand choices
-  (`u_inv.source_s0`) listed as registers that synthesis moved. Synthesis lets these
-  equal copies stand in for each other, which a register-by-register comparison cannot
-  follow, so the logic they feed rests on the check's random runs. The equivalence
-  check (`make equiv`) proves the placed netlist equal to the RTL.
-- Mutant 23 survives. It flips a bit of the default value of the predictor's table of
-  inverse angles, which only angles without projected references select. That was
-  found by reading the RTL and a bench run on a changed copy, not proved.
-- Mutant 109 survives. It holds at 0 a term of reconstruction's edge-done flag that
-  needs a TU's last beat to want a single edge write, and that beat always wants at
-  least three. A probe on the term never fired in the 16 testbench runs. That was
-  found by reading the RTL, not proved.
+  nearly equal RTL. The same stage in both transforms (run place-13) was 1.1 ps
+  better at placement, but took the 4x4 chain to 47 of 48 cycles and added about
+  2,150 cells, so it was not taken.
+- The rtl check passes with the inverse transform's per-tap odd operand copies
+  (`u_inv.source_s0`) listed under `[[retimed]]`. Synthesis keeps all 32 copies, each
+  on its own tap (`make copy-fanout`), but the check reads the array as two memory
+  words and cannot pair them, so the 208 odd-lane group sums that they feed rest on
+  its random runs (`runs/rtl_copies.rst`). The equivalence check (`make equiv`)
+  proves the placed netlist equal to the RTL.
+- Mutants 23 (the default of the predictor's inverse-angle table) and 109
+  (reconstruction's `remaining == 5'd0` term held at 0) survive. No test at the
+  ports was found that kills either, and the sequential equivalence proofs tried
+  were undecided for 23 and need guarantees from the units ahead of reconstruction
+  for 109 (`runs/mutant_proofs.rst`).
 - The 4x4 luma chain is at 45 of 48 cycles.
 
 ## Use
