@@ -76,23 +76,31 @@ Open points and weaknesses:
 ## Use
 
 `make test` is the continuous run. It runs `signoff run --only
-lock,design,bench,goals,mutants,coverage` (`make function`, on `FUNCTION_JOBS` cores) beside
+lock,design,bench,mutants,coverage` (`make function`, on `FUNCTION_JOBS` cores) beside
 synthesis, the layout stages through detailed placement, equivalence, the early
 sign-off run on the placed DEF, the layout check with its spoiled case, and the scan
 shift and four-state reset simulations of the placed netlist with their spoiled cases
-(`make dft`). The last line counts the pieces that passed and failed. Coverage must
-reach 90% of lines and of branches.
+(`make dft`). The last line counts the pieces that passed and failed. The goals,
+among them the fixed outline, are judged only by the whole sign-off run.
 
 `make detail`, `cts`, `groute`, `route`, `eco` and `final` build through each layout
-stage, `make gds` streams the final layout, and `make views` writes the hand-off views
-(abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC and GDS) to
-`build/flow/views/`. `make signoff` rebuilds everything through the views and then
-runs the whole sign-off command and the project's own checks: the product-rules
-counter (`make rules`, which the chip top also receives), the Vt mix, utilization,
-their spoiled cases and the scan and reset simulations of the final netlist.
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the main
-figures. `make picture` draws the placement and the routed
-layout.
+stage, and `make gds` streams the final layout. `make views` writes the hand-off views
+to `build/flow/views/`: the abstract (`flow/abstract.tcl`), Liberty for modes `func`
+and `shift` at SS and FF, the SDC of both modes, the final netlist, SPEF and GDS.
+`make handoff` gathers them with the rules script and `doc/integration.rst` in
+`build/handoff/`, with a manifest of checksums, commit and run. The text views are
+committed under `views/` (`make update-views`), and sign-off holds them equal to the
+rebuilt ones.
+
+`make signoff` rebuilds everything through the views and then runs the whole sign-off
+command and the project's own checks, each with its spoiled cases: the product-rules
+counter (`make rules`, which the chip top also receives, and `rules-cases`), the Vt
+mix, utilization, the abstract check, the model check, the clock tree report, the
+per-tap copy count, the hand-off, and the scan and reset simulations of the final
+netlist. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves
+the main figures, and `SIGNOFF_FLAGS=--release` applies the release bars. `make
+picture` draws the placement and the routed layout, and `make macro-table` lists the
+macros as placed.
 
 Build products go to `build/`, which may be a link to a cache folder.
 
@@ -109,5 +117,6 @@ platform of OpenROAD-flow-scripts.
 - `doc/spec.rst`: the specification, with the drift arithmetic, pipeline, memories,
   resets, rates, floorplan, power grid and clocking.
 - `doc/interface.rst`: ports, record formats and every colliding case.
+- `doc/integration.rst`: the chip team's reference for the hand-off views.
 - `doc/design_review.rst`: the plan review and the run that covers each finding.
 - `runs/runs.rst`: the table of runs and a record of each run that decided something.
