@@ -71,6 +71,10 @@ modelled as a latch and an AND gate and turned into enables by
      - sby, ``smtbmc yices`` induction with the PROJECT lemmas
      - 5 s
      - induction step fails
+   * - 23
+     - sby, ``smtbmc yices`` one-step induction, every register compared
+     - 40 min, cut off
+     - base case passes, step undecided
    * - 109
      - sby, ``abc pdr``, ``trq_recon`` alone
      - 1 s
@@ -86,13 +90,31 @@ registers and 82,428 AND nodes after mapping) ran out of time in its SAT calls::
   engine_0: 6 : 0 21 1164 2441 3053 5085 3841 ~781   15  455  496.71 sec
   engine_0: Timing out on output 0 in frame 3 (retrying in next anytime pass).
 
-The induction run failed because the exposed register set was incomplete:
-``angle_q`` and several other registers were not compared in the miter, so the
-step started from copies that differ in them. Finishing that register
-correspondence (every register of both copies equal except ``project_sum_q``,
-plus three lemmas: a non-zero ``project_count_q`` outside IDLE implies a listed
-angle, PROJECT implies a non-zero count, and both ``project_sum_q`` agree in
-PROJECT) is the next step, and should close as a one-step induction.
+The first induction run was not a valid set of invariants. Its miter exposed
+``project_sum_q`` in both copies before ``miter -equiv``, so the output equality
+also required both sums to agree, and they differ in every state but PROJECT when
+``angle_q`` is not a listed angle. Note also that ``expose -dff`` does not see the
+unpacked arrays of the pipeline (``s1_a_index`` to ``s3_sum_n`` and
+``pred_lane_n``), which Yosys reads as memories, unless they are mapped first.
+
+The second run mapped the memories to registers before ``expose -dff``
+(``memory -nomap`` and ``memory_map``), exposed the two sums only after the miter
+was built, and compared every register of both
+copies except ``project_sum_q``. A bit-level count on each copy found 2,033
+register bits on the one clock left by ``formalff -declockgate``, all of them
+exposed except the 18 bits of ``project_sum_q``. Three lemmas were asserted
+beside the equality: a non-zero ``project_count_q`` implies a listed angle,
+PROJECT implies a non-zero ``project_count_q``, and both ``project_sum_q`` agree
+in PROJECT. The base case passed at once, and the one-step induction was still in
+the solver when it was stopped::
+
+  engine_0.basecase: Status returned by engine for basecase: pass
+  engine_0.induction: ##   0:00:00  Trying induction in step 0..
+  engine_0.induction: ##   0:30:00  waiting for solver (30 minutes)
+
+Neither a pass nor a counterexample was reached, so nothing is proved. The step
+holds the two copies of the 129-entry reference line and the multipliers of
+stage 3 in one SMT query, which is the likely cost.
 
 The unit proof of mutant 109 fails as expected, because the unit's inputs can
 raise ``res_last`` on any beat. A proof needs the inverse transform's guarantee
@@ -103,6 +125,10 @@ top, where the whole design with its memories is far beyond these engines.
 Open points
 -----------
 
-No proof script is committed, because none passes. The start from zeros matches
-the mutant check's own rule, but a proof from the reset with free start values in
-the registers without reset was not tried.
+No proof script is committed, because none passes. The next attempt for mutant 23
+could cut the step down before the solver sees it: reduce the miter to the logic
+that feeds the asserted registers with ``sat -tempinduct`` or ``abc pdr`` on the
+same correspondence, or prove the register equality of the reference line
+separately from the lemmas. The start from zeros matches the mutant check's own
+rule, but a proof from the reset with free start values in the registers without
+reset was not tried.
