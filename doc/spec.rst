@@ -649,8 +649,8 @@ Arbiters and priorities
 -----------------------
 
 Each memory has one arbiter. The priorities of the level ring and the transpose
-memories, the neighbour store and the line SRAMs are as in the RTL frozen under tag
-``trq-rtl-freeze-2``, and keep the order rules in the last column.
+memories, the neighbour store and the line SRAMs are as in the RTL frozen at commit
+e07ba18, and keep the order rules in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -1012,8 +1012,7 @@ Floorplan
 Outline
 -------
 
-The outline is a rectangle fixed at RTL freeze (tag ``trq-rtl-freeze``, commit
-ed4f866). It was sized for 52% utilization from the frozen netlist, where
+The outline is a rectangle fixed at RTL freeze (commit ed4f866). It was sized for 52% utilization from the frozen netlist, where
 utilization is the placed area over the core less the keep-out. The derivation uses
 the synthesized netlist, which has no taps yet::
 
@@ -1036,11 +1035,11 @@ of the die, so H/5 - 1.08 µm of it lies on the core::
 The flow's settings hold the core size in sites and rows. The floorplan stage still
 derives the outline that 52% would give for the netlist it reads and prints it
 beside the fixed one, so a later netlist shows how far it has moved (4,806 sites x
-685 rows for the netlist of tag ``trq-rtl-freeze-2``). The die area is a goal in the
+685 rows for the netlist of commit e07ba18). The die area is a goal in the
 specification's limits (``die_area_um2``, 48,530 to 48,531 µm²). The one-site
 padding rule adds to the placement density but not to the utilization.
 
-The design as built is the netlist of tag ``trq-rtl-freeze-2`` (98,411 cells at
+The design as built is the netlist of commit e07ba18 (98,411 cells at
 synthesis, 15,818.4 µm² of cells) in this outline. Two figures of utilization are
 reported, and they differ only in the area they divide by. The project's script
 (``make utilization``) divides by the core less the keep-out, as the derivation

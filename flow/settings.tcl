@@ -32,7 +32,7 @@ set aspect_ratio 1.4
 set core_margin 1.08
 set keepout_share 0.2
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
-# core size in sites and rows, fixed at RTL freeze (tag trq-rtl-freeze)
+# core size in sites and rows, fixed at RTL freeze (commit ed4f866)
 set core_sites 4784
 set core_rows 682
 

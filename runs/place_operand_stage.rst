@@ -104,7 +104,7 @@ state) and place-15 the transforms' unit tests.
      - -3,292
      - 27,039
    * - route-10
-     - the operand stage in the forward transform (tag ``trq-rtl-freeze-2``)
+     - the operand stage in the forward transform (commit e07ba18)
      - 98,411
      - -31.4
      - -2,067
@@ -155,8 +155,8 @@ end is -30.2 ps, but it rests on how synthesis builds that stage, which put it a
    :widths: 40 30 30
 
    * - Figure
-     - route-9 (``trq-rtl-freeze``)
-     - route-10 (``trq-rtl-freeze-2``)
+     - route-9 (commit ed4f866)
+     - route-10 (commit e07ba18)
    * - Cells at synthesis, registers
      - 97,937, 22,583
      - 98,411, 23,342
@@ -183,7 +183,7 @@ end is -30.2 ps, but it rests on how synthesis builds that stage, which put it a
      - 45
 
 The rates and the chain latency are from ``make function`` on the RTL of tag
-``trq-rtl-freeze-2``. Its mutant run caught 29 of the 30 mutants of its main draw, with
+commit e07ba18. Its mutant run caught 29 of the 30 mutants of its main draw, with
 3 more set aside by the command's rule, and 19 of the 20 of its control draw. Survivor 23 is the
 predictor's table default described in the README. Survivor 109 holds the term
 ``remaining == 5'd0`` at 0 where reconstruction takes a TU's last beat with no write

@@ -389,15 +389,27 @@ macros included. Runs that decided something have a record of their own.
      - 0
      - 27,625
      - `operand register stage <place_operand_stage.rst>`_
+   * - signoff-9
+     - ``make signoff`` with the release bars on a clean clone, SIGNOFF PASS, every
+       project check passes (release 1.0)
+     - +38.2 (func, SS)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 27,625
+     - `release 1.0 <release_1_0.rst>`_
 
 Runs groute-4 to signoff-1 read the RTL of commit 8abcb7c (109,374 cells at synthesis), runs
 route-2 to signoff-3 the RTL of commit 0c5a40f and a81f20a (100,433 cells), and the split
 runs the RTL of commit 003b0ff (97,194 cells). Route-4 and route-5 read commit 8de70bd
 (inverse split with the kit-cell reset bypass, 95,020 cells), route-6, route-7, signoff-4
 and route-8 commits 04df15a to 827b8f4 (94,960 cells), and route-9 and the later runs
-the RTL frozen under tag ``trq-rtl-freeze`` (97,937 cells). Runs place-7 to place-15
+the RTL frozen at commit ed4f866 (97,937 cells). Runs place-7 to place-15
 change that RTL as their record says, and route-10 and the later runs read the RTL
-frozen under tag ``trq-rtl-freeze-2`` (98,411 cells). Signoff-8 is ``make signoff`` with ``SIGNOFF_FLAGS=--record`` on a
+frozen at commit e07ba18 (98,411 cells). Signoff-9 is ``make signoff`` with ``SIGNOFF_FLAGS=--release`` on a clean clone of
+commit 5a6e71b, with an empty environment, in 59 minutes, and repeats the layout of
+route-10. Signoff-8 is ``make signoff`` with ``SIGNOFF_FLAGS=--record`` on a
 clean clone of commit 9e4efc7, with an empty environment, in 58 minutes. The
 continuous run on a clean clone of commit 6e59011, with an empty environment, passed
 all eight pieces in 8.3 minutes. ``make test`` on commit

@@ -1,8 +1,8 @@
 Sign-off at RTL freeze
 ======================
 
-These runs take the design from the inverse transform split to the RTL freeze (tag
-``trq-rtl-freeze``, commit ed4f866) and its sign-off. Every layout run is ``make gds``
+These runs take the design from the inverse transform split to the RTL freeze (at
+commit ed4f866) and its sign-off. Every layout run is ``make gds``
 at 8 threads, and the sign-off runs are ``make signoff`` on a clean clone at 4 cores.
 
 Scan order and hold buffers
@@ -115,7 +115,7 @@ column pairs. That was not changed.
 RTL freeze
 ----------
 
-The RTL was frozen at commit ed4f866 (tag ``trq-rtl-freeze``): 97,937 cells at
+The RTL was frozen at commit ed4f866: 97,937 cells at
 synthesis, 22,583 of them registers. Route-9 takes it through the flow, and the
 outline that 52% gives for it (core 4,784 sites by 682 rows, 51.9%) is fixed in the
 flow's settings from then on.

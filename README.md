@@ -12,44 +12,70 @@ flat on ASAP7 as level `trq` with eight SRAM macros.
 The picture is the routed design of run route-10 (signal wires on M2 to M7), with the
 eight SRAMs and the process-monitor keep-out at the south-west corner.
 
+## Release 1.0
+
+Release 1.0 is commit 5a6e71b. Run signoff-9, `make signoff` with the release bars
+(`SIGNOFF_FLAGS=--release`) on a clean clone of that commit with an empty
+environment, ends in SIGNOFF PASS with every project check passing, in 59 minutes
+(`runs/release_1_0.rst`). `signoff lock` passes in the working checkout on the same
+commit, since the lock check needs the locked files that a clone elsewhere lacks.
+
+It contains the RTL as frozen at commit e07ba18, the testbench, the constraints of
+modes `func` and `shift`, the flow from synthesis to GDS, the sign-off configuration,
+the project's checks with their spoiled cases, and the hand-off views. `make handoff`
+gathers for the chip top:
+
+| View | File |
+|---|---|
+| Layout | `trq.gds` |
+| Abstract | `trq.lef`, obstructions by query, reserved M7 tracks and keep-out free |
+| Timing models | `trq_func_ss.lib`, `trq_func_ff.lib`, `trq_shift_ss.lib`, `trq_shift_ff.lib` |
+| Netlist and parasitics | `trq.v`, `trq.spef` |
+| Constraints | `trq_func.sdc`, `trq_shift.sdc`, with the port budgets |
+| Product rules | `count_rules.tcl` |
+| Integration notes | `integration.rst`: pins, keep-out, reserved tracks, power, drop, clocks, resets, scan, margins, Vt mix, chain latency and what was not checked |
+
+Each comes with its SHA-256 checksum, the commit and the run in `MANIFEST`. The LEF,
+Liberty and SDC views are also committed under `views/`.
+
 ## Targets and results
 
-The RTL is frozen under tag `trq-rtl-freeze-2` (commit e07ba18), which adds the
-forward transform's operand register stage to the RTL of tag `trq-rtl-freeze`
-(commit ed4f866) to meet setup at placement. Figures are from the sign-off run
-signoff-8, which is `make signoff` on a clean clone of commit 9e4efc7 and repeats the
-layout of run route-10, unless the row says otherwise. Runs are listed in
-`runs/runs.rst`.
+The RTL is frozen at commit e07ba18, which adds the forward transform's operand
+register stage to the RTL frozen at commit ed4f866, the freeze that fixed the
+outline. Figures are from signoff-9 on the release commit, which repeats the layout
+of run route-10 and gives the figures of signoff-8, unless the row says otherwise.
+Runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Mixed-content rate | at least 0.8 samples per cycle | 0.960 | signoff-8, bench `test=workload` |
-| 4x4-only rate | at least 0.3 samples per cycle | 0.637 | signoff-8, bench `test=small` |
-| 4x4 luma chain | at most 48 cycles | 45 | signoff-8, bench `test=small` |
-| Transform rate (plan review R4) | at least 1.9 samples per cycle | 1.906 | signoff-8, bench `test=xform_rate` |
-| Setup, 1.0 GHz at SS, 5% OCV, both modes | no negative slack | +38.2 ps (func, SS) | signoff-8 |
-| Hold at SS, TT and FF, both modes | no negative slack | +6.1 ps (func and shift, FF) | signoff-8 |
+| Mixed-content rate | at least 0.8 samples per cycle | 0.960 | signoff-9, bench `test=workload` |
+| 4x4-only rate | at least 0.3 samples per cycle | 0.637 | signoff-9, bench `test=small` |
+| 4x4 luma chain | at most 48 cycles | 45 | signoff-9, bench `test=small` |
+| Transform rate (plan review R4) | at least 1.9 samples per cycle | 1.906 | signoff-9, bench `test=xform_rate` |
+| Setup, 1.0 GHz at SS, 5% OCV, both modes | no negative slack | +38.2 ps (func, SS) | signoff-9 |
+| Hold at SS, TT and FF, both modes | no negative slack | +6.1 ps (func and shift, FF) | signoff-9 |
 | Setup at placement | within 50 ps of the period | -31.4 ps | route-10 |
-| Size | about 50,000 placed cells (requirements' estimate); planned 100,000 at synthesis, corrected from the first synthesis, with 1.5 times allowed | 98,411 at synthesis (route-10), 98,403 by sign-off's count, 110,442 placed | route-10, signoff-8 |
-| SLVT share | at most 32% of cells | 19.3% | signoff-8, `make vt-mix` |
-| Utilization | 52% at the floorplan | 52.4% at the floorplan (outline fixed at the first freeze), 59.7% final | route-10, `make utilization` |
-| Static IR drop | at most 3% per rail | VDD 1.19%, VSS 1.16% | signoff-8 |
-| Product rules | 0 of each | reserved M7 tracks 0, clock trunk layers 0, padding 0 | signoff-8, `make rules` |
-| DRC and LVS | clean | clean (DRC on 103 of the 513 windows that the command sampled) | signoff-8 |
-| Coverage | 90% of lines and branches | 99.7% and 99.2% | signoff-8 |
-| Mutants | caught | 29 of 30 and 19 of 20 (two survivors listed below) | signoff-8 |
-| Power, workload at TT | (for the chip's budget) | 67.7 mW | signoff-8 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, 7 not applicable | signoff-8 |
+| Size | about 50,000 placed cells (requirements' estimate); planned 100,000 at synthesis, corrected from the first synthesis, with 1.5 times allowed | 98,411 at synthesis (route-10), 98,403 by sign-off's count, 110,442 placed | route-10, signoff-9 |
+| Outline | fixed at freeze, 48,530 to 48,531 µm² | 260.496 µm x 186.300 µm, 48,530.4 µm² | signoff-9 |
+| SLVT share | at most 32% of cells | 19.3% | signoff-9, `make vt-mix` |
+| Utilization | 52% at the floorplan | 52.4% at the floorplan, 59.7% final | route-10, signoff-9, `make utilization` |
+| Static IR drop | at most 3% per rail | VDD 1.19%, VSS 1.16% | signoff-9 |
+| Product rules | 0 of each | reserved M7 tracks 0, clock trunk layers 0, padding 0 | signoff-9, `make rules` |
+| DRC and LVS | clean | clean (DRC on 103 of the 513 windows that the command sampled) | signoff-9 |
+| Coverage | 90% of lines and branches | 99.7% and 99.2% | signoff-9 |
+| Mutants | caught | 29 of 30 and 19 of 20 (two survivors listed below) | signoff-9 |
+| Timing models | within the stated tolerance of 2 ps | largest difference 0.86 ps | signoff-9, `make model-check` |
+| Power, workload at TT | (for the chip's budget) | 67.7 mW | signoff-9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars: 29 checks pass, 5 not applicable | signoff-9 |
 
-The design is signed off: signoff-8 ends in SIGNOFF PASS, and every target above is
-met. Closed: the specification, interface and review table (doc/), the reference
-model, the RTL of every unit (frozen), the testbench (every run passes), the
-constraints of both modes, synthesis, and the whole flow to GDS with scan chains
-ordered by clock leaf, clock trees with the trunk on M5 and M6, detailed routing with
-no marker, the routed timing repair, fill and the hand-off views. `make signoff`
-rebuilds all of it from a clean checkout as one command. Signoff-8 ran the whole
-target on a clean clone with an empty environment in 58 minutes, with every project
-check passing. No item is pending.
+The design is signed off and released: signoff-9 ends in SIGNOFF PASS, and every
+target above is met. Closed: the specification, interface, integration notes and
+review table (doc/), the reference model, the RTL of every unit (frozen), the
+testbench (every run passes), the constraints of both modes, synthesis, the whole
+flow to GDS with scan chains ordered by clock leaf, clock trees with the trunk on M5
+and M6, detailed routing with no marker, the routed timing repair, fill, and the
+hand-off views with their checks. `make signoff` rebuilds all of it from a clean
+checkout as one command. No item is pending.
 
 Open points and weaknesses:
 
