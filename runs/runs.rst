@@ -409,7 +409,8 @@ the RTL frozen at commit ed4f866 (97,937 cells). Runs place-7 to place-15
 change that RTL as their record says, and route-10 and the later runs read the RTL
 frozen at commit e07ba18 (98,411 cells). Signoff-9 is ``make signoff`` with ``SIGNOFF_FLAGS=--release`` on a clean clone of
 commit 5a6e71b, with an empty environment, in 59 minutes, and repeats the layout of
-route-10. Signoff-8 is ``make signoff`` with ``SIGNOFF_FLAGS=--record`` on a
+route-10. The continuous run on a clean clone of commit bd6fd15, with an empty
+environment, passed all eight pieces in 8.4 minutes. Signoff-8 is ``make signoff`` with ``SIGNOFF_FLAGS=--record`` on a
 clean clone of commit 9e4efc7, with an empty environment, in 58 minutes. The
 continuous run on a clean clone of commit 6e59011, with an empty environment, passed
 all eight pieces in 8.3 minutes. ``make test`` on commit
