@@ -10,7 +10,8 @@ tracks that the block leaves free. The ports and the record formats are defined 
 the Periclase-TRQ interface, and the design in the Periclase-TRQ specification.
 
 Figures below come from sign-off run signoff-8 (the layout of run route-10) unless a
-row names another run. Figures that rest on the SRAMs' typical-only timing view are
+row names another run. Signoff-9, the run of release 1.0, rebuilt the same layout and
+gave the same figures. Figures that rest on the SRAMs' typical-only timing view are
 estimates.
 
 Outline and pins
@@ -175,8 +176,9 @@ section Clocks and resets.
 Port budgets
 ============
 
-Budgets count from the mean clock arrival at the block's port registers, which is
-where the Liberty models put their arcs. Every input is driven by the chip, and every
+In the block's own constraints the budgets count from the mean clock arrival at its
+port registers. The SDC views count them from the clock at the block's pins, since
+the Liberty models' arcs already hold the insertion delay. Every input is driven by the chip, and every
 output loads the chip with 5 fF in the block's constraints. Every output but
 ``in_ready`` comes straight from a flop.
 
@@ -255,8 +257,8 @@ Clocks
 tree inside the block, built from the pin, and the two are asynchronous. The chip
 should drive each pin from a point of its own tree and balance that point to the
 block's insertion delay, so that the block's registers see the chip's clock at the
-mean arrival below. The port budgets and the Liberty models count from that mean
-arrival.
+mean arrival below. The block's own constraints count its port budgets from that
+mean arrival, and the Liberty models' arcs include the insertion delay.
 
 ``scripts/clock_tree_report.tcl`` (``make clock-report``) measured the trees on the
 final layout of run signoff-8, one corner per session. Late arrivals carry the
@@ -405,21 +407,29 @@ reads the SDC view of the same mode for the port budgets. Mode ``shift`` has its
 pair because its case analysis differs (``scan_en`` and ``test_mode`` at 1), so its
 arcs through the scan paths are not those of ``func``.
 
+Setup and hold values contain the block's clock insertion and its 5% OCV, and leave
+out clock uncertainty. Clock-to-output arcs contain the insertion delay but no
+derate, so the chip must time the block with propagated clocks and apply its own
+early and late derates to the block as to any cell. Output tables are indexed by the
+total net load, in which the block's own wire on the port appears as the pin's
+capacitance (up to about 2 fF).
+
 ``make model-check`` compares, for every port class, the models' setup, hold and
 clock-to-output arcs with the flow's own timing of the final netlist and SPEF at
 the same corner and mode, with the same constraints. Both sides take the inputs at
-0 ps of slew and the outputs at 5 fF, the load of the block's constraints. An input
-arc is then read at its table's first slew point, with no interpolation, and an
-output arc is interpolated in load between the table's points, since the model adds
-the pin's own wire capacitance to the 5 fF.
+0 ps of slew and the outputs at 5 fF plus the pin's capacitance, and the output arcs
+of the model are scaled by the constraints' derates before they are compared.
 
-The tolerance is 2 ps. The inputs agree within 0.01 ps, the rounding of the tables.
-The outputs differ by up to 0.86 ps, which is the linear interpolation between the
-load points of a delay that is slightly curved in load. The tolerance allows twice
-that, and stays under a third of the smallest hold margin of the block (6.1 ps at
-FF), so a model within it cannot hide a hold miss that the block's own timing would
-show. The reset ports (``rst_n``, ``in_rst_n``) and the clock pins have no compared
-arcs, and the test controls are held constant in both modes.
+The tolerance is 2 ps. Setup and hold agree within 0.01 ps, the rounding of the
+tables. Clock-to-output differs by up to 0.86 ps at SS and 0.49 ps at FF. About
+0.75 ps of that remains at the tables' own load points and comes from the model
+writer's delay calculation on the port net, which was not traced further, and
+linear interpolation along the load axis adds up to 0.2 ps at 5 fF (``out_data[96]``
+at SS: 428.44 ps at 6.90 fF against 428.25 ps on the line between its neighbours).
+The tolerance allows twice the sum of these terms, and is a quarter of the 8 ps hold
+uncertainty. Only the table point at 0 ps and 5 fF is compared, so the rest of each
+table is not checked. The reset ports (``rst_n``, ``in_rst_n``) and the clock pins
+have no compared arcs, and the test controls are held constant in both modes.
 
 .. list-table:: Largest difference, model against the flow's timing (run signoff-8 layout)
    :header-rows: 1

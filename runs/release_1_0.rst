@@ -115,6 +115,15 @@ The GDS stream carries its write time in its date records, so its checksum chang
 from build to build (1,266 bytes differ from the stream of signoff-8, the first of
 them in the library's date record). The other views were the same in both builds.
 
+Signoff-10
+----------
+
+Signoff-10 is a plain ``make signoff`` on a clean clone of commit 3a5cd8f, which
+adds records to the release commit and names the freeze by its commit in a comment
+of the flow's settings. It ends in SIGNOFF PASS (29 passed, not applicable: lock,
+frozen, antenna, levels, faults) with every project check passing and the figures
+of signoff-9, in 59 minutes.
+
 Not checked
 -----------
 

@@ -389,6 +389,15 @@ macros included. Runs that decided something have a record of their own.
      - 0
      - 27,625
      - `operand register stage <place_operand_stage.rst>`_
+   * - signoff-10
+     - ``make signoff`` on a clean clone, SIGNOFF PASS, every project check passes
+     - +38.2 (func, SS)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 27,625
+     - `release 1.0 <release_1_0.rst>`_
    * - signoff-9
      - ``make signoff`` with the release bars on a clean clone, SIGNOFF PASS, every
        project check passes (release 1.0)
@@ -410,7 +419,8 @@ change that RTL as their record says, and route-10 and the later runs read the R
 frozen at commit e07ba18 (98,411 cells). Signoff-9 is ``make signoff`` with ``SIGNOFF_FLAGS=--release`` on a clean clone of
 commit 5a6e71b, with an empty environment, in 59 minutes, and repeats the layout of
 route-10. The continuous run on a clean clone of commit bd6fd15, with an empty
-environment, passed all eight pieces in 8.4 minutes. Signoff-8 is ``make signoff`` with ``SIGNOFF_FLAGS=--record`` on a
+environment, passed all eight pieces in 8.4 minutes. Signoff-10 is ``make signoff`` on a clean clone of commit 3a5cd8f, the last commit
+that changed a flow file, with an empty environment, in 59 minutes. Signoff-8 is ``make signoff`` with ``SIGNOFF_FLAGS=--record`` on a
 clean clone of commit 9e4efc7, with an empty environment, in 58 minutes. The
 continuous run on a clean clone of commit 6e59011, with an empty environment, passed
 all eight pieces in 8.3 minutes. ``make test`` on commit
