@@ -8,7 +8,10 @@ step by step, and the plan's budgets were recomputed, so that only faults shown 
 failing case are listed. Findings R1 to R10 come from the first pass over the plan.
 Findings S1 to S5 come from a second pass over the amended plan, aimed at the resets,
 the stream framing and the reference substitution. Findings C1 and C2 come from a
-reading of the signed-off design. Every fix below is part of the
+reading of the signed-off design. Findings E1 to E11 come from a review of the
+release 1.1 ECO plan (the selectable rounding offset), given only the change
+request, the interface and the plan, in which the reviewer worked the reset,
+configuration, qbits and scan cases through the plan. Every fix below is part of the
 Periclase-TRQ specification. A covering run or check is marked planned until it
 has run, and with its result after that. The directed runs are testbench runs selected with ``+test=NAME``.
 
@@ -190,3 +193,101 @@ has run, and with its result after that. The directed runs are testbench runs se
      - ``make copy-fanout`` and its spoiled case, the rtl check without the entry
        (fails on the 208 group sums), ``make equiv`` (pass); run record Per-tap
        operand copies
+   * - E1
+     - The plan's rule for the clock of a new flop (the nearest leaf net) would let
+       the ungated configuration register ``u_unpack.low_rounding`` land on a leaf
+       of the header clock gate beside its only load. A configuration record then
+       sees no clock edge, the field stays 0, and a TU at qp_out 30, 8x8 with
+       abs(C) = 214 gives level 1 where 0 is expected.
+     - high
+     - Each new flop takes the nearest leaf of the tree that clocks its register in
+       the patched netlist (``clk`` itself, or the subtree of ``u_unpack.u_header_gate``
+       or ``u_fwd.u_out_gate``), found by tracing each leaf to its root.
+     - ECO log lines ``clock ... on ...``, equivalence of the ECO netlist with the
+       patched netlist (clocks compared), testbench on the ECO netlist
+   * - E2
+     - The plan said that ``in_rst_n`` does not reach the core registers, but it
+       makes a TU in progress bad through the record unpack's flush. A clear of the
+       new register on that flush would lose the field after ``in_rst_n`` alone while
+       configuration valid stays set.
+     - high
+     - The field has a synchronous clear from the core reset only, in its data cone,
+       like the QP deltas. The flush does not touch it. The plan states this.
+     - ``test=resets`` with the field drawn before each reset, ``test=rounding``
+   * - E3
+     - Nothing in the plan showed that a stream with bit [25] at 0 gives the output of
+       release 1.0. A patch that decoded bit [24] or swapped the offsets would pass
+       equivalence against the patched netlist.
+     - high
+     - The reference model keeps 171 for a field of 0, and every testbench run whose
+       configuration records keep the field at 0 is compared with it. The patched
+       bench also fails on release 1.0's RTL only where the field is 1.
+     - testbench runs on the patched RTL and the ECO netlist, and the run of the
+       patched bench against release 1.0's RTL (run record Release 1.1 ECO)
+   * - E4
+     - The stage of the offset choice was open. Loaded one stage early or late, a TU
+       that follows one of the other setting without a stall would use its
+       neighbour's offset on its first pair.
+     - medium
+     - ``u_requant.low_rounding`` loads beside ``qbits[0]`` and the offset is chosen
+       from it in the stage that reads ``qbits[0]``, stated in the specification.
+     - ``test=rounding`` (field flipped between TUs of one CTU with no stall)
+   * - E5
+     - Scan: the plan named no scan enable connection, no chain lengths and no chain
+       inversion. A new flop with its scan enable tied low would load its data while
+       the chain shifts.
+     - medium
+     - Each new flop takes the scan enable net of the flop that it follows, and the
+       flush simulation traces every chain with its new length and inversion.
+     - ``make dft`` on the ECO netlist (chain lengths and inversions in the run record)
+   * - E6
+     - Timing repair after the start cells are unlocked could resize or move start
+       cells, which the frozen placement does not allow, and the fill and sweep were
+       left vague.
+     - medium
+     - No start cell is resized or moved: hold is mended only by buffers in front of
+       the failing ends, setup is not repaired, the sweep starts at the old data nets
+       of the changed registers, and fill is put back under its own names where it
+       fits.
+     - frozen check of sign-off (placement kept, removed cells listed), ECO report
+   * - E7
+     - The start database is a rebuild, not the handed-off layout. A rebuild that
+       differed would make the name lookups and the frozen comparison point at an
+       unsigned layout.
+     - medium
+     - The ECO starts from the database that ``make signoff`` rebuilds and signs off
+       on the same clone, and the rebuilt views of release 1.0 are held equal to the
+       committed ones there.
+     - ``make signoff`` of release 1.0 on the release clone (rebuilt check)
+   * - E8
+     - Only new nets were to be repaired, and hold and mode ``shift`` were not named.
+       The new scan hops and the hop from the ungated configuration register into
+       the gated descriptor copy are hold-critical.
+     - medium
+     - Hold is measured on extracted wires with ``scan_en`` free, so shift paths are
+       timed, and every end under 5 ps gets a buffer. Sign-off times both modes at
+       every corner.
+     - ECO log (hold rounds), sign-off of the ECO configuration, before-and-after
+       table
+   * - E9
+     - The plan matched nets by driver name across two syntheses, whose gate names
+       are unrelated, and random signatures could match a rare net to a constant.
+     - medium
+     - Signatures are computed on the start database's own netlist with 4,096
+       patterns and ``scan_en`` and ``test_mode`` at 0, constants are never matched,
+       and the changed set is checked against the expected one.
+     - ECO change report, equivalence of the ECO netlist with the patched netlist
+   * - E10
+     - The width and encoding of the offset were not stated. An 8-bit offset shifted
+       in its own width would lose the term above qbits 16 even with the field at 0.
+     - low
+     - The offset is a 26-bit unsigned term, widened before the shift.
+     - ``test=rounding`` at qbits 16 and 27, equivalence with the patched netlist
+   * - E11
+     - The plan did not list the interface, specification and model updates, nor the
+       note that bit [25] was ignored in release 1.0.
+     - medium
+     - The interface, the specification (Step 5 and the descriptor) and the reference
+       model each say that release 1.1 adds the field, and the interface notes the
+       change for decoders that leave values in ignored bits.
+     - Periclase-TRQ interface, Configuration record

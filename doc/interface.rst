@@ -191,13 +191,22 @@ Configuration record
    * - [24:18]
      - ``qp_delta_cr``
      - signed QP change for Cr
-   * - [127:25]
+   * - [25]
+     - ``low_rounding``
+     - rounding offset of the requantizer: 0 for 171/512 (one third), 1 for 85/512
+       (one sixth); added in release 1.1
+   * - [127:26]
      -
      - ignored
 
 A configuration record applies to every TU record whose header is accepted after it,
 and to the output of every picture-start record accepted after it. TUs already
-accepted keep the configuration that was in force at their header.
+accepted keep the configuration that was in force at their header. ``low_rounding``
+acts on TUs with ``pass`` = 0 only, and it does not appear in any output record.
+
+Release 1.0 ignored bit [25]. A stream that keeps it at 0 gives exactly the output of
+release 1.0, but a decoder that leaves other values in the ignored bits of a
+configuration record changes the output from release 1.1 on.
 
 Picture-start record
 --------------------
@@ -400,7 +409,7 @@ The block has no registers visible from outside other than this record state.
    * - State
      - After ``rst_n``
      - Changed by
-   * - ``qp_delta_y``, ``qp_delta_cb``, ``qp_delta_cr``
+   * - ``qp_delta_y``, ``qp_delta_cb``, ``qp_delta_cr``, ``low_rounding``
      - lost
      - an accepted configuration record
    * - configuration valid

@@ -124,8 +124,10 @@ Step 5, requantization
 ----------------------
 
 Each coefficient (v, u) is requantized with its input level L (0 when the TU is
-bad). qp_out = clip(0, 51, qp_in + qp_delta[plane]), with the configuration in force
-when the TU's header was accepted::
+bad). qp_out = clip(0, 51, qp_in + qp_delta[plane]), and the rounding offset is 171
+when ``low_rounding`` is 0 and 85 when it is 1, both with the configuration in force
+when the TU's header was accepted (``low_rounding`` is added in release 1.1; release
+1.0 always uses 171)::
 
   levelScale = {40, 45, 51, 57, 64, 72}
   quantScale = {26214, 23302, 20560, 18396, 16384, 14564}
@@ -137,7 +139,7 @@ when the TU's header was accepted::
 The dequantization needs an intermediate of at least 48 bits. When ``pass`` is 0::
 
   qbits = 21 + qp_out / 6 - log2N
-  lev = (abs(C) * quantScale[qp_out % 6] + (171 << (qbits - 9))) >> qbits
+  lev = (abs(C) * quantScale[qp_out % 6] + (offset << (qbits - 9))) >> qbits
   L' = sat16(C < 0 ? -lev : lev)
   D = sat16(C - dequant(L', qp_out))
 
@@ -326,11 +328,16 @@ are defined with the neighbour store's RTL.
 The descriptor holds plane, log2_size, x, y, mode, qp_in, qp_out, pass,
 strong_smooth, the availability bits already masked by the picture bounds, the luma
 picture width and height, new_picture (set on the first TU after a picture start)
-and a 4-bit tag (the TU's sequence number modulo 16). The predictor and the
-transforms pass on only the fields that later units read and drive the others as 0.
-The predictor and the forward transform keep plane, log2_size, x from bit 2, y bits 2
-to 5, qp_out and pass, and the inverse transform keeps the same fields without qp_out
-and pass.
+and a 4-bit tag (the TU's sequence number modulo 16). Release 1.1 adds
+low_rounding, copied at the header from the configuration register beside the QP
+deltas, as the first (most significant) member, so that the registers of release
+1.0 keep their bit names. The predictor and the transforms pass on only the fields
+that later units read and drive the others as 0. The predictor and the forward
+transform keep plane, log2_size, x from bit 2, y bits 2 to 5, qp_out, pass and
+low_rounding, and the inverse transform keeps the same fields without qp_out, pass
+and low_rounding. The requantizer registers low_rounding beside ``qbits[0]``, and
+its rounding offset (a 26-bit unsigned term, (171 or 85) << (qbits - 9)) is chosen
+from that register in the same stage as the shift.
 
 Unpack dispatches a TU to control as soon as its header has passed the record
 checks, and assigns the TU its span of N*N/4 words in the level ring. Prediction and
