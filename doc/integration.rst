@@ -416,48 +416,144 @@ capacitance (up to about 2 fF).
 
 ``make model-check`` compares, for every port class, the models' setup, hold and
 clock-to-output arcs with the flow's own timing of the final netlist and SPEF at
-the same corner and mode, with the same constraints. Both sides take the inputs at
-0 ps of slew and the outputs at 5 fF plus the pin's capacitance, and the output arcs
-of the model are scaled by the constraints' derates before they are compared.
+the same corner and mode, with the same constraints. The output arcs of the model
+are scaled by the constraints' derates before they are compared. Both sides are
+compared at five points of the range that the chip presents to the block.
 
-The tolerance is 2 ps. Setup and hold agree within 0.01 ps, the rounding of the
-tables. Clock-to-output differs by up to 0.86 ps at SS and 0.49 ps at FF. About
-0.75 ps of that remains at the tables' own load points and comes from the model
-writer's delay calculation on the port net, which was not traced further, and
-linear interpolation along the load axis adds up to 0.2 ps at 5 fF (``out_data[96]``
-at SS: 428.44 ps at 6.90 fF against 428.25 ps on the line between its neighbours).
-The tolerance allows twice the sum of these terms, and is a quarter of the 8 ps hold
-uncertainty. Only the table point at 0 ps and 5 fF is compared, so the rest of each
-table is not checked. The reset ports (``rst_n``, ``in_rst_n``) and the clock pins
-have no compared arcs, and the test controls are held constant in both modes.
+The chip drives every input and loads every output, and the block's constraints
+stand for it with ``BUFx2_ASAP7_75t_R`` at every input and 5 fF at every output. The
+check takes the chip's own net at a port to add from nothing up to that 5 fF. An
+input then sees the output slew of the driving cell, itself driven at 0 ps as in the
+constraints, into the pin's capacitance in the model alone (light) or with 5 fF more
+(heavy). An output sees nothing beyond its pin (light) or 5 fF (heavy). The clock
+pins are driven in the same way into their own capacitance, and the four points pair
+a clock level with a data level. The layout is given the same slews and loads.
+The fifth point (ideal) is that of release 1.0, 0 ps at every input and 5 fF
+at every output. Input pins carry the block's wire to their first cell, up to
+16.7 fF (``in_data[101]``, 74 µm to its buffer), so their light slews are already
+slow.
 
-.. list-table:: Largest difference, model against the flow's timing (run signoff-8 layout)
+.. list-table:: Points of the model check
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 16 14 14 14 14 14 14
+
+   * - Point (clock/data)
+     - Clock slew, SS
+     - Input slew, SS
+     - Clock slew, FF
+     - Input slew, FF
+     - Output load
+     - Setup allowance, SS and FF
+   * - ideal/ideal
+     - 0 ps
+     - 0 ps
+     - 0 ps
+     - 0 ps
+     - 5 fF
+     - 0 ps
+   * - light/light
+     - 19.7 to 23.5 ps
+     - 11.1 to 143.8 ps
+     - 10.4 to 11.7 ps
+     - 5.2 to 62.3 ps
+     - 0 fF
+     - 7.43 ps, 5.43 ps
+   * - light/heavy
+     - 19.7 to 23.5 ps
+     - 34.9 to 179.1 ps
+     - 10.4 to 11.7 ps
+     - 17.1 to 77.2 ps
+     - 5 fF
+     - 7.67 ps, 6.24 ps
+   * - heavy/light
+     - 43.5 to 58.0 ps
+     - 11.1 to 143.8 ps
+     - 22.4 to 26.2 ps
+     - 5.2 to 62.3 ps
+     - 0 fF
+     - 7.43 ps, 5.43 ps
+   * - heavy/heavy
+     - 43.5 to 58.0 ps
+     - 34.9 to 179.1 ps
+     - 22.4 to 26.2 ps
+     - 17.1 to 77.2 ps
+     - 5 fF
+     - 7.67 ps, 6.24 ps
+
+The models are optimistic for setup at slow input edges. The late delay of an input's
+own wire grows with the slew at the port, from ln 2 of the wire's time constant under
+a step towards the whole of it, by up to 1 / ln 2 - 1 (0.44) of its delay at 0 ps.
+The models' setup tables keep that wire at its delay for a step, and the hold tables
+agree with the layout because the early wire delay does not grow. At the tables'
+own slews the setup tables fall short of the layout by exactly this growth (0.01 ps
+rounding). With the resistance of the ``in_data[101]`` wire taken out of the SPEF, a
+model written from it agrees with the layout at every slew. Within the range the
+shortfall reaches 7.9 ps at SS and 6.2 ps at FF (``in_data[101]`` and
+``in_data[14]``). At the slowest edges that the models accept, the wire's growth alone
+comes to 7.8 ps at SS and 8.2 ps at FF (``in_data[101]``). Within the range the chip
+must therefore keep at least 8 ps of setup slack on every path into the block's
+inputs (``in_data``, ``in_valid``, ``in_first``, ``in_last``, ``out_ready``,
+``scan_in``). With slower input edges it must time the block flat from ``trq.v`` and
+``trq.spef``, which have no shortfall. The check
+measures the growth at each point in the layout, port by port, and allows a setup arc
+that much below the layout. Every other difference, and every setup difference beyond
+that allowance, must lie within the tolerance.
+
+The tolerance is 2 ps. At the tables' own slews and loads, hold agrees within
+0.01 ps and early clock-to-output within 0.11 ps. Between them the tables are read
+by linear interpolation, which is coarse where a register's setup or hold time bends
+with the slew. Beyond the allowance, setup then differs by up to 1.40 ps
+(``in_data[100]`` at SS, between the table's slews of 80 ps and 160 ps), hold by up
+to 1.25 ps and early clock-to-output by up to 0.71 ps, all at SS. Late
+clock-to-output differs by up to 0.90 ps at SS and 0.51 ps at FF, and is
+pessimistic. About 0.8 ps of that remains at the tables' own load points, in the
+late arcs only (0.82 ps for ``out_data[108]`` before the derate). It is not the
+constraints' derates, since a model written with derates at 1.0 is the same and the
+layout scales by exactly 1.05. It is not the port's wire either. It stays with the
+port net's resistance taken out (0.79 ps) and on ``scan_out`` ports whose wire delay
+is 0.01 ps. It is unchanged with the clock slew at every register fixed, and falls
+to 0.22 ps at most with ideal clocks. With every delay of the path of
+``out_data[108]`` fixed by assignment, the
+early arc becomes exactly the path's 372.00 ps, while the late arc stays 0.34 ps above
+it and still rises with the load at the output buffer's rate. The model writer
+therefore computes its late clock-to-output arcs apart from the delays of the timing
+graph, in a way of its own that adds up to 0.9 ps. Its term was not traced further.
+The tolerance is a quarter of the 8 ps hold uncertainty.
+
+The tables' points beyond the range are not checked (slews above the heavy point,
+loads above 5 fF). The reset ports (``rst_n``, ``in_rst_n``) and the clock pins have
+no compared arcs, and the test controls are held constant in both modes.
+
+.. list-table:: Largest difference, model against the flow's timing (release 1.0 layout, signoff-9)
+   :header-rows: 1
+   :widths: 16 28 28 28
 
    * - Model
      - Inputs
+     - Inputs, beyond the setup allowance
      - Outputs
-     - Overall
    * - ``trq_func_ss``
-     - 0.01 ps (``in_data`` setup)
-     - 0.86 ps (``out_data`` clock to output)
-     - 0.86 ps
+     - -7.90 ps (``in_data[101]`` setup, light/heavy)
+     - -1.40 ps (``in_data[100]`` setup, light/heavy)
+     - 0.90 ps (``scan_out[13]`` clock to output, heavy/light)
    * - ``trq_func_ff``
-     - 0.01 ps
-     - 0.49 ps
-     - 0.49 ps
+     - -6.24 ps (``in_data[14]`` setup, light/heavy)
+     - -0.59 ps (``in_data[100]`` setup, light/heavy)
+     - 0.51 ps (``scan_out[13]`` clock to output, heavy/light)
    * - ``trq_shift_ss``
-     - 0.01 ps
-     - 0.86 ps
-     - 0.86 ps
+     - -7.90 ps
+     - -1.40 ps
+     - 0.90 ps
    * - ``trq_shift_ff``
-     - 0.01 ps
-     - 0.49 ps
-     - 0.49 ps
+     - -6.24 ps
+     - -0.59 ps
+     - 0.51 ps
 
 Each spoiled model fails the check: one with the setup tables of ``in_valid``
-lengthened by 20% (44.6 ps over) and one without the hold arcs of ``out_ready``.
+lengthened by 20% (44.6 ps over), one without the hold arcs of ``out_ready``, and one
+with the setup tables of ``in_last`` 10 ps shorter in their row at a 20 ps clock
+edge. The last fails only at the light clock points (8.7 ps under), and the check of
+release 1.0 passed it.
 
 Views
 =====

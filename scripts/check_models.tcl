@@ -4,9 +4,14 @@ set mode $::env(MODEL_MODE)
 set corner $::env(MODEL_CORNER)
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_dir/views"}]
 set model_file [expr {[info exists ::env(MODEL_LIB)] ? $::env(MODEL_LIB) : "$view_dir/trq_${mode}_[dict get {slow ss fast ff} $corner].lib"}]
+set layout_db [expr {[info exists ::env(MODEL_DB)] ? $::env(MODEL_DB) : "$build_dir/11_final.odb"}]
+set layout_spef [expr {[info exists ::env(MODEL_SPEF)] ? $::env(MODEL_SPEF) : "$build_dir/11_final.spef"}]
 set tolerance 2.0
-set input_slew 0.0
-set output_load 5.0
+
+# points of the chip's range, as {clock pins} {other pins}
+# Ideal is the tables' corner at 0 ps and the port load. Light and heavy drive each input with the constraints' driving
+# cell and load each output, with nothing of the chip's own (light) or with the constraints' port load (heavy).
+set points {{ideal ideal} {light light} {light heavy} {heavy light} {heavy heavy}}
 
 set failures 0
 proc fail {message} {
@@ -32,6 +37,8 @@ set classes [list \
 proc liberty_tokens {text} {
   regsub -all {/\*.*?\*/} $text { } text
   regsub -all {\\\n} $text { } text
+  # The kit's libraries end some simple attributes at the line, without a semicolon.
+  regsub -all -line {^(\s*\w+\s*:[^;{}]*?)\s*$} $text {\1;} text
   return [regexp -all -inline {"[^"]*"|[^\s(){};:,"]+|[(){};:,]} $text]
 }
 
@@ -95,7 +102,8 @@ proc attribute {statements name} {
 }
 
 proc numbers {text} {
-  lmap value [split [string map {" " ""} [join $text ,]] ,] {
+  lmap value [split [join $text " "] ,] {
+    set value [string trim $value]
     if {![string is double -strict $value]} {
       error "'$value' is no number"
     }
@@ -145,6 +153,34 @@ proc read_table {statement templates} {
   list $variables $indices $rows
 }
 
+proc table_templates {library} {
+  set templates {}
+  foreach statement $library {
+    lassign $statement name arguments body
+    if {$name ne "lu_table_template"} continue
+    set variables {}
+    set indices {}
+    foreach axis {1 2} {
+      set variable [attribute $body variable_$axis]
+      if {$variable ne ""} {
+        lappend variables $variable
+        lappend indices [numbers [attribute $body index_$axis]]
+      }
+    }
+    dict set templates [lindex $arguments 0] [list $variables $indices]
+  }
+  return $templates
+}
+
+proc library_cell {library name} {
+  foreach statement $library {
+    if {[lindex $statement 0] eq "cell" && [lindex $statement 1 0] eq $name} {
+      return [lindex $statement 2]
+    }
+  }
+  return ""
+}
+
 proc pin_groups {statements} {
   set pins {}
   foreach statement $statements {
@@ -177,25 +213,8 @@ proc read_model {file} {
   if {[attribute $library time_unit] ne "1ps" || [attribute $library capacitive_load_unit] ne "1 fF"} {
     error "$file is not in ps and fF"
   }
-  set templates {}
-  set cell {}
-  foreach statement $library {
-    lassign $statement name arguments body
-    if {$name eq "lu_table_template"} {
-      set variables {}
-      set indices {}
-      foreach axis {1 2} {
-        set variable [attribute $body variable_$axis]
-        if {$variable ne ""} {
-          lappend variables $variable
-          lappend indices [numbers [attribute $body index_$axis]]
-        }
-      }
-      dict set templates [lindex $arguments 0] [list $variables $indices]
-    } elseif {$name eq "cell" && [lindex $arguments 0] eq "trq"} {
-      set cell $body
-    }
-  }
+  set templates [table_templates $library]
+  set cell [library_cell $library trq]
   if {$cell eq ""} {
     error "$file has no cell trq"
   }
@@ -232,26 +251,78 @@ proc read_model {file} {
   return $arcs
 }
 
-proc between {axis value} {
+# transition tables of the constraints' driving cell, from its own library
+proc driver_transitions {cell pin} {
+  set matches [get_lib_cells -quiet */$cell]
+  if {[llength $matches] != 1} {
+    error "[llength $matches] loaded libraries hold the driving cell $cell"
+  }
+  set file [get_property [get_property $matches library] filename]
+  set channel [open $file rb]
+  set text [read $channel]
+  close $channel
+  if {[string match *.gz $file]} {
+    set text [encoding convertfrom utf-8 [zlib gunzip $text]]
+  }
+
+  # The library's header and the one cell are read, since the whole file takes far longer to parse.
+  set start [string first "cell ($cell)" $text]
+  set header_end [string first "cell (" $text]
+  if {$start < 0} {
+    error "$file has no cell $cell"
+  }
+  set depth 0
+  for {set end [string first "\{" $text $start]} {$end < [string length $text]} {incr end} {
+    switch -- [string index $text $end] {
+      "\{" { incr depth }
+      "\}" { if {[incr depth -1] == 0} break }
+    }
+  }
+  set index 0
+  set top [liberty_statements [liberty_tokens "[string range $text 0 $header_end-1] [string range $text $start $end] \}"] index]
+  set library [lindex $top 0 2]
+  if {[attribute $library time_unit] ne "1ps" || [string tolower [attribute $library capacitive_load_unit]] ne "1 ff"} {
+    error "$file is not in ps and fF"
+  }
+  set templates [table_templates $library]
+  set tables {}
+  foreach {name body} [pin_groups [library_cell $library $cell]] {
+    if {$name ne $pin} continue
+    foreach statement $body {
+      if {[lindex $statement 0] ne "timing"} continue
+      foreach group [lindex $statement 2] {
+        if {[lindex $group 0] in {rise_transition fall_transition}} {
+          dict set tables [string map {_transition ""} [lindex $group 0]] [read_table $group $templates]
+        }
+      }
+    }
+  }
+  if {[dict size $tables] != 2} {
+    error "$cell has no rise and fall transition tables on $pin"
+  }
+  return $tables
+}
+
+proc between {axis value extrapolate} {
   set last [expr {[llength $axis] - 1}]
-  if {$value < [lindex $axis 0] || $value > [lindex $axis end]} {
+  if {!$extrapolate && ($value < [lindex $axis 0] || $value > [lindex $axis end])} {
     error "$value lies outside the table's index $axis"
   }
   for {set low 0} {$low < $last - 1 && $value > [lindex $axis [expr {$low + 1}]]} {incr low} {}
   set high [expr {min($low + 1, $last)}]
   set span [expr {[lindex $axis $high] - [lindex $axis $low]}]
-  list $low $high [expr {$span > 0 ? ($value - [lindex $axis $low]) / $span : 0.0}]
+  list $low $high [expr {$span > 0 ? double($value - [lindex $axis $low]) / $span : 0.0}]
 }
 
-# bilinear, inside the table only
-proc look_up {table point} {
+# bilinear, inside the table unless asked to extrapolate
+proc look_up {table point {extrapolate 0}} {
   lassign $table variables indices rows
   set places {}
   foreach variable $variables axis $indices {
     if {![dict exists $point $variable]} {
       error "no value for the table variable $variable"
     }
-    lappend places [between $axis [dict get $point $variable]]
+    lappend places [between $axis [dict get $point $variable] $extrapolate]
   }
   if {[llength $places] == 0} {
     return [lindex $rows 0 0]
@@ -274,15 +345,20 @@ define_corners $corner
 foreach liberty [dict get $liberty_files $corner] {
   read_liberty -corner $corner $liberty
 }
-read_db $build_dir/11_final.odb
+read_db $layout_db
 source $platform_dir/setRC.tcl
-read_spef -corner $corner $build_dir/11_final.spef
+read_spef -corner $corner $layout_spef
 
 # constraints as the model had them, without the port driving cell
 set mode_sdc [file join [file dirname $func_sdc] trq_$mode.sdc]
 set source [open $mode_sdc]
 set sdc_text [read $source]
 close $source
+if {![regexp -line {^\s*set_driving_cell\s.*-lib_cell\s+(\S+)\s.*-pin\s+(\S+)} $sdc_text -> driver_cell driver_pin]
+    || ![regexp -line {^\s*set_load\s+([0-9.]+)\s+\[all_outputs\]} $sdc_text -> port_load]} {
+  puts "FAIL $mode_sdc sets no driving cell and output load for the chip's range"
+  exit 1
+}
 set target [file tempfile model_sdc /tmp/trq_${mode}_${corner}_check.sdc]
 foreach line [split $sdc_text \n] {
   if {![string match set_driving_cell* [string trim $line]]} {
@@ -303,8 +379,6 @@ set ::clock_tree_built 1
 read_sdc $model_sdc
 file delete $model_sdc
 set_propagated_clock [all_clocks]
-set_input_transition $input_slew [all_inputs]
-set_load $output_load [all_outputs]
 
 # Input figures count from the data edge at the port to the clock edge at the clock port, as the model's checks do.
 # The port's own input delay drops out, and so does the clock uncertainty, which the model leaves to the top.
@@ -346,7 +420,7 @@ proc any_path {port} {
   return 0
 }
 
-# comparison
+# model
 if {[catch {
   if {[info exists ::env(MODEL_CASE)] && $::env(MODEL_CASE) ne ""} {
     source $::env(MODEL_CASE)
@@ -357,100 +431,243 @@ if {[catch {
   exit 1
 }
 
-puts "model $model_file, mode $mode, corner $corner"
-puts "input slew $input_slew ps, output load $output_load fF, tolerance $tolerance ps"
-set worst {}
-set compared {}
-set classed {}
-foreach {class clock direction patterns} $classes {
-  set ports [get_ports $patterns]
-  if {[llength $ports] == 0} {
-    fail "$class: no port matches $patterns"
-    continue
-  }
-  foreach port $ports {
-    set name [get_name $port]
-    lappend classed $name
-    if {![dict exists $arcs $name]} {
-      fail "$class: the model has no pin $name"
-      continue
-    }
-    set model [dict get $arcs $name]
-    if {$direction eq "held"} {
-      if {[dict size $model] > 0} {
-        fail "$class: the model times $name, which the mode holds constant"
-      }
-      if {[any_path $port]} {
-        fail "$class: the layout times $name, which the mode holds constant"
-      }
-      dict incr compared $class 0
-      continue
-    }
-    set related [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
-    set kinds [expr {$direction eq "input" ? {setup max hold min} : {late max early min}}]
-    foreach {kind side} $kinds {
-      foreach edge {rise fall} {
-        set key [list $related $kind $edge]
-        if {$direction eq "input"} {
-          set flow [input_figure $port $edge $side $clock]
-        } else {
-          set flow [output_figure $port $edge $side $clock]
-        }
-        if {![dict exists $model $key]} {
-          fail "$class: $name has no $kind $edge arc from $related in the model"
-          continue
-        }
-        if {$flow eq ""} {
-          fail "$class: $name has a $kind $edge arc from $related in the model but no such path in the layout"
-          continue
-        }
-        if {[catch {
-          set net_load [expr {$output_load + [dict get $pin_loads $name]}]
-          set point [dict create related_pin_transition $input_slew constrained_pin_transition $input_slew \
-            input_net_transition $input_slew total_output_net_capacitance $net_load]
-          set value [look_up [dict get $model $key] $point]
-        } message]} {
-          fail "$class: $name $kind $edge from $related can't be looked up: $message"
-          continue
-        }
-        if {$direction eq "output"} {
-          set value [expr {$value * [dict get $derates $kind]}]
-        }
-        set difference [expr {$value - $flow}]
-        dict incr compared $class
-        if {![dict exists $worst $class] || abs($difference) > abs([lindex [dict get $worst $class] 0])} {
-          dict set worst $class [list $difference $name $kind $edge $value $flow]
-        }
-        if {abs($difference) > $tolerance} {
-          fail [format "%s: %s %s %s from %s, model %.2f ps, layout %.2f ps, difference %.2f ps" \
-            $class $name $kind $edge $related $value $flow $difference]
-        }
-      }
-    }
-    foreach key [dict keys $model] {
-      if {[lindex $key 0] ne $related && [lindex $key 1] in {setup hold late early}} {
-        fail "$class: $name has a [lindex $key 1] arc from [lindex $key 0], not from $related"
-      }
+# slews and loads of each point
+# Each input takes the slew of the driving cell, itself driven at 0 ps as the constraints have it, into the pin's own
+# capacitance in the model plus the chip's load. The layout is given the same slews, not the cell, whose delay would
+# otherwise be counted into the clock latency.
+if {[catch {set driver [driver_transitions $driver_cell $driver_pin]} message]} {
+  fail "the driving cell's slews can't be found: $message"
+  exit 1
+}
+set chip_loads [dict create light 0.0 heavy $port_load]
+set clock_ports [lmap clock [all_clocks] { get_name [lindex [get_property $clock sources] 0] }]
+set slews {}
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_name $port]
+  if {![dict exists $pin_loads $name]} continue
+  dict set slews $name ideal {rise 0.0 fall 0.0}
+  dict for {level extra} $chip_loads {
+    set load [expr {[dict get $pin_loads $name] + $extra}]
+    foreach edge {rise fall} {
+      dict set slews $name $level $edge [look_up [dict get $driver $edge] \
+        [dict create input_net_transition 0.0 total_output_net_capacitance $load] 1]
     }
   }
 }
+set loads [dict merge [dict create ideal $port_load] $chip_loads]
+
+proc apply_point {clock_level data_level} {
+  foreach name [dict keys $::slews] {
+    set level [expr {$name in $::clock_ports ? $clock_level : $data_level}]
+    set_input_transition -rise [dict get $::slews $name $level rise] [get_ports $name]
+    set_input_transition -fall [dict get $::slews $name $level fall] [get_ports $name]
+  }
+  set_load [dict get $::loads $data_level] [all_outputs]
+}
+
+proc slew_range {names level} {
+  set values {}
+  foreach name $names {
+    lappend values {*}[dict values [dict get $::slews $name $level]]
+  }
+  format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+# late wire delay of each input's own net, to its slowest sink
+proc port_wires {} {
+  set wires {}
+  foreach {class clock direction patterns} $::classes {
+    if {$direction ne "input"} continue
+    foreach port [get_ports $patterns] {
+      set sinks [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+      foreach edge {rise fall} {
+        set start [get_property $port arrival_max_$edge]
+        set wire 0.0
+        foreach pin $sinks {
+          set wire [expr {max($wire, [get_property $pin arrival_max_$edge] - $start)}]
+        }
+        dict set wires [get_name $port] $edge $wire
+      }
+    }
+  }
+  return $wires
+}
+
+# setup allowance
+# The late wire delay of an input's own net grows with the slew at the port, from ln 2 of the net's time constant under
+# a step towards the whole of it, and the models' setup tables keep it at its value for a step. A setup arc may
+# therefore fall short of the layout by that growth, which is measured at each point and allowed below the layout.
+apply_point ideal ideal
+set step_wires [port_wires]
+
+# comparison
+puts "model $model_file, mode $mode, corner $corner"
+puts "layout $layout_db with $layout_spef"
+puts "driving cell $driver_cell, port load $port_load fF, chip load light [dict get $chip_loads light] fF, heavy [dict get $chip_loads heavy] fF, tolerance $tolerance ps"
+set worst {}
+set worst_point {}
+set worst_residual {}
+set largest_allowance {}
+set compared {}
+set classed {}
+set first 1
+foreach point $points {
+  lassign $point clock_level data_level
+  apply_point $clock_level $data_level
+  set wires [port_wires]
+  dict set worst_point $point {0.0 "" "" "" 0.0 0.0 {} 0.0 0.0}
+  dict set largest_allowance $point {0.0 ""}
+  foreach {class clock direction patterns} $classes {
+    set ports [get_ports $patterns]
+    if {[llength $ports] == 0} {
+      if {$first} {
+        fail "$class: no port matches $patterns"
+      }
+      continue
+    }
+    foreach port $ports {
+      set name [get_name $port]
+      if {$first} {
+        lappend classed $name
+      }
+      if {![dict exists $arcs $name]} {
+        if {$first} {
+          fail "$class: the model has no pin $name"
+        }
+        continue
+      }
+      set model [dict get $arcs $name]
+      if {$direction eq "held"} {
+        if {$first && [dict size $model] > 0} {
+          fail "$class: the model times $name, which the mode holds constant"
+        }
+        if {$first && [any_path $port]} {
+          fail "$class: the layout times $name, which the mode holds constant"
+        }
+        dict incr compared $class 0
+        continue
+      }
+      set clock_port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+      set clock_slew [dict get $slews $clock_port $clock_level rise]
+      set kinds [expr {$direction eq "input" ? {setup max hold min} : {late max early min}}]
+      foreach {kind side} $kinds {
+        foreach edge {rise fall} {
+          set key [list $clock_port $kind $edge]
+          if {$direction eq "input"} {
+            set flow [input_figure $port $edge $side $clock]
+          } else {
+            set flow [output_figure $port $edge $side $clock]
+          }
+          if {![dict exists $model $key]} {
+            if {$first} {
+              fail "$class: $name has no $kind $edge arc from $clock_port in the model"
+            }
+            continue
+          }
+          if {$flow eq ""} {
+            if {$first} {
+              fail "$class: $name has a $kind $edge arc from $clock_port in the model but no such path in the layout"
+            }
+            continue
+          }
+          if {[catch {
+            if {$direction eq "input"} {
+              set data_slew [dict get $slews $name $data_level $edge]
+              set at [dict create related_pin_transition $clock_slew constrained_pin_transition $data_slew]
+            } else {
+              set net_load [expr {[dict get $loads $data_level] + [dict get $pin_loads $name]}]
+              set at [dict create input_net_transition $clock_slew total_output_net_capacitance $net_load]
+            }
+            set value [look_up [dict get $model $key] $at]
+          } message]} {
+            fail "$class: $name $kind $edge from $clock_port at clock $clock_level, data $data_level can't be looked up: $message"
+            continue
+          }
+          if {$direction eq "output"} {
+            set value [expr {$value * [dict get $derates $kind]}]
+          }
+          set difference [expr {$value - $flow}]
+          set allowance 0.0
+          set residual $difference
+          if {$kind eq "setup"} {
+            set allowance [expr {max(0.0, [dict get $wires $name $edge] - [dict get $step_wires $name $edge])}]
+            if {$difference < 0} {
+              set residual [expr {min(0.0, $difference + $allowance)}]
+            }
+            if {$allowance > [lindex [dict get $largest_allowance $point] 0]} {
+              dict set largest_allowance $point [list $allowance "$name $edge"]
+            }
+          }
+          set found [list $difference $name $kind $edge $value $flow $point $allowance $residual]
+          dict incr compared $class
+          if {![dict exists $worst $class] || abs($difference) > abs([lindex [dict get $worst $class] 0])} {
+            dict set worst $class $found
+          }
+          if {![dict exists $worst_residual $class] || abs($residual) > abs([lindex [dict get $worst_residual $class] 8])} {
+            dict set worst_residual $class $found
+          }
+          if {abs($difference) > abs([lindex [dict get $worst_point $point] 0])} {
+            dict set worst_point $point $found
+          }
+          if {$difference > $tolerance || $difference < -$tolerance - $allowance} {
+            fail [format "%s: %s %s %s from %s at clock %s, data %s, model %.2f ps, layout %.2f ps, difference %.2f ps, allowed %.2f to %.2f ps" \
+              $class $name $kind $edge $clock_port $clock_level $data_level $value $flow $difference [expr {-$tolerance - $allowance}] $tolerance]
+          }
+        }
+      }
+      if {$first} {
+        foreach key [dict keys $model] {
+          if {[lindex $key 0] ne $clock_port && [lindex $key 1] in {setup hold late early}} {
+            fail "$class: $name has a [lindex $key 1] arc from [lindex $key 0], not from $clock_port"
+          }
+        }
+      }
+    }
+  }
+  set first 0
+}
 
 # summary
-set overall {0.0 "" "" "" 0.0 0.0}
-puts [format "%-14s %6s  %s" class arcs "largest difference"]
+# A setup difference is counted beyond the allowance of its point, so that the last column is what the tolerance bounds.
+set overall {0.0 "" "" "" 0.0 0.0 {} 0.0 0.0}
+set overall_residual {0.0 "" "" "" 0.0 0.0 {} 0.0 0.0}
+puts [format "%-14s %6s  %-58s %s" class arcs "largest difference" "beyond the setup allowance"]
 foreach class [dict keys $compared] {
   if {![dict exists $worst $class]} {
     puts [format "%-14s %6d  none, held constant" $class [dict get $compared $class]]
     continue
   }
-  lassign [dict get $worst $class] difference name kind edge value flow
-  puts [format "%-14s %6d  %6.2f ps  %s %s %s (model %.2f, layout %.2f)" $class [dict get $compared $class] $difference $name $kind $edge $value $flow]
+  lassign [dict get $worst $class] difference name kind edge value flow point
+  lassign [dict get $worst_residual $class] - other other_kind other_edge - - other_point - residual
+  puts [format "%-14s %6d  %6.2f ps  %-47s %6.2f ps  %s" $class [dict get $compared $class] $difference \
+    "$name $kind $edge at [join $point /]" $residual "$other $other_kind $other_edge at [join $other_point /]"]
   if {abs($difference) >= abs([lindex $overall 0])} {
     set overall [dict get $worst $class]
   }
+  if {abs($residual) >= abs([lindex $overall_residual 8])} {
+    set overall_residual [dict get $worst_residual $class]
+  }
 }
-lassign $overall difference name kind edge
-puts [format "%-14s %6d  %6.2f ps  %s %s %s" overall [tcl::mathop::+ {*}[dict values $compared]] $difference $name $kind $edge]
+lassign $overall difference name kind edge value flow point
+lassign $overall_residual - other other_kind other_edge - - other_point - residual
+puts [format "%-14s %6d  %6.2f ps  %-47s %6.2f ps  %s" overall [tcl::mathop::+ {*}[dict values $compared]] $difference \
+  "$name $kind $edge at [join $point /]" $residual "$other $other_kind $other_edge at [join $other_point /]"]
+
+set data_ports {}
+foreach name [dict keys $slews] {
+  if {$name ni $clock_ports} {
+    lappend data_ports $name
+  }
+}
+puts [format "%-12s %-18s %-18s %-8s %-44s %s" "clock/data" "clock slew" "input slew" "load" "largest difference" "largest setup allowance"]
+foreach point $points {
+  lassign $point clock_level data_level
+  lassign [dict get $worst_point $point] difference name kind edge
+  lassign [dict get $largest_allowance $point] allowance allowed
+  puts [format "%-12s %-18s %-18s %-8s %6.2f ps  %-34s %5.2f ps  %s" [join $point /] [slew_range $clock_ports $clock_level] \
+    [slew_range $data_ports $data_level] "[format %g [dict get $loads $data_level]] fF" $difference "$name $kind $edge" $allowance $allowed]
+}
+
 set unclassed {}
 foreach port [get_ports *] {
   if {[get_name $port] ni $classed} {
