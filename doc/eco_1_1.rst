@@ -86,8 +86,12 @@ files by ``make signoff``, whose rebuilt views sign-off holds equal to the commi
 ones. It writes its own database, DEF, GDS and views under ``build/eco``.
 
 1. The patch in ``eco/`` is applied to a copy of the RTL, testbench and reference
-   model under ``build/eco/src``, which is then synthesized with the synthesis
-   script of release 1.0.
+   model under ``build/eco/src``. The synthesis script of release 1.0 is run again on
+   the release RTL to record how it built each operator, and that run must repeat
+   the release netlist byte for byte. The copy is then synthesized by the same script
+   with those choices and with the release netlist's registers as the register list,
+   so that unchanged logic keeps its structure where synthesis can hold it (292 of
+   353 operators).
 2. The patched netlist is compared with the netlist of the start database by
    function. Every net of both is given a signature by a bit-parallel simulation of
    4,096 random values at the registers, macros and inputs, drawn from their names,
@@ -96,9 +100,13 @@ ones. It writes its own database, DEF, GDS and views under ``build/eco``.
    macro or live register depends is dead and is not carried. The report must list
    the 11 new flops and bits 8 to 25 of both lanes of ``u_requant.offset_sign``.
 3. Each changed register's fan-in cone is taken from the patched netlist back to
-   nets whose signatures equal nets of the database, so that existing logic is
-   reused and only the new gates are copied. A reuse that a signature match got
-   wrong is caught by the equivalence check against the patched netlist.
+   nets of the database that compute the same function, so that existing logic is
+   reused and only the new gates are copied. A signature match is a candidate only.
+   It is taken when both nets read the same registers, macros and ports, at most 18
+   of them, and agree on every assignment of these. Otherwise the cone is copied one
+   gate further back. A random signature alone cannot tell apart two functions that
+   differ only under a rare condition, such as a record type match, and the first
+   ECO run reused such a net in the cone of ``u_unpack.low_rounding``.
 4. In the database, the new gates and flops are created, the changed registers'
    data pins are moved to their new cones, and the gates that no longer drive
    anything are swept, starting from the old data nets.
@@ -111,9 +119,12 @@ ones. It writes its own database, DEF, GDS and views under ``build/eco``.
    while the new ones are legalized with the padding rule, and the fill that still
    fits is put back under its own name. New fill closes the gaps.
 7. The nets whose pins changed are rerouted incrementally, and the design is
-   extracted. Every hold end under the flow's margin of 5 ps gets a buffer in front
-   of it, and the buffers' nets are rerouted, for up to three rounds. No start cell
-   is resized or moved, and setup is not repaired, since the new paths are short.
+   extracted. The hold ends that the ECO brings (data and scan inputs of the new
+   flops, the scan input of each chain successor, and the data inputs of the changed
+   registers) are timed with ``scan_en`` free, and each one under a margin of 10 ps
+   gets a buffer in front of it. The buffers' nets are rerouted, for up to three
+   rounds. No start cell is resized or moved, and setup is not repaired, since the
+   new paths are short.
 8. The layout is written with its netlist, parasitics, GDS and hand-off views.
 
 The sign-off configuration of the ECO includes the locked limits unchanged and adds
@@ -121,7 +132,11 @@ a ``[frozen]`` table whose start is the final DEF of release 1.0. It keeps the
 ports, pins, pin order, outline and placement, and lists every removed start cell by
 name (the swept gates; the comparison does not count fill). Equivalence is proved
 against the resynthesized patched netlist, and the rtl check runs against the
-patched RTL. The scan flush simulation traces every chain of the ECO netlist with
+patched RTL. Synthesis of the copy builds the product sums of lane 0 of the forward
+transform anew, and the sign-off equivalence check cannot settle 80 of their
+registers against the layout's structure. ``make eco-equiv`` proves the routed ECO
+netlist equal to the resynthesized patched netlist, and that netlist equal to the
+patched RTL, by the equivalence checker that ``make equiv`` uses for release 1.0. The scan flush simulation traces every chain of the ECO netlist with
 its new length and inversion.
 
 Make targets
@@ -139,6 +154,8 @@ Make targets
      - synthesis of the copy, the change report and the ECO database
    * - ``make eco-views``
      - GDS, abstract and Liberty of the ECO layout
+   * - ``make eco-equiv``
+     - the equivalence proofs of the ECO netlist and of the patched synthesis
    * - ``make eco-signoff``
      - sign-off of ``signoff/trq_eco.toml`` and the project's checks on the ECO layout
    * - ``make eco-handoff``

@@ -4,6 +4,7 @@ set -euo pipefail
 views=$1
 out=$2
 run=${HANDOFF_RUN:-"make handoff in a working checkout"}
+release=${HANDOFF_RELEASE:-1.0}
 
 # what the chip top receives
 files=(
@@ -38,7 +39,7 @@ if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
 fi
 
 {
-  echo "Periclase-TRQ hand-off views"
+  echo "Periclase-TRQ hand-off views, release $release"
   echo "commit: $commit"
   echo "run: $run"
   echo "written: $(date -u +%Y-%m-%dT%H:%M:%SZ)"
