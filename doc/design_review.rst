@@ -203,8 +203,9 @@ has run, and with its result after that. The directed runs are testbench runs se
      - Each new flop takes the nearest leaf of the tree that clocks its register in
        the patched netlist (``clk`` itself, or the subtree of ``u_unpack.u_header_gate``
        or ``u_fwd.u_out_gate``), found by tracing each leaf to its root.
-     - ECO log lines ``clock ... on ...``, equivalence of the ECO netlist with the
-       patched netlist (clocks compared), testbench on the ECO netlist
+     - ECO log lines ``clock ... on ...``, clocks item of the equivalence check in
+       signoff-11 (23,353 registers' clocks proved), gate-level testbench in
+       signoff-11 (pass)
    * - E2
      - The plan said that ``in_rst_n`` does not reach the core registers, but it
        makes a TU in progress bad through the record unpack's flush. A clear of the
@@ -258,25 +259,31 @@ has run, and with its result after that. The directed runs are testbench runs se
      - The ECO starts from the database that ``make signoff`` rebuilds and signs off
        on the same clone, and the rebuilt views of release 1.0 are held equal to the
        committed ones there.
-     - ``make signoff`` of release 1.0 on the release clone (rebuilt check)
+     - the rebuild before the ECO runs gave views equal to ``views/`` (run record
+       Release 1.1 ECO); ``make signoff`` of both on one release clone has not run
    * - E8
      - Only new nets were to be repaired, and hold and mode ``shift`` were not named.
        The new scan hops and the hop from the ungated configuration register into
        the gated descriptor copy are hold-critical.
      - medium
      - Hold is measured on extracted wires with ``scan_en`` free, so shift paths are
-       timed, and every end under 5 ps gets a buffer. Sign-off times both modes at
-       every corner.
-     - ECO log (hold rounds), sign-off of the ECO configuration, before-and-after
-       table
+       timed, and every ECO end (data and scan inputs of the new flops, the scan
+       input behind each, the changed registers' data) under 10 ps gets a buffer.
+       Sign-off times both modes at every corner.
+     - ECO log (14 buffers in two rounds), signoff-11 (hold +6.1 ps at FF on the
+       release 1.0 end), before-and-after table
    * - E9
      - The plan matched nets by driver name across two syntheses, whose gate names
        are unrelated, and random signatures could match a rare net to a constant.
      - medium
      - Signatures are computed on the start database's own netlist with 4,096
        patterns and ``scan_en`` and ``test_mode`` at 0, constants are never matched,
-       and the changed set is checked against the expected one.
-     - ECO change report, equivalence of the ECO netlist with the patched netlist
+       and the changed set is checked against the expected one. A signature match
+       is taken only when exhaustive simulation over both nets' common support
+       (at most 18 inputs) proves it, since the first ECO run reused a net that
+       differed under a record type match, which equivalence found.
+     - ECO change report (30 matches refused), equivalence in signoff-11 (no
+       register differs) and ``make eco-equiv`` (pass)
    * - E10
      - The width and encoding of the offset were not stated. An 8-bit offset shifted
        in its own width would lose the term above qbits 16 even with the field at 0.

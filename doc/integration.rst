@@ -11,8 +11,9 @@ the Periclase-TRQ interface, and the design in the Periclase-TRQ specification.
 
 Figures below come from sign-off run signoff-8 (the layout of run route-10) unless a
 row names another run. Signoff-9, the run of release 1.0, rebuilt the same layout and
-gave the same figures. Figures that rest on the SRAMs' typical-only timing view are
-estimates.
+gave the same figures. Release 1.1 changes the block by an ECO on that layout, and
+the section Release 1.1 gives what differs. Figures that rest on the SRAMs'
+typical-only timing view are estimates.
 
 Outline and pins
 ================
@@ -688,6 +689,69 @@ Note for the chip top
      - 67.7 mW
      -
      - signoff-8
+
+Release 1.1
+===========
+
+Release 1.1 adds the configuration field ``low_rounding`` (bit [25] of the
+configuration record), which selects the requantizer's rounding offset, 171 at 0 as
+in release 1.0 or 85 at 1 (Periclase-TRQ interface, configuration record). Release
+1.0 ignored bit [25], so a stream that leaves that bit at 0 gives exactly the output
+of release 1.0, while a decoder that leaves other values in the ignored bits now
+changes the output. The field is cleared by ``rst_n`` and kept through ``in_rst_n``
+alone, like the QP deltas. The pins, outline, keep-out, reserved tracks, power grid
+and port budgets are those of release 1.0, and no start cell moved.
+
+The change is an ECO on the final layout of release 1.0 (run signoff-11). It added
+11 scan flops, 145 gates and 14 hold buffers, removed 62 gates and rerouted 401 nets.
+``make eco-handoff`` gathers the views of the ECO layout in ``build/handoff_1_1/``
+under the names of the section Views, with a manifest that names release 1.1, and the
+text views are committed under ``views_1_1/``. The abstract and the SDC views are
+the same as those of release 1.0.
+
+.. list-table:: Release 1.1 figures (run signoff-11 and ``make eco-checks``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 1.0
+   * - scan chains on ``clk``
+     - 1,520 to 1,525 flops (22,813)
+     - 1,520 or 1,521 flops (22,802)
+   * - scan chain on ``in_clk``
+     - 532 flops
+     - 532 flops
+   * - setup, func at SS
+     - +38.2 ps
+     - +38.2 ps
+   * - hold, func and shift at FF
+     - +6.1 ps, the same scan hop
+     - +6.1 ps
+   * - static IR drop, VDD and VSS
+     - 1.19%, 1.15%
+     - 1.19%, 1.16%
+   * - power, workload at TT
+     - 67.4 mW
+     - 67.7 mW
+   * - placed cells, SLVT share
+     - 110,550, 19.28%
+     - 110,442, 19.29%
+   * - clock tree, ``clk`` flops at SS, late
+     - 272.6 to 312.9 ps (mean 296.8 ps)
+     - as in the section Clocks
+
+The chains of ``clk`` are 1,520 flops long but chain 2 (1,521), chain 3 (1,522),
+chain 4 (1,525), chain 5 (1,524) and chain 11 (1,521), so the tester must shift at
+least 1,525 cycles. A chain of odd length inverts the shifted bit, which now holds
+for chains 2, 4 and 11. The timing models of the ECO layout pass the model check
+with the figures of release 1.0 at every point. The power differs because the
+workload now draws the field at random, not because of the layout.
+
+Release 1.1 is not signed off. Sign-off's equivalence check leaves 80 registers of
+the forward transform's product sums undecided against the resynthesized netlist, so
+signoff-11 ends in SIGNOFF OPEN. ``make eco-equiv`` proves the ECO netlist equal to
+the resynthesized netlist and to the patched RTL, and every other check passed.
 
 Not checked
 ===========

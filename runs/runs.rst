@@ -408,6 +408,26 @@ macros included. Runs that decided something have a record of their own.
      - 0
      - 27,625
      - `release 1.0 <release_1_0.rst>`_
+   * - eco-5
+     - release 1.1 ECO on the final database of release 1.0 (170 cells added, 62
+       removed, none moved)
+     - +26.3 (flow's timing)
+     - 0
+     - +6.2 (flow's timing)
+     - 0
+     - 0
+     - 27,638
+     - `release 1.1 ECO <eco_1_1.rst>`_
+   * - signoff-11
+     - sign-off of the ECO with ``--record`` in the working checkout, SIGNOFF OPEN
+       (equivalence, tool row), every project check passes
+     - +38.2 (func, SS)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 27,638
+     - `release 1.1 ECO <eco_1_1.rst>`_
 
 Runs groute-4 to signoff-1 read the RTL of commit 8abcb7c (109,374 cells at synthesis), runs
 route-2 to signoff-3 the RTL of commit 0c5a40f and a81f20a (100,433 cells), and the split

@@ -38,6 +38,29 @@ gathers for the chip top:
 Each comes with its SHA-256 checksum, the commit and the run in `MANIFEST`. The LEF,
 Liberty and SDC views are also committed under `views/`.
 
+## Release 1.1
+
+Release 1.1 adds the configuration field `low_rounding` (bit [25] of the
+configuration record), which selects the requantizer's rounding offset, 171 or 85.
+It is made as an ECO on the final database of release 1.0: the RTL and testbench
+changes are patches in `eco/` that make applies to a copy, and `eco/eco.tcl` carries
+the changed logic into the rebuilt release 1.0 database (`doc/eco_1_1.rst`).
+`make signoff` still rebuilds release 1.0 with its figures and views, and then runs
+the ECO and its own sign-off configuration, `signoff/trq_eco.toml`, with the locked
+limits, a frozen table and the ECO's goals.
+
+Release 1.1 is not signed off. Run signoff-11 (`signoff run signoff/trq_eco.toml
+--record` in the working checkout, on the ECO files of commit 4ae81ee) ends in SIGNOFF
+OPEN: every check passes but equivalence, where 80 registers of the forward
+transform's product sums stay undecided against the resynthesized netlist. That item
+stands in `signoff/pending` under a `tool:` row, and `make eco-equiv` stands in for
+it and proves the ECO netlist equal to the resynthesized netlist and to the patched
+RTL. The ECO added 170 cells and removed 62, moved none, and kept setup (+38.2 ps)
+and hold (+6.1 ps) at their release 1.0 values; the project's checks pass on its
+layout (`runs/eco_1_1.rst`). No `make signoff` with the release bars has yet run on
+a clean clone of the release 1.1 files. `make eco-handoff` gathers its views in
+`build/handoff_1_1/`, and the text views are committed under `views_1_1/`.
+
 ## Targets and results
 
 The RTL is frozen at commit e07ba18, which adds the forward transform's operand
@@ -64,7 +87,7 @@ Runs are listed in `runs/runs.rst`.
 | DRC and LVS | clean | clean (DRC on 103 of the 513 windows that the command sampled) | signoff-9 |
 | Coverage | 90% of lines and branches | 99.7% and 99.2% | signoff-9 |
 | Mutants | caught | 29 of 30 and 19 of 20 (two survivors listed below) | signoff-9 |
-| Timing models | within the stated tolerance of 2 ps | largest difference 0.86 ps | signoff-9, `make model-check` |
+| Timing models | within the stated tolerance of 2 ps | within 2 ps at five points of slew and load, beyond a measured setup shortfall of up to 7.9 ps at slow input edges (`runs/model_check_points.rst`) | release 1.0 layout, `make model-check` |
 | Power, workload at TT | (for the chip's budget) | 67.7 mW | signoff-9 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars: 29 checks pass, 5 not applicable | signoff-9 |
 
@@ -98,6 +121,10 @@ Open points and weaknesses:
   were undecided for 23 and need guarantees from the units ahead of reconstruction
   for 109 (`runs/mutant_proofs.rst`).
 - The 4x4 luma chain is at 45 of 48 cycles.
+- The timing models are optimistic for setup at slow input edges by the growth of
+  each input's own wire, up to 7.9 ps at SS within the range that the model check
+  covers. The integration notes ask the chip to keep 8 ps of setup slack into the
+  block's inputs.
 
 ## Use
 
@@ -117,6 +144,12 @@ and `shift` at SS and FF, the SDC of both modes, the final netlist, SPEF and GDS
 `build/handoff/`, with a manifest of checksums, commit and run. The text views are
 committed under `views/` (`make update-views`), and sign-off holds them equal to the
 rebuilt ones.
+
+`make eco-layout` builds the release 1.1 ECO in `build/eco/` from release 1.0's final
+database, `make eco-views` its views, `make eco-equiv` its equivalence proofs,
+`make eco-checks` the project's checks on its layout and `make eco-signoff` its
+sign-off and those checks. `make eco-function` runs the patched testbench on the
+patched RTL, and is part of the continuous run.
 
 `make signoff` rebuilds everything through the views and then runs the whole sign-off
 command and the project's own checks, each with its spoiled cases: the product-rules
