@@ -157,6 +157,14 @@ run --only design,bench`` on a copy), and the four runs that draw the field fail
   fail run/test=resets,seed=7: ... output beat 3 of record 2 (TU plane 0 size 16 at (0,0) mode 1 qp 35) differs
   fail run/test=config,rounding,seed=9: ... output beat 1 of record 959 (TU plane 0 size 16 at (16,0) mode 23 qp 17) differs
 
+Repeat on a clean clone
+-----------------------
+
+``make eco-layout eco-gds eco-views`` on a clean clone of commit e9609a2, with an
+empty environment, rebuilt release 1.0 and the ECO in 4.3 minutes. Its final DEF has
+the checksum of eco-5's, and its text views and frozen table equal the committed
+ones.
+
 Not checked
 -----------
 

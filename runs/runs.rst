@@ -429,6 +429,12 @@ macros included. Runs that decided something have a record of their own.
      - 27,638
      - `release 1.1 ECO <eco_1_1.rst>`_
 
+The continuous run (``.ci/run``) on a clean clone of commit e9609a2, with an empty
+environment, passed all nine pieces (the patched testbench now among them) in 10.1
+minutes. ``make eco-layout eco-gds eco-views`` on that clone rebuilt release 1.0 and
+the ECO in 4.3 minutes to the same final DEF as eco-5, with views and frozen table
+equal to the committed ones.
+
 Runs groute-4 to signoff-1 read the RTL of commit 8abcb7c (109,374 cells at synthesis), runs
 route-2 to signoff-3 the RTL of commit 0c5a40f and a81f20a (100,433 cells), and the split
 runs the RTL of commit 003b0ff (97,194 cells). Route-4 and route-5 read commit 8de70bd
