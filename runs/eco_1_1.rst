@@ -50,6 +50,22 @@ netlist equal to the resynthesized patched netlist in about 9 minutes, and that
 netlist equal to the patched RTL. The item stays open under a ``tool:`` row of
 ``signoff/pending``, so signoff-11 ends in SIGNOFF OPEN.
 
+Equiv-eco-2 ran the equivalence check alone (``--only equiv``, 702 s) on a layout
+rebuilt from the committed files in a new session, with the same sign-off version:
+the same 80 registers stay undecided. Synthesis of the patched copy was then run on
+variants of the change, with the reference's operator choices, to find what moves
+these sums: the patch with the RTL's line numbers kept (292 of the 353 operator
+choices followed, the same netlist as eco-5), the field carried to the requantizer but
+not used (302), only the requantizer changed, its choice taken from a descriptor bit
+that it already has (301), the reference's choices written under the register hint as
+well (298), and the patched copy without the register hint (293). In each of the runs
+whose operators were listed, the two 28-bit sums of 20 rows of lane 0 came out in a
+form whose output the synthesis estimate puts 10 to 17 ps later than in release 1.0.
+So a change of the text rebuilds them, even one inside the requantizer, and none of
+the forms tried keeps them. Copying their cones from the resynthesized netlist instead would replace some 4,350 cells of the
+densest timing region, 25 times the ECO, for a proof that ``make eco-equiv`` already
+gives, so that was not done.
+
 Eco-5 is eco-3 with fill counted apart in its report and the equivalence netlist
 written. It gave the layout of signoff-11::
 
