@@ -232,7 +232,8 @@ has run, and with its result after that. The directed runs are testbench runs se
      - medium
      - ``u_requant.low_rounding`` loads beside ``qbits[0]`` and the offset is chosen
        from it in the stage that reads ``qbits[0]``, stated in the specification.
-     - ``test=rounding`` (field flipped between TUs of one CTU with no stall)
+     - ``test=rounding`` (field flipped between TUs of one CTU with no stall), which
+       fails on copies with the choice a stage early or late (``make eco-stage-cases``)
    * - E5
      - Scan: the plan named no scan enable connection, no chain lengths and no chain
        inversion. A new flop with its scan enable tied low would load its data while

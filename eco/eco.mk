@@ -10,7 +10,7 @@ ECO_VIEW_DIR := $(ECO_FLOW)/views
 ECO_VIEW_LIBS := $(foreach mode,func shift,$(foreach corner,ss ff,$(ECO_VIEW_DIR)/trq_$(mode)_$(corner).lib))
 ECO_LEF := $(ECO_VIEW_DIR)/trq.lef
 
-.PHONY: eco-src eco-synth eco-layout eco-gds eco-views eco-function eco-equiv eco-signoff eco-handoff eco-update-views eco-checks eco-model-check eco-change-case
+.PHONY: eco-src eco-synth eco-layout eco-gds eco-views eco-function eco-equiv eco-signoff eco-handoff eco-update-views eco-checks eco-model-check eco-change-case eco-stage-cases
 
 $(STAMPS)/eco_src: eco/rtl.patch eco/bench.patch $(RTL) $(wildcard tb/*.sv model/*.sv) FORCE
 	$(call stamp)
@@ -68,6 +68,32 @@ eco-change-case: $(ECO_FLOW)/11_final.odb
 	else \
 	  cat $(ECO_FLOW)/change_case.log; echo "tests/cases/eco/expected_without_flop.txt: the change check could not run"; exit 1; \
 	fi
+
+# stage cases: copies of the patched RTL whose requantizer chooses the offset a stage early (from the descriptor
+# before it is registered) or a stage late (through one more register). The rounding test flips the field
+# between TUs that follow each other without a stall, so it must fail on each copy.
+ECO_STAGE_DIR := $(ECO_DIR)/stage_cases
+ECO_STAGE_CASES := $(wildcard tests/cases/eco/offset_*.patch)
+eco-stage-cases: $(ECO_SRC)/patched $(SIM_MODELS) $(ECO_STAGE_CASES)
+	@failed=""; \
+	for case in $(ECO_STAGE_CASES); do \
+	  name=$$(basename $$case .patch); dir=$(ECO_STAGE_DIR)/$$name; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $$dir/; \
+	  (cd $$dir && patch -s -p1 < $(CURDIR)/$$case) || { failed="$$failed $$name"; continue; }; \
+	  { for f in $(abspath $(SIM_MODELS)); do echo $$f; done; \
+	    for f in $(patsubst rtl/%,%,$(RTL)); do echo $(abspath $(ECO_STAGE_DIR))/$$name/rtl/$$f; done; \
+	    echo $(abspath $(ECO_STAGE_DIR))/$$name/model/trq_model_pkg.sv; \
+	    echo $(abspath $(ECO_STAGE_DIR))/$$name/tb/trq_stim_pkg.sv; \
+	    echo $(abspath $(ECO_STAGE_DIR))/$$name/tb/trq_tb.sv; } > $$dir/files.f; \
+	  $(NETLIST_SIM) $$dir trq_tb $(abspath $(ECO_STAGE_DIR))/$$name/files.f +test=config,rounding +seed=9 > $$dir/sim.log 2>&1; \
+	  if grep -q '^BENCH ERROR.*differs' $$dir/sim.log && ! grep -q '^BENCH PASS' $$dir/sim.log; then \
+	    echo "$$case: failed as it must: $$(grep -m1 '^BENCH ERROR' $$dir/sim.log)"; \
+	  else \
+	    tail -5 $$dir/sim.log; echo "$$case: the rounding test did not fail on a wrong offset stage"; failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	test -n "$(ECO_STAGE_CASES)" || { echo "no stage cases found"; exit 1; }; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 $(ECO_FLOW)/11_final.v $(ECO_FLOW)/11_final.spef $(ECO_FLOW)/11_equiv.v: $(ECO_FLOW)/11_final.odb ;
 

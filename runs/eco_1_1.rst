@@ -181,12 +181,32 @@ empty environment, rebuilt release 1.0 and the ECO in 4.3 minutes. Its final DEF
 the checksum of eco-5's, and its text views and frozen table equal the committed
 ones.
 
+Stage cases
+-----------
+
+The run record first said that the bench would not catch a requantizer that takes
+the field a stage early, since the field changes only between TUs. That was
+reasoning, not a run, and it was wrong. Two copies of the patched RTL were then run
+through the rounding test (``+test=config,rounding +seed=9``): one whose offset
+reads the descriptor's field before it is registered, a stage early, and one whose
+field passes one more register, a stage late. The early copy passed the workload,
+edges and resets runs but failed the rounding test, where the field flips between
+TUs that follow each other without a stall; the late copy failed all four::
+
+  tests/cases/eco/offset_early.patch: failed as it must: BENCH ERROR at 58955.500 ns, clk cycle 58956: output beat 32 of record 843 (TU plane 0 size 16 at (16,16) mode 4 qp 17) differs
+  tests/cases/eco/offset_late.patch: failed as it must: BENCH ERROR at 406.500 ns, clk cycle 407: output beat 1 of record 2 (TU plane 0 size 32 at (0,0) mode 1 qp 35) differs
+
+``make eco-stage-cases`` runs both copies and fails unless each fails, and is part of
+the continuous run. Given a copy that changes only a comment, it failed as it must::
+
+  tests/cases/eco/offset_noop.patch: the rounding test did not fail on a wrong offset stage
+  failed: offset_noop
+
 Not checked
 -----------
 
 Release 1.1 is not signed off: signoff-11 is OPEN on the equivalence item, and no
 ``make signoff`` with the release bars has run on a clean clone of the release 1.1
-files. The bench does not catch a requantizer that takes the field one cycle early,
-since the field only changes between TUs. The 36 dead flops that synthesis of the
+files. The 36 dead flops that synthesis of the
 patched copy keeps (x bits 8 to 11 of the descriptor copies) are not carried. DRC ran
 on the command's sample of 103 windows, as for release 1.0.

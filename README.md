@@ -149,7 +149,9 @@ rebuilt ones.
 database, `make eco-views` its views, `make eco-equiv` its equivalence proofs,
 `make eco-checks` the project's checks on its layout and `make eco-signoff` its
 sign-off and those checks. `make eco-function` runs the patched testbench on the
-patched RTL, and is part of the continuous run.
+patched RTL, and `make eco-stage-cases` runs its rounding test on two copies whose
+requantizer takes the offset a stage early or late (`tests/cases/eco/`), each of
+which must fail. Both are part of the continuous run.
 
 `make signoff` rebuilds everything through the views and then runs the whole sign-off
 command and the project's own checks, each with its spoiled cases: the product-rules
