@@ -10,7 +10,7 @@ ECO_VIEW_DIR := $(ECO_FLOW)/views
 ECO_VIEW_LIBS := $(foreach mode,func shift,$(foreach corner,ss ff,$(ECO_VIEW_DIR)/trq_$(mode)_$(corner).lib))
 ECO_LEF := $(ECO_VIEW_DIR)/trq.lef
 
-.PHONY: eco-src eco-synth eco-layout eco-gds eco-views eco-function eco-equiv eco-signoff eco-handoff eco-update-views eco-checks eco-model-check eco-change-case eco-stage-cases
+.PHONY: eco-src eco-synth eco-layout eco-gds eco-views eco-function eco-equiv eco-signoff eco-handoff eco-update-views eco-checks eco-model-check eco-change-case eco-stage-cases eco-picture
 
 $(STAMPS)/eco_src: eco/rtl.patch eco/bench.patch $(RTL) $(wildcard tb/*.sv model/*.sv) FORCE
 	$(call stamp)
@@ -68,6 +68,12 @@ eco-change-case: $(ECO_FLOW)/11_final.odb
 	else \
 	  cat $(ECO_FLOW)/change_case.log; echo "tests/cases/eco/expected_without_flop.txt: the change check could not run"; exit 1; \
 	fi
+
+# picture of the ECO layout with the cells that the ECO added highlighted
+eco-picture: runs/eco_1_1.png
+runs/eco_1_1.png: $(ECO_FLOW)/11_final.odb $(FLOW_DIR)/11_final.odb scripts/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) PICTURE_DEF=$(abspath $(ECO_FLOW)/11_final.def) \
+	  PICTURE_START_DEF=$(abspath $(FLOW_DIR)/11_final.def) openroad -no_init -exit scripts/eco_picture.tcl
 
 # stage cases: copies of the patched RTL whose requantizer chooses the offset a stage early (from the descriptor
 # before it is registered) or a stage late (through one more register). The rounding test flips the field

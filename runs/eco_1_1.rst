@@ -93,6 +93,17 @@ Sign-off
   PASS  goals        10 of 10 items passed, 0 s
   SIGNOFF OPEN trq_eco (not signed off): 29 passed; open: equiv; not applicable: antenna, levels, faults, record
 
+.. image:: eco_1_1.png
+   :alt: ECO layout with the added cells highlighted
+   :width: 560
+
+The picture (``make eco-picture``) shows the ECO layout of eco-5, the layout of
+signoff-11, with the 170 cells that the ECO added highlighted over the placed cells
+and macros. They lie within x = 132 to 184 µm and y = 8 to 121 µm, right of the
+die's centre and mostly below it: the 11 new flops of the control, unpacker,
+predictor and forward transform at x = 157 to 175 µm and y = 43 to 73 µm, the
+requantizer's at (179, 34) µm, and the 159 gates and buffers around them.
+
 Sign-off counted 170 cells added, 62 removed (the swept gates, each listed in the
 frozen table), none resized or moved, and 401 nets rerouted, against 303 in the
 ECO's own report, which counts only the nets that it rerouted by name.
