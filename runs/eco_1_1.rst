@@ -216,8 +216,8 @@ the continuous run. Given a copy that changes only a comment, it failed as it mu
 Not checked
 -----------
 
-Release 1.1 is not signed off: signoff-11 is OPEN on the equivalence item, and no
-``make signoff`` with the release bars has run on a clean clone of the release 1.1
-files. The 36 dead flops that synthesis of the
-patched copy keeps (x bits 8 to 11 of the descriptor copies) are not carried. DRC ran
+Release 1.1 is not signed off: signoff-11 is OPEN on the equivalence item, and
+signoff-12, ``make signoff`` with the release bars on a clean clone of commit
+9a90931, FAILS on it alone (run record of release 1.1). The 36 dead flops that
+synthesis of the patched copy keeps (x bits 8 to 11 of the descriptor copies) are not carried. DRC ran
 on the command's sample of 103 windows, as for release 1.0.

@@ -428,6 +428,27 @@ macros included. Runs that decided something have a record of their own.
      - 0
      - 27,638
      - `release 1.1 ECO <eco_1_1.rst>`_
+   * - equiv-eco-2
+     - equivalence check of the ECO alone (``--only equiv``) on a layout rebuilt from
+       commit 29f03a4's files, the same 80 registers undecided
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 27,638
+     - `release 1.1 ECO <eco_1_1.rst>`_
+   * - signoff-12
+     - ``make signoff`` with the release bars on a clean clone of commit 9a90931:
+       release 1.0 SIGNOFF PASS, the ECO SIGNOFF FAIL on equivalence alone, every
+       project check passes on both layouts (release 1.1)
+     - +38.2 (func, SS)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 27,638
+     - `release 1.1 <release_1_1.rst>`_
 
 The continuous run (``.ci/run``) on a clean clone of commit e9609a2, with an empty
 environment, passed all nine pieces (the patched testbench now among them) in 10.1

@@ -49,17 +49,42 @@ the changed logic into the rebuilt release 1.0 database (`doc/eco_1_1.rst`).
 the ECO and its own sign-off configuration, `signoff/trq_eco.toml`, with the locked
 limits, a frozen table and the ECO's goals.
 
-Release 1.1 is not signed off. Run signoff-11 (`signoff run signoff/trq_eco.toml
---record` in the working checkout, on the ECO files of commit 4ae81ee) ends in SIGNOFF
-OPEN: every check passes but equivalence, where 80 registers of the forward
-transform's product sums stay undecided against the resynthesized netlist. That item
-stands in `signoff/pending` under a `tool:` row, and `make eco-equiv` stands in for
-it and proves the ECO netlist equal to the resynthesized netlist and to the patched
-RTL. The ECO added 170 cells and removed 62, moved none, and kept setup (+38.2 ps)
-and hold (+6.1 ps) at their release 1.0 values; the project's checks pass on its
-layout (`runs/eco_1_1.rst`). No `make signoff` with the release bars has yet run on
-a clean clone of the release 1.1 files. `make eco-handoff` gathers its views in
-`build/handoff_1_1/`, and the text views are committed under `views_1_1/`.
+Release 1.1 is commit 9a90931. It is handed off, but it is not signed off. Run
+signoff-12, `make signoff` with the release bars (`SIGNOFF_FLAGS=--release`) on a
+clean clone of that commit with an empty environment, took 170 minutes
+(`runs/release_1_1.rst`). It rebuilt release 1.0, whose sign-off ended in SIGNOFF PASS
+with every project check passing and the figures of signoff-9, and then the ECO, to
+the same final DEF as in the working checkout. The ECO's own sign-off ended in
+SIGNOFF FAIL on one item alone: sign-off's equivalence check leaves 80 registers of
+the forward transform's lane 0 product sums undecided against the resynthesized
+netlist. Under the release bars the `tool:` row of `signoff/pending` cannot hold it
+open. `make eco-equiv` stands in (the equivalence checker proves the routed ECO
+netlist equal to the resynthesized netlist and that netlist equal to the patched
+RTL, both EQUIVALENT in signoff-12), and the other 29 checks and every project check
+on the ECO layout passed. `signoff lock` passes in the working checkout on commit
+9a90931. `make eco-handoff` gathers the views in `build/handoff_1_1/`, with a manifest
+that names the commit and the run, and the text views are committed under
+`views_1_1/`.
+
+Release 1.0 stays buildable at commit 5a6e71b, and `make signoff` on any later commit
+still rebuilds it with its figures and views.
+
+| Release 1.1 target | Bar | Measured in signoff-12 |
+|---|---|---|
+| Cells added by the ECO | at most 189 (derived before the run) | 170 added, 62 removed, 0 resized, 0 moved |
+| Start cells moved, pins, outline | none moved, all kept | frozen check passes (6 of 6) |
+| Mixed-content rate | at least 0.8 | 0.956 |
+| 4x4-only rate | at least 0.3 | 0.637 |
+| 4x4 luma chain | at most 48 cycles | 45 |
+| Transform rate | at least 1.9 | 1.906 |
+| Setup, func at SS | no negative slack | +38.2 ps, the end of release 1.0 |
+| Hold at FF | no negative slack | +6.1 ps, the end of release 1.0 |
+| Static IR drop | at most 3% per rail | VDD 1.19%, VSS 1.15% |
+| Product rules, SLVT share, utilization | 0 each, at most 32%, measured | 0, 0, 0; 19.28%; 59.74% |
+| Coverage | 90% of lines and branches | 99.7%, 99.2% |
+| Mutants | caught | 30 of 30 and 19 of 20 |
+| Equivalence with the resynthesized patched netlist | proved | open: 80 registers undecided by sign-off (`tool:` row); proved by `make eco-equiv` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL under the release bars, on equivalence alone |
 
 ## Targets and results
 
@@ -98,7 +123,8 @@ testbench (every run passes), the constraints of both modes, synthesis, the whol
 flow to GDS with scan chains ordered by clock leaf, clock trees with the trunk on M5
 and M6, detailed routing with no marker, the routed timing repair, fill, and the
 hand-off views with their checks. `make signoff` rebuilds all of it from a clean
-checkout as one command. No item is pending.
+checkout as one command. No item of release 1.0 is pending. Release 1.1 has one
+`tool:` row in `signoff/pending`, its equivalence item (section Release 1.1).
 
 Open points and weaknesses:
 
