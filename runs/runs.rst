@@ -450,9 +450,9 @@ macros included. Runs that decided something have a record of their own.
      - 27,638
      - `release 1.1 <release_1_1.rst>`_
 
-The continuous run (``.ci/run``) on a clean clone of commit e9609a2, with an empty
-environment, passed all nine pieces (the patched testbench now among them) in 10.1
-minutes. ``make eco-layout eco-gds eco-views`` on that clone rebuilt release 1.0 and
+The continuous run (``.ci/run``) on a clean clone of commit 36e76e8, with an empty
+environment, passed all ten pieces (the patched testbench and the ECO's stage cases
+among them) in 10.5 minutes. On commit e9609a2 it had passed nine in 10.1 minutes. ``make eco-layout eco-gds eco-views`` on that clone rebuilt release 1.0 and
 the ECO in 4.3 minutes to the same final DEF as eco-5, with views and frozen table
 equal to the committed ones.
 
