@@ -51,7 +51,7 @@ netlist equal to the patched RTL. The item stays open under a ``tool:`` row of
 ``signoff/pending``, so signoff-11 ends in SIGNOFF OPEN.
 
 Equiv-eco-2 ran the equivalence check alone (``--only equiv``, 702 s) on a layout
-rebuilt from the committed files in a new session, with the same sign-off version:
+rebuilt from the committed files, with the same sign-off version:
 the same 80 registers stay undecided. Synthesis of the patched copy was then run on
 variants of the change, with the reference's operator choices, to find what moves
 these sums: the patch with the RTL's line numbers kept (292 of the 353 operator
