@@ -25,6 +25,7 @@ export NET_LAYERS_HOOK
 all: detail
 
 include tests/scan/targets.mk
+include tests/rounding/targets.mk
 include scripts/targets.mk
 
 # content stamps
@@ -247,7 +248,7 @@ runs/layout.png: $(FLOW_DIR)/11_final.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) PICTURE_DEF=$(abspath $(FLOW_DIR)/11_final.def) PICTURE_WIRES=1 openroad -no_init -exit scripts/picture.tcl
 
 # flow pieces of the continuous run
-FLOW_PIECES := synth detail equiv early check check-cases dft eco-function eco-stage-cases
+FLOW_PIECES := synth detail equiv early check check-cases dft rounding-cases
 
 # Every piece runs even when an earlier one fails, and the run fails if any did. The sign-off
 # piece needs only the sources, so it runs beside the flow and its log is printed at the end.
@@ -279,8 +280,7 @@ ci:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# the whole sign-off: every stage through GDS, the sign-off command, then the project's own checks on the final layout,
-# and then the same for the ECO of release 1.1 on that layout
+# the whole sign-off: every stage through GDS, the sign-off command, then the project's own checks on the final layout
 signoff: $(FLOW_DIR)/11_final.gds $(VIEW_LIBS) $(ABSTRACT_LEF)
 	@failed=""; \
 	$(SIGNOFF) run signoff/trq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
@@ -288,7 +288,6 @@ signoff: $(FLOW_DIR)/11_final.gds $(VIEW_LIBS) $(ABSTRACT_LEF)
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	$(MAKE) --no-print-directory dft DFT_NETLIST=$(FLOW_DIR)/11_final.v DFT_DIR=$(BUILD)/dft_final || failed="$$failed dft"; \
-	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # what the chip top receives, with a manifest of checksums, the commit and the run
@@ -302,6 +301,5 @@ update-views: $(VIEW_LIBS) $(ABSTRACT_LEF)
 	cp $(VIEW_LIBS) $(ABSTRACT_LEF) $(VIEW_DIR)/trq_func.sdc $(VIEW_DIR)/trq_shift.sdc views/
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equiv $(ECO_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equiv $(ROUNDING_DIR)
 
-include eco/eco.mk

@@ -56,7 +56,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 25,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -69,7 +69,7 @@
       "+test=out_stall +seed=6",
       "+test=resets +seed=7",
       "+test=slices +seed=8",
-      "+test=config +seed=9",
+      "+test=config,rounding +seed=9",
       "+test=malformed +seed=10 +test_mode=1"
     ]
   },

@@ -233,7 +233,7 @@ has run, and with its result after that. The directed runs are testbench runs se
      - ``u_requant.low_rounding`` loads beside ``qbits[0]`` and the offset is chosen
        from it in the stage that reads ``qbits[0]``, stated in the specification.
      - ``test=rounding`` (field flipped between TUs of one CTU with no stall), which
-       fails on copies with the choice a stage early or late (``make eco-stage-cases``)
+       fails on copies with the choice a stage early or late (``make rounding-cases``)
    * - E5
      - Scan: the plan named no scan enable connection, no chain lengths and no chain
        inversion. A new flop with its scan enable tied low would load its data while
@@ -284,7 +284,7 @@ has run, and with its result after that. The directed runs are testbench runs se
        (at most 18 inputs) proves it, since the first ECO run reused a net that
        differed under a record type match, which equivalence found.
      - ECO change report (30 matches refused), equivalence in signoff-11 (no
-       register differs) and ``make eco-equiv`` (pass)
+       register differs) and the ECO's own equivalence run at commit 9a90931 (pass)
    * - E10
      - The width and encoding of the offset were not stated. An 8-bit offset shifted
        in its own width would lose the term above qbits 16 even with the field at 0.

@@ -704,12 +704,12 @@ and port budgets are those of release 1.0, and no start cell moved.
 
 The change is an ECO on the final layout of release 1.0 (run signoff-11). It added
 11 scan flops, 145 gates and 14 hold buffers, removed 62 gates and rerouted 401 nets.
-``make eco-handoff`` gathers the views of the ECO layout in ``build/handoff_1_1/``
-under the names of the section Views, with a manifest that names release 1.1, and the
-text views are committed under ``views_1_1/``. The abstract and the SDC views are
+At commit 9a90931, ``make eco-handoff`` gathers the views of the ECO layout under the
+names of the section Views, with a manifest that names release 1.1, and the text
+views are committed there under ``views_1_1/``. The abstract and the SDC views are
 the same as those of release 1.0.
 
-.. list-table:: Release 1.1 figures (run signoff-11 and ``make eco-checks``)
+.. list-table:: Release 1.1 figures (run signoff-11 and the ECO's own checks)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -750,8 +750,9 @@ workload now draws the field at random, not because of the layout.
 
 Release 1.1 is not signed off. Sign-off's equivalence check leaves 80 registers of
 the forward transform's product sums undecided against the resynthesized netlist, so
-signoff-11 ends in SIGNOFF OPEN. ``make eco-equiv`` proves the ECO netlist equal to
-the resynthesized netlist and to the patched RTL, and every other check passed.
+signoff-11 ends in SIGNOFF OPEN. The ECO's own equivalence run proves the ECO netlist
+equal to the resynthesized netlist and to the patched RTL, and every other check
+passed.
 
 Not checked
 ===========

@@ -6,6 +6,12 @@ package trq_model_pkg;
     logic [127:0] data;
   } trq_beat_t;
 
+  typedef struct {
+    logic [127:0] header;
+    bit low_rounding;
+    bit offset_visible;
+  } rounding_note_t;
+
   // a block is held in raster order (row * N + column), up to 32x32
   typedef int block_t [0:1023];
 
@@ -165,21 +171,22 @@ package trq_model_pkg;
       return sat16((scaled + (longint'(1) << (shift - 1))) >>> shift);
     endfunction
 
-    static function int quantize(int coef, int qp, int log2_size);
+    // offset in 512ths, 171 or, from release 1.1, 85 when low_rounding is set
+    static function int quantize(int coef, int qp, int log2_size, int offset = 171);
       int qbits = 21 + qp / 6 - log2_size;
       longint magnitude = (coef < 0) ? -longint'(coef) : longint'(coef);
-      longint level = (magnitude * QUANT_SCALE[qp % 6] + (longint'(171) << (qbits - 9))) >>> qbits;
+      longint level = (magnitude * QUANT_SCALE[qp % 6] + (longint'(offset) << (qbits - 9))) >>> qbits;
       return sat16((coef < 0) ? -level : level);
     endfunction
 
     static function void requantize(int level, int coef, int qp_in, int qp_out, int log2_size, bit pass,
-                                    output int new_level, output int residual);
+                                    output int new_level, output int residual, input int offset = 171);
       int combined = sat16(longint'(dequantize(level, qp_in, log2_size)) + longint'(coef));
       if (pass) begin
         new_level = level;
         residual = coef;
       end else begin
-        new_level = quantize(combined, qp_out, log2_size);
+        new_level = quantize(combined, qp_out, log2_size, offset);
         residual = sat16(longint'(combined) - longint'(dequantize(new_level, qp_out, log2_size)));
       end
     endfunction
@@ -356,6 +363,7 @@ package trq_model_pkg;
 
     bit config_valid;
     int qp_delta [0:2];
+    bit low_rounding;
 
     bit picture_valid;
     int picture_width;
@@ -365,8 +373,13 @@ package trq_model_pkg;
     logic [127:0] tu_header;
     int tu_log2_size;
     int tu_qp_out;
+    bit tu_low_rounding;
     int tu_beats;
     int tu_levels [0:1023];
+
+    // Each requantized TU with an output record is noted with its rounding choice, and with whether the
+    // other offset would have given other levels, so that a test can tell that the choice was observable.
+    rounding_note_t rounding_notes[$];
 
     trq_math math;
 
@@ -377,6 +390,7 @@ package trq_model_pkg;
       config_valid = 0;
       picture_valid = 0;
       qp_delta = '{0, 0, 0};
+      low_rounding = 0;
       picture_width = 0;
       picture_height = 0;
     endfunction
@@ -454,6 +468,7 @@ package trq_model_pkg;
             qp_delta[0] = int'($signed(data[10:4]));
             qp_delta[1] = int'($signed(data[17:11]));
             qp_delta[2] = int'($signed(data[24:18]));
+            low_rounding = data[25];
           end
         end
         4'd2: begin
@@ -512,6 +527,7 @@ package trq_model_pkg;
       tu_header = data;
       tu_log2_size = int'(data[8:6]);
       tu_qp_out = trq_math::clip(0, 51, int'(data[44:39]) + qp_delta[plane]);
+      tu_low_rounding = low_rounding;
       tu_beats = 0;
       foreach (tu_levels[i]) begin
         tu_levels[i] = 0;
@@ -545,6 +561,12 @@ package trq_model_pkg;
       int level;
       int new_level;
       int difference;
+      int offset = tu_low_rounding ? 85 : 171;
+      int other_offset = tu_low_rounding ? 171 : 85;
+      int other_level;
+      int other_difference;
+      bit offset_visible = 0;
+      rounding_note_t note;
       int base = plane_base(plane);
       int width = plane_width(plane);
       trq_beat_t beat;
@@ -586,7 +608,10 @@ package trq_model_pkg;
         for (int v = 0; v < size; v++) begin
           level = bad ? 0 : tu_levels[u * size + v];
           trq_math::requantize(level, math.block[v * size + u], qp_in, tu_qp_out, log2_size, pass, new_level,
-                               difference);
+                               difference, offset);
+          trq_math::requantize(level, math.block[v * size + u], qp_in, tu_qp_out, log2_size, pass, other_level,
+                               other_difference, other_offset);
+          if (other_level != new_level) offset_visible = 1;
           levels_out[u * size + v] = new_level;
           residual[v * size + u] = difference;
         end
@@ -603,6 +628,13 @@ package trq_model_pkg;
 
       if (bad) begin
         return;
+      end
+
+      if (!pass) begin
+        note.header = header;
+        note.low_rounding = tu_low_rounding;
+        note.offset_visible = offset_visible;
+        rounding_notes.push_back(note);
       end
 
       // output record
@@ -643,6 +675,7 @@ package trq_model_pkg;
       config_valid = 0;
       picture_valid = 0;
       qp_delta = '{0, 0, 0};
+      low_rounding = 0;
       expected.delete();
     endfunction
 

@@ -59,6 +59,7 @@ module trq_ctrl
 
   // fields that control and the later units read
   typedef struct packed {
+    logic low_rounding;
     logic [1:0] plane;
     logic [2:0] log2_size;
     logic [11:2] x;
@@ -88,13 +89,13 @@ module trq_ctrl
   logic issue;
 
   always_comb begin
-    arrived = {disp_desc.plane, disp_desc.log2_size, disp_desc.x[11:2], disp_desc.y[11:2], disp_desc.mode,
-               disp_desc.qp_out, disp_desc.pass, disp_desc.strong_smooth, disp_desc.avail_left,
+    arrived = {disp_desc.low_rounding, disp_desc.plane, disp_desc.log2_size, disp_desc.x[11:2], disp_desc.y[11:2],
+               disp_desc.mode, disp_desc.qp_out, disp_desc.pass, disp_desc.strong_smooth, disp_desc.avail_left,
                disp_desc.avail_above, disp_desc.avail_corner, disp_desc.new_picture};
     head_valid = held_valid || disp_valid;
     head = '0;
-    {head.plane, head.log2_size, head.x[11:2], head.y[11:2], head.mode, head.qp_out, head.pass, head.strong_smooth,
-     head.avail_left, head.avail_above, head.avail_corner, head.new_picture} = held_valid ? held : arrived;
+    {head.low_rounding, head.plane, head.log2_size, head.x[11:2], head.y[11:2], head.mode, head.qp_out, head.pass,
+     head.strong_smooth, head.avail_left, head.avail_above, head.avail_corner, head.new_picture} = held_valid ? held : arrived;
     head_switched = held_valid && held_switched;
     head_luma = (head.plane == PLANE_Y);
     head_cx = head_luma ? head.x[11:6] : head.x[10:5];

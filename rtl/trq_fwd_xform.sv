@@ -40,8 +40,9 @@ module trq_fwd_xform #(
   localparam int DESC_DEPTH = 4;
 
   // Only the fields read further on are carried: the requantizer reads the size,
-  // qp_out and pass, and reconstruction the plane, x from bit 2 and y bits 2 to 5.
+  // qp_out, pass and the rounding choice, and reconstruction the plane, x from bit 2 and y bits 2 to 5.
   typedef struct packed {
+    logic low_rounding;
     logic [1:0] plane;
     logic [2:0] log2_size;
     logic [11:2] x;
@@ -1035,6 +1036,7 @@ module trq_fwd_xform #(
     coef_desc.y[5:2] = out_desc.y;
     coef_desc.qp_out = out_desc.qp_out;
     coef_desc.pass = out_desc.pass;
+    coef_desc.low_rounding = out_desc.low_rounding;
   end
 
   assign coef_data = ~coef_data_inverted;
@@ -1099,7 +1101,7 @@ module trq_fwd_xform #(
   // descriptor queue, inverted like the beat queue
   always_ff @(posedge clk) begin
     if (desc_push) begin
-      desc_queue[desc_tail] <= ~{pred_desc.plane, pred_desc.log2_size, pred_desc.x[11:2], pred_desc.y[5:2],
+      desc_queue[desc_tail] <= ~{pred_desc.low_rounding, pred_desc.plane, pred_desc.log2_size, pred_desc.x[11:2], pred_desc.y[5:2],
                                  pred_desc.qp_out, pred_desc.pass};
     end
   end

@@ -14,6 +14,7 @@ package trq_pkg;
   localparam logic [1:0] PLANE_CR = 2'd2;
 
   typedef struct packed {
+    logic low_rounding;
     logic [1:0] plane;
     logic [2:0] log2_size;
     logic [11:0] x;

@@ -147,6 +147,7 @@ module trq_pred
   logic [5:2] desc_y_q;
   logic [5:0] desc_qp_q;
   logic desc_pass_q;
+  logic desc_low_rounding_q;
   logic [2:0] log2_q;
   logic [5:0] size_q;
   logic [1:0] plane_q;
@@ -997,6 +998,7 @@ module trq_pred
   logic [5:2] out_y_q;
   logic [5:0] out_qp_q;
   logic out_pass_q;
+  logic out_low_rounding_q;
 
   assign pred_data = {pred_lane[3], pred_lane[2], pred_lane[1], pred_lane[0]};
 
@@ -1009,6 +1011,7 @@ module trq_pred
     pred_desc.y[5:2] = out_y_q;
     pred_desc.qp_out = out_qp_q;
     pred_desc.pass = out_pass_q;
+    pred_desc.low_rounding = out_low_rounding_q;
   end
 
   always_ff @(posedge clk) begin
@@ -1030,6 +1033,7 @@ module trq_pred
         out_y_q <= desc_y_q;
         out_qp_q <= desc_qp_q;
         out_pass_q <= desc_pass_q;
+        out_low_rounding_q <= desc_low_rounding_q;
       end
       for (int j = 0; j < LANES; j++) begin
         logic signed [17:0] value;
@@ -1314,6 +1318,7 @@ module trq_pred
       desc_y_q <= iss_desc.y[5:2];
       desc_qp_q <= iss_desc.qp_out;
       desc_pass_q <= iss_desc.pass;
+      desc_low_rounding_q <= iss_desc.low_rounding;
       log2_q <= iss_log2;
       size_q <= 6'd1 << iss_log2;
       plane_q <= iss_desc.plane;

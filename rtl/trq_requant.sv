@@ -378,6 +378,7 @@ module trq_requant
   logic [6:0] scale_d [4];
   logic [3:0] shift_d [5];
   logic [3:0] qbits [3];
+  logic low_rounding;
   // qbits are held less 16
   // Each delay line alternates polarity from stage to stage, so the inverted flop output feeds the next
   // stage directly. Odd coef stages, kept_level stages 0 and 2, scale_d stages 1 and 3, even shift_d
@@ -414,6 +415,7 @@ module trq_requant
     scale_d[0] <= coef_desc.pass ? 7'd0 : level_scale(out_qp_rem);
     shift_d[0] <= ~4'(4'd6 + {1'b0, coef_desc.log2_size} - out_qp_div[3:0]);
     qbits[0] <= ~4'(4'd5 + out_qp_div[3:0] - {1'b0, coef_desc.log2_size});
+    low_rounding <= coef_desc.low_rounding;
     for (int stage = 1; stage < 4; stage++) begin
       scale_d[stage] <= ~scale_d[stage-1];
     end
@@ -429,7 +431,8 @@ module trq_requant
   logic [20:0] part [2][3];
   logic [25:0] offset_sign [2];
 
-  assign offset = 26'(15'(8'd171) << 7) << ~qbits[0];
+  // rounding offset of one third (171) or one sixth (85), in 512ths
+  assign offset = 26'(15'(low_rounding ? 8'd85 : 8'd171) << 7) << ~qbits[0];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin

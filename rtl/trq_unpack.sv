@@ -144,6 +144,7 @@ module trq_unpack
   logic [6:0] delta_y;
   logic [6:0] delta_cb;
   logic [6:0] delta_cr;
+  logic low_rounding;
   logic [11:0] pic_width;
   logic [11:0] pic_height;
 
@@ -356,6 +357,7 @@ module trq_unpack
       delta_y <= '0;
       delta_cb <= '0;
       delta_cr <= '0;
+      low_rounding <= 1'b0;
       pic_width <= '0;
       pic_height <= '0;
     end else begin
@@ -364,6 +366,7 @@ module trq_unpack
         delta_y <= beat[10:4];
         delta_cb <= beat[17:11];
         delta_cr <= beat[24:18];
+        low_rounding <= beat[25];
       end
       if (picture_take) begin
         have_picture <= 1'b1;
@@ -411,6 +414,7 @@ module trq_unpack
   logic [15:0] desc_avail_above;
   logic desc_avail_corner;
   logic desc_new_picture;
+  logic desc_low_rounding;
 
   logic header_clk;
 
@@ -434,6 +438,7 @@ module trq_unpack
     desc_avail_above <= avail_above;
     desc_avail_corner <= avail_corner;
     desc_new_picture <= new_picture;
+    desc_low_rounding <= low_rounding;
   end
 
   always_comb begin
@@ -450,6 +455,7 @@ module trq_unpack
     disp_desc.avail_above = desc_avail_above;
     disp_desc.avail_corner = desc_avail_corner;
     disp_desc.new_picture = desc_new_picture;
+    disp_desc.low_rounding = desc_low_rounding;
   end
 
   // order queue

@@ -82,6 +82,9 @@ package trq_stim_pkg;
     bit chroma = 1;
     int force_mode = -1;
 
+    // low_rounding of the configuration records, drawn for each record when negative
+    int low_rounding = 0;
+
     // record faults mixed into emitted content
     int config_pct = 0;
     int discard_pct = 0;
@@ -142,6 +145,7 @@ package trq_stim_pkg;
       data[10:4] = 7'(delta_y);
       data[17:11] = 7'(delta_cb);
       data[24:18] = 7'(delta_cr);
+      data[25] = low_rounding < 0 ? 1'(pick(2)) : 1'(low_rounding);
       push(data, 1'b1, 1'b1);
     endfunction
 

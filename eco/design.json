@@ -1,98 +1,0 @@
-{
-  "top": "trq",
-  "files": [
-    "build/eco/src/rtl/trq_pkg.sv",
-    "build/eco/src/rtl/trq.sv",
-    "build/eco/src/rtl/trq_clock_gate.sv",
-    "build/eco/src/rtl/trq_ctrl.sv",
-    "build/eco/src/rtl/trq_fwd_xform.sv",
-    "build/eco/src/rtl/trq_in_fifo.sv",
-    "build/eco/src/rtl/trq_inv_xform.sv",
-    "build/eco/src/rtl/trq_nbr.sv",
-    "build/eco/src/rtl/trq_pack.sv",
-    "build/eco/src/rtl/trq_pred.sv",
-    "build/eco/src/rtl/trq_recon.sv",
-    "build/eco/src/rtl/trq_requant.sv",
-    "build/eco/src/rtl/trq_reset_sync.sv",
-    "build/eco/src/rtl/trq_sram_256x128.sv",
-    "build/eco/src/rtl/trq_sram_256x64.sv",
-    "build/eco/src/rtl/trq_sync.sv",
-    "build/eco/src/rtl/trq_unpack.sv",
-    "build/eco/src/rtl/trq_xform_coef.sv",
-    "build/eco/src/rtl/trq_xform_engine.sv",
-    "build/eco/src/rtl/trq_xform_tpose.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "in_clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "in_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "trq_tb",
-    "files": [
-      "build/eco/src/model/trq_model_pkg.sv",
-      "build/eco/src/tb/trq_stim_pkg.sv",
-      "build/eco/src/tb/trq_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 30,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=small",
-      "+test=chain",
-      "+test=r1_layout +seed=2",
-      "+test=ctu_rows +seed=3",
-      "+test=edges +seed=5",
-      "+test=xform_rate",
-      "+test=out_stall +seed=6",
-      "+test=resets +seed=7",
-      "+test=slices +seed=8",
-      "+test=config,rounding +seed=9",
-      "+test=malformed +seed=10 +test_mode=1"
-    ]
-  },
-  "macros": [
-    "fakeram_256x128",
-    "fakeram_256x64"
-  ],
-  "platform": "asap7",
-  "spec": "doc/spec.rst",
-  "model": "build/eco/src/model/trq_model_pkg.sv",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/trq_func.sdc",
-      "constraints/trq_shift.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_mixed_rate",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

@@ -42,12 +42,9 @@ Liberty and SDC views are also committed under `views/`.
 
 Release 1.1 adds the configuration field `low_rounding` (bit [25] of the
 configuration record), which selects the requantizer's rounding offset, 171 or 85.
-It is made as an ECO on the final database of release 1.0: the RTL and testbench
-changes are patches in `eco/` that make applies to a copy, and `eco/eco.tcl` carries
-the changed logic into the rebuilt release 1.0 database (`doc/eco_1_1.rst`).
-`make signoff` still rebuilds release 1.0 with its figures and views, and then runs
-the ECO and its own sign-off configuration, `signoff/trq_eco.toml`, with the locked
-limits, a frozen table and the ECO's goals.
+It was made as an ECO on the final database of release 1.0, with the RTL and
+testbench changes as patches that make applied to a copy and the ECO's own sign-off
+configuration (`doc/eco_1_1.rst` at that commit).
 
 Release 1.1 is commit 9a90931. It is handed off, but it is not signed off. Run
 signoff-12, `make signoff` with the release bars (`SIGNOFF_FLAGS=--release`) on a
@@ -57,17 +54,21 @@ with every project check passing and the figures of signoff-9, and then the ECO,
 the same final DEF as in the working checkout. The ECO's own sign-off ended in
 SIGNOFF FAIL on one item alone: sign-off's equivalence check leaves 80 registers of
 the forward transform's lane 0 product sums undecided against the resynthesized
-netlist. Under the release bars the `tool:` row of `signoff/pending` cannot hold it
-open. `make eco-equiv` stands in (the equivalence checker proves the routed ECO
-netlist equal to the resynthesized netlist and that netlist equal to the patched
-RTL, both EQUIVALENT in signoff-12), and the other 29 checks and every project check
-on the ECO layout passed. `signoff lock` passes in the working checkout on commit
-9a90931. `make eco-handoff` gathers the views in `build/handoff_1_1/`, with a manifest
-that names the commit and the run, and the text views are committed under
-`views_1_1/`.
+netlist. Under the release bars the `tool:` row in that commit's `signoff/pending`
+cannot hold it open. `make eco-equiv` stood in (the equivalence checker proved the
+routed ECO netlist equal to the resynthesized netlist and that netlist equal to the
+patched RTL, both EQUIVALENT in signoff-12), and the other 29 checks and every
+project check on the ECO layout passed. `signoff lock` passed in the working
+checkout on commit 9a90931, and `make eco-handoff` there gathers the views with a
+manifest that names the commit and the run.
 
-Release 1.0 stays buildable at commit 5a6e71b, and `make signoff` on any later commit
-still rebuilds it with its figures and views.
+Both releases are rebuilt from their own commits: `git checkout 5a6e71b` or
+`git checkout 9a90931`, then `make signoff SIGNOFF_FLAGS=--release`. From commit
+9a90931 that command rebuilds release 1.0 first and then the ECO of release 1.1.
+
+Later commits hold the function of release 1.1 in the RTL itself: `rtl/`, the
+testbench and the reference model are those that the ECO's patches gave, and the
+ECO build is no longer part of the Makefile.
 
 | Release 1.1 target | Bar | Measured in signoff-12 |
 |---|---|---|
@@ -83,7 +84,7 @@ still rebuilds it with its figures and views.
 | Product rules, SLVT share, utilization | 0 each, at most 32%, measured | 0, 0, 0; 19.28%; 59.74% |
 | Coverage | 90% of lines and branches | 99.7%, 99.2% |
 | Mutants | caught | 30 of 30 and 19 of 20 |
-| Equivalence with the resynthesized patched netlist | proved | open: 80 registers undecided by sign-off (`tool:` row); proved by `make eco-equiv` |
+| Equivalence with the resynthesized patched netlist | proved | open: 80 registers undecided by sign-off (`tool:` row); proved by the ECO's own equivalence run |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL under the release bars, on equivalence alone |
 
 ## Targets and results
@@ -124,7 +125,7 @@ flow to GDS with scan chains ordered by clock leaf, clock trees with the trunk o
 and M6, detailed routing with no marker, the routed timing repair, fill, and the
 hand-off views with their checks. `make signoff` rebuilds all of it from a clean
 checkout as one command. No item of release 1.0 is pending. Release 1.1 has one
-`tool:` row in `signoff/pending`, its equivalence item (section Release 1.1).
+`tool:` row, its equivalence item (section Release 1.1).
 
 Open points and weaknesses:
 
@@ -171,13 +172,9 @@ and `shift` at SS and FF, the SDC of both modes, the final netlist, SPEF and GDS
 committed under `views/` (`make update-views`), and sign-off holds them equal to the
 rebuilt ones.
 
-`make eco-layout` builds the release 1.1 ECO in `build/eco/` from release 1.0's final
-database, `make eco-views` its views, `make eco-equiv` its equivalence proofs,
-`make eco-checks` the project's checks on its layout and `make eco-signoff` its
-sign-off and those checks. `make eco-function` runs the patched testbench on the
-patched RTL, and `make eco-stage-cases` runs its rounding test on two copies whose
-requantizer takes the offset a stage early or late (`tests/cases/eco/`), each of
-which must fail. Both are part of the continuous run.
+`make rounding-cases` runs the testbench's rounding test on two copies of the RTL
+whose requantizer takes the rounding offset a stage early or late
+(`tests/cases/rounding/`). Each must fail, and the run is part of the continuous run.
 
 `make signoff` rebuilds everything through the views and then runs the whole sign-off
 command and the project's own checks, each with its spoiled cases: the product-rules
