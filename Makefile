@@ -26,6 +26,7 @@ all: detail
 
 include tests/scan/targets.mk
 include tests/rounding/targets.mk
+include tests/power/targets.mk
 include scripts/targets.mk
 
 # content stamps
