@@ -11,7 +11,12 @@ the stream framing and the reference substitution. Findings C1 and C2 come from 
 reading of the signed-off design. Findings E1 to E11 come from a review of the
 release 1.1 ECO plan (the selectable rounding offset), given only the change
 request, the interface and the plan, in which the reviewer worked the reset,
-configuration, qbits and scan cases through the plan. Every fix below is part of the
+configuration, qbits and scan cases through the plan. Findings P1 to P3 come from a
+review of the release 2.0 power plan (clock gates on every SRAM macro and on ten
+register banks), given only the change request, the interface and the
+specification's memory, clock, reset and scan sections with the plan, in which the
+reviewer worked the enable timing, insertion delay, read data, resets, scan shift,
+the 4x4 chain, hold at FF and the SLVT cap through the plan. Every fix below is part of the
 Periclase-TRQ specification. A covering run or check is marked planned until it
 has run, and with its result after that. The directed runs are testbench runs selected with ``+test=NAME``.
 
@@ -299,3 +304,37 @@ has run, and with its result after that. The directed runs are testbench runs se
        model each say that release 1.1 adds the field, and the interface notes the
        change for decoders that leave values in ignored bits.
      - Periclase-TRQ interface, Configuration record
+   * - P1
+     - The plan took the gate's clock-to-output as 30 to 60 ps, but an ICGx1 that
+       drives a macro clock pin (25 fF) takes about 150 ps at SS with a 300 ps slew,
+       beyond the macro's characterized 227 ps. With the macro pin kept at its
+       insertion delay, the enable would have to settle about 135 ps earlier than
+       ``ce_in`` did, and a ``ce`` path with less slack than that would fail.
+     - high
+     - The tree builder drives each gated macro clock through a BUFx16f behind the
+       gate, which takes the 25 fF load and the slew. The enable stays the exact
+       ``ce``, because every ``ce`` path had at least 166 ps of slack at ``ce_in``.
+       The gate is placed beside the macro's clock pin.
+     - Layout power-1: every macro gate's ENA has 136.9 to 311.9 ps of setup slack at
+       SS and at least 87.5 ps of hold at FF (flow timing, final layout), and
+       sign-off's slack and electrical checks (slew at the macro clock pins)
+   * - P2
+     - The reset table said that ``core_rst`` resets every ``clk`` flop, while five
+       gated banks (the held TU, the 4x4 output block, the descriptor queue, the
+       saved corners and the line engine's words) have no reset, as before the
+       gates. After a ``rst_n`` they keep their old contents, or X at power-up.
+     - low
+     - The reset table now says which data registers have no reset: each is read
+       only under a valid flag or a pointer that resets. No gate opens in reset
+       for them.
+     - Four-state reset simulation of the final netlist (``make dft``, no control
+       output unknown after reset) and ``test=resets`` (each reset alone in
+       mid-traffic, against the reference model)
+   * - P3
+     - The memory section left 0.78 ns of logic after the read data, counting
+       neither the derate, the clock skew, the uncertainty nor the setup. At SS the
+       budget is about 0.63 ns.
+     - low
+     - The memory section states about 0.63 ns at SS.
+     - Sign-off's slack check at SS, which times every read-data path
+

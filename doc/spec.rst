@@ -555,9 +555,10 @@ Memories
 ========
 
 Every memory is a single-port macro behind its wrapper, with one access per cycle.
-Read data appears in the cycle after the access, 218 ps after the clock at TT
-(derated by 10% for the typical-only model), which leaves 0.78 ns and about six
-gate levels before the next flop. No read data is used except in the cycle after a
+Read data appears in the cycle after the access, 218 ps after the macro's clock pin
+(240 ps with the 10% derate of the typical-only model). Once the clock arrivals,
+the setup uncertainty and the flop's setup are counted, that leaves about 0.63 ns of
+logic at SS before the next flop. No read data is used except in the cycle after a
 read with ``ce`` set. Every signal pin is on M4 along the macro's long west side
 (84 µm for the 256x128 and 42 µm for the 256x64).
 
@@ -816,6 +817,95 @@ uncertainty 8 ps on every clock. The Gray pointers and the reset crossings are h
 to a maximum delay of 1.0 ns, one period of the faster clock, so that a synchronizer
 never samples two steps of a pointer at once.
 
+Clock gating
+------------
+
+Every gated clock comes from ``trq_clock_gate``, the wrapper of the kit's
+``ICGx1_ASAP7_75t_L``. Its latch is open while the clock is low, so the enable must be
+settled before the rising edge at the gate and must hold until that edge has passed.
+The test enable is ``scan_en``, so every gated clock runs while the chains shift.
+Gates stand on wide register banks with a common load condition, on single entries of
+small queues, and from release 2.0 on the clock of every SRAM macro. A gate whose
+registers reset has ``rst`` in its enable, so that the reset reaches them at its first
+edge.
+
+The macro model charges its clock pin at every edge, whether or not ``ce`` is set.
+Each SRAM wrapper therefore gates the macro's clock with the macro's own ``ce``, and
+the macro keeps ``ce`` on its ``ce_in`` pin, so an enabled edge does what it did
+before. Read data stays on ``rd_out`` while the clock is stopped, and the design still
+uses it only in the cycle after the read. The table gives each macro's enabled cycles
+in the sustained workload (``test=workload``, 96,277 cycles), counted at the macro
+pins in an RTL simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Macro
+     - Enable
+     - Enabled cycles
+     - Share
+   * - ``u_nbr/u_line_y0``, ``y1``, ``cb``, ``cr``
+     - ``line_ce``, the line engine's copy read or write-back write
+     - 128 to 164
+     - 0.1 to 0.2%
+   * - ``u_nbr/u_nbr_ram``
+     - edge write, reference read or line engine access
+     - 17,566
+     - 18.2%
+   * - ``u_unpack/u_level_ram``
+     - requantizer read or level write
+     - 46,080
+     - 47.9%
+   * - ``u_fwd/u_tpose_ram``, ``u_inv/u_tpose_ram``
+     - second-pass read or first-pass write
+     - 38,208 each
+     - 39.7%
+
+The macros' inputs are not held between accesses. The model charges 0.013 pJ for
+each input transition, and in release 1.1's power run the macros' own switching and
+the cells that drive their inputs together drew less than 0.3 mW, so a hold register
+on each input would draw more than it saves.
+
+Release 2.0 also gates these register banks, which were clocked at every edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Registers
+     - Flops
+     - Enable of each gate
+   * - transpose busy map (``u_tpose.free``), both transforms
+     - 2 x 256
+     - one gate for each group of 16 addresses: ``rst``, or an access
+       (``ram_ce``) whose address bits [7:4] name the group
+   * - scoreboard counts (``u_ctrl.count_low_n``, ``count_high_n``)
+     - 320
+     - ``rst``, or ``set_valid``, or a neighbour write seen by control
+       (``act_valid`` and ``act_write``), a superset of every change
+   * - control's held TU (``u_ctrl.held``)
+     - 74
+     - a dispatch taken (``disp_valid`` and ``disp_ready``)
+   * - inverse 4x4 output block (``u_inv``)
+     - 256
+     - the first row step (12 samples) and the second row step (4 samples), one gate each
+   * - forward descriptor queue (``u_fwd.desc_queue``)
+     - 4 x 23
+     - one gate per entry: a push to that entry
+   * - reconstruction's saved corners (``u_recon.save_mem``)
+     - 8 x 10
+     - one gate per entry: ``refs_done`` out of reset at that entry
+   * - line engine words (``u_nbr``)
+     - 80, 80, 80
+     - a write-back read arriving, a line read in flight, a word consumed
+
+Each enable comes from flops through a few gates, since the gate's clock arrives
+earlier than its registers' by the gate's own delay. The gate of each macro is placed
+beside the macro's clock pin, so that its output net is short and its enable runs
+beside the ``ce`` net that it copies. The clock tree balances each gated macro clock
+pin against the flops that launch the macro's inputs and capture its read data.
+
 Resets
 ------
 
@@ -845,8 +935,12 @@ reset ports to ``in_ready`` that synthesis times in every mode.
      - Definition and use
    * - ``core_rst``
      - ``clk``
-     - not sync_clk(``rst_n``), which resets every ``clk`` flop (configuration,
-       picture state, pipeline, output)
+     - not sync_clk(``rst_n``), which resets every ``clk`` control flop
+       (configuration, picture state, valid flags, pointers, counts, output).
+       Data registers that are read only under a valid flag or a pointer have no
+       reset, among them the pipeline data, the held TU in control, the
+       descriptor and saved-corner queues, the 4x4 output blocks and the line
+       engine's words.
    * - ``in_side_rst``
      - ``clk``
      - not sync_clk(``in_rst_n``), which tells unpack that the input side was reset
@@ -923,8 +1017,11 @@ counts, at least one for ``in_clk``, and the chain lengths within a domain diffe
 at most one flop. The ``in_clk`` domain holds about 530 flops (the FIFO's 4 x 130
 storage flops and its pointers). In the frozen RTL the ``clk`` domain has 22,802 scan
 flops in 15 chains of 1,520 or 1,521, and the ``in_clk`` domain 532 in one chain. The kit's scan flop has only an inverted output, so each chain inverts once
-per flop. Clock gates are ``trq_clock_gate`` with SE on ``scan_en``, used on wide
-register banks with a common enable, so every gated clock runs during shift.
+per flop. Clock gates are ``trq_clock_gate`` with SE on ``scan_en`` (section Clock
+gating), so every gated clock runs during shift. The SRAM macros are then clocked at
+every shift cycle with whatever ``ce``, ``we`` and address the chain contents give, so
+their contents are undefined after shift, as in earlier releases, and their read data
+reaches no flop that is shifting, since every scan flop takes ``scan_in`` then.
 
 Rates and latency
 =================
