@@ -188,6 +188,7 @@ module trq
   trq_ctrl u_ctrl (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .disp_valid(disp_valid),
     .disp_ready(disp_ready),
     .disp_first(disp_first),
@@ -215,6 +216,7 @@ module trq
   trq_nbr u_nbr (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .edge_wr_valid(edge_wr_valid),
     .edge_wr_addr(edge_wr_addr),
     .edge_wr_data(edge_wr_data),
@@ -377,6 +379,7 @@ module trq
   trq_recon u_recon (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .res_valid(res_valid),
     .res_ready(res_ready),
     .res_first(res_first),

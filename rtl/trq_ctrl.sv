@@ -3,6 +3,7 @@ module trq_ctrl
 (
   input logic clk,
   input logic rst,
+  input logic scan_en,
 
   input logic disp_valid,
   output logic disp_ready,
@@ -183,10 +184,17 @@ module trq_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (disp_valid && disp_ready) begin
-      held <= arrived;
-    end
+  logic held_clk;
+
+  trq_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(disp_valid && disp_ready),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held <= arrived;
   end
 
   always_ff @(posedge clk) begin
@@ -380,14 +388,31 @@ module trq_ctrl
     count_down = set_take ? clear_live & ~set_mask : clear_live;
   end
 
-  always_ff @(posedge clk) begin
+  // The counts change only on a set or on a neighbour write, so their clock runs
+  // only then and in reset.
+  logic count_clk;
+
+  trq_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(rst || set_valid || (act_valid && act_write)),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (rst) begin
       count_low_n <= '1;
       count_high_n <= '1;
-      set_valid <= 1'b0;
     end else begin
       count_low_n <= ~(count_low ^ (count_up | count_down));
       count_high_n <= ~(count_high ^ (count_up & count_low) ^ (count_down & ~count_low));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      set_valid <= 1'b0;
+    end else begin
       if (set_take) begin
         set_valid <= 1'b0;
       end

@@ -912,6 +912,7 @@ module trq_fwd_xform #(
 
   trq_sram_256x64 u_tpose_ram (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(ram_ce),
     .we(ram_we),
     .addr(ram_addr),
@@ -1098,12 +1099,25 @@ module trq_fwd_xform #(
     end
   end
 
-  // descriptor queue, inverted like the beat queue
-  always_ff @(posedge clk) begin
-    if (desc_push) begin
-      desc_queue[desc_tail] <= ~{pred_desc.low_rounding, pred_desc.plane, pred_desc.log2_size, pred_desc.x[11:2], pred_desc.y[5:2],
-                                 pred_desc.qp_out, pred_desc.pass};
+  // descriptor queue, inverted like the beat queue, with a clock gate per entry
+  for (genvar entry = 0; entry < DESC_DEPTH; entry++) begin : g_desc_entry
+    logic entry_clk;
+
+    trq_clock_gate u_gate (
+      .clk(clk),
+      .enable(desc_push && desc_tail == 2'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    carried_t word;
+
+    always_ff @(posedge entry_clk) begin
+      word <= ~{pred_desc.low_rounding, pred_desc.plane, pred_desc.log2_size, pred_desc.x[11:2], pred_desc.y[5:2],
+                pred_desc.qp_out, pred_desc.pass};
     end
+
+    assign desc_queue[entry] = word;
   end
 
   always_ff @(posedge clk) begin

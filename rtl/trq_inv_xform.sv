@@ -986,6 +986,7 @@ module trq_inv_xform #(
 
   trq_sram_256x64 u_tpose_ram (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(ram_ce),
     .we(ram_we),
     .addr(ram_addr),
@@ -1112,22 +1113,55 @@ module trq_inv_xform #(
   assign block_result_load = partial_valid[0] && tag_s1[0].block && tag_s1[0].second && !tag_s1[0].pair[0];
   assign block_late_result_load = partial_valid[0] && tag_s1[0].block && tag_s1[0].second && tag_s1[0].pair[0];
 
-  always_ff @(posedge clk) begin
-    if (block_result_load) begin
-      for (int row = 0; row < 4; row++) begin
-        output_block[row][1] <= odd_block_result[0][row];
-        output_block[row][3] <= odd_block_result[1][row];
-      end
+  // one clock gate for each of the two row steps
+  logic block_first_clk;
+  logic block_late_clk;
+  logic signed [15:0] block_odd [4][2];
+  logic signed [15:0] block_even_first [2][2];
+  logic signed [15:0] block_even_late [2][2];
+
+  trq_clock_gate u_block_first_gate (
+    .clk(clk),
+    .enable(block_result_load),
+    .test_enable(scan_en),
+    .gated_clk(block_first_clk)
+  );
+
+  trq_clock_gate u_block_late_gate (
+    .clk(clk),
+    .enable(block_late_result_load),
+    .test_enable(scan_en),
+    .gated_clk(block_late_clk)
+  );
+
+  always_ff @(posedge block_first_clk) begin
+    for (int row = 0; row < 4; row++) begin
+      block_odd[row][0] <= odd_block_result[0][row];
+      block_odd[row][1] <= odd_block_result[1][row];
     end
     for (int row = 0; row < 2; row++) begin
-      if (block_result_load) begin
-        output_block[row][0] <= even_block_result[0][row];
-        output_block[row][2] <= even_block_result[1][row];
-      end
-      if (block_late_result_load) begin
-        output_block[2 + row][0] <= even_block_result[0][row];
-        output_block[2 + row][2] <= even_block_result[1][row];
-      end
+      block_even_first[row][0] <= even_block_result[0][row];
+      block_even_first[row][1] <= even_block_result[1][row];
+    end
+  end
+
+  always_ff @(posedge block_late_clk) begin
+    for (int row = 0; row < 2; row++) begin
+      block_even_late[row][0] <= even_block_result[0][row];
+      block_even_late[row][1] <= even_block_result[1][row];
+    end
+  end
+
+  always_comb begin
+    for (int row = 0; row < 4; row++) begin
+      output_block[row][1] = block_odd[row][0];
+      output_block[row][3] = block_odd[row][1];
+    end
+    for (int row = 0; row < 2; row++) begin
+      output_block[row][0] = block_even_first[row][0];
+      output_block[row][2] = block_even_first[row][1];
+      output_block[2 + row][0] = block_even_late[row][0];
+      output_block[2 + row][2] = block_even_late[row][1];
     end
   end
 

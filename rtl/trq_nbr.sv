@@ -1,6 +1,7 @@
 module trq_nbr (
   input logic clk,
   input logic rst,
+  input logic scan_en,
 
   input logic edge_wr_valid,
   input logic [7:0] edge_wr_addr,
@@ -67,6 +68,7 @@ module trq_nbr (
 
   trq_sram_256x64 u_nbr_ram (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(nbr_ce),
     .we(nbr_we),
     .addr(nbr_addr),
@@ -108,6 +110,7 @@ module trq_nbr (
 
   trq_sram_256x128 u_line_y0 (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(line_ce[0]),
     .we(line_we),
     .addr(line_addr),
@@ -117,6 +120,7 @@ module trq_nbr (
 
   trq_sram_256x128 u_line_y1 (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(line_ce[1]),
     .we(line_we),
     .addr(line_addr),
@@ -126,6 +130,7 @@ module trq_nbr (
 
   trq_sram_256x128 u_line_cb (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(line_ce[2]),
     .we(line_we),
     .addr(line_addr),
@@ -135,6 +140,7 @@ module trq_nbr (
 
   trq_sram_256x128 u_line_cr (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(line_ce[3]),
     .we(line_we),
     .addr(line_addr),
@@ -244,17 +250,46 @@ module trq_nbr (
 
   assign line_ready = (state == IDLE);
 
+  // engine words, each bank on its own clock gate, since the engine runs a few words a ctu
+  logic back_clk;
+  logic next_clk;
+  logic word_clk;
+
+  trq_clock_gate u_back_gate (
+    .clk(clk),
+    .enable(act_valid && act_engine && !act_write),
+    .test_enable(scan_en),
+    .gated_clk(back_clk)
+  );
+
+  trq_clock_gate u_next_gate (
+    .clk(clk),
+    .enable(read_flight_q),
+    .test_enable(scan_en),
+    .gated_clk(next_clk)
+  );
+
+  trq_clock_gate u_word_gate (
+    .clk(clk),
+    .enable(consume),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge back_clk) begin
+    back_high_q <= act_data;
+    back_low_q <= back_high_q;
+  end
+
+  always_ff @(posedge next_clk) begin
+    line_next_q <= line_rdata[read_source_q][79:0];
+  end
+
+  always_ff @(posedge word_clk) begin
+    line_word_q <= line_next_q;
+  end
+
   always_ff @(posedge clk) begin
-    if (act_valid && act_engine && !act_write) begin
-      back_high_q <= act_data;
-      back_low_q <= back_high_q;
-    end
-    if (read_flight_q) begin
-      line_next_q <= line_rdata[read_source_q][79:0];
-    end
-    if (consume) begin
-      line_word_q <= line_next_q;
-    end
     if (read_issue) begin
       read_source_q <= read_select;
     end

@@ -3,6 +3,7 @@ module trq_recon
 (
   input logic clk,
   input logic rst,
+  input logic scan_en,
 
   input logic res_valid,
   output logic res_ready,
@@ -288,13 +289,32 @@ module trq_recon
     end
   end
 
+  // a clock gate per saved entry
+  for (genvar entry = 0; entry < SAVE_DEPTH; entry++) begin : g_save_entry
+    logic entry_clk;
+
+    trq_clock_gate u_gate (
+      .clk(clk),
+      .enable(refs_done && !rst && save_tail == 3'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    logic [9:0] word;
+
+    always_ff @(posedge entry_clk) begin
+      word <= refs_save;
+    end
+
+    assign save_mem[entry] = word;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       save_head <= 3'd0;
       save_tail <= 3'd0;
     end else begin
       if (refs_done) begin
-        save_mem[save_tail] <= refs_save;
         save_tail <= save_tail + 3'd1;
       end
       if (take && res_last) begin

@@ -547,6 +547,7 @@ module trq_unpack
 
   trq_sram_256x64 u_level_ram (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(lvl_rd_req || write_req),
     .we(!lvl_rd_req),
     .addr(lvl_rd_req ? lvl_rd_addr : write_pos[7:0]),

@@ -491,16 +491,33 @@ module trq_xform_tpose #(
 
   assign busy = ~free;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      free <= '1;
-    end else begin
-      for (int address = 0; address < 256; address++) begin
-        if (ram_ce && ram_addr == 8'(address)) begin
-          free[address] <= !ram_we;
+  // a clock gate for each group of 16 addresses, which runs only in reset and in the
+  // cycles that access the group
+  for (genvar group = 0; group < 16; group++) begin : g_free_group
+    logic group_clk;
+
+    trq_clock_gate u_gate (
+      .clk(clk),
+      .enable(rst || (ram_ce && ram_addr[7:4] == 4'(group))),
+      .test_enable(scan_en),
+      .gated_clk(group_clk)
+    );
+
+    logic [15:0] group_free;
+
+    always_ff @(posedge group_clk) begin
+      if (rst) begin
+        group_free <= '1;
+      end else begin
+        for (int offset = 0; offset < 16; offset++) begin
+          if (ram_addr[3:0] == 4'(offset)) begin
+            group_free[offset] <= !ram_we;
+          end
         end
       end
     end
+
+    assign free[16 * group +: 16] = group_free;
   end
 
   always_ff @(posedge clk) begin
