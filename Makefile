@@ -27,6 +27,7 @@ all: detail
 include tests/scan/targets.mk
 include tests/rounding/targets.mk
 include tests/power/targets.mk
+include tests/gating/targets.mk
 include scripts/targets.mk
 
 # content stamps
@@ -249,7 +250,7 @@ runs/layout.png: $(FLOW_DIR)/11_final.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) PICTURE_DEF=$(abspath $(FLOW_DIR)/11_final.def) PICTURE_WIRES=1 openroad -no_init -exit scripts/picture.tcl
 
 # flow pieces of the continuous run
-FLOW_PIECES := synth detail equiv early check check-cases dft rounding-cases
+FLOW_PIECES := synth detail equiv early check check-cases dft rounding-cases gating gating-cases
 
 # Every piece runs even when an earlier one fails, and the run fails if any did. The sign-off
 # piece needs only the sources, so it runs beside the flow and its log is printed at the end.
@@ -302,5 +303,5 @@ update-views: $(VIEW_LIBS) $(ABSTRACT_LEF)
 	cp $(VIEW_LIBS) $(ABSTRACT_LEF) $(VIEW_DIR)/trq_func.sdc $(VIEW_DIR)/trq_shift.sdc views/
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equiv $(ROUNDING_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equiv $(ROUNDING_DIR) $(GATING_DIR)
 
