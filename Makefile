@@ -45,13 +45,13 @@ $(STAMPS)/synth: $(RTL) $(FUNC_SDC) tools/synth.tcl FORCE
 	$(call stamp,width $(WIDTH))
 $(STAMPS)/kit: flow/kit_rules.tcl flow/settings.tcl FORCE
 	$(call stamp)
-$(STAMPS)/floorplan: $(STAMPS)/synth $(STAMPS)/kit $(FLOW_COMMON) flow/floorplan.tcl flow/keepout.tcl flow/macros.tcl flow/pins.tcl FORCE
+$(STAMPS)/floorplan: $(STAMPS)/synth $(STAMPS)/kit $(FLOW_COMMON) flow/floorplan.tcl flow/keepout.tcl flow/macros.tcl flow/pins.tcl flow/pin_frame.txt FORCE
 	$(call stamp)
 $(STAMPS)/pdn: $(STAMPS)/floorplan $(FLOW_COMMON) flow/pdn.tcl FORCE
 	$(call stamp)
 $(STAMPS)/scan: $(STAMPS)/pdn $(FLOW_COMMON) flow/scan_swap.tcl FORCE
 	$(call stamp)
-$(STAMPS)/place: $(STAMPS)/scan $(FLOW_COMMON) flow/global_place.tcl flow/product_rules.tcl FORCE
+$(STAMPS)/place: $(STAMPS)/scan $(FLOW_COMMON) flow/global_place.tcl flow/macro_gates.tcl flow/product_rules.tcl FORCE
 	$(call stamp)
 $(STAMPS)/stitch: $(STAMPS)/place $(FLOW_COMMON) flow/scan_stitch.tcl FORCE
 	$(call stamp)

@@ -3,6 +3,7 @@ read_stage $build_dir/3_scan_swap.odb
 source [file join [file dirname [info script]] product_rules.tcl]
 
 global_placement -timing_driven -routability_driven -density $placement_density
+source [file join [file dirname [info script]] macro_gates.tcl]
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -1,22 +1,26 @@
-set ports_west {in_data* in_valid in_first in_last in_ready in_clk in_rst_n}
-set ports_east {out_data* out_valid out_first out_last out_ready}
-set ports_south {rst_n test_mode scan_en scan_in* scan_out*}
+# pin frame
+# Every signal pin keeps the layer, shape and place that it had in release 1.1, so that the chip takes the
+# block as a drop-in. The frame lists every port once, and a port missing from it stops the floorplan.
+set block [ord::get_db_block]
+set frame [open [file join [file dirname [info script]] pin_frame.txt]]
+set framed {}
+foreach line [split [read $frame] \n] {
+  if {$line eq {} || [string index $line 0] eq "#"} continue
+  lassign $line name layer x_low y_low x_high y_high
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "pin frame entry $name is not a port"
+  }
+  set center [list [expr {($x_low + $x_high) / 2.0}] [expr {($y_low + $y_high) / 2.0}]]
+  set size [list [expr {$x_high - $x_low}] [expr {$y_high - $y_low}]]
+  place_pin -pin_name $name -layer $layer -location $center -pin_size $size
+  dict set framed $name 1
+}
+close $frame
 
-# input stream
-# The input pins are centred on the FIFO and unpack region, which lies above the keep-out.
-set west_center [expr {($keepout_side + $core_top) / 2}]
-set west_low [expr {$west_center - $input_stream_span / 2}]
-set west_high [expr {$west_center + $input_stream_span / 2}]
-set_io_pin_constraint -pin_names [get_ports $ports_west] -region [format "left:%.3f-%.3f" $west_low $west_high]
-
-# output stream
-set_io_pin_constraint -pin_names [get_ports $ports_east] -region right:*
-
-# clock, reset and test
-set south_low [expr {$keepout_side + $core_margin}]
-set_io_pin_constraint -pin_names [get_ports $ports_south] -region [format "bottom:%.3f-%.3f" $south_low $die_width]
-set_io_pin_constraint -pin_names [get_ports clk] -region [format "bottom:%.3f-%.3f" [expr {$center_x - $clock_pin_span / 2}] [expr {$center_x + $clock_pin_span / 2}]]
-
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $core_margin \
-  -exclude [format "left:0-%.3f" $keepout_side] -exclude [format "bottom:0-%.3f" $keepout_side] \
-  -exclude top:*
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![dict exists $framed [$bterm getName]]} {
+    error "port [$bterm getName] is not in the pin frame"
+  }
+}
+puts "pins placed from the frame: [dict size $framed]"

@@ -43,10 +43,6 @@ set hold_buffers_per_input 5
 set channel_fill 0.5
 set tap_distance 25
 
-# pins
-set input_stream_span 64.0
-set clock_pin_span 10.0
-
 # power grid
 set rail_width 0.018
 set sram_m8_width 0.08
