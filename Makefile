@@ -27,6 +27,7 @@ all: detail
 include tests/scan/targets.mk
 include tests/rounding/targets.mk
 include tests/power/targets.mk
+include tests/dropin/targets.mk
 include tests/gating/targets.mk
 include scripts/targets.mk
 
