@@ -287,7 +287,7 @@ ci:
 signoff: $(FLOW_DIR)/11_final.gds $(VIEW_LIBS) $(ABSTRACT_LEF)
 	@failed=""; \
 	$(SIGNOFF) run signoff/trq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
-	for target in rules vt-mix utilization rules-cases abstract-check abstract-cases model-check clock-report clock-case copy-fanout handoff; do \
+	for target in rules vt-mix utilization rules-cases abstract-check abstract-cases dropin dropin-cases model-check clock-report clock-case copy-fanout gating-netlist handoff; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	$(MAKE) --no-print-directory dft DFT_NETLIST=$(FLOW_DIR)/11_final.v DFT_DIR=$(BUILD)/dft_final || failed="$$failed dft"; \

@@ -55,6 +55,11 @@ reason = "scan flops and chains are put in after synthesis, and the RTL ties sca
 figure = "bench_transform_rate"
 min = 1.9
 
+# workload power at TT from release 2.0 on, a quarter below release 1.1's 67.4 mW
+[[goal]]
+figure = "power_mw"
+max = 50.0
+
 # The inverse transform's odd operand choice has a copy for each pair and tap
 # (source_s0, 32 registers), and synthesis keeps every copy on its own tap
 # (make copy-fanout). The rtl check reads the unpacked array as two 16-bit memory
