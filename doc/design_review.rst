@@ -315,9 +315,10 @@ has run, and with its result after that. The directed runs are testbench runs se
        gate, which takes the 25 fF load and the slew. The enable stays the exact
        ``ce``, because every ``ce`` path had at least 166 ps of slack at ``ce_in``.
        The gate is placed beside the macro's clock pin.
-     - Layout power-1: every macro gate's ENA has 136.9 to 311.9 ps of setup slack at
-       SS and at least 87.5 ps of hold at FF (flow timing, final layout), and
-       sign-off's slack and electrical checks (slew at the macro clock pins)
+     - Layout power-2: every macro gate's ENA has 137.5 to 371.3 ps of setup slack at
+       SS and at least 89.0 ps of hold at FF (flow timing, final layout), and
+       signoff-13's slack, clocks and electrical checks (slew at the macro clock
+       pins), which pass
    * - P2
      - The reset table said that ``core_rst`` resets every ``clk`` flop, while five
        gated banks (the held TU, the 4x4 output block, the descriptor queue, the
@@ -329,12 +330,13 @@ has run, and with its result after that. The directed runs are testbench runs se
        for them.
      - Four-state reset simulation of the final netlist (``make dft``, no control
        output unknown after reset) and ``test=resets`` (each reset alone in
-       mid-traffic, against the reference model)
+       mid-traffic, against the reference model), both passing in signoff-13
    * - P3
      - The memory section left 0.78 ns of logic after the read data, counting
        neither the derate, the clock skew, the uncertainty nor the setup. At SS the
        budget is about 0.63 ns.
      - low
      - The memory section states about 0.63 ns at SS.
-     - Sign-off's slack check at SS, which times every read-data path
+     - Sign-off's slack check at SS, which times every read-data path (pass in
+       signoff-13)
 

@@ -9,11 +9,22 @@ places the block as one macro, feeds its power grid on M9 and routes over it on 
 tracks that the block leaves free. The ports and the record formats are defined in
 the Periclase-TRQ interface, and the design in the Periclase-TRQ specification.
 
-Figures below come from sign-off run signoff-8 (the layout of run route-10) unless a
-row names another run. Signoff-9, the run of release 1.0, rebuilt the same layout and
-gave the same figures. Release 1.1 changes the block by an ECO on that layout, and
-the section Release 1.1 gives what differs. Figures that rest on the SRAMs'
-typical-only timing view are estimates.
+This document describes release 2.0, the low-power base of the block. It is a full
+implementation from the RTL with the function of release 1.1, and it keeps release
+1.1's outline, keep-out, pins, power pins and reserved M7 tracks, so a chip laid out
+for release 1.1 takes it without change. The clock of every SRAM macro is gated by
+the macro's own enable, and ten register banks that were clocked at every edge now
+have clock gates. The workload power at TT falls from 67.4 mW (release 1.1, run
+signoff-12) to 47.15 mW (run power-2). The section Releases says how the releases
+differ and how to tell them apart.
+
+The figures of release 2.0 come from two runs of the same layout. Run power-2 built
+the layout, and its flow reports (clock trees, scan chains, model check, drop-in
+comparison) and its partial sign-off checks (power) are quoted under its name.
+Run signoff-13 is the whole sign-off of that layout, ``make signoff`` in a working
+copy of the repository, and gives the margins, the static IR drop and the other
+sign-off figures. Each measured figure names its run. Figures that rest on the SRAMs'
+typical-only views are estimates.
 
 Outline and pins
 ================
@@ -78,6 +89,16 @@ The exact shapes are in the abstract. The pins of the input stream are centred o
 the input FIFO, and those of the output stream on the output packing, so the chip
 should bring each stream to its edge as a bus without crossing it over the block.
 
+The floorplan places every signal pin from a frame written from release 1.1's
+abstract, which is kept as ``views/trq_release_1_1.lef``. ``make dropin`` compares
+the new abstract with it: the outline, every pin with its order, direction, layers
+and shapes, the power pins, the keep-out, and the obstructions of M1 to M3 and M6 to
+M8, which hold the reserved M7 tracks. The abstract of power-2 passes with no
+difference (304 pins), and apart from its comment line it is the same file as
+release 1.1's, M4 and M5 included. ``make dropin-cases`` moves the ``out_valid`` pin
+in a copy, and the comparison fails on it as it must. Signoff-13 repeated both with
+the same results.
+
 Keep-out
 ========
 
@@ -113,30 +134,87 @@ with a further VDD and VSS pair over each SRAM. They run the full height of the 
 chip's M9 or bump layer must connect to every strap. The cell rails on M1 and M2
 reach M9 through via stacks, and the SRAM supply stripes on M4 reach it through M8.
 
-.. list-table::
+The workload is the testbench's mixed content at 0.956 samples per cycle, run on the
+final netlist with extracted parasitics at TT. The current per rail is the power
+over 0.7 V. Sign-off adds the specification's 3 mW for each 256x128 macro and 2 mW
+for each 256x64 macro (20 mW in all) to the Liberty power of the macros, whatever
+their activity, so the SRAM figures below contain that fixed part.
+
+.. list-table:: Power and current (run power-2)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure (TT, 0.7 V)
      - Power
      - Current per rail
-   * - workload, mixed content at 0.96 samples per cycle (signoff-8)
-     - 67.7 mW
-     - 96.7 mA
-   * - of which SRAMs (Liberty plus the specification's 3 mW and 2 mW per macro)
-     - 42.7 mW
-     - 61.0 mA
-   * - of which clock tree
-     - 6.6 mW
-     - 9.4 mA
+   * - workload
+     - 47.15 mW
+     - 67.4 mA
+   * - of which SRAMs (Liberty 5.04 mW plus the fixed 20 mW)
+     - 25.04 mW
+     - 35.8 mA
+   * - of which clock tree (clock buffers and clock gates)
+     - 6.01 mW
+     - 8.6 mA
    * - peak, estimate
-     - about 112 mW
-     - about 160 mA
+     - about 70 mW
+     - about 100 mA
 
-The peak figure was not simulated. It scales every part of the workload's power but
-the clock tree, leakage and the fixed SRAM figures by 2 / 0.96, the ratio of the peak
-rate to the workload's rate, and is meant for sizing the chip's grid, not as a
-sign-off figure.
+Signoff-13 measured the same 47.15 mW on the same workload, with the same split by
+class.
+
+.. list-table:: Workload power by class, mW
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Class
+     - Release 1.1 (signoff-12)
+     - Release 2.0 (power-2)
+   * - macros, Liberty
+     - 22.70
+     - 5.04
+   * - macros, fixed power of the specification
+     - 20.00
+     - 20.00
+   * - flops without a clock gate
+     - 6.31 (4,744)
+     - 4.38 (3,170)
+   * - flops behind a clock gate
+     - 4.60 (18,609)
+     - 4.54 (20,183)
+   * - clock gates
+     - 0.29 (517)
+     - 0.30 (576)
+   * - clock buffers
+     - 6.35
+     - 5.71
+   * - logic
+     - 7.19
+     - 7.18
+   * - total
+     - 67.43
+     - 47.15
+
+In the macros' Liberty views the clock pin draws 1.345 pJ at every edge, whether or
+not the macro is enabled, so each macro of release 1.1 drew about 2.7 mW at 1 GHz
+(run power-base). With their clocks gated the macros draw their leakage (0.13 mW
+each) and the clock charge of their accesses, from 0.13 mW for a line SRAM to
+1.42 mW for the levels memory, which is enabled in 47.9% of the workload's cycles
+(``make macro-activity``).
+
+The peak figure was not simulated. It is an estimate for sizing the chip's grid, not
+a sign-off figure, and was made from power-2's figures by class. The parts whose
+activity follows the sample rate are scaled by 2 / 0.956, the ratio of the peak rate
+to the workload's rate. These are the logic and the flops (15.69 mW without
+leakage), the macros' Liberty power less their leakage (4.01 mW), since each macro is
+now clocked only when it is accessed, and the clock buffers behind clock gates
+(1.49 mW). The clock buffers ahead of the gates (4.21 mW), the clock gates
+(0.30 mW), leakage (1.46 mW, 1.03 mW of it in the macros) and the fixed 20 mW are
+kept as they are. That gives 44.3 mW and 26.0 mW, about 70 mW in all. At that scale
+the levels memory reaches 2.82 mW, about what it drew when it was clocked at every
+edge (2.83 mW in run power-base), which is the most a macro can draw. The flops
+without a clock gate are clocked at every edge whatever the rate, so scaling them
+overstates the peak by up to about 5 mW.
 
 Static IR drop
 ==============
@@ -150,17 +228,22 @@ block's own drop at the workload's power with ideal supplies on its M9 pins.
    :widths: 16 28 28 28
 
    * - Rail
-     - Block's own drop (signoff-8)
+     - Block's own drop (signoff-13)
      - Limit
      - Left for the chip's grid, to the block's M9 pins
    * - VDD
-     - 1.19% (8.3 mV, at ``u_fwd.u_tpose_ram``)
+     - 1.06% (7.4 mV, among the forward transform's cells at x = 198.8 µm,
+       y = 109.4 µm)
      - 3% (21 mV)
-     - 1.81% (12.7 mV)
+     - 1.94% (13.6 mV)
    * - VSS
-     - 1.16% (8.1 mV)
+     - 1.05% (7.4 mV, in the channel beside ``u_nbr.u_line_cb``, at
+       x = 129.0 µm, y = 104.8 µm)
      - 3% (21 mV)
-     - 1.84% (12.9 mV)
+     - 1.95% (13.6 mV)
+
+Release 1.1 had 1.19% on VDD and 1.15% on VSS (signoff-11). Both runs include the
+specification's fixed macro power.
 
 Resets
 ======
@@ -172,13 +255,15 @@ either is low. After power-up ``rst_n`` must be asserted before the first record
 ``in_ready`` falls within gate delays of either assertion and rises within 10 ns of
 the later release. The chip's reset controller needs no sequencing between the two.
 What each reset alone does to the streams is defined in the Periclase-TRQ interface,
-section Clocks and resets.
+section Clocks and resets. In signoff-13 a four-state simulation of the final netlist
+(``make dft``) held both resets for 16 ``in_clk`` cycles from an unknown state and
+found every control output known and ``out_valid`` at 0 after release.
 
 Port budgets
 ============
 
 In the block's own constraints the budgets count from the mean clock arrival at its
-port registers. The SDC views count them from the clock at the block's pins, since
+registers (section Clocks). The SDC views count them from the clock at the block's pins, since
 the Liberty models' arcs already hold the insertion delay. Every input is driven by the chip, and every
 output loads the chip with 5 fF in the block's constraints. Every output but
 ``in_ready`` comes straight from a flop.
@@ -221,17 +306,19 @@ output loads the chip with 5 fF in the block's constraints. Every output but
      - 40% of the period (500 ps in ``func``, 4 ns in ``shift``)
 
 The SDC views (``trq_func.sdc``, ``trq_shift.sdc``) are the block's own constraints
-with these budgets. Each minimum delay is 0, so the hold check at a port assumes the
-chip's path is at least as early as the clock at the port registers.
+with these budgets, and they are the same as those of release 1.1. Each minimum delay
+is 0, so the hold check at a port assumes the chip's path is at least as early as the
+clock at the port registers.
 
 Scan
 ====
 
 Every flop is a scan flop but the eight flops of the four reset synchronizers, which
 ``test_mode`` bypasses. Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1 and
-runs both clocks at 100 MHz. Clock gates pass the clock while ``scan_en`` is 1.
+runs both clocks at 100 MHz. Every clock gate passes the clock while ``scan_en`` is
+1, the gates of the SRAM macros included.
 
-.. list-table::
+.. list-table:: Scan chains (run power-2)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -240,16 +327,26 @@ runs both clocks at 100 MHz. Clock gates pass the clock while ``scan_en`` is 1.
      - Length
    * - ``scan_in[14:0]`` to ``scan_out[14:0]``
      - ``clk``
-     - 15 chains of 1,520 or 1,521 flops (22,802 in all)
+     - 1,521 flops, but chains 3 and 11 with 1,520 (22,813 in all)
    * - ``scan_in[15]`` to ``scan_out[15]``
      - ``in_clk``
      - 532 flops
 
-Each scan flop has only an inverted output, so each flop inverts the shifted bit. The
-tester must shift at least 1,521 cycles to load the longest chain. No chain crosses a
-clock domain, and both clocks must be pulsed during shift. The chain order follows
-the placement, and ``make dft`` shifts a pattern through every chain of the final
-netlist.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Each scan flop has only an
+inverted output, so a chain of odd length inverts the shifted bit. This holds for
+the thirteen chains of 1,521 flops (0 to 2, 4 to 10 and 12 to 14), while chains 3,
+11 and 15 return the bit as it was shifted in. The tester must shift at least 1,521
+cycles to load the longest chain. No chain crosses a clock domain, and both clocks
+must be pulsed during shift. The chain order follows the placement, so the chain
+lengths, their order and the patterns differ from those of release 1.1.
+
+The SRAM macros are clocked at every shift cycle with whatever enable, write enable
+and address the chains hold, so their contents are undefined after shift. Their read
+data reaches no flop that is shifting.
+
+``make dft`` traces every chain of the final netlist and shifts a pattern through
+all of them in the simulator. In signoff-13 it found the lengths and inversions
+above and passed (``PASS scan shift: 16 chains, 1649 cycles at 10.0 ns``).
 
 Clocks
 ======
@@ -262,11 +359,14 @@ mean arrival below. The block's own constraints count its port budgets from that
 mean arrival, and the Liberty models' arcs include the insertion delay.
 
 ``scripts/clock_tree_report.tcl`` (``make clock-report``) measured the trees on the
-final layout of run signoff-8, one corner per session. Late arrivals carry the
-1.05 derate of the constraints and early arrivals the 0.95 derate. Times are in ps
-from the block's clock pin.
+final layout of run power-2, one corner per session, and signoff-13 repeated it with
+the same figures. Late arrivals carry the 1.05
+derate of the constraints and early arrivals the 0.95 derate. Times are in ps from
+the block's clock pin. The flops of ``clk`` are the 22,813 scan flops and the four
+flops of the two reset synchronizers of that domain, and clock gates are not counted
+as sinks.
 
-.. list-table:: Insertion delay and skew (run signoff-8)
+.. list-table:: Insertion delay and skew (run power-2)
    :header-rows: 1
    :widths: 10 12 8 8 30 10 22
 
@@ -279,60 +379,131 @@ from the block's clock pin.
      - Early mean
    * - ``clk``
      - flops
-     - 22,806
+     - 22,817
      - SS
-     - 272.5, 296.8, 312.9
-     - 40.4
-     - 248.5
+     - 293.4, 306.2, 321.2
+     - 27.9
+     - 257.3
    * - ``clk``
      - SRAMs
      - 8
      - SS
-     - 288.2, 293.1, 300.7
-     - 12.4
-     - 248.4
+     - 303.1, 307.1, 313.5
+     - 10.4
+     - 258.7
    * - ``in_clk``
      - flops
      - 536
      - SS
-     - 196.1, 198.8, 200.4
-     - 4.4
-     - 164.6
+     - 198.5, 202.2, 205.1
+     - 6.6
+     - 167.6
    * - ``clk``
      - flops
-     - 22,806
+     - 22,817
      - FF
-     - 164.6, 179.1, 191.7
-     - 27.1
-     - 152.2
+     - 174.0, 187.0, 201.4
+     - 27.4
+     - 159.5
    * - ``clk``
      - SRAMs
      - 8
      - FF
-     - 174.7, 178.0, 185.0
-     - 10.3
-     - 152.6
+     - 185.6, 188.0, 192.0
+     - 6.4
+     - 160.4
    * - ``in_clk``
      - flops
      - 536
      - FF
-     - 119.5, 121.6, 123.5
-     - 4.0
-     - 102.7
+     - 120.1, 123.0, 125.4
+     - 5.3
+     - 104.0
 
-The latency that the chip balances to is the mean arrival at the port registers,
-which sign-off reports as 270 ps (``clk``) and 181 ps (``in_clk``) at SS and 165 ps
-and 112 ps at FF. Port registers lie within 9 ps of that mean at SS and 11 ps at FF.
+The latency that the chip balances to is sign-off's mean clock arrival, taken
+midway between early and late over the registers of each clock. Signoff-13 reports
+it as 281 ps (``clk``) and 183 ps (``in_clk``) at SS and 174 ps and 113 ps at FF. In
+mode ``func`` the port registers lie within 8.4 ps (``clk``) and 3.4 ps (``in_clk``)
+of that mean at SS, and within 9.1 ps and 3.4 ps at FF.
+
+Gated SRAM clocks
+=================
+
+The clock of each SRAM macro is gated inside the macro's wrapper by the macro's own
+enable (``ce``), so the macro is clocked only in cycles in which it is read or
+written. The gate is an ``ICGx1_ASAP7_75t_L`` (``u_gate.u_cell`` in the wrapper, for
+example ``u_nbr.u_nbr_ram.u_gate.u_cell``) with its test enable on ``scan_en``, and it
+is placed beside the macro's clock pin. The clock tree builder placed a
+``BUFx16f_ASAP7_75t_L`` behind each gate to drive the macro's 25 fF clock pin. The
+tree balances each macro clock pin with the flops that launch the macro's inputs and
+capture its read data.
+
+.. list-table:: Clock arrival at each SRAM clock pin, ps from ``clk`` (run power-2)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Macro
+     - SS late
+     - SS early
+     - FF late
+     - FF early
+   * - ``u_nbr.u_line_y0``
+     - 307.9
+     - 259.6
+     - 190.2
+     - 162.3
+   * - ``u_nbr.u_line_y1``
+     - 306.4
+     - 258.3
+     - 189.2
+     - 161.4
+   * - ``u_nbr.u_line_cb``
+     - 305.7
+     - 258.3
+     - 187.6
+     - 160.3
+   * - ``u_nbr.u_line_cr``
+     - 303.9
+     - 256.9
+     - 185.9
+     - 159.0
+   * - ``u_nbr.u_nbr_ram``
+     - 313.5
+     - 264.5
+     - 192.0
+     - 164.3
+   * - ``u_unpack.u_level_ram``
+     - 303.1
+     - 255.3
+     - 187.1
+     - 159.5
+   * - ``u_fwd.u_tpose_ram``
+     - 304.8
+     - 254.7
+     - 185.6
+     - 157.5
+   * - ``u_inv.u_tpose_ram``
+     - 311.3
+     - 261.9
+     - 186.3
+     - 159.2
+
+Nothing changes for the chip at the block's pins. The gates, and the ten gated
+register banks, lie inside the block, and the Liberty models' arcs include them. The
+chip sees a change only in the supply current, which now follows the block's
+traffic more closely, and in scan, where every gate passes the clock while
+``scan_en`` is 1 and the macros' contents are undefined after shift (section Scan).
+Release 1.1 clocked the macros at every edge, and its macro contents were undefined
+after shift as well.
 
 Margins
 =======
 
 Sign-off timed both modes at SS, TT and FF on the extracted parasitics of the final
 layout, with 30 ps of setup and 8 ps of hold uncertainty, 5% derates on cells and
-wires and 10% on the SRAMs, whose views are typical only. This table is the
-specification's (section Margins).
+wires and 10% on the SRAMs, whose views are typical only.
 
-.. list-table:: Worst setup and hold slack (run signoff-8)
+.. list-table:: Worst setup and hold slack (run signoff-13)
    :header-rows: 1
    :widths: 8 8 10 32 10 32
 
@@ -344,51 +515,52 @@ specification's (section Margins).
      - Worst hold end
    * - func
      - SS
-     - +38.2 ps
-     - inverse transform register to register, operand register
-       (``u_inv.g_v2_entry``) to adder tree sum (``u_inv.u_engine``)
-     - +18.5 ps
-     - scan chain shift, QN to SI between two control flops of the inverse
-       transpose (``u_inv.u_tpose.extent``)
+     - +30.6 ps
+     - predictor register to register, state register (``u_pred.state``) to a
+       reference line register behind its clock gate (``u_pred.g_ref[128]``)
+     - +18.4 ps
+     - scan chain shift, QN to SI between two predictor flops
+       (``u_pred.s2_mode26`` to ``u_pred.s2_bottom_left``)
    * - func
      - TT
-     - +210.0 ps
+     - +208.4 ps
      - input port ``in_rst_n`` to the bypass gate of its reset synchronizer, under
        the 1 ns max-delay bound of the reset ports
-     - +10.1 ps
+     - +10.2 ps
      - scan chain shift, as at SS
    * - func
      - FF
-     - +265.4 ps
+     - +267.5 ps
      - input port ``in_rst_n`` to the reset synchronizer bypass, as at TT
-     - +6.1 ps
+     - +6.3 ps
      - scan chain shift, as at SS
    * - shift
      - SS
-     - +337.8 ps
+     - +302.9 ps
      - input FIFO entry to unpack register (``u_in_fifo.entry`` to
        ``u_unpack.end_y``), under the 1 ns max-delay bound of the FIFO crossing
-     - +18.5 ps
+     - +18.4 ps
      - scan chain shift, as in ``func``
    * - shift
      - TT
-     - +531.1 ps
+     - +508.5 ps
      - input FIFO entry to unpack register, as at SS
-     - +10.1 ps
+     - +10.2 ps
      - scan chain shift, as in ``func``
    * - shift
      - FF
-     - +637.7 ps
-     - input FIFO entry to unpack register (``u_unpack.end_x``)
-     - +6.1 ps
+     - +619.5 ps
+     - input FIFO entry to unpack register, as at SS
+     - +6.3 ps
      - scan chain shift, as in ``func``
 
 Only the SS setup slack in ``func`` is a register-to-register path at the clock. At
 TT and FF, and in ``shift`` with its 10 ns period, the worst setup ends are paths
 under the 1 ns max-delay bounds of the reset ports and the FIFO crossing. The worst
 hold end is the same scan chain hop in both modes, because the SI pin is timed
-whatever ``scan_en`` holds. Hold at FF is +6.1 ps on top of the 8 ps hold
-uncertainty, so the hop has 14.1 ps before the uncertainty is taken.
+whatever ``scan_en`` holds. Hold at FF is +6.3 ps on top of the 8 ps hold
+uncertainty, so the hop has 14.3 ps before the uncertainty is taken. Release 1.1 had
++38.2 ps of setup at SS and +6.1 ps of hold at FF (signoff-11).
 
 The hold margin at FF is small. The block has not been timed flat inside a chip, so
 the chip should time it flat at FF from the netlist and SPEF views at least once,
@@ -403,10 +575,10 @@ FF (``trq_func_ss.lib``, ``trq_func_ff.lib``, ``trq_shift_ss.lib``,
 parasitics, in a session that loaded only its own corner and mode, from the block's
 constraints without the port driving cell, so that no driver of the block's is
 counted into the arcs. The arcs count from the block's clock pins and include the
-clock trees inside the block. The chip supplies its own drivers and loads, and
-reads the SDC view of the same mode for the port budgets. Mode ``shift`` has its own
-pair because its case analysis differs (``scan_en`` and ``test_mode`` at 1), so its
-arcs through the scan paths are not those of ``func``.
+clock trees inside the block, the gated SRAM clocks among them. The chip supplies its
+own drivers and loads, and reads the SDC view of the same mode for the port budgets.
+Mode ``shift`` has its own pair because its case analysis differs (``scan_en`` and
+``test_mode`` at 1), so its arcs through the scan paths are not those of ``func``.
 
 Setup and hold values contain the block's clock insertion and its 5% OCV, and leave
 out clock uncertainty. Clock-to-output arcs contain the insertion delay but no
@@ -428,13 +600,12 @@ input then sees the output slew of the driving cell, itself driven at 0 ps as in
 constraints, into the pin's capacitance in the model alone (light) or with 5 fF more
 (heavy). An output sees nothing beyond its pin (light) or 5 fF (heavy). The clock
 pins are driven in the same way into their own capacitance, and the four points pair
-a clock level with a data level. The layout is given the same slews and loads.
-The fifth point (ideal) is that of release 1.0, 0 ps at every input and 5 fF
-at every output. Input pins carry the block's wire to their first cell, up to
-16.7 fF (``in_data[101]``, 74 µm to its buffer), so their light slews are already
-slow.
+a clock level with a data level. The layout is given the same slews and loads. The
+fifth point (ideal) has 0 ps at every input and 5 fF at every output. Input pins
+carry the block's wire to their first cell, up to 16.7 fF (``in_data[110]`` in the
+SPEF of power-2), so their light slews are already slow.
 
-.. list-table:: Points of the model check
+.. list-table:: Points of the model check (run power-2)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -453,79 +624,68 @@ slow.
      - 5 fF
      - 0 ps
    * - light/light
-     - 19.7 to 23.5 ps
-     - 11.1 to 143.8 ps
-     - 10.4 to 11.7 ps
-     - 5.2 to 62.3 ps
+     - 19.8 to 23.9 ps
+     - 11.1 to 139.3 ps
+     - 10.5 to 11.9 ps
+     - 5.2 to 60.4 ps
      - 0 fF
-     - 7.43 ps, 5.43 ps
+     - 8.23 ps, 5.75 ps
    * - light/heavy
-     - 19.7 to 23.5 ps
-     - 34.9 to 179.1 ps
-     - 10.4 to 11.7 ps
-     - 17.1 to 77.2 ps
+     - 19.8 to 23.9 ps
+     - 34.9 to 174.7 ps
+     - 10.5 to 11.9 ps
+     - 17.1 to 75.3 ps
      - 5 fF
-     - 7.67 ps, 6.24 ps
+     - 8.50 ps, 6.77 ps
    * - heavy/light
-     - 43.5 to 58.0 ps
-     - 11.1 to 143.8 ps
-     - 22.4 to 26.2 ps
-     - 5.2 to 62.3 ps
+     - 43.6 to 58.5 ps
+     - 11.1 to 139.3 ps
+     - 22.4 to 26.4 ps
+     - 5.2 to 60.4 ps
      - 0 fF
-     - 7.43 ps, 5.43 ps
+     - 8.23 ps, 5.75 ps
    * - heavy/heavy
-     - 43.5 to 58.0 ps
-     - 34.9 to 179.1 ps
-     - 22.4 to 26.2 ps
-     - 17.1 to 77.2 ps
+     - 43.6 to 58.5 ps
+     - 34.9 to 174.7 ps
+     - 22.4 to 26.4 ps
+     - 17.1 to 75.3 ps
      - 5 fF
-     - 7.67 ps, 6.24 ps
+     - 8.50 ps, 6.77 ps
 
 The models are optimistic for setup at slow input edges. The late delay of an input's
 own wire grows with the slew at the port, from ln 2 of the wire's time constant under
 a step towards the whole of it, by up to 1 / ln 2 - 1 (0.44) of its delay at 0 ps.
-The models' setup tables keep that wire at its delay for a step, and the hold tables
-agree with the layout because the early wire delay does not grow. At the tables'
-own slews the setup tables fall short of the layout by exactly this growth (0.01 ps
-rounding). With the resistance of the ``in_data[101]`` wire taken out of the SPEF, a
-model written from it agrees with the layout at every slew. Within the range the
-shortfall reaches 7.9 ps at SS and 6.2 ps at FF (``in_data[101]`` and
-``in_data[14]``). At the slowest edges that the models accept, the wire's growth alone
-comes to 7.8 ps at SS and 8.2 ps at FF (``in_data[101]``). Within the range the chip
-must therefore keep at least 8 ps of setup slack on every path into the block's
-inputs (``in_data``, ``in_valid``, ``in_first``, ``in_last``, ``out_ready``,
-``scan_in``). With slower input edges it must time the block flat from ``trq.v`` and
-``trq.spef``, which have no shortfall. The check
+The models' setup tables keep that wire at its delay for a step, while the hold
+tables agree with the layout because the early wire delay does not grow. This was
+traced on the layout of release 1.0, where a model written from a SPEF without the
+resistance of one input wire agreed with the layout at every slew. The check
 measures the growth at each point in the layout, port by port, and allows a setup arc
 that much below the layout. Every other difference, and every setup difference beyond
 that allowance, must lie within the tolerance.
 
-The tolerance is 2 ps. At the tables' own slews and loads, hold agrees within
-0.01 ps and early clock-to-output within 0.11 ps. Between them the tables are read
-by linear interpolation, which is coarse where a register's setup or hold time bends
-with the slew. Beyond the allowance, setup then differs by up to 1.40 ps
-(``in_data[100]`` at SS, between the table's slews of 80 ps and 160 ps), hold by up
-to 1.25 ps and early clock-to-output by up to 0.71 ps, all at SS. Late
-clock-to-output differs by up to 0.90 ps at SS and 0.51 ps at FF, and is
-pessimistic. About 0.8 ps of that remains at the tables' own load points, in the
-late arcs only (0.82 ps for ``out_data[108]`` before the derate). It is not the
-constraints' derates, since a model written with derates at 1.0 is the same and the
-layout scales by exactly 1.05. It is not the port's wire either. It stays with the
-port net's resistance taken out (0.79 ps) and on ``scan_out`` ports whose wire delay
-is 0.01 ps. It is unchanged with the clock slew at every register fixed, and falls
-to 0.22 ps at most with ideal clocks. With every delay of the path of
-``out_data[108]`` fixed by assignment, the
-early arc becomes exactly the path's 372.00 ps, while the late arc stays 0.34 ps above
-it and still rises with the load at the output buffer's rate. The model writer
-therefore computes its late clock-to-output arcs apart from the delays of the timing
-graph, in a way of its own that adds up to 0.9 ps. Its term was not traced further.
-The tolerance is a quarter of the 8 ps hold uncertainty.
+In power-2 the shortfall within the checked range reaches 8.49 ps at SS and 6.76 ps
+at FF, both on ``in_data[34]``. The chip must therefore keep at least 8.5 ps of setup
+slack on every path into the block's inputs (``in_data``, ``in_valid``, ``in_first``,
+``in_last``, ``out_ready``, ``scan_in``) when it times the block by its models with
+input edges up to the heavy point. The growth at slower edges was not measured on
+the layout of release 2.0. With slower input edges the chip must time the block flat
+from ``trq.v`` and ``trq.spef``, which have no shortfall.
+
+The tolerance is 2 ps, a quarter of the 8 ps hold uncertainty. Between their points
+the tables are read by linear interpolation, which is coarse where a register's setup
+or hold time bends with the slew. Beyond the allowance, setup differs by up to
+1.41 ps at SS and 0.51 ps at FF (``in_data[124]``). Late clock-to-output lies above
+the layout by up to 0.93 ps at SS and 0.55 ps at FF, which is pessimistic. On the
+layout of release 1.0 about 0.8 ps of that remained at the tables' own load points,
+with the derates, the port's wire and the clock slews ruled out as its cause. The
+model writer computes its late clock-to-output arcs apart from the delays of the
+timing graph, and its term was not traced further.
 
 The tables' points beyond the range are not checked (slews above the heavy point,
 loads above 5 fF). The reset ports (``rst_n``, ``in_rst_n``) and the clock pins have
 no compared arcs, and the test controls are held constant in both modes.
 
-.. list-table:: Largest difference, model against the flow's timing (release 1.0 layout, signoff-9)
+.. list-table:: Largest difference, model against the flow's timing (run power-2)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -534,35 +694,35 @@ no compared arcs, and the test controls are held constant in both modes.
      - Inputs, beyond the setup allowance
      - Outputs
    * - ``trq_func_ss``
-     - -7.90 ps (``in_data[101]`` setup, light/heavy)
-     - -1.40 ps (``in_data[100]`` setup, light/heavy)
-     - 0.90 ps (``scan_out[13]`` clock to output, heavy/light)
+     - -8.49 ps (``in_data[34]`` setup, light/heavy)
+     - -1.41 ps (``in_data[124]`` setup, heavy/heavy)
+     - 0.93 ps (``scan_out[14]`` clock to output, heavy/light)
    * - ``trq_func_ff``
-     - -6.24 ps (``in_data[14]`` setup, light/heavy)
-     - -0.59 ps (``in_data[100]`` setup, light/heavy)
-     - 0.51 ps (``scan_out[13]`` clock to output, heavy/light)
+     - -6.76 ps (``in_data[34]`` setup, heavy/heavy)
+     - -0.51 ps (``in_data[124]`` setup, heavy/heavy)
+     - 0.55 ps (``scan_out[12]`` clock to output, heavy/light)
    * - ``trq_shift_ss``
-     - -7.90 ps
-     - -1.40 ps
-     - 0.90 ps
+     - -8.49 ps
+     - -1.40 ps (light/heavy)
+     - 0.93 ps
    * - ``trq_shift_ff``
-     - -6.24 ps
-     - -0.59 ps
-     - 0.51 ps
+     - -6.76 ps
+     - -0.51 ps
+     - 0.55 ps
 
-Each spoiled model fails the check: one with the setup tables of ``in_valid``
-lengthened by 20% (44.6 ps over), one without the hold arcs of ``out_ready``, and one
-with the setup tables of ``in_last`` 10 ps shorter in their row at a 20 ps clock
-edge. The last fails only at the light clock points (8.7 ps under), and the check of
-release 1.0 passed it.
+Signoff-13 ran the check again on the same views with the same figures. Each
+spoiled model fails it: one with the setup tables of ``in_valid`` lengthened by 20%
+(up to 36.2 ps over), one without the hold arcs of ``out_ready``, and one with the
+setup tables of ``in_last`` 10 ps shorter in their row at a 20 ps clock edge. The
+last fails only at the light clock points (up to 10.8 ps under).
 
 Views
 =====
 
 ``make handoff`` gathers the views in ``build/handoff/`` with a manifest that gives
-each file's SHA-256 checksum and size, the commit and the run it was built from. The
-text views are also committed under ``views/``, written by the flow and marked as
-generated, and sign-off holds them equal to the rebuilt ones.
+each file's SHA-256 checksum and size, the release, the commit and the run it was
+built from. The text views are also committed under ``views/``, written by the flow
+and marked as generated, and sign-off holds them equal to the rebuilt ones.
 
 .. list-table::
    :header-rows: 1
@@ -591,7 +751,9 @@ generated, and sign-off holds them equal to the rebuilt ones.
    * - ``integration.rst``
      - this document
 
-The abstract obstructs M1 to M6 over the die, the keep-out and pin openings aside,
+Against release 1.1, the abstract and both SDC views are unchanged, while the GDS,
+the Liberty models, the netlist and the SPEF are new. The abstract obstructs M1 to M6
+over the die, the keep-out and pin openings aside,
 and M7 in strips that leave every reserved track free. M8 and M9 carry the grid's
 shapes as drawn, and every M9 strap is a pin. ``make abstract-check`` holds every
 block shape on M1 to M7 inside the abstract's obstructions and pins, and checks
@@ -616,7 +778,7 @@ each reserved track free with one spacing on each side, and that no chip M7 wire
 a reserved track meets the abstract's M7. Wires over the keep-out are allowed. The
 clock trunk and padding rules cannot be seen through an abstract, so the script
 reports them as not counted, and they stand as counted on the block's own database
-(0 and 0 in signoff-8).
+(0 and 0 in signoff-13).
 
 When the block's cells are flattened into the chip under the name (``u_trq/`` or
 ``u_trq.``), all three rules are counted on them. The block's region is the box
@@ -659,8 +821,8 @@ x = 0.144 µm + k x 0.256 µm::
 
 The script's built-in rule values are the kit's, so it needs no settings file of
 this project. Its spoiled cases (``make rules-cases``) build chips from the block's
-own layout, flattened and as a macro, and each fails as it must. It has not been run
-on a chip routed by a chip flow.
+own layout, flattened and as a macro, and each failed as it must in signoff-13. It
+has not been run on a chip routed by a chip flow.
 
 Note for the chip top
 =====================
@@ -674,98 +836,109 @@ Note for the chip top
      - Limit
      - Run
    * - SLVT share (``make vt-mix``)
-     - 19.3% of cells, the rest LVT
+     - 23.65% of 109,504 cells, the rest LVT
      - at most 32%
-     - signoff-8
+     - signoff-13
    * - static IR drop, block alone
-     - VDD 1.19%, VSS 1.16%
+     - VDD 1.06%, VSS 1.05%
      - 3% per rail, shared with the chip
-     - signoff-8
+     - signoff-13
+   * - worst slack, setup at SS and hold at FF
+     - +30.6 ps, +6.3 ps
+     - at least 0
+     - signoff-13
    * - 4x4 luma chain latency
      - 45 cycles
      - at most 48
-     - signoff-8, bench ``test=small``
+     - signoff-13, bench ``test=small``
    * - power, workload at TT
-     - 67.7 mW
-     -
-     - signoff-8
+     - 47.15 mW
+     - at most 50.0 mW
+     - power-2, signoff-13
 
-Release 1.1
-===========
+Releases
+========
 
-Release 1.1 adds the configuration field ``low_rounding`` (bit [25] of the
+Each release is built from its own commit, and the manifest of its hand-off names
+the release, the commit and the run. The three releases have the same outline, pins,
+keep-out, power pins and reserved M7 tracks, and their abstracts and SDC views are
+the same, so a chip tells them apart by the manifest or by the netlist, which differs
+in every release. Only the netlist of release 2.0 has a clock gate in each SRAM
+wrapper (``u_gate.u_cell``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 40 36
+
+   * - Release
+     - Commit
+     - Change
+     - Build and sign-off
+   * - 1.0
+     - 5a6e71b
+     - first release
+     - full flow from the RTL, SIGNOFF PASS (signoff-9)
+   * - 1.1
+     - 9a90931
+     - configuration field ``low_rounding``
+     - ECO on the final layout of release 1.0, not signed off (signoff-11)
+   * - 2.0
+     - named in its manifest
+     - low power: gated SRAM clocks and ten gated register banks, function of
+       release 1.1
+     - full flow from the RTL (power-2), whole sign-off of that layout in
+       signoff-13
+
+Release 1.1 added the configuration field ``low_rounding`` (bit [25] of the
 configuration record), which selects the requantizer's rounding offset, 171 at 0 as
 in release 1.0 or 85 at 1 (Periclase-TRQ interface, configuration record). Release
-1.0 ignored bit [25], so a stream that leaves that bit at 0 gives exactly the output
-of release 1.0, while a decoder that leaves other values in the ignored bits now
-changes the output. The field is cleared by ``rst_n`` and kept through ``in_rst_n``
-alone, like the QP deltas. The pins, outline, keep-out, reserved tracks, power grid
-and port budgets are those of release 1.0, and no start cell moved.
+1.0 ignores bit [25], so a stream that leaves that bit at 0 gives the same output on
+every release, while a decoder that leaves other values in the ignored bits gets a
+different output from release 1.0. The field is cleared by ``rst_n`` and kept through
+``in_rst_n`` alone, like the QP deltas. Release 1.1 was made by an ECO that added 11
+scan flops, 145 gates and 14 hold buffers to the layout of release 1.0, and
+``make eco-handoff`` at its commit rebuilds its views. Its sign-off left 80 registers
+of the forward transform's product sums undecided in the equivalence check against
+the resynthesized netlist, and every other check passed. The ECO's own equivalence
+run proved the ECO netlist equal to the resynthesized netlist and to the patched RTL.
 
-The change is an ECO on the final layout of release 1.0 (run signoff-11). It added
-11 scan flops, 145 gates and 14 hold buffers, removed 62 gates and rerouted 401 nets.
-At commit 9a90931, ``make eco-handoff`` gathers the views of the ECO layout under the
-names of the section Views, with a manifest that names release 1.1, and the text
-views are committed there under ``views_1_1/``. The abstract and the SDC views are
-the same as those of release 1.0.
-
-.. list-table:: Release 1.1 figures (run signoff-11 and the ECO's own checks)
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure
-     - Release 1.1
-     - Release 1.0
-   * - scan chains on ``clk``
-     - 1,520 to 1,525 flops (22,813)
-     - 1,520 or 1,521 flops (22,802)
-   * - scan chain on ``in_clk``
-     - 532 flops
-     - 532 flops
-   * - setup, func at SS
-     - +38.2 ps
-     - +38.2 ps
-   * - hold, func and shift at FF
-     - +6.1 ps, the same scan hop
-     - +6.1 ps
-   * - static IR drop, VDD and VSS
-     - 1.19%, 1.15%
-     - 1.19%, 1.16%
-   * - power, workload at TT
-     - 67.4 mW
-     - 67.7 mW
-   * - placed cells, SLVT share
-     - 110,550, 19.28%
-     - 110,442, 19.29%
-   * - clock tree, ``clk`` flops at SS, late
-     - 272.6 to 312.9 ps (mean 296.8 ps)
-     - as in the section Clocks
-
-The chains of ``clk`` are 1,520 flops long but chain 2 (1,521), chain 3 (1,522),
-chain 4 (1,525), chain 5 (1,524) and chain 11 (1,521), so the tester must shift at
-least 1,525 cycles. A chain of odd length inverts the shifted bit, which now holds
-for chains 2, 4 and 11. The timing models of the ECO layout pass the model check
-with the figures of release 1.0 at every point. The power differs because the
-workload now draws the field at random, not because of the layout.
-
-Release 1.1 is not signed off. Sign-off's equivalence check leaves 80 registers of
-the forward transform's product sums undecided against the resynthesized netlist, so
-signoff-11 ends in SIGNOFF OPEN. The ECO's own equivalence run proves the ECO netlist
-equal to the resynthesized netlist and to the patched RTL, and every other check
-passed.
+Release 2.0 carries the field in its RTL and behaves as release 1.1 at the ports. Its
+scan chains differ from those of both earlier releases (release 1.1 has chains of
+1,520 to 1,525 flops on ``clk``, release 1.0 chains of 1,520 or 1,521), so scan
+patterns must be generated for each release from its own netlist.
 
 Not checked
 ===========
 
+- Signoff-13, the whole sign-off of the release 2.0 layout in a working copy, passed
+  every check of the sign-off command but its record check, whose reference figures
+  were still those of release 1.0 (workload power 67.7 mW against 47.15 mW, wire
+  length 860,830 µm against 839,452 µm). They were renewed from the same layout. The
+  project's own checks passed, but the hand-off step could not run in the working
+  copy, which has no commit to name in the manifest. The release run repeats the
+  whole sign-off with the release bars on the release commit.
 - DRC ran on the sample of windows that the sign-off command draws (103 of the die's
-  513 windows in signoff-8), not on the whole die.
+  513 windows in signoff-13), not on the whole die. The 40,187 markers in the 17
+  rules that stock blocks also break were not judged.
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins,
   and extracted no devices. The SRAMs are black boxes with their LEF pins.
-- The SRAMs have a typical timing view only, used at every corner under a 10%
-  derate, and their power comes from the same view. Every timing, power and drop
-  figure that involves them is an estimate.
+- The SRAMs have a typical view only, used at every corner under a 10% derate, and
+  their power comes from the same view. Every timing, power and drop figure that
+  involves them is an estimate.
+- The clock gating is checked in simulation only, cycle by cycle and without delays.
+  ``make gating`` runs the workload on the RTL, and signoff-13 ran the same check on
+  the final netlist (140,658 macro clock edges for 140,658 accesses, every gate under
+  its ceiling). The timing of the gate enables rests on static timing.
+- Sign-off's power figures count no glitches, because their activity comes from a
+  simulation without cell delays.
+- Sign-off's comparison of the final netlist with the RTL left the next states of
+  1,500 of its 23,495 registers undecided, most of them in the transform engines,
+  the inverse transform, the predictor and the requantizer. Those rest on 64 random
+  runs of 20,000 cycles, which found no difference.
 - ASAP7 has no antenna rules, so no antenna check applies.
 - Current density (electromigration) was not judged.
-- The peak current is an estimate, not a simulation.
+- The peak power and current are estimates, not a simulation.
+- The model check stops at its heavy point, and the growth of the input wires' delay
+  at slower edges was not measured on the layout of release 2.0.
 - The block has not been timed flat inside a chip, and the rules script has not run
   on a chip routed by a chip flow.

@@ -891,7 +891,7 @@ Release 2.0 also gates these register banks, which were clocked at every edge.
      - 256
      - the first row step (12 samples) and the second row step (4 samples), one gate each
    * - forward descriptor queue (``u_fwd.desc_queue``)
-     - 4 x 23
+     - 4 x 27
      - one gate per entry: a push to that entry
    * - reconstruction's saved corners (``u_recon.save_mem``)
      - 8 x 10

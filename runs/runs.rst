@@ -449,6 +449,46 @@ macros included. Runs that decided something have a record of their own.
      - 0
      - 27,638
      - `release 1.1 <release_1_1.rst>`_
+   * - power-base
+     - release 1.1 folded into the RTL, flow to GDS and sign-off's power check
+       (67.53 mW)
+     - +22.5 (flow's timing)
+     - 0
+     - +7.3 (flow's timing)
+     - 0
+     - 0
+     - 27,677
+     - `release 2.0 power <power_2_0.rst>`_
+   * - power-1
+     - gated RTL, flow to GDS with the pin placer, sign-off's power (47.11 mW),
+       slack and electrical checks pass; drop-in comparison fails on 151 pins
+     - +5.7 (flow's timing)
+     - 0
+     - +6.2 (flow's timing)
+     - 0
+     - 0
+     - 27,449
+     - `release 2.0 power <power_2_0.rst>`_
+   * - power-2
+     - gated RTL, pins from release 1.1's frame and macro gates at their clock
+       pins, flow to GDS, sign-off's power check (47.15 mW), drop-in passes
+     - +21.4 (flow's timing)
+     - 0
+     - +6.4 (flow's timing)
+     - 0
+     - 0
+     - 27,472
+     - `release 2.0 power <power_2_0.rst>`_
+   * - signoff-13
+     - ``make signoff`` on the layout of power-2 in a working copy: every check but
+       ``record`` (figures of release 1.0) passes, every project check passes
+     - +30.6 (func, SS)
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 27,472
+     - `release 2.0 power <power_2_0.rst>`_
 
 The continuous run (``.ci/run``) on a clean clone of commit 36e76e8, with an empty
 environment, passed all ten pieces (the patched testbench and the ECO's stage cases
@@ -487,6 +527,12 @@ level SRAM turned to R0. Run place-6 is `make test` on a clean clone of commit
 which passed all seven pieces in 17.5 minutes. `make test` on a clean clone of commit
 96dec5e, with an empty environment, passed all eight pieces (the sign-off piece now
 runs beside the flow) in 7.2 minutes.
+
+Power-base reads the tree of commit 5f74942, release 1.1 folded into the RTL.
+Power-1 reads the RTL of commit 825505e, the RTL of release 2.0, with that flow, and
+power-2 and signoff-13 read the same RTL with the pin frame and macro gate placement
+of commit 43aa6ab. Signoff-13 ran in a working copy of commit 4972be9, and a rebuild
+of that layout in the working checkout at 4 threads gave the same final DEF.
 
 The equivalence of place-4 with the RTL is recorded in `equivalence <equivalence.rst>`_:
 both steps are proved on place-5.

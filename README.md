@@ -5,25 +5,86 @@ and compensates the drift that the change would carry through intra prediction. 
 block serves one 4K60 4:2:0 stream of a cloud transcoder. It takes transform-unit
 records from the entropy decoder on a 128-bit stream at 800 MHz and gives
 requantized records to the entropy encoder at the 1.0 GHz core clock. It is built
-flat on ASAP7 as level `trq` with eight SRAM macros.
+flat on ASAP7 as level `trq` with eight SRAM macros. Release 2.0 is its low-power
+base: the clock of every SRAM and of ten register banks is gated, the workload draws
+47.2 mW at TT instead of 67.4 mW, and the block keeps the outline, pins and timing
+targets of release 1.1, so the chip takes it as a drop-in.
 
-<img src="runs/layout.png" alt="routed design, run route-10" width="320">
+<img src="runs/layout.png" alt="routed design of release 2.0, run power-2" width="320">
 
-The picture is the routed design of run route-10 (signal wires on M2 to M7), with the
-eight SRAMs and the process-monitor keep-out at the south-west corner.
+The picture is the routed design of release 2.0 (run power-2, signal wires on M2 to
+M7), with the eight SRAMs and the process-monitor keep-out at the south-west corner.
 
-## Release 1.0
+## Release 2.0
 
-Release 1.0 is commit 5a6e71b. Run signoff-9, `make signoff` with the release bars
-(`SIGNOFF_FLAGS=--release`) on a clean clone of that commit with an empty
-environment, ends in SIGNOFF PASS with every project check passing, in 59 minutes
-(`runs/release_1_0.rst`). `signoff lock` passes in the working checkout on the same
-commit, since the lock check needs the locked files that a clone elsewhere lacks.
+The RTL of release 2.0 is frozen at commit 825505e. Its whole sign-off in a working
+copy of the tree (run signoff-13, `make signoff`) passed every check of the
+sign-off command but `record`, whose reference figures in `runs/signoff.csv` were
+still those of release 1.0 and have since been renewed from the same layout. Every
+project check passed with its spoiled cases failing, but for the hand-off, which
+names the commit in its manifest and could not run in a copy without one. The layout is that of run
+power-2, and `make` rebuilds it exactly (the same final DEF at 4 and at 8 threads).
+The power work, with its baseline, estimates and results, is recorded in
+`runs/power_2_0.rst`.
 
-It contains the RTL as frozen at commit e07ba18, the testbench, the constraints of
-modes `func` and `shift`, the flow from synthesis to GDS, the sign-off configuration,
-the project's checks with their spoiled cases, and the hand-off views. `make handoff`
-gathers for the chip top:
+| Target | Bar | Measured | Run |
+|---|---|---|---|
+| Workload power at TT | at most 50.0 mW | 47.15 mW (release 1.1: 67.43 mW) | signoff-13 |
+| Mixed-content rate | at least 0.8 samples per cycle | 0.956 | signoff-13, bench `test=workload` |
+| 4x4-only rate | at least 0.3 samples per cycle | 0.637 | signoff-13, bench `test=small` |
+| 4x4 luma chain | at most 48 cycles | 45 | signoff-13, bench `test=small` |
+| Transform rate (plan review R4) | at least 1.9 samples per cycle | 1.906 | signoff-13, bench `test=xform_rate` |
+| Setup, 1.0 GHz at SS, 5% OCV, both modes | no negative slack | +30.6 ps (func, SS; release 1.1 +38.2 ps) | signoff-13 |
+| Hold at SS, TT and FF, both modes | no negative slack | +6.3 ps (func and shift, FF; release 1.1 +6.1 ps) | signoff-13 |
+| Drop-in for release 1.1 | same outline, keep-out, pins, power pins and reserved M7 tracks | 0 differences; a moved pin fails | power-2, `make dropin`, `make dropin-cases` |
+| Clock gating seen | every macro clock edge an access, read data held while stopped, every gate under its ceiling | 140,658 edges for 140,658 accesses, 69,506 reads held; three spoiled cases fail | `make gating`, `make gating-cases`, and on the final netlist in signoff-13 |
+| Size | planned 100,000 cells at synthesis, 1.5 times allowed | 97,335 at synthesis, 109,504 placed | signoff-13 |
+| Outline | fixed, 48,530 to 48,531 µm² | 260.496 µm x 186.300 µm | signoff-13 |
+| SLVT share | at most 32% of cells | 23.65% | signoff-13, `make vt-mix` |
+| Utilization | 52% at the floorplan | 59.39% final | signoff-13, `make utilization` |
+| Static IR drop | at most 3% per rail | VDD 1.06%, VSS 1.05% | signoff-13 |
+| Product rules | 0 of each | 0, 0, 0 | signoff-13, `make rules` |
+| DRC and LVS | clean | clean (DRC on 103 of the 513 windows that the command sampled) | signoff-13 |
+| Coverage | 90% of lines and branches | 99.7% and 99.2% | signoff-13 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (survivor listed below) | signoff-13 |
+| Timing models | within 2 ps beyond the measured setup allowance | pass at five points; setup shortfall at slow input edges up to 8.5 ps | signoff-13, `make model-check` |
+| Sign-off | SIGNOFF PASS with the release bars on a clean clone | not yet run on the release commit; signoff-13 failed on `record` alone | signoff-13 |
+
+Setup fell by 7.6 ps against release 1.1, and nearly all of it came with the new
+implementation, not with the gates. Release 1.1 is release 1.0's layout with an ECO,
+while release 2.0 is synthesized and laid out anew. Power-base, the same flow on the
+folded RTL without any gate, already ended at +31.5 ps, with its worst end in the
+predictor (`u_pred.s2_left` to `u_pred.s3_sum_n`). Power-2 ends at +30.6 ps, also
+in the predictor (its state register to a reference register), while the inverse
+transform's adder trees, release 1.1's worst ends, stand at +32.6 ps. The timing
+repair stops at no margin, so its last picoseconds fall where the placement puts
+them. No worst end lies on a new enable: every macro gate's enable has at least
+137.5 ps of setup slack at SS in the flow's timing of power-2. Hold is +7.2 ps in
+power-base and +6.3 ps in power-2, against +6.1 ps in release 1.1, each on a scan
+shift hop. The clock tree's skew at the flops at SS is 40.4 ps in release 1.1, 35.9 ps
+in power-base and 27.9 ps in power-2, and its mean insertion 296.8, 303.6 and 306.2 ps.
+
+Open points and weaknesses of release 2.0:
+
+- The release run, `make signoff` with the release bars on a clean clone of the
+  release commit, has not run yet.
+- Mutant 108 (reconstruction's `remaining == 5'd0` term held at 0, mutant 109 of
+  release 1.0) survives, as in releases 1.0 and 1.1.
+- 20 mW of the power figure is the specification's fixed macro power, which sign-off
+  adds to every macro whatever its activity, so the rest of the block draws 27.2 mW.
+  The macros' power rests on their typical-only Liberty view, so the power figures
+  are estimates.
+- The SLVT share rose from 20.0% to 23.7% in the timing repair after the clock tree,
+  which sizes every cell for slack and area at once, and about 400 more hold buffers
+  were placed there. Leakage rose by 0.02 mW.
+- The timing models are optimistic for setup at slow input edges by the growth of
+  each input's own wire, up to 8.5 ps at SS within the checked range, so the
+  integration notes ask the chip for more setup slack into the inputs than before.
+- The requantizer's output register gate (`u_requant.u_dres_gate`) is open in 95% of
+  the cycles, and a tighter enable was not made, since its saving is under 0.05 mW.
+- The testbench's run `test=malformed` fails in the project's own simulator (10
+  output differences), on release 1.1's RTL as on release 2.0's, while sign-off's
+  simulator passes it in every run. The cause has not been found.
 
 | View | File |
 |---|---|
@@ -33,10 +94,12 @@ gathers for the chip top:
 | Netlist and parasitics | `trq.v`, `trq.spef` |
 | Constraints | `trq_func.sdc`, `trq_shift.sdc`, with the port budgets |
 | Product rules | `count_rules.tcl` |
-| Integration notes | `integration.rst`: pins, keep-out, reserved tracks, power, drop, clocks, resets, scan, margins, Vt mix, chain latency and what was not checked |
+| Integration notes | `integration.rst`: pins, keep-out, reserved tracks, power, drop, clocks, gated macro clocks, resets, scan, margins, Vt mix, chain latency and what was not checked |
 
-Each comes with its SHA-256 checksum, the commit and the run in `MANIFEST`. The LEF,
-Liberty and SDC views are also committed under `views/`.
+`make handoff` gathers these, each with its SHA-256 checksum, the commit and the run
+in `MANIFEST`. The LEF, Liberty and SDC views are also committed under `views/`, and
+release 1.1's abstract is kept as `views/trq_release_1_1.lef` for the drop-in
+comparison.
 
 ## Release 1.1
 
@@ -87,7 +150,20 @@ ECO build is no longer part of the Makefile.
 | Equivalence with the resynthesized patched netlist | proved | open: 80 registers undecided by sign-off (`tool:` row); proved by the ECO's own equivalence run |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL under the release bars, on equivalence alone |
 
-## Targets and results
+## Release 1.0
+
+Release 1.0 is commit 5a6e71b. Run signoff-9, `make signoff` with the release bars
+(`SIGNOFF_FLAGS=--release`) on a clean clone of that commit with an empty
+environment, ends in SIGNOFF PASS with every project check passing, in 59 minutes
+(`runs/release_1_0.rst`). `signoff lock` passes in the working checkout on the same
+commit, since the lock check needs the locked files that a clone elsewhere lacks.
+
+It contains the RTL as frozen at commit e07ba18, the testbench, the constraints of
+modes `func` and `shift`, the flow from synthesis to GDS, the sign-off configuration,
+the project's checks with their spoiled cases, and the hand-off views. `make handoff`
+gathers the views listed under Release 2.0.
+
+### Release 1.0 targets and results
 
 The RTL is frozen at commit e07ba18, which adds the forward transform's operand
 register stage to the RTL frozen at commit ed4f866, the freeze that fixed the
