@@ -236,7 +236,8 @@ lock,design,bench,mutants,coverage` (`make function`, on `FUNCTION_JOBS` cores) 
 synthesis, the layout stages through detailed placement, equivalence, the early
 sign-off run on the placed DEF, the layout check with its spoiled case, and the scan
 shift and four-state reset simulations of the placed netlist with their spoiled cases
-(`make dft`). The last line counts the pieces that passed and failed. The goals,
+(`make dft`), the rounding stage cases and the clock gating check with its cases.
+The last line counts the pieces that passed and failed. The goals,
 among them the fixed outline, are judged only by the whole sign-off run.
 
 `make detail`, `cts`, `groute`, `route`, `eco` and `final` build through each layout
@@ -252,12 +253,24 @@ rebuilt ones.
 whose requantizer takes the rounding offset a stage early or late
 (`tests/cases/rounding/`). Each must fail, and the run is part of the continuous run.
 
+`make gating` runs the testbench's workload on the RTL with monitors on every SRAM
+and clock gate: each macro clock edge must be an access, read data must hold while
+the macro's clock stands, and each gate must pass no more of the clock than its
+ceiling in `tests/gating/ceilings.txt` (`make gating-ceilings` measures them again).
+`make gating-cases` runs it on copies with a gate held open, held on or without its
+latch, each of which must fail. Both are in the continuous run, and `make
+gating-netlist` runs the check on the final netlist. `make dropin` compares the
+abstract with release 1.1's (`views/trq_release_1_1.lef`) and `make dropin-cases`
+moves a pin in a copy, which must fail. `make macro-activity` counts each macro's
+accesses and input transitions in the workload, and `make power-breakdown` splits a
+sign-off power run by class, unit and macro.
+
 `make signoff` rebuilds everything through the views and then runs the whole sign-off
 command and the project's own checks, each with its spoiled cases: the product-rules
 counter (`make rules`, which the chip top also receives, and `rules-cases`), the Vt
-mix, utilization, the abstract check, the model check, the clock tree report, the
-per-tap copy count, the hand-off, and the scan and reset simulations of the final
-netlist. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves
+mix, utilization, the abstract check, the drop-in comparison, the model check, the
+clock tree report, the per-tap copy count, the clock gating check of the final
+netlist, the hand-off, and the scan and reset simulations of the final netlist. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves
 the main figures, and `SIGNOFF_FLAGS=--release` applies the release bars. `make
 picture` draws the placement and the routed layout, and `make macro-table` lists the
 macros as placed.
