@@ -23,7 +23,9 @@ the layout, and its flow reports (clock trees, scan chains, model check, drop-in
 comparison) and its partial sign-off checks (power) are quoted under its name.
 Run signoff-13 is the whole sign-off of that layout, ``make signoff`` in a working
 copy of the repository, and gives the margins, the static IR drop and the other
-sign-off figures. Each measured figure names its run. Figures that rest on the SRAMs'
+sign-off figures. Signoff-14, the release run with the release bars on a clean clone
+of commit a06f821, rebuilt the same layout and gave the same figures. Each measured
+figure names its run. Figures that rest on the SRAMs'
 typical-only views are estimates.
 
 Outline and pins
@@ -883,11 +885,11 @@ wrapper (``u_gate.u_cell``).
      - configuration field ``low_rounding``
      - ECO on the final layout of release 1.0, not signed off (signoff-11)
    * - 2.0
-     - named in its manifest
+     - a06f821
      - low power: gated SRAM clocks and ten gated register banks, function of
        release 1.1
-     - full flow from the RTL (power-2), whole sign-off of that layout in
-       signoff-13
+     - full flow from the RTL (power-2), SIGNOFF PASS with the release bars on a
+       clean clone (signoff-14)
 
 Release 1.1 added the configuration field ``low_rounding`` (bit [25] of the
 configuration record), which selects the requantizer's rounding offset, 171 at 0 as
@@ -911,12 +913,11 @@ Not checked
 ===========
 
 - Signoff-13, the whole sign-off of the release 2.0 layout in a working copy, passed
-  every check of the sign-off command but its record check, whose reference figures
-  were still those of release 1.0 (workload power 67.7 mW against 47.15 mW, wire
-  length 860,830 µm against 839,452 µm). They were renewed from the same layout. The
-  project's own checks passed, but the hand-off step could not run in the working
-  copy, which has no commit to name in the manifest. The release run repeats the
-  whole sign-off with the release bars on the release commit.
+  every check but its record check, whose reference figures were still those of
+  release 1.0. They were renewed from the same layout, and signoff-14, ``make
+  signoff`` with the release bars on a clean clone of commit a06f821, rebuilt the
+  same layout and ended in SIGNOFF PASS with every project check passing and the
+  figures quoted here.
 - DRC ran on the sample of windows that the sign-off command draws (103 of the die's
   513 windows in signoff-13), not on the whole die. The 40,187 markers in the 17
   rules that stock blocks also break were not judged.

@@ -489,6 +489,16 @@ macros included. Runs that decided something have a record of their own.
      - 0
      - 27,472
      - `release 2.0 power <power_2_0.rst>`_
+   * - signoff-14
+     - ``make signoff`` with the release bars on a clean clone of commit a06f821,
+       SIGNOFF PASS, every project check passes (release 2.0)
+     - +30.6 (func, SS)
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 27,472
+     - `release 2.0 <release_2_0.rst>`_
 
 The continuous run (``.ci/run``) on a clean clone of commit 36e76e8, with an empty
 environment, passed all ten pieces (the patched testbench and the ECO's stage cases
@@ -532,7 +542,10 @@ Power-base reads the tree of commit 5f74942, release 1.1 folded into the RTL.
 Power-1 reads the RTL of commit 825505e, the RTL of release 2.0, with that flow, and
 power-2 and signoff-13 read the same RTL with the pin frame and macro gate placement
 of commit 43aa6ab. Signoff-13 ran in a working copy of commit 4972be9, and a rebuild
-of that layout in the working checkout at 4 threads gave the same final DEF.
+of that layout in the working checkout at 4 threads gave the same final DEF, as did
+signoff-14 on a clean clone of commit a06f821, with an empty environment, in 78
+minutes. The continuous run on a clean clone of commit 59c6381 passed all eleven
+pieces in 12.0 minutes, and on a clean clone of commit a06f821 in 10.2 minutes.
 
 The equivalence of place-4 with the RTL is recorded in `equivalence <equivalence.rst>`_:
 both steps are proved on place-5.

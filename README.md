@@ -17,38 +17,37 @@ M7), with the eight SRAMs and the process-monitor keep-out at the south-west cor
 
 ## Release 2.0
 
-The RTL of release 2.0 is frozen at commit 825505e. Its whole sign-off in a working
-copy of the tree (run signoff-13, `make signoff`) passed every check of the
-sign-off command but `record`, whose reference figures in `runs/signoff.csv` were
-still those of release 1.0 and have since been renewed from the same layout. Every
-project check passed with its spoiled cases failing, but for the hand-off, which
-names the commit in its manifest and could not run in a copy without one. The layout is that of run
-power-2, and `make` rebuilds it exactly (the same final DEF at 4 and at 8 threads).
-The power work, with its baseline, estimates and results, is recorded in
+Release 2.0 is commit a06f821, with its RTL frozen at commit 825505e. Run
+signoff-14, `make signoff` with the release bars (`SIGNOFF_FLAGS=--release`) on a
+clean clone of that commit with an empty environment, ends in SIGNOFF PASS with every
+project check passing, in 78 minutes (`runs/release_2_0.rst`). `signoff lock` passes
+in the working checkout on the same commit. The layout is that of run power-2, which
+`make` rebuilds exactly (the same final DEF at 4 and at 8 threads, and on the clean
+clone). The power work, with its baseline, estimates and results, is recorded in
 `runs/power_2_0.rst`.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Workload power at TT | at most 50.0 mW | 47.15 mW (release 1.1: 67.43 mW) | signoff-13 |
-| Mixed-content rate | at least 0.8 samples per cycle | 0.956 | signoff-13, bench `test=workload` |
-| 4x4-only rate | at least 0.3 samples per cycle | 0.637 | signoff-13, bench `test=small` |
-| 4x4 luma chain | at most 48 cycles | 45 | signoff-13, bench `test=small` |
-| Transform rate (plan review R4) | at least 1.9 samples per cycle | 1.906 | signoff-13, bench `test=xform_rate` |
-| Setup, 1.0 GHz at SS, 5% OCV, both modes | no negative slack | +30.6 ps (func, SS; release 1.1 +38.2 ps) | signoff-13 |
-| Hold at SS, TT and FF, both modes | no negative slack | +6.3 ps (func and shift, FF; release 1.1 +6.1 ps) | signoff-13 |
+| Workload power at TT | at most 50.0 mW | 47.15 mW (release 1.1: 67.43 mW) | signoff-14 |
+| Mixed-content rate | at least 0.8 samples per cycle | 0.956 | signoff-14, bench `test=workload` |
+| 4x4-only rate | at least 0.3 samples per cycle | 0.637 | signoff-14, bench `test=small` |
+| 4x4 luma chain | at most 48 cycles | 45 | signoff-14, bench `test=small` |
+| Transform rate (plan review R4) | at least 1.9 samples per cycle | 1.906 | signoff-14, bench `test=xform_rate` |
+| Setup, 1.0 GHz at SS, 5% OCV, both modes | no negative slack | +30.6 ps (func, SS; release 1.1 +38.2 ps) | signoff-14 |
+| Hold at SS, TT and FF, both modes | no negative slack | +6.3 ps (func and shift, FF; release 1.1 +6.1 ps) | signoff-14 |
 | Drop-in for release 1.1 | same outline, keep-out, pins, power pins and reserved M7 tracks | 0 differences; a moved pin fails | power-2, `make dropin`, `make dropin-cases` |
-| Clock gating seen | every macro clock edge an access, read data held while stopped, every gate under its ceiling | 140,658 edges for 140,658 accesses, 69,506 reads held; three spoiled cases fail | `make gating`, `make gating-cases`, and on the final netlist in signoff-13 |
-| Size | planned 100,000 cells at synthesis, 1.5 times allowed | 97,335 at synthesis, 109,504 placed | signoff-13 |
-| Outline | fixed, 48,530 to 48,531 µm² | 260.496 µm x 186.300 µm | signoff-13 |
-| SLVT share | at most 32% of cells | 23.65% | signoff-13, `make vt-mix` |
-| Utilization | 52% at the floorplan | 59.39% final | signoff-13, `make utilization` |
-| Static IR drop | at most 3% per rail | VDD 1.06%, VSS 1.05% | signoff-13 |
-| Product rules | 0 of each | 0, 0, 0 | signoff-13, `make rules` |
-| DRC and LVS | clean | clean (DRC on 103 of the 513 windows that the command sampled) | signoff-13 |
-| Coverage | 90% of lines and branches | 99.7% and 99.2% | signoff-13 |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (survivor listed below) | signoff-13 |
-| Timing models | within 2 ps beyond the measured setup allowance | pass at five points; setup shortfall at slow input edges up to 8.5 ps | signoff-13, `make model-check` |
-| Sign-off | SIGNOFF PASS with the release bars on a clean clone | not yet run on the release commit; signoff-13 failed on `record` alone | signoff-13 |
+| Clock gating seen | every macro clock edge an access, read data held while stopped, every gate under its ceiling | 140,658 edges for 140,658 accesses, 69,506 reads held; three spoiled cases fail | `make gating`, `make gating-cases`, and on the final netlist in signoff-14 |
+| Size | planned 100,000 cells at synthesis, 1.5 times allowed | 97,335 at synthesis, 109,504 placed | signoff-14 |
+| Outline | fixed, 48,530 to 48,531 µm² | 260.496 µm x 186.300 µm | signoff-14 |
+| SLVT share | at most 32% of cells | 23.65% | signoff-14, `make vt-mix` |
+| Utilization | 52% at the floorplan | 59.39% final | signoff-14, `make utilization` |
+| Static IR drop | at most 3% per rail | VDD 1.06%, VSS 1.05% | signoff-14 |
+| Product rules | 0 of each | 0, 0, 0 | signoff-14, `make rules` |
+| DRC and LVS | clean | clean (DRC on 103 of the 513 windows that the command sampled) | signoff-14 |
+| Coverage | 90% of lines and branches | 99.7% and 99.2% | signoff-14 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (survivor listed below) | signoff-14 |
+| Timing models | within 2 ps beyond the measured setup allowance | pass at five points; setup shortfall at slow input edges up to 8.5 ps | signoff-14, `make model-check` |
+| Sign-off | SIGNOFF PASS with the release bars on a clean clone | SIGNOFF PASS: 29 checks pass, 5 not applicable | signoff-14 |
 
 Setup fell by 7.6 ps against release 1.1, and nearly all of it came with the new
 implementation, not with the gates. Release 1.1 is release 1.0's layout with an ECO,
@@ -66,8 +65,6 @@ in power-base and 27.9 ps in power-2, and its mean insertion 296.8, 303.6 and 30
 
 Open points and weaknesses of release 2.0:
 
-- The release run, `make signoff` with the release bars on a clean clone of the
-  release commit, has not run yet.
 - Mutant 108 (reconstruction's `remaining == 5'd0` term held at 0, mutant 109 of
   release 1.0) survives, as in releases 1.0 and 1.1.
 - 20 mW of the power figure is the specification's fixed macro power, which sign-off
@@ -82,9 +79,13 @@ Open points and weaknesses of release 2.0:
   integration notes ask the chip for more setup slack into the inputs than before.
 - The requantizer's output register gate (`u_requant.u_dres_gate`) is open in 95% of
   the cycles, and a tighter enable was not made, since its saving is under 0.05 mW.
-- The testbench's run `test=malformed` fails in the project's own simulator (10
-  output differences), on release 1.1's RTL as on release 2.0's, while sign-off's
-  simulator passes it in every run. The cause has not been found.
+- The testbench's run `test=malformed` fails in the project's own simulator in
+  four-state mode for seeds 2, 10, 11 and 12 (not 1 and 3), on release 1.1's RTL as
+  on release 2.0's: after a malformed record some output levels carry unknown bits.
+  With the block started from three random two-state states the same runs pass, as
+  they do in sign-off's simulator, so the unknown bits do not decide an output
+  value. Their source (a data register without reset or an SRAM word never
+  written, read under a condition that masks it) has not been traced.
 
 | View | File |
 |---|---|
