@@ -25,13 +25,14 @@ role = "fast"
 
 [timing]
 # Gray pointers and reset synchronizers: within one period of the faster clock
-max_delay_ns = 1.0
+max_delay_ns = 0.833
 
 # clocks
+# core clock of the 1.2 GHz grade
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -101,19 +102,21 @@ load_ff = 5.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# the specification's macro powers for IR drop
+# the specification's macro powers for IR drop, 3 mW and 2 mW at 1.0 GHz, scaled to 1.2 GHz
 [power]
-macro_mw.fakeram_256x128 = 3.0
-macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeram_256x128 = 3.6
+macro_mw.fakeram_256x64 = 2.4
 
 # sustained rates, samples per core cycle, and the 4x4 luma chain
 [[goal]]
 figure = "bench_mixed_rate"
 min = 0.8
 
+# 4x4-only content at 0.75 Gsamples/s, a 4K60 4:2:0 stream in real time at 1.2 GHz
+# (at least 0.3 before the 1.2 GHz grade)
 [[goal]]
 figure = "bench_small_rate"
-min = 0.3
+min = 0.625
 
 [[goal]]
 figure = "bench_chain_latency_cycles"

@@ -55,10 +55,10 @@ reason = "scan flops and chains are put in after synthesis, and the RTL ties sca
 figure = "bench_transform_rate"
 min = 1.9
 
-# workload power at TT from release 2.0 on, a quarter below release 1.1's 67.4 mW
+# workload power at TT for the 1.2 GHz grade (release 3.0): release 2.0's 50 pJ a cycle at 1.2 GHz
 [[goal]]
 figure = "power_mw"
-max = 50.0
+max = 60.0
 
 # The inverse transform's odd operand choice has a copy for each pair and tap
 # (source_s0, 32 registers), and synthesis keeps every copy on its own tap
