@@ -76,3 +76,13 @@ rules-cases: $(RULES_DB) $(FLOW_DIR)/kit/make_tracks.tcl $(RULES_ABSTRACT) $(RUL
 	    tail -3 $(RULES_LOG); echo "$$entry: count_rules did not reach $$1"; exit 1; \
 	  fi; \
 	done
+
+# path ends by class at SS, from a placed or routed layout (CHECK_SPEF for extracted wires)
+ENDS_DB ?= $(FLOW_DIR)/7_clock_tree.odb
+ENDS_SLACK ?= 50
+ENDS_CSV ?= $(BUILD)/path_ends.csv
+
+.PHONY: path-classes
+path-classes: $(ENDS_DB)
+	CHECK_DB=$(abspath $(ENDS_DB)) ENDS_SLACK=$(ENDS_SLACK) ENDS_CSV=$(abspath $(ENDS_CSV)) $(LAYOUT) scripts/path_ends.tcl
+	$(PYTHON_EXE) scripts/path_classes.py $(ENDS_CSV)
