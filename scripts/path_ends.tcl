@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] .. flow load.tcl]
 if {![info exists ::env(CHECK_DB)] || $::env(CHECK_DB) eq ""} {
   error "no layout given: set CHECK_DB"
 }
-read_stage $::env(CHECK_DB) 1
+# ideal clocks before the tree, propagated after it
+set tree [expr {![info exists ::env(ENDS_TREE)] || $::env(ENDS_TREE)}]
+read_stage $::env(CHECK_DB) $tree
 set_case_analysis 0 [get_ports scan_en]
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)

@@ -81,8 +81,10 @@ rules-cases: $(RULES_DB) $(FLOW_DIR)/kit/make_tracks.tcl $(RULES_ABSTRACT) $(RUL
 ENDS_DB ?= $(FLOW_DIR)/7_clock_tree.odb
 ENDS_SLACK ?= 50
 ENDS_CSV ?= $(BUILD)/path_ends.csv
+# 0 for a layout before the clock tree
+ENDS_TREE ?= 1
 
 .PHONY: path-classes
 path-classes: $(ENDS_DB)
-	CHECK_DB=$(abspath $(ENDS_DB)) ENDS_SLACK=$(ENDS_SLACK) ENDS_CSV=$(abspath $(ENDS_CSV)) $(LAYOUT) scripts/path_ends.tcl
+	CHECK_DB=$(abspath $(ENDS_DB)) ENDS_TREE=$(ENDS_TREE) ENDS_SLACK=$(ENDS_SLACK) ENDS_CSV=$(abspath $(ENDS_CSV)) $(LAYOUT) scripts/path_ends.tcl
 	$(PYTHON_EXE) scripts/path_classes.py $(ENDS_CSV)
