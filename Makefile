@@ -52,7 +52,7 @@ $(STAMPS)/pdn: $(STAMPS)/floorplan $(FLOW_COMMON) flow/pdn.tcl FORCE
 	$(call stamp)
 $(STAMPS)/scan: $(STAMPS)/pdn $(FLOW_COMMON) flow/scan_swap.tcl FORCE
 	$(call stamp)
-$(STAMPS)/place: $(STAMPS)/scan $(FLOW_COMMON) flow/global_place.tcl flow/macro_gates.tcl flow/product_rules.tcl FORCE
+$(STAMPS)/place: $(STAMPS)/scan $(FLOW_COMMON) flow/global_place.tcl flow/macro_gates.tcl flow/reset_syncs.tcl flow/product_rules.tcl FORCE
 	$(call stamp)
 $(STAMPS)/stitch: $(STAMPS)/place $(FLOW_COMMON) flow/scan_stitch.tcl FORCE
 	$(call stamp)

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] product_rules.tcl]
 
 global_placement -timing_driven -routability_driven -density $placement_density
 source [file join [file dirname [info script]] macro_gates.tcl]
+source [file join [file dirname [info script]] reset_syncs.tcl]
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

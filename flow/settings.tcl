@@ -43,6 +43,10 @@ set hold_buffers_per_input 5
 set channel_fill 0.5
 set tap_distance 25
 
+# reset synchronizers, each beside its port
+set reset_syncs {in_rst_n {u_in_side_rst_sync u_wr_in_rst_sync} rst_n {u_core_rst_sync u_wr_core_rst_sync}}
+set reset_sync_inset 4.0
+
 # power grid
 set rail_width 0.018
 set sram_m8_width 0.08
