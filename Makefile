@@ -40,7 +40,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON := flow/settings.tcl flow/load.tcl
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/vt_recover.tcl
 
 $(STAMPS)/synth: $(RTL) $(FUNC_SDC) tools/synth.tcl FORCE
 	$(call stamp,width $(WIDTH))

@@ -22,10 +22,13 @@ proc read_stage {odb {tree 0}} {
   set_dont_use $::dont_use_cells
 }
 
+source [file join [file dirname [info script]] vt_recover.tcl]
+
 # Setup is repaired with scan_en held low, as in mode func, since the shift paths have the 10 ns of mode shift. Hold is repaired with scan_en free, so the shift paths get it too.
 proc repair_both {setup_margin hold_margin} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $setup_margin
+  recover_vt $::vt_recover_bounds $::vt_recover_margin
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin
   set_case_analysis 0 [get_ports scan_en]

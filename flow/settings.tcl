@@ -86,6 +86,9 @@ set clock_max_skew 40
 # timing repair
 set setup_margin 0
 set hold_margin 5
+# SLVT cells with more slack than each bound in turn go back to LVT, unless that leaves them under the margin
+set vt_recover_bounds {60 30 15}
+set vt_recover_margin 5
 
 # routing
 set route_adjustment 0.25
