@@ -347,6 +347,16 @@ record is complete or known to be bad. The requantizer waits for that entry befo
 it reads the TU's levels, and takes every level as 0 when the bad bit is set. Pack
 drops the beats of a bad TU.
 
+A bad TU's record can end before all its level beats, so part of its span in the
+ring keeps the words of an earlier lap, or no value at all after power-up. The
+requantizer still reads the whole span, and the bad bit sets the TU's scale to 0
+in the same stage, so every product of those words is 0 whatever they hold. In a
+four-state simulation the product of an unknown word and a scale of 0 is unknown,
+and it reaches the bad TU's residual, the neighbour store and the prediction of
+later TUs. The testbench's run ``test=malformed`` then shows unknown output bits
+for seeds 2, 10, 11 and 12. Started from random two-state values, the same runs
+pass, so the unknown bits come from the simulation and not from the design.
+
 Predictor
 ---------
 
