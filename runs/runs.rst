@@ -499,6 +499,26 @@ macros included. Runs that decided something have a record of their own.
      - 0
      - 27,472
      - `release 2.0 <release_2_0.rst>`_
+   * - grade-base
+     - RTL and flow of release 2.0 at 833 ps, through the repair after the clock tree;
+       427 failing ends in 10 classes, 31.07% SLVT
+     - -58.3 (after the tree)
+     - -6,603
+     - +3.1 (SS)
+     - n/a
+     - n/a
+     - 28,035
+     - `release 3.0 grade <grade_3_0.rst>`_
+   * - grade-1
+     - grade-base with the reset synchronizers at their ports, through the repair after
+       the clock tree, 41.37% SLVT; 17.42% after the SLVT recovery on its database
+     - +3.6 (after the tree)
+     - 0
+     - +5.0 (SS)
+     - n/a
+     - n/a
+     - not recorded
+     - `release 3.0 grade <grade_3_0.rst>`_
 
 The continuous run (``.ci/run``) on a clean clone of commit 36e76e8, with an empty
 environment, passed all ten pieces (the patched testbench and the ECO's stage cases
@@ -549,3 +569,8 @@ pieces in 12.0 minutes, and on a clean clone of commit a06f821 in 10.2 minutes.
 
 The equivalence of place-4 with the RTL is recorded in `equivalence <equivalence.rst>`_:
 both steps are proved on place-5.
+
+Grade-base and grade-1 read the RTL of release 2.0 (commit 825505e) with the 833 ps
+constraints of commit df57bf8, and grade-1 the reset synchronizer placement of commit
+613d091. Their timing is the flow's, at SS with placement parasitics and propagated
+clocks after the clock tree.

@@ -1,0 +1,195 @@
+Release 3.0, the 1.2 GHz grade (grade-base, grade-1, grade-2)
+==============================================================
+
+Release 3.0 runs ``clk`` at 833 ps, with the outline, pins, uncertainties, derates,
+corners and port budgets of release 2.0. The 4x4-only rate is set by the loop of
+dependent 4x4 luma TUs (K_EDGE + K_PRED = 37 cycles), so no cycle can be added on
+that loop, and at 1.2 GHz its 0.637 samples a cycle give 0.76 Gsamples/s. The
+constraints, design.json and the locked limits took the grade in commit df57bf8,
+and the power goal became 60.0 mW (50 pJ a cycle).
+
+This record is open. The grade is not closed on a routed layout, the RTL changes
+are not in, and the plan has not been reviewed. Release 2.0 (commit a06f821, run
+signoff-14) stays the signed-off release.
+
+Measurement
+-----------
+
+Run grade-base is release 2.0's RTL and flow with the 833 ps constraints, through
+synthesis, placement, the clock tree and the timing repair after it, at 8 threads in
+two minutes. Scan flops, clock gates, OCV derates and uncertainty are in. Synthesis
+gave 103,243 cells (97,335 at 1.0 GHz) and estimated the clock met with 0 ps to
+spare. After the tree and its repair the design held 115,161 cells, 31.07% of them
+SLVT. The tree's insertion delay was 295 to 317 ps, with 21.6 ps of skew.
+
+``make path-classes`` sorts the failing ends by unit and stage. On grade-base, at SS
+with placement parasitics and propagated clocks, 427 ends failed:
+
+.. list-table:: Failing ends after the clock tree, grade-base
+   :header-rows: 1
+   :widths: 34 10 12 10 34
+
+   * - Class
+     - 4x4 loop
+     - Worst (ps)
+     - Ends
+     - Worst path
+   * - reset synchronizers
+     - no
+     - -58.3
+     - 4
+     - in_rst_n to u_in_side_rst_sync bypass
+   * - u_inv engine partial sums
+     - yes
+     - -50.1
+     - 149
+     - v1_even_inverted to group_sum
+   * - u_requant multipliers
+     - yes
+     - -49.4
+     - 12
+     - scale_d to requant_product
+   * - u_fwd engine partial sums
+     - yes
+     - -44.5
+     - 84
+     - odd_coef to group_sum
+   * - u_pred prediction stages
+     - yes
+     - -29.4
+     - 26
+     - s2_y to s3_sum_n
+   * - u_fwd transpose staging
+     - no
+     - -20.8
+     - 67
+     - extent to stage_word
+   * - u_pred reference line
+     - yes
+     - -12.4
+     - 43
+     - state to g_ref inverted_q
+   * - u_fwd operand registers
+     - yes
+     - -11.8
+     - 32
+     - u_tpose take_bank to g_v2_even
+   * - u_inv transpose staging
+     - no
+     - -6.4
+     - 7
+     - extent to stage_word
+   * - u_pred DC sum
+     - yes
+     - -5.8
+     - 1
+     - u_nbr_ram read data to dc_sum_q
+
+The transpose classes are outside the loop because 4x4 TUs never use the transpose
+memory. Before any setup repair (detailed placement, ideal clocks) 814 ends failed,
+worst -104.8 ps in the forward transpose staging, -102.1 ps in the inverse engine's
+partial sums and -90.6 ps in its lane sums.
+
+On the engine paths the launching flops are clocked about 40 ps after the capturing
+ones. Most of it is the 5% OCV derate on about 300 ps of insertion delay, less the
+17 ps of reconvergence credit, so the tree itself is not the cause.
+
+Read data and ports
+-------------------
+
+The SRAMs' clock-to-output of 218 ps at SS reads 239.8 ps under the 1.10 late
+derate. The macro clock pins see the clock at about 330 ps (late) and the capturing
+flops at about 280 ps (early), so the read data leaves the macro at about 570 ps and
+must arrive by about 1,075 ps. That leaves 490 to 510 ps for logic and wire. On
+grade-1 after the clock tree, the neighbour SRAM's read into u_pred.dc_sum_q used it
+all but 12.7 ps, the inverse transpose memory left 155.5 ps, and the line SRAMs, the
+forward transpose memory and the level ring 376 to 496 ps.
+
+At the ports, ``out_data`` (450 ps output delay) kept 168.9 ps and ``out_ready``
+(400 ps input delay) 30.5 ps into u_pack.buffer_count. The ``in_clk`` side keeps
+its 1.25 ns period: ``in_data`` into the FIFO kept 411.6 ps and ``in_ready`` 167.4 ps.
+
+Causes and fixes
+----------------
+
+.. list-table:: Fix of each class, estimated and measured gain
+   :header-rows: 1
+   :widths: 24 40 18 18
+
+   * - Class
+     - Fix
+     - Estimate
+     - Measured
+   * - reset synchronizers
+     - The synchronizers of ``in_rst_n`` stood 190 µm from the port, which leaves
+       116 ps from the pin to them after the 500 ps budget and the ``in_clk``
+       insertion. ``flow/reset_syncs.tcl`` places each synchronizer beside its
+       port after global placement (commit 613d091).
+     - +100 ps
+     - met (grade-1)
+   * - engine, requantizer and predictor classes
+     - The reset miss, over 4% of the period, had kept the repair from closing the
+       others. With it gone the repair met setup after the tree, but with 41.37%
+       SLVT cells against the cap of 32%. ``flow/vt_recover.tcl`` returns each
+       SLVT cell with more than 60, then 30, then 15 ps in hand to LVT, and back
+       to SLVT where that leaves it under 5 ps.
+     - SLVT under 32%
+     - 17.42% SLVT at +3.5 ps (grade-1)
+   * - every logic class in the loop
+     - RTL changes that shorten the engines' stage-0 path, the requantizer's
+       multiply, the predictor's third stage and reference line and the forward
+       transpose staging without adding a cycle are being made, so that the
+       layout closes with margin after routing and with fewer low-Vt cells.
+     - 20 ps and more each
+     - not measured yet
+
+Grade-1 is grade-base with the synchronizers at their ports, through the repair after
+the tree: +3.6 ps of setup slack, 0 failing ends, hold +5.0 ps. The recovery, run on
+its database, moved 27,700 cells to LVT and left 20,139 SLVT (17.42%) at +3.5 ps.
+
+Grade-2 is the flow with both fixes (commit 1875e20) on release 2.0's RTL, from
+synthesis to GDS in 14 minutes at 4 threads. In the flow's timing it ends the clock
+tree stage at +0.9 ps (17.44% SLVT), global routing at +3.3 ps, detailed routing at
+-0.7 ps and the repair on extracted wires at +2.3 ps, with hold at +8.2 ps, no
+router DRC marker and no antenna fault. The final layout holds 117,768 cells, 14.15%
+of them SLVT, with 28,435 µm² of cell area. So release 2.0's RTL meets 833 ps in the
+flow's timing with no margin, and the RTL changes are for margin, low-Vt cells and
+power, not for closure.
+
+A first RTL attempt on the transform engines (grade-rtl-1, not taken) registered each
+coefficient as its radix-4 digits in place of the coefficient, folded the sixteen
+increment bits of a group into one word, registered the forward transform's
+rounding flags from ``tag_s0``, copied the inverse's even select for each operand
+half and formed the forward even sums as single four-operand sums. The locked
+testbench passed with every rate and the chain unchanged, and so did the transforms'
+unit tests. After the repair the SLVT share fell from 41.37% to 35.84% (before any
+recovery) and every engine class passed with more slack, but at detailed placement
+the inverse partial sums fell from -102.1 to -135.1 ps and the forward operand
+registers from -57.9 to -88.0 ps. Synthesis, which estimates these paths met at
+833 ps, spent the shorter logic on smaller and slower adder trees. Changes to the
+requantizer, the predictor and the transpose staging were tried at the same time and
+are not in either.
+
+Four-state miss
+---------------
+
+The unknown output bits of ``test=malformed`` (seeds 2, 10, 11 and 12) were traced.
+A bad TU whose record ends early leaves part of its span in the level ring unwritten.
+The requantizer reads those words with the TU's scale of 0, and a four-state
+multiply of an unknown word by 0 is unknown. The unknown residual is written into
+the neighbour store as edges, and later TUs predict from it. Every multiply of an
+unknown level in the four failing seeds belongs to a bad TU with scale 0, so the
+values are masked in the design, and the specification now says so (Pipeline,
+Stages and streams). Masking the words before the multiply made all four seeds pass
+in a trial, but it adds a gate on the requantizer's critical multiply for a
+simulation effect, so it was not taken, and the run stays a listed miss.
+
+Open
+----
+
+- Routed closure at 833 ps, power at 60 mW, IR drop with the scaled macro powers,
+  and the sign-off run of release 3.0.
+- The RTL changes of the logic classes, each with its measured gain, and the RTL
+  freeze of release 3.0.
+- The review of the plan (design review findings of the grade).
+- Hand-off views, integration notes and the README's release section of 3.0.

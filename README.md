@@ -15,6 +15,31 @@ targets of release 1.1, so the chip takes it as a drop-in.
 The picture is the routed design of release 2.0 (run power-2, signal wires on M2 to
 M7), with the eight SRAMs and the process-monitor keep-out at the south-west corner.
 
+## Work in progress: release 3.0, the 1.2 GHz grade
+
+Main now holds the constraints of a faster grade: `clk` at 833 ps (1.2 GHz) with the
+outline, pins, uncertainties, derates, corners and port budgets of release 2.0, a
+4x4-only rate of at least 0.625 samples a cycle (0.75 Gsamples/s) and a power goal of
+60.0 mW (50 pJ a cycle). The grade is open. Release 2.0 below stays the signed-off
+release, and the layout picture, views, `runs/signoff.csv` and the figures in its
+table are still those of release 2.0 at 1.0 GHz, so `make signoff` on main does not
+pass until the grade is closed.
+
+| Item | State | Run |
+|---|---|---|
+| Limits, SDCs and design.json at 833 ps; `signoff lock` | done, lock passes | commit df57bf8 |
+| Measurement of release 2.0 at 833 ps by path class | 427 failing ends in 10 classes after the clock tree, worst -58.3 ps | grade-base, `make path-classes` |
+| Reset synchronizers beside their ports | setup met after the clock tree (+3.6 ps), at 41.4% SLVT | grade-1 |
+| SLVT recovery by slack | 17.4% SLVT at +3.5 ps after the clock tree | grade-1 database |
+| RTL changes of the logic classes without an added cycle | open | |
+| Review of the plan, routed closure, sign-off, views and integration notes | open | |
+
+The record is `runs/grade_3_0.rst`. An older commit's own lock check compares its
+limits file with the grade's locked limits and fails: `signoff lock` on a checkout of
+commit a06f821 reports `signoff/trq.limits.toml` changed and ends in LOCK FAIL. A
+rebuild of release 1.0, 1.1 or 2.0 from its commit therefore fails that check in
+its sign-off run, while its other checks stand as its section records.
+
 ## Release 2.0
 
 Release 2.0 is commit a06f821, with its RTL frozen at commit 825505e. Run
@@ -83,9 +108,14 @@ Open points and weaknesses of release 2.0:
   four-state mode for seeds 2, 10, 11 and 12 (not 1 and 3), on release 1.1's RTL as
   on release 2.0's: after a malformed record some output levels carry unknown bits.
   With the block started from three random two-state states the same runs pass, as
-  they do in sign-off's simulator, so the unknown bits do not decide an output
-  value. Their source (a data register without reset or an SRAM word never
-  written, read under a condition that masks it) has not been traced.
+  they do in sign-off's simulator. The bits come from level-ring words that a bad
+  TU's short record never wrote, which the requantizer multiplies by the TU's scale
+  of 0. The specification (Pipeline, Stages and streams) says why the value is
+  masked, and the run stays a listed miss.
+- The unpack unit test (`tests/unit/stream/trq_unpack_tb.sv`, outside the continuous
+  run) fails with 36 errors, all on descriptor bit 111, the `low_rounding` bit that
+  release 1.1 added as the descriptor's first member: its reference still expects 0
+  there. Seen on the RTL of release 2.0, which the locked testbench passes.
 
 | View | File |
 |---|---|
