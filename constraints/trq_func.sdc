@@ -59,7 +59,12 @@ set_input_delay {*}$core_side -min 0 [get_ports rst_n]
 set_input_delay {*}$in_side -max 500 [get_ports in_rst_n]
 set_input_delay {*}$in_side -min 0 [get_ports in_rst_n]
 set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n in_rst_n}]
-set_false_path -hold -from [get_ports {rst_n in_rst_n}]
+if {[info exists ::scan_en_free] && $::scan_en_free} {
+  # Mode shift times the removal of both ports at the asynchronous synchronizers, so the layout flow keeps it for hold repair.
+  set_false_path -hold -from [get_ports {rst_n in_rst_n}] -to [get_cells {u_core_rst_sync.g_sampled.stage_meta* u_in_side_rst_sync.g_sampled.stage_meta*}]
+} else {
+  set_false_path -hold -from [get_ports {rst_n in_rst_n}]
+}
 
 # input fifo, in_clk to clk
 # The write pointer crosses in Gray code through a two-flop synchronizer. One core period bounds the skew between its bits, and hold between unrelated clocks is not checked.
