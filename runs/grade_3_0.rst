@@ -1,5 +1,5 @@
-Release 3.0, the 1.2 GHz grade (grade-base, grade-1, grade-2)
-==============================================================
+Release 3.0, the 1.2 GHz grade (grade-base to grade-3)
+======================================================
 
 Release 3.0 runs ``clk`` at 833 ps, with the outline, pins, uncertainties, derates,
 corners and port budgets of release 2.0. The 4x4-only rate is set by the loop of
@@ -8,8 +8,9 @@ that loop, and at 1.2 GHz its 0.637 samples a cycle give 0.76 Gsamples/s. The
 constraints, design.json and the locked limits took the grade in commit df57bf8,
 and the power goal became 60.0 mW (50 pJ a cycle).
 
-This record is open. The grade is not closed on a routed layout, the RTL changes
-are not in, and the plan has not been reviewed. Release 2.0 (commit a06f821, run
+This record is open. Sign-off's slack check passes on a routed layout of release
+2.0's RTL at 833 ps (grade-3), but the rest of sign-off has not been run on it, the
+RTL changes are not in, and the plan has not been reviewed. Release 2.0 (commit a06f821, run
 signoff-14) stays the signed-off release.
 
 Measurement
@@ -152,9 +153,35 @@ synthesis to GDS in 14 minutes at 4 threads. In the flow's timing it ends the cl
 tree stage at +0.9 ps (17.44% SLVT), global routing at +3.3 ps, detailed routing at
 -0.7 ps and the repair on extracted wires at +2.3 ps, with hold at +8.2 ps, no
 router DRC marker and no antenna fault. The final layout holds 117,768 cells, 14.15%
-of them SLVT, with 28,435 µm² of cell area. So release 2.0's RTL meets 833 ps in the
-flow's timing with no margin, and the RTL changes are for margin, low-Vt cells and
-power, not for closure.
+of them SLVT, with 28,435 µm² of cell area. Sign-off's slack check
+(``--only slack,electrical``) on grade-2 met setup at +7 ps but found hold failing in
+mode shift at every corner, -44.4 ps at SS: the removal of ``in_rst_n`` at the
+asynchronous pins of u_wr_in_rst_sync, which beside the port is reached in about
+30 ps and is clocked from a late ``in_clk`` leaf. The functional SDC, which the
+repairs read, false-paths hold from both reset ports. A fixed chain of four buffers
+ahead of the pins put the 833 ps bound from the port 12.4 ps short after the clock
+tree, so that fix was dropped. Commit 0d2cd91 instead keeps the removal at the
+asynchronous synchronizers in the flow's view of the SDC (``scan_en_free``), so the
+hold repair pads it as far as it must and no further. Sign-off and the views read
+the SDC without that flag, unchanged.
+
+Grade-3 is that flow on release 2.0's RTL, from synthesis to GDS in 10.5 minutes at
+6 threads. The flow's timing ends at +1.6 ps with hold at +8.3 ps, no router DRC
+marker, 117,530 cells with 14.14% SLVT and 28,407 µm² of cell area. Sign-off's
+slack and electrical checks pass on it (45 of 45 and 13 of 13 items):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 772 s
+   PASS  slack        45 of 45 items passed, 774 s
+   figures: period_ns=0.833 setup_slack_ns=0.009066 hold_slack_ns=0.008223
+
+The worst setup ends are the inverse engine's partial sums (+9.1 ps, func SS) and
+the predictor's reference line (+10.0 ps), and the removal of ``in_rst_n`` now
+keeps +15.6 ps at FF and +32.9 ps at SS in mode shift. So release 2.0's RTL meets
+833 ps with the two flow fixes, with no margin to spare, and the RTL changes are
+for margin, low-Vt cells and power rather than for closure. Power, IR drop and the
+rest of sign-off have not been run on grade-3.
 
 A first RTL attempt on the transform engines (grade-rtl-1, not taken) registered each
 coefficient as its radix-4 digits in place of the coefficient, folded the sixteen
@@ -166,9 +193,51 @@ unit tests. After the repair the SLVT share fell from 41.37% to 35.84% (before a
 recovery) and every engine class passed with more slack, but at detailed placement
 the inverse partial sums fell from -102.1 to -135.1 ps and the forward operand
 registers from -57.9 to -88.0 ps. Synthesis, which estimates these paths met at
-833 ps, spent the shorter logic on smaller and slower adder trees. Changes to the
-requantizer, the predictor and the transpose staging were tried at the same time and
-are not in either.
+833 ps, spent the shorter logic on smaller and slower adder trees.
+
+Changes to the requantizer, the predictor and the transpose staging were tried at
+the same time, each on its own from release 2.0's RTL, and none is in yet. Each kept
+the locked testbench's rates and chain and the unit tests of its unit. At detailed
+placement with ideal clocks:
+
+.. list-table:: RTL attempts, worst slack at detailed placement (ps)
+   :header-rows: 1
+   :widths: 26 44 15 15
+
+   * - Class
+     - Change
+     - Before
+     - After
+   * - u_requant multipliers
+     - partial products reduced in carry-save form, a two-operand quantizer sum,
+       level scale digits registered a stage early, residual split at bit 8
+     - -25.4
+     - +19.4
+   * - u_requant other
+     - the same
+     - -20.4
+     - +0.2
+   * - u_pred prediction stages
+     - index products as counters, weights and selects decided a stage early
+     - -43.5
+     - -9.2
+   * - u_pred reference line
+     - strong smoothing written a cycle later, pass block and state flags registered
+     - -42.6
+     - +1.8
+   * - u_fwd transpose staging
+     - head tile fields and head address registered, stage choice split
+     - -104.8
+     - +16.0
+   * - u_inv transpose staging
+     - the same (shared module)
+     - -22.7
+     - +14.2
+
+Each moved the SLVT share after the repair by less than the 1 to 3 points that it
+moves between runs of unrelated RTL, except the predictor's (41.37% to 36.04%).
+They are to be merged, measured together on the flow of grade-3 and reviewed before
+the RTL freeze of release 3.0.
 
 Four-state miss
 ---------------
@@ -187,8 +256,8 @@ simulation effect, so it was not taken, and the run stays a listed miss.
 Open
 ----
 
-- Routed closure at 833 ps, power at 60 mW, IR drop with the scaled macro powers,
-  and the sign-off run of release 3.0.
+- Power at 60 mW, IR drop with the scaled macro powers and the whole sign-off run
+  on a layout at 833 ps; routed slack passes on grade-3 with 9.1 ps to spare.
 - The RTL changes of the logic classes, each with its measured gain, and the RTL
   freeze of release 3.0.
 - The review of the plan (design review findings of the grade).

@@ -519,6 +519,26 @@ macros included. Runs that decided something have a record of their own.
      - n/a
      - not recorded
      - `release 3.0 grade <grade_3_0.rst>`_
+   * - grade-2
+     - grade-1 with the SLVT recovery, flow to GDS at 4 threads, 14.15% SLVT;
+       sign-off's slack check fails on shift-mode removal at u_wr_in_rst_sync
+     - +2.3 (flow's timing)
+     - 0
+     - +8.2 (flow's timing)
+     - 0
+     - 0
+     - 28,435
+     - `release 3.0 grade <grade_3_0.rst>`_
+   * - grade-3
+     - grade-2 with the reset removal kept for hold repair, flow to GDS at 6 threads,
+       14.14% SLVT; sign-off's slack (+9.1 ps, hold +8.2 ps) and electrical pass
+     - +1.6 (flow's timing)
+     - 0
+     - +8.3 (flow's timing)
+     - 0
+     - 0
+     - 28,407
+     - `release 3.0 grade <grade_3_0.rst>`_
 
 The continuous run (``.ci/run``) on a clean clone of commit 36e76e8, with an empty
 environment, passed all ten pieces (the patched testbench and the ECO's stage cases
@@ -573,4 +593,8 @@ both steps are proved on place-5.
 Grade-base and grade-1 read the RTL of release 2.0 (commit 825505e) with the 833 ps
 constraints of commit df57bf8, and grade-1 the reset synchronizer placement of commit
 613d091. Their timing is the flow's, at SS with placement parasitics and propagated
-clocks after the clock tree.
+clocks after the clock tree. Grade-2 adds the SLVT recovery of commit 1875e20 and
+grade-3 the constraints of commit 0d2cd91, both on release 2.0's RTL; their timing
+is the flow's on extracted wires after the repair on the routed design. The
+continuous run on a clean clone of commit 613d091 passed all eleven pieces in 14.0
+minutes, and on a clean clone of commit 0d2cd91 in 12.0 minutes.

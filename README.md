@@ -31,8 +31,9 @@ pass until the grade is closed.
 | Measurement of release 2.0 at 833 ps by path class | 427 failing ends in 10 classes after the clock tree, worst -58.3 ps | grade-base, `make path-classes` |
 | Reset synchronizers beside their ports | setup met after the clock tree (+3.6 ps), at 41.4% SLVT | grade-1 |
 | SLVT recovery by slack | 17.4% SLVT at +3.5 ps after the clock tree | grade-1 database |
-| RTL changes of the logic classes without an added cycle | open | |
-| Review of the plan, routed closure, sign-off, views and integration notes | open | |
+| Shift-mode reset removal kept for hold repair | sign-off's slack and electrical checks pass at 833 ps: setup +9.1 ps, hold +8.2 ps | grade-3, release 2.0's RTL |
+| RTL changes of the logic classes without an added cycle | tried unit by unit, none merged | grade-rtl-1 and unit trials |
+| Review of the plan, power and IR drop at 1.2 GHz, the whole sign-off, views and integration notes | open | |
 
 The record is `runs/grade_3_0.rst`. An older commit's own lock check compares its
 limits file with the grade's locked limits and fails: `signoff lock` on a checkout of
