@@ -22,8 +22,9 @@ outline, pins, uncertainties, derates, corners and port budgets of release 2.0, 
 4x4-only rate of at least 0.625 samples a cycle (0.75 Gsamples/s) and a power goal of
 60.0 mW (50 pJ a cycle). The grade is open. Release 2.0 below stays the signed-off
 release, and the layout picture, views, `runs/signoff.csv` and the figures in its
-table are still those of release 2.0 at 1.0 GHz, so `make signoff` on main does not
-pass until the grade is closed.
+table are still those of release 2.0 at 1.0 GHz, so `make signoff` on main is not
+expected to pass until the grade is closed (the committed views and `runs/signoff.csv`
+no longer match a layout built at 833 ps).
 
 | Item | State | Run |
 |---|---|---|
