@@ -180,8 +180,21 @@ The worst setup ends are the inverse engine's partial sums (+9.1 ps, func SS) an
 the predictor's reference line (+10.0 ps), and the removal of ``in_rst_n`` now
 keeps +15.6 ps at FF and +32.9 ps at SS in mode shift. So release 2.0's RTL meets
 833 ps with the two flow fixes, with no margin to spare, and the RTL changes are
-for margin, low-Vt cells and power rather than for closure. Power, IR drop and the
-rest of sign-off have not been run on grade-3.
+for margin, low-Vt cells and power rather than for closure.
+
+Sign-off's power and IR checks (``--only power,ir``) pass on grade-3 as well:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 792 s
+   PASS  ir           2 of 2 items passed, 1117 s
+   figures: power_mw=56.945
+
+The workload draws 56.94 mW at TT with ``clk`` at 1.2 GHz, 47.5 pJ a cycle (release
+2.0: 47.15 mW, 47.2 pJ a cycle), 24 mW of it the specification's scaled macro power.
+The static drop is 1.19% on VDD and 1.28% on VSS. The rest of sign-off (function,
+coverage, mutants, equivalence, layout, DRC, LVS and corners) has not been run on
+grade-3.
 
 A first RTL attempt on the transform engines (grade-rtl-1, not taken) registered each
 coefficient as its radix-4 digits in place of the coefficient, folded the sixteen
@@ -256,8 +269,8 @@ simulation effect, so it was not taken, and the run stays a listed miss.
 Open
 ----
 
-- Power at 60 mW, IR drop with the scaled macro powers and the whole sign-off run
-  on a layout at 833 ps; routed slack passes on grade-3 with 9.1 ps to spare.
+- The whole sign-off run on a layout at 833 ps. Slack, electrical, power (56.94 mW)
+  and IR drop pass on grade-3.
 - The RTL changes of the logic classes, each with its measured gain, and the RTL
   freeze of release 3.0.
 - The review of the plan (design review findings of the grade).

@@ -34,7 +34,8 @@ no longer match a layout built at 833 ps).
 | SLVT recovery by slack | 17.4% SLVT at +3.5 ps after the clock tree | grade-1 database |
 | Shift-mode reset removal kept for hold repair | sign-off's slack and electrical checks pass at 833 ps: setup +9.1 ps, hold +8.2 ps | grade-3, release 2.0's RTL |
 | RTL changes of the logic classes without an added cycle | tried unit by unit, none merged | grade-rtl-1 and unit trials |
-| Review of the plan, power and IR drop at 1.2 GHz, the whole sign-off, views and integration notes | open | |
+| Power and IR drop at 1.2 GHz | 56.94 mW at TT (47.5 pJ a cycle, goal 60.0 mW), drop 1.19% and 1.28% | grade-3, release 2.0's RTL |
+| Review of the plan, the whole sign-off, views and integration notes | open | |
 
 The record is `runs/grade_3_0.rst`. An older commit's own lock check compares its
 limits file with the grade's locked limits and fails: `signoff lock` on a checkout of
