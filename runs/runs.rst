@@ -597,4 +597,5 @@ clocks after the clock tree. Grade-2 adds the SLVT recovery of commit 1875e20 an
 grade-3 the constraints of commit 0d2cd91, both on release 2.0's RTL; their timing
 is the flow's on extracted wires after the repair on the routed design. The
 continuous run on a clean clone of commit 613d091 passed all eleven pieces in 14.0
-minutes, and on a clean clone of commit 0d2cd91 in 12.0 minutes.
+minutes, on a clean clone of commit 0d2cd91 in 12.0 minutes, and on a clean clone
+of commit 2152af6 in 10.9 minutes.
