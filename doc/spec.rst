@@ -144,7 +144,8 @@ The dequantization needs an intermediate of at least 48 bits. When ``pass`` is 0
   D = sat16(C - dequant(L', qp_out))
 
 and the output QP is qp_out. When ``pass`` is 1, L' = L, D = F and the output QP is
-qp_in.
+qp_in. C and dequant(L', qp_out) never have opposite signs, so the clip of D never
+acts and the requantizer does not build it.
 
 Step 6, inverse transform
 -------------------------
@@ -337,7 +338,8 @@ transform keep plane, log2_size, x from bit 2, y bits 2 to 5, qp_out, pass and
 low_rounding, and the inverse transform keeps the same fields without qp_out, pass
 and low_rounding. The requantizer registers low_rounding beside ``qbits[0]``, and
 its rounding offset (a 26-bit unsigned term, (171 or 85) << (qbits - 9)) is chosen
-from that register in the same stage as the shift.
+from that register in the stage that multiplies, where it enters the product's
+carry-save sum as one more row.
 
 Unpack dispatches a TU to control as soon as its header has passed the record
 checks, and assigns the TU its span of N*N/4 words in the level ring. Prediction and
@@ -398,7 +400,10 @@ A TU passes through the phases below in this order and skips those it does not n
        that is not filtered passes only the blocks that hold a missing reference.
      - 3 (8x8), 5 (16x16) or 8 (32x32) when filtered
    * - Strong smoothing
-     - The bilinear filter of luma 32x32, four samples of each side a cycle.
+     - The bilinear filter of luma 32x32, four samples of each side a cycle. Each
+       step's samples are registered and written to the line in the next cycle, so
+       the last step lands in the first cycle of the next phase, before the
+       window stage reads the line.
      - 16
    * - Projection, 8x8 and larger
      - The projected references of a negative angle other than -32, which the
@@ -409,18 +414,31 @@ A TU passes through the phases below in this order and skips those it does not n
      - N/2
    * - Prediction
      - P, four samples a cycle in raster order, through four stages (indices,
-       window read, one product a lane, shift and clip).
+       window read, products, shift and clip).
      - N x N / 4
 
 The predictor waits for its pipeline to empty after the projection and the DC sum,
 because both run through its window stages. The DC value of a 4x4 TU is summed
-directly from the line.
+directly from the line. The DC sum of larger TUs is held in carry-save form and
+resolved in the cycle after each addition, so that a word from the neighbour SRAM
+reaches its register through full adders only.
 
-Every mode needs one product a lane. Planar is computed as (N-1-y) x (p[x][-1] -
-p[-1][N]) plus a term that the four lanes of a beat share, N x (p[-1][y] + p[-1][N] +
-1) + (x0 + 1) x (p[N][-1] - p[-1][y]), to which lane j adds j x (p[N][-1] -
-p[-1][y]). The first column x0 of a beat is a multiple of 4, so the shared term is
-formed by shifts and adds without a multiplier. The sum equals that of H.265, so the
+The index stage takes the beat's column x0, its row y and the products of the angle
+with y + 1 and with x0 + 1 + j from registers that are stepped with every beat, so
+it holds no multiplier. The block pass takes its block, the availability of the
+block's entries and the positions that it filters from registers that are loaded in
+the cycle before. The window stage also decides each lane's weights, shift and
+operands, so that the product stage starts from registers.
+
+The product stage forms every lane as w1 x s1 + w2 x s2 + base + extra + rounding,
+with weights of 5 bits and no difference ahead of the products. The angular modes
+take (32 - iFact) x ref[x + iIdx + 1] + iFact x ref[x + iIdx + 2] + 16 as in H.265,
+with 31 and 1 as the weights at iFact = 0, where the window gives the same sample
+twice. Planar lane j of column x = x0 + j is computed as (N-1-y) x p[x][-1] +
+(N-1-x) x p[-1][y] + R + j x p[N][-1], where the row term R = (x0 + 1) x p[N][-1] +
+(y + 1) x p[-1][N] + N is shared by the four lanes of a beat and formed in the
+window stage. The edge filters of modes 10 and 26
+subtract the corner as its complement plus 1. The sums equal those of H.265, so the
 results are those of Step 3.
 
 Transforms
@@ -772,6 +790,12 @@ A 32x32 block that follows smaller ones starts at offset 128 (tile n at frame
 position n XOR 128) when their windows end within the first 128 positions of the
 frame, and at offset 0 otherwise. Its second half then falls on the windows of the
 smaller blocks, which gives their reads time to free them.
+
+The address of the word at the head of the write queue is held in a register. It is
+worked out a cycle ahead for the next head, both for a pop and for none, so that the
+check against leftover tiles and the write stage start from a register. The queue
+entries hold each word's tile fields (row pair, slot and parity) rather than its
+index for the same reason.
 
 Every address has a busy bit, set when a word is written and cleared when it is
 read. A write waits while its address is busy and a read waits until its address is

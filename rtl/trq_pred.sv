@@ -64,6 +64,19 @@ module trq_pred
     OP_PREDICT
   } op_t;
 
+  // what a lane sums in stage 3
+  typedef enum logic [3:0] {
+    TERM_ANGULAR,
+    TERM_PLANAR,
+    TERM_DC,
+    TERM_DC_CORNER,
+    TERM_DC_LEFT,
+    TERM_DC_TOP,
+    TERM_LEFT,
+    TERM_EDGE10,
+    TERM_EDGE26
+  } term_t;
+
   // angle tables
   function automatic logic signed [6:0] mode_angle(input logic [5:0] mode);
     case (mode)
@@ -141,6 +154,9 @@ module trq_pred
   endfunction
 
   state_t state;
+  logic in_load_q;
+  logic in_subst_q;
+  logic in_pass_q;
 
   // tu registers
   logic [11:2] desc_x_q;
@@ -316,7 +332,7 @@ module trq_pred
     for (int k = 0; k < LANES; k++) begin
       act_sample[k] = act_data[10*k +: 10];
     end
-    act_take = act_valid && (act_write || act_pred) && (state == LOAD);
+    act_take = act_valid && (act_write || act_pred) && in_load_q;
 
     // address decode
     act_is_above = 1'b0;
@@ -431,7 +447,7 @@ module trq_pred
     end else begin
       pick_addr = corner_addr_q;
     end
-    ask_load = (state == LOAD) && !load_complete && (!ask_valid_q || ref_rd_ready);
+    ask_load = in_load_q && !load_complete && (!ask_valid_q || ref_rd_ready);
   end
 
   assign ref_rd_valid = ask_valid_q;
@@ -457,7 +473,7 @@ module trq_pred
     carry = first_value_q;
     for (int q = 14; q <= 18; q++) begin
       fill[q] = carry;
-      fill_en[q] = (state == SUBST) && !available[q];
+      fill_en[q] = in_subst_q && !available[q];
       if (available[q]) begin
         carry = boundary[q];
       end
@@ -470,28 +486,28 @@ module trq_pred
   logic [9:0] carry_q;
   logic [7:0] range_blocks;
   logic [7:0] work_blocks;
-  logic [2:0] pass_block;
-  logic pass_last;
+  logic [7:0] pass_next;
+  logic [2:0] pass_next_block;
+  logic [2:0] pass_block_q;
+  logic [7:0] pass_hot_q;
+  logic pass_last_q;
   logic [POSITIONS-1:0] position_avail;
   logic [POSITIONS-1:0] position_in_range;
+  logic [POSITIONS-1:0] position_filtered;
   logic [9:0] pass_value [16];
   logic [9:0] end_value;
   logic end_write;
-  logic [7:0] filter_low;
-  logic [7:0] filter_high;
-  logic [7:0] range_low;
-  logic [7:0] range_high;
+  logic [17:0] entry_avail_next;
+  logic [15:0] entry_filter_next;
+  logic [17:0] entry_avail_q;
+  logic [15:0] entry_filter_q;
 
   // block fetch shared by the pass and stage 2: entry m is position 16 * block + m - 1
-  logic [3:0] s1_block;
-  logic [3:0] fetch_block;
+  logic [8:0] s1_block_hot;
+  logic [8:0] fetch_hot_q;
   logic [9:0] fetch [20];
 
   always_comb begin
-    range_low = 8'd64 - {1'b0, size_q, 1'b0};
-    range_high = 8'd64 + {1'b0, size_q, 1'b0};
-    filter_low = range_low + 8'd1;
-    filter_high = range_high - 8'd1;
     for (int p = 0; p < POSITIONS; p++) begin
       if (p < CENTER) begin
         position_avail[p] = need_left_q[(CENTER - 1 - p) / 4];
@@ -500,7 +516,9 @@ module trq_pred
       end else begin
         position_avail[p] = need_above_q[(p - CENTER - 1) / 4];
       end
-      position_in_range[p] = 8'(p) >= range_low && 8'(p) <= range_high;
+      // 2N positions each side of the corner, from log2_q so that each test is a decode of 3 bits
+      position_in_range[p] = 8'((p >= CENTER) ? p - CENTER : CENTER - p) <= (8'd2 << log2_q);
+      position_filtered[p] = 8'((p >= CENTER) ? p - CENTER : CENTER - p) < (8'd2 << log2_q);
     end
     for (int b = 0; b < 8; b++) begin
       range_blocks[b] = 1'b0;
@@ -515,23 +533,40 @@ module trq_pred
       end
     end
 
-    // lowest block still to do
-    pass_block = 3'd0;
+    // blocks left for the next cycle and the lowest of them, registered as the block to do
+    pass_next = in_pass_q ? pass_left_q & ~pass_hot_q : (filter_q ? range_blocks : work_blocks);
+    pass_next_block = 3'd0;
     for (int b = 7; b >= 0; b--) begin
-      if (pass_left_q[b]) begin
-        pass_block = 3'(b);
+      if (pass_next[b]) begin
+        pass_next_block = 3'(b);
       end
     end
-    pass_last = (pass_left_q & ~(8'd1 << pass_block)) == 8'd0;
+
+    // availability of the next block's entries and the positions that it filters
+    for (int m = 0; m < 18; m++) begin
+      entry_avail_next[m] = 1'b0;
+      for (int b = 0; b < 8; b++) begin
+        if (pass_next_block == 3'(b) && 16 * b + m >= 1 && 16 * b + m <= 129) begin
+          entry_avail_next[m] = position_avail[16 * b + m - 1];
+        end
+      end
+    end
+    for (int j = 0; j < 16; j++) begin
+      entry_filter_next[j] = 1'b0;
+      for (int b = 0; b < 8; b++) begin
+        if (pass_next_block == 3'(b)) begin
+          entry_filter_next[j] = filter_q && position_filtered[16 * b + j];
+        end
+      end
+    end
   end
 
   always_comb begin
-    fetch_block = (state == PASS) ? {1'b0, pass_block} : s1_block;
     for (int m = 0; m < 20; m++) begin
       fetch[m] = 10'd0;
       for (int b = 0; b < 9; b++) begin
-        if (fetch_block == 4'(b) && 16 * b + m >= 1 && 16 * b + m <= 129) begin
-          fetch[m] = ref_q[16 * b + m - 1];
+        if (16 * b + m >= 1 && 16 * b + m <= 129) begin
+          fetch[m] = fetch[m] | (fetch_hot_q[b] ? ref_q[16 * b + m - 1] : 10'd0);
         end
       end
     end
@@ -544,41 +579,30 @@ module trq_pred
 
   always_comb begin
     logic [9:0] carry;
-    logic entry_avail [18];
-    for (int m = 0; m < 18; m++) begin
-      entry_avail[m] = 1'b0;
-      for (int b = 0; b < 8; b++) begin
-        if (pass_block == 3'(b) && 16 * b + m >= 1 && 16 * b + m <= 129) begin
-          entry_avail[m] = position_avail[16 * b + m - 1];
-        end
-      end
-    end
     if (pass_started_q) begin
-      carry = (entry_avail[0] && !filter_q) ? fetch[0] : carry_q;
+      carry = (entry_avail_q[0] && !filter_q) ? fetch[0] : carry_q;
     end else begin
-      carry = entry_avail[0] ? fetch[0] : first_value_q;
+      carry = entry_avail_q[0] ? fetch[0] : first_value_q;
     end
     pass_in[0] = carry;
     for (int m = 1; m < 18; m++) begin
-      if (entry_avail[m]) begin
+      if (entry_avail_q[m]) begin
         carry = fetch[m];
       end
       pass_in[m] = carry;
     end
     for (int j = 0; j < 16; j++) begin
       logic signed [11:0] sum;
-      logic [7:0] position;
       sum = 12'(signed'(pass_in[j])) + 12'(signed'(pass_in[j + 1])) * 12'sd2 + 12'(signed'(pass_in[j + 2]))
             + 12'sd2;
       filtered[j] = 10'(sum >>> 2);
-      position = {1'b0, pass_block, 4'(j)};
-      pass_value[j] = (filter_q && position >= filter_low && position <= filter_high) ? filtered[j]
-                                                                                   : pass_in[j + 1];
+      pass_value[j] = entry_filter_q[j] ? filtered[j] : pass_in[j + 1];
     end
 
     // the last position of a 16x16 or 32x32 line lies past its last block
     end_value = pass_in[17];
-    end_write = (state == PASS) && size_q >= 6'd16 && {1'b0, pass_block, 4'd0} == range_high - 8'd16;
+    end_write = in_pass_q && (log2_q == 3'd4 && pass_block_q == 3'd5
+                              || log2_q == 3'd5 && pass_block_q == 3'd7);
   end
 
   // strong smoothing, four samples each side a cycle
@@ -590,6 +614,12 @@ module trq_pred
   logic signed [15:0] strong_left_sum [LANES];
   logic signed [15:0] strong_above_sum [LANES];
   logic signed [15:0] strong_start;
+  // Each step's words are registered and written a cycle later, so the last step lands in the first cycle
+  // of PROJECT or PREDICT. The window stage reads the line a cycle after that.
+  logic [9:0] strong_word_left_q [LANES];
+  logic [9:0] strong_word_above_q [LANES];
+  logic [15:0] strong_write_q;
+  logic strong_pending_q;
 
   always_comb begin
     // the weighted sums lie in 16 bits, so they may wrap
@@ -620,6 +650,9 @@ module trq_pred
   logic [2:0] s1_b_index [LANES];
   logic [4:0] s1_fraction [LANES];
   logic [4:0] s1_x0;
+  logic [4:0] s1_left_weight;
+  logic [4:0] s1_top_weight;
+  logic [5:0] s1_bottom_weight;
   logic [4:0] s1_y;
   logic s1_first;
   logic s1_last;
@@ -629,23 +662,21 @@ module trq_pred
   logic [4:0] s2_dest;
   logic [9:0] s2_a [LANES];
   logic [9:0] s2_b [LANES];
-  logic [4:0] s2_fraction [LANES];
+  logic [4:0] s2_weight [LANES];
+  logic [4:0] s2_other_weight [LANES];
+  logic [2:0] s2_shift [LANES];
+  logic [2:0] s2_sample_sel [LANES];
+  logic [2:0] s2_other_sel [LANES];
+  logic [1:0] s2_base_sel [LANES];
+  logic [1:0] s2_extra_sel [LANES];
+  logic [2:0] s2_rounding_sel [LANES];
+  logic signed [17:0] s2_planar_row;
   logic [9:0] s2_left;
   logic [9:0] s2_corner;
   logic [9:0] s2_top_right;
-  logic [9:0] s2_bottom_left;
-  logic [9:0] s2_dc;
-  logic [4:0] s2_x0;
-  logic [4:0] s2_y;
+  logic [9:0] s2_dc [LANES];
   logic s2_first;
   logic s2_last;
-  logic s2_planar;
-  logic s2_dc_mode;
-  logic s2_mode10;
-  logic s2_mode26;
-  logic s2_edge;
-  logic [5:0] s2_size;
-  logic [2:0] s2_log2;
 
   logic s3_valid;
   logic signed [17:0] s3_sum [LANES];
@@ -654,7 +685,10 @@ module trq_pred
   logic s3_first;
   logic s3_last;
 
-  logic signed [15:0] dc_sum_q;
+  logic [15:0] dc_sum_q;
+  logic [15:0] dc_sum_carry_q;
+  logic [15:0] dc_next_sum;
+  logic [15:0] dc_next_carry;
   logic [9:0] dc_word [LANES];
   logic dc_add;
   logic [9:0] dc_q;
@@ -699,6 +733,11 @@ module trq_pred
 
   assign advance = !pred_valid || pred_ready;
 
+  // carry-save adder, 3 to 2
+  function automatic logic [31:0] compress(input logic [15:0] x, input logic [15:0] y, input logic [15:0] z);
+    return {(x & y | x & z | y & z) << 1, x ^ y ^ z};
+  endfunction
+
   // dc terms: a loaded word once, or the window in the sum steps
   always_comb begin
     logic dc_load;
@@ -709,19 +748,37 @@ module trq_pred
       end
     end
     for (int k = 0; k < LANES; k++) begin
-      dc_word[k] = (state == LOAD) ? act_sample[k] : s2_a[k];
+      dc_word[k] = in_load_q ? act_sample[k] : s2_a[k];
     end
-    dc_add = (state == LOAD) ? is_dc_q && !any_missing_q && dc_load : s2_valid && s2_op == OP_DCSUM && advance;
+    dc_add = in_load_q ? is_dc_q && !any_missing_q && dc_load : s2_valid && s2_op == OP_DCSUM && advance;
+  end
+
+  // The sum is kept in carry-save form, so a word from the neighbour SRAM passes three full adders and no
+  // carry chain before its register. dc_q adds the two halves a cycle later.
+  always_comb begin
+    logic [31:0] level0;
+    logic [31:0] level1;
+    logic [31:0] level2;
+    logic [31:0] level3;
+    level0 = compress(dc_sum_q, dc_sum_carry_q, 16'(signed'(dc_word[0])));
+    level1 = compress(16'(signed'(dc_word[1])), 16'(signed'(dc_word[2])), 16'(signed'(dc_word[3])));
+    level2 = compress(level0[15:0], level0[31:16], level1[15:0]);
+    level3 = compress(level2[15:0], level2[31:16], level1[31:16]);
+    dc_next_sum = level3[15:0];
+    dc_next_carry = level3[31:16];
   end
 
   // stage 1: indices
-  logic [4:0] next_x0;
-  logic [4:0] next_y;
-  logic signed [6:0] row_step;
-  logic signed [6:0] column_step;
-  logic signed [12:0] row_position;
-  logic signed [12:0] lane_position [LANES];
-  logic signed [8:0] lane_index [LANES];
+  // The beat's column, row and angle products are registers stepped with the beats, which keeps the
+  // multiplications by the angle out of this stage.
+  logic [4:0] x0_q;
+  logic [4:0] y_q;
+  logic signed [12:0] row_position_q;
+  logic signed [12:0] lane_position_q [LANES];
+  logic row_end;
+  logic signed [8:0] lane_offset [LANES];
+  logic signed [8:0] min_offset;
+  logic [2:0] lane_spread [LANES];
   logic signed [8:0] min_index;
   logic [4:0] project_distance;
   logic [17:0] project_product;
@@ -733,19 +790,15 @@ module trq_pred
   logic issue_predict;
 
   always_comb begin
-    next_x0 = 5'(beat_q << 2) & (5'(size_q - 6'd1));
-    next_y = 5'(beat_q >> (log2_q - 3'd2));
-    row_step = 7'(next_y) + 7'sd1;
-    row_position = 13'(row_step * angle_q);
-    column_step = 7'(next_x0) + 7'd1;
-    lane_position[0] = 13'(column_step * angle_q);
-    lane_position[1] = lane_position[0] + 13'(angle_q);
-    lane_position[2] = lane_position[0] + 13'(angle_q <<< 1);
-    lane_position[3] = lane_position[1] + 13'(angle_q <<< 1);
+    row_end = (x0_q == 5'(size_q - 6'd4));
     for (int j = 0; j < LANES; j++) begin
-      lane_index[j] = 9'(signed'({1'b0, next_y})) + 9'sd1 + 9'(lane_position[j] >>> 5);
+      lane_offset[j] = 9'(lane_position_q[j] >>> 5);
     end
-    min_index = (angle_q < 0) ? lane_index[LANES - 1] : lane_index[0];
+    min_offset = (angle_q < 0) ? lane_offset[LANES - 1] : lane_offset[0];
+    for (int j = 0; j < LANES; j++) begin
+      lane_spread[j] = 3'(lane_offset[j] - min_offset);
+    end
+    min_index = 9'(signed'({1'b0, y_q})) + 9'sd1 + min_offset;
 
     project_distance = step_q + 5'd1;
     project_product = project_sum_q;
@@ -760,9 +813,9 @@ module trq_pred
         low = 9'(CENTER - 4) - {2'b00, step_q - 5'(size_q >> 2), 2'b00};
       end
     end else if (is_planar_q || is_dc_q || is_mode10_q) begin
-      low = 9'(CENTER + 1) + 9'(next_x0);
+      low = 9'(CENTER + 1) + 9'(x0_q);
     end else if (is_vertical_q) begin
-      low = 9'(CENTER + 1) + 9'(next_x0) + 9'(row_position >>> 5);
+      low = 9'(CENTER + 1) + 9'(x0_q) + 9'(row_position_q >>> 5);
     end else begin
       low = 9'(CENTER - 4) - 9'(min_index);
     end
@@ -770,9 +823,9 @@ module trq_pred
 
     issue_project = (state == PROJECT) && advance;
     issue_dcsum = (state == DCSUM) && advance;
-    issue_predict = advance && (state == PREDICT || state == LOAD && load_complete && direct_after_load
-                                || state == SUBST && direct_after_subst
-                                || state == PASS && pass_last && direct_after_pass);
+    issue_predict = advance && (state == PREDICT || in_load_q && load_complete && direct_after_load
+                                || in_subst_q && direct_after_subst
+                                || in_pass_q && pass_last_q && direct_after_pass);
   end
 
   always_ff @(posedge clk) begin
@@ -787,15 +840,18 @@ module trq_pred
     if (advance) begin
       s1_first <= (beat_q == 9'd0);
       s1_last <= (beat_q == beat_last_q);
-      s1_x0 <= next_x0;
-      s1_y <= next_y;
+      s1_x0 <= x0_q;
+      s1_y <= y_q;
+      s1_left_weight <= 5'(size_q - 6'd1) - x0_q;
+      s1_top_weight <= x0_q + 5'd1;
+      s1_bottom_weight <= 6'(y_q) + 6'd1;
       s1_dest <= project_distance;
-      s1_block <= low_fetch[7:4];
+      s1_block_hot <= 9'd1 << low_fetch[7:4];
       s1_offset <= low_fetch[3:0];
       for (int j = 0; j < LANES; j++) begin
         s1_a_index[j] <= 3'(j);
-        s1_b_index[j] <= (5'(row_position) == 5'd0) ? 3'(j) : 3'(j + 1);
-        s1_fraction[j] <= 5'(row_position);
+        s1_b_index[j] <= (5'(row_position_q) == 5'd0) ? 3'(j) : 3'(j + 1);
+        s1_fraction[j] <= 5'(row_position_q);
       end
       if (state == PROJECT) begin
         s1_op <= OP_PROJECT;
@@ -807,10 +863,9 @@ module trq_pred
         // horizontal modes read the window downwards
         if (!is_planar_q && !is_dc_q && !is_mode10_q && !is_vertical_q) begin
           for (int j = 0; j < LANES; j++) begin
-            s1_a_index[j] <= 3'(9'sd4 - (lane_index[j] - min_index));
-            s1_b_index[j] <= (5'(lane_position[j]) == 5'd0) ? 3'(9'sd4 - (lane_index[j] - min_index))
-                                                             : 3'(9'sd3 - (lane_index[j] - min_index));
-            s1_fraction[j] <= 5'(lane_position[j]);
+            s1_a_index[j] <= 3'd4 - lane_spread[j];
+            s1_b_index[j] <= (5'(lane_position_q[j]) == 5'd0) ? 3'd4 - lane_spread[j] : 3'd3 - lane_spread[j];
+            s1_fraction[j] <= 5'(lane_position_q[j]);
           end
         end
       end
@@ -841,6 +896,124 @@ module trq_pred
     end
   end
 
+  // Each lane's term, weights, shift and operand selects are decided here from the beat's position, so that
+  // stage 3 starts from registers and forms no difference ahead of its products. Planar lane j is
+  // (N-1-y) x a + (N-1-x) x l + row + j x tr with x = x0 + j, where the row term (x0+1) x tr + (y+1) x bl + N
+  // is shared by the four lanes of a beat and reads no left sample.
+  term_t lane_term [LANES];
+  logic [4:0] lane_weight [LANES];
+  logic [4:0] lane_other_weight [LANES];
+  logic [2:0] lane_shift [LANES];
+  logic [2:0] lane_sample_sel [LANES];
+  logic [2:0] lane_other_sel [LANES];
+  logic [1:0] lane_base_sel [LANES];
+  logic [1:0] lane_extra_sel [LANES];
+  logic [2:0] lane_rounding_sel [LANES];
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      logic column0;
+      logic row0;
+      column0 = (s1_x0 == 5'd0) && (j == 0);
+      row0 = (s1_y == 5'd0);
+      lane_term[j] = TERM_ANGULAR;
+      lane_shift[j] = 3'd5;
+      if (is_planar_q) begin
+        lane_term[j] = TERM_PLANAR;
+        lane_shift[j] = log2_q + 3'd1;
+      end else if (is_dc_q) begin
+        lane_term[j] = TERM_DC;
+        lane_shift[j] = 3'd0;
+        if (edge_filter_q && (column0 || row0)) begin
+          lane_term[j] = (column0 && row0) ? TERM_DC_CORNER : (column0 ? TERM_DC_LEFT : TERM_DC_TOP);
+          lane_shift[j] = 3'd2;
+        end
+      end else if (is_mode10_q) begin
+        lane_term[j] = TERM_LEFT;
+        lane_shift[j] = 3'd0;
+        if (edge_filter_q && row0) begin
+          lane_term[j] = TERM_EDGE10;
+          lane_shift[j] = 3'd1;
+        end
+      end else if (is_mode26_q && edge_filter_q && column0) begin
+        lane_term[j] = TERM_EDGE26;
+        lane_shift[j] = 3'd1;
+      end
+
+      // Weights, then one-hot selects: sample {left, dc, a}, other sample {a, left, b}, base {left, row},
+      // extra {~corner, j x tr} and rounding {1, 2, 16}. At a fraction of 0 both angular samples are the
+      // same, so 31 + 1 stands for 32. The 1 of -corner = ~corner + 1 is the rounding of the edges.
+      lane_sample_sel[j] = 3'b001;
+      lane_other_sel[j] = 3'b100;
+      lane_base_sel[j] = 2'b00;
+      lane_extra_sel[j] = 2'b00;
+      lane_rounding_sel[j] = 3'b000;
+      lane_weight[j] = 5'd0;
+      lane_other_weight[j] = 5'd0;
+      case (lane_term[j])
+        TERM_ANGULAR: begin
+          lane_weight[j] = (s1_fraction[j] == 5'd0) ? 5'd31 : 5'd0 - s1_fraction[j];
+          lane_other_weight[j] = (s1_fraction[j] == 5'd0) ? 5'd1 : s1_fraction[j];
+          lane_other_sel[j] = 3'b001;
+          lane_rounding_sel[j] = 3'b100;
+        end
+        TERM_PLANAR: begin
+          lane_weight[j] = 5'(size_q - 6'd1) - s1_y;
+          lane_other_weight[j] = s1_left_weight - 5'(j);
+          lane_other_sel[j] = 3'b010;
+          lane_base_sel[j] = 2'b01;
+          lane_extra_sel[j] = 2'b01;
+        end
+        TERM_DC: begin
+          lane_weight[j] = 5'd1;
+          lane_sample_sel[j] = 3'b010;
+        end
+        TERM_DC_CORNER: begin
+          lane_weight[j] = 5'd2;
+          lane_sample_sel[j] = 3'b010;
+          lane_other_weight[j] = 5'd1;
+          lane_other_sel[j] = 3'b100;
+          lane_base_sel[j] = 2'b10;
+          lane_rounding_sel[j] = 3'b010;
+        end
+        TERM_DC_LEFT: begin
+          lane_weight[j] = 5'd3;
+          lane_sample_sel[j] = 3'b010;
+          lane_other_weight[j] = 5'd1;
+          lane_other_sel[j] = 3'b010;
+          lane_rounding_sel[j] = 3'b010;
+        end
+        TERM_DC_TOP: begin
+          lane_weight[j] = 5'd3;
+          lane_sample_sel[j] = 3'b010;
+          lane_other_weight[j] = 5'd1;
+          lane_other_sel[j] = 3'b100;
+          lane_rounding_sel[j] = 3'b010;
+        end
+        TERM_LEFT: begin
+          lane_weight[j] = 5'd1;
+          lane_sample_sel[j] = 3'b100;
+        end
+        TERM_EDGE10: begin
+          lane_weight[j] = 5'd2;
+          lane_sample_sel[j] = 3'b100;
+          lane_other_weight[j] = 5'd1;
+          lane_other_sel[j] = 3'b100;
+          lane_extra_sel[j] = 2'b10;
+          lane_rounding_sel[j] = 3'b001;
+        end
+        default: begin
+          lane_weight[j] = 5'd1;
+          lane_sample_sel[j] = 3'b100;
+          lane_other_weight[j] = 5'd2;
+          lane_other_sel[j] = 3'b100;
+          lane_extra_sel[j] = 2'b10;
+          lane_rounding_sel[j] = 3'b001;
+        end
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
@@ -856,24 +1029,23 @@ module trq_pred
       for (int j = 0; j < LANES; j++) begin
         s2_a[j] <= window[s1_a_index[j]];
         s2_b[j] <= window[s1_b_index[j]];
-        s2_fraction[j] <= s1_fraction[j];
+        s2_weight[j] <= lane_weight[j];
+        s2_other_weight[j] <= lane_other_weight[j];
+        s2_shift[j] <= lane_shift[j];
+        s2_sample_sel[j] <= lane_sample_sel[j];
+        s2_other_sel[j] <= lane_other_sel[j];
+        s2_base_sel[j] <= lane_base_sel[j];
+        s2_extra_sel[j] <= lane_extra_sel[j];
+        s2_rounding_sel[j] <= lane_rounding_sel[j];
+        s2_dc[j] <= small_dc_q ? small_dc : dc_q;
       end
+      s2_planar_row <= 18'(signed'({1'b0, s1_top_weight})) * 18'(signed'(top_right))
+                       + 18'(signed'({1'b0, s1_bottom_weight})) * 18'(signed'(bottom_left)) + 18'(size_q);
       s2_left <= left_sample;
       s2_corner <= ref_q[CENTER];
       s2_top_right <= top_right;
-      s2_bottom_left <= bottom_left;
-      s2_dc <= small_dc_q ? small_dc : dc_q;
-      s2_x0 <= s1_x0;
-      s2_y <= s1_y;
       s2_first <= s1_first;
       s2_last <= s1_last;
-      s2_planar <= is_planar_q;
-      s2_dc_mode <= is_dc_q;
-      s2_mode10 <= is_mode10_q;
-      s2_mode26 <= is_mode26_q;
-      s2_edge <= edge_filter_q;
-      s2_size <= size_q;
-      s2_log2 <= log2_q;
     end
   end
 
@@ -886,96 +1058,32 @@ module trq_pred
     end
   end
 
-  // Planar is written as (N-1-y)*(a-bl) plus a term shared by the lanes, so every mode needs one product a
-  // lane: planar (N-1-y)*(a-bl), angular f*(b-a), the dc edges 2 or 3 times dc and the mode 10 and 26 edges
-  // a - c or l - c, halved by the shift. The shared term N*(l+bl+1) + (x0+1)*(tr-l) takes x0 as a multiple
-  // of 4, so it needs no multiplier.
-  logic signed [10:0] planar_delta;
-  logic signed [15:0] planar_group;
-  logic signed [17:0] planar_shared;
-  logic signed [17:0] planar_step [LANES];
-
-  always_comb begin
-    planar_delta = 11'(signed'(s2_top_right)) - 11'(signed'(s2_left));
-    planar_group = (s2_x0[2] ? 16'(planar_delta) : 16'sd0) + (s2_x0[3] ? (16'(planar_delta) <<< 1) : 16'sd0)
-                   + (s2_x0[4] ? (16'(planar_delta) <<< 2) : 16'sd0);
-    planar_shared = ((18'(signed'(s2_left)) + 18'(signed'(s2_bottom_left)) + 18'sd1) <<< s2_log2)
-                    + (18'(planar_group) <<< 2) + 18'(planar_delta);
-    planar_step[0] = 18'sd0;
-    planar_step[1] = 18'(planar_delta);
-    planar_step[2] = 18'(planar_delta) <<< 1;
-    planar_step[3] = planar_step[1] + planar_step[2];
-  end
-
+  // every term is weight x sample + other weight x other sample + base + extra + rounding
   always_ff @(posedge clk) begin
     if (advance) begin
       s3_first <= s2_first;
       s3_last <= s2_last;
       for (int j = 0; j < LANES; j++) begin
-        logic signed [17:0] a;
-        logic signed [17:0] l;
-        logic signed [17:0] dc;
-        logic signed [10:0] minuend;
-        logic signed [10:0] subtrahend;
-        logic signed [10:0] difference;
-        logic [4:0] weight;
+        logic signed [9:0] sample;
+        logic signed [9:0] other;
         logic signed [17:0] base;
         logic signed [17:0] extra;
-        logic signed [17:0] rounding;
-        logic [2:0] shift;
-        logic column0;
-        a = 18'(signed'(s2_a[j]));
-        l = 18'(signed'(s2_left));
-        dc = 18'(signed'(s2_dc));
-        column0 = (s2_x0 == 5'd0) && (j == 0);
-
-        minuend = 11'(signed'(s2_a[j]));
-        subtrahend = 11'sd0;
-        weight = 5'd0;
-        base = a <<< 5;
-        extra = 18'sd0;
-        rounding = 18'sd0;
-        shift = 3'd0;
-        if (s2_planar) begin
-          subtrahend = 11'(signed'(s2_bottom_left));
-          weight = 5'(s2_size - 6'd1) - s2_y;
-          base = planar_shared;
-          extra = planar_step[j];
-          shift = s2_log2 + 3'd1;
-        end else if (s2_dc_mode) begin
-          minuend = 11'(signed'(s2_dc));
-          base = dc;
-          if (s2_edge && (column0 || s2_y == 5'd0)) begin
-            weight = (column0 && s2_y == 5'd0) ? 5'd2 : 5'd3;
-            base = (column0) ? l : a;
-            extra = (column0 && s2_y == 5'd0) ? a : 18'sd0;
-            rounding = 18'sd2;
-            shift = 3'd2;
-          end
-        end else if (s2_mode10) begin
-          base = l;
-          if (s2_edge && s2_y == 5'd0) begin
-            subtrahend = 11'(signed'(s2_corner));
-            weight = 5'd1;
-            base = l <<< 1;
-            shift = 3'd1;
-          end
-        end else if (s2_mode26 && s2_edge && column0) begin
-          minuend = 11'(signed'(s2_left));
-          subtrahend = 11'(signed'(s2_corner));
-          weight = 5'd1;
-          base = a <<< 1;
-          shift = 3'd1;
-        end else begin
-          minuend = 11'(signed'(s2_b[j]));
-          subtrahend = 11'(signed'(s2_a[j]));
-          weight = s2_fraction[j];
-          rounding = 18'sd16;
-          shift = 3'd5;
-        end
-        difference = minuend - subtrahend;
-        s3_sum_n[j] <= ~(18'(signed'({1'b0, weight})) * 18'(difference) + base + extra + rounding);
-        s3_shift[j] <= shift;
+        logic [17:0] rounding;
+        sample = ({10{s2_sample_sel[j][0]}} & s2_a[j])
+                 | ({10{s2_sample_sel[j][1]}} & s2_dc[j])
+                 | ({10{s2_sample_sel[j][2]}} & s2_left);
+        other = ({10{s2_other_sel[j][0]}} & s2_b[j])
+                | ({10{s2_other_sel[j][1]}} & s2_left)
+                | ({10{s2_other_sel[j][2]}} & s2_a[j]);
+        base = ({18{s2_base_sel[j][0]}} & s2_planar_row)
+               | ({18{s2_base_sel[j][1]}} & 18'(signed'(s2_left)));
+        extra = ({18{s2_extra_sel[j][0]}} & (18'(signed'(s2_top_right)) * 18'(j)))
+                | ({18{s2_extra_sel[j][1]}} & ~18'(signed'(s2_corner)));
+        rounding = {13'd0, s2_rounding_sel[j][2], 2'b00, s2_rounding_sel[j][1], s2_rounding_sel[j][0]};
+        s3_sum_n[j] <= ~(18'(signed'({1'b0, s2_weight[j]})) * 18'(sample)
+                         + 18'(signed'({1'b0, s2_other_weight[j]})) * 18'(other) + base + extra
+                         + signed'(rounding));
+        s3_shift[j] <= s2_shift[j];
       end
     end
   end
@@ -1059,10 +1167,10 @@ module trq_pred
     // out keeps pred_ready off the line's clock enables.
     project_write = s2_valid && s2_op == OP_PROJECT;
     for (int k = 0; k < LANES; k++) begin
-      if (state == STRONG) begin
-        word_left[k] = strong_left_sum[k][15:6];
-        word_above[k] = strong_above_sum[k][15:6];
-      end else if (state == LOAD) begin
+      if (strong_pending_q) begin
+        word_left[k] = strong_word_left_q[k];
+        word_above[k] = strong_word_above_q[k];
+      end else if (in_load_q) begin
         word_left[k] = act_sample[k];
         word_above[k] = act_sample[k];
       end else begin
@@ -1105,10 +1213,10 @@ module trq_pred
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      if (state == PASS) begin
+      if (in_pass_q) begin
         lane_left[j] = pass_value[j];
         lane_above[j] = pass_value[j];
-      end else if (state == SUBST) begin
+      end else if (in_subst_q) begin
         lane_left[j] = (j >= 12) ? fill[15] : fill[14];
         lane_above[j] = (j >= 1 && j <= 4) ? fill[17] : fill[18];
       end else begin
@@ -1118,7 +1226,7 @@ module trq_pred
     end
     // projected samples of 4x4 take their lanes from the fill of the side they land on
     for (int d = 1; d <= 3; d++) begin
-      if (state == SUBST && quick_project_q && 2'(d) <= quick_count_q) begin
+      if (in_subst_q && quick_project_q && 2'(d) <= quick_count_q) begin
         if (is_vertical_q) begin
           lane_left[16 - d] = quick_value[d - 1];
         end else begin
@@ -1126,9 +1234,9 @@ module trq_pred
         end
       end
     end
-    if (state == PASS) begin
+    if (in_pass_q) begin
       corner_value = pass_value[0];
-    end else if (state == SUBST) begin
+    end else if (in_subst_q) begin
       corner_value = fill[16];
     end else begin
       corner_value = act_sample[0];
@@ -1138,10 +1246,10 @@ module trq_pred
     for (int i = 0; i < 16; i++) begin
       for (int k = 0; k < LANES; k++) begin
         lane_en[CENTER + 1 + 4 * i + k] = load_above[i]
-                                          || (state == STRONG && strong_step_q == 4'(i))
+                                          || strong_write_q[i]
                                           || (project_write && !is_vertical_q && {1'b0, s2_dest} == 6'(1 + 4 * i + k));
         lane_en[CENTER - 1 - 4 * i - k] = load_left[i]
-                                          || (state == STRONG && strong_step_q == 4'(i))
+                                          || strong_write_q[i]
                                           || (project_write && is_vertical_q && {1'b0, s2_dest} == 6'(1 + 4 * i + k));
       end
     end
@@ -1152,7 +1260,7 @@ module trq_pred
       end
     end
     lane_en[CENTER] = load_corner || fill_en[16];
-    if (state == SUBST && quick_project_q) begin
+    if (in_subst_q && quick_project_q) begin
       for (int d = 1; d <= 3; d++) begin
         if (2'(d) <= quick_count_q) begin
           lane_en[CENTER - d] = lane_en[CENTER - d] || is_vertical_q;
@@ -1160,9 +1268,9 @@ module trq_pred
         end
       end
     end
-    if (state == PASS) begin
+    if (in_pass_q) begin
       for (int p = 0; p < POSITIONS - 1; p++) begin
-        if (pass_block == 3'(p / 16) && position_in_range[p]) begin
+        if (pass_hot_q[p / 16] && position_in_range[p]) begin
           lane_en[p] = 1'b1;
         end
       end
@@ -1234,80 +1342,111 @@ module trq_pred
     end
   end
 
+  state_t state_next;
+  logic pass_ahead;
+
+  assign pass_ahead = in_load_q ? size_q != 6'd4 && (any_missing_q || filter_q)
+                                : in_subst_q ? filter_q : in_pass_q && !pass_last_q;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (iss_valid) begin
+          state_next = LOAD;
+        end
+      end
+      LOAD: begin
+        if (load_complete) begin
+          if (any_missing_q) begin
+            state_next = (size_q == 6'd4) ? SUBST : PASS;
+          end else if (filter_q) begin
+            state_next = PASS;
+          end else if (is_dc_q) begin
+            // dc_q follows the last load a cycle later, so the first beat issues from PREDICT
+            state_next = PREDICT;
+          end else begin
+            state_next = after_pass;
+          end
+        end
+      end
+      SUBST: begin
+        state_next = filter_q ? PASS : after_pass;
+      end
+      PASS: begin
+        if (pass_last_q) begin
+          state_next = after_pass;
+        end
+      end
+      STRONG: begin
+        if (strong_step_q == 4'd15) begin
+          state_next = (project_count_q != 5'd0) ? PROJECT : PREDICT;
+        end
+      end
+      PROJECT: begin
+        if (advance && step_q == step_last_q) begin
+          state_next = SETTLE;
+        end
+      end
+      DCSUM: begin
+        if (advance && step_q == step_last_q) begin
+          state_next = SETTLE;
+        end
+      end
+      SETTLE: begin
+        if (!s1_valid && (!s2_valid || advance)) begin
+          state_next = PREDICT;
+        end
+      end
+      PREDICT: begin
+        if (advance && beat_q == beat_last_q) begin
+          state_next = DRAIN;
+        end
+      end
+      DRAIN: begin
+        if (!s1_valid || advance) begin
+          state_next = IDLE;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  // The phases that steer the line's lane buses are also kept as flags of their own, so that those selects
+  // leave a register rather than a decode of state.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
+      in_load_q <= 1'b0;
+      in_subst_q <= 1'b0;
+      in_pass_q <= 1'b0;
+      strong_write_q <= 16'd0;
+      strong_pending_q <= 1'b0;
       refs_done <= 1'b0;
       ask_valid_q <= 1'b0;
     end else begin
-      refs_done <= 1'b0;
-      case (state)
-        IDLE: begin
-          if (iss_valid) begin
-            state <= LOAD;
-          end
+      state <= state_next;
+      in_load_q <= (state_next == LOAD);
+      in_subst_q <= (state_next == SUBST);
+      in_pass_q <= (state_next == PASS);
+      strong_write_q <= (state == STRONG) ? 16'd1 << strong_step_q : 16'd0;
+      strong_pending_q <= (state == STRONG);
+      refs_done <= in_load_q && load_complete;
+      if (in_load_q) begin
+        if (load_complete) begin
+          ask_valid_q <= 1'b0;
+        end else if (ask_load) begin
+          ask_valid_q <= pick_valid;
         end
-        LOAD: begin
-          if (load_complete) begin
-            refs_done <= 1'b1;
-            ask_valid_q <= 1'b0;
-            if (any_missing_q) begin
-              state <= (size_q == 6'd4) ? SUBST : PASS;
-            end else if (filter_q) begin
-              state <= PASS;
-            end else if (is_dc_q) begin
-              // dc_q follows the last load a cycle later, so the first beat issues from PREDICT
-              state <= PREDICT;
-            end else begin
-              state <= after_pass;
-            end
-          end else if (ask_load) begin
-            ask_valid_q <= pick_valid;
-            ask_addr_q <= pick_addr;
-          end
-        end
-        SUBST: begin
-          state <= filter_q ? PASS : after_pass;
-        end
-        PASS: begin
-          if (pass_last) begin
-            state <= after_pass;
-          end
-        end
-        STRONG: begin
-          if (strong_step_q == 4'd15) begin
-            state <= (project_count_q != 5'd0) ? PROJECT : PREDICT;
-          end
-        end
-        PROJECT: begin
-          if (advance && step_q == step_last_q) begin
-            state <= SETTLE;
-          end
-        end
-        DCSUM: begin
-          if (advance && step_q == step_last_q) begin
-            state <= SETTLE;
-          end
-        end
-        SETTLE: begin
-          if (!s1_valid && (!s2_valid || advance)) begin
-            state <= PREDICT;
-          end
-        end
-        PREDICT: begin
-          if (advance && beat_q == beat_last_q) begin
-            state <= DRAIN;
-          end
-        end
-        DRAIN: begin
-          if (!s1_valid || advance) begin
-            state <= IDLE;
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_load_q && !load_complete && ask_load) begin
+      ask_addr_q <= pick_addr;
     end
   end
 
@@ -1357,7 +1496,7 @@ module trq_pred
       first_value_q <= 10'd0;
     end
 
-    if (state == LOAD) begin
+    if (in_load_q) begin
       done_left_n <= ~(done_left_q | load_left);
       done_above_n <= ~(done_above_q | load_above);
       done_corner_q <= done_corner_q | load_corner;
@@ -1380,12 +1519,26 @@ module trq_pred
     end
 
     // blocks of the pass, lowest first
-    if (state == PASS) begin
-      pass_left_q <= pass_left_q & ~(8'd1 << pass_block);
+    // The fetch select is the pass block in PASS and the stage 1 block otherwise. Whether PASS follows is
+    // taken from the TU's flags rather than from state_next, which keeps the snooped loads off this register.
+    // A TU that enters PASS from LOAD or SUBST issues no beat there, so the pass block can be held early.
+    if (pass_ahead) begin
+      fetch_hot_q <= {1'b0, 8'd1 << pass_next_block};
+    end else if (advance) begin
+      fetch_hot_q <= 9'd1 << low_fetch[7:4];
+    end else begin
+      fetch_hot_q <= s1_block_hot;
+    end
+    pass_left_q <= pass_next;
+    pass_block_q <= pass_next_block;
+    entry_avail_q <= entry_avail_next;
+    entry_filter_q <= entry_filter_next;
+    pass_hot_q <= 8'd1 << pass_next_block;
+    pass_last_q <= (pass_next & ~(8'd1 << pass_next_block)) == 8'd0;
+    if (in_pass_q) begin
       pass_started_q <= 1'b1;
       carry_q <= pass_in[16];
     end else begin
-      pass_left_q <= filter_q ? range_blocks : work_blocks;
       pass_started_q <= 1'b0;
     end
 
@@ -1395,6 +1548,10 @@ module trq_pred
       strong_step_q <= strong_step_q + 4'd1;
       strong_left_acc_q <= strong_left_sum[LANES - 1];
       strong_above_acc_q <= strong_above_sum[LANES - 1];
+      for (int k = 0; k < LANES; k++) begin
+        strong_word_left_q[k] <= strong_left_sum[k][15:6];
+        strong_word_above_q[k] <= strong_above_sum[k][15:6];
+      end
     end
 
     // distance times the inverse angle plus the rounding, one step of the distance a projected sample
@@ -1415,18 +1572,38 @@ module trq_pred
     if (state == IDLE) begin
       beat_q <= 9'd0;
       beat_last_q <= 9'((11'd1 << (2 * iss_log2 - 3'd2)) - 11'd1);
+      x0_q <= 5'd0;
+      y_q <= 5'd0;
+      row_position_q <= 13'(iss_angle);
+      for (int j = 0; j < LANES; j++) begin
+        lane_position_q[j] <= 13'(iss_angle * (j + 1));
+      end
     end else if (issue_predict) begin
       beat_q <= beat_q + 9'd1;
+      if (row_end) begin
+        x0_q <= 5'd0;
+        y_q <= y_q + 5'd1;
+        row_position_q <= row_position_q + 13'(angle_q);
+        for (int j = 0; j < LANES; j++) begin
+          lane_position_q[j] <= 13'(angle_q * (j + 1));
+        end
+      end else begin
+        x0_q <= x0_q + 5'd4;
+        for (int j = 0; j < LANES; j++) begin
+          lane_position_q[j] <= lane_position_q[j] + (13'(angle_q) <<< 2);
+        end
+      end
     end
 
     // dc sum over the 2N references next to the block, taken from the loads when none is missing
     if (state == IDLE) begin
-      dc_sum_q <= 16'sd0;
+      dc_sum_q <= 16'd0;
+      dc_sum_carry_q <= 16'd0;
     end else if (dc_add) begin
-      dc_sum_q <= dc_sum_q + 16'(signed'(dc_word[0])) + 16'(signed'(dc_word[1])) + 16'(signed'(dc_word[2]))
-                  + 16'(signed'(dc_word[3]));
+      dc_sum_q <= dc_next_sum;
+      dc_sum_carry_q <= dc_next_carry;
     end
-    dc_q <= 10'((dc_sum_q + 16'(size_q)) >>> (log2_q + 3'd1));
+    dc_q <= 10'((dc_sum_q + dc_sum_carry_q + 16'(size_q)) >>> (log2_q + 3'd1));
   end
 
 endmodule

@@ -56,6 +56,19 @@ module trq_requant
     endcase
   endfunction
 
+  // levelScale less 64 as one-hot signed digits. Bits 0 and 1 are +1 and -1 at weight 1, bits 2 to 4
+  // are +1, -1 and -2 at weight 4, and bits 5 and 6 are +1 and -1 at weight 16.
+  function automatic logic [6:0] level_digits(input logic [2:0] rem);
+    case (rem)
+      3'd0: return 7'b1010000;
+      3'd1: return 7'b1001001;
+      3'd2: return 7'b1000110;
+      3'd3: return 7'b0010001;
+      3'd4: return 7'b0000000;
+      default: return 7'b0110000;
+    endcase
+  endfunction
+
   function automatic logic [14:0] quant_scale(input logic [2:0] rem);
     case (rem)
       3'd0: return 15'd26214;
@@ -79,6 +92,10 @@ module trq_requant
       return {1'b0, shifted[29] ? 16'h8000 : 16'h7fff};
     end
     return {round && shifted[15:0] != 16'h7fff, shifted[15:0]};
+  endfunction
+
+  function automatic logic [61:0] carry_save(input logic [30:0] a, input logic [30:0] b, input logic [30:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
   endfunction
 
   function automatic logic [15:0] sat16(input logic [16:0] sum);
@@ -242,6 +259,7 @@ module trq_requant
   logic [34:0] pair_next;
   logic [3:0] pair_wr;
   logic [3:0] pair_rd;
+  logic [PAIR_DEPTH-1:0] pair_head [2];
   logic pair_valid;
   logic pair_bad;
   logic [33:0] pair_value;
@@ -267,20 +285,40 @@ module trq_requant
     assign pair_entry[index] = value;
   end
 
+  // the head is also kept one-hot, a copy for each lane, so that the read multiplexer needs no decoder
   always_ff @(posedge clk) begin
     if (core_rst) begin
       pair_wr <= '0;
       pair_rd <= '0;
       pair_credit <= '0;
+      pair_head <= '{default: PAIR_DEPTH'(1)};
     end else begin
       pair_wr <= pair_wr + 4'(product_valid);
       pair_rd <= pair_rd + 4'(issue);
       pair_credit <= pair_credit + (read_issue ? 5'd2 : 5'd0) - 5'(issue);
+      if (issue) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          pair_head[lane] <= {pair_head[lane][PAIR_DEPTH-2:0], pair_head[lane][PAIR_DEPTH-1]};
+        end
+      end
     end
   end
 
   assign pair_valid = pair_wr != pair_rd;
-  assign {pair_bad, pair_value} = pair_entry[pair_rd[2:0]];
+
+  always_comb begin
+    pair_bad = 1'b0;
+    pair_value = '0;
+    for (int index = 0; index < PAIR_DEPTH; index++) begin
+      if (pair_head[0][index]) begin
+        pair_bad |= pair_entry[index][34];
+        pair_value[16:0] |= pair_entry[index][16:0];
+      end
+      if (pair_head[1][index]) begin
+        pair_value[33:17] |= pair_entry[index][33:17];
+      end
+    end
+  end
 
   // issue against output credits
   logic [3:0] lvl_credit;
@@ -347,17 +385,20 @@ module trq_requant
   end
 
   // sum with the prediction
+  logic [16:0] raw_sum [2];
   logic [15:0] coef_sum [2];
+  logic [15:0] magnitude_next [2];
   logic [15:0] magnitude [2];
 
-  // the level's rounding bit enters as a carry, and the magnitude is the ones' complement whose missing one is added as one more scale
+  // The level's rounding bit enters as a carry, and the magnitude is the ones' complement whose missing
+  // one is added as one more scale. The magnitude is taken from the unclipped sum beside the clip, and
+  // a pass TU's magnitude is never used.
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      coef_sum[lane] = coef_data[16*lane +: 16];
-      if (!coef_desc.pass) begin
-        coef_sum[lane] = sat16({pair_value[17*lane + 15], pair_value[17*lane +: 16]} + {coef_data[16*lane + 15], coef_data[16*lane +: 16]}
-                               + 17'(pair_value[17*lane + 16]));
-      end
+      raw_sum[lane] = {pair_value[17*lane + 15], pair_value[17*lane +: 16]} + {coef_data[16*lane + 15], coef_data[16*lane +: 16]}
+                      + 17'(pair_value[17*lane + 16]);
+      coef_sum[lane] = coef_desc.pass ? coef_data[16*lane +: 16] : sat16(raw_sum[lane]);
+      magnitude_next[lane] = raw_sum[lane][16] != raw_sum[lane][15] ? 16'h7fff : raw_sum[lane][15:0] ^ {16{raw_sum[lane][15]}};
     end
   end
 
@@ -375,14 +416,14 @@ module trq_requant
   logic [COEF_W-1:0] coef [2][6];
   logic [LEVEL_W-1:0] kept_level [2][3];
   logic [14:0] scale_q;
-  logic [6:0] scale_d [4];
-  logic [3:0] shift_d [5];
+  logic [6:0] scale_d [3];
+  logic [3:0] shift_d [4];
   logic [3:0] qbits [3];
   logic low_rounding;
   // qbits are held less 16
   // Each delay line alternates polarity from stage to stage, so the inverted flop output feeds the next
-  // stage directly. Odd coef stages, kept_level stages 0 and 2, scale_d stages 1 and 3, even shift_d
-  // stages and qbits stages 0 and 2 hold the complement.
+  // stage directly. Odd coef stages, kept_level stages 0 and 2, scale_d stage 1, even shift_d stages,
+  // requant_shift and qbits stages 0 and 2 hold the complement.
   logic [25:0] offset;
 
   always_ff @(posedge clk) begin
@@ -401,7 +442,7 @@ module trq_requant
 
     for (int lane = 0; lane < 2; lane++) begin
       coef[lane][0] <= coef_sum[lane];
-      magnitude[lane] <= coef_sum[lane] ^ {16{coef_sum[lane][15]}};
+      magnitude[lane] <= magnitude_next[lane];
       kept_level[lane][0] <= ~pair_value[17*lane +: 16];
       for (int stage = 1; stage < 6; stage++) begin
         coef[lane][stage] <= ~coef[lane][stage-1];
@@ -412,15 +453,15 @@ module trq_requant
     end
 
     scale_q <= quant_scale(out_qp_rem);
-    scale_d[0] <= coef_desc.pass ? 7'd0 : level_scale(out_qp_rem);
+    scale_d[0] <= level_digits(out_qp_rem);
     shift_d[0] <= ~4'(4'd6 + {1'b0, coef_desc.log2_size} - out_qp_div[3:0]);
     qbits[0] <= ~4'(4'd5 + out_qp_div[3:0] - {1'b0, coef_desc.log2_size});
     low_rounding <= coef_desc.low_rounding;
     for (int stage = 1; stage < 4; stage++) begin
-      scale_d[stage] <= ~scale_d[stage-1];
-    end
-    for (int stage = 1; stage < 5; stage++) begin
       shift_d[stage] <= ~shift_d[stage-1];
+    end
+    for (int stage = 1; stage < 3; stage++) begin
+      scale_d[stage] <= ~scale_d[stage-1];
     end
     for (int stage = 1; stage < 3; stage++) begin
       qbits[stage] <= ~qbits[stage-1];
@@ -428,37 +469,76 @@ module trq_requant
   end
 
   // quantization products
-  logic [20:0] part [2][3];
-  logic [25:0] offset_sign [2];
+  // The product, the rounding offset and the missing scale of a negative coefficient are reduced
+  // to two rows in this stage, and only the next stage carries through all 31 bits.
+  logic [30:0] part_sum [2];
+  logic [30:1] part_carry [2];
 
   // rounding offset of one third (171) or one sixth (85), in 512ths
   assign offset = 26'(15'(low_rounding ? 8'd85 : 8'd171) << 7) << ~qbits[0];
 
-  always_ff @(posedge clk) begin
+  logic [30:0] rows [2][17];
+  logic [30:0] rows_12 [2][12];
+  logic [30:0] rows_8 [2][8];
+  logic [30:0] rows_6 [2][6];
+  logic [30:0] rows_4 [2][4];
+  logic [30:0] rows_3 [2][3];
+  logic [61:0] rows_2 [2];
+
+  always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      for (int slice = 0; slice < 3; slice++) begin
-        part[lane][slice] <= magnitude[lane] * scale_q[5*slice +: 5];
+      for (int bit_index = 0; bit_index < 15; bit_index++) begin
+        rows[lane][bit_index] = scale_q[bit_index] ? 31'(magnitude[lane][14:0]) << bit_index : 31'd0;
       end
-      offset_sign[lane] <= offset + (coef[lane][0][15] ? 26'(scale_q) : 26'd0);
+      rows[lane][15] = 31'(offset);
+      rows[lane][16] = coef[lane][0][15] ? 31'(scale_q) : 31'd0;
+
+      // carry-save tree
+      for (int group = 0; group < 5; group++) begin
+        {rows_12[lane][2*group+1], rows_12[lane][2*group]} = carry_save(rows[lane][3*group], rows[lane][3*group+1], rows[lane][3*group+2]);
+      end
+      rows_12[lane][10] = rows[lane][15];
+      rows_12[lane][11] = rows[lane][16];
+      for (int group = 0; group < 4; group++) begin
+        {rows_8[lane][2*group+1], rows_8[lane][2*group]} = carry_save(rows_12[lane][3*group], rows_12[lane][3*group+1], rows_12[lane][3*group+2]);
+      end
+      for (int group = 0; group < 2; group++) begin
+        {rows_6[lane][2*group+1], rows_6[lane][2*group]} = carry_save(rows_8[lane][3*group], rows_8[lane][3*group+1], rows_8[lane][3*group+2]);
+      end
+      rows_6[lane][4] = rows_8[lane][6];
+      rows_6[lane][5] = rows_8[lane][7];
+      for (int group = 0; group < 2; group++) begin
+        {rows_4[lane][2*group+1], rows_4[lane][2*group]} = carry_save(rows_6[lane][3*group], rows_6[lane][3*group+1], rows_6[lane][3*group+2]);
+      end
+      {rows_3[lane][1], rows_3[lane][0]} = carry_save(rows_4[lane][0], rows_4[lane][1], rows_4[lane][2]);
+      rows_3[lane][2] = rows_4[lane][3];
+      rows_2[lane] = carry_save(rows_3[lane][0], rows_3[lane][1], rows_3[lane][2]);
     end
   end
 
-  logic [30:0] quant_sum [2];
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      part_sum[lane] <= rows_2[lane][30:0];
+      part_carry[lane] <= rows_2[lane][61:32];
+    end
+  end
+
+  // only the bits above the level's lowest shift are kept
+  logic [14:0] quant_sum [2];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      quant_sum[lane] <= {part[lane][2], 10'd0} + 31'({part[lane][1], 5'd0}) + 31'(part[lane][0]) + 31'(offset_sign[lane]);
+      quant_sum[lane] <= 15'((part_sum[lane] + {part_carry[lane], 1'b0}) >> 16);
     end
   end
 
   // new levels
   logic [LEVEL_W-1:0] new_level [2];
-  logic [LEVEL_W-1:0] new_level_q [2];
   logic [14:0] level_magnitude [2];
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      level_magnitude[lane] = 15'(quant_sum[lane][30:16] >> ~qbits[2]);
+      level_magnitude[lane] = quant_sum[lane] >> ~qbits[2];
       if (pass_stage[2]) begin
         new_level[lane] = ~kept_level[lane][2];
       end else if (coef[lane][2][15]) begin
@@ -469,27 +549,68 @@ module trq_requant
     end
   end
 
+  // dequantization operands
+  // The digits of levelScale are applied to the level in this stage, where the level is ready early,
+  // so that the product stage only adds. A pass TU's operands are 0.
+  logic [LEVEL_W-1:0] level_plus [2];
+  logic [LEVEL_W-1:0] level_minus [2];
+  logic [LEVEL_W-1:0] weight_64 [2];
+  logic [LEVEL_W-1:0] weight_16 [2];
+  logic [LEVEL_W:0] weight_4 [2];
+  logic [LEVEL_W-1:0] weight_1 [2];
+  logic [3:0] requant_shift [2];
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      level_plus[lane] = coef[lane][2][15] ? -{1'b0, level_magnitude[lane]} : {1'b0, level_magnitude[lane]};
+      level_minus[lane] = coef[lane][2][15] ? {1'b0, level_magnitude[lane]} : -{1'b0, level_magnitude[lane]};
+    end
+  end
+
   always_ff @(posedge clk) begin
-    new_level_q <= new_level;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (pass_stage[2]) begin
+        weight_64[lane] <= '0;
+        weight_16[lane] <= '0;
+        weight_4[lane] <= '0;
+        weight_1[lane] <= '0;
+      end else begin
+        weight_64[lane] <= level_plus[lane];
+        weight_16[lane] <= (scale_d[2][5] ? level_plus[lane] : '0) | (scale_d[2][6] ? level_minus[lane] : '0);
+        weight_4[lane] <= (scale_d[2][2] ? 17'($signed(level_plus[lane])) : '0) | (scale_d[2][3] ? 17'($signed(level_minus[lane])) : '0)
+                          | (scale_d[2][4] ? {level_minus[lane], 1'b0} : '0);
+        weight_1[lane] <= (scale_d[2][0] ? level_plus[lane] : '0) | (scale_d[2][1] ? level_minus[lane] : '0);
+      end
+      requant_shift[lane] <= ~shift_d[3];
+    end
   end
 
   // dequantization of the new levels
   logic signed [22:0] requant_product [2];
   logic [16:0] requant_value [2];
-  logic [15:0] residual [2];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      requant_product[lane] <= $signed(new_level_q[lane]) * $signed({1'b0, ~scale_d[3]});
-      requant_value[lane] <= scale_parts(requant_product[lane], ~shift_d[4]);
+      requant_product[lane] <= (23'($signed(weight_64[lane])) <<< 6) + (23'($signed(weight_16[lane])) <<< 4)
+                               + (23'($signed(weight_4[lane])) <<< 2) + 23'($signed(weight_1[lane]));
+      requant_value[lane] <= scale_parts(requant_product[lane], ~requant_shift[lane]);
     end
   end
 
-  // the rounding bit of the dequantized level is taken as the carry of the subtraction
+  // A coefficient and its dequantized new level never have opposite signs, so the difference always
+  // fits 16 bits and is not clipped. The subtraction is split at bit 8, with the upper part formed for
+  // both carries, and the rounding bit of the dequantized level is taken as the carry into bit 0.
+  logic [8:0] residual_low [2];
+  logic [7:0] residual_high [2][2];
+  logic [15:0] residual [2];
+
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      residual[lane] = sat16({~coef[lane][5][15], ~coef[lane][5]} + {~requant_value[lane][15], ~requant_value[lane][15:0]}
-                             + 17'(!requant_value[lane][16]));
+      residual_low[lane] = {1'b0, ~coef[lane][5][7:0]} + {1'b0, ~requant_value[lane][7:0]} + 9'(!requant_value[lane][16]);
+      for (int carry = 0; carry < 2; carry++) begin
+        residual_high[lane][carry] = ~coef[lane][5][15:8] + ~requant_value[lane][15:8] + 8'(carry);
+      end
+      residual[lane] = {residual_high[lane][residual_low[lane][8]], residual_low[lane][7:0]};
     end
   end
 

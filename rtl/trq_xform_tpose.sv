@@ -86,13 +86,28 @@ module trq_xform_tpose #(
   // Write queue. Words are held inverted up to the SRAM, because the scan flops
   // have only an inverted output and a true copy would cost an inverter per bit.
   logic [63:0] queue_word [QUEUE_DEPTH];
-  logic [7:0] queue_index [QUEUE_DEPTH];
+  logic [7:0] queue_pair_index [QUEUE_DEPTH];
+  logic queue_odd [QUEUE_DEPTH];
+  logic [2:0] queue_slot [QUEUE_DEPTH];
   logic [2:0] queue_log2_size [QUEUE_DEPTH];
   logic queue_last [QUEUE_DEPTH];
   logic [QUEUE_BITS - 1:0] queue_head;
   logic [QUEUE_BITS - 1:0] queue_tail;
   logic queue_pop;
   logic [QUEUE_BITS - 1:0] head_after;
+
+  // tile fields of the pushed word
+  logic push_odd;
+  logic [2:0] push_slot;
+  logic [7:0] push_pair_index;
+
+  always_comb begin
+    logic [7:0] row_mask;
+    row_mask = 8'((9'd1 << (push_log2_size - 3'd1)) - 9'd1);
+    push_odd = push_index[push_log2_size - 3'd2];
+    push_slot = 3'(push_index & ((8'd1 << (push_log2_size - 3'd2)) - 8'd1));
+    push_pair_index = (push_index & ~row_mask) | {4'd0, push_slot, 1'b0};
+  end
 
   // a clock gate per entry, which keeps a hold choice off every bit
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
@@ -107,19 +122,25 @@ module trq_xform_tpose #(
 
     // Each entry is a register of its own, so no tool takes the queue for a memory with several write clocks.
     logic [63:0] word;
-    logic [7:0] index;
+    logic [7:1] pair_index;
+    logic odd;
+    logic [2:0] slot;
     logic [2:0] log2_size;
     logic last;
 
     always_ff @(posedge entry_clk) begin
       word <= ~push_word;
-      index <= push_index;
+      pair_index <= push_pair_index[7:1];
+      odd <= push_odd;
+      slot <= push_slot;
       log2_size <= push_log2_size;
       last <= push_last;
     end
 
     assign queue_word[entry] = word;
-    assign queue_index[entry] = index;
+    assign queue_pair_index[entry] = {pair_index, 1'b0};
+    assign queue_odd[entry] = odd;
+    assign queue_slot[entry] = slot;
     assign queue_log2_size[entry] = log2_size;
     assign queue_last[entry] = last;
   end
@@ -140,38 +161,58 @@ module trq_xform_tpose #(
     end
   end
 
-  // Head word fields. The size, index and last flag of the head have registers of
-  // their own, loaded as the head moves, because through the queue's multiplexer
-  // they came too late for the placement and the slot choice behind them.
+  // Head word fields. The head's tile fields have registers of their own, loaded
+  // as the head moves, because through the queue's multiplexer they came too late
+  // for the placement and the slot choice behind them.
   logic [2:0] head_log2_size;
-  logic [7:0] head_index;
   logic head_last;
   logic [63:0] head_word;
   logic head_odd;
   logic [2:0] head_slot;
   logic [7:0] head_pair_index;
+  logic head_from_push;
+
+  // fields of the head after a pop
+  logic [2:0] next_log2_size;
+  logic next_last;
+  logic next_odd;
+  logic [2:0] next_slot;
+  logic [7:0] next_pair_index;
 
   assign head_after = queue_head == QUEUE_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_head + 1'b1;
   assign head_word = queue_word[queue_head];
+  assign head_from_push = queue_pop ? queue_count == 4'd1 : queue_count == 4'd0;
 
-  always_ff @(posedge clk) begin
-    if (queue_pop ? queue_count == 4'd1 : queue_count == 4'd0) begin
-      head_log2_size <= push_log2_size;
-      head_index <= push_index;
-      head_last <= push_last;
-    end else if (queue_pop) begin
-      head_log2_size <= queue_log2_size[head_after];
-      head_index <= queue_index[head_after];
-      head_last <= queue_last[head_after];
+  always_comb begin
+    if (queue_count == 4'd1) begin
+      next_log2_size = push_log2_size;
+      next_last = push_last;
+      next_odd = push_odd;
+      next_slot = push_slot;
+      next_pair_index = push_pair_index;
+    end else begin
+      next_log2_size = queue_log2_size[head_after];
+      next_last = queue_last[head_after];
+      next_odd = queue_odd[head_after];
+      next_slot = queue_slot[head_after];
+      next_pair_index = queue_pair_index[head_after];
     end
   end
 
-  always_comb begin
-    logic [7:0] row_mask;
-    row_mask = 8'((9'd1 << (head_log2_size - 3'd1)) - 9'd1);
-    head_odd = head_index[head_log2_size - 3'd2];
-    head_slot = 3'(head_index & ((8'd1 << (head_log2_size - 3'd2)) - 8'd1));
-    head_pair_index = (head_index & ~row_mask) | {4'd0, head_slot, 1'b0};
+  always_ff @(posedge clk) begin
+    if (head_from_push) begin
+      head_log2_size <= push_log2_size;
+      head_last <= push_last;
+      head_odd <= push_odd;
+      head_slot <= push_slot;
+      head_pair_index <= push_pair_index;
+    end else if (queue_pop) begin
+      head_log2_size <= next_log2_size;
+      head_last <= next_last;
+      head_odd <= next_odd;
+      head_slot <= next_slot;
+      head_pair_index <= next_pair_index;
+    end
   end
 
   // Placement. Addresses are a bit permutation of a word index, XORed with a
@@ -183,7 +224,7 @@ module trq_xform_tpose #(
   // which leaves their windows to its second half, when they have been read.
   bit_map_t frame_map;
   logic [7:0] frame_flip;
-  logic [8:0] extent;
+  logic [4:0] extent;
   logic place_first;
 
   bit_map_t block_map;
@@ -193,45 +234,103 @@ module trq_xform_tpose #(
   bit_map_t place_map;
   logic [7:0] place_flip;
   logic place_big;
-  logic [8:0] place_base;
-  logic [8:0] place_words;
+  logic [3:0] place_window;
+  logic [4:0] place_steps;
   logic [7:0] place_address;
   logic [7:0] place_next_address;
 
-  // The window of each block size is found from the extent alone, so the head's
-  // size only chooses among them and is not waited for by the sums.
-  function automatic logic [8:0] window_base(logic [8:0] extent_value, logic [2:0] log2_size);
-    logic [8:0] words;
-    logic [8:0] aligned;
-    words = 9'd1 << ({log2_size, 1'b0} - 4'd2);
-    aligned = (extent_value + words - 9'd1) & ~(words - 9'd1);
+  // The extent and the windows count frame positions in steps of 16, the words
+  // of an 8x8 block. The window of each block size is found from the extent
+  // alone, so a size only chooses among them.
+  function automatic logic [3:0] window_of(logic [4:0] extent_value, logic [2:0] log2_size);
+    logic [4:0] steps;
+    logic [4:0] aligned;
+    steps = 5'd1 << ({log2_size, 1'b0} - 4'd6);
+    aligned = (extent_value + steps - 5'd1) & ~(steps - 5'd1);
     if (log2_size == 3'd5) begin
-      return (extent_value == 9'd0 || extent_value > 9'd128) ? 9'd0 : 9'd128;
+      return (extent_value == 5'd0 || extent_value > 5'd8) ? 4'd0 : 4'd8;
     end
-    if (aligned + words > 9'd256) begin
-      return 9'd0;
+    if (aligned + steps > 5'd16) begin
+      return 4'd0;
     end
-    return aligned;
+    return aligned[3:0];
   endfunction
+
+  function automatic logic [1:0] size_choice(logic [2:0] log2_size);
+    case (log2_size)
+      3'd3: return 2'd0;
+      3'd4: return 2'd1;
+      default: return 2'd2;
+    endcase
+  endfunction
+
+  // first-word offsets for 8x8, 16x16 and 32x32
+  logic [7:0] first_flip [3];
+
+  always_comb begin
+    for (int size = 0; size < 3; size++) begin
+      first_flip[size] = frame_flip ^ {window_of(extent, 3'(size + 3)), 4'd0};
+    end
+  end
 
   always_comb begin
     place_big = head_log2_size == 3'd5;
-    place_words = 9'd1 << ({head_log2_size, 1'b0} - 4'd2);
+    place_steps = 5'd1 << ({head_log2_size, 1'b0} - 4'd6);
     case (head_log2_size)
-      3'd3: place_base = window_base(extent, 3'd3);
-      3'd4: place_base = window_base(extent, 3'd4);
-      default: place_base = window_base(extent, 3'd5);
+      3'd3: place_window = window_of(extent, 3'd3);
+      3'd4: place_window = window_of(extent, 3'd4);
+      default: place_window = window_of(extent, 3'd5);
     endcase
     if (place_first) begin
       place_map = frame_map;
-      place_flip = frame_flip ^ place_base[7:0];
+      place_flip = first_flip[size_choice(head_log2_size)];
     end else begin
       place_map = block_map;
       place_flip = block_flip;
     end
-    place_address = permute(place_map, head_pair_index ^ place_flip);
-    for (int position = 0; position < 8; position++) begin
-      place_next_address[position] = place_address[position] ^ (place_map[position] == 3'd0);
+  end
+
+  // The head's address is a register. The address of the next head is worked out
+  // both for a pop and for none, and the pop only chooses, which keeps the map
+  // logic out of the conflict check and the stage choice behind it. A block's last
+  // word is never its first, so the frame and the extent still hold when the head
+  // after a last word is placed.
+  logic [7:0] pop_address;
+  logic [7:0] pop_next_address;
+  logic [7:0] hold_address;
+  logic [7:0] hold_next_address;
+
+  always_comb begin
+    bit_map_t pop_map;
+    logic [7:0] pop_flip;
+    logic [7:0] push_flip;
+    if (head_last) begin
+      pop_map = frame_map;
+      pop_flip = first_flip[size_choice(next_log2_size)];
+    end else begin
+      pop_map = place_map;
+      pop_flip = place_flip;
+    end
+    pop_address = permute(pop_map, next_pair_index ^ pop_flip);
+    pop_next_address = permute(pop_map, next_pair_index ^ pop_flip ^ 8'd1);
+
+    push_flip = place_first ? first_flip[size_choice(push_log2_size)] : block_flip;
+    if (queue_count == 4'd0) begin
+      hold_address = permute(place_map, push_pair_index ^ push_flip);
+      hold_next_address = permute(place_map, push_pair_index ^ push_flip ^ 8'd1);
+    end else begin
+      hold_address = place_address;
+      hold_next_address = place_next_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      place_address <= pop_address;
+      place_next_address <= pop_next_address;
+    end else begin
+      place_address <= hold_address;
+      place_next_address <= hold_next_address;
     end
   end
 
@@ -472,15 +571,30 @@ module trq_xform_tpose #(
     .gated_clk(stage_clk)
   );
 
-  // left column pair from the slot and the odd word, or a slot's right pair
-  always_ff @(posedge stage_clk) begin
-    if (head_ready && head_odd) begin
-      stage_word <= {head_word[31:0], slot_word[head_slot][31:0]};
-      stage_address <= place_address;
-      stage_first <= head_pair_index == 8'd0;
+  // Left column pair from the slot and the odd word, or a slot's right pair. The
+  // head's choice is made ahead, so that the conflict check only picks between it
+  // and the drain.
+  logic [63:0] head_stage_word;
+  logic [7:0] head_stage_address;
+
+  always_comb begin
+    if (head_odd) begin
+      head_stage_word = {head_word[31:0], slot_word[head_slot][31:0]};
+      head_stage_address = place_address;
     end else begin
-      stage_word <= {slot_word[flush_slot][31:0], slot_word[flush_slot][63:32]};
-      stage_address <= slot_address[flush_slot];
+      head_stage_word = {slot_word[head_slot][31:0], slot_word[head_slot][63:32]};
+      head_stage_address = slot_address[head_slot];
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    if (head_ready && head_stage) begin
+      stage_word <= head_stage_word;
+      stage_address <= head_stage_address;
+      stage_first <= head_odd && head_pair_index == 8'd0;
+    end else begin
+      stage_word <= {slot_word[drain_slot][31:0], slot_word[drain_slot][63:32]};
+      stage_address <= slot_address[drain_slot];
       stage_first <= 1'b0;
     end
   end
@@ -549,7 +663,7 @@ module trq_xform_tpose #(
           frame_flip <= {place_flip[3:0], place_flip[7:4]};
           extent <= '0;
         end else begin
-          extent <= place_base + place_words;
+          extent <= {1'b0, place_window} + place_steps;
         end
       end
 
@@ -724,10 +838,53 @@ module trq_xform_tpose #(
   assign vector_valid = bank_full[take_bank];
   assign vector_index = {bank_group[take_bank], take_column};
   assign vector_last = bank_last_group[take_bank] && take_column;
-  assign vector_log2_size = bank_log2_size[take_bank];
 
-  for (genvar position = 0; position < 32; position++) begin : g_sample
-    assign vector_sample[position] = bank[take_bank][position][16 * take_column +: 16];
+  // The size goes to the mirror choice ahead of the operand adders, so it is
+  // registered, from the bank that the take will point at next.
+  logic take_bank_next;
+  logic [2:0] take_log2_size;
+
+  always_comb begin
+    take_bank_next = take_bank;
+    if (rst) begin
+      take_bank_next = 1'b0;
+    end else if (vector_take && take_column) begin
+      take_bank_next = !take_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_valid && fill_end && fill_target == take_bank_next) begin
+      take_log2_size <= fill_log2_size;
+    end else begin
+      take_log2_size <= bank_log2_size[take_bank_next];
+    end
+  end
+
+  assign vector_log2_size = take_log2_size;
+
+  // The sample multiplexers have one-hot copies of the bank and column choice, one
+  // for positions k and 16 + k, because take_bank and take_column alone drove over
+  // a thousand select inputs ahead of the engine's operand adders.
+  for (genvar pair = 0; pair < 16; pair++) begin : g_take
+    logic [3:0] take_select;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        take_select <= 4'b0001;
+      end else if (vector_take) begin
+        take_select <= {take_select[2:0], take_select[3]};
+      end
+    end
+
+    for (genvar half = 0; half < 2; half++) begin : g_sample
+      localparam int POSITION = 16 * half + pair;
+
+      assign vector_sample[POSITION] = ({16{take_select[0]}} & bank[0][POSITION][15:0])
+                                     | ({16{take_select[1]}} & bank[0][POSITION][31:16])
+                                     | ({16{take_select[2]}} & bank[1][POSITION][15:0])
+                                     | ({16{take_select[3]}} & bank[1][POSITION][31:16]);
+    end
   end
 
 endmodule
