@@ -28,7 +28,7 @@ Ports
      - 1
      -
      - south
-     - period 1.000 ns
+     - period 0.833 ns
    * - ``rst_n``
      - in
      - 1
@@ -430,7 +430,7 @@ A reset by ``in_rst_n`` alone changes none of this state.
 Clocks and resets
 =================
 
-``clk`` has a period of 1.000 ns and ``in_clk`` 1.250 ns. They are asynchronous to
+``clk`` has a period of 0.833 ns (1.2 GHz) and ``in_clk`` 1.250 ns (800 MHz). They are asynchronous to
 each other, and both are timed with a 50% duty cycle. Both clocks must run while
 either reset is asserted.
 

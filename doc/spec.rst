@@ -7,7 +7,7 @@ quantizer without letting the change drift through intra prediction. It sits in 
 cloud transcoder between an entropy decoder and an entropy encoder, one block per
 4K60 4:2:0 stream, eight blocks per chip. Transform-unit (TU) records enter on a
 128-bit stream at 800 MHz, are requantized, and leave on a 128-bit stream at the
-1.0 GHz core clock. The block is implemented flat on ASAP7 as one level named
+1.2 GHz core clock (an 833 ps period; releases 1.0 to 2.0 ran it at 1.0 GHz). The block is implemented flat on ASAP7 as one level named
 ``trq`` (top module ``trq``) with eight SRAM macros. The specification's limits give
 100,000 cells as the planned size at synthesis, corrected from the first synthesis at
 W = 4 (the requirements estimated about 50,000 placed cells, and the unit estimates
@@ -551,8 +551,8 @@ Pack's output register loads when ``out_ready`` is high or ``out_valid`` is low,
 ``out_ready`` registered at the previous edge stalls the logic, and a two-entry skid
 buffer holds the beat that this late stall lets through. Registering ``out_ready``
 before the output register would break the handshake, because a beat would be
-repeated or lost when ``out_ready`` toggles. The direct path has 1.000 - 0.400 -
-0.030 = 0.570 ns for a gate and a buffered select over 131 flops.
+repeated or lost when ``out_ready`` toggles. The direct path has 0.833 - 0.400 -
+0.030 = 0.403 ns for a gate and a buffered select over 131 flops.
 
 Dependency scoreboard
 ---------------------
@@ -585,7 +585,7 @@ Memories
 Every memory is a single-port macro behind its wrapper, with one access per cycle.
 Read data appears in the cycle after the access, 218 ps after the macro's clock pin
 (240 ps with the 10% derate of the typical-only model). Once the clock arrivals,
-the setup uncertainty and the flop's setup are counted, that leaves about 0.63 ns of
+the setup uncertainty and the flop's setup are counted, that leaves about 0.46 ns of
 logic at SS before the next flop. No read data is used except in the cycle after a
 read with ``ce`` set. Every signal pin is on M4 along the macro's long west side
 (84 µm for the 256x128 and 42 µm for the 256x64).
@@ -820,7 +820,7 @@ Clocks, resets and modes
      - Logic
    * - ``clk``
      - ``clk``
-     - 1.000 ns
+     - 0.833 ns
      - 10 ns
      - everything but the FIFO write side
    * - ``in_clk``
@@ -848,7 +848,7 @@ Clocks, resets and modes
 
 The clocks are asynchronous in both modes. Setup uncertainty is 30 ps and hold
 uncertainty 8 ps on every clock. The Gray pointers and the reset crossings are held
-to a maximum delay of 1.0 ns, one period of the faster clock, so that a synchronizer
+to a maximum delay of 0.833 ns, one period of the faster clock, so that a synchronizer
 never samples two steps of a pointer at once.
 
 Clock gating
@@ -1061,8 +1061,14 @@ Rates and latency
 =================
 
 A 4K60 4:2:0 stream carries 3840 x 2160 x 1.5 x 60 = 746 million samples per second,
-0.75 samples per cycle of the 1.0 GHz clock. The peak rate through the pipeline is 2
+0.622 samples per cycle of the 1.2 GHz clock. The peak rate through the pipeline is 2
 samples per cycle. The testbench measures four figures at the ports.
+
+On 4x4-only content the rate is set by the loop of dependent 4x4 luma TUs, K_EDGE +
+K_PRED cycles for each TU (see below), and not by the pipeline's peak. At 1.0 GHz its
+0.637 samples per cycle fell short of the stream (0.64 Gsamples/s), which is why the
+core clock runs at 1.2 GHz (0.76 Gsamples/s). No cycle may be added to that loop: one
+more would bring the rate to 0.637 x 37 / 38 = 0.620, below the limit.
 
 .. list-table::
    :header-rows: 1
@@ -1076,7 +1082,7 @@ samples per cycle. The testbench measures four figures at the ports.
      - at least 0.8
    * - ``FIGURE small_rate``
      - samples per core cycle, 4x4 TUs only
-     - at least 0.3
+     - at least 0.625
    * - ``FIGURE chain_latency_cycles``
      - 4x4 luma chain, see below
      - at most 48
