@@ -2,7 +2,7 @@
 # port budgets count from the clock at the block's pins, as the arcs of trq_func_ss.lib and trq_func_ff.lib do
 
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 create_clock -name in_clk -period 1250 [get_ports in_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -59,21 +59,26 @@ set_input_delay {*}$core_side -max 400 [get_ports rst_n]
 set_input_delay {*}$core_side -min 0 [get_ports rst_n]
 set_input_delay {*}$in_side -max 500 [get_ports in_rst_n]
 set_input_delay {*}$in_side -min 0 [get_ports in_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n in_rst_n}]
-set_false_path -hold -from [get_ports {rst_n in_rst_n}]
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n in_rst_n}]
+if {[info exists ::scan_en_free] && $::scan_en_free} {
+  # Mode shift times the removal of both ports at the asynchronous synchronizers, so the layout flow keeps it for hold repair.
+  set_false_path -hold -from [get_ports {rst_n in_rst_n}] -to [get_cells {u_core_rst_sync.g_sampled.stage_meta* u_in_side_rst_sync.g_sampled.stage_meta*}]
+} else {
+  set_false_path -hold -from [get_ports {rst_n in_rst_n}]
+}
 
 # input fifo, in_clk to clk
 # The write pointer crosses in Gray code through a two-flop synchronizer. One core period bounds the skew between its bits, and hold between unrelated clocks is not checked.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_in_fifo.wr_gray*] -to [get_cells u_in_fifo.u_wr_gray_sync.stage_meta*]
+set_max_delay 833 -ignore_clock_latency -from [get_cells u_in_fifo.wr_gray*] -to [get_cells u_in_fifo.u_wr_gray_sync.stage_meta*]
 set_false_path -hold -from [get_cells u_in_fifo.wr_gray*] -to [get_cells u_in_fifo.u_wr_gray_sync.stage_meta*]
 # The entries are read only under the synchronized write pointer, two core cycles after they were written and held since, so one core period bounds them.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_in_fifo.entry*word*] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_cells u_in_fifo.entry*word*] -to [get_clocks clk]
 set_false_path -hold -from [get_cells u_in_fifo.entry*word*] -to [get_clocks clk]
 
 # input fifo, clk to in_clk
 # The read pointer crosses in Gray code through a two-flop synchronizer, bounded as the write pointer.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_in_fifo.rd_gray*] -to [get_cells u_in_fifo.u_rd_gray_sync.stage_meta*]
+set_max_delay 833 -ignore_clock_latency -from [get_cells u_in_fifo.rd_gray*] -to [get_cells u_in_fifo.u_rd_gray_sync.stage_meta*]
 set_false_path -hold -from [get_cells u_in_fifo.rd_gray*] -to [get_cells u_in_fifo.u_rd_gray_sync.stage_meta*]
 # rd_rst reaches the write side through its own synchronizer and holds for many cycles.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_in_fifo.rd_rst*] -to [get_cells u_in_fifo.u_rd_rst_sync.stage_meta*]
+set_max_delay 833 -ignore_clock_latency -from [get_cells u_in_fifo.rd_rst*] -to [get_cells u_in_fifo.u_rd_rst_sync.stage_meta*]
 set_false_path -hold -from [get_cells u_in_fifo.rd_rst*] -to [get_cells u_in_fifo.u_rd_rst_sync.stage_meta*]

@@ -54,16 +54,16 @@ set_false_path -hold -from [get_ports {rst_n in_rst_n}] -to [get_cells {u_core_r
 
 # input fifo, in_clk to clk
 # The write pointer crosses in Gray code through a two-flop synchronizer. One core period bounds the skew between its bits, and hold between unrelated clocks is not checked.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_in_fifo.wr_gray*] -to [get_cells u_in_fifo.u_wr_gray_sync.stage_meta*]
+set_max_delay 833 -ignore_clock_latency -from [get_cells u_in_fifo.wr_gray*] -to [get_cells u_in_fifo.u_wr_gray_sync.stage_meta*]
 set_false_path -hold -from [get_cells u_in_fifo.wr_gray*] -to [get_cells u_in_fifo.u_wr_gray_sync.stage_meta*]
 # The entries are read only under the synchronized write pointer, two core cycles after they were written and held since, so one core period bounds them.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_in_fifo.entry*word*] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_cells u_in_fifo.entry*word*] -to [get_clocks clk]
 set_false_path -hold -from [get_cells u_in_fifo.entry*word*] -to [get_clocks clk]
 
 # input fifo, clk to in_clk
 # The read pointer crosses in Gray code through a two-flop synchronizer, bounded as the write pointer.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_in_fifo.rd_gray*] -to [get_cells u_in_fifo.u_rd_gray_sync.stage_meta*]
+set_max_delay 833 -ignore_clock_latency -from [get_cells u_in_fifo.rd_gray*] -to [get_cells u_in_fifo.u_rd_gray_sync.stage_meta*]
 set_false_path -hold -from [get_cells u_in_fifo.rd_gray*] -to [get_cells u_in_fifo.u_rd_gray_sync.stage_meta*]
 # rd_rst reaches the write side through its own synchronizer and holds for many cycles.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_in_fifo.rd_rst*] -to [get_cells u_in_fifo.u_rd_rst_sync.stage_meta*]
+set_max_delay 833 -ignore_clock_latency -from [get_cells u_in_fifo.rd_rst*] -to [get_cells u_in_fifo.u_rd_rst_sync.stage_meta*]
 set_false_path -hold -from [get_cells u_in_fifo.rd_rst*] -to [get_cells u_in_fifo.u_rd_rst_sync.stage_meta*]
