@@ -16,7 +16,16 @@ review of the release 2.0 power plan (clock gates on every SRAM macro and on ten
 register banks), given only the change request, the interface and the
 specification's memory, clock, reset and scan sections with the plan, in which the
 reviewer worked the enable timing, insertion delay, read data, resets, scan shift,
-the 4x4 chain, hold at FF and the SLVT cap through the plan. Every fix below is part of the
+the 4x4 chain, hold at FF and the SLVT cap through the plan. Findings G1 to G9 come
+from a review of the release 3.0 plan (the 1.2 GHz grade), made before the RTL freeze
+and given only the change request, the interface, the specification's pipeline,
+memory, clock and chain sections with the plan's amendments, and the plan itself. The
+reviewer worked each moved stage boundary through a 4x4 chain, the neighbour bypass
+and the first TU after each reset, the read-data budget at SS, the ports at 833 ps,
+the input FIFO at 800 MHz into 1.2 GHz, the clock gates' enables, hold at FF, scan
+shift, the SLVT cap and the power and IR drop through the plan. The chain, the ports,
+the FIFO's depth and Gray bound, scan shift, the SLVT cap, IR drop and the arithmetic
+of the rewritten planar sum and levelScale digits held as planned. Every fix below is part of the
 Periclase-TRQ specification. A covering run or check is marked planned until it
 has run, and with its result after that. The directed runs are testbench runs selected with ``+test=NAME``.
 
@@ -339,4 +348,100 @@ has run, and with its result after that. The directed runs are testbench runs se
      - The memory section states about 0.63 ns at SS.
      - Sign-off's slack check at SS, which times every read-data path (pass in
        signoff-13)
-
+   * - G1
+     - The plan removes the residual's clip because a coefficient C and its
+       dequantized new level never have opposite signs. Without the range of C and
+       the residual of a ``pass`` TU, that does not follow: a kept level of 1 at QP
+       37 against C = -32,768 gives -33,128, and a C of 57,833 at QP 0 gives
+       37,354.
+     - medium
+     - Step 5 defines C = sat16(dequant(L, qp_in) + F), and the requantizer
+       saturates the sum before the quantizer, so C never leaves 16 bits. A
+       ``pass`` TU gives D = F, and the requantizer sets its dequantizer operands
+       to 0. For ``pass`` = 0, lev is at least 0 and L' takes the sign of C. Any
+       non-zero L' times 16 x levelScale is at least 640 in magnitude, above the
+       largest rounding term 1 << (bdShift - 1) = 128, so dequant(L') has the sign
+       of L' or is 0. Both C and dequant(L') then lie on one side of 0 within 16
+       bits, and C - dequant(L') lies in [-32,767, 32,767].
+     - Requantizer unit test (random QP 0 to 51 in and out, ``pass`` on a tenth of
+       the TUs, a twentieth of the predictions at 32,767 or -32,768, against a
+       reference that keeps the clip) and the testbench's model comparison in
+       every run, passing on the RTL of 01bf832
+   * - G2
+     - The plan gave no slack for the reset synchronizers once they stand beside
+       their ports, where the padding that the shift mode's removal needs (44 ps
+       short in grade-2) lies on the same nets as the 833 ps bound and the
+       functional recovery.
+     - medium
+     - The flow's view of the functional SDC keeps the removal at the
+       asynchronous synchronizers, so hold repair pads it only as far as it must.
+       Sign-off and the views read the SDC without that view.
+     - Sign-off's slack check on grade-4: ``in_rst_n`` into u_wr_in_rst_sync has
+       +25.3 ps under the bound at SS (flow timing on sign-off's parasitics), and
+       removal in mode ``shift`` keeps +40.5 ps at SS and +19.4 ps at FF. The
+       crossings check in the whole sign-off.
+   * - G3
+     - The transpose write queue's head fields were said to be worked out a cycle
+       ahead for a pop and for no pop, but not for a push into an empty queue,
+       after every drain and after ``rst_n``. A cycle lost there for each TU brings
+       the transform rate from 1.906 to 1.899, under 1.9.
+     - medium
+     - The head register loads the pushed word's fields directly whenever the queue
+       is empty, or holds one word that is popped in the same cycle, so a push
+       into an empty queue costs no cycle.
+     - ``FIGURE transform_rate`` 1.906 (at least 1.9) and the transform unit tests
+       on the RTL of 01bf832, ``test=resets`` and ``test=malformed``
+   * - G4
+     - The plan counted one gate for each SRAM macro and ten on register banks with
+       ``test_mode`` as test enable, and gave no enable slack at 833 ps.
+     - medium
+     - The netlist has 576 clock gates, eight of them on the macros, each with
+       ``scan_en`` on its test enable. The plan is corrected.
+     - Flow timing of grade-4 on sign-off's SS parasitics: the worst enable has
+       +28.1 ps of setup (a free-group gate in u_inv.u_tpose) and the worst macro
+       gate +38.1 ps (u_inv.u_tpose_ram). Sign-off's slack check times every gate.
+   * - G5
+     - The read-data budget of the neighbour SRAM was given as 490 to 510 ps, while
+       its read into ``u_pred.dc_sum_q`` failed by 5.8 ps in grade-base, and its
+       reads into the reference line (in the 4x4 loop) were not reported.
+     - medium
+     - The DC sum is held in carry-save form (commit 01bf832), so a read word
+       passes only full adders before its register.
+     - Flow timing of grade-4 on sign-off's SS parasitics: the neighbour SRAM's
+       worst read end is the reference line with +144.6 ps, the DC sum class
+       keeps +19.9 ps (from the address, not the read data), the inverse
+       transpose memory +194.8 ps, and the other macros more than 200 ps
+   * - G6
+     - At 833 ps the synchronizers on ``clk`` have 167 ps less time to resolve and
+       sample a fifth more often, and the plan gives no MTBF.
+     - low
+     - Not resolved. The kit gives no resolution time constant for its flops, so
+       no MTBF is computed. The synchronizers keep two flops, as in release 2.0.
+     - Not checked
+   * - G7
+     - The plan did not say which macro powers the 56.94 mW of grade-3 used. With
+       3 mW and 2 mW in place of 3.6 mW and 2.4 mW it would be 4 mW lower, and with
+       the reverse 4 mW higher.
+     - low
+     - Sign-off's power check reads the macro powers from the locked limits, 3.6 mW
+       and 2.4 mW (24 mW of the 56.94 mW).
+     - Sign-off's power check in the whole sign-off
+   * - G8
+     - The specification and the interface still gave the 1.0 GHz figures: clk at
+       1.000 ns, the 1.0 ns crossing bound, 0.570 ns on the ``out_ready`` path,
+       0.63 ns of logic after the read data, 0.75 samples a cycle for 4K60 and a
+       small-rate limit of 0.3.
+     - low
+     - Both documents now give 0.833 ns, 0.403 ns, about 0.46 ns, 0.622 samples a
+       cycle and the limit of 0.625.
+     - Periclase-TRQ specification and interface at the release commit
+   * - G9
+     - The plan's class table summed to 425 failing ends, not the 427 it stated. It gave
+       the input FIFO as 16 entries of 64 bits and spoke of lockup latches.
+     - low
+     - 427 ends failed. Two of them failed by less than 0.05 ps, which the class
+       report, reading slacks rounded to 0.1 ps, leaves out of its failing column.
+       The FIFO has
+       four entries of 130 bits, and no chain changes clock, so there are no lockup
+       latches.
+     - Run record of the grade, grade-base's end list (427 ends below 0 ps)

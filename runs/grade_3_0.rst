@@ -8,10 +8,10 @@ that loop, and at 1.2 GHz its 0.637 samples a cycle give 0.76 Gsamples/s. The
 constraints, design.json and the locked limits took the grade in commit df57bf8,
 and the power goal became 60.0 mW (50 pJ a cycle).
 
-This record is open. Sign-off's slack check passes on a routed layout of release
-2.0's RTL at 833 ps (grade-3), but the rest of sign-off has not been run on it, the
-RTL changes are not in, and the plan has not been reviewed. Release 2.0 (commit a06f821, run
-signoff-14) stays the signed-off release.
+Two flow fixes closed release 2.0's RTL at 833 ps (grade-3), and the RTL changes of
+commit 01bf832 then gave the layout of release 3.0 (grade-4) more margin with fewer
+low-Vt cells. The plan was reviewed before the RTL freeze (design review, findings G1
+to G9).
 
 Measurement
 -----------
@@ -136,13 +136,16 @@ Causes and fixes
        to SLVT where that leaves it under 5 ps.
      - SLVT under 32%
      - 17.42% SLVT at +3.5 ps (grade-1)
-   * - every logic class in the loop
-     - RTL changes that shorten the engines' stage-0 path, the requantizer's
-       multiply, the predictor's third stage and reference line and the forward
-       transpose staging without adding a cycle are being made, so that the
-       layout closes with margin after routing and with fewer low-Vt cells.
-     - 20 ps and more each
-     - not measured yet
+   * - requantizer, predictor and transpose staging classes
+     - RTL changes that shorten the requantizer's multiplies, the predictor's
+       product stage, reference line and DC sum and the transpose staging without
+       adding a cycle (commit 01bf832, section RTL changes below).
+     - 20 ps and more each at placement
+     - +2.4 ps at sign-off, SLVT 14.14% to 10.41% (grade-4)
+   * - engine partial sums
+     - No RTL change. An attempt on the engines made them slower (below).
+     - none
+     - met by repair, +11.0 ps (grade-4)
 
 Grade-1 is grade-base with the synchronizers at their ports, through the repair after
 the tree: +3.6 ps of setup slack, 0 failing ends, hold +5.0 ps. The recovery, run on
@@ -249,8 +252,104 @@ placement with ideal clocks:
 
 Each moved the SLVT share after the repair by less than the 1 to 3 points that it
 moves between runs of unrelated RTL, except the predictor's (41.37% to 36.04%).
-They are to be merged, measured together on the flow of grade-3 and reviewed before
-the RTL freeze of release 3.0.
+RTL changes
+-----------
+
+The three changes were merged in commit 01bf832, which is the RTL freeze of release
+3.0. Grade-4 is that RTL on the flow of grade-3, from synthesis to GDS in 7.8 minutes
+at 8 threads, the thread count of ``make`` and of the release run. Synthesis gave
+104,874 cells and estimated the clock met with 2 ps to spare. The flow's timing ends
+the clock tree stage at +3.6 ps, global routing at -3.7 ps and the repair on
+extracted wires at +4.0 ps, with hold at +8.0 ps. The final layout holds 118,764
+cells, 10.41% of them SLVT, with 28,494 µm² of cell area (61.59% utilization).
+Sign-off's checks on grade-4, each with its own output folder:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 703 s
+   PASS  slack        45 of 45 items passed, 705 s
+   figures: period_ns=0.833 setup_slack_ns=0.011529 hold_slack_ns=0.006941
+   PASS  power        4 of 4 items passed, 793 s
+   PASS  ir           2 of 2 items passed, 1166 s
+   figures: power_mw=57.719
+   PASS  bench        16 of 16 items passed, 330 s
+   PASS  coverage     3 of 3 items passed, 368 s
+   PASS  mutants      2 of 2 items passed, 1180 s
+
+The worst end of each class after routing, from ``make path-classes`` on the final
+layout with sign-off's SS parasitics (flow timing, which reads the worst end 0.5 ps
+below sign-off), against grade-base after the clock tree:
+
+.. list-table:: Worst slack of each class at SS (ps)
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Class
+     - 4x4 loop
+     - grade-base, after the tree
+     - grade-4, final
+   * - reset synchronizers
+     - no
+     - -58.3
+     - +25.3
+   * - u_inv engine partial sums
+     - yes
+     - -50.1
+     - +11.0
+   * - u_requant multipliers
+     - yes
+     - -49.4
+     - +11.9
+   * - u_fwd engine partial sums
+     - yes
+     - -44.5
+     - +13.6
+   * - u_pred prediction stages
+     - yes
+     - -29.4
+     - +17.1
+   * - u_fwd transpose staging
+     - no
+     - -20.8
+     - +26.9
+   * - u_pred reference line
+     - yes
+     - -12.4
+     - +17.9
+   * - u_fwd operand registers
+     - yes
+     - -11.8
+     - +17.3
+   * - u_inv transpose staging
+     - no
+     - -6.4
+     - +28.5
+   * - u_pred DC sum
+     - yes
+     - -5.8
+     - +19.9
+
+Below 20 ps the final layout also has u_inv's other paths (+11.9 ps, the transpose
+take bank into the even coefficients), the forward transpose control (+13.3 ps), the
+controller's counters (+15.4 ps), the neighbour SRAM's inputs (+16.3 ps), the forward
+lane sums (+16.5 ps) and ``out_ready`` into u_pack.buffer_count (+17.0 ps). The
+neighbour SRAM's read data keeps +144.6 ps into the reference line, the inverse
+transpose memory's +194.8 ps, and the other macros more than 200 ps.
+
+The repair after the tree and the SLVT recovery spend most of the RTL's gain on fewer
+low-Vt cells rather than on slack: sign-off's setup rose from +9.1 to +11.5 ps, while
+the SLVT share fell from 14.14% to 10.41%. The power rose from 56.94 to 57.72 mW with
+1,234 more cells, and the static drop fell to 1.03% on VDD and 1.01% on VSS.
+
+Mutants and coverage pass as in release 2.0, with two survivors. Survivor 107 is the
+reconstruction's ``remaining == 5'd0`` term held at 0, the survivor of every release
+(108 in release 2.0). Survivor 6 is new: the inverse transpose staging's window test
+``extent_value > 5'd8`` inverted, which places a 32x32 block that follows smaller
+ones at offset 0 instead of 128. The busy bits keep the result right, so it changes
+only the cycle in which words leave, which the testbench does not compare. On the
+testbench it moved ``test=out_stall`` from 50,519 to 47,103 cycles and
+``test=workload`` from 97,183 to 97,171, and left ``test=xform_rate`` at 25,784
+cycles.
 
 Four-state miss
 ---------------
