@@ -20,7 +20,7 @@ export FUNC_SDC := $(abspath $(FUNC_SDC))
 export NETLIST := $(abspath $(SYNTH_DIR)/trq.v)
 export NET_LAYERS_HOOK
 
-.PHONY: all test function ci signoff handoff model-check update-views copy-fanout clock-report clock-case macro-table abstract abstract-check abstract-cases synth floorplan pdn scan place stitch detail cts groute route eco final gds views equiv early check check-cases picture clean FORCE
+.PHONY: all test function ci unit-xform unit-xform-cases signoff handoff model-check update-views copy-fanout clock-report clock-case macro-table abstract abstract-check abstract-cases synth floorplan pdn scan place stitch detail cts groute route eco final gds views equiv early check check-cases picture clean FORCE
 
 all: detail
 
@@ -251,7 +251,7 @@ runs/layout.png: $(FLOW_DIR)/11_final.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) PICTURE_DEF=$(abspath $(FLOW_DIR)/11_final.def) PICTURE_WIRES=1 openroad -no_init -exit scripts/picture.tcl
 
 # flow pieces of the continuous run
-FLOW_PIECES := synth detail equiv early check check-cases dft rounding-cases gating gating-cases
+FLOW_PIECES := synth detail equiv early check check-cases dft rounding-cases gating gating-cases unit-xform unit-xform-cases
 
 # Every piece runs even when an earlier one fails, and the run fails if any did. The sign-off
 # piece needs only the sources, so it runs beside the flow and its log is printed at the end.
@@ -267,6 +267,29 @@ test:
 	cat $(BUILD)/function.log; \
 	echo "$$passed passed, $$count failed"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# transform unit tests, which also hold each block's transpose placement to the specification's windows
+unit-xform:
+	tests/unit/xform/run.sh trq_fwd_xform
+	tests/unit/xform/run.sh trq_inv_xform
+
+# Each case moves a transpose window in a copy of the RTL, and the inverse test must report the placement.
+XFORM_CASES := $(wildcard tests/cases/xform/*.patch)
+
+unit-xform-cases: $(XFORM_CASES)
+	@test -n "$(XFORM_CASES)" || { echo "no transform cases found"; exit 1; }
+	@for case in $(XFORM_CASES); do \
+	  dir=$(BUILD)/xform_cases/$$(basename $$case .patch); \
+	  rm -rf $$dir && mkdir -p $$dir/tests/unit $$dir/tb && cp -r rtl $$dir/ && cp -r tests/unit/xform $$dir/tests/unit/ && cp -r tb/models $$dir/tb/; \
+	  (cd $$dir && patch -s -p1 < $(CURDIR)/$$case) || exit 1; \
+	  if $$dir/tests/unit/xform/run.sh trq_inv_xform > $$dir/run.log 2>&1; then \
+	    echo "$$case: the placement check passed a moved window"; exit 1; \
+	  elif grep -m 1 '^ERROR: transpose block' $$dir/build/xform/trq_inv_xform/run.log; then \
+	    echo "$$case: failed as it must"; \
+	  else \
+	    tail -5 $$dir/run.log; echo "$$case: the transform test could not run"; exit 1; \
+	  fi; \
+	done
 
 # cores for the sign-off piece, beside the flow's THREADS
 FUNCTION_JOBS ?= 6

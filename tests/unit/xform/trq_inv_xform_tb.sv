@@ -192,6 +192,145 @@ module trq_inv_xform_tb;
     res_ready <= $urandom_range(99) < ready_percent;
   end
 
+  // transpose placement as the spec gives it, in frame positions
+  logic [7:0] frame [256];
+  int frame_end;
+  int frame_kinds;
+  logic [255:0] place_left [$];
+  logic [7:0] place_address [$];
+  int place_position [$];
+  int place_extent [$];
+  int place_kinds [$];
+  int place_log2_size [$];
+  int place_serial [$];
+  bit place_wrapped [$];
+  int place_open;
+  int place_blocks = 0;
+  bit place_lost;
+  int big_by_extent [17];
+  int big_by_kinds [2][4];
+  int small_count [2];
+  int small_wraps [2];
+
+  function automatic void place_block(int log2_size);
+    int words = 1 << (2 * log2_size - 2);
+    int start;
+    logic [255:0] left = '0;
+    logic [7:0] next_frame [256];
+    place_extent.push_back(frame_end);
+    place_kinds.push_back(frame_kinds);
+    place_log2_size.push_back(log2_size);
+    place_blocks++;
+    place_serial.push_back(place_blocks);
+    if (log2_size == 5) begin
+      start = (frame_end > 0 && frame_end <= 128) ? 128 : 0;
+      place_wrapped.push_back(1'b0);
+    end else begin
+      start = (frame_end + words - 1) / words * words;
+      place_wrapped.push_back(start + words > 256);
+      if (start + words > 256) begin
+        start = 0;
+      end
+    end
+    for (int tile = 0; tile < words; tile++) begin
+      left[frame[start ^ tile]] = 1'b1;
+    end
+    place_left.push_back(left);
+    place_address.push_back(frame[start]);
+    place_position.push_back(start);
+    if (log2_size == 5) begin
+      // next frame, the block's read order with the index halves swapped
+      for (int step = 0; step < 256; step++) begin
+        next_frame[step] = frame[(step % 16 * 16 + step / 16) ^ start];
+      end
+      frame = next_frame;
+      frame_end = 0;
+      frame_kinds = 0;
+    end else begin
+      frame_end = start + words;
+      frame_kinds |= log2_size - 2;
+    end
+  endfunction
+
+  function automatic void drop_block();
+    void'(place_left.pop_front());
+    void'(place_address.pop_front());
+    void'(place_position.pop_front());
+    void'(place_extent.pop_front());
+    void'(place_kinds.pop_front());
+    void'(place_log2_size.pop_front());
+    void'(place_serial.pop_front());
+    void'(place_wrapped.pop_front());
+    place_open--;
+  endfunction
+
+  // A write that no open block is waiting for is taken as the next block's first
+  // write. That holds because a block never writes over the tiles that the block
+  // before it has still to write.
+  function automatic void check_write(logic [7:0] address);
+    int size;
+    for (int index = 0; index < place_open; index++) begin
+      if (place_left[index][address]) begin
+        place_left[index][address] = 1'b0;
+        while (place_open != 0 && place_left[0] == '0) begin
+          drop_block();
+        end
+        return;
+      end
+    end
+    if (place_open == place_left.size()) begin
+      $display("ERROR: transpose write to address %0d with no block left to place", address);
+      errors++;
+      place_lost = 1'b1;
+      return;
+    end
+    size = 1 << place_log2_size[place_open];
+    if (address != place_address[place_open]) begin
+      $display("ERROR: transpose block %0d, %0dx%0d after extent %0d, first written at %0d, expected %0d (frame %0d)",
+               place_serial[place_open], size, size, place_extent[place_open], address, place_address[place_open],
+               place_position[place_open]);
+      errors++;
+      place_lost = 1'b1;
+      return;
+    end
+    if (size == 32) begin
+      big_by_extent[place_extent[place_open] / 16]++;
+      big_by_kinds[place_position[place_open] / 128][place_kinds[place_open]]++;
+    end else begin
+      small_count[size / 16]++;
+      small_wraps[size / 16] += int'(place_wrapped[place_open]);
+    end
+    place_left[place_open][address] = 1'b0;
+    place_open++;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst) begin
+      for (int position = 0; position < 256; position++) begin
+        frame[position] = 8'(position);
+      end
+      frame_end = 0;
+      frame_kinds = 0;
+      place_left.delete();
+      place_address.delete();
+      place_position.delete();
+      place_extent.delete();
+      place_kinds.delete();
+      place_log2_size.delete();
+      place_serial.delete();
+      place_wrapped.delete();
+      place_open = 0;
+      place_lost = 1'b0;
+    end else begin
+      if (dres_valid && dres_ready && dres_first && dres_desc.log2_size != 3'd2) begin
+        place_block(int'(dres_desc.log2_size));
+      end
+      if (dut.u_tpose_ram.ce && dut.u_tpose_ram.we && !place_lost) begin
+        check_write(dut.u_tpose_ram.addr);
+      end
+    end
+  end
+
   task automatic start_phase(int valid_chance, int ready_chance);
     valid_percent = valid_chance;
     ready_percent = ready_chance;
@@ -372,6 +511,61 @@ module trq_inv_xform_tb;
       $display("ERROR: 4x4 luma takes more than 8 cycles from last D to last R");
       errors++;
     end
+
+    // transpose placement: a 32x32 block after every extent of smaller blocks, from
+    // a reset so that the phase checks on its own after an earlier placement error
+    @(negedge clk);
+    rst = 1'b1;
+    repeat (2) @(negedge clk);
+    rst = 1'b0;
+    start_phase(100, 50);
+    for (int count = 0; count <= 17; count++) begin
+      add_unit(0, 5, 0);
+      for (int index = 0; index < count; index++) begin
+        add_unit(1 + index % 2, 3, 0);
+      end
+    end
+    for (int count = 1; count <= 5; count++) begin
+      add_unit(0, 5, 0);
+      for (int index = 0; index < count; index++) begin
+        add_unit(1 + index % 2, 4, 0);
+      end
+      add_unit(0, 2, 0);
+    end
+    for (int count = 1; count <= 6; count++) begin
+      add_unit(0, 5, 0);
+      for (int index = 0; index < count; index++) begin
+        add_unit(1, 3, 0);
+      end
+      add_unit(2, 4, 0);
+    end
+    add_unit(0, 5, 0);
+    finish_phase("placement");
+    begin
+      string extents = "";
+      int missing = 0;
+      for (int steps = 0; steps <= 16; steps++) begin
+        extents = $sformatf("%s %0d", extents, big_by_extent[steps]);
+        missing += int'(big_by_extent[steps] == 0);
+      end
+      $display("PLACEMENT inv 32x32 after an extent of 0 to 16 steps of 16:%s", extents);
+      $display("PLACEMENT inv 32x32 at position 128 after 16x16 %0d, 8x8 %0d, both %0d", big_by_kinds[1][2],
+               big_by_kinds[1][1], big_by_kinds[1][3]);
+      $display("PLACEMENT inv 32x32 at position 0 after 32x32 or reset %0d, smaller %0d", big_by_kinds[0][0],
+               big_by_kinds[0][1] + big_by_kinds[0][2] + big_by_kinds[0][3]);
+      $display("PLACEMENT inv 16x16 %0d (%0d wrapped), 8x8 %0d (%0d wrapped)", small_count[1], small_wraps[1],
+               small_count[0], small_wraps[0]);
+      if (!place_lost && (missing != 0 || big_by_kinds[1][1] == 0 || big_by_kinds[1][2] == 0 || big_by_kinds[1][3] == 0
+                          || small_wraps[0] == 0 || small_wraps[1] == 0)) begin
+        $display("ERROR: transpose placement cases not all reached");
+        errors++;
+      end
+      if (!place_lost && place_left.size() != 0) begin
+        $display("ERROR: %0d transpose blocks not wholly written", place_left.size());
+        errors++;
+      end
+    end
+    $display("placement done, errors %0d", errors);
 
     if (errors == 0) begin
       $display("TEST PASS");
