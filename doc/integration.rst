@@ -3,29 +3,32 @@ Periclase-TRQ integration
 =============================
 
 Periclase-TRQ (cell ``trq``) is a hardened ASAP7 block with eight SRAM macros inside
-it. It runs its core at 1.0 GHz on ``clk`` and takes its input stream on the entropy
-decoder's 800 MHz ``in_clk``. The chip top receives the views listed under Views,
-places the block as one macro, feeds its power grid on M9 and routes over it on M7
-tracks that the block leaves free. The ports and the record formats are defined in
-the Periclase-TRQ interface, and the design in the Periclase-TRQ specification.
+it. It runs its core at 1.2 GHz on ``clk`` (an 833 ps period) and takes its input
+stream on the entropy decoder's 800 MHz ``in_clk``. The chip top receives the views
+listed under Views, places the block as one macro, feeds its power grid on M9 and
+routes over it on M7 tracks that the block leaves free. The ports and the record
+formats are defined in the Periclase-TRQ interface, and the design in the
+Periclase-TRQ specification.
 
-This document describes release 2.0, the low-power base of the block. It is a full
-implementation from the RTL with the function of release 1.1, and it keeps release
-1.1's outline, keep-out, pins, power pins and reserved M7 tracks, so a chip laid out
-for release 1.1 takes it without change. The clock of every SRAM macro is gated by
-the macro's own enable, and ten register banks that were clocked at every edge now
-have clock gates. The workload power at TT falls from 67.4 mW (release 1.1, run
-signoff-12) to 47.15 mW (run power-2). The section Releases says how the releases
-differ and how to tell them apart.
+This document describes release 3.0, the 1.2 GHz grade of release 2.0. Its RTL
+shortens paths in the requantizer, the predictor and the transpose staging without
+adding a cycle, so the function and the rates in samples per cycle are those of
+release 2.0. It keeps the outline, keep-out, pins, power pins and reserved M7 tracks
+of releases 2.0 and 1.1, so it is a drop-in at the pins, but the chip must redo its
+clock and port timing at 833 ps. The workload power at TT is 57.72 mW, 48.1 pJ a
+cycle (signoff-15), against 47.15 mW, 47.2 pJ a cycle, for release 2.0 at 1.0 GHz
+(power-2 and signoff-13). The section Releases says how the releases differ and how
+to tell them apart.
 
-The figures of release 2.0 come from two runs of the same layout. Run power-2 built
-the layout, and its flow reports (clock trees, scan chains, model check, drop-in
-comparison) and its partial sign-off checks (power) are quoted under its name.
-Run signoff-13 is the whole sign-off of that layout, ``make signoff`` in a working
-copy of the repository, and gives the margins, the static IR drop and the other
-sign-off figures. Signoff-14, the release run with the release bars on a clean clone
-of commit a06f821, rebuilt the same layout and gave the same figures. Each measured
-figure names its run. Figures that rest on the SRAMs'
+The figures of release 3.0 come from two runs of the same layout. Run grade-4 took
+the RTL of commit 01bf832 through the flow at 8 threads, and ``make`` rebuilds that
+layout exactly. Figures from its flow reports are quoted under its name. Run
+signoff-15 is the whole sign-off of that layout, ``make signoff`` in a working
+checkout at commit da17310, and gives the margins, power, static IR drop, clock
+trees, scan chains, model check and the other sign-off figures. It passed every
+check but the comparison of the final netlist with the RTL, which then passed on
+the same layout once the requantizer's carry-save rows were listed as retimed
+(section Not checked). Each measured figure names its run. Figures that rest on the SRAMs'
 typical-only views are estimates.
 
 Outline and pins
@@ -95,11 +98,9 @@ The floorplan places every signal pin from a frame written from release 1.1's
 abstract, which is kept as ``views/trq_release_1_1.lef``. ``make dropin`` compares
 the new abstract with it: the outline, every pin with its order, direction, layers
 and shapes, the power pins, the keep-out, and the obstructions of M1 to M3 and M6 to
-M8, which hold the reserved M7 tracks. The abstract of power-2 passes with no
-difference (304 pins), and apart from its comment line it is the same file as
-release 1.1's, M4 and M5 included. ``make dropin-cases`` moves the ``out_valid`` pin
-in a copy, and the comparison fails on it as it must. Signoff-13 repeated both with
-the same results.
+M8, which hold the reserved M7 tracks. In signoff-15 the abstract of the grade-4
+layout passes with no difference (304 pins, keep-out 37.26 µm). ``make dropin-cases`` moves the ``out_valid`` pin
+in a copy, and the comparison fails on it as it must (signoff-15).
 
 Keep-out
 ========
@@ -137,12 +138,13 @@ chip's M9 or bump layer must connect to every strap. The cell rails on M1 and M2
 reach M9 through via stacks, and the SRAM supply stripes on M4 reach it through M8.
 
 The workload is the testbench's mixed content at 0.956 samples per cycle, run on the
-final netlist with extracted parasitics at TT. The current per rail is the power
-over 0.7 V. Sign-off adds the specification's 3 mW for each 256x128 macro and 2 mW
-for each 256x64 macro (20 mW in all) to the Liberty power of the macros, whatever
+final netlist with extracted parasitics at TT and ``clk`` at 833 ps. The current per
+rail is the power over 0.7 V. Sign-off adds the specification's macro powers, 3 mW
+for each 256x128 macro and 2 mW for each 256x64 macro at 1.0 GHz, scaled to 3.6 mW
+and 2.4 mW at 1.2 GHz (24 mW in all), to the Liberty power of the macros, whatever
 their activity, so the SRAM figures below contain that fixed part.
 
-.. list-table:: Power and current (run power-2)
+.. list-table:: Power and current (run signoff-15)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -150,73 +152,58 @@ their activity, so the SRAM figures below contain that fixed part.
      - Power
      - Current per rail
    * - workload
-     - 47.15 mW
-     - 67.4 mA
-   * - of which SRAMs (Liberty 5.04 mW plus the fixed 20 mW)
-     - 25.04 mW
-     - 35.8 mA
+     - 57.72 mW (48.1 pJ a cycle)
+     - 82.5 mA
+   * - of which SRAMs (Liberty 5.85 mW plus the fixed 24 mW)
+     - 29.85 mW
+     - 42.6 mA
    * - of which clock tree (clock buffers and clock gates)
-     - 6.01 mW
-     - 8.6 mA
-   * - peak, estimate
-     - about 70 mW
-     - about 100 mA
+     - 7.51 mW
+     - 10.7 mA
 
-Signoff-13 measured the same 47.15 mW on the same workload, with the same split by
-class.
+The workload power is below the goal of 60.0 mW (50 pJ a cycle). The split by class
+is ``make power-breakdown`` on the power run of signoff-15, with the fixed macro
+power set to 24 mW. Release 2.0's figures are at 1.0 GHz.
 
 .. list-table:: Workload power by class, mW
    :header-rows: 1
    :widths: 46 27 27
 
    * - Class
-     - Release 1.1 (signoff-12)
-     - Release 2.0 (power-2)
+     - Release 2.0 (power-2, 1.0 GHz)
+     - Release 3.0 (signoff-15, 1.2 GHz)
    * - macros, Liberty
-     - 22.70
      - 5.04
+     - 5.85
    * - macros, fixed power of the specification
      - 20.00
-     - 20.00
+     - 24.00
    * - flops without a clock gate
-     - 6.31 (4,744)
      - 4.38 (3,170)
+     - 6.13 (3,742)
    * - flops behind a clock gate
-     - 4.60 (18,609)
      - 4.54 (20,183)
+     - 5.53 (20,222)
    * - clock gates
-     - 0.29 (517)
      - 0.30 (576)
+     - 0.36 (576)
    * - clock buffers
-     - 6.35
      - 5.71
+     - 7.15
    * - logic
-     - 7.19
      - 7.18
+     - 8.71
    * - total
-     - 67.43
      - 47.15
+     - 57.72
 
-In the macros' Liberty views the clock pin draws 1.345 pJ at every edge, whether or
-not the macro is enabled, so each macro of release 1.1 drew about 2.7 mW at 1 GHz
-(run power-base). With their clocks gated the macros draw their leakage (0.13 mW
-each) and the clock charge of their accesses, from 0.13 mW for a line SRAM to
-1.42 mW for the levels memory, which is enabled in 47.9% of the workload's cycles
-(``make macro-activity``).
+The macros' clocks are gated by their own enables, so each macro draws its leakage
+(0.13 mW) and the clock charge of its accesses, from 0.13 mW for a line SRAM to
+1.67 mW for the levels memory (signoff-15).
 
-The peak figure was not simulated. It is an estimate for sizing the chip's grid, not
-a sign-off figure, and was made from power-2's figures by class. The parts whose
-activity follows the sample rate are scaled by 2 / 0.956, the ratio of the peak rate
-to the workload's rate. These are the logic and the flops (15.69 mW without
-leakage), the macros' Liberty power less their leakage (4.01 mW), since each macro is
-now clocked only when it is accessed, and the clock buffers behind clock gates
-(1.49 mW). The clock buffers ahead of the gates (4.21 mW), the clock gates
-(0.30 mW), leakage (1.46 mW, 1.03 mW of it in the macros) and the fixed 20 mW are
-kept as they are. That gives 44.3 mW and 26.0 mW, about 70 mW in all. At that scale
-the levels memory reaches 2.82 mW, about what it drew when it was clocked at every
-edge (2.83 mW in run power-base), which is the most a macro can draw. The flops
-without a clock gate are clocked at every edge whatever the rate, so scaling them
-overstates the peak by up to about 5 mW.
+No peak power was estimated for release 3.0. Release 2.0's estimate of about 70 mW
+(100 mA) was made at 1.0 GHz and does not hold at 1.2 GHz, so the chip must size
+its grid from its own estimate of the block's peak.
 
 Static IR drop
 ==============
@@ -230,22 +217,22 @@ block's own drop at the workload's power with ideal supplies on its M9 pins.
    :widths: 16 28 28 28
 
    * - Rail
-     - Block's own drop (signoff-13)
+     - Block's own drop (signoff-15)
      - Limit
      - Left for the chip's grid, to the block's M9 pins
    * - VDD
-     - 1.06% (7.4 mV, among the forward transform's cells at x = 198.8 µm,
-       y = 109.4 µm)
+     - 1.03% (7.22 mV, at an output buffer by the east edge, x = 259.1 µm,
+       y = 47.8 µm)
      - 3% (21 mV)
-     - 1.94% (13.6 mV)
+     - 1.97% (13.8 mV)
    * - VSS
-     - 1.05% (7.4 mV, in the channel beside ``u_nbr.u_line_cb``, at
-       x = 129.0 µm, y = 104.8 µm)
+     - 1.01% (7.04 mV, at a ``clk`` leaf buffer, x = 52.2 µm, y = 41.6 µm)
      - 3% (21 mV)
-     - 1.95% (13.6 mV)
+     - 1.99% (14.0 mV)
 
-Release 1.1 had 1.19% on VDD and 1.15% on VSS (signoff-11). Both runs include the
-specification's fixed macro power.
+The average drop is 0.87 mV on VDD and 0.95 mV on VSS. Release 2.0 had 1.06% on VDD
+and 1.05% on VSS at 1.0 GHz (signoff-13). Both runs include the specification's
+fixed macro power at their own clock rate.
 
 Resets
 ======
@@ -257,7 +244,7 @@ either is low. After power-up ``rst_n`` must be asserted before the first record
 ``in_ready`` falls within gate delays of either assertion and rises within 10 ns of
 the later release. The chip's reset controller needs no sequencing between the two.
 What each reset alone does to the streams is defined in the Periclase-TRQ interface,
-section Clocks and resets. In signoff-13 a four-state simulation of the final netlist
+section Clocks and resets. In signoff-15 a four-state simulation of the final netlist
 (``make dft``) held both resets for 16 ``in_clk`` cycles from an unknown state and
 found every control output known and ``out_valid`` at 0 after release.
 
@@ -270,47 +257,104 @@ the Liberty models' arcs already hold the insertion delay. Every input is driven
 output loads the chip with 5 fF in the block's constraints. Every output but
 ``in_ready`` comes straight from a flop.
 
+The budgets are those of release 2.0. On ``clk`` they are now taken from an 833 ps
+period, so the block keeps less inside. The time left inside is the period less the
+budget and the 30 ps setup uncertainty, counted from the mean clock arrival.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 12 46
+   :widths: 28 10 10 30 22
 
    * - Ports
      - Clock
      - Edge
      - Budget outside the block, mode ``func``
+     - Left inside the block
    * - ``in_data``, ``in_valid``, ``in_first``, ``in_last``
      - ``in_clk``
      - west
      - input delay 500 ps
+     - 720 ps
    * - ``in_ready``
      - ``in_clk``
      - west
      - output delay 550 ps
+     - 670 ps
    * - ``out_data``, ``out_valid``, ``out_first``, ``out_last``
      - ``clk``
      - east
      - output delay 450 ps
+     - 353 ps
    * - ``out_ready``
      - ``clk``
      - east
      - input delay 400 ps
+     - 403 ps
    * - ``rst_n``, ``in_rst_n``
      - none
      - south, west
-     - 400 ps and 500 ps, and at most 1 ns to the reset synchronizers
+     - 400 ps and 500 ps, and at most 833 ps to the reset synchronizers
+     - the rest of the 833 ps bound
    * - ``test_mode``, ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``clk``
      - south
-     - 40% of the period (400 ps in ``func``, 4 ns in ``shift``)
+     - 400 ps in ``func`` (48% of the period), 4 ns in ``shift`` (40%)
+     - 403 ps in ``func``
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``in_clk``
      - south
-     - 40% of the period (500 ps in ``func``, 4 ns in ``shift``)
+     - 500 ps in ``func``, 4 ns in ``shift`` (40% of the period)
+     - 720 ps in ``func``
+
+``out_ready`` is the tightest port. It drives the load enable of the output register
+directly, a gate and a buffered select over 131 flops, and in signoff-15 that path
+(``out_ready`` to ``u_pack.buffer_count``) has +12.2 ps of setup slack at SS, among
+the worst ends of the block. The chip must keep ``out_ready`` within its 400 ps
+budget, because the block has little to spare on that path.
 
 The SDC views (``trq_func.sdc``, ``trq_shift.sdc``) are the block's own constraints
-with these budgets, and they are the same as those of release 1.1. Each minimum delay
-is 0, so the hold check at a port assumes the chip's path is at least as early as the
-clock at the port registers.
+with these budgets. Against release 2.0 they differ in the ``clk`` period of 833 ps
+and in the 833 ps maximum delay of the reset ports and of the FIFO's crossings. The
+functional view also holds an exception that applies only when the variable
+``scan_en_free`` is set, which the layout flow does for its hold repair. The chip
+must leave it unset. Each minimum delay is 0, so the hold check at a port assumes the
+chip's path is at least as early as the clock at the port registers.
+
+Rates and latency
+=================
+
+The block's rates are counted in samples per ``clk`` cycle, and the testbench gives
+the same figures as for release 2.0. At 1.2 GHz they give the rates below. A 4K60
+4:2:0 stream needs 0.746 Gsamples/s.
+
+.. list-table:: Rates (signoff-15, testbench)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Content
+     - Samples per cycle
+     - At 1.2 GHz
+     - Limit, samples per cycle
+   * - mixed content, 4x4 TUs at most a tenth of the luma area (``test=workload``)
+     - 0.956
+     - 1.147 Gsamples/s
+     - at least 0.8
+   * - 4x4 TUs only (``test=small``)
+     - 0.637
+     - 0.764 Gsamples/s
+     - at least 0.625
+   * - both transforms, independent 32x32 luma and 16x16 chroma TUs
+       (``test=xform_rate``)
+     - 1.906
+     - 2.287 Gsamples/s
+     - at least 1.9
+
+On 4x4-only content the rate is set by the loop of dependent 4x4 luma TUs, in which
+each TU predicts from the previous one's rebuilt edge. The chain latency of that loop
+is 44 cycles in the testbench (signoff-15), against the specification's budget of 45
+and the limit of 48, and one cycle less than release 2.0's 45 (signoff-13). Release
+2.0 at 1.0 GHz gave 0.637 Gsamples/s on 4x4-only content, short of the stream, which
+is why release 3.0 runs ``clk`` at 1.2 GHz.
 
 Scan
 ====
@@ -320,7 +364,7 @@ Every flop is a scan flop but the eight flops of the four reset synchronizers, w
 runs both clocks at 100 MHz. Every clock gate passes the clock while ``scan_en`` is
 1, the gates of the SRAM macros included.
 
-.. list-table:: Scan chains (run power-2)
+.. list-table:: Scan chains (run signoff-15)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -329,26 +373,26 @@ runs both clocks at 100 MHz. Every clock gate passes the clock while ``scan_en``
      - Length
    * - ``scan_in[14:0]`` to ``scan_out[14:0]``
      - ``clk``
-     - 1,521 flops, but chains 3 and 11 with 1,520 (22,813 in all)
+     - 1,562 flops, but chains 1, 3, 6, 8, 11 and 13 with 1,561 (23,424 in all)
    * - ``scan_in[15]`` to ``scan_out[15]``
      - ``in_clk``
      - 532 flops
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Each scan flop has only an
 inverted output, so a chain of odd length inverts the shifted bit. This holds for
-the thirteen chains of 1,521 flops (0 to 2, 4 to 10 and 12 to 14), while chains 3,
-11 and 15 return the bit as it was shifted in. The tester must shift at least 1,521
-cycles to load the longest chain. No chain crosses a clock domain, and both clocks
-must be pulsed during shift. The chain order follows the placement, so the chain
-lengths, their order and the patterns differ from those of release 1.1.
+the six chains of 1,561 flops (1, 3, 6, 8, 11 and 13), while the nine chains of
+1,562 flops and chain 15 return the bit as it was shifted in. The tester must shift
+at least 1,562 cycles to load the longest chain. No chain crosses a clock domain, and
+both clocks must be pulsed during shift. The chain order follows the placement, so
+the chain lengths, their order and the patterns differ from those of release 2.0.
 
 The SRAM macros are clocked at every shift cycle with whatever enable, write enable
 and address the chains hold, so their contents are undefined after shift. Their read
 data reaches no flop that is shifting.
 
 ``make dft`` traces every chain of the final netlist and shifts a pattern through
-all of them in the simulator. In signoff-13 it found the lengths and inversions
-above and passed (``PASS scan shift: 16 chains, 1649 cycles at 10.0 ns``).
+all of them in the simulator. In signoff-15 it found the lengths and inversions
+above and passed (``PASS scan shift: 16 chains, 1690 cycles at 10.0 ns``).
 
 Clocks
 ======
@@ -361,14 +405,13 @@ mean arrival below. The block's own constraints count its port budgets from that
 mean arrival, and the Liberty models' arcs include the insertion delay.
 
 ``scripts/clock_tree_report.tcl`` (``make clock-report``) measured the trees on the
-final layout of run power-2, one corner per session, and signoff-13 repeated it with
-the same figures. Late arrivals carry the 1.05
+final layout in run signoff-15, one corner per session. Late arrivals carry the 1.05
 derate of the constraints and early arrivals the 0.95 derate. Times are in ps from
-the block's clock pin. The flops of ``clk`` are the 22,813 scan flops and the four
+the block's clock pin. The flops of ``clk`` are the 23,424 scan flops and the four
 flops of the two reset synchronizers of that domain, and clock gates are not counted
 as sinks.
 
-.. list-table:: Insertion delay and skew (run power-2)
+.. list-table:: Insertion delay and skew (run signoff-15)
    :header-rows: 1
    :widths: 10 12 8 8 30 10 22
 
@@ -381,52 +424,54 @@ as sinks.
      - Early mean
    * - ``clk``
      - flops
-     - 22,817
+     - 23,428
      - SS
-     - 293.4, 306.2, 321.2
-     - 27.9
-     - 257.3
+     - 286.7, 302.8, 320.7
+     - 34.1
+     - 254.2
    * - ``clk``
      - SRAMs
      - 8
      - SS
-     - 303.1, 307.1, 313.5
-     - 10.4
-     - 258.7
+     - 299.9, 304.9, 308.7
+     - 8.8
+     - 256.0
    * - ``in_clk``
      - flops
      - 536
      - SS
-     - 198.5, 202.2, 205.1
-     - 6.6
-     - 167.6
+     - 186.5, 194.7, 196.1
+     - 9.6
+     - 161.7
    * - ``clk``
      - flops
-     - 22,817
+     - 23,428
      - FF
-     - 174.0, 187.0, 201.4
-     - 27.4
-     - 159.5
+     - 174.3, 184.5, 198.3
+     - 24.0
+     - 157.1
    * - ``clk``
      - SRAMs
      - 8
      - FF
-     - 185.6, 188.0, 192.0
-     - 6.4
-     - 160.4
+     - 180.2, 186.4, 194.0
+     - 13.8
+     - 158.8
    * - ``in_clk``
      - flops
      - 536
      - FF
-     - 120.1, 123.0, 125.4
-     - 5.3
-     - 104.0
+     - 117.9, 119.7, 121.1
+     - 3.3
+     - 101.0
 
 The latency that the chip balances to is sign-off's mean clock arrival, taken
-midway between early and late over the registers of each clock. Signoff-13 reports
-it as 281 ps (``clk``) and 183 ps (``in_clk``) at SS and 174 ps and 113 ps at FF. In
-mode ``func`` the port registers lie within 8.4 ps (``clk``) and 3.4 ps (``in_clk``)
-of that mean at SS, and within 9.1 ps and 3.4 ps at FF.
+midway between early and late over the registers of each clock. Signoff-15 reports
+it as 277.2 ps (``clk``) and 178.5 ps (``in_clk``) at SS and 170.8 ps and 111.2 ps at
+FF. In mode ``func`` the port registers lie within 8.7 ps (``clk``) and 3.7 ps
+(``in_clk``) of that mean at SS, and within 9.2 ps and 2.3 ps at FF. Release 2.0 had
+281 ps and 183 ps at SS (signoff-13), so a chip that balanced to release 2.0 must
+balance again.
 
 Gated SRAM clocks
 =================
@@ -440,7 +485,7 @@ is placed beside the macro's clock pin. The clock tree builder placed a
 tree balances each macro clock pin with the flops that launch the macro's inputs and
 capture its read data.
 
-.. list-table:: Clock arrival at each SRAM clock pin, ps from ``clk`` (run power-2)
+.. list-table:: Clock arrival at each SRAM clock pin, ps from ``clk`` (run signoff-15)
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -450,62 +495,64 @@ capture its read data.
      - FF late
      - FF early
    * - ``u_nbr.u_line_y0``
-     - 307.9
-     - 259.6
-     - 190.2
-     - 162.3
-   * - ``u_nbr.u_line_y1``
-     - 306.4
-     - 258.3
-     - 189.2
-     - 161.4
-   * - ``u_nbr.u_line_cb``
-     - 305.7
-     - 258.3
-     - 187.6
-     - 160.3
-   * - ``u_nbr.u_line_cr``
-     - 303.9
-     - 256.9
-     - 185.9
-     - 159.0
-   * - ``u_nbr.u_nbr_ram``
-     - 313.5
-     - 264.5
-     - 192.0
+     - 308.7
+     - 257.8
+     - 193.7
      - 164.3
-   * - ``u_unpack.u_level_ram``
-     - 303.1
-     - 255.3
-     - 187.1
-     - 159.5
-   * - ``u_fwd.u_tpose_ram``
-     - 304.8
-     - 254.7
-     - 185.6
-     - 157.5
-   * - ``u_inv.u_tpose_ram``
-     - 311.3
-     - 261.9
-     - 186.3
+   * - ``u_nbr.u_line_y1``
+     - 308.5
+     - 257.5
+     - 194.0
+     - 164.4
+   * - ``u_nbr.u_line_cb``
+     - 306.6
+     - 259.2
+     - 185.9
      - 159.2
+   * - ``u_nbr.u_line_cr``
+     - 305.8
+     - 258.5
+     - 185.2
+     - 158.6
+   * - ``u_nbr.u_nbr_ram``
+     - 304.4
+     - 255.7
+     - 186.0
+     - 158.7
+   * - ``u_unpack.u_level_ram``
+     - 299.9
+     - 251.4
+     - 181.5
+     - 154.4
+   * - ``u_fwd.u_tpose_ram``
+     - 304.3
+     - 253.7
+     - 185.0
+     - 156.5
+   * - ``u_inv.u_tpose_ram``
+     - 301.0
+     - 254.3
+     - 180.2
+     - 154.1
 
-Nothing changes for the chip at the block's pins. The gates, and the ten gated
-register banks, lie inside the block, and the Liberty models' arcs include them. The
-chip sees a change only in the supply current, which now follows the block's
-traffic more closely, and in scan, where every gate passes the clock while
+The gates, and the ten gated register banks, lie inside the block, and the Liberty
+models' arcs include them. The chip sees them only in the supply current, which
+follows the block's traffic, and in scan, where every gate passes the clock while
 ``scan_en`` is 1 and the macros' contents are undefined after shift (section Scan).
-Release 1.1 clocked the macros at every edge, and its macro contents were undefined
-after shift as well.
+In signoff-15 the check of the gating on the final netlist (``make gating-netlist``)
+counted 140,658 macro clock edges for 140,658 accesses in the workload, with every
+gate under its ceiling. The SRAM clock pins lie inside the spread of the flops at
+both corners.
 
 Margins
 =======
 
 Sign-off timed both modes at SS, TT and FF on the extracted parasitics of the final
-layout, with 30 ps of setup and 8 ps of hold uncertainty, 5% derates on cells and
-wires and 10% on the SRAMs, whose views are typical only.
+layout, with ``clk`` at 833 ps in mode ``func``, 30 ps of setup and 8 ps of hold
+uncertainty, 5% derates on cells and wires and 10% on the SRAMs, whose views are
+typical only.
 
-.. list-table:: Worst setup and hold slack (run signoff-13)
+.. list-table:: Worst setup and hold slack (run signoff-15)
    :header-rows: 1
    :widths: 8 8 10 32 10 32
 
@@ -517,56 +564,70 @@ wires and 10% on the SRAMs, whose views are typical only.
      - Worst hold end
    * - func
      - SS
-     - +30.6 ps
-     - predictor register to register, state register (``u_pred.state``) to a
-       reference line register behind its clock gate (``u_pred.g_ref[128]``)
-     - +18.4 ps
-     - scan chain shift, QN to SI between two predictor flops
-       (``u_pred.s2_mode26`` to ``u_pred.s2_bottom_left``)
+     - +11.5 ps
+     - inverse transform register to register, odd coefficient register
+       (``u_inv.g_table[1].odd_coef``) to an adder tree partial sum
+       (``u_inv.u_engine``)
+     - +21.9 ps
+     - scan chain shift, QN to SI between two coefficient flops of the forward
+       transform (``u_fwd.g_table[0].odd_coef``)
    * - func
      - TT
-     - +208.4 ps
-     - input port ``in_rst_n`` to the bypass gate of its reset synchronizer, under
-       the 1 ns max-delay bound of the reset ports
-     - +10.2 ps
+     - +103.3 ps
+     - input port ``in_rst_n`` to the asynchronous set of the write side's reset
+       synchronizer (``u_wr_in_rst_sync``), a recovery check under the 833 ps
+       max-delay bound of the reset ports
+     - +12.5 ps
      - scan chain shift, as at SS
    * - func
      - FF
-     - +267.5 ps
-     - input port ``in_rst_n`` to the reset synchronizer bypass, as at TT
-     - +6.3 ps
-     - scan chain shift, as at SS
+     - +147.5 ps
+     - input port ``in_rst_n`` to ``u_wr_in_rst_sync``, as at TT
+     - +6.9 ps
+     - write data of the line SRAM ``u_nbr.u_line_y0`` (``wd_in[79]``) from
+       ``u_nbr.back_high_q[39]``
    * - shift
      - SS
-     - +302.9 ps
+     - +196.7 ps
      - input FIFO entry to unpack register (``u_in_fifo.entry`` to
-       ``u_unpack.end_y``), under the 1 ns max-delay bound of the FIFO crossing
-     - +18.4 ps
+       ``u_unpack.end_x``), under the 833 ps max-delay bound of the FIFO crossing
+     - +21.9 ps
      - scan chain shift, as in ``func``
    * - shift
      - TT
-     - +508.5 ps
-     - input FIFO entry to unpack register, as at SS
-     - +10.2 ps
+     - +381.6 ps
+     - input FIFO entry to unpack register (``u_unpack.end_y``), as at SS
+     - +12.5 ps
      - scan chain shift, as in ``func``
    * - shift
      - FF
-     - +619.5 ps
-     - input FIFO entry to unpack register, as at SS
-     - +6.3 ps
-     - scan chain shift, as in ``func``
+     - +481.2 ps
+     - input FIFO entry to unpack register, as at TT
+     - +6.9 ps
+     - line SRAM write data, as in ``func``
 
-Only the SS setup slack in ``func`` is a register-to-register path at the clock. At
-TT and FF, and in ``shift`` with its 10 ns period, the worst setup ends are paths
-under the 1 ns max-delay bounds of the reset ports and the FIFO crossing. The worst
-hold end is the same scan chain hop in both modes, because the SI pin is timed
-whatever ``scan_en`` holds. Hold at FF is +6.3 ps on top of the 8 ps hold
-uncertainty, so the hop has 14.3 ps before the uncertainty is taken. Release 1.1 had
-+38.2 ps of setup at SS and +6.1 ps of hold at FF (signoff-11).
+Only the SS setup slack in ``func`` is a register-to-register path at the clock. Its
+next ends lie within a picosecond of it: the requantizer's product
+(``u_requant.requant_product``, +11.9 ps) and ``out_ready`` into
+``u_pack.buffer_count`` (+12.2 ps). At TT and FF, and in ``shift`` with its 10 ns
+period, the worst setup ends are paths under the 833 ps max-delay bounds of the
+reset ports and the FIFO crossing. The worst hold end at FF is a write data input of
+a line SRAM, whose hold time rests on the typical-only view, so that margin is an
+estimate. The next hold end at FF is the scan chain hop of SS and TT (+7.9 ps). Hold
+at FF is +6.9 ps on top of the 8 ps hold uncertainty, so the end has 14.9 ps before
+the uncertainty is taken. Release 2.0 had +30.6 ps of setup at SS and +6.3 ps of
+hold at FF at 1.0 GHz (signoff-13).
 
 The hold margin at FF is small. The block has not been timed flat inside a chip, so
 the chip should time it flat at FF from the netlist and SPEF views at least once,
 with its own clock arrival at the block's pins.
+
+Other clock rates
+=================
+
+Release 3.0 was signed off with ``clk`` at 833 ps only, and no other ``clk`` period
+was run on its layout. Its margins at 1.0 GHz or any other rate were not measured.
+Release 2.0 is the signed-off 1.0 GHz part. ``in_clk`` was timed at 1.25 ns only.
 
 Timing models
 =============
@@ -604,10 +665,9 @@ constraints, into the pin's capacitance in the model alone (light) or with 5 fF 
 pins are driven in the same way into their own capacitance, and the four points pair
 a clock level with a data level. The layout is given the same slews and loads. The
 fifth point (ideal) has 0 ps at every input and 5 fF at every output. Input pins
-carry the block's wire to their first cell, up to 16.7 fF (``in_data[110]`` in the
-SPEF of power-2), so their light slews are already slow.
+carry the block's wire to their first cell, so their light slews are already slow.
 
-.. list-table:: Points of the model check (run power-2)
+.. list-table:: Points of the model check (run signoff-15)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -626,33 +686,33 @@ SPEF of power-2), so their light slews are already slow.
      - 5 fF
      - 0 ps
    * - light/light
-     - 19.8 to 23.9 ps
-     - 11.1 to 139.3 ps
-     - 10.5 to 11.9 ps
-     - 5.2 to 60.4 ps
+     - 19.7 to 25.8 ps
+     - 11.1 to 134.0 ps
+     - 10.4 to 12.7 ps
+     - 5.2 to 57.5 ps
      - 0 fF
-     - 8.23 ps, 5.75 ps
+     - 8.48 ps, 5.38 ps
    * - light/heavy
-     - 19.8 to 23.9 ps
-     - 34.9 to 174.7 ps
-     - 10.5 to 11.9 ps
-     - 17.1 to 75.3 ps
+     - 19.7 to 25.8 ps
+     - 34.9 to 169.3 ps
+     - 10.4 to 12.7 ps
+     - 17.1 to 72.3 ps
      - 5 fF
-     - 8.50 ps, 6.77 ps
+     - 8.89 ps, 6.64 ps
    * - heavy/light
-     - 43.6 to 58.5 ps
-     - 11.1 to 139.3 ps
-     - 22.4 to 26.4 ps
-     - 5.2 to 60.4 ps
+     - 43.6 to 60.5 ps
+     - 11.1 to 134.0 ps
+     - 22.4 to 27.2 ps
+     - 5.2 to 57.5 ps
      - 0 fF
-     - 8.23 ps, 5.75 ps
+     - 8.48 ps, 5.38 ps
    * - heavy/heavy
-     - 43.6 to 58.5 ps
-     - 34.9 to 174.7 ps
-     - 22.4 to 26.4 ps
-     - 17.1 to 75.3 ps
+     - 43.6 to 60.5 ps
+     - 34.9 to 169.3 ps
+     - 22.4 to 27.2 ps
+     - 17.1 to 72.3 ps
      - 5 fF
-     - 8.50 ps, 6.77 ps
+     - 8.89 ps, 6.64 ps
 
 The models are optimistic for setup at slow input edges. The late delay of an input's
 own wire grows with the slew at the port, from ln 2 of the wire's time constant under
@@ -665,19 +725,21 @@ measures the growth at each point in the layout, port by port, and allows a setu
 that much below the layout. Every other difference, and every setup difference beyond
 that allowance, must lie within the tolerance.
 
-In power-2 the shortfall within the checked range reaches 8.49 ps at SS and 6.76 ps
-at FF, both on ``in_data[34]``. The chip must therefore keep at least 8.5 ps of setup
-slack on every path into the block's inputs (``in_data``, ``in_valid``, ``in_first``,
-``in_last``, ``out_ready``, ``scan_in``) when it times the block by its models with
-input edges up to the heavy point. The growth at slower edges was not measured on
-the layout of release 2.0. With slower input edges the chip must time the block flat
+In signoff-15 the shortfall within the checked range reaches 8.87 ps at SS and
+6.62 ps at FF, both on ``in_data[57]``. The chip must therefore keep at least 8.9 ps
+of setup slack on every path into the block's inputs (``in_data``, ``in_valid``,
+``in_first``, ``in_last``, ``out_ready``, ``scan_in``) when it times the block by its
+models with input edges up to the heavy point. Release 2.0 asked for 8.5 ps. The
+growth at slower edges was not measured on the layout of release 3.0. With slower
+input edges the chip must time the block flat
 from ``trq.v`` and ``trq.spef``, which have no shortfall.
 
 The tolerance is 2 ps, a quarter of the 8 ps hold uncertainty. Between their points
 the tables are read by linear interpolation, which is coarse where a register's setup
 or hold time bends with the slew. Beyond the allowance, setup differs by up to
-1.41 ps at SS and 0.51 ps at FF (``in_data[124]``). Late clock-to-output lies above
-the layout by up to 0.93 ps at SS and 0.55 ps at FF, which is pessimistic. On the
+1.63 ps at SS (``in_data[88]``) and 0.51 ps at FF (``in_data[110]``). Late
+clock-to-output lies above the layout by up to 1.01 ps at SS and 0.56 ps at FF, which
+is pessimistic. On the
 layout of release 1.0 about 0.8 ps of that remained at the tables' own load points,
 with the derates, the port's wire and the clock slews ruled out as its cause. The
 model writer computes its late clock-to-output arcs apart from the delays of the
@@ -687,7 +749,7 @@ The tables' points beyond the range are not checked (slews above the heavy point
 loads above 5 fF). The reset ports (``rst_n``, ``in_rst_n``) and the clock pins have
 no compared arcs, and the test controls are held constant in both modes.
 
-.. list-table:: Largest difference, model against the flow's timing (run power-2)
+.. list-table:: Largest difference, model against the flow's timing (run signoff-15)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -696,27 +758,27 @@ no compared arcs, and the test controls are held constant in both modes.
      - Inputs, beyond the setup allowance
      - Outputs
    * - ``trq_func_ss``
-     - -8.49 ps (``in_data[34]`` setup, light/heavy)
-     - -1.41 ps (``in_data[124]`` setup, heavy/heavy)
-     - 0.93 ps (``scan_out[14]`` clock to output, heavy/light)
+     - -8.87 ps (``in_data[57]`` setup, heavy/heavy)
+     - -1.63 ps (``in_data[88]`` setup, heavy/light)
+     - 1.01 ps (``in_ready`` clock to output, heavy/light)
    * - ``trq_func_ff``
-     - -6.76 ps (``in_data[34]`` setup, heavy/heavy)
-     - -0.51 ps (``in_data[124]`` setup, heavy/heavy)
-     - 0.55 ps (``scan_out[12]`` clock to output, heavy/light)
+     - -6.62 ps (``in_data[57]`` setup, heavy/heavy)
+     - -0.51 ps (``in_data[110]`` setup, heavy/heavy)
+     - 0.56 ps (``scan_out[13]`` clock to output, heavy/light)
    * - ``trq_shift_ss``
-     - -8.49 ps
-     - -1.40 ps (light/heavy)
-     - 0.93 ps
+     - -8.87 ps
+     - -1.63 ps
+     - 1.01 ps
    * - ``trq_shift_ff``
-     - -6.76 ps
+     - -6.62 ps
      - -0.51 ps
-     - 0.55 ps
+     - 0.56 ps
 
-Signoff-13 ran the check again on the same views with the same figures. Each
-spoiled model fails it: one with the setup tables of ``in_valid`` lengthened by 20%
-(up to 36.2 ps over), one without the hold arcs of ``out_ready``, and one with the
-setup tables of ``in_last`` 10 ps shorter in their row at a 20 ps clock edge. The
-last fails only at the light clock points (up to 10.8 ps under).
+Every model passed within the 2 ps tolerance. Each spoiled model fails the check: one
+with the setup tables of ``in_valid`` lengthened by 20% (up to 47.2 ps over), one
+without the hold arcs of ``out_ready``, and one with the setup tables of ``in_last``
+10 ps shorter in their row at a 20 ps clock edge. The last fails only at the light
+clock points (up to 10.3 ps under).
 
 Views
 =====
@@ -753,10 +815,10 @@ and marked as generated, and sign-off holds them equal to the rebuilt ones.
    * - ``integration.rst``
      - this document
 
-Against release 1.1, the abstract and both SDC views are unchanged, while the GDS,
-the Liberty models, the netlist and the SPEF are new. The abstract obstructs M1 to M6
-over the die, the keep-out and pin openings aside,
-and M7 in strips that leave every reserved track free. M8 and M9 carry the grid's
+Against release 2.0, the abstract is unchanged, both SDC views change only as given
+under Port budgets, and the GDS, the Liberty models, the netlist and the SPEF are
+new. The abstract obstructs M1 to M6 over the die, the keep-out and pin openings
+aside, and M7 in strips that leave every reserved track free. M8 and M9 carry the grid's
 shapes as drawn, and every M9 strap is a pin. ``make abstract-check`` holds every
 block shape on M1 to M7 inside the abstract's obstructions and pins, and checks
 that no obstruction lies on a reserved track or in the keep-out. The obstructions
@@ -780,7 +842,7 @@ each reserved track free with one spacing on each side, and that no chip M7 wire
 a reserved track meets the abstract's M7. Wires over the keep-out are allowed. The
 clock trunk and padding rules cannot be seen through an abstract, so the script
 reports them as not counted, and they stand as counted on the block's own database
-(0 and 0 in signoff-13).
+(0 and 0 in signoff-15).
 
 When the block's cells are flattened into the chip under the name (``u_trq/`` or
 ``u_trq.``), all three rules are counted on them. The block's region is the box
@@ -823,7 +885,7 @@ x = 0.144 µm + k x 0.256 µm::
 
 The script's built-in rule values are the kit's, so it needs no settings file of
 this project. Its spoiled cases (``make rules-cases``) build chips from the block's
-own layout, flattened and as a macro, and each failed as it must in signoff-13. It
+own layout, flattened and as a macro, and each failed as it must in signoff-15. It
 has not been run on a chip routed by a chip flow.
 
 Note for the chip top
@@ -837,36 +899,46 @@ Note for the chip top
      - Measured
      - Limit
      - Run
+   * - ``clk`` period
+     - 833 ps (1.2 GHz)
+     - no other period was run
+     - signoff-15
    * - SLVT share (``make vt-mix``)
-     - 23.65% of 109,504 cells, the rest LVT
+     - 10.41% of 118,764 cells, the rest LVT
      - at most 32%
-     - signoff-13
+     - signoff-15
    * - static IR drop, block alone
-     - VDD 1.06%, VSS 1.05%
+     - VDD 1.03%, VSS 1.01%
      - 3% per rail, shared with the chip
-     - signoff-13
+     - signoff-15
    * - worst slack, setup at SS and hold at FF
-     - +30.6 ps, +6.3 ps
+     - +11.5 ps, +6.9 ps
      - at least 0
-     - signoff-13
+     - signoff-15
+   * - ``out_ready`` to the output register, setup at SS
+     - +12.2 ps
+     - at least 0
+     - signoff-15
    * - 4x4 luma chain latency
-     - 45 cycles
+     - 44 cycles
      - at most 48
-     - signoff-13, bench ``test=small``
+     - signoff-15, bench ``test=small``
    * - power, workload at TT
-     - 47.15 mW
-     - at most 50.0 mW
-     - power-2, signoff-13
+     - 57.72 mW (48.1 pJ a cycle)
+     - at most 60.0 mW
+     - signoff-15
 
 Releases
 ========
 
 Each release is built from its own commit, and the manifest of its hand-off names
-the release, the commit and the run. The three releases have the same outline, pins,
-keep-out, power pins and reserved M7 tracks, and their abstracts and SDC views are
-the same, so a chip tells them apart by the manifest or by the netlist, which differs
-in every release. Only the netlist of release 2.0 has a clock gate in each SRAM
-wrapper (``u_gate.u_cell``).
+the release, the commit and the run. The four releases have the same outline, pins,
+keep-out, power pins and reserved M7 tracks, and the same abstract. The SDC views of
+releases 1.0 to 2.0 are the same, and those of release 3.0 set ``clk`` to 833 ps. A
+chip tells the releases apart by the manifest, by the netlist, which differs in every
+release, or by the ``clk`` period of the SDC views. The netlists of releases 2.0 and
+3.0 have a clock gate in each SRAM wrapper (``u_gate.u_cell``), and the earlier ones
+do not.
 
 .. list-table::
    :header-rows: 1
@@ -890,6 +962,13 @@ wrapper (``u_gate.u_cell``).
        release 1.1
      - full flow from the RTL (power-2), SIGNOFF PASS with the release bars on a
        clean clone (signoff-14)
+   * - 3.0
+     - RTL frozen at 01bf832
+     - 1.2 GHz grade: ``clk`` at 833 ps, shorter paths in the requantizer,
+       predictor and transpose staging, function of release 2.0
+     - full flow from the RTL (grade-4), whole sign-off in a working checkout
+       (signoff-15), release run with the release bars on a clean clone of the
+       release commit
 
 Release 1.1 added the configuration field ``low_rounding`` (bit [25] of the
 configuration record), which selects the requantizer's rounding offset, 171 at 0 as
@@ -905,41 +984,58 @@ the resynthesized netlist, and every other check passed. The ECO's own equivalen
 run proved the ECO netlist equal to the resynthesized netlist and to the patched RTL.
 
 Release 2.0 carries the field in its RTL and behaves as release 1.1 at the ports. Its
-scan chains differ from those of both earlier releases (release 1.1 has chains of
-1,520 to 1,525 flops on ``clk``, release 1.0 chains of 1,520 or 1,521), so scan
+scan chains differ from those of both earlier releases (release 2.0 has chains of
+1,520 or 1,521 flops on ``clk``, release 1.1 chains of 1,520 to 1,525, release 1.0
+chains of 1,520 or 1,521), so scan
 patterns must be generated for each release from its own netlist.
+
+Release 3.0 behaves as release 2.0 at the ports, with ``clk`` at 833 ps. Its RTL
+(commit 01bf832) changes three units without adding a cycle. The requantizer reduces
+its quantizer products to two carry-save rows and its dequantizer to four shifted
+terms of levelScale digits registered a stage early, and drops a residual clip that
+never acts. The predictor registers its index products step by step, decides its
+weights and selects in the window stage, registers the block pass a cycle ahead and
+keeps the DC sum in carry-save form. The transpose write queue keeps the head's tile
+fields in registers worked out a cycle ahead. The layout is new (grade-4): the reset
+synchronizers stand beside their reset ports, and SLVT cells with slack to spare
+go back to LVT after each setup repair. Its scan chains differ from those of release
+2.0 (chains of 1,561 or 1,562 flops on ``clk``, section Scan), so scan patterns
+must be generated from its own netlist.
 
 Not checked
 ===========
 
-- Signoff-13, the whole sign-off of the release 2.0 layout in a working copy, passed
-  every check but its record check, whose reference figures were still those of
-  release 1.0. They were renewed from the same layout, and signoff-14, ``make
-  signoff`` with the release bars on a clean clone of commit a06f821, rebuilt the
-  same layout and ended in SIGNOFF PASS with every project check passing and the
-  figures quoted here.
+- Signoff-15, the whole sign-off of the release 3.0 layout in a working checkout,
+  failed one check. Its comparison of the final netlist with the RTL pairs
+  registers one to one, and found the next states of 86 of the 24,304 registers
+  different: bits of the requantizer's carry-save rows (``u_requant.part_carry``),
+  which synthesis builds with other carry bits than the RTL while their sum is the
+  RTL's, and the ``u_requant.quant_sum`` register that takes that sum. The equivalence
+  check, with registers free, proves the synthesized and placed netlists equal to
+  the RTL. Both registers are listed as retimed in the sign-off configuration, and
+  the comparison then passed on the same layout, with 1,411 of 73,284 compare points
+  (most in the forward transform's partial sums) resting on 20,000 random cycles
+  rather than on a proof.
 - DRC ran on the sample of windows that the sign-off command draws (103 of the die's
-  513 windows in signoff-13), not on the whole die. The 40,187 markers in the 17
+  513 windows in signoff-15), not on the whole die. The 40,564 markers in the 14
   rules that stock blocks also break were not judged.
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins,
   and extracted no devices. The SRAMs are black boxes with their LEF pins.
 - The SRAMs have a typical view only, used at every corner under a 10% derate, and
   their power comes from the same view. Every timing, power and drop figure that
-  involves them is an estimate.
+  involves them is an estimate, the worst hold end at FF among them.
 - The clock gating is checked in simulation only, cycle by cycle and without delays.
-  ``make gating`` runs the workload on the RTL, and signoff-13 ran the same check on
-  the final netlist (140,658 macro clock edges for 140,658 accesses, every gate under
-  its ceiling). The timing of the gate enables rests on static timing.
+  The timing of the gate enables rests on static timing.
 - Sign-off's power figures count no glitches, because their activity comes from a
   simulation without cell delays.
-- Sign-off's comparison of the final netlist with the RTL left the next states of
-  1,500 of its 23,495 registers undecided, most of them in the transform engines,
-  the inverse transform, the predictor and the requantizer. Those rest on 64 random
-  runs of 20,000 cycles, which found no difference.
 - ASAP7 has no antenna rules, so no antenna check applies.
 - Current density (electromigration) was not judged.
-- The peak power and current are estimates, not a simulation.
+- No peak power or current was estimated for release 3.0.
+- ``clk`` was run at 833 ps only. No other period was timed on the layout of
+  release 3.0.
+- The mean time between failures of the synchronizers at 833 ps was not computed,
+  because the kit gives no resolution time constant for its flops.
 - The model check stops at its heavy point, and the growth of the input wires' delay
-  at slower edges was not measured on the layout of release 2.0.
+  at slower edges was not measured on the layout of release 3.0.
 - The block has not been timed flat inside a chip, and the rules script has not run
   on a chip routed by a chip flow.

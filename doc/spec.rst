@@ -12,8 +12,8 @@ cloud transcoder between an entropy decoder and an entropy encoder, one block pe
 100,000 cells as the planned size at synthesis, corrected from the first synthesis at
 W = 4 (the requirements estimated about 50,000 placed cells, and the unit estimates
 below add up to 53,000). The size check allows 1.5 times the planned size, and no
-design choice is bounded by 100,000 itself. The design as built has 98,411 cells at
-synthesis and 110,442 placed.
+design choice is bounded by 100,000 itself. Release 3.0 as built has 104,866 cells at
+synthesis and 118,764 placed (signoff-15).
 What is seen at the ports is specified in the Periclase-TRQ interface.
 
 Drift model
@@ -1178,37 +1178,34 @@ of the die, so H/5 - 1.08 µm of it lies on the core::
 
 The flow's settings hold the core size in sites and rows. The floorplan stage still
 derives the outline that 52% would give for the netlist it reads and prints it
-beside the fixed one, so a later netlist shows how far it has moved (4,806 sites x
-685 rows for the netlist of commit e07ba18). The die area is a goal in the
-specification's limits (``die_area_um2``, 48,530 to 48,531 µm²). The one-site
+beside the fixed one, so a later netlist shows how far it has moved (4,871 sites x
+694 rows for the netlist of release 3.0 in run grade-4). The die area is a goal in
+the specification's limits (``die_area_um2``, 48,530 to 48,531 µm²). The one-site
 padding rule adds to the placement density but not to the utilization.
 
-The design as built is the netlist of commit e07ba18 (98,411 cells at
-synthesis, 15,818.4 µm² of cells) in this outline. Two figures of utilization are
-reported, and they differ only in the area they divide by. The project's script
-(``make utilization``) divides by the core less the keep-out, as the derivation
-does. Sign-off's ``utilisation_pct`` divides the same placed area by the whole core,
-keep-out included. Neither counts fill or decap cells.
+Release 3.0 is the netlist of the RTL at commit 01bf832 in this outline, with
+104,874 cells at synthesis and 16,476.0 µm² of cells at the floorplan (run grade-4).
+Two figures of utilization are reported, and they differ only in the area they
+divide by. The project's script (``make utilization``) divides by the core less the
+keep-out, as the derivation does. Sign-off's ``utilisation_pct`` divides the same
+placed area by the whole core, keep-out included. Neither counts fill or decap cells.
 
-.. list-table:: Utilization of the design as built (run signoff-8)
+.. list-table:: Utilization of release 3.0 (runs grade-4 and signoff-15)
    :header-rows: 1
    :widths: 34 42 24
 
    * - Measure
      - Area counted
      - Utilization
-   * - floorplan stage, synthesized netlist
-     - cells 15,818.4 and macros 8,426.9 µm² over 46,261.0 µm²
-     - 52.4%
-   * - utilization script, floorplan
-     - the same with taps (178.0 µm²)
-     - 52.8%
-   * - utilization script, final layout
-     - cells 19,020.3, taps 178.0 and macros 8,426.9 µm² over 46,261.0 µm²
-     - 59.7%
-   * - sign-off, final layout
+   * - floorplan stage, synthesized netlist (grade-4)
+     - cells 16,476.0 and macros 8,426.9 µm² over 46,261.0 µm²
+     - 53.8%
+   * - utilization script, final layout (signoff-15)
+     - cells 19,889.5, taps 178.0 and macros 8,426.9 µm² over 46,261.0 µm²
+     - 61.59%
+   * - sign-off, final layout (signoff-15)
      - the same placed area over the whole core, 47,570.0 µm²
-     - 58.07%
+     - 59.90%
 
 Keep-out and pins
 -----------------
@@ -1436,20 +1433,22 @@ Power and static drop
 ---------------------
 
 The static drop on each rail must stay within 3% of 0.7 V, which is 21 mV. Power is
-taken at TT with the activity of the testbench's workload. In run signoff-8 it is
-67.70 mW, of which the macros draw 42.69 mW (5.82 mW for each 256x128 and 4.8 to
-4.9 mW for each 256x64), the registers 10.85 mW, the combinational cells 7.56 mW
-and the clock network 6.60 mW. Leakage is 1.43 mW of the total. The macro figures
-rest on the SRAMs' typical-only model, so they and the drop are estimates. They are
-above the 3 mW and 2 mW that the requirements assume for each macro, and a lower
-current can only lower a static drop, so the measured drop covers those figures too.
+taken at TT with the activity of the testbench's workload and ``clk`` at 833 ps. In
+run signoff-15 it is 57.72 mW, of which the macros draw 29.85 mW, the registers
+11.65 mW, the combinational cells 8.71 mW and the clock network 7.51 mW.
+Leakage is 1.35 mW of the total. The macro figure holds the requirements' 3 mW
+for each 256x128 and 2 mW for each 256x64 at 1.0 GHz, scaled to 3.6 mW and 2.4 mW at
+1.2 GHz (24 mW in all), which sign-off adds to the macros' Liberty power of 5.85 mW
+whatever their activity. The Liberty figures rest on the SRAMs' typical-only model,
+so they and the drop are estimates.
 
-The logic's share of the drop follows from the 20.48 µm pitch. The logic draws 67.70 - 42.69 = 25.0 mW
-over the core less the keep-out and the macros (37,834 µm²), which is 0.94 µA/µm²
-at 0.7 V. Each VDD strap feeds a band of 20.48 µm::
+The logic's share of the drop follows from the 20.48 µm pitch. The logic draws
+57.72 - 29.85 = 27.9 mW over the core less the keep-out and the macros
+(37,834 µm²), which is 1.05 µA/µm² at 0.7 V. Each VDD strap feeds a band of
+20.48 µm::
 
   M9 strap, 1.6 µm at 0.4 ohm per square, fed every 50 µm along it:
-    19.3 µA/µm x (50 µm)² x 0.25 ohm/µm / 8 = 1.5 mV
+    21.6 µA/µm x (50 µm)² x 0.25 ohm/µm / 8 = 1.7 mV
   cell rails (M1 and M2 in parallel, 0.0279 ohm/µm), 20.48 µm between stacks: below 0.01 mV
   via stack V2 to V8 (0.081 ohm), 10 µA a stack: below 0.01 mV
 
@@ -1459,7 +1458,7 @@ stays over the macros. Sign-off feeds the grid along the whole length of every M
 pin, so its figure leaves out the M9 term above, which the chip top must carry in its
 own share of the budget.
 
-.. list-table:: Static drop at TT, workload power (run signoff-8)
+.. list-table:: Static drop at TT, workload power (run signoff-15)
    :header-rows: 1
    :widths: 10 16 16 16 42
 
@@ -1469,16 +1468,15 @@ own share of the budget.
      - Of 0.7 V
      - Worst place
    * - VDD
-     - 8.34 mV
-     - 0.77 mV
-     - 1.19%
-     - supply pins of ``u_fwd.u_tpose_ram`` and ``u_unpack.u_level_ram``, the
-       two SRAMs at the east edge
+     - 7.22 mV
+     - 0.87 mV
+     - 1.03%
+     - an output buffer by the east edge, x = 259.1 µm, y = 47.8 µm
    * - VSS
-     - 8.09 mV
-     - 0.85 mV
-     - 1.16%
-     - cell rails near x = 36.7 µm, y = 78.3 µm
+     - 7.04 mV
+     - 0.95 mV
+     - 1.01%
+     - a ``clk`` leaf buffer, x = 52.2 µm, y = 41.6 µm
 
 Clock tree
 ==========
@@ -1496,17 +1494,17 @@ The router applies its clock layer range only to clock nets that reach no regist
 clock pin, and it counts a clock gate's clock pin as one. The nets from the last
 buffers of the ``clk`` tree into the clock gates would therefore route as leaves, on
 any signal layer. The flow lists every clock net that feeds a buffer, an inverter or
-a clock gate (897 nets in run signoff-8) and gives each of them M5 and M6 by name
+a clock gate (1,015 nets in run grade-4) and gives each of them M5 and M6 by name
 before global routing.
 
 The insertion delay is the arrival of the rising edge at a sink's clock pin, counted
 from the clock port, and the skew is the largest minus the smallest arrival in a
 group. ``scripts/clock_tree_report.tcl`` (``make clock-report``) measures them on the
-final layout of run signoff-8 with its extracted parasitics, one corner per session,
+final layout of run signoff-15 with its extracted parasitics, one corner per session,
 under the functional constraints. Late arrivals carry the constraints' 1.05 derate
 and early arrivals the 0.95 derate. Times are in ps.
 
-.. list-table:: Insertion delay and skew (run signoff-8)
+.. list-table:: Insertion delay and skew (run signoff-15)
    :header-rows: 1
    :widths: 9 9 8 8 22 8 22 8
 
@@ -1520,59 +1518,59 @@ and early arrivals the 0.95 derate. Times are in ps.
      - Early skew
    * - ``clk``
      - flops
-     - 22,806
+     - 23,428
      - SS
-     - 272.5, 296.8, 312.9
-     - 40.4
-     - 231.0, 248.5, 264.4
-     - 33.5
+     - 286.7, 302.8, 320.7
+     - 34.1
+     - 241.9, 254.2, 271.8
+     - 29.8
    * - ``clk``
      - SRAMs
      - 8
      - SS
-     - 288.2, 293.1, 300.7
-     - 12.4
-     - 244.5, 248.4, 253.1
-     - 8.6
-   * - ``in_clk``
-     - flops
-     - 536
-     - SS
-     - 196.1, 198.8, 200.4
-     - 4.4
-     - 162.3, 164.6, 168.6
-     - 6.3
-   * - ``clk``
-     - flops
-     - 22,806
-     - FF
-     - 164.6, 179.1, 191.7
-     - 27.1
-     - 140.6, 152.2, 162.7
-     - 22.1
-   * - ``clk``
-     - SRAMs
-     - 8
-     - FF
-     - 174.7, 178.0, 185.0
-     - 10.3
-     - 149.8, 152.6, 157.7
+     - 299.9, 304.9, 308.7
+     - 8.8
+     - 251.4, 256.0, 259.2
      - 7.8
    * - ``in_clk``
      - flops
      - 536
+     - SS
+     - 186.5, 194.7, 196.1
+     - 9.6
+     - 160.0, 161.7, 164.9
+     - 5.0
+   * - ``clk``
+     - flops
+     - 23,428
      - FF
-     - 119.5, 121.6, 123.5
-     - 4.0
-     - 101.0, 102.7, 106.4
-     - 5.4
+     - 174.3, 184.5, 198.3
+     - 24.0
+     - 148.7, 157.1, 169.9
+     - 21.2
+   * - ``clk``
+     - SRAMs
+     - 8
+     - FF
+     - 180.2, 186.4, 194.0
+     - 13.8
+     - 154.1, 158.8, 164.4
+     - 10.3
+   * - ``in_clk``
+     - flops
+     - 536
+     - FF
+     - 117.9, 119.7, 121.1
+     - 3.3
+     - 99.7, 101.0, 104.0
+     - 4.3
 
 The SRAM clock pins lie inside the spread of the flops at both corners. The line
-SRAMs ``u_line_y0`` and ``u_line_y1`` are clocked last (299.2 ps and 300.7 ps late at
-SS), and the other six within 288.2 ps to 293.2 ps. The skew of a group is wider than
+SRAMs ``u_line_y0`` and ``u_line_y1`` are clocked last (308.7 ps and 308.5 ps late at
+SS), and the other six within 299.9 ps to 306.6 ps. The skew of a group is wider than
 the skew between the launching and capturing registers of a timed path, which
-sign-off reports as 34.2 ps. Every register clock pin of the design is a sink of one
-of the two clocks (22,806 and 536 make the 23,342 registers).
+sign-off reports as 32.1 ps. Every register clock pin of the design is a sink of one
+of the two clocks (23,428 and 536 make the 23,964 registers).
 
 The report fails, with a line starting with ``FAIL``, when a clock is not defined,
 when a register clock pin has no propagated clock arrival, when an SRAM's clock pin
@@ -1585,14 +1583,14 @@ has no ``clk`` arrival, when an expected group (``clk`` at flops and SRAMs,
 Margins
 =======
 
-Sign-off times mode ``func`` (``clk`` at 1.0 ns and ``in_clk`` at 1.25 ns, with
+Sign-off times mode ``func`` (``clk`` at 0.833 ns and ``in_clk`` at 1.25 ns, with
 ``scan_en`` and ``test_mode`` held low) and mode ``shift`` (both clocks at 10 ns,
 with both held high) at SS, TT and FF, on extracted parasitics. Setup uncertainty is
 30 ps and hold uncertainty 8 ps on every clock, cells and wires are derated by 5%
 early and late, and the SRAMs by 10%. Setup is signed off at SS and hold at SS and
-FF. The slacks below are from run signoff-8 and are counted after the uncertainty.
+FF. The slacks below are from run signoff-15 and are counted after the uncertainty.
 
-.. list-table:: Worst setup and hold slack (run signoff-8)
+.. list-table:: Worst setup and hold slack (run signoff-15)
    :header-rows: 1
    :widths: 8 8 10 32 10 32
 
@@ -1604,51 +1602,56 @@ FF. The slacks below are from run signoff-8 and are counted after the uncertaint
      - Worst hold end
    * - func
      - SS
-     - +38.2 ps
-     - inverse transform register to register, operand register
-       (``u_inv.g_v2_entry``) to adder tree sum (``u_inv.u_engine``)
-     - +18.5 ps
-     - scan chain shift, QN to SI between two control flops of the inverse
-       transpose (``u_inv.u_tpose.extent``)
+     - +11.5 ps
+     - inverse transform register to register, odd coefficient register
+       (``u_inv.g_table[1].odd_coef``) to adder tree partial sum
+       (``u_inv.u_engine``)
+     - +21.9 ps
+     - scan chain shift, QN to SI between two coefficient flops of the forward
+       transform (``u_fwd.g_table[0].odd_coef``)
    * - func
      - TT
-     - +210.0 ps
-     - input port ``in_rst_n`` to the bypass gate of its reset synchronizer, under
-       the 1 ns max-delay bound of the reset ports
-     - +10.1 ps
+     - +103.3 ps
+     - input port ``in_rst_n`` to the asynchronous set of the write side's reset
+       synchronizer (``u_wr_in_rst_sync``), a recovery check under the 0.833 ns
+       max-delay bound of the reset ports
+     - +12.5 ps
      - scan chain shift, as at SS
    * - func
      - FF
-     - +265.4 ps
-     - input port ``in_rst_n`` to the reset synchronizer bypass, as at TT
-     - +6.1 ps
-     - scan chain shift, as at SS
+     - +147.5 ps
+     - input port ``in_rst_n`` to ``u_wr_in_rst_sync``, as at TT
+     - +6.9 ps
+     - write data of the line SRAM ``u_nbr.u_line_y0`` (``wd_in[79]``) from
+       ``u_nbr.back_high_q[39]``
    * - shift
      - SS
-     - +337.8 ps
+     - +196.7 ps
      - input FIFO entry to unpack register (``u_in_fifo.entry`` to
-       ``u_unpack.end_y``), under the 1 ns max-delay bound of the FIFO crossing
-     - +18.5 ps
+       ``u_unpack.end_x``), under the 0.833 ns max-delay bound of the FIFO crossing
+     - +21.9 ps
      - scan chain shift, as in ``func``
    * - shift
      - TT
-     - +531.1 ps
-     - input FIFO entry to unpack register, as at SS
-     - +10.1 ps
+     - +381.6 ps
+     - input FIFO entry to unpack register (``u_unpack.end_y``), as at SS
+     - +12.5 ps
      - scan chain shift, as in ``func``
    * - shift
      - FF
-     - +637.7 ps
-     - input FIFO entry to unpack register (``u_unpack.end_x``)
-     - +6.1 ps
-     - scan chain shift, as in ``func``
+     - +481.2 ps
+     - input FIFO entry to unpack register, as at TT
+     - +6.9 ps
+     - line SRAM write data, as in ``func``
 
 Only the SS setup slack in ``func`` is a register-to-register path at the clock. At
 TT and FF, and in ``shift`` with its 10 ns period, the worst setup ends are paths
-under the 1 ns max-delay bounds of the reset ports and the FIFO crossing. The worst
-hold end is the same scan chain hop in both modes, because the SI pin is timed
-whatever ``scan_en`` holds. Hold at FF is +6.1 ps on top of the 8 ps hold
-uncertainty, so the hop has 14.1 ps before the uncertainty is taken.
+under the 0.833 ns max-delay bounds of the reset ports and the FIFO crossing. The
+worst hold end at SS and TT is the same scan chain hop in both modes, because the SI
+pin is timed whatever ``scan_en`` holds. At FF it is a line SRAM's write data input,
+whose hold time rests on the typical-only view, with the scan chain hop next
+(+7.9 ps). Hold at FF is +6.9 ps on top of the 8 ps hold uncertainty, so that end
+has 14.9 ps before the uncertainty is taken.
 
 Product rules
 =============
@@ -1670,7 +1673,10 @@ Vt use
 ======
 
 Cells are LVT by default. SLVT is used only where timing needs it, in at most 32% of
-the cells, and the project's script reports the mix with the hand-off.
+the cells, and the project's script reports the mix with the hand-off. In release
+3.0, 12,365 of the 118,764 cells of the final layout (10.41%) are SLVT, by
+``make vt-mix`` in run signoff-15. After each setup repair the flow returns SLVT
+cells with slack to spare to LVT.
 
 Sign-off
 ========
@@ -1680,7 +1686,17 @@ The block is signed off as one level, ``trq``, with the configuration
 ``signoff/trq.limits.toml``. Its modes are ``func`` and ``shift``. Setup is timed at SS
 (0.63 V, 100 C, 5% OCV), hold at SS and FF, and power and IR drop at TT. The SRAMs
 have a typical view only, derated by 10%, so figures that rest on them are estimates.
-The goals are the three figures of Rates and latency. The project's own scripts cover
-the scan shift through every chain, a short four-state simulation in which no
-control output is unknown after reset, the three product rules, the Vt mix and the
-floorplan and scan targets.
+The goals are the four figures of Rates and latency, the die area and a workload
+power of at most 60.0 mW at TT. The project's own scripts cover the scan shift
+through every chain, a short four-state simulation in which no control output is
+unknown after reset, the three product rules, the Vt mix and the floorplan and scan
+targets.
+
+The figures of release 3.0 in this specification come from two runs of the same
+layout. Run grade-4 took the RTL of commit 01bf832 through the flow, and run
+signoff-15 is the whole sign-off of that layout, ``make signoff`` in a working
+checkout at commit da17310. Signoff-15 passed every check but the comparison of the
+final netlist with the RTL, which found the next states of 86 of the requantizer's
+carry-save registers different from the RTL while the equivalence check proved the
+netlist equal to it. With those registers listed as retimed, the comparison passed
+on the same layout.

@@ -349,7 +349,136 @@ ones at offset 0 instead of 128. The busy bits keep the result right, so it chan
 only the cycle in which words leave, which the testbench does not compare. On the
 testbench it moved ``test=out_stall`` from 50,519 to 47,103 cycles and
 ``test=workload`` from 97,183 to 97,171, and left ``test=xform_rate`` at 25,784
-cycles.
+cycles. The transform unit tests, which sign-off does not run, already failed on it
+through their rate check (the inverse fell from 2.041 to 1.773 samples a cycle).
+They now also hold the first write of every block to its window as the specification
+gives it, and ``make unit-xform-cases`` shows the inverse test reporting this mutant
+as a misplaced block. Both run in the continuous run. Sign-off still counts it as a
+survivor, within its bars.
+
+The faster ``test=out_stall`` under the mutant suggests that the offset of 128 for a
+32x32 block after smaller ones costs cycles when the output stalls. That was not
+followed further, since the rates that the limits set do not move.
+
+Sign-off
+--------
+
+Run signoff-15 is ``make signoff`` in the working checkout at commit da17310, on the
+layout of grade-4, in 54 minutes with ``SIGNOFF_CORES=8`` and ``--record``, which
+renewed ``runs/signoff.csv``. Every sign-off check but one passed, and every project
+check passed with its spoiled cases:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 1226 s
+   PASS  power        4 of 4 items passed, 1272 s
+   PASS  ir           2 of 2 items passed, 1908 s
+   PASS  drc          3 of 3 items passed, 2553 s
+   FAIL  rtl          5 of 6 items passed, 2765 s
+         fail registers: 86 of 24304 registers' next states differ from the RTL:
+         u_requant.part_carry[0][10], ...
+   PASS  mutants      2 of 2 items passed, 2914 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF FAIL trq (not signed off): 28 passed; failed: rtl
+
+The 86 registers are 28 bits of each lane's ``u_requant.part_carry`` (bits 2 to 29)
+and the 15 bits of each lane's ``quant_sum``. ``part_sum`` agrees bit for bit. The
+rtl check pairs registers one to one, and synthesis builds the last carry-save row
+of the quantizer's product with other carry bits than the RTL's, while the sum that
+``quant_sum`` registers is the RTL's. The check proved all 132 outputs equal to the
+RTL, and the equivalence check (``make equiv``), which leaves registers free, proved
+the synthesized and placed netlists equal to the RTL. The two registers are now
+listed under ``[[retimed]]`` in ``signoff/trq.toml``, as the notes on synthesis for
+this machine advise for registers that the equivalence check proves. The rtl check
+then passed on the same layout (``signoff run --only rtl``, 7 of 7 items, 983 s),
+with 1,411 of 73,284 compare points, most of them in the forward transform's partial
+sums, resting on its 20,000 random cycles.
+
+.. list-table:: Release 3.0 against release 2.0 and the measurement
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - release 2.0 (signoff-14)
+     - grade-base
+     - release 3.0 (signoff-15)
+   * - ``clk`` period
+     - 1,000 ps
+     - 833 ps
+     - 833 ps
+   * - setup at SS (worst end)
+     - +30.6 ps (predictor state to reference line)
+     - -58.3 ps after the tree (reset synchronizers, flow timing)
+     - +11.5 ps (u_inv partial sums); each class in the table above
+   * - hold at FF
+     - +6.3 ps
+     - +3.1 ps at SS after the tree (flow timing)
+     - +6.9 ps (a line SRAM's write data)
+   * - workload power at TT
+     - 47.15 mW, 47.2 pJ a cycle
+     - not run
+     - 57.72 mW, 48.1 pJ a cycle
+   * - static IR drop, VDD and VSS
+     - 1.06%, 1.05%
+     - not run
+     - 1.03%, 1.01%
+   * - cells at synthesis, placed
+     - 97,335, 109,504
+     - 103,243, 115,161 after the tree
+     - 104,866, 118,764
+   * - SLVT share
+     - 23.65%
+     - 31.07%
+     - 10.41%
+   * - utilization
+     - 59.39%
+     - not measured
+     - 61.59%
+   * - ``clk`` insertion at SS, flops (late mean, skew)
+     - 306.2 ps, 27.9 ps (power-2)
+     - 295 to 317 ps, 21.6 ps skew (the tree builder's report)
+     - 302.8 ps, 34.1 ps
+   * - ``clk`` insertion at SS, SRAM clock pins (late)
+     - 303.1 to 313.5 ps (power-2)
+     - not measured
+     - 299.9 to 308.7 ps
+   * - ``clk`` insertion at FF, flops (late mean, skew)
+     - 187.0 ps, 27.4 ps (power-2)
+     - not measured
+     - 184.5 ps, 24.0 ps
+   * - ``clk`` insertion at FF, SRAM clock pins (late)
+     - 185.6 to 192.0 ps (power-2)
+     - not measured
+     - 180.2 to 194.0 ps
+   * - scan chains
+     - 16 chains, 1,649 shift cycles
+     - not built
+     - 16 chains, 1,690 shift cycles
+   * - rates (mixed, 4x4, transform), samples a cycle
+     - 0.956, 0.637, 1.906
+     - 0.956, 0.637, 1.906 (bench at 833 ps)
+     - 0.956, 0.637, 1.906
+   * - the same in Gsamples/s
+     - 0.956, 0.637, 1.906
+     - not applicable
+     - 1.147, 0.764, 2.287
+   * - 4x4 chain (limit 48)
+     - 45 cycles
+     - 44 cycles
+     - 44 cycles
+   * - coverage, lines and branches
+     - 99.7%, 99.2%
+     - not run
+     - 99.7%, 99.3%
+   * - mutants, all and control
+     - 30 of 30, 19 of 20
+     - not run
+     - 29 of 30, 19 of 20
+
+The chain counts ``clk`` cycles from the first ``clk`` edge after the ``in_clk`` edge
+that transfers the record's last beat, so its FIFO crossing depends on the ratio of
+the clocks: the testbench gives 44 cycles at 833 ps on release 2.0's RTL, which gave 45 at
+1,000 ps, and K_EDGE + K_PRED stay 37.
 
 Four-state miss
 ---------------
@@ -368,9 +497,5 @@ simulation effect, so it was not taken, and the run stays a listed miss.
 Open
 ----
 
-- The whole sign-off run on a layout at 833 ps. Slack, electrical, power (56.94 mW)
-  and IR drop pass on grade-3.
-- The RTL changes of the logic classes, each with its measured gain, and the RTL
-  freeze of release 3.0.
-- The review of the plan (design review findings of the grade).
-- Hand-off views, integration notes and the README's release section of 3.0.
+- The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of the
+  release commit with an empty environment (signoff-16).

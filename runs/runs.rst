@@ -539,6 +539,27 @@ macros included. Runs that decided something have a record of their own.
      - 0
      - 28,407
      - `release 3.0 grade <grade_3_0.rst>`_
+   * - grade-4
+     - the RTL of commit 01bf832 on the flow of grade-3, to GDS at 8 threads, 10.41%
+       SLVT; sign-off's slack (+11.5 ps, hold +6.9 ps), power (57.72 mW), IR, bench,
+       coverage and mutants pass
+     - +4.0 (flow's timing)
+     - 0
+     - +8.0 (flow's timing)
+     - 0
+     - 0
+     - 28,494
+     - `release 3.0 grade <grade_3_0.rst>`_
+   * - signoff-15
+     - ``make signoff`` on the layout of grade-4 in a working checkout at commit
+       da17310: every check but ``rtl`` passes, every project check passes
+     - +11.5 (func, SS)
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 28,494
+     - `release 3.0 grade <grade_3_0.rst>`_
 
 The continuous run (``.ci/run``) on a clean clone of commit 36e76e8, with an empty
 environment, passed all ten pieces (the patched testbench and the ECO's stage cases

@@ -1,19 +1,19 @@
 name,figure,value
-trq,bench_chain_latency_cycles,45
+trq,bench_chain_latency_cycles,44
 trq,bench_cycles,96432
 trq,bench_mixed_rate,0.956
 trq,bench_small_rate,0.637
 trq,bench_transform_rate,1.906
-trq,cell_area_um2,18867.5
+trq,cell_area_um2,19889.5
 trq,core_area_um2,47570
 trq,die_area_um2,48530.4
 trq,excepted_endpoints,1190
 trq,exceptions,23
-trq,hold_slack_ns,0.006335
-trq,max_delays_ns,1
-trq,period_ns,1
-trq,power_mw,47.1538
-trq,setup_slack_ns,0.030568
-trq,synth_cells,97335
-trq,timed_endpoints,96088
-trq,wire_length_um,839452
+trq,hold_slack_ns,0.006941
+trq,max_delays_ns,0.833
+trq,period_ns,0.833
+trq,power_mw,57.7189
+trq,setup_slack_ns,0.011529
+trq,synth_cells,104866
+trq,timed_endpoints,98524
+trq,wire_length_um,868673
