@@ -75,10 +75,10 @@ the goal of at most 189, coverage 99.7% and 99.2%, mutants 30 of 30 and 19 of 20
 (survivor 109, as in release 1.0). The table against signoff-9, with what moved and
 why, is in the run record of the release 1.1 ECO.
 
-``make eco-checks`` passed on the ECO layout::
+``make eco-checks`` passed on the ECO layout. The equivalence checker found both
+comparisons equivalent (exit 0), with ``scan_en`` held at 0 and from a reset, and
+the rest of the checks printed::
 
-  [eqcheck] Verdict: EQUIVALENT (exit 0) ... mode replace ... assuming inputs held at constants: scan_en=0 ...
-  [eqcheck] Verdict: EQUIVALENT (exit 0) ... mode replace ... assuming the run starts from a reset ...
   tests/cases/eco/expected_without_flop.txt: failed as it must
   reserved_m7_tracks 0
   clock_trunk_layers 0
