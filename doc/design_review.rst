@@ -379,7 +379,7 @@ has run, and with its result after that. The directed runs are testbench runs se
      - Sign-off's slack check on grade-4: ``in_rst_n`` into u_wr_in_rst_sync has
        +25.3 ps under the bound at SS (flow timing on sign-off's parasitics), and
        removal in mode ``shift`` keeps +40.5 ps at SS and +19.4 ps at FF. The
-       crossings check in the whole sign-off.
+       crossings and slack checks pass in signoff-16.
    * - G3
      - The transpose write queue's head fields were said to be worked out a cycle
        ahead for a pop and for no pop, but not for a push into an empty queue,
@@ -425,7 +425,8 @@ has run, and with its result after that. The directed runs are testbench runs se
      - low
      - Sign-off's power check reads the macro powers from the locked limits, 3.6 mW
        and 2.4 mW (24 mW of the 56.94 mW).
-     - Sign-off's power check in the whole sign-off
+     - Sign-off's power check, 57.72 mW with 24 mW of scaled macro power (pass in
+       signoff-16)
    * - G8
      - The specification and the interface still gave the 1.0 GHz figures: clk at
        1.000 ns, the 1.0 ns crossing bound, 0.570 ns on the ``out_ready`` path,

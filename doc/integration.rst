@@ -28,7 +28,9 @@ checkout at commit da17310, and gives the margins, power, static IR drop, clock
 trees, scan chains, model check and the other sign-off figures. It passed every
 check but the comparison of the final netlist with the RTL, which then passed on
 the same layout once the requantizer's carry-save rows were listed as retimed
-(section Not checked). Each measured figure names its run. Figures that rest on the SRAMs'
+(section Not checked). Signoff-16, the release run with the release bars on a clean
+clone of commit f859be6, rebuilt the same layout, ended in SIGNOFF PASS and gave the
+same figures. Each measured figure names its run. Figures that rest on the SRAMs'
 typical-only views are estimates.
 
 Outline and pins
@@ -963,12 +965,11 @@ do not.
      - full flow from the RTL (power-2), SIGNOFF PASS with the release bars on a
        clean clone (signoff-14)
    * - 3.0
-     - RTL frozen at 01bf832
+     - f859be6 (RTL frozen at 01bf832)
      - 1.2 GHz grade: ``clk`` at 833 ps, shorter paths in the requantizer,
        predictor and transpose staging, function of release 2.0
-     - full flow from the RTL (grade-4), whole sign-off in a working checkout
-       (signoff-15), release run with the release bars on a clean clone of the
-       release commit
+     - full flow from the RTL (grade-4), SIGNOFF PASS with the release bars on a
+       clean clone (signoff-16)
 
 Release 1.1 added the configuration field ``low_rounding`` (bit [25] of the
 configuration record), which selects the requantizer's rounding offset, 171 at 0 as

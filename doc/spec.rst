@@ -1699,4 +1699,5 @@ checkout at commit da17310. Signoff-15 passed every check but the comparison of 
 final netlist with the RTL, which found the next states of 86 of the requantizer's
 carry-save registers different from the RTL while the equivalence check proved the
 netlist equal to it. With those registers listed as retimed, the comparison passed
-on the same layout.
+on the same layout. Signoff-16, the release run with the release bars on a clean
+clone of commit f859be6, rebuilt the same layout and ended in SIGNOFF PASS.

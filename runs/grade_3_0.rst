@@ -494,8 +494,11 @@ Stages and streams). Masking the words before the multiply made all four seeds p
 in a trial, but it adds a gate on the requantizer's critical multiply for a
 simulation effect, so it was not taken, and the run stays a listed miss.
 
-Open
-----
+Release
+-------
 
-- The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of the
-  release commit with an empty environment (signoff-16).
+Release 3.0 is commit f859be6. Signoff-16, ``make signoff SIGNOFF_FLAGS=--release``
+on a clean clone of that commit with an empty environment, rebuilt the layout of
+grade-4 and ended in SIGNOFF PASS with every project check passing
+(`release 3.0 <release_3_0.rst>`_). The period of 833 ps is met, so no pending row
+was needed.

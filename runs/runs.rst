@@ -560,6 +560,20 @@ macros included. Runs that decided something have a record of their own.
      - 0
      - 28,494
      - `release 3.0 grade <grade_3_0.rst>`_
+   * - signoff-16
+     - ``make signoff`` with the release bars on a clean clone of commit f859be6,
+       SIGNOFF PASS, every project check passes (release 3.0)
+     - +11.5 (func, SS)
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 28,494
+     - `release 3.0 <release_3_0.rst>`_
+
+The continuous run (``.ci/run``) on a clean clone of commit f859be6, the release 3.0
+commit, with an empty environment, passed all 13 pieces (the transform unit tests
+and their placement case among them) in 13.8 minutes, beside the release run.
 
 The continuous run (``.ci/run``) on a clean clone of commit 36e76e8, with an empty
 environment, passed all ten pieces (the patched testbench and the ECO's stage cases

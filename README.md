@@ -19,39 +19,41 @@ south-west corner.
 
 ## Release 3.0
 
-The RTL of release 3.0 is frozen at commit 01bf832, and its layout is run grade-4,
-which `make` rebuilds exactly at the default of 8 threads. Run signoff-15, `make
-signoff` in the working checkout on that layout, passed every sign-off check but
-the rtl comparison and every project check. The rtl comparison passes on the same
-layout with the requantizer's carry-save rows listed as retimed (below). The release
-run is `make signoff SIGNOFF_FLAGS=--release` on a clean clone of the release commit
-with an empty environment.
+Release 3.0 is commit f859be6, with its RTL frozen at commit 01bf832. Run
+signoff-16, `make signoff` with the release bars (`SIGNOFF_FLAGS=--release`) on a
+clean clone of that commit with an empty environment, ends in SIGNOFF PASS with
+every project check passing, in 100 minutes (`runs/release_3_0.rst`). `signoff lock`
+passes in the working checkout on the same commit. The layout is that of run
+grade-4, which `make` rebuilds exactly at the default of 8 threads (the same final
+DEF on the clean clone). Run signoff-15, the whole sign-off in the working checkout
+before the release commit, gave the same figures. It is rebuilt from its commit with
+`git checkout f859be6`, then `make signoff SIGNOFF_FLAGS=--release`.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Core clock | `clk` at 833 ps (1.2 GHz) in mode `func` | 833 ps; `in_clk` 1.25 ns, scan shift 10 ns | signoff-15 |
-| Setup at SS, 5% OCV, both modes | no negative slack | +11.5 ps (func, SS, the inverse transform's partial sums); release 2.0 +30.6 ps at 1.0 GHz | signoff-15 |
-| Hold at SS, TT and FF, both modes | no negative slack | +6.9 ps (func and shift, FF); release 2.0 +6.3 ps | signoff-15 |
-| Workload power at TT | at most 60.0 mW (50 pJ a cycle) | 57.72 mW, 48.1 pJ a cycle, 24 mW of it the scaled macro power; release 2.0 47.15 mW, 47.2 pJ a cycle | signoff-15 |
-| Mixed-content rate | at least 0.8 samples per cycle | 0.956 (1.147 Gsamples/s) | signoff-15, bench `test=workload` |
-| 4x4-only rate | at least 0.625 samples per cycle | 0.637 (0.764 Gsamples/s) | signoff-15, bench `test=small` |
-| 4x4 luma chain | at most 48 cycles | 44 by the testbench (45 by the specification's budget) | signoff-15, bench `test=chain` |
-| Transform rate | at least 1.9 samples per cycle | 1.906 (2.287 Gsamples/s) | signoff-15, bench `test=xform_rate` |
-| Drop-in for release 1.1 and 2.0 | same outline, keep-out, pins, power pins and reserved M7 tracks | 0 differences; a moved pin fails | signoff-15, `make dropin`, `make dropin-cases` |
-| Clock gating seen | every macro clock edge an access, read data held while stopped, every gate under its ceiling | 140,658 edges for 140,658 accesses, 69,506 reads held, 576 gates | `make gating` and on the final netlist in signoff-15 |
-| Size | planned 100,000 cells at synthesis, 1.5 times allowed | 104,866 at synthesis, 118,764 placed | signoff-15 |
-| Outline | fixed, 48,530 to 48,531 µm² | 260.496 µm x 186.300 µm | signoff-15 |
-| SLVT share | at most 32% of cells | 10.41% (release 2.0 23.65%) | signoff-15, `make vt-mix` |
-| Utilization | 52% at the floorplan | 61.59% final | signoff-15, `make utilization` |
-| Static IR drop, scaled macro powers | at most 3% per rail | VDD 1.03%, VSS 1.01% | signoff-15 |
-| Product rules | 0 of each | 0, 0, 0 | signoff-15, `make rules` |
-| DRC and LVS | clean | clean (DRC on 103 of the 513 windows that the command sampled) | signoff-15 |
-| Coverage | 90% of lines and branches | 99.7% and 99.3% | signoff-15 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors listed below) | signoff-15 |
-| Timing models | within 2 ps beyond the measured setup allowance | pass at five points; setup shortfall at slow input edges up to 8.9 ps | signoff-15, `make model-check` |
-| Clock tree at SS | (for the chip) | `clk` flops 302.8 ps late mean, 34.1 ps skew; SRAM clock pins 299.9 to 308.7 ps | signoff-15, `make clock-report` |
-| Scan | (for the chip) | 16 chains, 1,690 shift cycles at 100 MHz | signoff-15, `make dft` |
-| Sign-off | SIGNOFF PASS with the release bars on a clean clone | every check but rtl, which passes alone once the carry-save rows are listed as retimed | signoff-15, `signoff run --only rtl` |
+| Core clock | `clk` at 833 ps (1.2 GHz) in mode `func` | 833 ps; `in_clk` 1.25 ns, scan shift 10 ns | signoff-16 |
+| Setup at SS, 5% OCV, both modes | no negative slack | +11.5 ps (func, SS, the inverse transform's partial sums); release 2.0 +30.6 ps at 1.0 GHz | signoff-16 |
+| Hold at SS, TT and FF, both modes | no negative slack | +6.9 ps (func and shift, FF); release 2.0 +6.3 ps | signoff-16 |
+| Workload power at TT | at most 60.0 mW (50 pJ a cycle) | 57.72 mW, 48.1 pJ a cycle, 24 mW of it the scaled macro power; release 2.0 47.15 mW, 47.2 pJ a cycle | signoff-16 |
+| Mixed-content rate | at least 0.8 samples per cycle | 0.956 (1.147 Gsamples/s) | signoff-16, bench `test=workload` |
+| 4x4-only rate | at least 0.625 samples per cycle | 0.637 (0.764 Gsamples/s) | signoff-16, bench `test=small` |
+| 4x4 luma chain | at most 48 cycles | 44 by the testbench (45 by the specification's budget) | signoff-16, bench `test=chain` |
+| Transform rate | at least 1.9 samples per cycle | 1.906 (2.287 Gsamples/s) | signoff-16, bench `test=xform_rate` |
+| Drop-in for release 1.1 and 2.0 | same outline, keep-out, pins, power pins and reserved M7 tracks | 0 differences; a moved pin fails | signoff-16, `make dropin`, `make dropin-cases` |
+| Clock gating seen | every macro clock edge an access, read data held while stopped, every gate under its ceiling | 140,658 edges for 140,658 accesses, 69,506 reads held, 576 gates | `make gating` and on the final netlist in signoff-16 |
+| Size | planned 100,000 cells at synthesis, 1.5 times allowed | 104,866 at synthesis, 118,764 placed | signoff-16 |
+| Outline | fixed, 48,530 to 48,531 µm² | 260.496 µm x 186.300 µm | signoff-16 |
+| SLVT share | at most 32% of cells | 10.41% (release 2.0 23.65%) | signoff-16, `make vt-mix` |
+| Utilization | 52% at the floorplan | 61.59% final | signoff-16, `make utilization` |
+| Static IR drop, scaled macro powers | at most 3% per rail | VDD 1.03%, VSS 1.01% | signoff-16 |
+| Product rules | 0 of each | 0, 0, 0 | signoff-16, `make rules` |
+| DRC and LVS | clean | clean (DRC on 103 of the 513 windows that the command sampled) | signoff-16 |
+| Coverage | 90% of lines and branches | 99.7% and 99.3% | signoff-16 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors listed below) | signoff-16 |
+| Timing models | within 2 ps beyond the measured setup allowance | pass at five points; setup shortfall at slow input edges up to 8.9 ps | signoff-16, `make model-check` |
+| Clock tree at SS | (for the chip) | `clk` flops 302.8 ps late mean, 34.1 ps skew; SRAM clock pins 299.9 to 308.7 ps | signoff-16, `make clock-report` |
+| Scan | (for the chip) | 16 chains, 1,690 shift cycles at 100 MHz | signoff-16, `make dft` |
+| Sign-off | SIGNOFF PASS with the release bars on a clean clone | SIGNOFF PASS: 29 checks pass, 5 not applicable | signoff-16 |
 
 The grade was measured first: release 2.0 at 833 ps failed 427 ends in ten path
 classes after the clock tree, worst -58.3 ps at the reset synchronizers of
