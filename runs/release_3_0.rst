@@ -25,8 +25,10 @@ the 4x4 chain and the outline. The record check compared the run's figures with
 ``make handoff`` names release 3.0, commit f859be6 and run signoff-16.
 
 The final DEF has the checksum of the working checkout's, the layout of grade-4 and
-signoff-15, and the synthesized netlists are the same file. The GDS files differ
-only in the stream's header.
+signoff-15, and the synthesized netlists are the same file. The GDS files differ. Two
+streams of the same DEF in the working checkout differ only in the dates of the
+library and cell records (1,266 bytes, all in those records), which is taken as the
+cause, though the clone's GDS was not compared byte by byte.
 
 The lock check needs the specification's locked files beside the checkout, which a
 clone elsewhere lacks. ``signoff lock`` passed in the working checkout on commit
