@@ -42,5 +42,9 @@ for index in top.called_cells():
 if missing:
     sys.exit("cells without layout: " + " ".join(sorted(missing)))
 
-layout.write(gds_file)
+# The library and cell records get no dates, so two streams of one DEF are equal byte for byte.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"wrote {gds_file}: top {top.name}, {len(list(top.each_inst()))} instances")
