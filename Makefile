@@ -20,7 +20,7 @@ export FUNC_SDC := $(abspath $(FUNC_SDC))
 export NETLIST := $(abspath $(SYNTH_DIR)/trq.v)
 export NET_LAYERS_HOOK
 
-.PHONY: all test function ci unit-xform unit-xform-cases signoff handoff model-check update-views copy-fanout clock-report clock-case macro-table abstract abstract-check abstract-cases synth floorplan pdn scan place stitch detail cts groute route eco final gds views equiv early check check-cases picture clean FORCE
+.PHONY: all test function ci unit-xform unit-xform-cases unit-stream unit-stream-cases signoff handoff model-check update-views copy-fanout clock-report clock-case macro-table abstract abstract-check abstract-cases synth floorplan pdn scan place stitch detail cts groute route eco final gds views equiv early check check-cases picture clean FORCE
 
 all: detail
 
@@ -251,7 +251,7 @@ runs/layout.png: $(FLOW_DIR)/11_final.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) PICTURE_DEF=$(abspath $(FLOW_DIR)/11_final.def) PICTURE_WIRES=1 openroad -no_init -exit scripts/picture.tcl
 
 # flow pieces of the continuous run
-FLOW_PIECES := synth detail equiv early check check-cases dft rounding-cases gating gating-cases unit-xform unit-xform-cases
+FLOW_PIECES := synth detail equiv early check check-cases dft rounding-cases gating gating-cases unit-xform unit-xform-cases unit-stream unit-stream-cases
 
 # Every piece runs even when an earlier one fails, and the run fails if any did. The sign-off
 # piece needs only the sources, so it runs beside the flow and its log is printed at the end.
@@ -288,6 +288,35 @@ unit-xform-cases: $(XFORM_CASES)
 	    echo "$$case: failed as it must"; \
 	  else \
 	    tail -5 $$dir/run.log; echo "$$case: the transform test could not run"; exit 1; \
+	  fi; \
+	done
+
+# stream unit tests, the unpack one holding every descriptor field to the record layout
+# run.sh finds each RTL module by name in rtl/, so only the cell and macro models are listed
+STREAM_MODELS := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/INVx1_ASAP7_75t_L.sv tb/models/AO22x1_ASAP7_75t_L.sv \
+  tb/models/fakeram_256x64.sv tests/unit/stream/DFFASRHQNx1_ASAP7_75t_L.sv
+
+unit-stream:
+	tests/unit/stream/run.sh trq_in_fifo $(STREAM_MODELS)
+	tests/unit/stream/run.sh trq_unpack $(STREAM_MODELS)
+	tests/unit/stream/run.sh trq_pack $(STREAM_MODELS)
+	tests/unit/stream/run.sh trq_requant $(STREAM_MODELS)
+
+# Each case spoils the low_rounding bit of the configuration in a copy of the RTL, and the unpack test must name that field alone.
+STREAM_CASES := $(wildcard tests/cases/stream/*.patch)
+
+unit-stream-cases: $(STREAM_CASES)
+	@test -n "$(STREAM_CASES)" || { echo "no stream cases found"; exit 1; }
+	@for case in $(STREAM_CASES); do \
+	  dir=$(BUILD)/stream_cases/$$(basename $$case .patch); \
+	  rm -rf $$dir && mkdir -p $$dir/tests/unit && cp -r rtl $$dir/ && cp -r tests/unit/stream $$dir/tests/unit/; \
+	  (cd $$dir && patch -s -p1 < $(CURDIR)/$$case) || exit 1; \
+	  if $$dir/tests/unit/stream/run.sh trq_unpack $(STREAM_MODELS) > $$dir/run.log 2>&1; then \
+	    echo "$$case: the unpack test passed a wrong low_rounding"; exit 1; \
+	  elif grep -m 1 '^ERROR dispatch [0-9]* differs in low_rounding:' $$dir/build/stream/trq_unpack/run.log; then \
+	    echo "$$case: failed as it must"; \
+	  else \
+	    tail -5 $$dir/run.log; echo "$$case: the unpack test did not name low_rounding"; exit 1; \
 	  fi; \
 	done
 

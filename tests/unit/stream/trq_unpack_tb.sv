@@ -86,8 +86,33 @@ module trq_unpack_tb;
   bit have_picture = 1'b0;
   bit new_picture = 1'b0;
   logic [6:0] deltas [3];
+  bit low_rounding = 1'b0;
   int pic_width = 0;
   int pic_height = 0;
+
+  // descriptor fields that differ
+  function automatic string desc_diff(tu_desc_t actual, tu_desc_t expected, bit framed);
+    string names;
+    names = framed ? "" : " first/last";
+    if (actual.low_rounding !== expected.low_rounding) names = {names, " low_rounding"};
+    if (actual.plane !== expected.plane) names = {names, " plane"};
+    if (actual.log2_size !== expected.log2_size) names = {names, " log2_size"};
+    if (actual.x !== expected.x) names = {names, " x"};
+    if (actual.y !== expected.y) names = {names, " y"};
+    if (actual.mode !== expected.mode) names = {names, " mode"};
+    if (actual.qp_in !== expected.qp_in) names = {names, " qp_in"};
+    if (actual.qp_out !== expected.qp_out) names = {names, " qp_out"};
+    if (actual.pass !== expected.pass) names = {names, " pass"};
+    if (actual.strong_smooth !== expected.strong_smooth) names = {names, " strong_smooth"};
+    if (actual.avail_left !== expected.avail_left) names = {names, " avail_left"};
+    if (actual.avail_above !== expected.avail_above) names = {names, " avail_above"};
+    if (actual.avail_corner !== expected.avail_corner) names = {names, " avail_corner"};
+    if (actual.pic_width !== expected.pic_width) names = {names, " pic_width"};
+    if (actual.pic_height !== expected.pic_height) names = {names, " pic_height"};
+    if (actual.new_picture !== expected.new_picture) names = {names, " new_picture"};
+    if (actual.tag !== expected.tag) names = {names, " tag"};
+    return names;
+  endfunction
 
   function automatic logic [127:0] random_wide();
     return {$urandom, $urandom, $urandom, $urandom};
@@ -105,6 +130,7 @@ module trq_unpack_tb;
       deltas[0] = data[10:4];
       deltas[1] = data[17:11];
       deltas[2] = data[24:18];
+      low_rounding = data[25];
     end
   endtask
 
@@ -167,6 +193,7 @@ module trq_unpack_tb;
 
     tu.bad = kind != 0;
     tu.desc = '0;
+    tu.desc.low_rounding = low_rounding;
     tu.desc.plane = 2'(plane);
     tu.desc.log2_size = 3'(log2n);
     tu.desc.x = 12'(x);
@@ -254,8 +281,12 @@ module trq_unpack_tb;
 
   always @(posedge clk) begin
     if (disp_valid && disp_ready) begin
-      if (disp_index >= tus.size() || disp_desc !== tus[disp_index].desc || !disp_first || !disp_last) begin
-        $display("ERROR dispatch %0d: %h, expected %h", disp_index, disp_desc, tus[disp_index].desc);
+      if (disp_index >= tus.size()) begin
+        $display("ERROR dispatch %0d: %h, no TU expected", disp_index, disp_desc);
+        errors = errors + 1;
+      end else if (disp_desc !== tus[disp_index].desc || !disp_first || !disp_last) begin
+        $display("ERROR dispatch %0d differs in%s: %h, expected %h", disp_index,
+                 desc_diff(disp_desc, tus[disp_index].desc, disp_first && disp_last), disp_desc, tus[disp_index].desc);
         errors = errors + 1;
       end
       disp_index = disp_index + 1;
