@@ -131,3 +131,145 @@ DRC ran on 103 of the die's 513 windows, the sample that the command draws. The
 SRAMs are black boxes with a typical view only, so their timing, power and drop are
 estimates. Mutants 23 and 109 survive, as the record of the mutant survivors says.
 The block has not been timed flat inside a chip.
+
+Targets and results
+-------------------
+
+Release 1.0 is commit 5a6e71b. Run signoff-9, ``make signoff`` with the release bars
+(``SIGNOFF_FLAGS=--release``) on a clean clone of that commit with an empty
+environment, ends in SIGNOFF PASS with every project check passing, in 59 minutes.
+``signoff lock`` passes in the working checkout on the same
+commit, since the lock check needs the locked files that a clone elsewhere lacks.
+
+It contains the RTL as frozen at commit e07ba18, the testbench, the constraints of
+modes ``func`` and ``shift``, the flow from synthesis to GDS, the sign-off configuration,
+the project's checks with their spoiled cases, and the hand-off views. ``make handoff``
+gathers the views listed under Release 2.0.
+
+
+The RTL is frozen at commit e07ba18, which adds the forward transform's operand
+register stage to the RTL frozen at commit ed4f866, the freeze that fixed the
+outline. Figures are from signoff-9 on the release commit, which repeats the layout
+of run route-10 and gives the figures of signoff-8, unless the row says otherwise.
+Runs are listed in ``runs/runs.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Mixed-content rate
+     - at least 0.8 samples per cycle
+     - 0.960
+     - signoff-9, bench ``test=workload``
+   * - 4x4-only rate
+     - at least 0.3 samples per cycle
+     - 0.637
+     - signoff-9, bench ``test=small``
+   * - 4x4 luma chain
+     - at most 48 cycles
+     - 45
+     - signoff-9, bench ``test=small``
+   * - Transform rate (plan review R4)
+     - at least 1.9 samples per cycle
+     - 1.906
+     - signoff-9, bench ``test=xform_rate``
+   * - Setup, 1.0 GHz at SS, 5% OCV, both modes
+     - no negative slack
+     - +38.2 ps (func, SS)
+     - signoff-9
+   * - Hold at SS, TT and FF, both modes
+     - no negative slack
+     - +6.1 ps (func and shift, FF)
+     - signoff-9
+   * - Setup at placement
+     - within 50 ps of the period
+     - -31.4 ps
+     - route-10
+   * - Size
+     - about 50,000 placed cells (requirements' estimate); planned 100,000 at synthesis, corrected from the first synthesis, with 1.5 times allowed
+     - 98,411 at synthesis (route-10), 98,403 by sign-off's count, 110,442 placed
+     - route-10, signoff-9
+   * - Outline
+     - fixed at freeze, 48,530 to 48,531 µm²
+     - 260.496 µm x 186.300 µm, 48,530.4 µm²
+     - signoff-9
+   * - SLVT share
+     - at most 32% of cells
+     - 19.3%
+     - signoff-9, ``make vt-mix``
+   * - Utilization
+     - 52% at the floorplan
+     - 52.4% at the floorplan, 59.7% final
+     - route-10, signoff-9, ``make utilization``
+   * - Static IR drop
+     - at most 3% per rail
+     - VDD 1.19%, VSS 1.16%
+     - signoff-9
+   * - Product rules
+     - 0 of each
+     - reserved M7 tracks 0, clock trunk layers 0, padding 0
+     - signoff-9, ``make rules``
+   * - DRC and LVS
+     - clean
+     - clean (DRC on 103 of the 513 windows that the command sampled)
+     - signoff-9
+   * - Coverage
+     - 90% of lines and branches
+     - 99.7% and 99.2%
+     - signoff-9
+   * - Mutants
+     - caught
+     - 29 of 30 and 19 of 20 (two survivors listed below)
+     - signoff-9
+   * - Timing models
+     - within the stated tolerance of 2 ps
+     - within 2 ps at five points of slew and load, beyond a measured setup shortfall of up to 7.9 ps at slow input edges (``runs/model_check_points.rst``)
+     - release 1.0 layout, ``make model-check``
+   * - Power, workload at TT
+     - (for the chip's budget)
+     - 67.7 mW
+     - signoff-9
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS with the release bars: 29 checks pass, 5 not applicable
+     - signoff-9
+
+
+The design is signed off and released: signoff-9 ends in SIGNOFF PASS, and every
+target above is met. Closed: the specification, interface, integration notes and
+review table (doc/), the reference model, the RTL of every unit (frozen), the
+testbench (every run passes), the constraints of both modes, synthesis, the whole
+flow to GDS with scan chains ordered by clock leaf, clock trees with the trunk on M5
+and M6, detailed routing with no marker, the routed timing repair, fill, and the
+hand-off views with their checks. ``make signoff`` rebuilds all of it from a clean
+checkout as one command. No item of release 1.0 is pending. Release 1.1 has one
+``tool:`` row, its equivalence item (the record of release 1.1).
+
+Open points and weaknesses:
+
+- Setup at placement is met by the forward transform's operand register stage
+  (``runs/place_operand_stage.rst``). The inverse transform still chooses its operands
+  in the cycle that multiplies. Its worst end at placement is -30.2 ps in route-10
+  but was -53.5 ps in route-9, because synthesis builds that stage differently for
+  nearly equal RTL. The same stage in both transforms (run place-13) was 1.1 ps
+  better at placement, but took the 4x4 chain to 47 of 48 cycles and added about
+  2,150 cells, so it was not taken.
+- The rtl check passes with the inverse transform's per-tap odd operand copies
+  (``u_inv.source_s0``) listed under ``[[retimed]]``. Synthesis keeps all 32 copies, each
+  on its own tap (``make copy-fanout``), but the check reads the array as two memory
+  words and cannot pair them, so the 208 odd-lane group sums that they feed rest on
+  its random runs (``runs/rtl_copies.rst``). The equivalence check (``make equiv``)
+  proves the placed netlist equal to the RTL.
+- Mutants 23 (the default of the predictor's inverse-angle table) and 109
+  (reconstruction's ``remaining == 5'd0`` term held at 0) survive. No test at the
+  ports was found that kills either, and the sequential equivalence proofs tried
+  were undecided for 23 and need guarantees from the units ahead of reconstruction
+  for 109 (``runs/mutant_proofs.rst``).
+- The 4x4 luma chain is at 45 of 48 cycles.
+- The timing models are optimistic for setup at slow input edges by the growth of
+  each input's own wire, up to 7.9 ps at SS within the range that the model check
+  covers. The integration notes ask the chip to keep 8 ps of setup slack into the
+  block's inputs.

@@ -138,3 +138,85 @@ What failed or went unchecked
 - The block has not been timed flat inside a chip. The models' setup shortfall at
   slow input edges (up to 7.9 ps at SS) and the late clock-to-output term of the
   model writer stand as in release 1.0.
+
+Targets and results
+-------------------
+
+Release 1.1 adds the configuration field ``low_rounding`` (bit [25] of the
+configuration record), which selects the requantizer's rounding offset, 171 or 85.
+It was made as an ECO on the final database of release 1.0, with the RTL and
+testbench changes as patches that make applied to a copy and the ECO's own sign-off
+configuration (``doc/eco_1_1.rst`` at that commit).
+
+Release 1.1 is commit 9a90931. It is handed off, but it is not signed off. Run
+signoff-12, ``make signoff`` with the release bars (``SIGNOFF_FLAGS=--release``) on a
+clean clone of that commit with an empty environment, took 170 minutes.
+It rebuilt release 1.0, whose sign-off ended in SIGNOFF PASS
+with every project check passing and the figures of signoff-9, and then the ECO, to
+the same final DEF as in the working checkout. The ECO's own sign-off ended in
+SIGNOFF FAIL on one item alone: sign-off's equivalence check leaves 80 registers of
+the forward transform's lane 0 product sums undecided against the resynthesized
+netlist. Under the release bars the ``tool:`` row in that commit's ``signoff/pending``
+cannot hold it open. ``make eco-equiv`` stood in (the equivalence checker proved the
+routed ECO netlist equal to the resynthesized netlist and that netlist equal to the
+patched RTL, both EQUIVALENT in signoff-12), and the other 29 checks and every
+project check on the ECO layout passed. ``signoff lock`` passed in the working
+checkout on commit 9a90931, and ``make eco-handoff`` there gathers the views with a
+manifest that names the commit and the run.
+
+Both releases are rebuilt from their own commits: ``git checkout 5a6e71b`` or
+``git checkout 9a90931``, then ``make signoff SIGNOFF_FLAGS=--release``. From commit
+9a90931 that command rebuilds release 1.0 first and then the ECO of release 1.1.
+
+Later commits hold the function of release 1.1 in the RTL itself: ``rtl/``, the
+testbench and the reference model are those that the ECO's patches gave, and the
+ECO build is no longer part of the Makefile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.1 target
+     - Bar
+     - Measured in signoff-12
+   * - Cells added by the ECO
+     - at most 189 (derived before the run)
+     - 170 added, 62 removed, 0 resized, 0 moved
+   * - Start cells moved, pins, outline
+     - none moved, all kept
+     - frozen check passes (6 of 6)
+   * - Mixed-content rate
+     - at least 0.8
+     - 0.956
+   * - 4x4-only rate
+     - at least 0.3
+     - 0.637
+   * - 4x4 luma chain
+     - at most 48 cycles
+     - 45
+   * - Transform rate
+     - at least 1.9
+     - 1.906
+   * - Setup, func at SS
+     - no negative slack
+     - +38.2 ps, the end of release 1.0
+   * - Hold at FF
+     - no negative slack
+     - +6.1 ps, the end of release 1.0
+   * - Static IR drop
+     - at most 3% per rail
+     - VDD 1.19%, VSS 1.15%
+   * - Product rules, SLVT share, utilization
+     - 0 each, at most 32%, measured
+     - 0, 0, 0; 19.28%; 59.74%
+   * - Coverage
+     - 90% of lines and branches
+     - 99.7%, 99.2%
+   * - Mutants
+     - caught
+     - 30 of 30 and 19 of 20
+   * - Equivalence with the resynthesized patched netlist
+     - proved
+     - open: 80 registers undecided by sign-off (``tool:`` row); proved by the ECO's own equivalence run
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF FAIL under the release bars, on equivalence alone
