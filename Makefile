@@ -20,7 +20,7 @@ export FUNC_SDC := $(abspath $(FUNC_SDC))
 export NETLIST := $(abspath $(SYNTH_DIR)/trq.v)
 export NET_LAYERS_HOOK
 
-.PHONY: all test function ci unit-xform unit-xform-cases unit-stream unit-stream-cases signoff handoff model-check update-views copy-fanout clock-report clock-case macro-table abstract abstract-check abstract-cases synth floorplan pdn scan place stitch detail cts groute route eco final gds views equiv early check check-cases picture clean FORCE
+.PHONY: all test function ci handoff-cases unit-xform unit-xform-cases unit-stream unit-stream-cases signoff handoff model-check update-views copy-fanout clock-report clock-case macro-table abstract abstract-check abstract-cases synth floorplan pdn scan place stitch detail cts groute route eco final gds views equiv early check check-cases picture clean FORCE
 
 all: detail
 
@@ -110,6 +110,13 @@ VIEW_LIBS := $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEW_DIR)/trq_$(
 view_corner = $(patsubst ss,slow,$(patsubst ff,fast,$(word 2,$(subst _, ,$(1)))))
 MODEL_CASES := $(wildcard tests/cases/models/*.tcl)
 
+VIEW_SDCS := $(VIEW_DIR)/trq_func.sdc $(VIEW_DIR)/trq_shift.sdc
+
+# one SDC view a mode, as the chip reads it
+$(VIEW_DIR)/trq_%.sdc: constraints/trq_%.sdc flow/sdc_views.tcl
+	@mkdir -p $(@D)
+	tclsh flow/sdc_views.tcl $* $< $@
+
 # one mode and one corner a session
 $(VIEW_DIR)/trq_%.lib: $(FLOW_DIR)/11_final.gds flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(@D)
@@ -174,7 +181,7 @@ route: $(FLOW_DIR)/9_detail_route.odb
 eco: $(FLOW_DIR)/10_route_eco.odb
 final: $(FLOW_DIR)/11_final.odb
 gds: $(FLOW_DIR)/11_final.gds
-views: $(VIEW_LIBS) $(ABSTRACT_LEF)
+views: $(VIEW_LIBS) $(VIEW_SDCS) $(ABSTRACT_LEF)
 abstract: $(ABSTRACT_LEF)
 
 # equivalence of the placed netlist with the RTL
@@ -251,7 +258,7 @@ runs/layout.png: $(FLOW_DIR)/11_final.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) PICTURE_DEF=$(abspath $(FLOW_DIR)/11_final.def) PICTURE_WIRES=1 openroad -no_init -exit scripts/picture.tcl
 
 # flow pieces of the continuous run
-FLOW_PIECES := synth detail equiv early check check-cases dft rounding-cases gating gating-cases unit-xform unit-xform-cases unit-stream unit-stream-cases
+FLOW_PIECES := synth detail equiv early check check-cases dft rounding-cases gating gating-cases unit-xform unit-xform-cases unit-stream unit-stream-cases handoff-cases
 
 # Every piece runs even when an earlier one fails, and the run fails if any did. The sign-off
 # piece needs only the sources, so it runs beside the flow and its log is printed at the end.
@@ -336,10 +343,10 @@ ci:
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # the whole sign-off: every stage through GDS, the sign-off command, then the project's own checks on the final layout
-signoff: $(FLOW_DIR)/11_final.gds $(VIEW_LIBS) $(ABSTRACT_LEF)
+signoff: $(FLOW_DIR)/11_final.gds $(VIEW_LIBS) $(VIEW_SDCS) $(ABSTRACT_LEF)
 	@failed=""; \
 	$(SIGNOFF) run signoff/trq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
-	for target in rules vt-mix utilization rules-cases abstract-check abstract-cases dropin dropin-cases model-check clock-report clock-case copy-fanout gating-netlist handoff; do \
+	for target in rules vt-mix utilization rules-cases abstract-check abstract-cases dropin dropin-cases model-check clock-report clock-case copy-fanout gating-netlist handoff handoff-cases; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	$(MAKE) --no-print-directory dft DFT_NETLIST=$(FLOW_DIR)/11_final.v DFT_DIR=$(BUILD)/dft_final || failed="$$failed dft"; \
@@ -348,11 +355,26 @@ signoff: $(FLOW_DIR)/11_final.gds $(VIEW_LIBS) $(ABSTRACT_LEF)
 # what the chip top receives, with a manifest of checksums, the commit and the run
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_RUN ?= make handoff in a working checkout
-handoff: $(VIEW_LIBS) $(ABSTRACT_LEF)
+handoff: $(VIEW_LIBS) $(VIEW_SDCS) $(ABSTRACT_LEF)
 	HANDOFF_RUN='$(HANDOFF_RUN)' scripts/handoff.sh $(VIEW_DIR) $(HANDOFF_DIR)
 
+# Each case spoils an SDC view in one way, and the view check must fail on it.
+HANDOFF_CASES := $(wildcard tests/cases/handoff/*.sdc)
+
+handoff-cases:
+	@test -n "$(HANDOFF_CASES)" || { echo "no hand-off cases found"; exit 1; }
+	@for case in $(HANDOFF_CASES); do \
+	  if log=$$(scripts/check_sdc_view.sh $$case 2>&1); then \
+	    echo "$$case: the view check passed a spoiled view"; exit 1; \
+	  elif echo "$$log" | grep '^FAIL'; then \
+	    echo "$$case: failed as it must"; \
+	  else \
+	    echo "$$log" | tail -3; echo "$$case: the view check could not run"; exit 1; \
+	  fi; \
+	done
+
 # The text views are committed under views/, and sign-off holds them equal to the built ones.
-update-views: $(VIEW_LIBS) $(ABSTRACT_LEF)
+update-views: $(VIEW_LIBS) $(VIEW_SDCS) $(ABSTRACT_LEF)
 	cp $(VIEW_LIBS) $(ABSTRACT_LEF) $(VIEW_DIR)/trq_func.sdc $(VIEW_DIR)/trq_shift.sdc views/
 
 clean:

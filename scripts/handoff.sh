@@ -22,6 +22,9 @@ files=(
   doc/integration.rst
 )
 
+# sdc views as the chip reads them
+scripts/check_sdc_view.sh "$views/trq_func.sdc" "$views/trq_shift.sdc" || exit 1
+
 rm -rf "$out"
 mkdir -p "$out"
 for file in "${files[@]}"; do
