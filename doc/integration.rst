@@ -45,7 +45,7 @@ Signal pins are 0.024 µm wide on the track pitch of their layer and reach 0.084
 into the block. Positions are the pin centres, measured from the block's south-west
 corner along the edge.
 
-.. list-table::
+.. list-table:: Pins (run grade-4)
    :header-rows: 1
    :widths: 10 8 42 40
 
@@ -135,11 +135,11 @@ Power
 VDD and VSS are pins on M9 only. The block's grid has vertical M9 straps of 1.6 µm
 on a pitch of 20.48 µm, in VDD and VSS pairs centred between reserved M7 tracks,
 with a further VDD and VSS pair over each SRAM. They run the full height of the core
-(y = 1.07 µm to 185.23 µm), 22 of VDD and 19 of VSS, and every one is a pin. The
+(y = 1.07 µm to 185.23 µm), 22 of VDD and 19 of VSS (grade-4), and every one is a pin. The
 chip's M9 or bump layer must connect to every strap. The cell rails on M1 and M2
 reach M9 through via stacks, and the SRAM supply stripes on M4 reach it through M8.
 
-The workload is the testbench's mixed content at 0.956 samples per cycle, run on the
+The workload is the testbench's mixed content at 0.956 samples per cycle (signoff-15), run on the
 final netlist with extracted parasitics at TT and ``clk`` at 833 ps. The current per
 rail is the power over 0.7 V. Sign-off adds the specification's macro powers, 3 mW
 for each 256x128 macro and 2 mW for each 256x64 macro at 1.0 GHz, scaled to 3.6 mW
@@ -204,7 +204,7 @@ The macros' clocks are gated by their own enables, so each macro draws its leaka
 1.67 mW for the levels memory (signoff-15).
 
 No peak power was estimated for release 3.0. Release 2.0's estimate of about 70 mW
-(100 mA) was made at 1.0 GHz and does not hold at 1.2 GHz, so the chip must size
+(100 mA) was made at 1.0 GHz from the figures of power-2 and does not hold at 1.2 GHz, so the chip must size
 its grid from its own estimate of the block's peak.
 
 Static IR drop
@@ -232,7 +232,7 @@ block's own drop at the workload's power with ideal supplies on its M9 pins.
      - 3% (21 mV)
      - 1.99% (14.0 mV)
 
-The average drop is 0.87 mV on VDD and 0.95 mV on VSS. Release 2.0 had 1.06% on VDD
+The average drop is 0.87 mV on VDD and 0.95 mV on VSS (signoff-15). Release 2.0 had 1.06% on VDD
 and 1.05% on VSS at 1.0 GHz (signoff-13). Both runs include the specification's
 fixed macro power at their own clock rate.
 
@@ -314,13 +314,15 @@ directly, a gate and a buffered select over 131 flops, and in signoff-15 that pa
 the worst ends of the block. The chip must keep ``out_ready`` within its 400 ps
 budget, because the block has little to spare on that path.
 
-The SDC views (``trq_func.sdc``, ``trq_shift.sdc``) are the block's own constraints
-with these budgets. Against release 2.0 they differ in the ``clk`` period of 833 ps
-and in the 833 ps maximum delay of the reset ports and of the FIFO's crossings. The
-functional view also holds an exception that applies only when the variable
-``scan_en_free`` is set, which the layout flow does for its hold repair. The chip
-must leave it unset. Each minimum delay is 0, so the hold check at a port assumes the
-chip's path is at least as early as the clock at the port registers.
+The SDC views (``trq_func.sdc``, ``trq_shift.sdc``) hold the block's own constraints
+with these budgets, as plain SDC commands with every port and cell list written out.
+They contain no variable, condition, procedure or sourced file, so the chip's tools
+read them as they stand. The functional view holds ``scan_en`` and ``test_mode`` at 0
+and cuts hold from ``rst_n`` and ``in_rst_n``, and every port budget counts from the
+clock at the block's pins. Against release 2.0 they differ in the ``clk`` period of
+833 ps and in the 833 ps maximum delay of the reset ports and of the FIFO's
+crossings. Each minimum delay is 0, so the hold check at a port assumes the chip's
+path is at least as early as the clock at the port registers.
 
 Rates and latency
 =================
@@ -355,7 +357,7 @@ On 4x4-only content the rate is set by the loop of dependent 4x4 luma TUs, in wh
 each TU predicts from the previous one's rebuilt edge. The chain latency of that loop
 is 44 cycles in the testbench (signoff-15), against the specification's budget of 45
 and the limit of 48, and one cycle less than release 2.0's 45 (signoff-13). Release
-2.0 at 1.0 GHz gave 0.637 Gsamples/s on 4x4-only content, short of the stream, which
+2.0 at 1.0 GHz gave 0.637 Gsamples/s on 4x4-only content (signoff-13), short of the stream, which
 is why release 3.0 runs ``clk`` at 1.2 GHz.
 
 Scan
@@ -608,8 +610,8 @@ typical only.
      - +6.9 ps
      - line SRAM write data, as in ``func``
 
-Only the SS setup slack in ``func`` is a register-to-register path at the clock. Its
-next ends lie within a picosecond of it: the requantizer's product
+Only the SS setup slack in ``func`` is a register-to-register path at the clock. In
+signoff-15 its next ends lie within a picosecond of it: the requantizer's product
 (``u_requant.requant_product``, +11.9 ps) and ``out_ready`` into
 ``u_pack.buffer_count`` (+12.2 ps). At TT and FF, and in ``shift`` with its 10 ns
 period, the worst setup ends are paths under the 833 ps max-delay bounds of the
@@ -731,18 +733,18 @@ In signoff-15 the shortfall within the checked range reaches 8.87 ps at SS and
 6.62 ps at FF, both on ``in_data[57]``. The chip must therefore keep at least 8.9 ps
 of setup slack on every path into the block's inputs (``in_data``, ``in_valid``,
 ``in_first``, ``in_last``, ``out_ready``, ``scan_in``) when it times the block by its
-models with input edges up to the heavy point. Release 2.0 asked for 8.5 ps. The
+models with input edges up to the heavy point. Release 2.0 asked for 8.5 ps (signoff-14). The
 growth at slower edges was not measured on the layout of release 3.0. With slower
 input edges the chip must time the block flat
 from ``trq.v`` and ``trq.spef``, which have no shortfall.
 
 The tolerance is 2 ps, a quarter of the 8 ps hold uncertainty. Between their points
 the tables are read by linear interpolation, which is coarse where a register's setup
-or hold time bends with the slew. Beyond the allowance, setup differs by up to
+or hold time bends with the slew. Beyond the allowance, setup differs in signoff-15 by up to
 1.63 ps at SS (``in_data[88]``) and 0.51 ps at FF (``in_data[110]``). Late
 clock-to-output lies above the layout by up to 1.01 ps at SS and 0.56 ps at FF, which
 is pessimistic. On the
-layout of release 1.0 about 0.8 ps of that remained at the tables' own load points,
+layout of release 1.0 (signoff-9) about 0.8 ps of that remained at the tables' own load points,
 with the derates, the port's wire and the clock slews ruled out as its cause. The
 model writer computes its late clock-to-output arcs apart from the delays of the
 timing graph, and its term was not traced further.
@@ -776,7 +778,7 @@ no compared arcs, and the test controls are held constant in both modes.
      - -0.51 ps
      - 0.56 ps
 
-Every model passed within the 2 ps tolerance. Each spoiled model fails the check: one
+Every model passed within the 2 ps tolerance. In signoff-15 each spoiled model fails the check: one
 with the setup tables of ``in_valid`` lengthened by 20% (up to 47.2 ps over), one
 without the hold arcs of ``out_ready``, and one with the setup tables of ``in_last``
 10 ps shorter in their row at a 20 ps clock edge. The last fails only at the light
@@ -978,16 +980,16 @@ in release 1.0 or 85 at 1 (Periclase-TRQ interface, configuration record). Relea
 every release, while a decoder that leaves other values in the ignored bits gets a
 different output from release 1.0. The field is cleared by ``rst_n`` and kept through
 ``in_rst_n`` alone, like the QP deltas. Release 1.1 was made by an ECO that added 11
-scan flops, 145 gates and 14 hold buffers to the layout of release 1.0, and
-``make eco-handoff`` at its commit rebuilds its views. Its sign-off left 80 registers
+scan flops, 145 gates and 14 hold buffers to the layout of release 1.0 (eco-5), and
+``make eco-handoff`` at its commit rebuilds its views. Its sign-off (signoff-11) left 80 registers
 of the forward transform's product sums undecided in the equivalence check against
 the resynthesized netlist, and every other check passed. The ECO's own equivalence
 run proved the ECO netlist equal to the resynthesized netlist and to the patched RTL.
 
 Release 2.0 carries the field in its RTL and behaves as release 1.1 at the ports. Its
 scan chains differ from those of both earlier releases (release 2.0 has chains of
-1,520 or 1,521 flops on ``clk``, release 1.1 chains of 1,520 to 1,525, release 1.0
-chains of 1,520 or 1,521), so scan
+1,520 or 1,521 flops on ``clk`` in signoff-13, release 1.1 chains of 1,520 to 1,525
+in signoff-11, release 1.0 chains of 1,520 or 1,521 in signoff-9), so scan
 patterns must be generated for each release from its own netlist.
 
 Release 3.0 behaves as release 2.0 at the ports, with ``clk`` at 833 ps. Its RTL
@@ -1000,7 +1002,7 @@ keeps the DC sum in carry-save form. The transpose write queue keeps the head's 
 fields in registers worked out a cycle ahead. The layout is new (grade-4): the reset
 synchronizers stand beside their reset ports, and SLVT cells with slack to spare
 go back to LVT after each setup repair. Its scan chains differ from those of release
-2.0 (chains of 1,561 or 1,562 flops on ``clk``, section Scan), so scan patterns
+2.0 (chains of 1,561 or 1,562 flops on ``clk`` in signoff-15, section Scan), so scan patterns
 must be generated from its own netlist.
 
 Not checked
@@ -1018,8 +1020,8 @@ Not checked
   (most in the forward transform's partial sums) resting on 20,000 random cycles
   rather than on a proof.
 - DRC ran on the sample of windows that the sign-off command draws (103 of the die's
-  513 windows in signoff-15), not on the whole die. The 40,564 markers in the 14
-  rules that stock blocks also break were not judged.
+  513 windows in signoff-15), not on the whole die. The 40,564 markers of signoff-15
+  in the 14 rules that stock blocks also break were not judged.
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins,
   and extracted no devices. The SRAMs are black boxes with their LEF pins.
 - The SRAMs have a typical view only, used at every corner under a 10% derate, and

@@ -515,7 +515,7 @@ registers as soon as their partial sums are formed, so the second-pass operand
 registers load only from the transpose memory. The first R beat can be loaded into
 the output register straight from the engine.
 
-.. list-table:: 4x4 luma latency in the transforms' unit tests (no stalls)
+.. list-table:: 4x4 luma latency in the transforms' unit tests (no stalls, continuous run of commit f859be6)
    :header-rows: 1
    :widths: 20 30 30 20
 
@@ -869,7 +869,8 @@ the macro keeps ``ce`` on its ``ce_in`` pin, so an enabled edge does what it did
 before. Read data stays on ``rd_out`` while the clock is stopped, and the design still
 uses it only in the cycle after the read. The table gives each macro's enabled cycles
 in the sustained workload (``test=workload``, 96,277 cycles), counted at the macro
-pins in an RTL simulation.
+pins in the RTL simulation of run power-base and not counted again on the RTL of
+release 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -897,7 +898,8 @@ pins in an RTL simulation.
      - 39.7%
 
 The macros' inputs are not held between accesses. The model charges 0.013 pJ for
-each input transition, and in release 1.1's power run the macros' own switching and
+each input transition, and in release 1.1's power run (run signoff-12, not read again
+on the release 3.0 layout) the macros' own switching and
 the cells that drive their inputs together drew less than 0.3 mW, so a hold register
 on each input would draw more than it saves.
 
@@ -1049,8 +1051,9 @@ shift hop then crosses between leaves only at the edge of a group, and only thos
 hops need hold buffers. No chain crosses a clock domain. The chains are split between the domains in proportion to their flop
 counts, at least one for ``in_clk``, and the chain lengths within a domain differ by
 at most one flop. The ``in_clk`` domain holds about 530 flops (the FIFO's 4 x 130
-storage flops and its pointers). In the frozen RTL the ``clk`` domain has 22,802 scan
-flops in 15 chains of 1,520 or 1,521, and the ``in_clk`` domain 532 in one chain. The kit's scan flop has only an inverted output, so each chain inverts once
+storage flops and its pointers). In release 3.0 the ``clk`` domain has 23,424 scan
+flops in 15 chains of 1,561 or 1,562, and the ``in_clk`` domain 532 in one chain
+(run signoff-15). The kit's scan flop has only an inverted output, so each chain inverts once
 per flop. Clock gates are ``trq_clock_gate`` with SE on ``scan_en`` (section Clock
 gating), so every gated clock runs during shift. The SRAM macros are then clocked at
 every shift cycle with whatever ``ce``, ``we`` and address the chain contents give, so
@@ -1066,8 +1069,8 @@ samples per cycle. The testbench measures four figures at the ports.
 
 On 4x4-only content the rate is set by the loop of dependent 4x4 luma TUs, K_EDGE +
 K_PRED cycles for each TU (see below), and not by the pipeline's peak. At 1.0 GHz its
-0.637 samples per cycle fell short of the stream (0.64 Gsamples/s), which is why the
-core clock runs at 1.2 GHz (0.76 Gsamples/s). No cycle may be added to that loop: one
+0.637 samples per cycle fell short of the stream (0.64 Gsamples/s, run signoff-14),
+which is why the core clock runs at 1.2 GHz (0.76 Gsamples/s, run signoff-15). No cycle may be added to that loop: one
 more would bring the rate to 0.637 x 37 / 38 = 0.620, below the limit.
 
 .. list-table::
@@ -1156,7 +1159,7 @@ Floorplan
 Outline
 -------
 
-The outline is a rectangle fixed at RTL freeze (commit ed4f866). It was sized for 52% utilization from the frozen netlist, where
+The outline is a rectangle fixed at RTL freeze (commit ed4f866). It was sized for 52% utilization from the frozen netlist of run route-9, where
 utilization is the placed area over the core less the keep-out. The derivation uses
 the synthesized netlist, which has no taps yet::
 
@@ -1165,8 +1168,8 @@ the synthesized netlist, which has no taps yet::
   core less keep-out = (8,426.9 + 15,596.5) / 0.52 = 46,199 µm²
 
 The aspect ratio is 1.40, the top of the allowed range, because at 1.2 the vertical
-routing layers filled while the horizontal ones were two thirds full (run record,
-First clock tree and global route). The core has a margin of 1.08 µm on every side,
+routing layers filled while the horizontal ones were two thirds full (run groute-1,
+in the run record First clock tree and global route). The core has a margin of 1.08 µm on every side,
 and the keep-out is a square of a fifth of the die height H at the south-west corner
 of the die, so H/5 - 1.08 µm of it lies on the core::
 
@@ -1213,7 +1216,7 @@ Keep-out and pins
 The keep-out sits at the south-west corner. It has no rows, no cells and no block
 signal wires on M1 to M7. Only the M8 and M9 grid crosses it.
 
-.. list-table::
+.. list-table:: Pins as placed (run grade-4)
    :header-rows: 1
    :widths: 12 58 30
 
@@ -1243,15 +1246,15 @@ along the north edge, flush with the core, as two face-to-face pairs:
 ``u_line_y0`` (MY), a channel, ``u_line_y1`` (R0), then ``u_line_cb`` (MY), a
 channel, ``u_line_cr`` (R0). The pairs stand back to back. The copy logic and the
 SRAM hold buffers sit in the two channels, which are 22.59 µm and 23.02 µm wide
-against the 4.56 µm that the hold buffers need. The neighbour SRAM sits south of the
+(run grade-4) against the 4.56 µm that the hold buffers need. The neighbour SRAM sits south of the
 line SRAMs near the centre, with the predictor and reconstruction around it. The
 forward transform lies north-east of the centre with its transpose SRAM in the
 north-east corner, the requantizer east of the centre with the level SRAM in the
 south-east corner, and the inverse transform south of the centre with its transpose
 SRAM on the south edge. Output packing sits on the east edge. The two east SRAMs
 stand at the edge, because placed in front of the forward transform they walled it
-into a strip 52 µm wide and global routing overflowed there (run record, First clock
-tree and global route).
+into a strip 52 µm wide and global routing overflowed there (run groute-1, in the run
+record First clock tree and global route).
 
 Each macro's pins are M4 shapes on its west edge, so a macro is placed R0 when its
 logic lies to the west and MY when its logic lies to the east. It is never rotated,
@@ -1260,17 +1263,17 @@ on the placement grid, a whole number of sites (0.054 µm) and rows (0.27 µm) f
 core's corner, and on the M5 and M4 track pitch of 0.048 µm, so that every M4 pin
 lies on a track that the router reaches. Both grids together give steps of 0.432 µm
 in x and 2.16 µm in y. The two pairs stand about a halo apart (0.99 µm after the
-snap to these grids), because the M4 obstructions of two macros that touch break the
+snap to these grids, run grade-4), because the M4 obstructions of two macros that touch break the
 M4 spacing rule. The floorplan script finds every macro and port by query and
 places them by these rules.
 
-The table is read from the final layout of run signoff-8, which repeats the layout
-of run route-10, by ``scripts/macro_table.tcl`` (``make macro-table``). The origin
+The table is read from the final layout of run grade-4 by
+``scripts/macro_table.tcl`` (``make macro-table``). The origin
 is the lower-left corner of the placed macro. The logic faced is the unit of the
 registers that the macro's signal pins reach through gates and buffers, with the
 number of such registers (at most three units are listed).
 
-.. list-table:: Macros as placed
+.. list-table:: Macros as placed (run grade-4)
    :header-rows: 1
    :widths: 27 12 18 9 9 25
 
@@ -1285,55 +1288,55 @@ number of such registers (at most three units are listed).
      - 53.568, 99.360
      - MY
      - east
-     - neighbour store copy logic in the west channel (``u_nbr``, 185)
+     - neighbour store copy logic in the west channel (``u_nbr``, 164)
    * - ``u_nbr.u_line_y1.u_macro``
      - 256x128
      - 92.880, 99.360
      - R0
      - west
-     - the same channel (``u_nbr``, 183)
+     - the same channel (``u_nbr``, 160)
    * - ``u_nbr.u_line_cb.u_macro``
      - 256x128
      - 110.592, 99.360
      - MY
      - east
-     - neighbour store copy logic in the east channel (``u_nbr``, 185)
+     - neighbour store copy logic in the east channel (``u_nbr``, 168)
    * - ``u_nbr.u_line_cr.u_macro``
      - 256x128
      - 150.336, 99.360
      - R0
      - west
-     - the same channel (``u_nbr``, 185)
+     - the same channel (``u_nbr``, 169)
    * - ``u_nbr.u_nbr_ram.u_macro``
      - 256x64
      - 113.616, 36.720
      - R0
      - west
-     - predictor (``u_pred``, 773), reconstruction (``u_recon``, 146),
-       neighbour store control (``u_nbr``, 133)
+     - predictor (``u_pred``, 658), neighbour store control (``u_nbr``, 107),
+       reconstruction (``u_recon``, 88)
    * - ``u_fwd.u_tpose_ram.u_macro``
      - 256x64
      - 242.352, 142.560
      - R0
      - west
-     - forward transpose (``u_fwd.u_tpose``, 2,126)
+     - forward transpose (``u_fwd.u_tpose``, 2,151)
    * - ``u_unpack.u_level_ram.u_macro``
      - 256x64
      - 242.352, 2.160
      - R0
      - west
-     - unpack level writes (``u_unpack``, 145), requantizer reads
+     - unpack level writes (``u_unpack``, 149), requantizer reads
        (``u_requant``, 73)
    * - ``u_inv.u_tpose_ram.u_macro``
      - 256x64
      - 152.928, 2.160
      - R0
      - west
-     - inverse transpose (``u_inv.u_tpose``, 2,129)
+     - inverse transpose (``u_inv.u_tpose``, 2,122)
 
 The 256x128 is 16.72 µm x 84 µm and the 256x64 is 16.72 µm x 42 µm. The line SRAMs
 span x = 53.568 to 167.056 µm with their top edges at the core's top edge
-(y = 183.36 µm).
+(y = 183.36 µm, run grade-4).
 
 Power grid
 ==========
@@ -1361,7 +1364,7 @@ its far end only. Where a supply has no M9 strap within 10 µm of an SRAM side t
 faces rows, a single edge strap of that supply is added beside the side, 1.0 µm past
 the halo.
 
-.. list-table:: Straps of the final layout (run signoff-8)
+.. list-table:: Straps of the final layout (run grade-4)
    :header-rows: 1
    :widths: 18 12 10 60
 
@@ -1394,10 +1397,10 @@ the halo.
      - over each SRAM only, at a 10.752 µm pitch (10.8 µm rounded to whole M4
        stripe pitches), between the M4 stripes, joined to every M9 strap they cross
 
-The block has 22 VDD and 19 VSS straps. Each SRAM is served by the M9 straps that
+The block has 22 VDD and 19 VSS straps (run grade-4). Each SRAM is served by the M9 straps that
 lie wholly over it:
 
-.. list-table:: M9 straps over each SRAM (x of the strap centre, µm)
+.. list-table:: M9 straps over each SRAM (x of the strap centre, µm, run grade-4)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -1443,7 +1446,7 @@ whatever their activity. The Liberty figures rest on the SRAMs' typical-only mod
 so they and the drop are estimates.
 
 The logic's share of the drop follows from the 20.48 µm pitch. The logic draws
-57.72 - 29.85 = 27.9 mW over the core less the keep-out and the macros
+57.72 - 29.85 = 27.9 mW (run signoff-15) over the core less the keep-out and the macros
 (37,834 µm²), which is 1.05 µA/µm² at 0.7 V. Each VDD strap feeds a band of
 20.48 µm::
 
@@ -1569,7 +1572,7 @@ The SRAM clock pins lie inside the spread of the flops at both corners. The line
 SRAMs ``u_line_y0`` and ``u_line_y1`` are clocked last (308.7 ps and 308.5 ps late at
 SS), and the other six within 299.9 ps to 306.6 ps. The skew of a group is wider than
 the skew between the launching and capturing registers of a timed path, which
-sign-off reports as 32.1 ps. Every register clock pin of the design is a sink of one
+sign-off reports as 32.1 ps in run signoff-15. Every register clock pin of the design is a sink of one
 of the two clocks (23,428 and 536 make the 23,964 registers).
 
 The report fails, with a line starting with ``FAIL``, when a clock is not defined,
