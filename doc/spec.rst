@@ -329,7 +329,9 @@ are defined with the neighbour store's RTL.
 The descriptor holds plane, log2_size, x, y, mode, qp_in, qp_out, pass,
 strong_smooth, the availability bits already masked by the picture bounds, the luma
 picture width and height, new_picture (set on the first TU after a picture start)
-and a 4-bit tag (the TU's sequence number modulo 16). Release 1.1 adds
+and a 4-bit tag (the TU's sequence number modulo 16). No unit after unpack reads
+qp_in, the picture size or the tag, so unpack drives those fields as 0, and the
+unpack unit test expects 0 there. Release 1.1 adds
 low_rounding, copied at the header from the configuration register beside the QP
 deltas, as the first (most significant) member, so that the registers of release
 1.0 keep their bit names. The predictor and the transforms pass on only the fields
