@@ -251,7 +251,12 @@ macro-table: $(CLOCK_DB)
 	CHECK_DB=$(abspath $(CLOCK_DB)) $(LAYOUT) scripts/macro_table.tcl > $(FLOW_DIR)/macro_table.rpt 2>&1 || (tail -3 $(FLOW_DIR)/macro_table.rpt; exit 1)
 	sed -n '/^die /,$$p' $(FLOW_DIR)/macro_table.rpt
 
-picture: runs/placement.png runs/layout.png
+picture: runs/placement.png runs/layout.png runs/floorplan.png
+PICTURE_RUN ?= grade-4
+
+# standard cells coloured by unit, macros, keep-out and pin groups, without wires
+runs/floorplan.png: $(FLOW_DIR)/11_final.odb scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py --run $(PICTURE_RUN) $(FLOW_DIR)/11_final.def $@
 runs/placement.png: $(FLOW_DIR)/6_detail_place.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) PICTURE_DEF=$(abspath $(FLOW_DIR)/6_detail_place.def) PICTURE_WIRES=0 openroad -no_init -exit scripts/picture.tcl
 runs/layout.png: $(FLOW_DIR)/11_final.odb scripts/picture.tcl
