@@ -117,10 +117,11 @@ $(VIEW_DIR)/trq_%.sdc: constraints/trq_%.sdc flow/sdc_views.tcl
 	@mkdir -p $(@D)
 	tclsh flow/sdc_views.tcl $* $< $@
 
-# one mode and one corner a session
-$(VIEW_DIR)/trq_%.lib: $(FLOW_DIR)/11_final.gds flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+# one mode and one corner a session, with the input tables raised to the layout where they lie below it
+$(VIEW_DIR)/trq_%.lib: $(FLOW_DIR)/11_final.gds flow/views.tcl flow/model_tables.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(@D)
 	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(call view_corner,$*) $(LAYOUT) flow/views.tcl > $(FLOW_DIR)/views_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/views_$*.log; exit 1)
+	@grep -E '^(largest|no) (setup|hold) ' $(FLOW_DIR)/views_$*.log
 
 # each model against the flow's own timing of the final netlist at its corner, then the spoiled models
 model-check: $(VIEW_LIBS)

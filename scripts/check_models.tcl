@@ -8,10 +8,11 @@ set layout_db [expr {[info exists ::env(MODEL_DB)] ? $::env(MODEL_DB) : "$build_
 set layout_spef [expr {[info exists ::env(MODEL_SPEF)] ? $::env(MODEL_SPEF) : "$build_dir/11_final.spef"}]
 set tolerance 2.0
 
-# points of the chip's range, as {clock pins} {other pins}
+# points of the chip's range and of the tables' slowest data edge, as {clock pins} {other pins}
 # Ideal is the tables' corner at 0 ps and the port load. Light and heavy drive each input with the constraints' driving
 # cell and load each output, with nothing of the chip's own (light) or with the constraints' port load (heavy).
-set points {{ideal ideal} {light light} {light heavy} {heavy light} {heavy heavy}}
+# Slowest gives each input the last data slew of its own setup tables and compares inputs only.
+set points {{ideal ideal} {light light} {light heavy} {heavy light} {heavy heavy} {ideal slowest} {light slowest} {heavy slowest}}
 
 set failures 0
 proc fail {message} {
@@ -454,7 +455,28 @@ foreach port [get_ports -filter "direction == input"] {
     }
   }
 }
-set loads [dict merge [dict create ideal $port_load] $chip_loads]
+
+# slowest data slews, from each input's setup tables
+# Inputs without setup arcs (the clocks and the held test controls) keep their heavy slews there.
+foreach name [dict keys $slews] {
+  foreach edge {rise fall} {
+    dict set slews $name slowest $edge [dict get $slews $name heavy $edge]
+    if {![dict exists $arcs $name]} continue
+    foreach key [dict keys [dict get $arcs $name]] {
+      lassign $key related kind table_edge
+      if {$kind ne "setup" || $table_edge ne $edge} continue
+      lassign [dict get $arcs $name $key] variables indices
+      set axis [lsearch -exact $variables constrained_pin_transition]
+      if {$axis < 0} {
+        fail "the $kind $edge arc of $name from $related has no data slew axis"
+        exit 1
+      }
+      dict set slews $name slowest $edge [lindex $indices $axis end]
+      break
+    }
+  }
+}
+set loads [dict merge [dict create ideal $port_load slowest $port_load] $chip_loads]
 
 proc apply_point {clock_level data_level} {
   foreach name [dict keys $::slews] {
@@ -473,51 +495,22 @@ proc slew_range {names level} {
   format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
-# late wire delay of each input's own net, to its slowest sink
-proc port_wires {} {
-  set wires {}
-  foreach {class clock direction patterns} $::classes {
-    if {$direction ne "input"} continue
-    foreach port [get_ports $patterns] {
-      set sinks [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
-      foreach edge {rise fall} {
-        set start [get_property $port arrival_max_$edge]
-        set wire 0.0
-        foreach pin $sinks {
-          set wire [expr {max($wire, [get_property $pin arrival_max_$edge] - $start)}]
-        }
-        dict set wires [get_name $port] $edge $wire
-      }
-    }
-  }
-  return $wires
-}
-
-# setup allowance
-# The late wire delay of an input's own net grows with the slew at the port, from ln 2 of the net's time constant under
-# a step towards the whole of it, and the models' setup tables keep it at its value for a step. A setup arc may
-# therefore fall short of the layout by that growth, which is measured at each point and allowed below the layout.
-apply_point ideal ideal
-set step_wires [port_wires]
-
 # comparison
 puts "model $model_file, mode $mode, corner $corner"
 puts "layout $layout_db with $layout_spef"
 puts "driving cell $driver_cell, port load $port_load fF, chip load light [dict get $chip_loads light] fF, heavy [dict get $chip_loads heavy] fF, tolerance $tolerance ps"
 set worst {}
 set worst_point {}
-set worst_residual {}
-set largest_allowance {}
+set lowest {}
 set compared {}
 set classed {}
 set first 1
 foreach point $points {
   lassign $point clock_level data_level
   apply_point $clock_level $data_level
-  set wires [port_wires]
-  dict set worst_point $point {0.0 "" "" "" 0.0 0.0 {} 0.0 0.0}
-  dict set largest_allowance $point {0.0 ""}
+  dict set worst_point $point {0.0 "" "" "" 0.0 0.0 {}}
   foreach {class clock direction patterns} $classes {
+    if {$data_level eq "slowest" && $direction ne "input"} continue
     set ports [get_ports $patterns]
     if {[llength $ports] == 0} {
       if {$first} {
@@ -587,31 +580,20 @@ foreach point $points {
             set value [expr {$value * [dict get $derates $kind]}]
           }
           set difference [expr {$value - $flow}]
-          set allowance 0.0
-          set residual $difference
-          if {$kind eq "setup"} {
-            set allowance [expr {max(0.0, [dict get $wires $name $edge] - [dict get $step_wires $name $edge])}]
-            if {$difference < 0} {
-              set residual [expr {min(0.0, $difference + $allowance)}]
-            }
-            if {$allowance > [lindex [dict get $largest_allowance $point] 0]} {
-              dict set largest_allowance $point [list $allowance "$name $edge"]
-            }
-          }
-          set found [list $difference $name $kind $edge $value $flow $point $allowance $residual]
+          set found [list $difference $name $kind $edge $value $flow $point]
           dict incr compared $class
           if {![dict exists $worst $class] || abs($difference) > abs([lindex [dict get $worst $class] 0])} {
             dict set worst $class $found
           }
-          if {![dict exists $worst_residual $class] || abs($residual) > abs([lindex [dict get $worst_residual $class] 8])} {
-            dict set worst_residual $class $found
+          if {![dict exists $lowest $class] || $difference < [lindex [dict get $lowest $class] 0]} {
+            dict set lowest $class $found
           }
           if {abs($difference) > abs([lindex [dict get $worst_point $point] 0])} {
             dict set worst_point $point $found
           }
-          if {$difference > $tolerance || $difference < -$tolerance - $allowance} {
+          if {abs($difference) > $tolerance} {
             fail [format "%s: %s %s %s from %s at clock %s, data %s, model %.2f ps, layout %.2f ps, difference %.2f ps, allowed %.2f to %.2f ps" \
-              $class $name $kind $edge $clock_port $clock_level $data_level $value $flow $difference [expr {-$tolerance - $allowance}] $tolerance]
+              $class $name $kind $edge $clock_port $clock_level $data_level $value $flow $difference -$tolerance $tolerance]
           }
         }
       }
@@ -628,30 +610,30 @@ foreach point $points {
 }
 
 # summary
-# A setup difference is counted beyond the allowance of its point, so that the last column is what the tolerance bounds.
-set overall {0.0 "" "" "" 0.0 0.0 {} 0.0 0.0}
-set overall_residual {0.0 "" "" "" 0.0 0.0 {} 0.0 0.0}
-puts [format "%-14s %6s  %-58s %s" class arcs "largest difference" "beyond the setup allowance"]
+# The last column gives the model's lowest value against the layout, where it is most optimistic.
+set overall {0.0 "" "" "" 0.0 0.0 {}}
+set overall_lowest {0.0 "" "" "" 0.0 0.0 {}}
+puts [format "%-14s %6s  %-58s %s" class arcs "largest difference" "lowest difference"]
 foreach class [dict keys $compared] {
   if {![dict exists $worst $class]} {
     puts [format "%-14s %6d  none, held constant" $class [dict get $compared $class]]
     continue
   }
   lassign [dict get $worst $class] difference name kind edge value flow point
-  lassign [dict get $worst_residual $class] - other other_kind other_edge - - other_point - residual
+  lassign [dict get $lowest $class] low other other_kind other_edge - - other_point
   puts [format "%-14s %6d  %6.2f ps  %-47s %6.2f ps  %s" $class [dict get $compared $class] $difference \
-    "$name $kind $edge at [join $point /]" $residual "$other $other_kind $other_edge at [join $other_point /]"]
+    "$name $kind $edge at [join $point /]" $low "$other $other_kind $other_edge at [join $other_point /]"]
   if {abs($difference) >= abs([lindex $overall 0])} {
     set overall [dict get $worst $class]
   }
-  if {abs($residual) >= abs([lindex $overall_residual 8])} {
-    set overall_residual [dict get $worst_residual $class]
+  if {$low <= [lindex $overall_lowest 0]} {
+    set overall_lowest [dict get $lowest $class]
   }
 }
 lassign $overall difference name kind edge value flow point
-lassign $overall_residual - other other_kind other_edge - - other_point - residual
+lassign $overall_lowest low other other_kind other_edge - - other_point
 puts [format "%-14s %6d  %6.2f ps  %-47s %6.2f ps  %s" overall [tcl::mathop::+ {*}[dict values $compared]] $difference \
-  "$name $kind $edge at [join $point /]" $residual "$other $other_kind $other_edge at [join $other_point /]"]
+  "$name $kind $edge at [join $point /]" $low "$other $other_kind $other_edge at [join $other_point /]"]
 
 set data_ports {}
 foreach name [dict keys $slews] {
@@ -659,13 +641,12 @@ foreach name [dict keys $slews] {
     lappend data_ports $name
   }
 }
-puts [format "%-12s %-18s %-18s %-8s %-44s %s" "clock/data" "clock slew" "input slew" "load" "largest difference" "largest setup allowance"]
+puts [format "%-14s %-18s %-18s %-8s %s" "clock/data" "clock slew" "input slew" "load" "largest difference"]
 foreach point $points {
   lassign $point clock_level data_level
   lassign [dict get $worst_point $point] difference name kind edge
-  lassign [dict get $largest_allowance $point] allowance allowed
-  puts [format "%-12s %-18s %-18s %-8s %6.2f ps  %-34s %5.2f ps  %s" [join $point /] [slew_range $clock_ports $clock_level] \
-    [slew_range $data_ports $data_level] "[format %g [dict get $loads $data_level]] fF" $difference "$name $kind $edge" $allowance $allowed]
+  puts [format "%-14s %-18s %-18s %-8s %6.2f ps  %s" [join $point /] [slew_range $clock_ports $clock_level] \
+    [slew_range $data_ports $data_level] "[format %g [dict get $loads $data_level]] fF" $difference "$name $kind $edge"]
 }
 
 set unclassed {}
