@@ -654,11 +654,53 @@ early and late derates to the block as to any cell. Output tables are indexed by
 total net load, in which the block's own wire on the port appears as the pin's
 capacitance (up to about 2 fF).
 
+Each input's setup and hold tables are indexed by the slew at its clock pin, from
+0 ps to about 319 ps, and by the slew at the input pin, from 0 ps to the pin's
+``max_transition`` (257 ps to 320 ps). Edges at the block's pins must stay within
+those ranges, which the chip's transition check reports.
+
+The model writer times each input's own wire as under a step at the port, while the
+late delay of that wire grows with the port's slew, from ln 2 of the wire's time
+constant under a step towards the whole of it. The flow therefore times every setup
+and hold table of the inputs again in the final layout, at each pair of the table's
+clock and data slews and at quarters of each clock step and eighths of each data
+step between them. An entry that lies below the layout is raised to it, and the four
+corners of each table cell are raised by the largest shortfall of the linear reading
+inside that cell. The models are then not optimistic anywhere in their tables, and
+the chip needs no setup slack for the block's input wires beyond what it times.
+
+.. list-table:: Largest raise of the input tables (flow log of the views, release 3.1)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Ports
+     - Setup, SS
+     - Setup, FF
+     - Hold, SS and FF
+   * - ``in_data``
+     - 9.73 ps (``in_data[57]``), 0.83 ps of it for interpolation
+     - 9.87 ps (``in_data[57]``), 0.63 ps of it for interpolation
+     - at most 0.13 ps
+   * - ``in_first``, ``in_last``
+     - 5.28 ps, 3.41 ps
+     - 4.98 ps, 3.21 ps
+     - 0.09 ps
+   * - ``in_valid``, ``out_ready``, ``scan_in``
+     - at most 0.58 ps
+     - at most 0.55 ps
+     - at most 0.12 ps
+
+Hold tables rose by interpolation only, because the early delay of the wire does not
+grow. Func and shift rose alike. In mode ``func`` the arcs of ``rst_n`` and
+``in_rst_n`` are left as written, since their paths end at the 833 ps maximum delay
+bound. Release 3.0 asked the chip for 8.9 ps of setup slack into every input
+instead, and that request is withdrawn.
+
 ``make model-check`` compares, for every port class, the models' setup, hold and
 clock-to-output arcs with the flow's own timing of the final netlist and SPEF at
 the same corner and mode, with the same constraints. The output arcs of the model
-are scaled by the constraints' derates before they are compared. Both sides are
-compared at five points of the range that the chip presents to the block.
+are scaled by the constraints' derates before they are compared. Every difference
+must lie within 2 ps, a quarter of the 8 ps hold uncertainty, with no allowance.
 
 The chip drives every input and loads every output, and the block's constraints
 stand for it with ``BUFx2_ASAP7_75t_R`` at every input and 5 fF at every output. The
@@ -666,14 +708,14 @@ check takes the chip's own net at a port to add from nothing up to that 5 fF. An
 input then sees the output slew of the driving cell, itself driven at 0 ps as in the
 constraints, into the pin's capacitance in the model alone (light) or with 5 fF more
 (heavy). An output sees nothing beyond its pin (light) or 5 fF (heavy). The clock
-pins are driven in the same way into their own capacitance, and the four points pair
-a clock level with a data level. The layout is given the same slews and loads. The
-fifth point (ideal) has 0 ps at every input and 5 fF at every output. Input pins
-carry the block's wire to their first cell, so their light slews are already slow.
+pins are driven in the same way into their own capacitance. The ideal point has 0 ps
+at every input and 5 fF at every output, and three more points put every input at
+the last data slew of its own setup table (slowest) under an ideal, light or heavy
+clock. The layout is given the same slews and loads.
 
-.. list-table:: Points of the model check (run signoff-15)
+.. list-table:: Points of the model check (release 3.1, same layout as run signoff-16)
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 18 16 18 16 16 16
 
    * - Point (clock/data)
      - Clock slew, SS
@@ -681,108 +723,78 @@ carry the block's wire to their first cell, so their light slews are already slo
      - Clock slew, FF
      - Input slew, FF
      - Output load
-     - Setup allowance, SS and FF
    * - ideal/ideal
      - 0 ps
      - 0 ps
      - 0 ps
      - 0 ps
      - 5 fF
-     - 0 ps
    * - light/light
      - 19.7 to 25.8 ps
      - 11.1 to 134.0 ps
      - 10.4 to 12.7 ps
      - 5.2 to 57.5 ps
      - 0 fF
-     - 8.48 ps, 5.38 ps
    * - light/heavy
      - 19.7 to 25.8 ps
      - 34.9 to 169.3 ps
      - 10.4 to 12.7 ps
      - 17.1 to 72.3 ps
      - 5 fF
-     - 8.89 ps, 6.64 ps
    * - heavy/light
      - 43.6 to 60.5 ps
      - 11.1 to 134.0 ps
      - 22.4 to 27.2 ps
      - 5.2 to 57.5 ps
      - 0 fF
-     - 8.48 ps, 5.38 ps
    * - heavy/heavy
      - 43.6 to 60.5 ps
      - 34.9 to 169.3 ps
      - 22.4 to 27.2 ps
      - 17.1 to 72.3 ps
      - 5 fF
-     - 8.89 ps, 6.64 ps
+   * - ideal, light and heavy/slowest
+     - 0 to 60.5 ps
+     - 35.8 to 319.9 ps
+     - 0 to 27.2 ps
+     - 17.7 to 319.9 ps
+     - 5 fF
 
-The models are optimistic for setup at slow input edges. The late delay of an input's
-own wire grows with the slew at the port, from ln 2 of the wire's time constant under
-a step towards the whole of it, by up to 1 / ln 2 - 1 (0.44) of its delay at 0 ps.
-The models' setup tables keep that wire at its delay for a step, while the hold
-tables agree with the layout because the early wire delay does not grow. This was
-traced on the layout of release 1.0, where a model written from a SPEF without the
-resistance of one input wire agreed with the layout at every slew. The check
-measures the growth at each point in the layout, port by port, and allows a setup arc
-that much below the layout. Every other difference, and every setup difference beyond
-that allowance, must lie within the tolerance.
-
-In signoff-15 the shortfall within the checked range reaches 8.87 ps at SS and
-6.62 ps at FF, both on ``in_data[57]``. The chip must therefore keep at least 8.9 ps
-of setup slack on every path into the block's inputs (``in_data``, ``in_valid``,
-``in_first``, ``in_last``, ``out_ready``, ``scan_in``) when it times the block by its
-models with input edges up to the heavy point. Release 2.0 asked for 8.5 ps (signoff-14). The
-growth at slower edges was not measured on the layout of release 3.0. With slower
-input edges the chip must time the block flat
-from ``trq.v`` and ``trq.spef``, which have no shortfall.
-
-The tolerance is 2 ps, a quarter of the 8 ps hold uncertainty. Between their points
-the tables are read by linear interpolation, which is coarse where a register's setup
-or hold time bends with the slew. Beyond the allowance, setup differs in signoff-15 by up to
-1.63 ps at SS (``in_data[88]``) and 0.51 ps at FF (``in_data[110]``). Late
-clock-to-output lies above the layout by up to 1.01 ps at SS and 0.56 ps at FF, which
-is pessimistic. On the
-layout of release 1.0 (signoff-9) about 0.8 ps of that remained at the tables' own load points,
-with the derates, the port's wire and the clock slews ruled out as its cause. The
-model writer computes its late clock-to-output arcs apart from the delays of the
-timing graph, and its term was not traced further.
-
-The tables' points beyond the range are not checked (slews above the heavy point,
-loads above 5 fF). The reset ports (``rst_n``, ``in_rst_n``) and the clock pins have
-no compared arcs, and the test controls are held constant in both modes.
-
-.. list-table:: Largest difference, model against the flow's timing (run signoff-15)
+.. list-table:: Largest and lowest difference, model against the flow's timing (release 3.1)
    :header-rows: 1
    :widths: 16 28 28 28
 
    * - Model
-     - Inputs
-     - Inputs, beyond the setup allowance
+     - Largest
+     - Lowest input arc
      - Outputs
-   * - ``trq_func_ss``
-     - -8.87 ps (``in_data[57]`` setup, heavy/heavy)
-     - -1.63 ps (``in_data[88]`` setup, heavy/light)
-     - 1.01 ps (``in_ready`` clock to output, heavy/light)
-   * - ``trq_func_ff``
-     - -6.62 ps (``in_data[57]`` setup, heavy/heavy)
-     - -0.51 ps (``in_data[110]`` setup, heavy/heavy)
-     - 0.56 ps (``scan_out[13]`` clock to output, heavy/light)
-   * - ``trq_shift_ss``
-     - -8.87 ps
-     - -1.63 ps
-     - 1.01 ps
-   * - ``trq_shift_ff``
-     - -6.62 ps
-     - -0.51 ps
-     - 0.56 ps
+   * - ``trq_func_ss``, ``trq_shift_ss``
+     - 1.76 ps (``in_data[88]`` setup, heavy/light)
+     - -0.02 ps (``in_data[31]`` setup, heavy/light)
+     - 0.95 ps to -0.75 ps (``scan_out``)
+   * - ``trq_func_ff``, ``trq_shift_ff``
+     - 0.76 ps (``in_data[110]`` setup, light/light)
+     - -0.00 ps
+     - 0.56 ps to -0.44 ps (``scan_out``)
 
-Every model passed within the 2 ps tolerance. In signoff-15 each spoiled model fails the check: one
-with the setup tables of ``in_valid`` lengthened by 20% (up to 47.2 ps over), one
-without the hold arcs of ``out_ready``, and one with the setup tables of ``in_last``
-10 ps shorter in their row at a 20 ps clock edge. The last fails only at the light
-clock points (up to 10.3 ps under).
+The raises make setup arcs up to 1.76 ps longer than the layout at SS, which is
+pessimistic. Between the measured slews the linear reading of a table can still fall
+below the layout by a few hundredths of a picosecond. Late clock-to-output lies above
+the layout by up to 1.01 ps at SS, also pessimistic. On the layout of release 1.0
+(signoff-9) about 0.8 ps of that remained at the tables' own load points, with the
+derates, the port's wire and the clock slews ruled out as its cause. The model
+writer computes its late clock-to-output arcs apart from the delays of the timing
+graph, and its term was not traced further.
+
+Output loads above 5 fF and edges slower than a pin's ``max_transition`` are not
+checked. The reset ports (``rst_n``, ``in_rst_n``) and the clock pins have no
+compared arcs, and the test controls are held constant in both modes.
+
+Each spoiled model fails the check: one with the setup tables of ``in_valid``
+lengthened by 20%, one without the hold arcs of ``out_ready``, one with the setup
+tables of ``in_last`` 10 ps shorter in their row at a 20 ps clock edge, and one with
+the setup tables of ``in_valid`` 4 ps shorter at the slowest data slew, which fails
+only at the three slowest points (-3.97 ps to -4.00 ps).
 
 Views
 =====
