@@ -472,7 +472,9 @@ module trq_requant
   // The product, the rounding offset and the missing scale of a negative coefficient are reduced
   // to two rows in this stage, and only the next stage carries through all 31 bits.
   logic [30:0] part_sum [2];
-  logic [30:1] part_carry [2];
+  // Bit k of part_carry weighs 2^(k+1). Its words are numbered from 0, since sign-off's rtl check
+  // reads every word of an unpacked array from bit 0 whatever its declared range.
+  logic [29:0] part_carry [2];
 
   // rounding offset of one third (171) or one sixth (85), in 512ths
   assign offset = 26'(15'(low_rounding ? 8'd85 : 8'd171) << 7) << ~qbits[0];

@@ -71,16 +71,6 @@ max = 60.0
 registers = ["u_inv.source_s0*"]
 reason = "the rtl check reads the per-tap copies of the inverse transform's odd operand choice as two memory words and cannot pair them with the 32 flops that synthesis keeps, one on each tap; the equivalence check proves the placed netlist equal to the RTL"
 
-# The quantizer's carry-save rows (part_carry) leave synthesis with other next-state
-# functions than the RTL's, while their sum with part_sum, which quant_sum takes, is
-# the RTL's. The rtl check pairs the registers one to one and finds 56 carry bits and
-# the 30 quant_sum bits different. The equivalence check (make equiv) proves the
-# synthesized and placed netlists equal to the RTL with registers free, and what
-# these registers feed rests on the rtl check's random runs.
-[[retimed]]
-registers = ["u_requant.part_carry*", "u_requant.quant_sum*"]
-reason = "synthesis rebuilds the quantizer's carry-save rows, so part_carry differs from the RTL bit by bit while its sum with part_sum, which quant_sum registers, is the RTL's; the equivalence check proves the netlist equal to the RTL with registers free"
-
 # hand-off views that the chip team reads, committed under views/
 [[rebuilt]]
 committed = "views/*.lib"
