@@ -669,7 +669,7 @@ corners of each table cell are raised by the largest shortfall of the linear rea
 inside that cell. The models are then not optimistic anywhere in their tables, and
 the chip needs no setup slack for the block's input wires beyond what it times.
 
-.. list-table:: Largest raise of the input tables (flow log of the views, release 3.1)
+.. list-table:: Largest raise of the input tables (flow log of the views, run signoff-17)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -678,23 +678,23 @@ the chip needs no setup slack for the block's input wires beyond what it times.
      - Setup, FF
      - Hold, SS and FF
    * - ``in_data``
-     - 9.73 ps (``in_data[57]``), 0.83 ps of it for interpolation
-     - 9.87 ps (``in_data[57]``), 0.63 ps of it for interpolation
-     - at most 0.13 ps
+     - 7.41 ps (``in_data[24]``), 1.31 ps of it for interpolation
+     - 7.05 ps (``in_data[85]``), 0.60 ps of it for interpolation
+     - at most 0.10 ps
    * - ``in_first``, ``in_last``
-     - 5.28 ps, 3.41 ps
-     - 4.98 ps, 3.21 ps
-     - 0.09 ps
+     - 6.84 ps, 2.75 ps
+     - 6.88 ps, 2.54 ps
+     - 0.06 ps
    * - ``in_valid``, ``out_ready``, ``scan_in``
-     - at most 0.58 ps
-     - at most 0.55 ps
-     - at most 0.12 ps
+     - at most 0.42 ps
+     - at most 0.42 ps
+     - at most 0.14 ps
 
 Hold tables rose by interpolation only, because the early delay of the wire does not
-grow. Func and shift rose alike. In mode ``func`` the arcs of ``rst_n`` and
-``in_rst_n`` are left as written, since their paths end at the 833 ps maximum delay
-bound. Release 3.0 asked the chip for 8.9 ps of setup slack into every input
-instead, and that request is withdrawn.
+grow (at most 0.25 ps, on ``rst_n`` in mode ``shift`` at FF). Func and shift rose
+alike. In mode ``func`` the arcs of ``rst_n`` and ``in_rst_n`` are left as written,
+since their paths end at the 833 ps maximum delay bound. Release 3.0 asked the chip
+for 8.9 ps of setup slack into every input instead, and that request is withdrawn.
 
 ``make model-check`` compares, for every port class, the models' setup, hold and
 clock-to-output arcs with the flow's own timing of the final netlist and SPEF at
@@ -713,7 +713,7 @@ at every input and 5 fF at every output, and three more points put every input a
 the last data slew of its own setup table (slowest) under an ideal, light or heavy
 clock. The layout is given the same slews and loads.
 
-.. list-table:: Points of the model check (release 3.1, same layout as run signoff-16)
+.. list-table:: Points of the model check (run signoff-17)
    :header-rows: 1
    :widths: 18 16 18 16 16 16
 
@@ -730,37 +730,37 @@ clock. The layout is given the same slews and loads.
      - 0 ps
      - 5 fF
    * - light/light
-     - 19.7 to 25.8 ps
-     - 11.1 to 134.0 ps
-     - 10.4 to 12.7 ps
-     - 5.2 to 57.5 ps
+     - 19.6 to 24.6 ps
+     - 11.1 to 127.1 ps
+     - 10.4 to 12.2 ps
+     - 5.2 to 54.1 ps
      - 0 fF
    * - light/heavy
-     - 19.7 to 25.8 ps
-     - 34.9 to 169.3 ps
-     - 10.4 to 12.7 ps
-     - 17.1 to 72.3 ps
+     - 19.6 to 24.6 ps
+     - 34.9 to 162.4 ps
+     - 10.4 to 12.2 ps
+     - 17.1 to 69.0 ps
      - 5 fF
    * - heavy/light
-     - 43.6 to 60.5 ps
-     - 11.1 to 134.0 ps
-     - 22.4 to 27.2 ps
-     - 5.2 to 57.5 ps
+     - 43.4 to 59.1 ps
+     - 11.1 to 127.1 ps
+     - 22.3 to 26.7 ps
+     - 5.2 to 54.1 ps
      - 0 fF
    * - heavy/heavy
-     - 43.6 to 60.5 ps
-     - 34.9 to 169.3 ps
-     - 22.4 to 27.2 ps
-     - 17.1 to 72.3 ps
+     - 43.4 to 59.1 ps
+     - 34.9 to 162.4 ps
+     - 22.3 to 26.7 ps
+     - 17.1 to 69.0 ps
      - 5 fF
    * - ideal, light and heavy/slowest
-     - 0 to 60.5 ps
-     - 35.8 to 319.9 ps
-     - 0 to 27.2 ps
-     - 17.7 to 319.9 ps
+     - 0 to 59.1 ps
+     - 35.5 to 319.9 ps
+     - 0 to 26.7 ps
+     - 17.5 to 319.9 ps
      - 5 fF
 
-.. list-table:: Largest and lowest difference, model against the flow's timing (release 3.1)
+.. list-table:: Largest and lowest difference, model against the flow's timing (run signoff-17)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -769,18 +769,18 @@ clock. The layout is given the same slews and loads.
      - Lowest input arc
      - Outputs
    * - ``trq_func_ss``, ``trq_shift_ss``
-     - 1.76 ps (``in_data[88]`` setup, heavy/light)
-     - -0.02 ps (``in_data[31]`` setup, heavy/light)
-     - 0.95 ps to -0.75 ps (``scan_out``)
+     - 1.58 ps (``in_data[110]`` setup, heavy/light)
+     - -0.05 ps (``in_data[18]`` setup, light/heavy)
+     - 1.00 ps to -0.83 ps (``scan_out``)
    * - ``trq_func_ff``, ``trq_shift_ff``
-     - 0.76 ps (``in_data[110]`` setup, light/light)
-     - -0.00 ps
-     - 0.56 ps to -0.44 ps (``scan_out``)
+     - 0.62 ps (``in_data[110]`` setup, light/light)
+     - -0.01 ps (``in_data[108]`` setup, light/light)
+     - 0.56 ps to -0.45 ps (``in_ready``, ``scan_out``)
 
-The raises make setup arcs up to 1.76 ps longer than the layout at SS, which is
+The raises make setup arcs up to 1.58 ps longer than the layout at SS, which is
 pessimistic. Between the measured slews the linear reading of a table can still fall
 below the layout by a few hundredths of a picosecond. Late clock-to-output lies above
-the layout by up to 1.01 ps at SS, also pessimistic. On the layout of release 1.0
+the layout by up to 1.00 ps at SS, also pessimistic. On the layout of release 1.0
 (signoff-9) about 0.8 ps of that remained at the tables' own load points, with the
 derates, the port's wire and the clock slews ruled out as its cause. The model
 writer computes its late clock-to-output arcs apart from the delays of the timing
@@ -794,7 +794,7 @@ Each spoiled model fails the check: one with the setup tables of ``in_valid``
 lengthened by 20%, one without the hold arcs of ``out_ready``, one with the setup
 tables of ``in_last`` 10 ps shorter in their row at a 20 ps clock edge, and one with
 the setup tables of ``in_valid`` 4 ps shorter at the slowest data slew, which fails
-only at the three slowest points (-3.97 ps to -4.00 ps).
+only at the three slowest points (-3.95 ps to -3.97 ps in signoff-17).
 
 Views
 =====
