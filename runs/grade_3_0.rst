@@ -394,6 +394,12 @@ then passed on the same layout (``signoff run --only rtl``, 7 of 7 items, 983 s)
 with 1,411 of 73,284 compare points, most of them in the forward transform's partial
 sums, resting on its 20,000 random cycles.
 
+The cause given above was found wrong in release 3.1. Synthesis keeps every bit of
+``part_carry`` as written. The rtl check reads the words of ``part_carry``, declared
+``[30:1]``, as bits 0 to 29, so its pairing by name compared netlist bit k with RTL
+bit k+1, and ``quant_sum`` reads those bits. Release 3.1 declares the words
+``[29:0]`` and drops the ``[[retimed]]`` entry (record of release 3.1).
+
 .. list-table:: Release 3.0 against release 2.0 and the measurement
    :header-rows: 1
    :widths: 34 22 22 22

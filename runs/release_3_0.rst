@@ -79,6 +79,13 @@ Figures
 Targets and results
 -------------------
 
+.. image:: layout_3_0.png
+   :width: 320px
+   :alt: routed design of release 3.0, run grade-4
+
+The picture is the routed design of release 3.0 (run grade-4, signal wires on M2 to
+M7), with the eight SRAMs and the process-monitor keep-out at the south-west corner.
+
 Release 3.0 is commit f859be6, with its RTL frozen at commit 01bf832. Run
 signoff-16, ``make signoff`` with the release bars (``SIGNOFF_FLAGS=--release``) on a
 clean clone of that commit with an empty environment, ends in SIGNOFF PASS with
@@ -210,7 +217,9 @@ Open points and weaknesses of release 3.0:
   register by register while their sum is the RTL's. They are listed under
   ``[[retimed]]`` in ``signoff/trq.toml``, and what they feed rests on the check's random
   runs. The equivalence check (``make equiv``) proves the synthesized and placed
-  netlists equal to the RTL with registers free.
+  netlists equal to the RTL with registers free. Release 3.1 found the cause in the
+  check's reading of the RTL, which numbers the words of ``part_carry``
+  (``[30:1]``) from bit 0, and not in synthesis (record of release 3.1).
 - Mutant 107 (reconstruction's ``remaining == 5'd0`` term held at 0, 108 in release 2.0)
   survives, as in every release. Mutant 6, the inverse transpose staging's window
   test inverted, changes only the cycle in which words leave, which the testbench
