@@ -15,8 +15,8 @@ shortens paths in the requantizer, the predictor and the transpose staging witho
 adding a cycle, so the function and the rates in samples per cycle are those of
 release 2.0. It keeps the outline, keep-out, pins, power pins and reserved M7 tracks
 of releases 2.0 and 1.1, so it is a drop-in at the pins, but the chip must redo its
-clock and port timing at 833 ps. The workload power at TT is 57.72 mW, 48.1 pJ a
-cycle (signoff-15), against 47.15 mW, 47.2 pJ a cycle, for release 2.0 at 1.0 GHz
+clock and port timing at 833 ps. The workload power at TT is 57.87 mW, 48.2 pJ a
+cycle (signoff-17), against 47.15 mW, 47.2 pJ a cycle, for release 2.0 at 1.0 GHz
 (power-2 and signoff-13). The section Releases says how the releases differ and how
 to tell them apart.
 
@@ -45,7 +45,7 @@ Signal pins are 0.024 µm wide on the track pitch of their layer and reach 0.084
 into the block. Positions are the pin centres, measured from the block's south-west
 corner along the edge.
 
-.. list-table:: Pins (run grade-4)
+.. list-table:: Pins (run grade-5)
    :header-rows: 1
    :widths: 10 8 42 40
 
@@ -100,9 +100,9 @@ The floorplan places every signal pin from a frame written from release 1.1's
 abstract, which is kept as ``views/trq_release_1_1.lef``. ``make dropin`` compares
 the new abstract with it: the outline, every pin with its order, direction, layers
 and shapes, the power pins, the keep-out, and the obstructions of M1 to M3 and M6 to
-M8, which hold the reserved M7 tracks. In signoff-15 the abstract of the grade-4
+M8, which hold the reserved M7 tracks. In signoff-17 the abstract of the grade-5
 layout passes with no difference (304 pins, keep-out 37.26 µm). ``make dropin-cases`` moves the ``out_valid`` pin
-in a copy, and the comparison fails on it as it must (signoff-15).
+in a copy, and the comparison fails on it as it must (signoff-17).
 
 Keep-out
 ========
@@ -135,18 +135,18 @@ Power
 VDD and VSS are pins on M9 only. The block's grid has vertical M9 straps of 1.6 µm
 on a pitch of 20.48 µm, in VDD and VSS pairs centred between reserved M7 tracks,
 with a further VDD and VSS pair over each SRAM. They run the full height of the core
-(y = 1.07 µm to 185.23 µm), 22 of VDD and 19 of VSS (grade-4), and every one is a pin. The
+(y = 1.07 µm to 185.23 µm), 22 of VDD and 19 of VSS (grade-5), and every one is a pin. The
 chip's M9 or bump layer must connect to every strap. The cell rails on M1 and M2
 reach M9 through via stacks, and the SRAM supply stripes on M4 reach it through M8.
 
-The workload is the testbench's mixed content at 0.956 samples per cycle (signoff-15), run on the
+The workload is the testbench's mixed content at 0.956 samples per cycle (signoff-17), run on the
 final netlist with extracted parasitics at TT and ``clk`` at 833 ps. The current per
 rail is the power over 0.7 V. Sign-off adds the specification's macro powers, 3 mW
 for each 256x128 macro and 2 mW for each 256x64 macro at 1.0 GHz, scaled to 3.6 mW
 and 2.4 mW at 1.2 GHz (24 mW in all), to the Liberty power of the macros, whatever
 their activity, so the SRAM figures below contain that fixed part.
 
-.. list-table:: Power and current (run signoff-15)
+.. list-table:: Power and current (run signoff-17)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -154,17 +154,17 @@ their activity, so the SRAM figures below contain that fixed part.
      - Power
      - Current per rail
    * - workload
-     - 57.72 mW (48.1 pJ a cycle)
-     - 82.5 mA
+     - 57.87 mW (48.2 pJ a cycle)
+     - 82.7 mA
    * - of which SRAMs (Liberty 5.85 mW plus the fixed 24 mW)
      - 29.85 mW
      - 42.6 mA
    * - of which clock tree (clock buffers and clock gates)
-     - 7.51 mW
-     - 10.7 mA
+     - 7.54 mW
+     - 10.8 mA
 
 The workload power is below the goal of 60.0 mW (50 pJ a cycle). The split by class
-is ``make power-breakdown`` on the power run of signoff-15, with the fixed macro
+is ``make power-breakdown`` on the power run of signoff-17, with the fixed macro
 power set to 24 mW. Release 2.0's figures are at 1.0 GHz.
 
 .. list-table:: Workload power by class, mW
@@ -173,7 +173,7 @@ power set to 24 mW. Release 2.0's figures are at 1.0 GHz.
 
    * - Class
      - Release 2.0 (power-2, 1.0 GHz)
-     - Release 3.0 (signoff-15, 1.2 GHz)
+     - Release 3.1 (signoff-17, 1.2 GHz)
    * - macros, Liberty
      - 5.04
      - 5.85
@@ -182,26 +182,26 @@ power set to 24 mW. Release 2.0's figures are at 1.0 GHz.
      - 24.00
    * - flops without a clock gate
      - 4.38 (3,170)
-     - 6.13 (3,742)
+     - 6.12 (3,742)
    * - flops behind a clock gate
      - 4.54 (20,183)
-     - 5.53 (20,222)
+     - 5.49 (20,222)
    * - clock gates
      - 0.30 (576)
-     - 0.36 (576)
+     - 0.38 (576)
    * - clock buffers
      - 5.71
-     - 7.15
+     - 7.17
    * - logic
      - 7.18
-     - 8.71
+     - 8.86
    * - total
      - 47.15
-     - 57.72
+     - 57.87
 
 The macros' clocks are gated by their own enables, so each macro draws its leakage
 (0.13 mW) and the clock charge of its accesses, from 0.13 mW for a line SRAM to
-1.67 mW for the levels memory (signoff-15).
+1.67 mW for the levels memory (signoff-17).
 
 No peak power was estimated for release 3.0. Release 2.0's estimate of about 70 mW
 (100 mA) was made at 1.0 GHz from the figures of power-2 and does not hold at 1.2 GHz, so the chip must size
@@ -219,20 +219,19 @@ block's own drop at the workload's power with ideal supplies on its M9 pins.
    :widths: 16 28 28 28
 
    * - Rail
-     - Block's own drop (signoff-15)
+     - Block's own drop (signoff-17)
      - Limit
      - Left for the chip's grid, to the block's M9 pins
    * - VDD
-     - 1.03% (7.22 mV, at an output buffer by the east edge, x = 259.1 µm,
-       y = 47.8 µm)
+     - 1.09% (7.60 mV, at a ``clk`` leaf buffer, x = 151.3 µm, y = 20.8 µm)
      - 3% (21 mV)
-     - 1.97% (13.8 mV)
+     - 1.91% (13.4 mV)
    * - VSS
-     - 1.01% (7.04 mV, at a ``clk`` leaf buffer, x = 52.2 µm, y = 41.6 µm)
+     - 1.13% (7.88 mV, at a ``clk`` leaf buffer, x = 51.9 µm, y = 109.6 µm)
      - 3% (21 mV)
-     - 1.99% (14.0 mV)
+     - 1.87% (13.1 mV)
 
-The average drop is 0.87 mV on VDD and 0.95 mV on VSS (signoff-15). Release 2.0 had 1.06% on VDD
+The average drop is 0.877 mV on VDD and 0.955 mV on VSS (signoff-17). Release 2.0 had 1.06% on VDD
 and 1.05% on VSS at 1.0 GHz (signoff-13). Both runs include the specification's
 fixed macro power at their own clock rate.
 
@@ -246,7 +245,7 @@ either is low. After power-up ``rst_n`` must be asserted before the first record
 ``in_ready`` falls within gate delays of either assertion and rises within 10 ns of
 the later release. The chip's reset controller needs no sequencing between the two.
 What each reset alone does to the streams is defined in the Periclase-TRQ interface,
-section Clocks and resets. In signoff-15 a four-state simulation of the final netlist
+section Clocks and resets. In signoff-17 a four-state simulation of the final netlist
 (``make dft``) held both resets for 16 ``in_clk`` cycles from an unknown state and
 found every control output known and ``out_valid`` at 0 after release.
 
@@ -309,8 +308,8 @@ budget and the 30 ps setup uncertainty, counted from the mean clock arrival.
      - 720 ps in ``func``
 
 ``out_ready`` is the tightest port. It drives the load enable of the output register
-directly, a gate and a buffered select over 131 flops, and in signoff-15 that path
-(``out_ready`` to ``u_pack.buffer_count``) has +12.2 ps of setup slack at SS, among
+directly, a gate and a buffered select over 131 flops, and in signoff-17 that path
+(``out_ready`` to ``u_pack.buffer_count``) has +13.7 ps of setup slack at SS, among
 the worst ends of the block. The chip must keep ``out_ready`` within its 400 ps
 budget, because the block has little to spare on that path.
 
@@ -331,7 +330,7 @@ The block's rates are counted in samples per ``clk`` cycle, and the testbench gi
 the same figures as for release 2.0. At 1.2 GHz they give the rates below. A 4K60
 4:2:0 stream needs 0.746 Gsamples/s.
 
-.. list-table:: Rates (signoff-15, testbench)
+.. list-table:: Rates (signoff-17, testbench)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -355,7 +354,7 @@ the same figures as for release 2.0. At 1.2 GHz they give the rates below. A 4K6
 
 On 4x4-only content the rate is set by the loop of dependent 4x4 luma TUs, in which
 each TU predicts from the previous one's rebuilt edge. The chain latency of that loop
-is 44 cycles in the testbench (signoff-15), against the specification's budget of 45
+is 44 cycles in the testbench (signoff-17), against the specification's budget of 45
 and the limit of 48, and one cycle less than release 2.0's 45 (signoff-13). Release
 2.0 at 1.0 GHz gave 0.637 Gsamples/s on 4x4-only content (signoff-13), short of the stream, which
 is why release 3.0 runs ``clk`` at 1.2 GHz.
@@ -368,7 +367,7 @@ Every flop is a scan flop but the eight flops of the four reset synchronizers, w
 runs both clocks at 100 MHz. Every clock gate passes the clock while ``scan_en`` is
 1, the gates of the SRAM macros included.
 
-.. list-table:: Scan chains (run signoff-15)
+.. list-table:: Scan chains (run signoff-17)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -395,8 +394,11 @@ and address the chains hold, so their contents are undefined after shift. Their 
 data reaches no flop that is shifting.
 
 ``make dft`` traces every chain of the final netlist and shifts a pattern through
-all of them in the simulator. In signoff-15 it found the lengths and inversions
-above and passed (``PASS scan shift: 16 chains, 1690 cycles at 10.0 ns``).
+all of them in the simulator. In signoff-17 it found the lengths and inversions
+above and passed (``PASS scan shift: 16 chains, 1690 cycles at 10.0 ns``). Its trace
+of chain 14 counts the 1,562 flops but stops at a ``CKINVDCx20_ASAP7_75t_L`` in front
+of ``scan_out[14]``, so that chain's inversion was taken from its length, and the
+shift confirmed it.
 
 Clocks
 ======
@@ -409,13 +411,13 @@ mean arrival below. The block's own constraints count its port budgets from that
 mean arrival, and the Liberty models' arcs include the insertion delay.
 
 ``scripts/clock_tree_report.tcl`` (``make clock-report``) measured the trees on the
-final layout in run signoff-15, one corner per session. Late arrivals carry the 1.05
+final layout in run signoff-17, one corner per session. Late arrivals carry the 1.05
 derate of the constraints and early arrivals the 0.95 derate. Times are in ps from
 the block's clock pin. The flops of ``clk`` are the 23,424 scan flops and the four
 flops of the two reset synchronizers of that domain, and clock gates are not counted
 as sinks.
 
-.. list-table:: Insertion delay and skew (run signoff-15)
+.. list-table:: Insertion delay and skew (run signoff-17)
    :header-rows: 1
    :widths: 10 12 8 8 30 10 22
 
@@ -430,50 +432,51 @@ as sinks.
      - flops
      - 23,428
      - SS
-     - 286.7, 302.8, 320.7
-     - 34.1
-     - 254.2
+     - 301.8, 314.9, 329.5
+     - 27.7
+     - 263.9
    * - ``clk``
      - SRAMs
      - 8
      - SS
-     - 299.9, 304.9, 308.7
-     - 8.8
-     - 256.0
+     - 309.8, 315.0, 320.2
+     - 10.4
+     - 265.5
    * - ``in_clk``
      - flops
      - 536
      - SS
-     - 186.5, 194.7, 196.1
-     - 9.6
-     - 161.7
+     - 182.5, 187.8, 189.8
+     - 7.3
+     - 155.0
    * - ``clk``
      - flops
      - 23,428
      - FF
-     - 174.3, 184.5, 198.3
-     - 24.0
-     - 157.1
+     - 181.5, 192.4, 203.7
+     - 22.2
+     - 163.8
    * - ``clk``
      - SRAMs
      - 8
      - FF
-     - 180.2, 186.4, 194.0
-     - 13.8
-     - 158.8
+     - 190.0, 192.7, 197.8
+     - 7.8
+     - 164.9
    * - ``in_clk``
      - flops
      - 536
      - FF
-     - 117.9, 119.7, 121.1
-     - 3.3
-     - 101.0
+     - 113.4, 115.3, 116.8
+     - 3.4
+     - 97.0
 
 The latency that the chip balances to is sign-off's mean clock arrival, taken
-midway between early and late over the registers of each clock. Signoff-15 reports
-it as 277.2 ps (``clk``) and 178.5 ps (``in_clk``) at SS and 170.8 ps and 111.2 ps at
-FF. In mode ``func`` the port registers lie within 8.7 ps (``clk``) and 3.7 ps
-(``in_clk``) of that mean at SS, and within 9.2 ps and 2.3 ps at FF. Release 2.0 had
+midway between early and late over the registers of each clock. Signoff-17 reports
+it as 288.7 ps (``clk``) and 170.7 ps (``in_clk``) at SS and 178.5 ps and 106.2 ps at
+FF. In mode ``func`` the port registers lay within 8.7 ps (``clk``) and 3.7 ps
+(``in_clk``) of that mean at SS, and within 9.2 ps and 2.3 ps at FF (signoff-15, not
+read again on the release 3.1 layout). Release 2.0 had
 281 ps and 183 ps at SS (signoff-13), so a chip that balanced to release 2.0 must
 balance again.
 
@@ -485,11 +488,12 @@ enable (``ce``), so the macro is clocked only in cycles in which it is read or
 written. The gate is an ``ICGx1_ASAP7_75t_L`` (``u_gate.u_cell`` in the wrapper, for
 example ``u_nbr.u_nbr_ram.u_gate.u_cell``) with its test enable on ``scan_en``, and it
 is placed beside the macro's clock pin. The clock tree builder placed a
-``BUFx16f_ASAP7_75t_L`` behind each gate to drive the macro's 25 fF clock pin. The
+``BUFx12f_ASAP7_75t_L`` behind each gate to drive the macro's 25 fF clock pin (run
+grade-5). The
 tree balances each macro clock pin with the flops that launch the macro's inputs and
 capture its read data.
 
-.. list-table:: Clock arrival at each SRAM clock pin, ps from ``clk`` (run signoff-15)
+.. list-table:: Clock arrival at each SRAM clock pin, ps from ``clk`` (run signoff-17)
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -499,51 +503,51 @@ capture its read data.
      - FF late
      - FF early
    * - ``u_nbr.u_line_y0``
-     - 308.7
-     - 257.8
-     - 193.7
-     - 164.3
+     - 314.3
+     - 264.8
+     - 194.2
+     - 166.2
    * - ``u_nbr.u_line_y1``
-     - 308.5
-     - 257.5
-     - 194.0
-     - 164.4
+     - 309.8
+     - 261.6
+     - 190.0
+     - 163.0
    * - ``u_nbr.u_line_cb``
-     - 306.6
-     - 259.2
-     - 185.9
-     - 159.2
+     - 313.0
+     - 264.2
+     - 193.4
+     - 165.5
    * - ``u_nbr.u_line_cr``
-     - 305.8
-     - 258.5
-     - 185.2
-     - 158.6
+     - 311.5
+     - 263.0
+     - 191.9
+     - 164.3
    * - ``u_nbr.u_nbr_ram``
-     - 304.4
-     - 255.7
-     - 186.0
-     - 158.7
+     - 320.2
+     - 269.0
+     - 197.8
+     - 168.6
    * - ``u_unpack.u_level_ram``
-     - 299.9
-     - 251.4
-     - 181.5
-     - 154.4
+     - 319.4
+     - 269.8
+     - 191.6
+     - 164.2
    * - ``u_fwd.u_tpose_ram``
-     - 304.3
-     - 253.7
-     - 185.0
-     - 156.5
+     - 313.7
+     - 261.6
+     - 191.0
+     - 162.2
    * - ``u_inv.u_tpose_ram``
-     - 301.0
-     - 254.3
-     - 180.2
-     - 154.1
+     - 318.0
+     - 269.9
+     - 191.5
+     - 165.0
 
 The gates, and the ten gated register banks, lie inside the block, and the Liberty
 models' arcs include them. The chip sees them only in the supply current, which
 follows the block's traffic, and in scan, where every gate passes the clock while
 ``scan_en`` is 1 and the macros' contents are undefined after shift (section Scan).
-In signoff-15 the check of the gating on the final netlist (``make gating-netlist``)
+In signoff-17 the check of the gating on the final netlist (``make gating-netlist``)
 counted 140,658 macro clock edges for 140,658 accesses in the workload, with every
 gate under its ceiling. The SRAM clock pins lie inside the spread of the flops at
 both corners.
@@ -556,7 +560,7 @@ layout, with ``clk`` at 833 ps in mode ``func``, 30 ps of setup and 8 ps of hold
 uncertainty, 5% derates on cells and wires and 10% on the SRAMs, whose views are
 typical only.
 
-.. list-table:: Worst setup and hold slack (run signoff-15)
+.. list-table:: Worst setup and hold slack (run signoff-17)
    :header-rows: 1
    :widths: 8 8 10 32 10 32
 
@@ -568,16 +572,16 @@ typical only.
      - Worst hold end
    * - func
      - SS
-     - +11.5 ps
-     - inverse transform register to register, odd coefficient register
-       (``u_inv.g_table[1].odd_coef``) to an adder tree partial sum
+     - +9.5 ps
+     - inverse transform register to register, operand source select
+       (``u_inv.source_s0``) to an adder tree partial sum
        (``u_inv.u_engine``)
-     - +21.9 ps
-     - scan chain shift, QN to SI between two coefficient flops of the forward
-       transform (``u_fwd.g_table[0].odd_coef``)
+     - +22.4 ps
+     - scan chain shift, QN to SI between two coefficient flops of the inverse
+       transform (``u_inv.g_table[0].odd_coef``)
    * - func
      - TT
-     - +103.3 ps
+     - +104.8 ps
      - input port ``in_rst_n`` to the asynchronous set of the write side's reset
        synchronizer (``u_wr_in_rst_sync``), a recovery check under the 833 ps
        max-delay bound of the reset ports
@@ -585,41 +589,40 @@ typical only.
      - scan chain shift, as at SS
    * - func
      - FF
-     - +147.5 ps
+     - +148.5 ps
      - input port ``in_rst_n`` to ``u_wr_in_rst_sync``, as at TT
-     - +6.9 ps
-     - write data of the line SRAM ``u_nbr.u_line_y0`` (``wd_in[79]``) from
-       ``u_nbr.back_high_q[39]``
+     - +7.5 ps
+     - scan chain shift, as at SS
    * - shift
      - SS
-     - +196.7 ps
+     - +189.1 ps
      - input FIFO entry to unpack register (``u_in_fifo.entry`` to
        ``u_unpack.end_x``), under the 833 ps max-delay bound of the FIFO crossing
-     - +21.9 ps
+     - +22.4 ps
      - scan chain shift, as in ``func``
    * - shift
      - TT
-     - +381.6 ps
+     - +377.2 ps
      - input FIFO entry to unpack register (``u_unpack.end_y``), as at SS
      - +12.5 ps
      - scan chain shift, as in ``func``
    * - shift
      - FF
-     - +481.2 ps
+     - +477.8 ps
      - input FIFO entry to unpack register, as at TT
-     - +6.9 ps
-     - line SRAM write data, as in ``func``
+     - +7.5 ps
+     - scan chain shift, as in ``func``
 
 Only the SS setup slack in ``func`` is a register-to-register path at the clock. In
-signoff-15 its next ends lie within a picosecond of it: the requantizer's product
-(``u_requant.requant_product``, +11.9 ps) and ``out_ready`` into
-``u_pack.buffer_count`` (+12.2 ps). At TT and FF, and in ``shift`` with its 10 ns
-period, the worst setup ends are paths under the 833 ps max-delay bounds of the
-reset ports and the FIFO crossing. The worst hold end at FF is a write data input of
-a line SRAM, whose hold time rests on the typical-only view, so that margin is an
-estimate. The next hold end at FF is the scan chain hop of SS and TT (+7.9 ps). Hold
-at FF is +6.9 ps on top of the 8 ps hold uncertainty, so the end has 14.9 ps before
-the uncertainty is taken. Release 2.0 had +30.6 ps of setup at SS and +6.3 ps of
+signoff-17 its next ends are other partial sums of the inverse transform (+10.7 ps
+to +11.5 ps), the predictor's planar row (``u_pred.s2_planar_row``, +11.8 ps) and
+``out_ready`` into ``u_pack.buffer_count`` (+13.7 ps). At TT and FF, and in
+``shift`` with its 10 ns period, the worst setup ends are paths under the 833 ps
+max-delay bounds of the reset ports and the FIFO crossing. The worst hold end at FF
+is the scan chain hop of SS and TT. The worst write data input of a line SRAM at FF
+(``u_nbr.u_line_cr``, ``wd_in[71]``) has +8.7 ps, and its hold time rests on the
+typical-only view, so that margin is an estimate. Hold at FF is +7.5 ps on top of
+the 8 ps hold uncertainty, so the end has 15.5 ps before the uncertainty is taken. Release 2.0 had +30.6 ps of setup at SS and +6.3 ps of
 hold at FF at 1.0 GHz (signoff-13).
 
 The hold margin at FF is small. The block has not been timed flat inside a chip, so
@@ -858,7 +861,7 @@ each reserved track free with one spacing on each side, and that no chip M7 wire
 a reserved track meets the abstract's M7. Wires over the keep-out are allowed. The
 clock trunk and padding rules cannot be seen through an abstract, so the script
 reports them as not counted, and they stand as counted on the block's own database
-(0 and 0 in signoff-15).
+(0 and 0 in signoff-17).
 
 When the block's cells are flattened into the chip under the name (``u_trq/`` or
 ``u_trq.``), all three rules are counted on them. The block's region is the box
@@ -901,7 +904,7 @@ x = 0.144 µm + k x 0.256 µm::
 
 The script's built-in rule values are the kit's, so it needs no settings file of
 this project. Its spoiled cases (``make rules-cases``) build chips from the block's
-own layout, flattened and as a macro, and each failed as it must in signoff-15. It
+own layout, flattened and as a macro, and each failed as it must in signoff-17. It
 has not been run on a chip routed by a chip flow.
 
 Note for the chip top
@@ -918,31 +921,31 @@ Note for the chip top
    * - ``clk`` period
      - 833 ps (1.2 GHz)
      - no other period was run
-     - signoff-15
+     - signoff-17
    * - SLVT share (``make vt-mix``)
-     - 10.41% of 118,764 cells, the rest LVT
+     - 11.59% of 118,084 cells, the rest LVT
      - at most 32%
-     - signoff-15
+     - signoff-17
    * - static IR drop, block alone
-     - VDD 1.03%, VSS 1.01%
+     - VDD 1.09%, VSS 1.13%
      - 3% per rail, shared with the chip
-     - signoff-15
+     - signoff-17
    * - worst slack, setup at SS and hold at FF
-     - +11.5 ps, +6.9 ps
+     - +9.5 ps, +7.5 ps
      - at least 0
-     - signoff-15
+     - signoff-17
    * - ``out_ready`` to the output register, setup at SS
-     - +12.2 ps
+     - +13.7 ps
      - at least 0
-     - signoff-15
+     - signoff-17
    * - 4x4 luma chain latency
      - 44 cycles
      - at most 48
-     - signoff-15, bench ``test=small``
+     - signoff-17, bench ``test=small``
    * - power, workload at TT
-     - 57.72 mW (48.1 pJ a cycle)
+     - 57.87 mW (48.2 pJ a cycle)
      - at most 60.0 mW
-     - signoff-15
+     - signoff-17
 
 Releases
 ========
