@@ -3,8 +3,8 @@
 ACTIVITY_DIR := $(BUILD)/power/activity
 POWER_RUN ?= $(BUILD)/signoff/trq
 POWER_NETLIST ?= $(FLOW_DIR)/11_final.v
-# the specification's macro powers, which sign-off adds to each macro instance: 4 x 3 mW and 4 x 2 mW
-FIXED_MACRO_MW := 20
+# the specification's macro powers at 1.2 GHz, which sign-off adds to each macro instance: 4 x 3.6 mW and 4 x 2.4 mW
+FIXED_MACRO_MW := 24
 
 .PHONY: macro-activity power-breakdown
 

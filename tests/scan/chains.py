@@ -5,7 +5,7 @@ import sys
 from collections import defaultdict
 
 OUTPUT_PINS = {"Y", "QN", "GCLK", "CON", "SN", "H", "L"}
-FOLLOW = re.compile(r"^(BUF|INV|HB)")
+FOLLOW = re.compile(r"^(BUF|INV|HB|CKINV)")
 
 
 def read_netlist(path):
@@ -68,7 +68,7 @@ def next_stage(net, cells, loads):
             if pin == "SI" and cell.startswith("SDFH"):
                 found.append(("flop", name, parity))
             elif FOLLOW.match(cell) and "Y" in connections:
-                pending.append((connections["Y"], parity ^ cell.startswith("INV")))
+                pending.append((connections["Y"], parity ^ cell.startswith(("INV", "CKINV"))))
     return found
 
 
