@@ -30,6 +30,7 @@ include tests/power/targets.mk
 include tests/dropin/targets.mk
 include tests/gating/targets.mk
 include scripts/targets.mk
+include tests/mtbf/targets.mk
 
 # content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage runs again for new content, never for a new date.
@@ -352,7 +353,7 @@ ci:
 signoff: $(FLOW_DIR)/11_final.gds $(VIEW_LIBS) $(VIEW_SDCS) $(ABSTRACT_LEF)
 	@failed=""; \
 	$(SIGNOFF) run signoff/trq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
-	for target in rules vt-mix utilization rules-cases abstract-check abstract-cases dropin dropin-cases model-check clock-report clock-case copy-fanout gating-netlist handoff handoff-cases; do \
+	for target in rules vt-mix utilization rules-cases abstract-check abstract-cases dropin dropin-cases model-check clock-report clock-case copy-fanout gating-netlist handoff handoff-cases mtbf-fit mtbf; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	$(MAKE) --no-print-directory dft DFT_NETLIST=$(FLOW_DIR)/11_final.v DFT_DIR=$(BUILD)/dft_final || failed="$$failed dft"; \

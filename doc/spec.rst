@@ -1040,6 +1040,31 @@ and discards TU records until that picture start. An output record in progress i
 cut, and ``out_first`` on the first beat of every output record lets the encoder
 discard it. Reset values are ``out_valid`` = 0 and ``in_ready`` = 0.
 
+Synchronizers
+-------------
+
+Every crossing ends in a synchronizer of two flops: the write pointer's three Gray
+bits into ``clk``, the read pointer's three Gray bits and ``rd_rst`` into ``in_clk``,
+and the four reset synchronizers, eleven bits in all. A chip carries eight blocks,
+so 88 synchronizer bits. Their mean time between failures (MTBF) is held to a bar of
+at most one expected synchronizer failure in a fleet of one million chips over ten
+years of continuous service at SS. The chip must then reach an MTBF of 1.0e7 years.
+Each bit takes an equal share of that failure rate, so a synchronizer of b bits must
+reach 8.8e8/b years.
+
+The MTBF of a bit is exp(t_r/τ) / (T_w · f_clk · f_data). The resolution time t_r is
+the setup slack at SS of the path from the first flop to the second, with the
+clock uncertainty and derates of the constraints, read on the routed layout. The
+time constant τ and the window T_w of the first flop's cell come from a circuit
+simulation of the kit's extracted netlist with its BSIM-CMG models, in which the
+data edge is swept against the clock edge through the metastable point and the
+clock-to-output delay is fitted against the logarithm of the offset. T_w counts
+edges on both sides of the metastable point. A Gray pointer bit changes at 1/2, 1/4
+or 1/4 of the beat rate, which is 140.0 million beats a second for a 4K60 stream of
+4x4 TUs (three beats for 16 samples). Resets are taken as one a second on each port,
+far more than a transcoder resets, and a reset synchronizer that samples its input
+counts both edges.
+
 Scan
 ----
 
