@@ -415,9 +415,12 @@ has run, and with its result after that. The directed runs are testbench runs se
      - At 833 ps the synchronizers on ``clk`` have 167 ps less time to resolve and
        sample a fifth more often, and the plan gives no MTBF.
      - low
-     - Not resolved. The kit gives no resolution time constant for its flops, so
-       no MTBF is computed. The synchronizers keep two flops, as in release 2.0.
-     - Not checked
+     - The first flops are simulated from the kit's extracted netlists (τ 12.6 ps
+       for SDFHx1 at SS), and every synchronizer bit is timed on the routed layout.
+       The write pointer's synchronizer into ``clk`` is the worst at 1.7e10 years
+       against its bar of 2.9e8 (Periclase-TRQ specification, Synchronizers). The
+       synchronizers keep two flops.
+     - ``make mtbf-fit`` and ``make mtbf`` on run grade-5
    * - G7
      - The plan did not say which macro powers the 56.94 mW of grade-3 used. With
        3 mW and 2 mW in place of 3.6 mW and 2.4 mW it would be 4 mW lower, and with

@@ -10,28 +10,26 @@ routes over it on M7 tracks that the block leaves free. The ports and the record
 formats are defined in the Periclase-TRQ interface, and the design in the
 Periclase-TRQ specification.
 
-This document describes release 3.0, the 1.2 GHz grade of release 2.0. Its RTL
-shortens paths in the requantizer, the predictor and the transpose staging without
-adding a cycle, so the function and the rates in samples per cycle are those of
-release 2.0. It keeps the outline, keep-out, pins, power pins and reserved M7 tracks
-of releases 2.0 and 1.1, so it is a drop-in at the pins, but the chip must redo its
-clock and port timing at 833 ps. The workload power at TT is 57.87 mW, 48.2 pJ a
-cycle (signoff-17), against 47.15 mW, 47.2 pJ a cycle, for release 2.0 at 1.0 GHz
-(power-2 and signoff-13). The section Releases says how the releases differ and how
-to tell them apart.
+This document describes release 3.1, a corrected hand-off of release 3.0, the
+1.2 GHz grade of release 2.0. Its function, rates, outline, keep-out, pins, power
+pins and reserved M7 tracks are those of release 3.0, so it is a drop-in at the pins
+for releases 3.0, 2.0 and 1.1. Its SDC views are plain SDC, its timing models are
+raised to the layout wherever the model writer was optimistic, its GDS is written
+without dates, and the synchronizers' MTBF is given (section Synchronizers). The
+workload power at TT is 57.87 mW, 48.2 pJ a cycle (signoff-17), against 47.15 mW,
+47.2 pJ a cycle, for release 2.0 at 1.0 GHz (power-2 and signoff-13). The section
+Releases says how the releases differ and how to tell them apart.
 
-The figures of release 3.0 come from two runs of the same layout. Run grade-4 took
-the RTL of commit 01bf832 through the flow at 8 threads, and ``make`` rebuilds that
-layout exactly. Figures from its flow reports are quoted under its name. Run
-signoff-15 is the whole sign-off of that layout, ``make signoff`` in a working
-checkout at commit da17310, and gives the margins, power, static IR drop, clock
-trees, scan chains, model check and the other sign-off figures. It passed every
-check but the comparison of the final netlist with the RTL, which then passed on
-the same layout once the requantizer's carry-save rows were listed as retimed
-(section Not checked). Signoff-16, the release run with the release bars on a clean
-clone of commit f859be6, rebuilt the same layout, ended in SIGNOFF PASS and gave the
-same figures. Each measured figure names its run. Figures that rest on the SRAMs'
-typical-only views are estimates.
+The RTL of release 3.1 differs from release 3.0's only in the bit numbering of one
+requantizer register (section Releases), and its synthesized netlist is the same but
+for those register names. The flow nevertheless gave a new layout, run grade-5 (the
+RTL of commit bcb7a75 at 8 threads), which ``make`` rebuilds exactly. Figures from
+its flow reports are quoted under its name. Run signoff-17 is the whole sign-off of
+that layout, ``make signoff`` in a working checkout, and gives the margins, power,
+static IR drop, clock trees, scan chains, model check and the other sign-off figures.
+Each measured figure names its run, and a figure that was not read again on this
+layout is marked with its own run. Figures that rest on the SRAMs' typical-only
+views are estimates.
 
 Outline and pins
 ================
@@ -479,6 +477,78 @@ FF. In mode ``func`` the port registers lay within 8.7 ps (``clk``) and 3.7 ps
 read again on the release 3.1 layout). Release 2.0 had
 281 ps and 183 ps at SS (signoff-13), so a chip that balanced to release 2.0 must
 balance again.
+
+Synchronizers
+=============
+
+Every crossing inside the block ends in a two-flop synchronizer, and the chip needs
+no constraint or check of its own for them. Their mean time between failures at SS
+is given below against the bar of the Periclase-TRQ specification (section
+Synchronizers): at most one expected failure in a million chips of eight blocks over
+ten years, a chip MTBF of 1.0e7 years. The resolution time t_r is the setup slack of
+the path between the two flops on the routed layout, with the constraints'
+uncertainty. The cells' τ and T_w were simulated from the kit's extracted netlists
+at SS (0.63 V, 100 °C).
+
+.. list-table:: Synchronizer MTBF at SS (make mtbf on run grade-5)
+   :header-rows: 1
+   :widths: 28 8 20 10 12 11 11
+
+   * - Synchronizer
+     - Clock
+     - First flop
+     - Bits
+     - Worst t_r
+     - MTBF (years)
+     - Bar (years)
+   * - ``u_in_fifo.u_wr_gray_sync``
+     - ``clk``
+     - SDFHx1, τ 12.64 ps, T_w 6.77 ps
+     - 3
+     - 685.7 ps
+     - 1.7e10
+     - 2.9e8
+   * - ``u_in_fifo.u_rd_gray_sync``
+     - ``in_clk``
+     - SDFHx1
+     - 3
+     - 1,091.3 ps
+     - 3.1e24
+     - 2.9e8
+   * - ``u_in_fifo.u_rd_rst_sync``
+     - ``in_clk``
+     - SDFHx1
+     - 1
+     - 1,111.5 ps
+     - 2.2e32
+     - 8.8e8
+   * - ``u_core_rst_sync``
+     - ``clk``
+     - DFFHQNx1, τ 12.40 ps, T_w 5.85 ps
+     - 1
+     - 720.4 ps
+     - 3.9e19
+     - 8.8e8
+   * - ``u_in_side_rst_sync``
+     - ``clk``
+     - DFFHQNx2, τ 12.62 ps, T_w 5.32 ps
+     - 1
+     - 701.4 ps
+     - 3.4e18
+     - 8.8e8
+   * - ``u_wr_core_rst_sync``, ``u_wr_in_rst_sync``
+     - ``in_clk``
+     - DFFASRHQNx1 (release of ``RESETN``), τ 14.84 ps, T_w 13.66 ps
+     - 1 each
+     - 1,127.3 ps
+     - 2.8e27
+     - 8.8e8
+
+The Gray bits change at 1/2, 1/4 and 1/4 of 140.0 million beats a second, the
+beat rate of a 4K60 stream of 4x4 TUs, and each reset port is taken to change once a
+second. A chip of eight blocks reaches 2.1e9 years. The write pointer into ``clk``,
+the tightest, keeps a factor of 58 over its bar, and each picosecond of its t_r is
+worth about 8% of MTBF. At TT τ is 7.7 ps to 9.3 ps.
 
 Gated SRAM clocks
 =================
@@ -953,7 +1023,8 @@ Releases
 Each release is built from its own commit, and the manifest of its hand-off names
 the release, the commit and the run. The four releases have the same outline, pins,
 keep-out, power pins and reserved M7 tracks, and the same abstract. The SDC views of
-releases 1.0 to 2.0 are the same, and those of release 3.0 set ``clk`` to 833 ps. A
+releases 1.0 to 2.0 are the same, those of release 3.0 set ``clk`` to 833 ps, and
+those of release 3.1 hold the same constraints as release 3.0's as plain SDC. A
 chip tells the releases apart by the manifest, by the netlist, which differs in every
 release, or by the ``clk`` period of the SDC views. The netlists of releases 2.0 and
 3.0 have a clock gate in each SRAM wrapper (``u_gate.u_cell``), and the earlier ones
@@ -987,6 +1058,12 @@ do not.
        predictor and transpose staging, function of release 2.0
      - full flow from the RTL (grade-4), SIGNOFF PASS with the release bars on a
        clean clone (signoff-16)
+   * - 3.1
+     - the commit named in its manifest
+     - hand-off corrections of release 3.0: plain SDC views, timing models raised
+       to the layout, synchronizer MTBF, GDS without dates; ``part_carry`` bits
+       renumbered, same logic
+     - full flow from the RTL (grade-5), sign-off figures of signoff-17
 
 Release 1.1 added the configuration field ``low_rounding`` (bit [25] of the
 configuration record), which selects the requantizer's rounding offset, 171 at 0 as
@@ -1020,40 +1097,46 @@ go back to LVT after each setup repair. Its scan chains differ from those of rel
 2.0 (chains of 1,561 or 1,562 flops on ``clk`` in signoff-15, section Scan), so scan patterns
 must be generated from its own netlist.
 
+Release 3.1 behaves as release 3.0 at the ports. Its RTL (commit bcb7a75) declares
+the requantizer's carry-save register ``u_requant.part_carry`` as ``[29:0]`` instead
+of ``[30:1]``, with the same logic. Sign-off's comparison of the netlist with the RTL
+reads the words of an unpacked array from bit 0 whatever their declared range, so
+with ``[30:1]`` it paired netlist bit k with RTL bit k+1 and found those registers
+different (signoff-15). Its layout is new (grade-5), and its scan chains were
+stitched anew on it (1,561 or 1,562 flops on ``clk`` in signoff-17), so scan
+patterns must be generated from its own netlist. The views differ from
+release 3.0's in the raised input tables of the timing models, the plain SDC views
+and the GDS, whose records carry no dates, so two streams of the same layout have
+the same checksum.
+
 Not checked
 ===========
 
-- Signoff-15, the whole sign-off of the release 3.0 layout in a working checkout,
-  failed one check. Its comparison of the final netlist with the RTL pairs
-  registers one to one, and found the next states of 86 of the 24,304 registers
-  different: bits of the requantizer's carry-save rows (``u_requant.part_carry``),
-  which synthesis builds with other carry bits than the RTL while their sum is the
-  RTL's, and the ``u_requant.quant_sum`` register that takes that sum. The equivalence
-  check, with registers free, proves the synthesized and placed netlists equal to
-  the RTL. Both registers are listed as retimed in the sign-off configuration, and
-  the comparison then passed on the same layout, with 1,411 of 73,284 compare points
-  (most in the forward transform's partial sums) resting on 20,000 random cycles
-  rather than on a proof.
+- Sign-off's comparison of the final netlist with the RTL pairs every register one
+  to one, except the inverse transform's per-tap operand copies
+  (``u_inv.source_s0``), which it reads as two memory words. In signoff-17, 1,337
+  of 73,288 compare points (most in the forward transform's partial sums) rest on
+  20,000 random cycles rather than on a proof. The equivalence check, with registers
+  free, proves the synthesized and placed netlists equal to the RTL.
 - DRC ran on the sample of windows that the sign-off command draws (103 of the die's
-  513 windows in signoff-15), not on the whole die. The 40,564 markers of signoff-15
-  in the 14 rules that stock blocks also break were not judged.
+  513 windows in signoff-17), not on the whole die. The 39,485 markers of signoff-17
+  in the 17 rules that stock blocks also break were not judged.
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins,
   and extracted no devices. The SRAMs are black boxes with their LEF pins.
 - The SRAMs have a typical view only, used at every corner under a 10% derate, and
   their power comes from the same view. Every timing, power and drop figure that
-  involves them is an estimate, the worst hold end at FF among them.
+  involves them is an estimate. In signoff-17 the worst hold end at FF is a scan
+  hop, and the SRAM write data follows at +8.7 ps.
 - The clock gating is checked in simulation only, cycle by cycle and without delays.
   The timing of the gate enables rests on static timing.
 - Sign-off's power figures count no glitches, because their activity comes from a
   simulation without cell delays.
 - ASAP7 has no antenna rules, so no antenna check applies.
 - Current density (electromigration) was not judged.
-- No peak power or current was estimated for release 3.0.
+- No peak power or current was estimated for release 3.0 or 3.1.
 - ``clk`` was run at 833 ps only. No other period was timed on the layout of
-  release 3.0.
-- The mean time between failures of the synchronizers at 833 ps was not computed,
-  because the kit gives no resolution time constant for its flops.
-- The model check stops at its heavy point, and the growth of the input wires' delay
-  at slower edges was not measured on the layout of release 3.0.
+  release 3.1.
+- The timing models are checked up to output loads of 5 fF and up to each input's
+  ``max_transition``. The reset ports and the clock pins have no compared arcs.
 - The block has not been timed flat inside a chip, and the rules script has not run
   on a chip routed by a chip flow.

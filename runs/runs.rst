@@ -570,6 +570,27 @@ macros included. Runs that decided something have a record of their own.
      - 0
      - 28,494
      - `release 3.0 <release_3_0.rst>`_
+   * - grade-5
+     - the RTL of commit bcb7a75 (``part_carry`` renumbered, same logic) on the flow
+       of grade-4, to GDS at 8 threads in 8.5 minutes, 11.59% SLVT
+     - +0.9 (flow's timing)
+     - 0
+     - +7.6 (flow's timing)
+     - 0
+     - 0
+     - 28,445
+     - `release 3.1 <release_3_1.rst>`_
+   * - signoff-17
+     - ``make signoff`` on the layout of grade-5 in a working checkout at commit
+       bcb7a75 with 8 cores: every check but ``rebuilt`` passes (the views of
+       grade-5 not yet committed), every project check passes
+     - +9.5 (func, SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 28,445
+     - `release 3.1 <release_3_1.rst>`_
 
 The continuous run (``.ci/run``) on a clean clone of commit f859be6, the release 3.0
 commit, with an empty environment, passed all 13 pieces (the transform unit tests
