@@ -1,6 +1,9 @@
 # synchronizer MTBF: the first-stage flops characterized in the circuit simulator at SS and TT,
 # then the resolution time of every synchronizer bit on the routed layout at SS
 MTBF_DIR := $(BUILD)/mtbf
+# the kit's cell netlists and transistor models
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 MTBF_CELLS := SDFHx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L
 MTBF_JOBS ?= 4
 MTBF_DB ?= $(FLOW_DIR)/11_final.odb
