@@ -209,8 +209,8 @@ foreach table $tables {
           set shortfall [expr {max($shortfall, [figure $table $clock_slew [slew_at $data_axis $j $data_part [dict get $parts data]]] - $reading)}]
         }
       }
-      foreach corner [list [list $i $j] [list $i [expr {$j + 1}]] [list [expr {$i + 1}] $j] [list [expr {$i + 1}] [expr {$j + 1}]]] {
-        lset rises {*}$corner [expr {max([lindex $rises {*}$corner], $shortfall)}]
+      foreach cell_corner [list [list $i $j] [list $i [expr {$j + 1}]] [list [expr {$i + 1}] $j] [list [expr {$i + 1}] [expr {$j + 1}]]] {
+        lset rises {*}$cell_corner [expr {max([lindex $rises {*}$cell_corner], $shortfall)}]
       }
     }
   }

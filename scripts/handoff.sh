@@ -25,6 +25,14 @@ files=(
 # sdc views as the chip reads them
 scripts/check_sdc_view.sh "$views/trq_func.sdc" "$views/trq_shift.sdc" || exit 1
 
+# copies of the final layout, which a stale view folder can hold from an earlier one
+for name in gds v spef; do
+  if ! cmp -s "$views/trq.$name" "$views/../11_final.$name"; then
+    echo "FAIL $views/trq.$name is not the final layout's 11_final.$name"
+    exit 1
+  fi
+done
+
 rm -rf "$out"
 mkdir -p "$out"
 for file in "${files[@]}"; do
