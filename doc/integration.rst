@@ -28,8 +28,10 @@ its flow reports are quoted under its name. Run signoff-17 is the whole sign-off
 that layout, ``make signoff`` in a working checkout, and gives the margins, power,
 static IR drop, clock trees, scan chains, model check and the other sign-off figures.
 Each measured figure names its run, and a figure that was not read again on this
-layout is marked with its own run. Figures that rest on the SRAMs' typical-only
-views are estimates.
+layout is marked with its own run. Signoff-19, the release run with the release bars
+on a clean clone of commit dc02759, rebuilt the same layout and GDS, ended in SIGNOFF
+PASS and gave the same figures. Figures that rest on the SRAMs' typical-only views
+are estimates.
 
 Outline and pins
 ================
@@ -1059,11 +1061,12 @@ do not.
      - full flow from the RTL (grade-4), SIGNOFF PASS with the release bars on a
        clean clone (signoff-16)
    * - 3.1
-     - the commit named in its manifest
+     - dc02759
      - hand-off corrections of release 3.0: plain SDC views, timing models raised
        to the layout, synchronizer MTBF, GDS without dates; ``part_carry`` bits
        renumbered, same logic
-     - full flow from the RTL (grade-5), sign-off figures of signoff-17
+     - full flow from the RTL (grade-5), SIGNOFF PASS with the release bars on a
+       clean clone (signoff-19)
 
 Release 1.1 added the configuration field ``low_rounding`` (bit [25] of the
 configuration record), which selects the requantizer's rounding offset, 171 at 0 as

@@ -1,5 +1,11 @@
-Release 3.1 (signoff-17)
+Release 3.1 (signoff-19)
 ========================
+
+Release 3.1 is commit dc02759. Run signoff-19 is ``make signoff SIGNOFF_CORES=8
+SIGNOFF_FLAGS=--release HANDOFF_RUN=signoff-19`` on a clean clone of that commit,
+with an empty environment (``env -i`` with ``PATH``, ``TMPDIR`` and a new ``HOME``).
+It ended in SIGNOFF PASS with every project check passing and every spoiled case
+failing, in 69 minutes. ``signoff lock`` passes in the working checkout.
 
 Release 3.1 is a point release of release 3.0, the 1.2 GHz grade. It corrects what
 a chip team reads in the hand-off: constraint views with the layout flow's
@@ -214,10 +220,47 @@ inverse transform's partial sums.
 The release 3.0 layout's MTBF figures were read before grade-5 replaced it, and the
 write pointer there kept a factor of 4.8 over its bar.
 
+Release runs
+------------
+
+Signoff-18 ran the same command on a clean clone of commit 725aac0. The sign-off
+command ended in SIGNOFF PASS (29 passed; not applicable: lock, frozen, antenna,
+levels, faults), with the final DEF and GDS of the working checkout, but ``make
+handoff`` failed::
+
+   FAIL build/flow/views/trq.gds is missing or empty
+
+The model table step, sourced in the view session, used ``corner`` as a loop
+variable, so the slow func session no longer matched its test and never copied
+the final netlist, SPEF and GDS into the view folder. In the working checkout the
+folder still held those of grade-4, so the hand-off of signoff-17 carried stale
+copies and passed. Commit dc02759 renames the loop variable, and ``make handoff``
+now fails when ``trq.gds``, ``trq.v`` or ``trq.spef`` differs from the final
+layout's, which it was seen to do on the working checkout's stale copies. The
+Liberty views were not changed by the fix.
+
+Signoff-19 ran on a clean clone of commit dc02759 and took 69 minutes. It rebuilt the
+final DEF of the working checkout, and its GDS has the same checksum, which its
+manifest also gives::
+
+   SIGNOFF PASS trq: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   Periclase-TRQ hand-off views, release 3.1
+   commit: dc02759fbd3071edc1ca4da6fa70679af0e4e449
+   run: signoff-19
+   18617cca4523f7457b39c3e3bfe70f391f257035942ab914ad7539b213561cc0  196641608  trq.gds
+   chip: 8 engines, MTBF 2.118e+09 years against 1.000e+07 years
+
+Every recorded figure lies within its 2% of ``runs/signoff.csv`` (``record``, 20 of
+20), the committed views equal the rebuilt ones (``rebuilt``, 7 of 7), and every
+project check passed with each of its spoiled cases failing. The continuous run
+passed all 16 pieces on clean clones of commits 725aac0 (12.8 minutes) and dc02759
+(12.0 minutes), each beside a release run.
 What failed or went unchecked
 -----------------------------
 
-- Signoff-17 failed ``rebuilt`` alone, as described above.
+- Signoff-17 failed ``rebuilt`` alone, as described above, and its hand-off passed on
+  stale copies of grade-4's netlist, SPEF and GDS. Signoff-18 failed ``make handoff``
+  on the missing copies.
 - The MTBF characterization stops at data edges of 70 ps, and the read-side reset
   synchronizer sees 79 ps on grade-5. Its T_w there was not measured. A sweep at
   190 ps failed near the metastable point.

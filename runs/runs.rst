@@ -591,6 +591,31 @@ macros included. Runs that decided something have a record of their own.
      - 0
      - 28,445
      - `release 3.1 <release_3_1.rst>`_
+   * - signoff-18
+     - ``make signoff`` with the release bars on a clean clone of commit 725aac0:
+       SIGNOFF PASS, but ``make handoff`` fails on the views' missing GDS
+     - +9.5 (func, SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 28,445
+     - `release 3.1 <release_3_1.rst>`_
+   * - signoff-19
+     - ``make signoff`` with the release bars on a clean clone of commit dc02759,
+       SIGNOFF PASS, every project check passes (release 3.1)
+     - +9.5 (func, SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 28,445
+     - `release 3.1 <release_3_1.rst>`_
+
+The continuous run (``.ci/run``) on a clean clone of commit 725aac0, with an empty
+environment, passed all 16 pieces (the stream unit tests and their cases and the SDC
+view cases among them) in 12.8 minutes, and on a clean clone of commit dc02759, the
+release 3.1 commit, in 12.0 minutes, both beside a release run.
 
 The continuous run (``.ci/run``) on a clean clone of commit f859be6, the release 3.0
 commit, with an empty environment, passed all 13 pieces (the transform unit tests

@@ -17,16 +17,18 @@ left out, `make picture`). The routed picture is in the record of release 3.1.
 
 ## Release 3.1
 
-Release 3.1 corrects the hand-off of release 3.0 for the chip. The SDC views are
-plain SDC, the timing models are raised to the layout wherever they were optimistic,
-the GDS carries no dates, the synchronizers' MTBF is measured against a bar for the
-chip, and the requantizer's carry-save register is renumbered so that sign-off's
-comparison with the RTL pairs it one to one. The function, the rates and the pins are
-those of release 3.0. The layout is run grade-5, which `make` rebuilds exactly at the
-default of 8 threads, and run signoff-17, the whole sign-off in the working
-checkout, gave the figures below. The release run, `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone of the release commit with an empty
-environment, is named with its verdict in the table of releases.
+Release 3.1 is commit dc02759. Run signoff-19, `make signoff` with the release bars
+(`SIGNOFF_FLAGS=--release`) on a clean clone of that commit with an empty environment,
+ends in SIGNOFF PASS with every project check passing, in 69 minutes, and `signoff
+lock` passes in the working checkout. Release 3.1 corrects the hand-off of release
+3.0 for the chip. The SDC views are plain SDC, the timing models are raised to the
+layout wherever they were optimistic, the GDS carries no dates, the synchronizers'
+MTBF is measured against a bar for the chip, and the requantizer's carry-save
+register is renumbered so that sign-off's comparison with the RTL pairs it one to
+one. The function, the rates and the pins are those of release 3.0. The layout is
+run grade-5, which `make` rebuilds exactly at the default of 8 threads (the same
+final DEF and GDS on the clean clone). Run signoff-17, the whole sign-off in the
+working checkout, gave the figures below, and signoff-19 the same.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
@@ -52,8 +54,8 @@ environment, is named with its verdict in the table of releases.
 | Timing models | within 2 ps at every point, no allowance | 8 points up to the slowest input edge of the tables: 1.58 ps to -0.05 ps on the inputs at SS | signoff-17, `make model-check` |
 | SDC views | plain SDC, no variable, condition or sourced file | both views pass; four spoiled views fail | `make handoff`, `make handoff-cases` |
 | Synchronizer MTBF at SS | 1.0e7 years for a chip of eight blocks (8.8e8/b years for b bits) | every synchronizer meets it; the tightest, the write pointer into `clk`, 1.7e10 years against 2.9e8 | grade-5, `make mtbf-fit`, `make mtbf` |
-| GDS | equal byte for byte from the same layout | library and cell records without dates; two streams of one DEF are equal | grade-4 and grade-5 |
-| Sign-off | SIGNOFF PASS with the release bars on a clean clone | signoff-17 in the working checkout passed every check but the comparison of the committed views with the rebuilt ones, which this release's views settle; every project check passed | signoff-17 |
+| GDS | equal byte for byte from the same layout | the clean clone's GDS has the working checkout's checksum (sha256 18617cca) and the manifest's | signoff-19 |
+| Sign-off | SIGNOFF PASS with the release bars on a clean clone | SIGNOFF PASS: 29 checks pass, 5 not applicable; every project check passes | signoff-19 |
 
 ## Build, test and sign-off
 
@@ -122,7 +124,7 @@ flow repeats its layout exactly at a fixed thread count (`THREADS`, 8 by default
 
 | Release | Commit | Run | Verdict | Rebuild | Record |
 |---|---|---|---|---|---|
-| 3.1 | this commit | release run not yet made | figures of signoff-17 | `make signoff SIGNOFF_FLAGS=--release` | [Release 3.1 (signoff-17)](runs/release_3_1.rst) |
+| 3.1 | dc02759 | signoff-19 | SIGNOFF PASS | `git checkout dc02759`, then `make signoff SIGNOFF_FLAGS=--release` | [Release 3.1 (signoff-19)](runs/release_3_1.rst) |
 | 3.0 | f859be6 | signoff-16 | SIGNOFF PASS | `git checkout f859be6`, then `make signoff SIGNOFF_FLAGS=--release` | [Release 3.0 (signoff-16)](runs/release_3_0.rst) |
 | 2.0 | a06f821 | signoff-14 | SIGNOFF PASS | `git checkout a06f821`, then `make signoff SIGNOFF_FLAGS=--release` | [Release 2.0 (signoff-14)](runs/release_2_0.rst) |
 | 1.1 | 9a90931 | signoff-12 | not signed off: SIGNOFF FAIL on equivalence alone, 80 registers undecided (`tool:` row) | `git checkout 9a90931`, then `make signoff SIGNOFF_FLAGS=--release` (rebuilds release 1.0, then the ECO) | [Release 1.1 (signoff-12)](runs/release_1_1.rst) |
