@@ -56,7 +56,7 @@ uncertainty_ns = [0.008, 0.030]
 
 # input stream, west edge, from the entropy decoder
 [[timing.port]]
-name = ["in_data", "in_valid", "in_last"]
+name = ["in_data", "in_valid", "in_first", "in_last"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
@@ -69,7 +69,7 @@ load_ff = 5.0
 
 # output stream, east edge, to the entropy encoder
 [[timing.port]]
-name = ["out_data", "out_valid", "out_last"]
+name = ["out_data", "out_valid", "out_first", "out_last"]
 modes = ["func"]
 output_ns = [0.0, 0.45]
 load_ff = 5.0
