@@ -44,9 +44,10 @@ has run, and with its result after that. The directed runs are testbench runs se
        (12..15, 7) from a 4x4 TU at (12, 4) that it does not touch, is issued too
        early, and predicts from the older row at y = 3.
      - high
-     - Pending bits for every 4-sample frontier segment and every saved corner, set
-       at issue and cleared at capture into the bypass, checked over every reference
-       marked available.
+     - Counts of owed writes for every 4-sample frontier segment and every diagonal
+       word, raised after the TU's load and lowered as each write lands, checked
+       over every reference marked available. An owed word is taken from its last
+       write.
      - ``test=r1_layout``, random z-scan layouts in ``test=workload`` and
        ``test=small`` (pass)
    * - R2
@@ -331,7 +332,7 @@ has run, and with its result after that. The directed runs are testbench runs se
    * - P2
      - The reset table said that ``core_rst`` resets every ``clk`` flop, while five
        gated banks (the held TU, the 4x4 output block, the descriptor queue, the
-       saved corners and the line engine's words) have no reset, as before the
+       top-row corners and the line engine's words) have no reset, as before the
        gates. After a ``rst_n`` they keep their old contents, or X at power-up.
      - low
      - The reset table now says which data registers have no reset: each is read

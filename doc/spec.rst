@@ -387,9 +387,11 @@ A TU passes through the phases below in this order and skips those it does not n
        top and the above segments from the left. The predictor sees every write to
        the neighbour SRAM and every read of its own in the cycle after, and takes
        each needed word from there, so a word written while the TU loads needs no
-       request. A segment that is pending in the scoreboard is not requested. When
-       no reference is missing, the DC sum of an 8x8 or larger TU is formed from
-       the loaded words.
+       request. A word with writes owed in the scoreboard is not requested, and is
+       taken from the last write owed to it. The corner of a TU on a CTU's top row,
+       other than the CTU's first TU, is taken from the predictor's top-row corners
+       in the first load cycle. When no reference is missing, the DC sum of an 8x8
+       or larger TU is formed from the loaded words.
      - one for each word, as the port grants
    * - Substitution, 4x4
      - Substitution of every 4x4 TU, together with the projected references of a
@@ -559,20 +561,25 @@ repeated or lost when ``out_ready`` toggles. The direct path has 0.833 - 0.400 -
 Dependency scoreboard
 ---------------------
 
-Control issues TUs to the predictor in order. A TU is issued only when every
-reference it reads (its corner and its 2N left and 2N above samples, as far as they
-are marked available) has been written to the neighbour SRAM or is held in the
-reconstruction-to-predictor bypass. Control keeps a pending bit for each 4-sample
-segment of the above and left frontiers of each plane, and one for each saved
-corner. At issue, a TU's check and the setting of the bits of its own bottom row,
-right column and bottom-right corner happen in the same cycle. The bits are cleared
-when reconstruction captures the edge into the bypass.
+Control issues TUs to the predictor in order and counts the writes still owed to each
+neighbour SRAM word that edges are written to: each 4-sample segment of the above and
+left frontiers of each plane, and each diagonal word. When a TU has loaded its
+references, control raises by one the count of every word that the TU's bottom row,
+right column and 4x4 bottom-right samples will write, and only then issues the next
+TU. A count that is full (3) holds the next issue back. A count falls in the cycle
+after the write reaches the neighbour SRAM, when the predictor sees it on the port.
 
-The bits are set at issue and not at dispatch from unpack, to avoid a deadlock. A
-later TU in z-scan order writes its bottom row into the same frontier columns that an
-earlier TU reads as its above-right references, so a bit set at dispatch would make
-the earlier TU wait for a TU that is queued behind it. Setting at issue means a TU
-sees only the bits of TUs issued before it.
+The predictor requests only words whose count is 0, and takes a word that is owed
+from the write that brings its count from 1 to 0. Several TUs in flight may owe the
+same word, for example when a TU that reads nothing is issued before its
+predecessor's bottom row is written, and they write it in issue order, so every
+earlier write carries an edge that a later one replaces.
+
+The counts are raised after the load and not at dispatch from unpack, to avoid a
+deadlock. A later TU in z-scan order writes its bottom row into the same frontier
+columns that an earlier TU reads as its above-right references, so a count raised at
+dispatch would make the earlier TU wait for a TU that is queued behind it. Raised
+after the load, the counts that a TU sees are those of TUs issued before it.
 
 Dependency follows segments, not shared edges, because a TU also reads its
 above-right and below-left references from TUs that it does not touch. For example,
@@ -610,7 +617,7 @@ read with ``ce`` set. Every signal pin is on M4 along the macro's long west side
      - 8 samples of 10 bits
    * - ``u_nbr/u_nbr_ram``
      - 256x64
-     - two above frontiers, the left frontier and the saved corners, all planes
+     - two above frontiers, the left frontier and the diagonal words, all planes
      - 4 samples of 10 bits
    * - ``u_unpack/u_level_ram``
      - 256x64
@@ -650,25 +657,50 @@ Neighbour SRAM.
    * - Addresses
      - Region
      - Contents
-   * - 0 to 66
-     - above frontier 0
-     - luma corner word (sample in [9:0]), 32 luma words (128 samples from column
-       x0 on), Cb corner word, 16 Cb words, Cr corner word, 16 Cr words
-   * - 67 to 133
-     - above frontier 1
-     - the same layout
-   * - 134 to 165
+   * - 0 to 31
+     - luma above
+     - 16 words (64 samples from column x0) of frontier 0, then of frontier 1
+   * - 32 to 63
+     - chroma above
+     - 8 Cb words of frontier 0, then of frontier 1, then the same for Cr
+   * - 64 to 95
      - left frontier
      - 16 luma words (64 rows), 8 Cb words, 8 Cr words, top to bottom
-   * - 166 to 255
-     - saved corners
-     - laid out by the neighbour store
+   * - 96 to 159
+     - diagonal words
+     - 32 luma, 16 Cb and 16 Cr words, sample in [9:0]
+   * - 160 to 191
+     - luma above right
+     - 16 words of frontier 0, then of frontier 1, of which the copy writes the
+       first 8
+   * - 192 to 223
+     - chroma above right
+     - 8 Cb words of frontier 0, then of frontier 1, then the same for Cr
+   * - 224 to 230
+     - frontier corners
+     - luma, Cb and Cr corner words of frontier 0 at 224 to 226 and of frontier 1
+       at 228 to 230, sample in [9:0]
+   * - 227, 231 to 255
+     - unused
+     -
 
 An above frontier holds, for each column of its CTU and of the CTU to its right, the
 lowest row of E rebuilt so far in that column, starting from the copied row above the
 CTU. The left frontier holds, for each row of the CTU row, the rightmost sample rebuilt
 so far. A TU's bottom row and right column overwrite the frontier samples that later
-TUs need as corners, so the corner sample is saved before it is overwritten.
+TUs need as corners, so reconstruction also writes the bottom-right sample of each
+4x4 block on the TU's right column and bottom row to the block's diagonal word. The
+word of the block at (x, y) is (x/4 - y/4) modulo 32 for luma and modulo 16 for
+chroma, with x in the picture and y in the CTU, and the TU whose corner that sample
+is reads it.
+
+The first TU of a CTU reads its frontier's corner word, which the copy writes. Every
+other TU on the CTU's top row takes its corner, E at (x0 - 1, y0 - 1) on the row above
+the CTU, from the predictor's top-row corners, which hold sample 3 of every above
+word that the copy writes into a frontier (15 luma and 7 of each chroma plane for
+each frontier). The TUs to its left may have left that sample unread, may have been
+left out or discarded, or may have been lost with a flush, and none of that reaches
+the corner.
 
 Level ring. The ring is written and read in order. A TU's span starts at the write
 position when it is dispatched (its base), and its word j (j = 0 to N*N/4 - 1) is at
@@ -931,9 +963,9 @@ Release 2.0 also gates these register banks, which were clocked at every edge.
    * - forward descriptor queue (``u_fwd.desc_queue``)
      - 4 x 27
      - one gate per entry: a push to that entry
-   * - reconstruction's saved corners (``u_recon.save_mem``)
-     - 8 x 10
-     - one gate per entry: ``refs_done`` out of reset at that entry
+   * - predictor's top-row corners (``u_pred.g_copy_frontier``)
+     - 58 x 10
+     - one gate per word: a copy write to the above word that holds its sample
    * - line engine words (``u_nbr``)
      - 80, 80, 80
      - a write-back read arriving, a line read in flight, a word consumed
@@ -977,7 +1009,7 @@ reset ports to ``in_ready`` that synthesis times in every mode.
        (configuration, picture state, valid flags, pointers, counts, output).
        Data registers that are read only under a valid flag or a pointer have no
        reset, among them the pipeline data, the held TU in control, the
-       descriptor and saved-corner queues, the 4x4 output blocks and the line
+       descriptor queue, the top-row corners, the 4x4 output blocks and the line
        engine's words.
    * - ``in_side_rst``
      - ``clk``

@@ -162,13 +162,16 @@ module trq
   logic iss_ready;
   tu_desc_t iss_desc;
   logic refs_done;
-  logic [9:0] refs_save;
   logic [15:0] blk_left;
   logic [15:0] blk_above;
   logic blk_corner;
+  logic [15:0] stale_left;
+  logic [15:0] stale_above;
+  logic stale_corner;
   logic act_valid;
   logic act_write;
   logic act_pred;
+  logic act_copy;
   logic [7:0] act_addr;
   logic [39:0] act_data;
   logic line_valid;
@@ -201,6 +204,9 @@ module trq
     .blk_left(blk_left),
     .blk_above(blk_above),
     .blk_corner(blk_corner),
+    .stale_left(stale_left),
+    .stale_above(stale_above),
+    .stale_corner(stale_corner),
     .act_valid(act_valid),
     .act_write(act_write),
     .act_addr(act_addr),
@@ -226,6 +232,7 @@ module trq
     .act_valid(act_valid),
     .act_write(act_write),
     .act_pred(act_pred),
+    .act_copy(act_copy),
     .act_addr(act_addr),
     .act_data(act_data),
     .line_valid(line_valid),
@@ -256,14 +263,17 @@ module trq
     .blk_left(blk_left),
     .blk_above(blk_above),
     .blk_corner(blk_corner),
+    .stale_left(stale_left),
+    .stale_above(stale_above),
+    .stale_corner(stale_corner),
     .refs_done(refs_done),
-    .refs_save(refs_save),
     .ref_rd_valid(ref_rd_valid),
     .ref_rd_ready(ref_rd_ready),
     .ref_rd_addr(ref_rd_addr),
     .act_valid(act_valid),
     .act_write(act_write),
     .act_pred(act_pred),
+    .act_copy(act_copy),
     .act_addr(act_addr),
     .act_data(act_data),
     .pred_valid(pred_valid),
@@ -379,15 +389,12 @@ module trq
   trq_recon u_recon (
     .clk(clk),
     .rst(core_rst),
-    .scan_en(scan_en),
     .res_valid(res_valid),
     .res_ready(res_ready),
     .res_first(res_first),
     .res_last(res_last),
     .res_desc(res_desc),
     .res_data(res_data),
-    .refs_done(refs_done),
-    .refs_save(refs_save),
     .edge_wr_valid(edge_wr_valid),
     .edge_wr_addr(edge_wr_addr),
     .edge_wr_data(edge_wr_data),

@@ -22,6 +22,9 @@ module trq_ctrl
   output logic [15:0] blk_left,
   output logic [15:0] blk_above,
   output logic blk_corner,
+  output logic [15:0] stale_left,
+  output logic [15:0] stale_above,
+  output logic stale_corner,
 
   input logic act_valid,
   input logic act_write,
@@ -37,7 +40,7 @@ module trq_ctrl
   input logic edge_done
 );
 
-  // at most this many tus between issue and edge write-back, the depth of the saved-sample queue
+  // at most this many tus between issue and edge write-back
   localparam logic [3:0] MAX_IN_FLIGHT = 4'd8;
 
   typedef enum logic [1:0] {
@@ -306,7 +309,6 @@ module trq_ctrl
   logic [3:0] load_ys;
   logic [4:0] load_slot;
   logic [2:0] load_log2;
-  logic [4:0] load_ctu4;
 
   always_ff @(posedge clk) begin
     if (issue) begin
@@ -316,7 +318,6 @@ module trq_ctrl
       load_ys <= head_luma ? head.y[5:2] : {1'b0, head.y[4:2]};
       load_slot <= 5'(head.x[11:2]) - 5'(head_luma ? head.y[5:2] : {1'b0, head.y[4:2]});
       load_log2 <= head.log2_size;
-      load_ctu4 <= head_luma ? 5'd16 : 5'd8;
     end
   end
 
@@ -325,7 +326,6 @@ module trq_ctrl
   logic [31:0] run_diag;
   logic [4:0] diag_length;
   logic [4:0] diag_start;
-  logic save_slot;
   logic [15:0] above_field;
   logic [15:0] left_field;
   logic [31:0] diag_rotated;
@@ -334,8 +334,7 @@ module trq_ctrl
   always_comb begin
     size4 = 5'((6'd1 << load_log2) >> 2);
     run_side = 16'((17'd1 << size4) - 17'd1);
-    save_slot = (load_ys == 4'd0) && (5'(load_xs) + size4 < load_ctu4);
-    diag_length = 5'(size4 * 5'd2 - 5'd1) + 5'(save_slot);
+    diag_length = 5'(size4 * 5'd2 - 5'd1);
     run_diag = 32'((33'd1 << diag_length) - 33'd1);
     diag_start = load_slot - size4 + 5'd1;
 
@@ -423,9 +422,16 @@ module trq_ctrl
   end
 
   // pending view of the tu being loaded
+  // A word that is owed more than once is stale until its last write, so the predictor takes a write
+  // only while the stale view of its word is clear. The corner of a tu on a ctu's top row comes from
+  // the copy and is not tracked.
   logic [15:0] above_pending;
   logic [15:0] left_pending;
   logic [31:0] diag_pending;
+  logic [15:0] above_stale;
+  logic [15:0] left_stale;
+  logic [31:0] diag_stale;
+  logic [4:0] corner_slot;
 
   always_comb begin
     case (load_plane)
@@ -433,22 +439,34 @@ module trq_ctrl
         above_pending = {8'd0, load_frontier ? pending[40 +: 8] : pending[32 +: 8]};
         left_pending = {8'd0, pending[80 +: 8]};
         diag_pending = {16'd0, pending[128 +: 16]};
+        above_stale = {8'd0, load_frontier ? count_high[40 +: 8] : count_high[32 +: 8]};
+        left_stale = {8'd0, count_high[80 +: 8]};
+        diag_stale = {16'd0, count_high[128 +: 16]};
       end
       2'd2: begin
         above_pending = {8'd0, load_frontier ? pending[56 +: 8] : pending[48 +: 8]};
         left_pending = {8'd0, pending[88 +: 8]};
         diag_pending = {16'd0, pending[144 +: 16]};
+        above_stale = {8'd0, load_frontier ? count_high[56 +: 8] : count_high[48 +: 8]};
+        left_stale = {8'd0, count_high[88 +: 8]};
+        diag_stale = {16'd0, count_high[144 +: 16]};
       end
       default: begin
         above_pending = load_frontier ? pending[16 +: 16] : pending[0 +: 16];
         left_pending = pending[64 +: 16];
         diag_pending = pending[96 +: 32];
+        above_stale = load_frontier ? count_high[16 +: 16] : count_high[0 +: 16];
+        left_stale = count_high[64 +: 16];
+        diag_stale = count_high[96 +: 32];
       end
     endcase
+    corner_slot = (load_plane == 2'd0) ? load_slot : {1'b0, load_slot[3:0]};
     blk_above = above_pending >> load_xs;
     blk_left = left_pending >> load_ys;
-    blk_corner = (load_xs != 4'd0 || load_ys != 4'd0)
-                 && diag_pending[(load_plane == 2'd0) ? load_slot : {1'b0, load_slot[3:0]}];
+    blk_corner = (load_ys != 4'd0) && diag_pending[corner_slot];
+    stale_above = above_stale >> load_xs;
+    stale_left = left_stale >> load_ys;
+    stale_corner = (load_ys != 4'd0) && diag_stale[corner_slot];
   end
 
 endmodule

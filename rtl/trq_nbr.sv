@@ -14,6 +14,7 @@ module trq_nbr (
   output logic act_valid,
   output logic act_write,
   output logic act_pred,
+  output logic act_copy,
   output logic [7:0] act_addr,
   output logic [39:0] act_data,
 
@@ -99,6 +100,7 @@ module trq_nbr (
   logic [23:0] rdata_unused;
 
   assign act_data = act_write ? act_wdata : nbr_rdata[39:0];
+  assign act_copy = act_engine && act_write;
   assign rdata_unused = nbr_rdata[63:40];
 
   // line srams, used by the engine alone

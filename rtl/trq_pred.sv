@@ -20,8 +20,10 @@ module trq_pred
   input logic [15:0] blk_left,
   input logic [15:0] blk_above,
   input logic blk_corner,
+  input logic [15:0] stale_left,
+  input logic [15:0] stale_above,
+  input logic stale_corner,
   output logic refs_done,
-  output logic [9:0] refs_save,
 
   output logic ref_rd_valid,
   input logic ref_rd_ready,
@@ -30,6 +32,7 @@ module trq_pred
   input logic act_valid,
   input logic act_write,
   input logic act_pred,
+  input logic act_copy,
   input logic [7:0] act_addr,
   input logic [39:0] act_data,
 
@@ -171,6 +174,7 @@ module trq_pred
   logic [4:0] above_base_q;
   logic [3:0] left_base_q;
   logic [7:0] corner_addr_q;
+  logic copy_corner_q;
   logic is_planar_q;
   logic is_dc_q;
   logic is_vertical_q;
@@ -385,15 +389,80 @@ module trq_pred
 
     for (int i = 0; i < 16; i++) begin
       load_above[i] = act_take && act_is_above && act_plane == plane_q && act_frontier == frontier_q
-                      && act_above_index == 5'(i) && need_above_q[i];
+                      && act_above_index == 5'(i) && need_above_q[i] && !stale_above[i];
       load_left[i] = act_take && act_is_left && act_plane == plane_q
-                     && act_left_index == 5'(i) && need_left_q[i];
+                     && act_left_index == 5'(i) && need_left_q[i] && !stale_left[i];
     end
-    load_corner = act_take && act_addr == corner_addr_q && need_corner_q;
+    if (copy_corner_q) begin
+      load_corner = in_load_q && need_corner_q && !done_corner_q;
+    end else begin
+      load_corner = act_take && act_addr == corner_addr_q && need_corner_q && !stale_corner;
+    end
 
     load_complete = ((need_left_q & ~(done_left_q | load_left)) == 16'd0)
                     && ((need_above_q & ~(done_above_q | load_above)) == 16'd0)
                     && !(need_corner_q && !done_corner_q && !load_corner);
+  end
+
+  // corners of the ctu's top row
+  // A tu on a ctu's top row takes its corner from the row above the ctu, which the tus to its left
+  // overwrite in the frontier. Sample 3 of every above word that the copy writes is therefore kept in a
+  // register of its own, for the tu that starts 4 samples to the right.
+  logic [9:0] copy_luma [2][15];
+  logic [9:0] copy_chroma [2][2][7];
+  logic [9:0] copy_value;
+  logic [9:0] load_corner_value;
+  logic copy_take;
+
+  assign copy_take = act_valid && act_copy && act_is_above;
+
+  for (genvar f = 0; f < 2; f++) begin : g_copy_frontier
+    for (genvar k = 0; k < 15; k++) begin : g_luma
+      logic word_clk;
+      logic [9:0] word;
+
+      trq_clock_gate u_gate (
+        .clk(clk),
+        .enable(copy_take && act_plane == 2'd0 && act_frontier == f[0] && act_segment == 5'(k)),
+        .test_enable(scan_en),
+        .gated_clk(word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        word <= act_sample[3];
+      end
+
+      assign copy_luma[f][k] = word;
+    end
+
+    for (genvar c = 0; c < 2; c++) begin : g_chroma
+      for (genvar k = 0; k < 7; k++) begin : g_word
+        logic word_clk;
+        logic [9:0] word;
+
+        trq_clock_gate u_gate (
+          .clk(clk),
+          .enable(copy_take && act_plane == 2'(c + 1) && act_frontier == f[0] && act_segment == 5'(k)),
+          .test_enable(scan_en),
+          .gated_clk(word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+          word <= act_sample[3];
+        end
+
+        assign copy_chroma[f][c][k] = word;
+      end
+    end
+  end
+
+  always_comb begin
+    if (plane_q == 2'd0) begin
+      copy_value = copy_luma[frontier_q][4'(above_base_q - 5'd1)];
+    end else begin
+      copy_value = copy_chroma[frontier_q][plane_q[1]][3'(above_base_q - 5'd1)];
+    end
+    load_corner_value = copy_corner_q ? copy_value : act_sample[0];
   end
 
   // next read
@@ -415,7 +484,7 @@ module trq_pred
     // a word snooped in this cycle may still be asked for once; the read returns the same value
     cand_left = need_left_q & ~done_left_q & ~asked_left_q & ~blk_left;
     cand_above = need_above_q & ~done_above_q & ~asked_above_q & ~blk_above;
-    cand_corner = need_corner_q && !done_corner_q && !asked_corner_q && !blk_corner;
+    cand_corner = need_corner_q && !done_corner_q && !asked_corner_q && !blk_corner && !copy_corner_q;
     // lowest waiting segment of each side, then one address: corner first, then left, then above
     left_found = 1'b0;
     left_index = 4'd0;
@@ -1239,7 +1308,7 @@ module trq_pred
     end else if (in_subst_q) begin
       corner_value = fill[16];
     end else begin
-      corner_value = act_sample[0];
+      corner_value = load_corner_value;
     end
 
     lane_en = '0;
@@ -1316,19 +1385,7 @@ module trq_pred
   end
 
   // phase control
-  logic [9:0] save_value;
   state_t after_pass;
-
-  always_comb begin
-    case (log2_q)
-      3'd2: save_value = ref_q[CENTER + 4];
-      3'd3: save_value = ref_q[CENTER + 8];
-      3'd4: save_value = ref_q[CENTER + 16];
-      default: save_value = ref_q[CENTER + 32];
-    endcase
-  end
-
-  assign refs_save = save_value;
 
   always_comb begin
     if (strong_q) begin
@@ -1469,6 +1526,7 @@ module trq_pred
       end else begin
         corner_addr_q <= diag_addr(iss_desc.plane, iss_luma ? iss_slot : {1'b0, iss_slot[3:0]});
       end
+      copy_corner_q <= iss_xs != 5'd0 && iss_ys == 4'd0;
       is_planar_q <= (iss_mode == 6'd0);
       is_dc_q <= (iss_mode == 6'd1);
       small_dc_q <= (iss_mode == 6'd1) && iss_log2 == 3'd2;
@@ -1514,7 +1572,7 @@ module trq_pred
         end
       end
       if (load_corner && first_q == 6'd16) begin
-        first_value_q <= act_sample[0];
+        first_value_q <= load_corner_value;
       end
     end
 

@@ -3,7 +3,6 @@ module trq_recon
 (
   input logic clk,
   input logic rst,
-  input logic scan_en,
 
   input logic res_valid,
   output logic res_ready,
@@ -15,36 +14,23 @@ module trq_recon
   /* verilator lint_on UNUSEDSIGNAL */
   input logic [63:0] res_data,
 
-  input logic refs_done,
-  input logic [9:0] refs_save,
-
   output logic edge_wr_valid,
   output logic [7:0] edge_wr_addr,
   output logic [39:0] edge_wr_data,
   output logic edge_done
 );
 
-  localparam int SAVE_DEPTH = 8;
-
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     WR_LEFT,
     WR_ABOVE,
-    WR_SAVE,
     WR_DIAG_RIGHT,
     WR_DIAG_BOTTOM
   } write_t;
-
-  // saved above samples, one per tu in issue order
-  logic [9:0] save_mem [SAVE_DEPTH];
-  logic [2:0] save_head;
-  logic [2:0] save_tail;
 
   // tu fields
   logic luma;
   logic [3:0] xs_next;
   logic [3:0] ys_next;
-  logic [4:0] ctu4;
-  logic save_ok_next;
   logic top_right_next;
   logic top_right_q;
 
@@ -52,8 +38,6 @@ module trq_recon
     luma = (res_desc.plane == PLANE_Y);
     xs_next = luma ? res_desc.x[5:2] : {1'b0, res_desc.x[4:2]};
     ys_next = luma ? res_desc.y[5:2] : {1'b0, res_desc.y[4:2]};
-    ctu4 = luma ? 5'd16 : 5'd8;
-    save_ok_next = (ys_next == 4'd0) && (5'(xs_next) + 5'((6'd1 << res_desc.log2_size) >> 2) < ctu4);
     top_right_next = res_desc.x[{1'b0, res_desc.log2_size}] && !res_desc.y[{1'b0, res_desc.log2_size}];
   end
 
@@ -92,7 +76,7 @@ module trq_recon
 
   // clip and edge selection
   logic [9:0] clipped [4];
-  logic [4:0] wants;
+  logic [3:0] wants;
 
   always_comb begin
     column = res_first ? 3'd0 : column_q;
@@ -108,16 +92,15 @@ module trq_recon
         clipped[k] = value[9:0];
       end
     end
-    wants = 5'd0;
+    wants = 4'd0;
     wants[WR_LEFT] = (column == column_last) && (row[1:0] == 2'd3);
     wants[WR_ABOVE] = (row == row_last);
-    wants[WR_SAVE] = (row == row_last) && (column == column_last);
     wants[WR_DIAG_RIGHT] = (column == column_last) && (row[1:0] == 2'd3);
     wants[WR_DIAG_BOTTOM] = (row == row_last) && (column != column_last);
   end
 
   // held beat and its writes, one a cycle
-  logic [4:0] pending_q;
+  logic [3:0] pending_q;
   logic [9:0] beat_q [4];
   logic [9:0] right_q [3];
   logic [2:0] column_held;
@@ -129,13 +112,11 @@ module trq_recon
   logic [3:0] xs_q;
   logic [3:0] ys_q;
   logic [4:0] slot_q;
-  logic [9:0] save_q;
 
-  logic [4:0] pending_next;
-  logic [4:0] wants_now;
+  logic [3:0] pending_next;
   logic live;
-  logic [4:0] source;
-  logic [4:0] remaining;
+  logic [3:0] source;
+  logic [3:0] remaining;
   write_t current;
 
   // a beat taken with no write pending issues its first write in the same cycle
@@ -148,26 +129,21 @@ module trq_recon
   logic [3:0] sel_xs;
   logic [3:0] sel_ys;
   logic [4:0] sel_slot;
-  logic [9:0] sel_save;
   logic sel_top_right;
   logic [4:0] size4;
 
   always_comb begin
-    wants_now = wants;
-    wants_now[WR_SAVE] = wants[WR_SAVE] && save_ok_next;
-    live = take && (pending_q == 5'd0);
-    source = live ? wants_now : pending_q;
+    live = take && (pending_q == 4'd0);
+    source = live ? wants : pending_q;
     sel_top_right = live ? top_right_next : top_right_q;
     // The next tu in z-scan order reads first what it depends on: after a top-right tu of its
     // parent square comes the one below left, which reads this bottom row as above right; after
-    // any other tu comes the one to the right, which reads the right column and the saved corner.
+    // any other tu comes the one to the right, which reads the right column.
     current = WR_LEFT;
     if (sel_top_right && source[WR_ABOVE]) begin
       current = WR_ABOVE;
     end else if (source[WR_LEFT]) begin
       current = WR_LEFT;
-    end else if (source[WR_SAVE]) begin
-      current = WR_SAVE;
     end else if (source[WR_ABOVE]) begin
       current = WR_ABOVE;
     end else if (source[WR_DIAG_RIGHT]) begin
@@ -177,8 +153,8 @@ module trq_recon
     end
     remaining = source;
     remaining[current] = 1'b0;
-    pending_next = pending_q & ~(5'd1 << current);
-    res_ready = (pending_q & (pending_q - 5'd1)) == 5'd0;
+    pending_next = pending_q & ~(4'd1 << current);
+    res_ready = (pending_q & (pending_q - 4'd1)) == 4'd0;
 
     for (int k = 0; k < 4; k++) begin
       sel_beat[k] = live ? clipped[k] : beat_q[k];
@@ -191,7 +167,6 @@ module trq_recon
     sel_xs = live ? xs_next : xs_q;
     sel_ys = live ? ys_next : ys_q;
     sel_slot = live ? 5'(res_desc.x[11:2]) - 5'(ys_next) : slot_q;
-    sel_save = live ? save_mem[save_head] : save_q;
     size4 = 5'((6'd1 << sel_log2) >> 2);
   end
 
@@ -221,7 +196,7 @@ module trq_recon
   endfunction
 
   always_comb begin
-    edge_wr_valid = (source != 5'd0);
+    edge_wr_valid = (source != 4'd0);
     edge_wr_addr = 8'd0;
     edge_wr_data = {sel_beat[3], sel_beat[2], sel_beat[1], sel_beat[0]};
     case (current)
@@ -231,10 +206,6 @@ module trq_recon
       end
       WR_ABOVE: begin
         edge_wr_addr = above_addr(sel_plane, sel_frontier, sel_xs + 4'(sel_column));
-      end
-      WR_SAVE: begin
-        edge_wr_addr = diag_addr(sel_plane, sel_slot + size4);
-        edge_wr_data = {30'd0, sel_save};
       end
       WR_DIAG_RIGHT: begin
         edge_wr_addr = diag_addr(sel_plane, sel_slot + size4 - 5'd1 - 5'(sel_group));
@@ -249,18 +220,18 @@ module trq_recon
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending_q <= 5'd0;
+      pending_q <= 4'd0;
       edge_done <= 1'b0;
     end else begin
       if (live) begin
         pending_q <= remaining;
-        edge_done <= res_last && (remaining == 5'd0);
+        edge_done <= res_last && (remaining == 4'd0);
       end else if (take) begin
-        pending_q <= wants_now;
-        edge_done <= last_held && (pending_q != 5'd0) && (pending_next == 5'd0);
+        pending_q <= wants;
+        edge_done <= last_held && (pending_q != 4'd0) && (pending_next == 4'd0);
       end else begin
         pending_q <= pending_next;
-        edge_done <= last_held && (pending_q != 5'd0) && (pending_next == 5'd0);
+        edge_done <= last_held && (pending_q != 4'd0) && (pending_next == 4'd0);
       end
     end
   end
@@ -283,43 +254,6 @@ module trq_recon
       ys_q <= ys_next;
       slot_q <= 5'(res_desc.x[11:2]) - 5'(ys_next);
       top_right_q <= top_right_next;
-      if (res_last) begin
-        save_q <= save_mem[save_head];
-      end
-    end
-  end
-
-  // a clock gate per saved entry
-  for (genvar entry = 0; entry < SAVE_DEPTH; entry++) begin : g_save_entry
-    logic entry_clk;
-
-    trq_clock_gate u_gate (
-      .clk(clk),
-      .enable(refs_done && !rst && save_tail == 3'(entry)),
-      .test_enable(scan_en),
-      .gated_clk(entry_clk)
-    );
-
-    logic [9:0] word;
-
-    always_ff @(posedge entry_clk) begin
-      word <= refs_save;
-    end
-
-    assign save_mem[entry] = word;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      save_head <= 3'd0;
-      save_tail <= 3'd0;
-    end else begin
-      if (refs_done) begin
-        save_tail <= save_tail + 3'd1;
-      end
-      if (take && res_last) begin
-        save_head <= save_head + 3'd1;
-      end
     end
   end
 

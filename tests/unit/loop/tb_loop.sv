@@ -3,12 +3,16 @@ module tb_loop;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  int cycle;
 
   always #5 clk = !clk;
 
   // loop under test
+  logic scan_en = 1'b0;
   logic disp_valid;
   logic disp_ready;
+  logic disp_first = 1'b1;
+  logic disp_last = 1'b1;
   tu_desc_t disp_desc;
   logic iss_valid;
   logic iss_ready;
@@ -18,12 +22,16 @@ module tb_loop;
   logic [15:0] blk_left;
   logic [15:0] blk_above;
   logic blk_corner;
+  logic [15:0] stale_left;
+  logic [15:0] stale_above;
+  logic stale_corner;
   logic ref_rd_valid;
   logic ref_rd_ready;
   logic [7:0] ref_rd_addr;
   logic act_valid;
   logic act_write;
   logic act_pred;
+  logic act_copy;
   logic [7:0] act_addr;
   logic [39:0] act_data;
   logic line_valid;
@@ -49,99 +57,15 @@ module tb_loop;
   tu_desc_t res_desc;
   logic [63:0] res_data;
 
-  trq_ctrl u_ctrl (
-    .clk,
-    .rst,
-    .disp_valid,
-    .disp_ready,
-    .disp_first(1'b1),
-    .disp_last(1'b1),
-    .disp_desc,
-    .iss_valid,
-    .iss_ready,
-    .iss_desc,
-    .refs_done,
-    .blk_left,
-    .blk_above,
-    .blk_corner,
-    .act_valid,
-    .act_write,
-    .act_addr,
-    .line_valid,
-    .line_ready,
-    .line_copy,
-    .line_frontier,
-    .line_ctu_x,
-    .line_done,
-    .edge_done
-  );
+  // Ports connect by name, so the bench builds with or without refs_save, the stale flags and act_copy.
+  // A signal that no port of the build uses stays undriven.
+  trq_ctrl u_ctrl (.*);
 
-  trq_nbr u_nbr (
-    .clk,
-    .rst,
-    .edge_wr_valid,
-    .edge_wr_addr,
-    .edge_wr_data,
-    .ref_rd_valid,
-    .ref_rd_ready,
-    .ref_rd_addr,
-    .act_valid,
-    .act_write,
-    .act_pred,
-    .act_addr,
-    .act_data,
-    .line_valid,
-    .line_ready,
-    .line_copy,
-    .line_frontier,
-    .line_ctu_x,
-    .line_done
-  );
+  trq_nbr u_nbr (.*);
 
-  trq_pred #(.TRANSFORM_WIDTH(4)) u_pred (
-    .clk,
-    .rst,
-    .scan_en(1'b0),
-    .iss_valid,
-    .iss_ready,
-    .iss_desc,
-    .blk_left,
-    .blk_above,
-    .blk_corner,
-    .refs_done,
-    .refs_save,
-    .ref_rd_valid,
-    .ref_rd_ready,
-    .ref_rd_addr,
-    .act_valid,
-    .act_write,
-    .act_pred,
-    .act_addr,
-    .act_data,
-    .pred_valid,
-    .pred_ready,
-    .pred_first,
-    .pred_last,
-    .pred_desc,
-    .pred_data
-  );
+  trq_pred #(.TRANSFORM_WIDTH(4)) u_pred (.*);
 
-  trq_recon u_recon (
-    .clk,
-    .rst,
-    .res_valid,
-    .res_ready,
-    .res_first,
-    .res_last,
-    .res_desc,
-    .res_data,
-    .refs_done,
-    .refs_save,
-    .edge_wr_valid,
-    .edge_wr_addr,
-    .edge_wr_data,
-    .edge_done
-  );
+  trq_recon u_recon (.*);
 
   // picture model
   localparam int MAX_W = 384;
@@ -166,11 +90,31 @@ module tb_loop;
     logic [15:0] avail_left;
     logic [15:0] avail_above;
     bit avail_corner;
+    int scenario;
   } tu_t;
 
   tu_t tus [$];
   int expect_pred [$];
   int tu_total;
+
+  // scenarios, each named in its error lines and summed up at the end
+  string scenario_name [$];
+  int scenario_tus [$];
+  int scenario_wrong_tus [$];
+  int scenario_wrong_samples [$];
+  int scenario_other [$];
+  int scenario_cycle [$];
+  int scenario_now;
+
+  function automatic void begin_scenario(string name);
+    scenario_now = scenario_name.size();
+    scenario_name.push_back(name);
+    scenario_tus.push_back(0);
+    scenario_wrong_tus.push_back(0);
+    scenario_wrong_samples.push_back(0);
+    scenario_other.push_back(0);
+    scenario_cycle.push_back(cycle);
+  endfunction
 
   function automatic int residual(int plane, int x, int y, int width);
     int h = (x * 73 + y * 151 + plane * 37 + width * 11) * 2654435;
@@ -188,8 +132,49 @@ module tb_loop;
     return in_picture(plane, x, y) && decoded[plane][y][x];
   endfunction
 
-  // one tu in decoding order: availability, expected prediction, then its error
-  task automatic model_tu(int plane, int log2n, int x, int y, int mode, bit smooth, bit new_picture);
+  function automatic void start_picture(int width, int height);
+    pic_w = width;
+    pic_h = height;
+    for (int p = 0; p < 3; p++) begin
+      for (int yy = 0; yy < MAX_H; yy++) begin
+        for (int xx = 0; xx < MAX_W; xx++) begin
+          decoded[p][yy][xx] = 0;
+        end
+      end
+    end
+  endfunction
+
+  // availability as H.265 derives it from what was decoded
+  typedef struct packed {
+    logic [15:0] left;
+    logic [15:0] above;
+    logic corner;
+  } avail_t;
+
+  function automatic avail_t decoded_avail(int plane, int log2n, int x, int y);
+    int n = 1 << log2n;
+    avail_t a;
+    a.left = '0;
+    a.above = '0;
+    for (int i = 0; i < 2 * n / 4; i++) begin
+      a.left[i] = 1;
+      a.above[i] = 1;
+      for (int k = 0; k < 4; k++) begin
+        if (!seen(plane, x - 1, y + 4 * i + k)) begin
+          a.left[i] = 0;
+        end
+        if (!seen(plane, x + 4 * i + k, y - 1)) begin
+          a.above[i] = 0;
+        end
+      end
+    end
+    a.corner = seen(plane, x - 1, y - 1);
+    return a;
+  endfunction
+
+  // one tu in decoding order: expected prediction from the given availability, then its error
+  task automatic model_tu_avail(int plane, int log2n, int x, int y, int mode, bit smooth, bit new_picture,
+                                avail_t given);
     int n = 1 << log2n;
     tu_t tu;
     loop_ref_pkg::line_t samples;
@@ -204,21 +189,37 @@ module tb_loop;
     tu.new_picture = new_picture;
     tu.width = pic_w;
     tu.height = pic_h;
+    tu.scenario = scenario_now;
+
+    // unused bits are dropped and segments outside the picture masked, as unpack does
     tu.avail_left = '0;
     tu.avail_above = '0;
     for (int i = 0; i < 2 * n / 4; i++) begin
-      tu.avail_left[i] = 1;
-      tu.avail_above[i] = 1;
+      tu.avail_left[i] = given.left[i];
+      tu.avail_above[i] = given.above[i];
       for (int k = 0; k < 4; k++) begin
-        if (!seen(plane, x - 1, y + 4 * i + k)) begin
+        if (!in_picture(plane, x - 1, y + 4 * i + k)) begin
           tu.avail_left[i] = 0;
         end
-        if (!seen(plane, x + 4 * i + k, y - 1)) begin
+        if (!in_picture(plane, x + 4 * i + k, y - 1)) begin
           tu.avail_above[i] = 0;
         end
       end
     end
-    tu.avail_corner = seen(plane, x - 1, y - 1);
+    tu.avail_corner = given.corner && in_picture(plane, x - 1, y - 1);
+
+    // a set bit must cover decoded samples only, or the scenario breaks the decoder obligations
+    for (int i = 0; i < 2 * n; i++) begin
+      if ((tu.avail_left[i / 4] && !seen(plane, x - 1, y + i))
+          || (tu.avail_above[i / 4] && !seen(plane, x + i, y - 1))) begin
+        $fatal(1, "scenario %s: tu plane %0d at (%0d,%0d) marks a sample available that was not decoded",
+               scenario_name[scenario_now], plane, x, y);
+      end
+    end
+    if (tu.avail_corner && !seen(plane, x - 1, y - 1)) begin
+      $fatal(1, "scenario %s: tu plane %0d at (%0d,%0d) marks its corner available, which was not decoded",
+             scenario_name[scenario_now], plane, x, y);
+    end
 
     available = '0;
     foreach (samples[i]) begin
@@ -251,6 +252,10 @@ module tb_loop;
       decoded[plane][y + i / n][x + i % n] = 1;
     end
     tus.push_back(tu);
+  endtask
+
+  task automatic model_tu(int plane, int log2n, int x, int y, int mode, bit smooth, bit new_picture);
+    model_tu_avail(plane, log2n, x, y, mode, smooth, new_picture, decoded_avail(plane, log2n, x, y));
   endtask
 
   // quadtree of one plane of one ctu, z-scan order, into a list
@@ -328,15 +333,7 @@ module tb_loop;
 
   task automatic model_picture(int width, int height, int small_percent, int skip_percent);
     bit first = 1;
-    pic_w = width;
-    pic_h = height;
-    for (int p = 0; p < 3; p++) begin
-      for (int yy = 0; yy < MAX_H; yy++) begin
-        for (int xx = 0; xx < MAX_W; xx++) begin
-          decoded[p][yy][xx] = 0;
-        end
-      end
-    end
+    start_picture(width, height);
     for (int cy = 0; cy * 64 < height; cy++) begin
       for (int cx = 0; cx * 64 < width; cx++) begin
         if (!(first == 0 && $urandom % 100 < skip_percent)) begin
@@ -350,15 +347,7 @@ module tb_loop;
   task automatic model_above_right_case();
     int order [10][3] = '{'{0, 0, 3}, '{8, 0, 2}, '{12, 0, 2}, '{8, 4, 2}, '{12, 4, 2}, '{0, 8, 3},
                           '{8, 8, 3}, '{16, 0, 4}, '{0, 16, 4}, '{16, 16, 4}};
-    pic_w = 64;
-    pic_h = 64;
-    for (int p = 0; p < 3; p++) begin
-      for (int yy = 0; yy < MAX_H; yy++) begin
-        for (int xx = 0; xx < MAX_W; xx++) begin
-          decoded[p][yy][xx] = 0;
-        end
-      end
-    end
+    start_picture(64, 64);
     for (int i = 0; i < 10; i++) begin
       model_tu(0, order[i][2], order[i][0], order[i][1], (i == 5) ? 34 : (i * 7) % 35, 0, i == 0);
     end
@@ -369,31 +358,210 @@ module tb_loop;
     model_tu(2, 5, 0, 0, 1, 0, 0);
   endtask
 
+  // position of block i of an 8x8 grid in z-scan order
+  function automatic int zscan_x(int i);
+    int zx = 0;
+    for (int b = 0; b < 3; b++) begin
+      zx |= ((i >> (2 * b)) & 1) << b;
+    end
+    return zx;
+  endfunction
+
+  function automatic int zscan_y(int i);
+    int zy = 0;
+    for (int b = 0; b < 3; b++) begin
+      zy |= ((i >> (2 * b + 1)) & 1) << b;
+    end
+    return zy;
+  endfunction
+
   // 4x4 luma chain for the latency figures
   task automatic model_chain();
     bit first = 1;
-    pic_w = 64;
-    pic_h = 64;
-    for (int p = 0; p < 3; p++) begin
-      for (int yy = 0; yy < MAX_H; yy++) begin
-        for (int xx = 0; xx < MAX_W; xx++) begin
-          decoded[p][yy][xx] = 0;
-        end
-      end
-    end
+    start_picture(64, 64);
     for (int i = 0; i < 64; i++) begin
-      int zx;
-      int zy;
-      zx = 0;
-      zy = 0;
-      for (int b = 0; b < 3; b++) begin
-        zx |= ((i >> (2 * b)) & 1) << b;
-        zy |= ((i >> (2 * b + 1)) & 1) << b;
-      end
-      model_tu(0, 2, zx * 4, zy * 4, 1 + (i % 2) * 9, 0, first);
+      model_tu(0, 2, zscan_x(i) * 4, zscan_y(i) * 4, 1 + (i % 2) * 9, 0, first);
       first = 0;
     end
   endtask
+
+  // The directed scenarios queue their tus as plans, which are modelled from one call site, because the
+  // simulator inlines a task at every call and unrolls constant loops around it.
+  typedef enum {
+    RULE_DECODED,
+    RULE_NO_ABOVE,
+    RULE_GIVEN
+  } rule_t;
+
+  typedef struct {
+    bit picture;
+    int plane;
+    int log2n;
+    int x;
+    int y;
+    int mode;
+    bit smooth;
+    rule_t rule;
+    avail_t given;
+  } plan_t;
+
+  plan_t plans [$];
+
+  // the quadtree reads the picture size while the plan is made, and the model sets it again in order
+  function automatic void plan_picture(int width, int height);
+    plan_t p;
+    pic_w = width;
+    pic_h = height;
+    p.picture = 1;
+    p.x = width;
+    p.y = height;
+    plans.push_back(p);
+  endfunction
+
+  function automatic void plan_tu(int plane, int log2n, int x, int y, int mode, bit smooth,
+                                  rule_t rule = RULE_DECODED, avail_t given = '0);
+    plan_t p;
+    p.picture = 0;
+    p.plane = plane;
+    p.log2n = log2n;
+    p.x = x;
+    p.y = y;
+    p.mode = mode;
+    p.smooth = smooth;
+    p.rule = rule;
+    p.given = given;
+    plans.push_back(p);
+  endfunction
+
+  task automatic model_plans();
+    bit first = 0;
+    while (plans.size() != 0) begin
+      plan_t p;
+      avail_t given;
+      p = plans.pop_front();
+      if (p.picture) begin
+        start_picture(p.x, p.y);
+        first = 1;
+      end else begin
+        given = decoded_avail(p.plane, p.log2n, p.x, p.y);
+        if (p.rule == RULE_NO_ABOVE) begin
+          given.above = '0;
+          given.corner = 0;
+        end else if (p.rule == RULE_GIVEN) begin
+          given = p.given;
+        end
+        model_tu_avail(p.plane, p.log2n, p.x, p.y, p.mode, p.smooth, first, given);
+        first = 0;
+      end
+    end
+  endtask
+
+  // An 8x64 picture, luma 8x8 then Cb and Cr 4x4 down the one column. Every other tu reads nothing, so
+  // it enters while the bottom row of the tu above it is still owed, and the next tu reads its own row.
+  function automatic void plan_alternate_rows();
+    avail_t none = '0;
+    avail_t above_only = '0;
+    above_only.above = 16'h0003;
+    plan_picture(8, 64);
+    for (int plane = 0; plane < 3; plane++) begin
+      int log2n = (plane == 0) ? 3 : 2;
+      for (int k = 0; k < 8; k++) begin
+        plan_tu(plane, log2n, 0, k << log2n, $urandom % 35, 0, RULE_GIVEN, (k % 2 == 1) ? above_only : none);
+      end
+    end
+  endfunction
+
+  // Narrow pictures back to back. The second tu of a picture reads the first one's edge while the last
+  // ctu of the picture before may still owe a write to the same word. That ctu is not drained at the
+  // switch when its column is odd, as in the widths 72 to 128 and 200.
+  task automatic model_narrow_pictures(int count);
+    int sizes [12][2] = '{'{8, 136}, '{56, 64}, '{200, 24}, '{8, 64}, '{128, 16}, '{16, 8}, '{72, 40},
+                          '{136, 8}, '{120, 8}, '{200, 8}, '{72, 16}, '{8, 8}};
+    for (int i = 0; i < count; i++) begin
+      int pick = $urandom % 12;
+      model_picture(sizes[pick][0], sizes[pick][1], 50, 0);
+    end
+  endtask
+
+  // one ctu with its planes one after the other: Cb, Cr, then luma
+  task automatic plan_ctu_chroma_first(int cx, int cy, int small_percent);
+    block_pos_t b;
+    quadtree(0, cx * 64, cy * 64, 6, small_percent);
+    quadtree(1, cx * 32, cy * 32, 5, small_percent);
+    quadtree(2, cx * 32, cy * 32, 5, small_percent);
+    while (list_y.size() + list_cb.size() + list_cr.size() != 0) begin
+      if (list_cb.size() != 0) begin
+        b = list_cb.pop_front();
+      end else if (list_cr.size() != 0) begin
+        b = list_cr.pop_front();
+      end else begin
+        b = list_y.pop_front();
+      end
+      plan_tu(b.plane, b.log2n, b.x, b.y, $urandom % 35, bit'($urandom % 2));
+    end
+  endtask
+
+  // A first ctu row ending in a narrow ctu, chroma ahead of luma in every ctu, then 8x8 luma along the
+  // top of the next row. The narrow ctu's last corners share their diagonal words with those tus.
+  task automatic plan_row_after_narrow(int width, int height);
+    plan_picture(width, height);
+    for (int cx = 0; cx * 64 < width; cx++) begin
+      plan_ctu_chroma_first(cx, 0, 40);
+    end
+    for (int x = 0; x < width; x += 8) begin
+      plan_tu(0, 3, x, 64, 11 + $urandom % 15, 0);
+    end
+  endtask
+
+  // a whole first ctu row of a 128x128 picture: luma 32x32, Cb and Cr 16x16
+  function automatic void plan_large_first_row();
+    plan_picture(128, 128);
+    for (int cx = 0; cx < 2; cx++) begin
+      for (int plane = 0; plane < 3; plane++) begin
+        int log2n = (plane == 0) ? 5 : 4;
+        for (int q = 0; q < 4; q++) begin
+          plan_tu(plane, log2n, (cx * 2 + q % 2) << log2n, (q / 2) << log2n, $urandom % 35, bit'($urandom % 2));
+        end
+      end
+    end
+  endfunction
+
+  // Second ctu row in luma 8x8 and chroma 4x4. On the top row every other tu reads neither above nor
+  // corner, or is left out in the right ctu, and the tu to its right takes the corner with mode 18.
+  function automatic void plan_corner_after_unread();
+    plan_large_first_row();
+    for (int cx = 0; cx < 2; cx++) begin
+      for (int k = 0; k < 3 * 64; k++) begin
+        int plane = k / 64;
+        int log2n = (plane == 0) ? 3 : 2;
+        int ctu = (plane == 0) ? 64 : 32;
+        int x = cx * ctu + (zscan_x(k % 64) << log2n);
+        int y = ctu + (zscan_y(k % 64) << log2n);
+        int mode = $urandom % 35;
+        if (y != ctu) begin
+          plan_tu(plane, log2n, x, y, mode, 0);
+        end else if (((x >> log2n) & 1) == 1) begin
+          plan_tu(plane, log2n, x, y, 18, 0);
+        end else if (cx == 0) begin
+          plan_tu(plane, log2n, x, y, mode, 0, RULE_NO_ABOVE);
+        end
+      end
+    end
+  endfunction
+
+  // second ctu row in the first row's sizes, with the top-left tu of each ctu left out
+  function automatic void plan_corner_after_unsent();
+    plan_large_first_row();
+    for (int cx = 0; cx < 2; cx++) begin
+      for (int plane = 0; plane < 3; plane++) begin
+        int log2n = (plane == 0) ? 5 : 4;
+        for (int q = 1; q < 4; q++) begin
+          plan_tu(plane, log2n, (cx * 2 + q % 2) << log2n, (2 + q / 2) << log2n, (q == 1) ? 18 : $urandom % 35,
+                  bit'($urandom % 2));
+        end
+      end
+    end
+  endfunction
 
   // dispatch
   int next_tu;
@@ -439,10 +607,11 @@ module tb_loop;
   } res_beat_t;
   res_beat_t in_flight [$];
   int pred_beat;
-  int cycle;
   int errors;
   int checked;
   int pred_tu;
+  int wrong_samples;
+  int first_wrong [4];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -484,21 +653,33 @@ module tb_loop;
         px = t.x + (pred_beat * 4 + k) % n;
         py = t.y + (pred_beat * 4 + k) / n;
         if (got != want) begin
-          if (errors < 20) begin
-            $display("ERROR tu %0d plane %0d size %0d at (%0d,%0d) mode %0d sample (%0d,%0d): got %0d want %0d",
-                     pred_tu, t.plane, n, t.x, t.y, t.mode, px, py, got, want);
+          if (wrong_samples == 0) begin
+            first_wrong = '{px, py, got, want};
           end
+          wrong_samples++;
           errors++;
         end
         beat.data[16*k +: 16] = 16'(got + residual(t.plane, px, py, t.width));
       end
       checked += 4;
       if (pred_first != (pred_beat == 0) || pred_last != (pred_beat == n * n / 4 - 1)) begin
-        $display("ERROR framing of tu %0d", pred_tu);
+        $display("ERROR %s: framing of tu %0d", scenario_name[t.scenario], pred_tu);
+        scenario_other[t.scenario]++;
         errors++;
       end
       in_flight.push_back(beat);
       if (pred_beat == n * n / 4 - 1) begin
+        scenario_tus[t.scenario]++;
+        if (wrong_samples != 0) begin
+          if (scenario_wrong_tus[t.scenario] < 10) begin
+            $display("ERROR %s: tu %0d plane %0d size %0d at (%0d,%0d) mode %0d: %0d of %0d samples wrong, first (%0d,%0d) got %0d want %0d",
+                     scenario_name[t.scenario], pred_tu, t.plane, n, t.x, t.y, t.mode, wrong_samples, n * n,
+                     first_wrong[0], first_wrong[1], first_wrong[2], first_wrong[3]);
+          end
+          scenario_wrong_tus[t.scenario]++;
+          scenario_wrong_samples[t.scenario] += wrong_samples;
+          wrong_samples = 0;
+        end
         pred_beat <= 0;
         pred_tu <= pred_tu + 1;
       end else begin
@@ -579,10 +760,10 @@ module tb_loop;
 
   always @(posedge clk) begin
     if (!rst && cycle >= trace_from && cycle < trace_to) begin
-      $display("%0d disp %b/%b iss %b/%b sw %0d pst %0d rd %b/%b %h act %b%b%b %h ew %b %h ed %b res %b/%b pend %h blk %h %h %b set %b",
-               cycle, disp_valid, disp_ready, iss_valid, iss_ready, u_ctrl.switch_state, u_pred.state, ref_rd_valid,
-               ref_rd_ready, ref_rd_addr, act_valid, act_write, act_pred, act_addr, edge_wr_valid, edge_wr_addr,
-               edge_done, res_valid, res_ready, u_ctrl.pending, blk_left, blk_above, blk_corner, u_ctrl.set_valid);
+      $display("%0d disp %b/%b iss %b/%b line %b/%b rd %b/%b %h act %b%b%b %h ew %b %h ed %b res %b/%b blk %h %h %b done %b",
+               cycle, disp_valid, disp_ready, iss_valid, iss_ready, line_valid, line_ready, ref_rd_valid, ref_rd_ready,
+               ref_rd_addr, act_valid, act_write, act_pred, act_addr, edge_wr_valid, edge_wr_addr, edge_done,
+               res_valid, res_ready, blk_left, blk_above, blk_corner, refs_done);
     end
   end
 
@@ -601,20 +782,66 @@ module tb_loop;
     end
   endtask
 
+  // issued tus and finished edges, counted at the ports
+  int issued;
+  int edges_done;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      issued <= 0;
+      edges_done <= 0;
+    end else begin
+      if (iss_valid && iss_ready) begin
+        issued <= issued + 1;
+      end
+      if (edge_done) begin
+        edges_done <= edges_done + 1;
+      end
+    end
+  end
+
+  // core reset; tus not yet predicted are dropped from the check
+  task automatic reset_loop();
+    @(negedge clk);
+    rst = 1;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    in_flight.delete();
+    issue_cycle.delete();
+    pred_tu = tus.size();
+    pred_beat = 0;
+    wrong_samples = 0;
+    next_tu = tus.size();
+    rst = 0;
+  endtask
+
+  // reconstruction drives an edge write in every cycle in which it still owes one
+  function automatic bit loop_busy();
+    return pred_tu < tus.size() || in_flight.size() != 0 || edge_wr_valid;
+  endfunction
+
+  // A run that does not finish within its limit fails its scenario, and a reset then clears the loop so
+  // that the scenarios after it still run.
   task automatic run_until_done(int limit);
     int start = cycle;
-    while ((pred_tu < tus.size() || in_flight.size() != 0 || u_recon.pending_q != 0) && cycle - start < limit) begin
+    while (loop_busy() && cycle - start < limit) begin
       @(posedge clk);
     end
     repeat (20) @(posedge clk);
-    if (pred_tu < tus.size()) begin
-      $display("ERROR stalled after %0d of %0d TUs", pred_tu, tus.size());
-      $display("  next tu plane %0d log2 %0d (%0d,%0d) new %0d; ctrl switch %0d current %0d (%0d,%0d) busy %b owed %b running %b seq %0d issued %0d done %0d set %b; pred state %0d; head plane %0d (%0d,%0d)",
-               tus[pred_tu].plane, tus[pred_tu].log2n, tus[pred_tu].x, tus[pred_tu].y, tus[pred_tu].new_picture,
-               u_ctrl.switch_state, u_ctrl.current_valid, u_ctrl.current_cx, u_ctrl.current_cy, u_ctrl.busy,
-               u_ctrl.back_owed, u_ctrl.back_running, u_ctrl.back_seq, u_ctrl.issued_count, u_ctrl.done_count,
-               u_ctrl.set_valid, u_pred.state, u_ctrl.head.plane, u_ctrl.head.x, u_ctrl.head.y);
+    if (loop_busy() || edges_done != issued) begin
+      int s;
+      s = tus[(pred_tu < tus.size()) ? pred_tu : tus.size() - 1].scenario;
+      $display("ERROR %s: not done %0d cycles after cycle %0d, %0d of %0d TUs predicted, %0d issued, %0d edges written",
+               scenario_name[s], limit, start, pred_tu, tus.size(), issued, edges_done);
+      if (pred_tu < tus.size()) begin
+        $display("  next tu plane %0d log2 %0d (%0d,%0d) new %0d; disp %b/%b iss %b/%b line %b/%b pred %b/%b res %b/%b",
+                 tus[pred_tu].plane, tus[pred_tu].log2n, tus[pred_tu].x, tus[pred_tu].y, tus[pred_tu].new_picture,
+                 disp_valid, disp_ready, iss_valid, iss_ready, line_valid, line_ready, pred_valid, pred_ready,
+                 res_valid, res_ready);
+      end
+      scenario_other[s]++;
       errors++;
+      reset_loop();
     end
   endtask
 
@@ -637,6 +864,7 @@ module tb_loop;
   endtask
 
   int seed;
+  string misses = "";
   int trace_from = 0;
   int trace_to = 0;
 
@@ -646,10 +874,12 @@ module tb_loop;
                iss_desc.x, iss_desc.y, iss_desc.avail_left, iss_desc.avail_above, iss_desc.avail_corner);
     end
     if (!rst && $test$plusargs("ctu")) begin
-      if (u_ctrl.back_start) $display("%0d back start cx %0d f %0d", cycle, u_ctrl.back_cx, u_ctrl.back_frontier);
-      if (u_ctrl.copy_start) $display("%0d copy start cx %0d cy %0d f %0d", cycle, u_ctrl.head_cx, u_ctrl.head_cy, u_ctrl.target_frontier);
-      if (line_done) $display("%0d line done", cycle);
-      if (u_ctrl.switch_state == 0 && u_ctrl.head_valid && u_ctrl.head_new_ctu) $display("%0d switch to (%0d,%0d) same_row %0d cur %0d (%0d,%0d) owed %0d busy %b", cycle, u_ctrl.head_cx, u_ctrl.head_cy, u_ctrl.same_row, u_ctrl.current_valid, u_ctrl.current_cx, u_ctrl.current_cy, u_ctrl.back_owed, u_ctrl.busy);
+      if (line_valid && line_ready) begin
+        $display("%0d %s start cx %0d f %0d", cycle, line_copy ? "copy" : "back", line_ctu_x, line_frontier);
+      end
+      if (line_done) begin
+        $display("%0d line done", cycle);
+      end
     end
     if (!rst && edge_wr_valid && trace_to != 0 && cycle < trace_to) begin
       $display("%0d edge write %h = %h", cycle, edge_wr_addr, edge_wr_data);
@@ -669,13 +899,16 @@ module tb_loop;
     checked = 0;
     pred_beat = 0;
     pred_tu = 0;
+    wrong_samples = 0;
     latency = 29;
     measure = 0;
     last_first_beat = 0;
     waiting_word = 0;
 
     // above-right case, then pictures of several ctu rows, one with partial ctus and skips
+    begin_scenario("above-right");
     model_above_right_case();
+    begin_scenario("pictures");
     model_picture(192, 192, 35, 0);
     model_picture(200, 136, 45, 0);
     model_picture(256, 200, 25, 15);
@@ -689,37 +922,33 @@ module tb_loop;
 
     // a long transform latency keeps the in-flight limit busy; five ctu columns with many skips
     latency = 150;
+    begin_scenario("long latency");
     model_picture(320, 192, 30, 40);
     run_until_done(2000000);
     latency = 29;
     $display("loop: %0d TUs, %0d samples checked, %0d errors", tus.size(), checked, errors);
 
     // core reset in mid-picture, then a new picture
+    begin_scenario("core reset");
     model_picture(192, 128, 30, 0);
     while (pred_tu < tus.size() - 40) begin
       @(posedge clk);
     end
-    @(negedge clk);
-    rst = 1;
-    repeat (3) @(posedge clk);
-    @(negedge clk);
-    in_flight.delete();
-    issue_cycle.delete();
-    pred_tu = tus.size();
-    pred_beat = 0;
-    next_tu = tus.size();
-    rst = 0;
+    reset_loop();
     model_picture(128, 128, 40, 0);
     run_until_done(2000000);
     $display("loop: %0d TUs, %0d samples checked, %0d errors (after a reset)", tus.size(), checked, errors);
 
     // loop rate with a stand-in that never stalls
     stalls = 0;
+    begin_scenario("mixed rate");
     rate_run(256, 192, 45, "mixed content");
+    begin_scenario("4x4 rate");
     rate_run(128, 128, 100, "4x4 only");
 
     // 4x4 luma chain with the transform budget of 29 cycles
     measure = 1;
+    begin_scenario("chain");
     model_chain();
     run_until_done(200000);
     report("4x4 chain: issue to first P beat", k_issue_first);
@@ -729,10 +958,61 @@ module tb_loop;
     report("4x4 chain: first P beat to next first P beat", k_link);
     report("4x4 chain: last R beat to next first P beat", k_res_pred);
     $display("loop: %0d TUs, %0d samples checked, %0d errors", tus.size(), checked, errors);
+    measure = 0;
+
+    // neighbour words written by several tus in flight
+    begin_scenario("alternate rows");
+    repeat (4) begin
+      plan_alternate_rows();
+    end
+    model_plans();
+    run_until_done(200000);
+    begin_scenario("narrow pictures");
+    model_narrow_pictures(120);
+    run_until_done(1000000);
+
+    // Writes owed for longer, as behind the real transforms. The copy of the next row's above row
+    // outlasts a short latency, so the narrow ctu's writes would land before that row starts.
+    latency = 150;
+    begin_scenario("narrow pictures, long latency");
+    model_narrow_pictures(40);
+    run_until_done(1000000);
+    begin_scenario("row after narrow ctu");
+    repeat (3) begin
+      plan_row_after_narrow(200, 72);
+      plan_row_after_narrow(200, 128);
+    end
+    model_plans();
+    run_until_done(400000);
+    latency = 29;
+
+    // top-row corners whose left neighbour read no above sample or was not sent
+    begin_scenario("corner after unread above");
+    repeat (3) begin
+      plan_corner_after_unread();
+    end
+    model_plans();
+    run_until_done(400000);
+    begin_scenario("corner after unsent left");
+    repeat (3) begin
+      plan_corner_after_unsent();
+    end
+    model_plans();
+    run_until_done(400000);
+    $display("loop: %0d TUs, %0d samples checked, %0d errors", tus.size(), checked, errors);
+
+    foreach (scenario_name[s]) begin
+      $display("scenario %-30s from cycle %7d: %5d TUs checked, %0d samples wrong in %0d TUs, %0d other errors",
+               scenario_name[s], scenario_cycle[s], scenario_tus[s], scenario_wrong_samples[s], scenario_wrong_tus[s],
+               scenario_other[s]);
+      if (scenario_wrong_samples[s] + scenario_other[s] != 0) begin
+        misses = (misses == "") ? scenario_name[s] : {misses, ", ", scenario_name[s]};
+      end
+    end
     if (errors == 0 && pred_tu == tus.size()) begin
       $display("PASS");
     end else begin
-      $display("FAIL");
+      $display("FAIL in %s", (misses == "") ? "the loop" : misses);
     end
     $finish;
   end

@@ -4,12 +4,16 @@ module tb_pred;
   logic clk = 1'b0;
   logic rst = 1'b1;
 
+  logic scan_en = 1'b0;
   logic iss_valid;
   logic iss_ready;
   tu_desc_t iss_desc;
   logic [15:0] blk_left;
   logic [15:0] blk_above;
   logic blk_corner;
+  logic [15:0] stale_left;
+  logic [15:0] stale_above;
+  logic stale_corner;
   logic refs_done;
   logic [9:0] refs_save;
   logic ref_rd_valid;
@@ -18,6 +22,7 @@ module tb_pred;
   logic act_valid;
   logic act_write;
   logic act_pred;
+  logic act_copy;
   logic [7:0] act_addr;
   logic [39:0] act_data;
   logic pred_valid;
@@ -27,33 +32,13 @@ module tb_pred;
   tu_desc_t pred_desc;
   logic [39:0] pred_data;
 
-  trq_pred #(.TRANSFORM_WIDTH(4)) dut (
-    .clk,
-    .rst,
-    .scan_en(1'b0),
-    .iss_valid,
-    .iss_ready,
-    .iss_desc,
-    .blk_left,
-    .blk_above,
-    .blk_corner,
-    .refs_done,
-    .refs_save,
-    .ref_rd_valid,
-    .ref_rd_ready,
-    .ref_rd_addr,
-    .act_valid,
-    .act_write,
-    .act_pred,
-    .act_addr,
-    .act_data,
-    .pred_valid,
-    .pred_ready,
-    .pred_first,
-    .pred_last,
-    .pred_desc,
-    .pred_data
-  );
+  // This bench owes at most one write to a word, so nothing is stale. Ports connect by name, so it
+  // builds with or without refs_save, the stale flags and act_copy.
+  assign stale_left = '0;
+  assign stale_above = '0;
+  assign stale_corner = 1'b0;
+
+  trq_pred #(.TRANSFORM_WIDTH(4)) dut (.*);
 
   always #5 clk = !clk;
 
@@ -286,15 +271,19 @@ module tb_pred;
       pend_left[i] = ($urandom % 4 == 0);
       pend_above[i] = 0;
     end
+    // A top-row tu other than the first of its ctu takes its corner from the above-row copy, so that
+    // corner is never pending and its word is only the diagonal word's noise.
     if (xs == 0 && ys == 0) begin
       corner_address = 8'(8'hE0 + frontier * 4 + plane);
     end else begin
       corner_address = diag_addr(plane, x_abs / 4 - ys);
     end
-    pend_corner = corner_ok && ($urandom % 4 == 0) && !(xs == 0 && ys == 0);
-    final_word[corner_address] = 40'(10'(left_ref[-1]));
-    if (corner_ok && !pend_corner) begin
-      memory[corner_address] = 40'(10'(left_ref[-1]));
+    pend_corner = corner_ok && ($urandom % 4 == 0) && ys != 0;
+    if (ys != 0 || xs == 0) begin
+      final_word[corner_address] = 40'(10'(left_ref[-1]));
+      if (corner_ok && !pend_corner) begin
+        memory[corner_address] = 40'(10'(left_ref[-1]));
+      end
     end
 
     // expected block
@@ -333,11 +322,24 @@ module tb_pred;
     desc.avail_corner = corner_ok;
     desc.tag = 4'(tu_count);
 
-    // issue, then serve reads and late writes
+    // copy of the above word left of a top-row tu, whose sample 3 is the corner
     @(negedge clk);
     while (!iss_ready) begin
       @(negedge clk);
     end
+    if (ys == 0 && xs != 0) begin
+      act_valid = 1'b1;
+      act_write = 1'b1;
+      act_copy = 1'b1;
+      act_addr = above_addr(plane, frontier, xs - 1);
+      act_data = {10'(left_ref[-1]), 30'($urandom)};
+      @(negedge clk);
+      act_valid = 1'b0;
+      act_write = 1'b0;
+      act_copy = 1'b0;
+    end
+
+    // issue, then serve reads and late writes
     jobs.push_back(job);
     for (int i = 0; i < (1 << (2 * log2n)); i++) begin
       expect_q.push_back(expected[i]);
@@ -441,6 +443,7 @@ module tb_pred;
     act_valid = 0;
     act_write = 0;
     act_pred = 0;
+    act_copy = 0;
     act_addr = 0;
     act_data = 0;
     beat_index = 0;
