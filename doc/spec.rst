@@ -1064,7 +1064,9 @@ goes metastable, and lets both pointers reach zero. Both clocks run during reset
 ``in_first`` is carried through the FIFO with each beat, so unpack can find the next
 record after any reset without counting beats. After ``in_rst_n`` alone, unpack marks
 a TU in progress as bad, discards beats until one with ``in_first`` set, and the
-pipeline carries on with the configuration and picture state kept. After ``rst_n``
+pipeline carries on with the configuration and picture state kept. A TU header that
+unpack takes in the cycle in which the flush starts is bad too, because the rest of
+its record is lost with the FIFO. After ``rst_n``
 (alone or with ``in_rst_n``), the configuration is lost. Unpack discards beats until
 one with ``in_first`` set, decodes configuration records while discarding TU and
 picture-start records, accepts a picture start only after a complete configuration,

@@ -568,7 +568,8 @@ module trq_unpack
   logic [9:0] tu_param [TU_SLOTS];
   logic header_bad;
 
-  assign header_bad = dispatch && beat_last;
+  // a header taken as the flush starts has lost the rest of its record
+  assign header_bad = dispatch && (beat_last || flush);
 
   for (genvar index = 0; index < TU_SLOTS; index++) begin : g_tu_param
     logic entry_clk;

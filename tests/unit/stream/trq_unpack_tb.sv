@@ -73,8 +73,9 @@ module trq_unpack_tb;
     logic [63:0] words [$];
   } tu_t;
 
-  // bit 130 marks a pause with a flush of the input side
-  typedef logic [130:0] beat_t;
+  // bit 130 marks a pause with a flush of the input side, or without one when bit 0 is set, and bit 131
+  // flushes at the edge that transfers the beat
+  typedef logic [131:0] beat_t;
 
   beat_t beats [$];
   tu_t tus [$];
@@ -155,7 +156,8 @@ module trq_unpack_tb;
     end
   endtask
 
-  // kind: 0 good, 1 last early, 2 last missing, 3 cut by a first beat, 4 cut by a flush
+  // kind: 0 good, 1 last early, 2 last missing, 3 cut by a first beat, 4 cut by a flush,
+  // 5 header cut by a flush in the cycle that takes it
   task automatic add_tu(int plane, int log2n, int x, int y, int mode, int kind);
     logic [127:0] data;
     int n;
@@ -179,12 +181,17 @@ module trq_unpack_tb;
     legal = have_picture && plane < 3 && log2n >= 2 && log2n <= 5 && mode <= 34 && x % n == 0 && y % n == 0
             && x + n <= plane_w && y + n <= plane_h;
     expected_beats = legal ? n * n / 8 : 2;
-    sent = kind == 1 ? expected_beats - 1 : kind == 2 ? expected_beats + 2 : kind >= 3 ? expected_beats / 2 : expected_beats;
-    beats.push_back({1'b0, 1'b1, sent == 0 && kind < 3, data});
+    sent = kind == 1 ? expected_beats - 1 : kind == 2 ? expected_beats + 2 : kind == 5 ? 0 : kind >= 3 ? expected_beats / 2 : expected_beats;
+    // the header must reach an empty beat register in IDLE with every slot free, so that it is taken in the flush cycle
+    if (kind == 5) begin
+      beats.push_back({1'b0, 1'b1, 1'b1, 124'(random_wide()), 4'hf});
+      beats.push_back({1'b1, 130'd1});
+    end
+    beats.push_back({kind == 5, 1'b0, 1'b1, sent == 0 && kind < 3, data});
     for (int b = 0; b < sent; b++) begin
       beats.push_back({1'b0, 1'b0, b == sent - 1 && kind < 3, random_wide()});
     end
-    if (kind == 4) begin
+    if (kind >= 4) begin
       beats.push_back({1'b1, 130'd0});
       beats.push_back({1'b0, 1'b0, 1'b0, random_wide()});
       beats.push_back({1'b0, 1'b0, 1'b1, random_wide()});
@@ -252,9 +259,12 @@ module trq_unpack_tb;
       beat_index = beat_index + 1;
     end
     flush <= 1'b0;
+    if (in_valid && in_ready) begin
+      flush <= beats[beat_index - 1][131];
+    end
     if (beat_index < beats.size() && beats[beat_index][130] && !in_valid) begin
-      quiet = dut.beat_valid || dut.skid_valid ? 0 : quiet + 1;
-      if (quiet == 4) begin
+      quiet = dut.beat_valid || dut.skid_valid || (beats[beat_index][0] && (!dut.slots_free || int'(dut.state) != 0)) ? 0 : quiet + 1;
+      if (quiet == 4 && !beats[beat_index][0]) begin
         flush <= 1'b1;
       end else if (quiet == 6) begin
         beat_index = beat_index + 1;
@@ -346,11 +356,15 @@ module trq_unpack_tb;
     add_config(1'b0);
     add_random_tu(0);
     add_picture(128, 80);
+    add_tu(0, 2, 0, 0, 1, 0);
+    add_tu(0, 2, 4, 0, 10, 5);
     for (int r = 0; r < 400; r++) begin
       int pick;
       pick = $urandom_range(0, 99);
-      if (pick < 70) begin
+      if (pick < 69) begin
         add_random_tu(0);
+      end else if (pick < 70) begin
+        add_random_tu(5);
       end else if (pick < 74) begin
         add_random_tu(1);
       end else if (pick < 78) begin
