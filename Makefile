@@ -20,7 +20,7 @@ export FUNC_SDC := $(abspath $(FUNC_SDC))
 export NETLIST := $(abspath $(SYNTH_DIR)/trq.v)
 export NET_LAYERS_HOOK
 
-.PHONY: all test function ci handoff-cases unit-xform unit-xform-cases unit-stream unit-stream-cases signoff handoff model-check update-views copy-fanout clock-report clock-case macro-table abstract abstract-check abstract-cases synth floorplan pdn scan place stitch detail cts groute route eco final gds views equiv early check check-cases picture clean FORCE
+.PHONY: all test function ci handoff-cases unit-xform unit-xform-cases unit-stream unit-stream-cases unit-loop reset-ready reset-header reset-cases signoff handoff model-check update-views copy-fanout clock-report clock-case macro-table abstract abstract-check abstract-cases synth floorplan pdn scan place stitch detail cts groute route eco final gds views equiv early check check-cases picture clean FORCE
 
 all: detail
 
@@ -31,6 +31,7 @@ include tests/dropin/targets.mk
 include tests/gating/targets.mk
 include scripts/targets.mk
 include tests/mtbf/targets.mk
+include tests/reset/targets.mk
 
 # content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage runs again for new content, never for a new date.
@@ -265,7 +266,7 @@ runs/layout.png: $(FLOW_DIR)/11_final.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) PICTURE_DEF=$(abspath $(FLOW_DIR)/11_final.def) PICTURE_WIRES=1 openroad -no_init -exit scripts/picture.tcl
 
 # flow pieces of the continuous run
-FLOW_PIECES := synth detail equiv early check check-cases dft rounding-cases gating gating-cases unit-xform unit-xform-cases unit-stream unit-stream-cases handoff-cases
+FLOW_PIECES := synth detail equiv early check check-cases dft rounding-cases gating gating-cases unit-xform unit-xform-cases unit-stream unit-stream-cases unit-loop handoff-cases reset-ready reset-header reset-cases
 
 # Every piece runs even when an earlier one fails, and the run fails if any did. The sign-off
 # piece needs only the sources, so it runs beside the flow and its log is printed at the end.
@@ -334,6 +335,10 @@ unit-stream-cases: $(STREAM_CASES)
 	  fi; \
 	done
 
+# loop unit tests: the predictor alone, then control, neighbour store, predictor and reconstruction together
+unit-loop:
+	$(MAKE) -C tests/unit/loop pred loop-seeds
+
 # cores for the sign-off piece, beside the flow's THREADS
 FUNCTION_JOBS ?= 6
 
@@ -353,7 +358,7 @@ ci:
 signoff: $(FLOW_DIR)/11_final.gds $(VIEW_LIBS) $(VIEW_SDCS) $(ABSTRACT_LEF)
 	@failed=""; \
 	$(SIGNOFF) run signoff/trq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
-	for target in rules vt-mix utilization rules-cases abstract-check abstract-cases dropin dropin-cases model-check clock-report clock-case copy-fanout gating-netlist handoff handoff-cases mtbf-fit mtbf; do \
+	for target in rules vt-mix utilization rules-cases abstract-check abstract-cases dropin dropin-cases model-check clock-report clock-case copy-fanout gating-netlist handoff handoff-cases mtbf-fit mtbf reset-ready reset-header; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	$(MAKE) --no-print-directory dft DFT_NETLIST=$(FLOW_DIR)/11_final.v DFT_DIR=$(BUILD)/dft_final || failed="$$failed dft"; \

@@ -105,9 +105,10 @@ has run, and with its result after that. The directed runs are testbench runs se
        of either reset and stays low until both sides are out of reset. Record
        framing with ``in_first``, ``in_last``, ``out_first`` and ``out_last``, and
        the resynchronization of S3, S4 and S5.
-     - ``test=resets`` (pass), the input FIFO unit test and the full-design reset
-       check of ``in_ready``, no beat accepted while either reset is asserted
-       (pass)
+     - ``test=resets`` (pass), the input FIFO unit test and ``make reset-ready``,
+       the full-design reset check of ``in_ready`` at 0.833 ns and 1.25 ns (no beat
+       accepted while either reset is asserted, ``in_ready`` up within 10 ns of the
+       release), in the continuous run and ``make signoff`` (pass)
    * - R8
      - The SRAM pins lie on the long west side (84 µm and 42 µm), not a short side.
        Back-to-back pairs leave two of the four line SRAMs facing away from their

@@ -2,8 +2,10 @@
 
 module ready_tb;
 
-  localparam real CLK_PERIOD = 1.0;
+  localparam real CLK_PERIOD = 0.833;
+  localparam real CLK_LOW = 0.416;
   localparam real IN_CLK_PERIOD = 1.25;
+  localparam real READY_WITHIN = 10.0;
 
   logic clk = 1'b0;
   logic in_clk = 1'b0;
@@ -24,6 +26,7 @@ module ready_tb;
   int accepted = 0;
   int resets = 0;
   int seed = 1;
+  real slowest_ready = 0.0;
 
   trq u_dut (
     .clk(clk),
@@ -46,7 +49,14 @@ module ready_tb;
     .scan_out(scan_out)
   );
 
-  always #(CLK_PERIOD / 2) clk = !clk;
+  // half of 0.833 ns would round to 0.417 at this precision, so the halves are given apart
+  always begin
+    #(CLK_LOW);
+    clk = 1'b1;
+    #(CLK_PERIOD - CLK_LOW);
+    clk = 1'b0;
+  end
+
   always #(IN_CLK_PERIOD / 2) in_clk = !in_clk;
 
   // source
@@ -65,35 +75,6 @@ module ready_tb;
     in_data <= {$urandom(), $urandom(), $urandom(), $urandom()};
   end
 
-  // assertion lands the given time ahead of an in_clk edge
-  task automatic assert_reset(bit core, bit input_side, real lead_ns);
-    @(posedge in_clk);
-    #(IN_CLK_PERIOD - lead_ns);
-    if (core) rst_n = 1'b0;
-    if (input_side) in_rst_n = 1'b0;
-    #0.001;
-    if (in_ready !== 1'b0) begin
-      $display("FAIL in_ready is %b 1 ps after reset assertion at %0.3f ns", in_ready, $realtime - 0.001);
-      failures++;
-    end
-  endtask
-
-  task automatic release_reset();
-    real released_at;
-    #(10.0 + real'($urandom_range(0, 5000)) / 1000.0);
-    rst_n = 1'b1;
-    in_rst_n = 1'b1;
-    released_at = $realtime;
-    while (in_ready !== 1'b1) begin
-      @(posedge in_clk);
-      if ($realtime - released_at > 10.0 + IN_CLK_PERIOD) begin
-        $display("FAIL in_ready did not rise within 10 ns of release at %0.3f ns", released_at);
-        failures++;
-        break;
-      end
-    end
-  endtask
-
   initial begin
     real leads [4] = '{0.001, 0.005, 0.3, 1.0};
 
@@ -111,9 +92,43 @@ module ready_tb;
       bit core = (i % 3) != 1;
       bit input_side = (i % 3) != 0;
       real lead = i < 12 ? leads[i % 4] : real'($urandom_range(1, 1249)) / 1000.0;
+      real released_at;
+      real rise;
       #(real'($urandom_range(5, 60)));
-      assert_reset(core, input_side, lead);
-      release_reset();
+
+      // assertion lands the given time ahead of an in_clk edge
+      @(posedge in_clk);
+      #(IN_CLK_PERIOD - lead);
+      if (core) rst_n = 1'b0;
+      if (input_side) in_rst_n = 1'b0;
+      #0.001;
+      if (in_ready !== 1'b0) begin
+        $display("FAIL in_ready is %b 1 ps after reset assertion at %0.3f ns", in_ready, $realtime - 0.001);
+        failures++;
+      end
+
+      // in_ready rises only at an in_clk edge, so it is read just after each edge
+      #(10.0 + real'($urandom_range(0, 5000)) / 1000.0);
+      rst_n = 1'b1;
+      in_rst_n = 1'b1;
+      released_at = $realtime;
+      rise = 0.0;
+      while (in_ready !== 1'b1) begin
+        @(posedge in_clk);
+        rise = $realtime - released_at;
+        #0.001;
+        if (in_ready !== 1'b1 && rise >= READY_WITHIN) begin
+          $display("FAIL in_ready did not rise within %0.1f ns of release at %0.3f ns", READY_WITHIN, released_at);
+          failures++;
+          break;
+        end
+      end
+      if (in_ready === 1'b1 && rise > READY_WITHIN) begin
+        $display("FAIL in_ready rose %0.3f ns after release at %0.3f ns, later than %0.1f ns", rise, released_at,
+                 READY_WITHIN);
+        failures++;
+      end
+      if (rise > slowest_ready) slowest_ready = rise;
       resets++;
     end
 
@@ -125,7 +140,8 @@ module ready_tb;
     if (failures != 0) begin
       $error("FAIL ready: %0d checks", failures);
     end else begin
-      $display("PASS ready: %0d resets, %0d beats accepted, none while a reset was asserted", resets, accepted);
+      $display("PASS ready: %0d resets, %0d beats accepted, none while a reset was asserted, in_ready up %0.3f ns after release at most",
+               resets, accepted, slowest_ready);
     end
     $finish;
   end
