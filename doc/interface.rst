@@ -432,13 +432,17 @@ Clocks and resets
 
 ``clk`` has a period of 0.833 ns (1.2 GHz) and ``in_clk`` 1.250 ns (800 MHz). They are asynchronous to
 each other, and both are timed with a 50% duty cycle. Both clocks must run while
-either reset is asserted.
+either reset is asserted. Either clock may also run slower, ``clk`` at 1.0 ns among
+them. ``in_ready`` then rises within 4 ``clk`` cycles plus 4 ``in_clk`` cycles of the
+later release, which keeps it within 10 ns while ``in_clk`` runs at 1.25 ns and
+``clk`` at 1.0 ns or faster.
 
 ``rst_n`` resets the core and ``in_rst_n`` the input side (the decoder's domain).
 Both are active low. Each must be held low for at least 10 ns (8 ``in_clk``
 cycles), and its assertion and release may be asynchronous to both clocks. After
-power-up ``rst_n`` must be asserted before any record is sent. Either reset flushes
-the input FIFO from both sides.
+power-up ``rst_n`` must be asserted before any record is sent. After mode shift, as
+after power-up, ``rst_n`` must be asserted before any record is sent. Either reset
+flushes the input FIFO from both sides.
 
 ``in_ready`` is 0 during reset. It falls within gate delays of the assertion of
 either reset, so no beat is transferred at an ``in_clk`` edge while either reset is
@@ -449,7 +453,7 @@ handled as one transferred just before the reset (see Cases). After the later of
 edge. The decoder must not count on an exact cycle.
 
 ``out_valid`` is 0 during reset by ``rst_n``. After ``rst_n`` is asserted,
-``out_valid`` falls at the third or fourth ``clk`` edge. A beat transferred at or
+``out_valid`` falls at the third or fourth rising ``clk`` edge after the assertion. A beat transferred at or
 before that edge counts as transferred. A reset by ``in_rst_n`` alone does not
 touch the output.
 
@@ -493,12 +497,15 @@ says the order is free, the testbench must accept either outcome.
      - The FIFO is flushed. The next record starting with ``in_first`` is accepted
        whole.
    * - ``in_rst_n`` alone in the middle of a TU record
-     - That TU is bad (no output). Its rebuilt error is written back with levels 0.
-       Beats after the reset are discarded until ``in_first``.
+     - That TU is bad (no output), and its rebuilt error is written back with levels
+       0. If its header is among the last 6 beats transferred, the TU may instead be
+       lost with the flush, without a write-back. Beats after the reset are
+       discarded until ``in_first``.
    * - ``in_rst_n`` alone, records whose beats were all transferred before
        ``in_ready`` fell
      - The order is free. Each such record is either processed as normal or lost
-       with the FIFO flush. A lost TU whose header was accepted is bad.
+       with the FIFO flush. Only a record with a beat among the last 6 transferred
+       can be lost. A lost TU whose header was accepted is bad.
    * - ``rst_n`` alone in the middle of an input record
      - Every record still in the FIFO or the pipeline is lost, and so is the
        configuration. Beats after the release are discarded until ``in_first``.
@@ -536,7 +543,8 @@ guarantee the following, and the result is undefined otherwise.
   order within the picture, and within a CTU each plane's TUs are in z-scan order.
   The CTU of a TU at (x, y) is (x >> 6, y >> 6) for luma and (x >> 5, y >> 5) for
   chroma. A CTU may be left without TU records, but no later TU may then mark a
-  sample of it available.
+  sample of it available. TU records may also be left out of a CTU, under the same
+  rule.
 * An availability bit for a segment inside the picture is set only when every sample
   of the segment belongs to a TU of the same picture that was sent before and
   accepted (bad TUs count as accepted). Bits for segments outside the picture are

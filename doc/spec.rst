@@ -1134,6 +1134,9 @@ K_PRED cycles for each TU (see below), and not by the pipeline's peak. At 1.0 GH
 which is why the core clock runs at 1.2 GHz (0.76 Gsamples/s, run signoff-17). No cycle may be added to that loop: one
 more would bring the rate to 0.637 x 37 / 38 = 0.620, below the limit.
 
+A rate counts the samples of the output TU records over the ``clk`` cycles from the
+transfer of the first input beat to that of the last output beat.
+
 .. list-table::
    :header-rows: 1
    :widths: 32 48 20
@@ -1152,7 +1155,7 @@ more would bring the rate to 0.637 x 37 / 38 = 0.620, below the limit.
      - at most 48
    * - ``FIGURE transform_rate``
      - samples per core cycle through both transforms, independent 32x32 luma and
-       16x16 chroma TUs
+       16x16 chroma TUs that fill their CTUs
      - at least 1.9
 
 Dependent luma TUs form a chain in which each reads the previous one's edge, so the
