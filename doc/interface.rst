@@ -453,9 +453,9 @@ handled as one transferred just before the reset (see Cases). After the later of
 edge. The decoder must not count on an exact cycle.
 
 ``out_valid`` is 0 during reset by ``rst_n``. After ``rst_n`` is asserted,
-``out_valid`` falls at the third or fourth rising ``clk`` edge after the assertion. A beat transferred at or
-before that edge counts as transferred. A reset by ``in_rst_n`` alone does not
-touch the output.
+``out_valid`` falls at the third or fourth rising ``clk`` edge after the assertion.
+A beat transferred at or before that edge counts as transferred. A reset by
+``in_rst_n`` alone does not touch the output.
 
 After ``in_rst_n`` alone, the FIFO is flushed, a TU record in progress becomes bad,
 and the block discards beats until one with ``in_first`` = 1. Configuration and
