@@ -1,6 +1,6 @@
 # full-design reset tests, run on the RTL with clk at 0.833 ns and in_clk at 1.25 ns
-RESET_DIR := $(BUILD)/reset
-RESET_CASES := $(wildcard tests/cases/reset/*.patch)
+RESET_TEST_DIR := $(BUILD)/reset
+RESET_PATCHES := $(wildcard tests/cases/reset/*.patch)
 
 .PHONY: reset-ready reset-header reset-cases
 
@@ -15,11 +15,11 @@ reset-header:
 # Each case patches a copy of the RTL and names the script to run and the line that it must print.
 # The copies are built side by side, and the target fails when a case passes, fails without that
 # line, or cannot be built and run.
-reset-cases: $(RESET_CASES)
+reset-cases: $(RESET_PATCHES)
 	@failed=""; started=""; \
-	test -n "$(RESET_CASES)" || { echo "no reset cases found"; exit 1; }; \
-	for case in $(RESET_CASES); do \
-	  name=$$(basename $$case .patch); dir=$(RESET_DIR)/cases/$$name; \
+	test -n "$(RESET_PATCHES)" || { echo "no reset cases found"; exit 1; }; \
+	for case in $(RESET_PATCHES); do \
+	  name=$$(basename $$case .patch); dir=$(RESET_TEST_DIR)/cases/$$name; \
 	  script=$$(sed -n 's/^run: //p' $$case); expect=$$(sed -n 's/^expect: //p' $$case); \
 	  if [ -z "$$script" ] || [ -z "$$expect" ]; then echo "$$case: no run or expect line"; failed="$$failed $$name"; continue; fi; \
 	  rm -rf $$dir && mkdir -p $$dir/tests/unit/stream $$dir/tb && cp -r rtl model $$dir/ && cp -r tests/reset $$dir/tests/ && \
@@ -30,7 +30,7 @@ reset-cases: $(RESET_CASES)
 	done; \
 	wait; \
 	for case in $$started; do \
-	  name=$$(basename $$case .patch); dir=$(RESET_DIR)/cases/$$name; \
+	  name=$$(basename $$case .patch); dir=$(RESET_TEST_DIR)/cases/$$name; \
 	  script=$$(sed -n 's/^run: //p' $$case); expect=$$(sed -n 's/^expect: //p' $$case); \
 	  log=$$dir/build/reset/$$(basename $$script .sh)/run.log; \
 	  if [ "$$(cat $$dir/status)" = 0 ]; then \
