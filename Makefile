@@ -255,7 +255,7 @@ macro-table: $(CLOCK_DB)
 	sed -n '/^die /,$$p' $(FLOW_DIR)/macro_table.rpt
 
 picture: runs/placement.png runs/layout.png runs/floorplan.png
-PICTURE_RUN ?= grade-5
+PICTURE_RUN ?= grade-6
 
 # standard cells coloured by unit, macros, keep-out and pin groups, without wires
 runs/floorplan.png: $(FLOW_DIR)/11_final.odb scripts/floorplan_picture.py

@@ -30,7 +30,7 @@ the new layout before they were committed again, and every project check passed:
    PASS  goals        7 of 7 items passed, 0 s
    SIGNOFF FAIL trq (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
 
-.. image:: layout.png
+.. image:: layout_3_1.png
    :width: 320px
    :alt: routed design of release 3.1, run grade-5
 
