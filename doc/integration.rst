@@ -10,28 +10,26 @@ routes over it on M7 tracks that the block leaves free. The ports and the record
 formats are defined in the Periclase-TRQ interface, and the design in the
 Periclase-TRQ specification.
 
-This document describes release 3.1, a corrected hand-off of release 3.0, the
-1.2 GHz grade of release 2.0. Its function, rates, outline, keep-out, pins, power
-pins and reserved M7 tracks are those of release 3.0, so it is a drop-in at the pins
-for releases 3.0, 2.0 and 1.1. Its SDC views are plain SDC, its timing models are
-raised to the layout wherever the model writer was optimistic, its GDS is written
-without dates, and the synchronizers' MTBF is given (section Synchronizers). The
-workload power at TT is 57.87 mW, 48.2 pJ a cycle (signoff-17), against 47.15 mW,
-47.2 pJ a cycle, for release 2.0 at 1.0 GHz (power-2 and signoff-13). The section
-Releases says how the releases differ and how to tell them apart.
+This document describes release 3.2, which mends three defects of release 3.1, the
+corrected hand-off of the 1.2 GHz grade. Its rates, outline, keep-out, pins, power
+pins, reserved M7 tracks, abstract and SDC views are those of release 3.1, so it is a
+drop-in at the pins for releases 3.1, 3.0, 2.0 and 1.1. Its SDC views are plain SDC,
+its timing models are raised to the layout wherever the model writer was optimistic,
+its GDS is written without dates, and the synchronizers' MTBF is given (section
+Synchronizers). The workload power at TT is 57.98 mW, 48.3 pJ a cycle (signoff-20),
+against 47.15 mW, 47.2 pJ a cycle, for release 2.0 at 1.0 GHz (power-2 and
+signoff-13). The section Releases says how the releases differ and how to tell them
+apart.
 
-The RTL of release 3.1 differs from release 3.0's only in the bit numbering of one
-requantizer register (section Releases), and its synthesized netlist is the same but
-for those register names. The flow nevertheless gave a new layout, run grade-5 (the
-RTL of commit bcb7a75 at 8 threads), which ``make`` rebuilds exactly. Figures from
-its flow reports are quoted under its name. Run signoff-17 is the whole sign-off of
-that layout, ``make signoff`` in a working checkout, and gives the margins, power,
-static IR drop, clock trees, scan chains, model check and the other sign-off figures.
-Each measured figure names its run, and a figure that was not read again on this
-layout is marked with its own run. Signoff-19, the release run with the release bars
-on a clean clone of commit dc02759, rebuilt the same layout and GDS, ended in SIGNOFF
-PASS and gave the same figures. Figures that rest on the SRAMs' typical-only views
-are estimates.
+The RTL of release 3.2 (commit 1d3c9b8) differs from release 3.1's in the three mends
+given under Releases. The flow of release 3.1 took it to a new layout, run grade-6 at
+8 threads, and figures from its flow reports are quoted under its name. Run signoff-20
+is the whole sign-off of that layout, ``make signoff`` in a working checkout at commit
+21689b9, which ended in SIGNOFF PASS with every project check passing. It gives the
+margins, power, static IR drop, clock trees, scan chains, model check and the other
+sign-off figures. Each measured figure names its run, and a figure that was not read
+again on this layout is marked with its own run. Figures that rest on the SRAMs'
+typical-only views are estimates.
 
 Outline and pins
 ================
@@ -45,7 +43,7 @@ Signal pins are 0.024 µm wide on the track pitch of their layer and reach 0.084
 into the block. Positions are the pin centres, measured from the block's south-west
 corner along the edge.
 
-.. list-table:: Pins (run grade-5)
+.. list-table:: Pins (run grade-6)
    :header-rows: 1
    :widths: 10 8 42 40
 
@@ -100,9 +98,9 @@ The floorplan places every signal pin from a frame written from release 1.1's
 abstract, which is kept as ``views/trq_release_1_1.lef``. ``make dropin`` compares
 the new abstract with it: the outline, every pin with its order, direction, layers
 and shapes, the power pins, the keep-out, and the obstructions of M1 to M3 and M6 to
-M8, which hold the reserved M7 tracks. In signoff-17 the abstract of the grade-5
+M8, which hold the reserved M7 tracks. In signoff-20 the abstract of the grade-6
 layout passes with no difference (304 pins, keep-out 37.26 µm). ``make dropin-cases`` moves the ``out_valid`` pin
-in a copy, and the comparison fails on it as it must (signoff-17).
+in a copy, and the comparison fails on it as it must (signoff-20).
 
 Keep-out
 ========
@@ -135,18 +133,18 @@ Power
 VDD and VSS are pins on M9 only. The block's grid has vertical M9 straps of 1.6 µm
 on a pitch of 20.48 µm, in VDD and VSS pairs centred between reserved M7 tracks,
 with a further VDD and VSS pair over each SRAM. They run the full height of the core
-(y = 1.07 µm to 185.23 µm), 22 of VDD and 19 of VSS (grade-5), and every one is a pin. The
+(y = 1.07 µm to 185.23 µm), 22 of VDD and 19 of VSS (grade-6), and every one is a pin. The
 chip's M9 or bump layer must connect to every strap. The cell rails on M1 and M2
 reach M9 through via stacks, and the SRAM supply stripes on M4 reach it through M8.
 
-The workload is the testbench's mixed content at 0.956 samples per cycle (signoff-17), run on the
+The workload is the testbench's mixed content at 0.956 samples per cycle (signoff-20), run on the
 final netlist with extracted parasitics at TT and ``clk`` at 833 ps. The current per
 rail is the power over 0.7 V. Sign-off adds the specification's macro powers, 3 mW
 for each 256x128 macro and 2 mW for each 256x64 macro at 1.0 GHz, scaled to 3.6 mW
 and 2.4 mW at 1.2 GHz (24 mW in all), to the Liberty power of the macros, whatever
 their activity, so the SRAM figures below contain that fixed part.
 
-.. list-table:: Power and current (run signoff-17)
+.. list-table:: Power and current (run signoff-20)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -154,17 +152,17 @@ their activity, so the SRAM figures below contain that fixed part.
      - Power
      - Current per rail
    * - workload
-     - 57.87 mW (48.2 pJ a cycle)
-     - 82.7 mA
-   * - of which SRAMs (Liberty 5.85 mW plus the fixed 24 mW)
-     - 29.85 mW
+     - 57.98 mW (48.3 pJ a cycle)
+     - 82.8 mA
+   * - of which SRAMs (Liberty 5.84 mW plus the fixed 24 mW)
+     - 29.84 mW
      - 42.6 mA
    * - of which clock tree (clock buffers and clock gates)
-     - 7.54 mW
+     - 7.55 mW
      - 10.8 mA
 
 The workload power is below the goal of 60.0 mW (50 pJ a cycle). The split by class
-is ``make power-breakdown`` on the power run of signoff-17, with the fixed macro
+is ``make power-breakdown`` on the power run of signoff-20, with the fixed macro
 power set to 24 mW. Release 2.0's figures are at 1.0 GHz.
 
 .. list-table:: Workload power by class, mW
@@ -173,39 +171,40 @@ power set to 24 mW. Release 2.0's figures are at 1.0 GHz.
 
    * - Class
      - Release 2.0 (power-2, 1.0 GHz)
-     - Release 3.1 (signoff-17, 1.2 GHz)
+     - Release 3.2 (signoff-20, 1.2 GHz)
    * - macros, Liberty
      - 5.04
-     - 5.85
+     - 5.84
    * - macros, fixed power of the specification
      - 20.00
      - 24.00
    * - flops without a clock gate
      - 4.38 (3,170)
-     - 6.12 (3,742)
+     - 6.07 (3,721)
    * - flops behind a clock gate
      - 4.54 (20,183)
-     - 5.49 (20,222)
+     - 5.53 (20,722)
    * - clock gates
      - 0.30 (576)
-     - 0.38 (576)
+     - 0.39 (626)
    * - clock buffers
      - 5.71
-     - 7.17
+     - 7.16
    * - logic
      - 7.18
-     - 8.86
+     - 8.98
    * - total
      - 47.15
-     - 57.87
+     - 57.98
 
 The macros' clocks are gated by their own enables, so each macro draws its leakage
 (0.13 mW) and the clock charge of its accesses, from 0.13 mW for a line SRAM to
-1.67 mW for the levels memory (signoff-17).
+1.67 mW for the levels memory (signoff-20).
 
-No peak power was estimated for release 3.0. Release 2.0's estimate of about 70 mW
-(100 mA) was made at 1.0 GHz from the figures of power-2 and does not hold at 1.2 GHz, so the chip must size
-its grid from its own estimate of the block's peak.
+No peak power was estimated for release 3.0, 3.1 or 3.2. Release 2.0's estimate of
+about 70 mW (100 mA) was made at 1.0 GHz from the figures of power-2 and does not
+hold at 1.2 GHz, so the chip must size its grid from its own estimate of the block's
+peak.
 
 Static IR drop
 ==============
@@ -219,19 +218,19 @@ block's own drop at the workload's power with ideal supplies on its M9 pins.
    :widths: 16 28 28 28
 
    * - Rail
-     - Block's own drop (signoff-17)
+     - Block's own drop (signoff-20)
      - Limit
      - Left for the chip's grid, to the block's M9 pins
    * - VDD
-     - 1.09% (7.60 mV, at a ``clk`` leaf buffer, x = 151.3 µm, y = 20.8 µm)
+     - 1.30% (9.10 mV, at a ``clk`` leaf buffer, x = 91.4 µm, y = 84.5 µm)
      - 3% (21 mV)
-     - 1.91% (13.4 mV)
+     - 1.70% (11.9 mV)
    * - VSS
-     - 1.13% (7.88 mV, at a ``clk`` leaf buffer, x = 51.9 µm, y = 109.6 µm)
+     - 1.47% (10.28 mV, at a ``clk`` leaf buffer, x = 51.9 µm, y = 125.8 µm)
      - 3% (21 mV)
-     - 1.87% (13.1 mV)
+     - 1.53% (10.7 mV)
 
-The average drop is 0.877 mV on VDD and 0.955 mV on VSS (signoff-17). Release 2.0 had 1.06% on VDD
+The average drop is 0.902 mV on VDD and 0.968 mV on VSS (signoff-20). Release 2.0 had 1.06% on VDD
 and 1.05% on VSS at 1.0 GHz (signoff-13). Both runs include the specification's
 fixed macro power at their own clock rate.
 
@@ -245,7 +244,7 @@ either is low. After power-up ``rst_n`` must be asserted before the first record
 ``in_ready`` falls within gate delays of either assertion and rises within 10 ns of
 the later release. The chip's reset controller needs no sequencing between the two.
 What each reset alone does to the streams is defined in the Periclase-TRQ interface,
-section Clocks and resets. In signoff-17 a four-state simulation of the final netlist
+section Clocks and resets. In signoff-20 a four-state simulation of the final netlist
 (``make dft``) held both resets for 16 ``in_clk`` cycles from an unknown state and
 found every control output known and ``out_valid`` at 0 after release.
 
@@ -308,10 +307,10 @@ budget and the 30 ps setup uncertainty, counted from the mean clock arrival.
      - 720 ps in ``func``
 
 ``out_ready`` is the tightest port. It drives the load enable of the output register
-directly, a gate and a buffered select over 131 flops, and in signoff-17 that path
-(``out_ready`` to ``u_pack.buffer_count``) has +13.7 ps of setup slack at SS, among
-the worst ends of the block. The chip must keep ``out_ready`` within its 400 ps
-budget, because the block has little to spare on that path.
+directly, a gate and a buffered select over 131 flops, and in signoff-20 that path
+(``out_ready`` to ``u_pack.buffer_count``) has +19.6 ps of setup slack at SS, against
++10.3 ps at the worst end of the block. The chip must keep ``out_ready`` within its
+400 ps budget, because the block has little to spare on that path.
 
 The SDC views (``trq_func.sdc``, ``trq_shift.sdc``) hold the block's own constraints
 with these budgets, as plain SDC commands with every port and cell list written out.
@@ -330,7 +329,7 @@ The block's rates are counted in samples per ``clk`` cycle, and the testbench gi
 the same figures as for release 2.0. At 1.2 GHz they give the rates below. A 4K60
 4:2:0 stream needs 0.746 Gsamples/s.
 
-.. list-table:: Rates (signoff-17, testbench)
+.. list-table:: Rates (signoff-20, testbench)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -354,7 +353,7 @@ the same figures as for release 2.0. At 1.2 GHz they give the rates below. A 4K6
 
 On 4x4-only content the rate is set by the loop of dependent 4x4 luma TUs, in which
 each TU predicts from the previous one's rebuilt edge. The chain latency of that loop
-is 44 cycles in the testbench (signoff-17), against the specification's budget of 45
+is 44 cycles in the testbench (signoff-20), against the specification's budget of 45
 and the limit of 48, and one cycle less than release 2.0's 45 (signoff-13). Release
 2.0 at 1.0 GHz gave 0.637 Gsamples/s on 4x4-only content (signoff-13), short of the stream, which
 is why release 3.0 runs ``clk`` at 1.2 GHz.
@@ -367,7 +366,7 @@ Every flop is a scan flop but the eight flops of the four reset synchronizers, w
 runs both clocks at 100 MHz. Every clock gate passes the clock while ``scan_en`` is
 1, the gates of the SRAM macros included.
 
-.. list-table:: Scan chains (run signoff-17)
+.. list-table:: Scan chains (run signoff-20)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -376,16 +375,16 @@ runs both clocks at 100 MHz. Every clock gate passes the clock while ``scan_en``
      - Length
    * - ``scan_in[14:0]`` to ``scan_out[14:0]``
      - ``clk``
-     - 1,562 flops, but chains 1, 3, 6, 8, 11 and 13 with 1,561 (23,424 in all)
+     - 1,594 flops, but chains 1, 3, 5, 7, 9, 11 and 13 with 1,593 (23,903 in all)
    * - ``scan_in[15]`` to ``scan_out[15]``
      - ``in_clk``
      - 532 flops
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Each scan flop has only an
 inverted output, so a chain of odd length inverts the shifted bit. This holds for
-the six chains of 1,561 flops (1, 3, 6, 8, 11 and 13), while the nine chains of
-1,562 flops and chain 15 return the bit as it was shifted in. The tester must shift
-at least 1,562 cycles to load the longest chain. No chain crosses a clock domain, and
+the seven chains of 1,593 flops (1, 3, 5, 7, 9, 11 and 13), while the eight chains of
+1,594 flops and chain 15 return the bit as it was shifted in. The tester must shift
+at least 1,594 cycles to load the longest chain. No chain crosses a clock domain, and
 both clocks must be pulsed during shift. The chain order follows the placement, so
 the chain lengths, their order and the patterns differ from those of release 2.0.
 
@@ -394,11 +393,9 @@ and address the chains hold, so their contents are undefined after shift. Their 
 data reaches no flop that is shifting.
 
 ``make dft`` traces every chain of the final netlist and shifts a pattern through
-all of them in the simulator. In signoff-17 it found the lengths and inversions
-above and passed (``PASS scan shift: 16 chains, 1690 cycles at 10.0 ns``). Its trace
-of chain 14 counts the 1,562 flops but stops at a ``CKINVDCx20_ASAP7_75t_L`` in front
-of ``scan_out[14]``, so that chain's inversion was taken from its length, and the
-shift confirmed it.
+all of them in the simulator. In signoff-20 its trace reached the ``scan_out`` pin of
+every chain with the lengths and inversions above, and the shift passed
+(``PASS scan shift: 16 chains, 1722 cycles at 10.0 ns``).
 
 Clocks
 ======
@@ -411,13 +408,13 @@ mean arrival below. The block's own constraints count its port budgets from that
 mean arrival, and the Liberty models' arcs include the insertion delay.
 
 ``scripts/clock_tree_report.tcl`` (``make clock-report``) measured the trees on the
-final layout in run signoff-17, one corner per session. Late arrivals carry the 1.05
+final layout in run signoff-20, one corner per session. Late arrivals carry the 1.05
 derate of the constraints and early arrivals the 0.95 derate. Times are in ps from
-the block's clock pin. The flops of ``clk`` are the 23,424 scan flops and the four
+the block's clock pin. The flops of ``clk`` are the 23,903 scan flops and the four
 flops of the two reset synchronizers of that domain, and clock gates are not counted
 as sinks.
 
-.. list-table:: Insertion delay and skew (run signoff-17)
+.. list-table:: Insertion delay and skew (run signoff-20)
    :header-rows: 1
    :widths: 10 12 8 8 30 10 22
 
@@ -430,55 +427,55 @@ as sinks.
      - Early mean
    * - ``clk``
      - flops
-     - 23,428
+     - 23,907
      - SS
-     - 301.8, 314.9, 329.5
-     - 27.7
-     - 263.9
+     - 284.6, 301.3, 321.3
+     - 36.7
+     - 252.7
    * - ``clk``
      - SRAMs
      - 8
      - SS
-     - 309.8, 315.0, 320.2
-     - 10.4
-     - 265.5
+     - 300.8, 306.2, 314.3
+     - 13.5
+     - 257.5
    * - ``in_clk``
      - flops
      - 536
      - SS
-     - 182.5, 187.8, 189.8
-     - 7.3
-     - 155.0
+     - 198.9, 200.9, 203.9
+     - 5.1
+     - 166.4
    * - ``clk``
      - flops
-     - 23,428
+     - 23,907
      - FF
-     - 181.5, 192.4, 203.7
-     - 22.2
-     - 163.8
+     - 172.4, 183.0, 199.5
+     - 27.0
+     - 155.6
    * - ``clk``
      - SRAMs
      - 8
      - FF
-     - 190.0, 192.7, 197.8
-     - 7.8
-     - 164.9
+     - 178.4, 187.3, 198.6
+     - 20.2
+     - 159.4
    * - ``in_clk``
      - flops
      - 536
      - FF
-     - 113.4, 115.3, 116.8
-     - 3.4
-     - 97.0
+     - 124.8, 126.8, 131.2
+     - 6.4
+     - 106.2
 
 The latency that the chip balances to is sign-off's mean clock arrival, taken
-midway between early and late over the registers of each clock. Signoff-17 reports
-it as 288.7 ps (``clk``) and 170.7 ps (``in_clk``) at SS and 178.5 ps and 106.2 ps at
+midway between early and late over the registers of each clock. Signoff-20 reports
+it as 274.3 ps (``clk``) and 183.8 ps (``in_clk``) at SS and 168.3 ps and 117.3 ps at
 FF. In mode ``func`` the port registers lay within 8.7 ps (``clk``) and 3.7 ps
 (``in_clk``) of that mean at SS, and within 9.2 ps and 2.3 ps at FF (signoff-15, not
-read again on the release 3.1 layout). Release 2.0 had
-281 ps and 183 ps at SS (signoff-13), so a chip that balanced to release 2.0 must
-balance again.
+read again on the layouts of releases 3.1 and 3.2). Release 2.0 had 281 ps and 183 ps
+at SS (signoff-13) and release 3.1 had 288.7 ps and 170.7 ps (signoff-17), so a chip
+that balanced to either must balance again.
 
 Synchronizers
 =============
@@ -492,7 +489,7 @@ the path between the two flops on the routed layout, with the constraints'
 uncertainty. The cells' τ and T_w were simulated from the kit's extracted netlists
 at SS (0.63 V, 100 °C).
 
-.. list-table:: Synchronizer MTBF at SS (make mtbf on run grade-5)
+.. list-table:: Synchronizer MTBF at SS (make mtbf on run grade-6)
    :header-rows: 1
    :widths: 28 8 20 10 12 11 11
 
@@ -507,49 +504,49 @@ at SS (0.63 V, 100 °C).
      - ``clk``
      - SDFHx1, τ 12.64 ps, T_w 6.77 ps
      - 3
-     - 685.7 ps
-     - 1.7e10
+     - 680.8 ps
+     - 8.4e9
      - 2.9e8
    * - ``u_in_fifo.u_rd_gray_sync``
      - ``in_clk``
      - SDFHx1
      - 3
-     - 1,091.3 ps
-     - 3.1e24
+     - 1,104.6 ps
+     - 4.3e24
      - 2.9e8
    * - ``u_in_fifo.u_rd_rst_sync``
      - ``in_clk``
      - SDFHx1
      - 1
-     - 1,111.5 ps
-     - 2.2e32
+     - 1,097.9 ps
+     - 7.6e31
      - 8.8e8
    * - ``u_core_rst_sync``
      - ``clk``
      - DFFHQNx1, τ 12.40 ps, T_w 5.85 ps
      - 1
-     - 720.4 ps
-     - 3.9e19
+     - 661.9 ps
+     - 3.5e17
      - 8.8e8
    * - ``u_in_side_rst_sync``
      - ``clk``
      - DFFHQNx2, τ 12.62 ps, T_w 5.32 ps
      - 1
-     - 701.4 ps
-     - 3.4e18
+     - 706.8 ps
+     - 5.2e18
      - 8.8e8
    * - ``u_wr_core_rst_sync``, ``u_wr_in_rst_sync``
      - ``in_clk``
      - DFFASRHQNx1 (release of ``RESETN``), τ 14.84 ps, T_w 13.66 ps
      - 1 each
-     - 1,127.3 ps
-     - 2.8e27
+     - 1,096.7 ps
+     - 3.6e26
      - 8.8e8
 
 The Gray bits change at 1/2, 1/4 and 1/4 of 140.0 million beats a second, the
 beat rate of a 4K60 stream of 4x4 TUs, and each reset port is taken to change once a
-second. A chip of eight blocks reaches 2.1e9 years. The write pointer into ``clk``,
-the tightest, keeps a factor of 58 over its bar, and each picosecond of its t_r is
+second. A chip of eight blocks reaches 1.1e9 years. The write pointer into ``clk``,
+the tightest, keeps a factor of 29 over its bar, and each picosecond of its t_r is
 worth about 8% of MTBF. At TT τ is 7.7 ps to 9.3 ps.
 
 Gated SRAM clocks
@@ -560,12 +557,12 @@ enable (``ce``), so the macro is clocked only in cycles in which it is read or
 written. The gate is an ``ICGx1_ASAP7_75t_L`` (``u_gate.u_cell`` in the wrapper, for
 example ``u_nbr.u_nbr_ram.u_gate.u_cell``) with its test enable on ``scan_en``, and it
 is placed beside the macro's clock pin. The clock tree builder placed a
-``BUFx12f_ASAP7_75t_L`` behind each gate to drive the macro's 25 fF clock pin (run
-grade-5). The
+``BUFx16f_ASAP7_75t_L`` behind each gate to drive the macro's 25 fF clock pin (run
+grade-6). The
 tree balances each macro clock pin with the flops that launch the macro's inputs and
 capture its read data.
 
-.. list-table:: Clock arrival at each SRAM clock pin, ps from ``clk`` (run signoff-17)
+.. list-table:: Clock arrival at each SRAM clock pin, ps from ``clk`` (run signoff-20)
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -575,54 +572,55 @@ capture its read data.
      - FF late
      - FF early
    * - ``u_nbr.u_line_y0``
-     - 314.3
-     - 264.8
-     - 194.2
-     - 166.2
+     - 304.2
+     - 256.3
+     - 188.2
+     - 160.2
    * - ``u_nbr.u_line_y1``
-     - 309.8
-     - 261.6
-     - 190.0
-     - 163.0
+     - 302.9
+     - 255.3
+     - 187.1
+     - 159.4
    * - ``u_nbr.u_line_cb``
-     - 313.0
-     - 264.2
-     - 193.4
-     - 165.5
+     - 305.5
+     - 257.4
+     - 189.7
+     - 161.4
    * - ``u_nbr.u_line_cr``
-     - 311.5
-     - 263.0
-     - 191.9
-     - 164.3
+     - 314.3
+     - 264.0
+     - 198.6
+     - 168.8
    * - ``u_nbr.u_nbr_ram``
-     - 320.2
-     - 269.0
-     - 197.8
-     - 168.6
+     - 304.1
+     - 254.5
+     - 182.6
+     - 154.7
    * - ``u_unpack.u_level_ram``
-     - 319.4
-     - 269.8
-     - 191.6
-     - 164.2
+     - 309.0
+     - 259.4
+     - 185.9
+     - 158.1
    * - ``u_fwd.u_tpose_ram``
-     - 313.7
-     - 261.6
-     - 191.0
-     - 162.2
+     - 308.6
+     - 259.1
+     - 188.1
+     - 159.9
    * - ``u_inv.u_tpose_ram``
-     - 318.0
-     - 269.9
-     - 191.5
-     - 165.0
+     - 300.8
+     - 253.7
+     - 178.4
+     - 152.4
 
 The gates, and the ten gated register banks, lie inside the block, and the Liberty
 models' arcs include them. The chip sees them only in the supply current, which
 follows the block's traffic, and in scan, where every gate passes the clock while
 ``scan_en`` is 1 and the macros' contents are undefined after shift (section Scan).
-In signoff-17 the check of the gating on the final netlist (``make gating-netlist``)
-counted 140,658 macro clock edges for 140,658 accesses in the workload, with every
+In signoff-20 the check of the gating on the final netlist (``make gating-netlist``)
+counted 140,367 macro clock edges for 140,367 accesses in the workload, with every
 gate under its ceiling. The SRAM clock pins lie inside the spread of the flops at
-both corners.
+both corners, except the early arrival at FF of ``u_nbr.u_line_cr``, which comes
+0.1 ps after that of the latest flop.
 
 Margins
 =======
@@ -632,7 +630,7 @@ layout, with ``clk`` at 833 ps in mode ``func``, 30 ps of setup and 8 ps of hold
 uncertainty, 5% derates on cells and wires and 10% on the SRAMs, whose views are
 typical only.
 
-.. list-table:: Worst setup and hold slack (run signoff-17)
+.. list-table:: Worst setup and hold slack (run signoff-20)
    :header-rows: 1
    :widths: 8 8 10 32 10 32
 
@@ -644,58 +642,61 @@ typical only.
      - Worst hold end
    * - func
      - SS
-     - +9.5 ps
-     - inverse transform register to register, operand source select
-       (``u_inv.source_s0``) to an adder tree partial sum
+     - +10.3 ps
+     - inverse transform register to register, second-pass operand
+       (``u_inv.g_v2_entry[4].odd_inverted``) to an adder tree partial sum
        (``u_inv.u_engine``)
-     - +22.4 ps
-     - scan chain shift, QN to SI between two coefficient flops of the inverse
-       transform (``u_inv.g_table[0].odd_coef``)
+     - +21.1 ps
+     - scan chain shift, QN to SI from a second-pass operand flop of the inverse
+       transform (``u_inv.g_v2_entry[13].odd_inverted``) to a flop of its read
+       bank (``u_inv.u_tpose.g_bank[0]``)
    * - func
      - TT
-     - +104.8 ps
-     - input port ``in_rst_n`` to the asynchronous set of the write side's reset
+     - +95.6 ps
+     - input port ``in_rst_n`` to the asynchronous reset of the write side's reset
        synchronizer (``u_wr_in_rst_sync``), a recovery check under the 833 ps
        max-delay bound of the reset ports
-     - +12.5 ps
-     - scan chain shift, as at SS
+     - +12.2 ps
+     - scan chain shift, QN to SI between two coefficient flops of the forward
+       transform (``u_fwd.g_table[1].even_coef``)
    * - func
      - FF
-     - +148.5 ps
+     - +139.5 ps
      - input port ``in_rst_n`` to ``u_wr_in_rst_sync``, as at TT
-     - +7.5 ps
-     - scan chain shift, as at SS
+     - +6.6 ps
+     - scan chain shift, as at TT
    * - shift
      - SS
-     - +189.1 ps
+     - +187.1 ps
      - input FIFO entry to unpack register (``u_in_fifo.entry`` to
-       ``u_unpack.end_x``), under the 833 ps max-delay bound of the FIFO crossing
-     - +22.4 ps
+       ``u_unpack.end_y``), under the 833 ps max-delay bound of the FIFO crossing
+     - +21.1 ps
      - scan chain shift, as in ``func``
    * - shift
      - TT
-     - +377.2 ps
-     - input FIFO entry to unpack register (``u_unpack.end_y``), as at SS
-     - +12.5 ps
+     - +374.9 ps
+     - input FIFO entry to unpack register, as at SS
+     - +12.2 ps
      - scan chain shift, as in ``func``
    * - shift
      - FF
-     - +477.8 ps
-     - input FIFO entry to unpack register, as at TT
-     - +7.5 ps
+     - +474.1 ps
+     - input FIFO entry to unpack register, as at SS
+     - +6.6 ps
      - scan chain shift, as in ``func``
 
 Only the SS setup slack in ``func`` is a register-to-register path at the clock. In
-signoff-17 its next ends are other partial sums of the inverse transform (+10.7 ps
-to +11.5 ps), the predictor's planar row (``u_pred.s2_planar_row``, +11.8 ps) and
-``out_ready`` into ``u_pack.buffer_count`` (+13.7 ps). At TT and FF, and in
-``shift`` with its 10 ns period, the worst setup ends are paths under the 833 ps
-max-delay bounds of the reset ports and the FIFO crossing. The worst hold end at FF
-is the scan chain hop of SS and TT. The worst write data input of a line SRAM at FF
-(``u_nbr.u_line_cr``, ``wd_in[71]``) has +8.7 ps, and its hold time rests on the
-typical-only view, so that margin is an estimate. Hold at FF is +7.5 ps on top of
-the 8 ps hold uncertainty, so the end has 15.5 ps before the uncertainty is taken. Release 2.0 had +30.6 ps of setup at SS and +6.3 ps of
-hold at FF at 1.0 GHz (signoff-13).
+signoff-20 its next ends are partial sums of the forward transform (+10.4 ps to
++11.9 ps), the predictor's product sum (``u_pred.s3_sum_n``, +12.2 ps) and other
+partial sums of the inverse transform (from +13.0 ps), and ``out_ready`` into
+``u_pack.buffer_count`` has +19.6 ps. At TT and FF, and in ``shift`` with its 10 ns
+period, the worst setup ends are paths under the 833 ps max-delay bounds of the reset
+ports and the FIFO crossing. The worst hold end at FF is the scan chain hop of TT. The
+worst write data input of a line SRAM at FF (``u_nbr.u_line_cb``, ``wd_in[16]``) has
++7.5 ps, and its hold time rests on the typical-only view, so that margin is an
+estimate. Hold at FF is +6.6 ps on top of the 8 ps hold uncertainty, so the end has
+14.6 ps before the uncertainty is taken. Release 2.0 had +30.6 ps of setup at SS and
++6.3 ps of hold at FF at 1.0 GHz (signoff-13).
 
 The hold margin at FF is small. The block has not been timed flat inside a chip, so
 the chip should time it flat at FF from the netlist and SPEF views at least once,
@@ -744,7 +745,7 @@ corners of each table cell are raised by the largest shortfall of the linear rea
 inside that cell. The models are then not optimistic anywhere in their tables, and
 the chip needs no setup slack for the block's input wires beyond what it times.
 
-.. list-table:: Largest raise of the input tables (flow log of the views, run signoff-17)
+.. list-table:: Largest raise of the input tables (flow log of the views, run grade-6)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -753,23 +754,24 @@ the chip needs no setup slack for the block's input wires beyond what it times.
      - Setup, FF
      - Hold, SS and FF
    * - ``in_data``
-     - 7.41 ps (``in_data[24]``), 1.31 ps of it for interpolation
-     - 7.05 ps (``in_data[85]``), 0.60 ps of it for interpolation
-     - at most 0.10 ps
+     - 9.71 ps (``in_data[10]``), 1.92 ps of it for interpolation
+     - 9.18 ps (``in_data[10]``), 1.22 ps of it for interpolation
+     - at most 0.09 ps
    * - ``in_first``, ``in_last``
-     - 6.84 ps, 2.75 ps
-     - 6.88 ps, 2.54 ps
+     - 0.07 ps, 7.03 ps
+     - 0.07 ps, 6.91 ps
      - 0.06 ps
    * - ``in_valid``, ``out_ready``, ``scan_in``
-     - at most 0.42 ps
-     - at most 0.42 ps
-     - at most 0.14 ps
+     - at most 0.57 ps
+     - at most 0.52 ps
+     - at most 0.09 ps
 
-Hold tables rose by interpolation only, because the early delay of the wire does not
-grow (at most 0.25 ps, on ``rst_n`` in mode ``shift`` at FF). Func and shift rose
-alike. In mode ``func`` the arcs of ``rst_n`` and ``in_rst_n`` are left as written,
-since their paths end at the 833 ps maximum delay bound. Release 3.0 asked the chip
-for 8.9 ps of setup slack into every input instead, and that request is withdrawn.
+Hold tables rose almost wholly by interpolation, because the early delay of the wire
+does not grow (at most 0.09 ps, on ``in_data[61]`` at SS, 0.08 ps of it for
+interpolation). Func and shift rose alike. In mode ``func`` the arcs of ``rst_n`` and
+``in_rst_n`` are left as written, since their paths end at the 833 ps maximum delay
+bound. Release 3.0 asked the chip for 8.9 ps of setup slack into every input instead,
+and that request is withdrawn.
 
 ``make model-check`` compares, for every port class, the models' setup, hold and
 clock-to-output arcs with the flow's own timing of the final netlist and SPEF at
@@ -788,7 +790,7 @@ at every input and 5 fF at every output, and three more points put every input a
 the last data slew of its own setup table (slowest) under an ideal, light or heavy
 clock. The layout is given the same slews and loads.
 
-.. list-table:: Points of the model check (run signoff-17)
+.. list-table:: Points of the model check (run signoff-20)
    :header-rows: 1
    :widths: 18 16 18 16 16 16
 
@@ -805,37 +807,37 @@ clock. The layout is given the same slews and loads.
      - 0 ps
      - 5 fF
    * - light/light
-     - 19.6 to 24.6 ps
-     - 11.1 to 127.1 ps
-     - 10.4 to 12.2 ps
-     - 5.2 to 54.1 ps
+     - 20.0 to 24.4 ps
+     - 11.1 to 130.0 ps
+     - 10.6 to 12.1 ps
+     - 5.2 to 55.8 ps
      - 0 fF
    * - light/heavy
-     - 19.6 to 24.6 ps
-     - 34.9 to 162.4 ps
-     - 10.4 to 12.2 ps
-     - 17.1 to 69.0 ps
+     - 20.0 to 24.4 ps
+     - 34.8 to 165.3 ps
+     - 10.6 to 12.1 ps
+     - 17.1 to 70.6 ps
      - 5 fF
    * - heavy/light
-     - 43.4 to 59.1 ps
-     - 11.1 to 127.1 ps
-     - 22.3 to 26.7 ps
-     - 5.2 to 54.1 ps
+     - 43.8 to 59.0 ps
+     - 11.1 to 130.0 ps
+     - 22.5 to 26.6 ps
+     - 5.2 to 55.8 ps
      - 0 fF
    * - heavy/heavy
-     - 43.4 to 59.1 ps
-     - 34.9 to 162.4 ps
-     - 22.3 to 26.7 ps
-     - 17.1 to 69.0 ps
+     - 43.8 to 59.0 ps
+     - 34.8 to 165.3 ps
+     - 22.5 to 26.6 ps
+     - 17.1 to 70.6 ps
      - 5 fF
    * - ideal, light and heavy/slowest
-     - 0 to 59.1 ps
-     - 35.5 to 319.9 ps
-     - 0 to 26.7 ps
+     - 0 to 59.0 ps
+     - 35.3 to 319.9 ps
+     - 0 to 26.6 ps
      - 17.5 to 319.9 ps
      - 5 fF
 
-.. list-table:: Largest and lowest difference, model against the flow's timing (run signoff-17)
+.. list-table:: Largest and lowest difference, model against the flow's timing (run signoff-20)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -844,18 +846,19 @@ clock. The layout is given the same slews and loads.
      - Lowest input arc
      - Outputs
    * - ``trq_func_ss``, ``trq_shift_ss``
-     - 1.58 ps (``in_data[110]`` setup, heavy/light)
-     - -0.05 ps (``in_data[18]`` setup, light/heavy)
-     - 1.00 ps to -0.83 ps (``scan_out``)
+     - 1.80 ps (``in_data[73]`` setup, heavy/light)
+     - -0.04 ps (``in_data[27]`` setup, light/heavy in ``func``, heavy/heavy in
+       ``shift``)
+     - 0.99 ps (``in_ready``) to -0.66 ps (``out_data``, ``scan_out``)
    * - ``trq_func_ff``, ``trq_shift_ff``
-     - 0.62 ps (``in_data[110]`` setup, light/light)
-     - -0.01 ps (``in_data[108]`` setup, light/light)
-     - 0.56 ps to -0.45 ps (``in_ready``, ``scan_out``)
+     - 0.76 ps (``in_data[10]`` setup, light/heavy)
+     - -0.03 ps (``in_data[54]`` setup, light/heavy)
+     - 0.55 ps (``in_ready``, ``scan_out``) to -0.40 ps (``out_data``)
 
-The raises make setup arcs up to 1.58 ps longer than the layout at SS, which is
+The raises make setup arcs up to 1.80 ps longer than the layout at SS, which is
 pessimistic. Between the measured slews the linear reading of a table can still fall
 below the layout by a few hundredths of a picosecond. Late clock-to-output lies above
-the layout by up to 1.00 ps at SS, also pessimistic. On the layout of release 1.0
+the layout by up to 0.99 ps at SS, also pessimistic. On the layout of release 1.0
 (signoff-9) about 0.8 ps of that remained at the tables' own load points, with the
 derates, the port's wire and the clock slews ruled out as its cause. The model
 writer computes its late clock-to-output arcs apart from the delays of the timing
@@ -869,7 +872,7 @@ Each spoiled model fails the check: one with the setup tables of ``in_valid``
 lengthened by 20%, one without the hold arcs of ``out_ready``, one with the setup
 tables of ``in_last`` 10 ps shorter in their row at a 20 ps clock edge, and one with
 the setup tables of ``in_valid`` 4 ps shorter at the slowest data slew, which fails
-only at the three slowest points (-3.95 ps to -3.97 ps in signoff-17).
+only at the three slowest points (-3.96 ps to -3.98 ps in signoff-20).
 
 Views
 =====
@@ -933,7 +936,7 @@ each reserved track free with one spacing on each side, and that no chip M7 wire
 a reserved track meets the abstract's M7. Wires over the keep-out are allowed. The
 clock trunk and padding rules cannot be seen through an abstract, so the script
 reports them as not counted, and they stand as counted on the block's own database
-(0 and 0 in signoff-17).
+(0 and 0 in signoff-20).
 
 When the block's cells are flattened into the chip under the name (``u_trq/`` or
 ``u_trq.``), all three rules are counted on them. The block's region is the box
@@ -976,7 +979,7 @@ x = 0.144 µm + k x 0.256 µm::
 
 The script's built-in rule values are the kit's, so it needs no settings file of
 this project. Its spoiled cases (``make rules-cases``) build chips from the block's
-own layout, flattened and as a macro, and each failed as it must in signoff-17. It
+own layout, flattened and as a macro, and each failed as it must in signoff-20. It
 has not been run on a chip routed by a chip flow.
 
 Note for the chip top
@@ -993,40 +996,41 @@ Note for the chip top
    * - ``clk`` period
      - 833 ps (1.2 GHz)
      - no other period was run
-     - signoff-17
+     - signoff-20
    * - SLVT share (``make vt-mix``)
-     - 11.59% of 118,084 cells, the rest LVT
+     - 11.60% of 119,087 cells, the rest LVT
      - at most 32%
-     - signoff-17
+     - signoff-20
    * - static IR drop, block alone
-     - VDD 1.09%, VSS 1.13%
+     - VDD 1.30%, VSS 1.47%
      - 3% per rail, shared with the chip
-     - signoff-17
+     - signoff-20
    * - worst slack, setup at SS and hold at FF
-     - +9.5 ps, +7.5 ps
+     - +10.3 ps, +6.6 ps
      - at least 0
-     - signoff-17
+     - signoff-20
    * - ``out_ready`` to the output register, setup at SS
-     - +13.7 ps
+     - +19.6 ps
      - at least 0
-     - signoff-17
+     - signoff-20
    * - 4x4 luma chain latency
      - 44 cycles
      - at most 48
-     - signoff-17, bench ``test=small``
+     - signoff-20, bench ``test=small``
    * - power, workload at TT
-     - 57.87 mW (48.2 pJ a cycle)
+     - 57.98 mW (48.3 pJ a cycle)
      - at most 60.0 mW
-     - signoff-17
+     - signoff-20
 
 Releases
 ========
 
 Each release is built from its own commit, and the manifest of its hand-off names
-the release, the commit and the run. The four releases have the same outline, pins,
+the release, the commit and the run. The releases have the same outline, pins,
 keep-out, power pins and reserved M7 tracks, and the same abstract. The SDC views of
 releases 1.0 to 2.0 are the same, those of release 3.0 set ``clk`` to 833 ps, and
-those of release 3.1 hold the same constraints as release 3.0's as plain SDC. A
+those of release 3.1 hold the same constraints as release 3.0's as plain SDC, as do
+those of release 3.2. A
 chip tells the releases apart by the manifest, by the netlist, which differs in every
 release, or by the ``clk`` period of the SDC views. The netlists of releases 2.0 and
 3.0 have a clock gate in each SRAM wrapper (``u_gate.u_cell``), and the earlier ones
@@ -1067,6 +1071,12 @@ do not.
        renumbered, same logic
      - full flow from the RTL (grade-5), SIGNOFF PASS with the release bars on a
        clean clone (signoff-19)
+   * - 3.2
+     - RTL at 1d3c9b8
+     - neighbour words owed by several TUs, top-row corners and a TU header cut by
+       a flush mended, function of release 3.1 otherwise
+     - full flow from the RTL (grade-6), SIGNOFF PASS in a working checkout at
+       commit 21689b9 (signoff-20)
 
 Release 1.1 added the configuration field ``low_rounding`` (bit [25] of the
 configuration record), which selects the requantizer's rounding offset, 171 at 0 as
@@ -1112,33 +1122,45 @@ release 3.0's in the raised input tables of the timing models, the plain SDC vie
 and the GDS, whose records carry no dates, so two streams of the same layout have
 the same checksum.
 
+Release 3.2 mends three defects of release 3.1 that gave wrong output on input that
+the interface allows. Its RTL (commit 1d3c9b8) takes a neighbour word that several TUs
+in flight owe from the last write owed to it. It takes the corner of a TU on a CTU's
+top row from the above-row copy, which the predictor keeps in 58 top-row corner
+registers of 10 bits, and reconstruction no longer has its 8-entry saved-corner queue.
+Unpack completes as bad a TU header that it takes in the cycle in which an
+``in_rst_n`` flush starts (Periclase-TRQ specification, sections Dependency
+scoreboard, Word maps and Resets). Its layout is new (grade-6), and its scan chains
+were stitched anew on it (1,593 or 1,594 flops on ``clk`` in signoff-20), so scan
+patterns must be generated from its own netlist.
+
 Not checked
 ===========
 
 - Sign-off's comparison of the final netlist with the RTL pairs every register one
   to one, except the inverse transform's per-tap operand copies
-  (``u_inv.source_s0``), which it reads as two memory words. In signoff-17, 1,337
-  of 73,288 compare points (most in the forward transform's partial sums) rest on
-  20,000 random cycles rather than on a proof. The equivalence check, with registers
+  (``u_inv.source_s0``), which it reads as two memory words. In signoff-20, 1,435
+  of 74,725 compare points (751 in the inverse transform, 351 in the forward
+  transform and 248 in the predictor) rest on 20,000 random cycles rather than on a
+  proof. The equivalence check, with registers
   free, proves the synthesized and placed netlists equal to the RTL.
 - DRC ran on the sample of windows that the sign-off command draws (103 of the die's
-  513 windows in signoff-17), not on the whole die. The 39,485 markers of signoff-17
-  in the 17 rules that stock blocks also break were not judged.
+  513 windows in signoff-20), not on the whole die. The 38,197 markers of signoff-20
+  in the 15 rules that stock blocks also break were not judged.
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins,
   and extracted no devices. The SRAMs are black boxes with their LEF pins.
 - The SRAMs have a typical view only, used at every corner under a 10% derate, and
   their power comes from the same view. Every timing, power and drop figure that
-  involves them is an estimate. In signoff-17 the worst hold end at FF is a scan
-  hop, and the SRAM write data follows at +8.7 ps.
+  involves them is an estimate. In signoff-20 the worst hold end at FF is a scan
+  hop, and the worst SRAM write data input has +7.5 ps.
 - The clock gating is checked in simulation only, cycle by cycle and without delays.
   The timing of the gate enables rests on static timing.
 - Sign-off's power figures count no glitches, because their activity comes from a
   simulation without cell delays.
 - ASAP7 has no antenna rules, so no antenna check applies.
 - Current density (electromigration) was not judged.
-- No peak power or current was estimated for release 3.0 or 3.1.
+- No peak power or current was estimated for release 3.0, 3.1 or 3.2.
 - ``clk`` was run at 833 ps only. No other period was timed on the layout of
-  release 3.1.
+  release 3.2.
 - The timing models are checked up to output loads of 5 fF and up to each input's
   ``max_transition``. The reset ports and the clock pins have no compared arcs.
 - The block has not been timed flat inside a chip, and the rules script has not run

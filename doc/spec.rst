@@ -12,8 +12,8 @@ cloud transcoder between an entropy decoder and an entropy encoder, one block pe
 100,000 cells as the planned size at synthesis, corrected from the first synthesis at
 W = 4 (the requirements estimated about 50,000 placed cells, and the unit estimates
 below add up to 53,000). The size check allows 1.5 times the planned size, and no
-design choice is bounded by 100,000 itself. Release 3.1 as built has 104,866 cells at
-synthesis and 118,084 placed (signoff-17).
+design choice is bounded by 100,000 itself. Release 3.2 as built has 105,409 cells at
+synthesis and 119,087 placed (signoff-20).
 What is seen at the ports is specified in the Periclase-TRQ interface.
 
 Drift model
@@ -1112,9 +1112,9 @@ shift hop then crosses between leaves only at the edge of a group, and only thos
 hops need hold buffers. No chain crosses a clock domain. The chains are split between the domains in proportion to their flop
 counts, at least one for ``in_clk``, and the chain lengths within a domain differ by
 at most one flop. The ``in_clk`` domain holds about 530 flops (the FIFO's 4 x 130
-storage flops and its pointers). In release 3.1 the ``clk`` domain has 23,424 scan
-flops in 15 chains of 1,561 or 1,562, and the ``in_clk`` domain 532 in one chain
-(run signoff-17). The kit's scan flop has only an inverted output, so each chain inverts once
+storage flops and its pointers). In release 3.2 the ``clk`` domain has 23,903 scan
+flops in 15 chains of 1,593 or 1,594, and the ``in_clk`` domain 532 in one chain
+(run signoff-20). The kit's scan flop has only an inverted output, so each chain inverts once
 per flop. Clock gates are ``trq_clock_gate`` with SE on ``scan_en`` (section Clock
 gating), so every gated clock runs during shift. The SRAM macros are then clocked at
 every shift cycle with whatever ``ce``, ``we`` and address the chain contents give, so
@@ -1131,7 +1131,7 @@ samples per cycle. The testbench measures four figures at the ports.
 On 4x4-only content the rate is set by the loop of dependent 4x4 luma TUs, K_EDGE +
 K_PRED cycles for each TU (see below), and not by the pipeline's peak. At 1.0 GHz its
 0.637 samples per cycle fell short of the stream (0.64 Gsamples/s, run signoff-14),
-which is why the core clock runs at 1.2 GHz (0.76 Gsamples/s, run signoff-17). No cycle may be added to that loop: one
+which is why the core clock runs at 1.2 GHz (0.76 Gsamples/s, run signoff-20). No cycle may be added to that loop: one
 more would bring the rate to 0.637 x 37 / 38 = 0.620, below the limit.
 
 A rate counts the samples of the output TU records over the ``clk`` cycles from the
@@ -1245,34 +1245,34 @@ of the die, so H/5 - 1.08 µm of it lies on the core::
 
 The flow's settings hold the core size in sites and rows. The floorplan stage still
 derives the outline that 52% would give for the netlist it reads and prints it
-beside the fixed one, so a later netlist shows how far it has moved (4,871 sites x
-694 rows for the netlist of release 3.1 in run grade-5). The die area is a goal in
+beside the fixed one, so a later netlist shows how far it has moved (4,891 sites x
+697 rows for the netlist of release 3.2 in run grade-6). The die area is a goal in
 the specification's limits (``die_area_um2``, 48,530 to 48,531 µm²). The one-site
 padding rule adds to the placement density but not to the utilization.
 
-Release 3.1 is the netlist of the RTL at commit bcb7a75 in this outline, with
-104,874 cells at synthesis and 16,476.0 µm² of cells at the floorplan (run grade-5).
+Release 3.2 is the netlist of the RTL at commit 1d3c9b8 in this outline, with
+105,417 cells at synthesis and 16,681.0 µm² of cells at the floorplan (run grade-6).
 Two figures of utilization are reported, and they differ only in the area they
 divide by. The project's script (``make utilization``) divides by the core less the
 keep-out, as the derivation does. Sign-off's ``utilisation_pct`` divides the same
 placed area by the whole core, keep-out included. Neither counts fill or decap cells.
 
-.. list-table:: Utilization of release 3.1 (runs grade-5 and signoff-17)
+.. list-table:: Utilization of release 3.2 (runs grade-6 and signoff-20)
    :header-rows: 1
    :widths: 34 42 24
 
    * - Measure
      - Area counted
      - Utilization
-   * - floorplan stage, synthesized netlist (grade-5)
-     - cells 16,476.0 and macros 8,426.9 µm² over 46,261.0 µm²
-     - 53.8%
-   * - utilization script, final layout (signoff-17)
-     - cells 19,839.7, taps 178.0 and macros 8,426.9 µm² over 46,261.0 µm²
-     - 61.49%
-   * - sign-off, final layout (signoff-17)
+   * - floorplan stage, synthesized netlist (grade-6)
+     - cells 16,681.0 and macros 8,426.9 µm² over 46,261.0 µm²
+     - 54.3%
+   * - utilization script, final layout (signoff-20)
+     - cells 20,125.7, taps 178.0 and macros 8,426.9 µm² over 46,261.0 µm²
+     - 62.11%
+   * - sign-off, final layout (signoff-20)
      - the same placed area over the whole core, 47,570.0 µm²
-     - 59.80%
+     - 60.40%
 
 Keep-out and pins
 -----------------
@@ -1280,7 +1280,7 @@ Keep-out and pins
 The keep-out sits at the south-west corner. It has no rows, no cells and no block
 signal wires on M1 to M7. Only the M8 and M9 grid crosses it.
 
-.. list-table:: Pins as placed (run grade-5)
+.. list-table:: Pins as placed (run grade-6)
    :header-rows: 1
    :widths: 12 58 30
 
@@ -1310,7 +1310,7 @@ along the north edge, flush with the core, as two face-to-face pairs:
 ``u_line_y0`` (MY), a channel, ``u_line_y1`` (R0), then ``u_line_cb`` (MY), a
 channel, ``u_line_cr`` (R0). The pairs stand back to back. The copy logic and the
 SRAM hold buffers sit in the two channels, which are 22.59 µm and 23.02 µm wide
-(run grade-5) against the 4.56 µm that the hold buffers need. The neighbour SRAM sits south of the
+(run grade-6) against the 4.56 µm that the hold buffers need. The neighbour SRAM sits south of the
 line SRAMs near the centre, with the predictor and reconstruction around it. The
 forward transform lies north-east of the centre with its transpose SRAM in the
 north-east corner, the requantizer east of the centre with the level SRAM in the
@@ -1327,17 +1327,17 @@ on the placement grid, a whole number of sites (0.054 µm) and rows (0.27 µm) f
 core's corner, and on the M5 and M4 track pitch of 0.048 µm, so that every M4 pin
 lies on a track that the router reaches. Both grids together give steps of 0.432 µm
 in x and 2.16 µm in y. The two pairs stand about a halo apart (0.99 µm after the
-snap to these grids, run grade-5), because the M4 obstructions of two macros that touch break the
+snap to these grids, run grade-6), because the M4 obstructions of two macros that touch break the
 M4 spacing rule. The floorplan script finds every macro and port by query and
 places them by these rules.
 
-The table is read from the final layout of run grade-5 by
+The table is read from the final layout of run grade-6 by
 ``scripts/macro_table.tcl`` (``make macro-table``). The origin
 is the lower-left corner of the placed macro. The logic faced is the unit of the
 registers that the macro's signal pins reach through gates and buffers, with the
 number of such registers (at most three units are listed).
 
-.. list-table:: Macros as placed (run grade-5)
+.. list-table:: Macros as placed (run grade-6)
    :header-rows: 1
    :widths: 27 12 18 9 9 25
 
@@ -1352,19 +1352,19 @@ number of such registers (at most three units are listed).
      - 53.568, 99.360
      - MY
      - east
-     - neighbour store copy logic in the west channel (``u_nbr``, 183)
+     - neighbour store copy logic in the west channel (``u_nbr``, 185)
    * - ``u_nbr.u_line_y1.u_macro``
      - 256x128
      - 92.880, 99.360
      - R0
      - west
-     - the same channel (``u_nbr``, 181)
+     - the same channel (``u_nbr``, 185)
    * - ``u_nbr.u_line_cb.u_macro``
      - 256x128
      - 110.592, 99.360
      - MY
      - east
-     - neighbour store copy logic in the east channel (``u_nbr``, 183)
+     - neighbour store copy logic in the east channel (``u_nbr``, 185)
    * - ``u_nbr.u_line_cr.u_macro``
      - 256x128
      - 150.336, 99.360
@@ -1376,31 +1376,31 @@ number of such registers (at most three units are listed).
      - 113.616, 36.720
      - R0
      - west
-     - predictor (``u_pred``, 654), reconstruction (``u_recon``, 149),
-       neighbour store control (``u_nbr``, 112)
+     - predictor (``u_pred``, 694), neighbour store control (``u_nbr``, 126),
+       reconstruction (``u_recon``, 80)
    * - ``u_fwd.u_tpose_ram.u_macro``
      - 256x64
      - 242.352, 142.560
      - R0
      - west
-     - forward transpose (``u_fwd.u_tpose``, 2,135)
+     - forward transpose (``u_fwd.u_tpose``, 2,129)
    * - ``u_unpack.u_level_ram.u_macro``
      - 256x64
      - 242.352, 2.160
      - R0
      - west
      - unpack level writes (``u_unpack``, 149), requantizer reads
-       (``u_requant``, 72)
+       (``u_requant``, 73)
    * - ``u_inv.u_tpose_ram.u_macro``
      - 256x64
      - 152.928, 2.160
      - R0
      - west
-     - inverse transpose (``u_inv.u_tpose``, 2,124)
+     - inverse transpose (``u_inv.u_tpose``, 2,070)
 
 The 256x128 is 16.72 µm x 84 µm and the 256x64 is 16.72 µm x 42 µm. The line SRAMs
 span x = 53.568 to 167.056 µm with their top edges at the core's top edge
-(y = 183.36 µm, run grade-5).
+(y = 183.36 µm, run grade-6).
 
 Power grid
 ==========
@@ -1428,7 +1428,7 @@ its far end only. Where a supply has no M9 strap within 10 µm of an SRAM side t
 faces rows, a single edge strap of that supply is added beside the side, 1.0 µm past
 the halo.
 
-.. list-table:: Straps of the final layout (run grade-5)
+.. list-table:: Straps of the final layout (run grade-6)
    :header-rows: 1
    :widths: 18 12 10 60
 
@@ -1461,10 +1461,10 @@ the halo.
      - over each SRAM only, at a 10.752 µm pitch (10.8 µm rounded to whole M4
        stripe pitches), between the M4 stripes, joined to every M9 strap they cross
 
-The block has 22 VDD and 19 VSS straps (run grade-5). Each SRAM is served by the M9 straps that
+The block has 22 VDD and 19 VSS straps (run grade-6). Each SRAM is served by the M9 straps that
 lie wholly over it:
 
-.. list-table:: M9 straps over each SRAM (x of the strap centre, µm, run grade-5)
+.. list-table:: M9 straps over each SRAM (x of the strap centre, µm, run grade-6)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -1501,16 +1501,16 @@ Power and static drop
 
 The static drop on each rail must stay within 3% of 0.7 V, which is 21 mV. Power is
 taken at TT with the activity of the testbench's workload and ``clk`` at 833 ps. In
-run signoff-17 it is 57.87 mW, of which the macros draw 29.85 mW, the registers
-11.61 mW, the combinational cells 8.86 mW and the clock network 7.54 mW.
-Leakage is 1.36 mW of the total. The macro figure holds the requirements' 3 mW
+run signoff-20 it is 57.98 mW, of which the macros draw 29.84 mW, the registers
+11.61 mW, the combinational cells 8.98 mW and the clock network 7.55 mW.
+Leakage is 1.37 mW of the total. The macro figure holds the requirements' 3 mW
 for each 256x128 and 2 mW for each 256x64 at 1.0 GHz, scaled to 3.6 mW and 2.4 mW at
-1.2 GHz (24 mW in all), which sign-off adds to the macros' Liberty power of 5.85 mW
+1.2 GHz (24 mW in all), which sign-off adds to the macros' Liberty power of 5.84 mW
 whatever their activity. The Liberty figures rest on the SRAMs' typical-only model,
 so they and the drop are estimates.
 
 The logic's share of the drop follows from the 20.48 µm pitch. The logic draws
-57.87 - 29.85 = 28.0 mW (run signoff-17) over the core less the keep-out and the macros
+57.98 - 29.84 = 28.1 mW (run signoff-20) over the core less the keep-out and the macros
 (37,834 µm²), which is 1.06 µA/µm² at 0.7 V. Each VDD strap feeds a band of
 20.48 µm::
 
@@ -1525,7 +1525,7 @@ stays over the macros. Sign-off feeds the grid along the whole length of every M
 pin, so its figure leaves out the M9 term above, which the chip top must carry in its
 own share of the budget.
 
-.. list-table:: Static drop at TT, workload power (run signoff-17)
+.. list-table:: Static drop at TT, workload power (run signoff-20)
    :header-rows: 1
    :widths: 10 16 16 16 42
 
@@ -1535,21 +1535,21 @@ own share of the budget.
      - Of 0.7 V
      - Worst place
    * - VDD
-     - 7.60 mV
-     - 0.877 mV
-     - 1.09%
-     - a ``clk`` leaf buffer, x = 151.3 µm, y = 20.8 µm
+     - 9.10 mV
+     - 0.902 mV
+     - 1.30%
+     - a ``clk`` leaf buffer, x = 91.4 µm, y = 84.5 µm
    * - VSS
-     - 7.88 mV
-     - 0.955 mV
-     - 1.13%
-     - a ``clk`` leaf buffer, x = 51.9 µm, y = 109.6 µm
+     - 10.28 mV
+     - 0.968 mV
+     - 1.47%
+     - a ``clk`` leaf buffer, x = 51.9 µm, y = 125.8 µm
 
 Clock tree
 ==========
 
 The ``clk`` tree is built from its pin at the south edge, with LVT buffers only
-(``BUFx4``, ``BUFx8``, ``BUFx12f`` and ``BUFx16f``, 1,877 buffers in both clock trees of run grade-5),
+(``BUFx4``, ``BUFx8``, ``BUFx12f`` and ``BUFx16f``, 2,004 buffers in both clock trees of run grade-6),
 so the tree adds nothing to the SLVT share, and a skew bound of 40 ps. The SRAMs are sinks of the
 register tree, so their clock arrives with the flops' and not ahead of it. Its
 trunk, from the root to the last buffer level before the flops, is routed on M5 and
@@ -1561,17 +1561,17 @@ The router applies its clock layer range only to clock nets that reach no regist
 clock pin, and it counts a clock gate's clock pin as one. The nets from the last
 buffers of the ``clk`` tree into the clock gates would therefore route as leaves, on
 any signal layer. The flow lists every clock net that feeds a buffer, an inverter or
-a clock gate (979 nets in run grade-5) and gives each of them M5 and M6 by name
+a clock gate (1,049 nets in run grade-6) and gives each of them M5 and M6 by name
 before global routing.
 
 The insertion delay is the arrival of the rising edge at a sink's clock pin, counted
 from the clock port, and the skew is the largest minus the smallest arrival in a
 group. ``scripts/clock_tree_report.tcl`` (``make clock-report``) measures them on the
-final layout of run signoff-17 with its extracted parasitics, one corner per session,
+final layout of run signoff-20 with its extracted parasitics, one corner per session,
 under the functional constraints. Late arrivals carry the constraints' 1.05 derate
 and early arrivals the 0.95 derate. Times are in ps.
 
-.. list-table:: Insertion delay and skew (run signoff-17)
+.. list-table:: Insertion delay and skew (run signoff-20)
    :header-rows: 1
    :widths: 9 9 8 8 22 8 22 8
 
@@ -1585,59 +1585,60 @@ and early arrivals the 0.95 derate. Times are in ps.
      - Early skew
    * - ``clk``
      - flops
-     - 23,428
+     - 23,907
      - SS
-     - 301.8, 314.9, 329.5
-     - 27.7
-     - 253.5, 263.9, 276.8
-     - 23.3
+     - 284.6, 301.3, 321.3
+     - 36.7
+     - 238.1, 252.7, 268.7
+     - 30.6
    * - ``clk``
      - SRAMs
      - 8
      - SS
-     - 309.8, 315.0, 320.2
-     - 10.4
-     - 261.6, 265.5, 269.9
-     - 8.3
+     - 300.8, 306.2, 314.3
+     - 13.5
+     - 253.7, 257.5, 264.0
+     - 10.3
    * - ``in_clk``
      - flops
      - 536
      - SS
-     - 182.5, 187.8, 189.8
-     - 7.3
-     - 153.2, 155.0, 156.6
-     - 3.4
+     - 198.9, 200.9, 203.9
+     - 5.1
+     - 164.5, 166.4, 173.6
+     - 9.1
    * - ``clk``
      - flops
-     - 23,428
+     - 23,907
      - FF
-     - 181.5, 192.4, 203.7
-     - 22.2
-     - 153.9, 163.8, 172.8
-     - 19.0
+     - 172.4, 183.0, 199.5
+     - 27.0
+     - 146.7, 155.6, 168.7
+     - 22.0
    * - ``clk``
      - SRAMs
      - 8
      - FF
-     - 190.0, 192.7, 197.8
-     - 7.8
-     - 162.2, 164.9, 168.6
-     - 6.5
+     - 178.4, 187.3, 198.6
+     - 20.2
+     - 152.4, 159.4, 168.8
+     - 16.4
    * - ``in_clk``
      - flops
      - 536
      - FF
-     - 113.4, 115.3, 116.8
-     - 3.4
-     - 95.4, 97.0, 101.0
-     - 5.6
+     - 124.8, 126.8, 131.2
+     - 6.4
+     - 104.5, 106.2, 112.2
+     - 7.7
 
-The SRAM clock pins lie inside the spread of the flops at both corners. The
-neighbour SRAM ``u_nbr_ram`` and the level SRAM ``u_level_ram`` are clocked last
-(320.2 ps and 319.4 ps late at SS), and the other six within 309.8 ps to 318.0 ps.
+The SRAM clock pins lie inside the spread of the flops at both corners, except the
+early arrival at FF of the line SRAM ``u_line_cr``, 0.1 ps after the latest flop's.
+The line SRAM ``u_line_cr`` and the level SRAM ``u_level_ram`` are clocked last
+(314.3 ps and 309.0 ps late at SS), and the other six within 300.8 ps to 308.6 ps.
 The skew of a group is wider than the skew between the launching and capturing
-registers of a timed path, which sign-off reports as 25.0 ps in run signoff-17. Every register clock pin of the design is a sink of one
-of the two clocks (23,428 and 536 make the 23,964 registers).
+registers of a timed path, which sign-off reports as 33.1 ps in run signoff-20. Every register clock pin of the design is a sink of one
+of the two clocks (23,907 and 536 make the 24,443 registers).
 
 The report fails, with a line starting with ``FAIL``, when a clock is not defined,
 when a register clock pin has no propagated clock arrival, when an SRAM's clock pin
@@ -1655,9 +1656,9 @@ Sign-off times mode ``func`` (``clk`` at 0.833 ns and ``in_clk`` at 1.25 ns, wit
 with both held high) at SS, TT and FF, on extracted parasitics. Setup uncertainty is
 30 ps and hold uncertainty 8 ps on every clock, cells and wires are derated by 5%
 early and late, and the SRAMs by 10%. Setup is signed off at SS and hold at SS and
-FF. The slacks below are from run signoff-17 and are counted after the uncertainty.
+FF. The slacks below are from run signoff-20 and are counted after the uncertainty.
 
-.. list-table:: Worst setup and hold slack (run signoff-17)
+.. list-table:: Worst setup and hold slack (run signoff-20)
    :header-rows: 1
    :widths: 8 8 10 32 10 32
 
@@ -1669,55 +1670,59 @@ FF. The slacks below are from run signoff-17 and are counted after the uncertain
      - Worst hold end
    * - func
      - SS
-     - +9.5 ps
-     - inverse transform register to register, operand source select
-       (``u_inv.source_s0``) to adder tree partial sum
+     - +10.3 ps
+     - inverse transform register to register, second-pass operand
+       (``u_inv.g_v2_entry[4].odd_inverted``) to adder tree partial sum
        (``u_inv.u_engine``)
-     - +22.4 ps
-     - scan chain shift, QN to SI between two coefficient flops of the inverse
-       transform (``u_inv.g_table[0].odd_coef``)
+     - +21.1 ps
+     - scan chain shift, QN to SI from a second-pass operand flop of the inverse
+       transform (``u_inv.g_v2_entry[13].odd_inverted``) to a flop of its read
+       bank (``u_inv.u_tpose.g_bank[0]``)
    * - func
      - TT
-     - +104.8 ps
-     - input port ``in_rst_n`` to the asynchronous set of the write side's reset
+     - +95.6 ps
+     - input port ``in_rst_n`` to the asynchronous reset of the write side's reset
        synchronizer (``u_wr_in_rst_sync``), a recovery check under the 0.833 ns
        max-delay bound of the reset ports
-     - +12.5 ps
-     - scan chain shift, as at SS
+     - +12.2 ps
+     - scan chain shift, QN to SI between two coefficient flops of the forward
+       transform (``u_fwd.g_table[1].even_coef``)
    * - func
      - FF
-     - +148.5 ps
+     - +139.5 ps
      - input port ``in_rst_n`` to ``u_wr_in_rst_sync``, as at TT
-     - +7.5 ps
-     - scan chain shift, as at SS
+     - +6.6 ps
+     - scan chain shift, as at TT
    * - shift
      - SS
-     - +189.1 ps
+     - +187.1 ps
      - input FIFO entry to unpack register (``u_in_fifo.entry`` to
-       ``u_unpack.end_x``), under the 0.833 ns max-delay bound of the FIFO crossing
-     - +22.4 ps
+       ``u_unpack.end_y``), under the 0.833 ns max-delay bound of the FIFO crossing
+     - +21.1 ps
      - scan chain shift, as in ``func``
    * - shift
      - TT
-     - +377.2 ps
-     - input FIFO entry to unpack register (``u_unpack.end_y``), as at SS
-     - +12.5 ps
+     - +374.9 ps
+     - input FIFO entry to unpack register, as at SS
+     - +12.2 ps
      - scan chain shift, as in ``func``
    * - shift
      - FF
-     - +477.8 ps
-     - input FIFO entry to unpack register, as at TT
-     - +7.5 ps
+     - +474.1 ps
+     - input FIFO entry to unpack register, as at SS
+     - +6.6 ps
      - scan chain shift, as in ``func``
 
 Only the SS setup slack in ``func`` is a register-to-register path at the clock. At
 TT and FF, and in ``shift`` with its 10 ns period, the worst setup ends are paths
 under the 0.833 ns max-delay bounds of the reset ports and the FIFO crossing. The
-worst hold end is the same scan chain hop at every corner and in both modes, because
-the SI pin is timed whatever ``scan_en`` holds. At FF a line SRAM's write data input
-follows at +8.7 ps, and its hold time rests on the typical-only view. Hold at FF is
-+7.5 ps on top of the 8 ps hold uncertainty, so that end has 15.5 ps before the
-uncertainty is taken.
+worst hold end is a scan chain hop at every corner and in both modes, because the SI
+pin is timed whatever ``scan_en`` holds. It is a hop into the inverse transform's
+read bank at SS and a hop between coefficient flops of the forward transform at TT
+and FF. At FF a line SRAM's write data input (``u_nbr.u_line_cb``, ``wd_in[16]``)
+has +7.5 ps, and its hold time rests on the typical-only view. Hold at FF is +6.6 ps
+on top of the 8 ps hold uncertainty, so that end has 14.6 ps before the uncertainty
+is taken.
 
 Product rules
 =============
@@ -1740,8 +1745,8 @@ Vt use
 
 Cells are LVT by default. SLVT is used only where timing needs it, in at most 32% of
 the cells, and the project's script reports the mix with the hand-off. In release
-3.1, 13,686 of the 118,084 cells of the final layout (11.59%) are SLVT, by
-``make vt-mix`` in run signoff-17. After each setup repair the flow returns SLVT
+3.2, 13,810 of the 119,087 cells of the final layout (11.60%) are SLVT, by
+``make vt-mix`` in run signoff-20. After each setup repair the flow returns SLVT
 cells with slack to spare to LVT.
 
 Sign-off
@@ -1758,12 +1763,8 @@ through every chain, a short four-state simulation in which no control output is
 unknown after reset, the three product rules, the Vt mix and the floorplan and scan
 targets.
 
-The figures of release 3.0 in this specification come from two runs of the same
-layout. Run grade-4 took the RTL of commit 01bf832 through the flow, and run
-signoff-15 is the whole sign-off of that layout, ``make signoff`` in a working
-checkout at commit da17310. Signoff-15 passed every check but the comparison of the
-final netlist with the RTL, which found the next states of 86 of the requantizer's
-carry-save registers different from the RTL while the equivalence check proved the
-netlist equal to it. With those registers listed as retimed, the comparison passed
-on the same layout. Signoff-16, the release run with the release bars on a clean
-clone of commit f859be6, rebuilt the same layout and ended in SIGNOFF PASS.
+The figures of release 3.2 in this specification come from two runs of the same
+layout. Run grade-6 took the RTL of commit 1d3c9b8 through the flow of release 3.1,
+and run signoff-20 is the whole sign-off of that layout, ``make signoff`` in a working
+checkout at commit 21689b9, which ended in SIGNOFF PASS with every project check
+passing.
