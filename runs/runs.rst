@@ -611,6 +611,46 @@ macros included. Runs that decided something have a record of their own.
      - 0
      - 28,445
      - `release 3.1 <release_3_1.rst>`_
+   * - grade-6
+     - the RTL of commit 1d3c9b8 (neighbour reads and unpack mended) on the flow of
+       grade-5, to GDS at 8 threads, 11.60% SLVT
+     - +2.1 (flow's timing)
+     - 0
+     - +6.8 (flow's timing)
+     - 0
+     - 0
+     - 28,731
+     - `release 3.2 <release_3_2.rst>`_
+   * - signoff-20
+     - ``make signoff`` with ``--record`` on the layout of grade-6 in a working
+       checkout at commit 21689b9, SIGNOFF PASS, every project check passes
+     - +10.3 (func, SS)
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 28,731
+     - `release 3.2 <release_3_2.rst>`_
+   * - signoff-21
+     - ``make signoff`` with the release bars on a clean clone of commit 81c4dac,
+       SIGNOFF PASS, every project check passes, the same DEF and GDS as grade-6,
+       but the hand-off manifest names release 3.1 and carries release 3.1's
+       integration notes
+     - +10.3 (func, SS)
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 28,731
+     - `release 3.2 <release_3_2.rst>`_
+
+The continuous run (``.ci/run``) on a clean clone of commit 21689b9, with an empty
+environment, failed two of its 20 pieces: ``gating`` had no ceilings for the 58 clock
+gates of the predictor's top-row corners, and ``dft`` ran the reset tests' RTL
+patches as netlist reset arguments, because two make includes used the same variable
+name. Commit a01f153 mends both. On a clean clone of commit 81c4dac, the release 3.2
+commit, it passed all 20 pieces (the loop and reset tests and the reset cases among
+them) in 14.7 minutes, beside the release run.
 
 The continuous run (``.ci/run``) on a clean clone of commit 725aac0, with an empty
 environment, passed all 16 pieces (the stream unit tests and their cases and the SDC

@@ -4,7 +4,7 @@ set -euo pipefail
 views=$1
 out=$2
 run=${HANDOFF_RUN:-"make handoff in a working checkout"}
-release=${HANDOFF_RELEASE:-3.1}
+release=${HANDOFF_RELEASE:-3.2}
 
 # what the chip top receives
 files=(

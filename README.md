@@ -9,53 +9,59 @@ It is built flat on ASAP7 as level `trq`, 260.496 µm x 186.300 µm with eight S
 macros, and handed to the chip as a hardened block with its abstract, timing models,
 SDC views, netlist, parasitics and GDS.
 
-<img src="runs/floorplan.png" alt="floorplan of run grade-5 by unit" width="560">
+<img src="runs/floorplan.png" alt="floorplan of run grade-6 by unit" width="560">
 
-Floorplan of the final layout of run grade-5, with standard cells coloured by unit,
+Floorplan of the final layout of run grade-6, with standard cells coloured by unit,
 the eight SRAMs with their halos, the south-west keep-out and the pin groups (wires
-left out, `make picture`). The routed picture is in the record of release 3.1.
+left out, `make picture`). The routed picture is in the record of release 3.2.
 
-## Release 3.1
+## Release 3.2
 
-Release 3.1 is commit dc02759. Run signoff-19, `make signoff` with the release bars
-(`SIGNOFF_FLAGS=--release`) on a clean clone of that commit with an empty environment,
-ends in SIGNOFF PASS with every project check passing, in 69 minutes, and `signoff
-lock` passes in the working checkout. Release 3.1 corrects the hand-off of release
-3.0 for the chip. The SDC views are plain SDC, the timing models are raised to the
-layout wherever they were optimistic, the GDS carries no dates, the synchronizers'
-MTBF is measured against a bar for the chip, and the requantizer's carry-save
-register is renumbered so that sign-off's comparison with the RTL pairs it one to
-one. The function, the rates and the pins are those of release 3.0. The layout is
-run grade-5, which `make` rebuilds exactly at the default of 8 threads (the same
-final DEF and GDS on the clean clone). Run signoff-17, the whole sign-off in the
-working checkout, gave the figures below, and signoff-19 the same.
+Release 3.2 mends three defects of release 3.1 that gave wrong output levels on
+input that the interface allows. A TU could take a neighbour word from an earlier write than the one it
+depends on, a TU on a CTU's top row could take a wrong corner when the TU to its left
+did not read that sample, and an `in_rst_n` just after a TU header could let the cut
+TU leave as a good one and hold later TUs back. It also holds `in_first` and
+`out_first` to the stream port budgets, and runs the full-design `in_ready` reset
+check at 833 ps in the continuous run and in `make signoff`. The rates, the 4x4 chain,
+the pins and the abstract are those of release 3.1. The layout is run grade-6, which
+`make` rebuilds exactly at the default of 8 threads. Run signoff-20, the whole
+sign-off in the working checkout at commit 21689b9, gave the figures below, and
+signoff-21, the same with the release bars on a clean clone of commit 81c4dac, gave
+the same figures and the same GDS (sha256 4a87ba29). Signoff-21's hand-off still
+named release 3.1 and carried the integration notes of release 3.1, so the release
+run is made again on the commit that mends that, which the table of releases names
+with its run.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Core clock | `clk` at 833 ps (1.2 GHz) in mode `func` | 833 ps; `in_clk` 1.25 ns, scan shift 10 ns | signoff-17 |
-| Setup at SS, 5% OCV, both modes | no negative slack | +9.5 ps (func, the inverse transform's partial sums) | signoff-17 |
-| Hold at SS, TT and FF, both modes | no negative slack | +7.5 ps (func and shift, FF, a scan hop) | signoff-17 |
-| Workload power at TT | at most 60.0 mW (50 pJ a cycle) | 57.87 mW, 48.2 pJ a cycle, 24 mW of it the scaled macro power | signoff-17 |
-| Static IR drop | at most 3% per rail | VDD 1.09%, VSS 1.13% | signoff-17 |
-| Mixed-content rate | at least 0.8 samples per cycle | 0.956 (1.147 Gsamples/s) | signoff-17, bench `test=workload` |
-| 4x4-only rate | at least 0.625 samples per cycle | 0.637 (0.764 Gsamples/s) | signoff-17, bench `test=small` |
-| Transform rate | at least 1.9 samples per cycle | 1.906 (2.287 Gsamples/s) | signoff-17, bench `test=xform_rate` |
-| 4x4 luma chain | at most 48 cycles | 44 | signoff-17, bench `test=chain` |
-| Drop-in for releases 3.0, 2.0 and 1.1 | same outline, keep-out, pins, power pins and reserved M7 tracks | 0 differences; a moved pin fails | signoff-17, `make dropin`, `make dropin-cases` |
-| Clock gating seen | every macro clock edge an access, read data held while stopped, every gate under its ceiling | 140,658 edges for 140,658 accesses, 69,506 reads held, 576 gates | signoff-17, `make gating-netlist` |
-| Size | planned 100,000 cells at synthesis, 1.5 times allowed | 104,866 at synthesis, 118,084 placed | signoff-17 |
-| SLVT share | at most 32% of cells | 11.59% | signoff-17, `make vt-mix` |
-| Utilization | 52% at the floorplan | 61.49% final | signoff-17, `make utilization` |
-| Product rules | 0 of each | 0, 0, 0 | signoff-17, `make rules` |
-| DRC and LVS | clean | clean (DRC on 103 of the 513 windows that the command sampled) | signoff-17 |
-| Comparison with the RTL | every register paired, or listed with its reason | paired one to one but for `u_inv.source_s0`; 1,337 of 73,288 compare points on random cycles | signoff-17 |
-| Coverage | 90% of lines and branches | 99.7% and 99.3% | signoff-17 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | signoff-17 |
-| Timing models | within 2 ps at every point, no allowance | 8 points up to the slowest input edge of the tables: 1.58 ps to -0.05 ps on the inputs at SS | signoff-17, `make model-check` |
-| SDC views | plain SDC, no variable, condition or sourced file | both views pass; four spoiled views fail | `make handoff`, `make handoff-cases` |
-| Synchronizer MTBF at SS | 1.0e7 years for a chip of eight blocks (8.8e8/b years for b bits) | every synchronizer meets it; the tightest, the write pointer into `clk`, 1.7e10 years against 2.9e8 | grade-5, `make mtbf-fit`, `make mtbf` |
-| GDS | equal byte for byte from the same layout | the clean clone's GDS has the working checkout's checksum (sha256 18617cca) and the manifest's | signoff-19 |
-| Sign-off | SIGNOFF PASS with the release bars on a clean clone | SIGNOFF PASS: 29 checks pass, 5 not applicable; every project check passes | signoff-19 |
+| Core clock | `clk` at 833 ps (1.2 GHz) in mode `func` | 833 ps; `in_clk` 1.25 ns, scan shift 10 ns | signoff-20 |
+| Setup at SS, 5% OCV, both modes | no negative slack | +10.3 ps (func, the inverse transform's lane group sums) | signoff-20 |
+| Hold at SS, TT and FF, both modes | no negative slack | +6.6 ps (func and shift, FF, a scan hop) | signoff-20 |
+| Workload power at TT | at most 60.0 mW (50 pJ a cycle) | 57.98 mW, 48.3 pJ a cycle, 29.84 mW of it in the macros | signoff-20 |
+| Static IR drop | at most 3% per rail | VDD 1.30%, VSS 1.47% | signoff-20 |
+| Mixed-content rate | at least 0.8 samples per cycle | 0.956 (1.147 Gsamples/s) | signoff-20, bench `test=workload` |
+| 4x4-only rate | at least 0.625 samples per cycle | 0.637 (0.764 Gsamples/s) | signoff-20, bench `test=small` |
+| Transform rate | at least 1.9 samples per cycle | 1.906 (2.287 Gsamples/s) | signoff-20, bench `test=xform_rate` |
+| 4x4 luma chain | at most 48 cycles | 44 (K_EDGE + K_PRED = 37) | signoff-20, bench `test=chain` |
+| Neighbour reads and top-row corners | the references of the Drift model, step 1 | six loop scenarios that fail on release 3.1 pass | `make unit-loop` |
+| `in_rst_n` after a lone TU header | no output for the cut TU, later records unharmed | 74 assertions 0 to 900 ps after the header edge pass (34 fail on release 3.1) | signoff-20, `make reset-header` |
+| `in_ready` in reset | no beat taken in reset, up within 10 ns of release | 24 resets at 833 ps, up within 5.93 ns | signoff-20, `make reset-ready` |
+| Drop-in for releases 3.1, 3.0, 2.0 and 1.1 | same outline, keep-out, pins, power pins and reserved M7 tracks | 0 differences; a moved pin fails | signoff-20, `make dropin`, `make dropin-cases` |
+| Clock gating seen | every macro clock edge an access, read data held while stopped, every gate under its ceiling | 140,367 edges for 140,367 accesses, 69,408 reads held, 626 gates | signoff-20, `make gating-netlist` |
+| Size | planned 100,000 cells at synthesis, 1.5 times allowed | 105,409 at synthesis, 119,087 placed | signoff-20 |
+| SLVT share | at most 32% of cells | 11.60% | signoff-20, `make vt-mix` |
+| Utilization | 52% at the floorplan | 62.11% final | signoff-20, `make utilization` |
+| Product rules | 0 of each | 0, 0, 0 | signoff-20, `make rules` |
+| DRC and LVS | clean | clean (DRC on 103 of the 513 windows that the command sampled) | signoff-20 |
+| Comparison with the RTL | every register paired, or listed with its reason | paired one to one but for `u_inv.source_s0`; 1,435 of 74,725 compare points on random cycles | signoff-20 |
+| Coverage | 90% of lines and branches | 99.7% and 99.3% | signoff-20 |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | signoff-20 |
+| Timing models | within 2 ps at every point, no allowance | 8 points up to the slowest input edge of the tables: 1.80 ps to -0.04 ps on the inputs at SS | signoff-20, `make model-check` |
+| SDC views | plain SDC, no variable, condition or sourced file | both views pass; four spoiled views fail | signoff-20, `make handoff`, `make handoff-cases` |
+| Synchronizer MTBF at SS | 1.0e7 years for a chip of eight blocks (8.8e8/b years for b bits) | every synchronizer meets it; the tightest, the write pointer into `clk`, 8.4e9 years against 2.9e8 | signoff-20, `make mtbf-fit`, `make mtbf` |
+| GDS | equal byte for byte from the same layout | the clean clone's GDS has the working checkout's checksum (sha256 4a87ba29) | signoff-21 |
+| Sign-off | SIGNOFF PASS with the release bars on a clean clone | SIGNOFF PASS: 29 checks pass, 5 not applicable; every project check passes | signoff-21 |
 
 ## Build, test and sign-off
 
@@ -92,33 +98,36 @@ flow repeats its layout exactly at a fixed thread count (`THREADS`, 8 by default
   array from bit 0 whatever their declared range. The requantizer's `part_carry` is
   therefore declared `[29:0]`. The inverse transform's per-tap operand copies
   (`u_inv.source_s0`) are still listed under `[[retimed]]`, because the comparison
-  reads that array as two memory words, and 1,337 compare points rest on its random
+  reads that array as two memory words, and 1,435 compare points rest on random
   cycles. The equivalence check (`make equiv`) proves the synthesized and placed
   netlists equal to the RTL with registers free.
-- Mutant 107 (reconstruction's `remaining == 5'd0` term held at 0) survives, as in
-  every release. Mutant 6, the inverse transpose staging's window test inverted,
-  changes only when words leave, which the testbench does not compare. The transform
-  unit tests (`make unit-xform-cases`) fail on it. Under that mutant `test=out_stall`
-  ran 6.8% faster in release 3.0, so the window offset of 128 may cost cycles when
-  the output stalls, which was not followed up.
-- 24 mW of the power figure is the specification's macro power scaled to 1.2 GHz,
-  which sign-off adds to every macro whatever its activity. The macros' power and
-  timing rest on their typical-only Liberty view, so those figures are estimates.
+- Two mutants survive the testbench. Mutant 5 inverts the 32x32 window test of the
+  inverse transpose staging, and the inverse transform's unit test fails on it
+  (`make unit-xform`). Mutant 23 inverts bit 10 of the inverse angle for -26, and the
+  predictor unit test fails on it with 420 wrong samples of mode 17 (`make
+  unit-loop`). Why the testbench misses mutant 23 was not examined.
+- 29.84 mW of the power figure is the macros' power, which rests on the SRAMs'
+  typical-only Liberty view and the specification's macro power, so the power, IR
+  and macro timing figures are estimates.
 - Only 833 ps was run on this layout. DRC ran on the sample of windows that the
-  sign-off command draws, and 39,485 markers in 17 rules that stock blocks also
+  sign-off command draws, and 38,197 markers in 15 rules that stock blocks also
   break were not judged.
 - The timing models are checked up to 5 fF of output load and up to each input's
   `max_transition`, and their late clock-to-output term of about 0.8 ps (pessimistic)
   was not traced to its cause.
-- The testbench's run `test=malformed` fails in the project's own simulator in
-  four-state mode for seeds 2, 10, 11 and 12: after a malformed record some output
-  levels carry unknown bits from level-ring words that a bad TU's short record never
-  wrote, which the requantizer multiplies by the TU's scale of 0. The same runs pass
-  in two states and in sign-off's simulator, and the run stays a listed miss.
-- The testbench's runs take 48 s in all, over sign-off's guideline of 40 s, which
-  slows its netlist simulation and mutant checks.
+- The testbench's run `test=malformed` failed in the project's own simulator in
+  four-state mode for seeds 2, 10, 11 and 12 on release 3.0: after a malformed record
+  some output levels carry unknown bits from level-ring words that a bad TU's short
+  record never wrote, which the requantizer multiplies by the TU's scale of 0. The
+  same runs pass in two states and in sign-off's simulator. The run stays a listed
+  miss and was not repeated on release 3.2.
+- The testbench's runs took 38.8 s in signoff-20 and 46 s beside the flow, against
+  sign-off's guideline of 40 s for its netlist simulation and mutant checks.
 - The MTBF characterization stops at input edges of 70 ps. The read-side reset's
-  synchronizer sees 79 ps, and its T_w there was not measured.
+  synchronizer sees 69 ps on grade-6, inside that range, and the core reset
+  synchronizer's clock edge of 31.1 ps lies just above the characterized 30 ps.
+- The layout has no ECO of its own beyond the flow's scripted repair stage, so no
+  ECO script or patch is kept for an earlier layout.
 
 ## Releases
 
@@ -131,9 +140,11 @@ flow repeats its layout exactly at a fixed thread count (`THREADS`, 8 by default
 | 1.0 | 5a6e71b | signoff-9 | SIGNOFF PASS | `git checkout 5a6e71b`, then `make signoff SIGNOFF_FLAGS=--release` | [Release 1.0 (signoff-9)](runs/release_1_0.rst) |
 
 Each release is rebuilt from its commit with `git checkout COMMIT`, then
-`make signoff SIGNOFF_FLAGS=--release`. The limits of the 1.2 GHz grade are locked,
-so the lock check of a release before 3.0 compares its own limits with them and fails
-(LOCK FAIL) in such a rebuild, while its other checks stand as its record gives them.
+`make signoff SIGNOFF_FLAGS=--release`. The lock check compares a release's own
+limits with the limits locked now, which since release 3.2 name `in_first` and
+`out_first` in the stream port entries, so the lock check of an earlier release
+fails (LOCK FAIL) in such a rebuild, while its other checks stand as its record
+gives them.
 
 ## Documents
 
