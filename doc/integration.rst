@@ -1072,11 +1072,11 @@ do not.
      - full flow from the RTL (grade-5), SIGNOFF PASS with the release bars on a
        clean clone (signoff-19)
    * - 3.2
-     - RTL at 1d3c9b8
+     - e21f37e (RTL at 1d3c9b8)
      - neighbour words owed by several TUs, top-row corners and a TU header cut by
        a flush mended, function of release 3.1 otherwise
-     - full flow from the RTL (grade-6), SIGNOFF PASS in a working checkout at
-       commit 21689b9 (signoff-20)
+     - full flow from the RTL (grade-6), SIGNOFF PASS with the release bars on a
+       clean clone (signoff-22)
 
 Release 1.1 added the configuration field ``low_rounding`` (bit [25] of the
 configuration record), which selects the requantizer's rounding offset, 171 at 0 as

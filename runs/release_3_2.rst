@@ -1,16 +1,27 @@
-Release 3.2
-===========
+Release 3.2 (signoff-22)
+========================
 
-Run signoff-21 is ``make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release
-HANDOFF_RUN=signoff-21`` on a clean clone of commit 81c4dac, with an empty
-environment (``env -i`` with ``PATH``, ``TMPDIR`` and a new ``HOME``). It ended in
-SIGNOFF PASS (29 checks passed, 5 not applicable, ``lock`` among them because the
-clone has no lock folder beside it) with every project check passing and every
-spoiled case failing, in 82 minutes beside the continuous run, and rebuilt the same
-final DEF and GDS as the working checkout (sha256 4a87ba29). Its hand-off manifest
-still named release 3.1, the default of ``scripts/handoff.sh``, and carried the
-integration notes of that commit, which described release 3.1. Both are mended in
-the commit that follows, and the release run is made again on it.
+Release 3.2 is commit e21f37e. Run signoff-22 is ``make signoff SIGNOFF_CORES=8
+SIGNOFF_FLAGS=--release HANDOFF_RUN=signoff-22`` on a clean clone of that commit,
+with an empty environment (``env -i`` with ``PATH``, ``TMPDIR`` and a new ``HOME``).
+It ended in SIGNOFF PASS (29 checks passed, 5 not applicable, ``lock`` among them
+because the clone has no lock folder beside it) with every project check passing and
+every spoiled case failing, in 89 minutes. It rebuilt the same final DEF and GDS
+as the working checkout, and its hand-off manifest names release 3.2, commit e21f37e
+and signoff-22, with the GDS checksum 4a87ba29. ``signoff lock`` passes in the
+working checkout.
+
+An earlier release run, signoff-21, is ``make signoff SIGNOFF_CORES=8
+SIGNOFF_FLAGS=--release HANDOFF_RUN=signoff-21`` on a clean clone of commit 81c4dac,
+with an empty environment (``env -i`` with ``PATH``, ``TMPDIR`` and a new ``HOME``).
+It ended in SIGNOFF PASS (29 checks passed, 5 not applicable, ``lock`` among them
+because the clone has no lock folder beside it) with every project check passing and
+every spoiled case failing, in 82 minutes beside the continuous run, and rebuilt the
+same final DEF and GDS as the working checkout (sha256 4a87ba29). Its hand-off
+manifest still named release 3.1, the default of ``scripts/handoff.sh``, and carried
+the integration notes of that commit, which described release 3.1. Commit e21f37e
+mends both, and the continuous run passed 20 of 20 pieces in 15.1 minutes on a clean
+clone of it.
 
 Release 3.2 mends three defects of release 3.1 that gave wrong output levels on
 input that the interface allows, and two checks that were weaker than stated. Each

@@ -643,6 +643,16 @@ macros included. Runs that decided something have a record of their own.
      - 0
      - 28,731
      - `release 3.2 <release_3_2.rst>`_
+   * - signoff-22
+     - ``make signoff`` with the release bars on a clean clone of commit e21f37e,
+       SIGNOFF PASS, every project check passes (release 3.2)
+     - +10.3 (func, SS)
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 28,731
+     - `release 3.2 <release_3_2.rst>`_
 
 The continuous run (``.ci/run``) on a clean clone of commit 21689b9, with an empty
 environment, failed two of its 20 pieces: ``gating`` had no ceilings for the 58 clock
@@ -650,7 +660,8 @@ gates of the predictor's top-row corners, and ``dft`` ran the reset tests' RTL
 patches as netlist reset arguments, because two make includes used the same variable
 name. Commit a01f153 mends both. On a clean clone of commit 81c4dac, the release 3.2
 commit, it passed all 20 pieces (the loop and reset tests and the reset cases among
-them) in 14.7 minutes, beside the release run.
+them) in 14.7 minutes, and on a clean clone of commit e21f37e, the release 3.2 commit,
+20 of 20 pieces in 15.1 minutes, each beside a release run.
 
 The continuous run (``.ci/run``) on a clean clone of commit 725aac0, with an empty
 environment, passed all 16 pieces (the stream unit tests and their cases and the SDC

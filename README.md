@@ -17,21 +17,23 @@ left out, `make picture`). The routed picture is in the record of release 3.2.
 
 ## Release 3.2
 
-Release 3.2 mends three defects of release 3.1 that gave wrong output levels on
-input that the interface allows. A TU could take a neighbour word from an earlier write than the one it
-depends on, a TU on a CTU's top row could take a wrong corner when the TU to its left
-did not read that sample, and an `in_rst_n` just after a TU header could let the cut
-TU leave as a good one and hold later TUs back. It also holds `in_first` and
-`out_first` to the stream port budgets, and runs the full-design `in_ready` reset
-check at 833 ps in the continuous run and in `make signoff`. The rates, the 4x4 chain,
-the pins and the abstract are those of release 3.1. The layout is run grade-6, which
-`make` rebuilds exactly at the default of 8 threads. Run signoff-20, the whole
-sign-off in the working checkout at commit 21689b9, gave the figures below, and
-signoff-21, the same with the release bars on a clean clone of commit 81c4dac, gave
-the same figures and the same GDS (sha256 4a87ba29). Signoff-21's hand-off still
-named release 3.1 and carried the integration notes of release 3.1, so the release
-run is made again on the commit that mends that, which the table of releases names
-with its run.
+Release 3.2 is commit e21f37e. Run signoff-22, `make signoff` with the release bars
+(`SIGNOFF_FLAGS=--release`) on a clean clone of that commit with an empty environment,
+ends in SIGNOFF PASS with every project check passing, in 89 minutes, and `signoff
+lock` passes in the working checkout. Release 3.2 mends three defects of release 3.1
+that gave wrong output levels on input that the interface allows. A TU could take a
+neighbour word from an earlier write than the one it depends on, a TU on a CTU's top
+row could take a wrong corner when the TU to its left did not read that sample, and an
+`in_rst_n` just after a TU header could let the cut TU leave as a good one and hold
+later TUs back. It also holds `in_first` and `out_first` to the stream port budgets,
+and runs the full-design `in_ready` reset check at 833 ps in the continuous run and in
+`make signoff`. The rates, the 4x4 chain, the pins and the abstract are those of
+release 3.1. The layout is run grade-6, which `make` rebuilds exactly at the default
+of 8 threads. Run signoff-20, the whole sign-off in the working checkout at commit
+21689b9, gave the figures below, and signoff-21 and signoff-22, the same with the
+release bars on clean clones of commits 81c4dac and e21f37e, gave the same figures and
+the same GDS (sha256 4a87ba29). Signoff-21's hand-off still named release 3.1, which
+e21f37e mends.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
@@ -60,8 +62,8 @@ with its run.
 | Timing models | within 2 ps at every point, no allowance | 8 points up to the slowest input edge of the tables: 1.80 ps to -0.04 ps on the inputs at SS | signoff-20, `make model-check` |
 | SDC views | plain SDC, no variable, condition or sourced file | both views pass; four spoiled views fail | signoff-20, `make handoff`, `make handoff-cases` |
 | Synchronizer MTBF at SS | 1.0e7 years for a chip of eight blocks (8.8e8/b years for b bits) | every synchronizer meets it; the tightest, the write pointer into `clk`, 8.4e9 years against 2.9e8 | signoff-20, `make mtbf-fit`, `make mtbf` |
-| GDS | equal byte for byte from the same layout | the clean clone's GDS has the working checkout's checksum (sha256 4a87ba29) | signoff-21 |
-| Sign-off | SIGNOFF PASS with the release bars on a clean clone | SIGNOFF PASS: 29 checks pass, 5 not applicable; every project check passes | signoff-21 |
+| GDS | equal byte for byte from the same layout | the clean clones' GDS has the working checkout's checksum (sha256 4a87ba29), which the manifest gives | signoff-21, signoff-22 |
+| Sign-off | SIGNOFF PASS with the release bars on a clean clone | SIGNOFF PASS: 29 checks pass, 5 not applicable; every project check passes | signoff-22 |
 
 ## Build, test and sign-off
 
@@ -133,6 +135,7 @@ flow repeats its layout exactly at a fixed thread count (`THREADS`, 8 by default
 
 | Release | Commit | Run | Verdict | Rebuild | Record |
 |---|---|---|---|---|---|
+| 3.2 | e21f37e | signoff-22 | SIGNOFF PASS | `git checkout e21f37e`, then `make signoff SIGNOFF_FLAGS=--release` | [Release 3.2 (signoff-22)](runs/release_3_2.rst) |
 | 3.1 | dc02759 | signoff-19 | SIGNOFF PASS | `git checkout dc02759`, then `make signoff SIGNOFF_FLAGS=--release` | [Release 3.1 (signoff-19)](runs/release_3_1.rst) |
 | 3.0 | f859be6 | signoff-16 | SIGNOFF PASS | `git checkout f859be6`, then `make signoff SIGNOFF_FLAGS=--release` | [Release 3.0 (signoff-16)](runs/release_3_0.rst) |
 | 2.0 | a06f821 | signoff-14 | SIGNOFF PASS | `git checkout a06f821`, then `make signoff SIGNOFF_FLAGS=--release` | [Release 2.0 (signoff-14)](runs/release_2_0.rst) |
